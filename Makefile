@@ -1,0 +1,67 @@
+BUILD   ?= build
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+JOBS    ?= $(shell nproc)
+export BUILD
+
+STAGE := python3 scripts/stage.py
+
+CORE_SRC  := rtl/core/fs_pkg.sv $(filter-out rtl/core/fs_pkg.sv,$(sort $(wildcard rtl/core/*.sv)))
+ASIC_WRAP := $(sort $(wildcard rtl/wrap/asic/*.sv))
+FPGA_WRAP := $(sort $(wildcard rtl/wrap/fpga/*.sv))
+PROTO_SRC := $(sort $(wildcard rtl/proto/*.sv))
+SIM_PRIMS := $(sort $(wildcard tb/sim/*.sv))
+export CORE_SRC ASIC_WRAP FPGA_WRAP PROTO_SRC SIM_PRIMS
+
+.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds ooc model full mutants clean
+
+all: test
+
+# what CI runs
+test:
+	bash scripts/ci.sh
+
+lint:
+	bash scripts/lint.sh
+
+constraints:
+	python3 scripts/check_constraints.py
+
+model-test:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD)) test
+
+unit:
+	bash scripts/unit.sh
+
+tb:
+	bash tb/top/run.sh short
+
+synth:
+	$(STAGE) synth -i $(CORE_SRC) $(FPGA_WRAP) $(PROTO_SRC) flow/synth.ys flow/ecp5_blackboxes.sv \
+	  -o $(BUILD)/synth/fs_top.json -- bash flow/synth.sh
+
+pack: synth
+	$(STAGE) pack -i $(BUILD)/synth/fs_top.json constraints/fs_top.lpf flow/pnr.sh \
+	  -o $(BUILD)/pack/report.json -- bash flow/pnr.sh pack
+
+# full-size runs, outside CI
+pnr: synth
+	bash flow/pnr.sh route $(SEED)
+
+seeds: synth
+	bash flow/seeds.sh $(SEEDS)
+
+ooc:
+	bash flow/ooc.sh
+
+model:
+	bash murphi/run.sh
+
+mutants:
+	python3 scripts/mutate.py run
+
+full: test model ooc seeds
+	bash tb/top/run.sh long
+
+clean:
+	rm -rf $(BUILD)/*

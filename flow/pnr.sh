@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+set -euo pipefail
+BUILD=${BUILD:-build}
+mode=${1:-route}
+seed=${2:-1}
+json=$BUILD/synth/fs_top.json
+device=(--85k --package CABGA554 --speed 8)
+
+case $mode in
+pack)
+  out=$BUILD/pack
+  mkdir -p "$out"
+  nextpnr-ecp5 "${device[@]}" --json "$json" --lpf constraints/fs_top.lpf \
+    --pack-only --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1 \
+    || { tail -30 "$out/nextpnr.log"; exit 1; }
+  python3 scripts/check_pack.py "$out/nextpnr.log" "$out/report.json"
+  ;;
+route)
+  out=$BUILD/pnr/seed$seed
+  mkdir -p "$out"
+  nextpnr-ecp5 "${device[@]}" --json "$json" --lpf constraints/fs_top.lpf \
+    --placer static --seed "$seed" --threads 1 \
+    --report "$out/report.json" --detailed-timing-report \
+    --placed-svg "$out/placed.svg" --textcfg "$out/fs_top.config" \
+    --log "$out/nextpnr.log" > /dev/null 2>&1 && routed=1 || routed=0
+  if [ "$routed" = 1 ]; then
+    ecppack --compress "$out/fs_top.config" "$out/fs_top.bit"
+  fi
+  python3 scripts/pnr_summary.py "$out" > "$out/summary.txt" || true
+  cat "$out/summary.txt"
+  [ "$routed" = 1 ]
+  ;;
+*)
+  echo "pnr.sh: unknown mode $mode" >&2; exit 2 ;;
+esac
