@@ -37,7 +37,7 @@ tb:
 	bash tb/top/run.sh short
 
 synth:
-	$(STAGE) synth -i $(CORE_SRC) $(FPGA_WRAP) $(PROTO_SRC) flow/synth.ys flow/ecp5_blackboxes.sv \
+	$(STAGE) synth -i $(CORE_SRC) $(FPGA_WRAP) $(PROTO_SRC) flow/synth.sh flow/blackboxes.py \
 	  -o $(BUILD)/synth/fs_top.json -- bash flow/synth.sh
 
 pack: synth

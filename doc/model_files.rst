@@ -51,6 +51,10 @@ Line                                    Meaning
 ``D <stamp> <port> <descriptor hex>``   an accepted descriptor, 197 bits as
                                         50 hex digits
 ``P <ring> <page>``                     a pool answer, page -1 for a refusal
+``R``                                   the core was reset: stamps restart
+                                        at 0 and every flow, slot, pointer
+                                        and ring index returns to its reset
+                                        value
 ``E <stamp>``                           the stamp of the last slot of the run
 ======================================  =====================================
 
@@ -76,4 +80,7 @@ frames skipped per port.
 
 The testbench writes ``trace.txt`` and ``entries.txt`` from the RTL in the
 same form, and the comparison is an exact match of each file, with entries
-compared per ring.
+compared per ring. Across a core reset, pages closed before the reset may or
+may not have been published, so the entries of each ring before an ``R``
+line must be a prefix of the model's, and the trace before it must be a
+prefix too. Every line after it must match exactly.

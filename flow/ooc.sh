@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+set -uo pipefail
+BUILD=${BUILD:-build}
+root=$BUILD/ooc
+mkdir -p "$root"
+python3 flow/blackboxes.py "$root/ecp5_blackboxes.sv" 'rtl/proto/*.sv' 'rtl/wrap/fpga/*.sv'
+files=(rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v fs_pkg.sv) rtl/wrap/fpga/*.sv rtl/proto/*.sv)
+
+run_unit() {
+  local unit=$1; shift
+  local out=$root/$unit
+  mkdir -p "$out"
+  : > "$out/clocks.lpf"
+  for pair in "$@"; do
+    echo "FREQUENCY NET \"${pair%%:*}\" ${pair##*:} MHZ;" >> "$out/clocks.lpf"
+  done
+  yosys -q -l "$out/yosys.log" -p "
+    read_slang --empty-blackboxes $root/ecp5_blackboxes.sv ${files[*]} --top $unit
+    synth_ecp5 -top $unit -nowidelut -json $out/$unit.json
+    tee -q -o $out/stat.txt stat
+  " > /dev/null 2>&1 || { echo "$unit: synthesis failed"; return 1; }
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json "$out/$unit.json" \
+    --lpf "$out/clocks.lpf" --lpf-allow-unconstrained --placer static --seed 1 --threads 1 \
+    --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1
+  python3 scripts/pnr_summary.py "$out" > "$out/summary.txt" 2>&1
+  local verdict=$?
+  echo "== $unit"
+  grep -E "TRELLIS_COMB|DP16KD|MHz" "$out/summary.txt"
+  return $verdict
+}
+
+pids=()
+while read -r unit clocks; do
+  [[ -z "$unit" || "$unit" == \#* ]] && continue
+  run_unit "$unit" $clocks > "$root/$unit.out" 2>&1 &
+  pids+=($!)
+done < flow/ooc_units.txt
+status=0
+for pid in "${pids[@]}"; do wait "$pid" || status=1; done
+cat "$root"/*.out
+exit $status
