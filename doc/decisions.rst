@@ -24,7 +24,9 @@ slot_valid   slot and gen are meaningful
 disc         the next page opened for the flow carries the discontinuity flag
 ===========  ==============================================================
 
-Each set also holds a replacement bit, stored with way 0.
+Each set also holds a replacement bit, stored with way 0. Every descriptor
+that hits way w or allocates way w sets the bit to name the other way. A
+descriptor that neither hits nor allocates (NOT_STEERED, NO_FLOW) leaves it.
 
 A page slot holds: open, owner (flow index), gen, ring, page, base B (the
 sequence number of page byte 0), prefix P (bytes 0 to P - 1 are in order),
@@ -95,8 +97,9 @@ Descriptor rules
 2. **Lookup.** The set is hash[9:0]. Way w hits when it is valid, its key
    equals the descriptor key and none of its three words has an uncorrectable
    error. A word with an uncorrectable error makes its way invalid for lookup
-   and for allocation and is counted. A corrected single-bit error is counted
-   and the corrected value is written back with the update. The flow index is
+   and for allocation and is counted. It stays until the way is allocated
+   again, which writes all three words. A corrected single-bit error is
+   counted and the corrected value is written back with the update. The flow index is
    set × 2 + way.
 
 3. **Miss.**

@@ -71,7 +71,13 @@ Bits       Field  Meaning
 [196:185]  vlan   802.1Q VLAN ID, 0 when untagged (not part of the key yet)
 =========  =====  ====================================================
 
-All fields other than class are zero when class is not 0. The flow key is
+All fields other than class are zero when class is not 0. The class is the
+first of these that applies: the Ethernet header is cut short (5), the
+EtherType after at most one 802.1Q tag is not IPv4 (1), the IPv4 header is
+malformed (5: shorter than 20 bytes, version not 4, IHL below 5, total length
+below the header length or beyond the frame), the header checksum is bad (4),
+the packet is a fragment (3), the protocol is not TCP (2), the TCP header is
+malformed (5). The flow key is
 ``{src_ip[31:0], dst_ip[31:0], src_port[15:0], dst_port[15:0], protocol[7:0]}``
 with src_ip in the top bits, each field in network order (the first byte on
 the wire is the most significant). The port number is not part of the
@@ -169,16 +175,16 @@ Bits         Field       Meaning
 ===========  ==========  ============================================
 [4:0]        slot        page slot
 [12:5]       gen         slot generation
-[20:13]      extents     extents of count above zero decided into the page
-[21]         publish     1 to publish, 0 to discard (no in-order byte)
-[25:22]      ring        ring
-[39:26]      page        SDRAM page number
-[52:40]      length      valid length, 1 to 4,096 when published
-[55:53]      reason      ring entry reason code
-[56]         disc        discontinuity flag
-[67:57]      flow        flow index
-[99:68]      hash        flow hash
-[131:100]    seq         sequence number of the page's first byte
+[25:13]      extents     extents of count above zero decided into the page
+[26]         publish     1 to publish, 0 to discard (no in-order byte)
+[30:27]      ring        ring
+[44:31]      page        SDRAM page number
+[57:45]      length      valid length, 1 to 4,096 when published
+[60:58]      reason      ring entry reason code
+[61]         disc        discontinuity flag
+[72:62]      flow        flow index
+[104:73]     hash        flow hash
+[136:105]    seq         sequence number of the page's first byte
 ===========  ==========  ============================================
 
 A discarded page is returned to its pool after its buffer is released, and no

@@ -26,7 +26,7 @@ File               Contents
 Line                           Meaning
 =============================  ===========================================
 ``idle_limit <cycles>``        engine idle limit register, 0 disables
-``rss <32 hex words>``         RSS indirection table, 128 nibbles, entry
+``rss <16 hex words>``         RSS indirection table, 128 nibbles, entry
                                i in nibble i mod 8 of word i / 8
 ``hash_key <10 hex words>``    Toeplitz key, key byte 0 in the top byte of
                                word 0

@@ -86,7 +86,7 @@ package fs_pkg;
     logic [PAGE_W-1:0]   page;
     logic [RING_W-1:0]   ring;
     logic                publish;
-    logic [7:0]          extents;
+    logic [12:0]         extents;
     logic [GEN_BITS-1:0] gen;
     logic [SLOT_W-1:0]   slot;
   } close_t;
@@ -125,7 +125,7 @@ package fs_pkg;
                          DROP_SYN_DUP = 4'd10;
 
   typedef struct packed {
-    logic [2:0]        cls;
+    logic [3:0]        cls;
     logic [SLOT_W-1:0] slot;
     logic [10:0]       length;
     logic [12:0]       offset;
@@ -137,5 +137,23 @@ package fs_pkg;
     logic [3:0]        reason;
     trace_kind_e       kind;
   } trace_t;
+
+  // flow table way, three (72,64) words: key low, key high with flags, state
+  localparam int FLOW_WAY_W = 192;
+
+  typedef struct packed {
+    logic [18:0]         spare_state;
+    logic [GEN_BITS-1:0] gen;
+    logic [SLOT_W-1:0]   slot;
+    logic [31:0]         expected;
+    logic [3:0]          spare_flags;
+    logic                repl;
+    logic                disc;
+    logic                slot_valid;
+    logic                valid;
+    logic [RING_W-1:0]   ring;
+    logic [11:0]         vlan;
+    logic [KEY_W-1:0]    key;
+  } flow_entry_t;
 
 endpackage
