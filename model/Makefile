@@ -5,7 +5,7 @@ FLAGS := -O2 -std=c++17 -Wall -Wextra -Werror -Iinclude -MMD -MP
 LIBRARY_SOURCES := $(wildcard src/*.cpp)
 LIBRARY_OBJECTS := $(LIBRARY_SOURCES:src/%.cpp=$(OUT)/obj/%.o)
 
-.PHONY: all clean cases check
+.PHONY: all clean cases check test
 all: $(OUT)/fs_model $(OUT)/fs_gen
 
 $(OUT)/libfs_model.a: $(LIBRARY_OBJECTS)
@@ -36,3 +36,10 @@ cases:
 
 check: all
 	BUILD=$(abspath $(BUILD)) ./check_cases.sh
+
+$(OUT)/tests/engine_api: tests/engine_api.cpp $(OUT)/libfs_model.a
+	mkdir -p $(@D)
+	$(CXX) $(FLAGS) $(CXXFLAGS) $^ -o $@
+
+test: $(OUT)/fs_model $(OUT)/tests/engine_api
+	python3 tests/run.py --model $(OUT)/fs_model --api $(OUT)/tests/engine_api --work $(OUT)/tests

@@ -247,6 +247,8 @@ std::vector<AcceptLine> read_accept(const std::string& path)
                 line.page = -1;
             else
                 line.page = static_cast<int>(reader.decimal(f[2], kPages - 1));
+        } else if (f[0] == "R" && f.size() == 1) {
+            line.type = AcceptLine::kReset;
         } else if (f[0] == "E" && f.size() == 2) {
             line.type = AcceptLine::kEnd;
             line.stamp = static_cast<uint32_t>(reader.decimal(f[1], 0xffffffffu));

@@ -4,6 +4,7 @@
 #include <deque>
 #include <filesystem>
 #include <fstream>
+#include <memory>
 
 namespace fs {
 
@@ -224,6 +225,20 @@ void write_summary(const std::string& path, const RunResult& result)
         throw FileError(path + ": write failed");
 }
 
+void add_counters(EngineCounters& total, const EngineCounters& part)
+{
+    total.segments += part.segments;
+    total.idle_checks += part.idle_checks;
+    total.pages_published += part.pages_published;
+    total.pages_discarded += part.pages_discarded;
+    total.bytes_published += part.bytes_published;
+    total.islands_discarded += part.islands_discarded;
+    total.uncorrectable += part.uncorrectable;
+    total.corrected += part.corrected;
+    for (const auto& [key, count] : part.decisions)
+        total.decisions[key] += count;
+}
+
 EngineConfig engine_config(const CaseConfig& config)
 {
     EngineConfig engine;
@@ -248,21 +263,29 @@ RunResult run_case(const CaseData& data, const std::vector<AcceptLine>& log, con
     std::filesystem::create_directories(out_directory);
     FileListener listener(out_directory);
     LogPool pool(log, data.config);
-    Engine engine(engine_config(data.config), pool, listener);
-    SlotClock clock(engine);
+    auto engine = std::make_unique<Engine>(engine_config(data.config), pool, listener);
+    auto clock = std::make_unique<SlotClock>(*engine);
     RunResult result;
     std::array<size_t, kPorts> position{};
 
     for (const AcceptLine& line : log) {
         if (line.type == AcceptLine::kPool)
             continue;
+
+        // a core reset drops every flow, slot and ring index, and stamps restart
+        if (line.type == AcceptLine::kReset) {
+            add_counters(result.counters, engine->counters());
+            engine = std::make_unique<Engine>(engine_config(data.config), pool, listener);
+            clock = std::make_unique<SlotClock>(*engine);
+            continue;
+        }
         if (line.type == AcceptLine::kEnd) {
-            bool last_taken = clock.next() > 0 && SlotClock::stamp(clock.next() - 1) == line.stamp;
+            bool last_taken = clock->next() > 0 && SlotClock::stamp(clock->next() - 1) == line.stamp;
             if (!last_taken)
-                clock.idle_until(clock.slot_of(line.stamp, "E") + 1);
+                clock->idle_until(clock->slot_of(line.stamp, "E") + 1);
             break;
         }
-        uint64_t slot = clock.slot_of(line.stamp, "D");
+        uint64_t slot = clock->slot_of(line.stamp, "D");
 
         // payload from the next frame that parses to the same descriptor
         const std::vector<PortFrame>& frames = data.ports[line.port];
@@ -283,9 +306,9 @@ RunResult run_case(const CaseData& data, const std::vector<AcceptLine>& log, con
                             " matches no remaining frame of port " + std::to_string(line.port));
         ++tally.frames;
 
-        clock.idle_until(slot);
-        engine.decide(line.stamp, line.port, line.descriptor, frames[at - 1].parsed.payload);
-        clock.take(slot);
+        clock->idle_until(slot);
+        engine->decide(line.stamp, line.port, line.descriptor, frames[at - 1].parsed.payload);
+        clock->take(slot);
     }
     if (pool.left() != 0)
         throw FileError(std::to_string(pool.left()) + " pool answers left over after the E line");
@@ -293,7 +316,7 @@ RunResult run_case(const CaseData& data, const std::vector<AcceptLine>& log, con
     for (int port = 0; port < kPorts; ++port)
         result.ports[port].unused = data.ports[port].size() - position[port];
     listener.finish();
-    result.counters = engine.counters();
+    add_counters(result.counters, engine->counters());
     write_summary(out_directory + "/summary.txt", result);
     return result;
 }
@@ -376,6 +399,8 @@ void write_accept(const std::string& path, const std::vector<AcceptLine>& log, c
             out << "D " << line.stamp << " " << line.port << " " << line.descriptor.hex() << "\n";
         else if (line.type == AcceptLine::kPool)
             out << "P " << line.ring << " " << line.page << "\n";
+        else if (line.type == AcceptLine::kReset)
+            out << "R\n";
         else
             out << "E " << line.stamp << "\n";
     }

@@ -38,7 +38,7 @@ struct PortFrame {
 };
 
 struct AcceptLine {
-    enum Type { kDescriptor, kPool, kEnd } type = kDescriptor;
+    enum Type { kDescriptor, kPool, kReset, kEnd } type = kDescriptor;
     uint32_t stamp = 0;
     int port = 0;
     Descriptor descriptor;

@@ -1,0 +1,218 @@
+Clock and reset plan
+====================
+
+A 25 MHz oscillator drives one EHXPLLL, which gives the core, memory and
+transmit clocks from a 500 MHz VCO. Each PHY supplies its own receive clock
+and the USB FIFO chip supplies the bridge clock. Every pair of clocks is
+treated as asynchronous, including core_clk and mem_clk, and every signal
+that passes between two of them goes through one of the synchronizer
+wrappers.
+
+Clocks
+------
+
+=============  ==========  ==================================  ====================================
+Clock          Frequency   Source                              Users
+=============  ==========  ==================================  ====================================
+core_clk       50 MHz      PLL CLKOS, divide by 10             core, bridge read sides, consumer,
+                                                               trace, host registers, reset control
+mem_clk        125 MHz     PLL CLKOP, divide by 4              SDRAM controllers, memory fabric,
+                                                               RGMII transmit data
+tx_clk90       125 MHz     PLL CLKOS2, divide by 4, +90°       RGMII TXC outputs only
+sdram_clk      125 MHz     PLL CLKOS3, divide by 4, delayed    SDRAM CLK pins through ODDRX1F
+                           by ``SDRAM_DELAY_PS``
+rx_clk[0..3]   125 MHz     RGMII RXC on a PCLK pin             MAC receive, bridge write side
+usb_clk        60 MHz      USB FIFO CLKOUT on a PCLK pin       USB bridge FIFO side
+clk25          25 MHz      oscillator on a GPLL input pin      PLL reference only
+=============  ==========  ==================================  ====================================
+
+The pins of the four external clocks are given in the pin and bank plan. The
+constraints file gives a frequency for each of them, and nextpnr derives the
+four PLL outputs from the clk25 constraint.
+
+PLL settings
+------------
+
+CLKOP is the feedback path, so the VCO runs at 25 MHz × CLKFB_DIV ×
+CLKOP_DIV = 25 × 5 × 4 = 500 MHz, and one VCO cycle is 2 ns.
+
+======  =======  ======  ======  ======================================
+Output  Divider  CPHASE  FPHASE  Phase relative to CLKOP
+======  =======  ======  ======  ======================================
+CLKOP   4        3       0       0
+CLKOS   10       9       0       unrelated (treated as asynchronous)
+CLKOS2  4        4       0       +2 ns (+90°)
+CLKOS3  4        3 + n   m       +(2n + m/4) ns
+======  =======  ======  ======  ======================================
+
+An output with CPHASE equal to its divider minus one is in phase with CLKOP.
+Each further unit of CPHASE delays the output by one VCO cycle and each unit
+of FPHASE by an eighth of one. Only outputs with the same divider as CLKOP
+rely on a phase (tx_clk90 and sdram_clk), so the result does not depend on
+how the phase counters of different dividers start. ``SDRAM_DELAY_PS`` of
+fs_pll sets the sdram_clk delay in steps of 250 ps from 0 to 7,750 ps, and
+any other value stops elaboration. Its value comes from the SDRAM timing
+budget. The PLL has no reset input in use, and its LOCK output takes part in
+the power-on reset.
+
+Wrappers
+--------
+
+Every SRAM, clock gate, clock divider and synchronizer is a wrapper with the
+same module name and ports on both sides. The side is chosen by file list:
+``rtl/wrap/asic`` for lint and simulation of the core, ``rtl/wrap/fpga`` for
+synthesis. The file ``ecp5_cells.sv`` in the FPGA side declares the ECP5
+cells that the FPGA sides and the prototype instantiate, with their
+parameters, and is read by synthesis only. Simulation of an FPGA side uses
+the behavioural cell models of the testbench tree instead.
+
+=============  =============================  ======================================================
+Wrapper        ASIC side                      FPGA side
+=============  =============================  ======================================================
+fs_sram_dp     register array, read latency   DP16KD tiles, read latency 1, output held while
+               1, output held while rd_en     rd_en is low. Below 2 Kbit, distributed RAM with an
+               is low                         output register.
+fs_sync        two flops                      two flops kept apart by ``keep`` on the flops and
+                                              their process, so that they are neither merged
+                                              nor retimed
+fs_reset_sync  two flops, asynchronous        as the ASIC side, kept
+               assert
+fs_pulse_sync  toggle and fs_sync             as the ASIC side
+fs_async_fifo  Gray pointers through fs_sync  as the ASIC side, storage in distributed RAM
+fs_clock_gate  latch and AND                  DCCA with CE = en | test_en
+fs_clock_div   even divider                   pass-through, clk_out = clk_in
+=============  =============================  ======================================================
+
+fs_clock_div passes its input through on the FPGA, because the PLL already
+gives core_clk at 50 MHz. Its DIV parameter and reset are ignored there, and
+the clock that the core boundary exports is the PLL CLKOS output itself.
+
+The block RAM tile is the DP16KD mode with the fewest RAMs, and among equal
+counts the one with the fewest rows, so no output multiplexer is added where
+it can be avoided. The row select is registered with the read and held with
+the output.
+
+==============  ======  ========  ========
+Shape           Mode    DP16KD    Rows
+==============  ======  ========  ========
+1,024 × 18      × 18    1         1
+1,024 × 72      × 18    4         1
+2,048 × 9       × 9     1         1
+2,048 × 36      × 9     4         1
+512 × 36        × 36    1         1
+16,384 × 1      × 1     1         1
+3,072 × 32      × 18    6         3
+3,072 × 72      × 18    12        3
+64 × 128        × 36    4         1
+16 × 32         LUT     0         -
+==============  ======  ========  ========
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through
+fs_reset_sync in its own clock.
+
+================  =========  ===============================================  ======================================
+Reset             Clock      Asserted by                                      Clears
+================  =========  ===============================================  ======================================
+power-on          all        board button (rst_btn_n) or PLL loss of lock     everything, epochs, reset control,
+                                                                              host registers, clock-loss dividers
+core              core_clk   power-on, host command                           the core and its counters
+memory            mem_clk    power-on, host command                           SDRAM controllers and memory fabric
+usb               usb_clk    power-on, host command                           USB bridge FIFO side and both byte
+                                                                              queues
+receive port p    rx_clk[p]  power-on, host command, rx_down[p]               the port's MAC receive side and
+                                                                              bridge write side
+================  =========  ===============================================  ======================================
+
+The reset controller (fs_reset_ctrl) runs at core_clk and is reset only by
+the power-on reset, so a core reset never resets it. The host register block
+that holds the reset command bits is reset by the power-on reset too.
+
+Each domain gets three signals from the controller: its reset, a power-on
+reset synchronized into its clock (for logic that must survive the domain
+reset, such as the clock-loss divider of a receive port) and a quiesce level
+synchronized into its clock.
+
+=====================  ===  =========  ==================================================
+Port                   Dir  Clock      Meaning
+=====================  ===  =========  ==================================================
+rst_btn_n, pll_locked  in   async      power-on reset while either is low
+reset_cmd[6:0]         in   core_clk   one-cycle request per domain, from the global window
+rx_down[3:0]           in   core_clk   receive clock lost, level from each MAC
+por_n                  out  core_clk   power-on reset released in core_clk
+reset_busy[6:0]        out  core_clk   commanded sequence running per domain
+core_epoch[1:0]        out  core_clk   commanded core resets since power-on, modulo 4
+mem_epoch[1:0]         out  core_clk   commanded memory resets since power-on, modulo 4
+core_rst_n             out  core_clk   core domain reset
+core_quiesce           out  core_clk   core domain quiesce
+mem_rst_n              out  mem_clk    memory domain reset
+mem_por_n              out  mem_clk    power-on reset released in mem_clk
+mem_quiesce            out  mem_clk    memory domain quiesce
+usb_rst_n              out  usb_clk    USB domain reset
+usb_por_n              out  usb_clk    power-on reset released in usb_clk
+usb_quiesce            out  usb_clk    USB domain quiesce
+rx_rst_n[3:0]          out  rx_clk[p]  receive port resets
+rx_por_n[3:0]          out  rx_clk[p]  power-on reset released in each rx_clk
+rx_quiesce[3:0]        out  rx_clk[p]  receive port quiesce
+=====================  ===  =========  ==================================================
+
+Commanded reset sequence
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A write of a one to bit d of the global reset register starts the sequence
+for domain d (0 core, 1 memory, 2 usb, 3 to 6 receive ports 0 to 3). A
+command for a domain whose sequence is running is ignored.
+
+#. Quiesce is raised for the domain. On seeing it, the domain stops RAM
+   writes and SDRAM commands in that same cycle.
+#. The controller waits ``QUIESCE_CYCLES`` (16) core cycles.
+#. The domain reset is asserted for ``RESET_CYCLES`` (16) core cycles. The
+   epoch of the core or memory domain counts up by one as the reset asserts.
+#. Quiesce and the reset request are released together, and the reset is
+   released through the synchronizer of the domain two of its own clock
+   cycles later.
+
+The quiesce level passes two synchronizer flops in the domain clock and one
+controller flop, at most 3 core cycles (60 ns) for the slowest domain clock,
+usb_clk. The 16-cycle wait (320 ns) covers that with a margin for an SDRAM
+command already under way to complete. The 16-cycle reset covers the two
+release flops of every domain with a margin.
+
+Power-on and loss of a receive clock assert the reset at once, without a
+quiesce phase. rx_down[p] is a level at core_clk from the clock-loss
+detector of the port's MAC. It is registered once in the controller and then
+holds the port's reset asserted, even with the receive clock stopped,
+because the reset asserts asynchronously. The reset is released one core cycle
+and two receive clock cycles after rx_down falls. The global status register shows
+rx_down, and the reset control register shows which sequences are running.
+
+Epochs
+^^^^^^
+
+The core epoch and the memory epoch are 2-bit counts of the commanded resets
+of their domain. Only the power-on reset clears them. Both are registers at
+core_clk, read by the page DMA and the memory fabric at core_clk and shown
+in the global window.
+
+Clock crossings
+---------------
+
+These are the crossings of the host bridge and the reset controller. The
+routed delay bound of each is still to be reported from a placed build of
+the full design.
+
+=====================  ==========  ============  ==================  ===========================================
+Signal                 From        To            Synchronizer        Note
+=====================  ==========  ============  ==================  ===========================================
+host command bytes     usb_clk     core_clk      fs_async_fifo       8 bits, 16 entries
+reply bytes            core_clk    usb_clk       fs_async_fifo       8 bits, 16 entries
+por release            async       every clock   fs_reset_sync       rst_btn_n and PLL lock, one per domain
+domain reset release   core_clk    own clock     fs_reset_sync       one per domain
+quiesce                core_clk    own clock     fs_sync             one per domain, reset by the power-on
+                                                                     reset of the domain
+=====================  ==========  ============  ==================  ===========================================
+
+rx_down, reset_busy and both epochs are generated and used at core_clk and
+cross no clock.

@@ -1,0 +1,186 @@
+Host bridge
+===========
+
+The host reaches the prototype through a high-speed USB FIFO chip in
+synchronous 245 FIFO mode. The FIFO side (fs_usb_bridge) runs at the chip's
+60 MHz CLKOUT and moves bytes in both directions through two 16-entry
+dual-clock FIFOs. The command side (fs_host_regs) runs at core_clk. It
+decodes the host's commands, masters the register bus, fans it out to the
+unit windows, implements the global window and reads memory through the host
+read port of the memory fabric.
+
+FIFO interface
+--------------
+
+============  ===  ===========================================================
+Pin           Dir  Use
+============  ===  ===========================================================
+usb_clk       in   60 MHz CLKOUT of the chip, on a PCLK pin
+usb_d[7:0]    io   data, driven by the FPGA only while writing
+usb_rxf_n     in   low while the chip holds a byte from the host
+usb_txe_n     in   low while the chip can take a byte for the host
+usb_rd_n      out  low to take a byte
+usb_wr_n      out  low to give a byte
+usb_oe_n      out  low to let the chip drive usb_d
+usb_siwu_n    out  send immediate, held high
+============  ===  ===========================================================
+
+All FIFO signals are sampled and driven on the rising edge of usb_clk. A read
+lowers usb_oe_n for one cycle, then usb_rd_n for one cycle, and stores the
+byte on usb_d at the rising edge that ends the usb_rd_n cycle if usb_rxf_n is
+low there. Both are then raised again. One byte is read per burst, so that
+the receive queue always has room for it, which gives at most 20 MB/s from
+the host. A write drives the byte and lowers usb_wr_n. The chip takes the
+byte at each rising edge where usb_wr_n and usb_txe_n are both low, and the
+bridge then offers the next byte in the same way, up to one byte per cycle.
+Reads take priority over writes when both are possible, and the bridge
+releases usb_d in the cycle before it lowers usb_oe_n.
+
+While its quiesce level is high, the bridge starts no transfer and ends a
+write burst after the byte being offered.
+
+The budget below assumes the chip's figures marked (a). usb_clk reaches the
+FPGA flops through a PCLK pin and a global clock, so the internal edge lags
+the pin edge by the clock insertion delay, which helps the input path and
+costs the output path.
+
+===================================================  ==========
+Figure                                               Value
+===================================================  ==========
+usb_clk period                                       16.7 ns
+chip data and RXF_N/TXE_N valid after CLKOUT (a)     7.2 ns max
+chip setup of RD_N, OE_N, WR_N and data (a)          1.0 ns min
+chip hold of RD_N, OE_N, WR_N and data (a)           0.0 ns min
+FPGA output delay from the pin edge, insertion        15.7 ns max
+delay included
+FPGA input window before the next pin edge           9.5 ns
+===================================================  ==========
+
+The FPGA side has not been checked against these figures yet, because the
+constraints give only the clock frequency. The outputs are fabric flops
+rather than I/O-cell registers.
+
+Ports
+-----
+
+fs_usb_bridge has the FIFO pins above, its own ``usb_rst_n`` and
+``usb_quiesce`` at usb_clk, and two byte streams at core_clk, reset by
+``core_rst_n``. The stream from the host is ``host_valid``, ``host_ready``
+and ``host_data``, and the stream to the host is ``reply_valid``,
+``reply_ready`` and ``reply_data``. fs_host_regs takes these streams, the
+core register port, the unit slave ports, the fabric's host read port and
+the reset controller's status, all at core_clk.
+
+============================  ===  ============================================
+fs_host_regs port             Dir  Meaning
+============================  ===  ============================================
+clk, rst_n                    in   core_clk and the power-on reset
+reg_req_*, reg_rsp_*          io   core register bus, as in the data formats
+                                   document
+cfg_wr[16:0], cfg_rd[16:0]    out  unit strobes, index addr[15:10]
+cfg_addr[9:2], cfg_wdata      out  shared address and write data
+cfg_rdata[17]                 in   read data per window, valid the cycle
+                                   after cfg_rd
+rd_cmd_*, rd_dat_*, rd_dat    io   fabric read port 1
+pll_locked                    in   PLL lock, for the status register
+reset_busy[6:0], rx_down      in   reset controller and MAC status
+core_epoch, mem_epoch         in   epochs from the reset controller
+reset_cmd[6:0]                out  one-cycle reset requests to the reset
+                                   controller
+============================  ===  ============================================
+
+Commands
+--------
+
+Every command is an opcode byte followed by its argument bytes. Multi-byte
+fields are sent least significant byte first, and so are the reply words.
+
+=========  ======  ========================================  ================================
+Command    Opcode  Arguments                                 Reply
+=========  ======  ========================================  ================================
+write      0x01    address (2 bytes), data (4 bytes)         one byte 0x01 after the write
+                                                             has completed
+read       0x02    address (2 bytes)                         data (4 bytes)
+mem read   0x03    byte address (4 bytes), block count       64 bytes per block, lowest
+                   (2 bytes)                                 address first
+=========  ======  ========================================  ================================
+
+Address bits 1 and 0 of a register access are ignored. For a memory read,
+bits 25 to 6 of the byte address give the first 64-byte block and the other
+bits are ignored. Successive blocks follow in address order, and a count of
+zero reads 65,536 blocks. A byte that is not an opcode is dropped and counted,
+so a host can resynchronize by sending several zero bytes and then a read of
+the identity register.
+
+The command side handles one command at a time. A memory read requests one
+block on the fabric's host read port, stores its four beats and sends the
+64 bytes before it requests the next block, so host reads never hold back
+the fabric's read data. Trace readout uses ordinary register reads of the
+trace unit window.
+
+Register bus
+------------
+
+Register accesses are decoded by window, address bits 15 to 10.
+
+===============  ================================================================
+Windows          Target
+===============  ================================================================
+0x0000           global window, in fs_host_regs
+0x0400 - 0x1BFF  the core register port (``reg_req`` and ``reg_rsp``)
+0x1C00 - 0x3FFF  unit slave ports, ``cfg_wr[w]`` and ``cfg_rd[w]`` with w = addr[15:10]
+0x4000           host bridge window, in fs_host_regs
+0x4400 - 0xFFFF  unmapped, reads return 0 and writes are dropped
+===============  ================================================================
+
+A core access holds ``reg_req_valid`` until the core accepts it and then
+waits for ``reg_rsp_valid``. The core does not accept a request while it is
+in reset, so an access during a core reset completes after the reset ends.
+A unit access raises one strobe for one cycle and takes ``cfg_rdata[w]`` in
+the following cycle. ``cfg_addr`` and ``cfg_wdata`` are shared by all units.
+
+Global window
+-------------
+
+======  ========  ====  ==========================================================
+Offset  Name      Type  Contents
+======  ========  ====  ==========================================================
+0x00    IDENTITY  RO    0x46535031
+0x04    VERSION   RO    0x00010000
+0x08    STATUS    RO    [0] PLL locked, [14:8] reset sequence running per domain,
+                        [17:16] core epoch, [19:18] memory epoch, [27:24] rx_down
+0x0C    RESET     W1    write 1 to bit d to reset domain d (0 core, 1 memory,
+                        2 usb, 3 to 6 receive ports 0 to 3), reads [6:0] as
+                        sequence running per domain
+0x10    EPOCH     RO    [1:0] core epoch, [9:8] memory epoch
+0x14    SCRATCH   RW    free for the host
+======  ========  ====  ==========================================================
+
+Bits not listed read as zero. The whole window is cleared only by the
+power-on reset, so a core reset leaves it and the reset command logic intact.
+
+Host bridge window
+------------------
+
+The window at 0x4000 holds the bridge counters at the standard counter
+offsets. Reading the low word of a counter latches its bits 47 to 32 for the
+read of the high word.
+
+======  ===============================================================
+Offset  Counter
+======  ===============================================================
+0x100   bytes received from the host
+0x108   commands received
+0x110   bytes dropped as unknown opcodes
+0x118   core cycles in which a reply byte waited for queue room
+======  ===============================================================
+
+USB domain reset
+----------------
+
+A reset of the USB domain empties both byte queues. While the sequence runs,
+the command side drops any command it has partly received and any reply it
+has not sent, so a write to the reset register that resets the USB domain
+may not be acknowledged. The host waits at least 10 µs after that write,
+discards any bytes it receives and continues with a read of the identity
+register. The chip's own buffers are not cleared by the reset.
