@@ -61,10 +61,10 @@ Wrappers
 Every SRAM, clock gate, clock divider and synchronizer is a wrapper with the
 same module name and ports on both sides. The side is chosen by file list:
 ``rtl/wrap/asic`` for lint and simulation of the core, ``rtl/wrap/fpga`` for
-synthesis. The file ``ecp5_cells.sv`` in the FPGA side declares the ECP5
-cells that the FPGA sides and the prototype instantiate, with their
-parameters, and is read by synthesis only. Simulation of an FPGA side uses
-the behavioural cell models of the testbench tree instead.
+synthesis. Synthesis declares the ECP5 cells that the FPGA sides and the
+prototype instantiate, with their parameters, from the installed Yosys cell
+library at build time. Simulation of an FPGA side uses the behavioural cell
+models of the testbench tree instead.
 
 =============  =============================  ======================================================
 Wrapper        ASIC side                      FPGA side

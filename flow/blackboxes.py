@@ -22,7 +22,7 @@ for path in library_files:
         header = re.sub(r"\(\*.*?\*\)", "", header, flags=re.S)
         kept = [statement.strip() + ";" for statement in body.split(";")
                 if re.match(r"\s*(parameter|input|output|inout)\b", statement)]
-        declarations[name] = f"module {name}{header};\n" + "".join(f"  {s}\n" for s in kept) + "endmodule\n"
+        declarations[name] = f"(* blackbox *)\nmodule {name}{header};\n" + "".join(f"  {s}\n" for s in kept) + "endmodule\n"
 
 used = set()
 for pattern in sources:

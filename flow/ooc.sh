@@ -15,7 +15,7 @@ run_unit() {
     echo "FREQUENCY NET \"${pair%%:*}\" ${pair##*:} MHZ;" >> "$out/clocks.lpf"
   done
   yosys -q -l "$out/yosys.log" -p "
-    read_slang --empty-blackboxes $root/ecp5_blackboxes.sv ${files[*]} --top $unit
+    read_slang $root/ecp5_blackboxes.sv ${files[*]} --top $unit
     synth_ecp5 -top $unit -nowidelut -json $out/$unit.json
     tee -q -o $out/stat.txt stat
   " > /dev/null 2>&1 || { echo "$unit: synthesis failed"; return 1; }

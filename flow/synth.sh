@@ -13,7 +13,7 @@ python3 flow/blackboxes.py "$out/ecp5_blackboxes.sv" 'rtl/proto/*.sv' 'rtl/wrap/
 } > "$out/files.f"
 
 yosys -l "$out/yosys.log" -p "
-  read_slang --empty-blackboxes $out/ecp5_blackboxes.sv -f $out/files.f --top fs_top
+  read_slang $out/ecp5_blackboxes.sv -f $out/files.f --top fs_top
   hierarchy -check -top fs_top
   synth_ecp5 -top fs_top -nowidelut -json $out/fs_top.json
   tee -o $out/stat.txt stat

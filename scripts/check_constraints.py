@@ -4,6 +4,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 LPF = "constraints/fs_top.lpf"
@@ -92,10 +93,17 @@ for clock, mhz in CLOCKS.items():
     if frequency.get(clock) != mhz:
         problems.append(f"{clock}: FREQUENCY {frequency.get(clock)} MHz, the clock plan gives {mhz}")
 
-# the committed lpf is what the pin plan generator writes
-generated = subprocess.run([sys.executable, "scripts/pinplan.py", "--check"], capture_output=True, text=True)
-if generated.returncode != 0:
-    problems.append("pin plan generator: " + (generated.stdout + generated.stderr).strip()[-400:])
+# the committed lpf and pin table are what the pin plan generator writes
+with tempfile.TemporaryDirectory() as scratch:
+    lpf_copy, rst_copy = os.path.join(scratch, "fs_top.lpf"), os.path.join(scratch, "pins.rst")
+    generated = subprocess.run([sys.executable, "scripts/pinplan.py", "--lpf", lpf_copy, "--rst", rst_copy],
+                               capture_output=True, text=True)
+    if generated.returncode != 0:
+        problems.append("pin plan generator: " + (generated.stdout + generated.stderr).strip()[-400:])
+    else:
+        for fresh, committed in ((lpf_copy, LPF), (rst_copy, "doc/pins.rst")):
+            if open(fresh).read() != open(committed).read():
+                problems.append(f"{committed} differs from what scripts/pinplan.py writes")
 
 for problem in problems:
     print("constraints:", problem)
