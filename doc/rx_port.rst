@@ -8,7 +8,7 @@ the idle RGMII transmit side (``fs_rgmii_tx``), the port counters and the
 port's register window. The MAC and the bridge write side run on the port's
 own receive clock (rx_clk, the PHY's RXC). The bridge read side, the counters
 and the registers run on core_clk. Frames leave the port on the received frame
-interface described in the data formats document.
+interface (Data formats and internal interfaces, "Received frame").
 
 Ports
 -----
@@ -27,7 +27,8 @@ mdc, mdio_out, mdio_oe   out  ``-``       held low, MDIO released
 core_clk                 in   ``-``       50 MHz core clock
 mem_clk                  in   ``-``       125 MHz transmit data clock
 tx_clk90                 in   ``-``       125 MHz, 90 degrees after mem_clk
-por_n                    in   async       power-on reset (board reset or PLL loss of lock)
+por_n                    in   async       power-on reset (board reset or PLL loss of lock),
+                                          not a copy released in rx_clk
 rx_rst_n                 in   async       receive domain reset from the reset controller
 quiesce                  in   async       stop request ahead of a commanded port reset
 core_rst_n               in   core_clk    core domain reset, released synchronously
@@ -179,7 +180,9 @@ port declared up    5,000 cycles    100 µs of toggle edges after the loss
 ==================  ==============  =====================================
 
 ``rx_down`` is a level at core_clk. The reset controller holds the port's
-receive domain reset while it is high. After power-on the port starts up, and
+receive domain reset while it is high. The port's ``por_n`` must not be a copy
+released in rx_clk, because the core_clk side of the monitor has to leave
+reset while RXC is absent. After power-on the port starts up, and
 ``rx_down`` rises 2 µs later if rx_clk is absent. The port returns about
 100.1 µs after its clock does, and the MAC then waits for an idle line.
 Neither the core nor the bridge read side is reset.
@@ -292,7 +295,9 @@ The unit testbench (``tb/unit/rx_port``) runs the port in Verilator against the
 PHY model at +100 ppm with 50 ppm of drift and a core-side reader with random
 back-pressure. It compares every delivered frame byte for byte with the frames
 sent, and checks every counter after each case. It prints ``N passed, N
-failed`` and exits nonzero on a failure or a time-out.
+failed`` and exits nonzero on a failure or a time-out. ``tb/unit/rx_port/run.sh``
+runs it together with the four-state run below, and ``run.sh --mutants`` runs
+the planted faults.
 
 ==============================  ==============================================================
 Case                            Expected
@@ -307,7 +312,8 @@ overflow, 64-byte frames        250 frames to a stalled reader, 200 to 204 are k
                                 rest counted as overflow
 clock loss, 10 µs and 500 µs    clock stopped in a frame with 5 frames committed and the
                                 reader stalled. Down within 2.5 µs, the 5 frames arrive,
-                                exactly one drop (clock loss), up again within 1 ms.
+                                exactly one drop (clock loss), up again within the
+                                specification's 1 ms.
 host reset                      quiesce and reset in a frame with 4 frames committed and the
                                 reader stalled, released while the frame is on the wire.
                                 One drop (reset), the 4 frames and the next ones arrive.
@@ -323,6 +329,10 @@ checks that the testbench fails on each: committed pointers cleared by the
 port reset, the clock monitor reset with the port, an idle taken from the reset
 value, a maximum length one byte short, an output buffer credit one word too
 large and a commit point one word off.
+
+A second testbench (``tb_rx_port_x``) runs the port in Icarus with four-state
+values and fails if rx_valid, rx_down, cfg_rdata or any transmit output is
+unknown in any core_clk cycle after the resets end.
 
 The coherence of the high counter word across a carry out of bit 31 is not
 exercised, because no case runs long enough to reach it.

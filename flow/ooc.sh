@@ -3,19 +3,25 @@ set -uo pipefail
 BUILD=${BUILD:-build}
 root=$BUILD/ooc
 mkdir -p "$root"
-python3 flow/blackboxes.py "$root/ecp5_blackboxes.sv" 'rtl/proto/*.sv' 'rtl/wrap/fpga/*.sv'
 files=(rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v fs_pkg.sv) rtl/wrap/fpga/*.sv rtl/proto/*.sv)
 
 run_unit() {
   local unit=$1; shift
   local out=$root/$unit
+  local models=()
   mkdir -p "$out"
   : > "$out/clocks.lpf"
   for pair in "$@"; do
-    echo "FREQUENCY NET \"${pair%%:*}\" ${pair##*:} MHZ;" >> "$out/clocks.lpf"
+    case $pair in
+      # pad-bound i/o cells become their simulation models, so the unit can stand without pads
+      sim:*) for cell in $(echo "${pair#sim:}" | tr , ' '); do models+=("tb/sim/$cell.sv"); done ;;
+      *) echo "FREQUENCY NET \"${pair%%:*}\" ${pair##*:} MHZ;" >> "$out/clocks.lpf" ;;
+    esac
   done
+  local exclude=$(basename -a "${models[@]}" 2>/dev/null | sed 's/\.sv$//' | paste -sd, -)
+  python3 flow/blackboxes.py "$out/ecp5_blackboxes.sv" 'rtl/proto/*.sv' 'rtl/wrap/fpga/*.sv' "--exclude=$exclude" > /dev/null
   yosys -q -l "$out/yosys.log" -p "
-    read_slang $root/ecp5_blackboxes.sv ${files[*]} --top $unit
+    read_slang $out/ecp5_blackboxes.sv ${models[*]} ${files[*]} --top $unit
     synth_ecp5 -top $unit -nowidelut -json $out/$unit.json
     tee -q -o $out/stat.txt stat
   " > /dev/null 2>&1 || { echo "$unit: synthesis failed"; return 1; }

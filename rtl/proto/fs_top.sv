@@ -100,7 +100,7 @@ module fs_top
       .rgmii_tx_ctl(rgmii_tx_ctl[port]),
       .mdc(port_mdc[port]), .mdio_out(port_mdio_out[port]), .mdio_oe(port_mdio_oe[port]),
       .core_clk, .mem_clk, .tx_clk90,
-      .por_n(rx_por_n[port]), .rx_rst_n(rx_rst_n[port]), .quiesce(rx_quiesce[port]),
+      .por_n, .rx_rst_n(rx_rst_n[port]), .quiesce(rx_quiesce[port]),
       .core_rst_n,
       .rx_valid(rx_valid[port]), .rx_ready(rx_ready[port]), .rx_data(rx_data[port]),
       .rx_first(rx_first[port]), .rx_last(rx_last[port]), .rx_count(rx_count[port]),

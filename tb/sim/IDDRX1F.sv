@@ -1,0 +1,28 @@
+// behavioural model for simulation only
+module IDDRX1F (
+  input  wire D,
+  input  wire SCLK,
+  input  wire RST,
+  output reg  Q0,
+  output reg  Q1
+);
+
+  reg rise_sample;
+  reg fall_sample;
+
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin
+      rise_sample <= 1'b0;
+      Q0          <= 1'b0;
+      Q1          <= 1'b0;
+    end else begin
+      Q0          <= rise_sample;
+      Q1          <= fall_sample;
+      rise_sample <= D;
+    end
+
+  always @(negedge SCLK or posedge RST)
+    if (RST) fall_sample <= 1'b0;
+    else     fall_sample <= D;
+
+endmodule

@@ -1,0 +1,29 @@
+// behavioural model for simulation only
+module ODDRX1F (
+  input  wire D0,
+  input  wire D1,
+  input  wire SCLK,
+  input  wire RST,
+  output wire Q
+);
+
+  reg first_half;
+  reg second_in;
+  reg second_half;
+
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin
+      first_half <= 1'b0;
+      second_in  <= 1'b0;
+    end else begin
+      first_half <= D0;
+      second_in  <= D1;
+    end
+
+  always @(negedge SCLK or posedge RST)
+    if (RST) second_half <= 1'b0;
+    else     second_half <= second_in;
+
+  assign Q = SCLK ? first_half : second_half;
+
+endmodule
