@@ -55,7 +55,8 @@ module fs_top
   // clocks
   logic core_clk, mem_clk, tx_clk90, sdram_clk, pll_locked;
 
-  fs_pll u_pll (
+  // sdram clock lags mem_clk by half a period, see the sdram interface budget
+  fs_pll #(.SDRAM_DELAY_PS(4000)) u_pll (
     .clk25, .core_clk, .mem_clk, .tx_clk90, .sdram_clk, .locked(pll_locked)
   );
 

@@ -1,0 +1,400 @@
+Memory fabric and SDRAM controllers
+===================================
+
+The memory fabric (``fs_mem_fabric``) carries page writes, ring entries and
+reads between core_clk and the two SDR SDRAM controllers (``fs_sdram_ctrl``)
+at mem_clk. Each controller drives one 8M × 32 SDRAM through its own I/O
+cells (``fs_sdram_io``), which the prototype top level instantiates next to
+the pins. The core-side ports, the interleave between the controllers and the
+address mapping inside a controller are those of *Data formats and internal
+interfaces*, sections "Memory fabric ports" and "Memory map".
+
+Fabric
+------
+
+A write command is routed to controller ``addr[9] ^ addr[12]`` and its four
+beats follow it into the same queue. A read command is routed the same way
+into the queue of its port and controller. Every crossing is a
+``fs_async_fifo``.
+
+=============================  =========  =====  =====  ================================
+Queue                          Direction  Width  Depth  Entry
+=============================  =========  =====  =====  ================================
+write, per controller          to memory  145    16     a head (block, tag, epoch), then
+                                                        four beats (byte enables, data)
+read command, per controller   to memory  19     4      controller-local block address
+and port
+read data, per controller and  to core    32     32     SDRAM words in address order
+port
+acknowledgement, per           to core    11     4      epoch and tag
+controller
+=============================  =========  =====  =====  ================================
+
+A write takes five core cycles on the core side, one for the command and one
+for each beat. The head entry carries the controller-local block address
+``{addr[25:10], addr[8:6]}``. The memory side drops a partial block, which
+shows as a head arriving before the fourth beat or as beats with no head.
+
+Reads of one port are returned in command order although the two controllers
+finish them independently. The core side keeps, per port, the controller of
+each accepted command in an order queue of four entries and takes words only
+from the read-data queue that the oldest command is waiting for. A port may
+have two blocks outstanding in each controller. This credit guarantees room
+in the read-data queue, so a controller never waits on it and its burst is
+never cut. The core side gathers four words into each 128-bit beat, so a port
+delivers at most one beat every four core cycles (1.6 Gb/s).
+
+The two acknowledgement queues are taken in turn. An acknowledgement is
+pushed only after the last word of the write has left the I/O cell, so an
+acknowledged block is in the SDRAM.
+
+Ports beyond the core interface
+-------------------------------
+
+==================  ===  ====================================================
+Signal              Dir  Meaning
+==================  ===  ====================================================
+core_por_n          in   power-on reset at core_clk, clears ``mem_epoch``
+mem_rst_n           in   memory-domain reset, released at mem_clk
+quiesce             in   from the reset controller, synchronized here
+cfg_wr[2:0],        in   register windows 0x3000 (fabric), 0x3400 (A) and
+cfg_rd[2:0]              0x3800 (B), one strobe pair each
+cfg_rdata[3]        out  read data of each window
+sd_cmd[1:0][3:0]    out  {cs_n, ras_n, cas_n, we_n} to the I/O cells
+sd_ba, sd_a         out  bank and address to the I/O cells
+sd_dq_o, sd_dq_oe   out  write data and its enable
+sd_dqm              out  byte masks, high is masked
+sd_dq_i             in   read data from the I/O input registers
+==================  ===  ====================================================
+
+Resets and epochs
+-----------------
+
+``mem_rst_n`` is synchronized into core_clk by a synchronizer that only the
+power-on reset clears. ``mem_epoch`` counts each assertion it sees. While the
+synchronized reset is low every core-side ready is low, no acknowledgement or
+read beat is returned, and the order queues and credits restart. The
+crossing queues empty on both sides while either side is in reset.
+
+A commanded memory reset raises ``quiesce`` first. The controllers then take
+no new access into their slots, finish the accesses already there and keep
+refreshing. Status bit 2 shows a controller that is quiesced and idle. The
+drain takes at most about 100 memory cycles (a refresh under way, two
+accesses with bank conflicts and the last acknowledgement), so ``quiesce``
+must be held for at least 1 µs (50 core cycles) before the reset asserts.
+When the reset then asserts, every write that the fabric accepted has either
+been written whole or not started. Its acknowledgement may still be lost, so
+the writer learns of the reset from ``mem_epoch`` and writes again everything
+not acknowledged. ``wr_ack_abort`` is always 0 for this reason. A power-on reset
+or loss of lock asserts without quiesce and can cut a burst, leaving a block
+partly written until the writer writes it again.
+
+Reads in flight at a memory reset return nothing, and their readers issue
+them again when ``mem_epoch`` changes. Reads that a controller took before a
+core reset are performed but return no data, so a stale word is never taken
+as the answer to a later command. A write command whose beats are still
+being sent when the memory reset asserts stays in step on the core side. Its
+remaining beats are accepted after the reset and dropped by the memory side.
+Acknowledgements of writes from an older core epoch are returned unchanged.
+
+The I/O-cell registers have no reset. They copy the controller's command
+register, which falls back to NOP with the data bus released and the bytes
+masked as soon as its reset asserts, so an asynchronous reset never changes a
+pin between two clock edges.
+
+Controller
+----------
+
+Every access moves one 64-byte block, which is 16 words of one row in one
+bank. The mode register sets burst length 8, sequential bursts and CAS
+latency 3 (value 0x033), and a block is two READ or two WRITE commands eight
+cycles apart, at column ``{col[8:4], 0, 000}`` and ``{col[8:4], 1, 000}``.
+Two bursts of eight were chosen over a full-page burst with burst terminate
+because each burst then ends by itself and no BURST TERMINATE has to be timed
+against the data. No command uses auto precharge. Rows stay open until a different
+row of the same bank or a refresh needs the bank.
+
+Accesses are taken in the order writes, consumer reads, host reads. One is
+held in a candidate register and moves into slot 1 when slot 1 is empty.
+Slot 1 moves into slot 0, which owns the data bus, in the cycle after slot 0
+retires, which the bus spacing hides. Slot 0 issues its column commands as
+soon as its row is open and the bus allows. A slot whose row is not open
+issues PRECHARGE and ACTIVATE for its bank. Slot 1 prepares its bank while
+slot 0 waits for the bus between its two bursts or after them, unless both
+use the same bank, so row activation of the next access overlaps the current
+transfer. When slot 1 enters behind slot 0 in the same bank it takes the row
+that slot 0 leaves open. One command is issued per cycle, and the column
+command of slot 0 never waits for a PRECHARGE or ACTIVATE.
+
+Timing
+~~~~~~
+
+The part figures below are assumed, for a generic 8M × 32 SDR SDRAM of the
+6 ns speed grade, and must be checked against the data sheet of the fitted
+part.
+
+==========  ====================  ======  ======================================
+Parameter   Assumed figure        Cycles  Rule in the controller
+==========  ====================  ======  ======================================
+CL          3 at 125 MHz          3       read data 3 edges after READ
+tRCD        18 ns                 3       ACTIVATE to READ or WRITE
+tRP         18 ns                 3       PRECHARGE to ACTIVATE or REFRESH
+tRAS        42 ns                 6       ACTIVATE to PRECHARGE
+tRC         60 ns                 9       follows from tRAS + tRP
+tRRD        12 ns                 2       ACTIVATE to ACTIVATE, any banks
+tWR         12 ns                 2       last write word to PRECHARGE
+tRFC        66 ns                 9       REFRESH to any command
+tMRD        2 clocks              2       mode register set to any command
+refresh     4,096 rows in 64 ms   1,875   one REFRESH every 15.0 µs
+==========  ====================  ======  ======================================
+
+================  ==============================================
+Column commands   Smallest spacing in cycles
+================  ==============================================
+READ to READ      8
+WRITE to WRITE    8
+WRITE to READ     8
+READ to WRITE     12 (CL + 8 + 1 for bus turnaround)
+READ to PRE       8, so the burst is never cut
+================  ==============================================
+
+Command rate
+~~~~~~~~~~~~
+
+A block holds the data bus for 16 cycles. Back-to-back blocks in different
+banks therefore take 16 cycles each, because the next bank is activated
+during the transfer. A block in the same bank as the one before but in
+another row waits for write recovery, tRP and tRCD, and starts 7 cycles
+late. A write after a read loses 4 cycles to turnaround. With random banks
+(a quarter of the pairs conflict) and one read in five, an access costs
+about 18.4 cycles. The budget's command-rate case needs one short access per
+28 memory cycles per controller. The testbench saturates one controller with
+that mix and measures 20.7 cycles per access, including the refreshes of its
+shortened refresh interval, which gives a margin of 1.35.
+
+Refresh and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timer marks a refresh due every 1,875 cycles, so 4,096 refreshes take
+61.44 ms. Up to three due refreshes are owed, so one that waits behind
+traffic is never lost. An owed refresh stops new accesses from entering the
+slots, waits for both slots to empty, precharges all banks when any is open
+and issues REFRESH. It waits at most about 40 cycles.
+
+After power-on and after every controller reset the controller waits 12,500
+cycles (100 µs) with NOP, precharges all banks, issues eight auto refreshes,
+sets the mode register and starts the refresh timer. The eight refreshes
+make up for 120 µs without refresh, more than the wait, so a controller reset
+costs no refresh margin and the SDRAM contents survive it. The SDRAM keeps
+its own refresh row counter across the reset.
+
+Registers
+---------
+
+The counters are 48 bits and follow the low-then-high rule of the register
+bus. They count at mem_clk. Every few core cycles the core side toggles a
+request, the memory side copies all counters into a shadow and toggles an
+acknowledgement back, and the core side then copies the shadow, which stays
+still until the next request. A read therefore returns a coherent value at
+most about 0.3 µs old. The shadow bits are quasi-static at the crossing and
+their routed delay must be bounded below one core_clk period. A controller's
+counters clear with its memory-domain reset.
+
+Controller window (0x3400 for A, 0x3800 for B):
+
+======  ==========  ===========================================================
+Offset  Name        Meaning
+======  ==========  ===========================================================
+0x000   status      bit 0 initialized, bit 1 taking accesses, bit 2 quiesced
+                    and idle
+0x004   config      [31:28] CAS latency, [27:16] refresh interval / 16,
+                    [15:0] initial wait / 16
+0x100   bytes       64 per block moved
+0x108   frames      blocks moved
+0x110   drops       partial blocks discarded
+0x118   stalls      cycles with an access in slot 0 and no command issued
+0x120   busy        cycles with the data bus in use
+0x128   refreshes   REFRESH commands
+0x130   row hits    accesses that found their row open
+0x138   row misses  accesses that needed PRECHARGE or ACTIVATE
+======  ==========  ===========================================================
+
+Fabric window (0x3000), counted at core_clk and cleared by the core reset:
+
+======  ==========  ===========================================================
+Offset  Name        Meaning
+======  ==========  ===========================================================
+0x000   status      bit 0 memory domain up, bits 2:1 ``mem_epoch``
+0x100   bytes       64 per write or read command accepted
+0x108   frames      write and read commands accepted
+0x110   drops       writes not acknowledged when a memory reset asserted
+0x118   stalls      cycles in which a command or beat waited for ready
+======  ==========  ===========================================================
+
+I/O cells and interface timing
+------------------------------
+
+Command, address, byte masks and write data leave through output registers
+in the PIO, and read data enters through the PIO input registers, all on
+mem_clk. The registers carry ``syn_useioff``, and nextpnr reports each of them
+as an IOLOGIC component. The data output enable is one fabric register that
+drives the tristate control of all 32 DQ pads, because a single register
+cannot sit in 32 PIOs and yosys merges identical ones. Its timing is not
+critical, since the bus is idle for a cycle at every turnaround. The SDRAM
+CLK is forwarded by an ODDRX1F (D0 = 1, D1 = 0) clocked by sdram_clk, so the
+pin follows sdram_clk through the same kind of output path as the data.
+
+sdram_clk lags mem_clk by 180° (4 ns). With the 500 MHz VCO this is two VCO
+cycles of coarse phase on CLKOS3.
+
+The figures below are assumed and must be checked against the data sheets.
+
+=========================================  ===============
+Figure                                     Assumed value
+=========================================  ===============
+FPGA output register to pad, tCO           2.5 to 4.5 ns
+skew between CLK and data outputs          0.5 ns
+FPGA input register setup, tSU             0.5 ns
+FPGA input register hold, tH               1.5 ns
+board trace, each way, clock and data      0.5 ns, matched
+SDRAM input setup, tIS                     1.5 ns
+SDRAM input hold, tIH                      0.8 ns
+SDRAM access time from CLK, tAC (CL 3)     5.4 ns
+SDRAM output hold, tOH                     2.5 ns
+=========================================  ===============
+
+Commands and write data are launched at mem_clk edge k and captured at the
+SDRAM by CLK edge k, which reaches the pin 4 ns plus the clock path's tCO
+later. Clock and data share the output path and the trace length, so only
+their skew counts.
+
+============  =====================================  =======  ======
+Path          Derivation                             Slack    Margin
+============  =====================================  =======  ======
+write setup   4 − 0.5 skew                           3.5 ns   2.0 ns
+write hold    8 − 4 − 0.5 skew                       3.5 ns   2.7 ns
+============  =====================================  =======  ======
+
+Were the clock and data output delays independent over the whole tCO range,
+the write setup and hold would still keep 0.5 ns and 1.2 ns.
+
+A READ captured at SDRAM edge S returns its first word valid from
+S + 16 + tAC to S + 24 + tOH, plus 0.5 ns of trace. S lies 4 ns plus tCO plus
+0.5 ns of trace after the launching mem_clk edge k, so the word is valid at
+the FPGA pin from k + 22.4 ns + tCO to k + 27.5 ns + tCO. The input register
+captures it at edge k + 4 (32 ns).
+
+============  =================================================  ======
+Path          Derivation                                         Margin
+============  =================================================  ======
+read setup    32 − 0.5 tSU − (22.4 + 4.5 tCO max + 4 phase)      0.6 ns
+read hold     (27.5 + 2.5 tCO min + 4 phase) − 32 − 1.5 tH       0.5 ns
+============  =================================================  ======
+
+The read window is the tightest path of the interface. The read data reach
+the controller ``CL + 1`` cycles after the READ leaves its command register
+(the parameter ``RD_DELAY``), and a later capture edge can be chosen by that
+parameter if the fitted part needs it. In simulation the SDRAM model adds the
+clock output delay and the trace round trip (4.5 ns nominal) to its read data
+and the testbench passes with 3.5 ns and 5.5 ns as well, which shows the
+capture edge inside the window. It fails at 7.5 ns.
+
+Verification
+------------
+
+The unit testbench (``tb/unit/mem``) runs the fabric, both controllers and
+their I/O cells against two instances of the SDRAM model, with core_clk
+slightly off 50 MHz so that the clock phases drift. It scales the refresh
+interval to 120 cycles and the initial wait to 400 cycles, and the model's
+refresh window to 4,096 intervals of 120 cycles with the same 64/61.44
+ratio, so that every row must be refreshed several times during the run.
+
+The SDRAM model (``tb/models/fs_sdram_model.sv``) decodes commands at its
+CLK pin and checks tRCD, tRP, tRAS, tRC, tRRD, tWR, tRFC, tMRD, the power-up
+wait, the initialization order, the refresh interval of every row, input
+setup and hold, commands to a bank in the wrong state, a PRECHARGE that cuts
+a burst and write data that collides with read data. It applies DQM on writes
+and returns read data CL edges after READ, masked by DQM two edges before.
+Every violation prints an error and is counted. The testbench reads memory
+through ``read_local`` and ``read_global`` and can write a dump of every word
+written.
+
+==========================================  =====================================
+Test                                        Check
+==========================================  =====================================
+random masked writes and reads, both        every read beat and, at the end,
+controllers and ports, an access in the     every written byte in the models
+first cycle after power-on                  against a reference memory
+acknowledgement                             tag and epoch as issued, block
+                                            already in memory
+back-pressure, writes and reads back to     fabric counts stalled cycles, data
+back                                        stays correct
+command rate, one controller saturated      at most 23.3 cycles per access
+with 80 % writes in random banks            (28 with a margin of 1.2)
+refresh under load                          refreshes run, no row older than
+                                            the window, no timing violation
+memory reset mid-traffic with quiesce,      ``mem_epoch`` rises by one, every
+an access in the first cycle after it       unacknowledged write whole or
+                                            absent, nothing accepted or
+                                            returned during the reset,
+                                            rewritten blocks correct
+core reset alone mid-traffic, an access     every orphaned write whole or
+in the first cycle after it                 absent, ``mem_epoch`` unchanged
+core reset with eight reads inside the      no read word returned for a
+controllers                                 command taken before the reset
+counters read low then high                 frames match the model's commands,
+                                            refreshes counted
+pins                                        no DQ contention, no model error
+==========================================  =====================================
+
+The run passes 26 checks with three seeds. Each of the following changes to
+a copy of the design made the testbench fail:
+
+=========================================  ====================================
+Change                                     Failing check
+=========================================  ====================================
+tRCD of 2 cycles                           SDRAM model errors
+read data taken one cycle early            data errors
+quiesce ignored                            partial block after the memory
+                                           reset, data errors
+refresh interval doubled                   SDRAM model refresh errors
+``mem_epoch`` never incremented            time-out, reported as a failure
+read words of a reset reader returned      data errors after the core reset
+model read delay of 7.5 ns                 data errors
+=========================================  ====================================
+
+Run it with ``tb/unit/mem/run.sh``. Build products go to ``build/mem/unit``.
+
+Implementation
+--------------
+
+Each unit was placed and routed alone with nextpnr out of context on the
+LFE5U-85F-8BG554 at a third above its clocks (167 MHz for mem_clk, 67 MHz for
+core_clk), seed 1 unless noted. The I/O cells were built in context with
+their pins in banks 2 and 3.
+
+=====================  =====  =====  ===  ======  ====================
+Unit                   LUT4   FF     EBR  LUTRAM  fmax (MHz), mem/core
+=====================  =====  =====  ===  ======  ====================
+fs_sdram_ctrl          1,504  1,579  1    8       171.5 / 188.2
+fs_mem_fabric with     5,205  4,337  2    180     139.6 / 128.3, seed 2
+both controllers                                  151.1 / 130.9
+=====================  =====  =====  ===  ======  ====================
+
+In the I/O-cell build nextpnr packed all 86 pin registers and the ODDRX1F
+into 55 IOLOGIC sites, and only the output enable register stayed in the
+fabric.
+
+The fabric meets 125 MHz but not the 167 MHz aim. Its worst paths run from
+the bank timer flags through the command choice into the bank bookkeeping of
+a controller, which the controller alone closes at 171 MHz. The LUT count is
+above the estimate of 1,500 per controller, mostly for the 145-bit write
+crossing queues in distributed RAM and the three copies of eight 48-bit
+counters.
+
+Limitations
+-----------
+
+The write path is fixed at five core cycles per block. Accesses are served in order
+within a controller, so a block behind a bank conflict waits even when a
+later block could go first.

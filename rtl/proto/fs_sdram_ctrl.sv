@@ -1,0 +1,736 @@
+module fs_sdram_ctrl #(
+  parameter int CL             = 3,
+  parameter int T_RCD          = 3,
+  parameter int T_RP           = 3,
+  parameter int T_RAS          = 6,
+  parameter int T_RRD          = 2,
+  parameter int T_WR           = 2,
+  parameter int T_RFC          = 9,
+  parameter int T_MRD          = 2,
+  parameter int REF_INTERVAL   = 1875,
+  parameter int INIT_WAIT      = 12500,
+  parameter int INIT_REFRESHES = 8,
+  parameter int RD_DELAY       = CL + 1
+) (
+  input  logic         mem_clk,
+  input  logic         mem_rst_n,
+  input  logic         quiesce,
+  input  logic         core_up,
+
+  // write blocks, head entry then four beats
+  input  logic         wq_valid,
+  output logic         wq_ready,
+  input  logic [144:0] wq_data,
+
+  // block reads, port 0 consumer, port 1 host
+  input  logic [1:0]   rq_valid,
+  output logic [1:0]   rq_ready,
+  input  logic [18:0]  rq_block [2],
+
+  output logic [1:0]   rd_word_valid,
+  output logic [31:0]  rd_word,
+
+  output logic         ack_valid,
+  output logic [10:0]  ack_data,
+
+  // to the i/o cells
+  output logic [3:0]   sd_cmd,
+  output logic [1:0]   sd_ba,
+  output logic [11:0]  sd_a,
+  output logic [31:0]  sd_dq_o,
+  output logic         sd_dq_oe,
+  output logic [3:0]   sd_dqm,
+  input  logic [31:0]  sd_dq_i,
+
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         cfg_wr,
+  input  logic         cfg_rd,
+  input  logic [9:2]   cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic [31:0]  cfg_rdata
+);
+
+  // {cs_n, ras_n, cas_n, we_n}
+  localparam logic [3:0] CMD_NOP = 4'b0111, CMD_PRE = 4'b0010, CMD_REF = 4'b0001, CMD_MRS = 4'b0000;
+
+  // burst length 8, sequential, programmed write bursts
+  localparam logic [11:0] MODE = 12'((CL << 4) | 3);
+
+  localparam int WAIT_W = $clog2(INIT_WAIT + REF_INTERVAL + 2);
+
+  // write buffer fill
+
+  logic [2:0]  fill_ptr, issue_ptr, free_ptr;
+  logic        have_head;
+  logic [1:0]  fill_beat, fill_lane;
+  logic [18:0] head_block [4];
+  logic [10:0] head_tag   [4];
+  logic        wq_head;
+  logic        buf_room;
+  logic        drop_event;
+
+  assign wq_head  = wq_data[144];
+  assign buf_room = (fill_ptr - free_ptr) != 3'd4;
+
+  always_comb begin
+    wq_ready = 1'b0;
+    if (wq_valid) begin
+      if (wq_head)        wq_ready = buf_room;
+      else if (!have_head) wq_ready = 1'b1;
+      else                wq_ready = fill_lane == 2'd3;
+    end
+  end
+
+  logic        wbuf_we;
+  logic [5:0]  wbuf_waddr;
+  logic [35:0] wbuf_wdata;
+  logic [5:0]  wbuf_raddr;
+  logic [35:0] wbuf_rdata;
+
+  assign wbuf_we    = wq_valid && !wq_head && have_head;
+  assign wbuf_waddr = {fill_ptr[1:0], fill_beat, fill_lane};
+  assign wbuf_wdata = {wq_data[128 + 4 * fill_lane +: 4], wq_data[32 * fill_lane +: 32]};
+
+  fs_sram_dp #(.WIDTH(36), .DEPTH(64)) u_wbuf (
+    .wr_clk (mem_clk), .wr_en (wbuf_we), .wr_addr (wbuf_waddr), .wr_data (wbuf_wdata),
+    .rd_clk (mem_clk), .rd_en (1'b1),    .rd_addr (wbuf_raddr), .rd_data (wbuf_rdata)
+  );
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      fill_ptr   <= '0;
+      have_head  <= 1'b0;
+      fill_beat  <= '0;
+      fill_lane  <= '0;
+      drop_event <= 1'b0;
+    end else begin
+      drop_event <= 1'b0;
+      if (wq_valid && wq_ready) begin
+        if (wq_head) begin
+          // a head before the fourth beat means the writer was reset, so the
+          // partial block is dropped and its buffer reused
+          drop_event <= have_head;
+          have_head  <= 1'b1;
+          fill_beat  <= '0;
+          fill_lane  <= '0;
+        end else if (!have_head) begin
+          drop_event <= 1'b1;
+        end
+      end
+      if (wbuf_we) begin
+        fill_lane <= fill_lane + 1'b1;
+        if (fill_lane == 2'd3) begin
+          fill_beat <= fill_beat + 1'b1;
+          if (fill_beat == 2'd3) begin
+            have_head <= 1'b0;
+            fill_ptr  <= fill_ptr + 1'b1;
+          end
+        end
+      end
+    end
+
+  always_ff @(posedge mem_clk)
+    if (wq_valid && wq_ready && wq_head) begin
+      head_block[fill_ptr[1:0]] <= wq_data[18:0];
+      head_tag[fill_ptr[1:0]]   <= wq_data[29:19];
+    end
+
+  // bank state and timers, each counter with a registered zero flag so that
+  // the command choice reads single bits
+
+  logic [3:0]  bank_open;
+  logic [11:0] bank_row [4];
+  logic [2:0]  rcd_cnt [4];
+  logic [3:0]  ras_cnt [4];
+  logic [2:0]  rp_cnt  [4];
+  logic [3:0]  pre_cnt [4];
+  logic [3:0]  rcd_zero, ras_zero, rp_zero, pre_zero;
+  logic [2:0]  rrd_cnt;
+  logic        rrd_zero;
+  logic [3:0]  col_rd_cnt, col_wr_cnt;
+  logic        col_rd_zero, col_wr_zero;
+  logic [3:0]  act_ok, pre_ok;
+
+  assign act_ok = rp_zero & {4{rrd_zero}};
+  assign pre_ok = ras_zero & pre_zero;
+
+  // access slots, slot 0 owns the data bus
+
+  typedef enum logic [1:0] {NEED_PRE, NEED_ACT, OPEN} prep_e;
+
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic        port;
+    logic [1:0]  bank;
+    logic [11:0] row;
+    logic [4:0]  col;
+    logic [1:0]  buffer;
+    logic        half;
+    logic        live;
+    prep_e       prep;
+  } slot_t;
+
+  slot_t slot0, slot1, cand, incoming;
+
+  logic        write_ready;
+  logic        take_write;
+  logic [1:0]  take_read;
+  logic        take;
+  logic [18:0] take_block;
+  logic        run_q;
+  logic        ref_pending;
+  logic [1:0]  ref_owed;
+  logic        quiesce_q;
+  logic        col_go, prep0_go, prep1_go, retire;
+  logic        enter, advance;
+
+  assign write_ready = issue_ptr != fill_ptr;
+
+  // candidate register, loaded from the queues while it is empty
+  always_comb begin
+    take_write = 1'b0;
+    take_read  = 2'b00;
+    if (!cand.valid) begin
+      if (write_ready)      take_write   = 1'b1;
+      else if (rq_valid[0]) take_read[0] = 1'b1;
+      else if (rq_valid[1]) take_read[1] = 1'b1;
+    end
+  end
+
+  assign take       = take_write || take_read != 2'b00;
+  assign rq_ready   = take_read;
+  assign take_block = take_write ? head_block[issue_ptr[1:0]] :
+                      take_read[0] ? rq_block[0] : rq_block[1];
+
+  // the candidate enters slot 1 only while slot 1 is empty, so the only
+  // access ahead of it is slot 0, and a newcomer to the bank of slot 0 sees
+  // the row that slot 0 leaves open. slot 1 moves up in the cycle after
+  // slot 0 retires, which the bus spacing hides, to keep the move off the
+  // command choice
+  assign enter   = cand.valid && !slot1.valid && run_q && !ref_pending && !quiesce_q;
+  assign advance = slot1.valid && !slot0.valid;
+
+  always_comb begin
+    incoming = cand;
+    if (slot0.valid && slot0.bank == cand.bank)
+      incoming.prep = slot0.row == cand.row ? OPEN : NEED_PRE;
+    else if (!bank_open[cand.bank])
+      incoming.prep = NEED_ACT;
+    else
+      incoming.prep = bank_row[cand.bank] == cand.row ? OPEN : NEED_PRE;
+  end
+
+  // command choice
+
+  // slot 0 prepares only while it is not open, and slot 1 only while slot 0
+  // is empty or open and waiting for the bus, so the three choices exclude
+  // each other without a priority chain
+  logic col_want, slot1_turn;
+  assign col_want   = slot0.valid && slot0.prep == OPEN && rcd_zero[slot0.bank] &&
+                      (slot0.write ? col_wr_zero : col_rd_zero);
+  assign slot1_turn = !slot0.valid ||
+                      (slot0.prep == OPEN && !(slot0.write ? col_wr_zero : col_rd_zero) &&
+                       slot1.bank != slot0.bank);
+
+  assign col_go   = run_q && col_want;
+  assign retire   = col_go && slot0.half;
+  assign prep0_go = run_q && slot0.valid &&
+                    (slot0.prep == NEED_PRE ? pre_ok[slot0.bank] :
+                     slot0.prep == NEED_ACT ? act_ok[slot0.bank] : 1'b0);
+  assign prep1_go = run_q && slot1_turn && slot1.valid &&
+                    (slot1.prep == NEED_PRE ? pre_ok[slot1.bank] :
+                     slot1.prep == NEED_ACT ? act_ok[slot1.bank] : 1'b0);
+
+  logic        prep_go, prep_pre;
+  logic [11:0] prep_row;
+  assign prep_go  = prep0_go || prep1_go;
+  assign prep_pre = (prep0_go && slot0.prep == NEED_PRE) || (prep1_go && slot1.prep == NEED_PRE);
+  assign prep_row = ({12{prep0_go}} & slot0.row) | ({12{prep1_go}} & slot1.row);
+
+  // initialization and refresh
+
+  typedef enum logic [2:0] {
+    S_WAIT, S_INIT_PRE, S_INIT_REF, S_INIT_MRS, S_RUN, S_REF_PRE, S_REF
+  } state_e;
+
+  state_e            state;
+  logic [WAIT_W-1:0] wait_cnt;
+  logic              wait_zero;
+  logic [3:0]        refs_left;
+  logic [WAIT_W-1:0] ref_timer;
+  logic              all_closed_ok;
+  logic              maint_pre_all, maint_ref, maint_mrs;
+  logic              refresh_done;
+
+  assign all_closed_ok = col_rd_zero && col_wr_zero && &pre_ok && &rp_zero;
+
+  assign maint_pre_all = (state == S_INIT_PRE && wait_zero) ||
+                         (state == S_REF_PRE && all_closed_ok && bank_open != 0);
+  assign maint_ref     = (state == S_INIT_REF || state == S_REF) && wait_zero;
+  assign maint_mrs     = state == S_INIT_MRS && wait_zero;
+  assign refresh_done  = state == S_REF && wait_zero;
+
+  logic [3:0]  next_cmd;
+  logic [1:0]  next_ba;
+  logic [11:0] next_a;
+
+  // the choices are exclusive, so the command is an and-or of them
+  logic [3:0] maint_cmd;
+  assign maint_cmd = maint_pre_all ? CMD_PRE : maint_ref ? CMD_REF : maint_mrs ? CMD_MRS : CMD_NOP;
+
+  always_comb begin
+    next_cmd = (col_go || prep_go) ? {1'b0, col_go, !col_go, col_go ? !slot0.write : !prep_pre} : maint_cmd;
+    next_ba  = ({2{col_go || prep0_go}} & slot0.bank) | ({2{prep1_go}} & slot1.bank);
+    next_a   = ({12{col_go}} & {3'b000, slot0.col, slot0.half, 3'b000}) |
+               ({12{prep_go && !prep_pre}} & prep_row) |
+               ({12{maint_pre_all}} & 12'h400) | ({12{maint_mrs}} & MODE);
+  end
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      state     <= S_WAIT;
+      wait_cnt  <= WAIT_W'(INIT_WAIT);
+      wait_zero <= 1'b0;
+      refs_left <= '0;
+      run_q     <= 1'b0;
+    end else begin
+      if (!wait_zero) begin
+        wait_cnt  <= wait_cnt - 1'b1;
+        wait_zero <= wait_cnt == 1;
+      end
+      case (state)
+        S_WAIT:
+          if (wait_zero) state <= S_INIT_PRE;
+        S_INIT_PRE:
+          if (wait_zero) begin
+            state     <= S_INIT_REF;
+            wait_cnt  <= WAIT_W'(T_RP - 1);
+            wait_zero <= 1'b0;
+            refs_left <= 4'(INIT_REFRESHES - 1);
+          end
+        S_INIT_REF:
+          if (wait_zero) begin
+            wait_cnt  <= WAIT_W'(T_RFC - 1);
+            wait_zero <= 1'b0;
+            if (refs_left == 0) state <= S_INIT_MRS;
+            else                refs_left <= refs_left - 1'b1;
+          end
+        S_INIT_MRS:
+          if (wait_zero) begin
+            state     <= S_RUN;
+            wait_cnt  <= WAIT_W'(T_MRD - 1);
+            wait_zero <= 1'b0;
+          end
+        S_RUN:
+          if (ref_pending && !slot0.valid && !slot1.valid && wait_zero) state <= S_REF_PRE;
+        S_REF_PRE:
+          if (all_closed_ok) begin
+            state     <= S_REF;
+            wait_cnt  <= bank_open != 0 ? WAIT_W'(T_RP - 1) : '0;
+            wait_zero <= bank_open == 0;
+          end
+        S_REF:
+          if (wait_zero) begin
+            state     <= S_RUN;
+            wait_cnt  <= WAIT_W'(T_RFC - 1);
+            wait_zero <= 1'b0;
+          end
+        default: state <= S_WAIT;
+      endcase
+
+      // accesses run in S_RUN once its wait is over, and stop in the cycle
+      // that leaves for a refresh
+      run_q <= state == S_RUN && !(ref_pending && !slot0.valid && !slot1.valid && wait_zero) &&
+               (wait_zero || wait_cnt == 1);
+    end
+
+  // refreshes owed, so that one held up behind traffic is never lost
+  logic ref_due;
+  assign ref_due     = ref_timer == 0 && state != S_INIT_MRS;
+  assign ref_pending = ref_owed != 0;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      ref_timer <= WAIT_W'(REF_INTERVAL - 1);
+      ref_owed  <= '0;
+    end else begin
+      if (state == S_INIT_MRS || ref_timer == 0) ref_timer <= WAIT_W'(REF_INTERVAL - 1);
+      else                                       ref_timer <= ref_timer - 1'b1;
+      if (state == S_INIT_MRS)
+        ref_owed <= '0;
+      else
+        case ({ref_due, refresh_done})
+          2'b10:   if (ref_owed != 2'd3) ref_owed <= ref_owed + 1'b1;
+          2'b01:   ref_owed <= ref_owed - 1'b1;
+          default: ;
+        endcase
+    end
+
+  // slots
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      cand      <= '0;
+      slot0     <= '0;
+      slot1     <= '0;
+      issue_ptr <= '0;
+      quiesce_q <= 1'b0;
+    end else begin
+      quiesce_q <= quiesce;
+      if (take_write) issue_ptr <= issue_ptr + 1'b1;
+
+      if (take) begin
+        cand.valid  <= 1'b1;
+        cand.write  <= take_write;
+        cand.port   <= take_read[1];
+        cand.bank   <= take_block[6:5] ^ take_block[8:7];
+        cand.row    <= take_block[18:7];
+        cand.col    <= take_block[4:0];
+        cand.buffer <= issue_ptr[1:0];
+        cand.half   <= 1'b0;
+        cand.live   <= core_up;
+        cand.prep   <= NEED_ACT;
+      end else if (enter) begin
+        cand.valid <= 1'b0;
+      end
+
+      if (col_go) slot0.half <= 1'b1;
+      if (prep0_go) slot0.prep <= slot0.prep == NEED_PRE ? NEED_ACT : OPEN;
+      if (prep1_go) slot1.prep <= slot1.prep == NEED_PRE ? NEED_ACT : OPEN;
+
+      if (advance) begin
+        slot0 <= slot1;
+        if (prep1_go) slot0.prep <= slot1.prep == NEED_PRE ? NEED_ACT : OPEN;
+      end else if (retire) begin
+        slot0.valid <= 1'b0;
+      end
+
+      if (enter)        slot1 <= incoming;
+      else if (advance) slot1.valid <= 1'b0;
+
+      // reads taken before a core reset return nothing, or their words
+      // would be taken as the answer to a later command
+      if (!core_up) begin
+        cand.live  <= 1'b0;
+        slot0.live <= 1'b0;
+        slot1.live <= 1'b0;
+      end
+    end
+
+  // bank bookkeeping, from the choice signals and per-slot bank decodes
+  // rather than the command code, which is deeper
+  logic [3:0] act_bank, pre_bank, rd_bank, wr_bank;
+  logic [3:0] slot0_at, slot1_at;
+
+  // each bank looks at its own timer flags, which is the choice above
+  // without the multiplexer by bank number
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      slot0_at[b] = slot0.valid && slot0.bank == 2'(b);
+      slot1_at[b] = slot1.valid && slot1.bank == 2'(b);
+      act_bank[b] = run_q && act_ok[b] &&
+                    ((slot0_at[b] && slot0.prep == NEED_ACT) ||
+                     (slot1_turn && slot1_at[b] && slot1.prep == NEED_ACT));
+      pre_bank[b] = (run_q && pre_ok[b] &&
+                     ((slot0_at[b] && slot0.prep == NEED_PRE) ||
+                      (slot1_turn && slot1_at[b] && slot1.prep == NEED_PRE))) || maint_pre_all;
+      wr_bank[b]  = col_go && slot0.write && slot0_at[b];
+      rd_bank[b]  = col_go && !slot0.write && slot0_at[b];
+    end
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      bank_open   <= '0;
+      rrd_cnt     <= '0;
+      rrd_zero    <= 1'b1;
+      col_rd_cnt  <= '0;
+      col_wr_cnt  <= '0;
+      col_rd_zero <= 1'b1;
+      col_wr_zero <= 1'b1;
+      rcd_zero    <= '1;
+      ras_zero    <= '1;
+      rp_zero     <= '1;
+      pre_zero    <= '1;
+      for (int b = 0; b < 4; b++) begin
+        bank_row[b] <= '0;
+        rcd_cnt[b]  <= '0;
+        ras_cnt[b]  <= '0;
+        rp_cnt[b]   <= '0;
+        pre_cnt[b]  <= '0;
+      end
+    end else begin
+      if (prep_go && !prep_pre) begin
+        rrd_cnt  <= 3'(T_RRD - 1);
+        rrd_zero <= T_RRD <= 1;
+      end else if (!rrd_zero) begin
+        rrd_cnt  <= rrd_cnt - 1'b1;
+        rrd_zero <= rrd_cnt == 1;
+      end
+
+      if (col_go) begin
+        col_rd_cnt  <= 4'd7;
+        col_rd_zero <= 1'b0;
+        col_wr_cnt  <= slot0.write ? 4'd7 : 4'(CL + 8);
+        col_wr_zero <= 1'b0;
+      end else begin
+        if (!col_rd_zero) begin
+          col_rd_cnt  <= col_rd_cnt - 1'b1;
+          col_rd_zero <= col_rd_cnt == 1;
+        end
+        if (!col_wr_zero) begin
+          col_wr_cnt  <= col_wr_cnt - 1'b1;
+          col_wr_zero <= col_wr_cnt == 1;
+        end
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        if (act_bank[b]) begin
+          bank_open[b] <= 1'b1;
+          bank_row[b]  <= prep_row;
+          rcd_cnt[b]   <= 3'(T_RCD - 1);
+          rcd_zero[b]  <= 1'b0;
+          ras_cnt[b]   <= 4'(T_RAS - 1);
+          ras_zero[b]  <= 1'b0;
+        end else begin
+          if (!rcd_zero[b]) begin
+            rcd_cnt[b]  <= rcd_cnt[b] - 1'b1;
+            rcd_zero[b] <= rcd_cnt[b] == 1;
+          end
+          if (!ras_zero[b]) begin
+            ras_cnt[b]  <= ras_cnt[b] - 1'b1;
+            ras_zero[b] <= ras_cnt[b] == 1;
+          end
+        end
+
+        // the refresh itself is held off by wait_cnt for tRFC
+        if (pre_bank[b]) begin
+          bank_open[b] <= 1'b0;
+          rp_cnt[b]    <= 3'(T_RP - 1);
+          rp_zero[b]   <= 1'b0;
+        end else if (!rp_zero[b]) begin
+          rp_cnt[b]  <= rp_cnt[b] - 1'b1;
+          rp_zero[b] <= rp_cnt[b] == 1;
+        end
+
+        // write recovery after the last word, and a read burst left whole
+        if (wr_bank[b] || rd_bank[b]) begin
+          pre_cnt[b]  <= wr_bank[b] ? 4'(7 + T_WR - 1) : 4'd7;
+          pre_zero[b] <= 1'b0;
+        end else if (!pre_zero[b]) begin
+          pre_cnt[b]  <= pre_cnt[b] - 1'b1;
+          pre_zero[b] <= pre_cnt[b] == 1;
+        end
+      end
+    end
+
+  // command register
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      sd_cmd <= CMD_NOP;
+      sd_ba  <= '0;
+      sd_a   <= '0;
+    end else begin
+      sd_cmd <= next_cmd;
+      sd_ba  <= next_ba;
+      sd_a   <= next_a;
+    end
+
+  // write data, aligned with the command register
+  logic       wr_go;
+  assign wr_go = col_go && slot0.write;
+
+  logic [3:0] wseq_left;
+  logic       wseq_active;
+  logic [3:0] wseq_word;
+  logic [1:0] wseq_buffer;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      wseq_left   <= '0;
+      wseq_active <= 1'b0;
+      wseq_word   <= '0;
+      wseq_buffer <= '0;
+    end else begin
+      wseq_active <= wr_go || wseq_left != 0;
+      if (wr_go) begin
+        wseq_left   <= 4'd7;
+        wseq_word   <= {slot0.half, 3'b001};
+        wseq_buffer <= slot0.buffer;
+      end else if (wseq_left != 0) begin
+        wseq_left <= wseq_left - 1'b1;
+        wseq_word <= wseq_word + 1'b1;
+      end
+    end
+
+  assign wbuf_raddr = wr_go ? {slot0.buffer, slot0.half, 3'b000} : {wseq_buffer, wseq_word};
+  assign sd_dq_o    = wbuf_rdata[31:0];
+  assign sd_dqm     = wseq_active ? ~wbuf_rdata[35:32] : 4'b0000;
+  assign sd_dq_oe   = wseq_active;
+
+  // acknowledge once the last word has left the i/o register
+  logic [3:0] ack_wait;
+  logic [1:0] ack_buffer;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      ack_wait   <= '0;
+      ack_valid  <= 1'b0;
+      ack_data   <= '0;
+      ack_buffer <= '0;
+      free_ptr   <= '0;
+    end else begin
+      ack_valid <= 1'b0;
+      if (wr_go && slot0.half) begin
+        ack_wait   <= 4'd9;
+        ack_buffer <= slot0.buffer;
+      end else if (ack_wait != 0) begin
+        ack_wait <= ack_wait - 1'b1;
+        if (ack_wait == 4'd1) begin
+          ack_valid <= 1'b1;
+          ack_data  <= head_tag[ack_buffer];
+          free_ptr  <= free_ptr + 1'b1;
+        end
+      end
+    end
+
+  // read data return
+  logic [RD_DELAY:0] rpipe_valid;
+  logic [RD_DELAY:0] rpipe_port;
+  logic [3:0]        rseq_left;
+  logic              rseq_port;
+  logic              rseq_live;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      rseq_left     <= '0;
+      rseq_port     <= 1'b0;
+      rseq_live     <= 1'b0;
+      rpipe_valid   <= '0;
+      rpipe_port    <= '0;
+      rd_word_valid <= '0;
+      rd_word       <= '0;
+    end else begin
+      if (col_go && !slot0.write) begin
+        rseq_left <= 4'd8;
+        rseq_port <= slot0.port;
+        rseq_live <= slot0.live && core_up;
+      end else if (rseq_left != 0) begin
+        rseq_left <= rseq_left - 1'b1;
+      end
+      if (!core_up) rseq_live <= 1'b0;
+      rpipe_valid <= {rpipe_valid[RD_DELAY-1:0], rseq_left != 0 && rseq_live && core_up};
+      if (!core_up) rpipe_valid <= '0;
+      rpipe_port  <= {rpipe_port[RD_DELAY-1:0], rseq_port};
+      rd_word_valid <= {rpipe_valid[RD_DELAY] && rpipe_port[RD_DELAY],
+                        rpipe_valid[RD_DELAY] && !rpipe_port[RD_DELAY]};
+      rd_word       <= sd_dq_i;
+    end
+
+  // counters
+  localparam int COUNTERS = 8;
+
+  logic [47:0]         count [COUNTERS];
+  logic [COUNTERS-1:0] count_inc, count_inc_q;
+  logic                waiting_q;
+
+  assign count_inc[0] = retire;
+  assign count_inc[1] = retire;
+  assign count_inc[2] = drop_event;
+  assign count_inc[3] = waiting_q && sd_cmd == CMD_NOP;
+  assign count_inc[4] = wseq_active || rseq_left != 0;
+  assign count_inc[5] = maint_ref;
+  assign count_inc[6] = enter && incoming.prep == OPEN;
+  assign count_inc[7] = enter && incoming.prep != OPEN;
+
+  // events are registered once before the adders, off the command path, and
+  // a stalled cycle is judged from the command register a cycle late
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      waiting_q   <= 1'b0;
+      count_inc_q <= '0;
+      for (int i = 0; i < COUNTERS; i++) count[i] <= '0;
+    end else begin
+      waiting_q   <= run_q && slot0.valid;
+      count_inc_q <= count_inc;
+      if (count_inc_q[0]) count[0] <= count[0] + 48'd64;
+      for (int i = 1; i < COUNTERS; i++)
+        if (count_inc_q[i]) count[i] <= count[i] + 1'b1;
+    end
+
+  // counter snapshot, handed to core_clk by a toggle handshake so that
+  // every copy taken on the core side is stable
+  logic [47:0] shadow [COUNTERS];
+  logic        snap_req_mem, snap_ack;
+  logic        snap_req_core, snap_ack_core;
+
+  fs_sync u_snap_req (.clk(mem_clk), .rst_n(mem_rst_n), .d(snap_req_core), .q(snap_req_mem));
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) snap_ack <= 1'b0;
+    else            snap_ack <= snap_req_mem;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n)
+      for (int i = 0; i < COUNTERS; i++) shadow[i] <= '0;
+    else if (snap_req_mem != snap_ack)
+      for (int i = 0; i < COUNTERS; i++) shadow[i] <= count[i];
+
+  logic [47:0] held [COUNTERS];
+  logic [15:0] high_hold;
+  logic [2:0]  status_core;
+  logic [2:0]  status_mem;
+
+  fs_sync u_snap_ack (.clk(core_clk), .rst_n(core_rst_n), .d(snap_ack), .q(snap_ack_core));
+
+  // the first round after a reset only primes the handshake, because a
+  // request from before the reset may still be on its way
+  logic primed;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      snap_req_core <= 1'b0;
+      primed        <= 1'b0;
+      for (int i = 0; i < COUNTERS; i++) held[i] <= '0;
+    end else if (snap_ack_core == snap_req_core) begin
+      if (primed)
+        for (int i = 0; i < COUNTERS; i++) held[i] <= shadow[i];
+      primed        <= 1'b1;
+      snap_req_core <= ~snap_req_core;
+    end
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) status_mem <= '0;
+    else            status_mem <= {quiesce_q && !slot0.valid && !slot1.valid && ack_wait == 0 &&
+                                   !wseq_active && rseq_left == 0,
+                                   run_q, state == S_RUN || state == S_REF_PRE || state == S_REF};
+
+  fs_sync #(.WIDTH(3)) u_status (.clk(core_clk), .rst_n(core_rst_n), .d(status_mem), .q(status_core));
+
+  // register window
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      cfg_rdata <= '0;
+      high_hold <= '0;
+    end else begin
+      cfg_rdata <= '0;
+      if (cfg_rd) begin
+        if (cfg_addr[9:8] == 2'b01 && cfg_addr[7:6] == 2'b00) begin
+          if (!cfg_addr[2]) begin
+            cfg_rdata <= held[cfg_addr[5:3]][31:0];
+            high_hold <= held[cfg_addr[5:3]][47:32];
+          end else begin
+            cfg_rdata <= {16'd0, high_hold};
+          end
+        end else if (cfg_addr == 8'h00) begin
+          cfg_rdata <= {29'd0, status_core};
+        end else if (cfg_addr == 8'h01) begin
+          cfg_rdata <= {4'(CL), 12'(REF_INTERVAL >> 4), 16'(INIT_WAIT >> 4)};
+        end
+      end
+    end
+
+  logic unused;
+  assign unused = ^{cfg_wr, cfg_wdata};
+
+endmodule
