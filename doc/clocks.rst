@@ -167,7 +167,7 @@ command for a domain whose sequence is running is ignored.
 
 #. Quiesce is raised for the domain. On seeing it, the domain stops RAM
    writes and SDRAM commands in that same cycle.
-#. The controller waits ``QUIESCE_CYCLES`` (16) core cycles.
+#. The controller waits ``QUIESCE_CYCLES`` (64) core cycles.
 #. The domain reset is asserted for ``RESET_CYCLES`` (16) core cycles. The
    epoch of the core or memory domain counts up by one as the reset asserts.
 #. Quiesce and the reset request are released together, and the reset is
@@ -176,8 +176,8 @@ command for a domain whose sequence is running is ignored.
 
 The quiesce level passes two synchronizer flops in the domain clock and one
 controller flop, at most 3 core cycles (60 ns) for the slowest domain clock,
-usb_clk. The 16-cycle wait (320 ns) covers that with a margin for an SDRAM
-command already under way to complete. The 16-cycle reset covers the two
+usb_clk. The 64-cycle wait (1.28 µs) covers that and lets the SDRAM
+controllers drain, which takes about 100 memory cycles (0.8 µs). The 16-cycle reset covers the two
 release flops of every domain with a margin.
 
 Power-on and loss of a receive clock assert the reset at once, without a

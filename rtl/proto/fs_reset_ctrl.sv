@@ -1,5 +1,5 @@
 module fs_reset_ctrl #(
-  parameter int QUIESCE_CYCLES = 16,
+  parameter int QUIESCE_CYCLES = 64,
   parameter int RESET_CYCLES   = 16
 ) (
   input  logic       core_clk,

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import concurrent.futures
+import functools
 import os
 import re
 import shutil
@@ -52,6 +53,7 @@ def cell_counts(netlist):
     return counts, widths
 
 
+@functools.lru_cache(maxsize=None)
 def cell_declarations():
     path = os.path.join(BUILD, "ecp5_blackboxes.sv")
     subprocess.run([sys.executable, os.path.join(ROOT, "flow", "blackboxes.py"), path,
@@ -239,6 +241,7 @@ def main():
         if shutil.which(tool) is None:
             print(f"FAIL: {tool} not found")
             return 1
+    cell_declarations()
     jobs = [(check_shape, s) for s in SHAPES] + [(check_keep, None), (check_fifo, None), (check_pnr, None)]
     jobs.append((check_ports, None))
     jobs.append((check_pinplan, None))
