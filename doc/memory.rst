@@ -98,9 +98,12 @@ remaining beats are accepted after the reset and dropped by the memory side.
 Acknowledgements of writes from an older core epoch are returned unchanged.
 
 The I/O-cell registers have no reset. They copy the controller's command
-register, which falls back to NOP with the data bus released and the bytes
-masked as soon as its reset asserts, so an asynchronous reset never changes a
-pin between two clock edges.
+register, which falls back to command inhibit (CS_N high) with the data bus
+released and the bytes masked as soon as its reset asserts, so an
+asynchronous reset never changes a pin between two clock edges. Idle cycles
+are command inhibit rather than NOP. With NOP the chip select of both
+controllers would be a constant, synthesis would merge the two registers into
+one, and a register that drives two pins cannot be placed in an I/O cell.
 
 Controller
 ----------

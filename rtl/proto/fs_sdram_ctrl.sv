@@ -52,7 +52,7 @@ module fs_sdram_ctrl #(
 );
 
   // {cs_n, ras_n, cas_n, we_n}
-  localparam logic [3:0] CMD_NOP = 4'b0111, CMD_PRE = 4'b0010, CMD_REF = 4'b0001, CMD_MRS = 4'b0000;
+  localparam logic [3:0] CMD_NOP = 4'b1111, CMD_PRE = 4'b0010, CMD_REF = 4'b0001, CMD_MRS = 4'b0000;
 
   // burst length 8, sequential, programmed write bursts
   localparam logic [11:0] MODE = 12'((CL << 4) | 3);

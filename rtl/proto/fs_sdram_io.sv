@@ -23,7 +23,7 @@ module fs_sdram_io (
 );
 
   // the pin registers sit in the pio and have no reset, because the
-  // controller's outputs fall back to nop, released data and masked bytes as
+  // controller's outputs fall back to command inhibit, released data and masked bytes as
   // soon as its reset asserts and these registers pass that on at the next
   // edge, so a reset never changes a pin between clock edges. the initial
   // values hold the same state from configuration on. the output enable
