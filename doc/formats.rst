@@ -126,6 +126,7 @@ Bits       Field     Meaning
 [27:23]    slot      page slot
 [35:28]    gen       slot generation of the page
 [47:36]    page_off  page byte offset of the first byte
+[61:48]    page      SDRAM page of the slot generation
 =========  ========  =================================================
 
 Mover completion
@@ -142,6 +143,7 @@ Bits       Field     Meaning
 [12:5]     gen       slot generation
 [24:13]    page_off  page byte offset of the first byte
 [36:25]    count     bytes written
+[50:37]    page      SDRAM page, from the extent
 =========  ========  =================================================
 
 Page-store buffers and generations

@@ -206,6 +206,7 @@ uint32_t Engine::write(Step& step, int index, int from, int to, int64_t segment_
             extent.count = static_cast<uint16_t>(run_end - position);
             extent.slot = static_cast<uint8_t>(index);
             extent.gen = slot.gen;
+            extent.page = slot.page;
             extent.page_off = static_cast<uint16_t>(position);
             step.extents.push_back(extent);
             for (int i = position; i < run_end; ++i)

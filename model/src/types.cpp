@@ -141,6 +141,7 @@ Bits Extent::pack() const
     bits.put(23, 5, slot);
     bits.put(28, 8, gen);
     bits.put(36, 12, page_off);
+    bits.put(48, 14, page);
     return bits;
 }
 

@@ -30,7 +30,7 @@ TRACE_FIELDS = [("kind", 0, 3), ("reason", 3, 4), ("flag", 7, 1), ("port", 8, 2)
                 ("flow", 10, 11), ("ring", 21, 4), ("page", 25, 14), ("offset", 39, 13),
                 ("length", 52, 11), ("slot", 63, 5), ("class", 68, 4)]
 EXTENT_FIELDS = [("last", 0, 1), ("seg_off", 1, 11), ("count", 12, 11), ("slot", 23, 5),
-                 ("gen", 28, 8), ("page_off", 36, 12)]
+                 ("gen", 28, 8), ("page_off", 36, 12), ("page", 48, 14)]
 
 
 class CaseError(Exception):

@@ -76,6 +76,8 @@ def compare_extents(case, out):
             values = [int(value) for value in decoded.split(",")]
             if values != [fields[name] for name in ["seg_off", "count", "slot", "gen", "page_off"]]:
                 raise frames.CaseError(f"extent {word} does not match its own fields")
+            # the page comes from the pool answers, which the hand-worked extents leave out
+            fields.pop("page")
             extents.append(fields)
         actual.append((int(words[0]), int(words[1]), extents))
     for number, (want, got) in enumerate(zip(case.extents, actual)):

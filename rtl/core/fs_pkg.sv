@@ -49,6 +49,7 @@ package fs_pkg;
   } descriptor_t;
 
   typedef struct packed {
+    logic [PAGE_W-1:0]   page;
     logic [11:0]         page_off;
     logic [GEN_BITS-1:0] gen;
     logic [SLOT_W-1:0]   slot;
@@ -58,6 +59,7 @@ package fs_pkg;
   } extent_t;
 
   typedef struct packed {
+    logic [PAGE_W-1:0]   page;
     logic [11:0]         count;
     logic [11:0]         page_off;
     logic [GEN_BITS-1:0] gen;

@@ -114,6 +114,7 @@ struct Extent {
     uint8_t slot = 0;
     uint8_t gen = 0;
     uint16_t page_off = 0;
+    uint16_t page = 0;
 
     Bits pack() const;
 };

@@ -1,0 +1,375 @@
+Receive data path
+=================
+
+Each receive port has a parser with its own staging FIFO and descriptor queue,
+and a mover that copies the staged payload into the partial-page store. The
+four parsers share one Toeplitz key. The four movers share the write port of
+the store in a fixed rotation, and their completions reach the page DMA
+through one arbiter. Everything runs on core_clk and resets with the core
+reset.
+
+================================  ================================================
+Module                            Contents
+================================  ================================================
+``fs_parser``                     one port: header decode, class, flow hash,
+                                  staging FIFO, descriptor queue, counters
+``fs_toeplitz``                   flow hash of one parser, 16 bits per step
+``fs_hash_key``                   the shared 40-byte key registers
+``fs_mover``                      one port: extent execution, row buffer,
+                                  completion queue, counters
+``fs_page_store``                 64 RAMs, write rotation, row read, parity
+``fs_completion_arb``             round robin of the four completion queues
+``fs_counter_bank``               48-bit counters with the snapshot read
+================================  ================================================
+
+Parser
+------
+
+The parser takes one word of ``rx_frame`` per cycle. The IPv4 header starts at
+byte 14, or at byte 18 behind an 802.1Q tag, so in both cases it starts in
+lane 2 of a word. The parser therefore joins the upper half of each word with
+the lower half of the next into an aligned IP word, and IP and TCP fields and
+the payload all fall on whole IP words. The upper half of a frame's last word
+gives one more, partial, IP word, which is handled in the cycle after the last
+word.
+
+Header words are decoded as they pass: version, IHL and total length, the
+fragment fields, the protocol, both addresses, the ports, the sequence number,
+and the TCP data offset and flags. The header checksum is summed over IHL
+words with the carries folded at the end, and is good when the folded sum is
+0xFFFF. Payload words are IP words from IHL + data offset up to the total
+length. They are written into the staging FIFO as they arrive, so Ethernet
+padding never enters it.
+
+Classes
+~~~~~~~
+
+The class is decided in the cycle after the last word. The rules below are
+applied in order and the first that matches gives the class.
+
+=====  ====================================================================
+Class  Condition
+=====  ====================================================================
+5      the frame ends before its EtherType
+1      the EtherType (the inner one behind a tag) is not 0x0800
+5      no complete IP word, version not 4, IHL below 5, total length below
+       4 × IHL, or total length beyond the frame's IP bytes
+4      header checksum bad
+3      MF set or fragment offset not zero
+2      protocol not 6
+5      data offset below 5, total length below 4 × (IHL + data offset), or
+       payload beyond 367 words
+0      otherwise
+=====  ====================================================================
+
+A frame whose length fields are inconsistent is malformed before anything
+else is judged, because its other fields cannot be trusted. A tag inside a tag
+is class 1.
+
+Descriptor and staging commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the cycle after a frame's last word the descriptor is written into the
+port's descriptor queue (four entries, ``desc_valid``/``desc_ready`` toward
+the engine). In the same cycle the payload of a class 0 frame is committed by
+moving the committed pointer up to the write pointer. For any other class the
+write pointer is moved back to the committed pointer, so the staging FIFO
+holds nothing of that frame. A class 0 frame with no payload leaves the
+staging FIFO unchanged.
+
+The next frame's first word may be taken in that same cycle, so the parser
+adds no idle cycle between frames. A frame is started (its first word
+accepted) only when the staging FIFO has room for 368 words and the descriptor
+queue has a free entry counting a descriptor written in that cycle.
+``rx_ready`` is low between frames while either is short, and is high inside
+a frame. The staging FIFO has 512 words. 367 words hold the largest payload of
+a 1,522-byte frame (1,468 bytes), and one more covers a partial word written
+in the commit cycle of the previous frame. A frame whose payload would pass
+367 words is class 5.
+
+Staging FIFO
+~~~~~~~~~~~~
+
+The staging FIFO is one 512 × 36 RAM (``fs_sram_dp``). An entry holds four
+payload bytes in stream order (byte n of the segment in lane n mod 4).
+
+=======  ==========================================================
+Bits     Meaning
+=======  ==========================================================
+[31:0]   payload bytes
+[34:32]  valid bytes, 1 to 4, below 4 only in the last entry
+[35]     last entry of the segment
+=======  ==========================================================
+
+The mover reads it through a port with a read-ahead of four entries, so it
+can take one entry per cycle.
+
+===============  ===  ============================================
+Signal           Dir  Meaning
+===============  ===  ============================================
+stage_valid      out  an entry is offered
+stage_ready      in   the mover takes it
+stage_data       out  [31:0] bytes
+stage_bytes      out  [2:0] valid bytes
+stage_end        out  last entry of the segment
+===============  ===  ============================================
+
+Flow hash
+~~~~~~~~~
+
+``fs_toeplitz`` hashes the 12 bytes src_ip, dst_ip, src_port, dst_port in
+wire order. Bit i of the input, counted from the most significant bit of
+src_ip, adds (XOR) key bits i to i + 31 to the result. The three tuple words
+are loaded as they pass, and the unit takes one 16-bit step per cycle once the
+bytes of that step are loaded, so it needs six steps. The source address
+arrives in IP word 3 and a steered frame runs to at least IP word IHL + 4, so
+the last step ends no later than the cycle of the last word, and the hash is
+ready when the descriptor is written. A simulation check reports a class 0
+frame whose hash is unfinished at that point.
+
+Mover
+-----
+
+The mover executes its port's extents in order. For each extent it first
+discards payload bytes up to ``seg_off``, counted from the segment's first
+byte. If the extent has bytes to write, it then waits until
+``buffer_gen[slot]`` equals the extent's ``gen``, and copies ``count`` bytes
+into a 64-byte row buffer at the page offset. Each cycle it moves up to four
+bytes, limited by the bytes left in the current staging entry, in the extent
+and in the row. The bytes are rotated by the difference between their
+position in the staging entry and their page offset, so any alignment of
+``seg_off`` and ``page_off`` runs at full rate.
+
+A row is handed to the store when it is full or when the extent ends, with a
+byte enable for every byte the extent wrote. A row therefore never carries
+bytes of two extents. While a row waits for its write turn the mover can fill
+nothing else, except in the turn cycle itself, when the buffer empties and
+takes new bytes at once. After the extent marked ``last`` the mover discards
+the rest of the segment up to the entry marked as its end, then starts the
+next segment at payload byte 0. An extent of count 0 writes nothing, needs no
+buffer and reports no completion.
+
+================  ===  =====================================================
+Signal            Dir  Meaning
+================  ===  =====================================================
+ext_valid/ready   in   extent (``extent_t``) from the engine's extent queue
+stage_*           in   the port's staging FIFO, as above
+buffer_gen[s]     in   generation that may write buffer s, from the DMA
+wr_grant          in   this mover's write turn
+wr_valid          out  a row is ready, with wr_row, wr_data and wr_be
+comp_valid/ready  out  completion (``completion_t``) to the arbiter
+================  ===  =====================================================
+
+The generation is compared one cycle after the extent is loaded, so the
+compare is registered. ``buffer_gen[slot]`` can rise to ``gen`` only after the
+extent has completed, so the match holds until then.
+
+Completions
+~~~~~~~~~~~
+
+The store writes its RAMs two clock edges after the edge that ends the write
+turn. The last row of an extent carries the extent's completion into a
+two-stage delay,
+so the completion enters the mover's completion queue on that same edge, and
+the DMA sees it only once the bytes are in the RAMs. A read that the DMA
+issues in the first cycle a completion is visible returns the new bytes.
+The queue has four entries. An extent's last bytes are taken only when the
+queue, the delay stages and the waiting row together hold fewer than four
+completions, so a DMA that stops taking completions stops the mover without
+loss.
+
+``fs_completion_arb`` serves the four movers round robin, starting after the
+port served last, into a two-entry output queue. Completions of one mover keep
+their order. Completions of different movers are interleaved.
+
+Partial-page store
+------------------
+
+The store has 16 banks of 32 bits, each made of four 2,048 × 9 RAMs, one per
+byte lane. Byte b of a row is in bank b / 4, lane b mod 4, and row address
+slot × 64 + row selects the same word in all 64 RAMs. The ninth bit makes the
+number of ones in the nine bits even.
+
+The RAMs are driven in four groups of four banks (16 RAMs, 16 bytes of the
+row). Each group has its own register stage for the write and read buses, so
+every RAM input comes from a flip-flop of its own group.
+
+=========  =============================================================
+Path       Latency
+=========  =============================================================
+write      the turn cycle's edge loads the root stage, the next edge the
+           group stage, and the edge after that writes the RAMs
+read       the address edge loads the group stage, the next edge reads the
+           RAMs, and the data is on ``rd_data`` two cycles after the
+           address, straight from the RAM output registers
+parity     the read row is checked in the cycle its data is valid and a bad
+           row is counted two edges later
+=========  =============================================================
+
+A read issued two or more cycles after a row's write turn returns the written
+bytes. The read path has no return register because the DMA registers the row
+itself. After reset the store writes zero with good parity into every row,
+one row per cycle for 2,048 cycles, so that a parity error always means a
+damaged byte. ``init_done`` rises when the clear ends, and no write turn is
+granted before.
+
+The write turn rotates every cycle over the four movers, and
+``wr_grant[m]`` is high in mover m's cycle. A mover with a row ready holds
+``wr_valid`` with the row until its grant. A row that a mover offers outside
+its turn is never taken, so a grant is a write.
+
+=============  ===  ===================================================
+Signal         Dir  Meaning
+=============  ===  ===================================================
+wr_grant[m]    out  the write turn of mover m in this cycle
+wr_valid[m]    in   mover m offers a row
+wr_row[m]      in   [10:0] slot × 64 + row
+wr_data[m]     in   [511:0] row bytes, byte b in bits 8b + 7 to 8b
+wr_be[m]       in   [63:0] byte enables
+init_done      out  the clear after reset has ended
+rd_valid       in   row read
+rd_row         in   [10:0] row address
+rd_data        out  [511:0] row, two cycles after the address
+=============  ===  ===================================================
+
+Registers
+---------
+
+Every unit has the ``cfg`` slave port of the register bus. A unit answers
+with ``cfg_hit`` and ``cfg_rdata`` in the cycle after ``cfg_rd`` and drives
+zero otherwise, so the answers of several units are combined with OR.
+
+Counters are kept by ``fs_counter_bank``. A bank of up to seven counters has
+a 48-bit adder for each. A bank of eight or more keeps its totals in a small
+RAM. Each counter then adds its increments into a short part count, and one
+counter per cycle in turn adds its part count into its total. A read adds the
+part count to the total, so the value read is exact in every cycle, including
+the first cycle after a reset, which clears the part counts and marks every
+total empty until its turn has come.
+
+Counter i of a bank is at
+bank offset 8i (bits 31 to 0) and 8i + 4 (bits 47 to 32). A read of the low
+word copies bits 47 to 32 into the bank's one holding register, which every
+high-word offset of the bank returns. A low-then-high read of one counter is
+coherent. A low-word read of another counter of the same bank in between
+replaces the held value.
+
+The parsers' window is 0x0400.
+
+=======================  =========================================================
+Offset                   Register
+=======================  =========================================================
+0x000 + 4i, i = 0 to 9   hash key word i, key byte 4i in bits 31 to 24, reset to
+                         6d5a56da 255b0ec2 4167253d 43a38fb0 d0ca2bcb ae7b30b4
+                         77cb2da3 8030f20c 6a42b73b beac01fa
+0x100 + 0x80p            port p: bytes of frames taken
+0x108 + 0x80p            port p: frames
+0x110 + 0x80p            port p: frames not steered (class 1 to 5)
+0x118 + 0x80p            port p: cycles with rx_valid high and rx_ready low
+0x120 + 0x80p + 8(c-1)   port p: frames of class c, c = 1 to 5
+=======================  =========================================================
+
+The movers and the store share window 0x1400.
+
+===============  ================================================================
+Offset           Register
+===============  ================================================================
+0x100 + 0x40m    mover m: bytes written into the store
+0x108 + 0x40m    mover m: extents taken
+0x110 + 0x40m    mover m: payload bytes discarded
+0x118 + 0x40m    mover m: cycles waiting for ``buffer_gen``
+0x120 + 0x40m    mover m: cycles with a row waiting for its write turn
+0x200            store: rows written by the movers
+0x208            store: rows read
+0x210            store: rows read with a parity error
+===============  ================================================================
+
+Rates
+-----
+
+The parser takes one word per cycle, 1.6 Gb/s against the 1 Gb/s line, and
+adds no cycle per frame. A 60-byte frame takes 15 cycles against 33.6 cycles
+at line rate. A mover moves up to four bytes per cycle and has a write turn
+every fourth cycle. A full row stops the mover until its turn, up to three
+cycles, so a long extent moves at least 64 bytes in 19 cycles (3.4 bytes per
+cycle) against 2.5 bytes per cycle of payload at line rate. Each extent costs
+one cycle to load and one for the generation compare, and a segment costs one
+more cycle at the end of its payload.
+
+Verification
+------------
+
+The unit testbenches are in ``tb/unit/datapath`` and run in Verilator.
+``make -C tb/unit/datapath`` lints the units and runs every testbench, and
+``make -C tb/unit/datapath timing`` places and routes each unit alone on the
+device at 67 MHz. Each testbench prints ``N passed, N failed`` and ends with
+a nonzero status on a failure or a time-out.
+
+================  ============================================================
+Testbench         Checks
+================  ============================================================
+counter_bank      snapshot of low then high word across carries into bit 32,
+                  no answer outside the bank, clear on reset, a read in the
+                  first cycle after a reset, with three counters (adders) and
+                  with nine (RAM totals)
+toeplitz          the five TCP/IPv4 vectors of "Verifying the RSS Hash
+                  Calculation" (Microsoft network driver documentation), key
+                  read-back, a programmed key against a reference
+parser            frames built from fields: plain, tagged, IP and TCP options,
+                  padded short frames, SYN, FIN and RST without payload, each
+                  class and each malformed case, inconsistent lengths after
+                  payload, the published vectors inside frames, 400 random
+                  frames under back-pressure, the room and queue stalls, and
+                  every counter
+page_store        clear after reset, fixed rotation, random byte enables from
+                  every port, read latency, a read two cycles after the turn,
+                  injected parity errors, counters
+mover             every page offset and segment offset modulo four, extents
+                  split at row ends, whole segments, count 0 extents,
+                  ``buffer_gen`` wait with no write before the release,
+                  completions in order per mover, extent bytes read back when
+                  the completion arrives, a DMA that stops, four movers with
+                  random extents, the whole store at the end, counters
+completion_arb    order per mover, no completion lost or repeated under random
+                  valid and ready, strict rotation when every mover offers
+================  ============================================================
+
+Each testbench has been seen to fail on a planted fault: a live high word in
+the counter bank, a total counted before its first turn, a lost part count, a
+shifted key window, a missing staging roll-back, a wrong VLAN field, an input
+taken during reset, no parity bit, ignored byte enables, a wrong rotation, no
+generation wait, an early completion and a fixed-priority arbiter.
+
+Results
+~~~~~~~
+
+The testbenches pass: counter_bank 70 checks (three counters), the same
+testbench with nine counters 256, toeplitz 43, parser 75,230, page_store
+2,578, mover 5,670 and completion_arb 9,803. The parser and mover testbenches
+also reset the units in mid-traffic, check that no port takes a transfer
+during the reset and offer the next frame and extents before the reset ends.
+Every register and RAM starts with random contents, and the count of parser
+checks depends on the random frames. A planted fault in the hash, which leaves
+it unfinished at the end of a frame, stops the parser testbench through the
+simulation check.
+
+Each unit was placed and routed alone with nextpnr in out-of-context mode at
+67 MHz, on seeds 1 and 2. The frequencies are register to register. Paths
+from and to a unit's ports are timed only when the unit sits in the full
+design.
+
+=====================  =========  =========  ===========  =====  =======  ======
+Unit                   Seed 1     Seed 2     LUT and ALU  FF     LUT RAM  DP16KD
+=====================  =========  =========  ===========  =====  =======  ======
+``fs_parser``          102 MHz    102 MHz    2,836        662    83       1
+``fs_mover``           73.2 MHz   72.8 MHz   1,323        1,085  9        0
+``fs_page_store``      77.7 MHz   79.3 MHz   3,333        2,754  0        64
+``fs_completion_arb``  302 MHz    294 MHz    367          81     0        0
+=====================  =========  =========  ===========  =====  =======  ======
+
+The parser is nearly twice the estimate of 1,500 LUTs. About 800 go to the
+hash, which takes 16 bits per step so that it ends within the shortest steered
+frame. A hash of 8 bits per step synthesized larger, because the key window
+then has twelve positions. The mover's worst path runs from the row position
+through the byte count of the step to the byte enables of the row buffer,
+with a margin of about 8 % at 67 MHz.
