@@ -189,8 +189,8 @@ Bits         Field       Meaning
 [136:105]    seq         sequence number of the page's first byte
 ===========  ==========  ============================================
 
-A discarded page is returned to its pool after its buffer is released, and no
-ring entry is written.
+A discarded page is returned to its pool once its buffer is released and
+every chunk written for it is acknowledged, and no ring entry is written.
 
 Ring entry
 ----------
