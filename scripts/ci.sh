@@ -1,21 +1,45 @@
 #!/usr/bin/env bash
 set -uo pipefail
 BUILD=${BUILD:-build}
-mkdir -p "$BUILD/ci"
+log=$BUILD/ci
+mkdir -p "$log"
+start=$(date +%s)
+
+run_stage() {
+  local stage=$1
+  local begin=$(date +%s)
+  if make --no-print-directory "$stage" > "$log/$stage.log" 2>&1; then
+    echo "passed $(( $(date +%s) - begin ))" > "$log/$stage.result"
+  else
+    echo "FAILED $(( $(date +%s) - begin ))" > "$log/$stage.result"
+  fi
+}
+
+# synthesis and pack take longest, so they run beside everything else
+( run_stage synth; if grep -q passed "$log/synth.result"; then run_stage pack; else echo "FAILED 0" > "$log/pack.result"; fi ) &
+implementation=$!
+
+for stage in lint constraints model-test; do run_stage "$stage"; done
+run_stage unit &
+units=$!
+run_stage tb
+wait $units
+run_stage mutants
+wait $implementation
+
 passed=0
 failed=0
-failures=()
 for stage in lint constraints model-test unit tb synth pack mutants; do
-  start=$(date +%s)
-  if make --no-print-directory "$stage" > "$BUILD/ci/$stage.log" 2>&1; then
-    result=passed; passed=$((passed + 1))
+  read -r result seconds < "$log/$stage.result" || { result=FAILED; seconds=0; }
+  echo "stage $stage: $result in $seconds s"
+  grep -E "^(lint|unit|tb|case|synth|pack|mutant|constraints)[ :]|^[0-9]+ passed, [0-9]+ failed" "$log/$stage.log" | tail -25 | sed 's/^/  /'
+  if [ "$result" = passed ]; then
+    passed=$((passed + 1))
   else
-    result=FAILED; failed=$((failed + 1)); failures+=("$stage")
+    failed=$((failed + 1))
+    tail -40 "$log/$stage.log" | sed 's/^/  | /'
   fi
-  echo "stage $stage: $result in $(( $(date +%s) - start )) s"
-  grep -E "^(lint|unit|tb|synth|pack|mutant|model|constraints)[ :]" "$BUILD/ci/$stage.log" | tail -30 | sed 's/^/  /'
-  [ "$result" = passed ] || tail -40 "$BUILD/ci/$stage.log" | sed 's/^/  | /'
 done
-[ "$failed" -eq 0 ] || echo "failed stages: ${failures[*]}"
+echo "ci: $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

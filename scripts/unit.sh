@@ -1,12 +1,20 @@
 #!/usr/bin/env bash
 set -uo pipefail
 BUILD=${BUILD:-build}
-passed=0
-failed=0
+units=()
 for script in tb/unit/*/run.sh; do
   unit=$(basename "$(dirname "$script")")
   mkdir -p "$BUILD/unit/$unit"
-  if timeout 900 bash "$script" > "$BUILD/unit/$unit/run.log" 2>&1; then
+  timeout 1200 bash "$script" > "$BUILD/unit/$unit/run.log" 2>&1 &
+  units+=("$unit:$!")
+done
+[ ${#units[@]} -gt 0 ] || { echo "unit: no unit testbench found"; exit 1; }
+
+passed=0
+failed=0
+for entry in "${units[@]}"; do
+  unit=${entry%%:*}
+  if wait "${entry##*:}"; then
     echo "unit $unit: passed ($(grep -E '^[0-9]+ passed, [0-9]+ failed' "$BUILD/unit/$unit/run.log" | tail -1))"
     passed=$((passed + 1))
   else
@@ -15,6 +23,5 @@ for script in tb/unit/*/run.sh; do
     failed=$((failed + 1))
   fi
 done
-[ $((passed + failed)) -gt 0 ] || { echo "unit: no unit testbench found"; exit 1; }
 echo "unit: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
