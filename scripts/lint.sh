@@ -7,7 +7,6 @@ core_src=(rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v fs_pkg.sv))
 asic_wrap=(rtl/wrap/asic/*.sv)
 fpga_wrap=(rtl/wrap/fpga/*.sv)
 proto_src=(rtl/proto/*.sv)
-sim_prims=(tb/sim/*.sv)
 status=0
 
 # core with the asic sides, verilator
@@ -31,9 +30,10 @@ else
   echo "lint core primitives: none"
 fi
 
-# prototype top, fpga sides, verilator with the simulation models of primitives
+# prototype top, fpga sides, with the cell declarations that synthesis reads
+python3 flow/blackboxes.py "$out/ecp5_blackboxes.sv" 'rtl/proto/*.sv' 'rtl/wrap/fpga/*.sv' > /dev/null
 if verilator --lint-only -Wall -Wno-MULTITOP --top-module fs_top flow/lint_waivers.vlt \
-     "${core_src[@]}" "${fpga_wrap[@]}" "${proto_src[@]}" "${sim_prims[@]}" > "$out/top.log" 2>&1; then
+     "${core_src[@]}" "${fpga_wrap[@]}" "${proto_src[@]}" "$out/ecp5_blackboxes.sv" > "$out/top.log" 2>&1; then
   echo "lint top: clean"
 else
   echo "lint top: FAILED"; sed -n 1,60p "$out/top.log"; status=1

@@ -137,7 +137,10 @@ module fs_core
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // movers and page store, window 0x1400
+  // movers and page store, window 0x1400, counters only
+  logic unused_store_write;
+  assign unused_store_write = cfg_wr[4];
+
   logic [GEN_BITS-1:0] buffer_gen [SLOTS];
   logic [PORTS-1:0]    wr_grant, row_valid, comp_valid, comp_ready, mover_hit;
   logic [10:0]         row_addr [PORTS];

@@ -7,7 +7,9 @@ module fs_core_regs #(
   input  logic               reg_req_valid,
   output logic               reg_req_ready,
   input  logic               reg_req_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]        reg_req_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]        reg_req_wdata,
   output logic               reg_rsp_valid,
   output logic [31:0]        reg_rsp_rdata,

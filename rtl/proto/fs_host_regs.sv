@@ -57,7 +57,9 @@ module fs_host_regs #(
   logic [7:0]   opcode;
   logic [2:0]   arg_left;
   logic [47:0]  args;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]  addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]  wdata;
   logic [4:0]   window;
   logic [2:0]   send_left;

@@ -62,19 +62,19 @@ module fs_top
 
   // resets
   logic [6:0] reset_cmd, reset_busy;
-  logic [3:0] rx_down, rx_rst_n, rx_por_n, rx_quiesce;
-  logic [1:0] core_epoch, reset_mem_epoch;
+  logic [3:0] rx_down, rx_rst_n, rx_quiesce;
+  logic [1:0] core_epoch;
   logic       por_n, core_rst_n, mem_rst_n, usb_rst_n, usb_quiesce, mem_quiesce;
 
   /* verilator lint_off PINCONNECTEMPTY */
   fs_reset_ctrl u_reset_ctrl (
     .core_clk, .mem_clk, .usb_clk, .rx_clk(rgmii_rxc),
     .rst_btn_n, .pll_locked, .reset_cmd, .rx_down,
-    .por_n, .reset_busy, .core_epoch, .mem_epoch(reset_mem_epoch),
+    .por_n, .reset_busy, .core_epoch, .mem_epoch(),
     .core_rst_n, .core_quiesce(),
     .mem_rst_n, .mem_por_n(), .mem_quiesce,
     .usb_rst_n, .usb_por_n(), .usb_quiesce,
-    .rx_rst_n, .rx_por_n, .rx_quiesce
+    .rx_rst_n, .rx_por_n(), .rx_quiesce
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -91,7 +91,9 @@ module fs_top
   logic [PORTS-1:0]   rx_valid, rx_ready, rx_first, rx_last;
   logic [31:0]        rx_data  [PORTS];
   logic [1:0]         rx_count [PORTS];
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [PORTS-1:0]   port_mdc, port_mdio_out, port_mdio_oe;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     fs_rx_port #(.LOSS_CYCLES(LOSS_CYCLES), .STEADY_CYCLES(STEADY_CYCLES)) u_port (

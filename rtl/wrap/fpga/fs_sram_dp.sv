@@ -90,7 +90,9 @@ module fs_sram_dp #(
 
       for (genvar c = 0; c < COLS; c++) begin : g_col
         logic [13:0] ad_wr, ad_rd;
+        /* verilator lint_off UNUSEDSIGNAL */
         logic [35:0] di, do_;
+        /* verilator lint_on UNUSEDSIGNAL */
 
         // wide modes carry byte enables in the low address bits
         if (TILE_W == 36) begin : g_be36
