@@ -1,0 +1,325 @@
+Reassembly engine
+=================
+
+The reassembly engine (``fs_engine``) applies the decision rules of
+Reassembly decisions to one descriptor in every slot of six core cycles. It
+contains the flow table (``fs_flow_table``, 1,024 sets of two ways with
+(72,64) SECDED words), the slot table of the 32 resident pages, the RSS
+indirection table, the four extent queues toward the movers, the 64-entry
+close queue toward the page DMA and the engine counters. The engine never
+stalls. A slot that accepts no descriptor checks one page slot for an idle
+timeout instead.
+
+Every descriptor reads the flow table and the slot table, decides and writes
+both back before the next descriptor reads them, so no forwarding path
+exists. The records of a slot (extents, close records and trace records)
+leave the engine during the following slot.
+
+Ports
+-----
+
+====================================  ===  ===============================================
+Port                                  Dir  Use
+====================================  ===  ===============================================
+clk, rst_n                            in   core_clk and the core domain reset
+ready_in                              in   the ring manager has cleared every ring entry
+desc_valid/ready[4], desc[4]          in   one descriptor queue per receive port
+ext_valid/ready[4], ext[4]            out  extent queue of each port, toward its mover
+close_valid/ready, close              out  close queue, toward the page DMA
+trace_valid, trace                    out  trace records, never back-pressured
+pool_avail[16], pool_page[16]         in   a prefetched page waiting for each ring
+pool_take[16]                         out  one-hot, the waiting page of a ring is taken
+mon_accept_*                          out  accepted descriptor, its port and stamp
+mon_pool_*                            out  pool answer of a page open, in decision order
+mon_slot_start                        out  first cycle of every slot
+cfg_*_engine                          in   engine window (0x1000)
+cfg_*_rss                             in   RSS window (0x0800)
+cfg_*_flow                            in   flow table window (0x0C00)
+====================================  ===  ===============================================
+
+Each window has its own full slave port set (``cfg_wr_<w>``, ``cfg_rd_<w>``,
+``cfg_addr_<w>``, ``cfg_wdata_<w>``, ``cfg_rdata_<w>``). The read data is
+valid in the cycle after ``cfg_rd_<w>`` and is zero otherwise, so the three
+read buses can be combined with an OR.
+
+A waiting page must stay on ``pool_avail``/``pool_page`` until the engine
+takes it, because the engine samples the ring's answer in phase 4 and pulses
+``pool_take`` in phase 1 of the next slot. The monitor ports give the accept
+log of Model and testbench files directly: a ``D`` line for every cycle with
+``mon_accept_valid``, a ``P`` line (page -1 when refused) for every cycle with
+``mon_pool_valid``.
+
+Slot schedule
+-------------
+
+Slot k starts at core cycle 6k after the core reset is released. The phase
+is the cycle within the slot. The work of one descriptor spans phases 0 to 5
+of its own slot and phases 0 to 5 of the next, and the stages below that fall
+into the next slot overlap the next descriptor's phases of the same number.
+
+=====  ==========  =========================================================
+Slot   Phase       Work
+=====  ==========  =========================================================
+k      0           round robin over the offered ports, ``desc_ready``, the
+                   descriptor and its stamp are registered
+k      1           flow table read of set hash[9:0] (six words), RSS lookup,
+                   end = S + L, first closed slot from the allocation
+                   pointer, oldest open slot
+k      2           syndrome and correction of the six words, victim slot
+                   body read
+k      3           both ways: key compare, valid and uncorrectable, body of
+                   the way's slot, holds check, S - E, end - E, S - B,
+                   end - B; idle check of the idle pointer's slot
+k      4           way choice, rule flags, island comparisons against the
+                   new range (contained, below, above, joined), complete,
+                   pool answer of the flow's ring sampled, generation of
+                   each candidate page slot
+k      5           island union, prefix after a merge, five write runs,
+                   page slot choice, the new flow entry of both ways
+k + 1  0           flow table write back (encode only), refusal applied,
+                   segment record, extents, slot flags, generations, ages,
+                   allocation and idle pointers
+k + 1  1           page body written, close and trace records formed,
+                   pool_take, extent 0 pushed
+k + 1  1 to 5, 0   extents 0 to 5 pushed, one per cycle
+k + 1  2 to 4      close records pushed, one per cycle
+k + 1  2 to 5, 0   trace records emitted, one per cycle
+=====  ==========  =========================================================
+
+The flow table is written at the end of phase 0 of slot k + 1 and the next
+descriptor reads it in phase 1 of the same slot, so a write and a read of
+one set never fall into the same cycle. The slot flags, generations and ages
+change in the same phase 0 and the page body in phase 1, before the next
+descriptor reads them (flags in phase 1, bodies in phases 2 and 3).
+
+In the terms of the Murphi pipeline model, a descriptor reads the flow table
+in cycle 1, first reads the slot table in cycle 1, decides by cycle 6 and
+writes back in cycle 6, counted from the start of its slot. The model passes
+with these numbers and fails with the write back in cycle 7. The model has a
+single write-back cycle, while the engine writes the page body one cycle
+later (cycle 7). That is still safe, because the next descriptor reads bodies
+only in its cycles 2 and 3.
+
+The trace records of a slot come out in the order of Reassembly decisions,
+"Records": flow replacement, the close before the bytes, the segment record,
+COMPLETE, FIN. A position without a record is skipped, so the trace output
+carries at most four records in the five cycles.
+
+Flow table
+----------
+
+A way is 192 bits in three words. Each word is one 1,024 × 72 ``fs_sram_dp``
+instance, so the table has six instances (24 DP16KD on the FPGA).
+
+=====  =========  =================================================
+Word   Bits       Fields
+=====  =========  =================================================
+0      [63:0]     key[63:0]
+1      [127:64]   key[103:64], vlan, ring, valid, slot_valid, disc,
+                  replacement bit (way 0 only), 4 spare
+2      [191:128]  E, slot, gen, 19 spare
+=====  =========  =================================================
+
+The layout is ``flow_entry_t`` in ``fs_pkg``. The code is an extended Hamming
+code: data bit i sits at the i-th Hamming position that is not a power of two,
+check bit j covers the positions with bit j set, and code bit 71 is the
+parity of the other 71. A zero word is a valid codeword. A syndrome with odd
+parity is a single error (corrected), a nonzero syndrome with even parity or
+one that names no position is uncorrectable.
+
+Every lookup writes both ways back with the corrected values and the update.
+A way with an uncorrectable word is not written unless it is allocated, so
+the bad word stays, is counted on every lookup and reads as invalid until the
+way is allocated again. The replacement bit read from an uncorrectable word 1
+of way 0 is taken as 0.
+
+After the core reset the flow table writes zero to all 1,024 sets, one set
+per cycle, and no descriptor is accepted before this clear has finished and
+``ready_in`` is high. The engine slots and their idle checks run from the
+reset release regardless. Because of this clear, a flow table write cut
+short by the assertion of the reset does no harm, and the engine has no stop
+input ahead of a commanded core reset. Every other engine store is either
+reset or written before it is read.
+
+Slot table
+----------
+
+========================  ======  =================================================
+Field                     Bits    Storage
+========================  ======  =================================================
+open                      1       flops, cleared by reset
+gen                       8       flops, cleared by reset
+age rank                  5       flops, slot i has rank i after reset
+owner                     11      body array
+ring, page                18      body array
+base B                    32      body array
+prefix P                  13      body array
+islands, start and end    3+104   body array
+last_touch                32      body array
+disc, hash                33      body array
+extents                   13      body array
+========================  ======  =================================================
+
+The body array is 32 × 259 bits with one write port and two asynchronous read
+ports. On the FPGA it maps to distributed RAM. Read port A serves the victim
+in phase 2 and the slot of way 0 (or the idle pointer's slot) in phase 3,
+port B the slot of way 1 in phase 3. A decision writes at most one body, the
+page that the segment wrote last, because a close only clears the open flag.
+
+The oldest open slot is found from the age ranks rather than from 32
+subtractions. A slot that is written (opened or given bytes) takes rank 31 and
+every slot above its old rank moves down by one, so rank 0 is always the least
+recently touched slot. Eviction happens only when every slot is open, and
+then rank 0 is the slot with the largest ``t - last_touch``. Ties cannot occur
+because a decision touches only one slot that stays open. The two orders
+differ only if an open slot stays untouched for 2^32 core cycles (86 s) with
+the idle limit at zero, where the rule's unsigned age wraps and the rank does
+not.
+
+A slot freed by the same decision before a page open (flow replacement,
+CROSS, COMPLETE) competes with the precomputed first closed slot by its
+distance from the allocation pointer.
+
+Queues and acceptance
+---------------------
+
+The extent queues hold 16 entries each in flops. The close queue is a
+64 × 137 ``fs_sram_dp`` with a two-entry output stage. A port's descriptor is
+offered when all of these hold:
+
+* ``ready_in`` is high and the flow table clear has finished;
+* the port's extent queue has room for six extents, counting those reserved
+  by accepted descriptors whose extents are not yet pushed;
+* the close queue has room for two records plus one for every open slot,
+  counting reserved records.
+
+The room is registered one cycle before phase 0. Between that cycle and the
+accept the used counts can only fall, so the registered room never overstates
+the real one. The last condition is stricter than "room for two records"
+because idle
+checks close pages without a descriptor and cannot wait. Every close record
+comes from an open slot, and a descriptor opens at most one slot, so the
+close queue can never overflow. With all 32 slots open a descriptor is
+accepted while at most 30 records wait.
+
+Registers
+---------
+
+Engine window (0x1000):
+
+======  ====  ==============================================================
+Offset  Type  Contents
+======  ====  ==============================================================
+0x000   RW    idle limit in core cycles, 0 disables the idle check
+0x004   RO    [0] slots running, [1] ready_in, [2] flow table cleared,
+              [13:8] open slots
+0x008   RO    [4:0] idle pointer, [12:8] allocation pointer, [22:16]
+              close queue entries in use or reserved
+0x100   RO    payload bytes written (sum of extent counts)
+0x108   RO    descriptors accepted
+0x110   RO    DROP records
+0x118   RO    stalled cycles: a port had a descriptor waiting for extent or
+              close queue room
+0x120   RO    MERGE records
+0x128   RO    HOLD records
+0x130   RO    FLUSH records
+0x138   RO    EVICT records
+0x140   RO    COMPLETE records
+0x148   RO    ways with a corrected word, per lookup
+0x150   RO    ways with an uncorrectable word, per lookup
+0x158   RO    idle checks (slots without a descriptor)
+======  ====  ==============================================================
+
+Counters are 48 bits, read low word first (Data formats and internal
+interfaces, "Register bus").
+
+RSS window (0x0800): 16 read-write words at 0x000 to 0x03C, entry i in nibble
+i mod 8 of word i / 8. After reset entry i is i mod 16.
+
+Flow table window (0x0C00):
+
+======  ====  ==============================================================
+Offset  Type  Contents
+======  ====  ==============================================================
+0x000   RW    injection mask, code bits 31 to 0
+0x004   RW    injection mask, code bits 63 to 32
+0x008   RW    injection mask, code bits 71 to 64 in [7:0]
+0x00C   RW    [0] armed, [6:4] word (3 × way + word)
+0x010   RO    [0] clear finished
+======  ====  ==============================================================
+
+While armed, the next write of the chosen word is stored XOR the mask and the
+armed bit clears. One mask bit makes a correctable word, two make an
+uncorrectable one.
+
+Timing
+------
+
+Phases 3 to 5 carry the deep logic and each ends in a register. The
+comparisons against the islands use offsets from the page base (S - B and
+end - B), computed per way in phase 3 from the slot body, so phase 4 starts
+from registered offsets and never adds the prefix to a distance. The pool
+answer and the generation of every candidate slot are registered in phase 4,
+so that phase 5 can form the complete new flow entry and phase 0 only
+encodes it on the way to the RAMs. Nothing in the engine is a multicycle
+path.
+
+The engine alone, synthesized with ``synth_ecp5`` and placed and routed out
+of context for 67 MHz (``make -C tb/unit/engine synth``, seed 1), gives:
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+LUT4                            14,036
+carry cells (CCU2C)             959
+distributed RAM (DPR16X4)       353
+flip-flops                      6,798
+block RAM (DP16KD)              28 (24 flow table, 4 close queue)
+maximum frequency               77.4 MHz against 67 MHz
+critical path                   flow table RAM output, syndrome and
+                                correction of one word, corrected entry
+                                register (12.9 ns, 4.3 ns of it the RAM's
+                                clock-to-output)
+==============================  ==============================================
+
+The logic is above the 12,500 LUTs that the architecture gives the flow table
+and the engine together. The encoder, syndrome and correction of one word
+take 258 LUTs, about 1,550 for the six words. Synthesis with one part cut
+off puts the close records (three candidates of 137 bits, formed from four
+slot bodies, and the queue's output stage) at about 1,200 LUTs, the counters
+at about 850, the trace records at about 360 and the RSS table at about 280.
+
+Verification
+------------
+
+``tb/unit/engine/run.sh`` runs the engine's own testbenches and ends with a
+count of passed and failed checks.
+
+===================  =========================================================
+Testbench            Checks
+===================  =========================================================
+``tb_secded``        random words with every single-bit error and random
+                     double-bit errors, decoded and corrected
+``tb_engine``        hand-worked descriptors with every trace record, extent and
+                     close record compared: islands and their union, CROSS,
+                     COMPLETE with a remainder, FIN with an island left, flow
+                     replacement, slot eviction, pool refusal, idle flush, SYN
+                     restart, single and double errors from the injection
+                     registers, counters
+``tb_engine_x``      four-state run in Icarus with traffic on all ports, no
+                     unknown control output after reset and no unknown data
+                     with a valid
+``tb_engine_model``  the descriptors of ``fs_gen`` cases with random arrival
+                     gaps, random mover and DMA back pressure and random pool
+                     refusals, the accept log from the monitor ports, then
+                     ``fs_model`` on that log, with every trace record and
+                     every published close record (as its ring entry)
+                     compared exactly
+===================  =========================================================
+
+Two of the model runs nearly stop the movers and the DMA, so that queue room
+decides most accepts and the close queue reaches its admission limit. That
+testbench also stops on a push into a full close queue and checks that every
+segment with a payload got exactly one extent list. ``run.sh --mutants``
+plants faults in copies of the engine (oldest slot, island join, replacement
+bit, freed slot choice) and fails unless a testbench catches each one.

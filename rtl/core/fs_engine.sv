@@ -1,0 +1,1156 @@
+module fs_engine
+  import fs_pkg::*;
+#(
+  parameter int EXTENT_DEPTH = 16
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                ready_in,
+
+  // descriptors
+  input  logic [PORTS-1:0]    desc_valid,
+  output logic [PORTS-1:0]    desc_ready,
+  input  descriptor_t         desc [PORTS],
+
+  // extents to the movers
+  output logic [PORTS-1:0]    ext_valid,
+  input  logic [PORTS-1:0]    ext_ready,
+  output extent_t             ext [PORTS],
+
+  // close records to the dma
+  output logic                close_valid,
+  input  logic                close_ready,
+  output close_t              close,
+
+  // trace
+  output logic                trace_valid,
+  output trace_t              trace,
+
+  // page pool
+  input  logic [RINGS-1:0]    pool_avail,
+  input  logic [PAGE_W-1:0]   pool_page [RINGS],
+  output logic [RINGS-1:0]    pool_take,
+
+  // monitor
+  output logic                mon_accept_valid,
+  output logic [PORT_W-1:0]   mon_accept_port,
+  output logic [31:0]         mon_accept_stamp,
+  output descriptor_t         mon_accept_desc,
+  output logic                mon_pool_valid,
+  output logic [RING_W-1:0]   mon_pool_ring,
+  output logic [PAGE_W-1:0]   mon_pool_page,
+  output logic                mon_pool_refused,
+  output logic                mon_slot_start,
+
+  // engine window
+  input  logic                cfg_wr_engine,
+  input  logic                cfg_rd_engine,
+  input  logic [9:2]          cfg_addr_engine,
+  input  logic [31:0]         cfg_wdata_engine,
+  output logic [31:0]         cfg_rdata_engine,
+
+  // rss window
+  input  logic                cfg_wr_rss,
+  input  logic                cfg_rd_rss,
+  input  logic [9:2]          cfg_addr_rss,
+  input  logic [31:0]         cfg_wdata_rss,
+  output logic [31:0]         cfg_rdata_rss,
+
+  // flow table window
+  input  logic                cfg_wr_flow,
+  input  logic                cfg_rd_flow,
+  input  logic [9:2]          cfg_addr_flow,
+  input  logic [31:0]         cfg_wdata_flow,
+  output logic [31:0]         cfg_rdata_flow
+);
+
+  localparam logic [12:0] FULL = 13'd4096;
+
+  typedef struct packed {
+    logic [FLOW_W-1:0]  owner;
+    logic [RING_W-1:0]  ring;
+    logic [PAGE_W-1:0]  page;
+    logic [31:0]        base;
+    logic [12:0]        prefix;
+    logic [2:0]         islands;
+    logic [3:0][12:0]   isl_start;
+    logic [3:0][12:0]   isl_end;
+    logic [31:0]        last_touch;
+    logic               disc;
+    logic [31:0]        hash;
+    logic [12:0]        extents;
+  } body_t;
+
+  // slot clock
+
+  logic [2:0]  phase;
+  logic [31:0] cycle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase <= '0;
+      cycle <= '0;
+    end else begin
+      phase <= phase == 3'(ENGINE_SLOT - 1) ? '0 : phase + 1'b1;
+      cycle <= cycle + 1'b1;
+    end
+
+  assign mon_slot_start = phase == '0 && rst_n;
+
+  // state
+
+  logic [SLOTS-1:0]    slot_open;
+  logic [GEN_BITS-1:0] slot_gen  [SLOTS];
+  logic [SLOT_W-1:0]   slot_rank [SLOTS];
+  logic [SLOT_W-1:0]   alloc_ptr, idle_ptr;
+  logic [31:0]         idle_limit;
+  logic [6:0]          close_used;
+  logic [5:0]          open_count;
+  logic [5:0]          ext_used [PORTS];
+  logic [31:0]         rss_word [16];
+
+  body_t               body_mem [SLOTS];
+  logic [SLOT_W-1:0]   body_addr_a, body_addr_b;
+  body_t               body_a, body_b;
+
+  assign body_a = body_mem[body_addr_a];
+  assign body_b = body_mem[body_addr_b];
+
+  logic                flow_clear_done;
+
+  // accept, phase 0
+
+  logic [PORTS-1:0]  room, offer;
+  logic [PORT_W-1:0] rr_ptr, pick;
+  logic              accept;
+
+  // room is registered a cycle ahead, which only understates it
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      room <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        room[p] <= ext_used[p] <= 6'(EXTENT_DEPTH - MAX_EXTENTS) &&
+                   7'(close_used) + 7'(open_count) <= 7'(CLOSE_DEPTH - 2);
+    end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++)
+      offer[p] = desc_valid[p] && room[p] && ready_in && flow_clear_done;
+    pick = rr_ptr;
+    for (int i = PORTS - 1; i >= 0; i--)
+      if (offer[PORT_W'(rr_ptr + PORT_W'(i))]) pick = PORT_W'(rr_ptr + PORT_W'(i));
+    accept = phase == '0 && offer != '0;
+    for (int p = 0; p < PORTS; p++) desc_ready[p] = accept && pick == PORT_W'(p);
+  end
+
+  logic              d_have;
+  logic [PORT_W-1:0] d_port;
+  descriptor_t       d;
+  logic [31:0]       d_stamp;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rr_ptr  <= '0;
+      d_have  <= 1'b0;
+      d_port  <= '0;
+      d       <= '0;
+      d_stamp <= '0;
+    end else if (phase == '0) begin
+      d_have  <= accept;
+      d_port  <= pick;
+      d       <= accept ? desc[pick] : '0;
+      d_stamp <= cycle;
+      if (accept) rr_ptr <= pick + 1'b1;
+    end
+
+  assign mon_accept_valid = accept;
+  assign mon_accept_port  = pick;
+  assign mon_accept_stamp = cycle;
+  assign mon_accept_desc  = desc[pick];
+
+  logic steered;
+  assign steered = d_have && d.cls == CLASS_TCP;
+
+  // phase 1: flow table read, rss, slot search
+
+  logic [RING_W-1:0] rss_ring;
+  logic [31:0]       d_end;
+  logic              free_any;
+  logic [SLOT_W-1:0] free_slot, victim_slot;
+  body_t             victim_body;
+
+  flow_entry_t       ft_entry  [2];
+  logic              ft_single [2];
+  logic              ft_double [2];
+  logic [2:0]        ft_double_word [2];
+  logic [1:0]        ft_wr_en;
+  flow_entry_t       ft_wr_entry [2];
+  logic [SET_W-1:0]  set;
+
+  assign set = d.hash[SET_W-1:0];
+
+  fs_flow_table u_flow_table (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear_done    (flow_clear_done),
+    .rd_en         (phase == 3'd1 && steered),
+    .rd_set        (set),
+    .rd_entry      (ft_entry),
+    .rd_single     (ft_single),
+    .rd_double     (ft_double),
+    .rd_double_word(ft_double_word),
+    .wr_en         (ft_wr_en),
+    .wr_set        (set),
+    .wr_entry      (ft_wr_entry),
+    .cfg_wr        (cfg_wr_flow),
+    .cfg_rd        (cfg_rd_flow),
+    .cfg_addr      (cfg_addr_flow),
+    .cfg_wdata     (cfg_wdata_flow),
+    .cfg_rdata     (cfg_rdata_flow)
+  );
+
+  // first closed slot from the allocation pointer, oldest open slot
+  logic              search_any;
+  logic [SLOT_W-1:0] search_slot, search_victim;
+
+  logic [SLOTS-1:0] closed, closed_above, candidates;
+
+  always_comb begin
+    closed       = ~slot_open;
+    closed_above = closed & ({SLOTS{1'b1}} << alloc_ptr);
+    candidates   = closed_above != '0 ? closed_above : closed;
+    search_any   = closed != '0;
+    search_slot  = '0;
+    for (int i = SLOTS - 1; i >= 0; i--)
+      if (candidates[i]) search_slot = SLOT_W'(i);
+    search_victim = '0;
+    for (int i = SLOTS - 1; i >= 0; i--)
+      if (slot_rank[i] == '0) search_victim = SLOT_W'(i);
+  end
+
+  always_ff @(posedge clk)
+    if (phase == 3'd1) begin
+      rss_ring    <= rss_word[d.hash[6:3]][4 * d.hash[2:0] +: 4];
+      d_end       <= d.seq + 32'(d.len);
+      free_any    <= search_any;
+      free_slot   <= search_slot;
+      victim_slot <= search_victim;
+    end
+
+  // phase 2: victim body on port a
+  always_ff @(posedge clk)
+    if (phase == 3'd2) victim_body <= body_a;
+
+  // phase 3: both ways
+
+  logic [1:0]        w_usable, w_hit, w_holds, w_double;
+  flow_entry_t       w_entry [2];
+  body_t             w_body  [2];
+  logic [1:0]        w_d1_neg, w_d1_zero, w_d1_next, w_d2_neg, w_d2_zero, w_d2_big;
+  logic [13:0]       w_d1 [2];
+  logic [13:0]       w_d2 [2];
+  logic [13:0]       w_start [2];
+  logic [31:0]       w_stop  [2];
+  logic              w_repl;
+  logic              idle_due;
+
+  // verilator lint_off UNUSEDSIGNAL
+  flow_entry_t way0, way1;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign way0 = ft_entry[0];
+  assign way1 = ft_entry[1];
+
+  always_comb begin
+    body_addr_a = victim_slot;
+    if (phase == 3'd3) body_addr_a = d_have ? way0.slot : idle_ptr;
+    body_addr_b = way1.slot;
+  end
+
+  always_ff @(posedge clk)
+    if (phase == 3'd3) begin : ways
+      flow_entry_t e;
+      body_t       b;
+      logic [31:0] d1, d2;
+      logic [13:0] start;
+
+      for (int w = 0; w < 2; w++) begin
+        e     = ft_entry[w];
+        b     = w == 0 ? body_a : body_b;
+        d1    = d.seq - e.expected;
+        d2    = d_end - e.expected;
+        start = 14'(d.seq - b.base);
+        w_entry[w]   <= e;
+        w_body[w]    <= b;
+        w_usable[w]  <= e.valid && !ft_double[w];
+        w_hit[w]     <= e.valid && !ft_double[w] && e.key == d.key;
+        w_holds[w]   <= e.valid && !ft_double[w] && e.slot_valid && slot_open[e.slot] &&
+                        b.owner == {set, w == 1} && slot_gen[e.slot] == e.gen;
+        w_double[w]  <= ft_double[w];
+        w_d1[w]      <= d1[13:0];
+        w_d2[w]      <= d2[13:0];
+        w_d1_neg[w]  <= d1[31];
+        w_d1_zero[w] <= d1 == '0;
+        w_d1_next[w] <= d1 == 32'hffff_ffff;
+        w_d2_neg[w]  <= d2[31];
+        w_d2_zero[w] <= d2 == '0;
+        w_d2_big[w]  <= !d2[31] && d2 > 32'd4096;
+        w_start[w]   <= start;
+        w_stop[w]    <= d_end - b.base;
+      end
+      w_repl   <= way0.repl && !ft_double_word[0][1];
+      idle_due <= slot_open[idle_ptr] && idle_limit != '0 && d_stamp - body_a.last_touch > idle_limit;
+    end
+
+  // phase 4: decision, rule and island comparisons
+
+  logic              a_way, a_hit, a_alloc, a_replace, a_replace_close, a_no_flow;
+  logic              a_held;
+  flow_entry_t       a_entry;
+  body_t             a_body;
+  logic [RING_W-1:0] a_ring;
+  logic              a_rst_hit, a_syn_dup, a_syn_restart, a_syn_new;
+  logic              a_fin_merge, a_fin_early, a_empty, a_dup, a_dup_fin;
+  logic              a_merge, a_hold_new, a_hold_in, a_cross, a_beyond, a_no_room;
+  logic              a_contained, a_no_island;
+  logic              a_complete, a_remainder, a_reach_end;
+  logic [13:0]       a_e_merge, a_seg_start, a_lo, a_hi;
+  logic [2:0]        a_joined, a_left, a_count;
+  logic [2:0]        a_below, a_touch;
+  logic [2:0]        a_union_count;
+  logic              a_need_open, a_freed;
+  logic              a_pool_avail;
+  logic [PAGE_W-1:0] a_pool_page;
+  logic [GEN_BITS-1:0] a_gen_entry, a_gen_free, a_gen_victim;
+  logic [31:0]       a_expected_lo;
+
+  always_ff @(posedge clk)
+    if (phase == 3'd4) begin : decide_rules
+      logic way, hit, alloc, held, usable;
+      flow_entry_t entry;
+      body_t body;
+      logic d1_neg, d1_zero, d1_pos, d1_next, d2_nonpos, d2_zero, d2_big;
+      logic [13:0] d1, d2, prefix, s_held, e_held;
+      logic [31:0] stop;
+      logic [2:0] n, below, above, joined;
+      logic data, hold, hold_in, crossing, e_over, merge, complete, reach_end, contained;
+      logic [3:0][12:0] ist, ien;
+
+      hit    = w_hit != '0;
+      way    = w_hit[1] ? 1'b1 : w_hit[0] ? 1'b0 : !w_usable[0] ? 1'b0 : !w_usable[1] ? 1'b1 : w_repl;
+      entry  = w_entry[way];
+      body   = w_body[way];
+      usable = w_usable[way];
+      held   = hit && w_holds[way];
+      alloc  = steered && !hit && !(d.rst || (d.len == '0 && !d.syn));
+
+      a_way           <= way;
+      a_hit           <= steered && hit;
+      a_alloc         <= alloc;
+      a_no_flow       <= steered && !hit && !alloc;
+      a_replace       <= alloc && usable;
+      a_replace_close <= alloc && usable && w_holds[way];
+      a_held          <= held;
+      a_entry         <= entry;
+      a_body          <= body;
+      a_ring          <= hit ? entry.ring : rss_ring;
+
+      // distances to E, a new flow starts at the segment
+      if (hit) begin
+        d1 = w_d1[way];  d1_neg = w_d1_neg[way];  d1_zero = w_d1_zero[way];
+        d1_next = w_d1_next[way];
+        d2 = w_d2[way];  d2_zero = w_d2_zero[way];  d2_big = w_d2_big[way];
+        d2_nonpos = w_d2_neg[way] || w_d2_zero[way];
+      end else begin
+        d1 = '0;  d1_neg = 1'b0;  d1_zero = 1'b1;  d1_next = 1'b0;
+        d2 = 14'(d.len);  d2_zero = d.len == '0;  d2_big = 1'b0;  d2_nonpos = d.len == '0;
+      end
+      d1_pos = !d1_neg && !d1_zero;
+
+      // rules 4 and 5
+      a_rst_hit     <= steered && hit && d.rst;
+      a_syn_dup     <= steered && hit && !d.rst && d.syn && d1_next;
+      a_syn_restart <= steered && hit && !d.rst && d.syn && !d1_next;
+      a_syn_new     <= alloc && d.syn;
+      a_fin_merge   <= steered && hit && !d.rst && !d.syn && d.len == '0 && d.fin && d1_zero;
+      a_empty       <= steered && hit && !d.rst && !d.syn && d.len == '0 && !d.fin && !d1_neg;
+
+      // rule 6
+      data = steered && ((hit && !d.rst && !d.syn && d.len != '0) || (alloc && !d.syn));
+      a_fin_early <= steered && hit && !d.rst && !d.syn && d.fin && d1_pos && (d.len == '0 || !d2_nonpos);
+      a_dup       <= (steered && hit && !d.rst && !d.syn && d.len == '0 && d1_neg) || (data && d2_nonpos);
+      a_dup_fin   <= data && d2_nonpos && d.fin && d2_zero;
+      merge = data && !d2_nonpos && !d1_pos;
+      hold  = data && !d2_nonpos && d1_pos && !d.fin;
+
+      // held page, offsets from its base
+      n      = held ? body.islands : '0;
+      ist    = body.isl_start;
+      ien    = body.isl_end;
+      prefix = held ? 14'(body.prefix) : '0;
+      s_held = held ? w_start[way] : d1;
+      e_held = held ? w_stop[way][13:0] : d2;
+      stop   = w_stop[way];
+      e_over = d2_big || (held && (stop[31:13] != '0 || (stop[12] && stop[11:0] != '0)));
+
+      crossing = hold && held && n == '0 && e_over && !d2_big;
+      hold_in  = hold && held && !e_over;
+      a_no_room  <= hold && held && n != '0 && e_over;
+      a_beyond   <= hold && d2_big && !(held && n != '0);
+      a_cross    <= crossing;
+      a_hold_new <= hold && ((!held && !d2_big) || crossing);
+      a_hold_in  <= hold_in;
+      a_merge    <= merge;
+      a_count    <= n;
+
+      // islands against the new range
+      contained = 1'b0;
+      below     = '0;
+      above     = '0;
+      joined    = '0;
+      complete  = e_held >= 14'd4096;
+      reach_end = 1'b1;
+      for (int i = 0; i < 4; i++)
+        if (3'(i) < n) begin
+          if (14'(ist[i]) <= s_held && e_held <= 14'(ien[i])) contained = 1'b1;
+          if (14'(ien[i]) < s_held) below = below + 1'b1;
+          if (14'(ist[i]) > e_held) above = above + 1'b1;
+          if (14'(ist[i]) <= e_held) begin
+            joined = joined + 1'b1;
+            if (ien[i] == FULL) complete = 1'b1;
+            if (14'(ien[i]) > e_held) reach_end = 1'b0;
+          end
+        end
+      a_contained   <= contained;
+      a_no_island   <= below + above >= 3'd4;
+      a_union_count <= below + above + 1'b1;
+      a_below       <= below;
+      a_touch       <= n - below - above;
+      a_joined      <= joined;
+      a_left        <= n - joined;
+      a_e_merge     <= e_held;
+      a_reach_end   <= reach_end;
+      a_complete    <= merge && complete;
+      a_remainder   <= merge && e_held > 14'd4096;
+
+      // write range in page offsets
+      if (merge) begin
+        a_lo <= prefix;
+        a_hi <= e_held > 14'd4096 ? 14'd4096 : e_held;
+      end else if (hold_in) begin
+        a_lo <= s_held;
+        a_hi <= e_held;
+      end else begin
+        a_lo <= d1;
+        a_hi <= d2;
+      end
+      a_seg_start <= (merge || hold_in) ? s_held : d1;
+
+      a_need_open <= (merge && !held) || (hold && ((!held && !d2_big) || crossing)) ||
+                     (merge && e_held > 14'd4096);
+      a_freed     <= (alloc && usable && w_holds[way]) || crossing || (merge && complete);
+
+      // inputs of the page open and of the new E, ready for phase 5
+      a_pool_avail  <= pool_avail[hit ? entry.ring : rss_ring];
+      a_pool_page   <= pool_page[hit ? entry.ring : rss_ring];
+      a_gen_entry   <= slot_gen[entry.slot] + 1'b1;
+      a_gen_free    <= slot_gen[free_slot] + 1'b1;
+      a_gen_victim  <= slot_gen[victim_slot] + 1'b1;
+      a_expected_lo <= (alloc ? d.seq : entry.expected) - 32'(prefix);
+    end
+
+  // phase 5: decision, island list, write runs and page slot
+
+  logic [12:0]       a_reach;
+  logic [3:0][12:0]  a_union_start, a_union_end;
+  logic [4:0][12:0]  a_run_start, a_run_end;
+  logic [4:0]        a_run_valid;
+  logic [SLOT_W-1:0] a_open_slot;
+  logic [GEN_BITS-1:0] a_open_gen;
+  logic              a_evict;
+  logic              a_idle_close;
+  flow_entry_t       f_entry [2];
+  logic [1:0]        f_write;
+
+  always_ff @(posedge clk)
+    if (phase == 3'd5) begin : decide_ranges
+      logic [3:0][12:0] ist, ien;
+      logic [12:0] s_held, e_held;
+      logic [SLOT_W-1:0] dist_free, dist_freed, open_slot;
+      logic [GEN_BITS-1:0] open_gen;
+      logic listed, refused;
+      logic [13:0] reach;
+      logic [12:0] gap_start, gap_end;
+      flow_entry_t fresh, kept;
+
+      ist    = a_body.isl_start;
+      ien    = a_body.isl_end;
+      s_held = a_lo[12:0];
+      e_held = a_hi[12:0];
+
+      // union: islands below, the merged range, islands above
+      for (int j = 0; j < 4; j++) begin
+        if (3'(j) < a_below) begin
+          a_union_start[j] <= ist[j];
+          a_union_end[j]   <= ien[j];
+        end else if (3'(j) == a_below) begin
+          a_union_start[j] <= a_touch != '0 && ist[a_below[1:0]] < s_held ? ist[a_below[1:0]] : s_held;
+          a_union_end[j]   <= a_touch != '0 && ien[2'(a_below + a_touch - 1'b1)] > e_held ?
+                              ien[2'(a_below + a_touch - 1'b1)] : e_held;
+        end else begin
+          a_union_start[j] <= ist[2'(j - 1 + a_touch)];
+          a_union_end[j]   <= ien[2'(j - 1 + a_touch)];
+        end
+      end
+
+      // prefix after a merge
+      a_reach <= a_reach_end ? a_e_merge[12:0] : ien[2'(a_joined - 1'b1)];
+
+      // runs between islands, clipped to the write range
+      listed = a_merge || a_hold_in;
+      for (int j = 0; j < 5; j++) begin
+        gap_start = j == 0 ? 13'd0 : ien[j - 1];
+        gap_end   = 3'(j) < a_count && j < 4 ? ist[j] : FULL;
+        a_run_valid[j] <= listed ? 3'(j) <= a_count : j == 0;
+        a_run_start[j] <= listed && 14'(gap_start) > a_lo ? gap_start : a_lo[12:0];
+        a_run_end[j]   <= listed && 14'(gap_end) < a_hi ? gap_end : a_hi[12:0];
+      end
+
+      // page slot, a slot freed by this decision competes with the free search
+      dist_free  = free_slot - alloc_ptr;
+      dist_freed = a_entry.slot - alloc_ptr;
+      if (a_freed && (!free_any || dist_freed < dist_free)) begin
+        open_slot = a_entry.slot;
+        open_gen  = a_gen_entry;
+      end else if (free_any) begin
+        open_slot = free_slot;
+        open_gen  = a_gen_free;
+      end else begin
+        open_slot = victim_slot;
+        open_gen  = a_gen_victim;
+      end
+      a_open_slot  <= open_slot;
+      a_open_gen   <= open_gen;
+      a_evict      <= !a_freed && !free_any;
+      a_idle_close <= !d_have && idle_due;
+
+      // new flow entry, written back in phase 0
+      refused = a_need_open && !a_pool_avail;
+      fresh = a_entry;
+      if (a_alloc) begin
+        fresh          = '0;
+        fresh.valid    = 1'b1;
+        fresh.key      = d.key;
+        fresh.vlan     = d.vlan;
+        fresh.ring     = rss_ring;
+        fresh.expected = d.syn ? d.seq + 1'b1 : d.seq;
+        fresh.disc     = !d.syn;
+      end
+      if (a_syn_restart) begin
+        fresh.expected   = d.seq + 1'b1;
+        fresh.disc       = 1'b1;
+        fresh.slot_valid = 1'b0;
+      end
+      reach = a_reach_end ? a_e_merge : 14'(ien[2'(a_joined - 1'b1)]);
+      if (a_merge && !((!a_held || a_cross) && refused))
+        fresh.expected = a_expected_lo + (a_remainder && refused ? 32'd4096 : 32'(reach));
+      if (a_need_open && a_pool_avail) begin
+        fresh.slot       = open_slot;
+        fresh.gen        = open_gen;
+        fresh.slot_valid = 1'b1;
+        fresh.disc       = 1'b0;
+      end
+      if (a_rst_hit || a_fin_merge || a_dup_fin ||
+          (a_merge && d.fin && a_reach_end && !(refused && (a_remainder || !a_held))))
+        fresh.valid = 1'b0;
+
+      kept = a_way ? w_entry[0] : fresh;
+      kept.repl = a_hit || a_alloc ? !a_way : w_repl;
+      f_entry[0] <= kept;
+      f_entry[1] <= a_way ? fresh : w_entry[1];
+
+      // an uncorrectable way keeps its bad word unless it is allocated
+      f_write[0] <= steered && (!w_double[0] || ((a_hit || a_alloc) && !a_way));
+      f_write[1] <= steered && (!w_double[1] || ((a_hit || a_alloc) && a_way));
+    end
+
+  // phase 0 of the next slot: decision, second half
+
+  logic warm;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)             warm <= 1'b0;
+    else if (phase == 3'd5) warm <= 1'b1;
+
+  logic decide;
+  logic refused, opened, page_new, fin_acts, pre_held;
+  logic [SLOT_W-1:0]   page_slot;
+  logic [GEN_BITS-1:0] page_gen;
+
+  always_comb begin
+    decide   = phase == '0 && warm;
+    refused  = a_need_open && !a_pool_avail;
+    opened   = a_need_open && a_pool_avail;
+    page_new = !a_held || a_cross;
+    page_slot = page_new ? a_open_slot : a_entry.slot;
+    page_gen  = page_new ? a_open_gen : a_entry.gen;
+    pre_held  = a_held && (a_rst_hit || a_syn_restart || a_cross);
+    fin_acts  = a_fin_merge || a_dup_fin ||
+                (a_merge && d.fin && a_reach_end && !(refused && (a_remainder || !a_held)));
+  end
+
+  // slot flags in decision order
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slot_open  <= '0;
+      alloc_ptr  <= '0;
+      idle_ptr   <= '0;
+      open_count <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_gen[i]  <= '0;
+        slot_rank[i] <= SLOT_W'(i);
+      end
+    end else if (decide) begin : update
+      logic [SLOTS-1:0]  open_next;
+      logic              touch;
+      logic [SLOT_W-1:0] touched;
+
+      open_next = slot_open;
+      if (a_idle_close) open_next[idle_ptr] = 1'b0;
+      if (a_replace_close || pre_held || a_complete) open_next[a_entry.slot] = 1'b0;
+      if (opened && a_evict) open_next[a_open_slot] = 1'b0;
+      if (opened) open_next[a_open_slot] = 1'b1;
+      if (fin_acts) begin
+        if (opened)                       open_next[a_open_slot] = 1'b0;
+        else if (a_held && !a_complete)   open_next[a_entry.slot] = 1'b0;
+      end
+      slot_open  <= open_next;
+      open_count <= 6'($countones(open_next));
+
+      if (opened) begin
+        slot_gen[a_open_slot] <= a_open_gen;
+        alloc_ptr <= a_open_slot + 1'b1;
+      end
+
+      // the page written last becomes the youngest
+      touch   = opened || (a_held && !a_complete &&
+                           (a_merge || (a_hold_in && !a_contained && !a_no_island)));
+      touched = opened ? a_open_slot : a_entry.slot;
+      if (touch)
+        for (int i = 0; i < SLOTS; i++)
+          if (SLOT_W'(i) == touched)                    slot_rank[i] <= SLOT_W'(SLOTS - 1);
+          else if (slot_rank[i] > slot_rank[touched]) slot_rank[i] <= slot_rank[i] - 1'b1;
+
+      if (!d_have) idle_ptr <= idle_ptr + 1'b1;
+    end
+
+  logic              pool_take_q;
+  logic [RING_W-1:0] pool_take_ring;
+  logic [PAGE_W-1:0] pool_take_page;
+  logic              pool_answer;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pool_take_q <= 1'b0;
+      pool_answer <= 1'b0;
+    end else begin
+      pool_take_q <= decide && opened;
+      pool_answer <= decide && a_need_open;
+    end
+
+  always_ff @(posedge clk)
+    if (decide) begin
+      pool_take_ring <= a_ring;
+      pool_take_page <= a_pool_page;
+    end
+
+  assign pool_take        = pool_take_q ? RINGS'(1) << pool_take_ring : '0;
+  assign mon_pool_valid   = pool_answer;
+  assign mon_pool_ring    = pool_take_ring;
+  assign mon_pool_page    = pool_take_page;
+  assign mon_pool_refused = !pool_take_q;
+
+  // record and extents of the segment
+  logic                     b_valid, b_have, b_payload;
+  logic [PORT_W-1:0]        b_port;
+  logic [31:0]              b_stamp;
+  logic [31:0]              b_seq, b_hash;
+  logic                     b_syn;
+  class_e                   b_cls;
+  logic                     b_opened, b_evict, b_seg_write, b_page_new, b_rem, b_fin_acts;
+  logic                     b_pre_held;
+  logic [SLOT_W-1:0]        b_open_slot, b_page_slot, b_idle_slot;
+  logic [GEN_BITS-1:0]      b_open_gen;
+  logic [PAGE_W-1:0]        b_page;
+  trace_kind_e              b_kind;
+  logic [3:0]               b_reason;
+  logic [FLOW_W-1:0]        b_flow;
+  logic [5:0]               b_ext_valid;
+  logic [5:0][10:0]         b_ext_seg_off, b_ext_count;
+  logic [5:0][11:0]         b_ext_page_off;
+  logic [5:0][SLOT_W-1:0]   b_ext_slot;
+  logic [5:0][GEN_BITS-1:0] b_ext_gen;
+  logic [5:0][PAGE_W-1:0]   b_ext_page;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) b_valid <= 1'b0;
+    else        b_valid <= decide;
+
+  always_ff @(posedge clk)
+    if (decide) begin : record
+      logic seg_write, valid;
+
+      seg_write = (a_merge || a_hold_new || (a_hold_in && !a_contained && !a_no_island)) &&
+                  !(page_new && refused);
+
+      b_have      <= d_have;
+      b_port      <= d_port;
+      b_stamp     <= d_stamp;
+      b_seq       <= d.seq;
+      b_hash      <= d.hash;
+      b_syn       <= d.syn;
+      b_cls       <= d.cls;
+      b_payload   <= steered && d.len != '0;
+      b_opened    <= opened;
+      b_evict     <= opened && a_evict;
+      b_seg_write <= seg_write;
+      b_page_new  <= page_new;
+      b_page_slot <= page_slot;
+      b_open_slot <= a_open_slot;
+      b_open_gen  <= a_open_gen;
+      b_page      <= a_pool_page;
+      b_rem       <= a_remainder && opened;
+      b_fin_acts  <= fin_acts;
+      b_pre_held  <= pre_held;
+      b_idle_slot <= idle_ptr;
+
+      for (int j = 0; j < 5; j++) begin
+        valid = seg_write && a_run_valid[j] && a_run_start[j] < a_run_end[j];
+        b_ext_valid[j]    <= valid;
+        b_ext_seg_off[j]  <= 11'(14'(a_run_start[j]) - a_seg_start);
+        b_ext_count[j]    <= valid ? 11'(a_run_end[j] - a_run_start[j]) : '0;
+        b_ext_page_off[j] <= 12'(a_run_start[j]);
+        b_ext_slot[j]     <= page_slot;
+        b_ext_gen[j]      <= page_gen;
+        b_ext_page[j]     <= page_new ? a_pool_page : a_body.page;
+      end
+      b_ext_valid[5]    <= seg_write && a_remainder && opened;
+      b_ext_seg_off[5]  <= 11'(14'd4096 - a_seg_start);
+      b_ext_count[5]    <= seg_write && a_remainder && opened ? 11'(a_e_merge - 14'd4096) : '0;
+      b_ext_page_off[5] <= '0;
+      b_ext_slot[5]     <= a_open_slot;
+      b_ext_gen[5]      <= a_open_gen;
+      b_ext_page[5]     <= a_pool_page;
+
+      b_flow <= !steered ? '0 : a_no_flow ? {set, 1'b0} : {set, a_way};
+      if (!steered) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_NOT_STEERED;
+      end else if (a_no_flow) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_NO_FLOW;
+      end else if (a_syn_new) begin
+        b_kind <= KIND_MERGE; b_reason <= MERGE_SYN_NEW;
+      end else if (a_rst_hit) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_RST;
+      end else if (a_syn_dup) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_SYN_DUP;
+      end else if (a_syn_restart) begin
+        b_kind <= KIND_MERGE; b_reason <= MERGE_SYN_RESTART;
+      end else if (a_fin_merge) begin
+        b_kind <= KIND_MERGE; b_reason <= MERGE_FIN;
+      end else if (a_fin_early) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_FIN_EARLY;
+      end else if (a_empty) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_EMPTY;
+      end else if (a_dup) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_DUPLICATE;
+      end else if (a_beyond) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_BEYOND;
+      end else if (a_no_room) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_NO_ROOM;
+      end else if ((a_merge || a_hold_new) && page_new && refused) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_NO_PAGE;
+      end else if (a_merge) begin
+        b_kind <= KIND_MERGE; b_reason <= MERGE_DATA;
+      end else if (a_hold_new) begin
+        b_kind <= KIND_HOLD;  b_reason <= '0;
+      end else if (a_contained) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_DUPLICATE;
+      end else if (a_no_island) begin
+        b_kind <= KIND_DROP;  b_reason <= DROP_NO_ISLAND;
+      end else begin
+        b_kind <= KIND_HOLD;  b_reason <= '0;
+      end
+    end
+
+  // flow table write back, at the end of phase 0 so that the next read sees it
+  assign ft_wr_entry = f_entry;
+  assign ft_wr_en    = decide ? f_write : '0;
+
+  // phase 1: closes, trace records, page update
+
+  logic [2:0]        c_close_valid;
+  close_t            c_close [3];
+  logic [4:0]        c_trace_valid;
+  trace_t            c_trace [5];
+  logic [12:0]       c_bytes;
+  logic              c_ext_release;
+  logic [2:0]        c_ext_unused;
+  logic [PORT_W-1:0] c_port;
+  logic              steered_b;
+
+  assign steered_b = b_have && b_cls == CLASS_TCP;
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic close_t make_close(logic [SLOT_W-1:0] slot, logic [GEN_BITS-1:0] gen,
+                                        close_reason_e reason, body_t b);
+    close_t c;
+    c.slot    = slot;
+    c.gen     = gen;
+    c.extents = b.extents;
+    c.publish = b.prefix != '0;
+    c.ring    = b.ring;
+    c.page    = b.page;
+    c.length  = b.prefix;
+    c.reason  = reason;
+    c.disc    = b.disc;
+    c.flow    = b.owner;
+    c.hash    = b.hash;
+    c.seq     = b.base;
+    return c;
+  endfunction
+
+  function automatic trace_t close_trace(trace_kind_e kind, close_reason_e reason,
+                                         logic [PORT_W-1:0] port, logic [SLOT_W-1:0] slot, body_t b);
+    trace_t t;
+    t        = '0;
+    t.kind   = kind;
+    t.reason = 4'(reason);
+    t.flag   = b.prefix != '0;
+    t.port   = port;
+    t.flow   = b.owner;
+    t.ring   = b.ring;
+    t.page   = b.page;
+    t.offset = b.prefix;
+    t.slot   = slot;
+    t.cls    = 4'(b.islands);
+    return t;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk)
+    if (b_valid) begin : stage_c
+      body_t               held, fresh, page, victim, finished, full, last;
+      logic [2:0]          runs;
+      logic [12:0]         bytes, first;
+      trace_t              seg, replaced;
+      logic [31:0]         expected;
+      close_reason_e       reason;
+      logic [SLOT_W-1:0]   fin_slot;
+      logic [GEN_BITS-1:0] fin_gen;
+
+      held   = a_body;
+      victim = victim_body;
+      expected = a_alloc ? b_seq : a_entry.expected;
+
+      runs  = 3'($countones(b_ext_valid[4:0]));
+      bytes = (13'(b_ext_count[0]) + 13'(b_ext_count[1])) + (13'(b_ext_count[2]) + 13'(b_ext_count[3])) +
+              13'(b_ext_count[4]);
+      first = '0;
+      for (int j = 4; j >= 0; j--)
+        if (b_ext_valid[j]) first = 13'(b_ext_page_off[j]);
+
+      // page that the segment opened
+      fresh            = '0;
+      fresh.owner      = b_flow;
+      fresh.ring       = a_ring;
+      fresh.page       = b_page;
+      fresh.base       = expected;
+      fresh.last_touch = b_stamp;
+      fresh.disc       = a_alloc ? !b_syn : a_entry.disc;
+      fresh.hash       = b_hash;
+      if (a_merge) begin
+        fresh.prefix  = a_reach[12:0];
+        fresh.extents = 13'(runs);
+      end else begin
+        fresh.islands      = 3'd1;
+        fresh.isl_start[0] = a_run_start[0];
+        fresh.isl_end[0]   = a_run_end[0];
+        fresh.extents      = 13'(runs);
+      end
+
+      // held page after the segment
+      page            = held;
+      page.last_touch = b_stamp;
+      page.extents    = held.extents + 13'(runs);
+      if (a_merge) begin
+        page.prefix  = a_reach[12:0];
+        page.islands = a_left;
+        page.isl_start = held.isl_start >> (13 * a_joined);
+        page.isl_end   = held.isl_end >> (13 * a_joined);
+      end else begin
+        page.islands   = a_union_count;
+        page.isl_start = a_union_start;
+        page.isl_end   = a_union_end;
+      end
+
+      // page that the remainder opened
+      finished = b_page_new ? fresh : page;
+      if (b_rem) begin
+        finished         = fresh;
+        finished.base    = held.base + 32'd4096;
+        finished.prefix  = 13'(a_e_merge - 14'd4096);
+        finished.islands = '0;
+        finished.extents = 13'd1;
+      end
+
+      if (b_seg_write) body_mem[b_rem || b_page_new ? b_open_slot : a_entry.slot] <= finished;
+
+      // close before the bytes are placed
+      c_close_valid <= '0;
+      c_trace_valid <= '0;
+      replaced        = '0;
+      replaced.kind   = KIND_EVICT;
+      replaced.reason = 4'(CLOSE_EVICT_FLOW);
+      replaced.port   = b_port;
+      replaced.flow   = b_flow;
+      c_trace[0] <= replaced;
+      c_trace_valid[0]  <= b_have && a_replace && !a_replace_close;
+      if (!b_have && a_idle_close) begin
+        c_close_valid[0] <= 1'b1;
+        c_close[0]       <= make_close(b_idle_slot, slot_gen[b_idle_slot], CLOSE_IDLE, w_body[0]);
+        c_trace[2]       <= close_trace(KIND_FLUSH, CLOSE_IDLE, '0, b_idle_slot, w_body[0]);
+        c_trace_valid[2] <= 1'b1;
+      end else if (b_have && a_replace_close) begin
+        c_close_valid[0] <= 1'b1;
+        c_close[0]       <= make_close(a_entry.slot, a_entry.gen, CLOSE_EVICT_FLOW, held);
+        c_trace[0]       <= close_trace(KIND_EVICT, CLOSE_EVICT_FLOW, b_port, a_entry.slot, held);
+        c_trace_valid[0] <= 1'b1;
+      end else if (b_have && b_pre_held) begin
+        if (a_rst_hit)          reason = CLOSE_RST;
+        else if (a_syn_restart) reason = CLOSE_SYN;
+        else                    reason = CLOSE_CROSS;
+        c_close_valid[0] <= 1'b1;
+        c_close[0]       <= make_close(a_entry.slot, a_entry.gen, reason, held);
+        c_trace[1]       <= close_trace(KIND_FLUSH, reason, b_port, a_entry.slot, held);
+        c_trace_valid[1] <= 1'b1;
+      end else if (b_have && b_evict) begin
+        c_close_valid[0] <= 1'b1;
+        c_close[0]       <= make_close(b_open_slot, b_open_gen - 1'b1, CLOSE_EVICT_SLOT, victim);
+        c_trace[1]       <= close_trace(KIND_EVICT, CLOSE_EVICT_SLOT, b_port, b_open_slot, victim);
+        c_trace_valid[1] <= 1'b1;
+      end
+
+      // segment record
+      seg        = '0;
+      seg.kind   = b_kind;
+      seg.reason = b_reason;
+      seg.flag   = a_alloc;
+      seg.port   = b_port;
+      seg.flow   = b_flow;
+      seg.ring   = !steered_b || a_no_flow ? '0 : a_ring;
+      seg.cls    = !steered_b ? 4'(b_cls) : '0;
+      if (b_seg_write) begin
+        seg.page   = b_page_new ? b_page : held.page;
+        seg.slot   = b_page_slot;
+        seg.offset = a_merge ? a_lo[12:0] : first;
+        seg.length = 11'(bytes + 13'(b_ext_count[5]));
+      end
+      if (b_have) begin
+        c_trace[2]       <= seg;
+        c_trace_valid[2] <= 1'b1;
+      end
+
+      // closes after the bytes are placed
+      if (b_have && a_complete) begin
+        full = page;
+        full.prefix  = FULL;
+        full.islands = '0;
+        c_close_valid[1] <= 1'b1;
+        c_close[1]       <= make_close(a_entry.slot, a_entry.gen, CLOSE_COMPLETE, full);
+        c_trace[3]       <= close_trace(KIND_COMPLETE, CLOSE_COMPLETE, b_port, a_entry.slot, full);
+        c_trace_valid[3] <= 1'b1;
+      end
+      if (b_have && b_fin_acts && (b_opened || (a_held && !a_complete))) begin
+        fin_slot = b_opened ? b_open_slot : a_entry.slot;
+        fin_gen  = b_opened ? b_open_gen : a_entry.gen;
+        last     = b_seg_write ? finished : held;
+        c_close_valid[2] <= 1'b1;
+        c_close[2]       <= make_close(fin_slot, fin_gen, CLOSE_FIN, last);
+        c_trace[4]       <= close_trace(KIND_FLUSH, CLOSE_FIN, b_port, fin_slot, last);
+        c_trace_valid[4] <= 1'b1;
+      end
+
+      c_bytes  <= bytes + 13'(b_ext_count[5]);
+      c_port   <= b_port;
+      c_ext_release <= b_have;
+      c_ext_unused  <= !b_payload ? 3'd6 : b_ext_valid == '0 ? 3'd5 : 3'(6 - $countones(b_ext_valid));
+    end
+
+
+  // emission over the following slot
+
+  logic c_live, e_live;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      c_live <= 1'b0;
+      e_live <= 1'b0;
+    end else begin
+      if (b_valid)         c_live <= 1'b1;
+      else if (phase == '0) c_live <= 1'b0;
+      if (decide)          e_live <= 1'b1;
+      else if (phase == '0) e_live <= 1'b0;
+    end
+
+  // extents, entry j in phase j + 1
+  logic [2:0]  ext_index;
+  logic [5:0]  ext_later;
+  logic        ext_push;
+  extent_t     ext_entry;
+
+  always_comb begin
+    ext_index = phase == '0 ? 3'd5 : phase - 1'b1;
+    for (int j = 0; j < 6; j++) ext_later[j] = (b_ext_valid >> (j + 1)) != '0;
+    ext_entry          = '0;
+    ext_entry.last     = !ext_later[ext_index];
+    ext_entry.seg_off  = b_ext_seg_off[ext_index];
+    ext_entry.count    = b_ext_count[ext_index];
+    ext_entry.slot     = b_ext_slot[ext_index];
+    ext_entry.gen      = b_ext_gen[ext_index];
+    ext_entry.page_off = b_ext_page_off[ext_index];
+    ext_entry.page     = b_ext_page[ext_index];
+    ext_push = e_live && b_payload && b_ext_valid[ext_index];
+    if (e_live && b_payload && b_ext_valid == '0 && ext_index == '0) begin
+      ext_entry      = '0;
+      ext_entry.last = 1'b1;
+      ext_push       = 1'b1;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_extent
+    fs_engine_queue #(.WIDTH($bits(extent_t)), .DEPTH(EXTENT_DEPTH)) u_queue (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .push     (ext_push && b_port == PORT_W'(p)),
+      .push_data(ext_entry),
+      .out_valid(ext_valid[p]),
+      .out_ready(ext_ready[p]),
+      .out_data (ext[p])
+    );
+  end
+
+  // closes in phases 2 to 4, trace records in phases 2 to 5 and 0
+  logic [2:0] trace_index;
+  logic [1:0] close_index;
+  logic       close_push;
+
+  always_comb begin
+    close_index = phase == 3'd3 ? 2'd1 : phase == 3'd4 ? 2'd2 : 2'd0;
+    close_push  = c_live && phase >= 3'd2 && phase <= 3'd4 && c_close_valid[close_index];
+    trace_index = phase == '0 ? 3'd4 : phase - 3'd2;
+    trace_valid = c_live && phase != 3'd1 && c_trace_valid[trace_index];
+    trace       = c_trace[trace_index];
+  end
+
+  fs_engine_close_queue u_close_queue (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .push     (close_push),
+    .push_data(c_close[close_index]),
+    .out_valid(close_valid),
+    .out_ready(close_ready),
+    .out_data (close)
+  );
+
+  // queue room, reserved at accept and settled once the slot's records are known
+  logic settle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) settle <= 1'b0;
+    else        settle <= b_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      close_used <= '0;
+      for (int p = 0; p < PORTS; p++) ext_used[p] <= '0;
+    end else begin
+      close_used <= close_used + (accept ? 7'd2 : 7'd0) - 7'(close_valid && close_ready)
+                    + (settle ? 7'($countones(c_close_valid)) : 7'd0)
+                    - (settle && c_ext_release ? 7'd2 : 7'd0);
+      for (int p = 0; p < PORTS; p++)
+        ext_used[p] <= ext_used[p] + (accept && pick == PORT_W'(p) ? 6'd6 : 6'd0)
+                       - 6'(ext_valid[p] && ext_ready[p])
+                       - (settle && c_ext_release && c_port == PORT_W'(p) ? 6'(c_ext_unused) : 6'd0);
+    end
+
+  // registers and counters
+
+  localparam int COUNTERS = 12;
+
+  logic [12:0] count_inc [COUNTERS];
+  logic        counter_hit;
+  logic [31:0] counter_data;
+  logic        stalled;
+  logic        lookup;
+
+  assign stalled = (desc_valid & ~room) != '0;
+  assign lookup  = phase == 3'd3 && steered;
+
+  always_comb begin
+    count_inc[0]  = settle ? c_bytes : '0;
+    count_inc[1]  = 13'(accept);
+    count_inc[2]  = 13'(trace_valid && trace.kind == KIND_DROP);
+    count_inc[3]  = 13'(stalled);
+    count_inc[4]  = 13'(trace_valid && trace.kind == KIND_MERGE);
+    count_inc[5]  = 13'(trace_valid && trace.kind == KIND_HOLD);
+    count_inc[6]  = 13'(trace_valid && trace.kind == KIND_FLUSH);
+    count_inc[7]  = 13'(trace_valid && trace.kind == KIND_EVICT);
+    count_inc[8]  = 13'(trace_valid && trace.kind == KIND_COMPLETE);
+    count_inc[9]  = lookup ? 13'(ft_single[0]) + 13'(ft_single[1]) : '0;
+    count_inc[10] = lookup ? 13'(ft_double[0]) + 13'(ft_double[1]) : '0;
+    count_inc[11] = 13'(decide && !d_have);
+  end
+
+  fs_counter_bank #(.N(COUNTERS), .INC_W(13), .BASE(8'h40)) u_counters (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .inc     (count_inc),
+    .cfg_rd  (cfg_rd_engine),
+    .cfg_addr(cfg_addr_engine),
+    .cfg_hit (counter_hit),
+    .cfg_rdata(counter_data)
+  );
+
+  logic [31:0] engine_rdata;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      idle_limit   <= '0;
+      engine_rdata <= '0;
+    end else begin
+      if (cfg_wr_engine && cfg_addr_engine == 8'h00) idle_limit <= cfg_wdata_engine;
+      engine_rdata <= '0;
+      if (cfg_rd_engine)
+        case (cfg_addr_engine)
+          8'h00: engine_rdata <= idle_limit;
+          8'h01: engine_rdata <= {16'h0, 2'b0, open_count, 5'h0, flow_clear_done, ready_in, warm};
+          8'h02: engine_rdata <= {9'h0, close_used, 3'h0, alloc_ptr, 3'h0, idle_ptr};
+          default: ;
+        endcase
+    end
+
+  assign cfg_rdata_engine = counter_hit ? counter_data : engine_rdata;
+
+  // rss table, entry i in nibble i mod 8 of word i / 8
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cfg_rdata_rss <= '0;
+      for (int w = 0; w < 16; w++)
+        for (int n = 0; n < 8; n++) rss_word[w][4 * n +: 4] <= 4'(8 * w + n);
+    end else begin
+      if (cfg_wr_rss && cfg_addr_rss[9:6] == '0) rss_word[cfg_addr_rss[5:2]] <= cfg_wdata_rss;
+      cfg_rdata_rss <= cfg_rd_rss && cfg_addr_rss[9:6] == '0 ? rss_word[cfg_addr_rss[5:2]] : '0;
+    end
+
+endmodule

@@ -1,0 +1,38 @@
+module fs_engine_queue #(
+  parameter int WIDTH = 48,
+  parameter int DEPTH = 16,
+  localparam int ADDR_W = $clog2(DEPTH)
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic [WIDTH-1:0]  entry [DEPTH];
+  logic [ADDR_W-1:0] head, tail;
+  logic [ADDR_W:0]   count;
+  logic              pop;
+
+  assign out_valid = count != '0;
+  assign out_data  = entry[head];
+  assign pop       = out_valid && out_ready;
+
+  always_ff @(posedge clk)
+    if (push) entry[tail] <= push_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+    end else begin
+      if (push) tail <= tail + 1'b1;
+      if (pop)  head <= head + 1'b1;
+      count <= count + (ADDR_W + 1)'(push) - (ADDR_W + 1)'(pop);
+    end
+
+endmodule
