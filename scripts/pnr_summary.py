@@ -22,7 +22,7 @@ for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "TRELLIS_IO
 # post-route fmax, the last report per clock
 fmax = {}
 for clock, achieved, verdict, target in re.findall(
-        r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log):
+        r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log):
     fmax[clock] = (float(achieved), verdict, float(target))
 print("clocks:")
 failed = False
