@@ -62,6 +62,7 @@ module fs_host_regs #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]  wdata;
   logic [4:0]   window;
+  logic [1:0]   read_epoch;
   logic [2:0]   send_left;
   logic [31:0]  send_word;
   logic [25:6]  block;
@@ -129,6 +130,7 @@ module fs_host_regs #(
       reg_req_addr  <= '0;
       reg_req_wdata <= '0;
       rd_cmd_valid  <= 1'b0;
+      read_epoch    <= '0;
     end else if (reset_busy[USB]) begin
       // the bridge queues restart empty, so a half-received command is dropped
       state         <= OPCODE;
@@ -189,6 +191,7 @@ module fs_host_regs #(
           end
         MEM_CMD: begin
           rd_cmd_valid <= 1'b1;
+          read_epoch   <= mem_epoch;
           block        <= args[25:6];
           blocks_left  <= args[47:32];
           beat         <= '0;
@@ -196,7 +199,13 @@ module fs_host_regs #(
         end
         MEM_DATA: begin
           if (rd_cmd_valid && rd_cmd_ready) rd_cmd_valid <= 1'b0;
-          if (rd_dat_valid) begin
+
+          // a memory reset drops a read in flight, so the block is asked for again
+          if (mem_epoch != read_epoch) begin
+            rd_cmd_valid <= 1'b1;
+            read_epoch   <= mem_epoch;
+            beat         <= '0;
+          end else if (rd_dat_valid) begin
             beat <= beat + 1'b1;
             if (beat == 3) begin
               byte_index <= '0;

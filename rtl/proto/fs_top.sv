@@ -200,7 +200,7 @@ module fs_top
 
   // page consumer, read port 0
   fs_page_consumer u_consumer (
-    .clk(core_clk), .rst_n(core_rst_n),
+    .clk(core_clk), .rst_n(core_rst_n), .mem_epoch,
     .cfg_wr(cfg_wr[WIN_CONSUMER]), .cfg_rd(cfg_rd[WIN_CONSUMER]), .cfg_addr, .cfg_wdata,
     .cfg_rdata(cfg_rdata[WIN_CONSUMER]),
     .publish_valid, .publish_ring, .publish_page, .publish_index,

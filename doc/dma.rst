@@ -1,0 +1,358 @@
+Ring manager and page DMA
+=========================
+
+The ring manager (``fs_ring_manager``) holds the page pool, the page DMA and
+the register window 0x1800. The page pool (``fs_page_pool``) hands free pages
+to the engine and takes them back. The page DMA (``fs_page_dma``) copies every
+completed extent out of the partial-page store into chunk buffers, writes the
+chunks to memory, releases each page-store buffer once its page has been read
+out, and writes and publishes the ring entries. The chunk buffers, the
+sender and the acknowledgement logic form ``fs_dma_chunks``. The page consumer
+(``fs_page_consumer``, in the prototype) stands in for the accelerator and
+gives published pages back after a programmed delay.
+
+Everything runs on core_clk and is reset by the core reset. The unit follows
+the ownership rules of *Page ownership and engine pipeline protocols*, with
+the two differences given in "Order of release and publication" below. It
+uses six block RAMs, all behind ``fs_sram_dp``.
+
+==================  =============  ==================================================
+RAM                 Shape          Contents
+==================  =============  ==================================================
+pool bitmap         512 × 32       one bit per page, 1 = free
+chunk buffers       512 × 144      128 chunks of four beats, 128 data bits and 16
+                                   metadata bits per beat
+close records       256 × 36       64 records of four words
+==================  =============  ==================================================
+
+Ports
+-----
+
+==========================================  ===  ================================================
+Port                                        Dir  Use
+==========================================  ===  ================================================
+clk, rst_n                                  in   core_clk and the core reset
+core_epoch[1:0], mem_epoch[1:0]             in   reset counts of the core and the memory domain
+ready                                       out  rings cleared and pool built, descriptors may
+                                                 be accepted
+pool_avail[16], pool_page[16]               out  the prefetched page offered for each ring
+pool_take[16]                               in   one-hot, the engine takes the offered page
+close_valid/ready, close                    in   close records in decision order
+cmpl_valid/ready, cmpl, cmpl_page           in   mover completions, and the page that the
+                                                 completion names (``cmpl.page``)
+buffer_gen[32]                              out  the generation that may write each buffer,
+                                                 1 after reset
+store_rd_en, store_rd_addr[10:0]            out  page-store row read
+store_rd_data[511:0]                        in   the row, STORE_LATENCY cycles after the address
+wr_cmd_*, wr_dat_*, wr_ack_*                out  fabric write port
+publish_valid, _ring, _page, _index         out  a ring entry is acknowledged
+page_return_valid/ready, _ring, _page       in   a page given back by the consumer
+cfg_wr, cfg_rd, cfg_addr[9:2], cfg_wdata,   in   register window 0x1800
+cfg_rdata
+==========================================  ===  ================================================
+
+Page pool
+---------
+
+Each ring owns a range of pages (first page, count). After reset ring r owns
+pages 1,020r to 1,020r + 1,019. The bitmap holds one bit per page. A refill
+reads the bitmap word at the ring's scan pointer, takes the lowest free page
+at or after the pointer inside the range, clears its bit and moves the pointer
+past it, wrapping at the end of the range. A return reads the word and sets
+the bit. Each operation is a read followed by one write, so the bitmap needs
+no forwarding, and a refill takes four cycles and a return three.
+
+Every ring keeps two prefetched pages. The older one is offered on
+``pool_avail``/``pool_page`` and stays there until ``pool_take`` takes it. A
+take with ``pool_avail`` low takes nothing and is counted as a refusal. The
+pool refills the rings round robin, starting after the ring served last, and
+serves a waiting return after every refill so that neither can starve the
+other. Returns come from the consumer and from discarded pages, and the DMA's
+returns are served first. A page returned twice, or outside its ring's range,
+sets its bit but leaves the free count alone.
+
+After reset, and in the cycle after any write of a range register, the pool
+writes every bitmap word to all ones (512 cycles), drops the prefetched pages
+and reloads each ring's scan pointer and free count from its range. Pages in
+use at that moment are forgotten, so ranges are written only while no page
+is in use.
+
+Copy-out
+--------
+
+A completion names a slot, generation, SDRAM page, page offset and count, and
+the page arrives on ``cmpl_page``. A page's chunks are written before its
+close record arrives, so the completion is the only source of the page. The DMA copies the
+extent row by row. Every row touched becomes one chunk, a 64-byte block with
+byte enables for exactly the extent's bytes in that row. For each chunk the
+DMA reads the page-store row four times, once per beat, and writes the beat
+into the chunk buffer when the row arrives ``STORE_LATENCY`` cycles later. A
+chunk therefore takes four cycles whatever its size, which is 16 bytes per
+cycle for whole rows.
+
+The copy runs behind the movers. An extent is copied as soon as its
+completion arrives, whether it extends the in-order prefix or a held island,
+so a completing page has only its last extents left to write. Copying stops
+while eight or more chunks wait to be sent, so the bytes wait in the page
+store rather than in a long send queue, and a ring entry is never queued
+behind more than eight data chunks.
+
+Chunk buffers
+-------------
+
+The 128 chunk buffers are used as a circular queue in allocation order. A
+chunk is allocated when its first beat is issued, committed when its fourth
+beat is written, sent in order, and retired in order once acknowledged. A
+chunk stays in its buffer until it retires, so it can be written again after
+a memory reset. The fabric tag of a chunk is its buffer index.
+
+Each beat carries 16 metadata bits, which the sender reads back with the
+data.
+
+====  =================================================================
+Beat  Metadata
+====  =================================================================
+0     [15:14] kind (0 page data, 1 ring entries, 2 ring clear), [13:8]
+      first byte, [7:2] last byte
+1     block address bits 21 to 6
+2     [3:0] block address bits 25 to 22
+3     [15:14] kind
+====  =================================================================
+
+The byte enables cover the bytes from the first to the last byte of the chunk.
+For a chunk of ring entries the sender puts the current core cycle count,
+bits 23 to 4, into the time field of each entry as the beat leaves, so an
+entry written again carries the time of its last write.
+
+Epochs and acknowledgements
+---------------------------
+
+A write carries ``{core_epoch, e}``, where e is the memory epoch registered
+by the DMA when the chunk was picked. An acknowledgement is taken only if its
+epoch equals ``{core_epoch, e}`` for the current registered e and it is not
+marked as aborted. Any other acknowledgement is dropped, and one of another
+epoch is counted (0x148).
+
+When ``mem_epoch`` changes, the DMA replays every chunk from the oldest
+unretired one up to the last chunk sent, skipping those already acknowledged.
+A chunk picked in the cycle of the change counts as sent in the old epoch and
+is replayed as well. The replay goes ahead of new chunks. Chunks keep
+retiring during the replay, so the replay pointer moves up to the oldest
+chunk whenever that chunk has passed it, and a retired chunk, whose buffer may
+already hold a new chunk, is never written again. Because the memory
+epoch changes on every memory reset, an aborted write needs no handling of its
+own. It is not acknowledged, and the replay writes it again. Every write is
+issued at most once per epoch, so an acknowledgement can never be taken for a
+later use of the same buffer.
+
+Buffer release
+--------------
+
+``buffer_gen[slot]`` rises by one when the page of that generation is closed
+and every extent decided into it has been read out of the buffer. The DMA
+keeps, for every slot, the number of extents decided into the page less the
+number read out. A read-out lowers it and the close record raises it by the
+record's ``extents``, so the count is negative while extents complete ahead of
+their close record. The buffer is released when the page is closed and the
+count is zero. An extent counts as read out when its last beat is written
+into the chunk buffer.
+
+A close record is taken only when its generation owns the buffer
+(``buffer_gen[slot] == gen``). A later generation of the same slot can be
+closed before the earlier one is released, and its record then waits at the
+head of the close queue. No deadlock follows, because every extent that the
+release waits for was decided before that record.
+
+Close records are written into the record RAM, four words in four cycles. At
+most one slot event is handled per cycle. A read-out has priority, and the
+last word of a close record is held for a cycle when both meet.
+
+Publication
+-----------
+
+Each ring links its closed pages in close order. The DMA looks at the rings in
+turn and takes a ring's oldest page when its buffer is released and every
+chunk allocated before the release has retired. A ring whose page is taken
+keeps the turn, so consecutive entries of one ring can be combined.
+
+A published page gets the ring's next entry index and phase. Its entry (the
+fields of the close record, phase, time 0) joins an entry chunk being built
+for that ring's 64-byte block. The chunk is issued when the block is full,
+when the next page to publish does not fit the block, or 32 core cycles after
+its first entry, so no entry waits more than 0.64 µs for combining. Entry
+chunks are sent in allocation order like every chunk. Once an entry chunk is
+acknowledged, ``publish_valid`` pulses once per entry, in index order, and
+entry chunks are published in the order they were built. An entry chunk
+retires only after its entries are published. The entries of one ring are
+therefore written and published in close order, each after all of its page's
+writes are acknowledged.
+
+A discarded page writes no entry. Once its buffer is released and its chunks
+have retired it is returned to its pool, so no island write can land in the
+page's next owner.
+
+Order of release and publication
+--------------------------------
+
+The ownership model retires one close record at a time. Its DMA releases the
+buffer of the head record only, and takes the next record once the head's
+entry is acknowledged. The RTL keeps the conditions of each step and drops
+the serialization, because one page per entry acknowledgement (about 1 µs)
+is far below the page rate of minimum frames.
+
+* A buffer is released as soon as its own page is closed and read out,
+  whatever the state of pages closed before it. The conditions are those of
+  the model's rule for the head record, and a close record is taken from the
+  close queue only when its generation owns the buffer, so a slot never has
+  two generations waiting for release.
+* Pages are published in close order within each ring rather than across all
+  rings, and up to eight entry chunks may be in flight. Each entry still
+  leaves only after every chunk of its page is acknowledged, and entries of
+  one ring are built, written and published in close order.
+
+The bound on generations in flight still holds. A slot has at most one taken
+record waiting for its release, so at most the 64 records of the close queue
+and one open page are in flight, against a generation range of 256.
+
+Ring clearing
+-------------
+
+After reset the DMA writes zero to every ring entry, 4,096 blocks of 64 bytes,
+through the same chunk buffers, and raises ``ready`` once every one of those
+writes has retired. Each ring then starts at index 0 with phase 1.
+
+Page consumer
+-------------
+
+The consumer counts the ``publish_valid`` pulses of each ring and reads
+published entries back in ring order, one 64-byte block per read through
+fabric read port 0, with up to four reads in flight. Each ring holds up to
+eight entries (page and time), so a ring is read only when the block fits.
+The rings are looked at one per cycle.
+
+An entry's page is returned through ``page_return`` once the ring's delay has
+passed since the entry's time, counted in units of 16 core cycles modulo
+2^20. A delay of 0xFFFFF holds every page of the ring. An entry whose phase
+is not the one expected for its index is counted, passed over and not
+returned. A publication whose index is not the next one of its ring is
+counted. The consumer keeps its own core cycle count, which equals the ring
+manager's because both are reset with the core.
+
+Reads in flight at a memory reset return nothing, so the consumer also
+watches ``mem_epoch``. On a new epoch it offers no read in that cycle, drops
+every read in flight and rewinds each ring's fetch pointer to the first
+entry that has not arrived, beats of a partly returned block included. The
+rewind takes one cycle per dropped read, newest first.
+
+Registers
+---------
+
+The registers of both windows are given in *Interface*, sections "Ring
+manager and page DMA (0x1800)" and "Page consumer (0x1C00)". The ring manager
+has one counter beyond that list.
+
+======  ======  =====  =======================================================
+Offset  Access  Reset  Counter
+======  ======  =====  =======================================================
+0x148   RO      0      acknowledgements of another core or memory epoch,
+                       dropped
+======  ======  =====  =======================================================
+
+Interface assumptions
+---------------------
+
+==========================================  ==========================================
+Assumption                                  Reason
+==========================================  ==========================================
+``page_return`` has a ready                 the pool serves one bitmap operation at a
+                                            time
+the fabric keeps every command with its     the DMA cannot tell how many beats a
+four beats across a memory reset            memory reset dropped
+the engine pulses ``pool_take`` only for a  a take on a ring whose page arrived after
+page it takes                               the engine sampled it would lose the page
+==========================================  ==========================================
+
+Verification
+------------
+
+The unit testbench (``tb/unit/dma``) runs the ring manager and the consumer
+under Verilator against a C++ model of the engine, the movers, the page store
+and the memory fabric. The fabric takes commands and beats with random
+ready, acknowledges after a random delay and out of order, and writes memory
+only when it acknowledges. Its checks are written from this document and
+from the ownership rules, and cover the protocol findings P1 (the page of
+each copy), P2 (discarded island in flight), P3 (entry against data) and P5
+(acknowledgement across a core reset) at unit level.
+
+==============  =================================================================
+Scenario        Traffic
+==============  =================================================================
+in_order        whole prefixes, no islands, short acknowledgement delay
+write_behind    islands and discarded pages on all 16 rings, closes ahead of
+                completions
+short_pages     2,500 pages of at most 64 bytes on one ring, so the ring wraps
+                and combining is used
+slow_fabric     acknowledgements up to 700 cycles late, ready 30%
+memory_reset    a memory reset in mid-traffic, timed to cut a consumer read after
+                some of its beats: accepted writes finish, are aborted or
+                vanish, consumer reads return nothing, and acknowledgements of
+                the old epoch arrive for chunks in flight in the new one
+memory_reset_2  the same with the finished writes acknowledged just before the
+                epoch changes, so chunks retire while the replay starts
+core_reset      a core reset in mid-traffic, acknowledgements of the old core
+                epoch after the release, rings cleared again
+line_rate       1,460-byte segments paced at four ports' payload, page-to-entry
+                latency measured
+consumer_hold   a delay of 0xFFFFF on every ring until all pages are published,
+                then a short delay
+pool_refill     six pages per ring, pages come back only through the consumer
+                after 1,600 cycles
+==============  =================================================================
+
+Every scenario checks that a buffer is released only after its close record
+and all its completions, that no mover writes a released buffer, that entries
+appear in close order with the right index, phase and fields, that an entry
+leaves only when no write of its page is outstanding or unacknowledged, that
+memory holds the page's bytes at publication, that a tag is never outstanding
+twice in one epoch and no acknowledged write is repeated, that ring memory is
+zero when ``ready`` rises, that the pool never hands out a page in use or
+outside the ring's range, that discarded pages come back only after their
+islands are in memory, that the consumer returns pages in ring order and
+holds them under a delay of all ones, and the counters and free pages at the
+end.
+
+``tb/unit/dma/run.sh`` builds and runs every scenario and prints
+``N passed, N failed``. Without a scenario name it also runs
+``tb_xcheck`` in Icarus, a four-state run in which the ring manager clears
+the rings against an ideal fabric and no control output may be unknown from
+the first cycle after reset. ``run.sh --mutants`` builds copies of the RTL with one
+rule broken each (release without read-out, entry before acknowledgement,
+stale acknowledgement taken, no replay on a new epoch, replay behind the
+oldest chunk, pool range end ignored, consumer keeps reads lost to a memory
+reset) and fails unless the testbench catches every one within four seeds. ``SEEDS=n`` runs every
+scenario with n seeds. ``tb/unit/dma/timing.sh [top]`` places and routes the
+ring manager, or the consumer, alone against 67 MHz.
+
+Results
+-------
+
+==========================================  ==========================================
+Figure                                      Value
+==========================================  ==========================================
+ring manager alone, seed 1                  70.8 MHz, 9,592 LUT4 cells, 3,753
+                                            flip-flops, 6 block RAMs
+ring manager alone, seed 2                  69.8 MHz
+page consumer alone, seed 1                 72.3 MHz, 3,855 LUT4 cells, 1,479
+                                            flip-flops
+line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
+publication, worst per run                  over 20 seeds
+==========================================  ==========================================
+
+The cell counts include the distributed RAM and carry cells, and together are
+far above the 3,900 LUTs estimated for the unit. The latency of line_rate is
+dominated by entries of one ring that wait for an older page of the same ring
+on another port, whose last segment is still being moved. The testbench lets
+a port run up to one segment ahead of its line rate, so this wait can reach
+two segment times (about 15 µs). The page-to-entry budget in *Budgets*
+follows one page alone and does not count this wait, which the ring order of
+entries makes unavoidable.
