@@ -34,7 +34,11 @@ module fs_sdram_ctrl #(
   output logic [10:0]  ack_data,
 
   // to the i/o cells
-  output logic [3:0]   sd_cmd,
+  // the command starts as command inhibit from configuration on, before the
+  // asynchronous reset has been seen at a clock edge
+  /* verilator lint_off PROCASSINIT */
+  output logic [3:0]   sd_cmd = 4'b1111,
+  /* verilator lint_on PROCASSINIT */
   output logic [1:0]   sd_ba,
   output logic [11:0]  sd_a,
   output logic [31:0]  sd_dq_o,
@@ -150,9 +154,8 @@ module fs_sdram_ctrl #(
   logic        rrd_zero;
   logic [3:0]  col_rd_cnt, col_wr_cnt;
   logic        col_rd_zero, col_wr_zero;
-  logic [3:0]  act_ok, pre_ok;
+  logic [3:0]  pre_ok;
 
-  assign act_ok = rp_zero & {4{rrd_zero}};
   assign pre_ok = ras_zero & pre_zero;
 
   // access slots, slot 0 owns the data bus
@@ -185,6 +188,9 @@ module fs_sdram_ctrl #(
   logic        quiesce_q;
   logic        col_go, prep0_go, prep1_go, retire;
   logic        enter, advance;
+  logic        cand_held;
+  logic [3:0]  bank_match;
+  logic        slot0_match;
 
   assign write_ready = issue_ptr != fill_ptr;
 
@@ -209,18 +215,57 @@ module fs_sdram_ctrl #(
   // the row that slot 0 leaves open. slot 1 moves up in the cycle after
   // slot 0 retires, which the bus spacing hides, to keep the move off the
   // command choice
-  assign enter   = cand.valid && !slot1.valid && run_q && !ref_pending && !quiesce_q;
+  assign enter   = cand.valid && cand_held && !slot1.valid && run_q && !ref_pending && !quiesce_q;
   assign advance = slot1.valid && !slot0.valid;
+
+  // The row compares of the candidate are registered, so a candidate waits
+  // one cycle after it is taken before it may enter. A compare is a cycle
+  // old when used. That is safe because an ACTIVATE in the cycle before
+  // an entry can only come from the access that is then in slot 0, whose
+  // bank is judged by slot0_match, which follows slot 1 when it moves up.
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      cand_held   <= 1'b0;
+      bank_match  <= '0;
+      slot0_match <= 1'b0;
+    end else begin
+      cand_held   <= !take;
+      slot0_match <= (advance ? slot1.row : slot0.row) == cand.row;
+      for (int b = 0; b < 4; b++) bank_match[b] <= bank_row[b] == cand.row;
+    end
 
   always_comb begin
     incoming = cand;
     if (slot0.valid && slot0.bank == cand.bank)
-      incoming.prep = slot0.row == cand.row ? OPEN : NEED_PRE;
+      incoming.prep = slot0_match ? OPEN : NEED_PRE;
     else if (!bank_open[cand.bank])
       incoming.prep = NEED_ACT;
     else
-      incoming.prep = bank_row[cand.bank] == cand.row ? OPEN : NEED_PRE;
+      incoming.prep = bank_match[cand.bank] ? OPEN : NEED_PRE;
   end
+
+  // timer flags of each slot's own bank
+
+  // Each slot keeps registered copies of the timer flags of its bank, so
+  // the command choice reads single bits instead of selecting by bank
+  // number. The copies are loaded from what the bank flags will be in the
+  // next cycle, and only the slot's own commands and those of slot 0 in
+  // the same bank can reload its timers.
+  logic [3:0] rcd_soon, ras_soon, rp_soon, pre_soon;
+  logic       col_rd_soon, col_wr_soon;
+  logic       slot0_rcd_ok, slot0_bus_ok, slot0_pre_ok, slot0_rp_ok;
+  logic       slot1_rcd_ok, slot1_pre_ok, slot1_rp_ok;
+
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      rcd_soon[b] = rcd_zero[b] || rcd_cnt[b] == 1;
+      ras_soon[b] = ras_zero[b] || ras_cnt[b] == 1;
+      rp_soon[b]  = rp_zero[b]  || rp_cnt[b] == 1;
+      pre_soon[b] = pre_zero[b] || pre_cnt[b] == 1;
+    end
+
+  assign col_rd_soon = col_rd_zero || col_rd_cnt == 1;
+  assign col_wr_soon = col_wr_zero || col_wr_cnt == 1;
 
   // command choice
 
@@ -228,25 +273,28 @@ module fs_sdram_ctrl #(
   // is empty or open and waiting for the bus, so the three choices exclude
   // each other without a priority chain
   logic col_want, slot1_turn;
-  assign col_want   = slot0.valid && slot0.prep == OPEN && rcd_zero[slot0.bank] &&
-                      (slot0.write ? col_wr_zero : col_rd_zero);
-  assign slot1_turn = !slot0.valid ||
-                      (slot0.prep == OPEN && !(slot0.write ? col_wr_zero : col_rd_zero) &&
-                       slot1.bank != slot0.bank);
+  assign col_want   = slot0.valid && slot0.prep == OPEN && slot0_rcd_ok && slot0_bus_ok;
+  assign slot1_turn = !slot0.valid || (slot0.prep == OPEN && !slot0_bus_ok && slot1.bank != slot0.bank);
 
   assign col_go   = run_q && col_want;
   assign retire   = col_go && slot0.half;
   assign prep0_go = run_q && slot0.valid &&
-                    (slot0.prep == NEED_PRE ? pre_ok[slot0.bank] :
-                     slot0.prep == NEED_ACT ? act_ok[slot0.bank] : 1'b0);
+                    (slot0.prep == NEED_PRE ? slot0_pre_ok :
+                     slot0.prep == NEED_ACT ? slot0_rp_ok && rrd_zero : 1'b0);
   assign prep1_go = run_q && slot1_turn && slot1.valid &&
-                    (slot1.prep == NEED_PRE ? pre_ok[slot1.bank] :
-                     slot1.prep == NEED_ACT ? act_ok[slot1.bank] : 1'b0);
+                    (slot1.prep == NEED_PRE ? slot1_pre_ok :
+                     slot1.prep == NEED_ACT ? slot1_rp_ok && rrd_zero : 1'b0);
+
+  logic act0, pre0, act1, pre1;
+  assign act0 = prep0_go && slot0.prep == NEED_ACT;
+  assign pre0 = prep0_go && slot0.prep == NEED_PRE;
+  assign act1 = prep1_go && slot1.prep == NEED_ACT;
+  assign pre1 = prep1_go && slot1.prep == NEED_PRE;
 
   logic        prep_go, prep_pre;
   logic [11:0] prep_row;
   assign prep_go  = prep0_go || prep1_go;
-  assign prep_pre = (prep0_go && slot0.prep == NEED_PRE) || (prep1_go && slot1.prep == NEED_PRE);
+  assign prep_pre = pre0 || pre1;
   assign prep_row = ({12{prep0_go}} & slot0.row) | ({12{prep1_go}} & slot1.row);
 
   // initialization and refresh
@@ -271,6 +319,56 @@ module fs_sdram_ctrl #(
   assign maint_ref     = (state == S_INIT_REF || state == S_REF) && wait_zero;
   assign maint_mrs     = state == S_INIT_MRS && wait_zero;
   assign refresh_done  = state == S_REF && wait_zero;
+
+  logic stay0_rcd_ok, stay0_pre_ok, stay0_rp_ok;
+  logic stay1_rcd_ok, stay1_pre_ok, stay1_rp_ok;
+  logic new1_rcd_ok, new1_pre_ok, new1_rp_ok;
+  logic same_stay, same_new;
+
+  always_comb begin
+    stay0_rcd_ok = rcd_soon[slot0.bank] && !act0;
+    stay0_pre_ok = ras_soon[slot0.bank] && pre_soon[slot0.bank] && !act0 && !col_go;
+    stay0_rp_ok  = rp_soon[slot0.bank] && !pre0 && !maint_pre_all;
+
+    same_stay    = slot0.valid && slot0.bank == slot1.bank;
+    stay1_rcd_ok = rcd_soon[slot1.bank] && !act1 && !(same_stay && act0);
+    stay1_pre_ok = ras_soon[slot1.bank] && pre_soon[slot1.bank] && !act1 && !(same_stay && (act0 || col_go));
+    stay1_rp_ok  = rp_soon[slot1.bank] && !pre1 && !(same_stay && pre0) && !maint_pre_all;
+
+    same_new     = slot0.valid && slot0.bank == cand.bank;
+    new1_rcd_ok  = rcd_soon[cand.bank] && !(same_new && act0);
+    new1_pre_ok  = ras_soon[cand.bank] && pre_soon[cand.bank] && !(same_new && (act0 || col_go));
+    new1_rp_ok   = rp_soon[cand.bank] && !(same_new && pre0) && !maint_pre_all;
+  end
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      slot0_rcd_ok <= 1'b1;
+      slot0_bus_ok <= 1'b1;
+      slot0_pre_ok <= 1'b1;
+      slot0_rp_ok  <= 1'b1;
+      slot1_rcd_ok <= 1'b1;
+      slot1_pre_ok <= 1'b1;
+      slot1_rp_ok  <= 1'b1;
+    end else begin
+      slot0_rcd_ok <= advance ? stay1_rcd_ok : stay0_rcd_ok;
+      slot0_pre_ok <= advance ? stay1_pre_ok : stay0_pre_ok;
+      slot0_rp_ok  <= advance ? stay1_rp_ok  : stay0_rp_ok;
+      slot0_bus_ok <= !col_go && ((advance ? slot1.write : slot0.write) ? col_wr_soon : col_rd_soon);
+      slot1_rcd_ok <= enter ? new1_rcd_ok : stay1_rcd_ok;
+      slot1_pre_ok <= enter ? new1_pre_ok : stay1_pre_ok;
+      slot1_rp_ok  <= enter ? new1_rp_ok  : stay1_rp_ok;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge mem_clk)
+    if ((slot0.valid && {slot0_rcd_ok, slot0_bus_ok, slot0_pre_ok, slot0_rp_ok} !=
+                        {rcd_zero[slot0.bank], slot0.write ? col_wr_zero : col_rd_zero,
+                         pre_ok[slot0.bank], rp_zero[slot0.bank]}) ||
+        (slot1.valid && {slot1_rcd_ok, slot1_pre_ok, slot1_rp_ok} !=
+                        {rcd_zero[slot1.bank], pre_ok[slot1.bank], rp_zero[slot1.bank]}))
+      $error("slot timer flags differ from their bank");
+`endif
 
   logic [3:0]  next_cmd;
   logic [1:0]  next_ba;
@@ -423,18 +521,12 @@ module fs_sdram_ctrl #(
   logic [3:0] act_bank, pre_bank, rd_bank, wr_bank;
   logic [3:0] slot0_at, slot1_at;
 
-  // each bank looks at its own timer flags, which is the choice above
-  // without the multiplexer by bank number
   always_comb
     for (int b = 0; b < 4; b++) begin
       slot0_at[b] = slot0.valid && slot0.bank == 2'(b);
       slot1_at[b] = slot1.valid && slot1.bank == 2'(b);
-      act_bank[b] = run_q && act_ok[b] &&
-                    ((slot0_at[b] && slot0.prep == NEED_ACT) ||
-                     (slot1_turn && slot1_at[b] && slot1.prep == NEED_ACT));
-      pre_bank[b] = (run_q && pre_ok[b] &&
-                     ((slot0_at[b] && slot0.prep == NEED_PRE) ||
-                      (slot1_turn && slot1_at[b] && slot1.prep == NEED_PRE))) || maint_pre_all;
+      act_bank[b] = (act0 && slot0_at[b]) || (act1 && slot1_at[b]);
+      pre_bank[b] = (pre0 && slot0_at[b]) || (pre1 && slot1_at[b]) || maint_pre_all;
       wr_bank[b]  = col_go && slot0.write && slot0_at[b];
       rd_bank[b]  = col_go && !slot0.write && slot0_at[b];
     end
@@ -580,17 +672,19 @@ module fs_sdram_ctrl #(
       ack_buffer <= '0;
       free_ptr   <= '0;
     end else begin
-      ack_valid <= 1'b0;
+      ack_valid <= ack_wait == 4'd1;
+      if (ack_wait == 4'd1) begin
+        ack_data <= head_tag[ack_buffer];
+        free_ptr <= free_ptr + 1'b1;
+      end
+
+      // the next block's second burst is at least 16 cycles away, so a
+      // reload never meets the end of the count
       if (wr_go && slot0.half) begin
         ack_wait   <= 4'd9;
         ack_buffer <= slot0.buffer;
       end else if (ack_wait != 0) begin
         ack_wait <= ack_wait - 1'b1;
-        if (ack_wait == 4'd1) begin
-          ack_valid <= 1'b1;
-          ack_data  <= head_tag[ack_buffer];
-          free_ptr  <= free_ptr + 1'b1;
-        end
       end
     end
 
