@@ -163,3 +163,46 @@ Second review
      - A commanded reset first raises quiesce, which stops RAM writes and
        SDRAM commands synchronously, then asserts the reset.
      - ``rx_port`` and ``mem`` unit tests (host reset in mid-traffic)
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PM-1
+     - Extents and completions named a slot and generation but no page, so a
+       DMA copying write-behind regions to the slot's current page wrote a
+       closed page's last region into the page that reopened the slot.
+     - high
+     - Extents and completions carry the SDRAM page.
+     - ownership model, ``dma`` unit test, every top-level case
+   * - PM-2
+     - A discarded page went back to the pool when its buffer was released,
+       while a chunk of its island was still on its way to memory.
+     - high
+     - A discarded page returns only after all of its chunks are
+       acknowledged.
+     - ownership model, ``dma`` unit test
+   * - PM-3
+     - After power-on or a core reset the consumer could read a stale entry
+       with a valid phase before the rings were cleared.
+     - medium
+     - The consumer reads only entries announced by ``ring_publish``, which
+       starts after the clear.
+     - ownership model, top-level case ``dr9_resets``
+   * - PM-4
+     - With the flow-table write-back one cycle later than the next slot's
+       read, an idle check misses a slot opened in the slot before and its
+       flush is lost.
+     - high
+     - The write-back lands in the sixth cycle of the slot, before the next
+       read, so no forwarding is needed.
+     - pipeline model, ``engine`` unit test (idle check after an opening
+       segment)
