@@ -6,17 +6,19 @@ import os
 import subprocess
 import sys
 
+if "--" not in sys.argv:
+    sys.exit("stage: no command after --")
+split = sys.argv.index("--")
+command = sys.argv[split + 1:]
+if not command:
+    sys.exit("stage: no command after --")
+
 parser = argparse.ArgumentParser()
 parser.add_argument("name")
 parser.add_argument("-i", "--inputs", nargs="+", default=[])
 parser.add_argument("-o", "--outputs", nargs="*", default=[])
 parser.add_argument("--stamps", default=os.path.join(os.environ.get("BUILD", "build"), "stamps"))
-parser.add_argument("command", nargs=argparse.REMAINDER)
-args = parser.parse_args()
-
-command = args.command[1:] if args.command[:1] == ["--"] else args.command
-if not command:
-    sys.exit("stage: no command")
+args = parser.parse_args(sys.argv[1:split])
 
 files = []
 for pattern in args.inputs:
