@@ -121,10 +121,15 @@ def run(build):
         target = os.path.join(tree, row["file"])
         lines = open(target).read().split("\n")
         number = int(row["line"])
+
+        # edits above the line move it, so the recorded text is looked up when it moved
         if number > len(lines) or lines[number - 1].strip() != row["original"]:
-            print(f"mutant {row['id']}: line {number} of {row['file']} is no longer '{row['original']}'")
-            missed += 1
-            continue
+            found = [n for n, text in enumerate(lines, 1) if text.strip() == row["original"]]
+            if len(found) != 1:
+                print(f"mutant {row['id']}: '{row['original']}' is gone from {row['file']}")
+                missed += 1
+                continue
+            number = found[0]
         mutated = apply(row["operator"], lines[number - 1])
         if mutated is None or mutated.strip() != row["mutant"]:
             print(f"mutant {row['id']}: operator {row['operator']} no longer gives the recorded line")
