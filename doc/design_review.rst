@@ -51,7 +51,7 @@ First review
        cannot see, so identical traffic gives different decisions.
      - high
      - Slots free at decisions. The pool's answers are model inputs.
-     - top-level case ``dr4_repeat`` (same traffic, two memory loads)
+     - top-level cases ``dr4_repeat`` and ``dr4_repeat_load`` (same traffic, two host read loads)
    * - DR-5
      - A single outstanding-write count never reaches zero for a flow striped
        over two ports, so write-behind stalls and the page goes out whole
@@ -59,13 +59,13 @@ First review
      - medium
      - Per-extent completions in mover order, and the DMA copies each
        completed extent.
-     - top-level case ``dr5_striped`` with page-to-entry latency
+     - top-level case ``striped`` with page-to-entry latency
    * - DR-6
      - Held islands wait for the hole, so a retransmission on four ports
        releases 32 KB at once and the last entry comes 38 µs after its byte.
      - high
      - The DMA copies every completed extent, islands included.
-     - top-level case ``dr6_holes`` with worst latency against 30 µs
+     - top-level case ``holes`` with worst latency against 30 µs
    * - DR-7
      - Every page's first 512 bytes go to controller 0.
      - high
@@ -88,7 +88,7 @@ First review
      - Writes and acknowledgements carry core and memory epochs. The DMA
        drops stale acknowledgements and rewrites every unacknowledged write
        when the memory epoch changes.
-     - ``dma`` and ``mem`` unit tests, top-level case ``dr9_resets``
+     - ``dma`` and ``mem`` unit tests, top-level cases ``dr9_resets_memory``, ``dr9_resets_memory_early`` and ``dr9_resets_core``
    * - DR-10
      - A retransmission over one held island needs three extents.
      - low
@@ -148,14 +148,14 @@ Second review
      - high
      - Every ring entry is cleared after power-on and each core reset before
        any descriptor is accepted.
-     - ``dma`` unit test, top-level case ``dr9_resets``
+     - ``dma`` unit test, top-level case ``dr9_resets_core``
    * - R2-5
      - A write finishes just before a memory reset and its acknowledgement is
        lost, so the page is never published.
      - high
      - On a memory epoch change the DMA rewrites every unacknowledged chunk
        and entry.
-     - ownership model, ``dma`` unit test, top-level case ``dr9_resets``
+     - ownership model, ``dma`` unit test, top-level case ``dr9_resets_memory``
    * - R2-6
      - An asynchronous commanded reset can clear address and write enable of
        a RAM or SDRAM at different times and overwrite committed data.
@@ -196,7 +196,7 @@ Protocol models
      - medium
      - The consumer reads only entries announced by ``ring_publish``, which
        starts after the clear.
-     - ownership model, top-level case ``dr9_resets``
+     - ownership model, top-level case ``dr9_resets_core``
    * - PM-4
      - With the flow-table write-back one cycle later than the next slot's
        read, an idle check misses a slot opened in the slot before and its
