@@ -136,9 +136,11 @@ byte. If the extent has bytes to write, it then waits until
 ``buffer_gen[slot]`` equals the extent's ``gen``, and copies ``count`` bytes
 into a 64-byte row buffer at the page offset. Each cycle it moves up to four
 bytes, limited by the bytes left in the current staging entry, in the extent
-and in the row. The bytes are rotated by the difference between their
-position in the staging entry and their page offset, so any alignment of
-``seg_off`` and ``page_off`` runs at full rate.
+and in the row. Each limit is kept as a four-bit mask with bit k set when more
+than k bytes are left, so the limits combine with an AND and the step needs no
+compare of the 11-bit counters. The bytes are rotated by the difference
+between their position in the staging entry and their page offset, so any
+alignment of ``seg_off`` and ``page_off`` runs at full rate.
 
 A row is handed to the store when it is full or when the extent ends, with a
 byte enable for every byte the extent wrote. A row therefore never carries
@@ -290,11 +292,13 @@ Rates
 The parser takes one word per cycle, 1.6 Gb/s against the 1 Gb/s line, and
 adds no cycle per frame. A 60-byte frame takes 15 cycles against 33.6 cycles
 at line rate. A mover moves up to four bytes per cycle and has a write turn
-every fourth cycle. A full row stops the mover until its turn, up to three
-cycles, so a long extent moves at least 64 bytes in 19 cycles (3.4 bytes per
-cycle) against 2.5 bytes per cycle of payload at line rate. Each extent costs
-one cycle to load and one for the generation compare, and a segment costs one
-more cycle at the end of its payload.
+every fourth cycle. A row takes 16 cycles to fill when the page offset and the
+staging entries share their alignment, and 17 when they do not, because one
+entry is then split between two rows. A full row stops the mover until its
+turn, up to three cycles, so a long extent moves at least 64 bytes in 20
+cycles (3.2 bytes per cycle) against 2.5 bytes per cycle of payload at line
+rate. Each extent costs one cycle to load and one for the generation compare,
+and a segment costs one more cycle at the end of its payload.
 
 Verification
 ------------
@@ -362,7 +366,7 @@ design.
 Unit                   Seed 1     Seed 2     LUT and ALU  FF     LUT RAM  DP16KD
 =====================  =========  =========  ===========  =====  =======  ======
 ``fs_parser``          102 MHz    102 MHz    2,836        662    83       1
-``fs_mover``           73.2 MHz   72.8 MHz   1,323        1,085  9        0
+``fs_mover``           109 MHz    111 MHz    1,300        1,141  13       0
 ``fs_page_store``      77.7 MHz   79.3 MHz   3,333        2,754  0        64
 ``fs_completion_arb``  302 MHz    294 MHz    367          81     0        0
 =====================  =========  =========  ===========  =====  =======  ======
@@ -370,6 +374,7 @@ Unit                   Seed 1     Seed 2     LUT and ALU  FF     LUT RAM  DP16KD
 The parser is nearly twice the estimate of 1,500 LUTs. About 800 go to the
 hash, which takes 16 bits per step so that it ends within the shortest steered
 frame. A hash of 8 bits per step synthesized larger, because the key window
-then has twelve positions. The mover's worst path runs from the row position
-through the byte count of the step to the byte enables of the row buffer,
-with a margin of about 8 % at 67 MHz.
+then has twelve positions. The mover's worst path runs from the extent's byte
+counters through the step masks and the end-of-row decision into
+``wr_valid``, ten LUT levels with no carry chain, about 60 % faster than
+67 MHz.

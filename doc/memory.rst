@@ -118,16 +118,27 @@ against the data. No command uses auto precharge. Rows stay open until a differe
 row of the same bank or a refresh needs the bank.
 
 Accesses are taken in the order writes, consumer reads, host reads. One is
-held in a candidate register and moves into slot 1 when slot 1 is empty.
-Slot 1 moves into slot 0, which owns the data bus, in the cycle after slot 0
-retires, which the bus spacing hides. Slot 0 issues its column commands as
-soon as its row is open and the bus allows. A slot whose row is not open
-issues PRECHARGE and ACTIVATE for its bank. Slot 1 prepares its bank while
-slot 0 waits for the bus between its two bursts or after them, unless both
-use the same bank, so row activation of the next access overlaps the current
-transfer. When slot 1 enters behind slot 0 in the same bank it takes the row
-that slot 0 leaves open. One command is issued per cycle, and the column
-command of slot 0 never waits for a PRECHARGE or ACTIVATE.
+held in a candidate register and moves into slot 1 when slot 1 is empty, but
+no earlier than the cycle after it was taken, because its row compares against
+the open rows are registered. Slot 1 moves into slot 0, which owns the data
+bus, in the cycle after slot 0 retires, which the bus spacing hides. Slot 0
+issues its column commands as soon as its row is open and the bus allows. A
+slot whose row is not open issues PRECHARGE and ACTIVATE for its bank. Slot 1
+prepares its bank while slot 0 waits for the bus between its two bursts or
+after them, unless both use the same bank, so row activation of the next
+access overlaps the current transfer. When slot 1 enters behind slot 0 in the
+same bank it takes the row that slot 0 leaves open. One command is issued per
+cycle, and the column command of slot 0 never waits for a PRECHARGE or
+ACTIVATE.
+
+The command choice selects nothing by bank number. Each slot keeps copies of
+the timer flags of its own bank, loaded with the values the bank's timers will
+have in the next cycle, and slot 1 keeps a registered flag for its turn to
+prepare. Every write-queue entry passes through a register before it is
+written into the write buffer. The candidate's wait delays an access that
+finds slot 1 free by one memory cycle, and the queue register delays a write
+by one more. The spacing of commands does not change. A simulation check
+compares the copies with the state they are taken from in every cycle.
 
 Timing
 ~~~~~~
@@ -172,8 +183,8 @@ late. A write after a read loses 4 cycles to turnaround. With random banks
 (a quarter of the pairs conflict) and one read in five, an access costs
 about 18.4 cycles. The budget's command-rate case needs one short access per
 28 memory cycles per controller. The testbench saturates one controller with
-that mix and measures 20.7 cycles per access, including the refreshes of its
-shortened refresh interval, which gives a margin of 1.35.
+that mix and measures 21.0 cycles per access, including the refreshes of its
+shortened refresh interval, which gives a margin of 1.33.
 
 Refresh and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,27 +384,33 @@ Implementation
 
 Each unit was placed and routed alone with nextpnr out of context on the
 LFE5U-85F-8BG554 at a third above its clocks (167 MHz for mem_clk, 67 MHz for
-core_clk), seed 1 unless noted. The I/O cells were built in context with
-their pins in banks 2 and 3.
+core_clk), on seeds 1 and 2. The I/O cells were built in context with their
+pins in banks 2 and 3.
 
-=====================  =====  =====  ===  ======  ====================
-Unit                   LUT4   FF     EBR  LUTRAM  fmax (MHz), mem/core
-=====================  =====  =====  ===  ======  ====================
-fs_sdram_ctrl          1,504  1,579  1    8       171.5 / 188.2
-fs_mem_fabric with     5,205  4,337  2    180     139.6 / 128.3, seed 2
-both controllers                                  151.1 / 130.9
-=====================  =====  =====  ===  ======  ====================
+=====================  =====  =====  ===  ======  ===============  ===============
+Unit                   LUT4   FF     EBR  LUTRAM  Seed 1 (MHz),    Seed 2 (MHz),
+                                                  mem/core         mem/core
+=====================  =====  =====  ===  ======  ===============  ===============
+fs_sdram_ctrl          1,534  1,757  1    8       204.9 / 238.4    207.0 / 215.4
+fs_mem_fabric with     5,312  4,701  2    180     178.3 / 135.8    169.6 / 135.7
+both controllers
+=====================  =====  =====  ===  ======  ===============  ===============
 
 In the I/O-cell build nextpnr packed all 86 pin registers and the ODDRX1F
 into 55 IOLOGIC sites, and only the output enable register stayed in the
 fabric.
 
-The fabric meets 125 MHz but not the 167 MHz aim. Its worst paths run from
-the bank timer flags through the command choice into the bank bookkeeping of
-a controller, which the controller alone closes at 171 MHz. The LUT count is
-above the estimate of 1,500 per controller, mostly for the 145-bit write
-crossing queues in distributed RAM and the three copies of eight 48-bit
-counters.
+The fabric meets the 167 MHz aim on both seeds, and on seeds 3 and 4 as well
+(177.1 and 167.1 MHz). On seeds 1 and 2 its worst path runs from the
+write-buffer fill pointer through the candidate choice into the candidate
+register (5.61 and 5.90 ns). On seeds 3 and 4 it is inside a read-data
+crossing queue, from a pointer through the full compare to the write enable of
+the queue's distributed RAM (5.65 and 5.99 ns). That queue is sized so that it
+never fills, but its full compare still gates every write.
+
+The LUT count is above the estimate of 1,500 per controller, mostly for the
+145-bit write crossing queues in distributed RAM and the three copies of eight
+48-bit counters.
 
 Limitations
 -----------

@@ -76,11 +76,11 @@ module fs_mover
     else        running <= 1'b1;
 
   // step decode
-  logic [2:0]  head_left;
   logic [5:0]  row_pos;
-  logic [6:0]  row_left;
   logic        skipping, copying, zero_done;
   logic        row_blocked;
+  logic        skip_high, count_high, count_small, row_tail;
+  logic [3:0]  head_mask, skip_mask, count_mask, row_mask, take_mask;
   logic [2:0]  take;
   logic        take_ok;
   logic        extent_end, row_end;
@@ -89,12 +89,20 @@ module fs_mover
   logic        load;
   logic        row_fresh;
   logic [31:0] rotated;
+  logic [3:0]  first_lanes, second_lanes;
+  logic [15:0] first_word, second_word;
   logic [63:0] new_en;
 
+  // the byte counts of a step are kept as masks, bit k set when at least
+  // k + 1 bytes are left, so the limits of the step combine with an AND.
+  // Wide compares against the 11-bit counters would put three carry chains
+  // in series ahead of the row buffer enables
+  function automatic logic [3:0] left_mask(input logic [2:0] value, input logic high);
+    for (int k = 0; k < 4; k++) left_mask[k] = high || value > 3'(k);
+  endfunction
+
   always_comb begin
-    head_left = stage_bytes - {1'b0, word_off};
-    row_pos   = page_pos[5:0];
-    row_left  = 7'd64 - {1'b0, row_pos};
+    row_pos = page_pos[5:0];
 
     skipping  = have_ext && !draining && skip_left != '0;
     copying   = have_ext && !draining && skip_left == '0 && count_left != '0;
@@ -103,15 +111,23 @@ module fs_mover
     row_blocked = row_pending && !wr_grant;
 
     // bytes moved this cycle
-    take = head_left;
-    if (skipping && {8'h0, take} > skip_left) take = skip_left[2:0];
-    if (copying) begin
-      if ({8'h0, take} > count_left) take = count_left[2:0];
-      if ({4'h0, take} > row_left)   take = row_left[2:0];
-    end
+    skip_high   = skip_left[10:3] != '0;
+    count_high  = count_left[10:3] != '0;
+    count_small = !count_high && count_left[2:0] <= 3'd4;
+    row_tail    = row_pos[5:2] == 4'hf;
 
-    extent_end = copying && {8'h0, take} == count_left;
-    row_end    = copying && {4'h0, take} == row_left;
+    for (int k = 0; k < 4; k++) head_mask[k] = stage_bytes > 3'(k) + {1'b0, word_off};
+    skip_mask  = left_mask(skip_left[2:0], skip_high);
+    count_mask = left_mask(count_left[2:0], count_high);
+    row_mask   = left_mask(3'd4 - {1'b0, row_pos[1:0]}, !row_tail);
+
+    take_mask = head_mask;
+    if (skipping) take_mask = take_mask & skip_mask;
+    if (copying)  take_mask = take_mask & count_mask & row_mask;
+    take = 3'(take_mask[0]) + 3'(take_mask[1]) + 3'(take_mask[2]) + 3'(take_mask[3]);
+
+    extent_end = copying && count_small && (count_mask & ~take_mask) == '0;
+    row_end    = copying && row_tail && (row_mask & ~take_mask) == '0;
 
     take_ok = 1'b0;
     if (stage_valid) begin
@@ -123,16 +139,24 @@ module fs_mover
     end
 
     consume = take_ok;
-    pop     = consume && {1'b0, word_off} + take == stage_bytes;
+    pop     = consume && (head_mask & ~take_mask) == '0;
     load    = running && !have_ext && !draining && ext_valid;
 
-    // byte placement
+    // byte placement, lanes from row_pos[1:0] up in the word at row_pos,
+    // the lanes below it in the next word
     row_fresh = row_empty || (row_pending && wr_grant);
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 4; lane++) begin
       rotated[8 * lane +: 8] = stage_data[8 * ((lane - int'(row_pos[1:0]) + int'(word_off)) & 3) +: 8];
-    new_en = '0;
-    if (consume && copying)
-      new_en = 64'((4'b1111 >> (3'd4 - take))) << row_pos;
+      first_lanes[lane]  = 2'(lane) >= row_pos[1:0] && take_mask[2'(lane - int'(row_pos[1:0]))];
+      second_lanes[lane] = 2'(lane) < row_pos[1:0] && take_mask[2'(lane - int'(row_pos[1:0]))];
+    end
+    for (int word = 0; word < 16; word++) begin
+      first_word[word]  = row_pos[5:2] == 4'(word);
+      second_word[word] = word > 0 && row_pos[5:2] == 4'(word - 1);
+    end
+    for (int i = 0; i < 64; i++)
+      new_en[i] = consume && copying &&
+                  ((first_word[i / 4] && first_lanes[i % 4]) || (second_word[i / 4] && second_lanes[i % 4]));
   end
 
   assign stage_ready = pop;

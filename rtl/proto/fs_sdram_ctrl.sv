@@ -70,19 +70,34 @@ module fs_sdram_ctrl #(
   logic [1:0]  fill_beat, fill_lane;
   logic [18:0] head_block [4];
   logic [10:0] head_tag   [4];
-  logic        wq_head;
+  logic        beat_valid;
+  logic [144:0] beat;
+  logic        beat_head;
+  logic        beat_done;
   logic        buf_room;
   logic        drop_event;
 
-  assign wq_head  = wq_data[144];
-  assign buf_room = (fill_ptr - free_ptr) != 3'd4;
+  // the queue output is registered before it is used, so the queue's ram
+  // read and pointer compare stay off the buffer and queue enables
+  assign wq_ready = !beat_valid || beat_done;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      beat_valid <= 1'b0;
+      beat       <= '0;
+    end else if (wq_ready) begin
+      beat_valid <= wq_valid;
+      beat       <= wq_data;
+    end
+
+  assign beat_head = beat[144];
 
   always_comb begin
-    wq_ready = 1'b0;
-    if (wq_valid) begin
-      if (wq_head)        wq_ready = buf_room;
-      else if (!have_head) wq_ready = 1'b1;
-      else                wq_ready = fill_lane == 2'd3;
+    beat_done = 1'b0;
+    if (beat_valid) begin
+      if (beat_head)       beat_done = buf_room;
+      else if (!have_head) beat_done = 1'b1;
+      else                 beat_done = fill_lane == 2'd3;
     end
   end
 
@@ -92,9 +107,9 @@ module fs_sdram_ctrl #(
   logic [5:0]  wbuf_raddr;
   logic [35:0] wbuf_rdata;
 
-  assign wbuf_we    = wq_valid && !wq_head && have_head;
+  assign wbuf_we    = beat_valid && !beat_head && have_head;
   assign wbuf_waddr = {fill_ptr[1:0], fill_beat, fill_lane};
-  assign wbuf_wdata = {wq_data[128 + 4 * fill_lane +: 4], wq_data[32 * fill_lane +: 32]};
+  assign wbuf_wdata = {beat[128 + 4 * fill_lane +: 4], beat[32 * fill_lane +: 32]};
 
   fs_sram_dp #(.WIDTH(36), .DEPTH(64)) u_wbuf (
     .wr_clk (mem_clk), .wr_en (wbuf_we), .wr_addr (wbuf_waddr), .wr_data (wbuf_wdata),
@@ -110,8 +125,8 @@ module fs_sdram_ctrl #(
       drop_event <= 1'b0;
     end else begin
       drop_event <= 1'b0;
-      if (wq_valid && wq_ready) begin
-        if (wq_head) begin
+      if (beat_done) begin
+        if (beat_head) begin
           // a head before the fourth beat means the writer was reset, so the
           // partial block is dropped and its buffer reused
           drop_event <= have_head;
@@ -135,9 +150,9 @@ module fs_sdram_ctrl #(
     end
 
   always_ff @(posedge mem_clk)
-    if (wq_valid && wq_ready && wq_head) begin
-      head_block[fill_ptr[1:0]] <= wq_data[18:0];
-      head_tag[fill_ptr[1:0]]   <= wq_data[29:19];
+    if (beat_done && beat_head) begin
+      head_block[fill_ptr[1:0]] <= beat[18:0];
+      head_tag[fill_ptr[1:0]]   <= beat[29:19];
     end
 
   // bank state and timers, each counter with a registered zero flag so that
@@ -145,6 +160,8 @@ module fs_sdram_ctrl #(
 
   logic [3:0]  bank_open;
   logic [11:0] bank_row [4];
+  logic [3:0]  act_late;
+  logic [11:0] row_late;
   logic [2:0]  rcd_cnt [4];
   logic [3:0]  ras_cnt [4];
   logic [2:0]  rp_cnt  [4];
@@ -218,11 +235,13 @@ module fs_sdram_ctrl #(
   assign enter   = cand.valid && cand_held && !slot1.valid && run_q && !ref_pending && !quiesce_q;
   assign advance = slot1.valid && !slot0.valid;
 
-  // The row compares of the candidate are registered, so a candidate waits
-  // one cycle after it is taken before it may enter. A compare is a cycle
-  // old when used. That is safe because an ACTIVATE in the cycle before
-  // an entry can only come from the access that is then in slot 0, whose
-  // bank is judged by slot0_match, which follows slot 1 when it moves up.
+  // the row compares of the candidate are registered, so a candidate waits
+  // one cycle after it is taken before it may enter. bank_row takes an
+  // activation's row a cycle late, so bank_match may miss an ACTIVATE of
+  // the two cycles before an entry. That is safe because such an ACTIVATE
+  // comes from the access that is in slot 0 at the entry (an access needs
+  // far longer to retire), and a newcomer to that bank is judged by
+  // slot0_match, which follows slot 1 when it moves up
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) begin
       cand_held   <= 1'b0;
@@ -246,15 +265,15 @@ module fs_sdram_ctrl #(
 
   // timer flags of each slot's own bank
 
-  // Each slot keeps registered copies of the timer flags of its bank, so
-  // the command choice reads single bits instead of selecting by bank
-  // number. The copies are loaded from what the bank flags will be in the
-  // next cycle, and only the slot's own commands and those of slot 0 in
-  // the same bank can reload its timers.
+  // each slot keeps registered copies of the timer flags of its bank,
+  // already combined with its own state, so the command choice reads single
+  // bits instead of selecting by bank number. The copies are loaded from
+  // what the bank flags will be in the next cycle, and only the slot's own
+  // commands and those of slot 0 in the same bank can reload its timers
   logic [3:0] rcd_soon, ras_soon, rp_soon, pre_soon;
   logic       col_rd_soon, col_wr_soon;
-  logic       slot0_rcd_ok, slot0_bus_ok, slot0_pre_ok, slot0_rp_ok;
-  logic       slot1_rcd_ok, slot1_pre_ok, slot1_rp_ok;
+  logic       slot0_rcd_ok, slot0_bus_ok, slot0_act_ready, slot0_pre_ready;
+  logic       slot1_rcd_ok, slot1_act_ready, slot1_pre_ready;
 
   always_comb
     for (int b = 0; b < 4; b++) begin
@@ -273,23 +292,18 @@ module fs_sdram_ctrl #(
   // is empty or open and waiting for the bus, so the three choices exclude
   // each other without a priority chain
   logic col_want, slot1_turn;
-  assign col_want   = slot0.valid && slot0.prep == OPEN && slot0_rcd_ok && slot0_bus_ok;
-  assign slot1_turn = !slot0.valid || (slot0.prep == OPEN && !slot0_bus_ok && slot1.bank != slot0.bank);
+  assign col_want = slot0.valid && slot0.prep == OPEN && slot0_rcd_ok && slot0_bus_ok;
+
+  logic act0, pre0, act1, pre1;
+  assign act0 = run_q && slot0_act_ready && rrd_zero;
+  assign pre0 = run_q && slot0_pre_ready;
+  assign act1 = run_q && slot1_turn && slot1_act_ready && rrd_zero;
+  assign pre1 = run_q && slot1_turn && slot1_pre_ready;
 
   assign col_go   = run_q && col_want;
   assign retire   = col_go && slot0.half;
-  assign prep0_go = run_q && slot0.valid &&
-                    (slot0.prep == NEED_PRE ? slot0_pre_ok :
-                     slot0.prep == NEED_ACT ? slot0_rp_ok && rrd_zero : 1'b0);
-  assign prep1_go = run_q && slot1_turn && slot1.valid &&
-                    (slot1.prep == NEED_PRE ? slot1_pre_ok :
-                     slot1.prep == NEED_ACT ? slot1_rp_ok && rrd_zero : 1'b0);
-
-  logic act0, pre0, act1, pre1;
-  assign act0 = prep0_go && slot0.prep == NEED_ACT;
-  assign pre0 = prep0_go && slot0.prep == NEED_PRE;
-  assign act1 = prep1_go && slot1.prep == NEED_ACT;
-  assign pre1 = prep1_go && slot1.prep == NEED_PRE;
+  assign prep0_go = act0 || pre0;
+  assign prep1_go = act1 || pre1;
 
   logic        prep_go, prep_pre;
   logic [11:0] prep_row;
@@ -312,7 +326,11 @@ module fs_sdram_ctrl #(
   logic              maint_pre_all, maint_ref, maint_mrs;
   logic              refresh_done;
 
-  assign all_closed_ok = col_rd_zero && col_wr_zero && &pre_ok && &rp_zero;
+  // taken from the flags of the next cycle, because a refresh waits with
+  // both slots empty and no command but its own PRECHARGE can reload them
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) all_closed_ok <= 1'b1;
+    else            all_closed_ok <= col_rd_soon && col_wr_soon && &(ras_soon & pre_soon) && &rp_soon;
 
   assign maint_pre_all = (state == S_INIT_PRE && wait_zero) ||
                          (state == S_REF_PRE && all_closed_ok && bank_open != 0);
@@ -341,33 +359,79 @@ module fs_sdram_ctrl #(
     new1_rp_ok   = rp_soon[cand.bank] && !(same_new && pre0) && !maint_pre_all;
   end
 
+  // slot 1 prepares while slot 0 is empty, or open, waiting for the bus and
+  // in another bank. slot1_turn is only kept for a slot 1 that stays or a
+  // candidate that enters, and is stale for an empty slot 1
+  logic slot0_bus_ok_next, turn_next, turn_bank_differs;
+
+  always_comb begin
+    slot0_bus_ok_next = !col_go && ((advance ? slot1.write : slot0.write) ? col_wr_soon : col_rd_soon);
+    turn_bank_differs = slot0.bank != (slot1.valid ? slot1.bank : cand.bank);
+    turn_next         = !slot0.valid || (col_go && (slot0.half || turn_bank_differs)) ||
+                        ((slot0.prep == OPEN || act0) && turn_bank_differs &&
+                         !(slot0.write ? col_wr_soon : col_rd_soon));
+  end
+
+  // a slot that issues its PRECHARGE or ACTIVATE is not ready again before
+  // its timers are
+  logic stay0_act_ready, stay0_pre_ready, stay1_act_ready, stay1_pre_ready;
+
+  always_comb begin
+    stay0_act_ready = slot0.valid && slot0.prep == NEED_ACT && !act0 && stay0_rp_ok;
+    stay0_pre_ready = slot0.valid && slot0.prep == NEED_PRE && !pre0 && stay0_pre_ok;
+    stay1_act_ready = slot1.valid && slot1.prep == NEED_ACT && !act1 && stay1_rp_ok;
+    stay1_pre_ready = slot1.valid && slot1.prep == NEED_PRE && !pre1 && stay1_pre_ok;
+  end
+
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) begin
-      slot0_rcd_ok <= 1'b1;
-      slot0_bus_ok <= 1'b1;
-      slot0_pre_ok <= 1'b1;
-      slot0_rp_ok  <= 1'b1;
-      slot1_rcd_ok <= 1'b1;
-      slot1_pre_ok <= 1'b1;
-      slot1_rp_ok  <= 1'b1;
+      slot0_rcd_ok    <= 1'b1;
+      slot0_bus_ok    <= 1'b1;
+      slot0_act_ready <= 1'b0;
+      slot0_pre_ready <= 1'b0;
+      slot1_rcd_ok    <= 1'b1;
+      slot1_act_ready <= 1'b0;
+      slot1_pre_ready <= 1'b0;
+      slot1_turn      <= 1'b1;
     end else begin
-      slot0_rcd_ok <= advance ? stay1_rcd_ok : stay0_rcd_ok;
-      slot0_pre_ok <= advance ? stay1_pre_ok : stay0_pre_ok;
-      slot0_rp_ok  <= advance ? stay1_rp_ok  : stay0_rp_ok;
-      slot0_bus_ok <= !col_go && ((advance ? slot1.write : slot0.write) ? col_wr_soon : col_rd_soon);
-      slot1_rcd_ok <= enter ? new1_rcd_ok : stay1_rcd_ok;
-      slot1_pre_ok <= enter ? new1_pre_ok : stay1_pre_ok;
-      slot1_rp_ok  <= enter ? new1_rp_ok  : stay1_rp_ok;
+      slot0_rcd_ok    <= advance ? stay1_rcd_ok : stay0_rcd_ok;
+      slot0_bus_ok    <= slot0_bus_ok_next;
+      slot0_act_ready <= advance ? stay1_act_ready : stay0_act_ready;
+      slot0_pre_ready <= advance ? stay1_pre_ready : stay0_pre_ready;
+      slot1_rcd_ok    <= enter ? new1_rcd_ok : stay1_rcd_ok;
+      slot1_act_ready <= enter ? incoming.prep == NEED_ACT && new1_rp_ok :
+                         !advance && stay1_act_ready;
+      slot1_pre_ready <= enter ? incoming.prep == NEED_PRE && new1_pre_ok :
+                         !advance && stay1_pre_ready;
+      slot1_turn      <= turn_next;
     end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge mem_clk)
-    if ((slot0.valid && {slot0_rcd_ok, slot0_bus_ok, slot0_pre_ok, slot0_rp_ok} !=
-                        {rcd_zero[slot0.bank], slot0.write ? col_wr_zero : col_rd_zero,
-                         pre_ok[slot0.bank], rp_zero[slot0.bank]}) ||
-        (slot1.valid && {slot1_rcd_ok, slot1_pre_ok, slot1_rp_ok} !=
-                        {rcd_zero[slot1.bank], pre_ok[slot1.bank], rp_zero[slot1.bank]}))
-      $error("slot timer flags differ from their bank");
+  // checked from the first reset on, because registers may start random
+  bit flags_checked;
+
+  initial flags_checked = 1'b0;
+
+  always @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n)
+      flags_checked <= 1'b1;
+    else if (flags_checked &&
+             ((slot0.valid && {slot0_rcd_ok, slot0_bus_ok, slot0_act_ready, slot0_pre_ready} !=
+                              {rcd_zero[slot0.bank], slot0.write ? col_wr_zero : col_rd_zero,
+                               slot0.prep == NEED_ACT && rp_zero[slot0.bank],
+                               slot0.prep == NEED_PRE && pre_ok[slot0.bank]}) ||
+              (slot1.valid && {slot1_rcd_ok, slot1_act_ready, slot1_pre_ready} !=
+                              {rcd_zero[slot1.bank], slot1.prep == NEED_ACT && rp_zero[slot1.bank],
+                               slot1.prep == NEED_PRE && pre_ok[slot1.bank]}) ||
+              (slot1.valid && slot1_turn !=
+                              (!slot0.valid || (slot0.prep == OPEN && !slot0_bus_ok &&
+                                                slot0.bank != slot1.bank))) ||
+              (state == S_REF_PRE &&
+               all_closed_ok != (col_rd_zero && col_wr_zero && &pre_ok && &rp_zero)) ||
+              (buf_room != (fill_ptr - free_ptr != 3'd4)) ||
+              (!slot0.valid && {slot0_act_ready, slot0_pre_ready} != 2'b00) ||
+              (!slot1.valid && {slot1_act_ready, slot1_pre_ready} != 2'b00)))
+      $error("registered choice flags differ from the state they copy");
 `endif
 
   logic [3:0]  next_cmd;
@@ -544,6 +608,8 @@ module fs_sdram_ctrl #(
       ras_zero    <= '1;
       rp_zero     <= '1;
       pre_zero    <= '1;
+      act_late    <= '0;
+      row_late    <= '0;
       for (int b = 0; b < 4; b++) begin
         bank_row[b] <= '0;
         rcd_cnt[b]  <= '0;
@@ -576,10 +642,16 @@ module fs_sdram_ctrl #(
         end
       end
 
+      // the row of an activation is recorded a cycle late, which only
+      // bank_match reads (see there)
+      act_late <= act_bank;
+      row_late <= prep_row;
+
       for (int b = 0; b < 4; b++) begin
+        if (act_late[b]) bank_row[b] <= row_late;
+
         if (act_bank[b]) begin
           bank_open[b] <= 1'b1;
-          bank_row[b]  <= prep_row;
           rcd_cnt[b]   <= 3'(T_RCD - 1);
           rcd_zero[b]  <= 1'b0;
           ras_cnt[b]   <= 4'(T_RAS - 1);
@@ -687,6 +759,14 @@ module fs_sdram_ctrl #(
         ack_wait <= ack_wait - 1'b1;
       end
     end
+
+  // room in the write buffer, registered because it gates the queue read
+  logic fill_done;
+  assign fill_done = wbuf_we && fill_lane == 2'd3 && fill_beat == 2'd3;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) buf_room <= 1'b1;
+    else            buf_room <= fill_ptr + 3'(fill_done) - free_ptr - 3'(ack_wait == 4'd1) != 3'd4;
 
   // read data return
   logic [RD_DELAY:0] rpipe_valid;
