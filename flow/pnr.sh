@@ -18,14 +18,18 @@ pack)
 route)
   out=$BUILD/pnr/seed$seed
   mkdir -p "$out"
+  # router2 routes the full design in minutes where router1 had not converged after 40
   nextpnr-ecp5 "${device[@]}" --json "$json" --lpf constraints/fs_top.lpf \
-    --placer static --seed "$seed" --threads 1 \
-    --report "$out/report.json" --detailed-timing-report \
+    --placer static --router router2 --seed "$seed" --threads "${PNR_THREADS:-3}" \
+    --report "$out/report.json" --detailed-timing-report --sdf "$out/fs_top.sdf" \
     --placed-svg "$out/placed.svg" --textcfg "$out/fs_top.config" \
     --log "$out/nextpnr.log" > /dev/null 2>&1 && routed=1 || routed=0
-  if [ "$routed" = 1 ]; then
-    ecppack --compress "$out/fs_top.config" "$out/fs_top.bit"
+  grep -q "Program finished normally" "$out/nextpnr.log" || routed=0
+  grep -q "^ERROR" "$out/nextpnr.log" && routed=0
+  if [ -s "$out/fs_top.config" ]; then
+    ecppack --compress "$out/fs_top.config" "$out/fs_top.bit" || routed=0
   fi
+  rsvg-convert -w 900 "$out/placed.svg" -o "$out/placed.png" 2>/dev/null || true
   python3 scripts/pnr_summary.py "$out" > "$out/summary.txt" || true
   cat "$out/summary.txt"
   [ "$routed" = 1 ]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -uo pipefail
 BUILD=${BUILD:-build}
+mkdir -p "$BUILD/pnr"
 pids=()
 for seed in "$@"; do
   bash flow/pnr.sh route "$seed" > "$BUILD/pnr/seed$seed.out" 2>&1 &
