@@ -13,7 +13,7 @@ PROTO_SRC := $(sort $(wildcard rtl/proto/*.sv))
 SIM_PRIMS := $(sort $(wildcard tb/sim/*.sv))
 export CORE_SRC ASIC_WRAP FPGA_WRAP PROTO_SRC SIM_PRIMS
 
-.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds ooc model full mutants clean
+.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds signoff ooc model full mutants clean
 
 all: test
 
@@ -51,6 +51,9 @@ pnr: synth
 seeds: synth
 	bash flow/seeds.sh $(SEEDS)
 
+signoff:
+	bash flow/signoff.sh $(BUILD)/pnr/seed$(SEED)
+
 ooc:
 	bash flow/ooc.sh
 
@@ -62,6 +65,7 @@ mutants:
 
 full: test model ooc seeds
 	bash tb/top/run.sh long
+	for seed in $(SEEDS); do bash flow/signoff.sh $(BUILD)/pnr/seed$$seed || exit 1; done
 
 clean:
 	rm -rf $(BUILD)/*

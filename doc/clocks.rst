@@ -200,8 +200,8 @@ Clock crossings
 ---------------
 
 These are the crossings of the host bridge and the reset controller. The
-routed delay bound of each is still to be reported from a placed build of
-the full design.
+crossing check of *Hold and clock crossing sign-off* lists every crossing of
+the design with its routed delay bound.
 
 =====================  ==========  ============  ==================  ===========================================
 Signal                 From        To            Synchronizer        Note

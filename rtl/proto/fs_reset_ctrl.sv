@@ -35,7 +35,7 @@ module fs_reset_ctrl #(
   logic                   por_arst_n;
   phase_e                 phase [DOMAINS];
   logic [COUNT_W-1:0]     count [DOMAINS];
-  logic [DOMAINS-1:0]     quiesce_req, reset_req, reset_hold;
+  logic [DOMAINS-1:0]     quiesce_req, reset_req, reset_hold, quiesce_hold;
   logic [DOMAINS-1:0]     domain_arst_n, domain_por_n, domain_rst_n, domain_quiesce;
   logic [DOMAINS-1:0]     domain_clk;
 
@@ -74,10 +74,16 @@ module fs_reset_ctrl #(
     assign reset_busy[d]  = phase[d] != IDLE;
   end
 
-  // clock loss holds a receive port in reset without quiesce
+  // clock loss holds a receive port in reset without quiesce. both levels leave
+  // a flop, because a decode of the phase can glitch on its way into another clock
   always_ff @(posedge core_clk or negedge por_n)
-    if (!por_n) reset_hold <= '0;
-    else        reset_hold <= reset_req | {rx_down, 3'b000};
+    if (!por_n) begin
+      reset_hold   <= '0;
+      quiesce_hold <= '0;
+    end else begin
+      reset_hold   <= reset_req | {rx_down, 3'b000};
+      quiesce_hold <= quiesce_req;
+    end
 
   // epochs count the resets of their domain
   always_ff @(posedge core_clk or negedge por_n)
@@ -97,7 +103,7 @@ module fs_reset_ctrl #(
 
     fs_reset_sync u_por_sync (.clk(domain_clk[d]), .arst_n(por_arst_n), .rst_n(domain_por_n[d]));
     fs_reset_sync u_rst_sync (.clk(domain_clk[d]), .arst_n(domain_arst_n[d]), .rst_n(domain_rst_n[d]));
-    fs_sync u_quiesce (.clk(domain_clk[d]), .rst_n(domain_por_n[d]), .d(quiesce_req[d]), .q(domain_quiesce[d]));
+    fs_sync u_quiesce (.clk(domain_clk[d]), .rst_n(domain_por_n[d]), .d(quiesce_hold[d]), .q(domain_quiesce[d]));
   end
 
   assign core_rst_n   = domain_rst_n[CORE];

@@ -228,6 +228,10 @@ module fs_top
     .host_valid, .host_ready, .host_data, .reply_valid, .reply_ready, .reply_data
   );
 
+  // the lock output of the pll is asynchronous to every clock
+  logic pll_locked_core;
+  fs_sync u_locked_sync (.clk(core_clk), .rst_n(por_n), .d(pll_locked), .q(pll_locked_core));
+
   fs_host_regs #(.WINDOWS(WINDOWS)) u_host_regs (
     .clk(core_clk), .rst_n(por_n),
     .host_valid, .host_ready, .host_data, .reply_valid, .reply_ready, .reply_data,
@@ -236,7 +240,7 @@ module fs_top
     .cfg_wr, .cfg_rd, .cfg_addr, .cfg_wdata, .cfg_rdata,
     .rd_cmd_valid(rd_cmd_valid[1]), .rd_cmd_ready(rd_cmd_ready[1]), .rd_cmd_addr(rd_cmd_addr[1]),
     .rd_dat_valid(rd_dat_valid[1]), .rd_dat(rd_dat[1]),
-    .pll_locked, .reset_busy, .rx_down, .core_epoch, .mem_epoch,
+    .pll_locked(pll_locked_core), .reset_busy, .rx_down, .core_epoch, .mem_epoch,
     .reset_cmd
   );
 
