@@ -1,0 +1,38 @@
+# Units alone, out of context, seed 1
+
+Every unit in `flow/ooc_units.txt` was synthesized alone with the FPGA sides
+of the wrappers and placed and routed with `nextpnr-ecp5 --out-of-context
+--placer static --seed 1`, each clock constrained about a third above its
+real frequency (`make ooc`, commit d7a6a2a). Only paths between registers
+inside a unit are timed, because an out-of-context run has no pads.
+
+| Unit | LUT cells | DP16KD | Clock: achieved / target (MHz) |
+|---|---|---|---|
+| fs_engine | 17,875 | 28 | clk 70.3 / 67 |
+| fs_ring_manager | 9,370 | 6 | clk 77.2 / 67 |
+| fs_mem_fabric | 5,312 | 2 | mem_clk 178.3 / 167, core_clk 135.8 / 67 |
+| fs_page_consumer | 3,855 | 0 | clk 72.3 / 67 |
+| fs_parser (one of four) | 2,768 | 1 | clk 95.6 / 67 |
+| fs_page_store | 2,559 | 64 | clk 85.6 / 67 |
+| fs_rx_port (one of four) | 2,009 | 7 | rx_clk 173.8 / 167, core_clk 137.1 / 67 |
+| fs_host_regs | 1,719 | 0 | clk 136.0 / 67 |
+| fs_sdram_ctrl (inside the fabric) | 1,534 | 1 | mem_clk 204.9 / 167 |
+| fs_mover (one of four) | 1,284 | 0 | clk 106.0 / 67 |
+| fs_trace | 847 | 12 | clk 108.5 / 67 |
+| fs_usb_bridge | 136 | 0 | usb_clk 233.4 / 80 |
+
+Every unit now meets its target. Two runs earlier on the same day decided
+the last two fixes. The mover reached 61.5 MHz: its critical path chained
+three carry-chain compares of the byte counters into the write enables, and
+the compares became four-bit masks (106.0 MHz, cycle for cycle the same). The
+fabric's memory clock reached 140.0 MHz: a controller's row compare and bank
+bookkeeping sat behind its candidate register, and registering the compares
+and per-slot copies of the bank timer flags gave 178.3 MHz.
+
+| Unit | Before | After |
+|---|---|---|
+| fs_mover clk | 61.5 | 106.0 |
+| fs_mem_fabric mem_clk | 140.0 | 178.3 |
+
+The engine (5% above its target) and the consumer (8%) have the least
+margin. Seeds other than 1 were run only for the mover and the fabric.
