@@ -1,0 +1,272 @@
+Rates and budgets
+=================
+
+The rates, buffer depths and budgets of the prototype follow from the
+customer's figures for line rate, core clock and memory, and from the sizes
+in the package ``fs_pkg``. The customer states the segment rate, the peak
+payload, the SDRAM rate at 70%, the bridge cover, the 30 µs limit and the
+unit estimates. Their derivations are repeated below so that each can be
+checked, and every other figure is derived here once.
+
+Line and engine
+---------------
+
+=========================  ===============================================  ======================
+Figure                     Derivation                                       Value
+=========================  ===============================================  ======================
+minimum frame on the wire  64 bytes with 8 of preamble and SFD and 12 of    84 bytes, 672 ns
+                           gap
+segment rate               4 × 10⁹ / (84 × 8)                               5.95 Mpps
+core time per segment      50 MHz / 5.95 Mpps                               8.4 core cycles
+engine capacity            one descriptor per slot of 6 core cycles,        8.33 Mpps
+                           50 MHz / 6
+engine margin              8.33 / 5.95                                      1.40
+maximum frame on the wire  1,518 bytes with 20 of overhead                  1,538 bytes, 12.3 µs
+peak payload               4 × 1,460 / 1,538 × 1 Gb/s                       3.80 Gb/s
+core read per port         32 bits × 50 MHz                                 1.6 Gb/s, 1.6 × line
+=========================  ===============================================  ======================
+
+The engine takes one descriptor in every slot of six core cycles whatever
+the mix of flows, because each slot's flow-table write lands before the next
+slot reads the table. Back-to-back segments of one flow therefore cost the
+same as segments of different flows, and the margin of 1.40 holds for any
+traffic.
+
+The read side of a speed bridge leaves two idle cycles between frames. A
+64-byte frame (15 words without the FCS) takes 17 core cycles against 33.6
+of line time, and a 1,518-byte frame takes 381 against 615.
+
+Buffers
+-------
+
+============================  =======================  ============================================
+Buffer                        Size                     Use
+============================  =======================  ============================================
+speed bridge, per port        12,288 bytes             98 µs of core stall at line rate (12,288 × 8
+                                                       / 1 Gb/s)
+staging FIFO, per parser      2,048 bytes (512 words)  the payload of one maximum frame while its
+                                                       descriptor waits
+descriptor queue, per parser  4 descriptors            minimum frames while the engine serves the
+                                                       other ports
+extent queue, per port        16 extents               a descriptor is offered only with room for
+                                                       six
+close queue                   64 records               see "Close queue" below
+DMA chunk buffers             128 chunks of 64 bytes   every write until it is acknowledged, 12.8
+                                                       µs of writes at the fabric rate
+publication queue             64 closed pages          pages in close order until published
+============================  =======================  ============================================
+
+Memory bandwidth
+----------------
+
+The page DMA copies every completed extent as whole 64-byte blocks with byte
+enables. An extent of 1,460 bytes at a random offset touches on average
+(1,460 + 63) / 64 = 23.8 rows, so 1,523 bytes cross the bus for 1,460 bytes
+of payload. The memory fabric takes a block in five core cycles (one command
+and four beats), which is below the 128-bit bus rate.
+
+=========================  ===============================================  ======================
+Figure                     Derivation                                       Value
+=========================  ===============================================  ======================
+memory write bus           128 bits × 50 MHz                                6.4 Gb/s
+fabric write rate          64 bytes per 5 core cycles                       5.12 Gb/s
+SDRAM peak                 2 × 32 bits × 125 MHz                            8.0 Gb/s
+SDRAM usable               70% of 8.0 Gb/s                                  5.6 Gb/s
+payload blocks             3.80 × 1,523 / 1,460                             3.96 Gb/s
+ring entries               116,000 pages/s (3.80 Gb/s / 4 KB), one          0.06 Gb/s
+                           64-byte write each
+consumer reads             one 64-byte read per entry                       0.06 Gb/s
+host reads                 at most one byte per usb_clk cycle, 60 MB/s      0.48 Gb/s
+total                                                                       4.56 Gb/s
+=========================  ===============================================  ======================
+
+The writes (4.02 Gb/s) fit the fabric's 5.12 Gb/s with a margin of 1.27, and
+the total fits the 5.6 Gb/s of the two SDRAMs at 70% with a margin of 1.23.
+The host bridge cannot read faster than the USB FIFO accepts bytes, which
+keeps host reads under the customer's 0.5 Gb/s.
+
+Page to ring entry
+------------------
+
+The firmware expects a completed page's ring entry in memory within 30 µs of
+the page's last byte at the pin, with all ports loaded. The budget below
+follows the path of a page completed by a maximum segment.
+
+=================================  ===========================================  =======
+Step                               Derivation                                   Budget
+=================================  ===========================================  =======
+MAC, FCS check and commit          frame end, commit, pointer crossing          0.2 µs
+read, decide and move the frame    1,514 bytes at 4 per core cycle (7.6 µs),    8.6 µs
+                                   parse, decision and mover rows
+last 2 KB of the page to memory    2,048 bytes on the 128-bit bus               2.6 µs
+queue ahead of it                  6 KB of the other ports' writes at 5.6 Gb/s  8.8 µs
+ring entry                         combining wait, entry write,                 1.5 µs
+                                   acknowledgements
+total                                                                           21.7 µs
+=================================  ===========================================  =======
+
+The fabric takes a block in five core cycles, so the last 2 KB take 32 × 5
+cycles (3.2 µs) rather than 2.6 µs, and the total becomes 22.3 µs. That
+leaves 7.7 µs against the 30 µs limit. The RTL's combining wait is 32 core
+cycles (0.64 µs), inside the 1.5 µs of the last step.
+
+The budget holds because the DMA writes behind the movers. It copies every
+extent as soon as the extent's rows are in the page store, held islands
+included, so the work that waits for the DMA grows no faster than the ports'
+payload (3.80 Gb/s) and stays below the fabric's 5.12 Gb/s. A completing
+page then has little more than its last segment left to write.
+
+Were pages written only once complete, the four ports could complete one
+page for every maximum segment, one every 3.08 µs, while the fabric needs
+6.4 µs to write a page (4,096 bytes at 5.12 Gb/s). With all 32 slots nearly
+full, the 32nd page would wait for 31 pages ahead of it, and its entry would
+appear about 32 × 6.4 − 31 × 3.08 = 109 µs after its last byte. Held islands
+must be copied early for the same reason. A retransmission that fills one
+hole in each of eight pages otherwise releases 32 KB at once, which takes
+51 µs at the fabric rate.
+
+Command rate
+------------
+
+The worst case for the number of SDRAM commands is different. Minimum frames
+over more flows than slots make nearly every segment evict a page, so each
+segment costs a short page write and a ring entry. The controller of an
+address is chosen by address bit 9 XOR bit 12, so these writes divide evenly
+between the two controllers.
+
+===========================  ==========================================  ====================
+Access, per controller       Derivation                                  Rate
+===========================  ==========================================  ====================
+short page writes            5.95 M segments/s / 2                       3.0 M/s
+ring entry writes            5.95 M entries/s in fours / 2               0.75 M/s
+consumer reads               one 64-byte read per four entries / 2       0.75 M/s
+total                                                                    4.5 M/s
+interval                     125 MHz / 4.5 M/s                           28 memory cycles
+===========================  ==========================================  ====================
+
+A short access costs its bank about 11 memory cycles of activation,
+transfer and recovery when it moves a few words. In the RTL every access
+moves a whole 64-byte block, which holds the data bus for 16 cycles, and a
+row miss adds precharge, activation and write recovery (8 cycles) in the
+same bank. Done one after another, an access would take about 24 of the 28
+cycles, so the controller opens the row of the next access in another bank
+while the current one transfers, and row activation overlaps across the four
+banks. The controller's cost per access and its measured margin are given in
+*Memory fabric and SDRAM controllers*, section "Command rate".
+
+The table assumes that ring entries are combined in fours. The DMA combines
+the entries of one ring that fall into one 64-byte block, and it keeps a
+ring's turn while that ring has pages ready to publish, so entries combine
+whenever several pages of one ring wait together. With the evicting flows
+spread over all 16 rings, one ring's pages close only about every 134 core
+cycles, far longer than the 32-cycle combining wait. While memory
+keeps up, every entry is then written alone and read alone, which needs one
+access per 14 memory cycles per controller, less than the 16 bus cycles of a
+block. Memory therefore falls behind, pages wait longer for their
+acknowledgements before they are published, and the pages of each ring that
+wait together are combined, which brings the demand back toward the table.
+No run has covered this case yet, so the eviction rate that memory sustains
+over 16 rings and the page-to-entry latency that it costs are not known.
+
+Close queue
+-----------
+
+A segment causes at most two closes (*Reassembly decisions*, section
+"Consequences"), so one engine slot adds at most two records to the close
+queue. A record leaves the queue when the DMA takes it, which happens as soon
+as the page store buffer of its slot holds the record's generation. A record
+waits at the head only while the buffer still holds an older page of the
+same slot, which the DMA releases once every extent decided into that page
+has been written and copied out.
+
+The pages that can be closed and still wait for the DMA are one per buffer
+(32) plus the later pages of the same slots. Each later page has at least one
+extent that is still in an extent queue or in its mover, because a mover
+writes into a buffer only once it holds the extent's generation. With 64
+extents in the four queues and one in each mover, this bound (32 + 64 + 4 =
+100) exceeds the queue's 64 entries, so the queue is protected by admission
+instead. The engine keeps room for a record from every open page, as given
+in *Reassembly engine*, section "Queues and acceptance", and the cycles in
+which a port's descriptor waits for that room count as stalled cycles of the
+engine.
+
+Core reset and ring clearing
+----------------------------
+
+After power-on and after every core reset, the ring manager writes zero to
+every ring entry and the engine takes no descriptor until every one of those
+writes is acknowledged.
+
+==============================  =========================================  ==================
+Step after the core reset       Derivation                                 Time
+==============================  =========================================  ==================
+ring clear                      16 rings × 1,024 entries × 16 bytes =      410 µs
+                                256 KB, 4,096 blocks × 5 core cycles
+memory side of the ring clear   2,048 blocks per controller × 16 memory    262 µs
+                                cycles
+flow table clear                1,024 sets, one per core cycle             20 µs
+page store clear                2,048 rows, one per core cycle             41 µs
+pool bitmap build               512 words, one per core cycle              10 µs
+==============================  =========================================  ==================
+
+The ring clear sets the time, 410 µs after a core reset alone. After power-on
+the SDRAM controllers first wait 100 µs and initialize, so the engine takes
+its first descriptor about 0.5 ms after the power-on reset ends.
+
+This is four times the 98 µs that a bridge covers. A core reset also clears
+the bridges, so the frames held in them are lost. Each loaded port's bridge
+then fills in about 98 µs, and for the rest of the ring clear, about 310 µs
+at line rate, the port drops its frames as overflow and counts them. The
+core reset therefore drops traffic at the bridges while the rings clear.
+
+Resources
+---------
+
+The customer estimates 43,200 LUTs and 152 block RAMs for the units below.
+
+========================================  =====  ==========  =========  ===========  ===========
+Unit                                      Count  LUTs each   RAMs each  LUTs         RAMs
+========================================  =====  ==========  =========  ===========  ===========
+RGMII MAC and speed bridge                4      2,200       8          8,800        32
+parser and flow hash                      4      1,500       0          6,000        0
+two-way flow table with ECC               1      5,500       24         5,500        24
+reassembly engine and hole tracking       1      7,000       8          7,000        8
+partial-page store, 16 banks              1      3,500       64         3,500        64
+ring manager and page DMA                 1      3,900       6          3,900        6
+SDRAM controller                          2      1,500       2          3,000        4
+trace capture, 3,072 × 72                 1      2,500       12         2,500        12
+host bridge, registers, counters          1      3,000       2          3,000        2
+total                                                                   43,200       152
+========================================  =====  ==========  =========  ===========  ===========
+
+The LFE5U-85F has 83,640 LUTs and 208 block RAMs (DP16KD). The 152 RAMs are
+73% of 208, which is the customer's percentage. The customer's first
+sentence gives "about 43,000 LUTs" next to the device name. That figure
+cannot be the device's, which has nearly twice as many, so it is read as the
+size of the subsystem. It then agrees with the unit table's 43,200 LUTs,
+which is 52% of the device. No figure was changed by this reading.
+
+The RAM shapes in the RTL map to block RAMs by the tile rule of the
+*Clock and reset plan*, section "Wrappers". The count below follows from
+those shapes and is not taken from a synthesis report.
+
+================================  ====  ========  ==============================================
+Unit                              RAMs  Estimate  RAM shapes in the RTL
+================================  ====  ========  ==============================================
+RGMII MAC and speed bridge, four  32    32        bridge 3,072 × 32 (6), frame queue 256 × 11
+                                                  (1), parser staging 512 × 36 (1), per port
+flow table                        24    24        six 1,024 × 72
+reassembly engine                 4     8         close queue 64 × 137
+partial-page store                64    64        sixty-four 2,048 × 9
+ring manager and page DMA         6     6         chunk buffers 512 × 144 (4), close records 256
+                                                  × 36 (1), pool bitmap 512 × 32 (1)
+SDRAM controllers, two            2     4         write buffer 64 × 36, each
+trace                             12    12        3,072 × 72
+host bridge                       0     2         byte queues in distributed RAM
+total                             144   152
+================================  ====  ========  ==============================================
+
+The engine keeps its slot table, extent queues and flow-state pipeline in
+registers and distributed RAM, and every dual-clock FIFO stores its entries
+in distributed RAM, so the RTL needs 144 block RAMs (69%), eight fewer than
+the estimate.

@@ -1,0 +1,24 @@
+Receive steering prototype
+==========================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   budgets
+   formats
+   decisions
+   engine
+   datapath
+   dma
+   rx_port
+   memory
+   host_bridge
+   clocks
+   pins
+   protocol
+   timing
+   model_files
+   verification
+   design_review

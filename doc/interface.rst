@@ -1,0 +1,391 @@
+Interface
+=========
+
+The prototype is seen from outside through its pins, the accelerator memory
+and the host registers. This document gives the behaviour of every external
+pin group, every register of every window, and the outcome wherever two
+requests meet on one address or resource. The internal interfaces and record
+layouts are those of *Data formats and internal interfaces*, and the pin
+locations and banks are those of the *Pin and bank plan*.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Group
+     - Dir
+     - Behaviour
+   * - clk25
+     - in
+     - 25 MHz reference of the PLL. Every clock of the prototype except the
+       receive clocks and usb_clk derives from it.
+   * - rst_btn_n
+     - in
+     - Low asserts the power-on reset of every domain at once, and PLL loss
+       of lock does the same. The release is synchronized into each clock.
+   * - rgmii_rxc, rgmii_rxd, rgmii_rx_ctl
+     - in
+     - RGMII receive at 1000 Mb/s, one port per PHY. Frames are taken and
+       checked as given in *Receive port*, section "Receive MAC".
+   * - rgmii_txc
+     - out
+     - 125 MHz, a quarter period after the transmit data, from the end of the
+       power-on reset.
+   * - rgmii_txd, rgmii_tx_ctl
+     - out
+     - Held low, so the transmit side is always idle.
+   * - mdc, mdio
+     - io
+     - MDC is held low and MDIO is not driven.
+   * - phy_rst_n
+     - out
+     - Low while the power-on reset is asserted in core_clk and released with
+       it, one pin per PHY.
+   * - sdram_a_*, sdram_b_*
+     - io
+     - One 8M × 32 SDR SDRAM each, at 125 MHz. CKE is held high and CLK runs
+       whenever the PLL does. Commands, initialization, refresh and timing
+       are given in *Memory fabric and SDRAM controllers*.
+   * - usb_*
+     - io
+     - Synchronous 245 FIFO of the USB bridge, given in *Host bridge*,
+       section "FIFO interface".
+   * - led[3:0]
+     - out
+     - Status, below.
+
+=======  ==================================================================
+LED      High while
+=======  ==================================================================
+led[0]   the PLL is locked
+led[1]   the core is out of reset
+led[2]   at least one receive port is down
+led[3]   bit 24 of a core_clk counter is set, so it blinks with a period
+         of 0.67 s while core_clk runs
+=======  ==================================================================
+
+Memory
+------
+
+The host reads accelerator memory with the memory read command of the *Host
+bridge*. The layout and the ring entry are given in *Data formats and
+internal interfaces*, sections "Memory map" and "Ring entry", and the
+contents of a published page in *Reassembly decisions*, section "Page
+contents". Every ring entry reads zero after power-on and after each core
+reset, from the time bit 2 of the ring manager status is set until the entry
+is written. The DMA writes only the bytes of its extents, so the bytes of a
+page beyond its valid length, and pages not published since the last reset,
+keep whatever was written there before.
+
+Register access
+---------------
+
+The host reads and writes 32-bit registers with the commands of the *Host
+bridge*, section "Commands". Addresses are byte addresses, and each window
+holds 1 KB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - Window
+     - Unit
+     - Registers in
+     - Reset
+   * - 0x0000
+     - global, identity, domain resets
+     - *Host bridge*, "Global window"
+     - power-on
+   * - 0x0400
+     - hash key and parsers
+     - *Receive data path*, "Registers"
+     - core
+   * - 0x0800
+     - RSS indirection table
+     - *Reassembly engine*, "Registers"
+     - core
+   * - 0x0C00
+     - flow table
+     - same
+     - core
+   * - 0x1000
+     - reassembly engine
+     - same
+     - core
+   * - 0x1400
+     - partial-page store and movers
+     - same
+     - core
+   * - 0x1800
+     - ring manager and page DMA
+     - below
+     - core
+   * - 0x1C00
+     - page consumer
+     - below
+     - core
+   * - 0x2000, 0x2400, 0x2800, 0x2C00
+     - receive ports 0 to 3
+     - *Receive port*, "Counters and registers"
+     - core
+   * - 0x3000
+     - memory fabric
+     - *Memory fabric and SDRAM controllers*, "Registers"
+     - core
+   * - 0x3400, 0x3800
+     - SDRAM controllers A and B
+     - same
+     - counters memory, window core
+   * - 0x3C00
+     - trace unit
+     - below
+     - core
+   * - 0x4000
+     - host bridge counters
+     - *Host bridge*, "Host bridge window"
+     - power-on
+   * - 0x4400 to 0xFFFC
+     - none, reads return 0 and writes are dropped
+     -
+     -
+
+The reset column names the reset that returns a window's registers and
+counters to their reset values. In the global window SCRATCH resets to 0 and
+the other registers show live status. In every window, an offset that holds
+no register reads 0 and a write to it is dropped, and so is a write to a
+register marked RO. RW registers are read and written.
+
+Counters
+~~~~~~~~
+
+Counters follow the low-then-high rule of *Data formats and internal
+interfaces*, section "Register bus", and are cleared by the power-on reset
+and by the reset named for their window. Only the receive ports keep one
+holding register per counter. Elsewhere one holding register serves a bank
+of counters (each parser, each mover, the page store, the engine, the ring
+manager, the consumer) or a whole window (the memory fabric, each SDRAM
+controller, the trace unit, the host bridge), so the high word must be read
+directly after the low word of the same counter. A high word read before any
+low word returns 0.
+
+Data path and engine windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hash key and the counters of the parsers (0x0400), the movers and the
+page store (0x1400) are given in *Receive data path*, section "Registers".
+The key words are read and write and reset to the values given there, and
+every other register of those windows is a read-only counter that resets to
+0. The key is read by all four parsers while headers pass, and the flows in
+the flow table keep the set that the old key gave them, so the key is
+written once after each core reset, before traffic.
+
+The RSS table, the flow table's error injection and the engine's registers
+and counters are given in *Reassembly engine*, section "Registers". Every
+register there resets to 0 except the RSS table, whose entry i resets to ring
+i mod 16. The ring of a flow is read from the RSS table when the flow's entry
+is created, so a change of the table affects only flows created after it. An
+idle limit written while traffic runs takes effect at the next idle check.
+
+Ring manager and page DMA (0x1800)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ring's pool is a range of page numbers. Page p is at byte address
+0x4_0000 + 4,096p, so a range must lie inside pages 0 to 16,319, and ranges of
+different rings must not overlap. A write of any range register rebuilds the
+whole pool and forgets the pages in use (*Ring manager and page DMA*, section
+"Page pool"), so the ranges are written after a core reset and before
+traffic. The engine takes no descriptor while the pool is rebuilt.
+
+==========  ======  ========  ==========================================================
+Offset      Access  Reset     Meaning
+==========  ======  ========  ==========================================================
+0x000 + 4r  RW      see text  ring r (0 to 15) pool, [13:0] first page, [30:16] page
+                              count. Resets to first page 1,020r and count 1,020.
+0x040 + 4r  RO      0x400     ring r, [9:0] index of the next entry, [10] its phase
+0x080 + 4r  RO      1,020     ring r, free pages in the pool, prefetched pages included
+0x0C0       RO      0         [0] ready for descriptors, [1] pool built, [2] rings
+                              cleared
+0x0C4       RO      0         [15:0] largest time in core cycles from the DMA taking a
+                              close record to the acknowledgement of its entry, modulo
+                              65,536
+==========  ======  ========  ==========================================================
+
+The phase of a ring's next entry is 1 on the first pass after reset and
+alternates at each wrap. The ready bit is low while the rings are cleared,
+while the pool is built and in the cycle of a range write.
+
+======  ======  =====  ==========================================================
+Offset  Access  Reset  Counter
+======  ======  =====  ==========================================================
+0x100   RO      0      bytes written to memory, every byte enable counted
+0x108   RO      0      ring entries published
+0x110   RO      0      pages discarded (closed with no in-order byte) and
+                       returned
+0x118   RO      0      stalled cycles, a write command or beat waiting for the
+                       fabric
+0x120   RO      0      blocks written again after a memory epoch change
+0x128   RO      0      pages taken from the pools
+0x130   RO      0      pages returned to the pools
+0x138   RO      0      pool takes that found no page
+0x140   RO      0      completions whose generation did not match the buffer
+0x148   RO      0      acknowledgements dropped for an old core or memory epoch
+======  ======  =====  ==========================================================
+
+Page consumer (0x1C00)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The consumer returns pages as given in *Ring manager and page DMA*, section
+"Page consumer". A smaller delay written while a ring's pages are held
+releases them in ring order.
+
+==========  ======  =====  ==========================================================
+Offset      Access  Reset  Meaning
+==========  ======  =====  ==========================================================
+0x000 + 4r  RW      0      ring r (0 to 15), [19:0] delay in units of 16 core cycles
+                           (0.32 µs)
+==========  ======  =====  ==========================================================
+
+======  ======  =====  ===============================================
+Offset  Access  Reset  Counter
+======  ======  =====  ===============================================
+0x100   RO      0      bytes read, 16 per beat
+0x108   RO      0      ring entries read
+0x110   RO      0      entries read with the wrong phase
+0x118   RO      0      stalled cycles, a read or a page return waiting
+0x120   RO      0      pages returned
+0x128   RO      0      publications out of ring order
+======  ======  =====  ===============================================
+
+Trace unit (0x3C00)
+~~~~~~~~~~~~~~~~~~~
+
+The trace unit records the engine's trace records (*Data formats and
+internal interfaces*, "Trace record") in a buffer of 3,072 entries. Arming
+restarts the buffer at index 0. While armed, every record is written, and
+the first record r with (r XOR match) AND mask equal to zero is the trigger.
+The unit then writes the number of records set by the post-trigger count and
+stops. A mask of zero makes the first record the trigger. Once the buffer
+has wrapped, the oldest record is at the write index, otherwise at index 0.
+The host reads a record by writing its index and then reading the three
+record words.
+
+======  ======  =====  ==========================================================
+Offset  Access  Reset  Meaning
+======  ======  =====  ==========================================================
+0x000   RW      0      write [0] to arm and [1] to stop (stop wins). Reads [0]
+                       armed, [1] triggered, [2] done, [3] wrapped
+0x004   RW      0      trigger mask bits 31 to 0
+0x008   RW      0      trigger mask bits 63 to 32
+0x00C   RW      0      [7:0] trigger mask bits 71 to 64
+0x010   RW      0      match value bits 31 to 0
+0x014   RW      0      match value bits 63 to 32
+0x018   RW      0      [7:0] match value bits 71 to 64
+0x01C   RW      1,536  [11:0] records written after the trigger
+0x020   RO      0      [11:0] write index (the next entry written), [27:16]
+                       trigger index
+0x024   RW      0      [11:0] read index
+0x028   RO      none   record at the read index, bits 31 to 0
+0x02C   RO      none   record at the read index, bits 63 to 32
+0x030   RO      none   [7:0] record at the read index, bits 71 to 64
+0x034   RO      3,072  buffer depth
+======  ======  =====  ==========================================================
+
+======  ======  =====  ================================================
+Offset  Access  Reset  Counter
+======  ======  =====  ================================================
+0x100   RO      0      bytes written, 9 per record
+0x108   RO      0      records written
+0x110   RO      0      records offered while the unit was not capturing
+0x118   RO      0      stalled cycles, always 0
+======  ======  =====  ================================================
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, each order gives a result that follows
+from the rules, and the order that the engine took is recorded in the accept
+log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - segments of one flow on two ports
+     - The engine takes one descriptor per slot, round robin from the port
+       after the one last served, so the two segments are decided in the
+       order of acceptance, which depends on arrival and is free. Decisions,
+       pages and entries follow exactly from that order. The two movers may
+       write the same page but never the same byte, so the page contents do
+       not depend on which mover writes first.
+   * - two movers on one row
+     - The store's write port serves the movers in a fixed rotation of one row
+       per cycle. Each write carries byte enables, so writes of different
+       extents to one row never disturb each other.
+   * - a mover write and a DMA read of one row
+     - The DMA reads a row only for an extent that has completed, and copies
+       only that extent's bytes, so a write of another extent into the same
+       row in the same cycle changes nothing that it copies.
+   * - completions of two movers
+     - The DMA takes the completions of the four movers round robin, one at a
+       time. The order between movers is free, and each mover's own order is
+       kept. A buffer is released only when every extent of its page has been
+       copied, so the order changes nothing in memory.
+   * - a page return and an allocation on one ring
+     - An allocation takes the ring's prefetched page in the decision, and a
+       returned page goes into the free-page bitmap, from which a later refill
+       takes it. Which page an open receives is free and is recorded as the
+       pool's answer. An open is refused only when the ring holds no
+       prefetched page at the decision. Pages discarded by the DMA are put
+       back before pages returned by the consumer.
+   * - two evictions choosing one slot
+     - Cannot occur. A decision opens at most one page, and the slot table is
+       updated at the end of the decision, before the next slot searches it.
+       A slot that a decision frees before its page open (flow replacement,
+       CROSS, COMPLETE) takes part in that decision's search for the first
+       closed slot from the allocation pointer, and the oldest open slot is
+       evicted only when no slot is closed.
+   * - an idle check and a descriptor on one page slot
+     - Cannot occur. A slot of the engine either takes a descriptor or makes
+       an idle check.
+   * - a host read and a page write to one address
+     - Each controller takes writes before consumer reads and consumer reads
+       before host reads, but finishes an access that it has taken first.
+       A host read returns the 64-byte block either wholly before or wholly
+       after a write to it, and which one is free. Ring entries and pages
+       are read at rest after the consumer delays are set to 0xFFFFF and the
+       published count has stopped.
+   * - a consumer read and the write of a ring entry
+     - The consumer reads an entry only after its publication, which follows
+       the entry's acknowledgement, so it never reads a stale entry of the
+       current pass.
+   * - a trace trigger during readout
+     - The buffer is written while the unit is armed or triggered, so a read
+       in those states may return a record that is overwritten in the same
+       period, and the order is free. The host reads after the status shows
+       done, or after a stop. An arm or stop written in the cycle of a
+       trigger record takes effect and the trigger is lost.
+   * - a register write during a domain reset
+     - A core register request (0x0400 to 0x1BFF) waits until the core is
+       out of reset and is taken from the second cycle after the release.
+       A request that the core took in the last two cycles before its reset
+       asserted is not answered, so the host does not access the core
+       windows while RESET bit 0 reads 1. The unit windows from 0x1C00 to
+       0x3FFF are reset with the core, so during a core reset their writes
+       are dropped and their reads return 0. During a memory or receive port
+       reset they stay readable. The global and host bridge windows are
+       never reset except by the power-on reset.
+   * - a host reset request while another domain's reset is in progress
+     - Every domain has its own sequence. A command for a domain whose
+       sequence is running is ignored, and a command for any other domain
+       starts at once and runs alongside. Several bits written together
+       start their sequences in the same cycle. While the USB sequence runs,
+       the host registers take no byte from the host.
+   * - a pool range write during traffic
+     - The rebuild frees every page of every ring, including pages in use, so
+       pages can be given out twice. Ranges are written only before traffic.
