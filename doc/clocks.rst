@@ -79,9 +79,20 @@ fs_reset_sync  two flops, asynchronous        as the ASIC side, kept
                assert
 fs_pulse_sync  toggle and fs_sync             as the ASIC side
 fs_async_fifo  Gray pointers through fs_sync  as the ASIC side, storage in distributed RAM
+fs_bus_sync    held word, toggle handshake    as the ASIC side, toggles and both words kept
 fs_clock_gate  latch and AND                  DCCA with CE = en | test_en
 fs_clock_div   even divider                   pass-through, clk_out = clk_in
 =============  =============================  ======================================================
+
+fs_bus_sync carries a wide word at a low rate, such as a counter snapshot. A
+word is loaded into the source register in a src_clk cycle with ``src_load``
+high and ``src_busy`` low, and it is held there until the acknowledgement of
+the destination has come back. ``dst_data`` takes the word on the third
+dst_clk edge after the load at the earliest, and ``dst_valid`` is high for
+one cycle with the new word. A reset of either side resets both sides at
+once, because a reset of one side alone could leave the other side taking a
+word while the source register clears. ``src_busy`` is then high and
+``dst_data`` is zero until both resets have been released.
 
 fs_clock_div passes its input through on the FPGA, because the PLL already
 gives core_clk at 50 MHz. Its DIV parameter and reset are ignored there, and
@@ -191,10 +202,12 @@ rx_down, and the reset control register shows which sequences are running.
 Epochs
 ^^^^^^
 
-The core epoch and the memory epoch are 2-bit counts of the commanded resets
-of their domain. Only the power-on reset clears them. Both are registers at
-core_clk, read by the page DMA and the memory fabric at core_clk and shown
-in the global window.
+The core epoch and the memory epoch are 2-bit counts of the resets of their
+domain. Only the power-on reset clears them. The reset controller keeps the
+core epoch, which the page DMA reads. The memory fabric keeps the memory
+epoch that the page DMA, the consumer, the host's block read and the global
+window use, because it counts the resets that actually emptied its crossing
+queues. The controller's own memory count is left unconnected.
 
 Clock crossings
 ---------------

@@ -257,5 +257,6 @@ Consequences
   the old owner's index.
 * A segment writes at most five extents in its page (four islands split it)
   and one in the next page.
-* A segment causes at most two closes, so the close queue needs room for two
-  records before a descriptor is accepted.
+* A segment causes at most two closes, and an idle check closes a page
+  without waiting, so the close queue needs room for two records plus one for
+  every open slot before a descriptor is accepted.

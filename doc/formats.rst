@@ -34,16 +34,16 @@ One interface per port, from the speed bridge read side to the parser, on
 core_clk. Only frames that ended good are delivered. Preamble, SFD and FCS
 are removed.
 
-============  ===  ==================================================
-Signal        Dir  Meaning
-============  ===  ==================================================
-rx_valid      out  a word is offered
-rx_ready      in   the parser takes it
-rx_data[31:0] out  frame bytes 4k to 4k+3
-rx_first      out  first word of a frame
-rx_last       out  last word of a frame
-rx_count[1:0] out  valid bytes in a last word minus one, 3 otherwise
-============  ===  ==================================================
+==============  ===  ==================================================
+Signal          Dir  Meaning
+==============  ===  ==================================================
+rx_valid        out  a word is offered
+rx_ready        in   the parser takes it
+rx_data[31:0]   out  frame bytes 4k to 4k+3
+rx_first        out  first word of a frame
+rx_last         out  last word of a frame
+rx_count[1:0]   out  valid bytes in a last word minus one, 3 otherwise
+==============  ===  ==================================================
 
 Segment descriptor
 ------------------
@@ -99,7 +99,8 @@ slot for an idle timeout. The stamp of a descriptor is the 32-bit core cycle
 count at the start of its slot, so stamps are multiples of six modulo 2^32.
 
 A port's descriptor is offered only when that port's extent queue has room
-for six extents and the close queue has room for two records. The round robin
+for six extents and the close queue has room for two records plus one for
+every open page slot, because idle checks close pages without waiting. The round robin
 pointer moves to the port after the one that was served.
 
 The page opens of one slot take the page pool's answers in decision order.

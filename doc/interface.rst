@@ -373,9 +373,9 @@ log.
    * - a register write during a domain reset
      - A core register request (0x0400 to 0x1BFF) waits until the core is
        out of reset and is taken from the second cycle after the release.
-       A request that the core took in the last two cycles before its reset
-       asserted is not answered, so the host does not access the core
-       windows while RESET bit 0 reads 1. The unit windows from 0x1C00 to
+       The core takes no request once a commanded reset has raised its
+       quiesce, so a request taken before is answered within three cycles,
+       long before the reset asserts. The unit windows from 0x1C00 to
        0x3FFF are reset with the core, so during a core reset their writes
        are dropped and their reads return 0. During a memory or receive port
        reset they stay readable. The global and host bridge windows are

@@ -422,13 +422,15 @@ The design differs from the architecture in the points below.
      - A write whose acknowledgement was lost in the reset would otherwise
        never be published. The epoch replay covers lost acknowledgements and
        unperformed writes alike.
-   * - A commanded reset raises quiesce for 16 core cycles first, which stops
+   * - A commanded reset raises quiesce for 64 core cycles first, which stops
        RAM writes and SDRAM commands in the memory and receive port domains.
      - An asynchronous reset can clear the address and write enable of a RAM,
        or an SDRAM command, at different times.
-   * - The core does not use its quiesce level.
+   * - The core uses its quiesce level only to stop taking register
+       requests.
      - Every core RAM is cleared or ignored after a core reset, and the
-       fabric drops a block cut by it.
+       fabric drops a block cut by it. A register request taken under
+       quiesce could be cut by the reset and never answered.
    * - The core decodes its register windows (0x0400 to 0x1BFF) itself behind
        one request and response port.
      - The core keeps one register port, and the prototype's own units are

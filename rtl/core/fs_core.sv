@@ -5,6 +5,7 @@ module fs_core
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                quiesce,
   input  logic [1:0]          core_epoch,
   input  logic [1:0]          mem_epoch,
 
@@ -64,7 +65,7 @@ module fs_core
   logic [31:0]        cfg_rdata [WINDOWS];
 
   fs_core_regs #(.WINDOWS(WINDOWS)) u_regs (
-    .clk, .rst_n,
+    .clk, .rst_n, .quiesce,
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_rsp_valid, .reg_rsp_rdata,
     .cfg_wr, .cfg_rd, .cfg_addr, .cfg_wdata, .cfg_rdata

@@ -3,6 +3,7 @@ module fs_core_regs #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               quiesce,
 
   input  logic               reg_req_valid,
   output logic               reg_req_ready,
@@ -25,9 +26,10 @@ module fs_core_regs #(
   logic [5:0] window, pending_window;
   logic       pending, pending_read, pending_write, alive;
 
-  // no request is taken while the core is in reset
+  // no request is taken while the core is in reset, nor once a commanded reset
+  // has raised quiesce, so every taken request is answered before the reset
   assign window        = reg_req_addr[15:10] - 6'd1;
-  assign reg_req_ready = alive && !pending;
+  assign reg_req_ready = alive && !pending && !quiesce;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

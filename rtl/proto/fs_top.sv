@@ -64,14 +64,14 @@ module fs_top
   logic [6:0] reset_cmd, reset_busy;
   logic [3:0] rx_down, rx_rst_n, rx_quiesce;
   logic [1:0] core_epoch;
-  logic       por_n, core_rst_n, mem_rst_n, usb_rst_n, usb_quiesce, mem_quiesce;
+  logic       por_n, core_rst_n, mem_rst_n, usb_rst_n, usb_quiesce, mem_quiesce, core_quiesce;
 
   /* verilator lint_off PINCONNECTEMPTY */
   fs_reset_ctrl u_reset_ctrl (
     .core_clk, .mem_clk, .usb_clk, .rx_clk(rgmii_rxc),
     .rst_btn_n, .pll_locked, .reset_cmd, .rx_down,
     .por_n, .reset_busy, .core_epoch, .mem_epoch(),
-    .core_rst_n, .core_quiesce(),
+    .core_rst_n, .core_quiesce,
     .mem_rst_n, .mem_por_n(), .mem_quiesce,
     .usb_rst_n, .usb_por_n(), .usb_quiesce,
     .rx_rst_n, .rx_por_n(), .rx_quiesce
@@ -140,7 +140,7 @@ module fs_top
   trace_t             trace;
 
   fs_core u_core (
-    .clk(core_clk), .rst_n(core_rst_n), .core_epoch, .mem_epoch,
+    .clk(core_clk), .rst_n(core_rst_n), .quiesce(core_quiesce), .core_epoch, .mem_epoch,
     .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_count,
     .wr_cmd_valid, .wr_cmd_ready, .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,
     .wr_dat_valid, .wr_dat_ready, .wr_dat, .wr_dat_be,
