@@ -22,14 +22,14 @@ route)
   nextpnr-ecp5 "${device[@]}" --json "$json" --lpf constraints/fs_top.lpf \
     --placer static --router router2 --seed "$seed" --threads "${PNR_THREADS:-3}" \
     --report "$out/report.json" --detailed-timing-report --sdf "$out/fs_top.sdf" \
-    --placed-svg "$out/placed.svg" --textcfg "$out/fs_top.config" \
+    --textcfg "$out/fs_top.config" \
     --log "$out/nextpnr.log" > /dev/null 2>&1 && routed=1 || routed=0
   grep -q "Program finished normally" "$out/nextpnr.log" || routed=0
   grep -q "^ERROR" "$out/nextpnr.log" && routed=0
   if [ -s "$out/fs_top.config" ]; then
     ecppack --compress "$out/fs_top.config" "$out/fs_top.bit" || routed=0
   fi
-  rsvg-convert -w 900 "$out/placed.svg" -o "$out/placed.png" 2>/dev/null || true
+  [ -s "$out/fs_top.config" ] && python3 scripts/placement_png.py "$out/fs_top.config" "$out/placement.png" || true
   python3 scripts/pnr_summary.py "$out" > "$out/summary.txt" || true
   cat "$out/summary.txt"
   [ "$routed" = 1 ]
