@@ -1,0 +1,91 @@
+# Full design on the device, first place and route
+
+The whole prototype (commit d7a6a2a) was synthesized with `flow/synth.sh` and
+placed and routed on the LFE5U-85F-8BG554 with `flow/seeds.sh 1 2 3 4`
+(`nextpnr-ecp5 --placer static --router router2 --threads 3`, every clock
+constrained, no allow-fail or allow-unconstrained option). Seeds 1 and 4
+routed and packed into bitstreams. Seeds 2 and 3 were still routing when
+this record was written; their outcome is added below when known.
+
+## Resources
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| LUT4 after synthesis | 44,759 | | |
+| CCU2C after synthesis | 5,558 | | |
+| TRELLIS_COMB after packing | 65,978 | 83,640 | 78% |
+| TRELLIS_FF | 30,128 | 83,640 | 36% |
+| DP16KD | 144 | 208 | 69% |
+| distributed RAM (TRELLIS_RAMW) | 1,242 | 10,455 | 11% |
+| I/O pins | 187 | 365 | 51% |
+| EHXPLLL | 1 | 4 | |
+
+The 144 block RAMs are the architecture's split less the engine's (4 of 8),
+the SDRAM controllers' (1 each of 2) and the host bridge's (0 of 2).
+
+## Clocks
+
+| Clock | Target (MHz) | Seed 1 | Seed 4 |
+|---|---|---|---|
+| core_clk | 50 | 48.5 FAIL | 47.0 FAIL |
+| mem_clk | 125 | 98.7 FAIL | 108.6 FAIL |
+| rgmii_rxc[0] | 125 | 118.0 FAIL | 136.7 |
+| rgmii_rxc[1] | 125 | 129.8 | 135.8 |
+| rgmii_rxc[2] | 125 | 129.4 | 127.8 |
+| rgmii_rxc[3] | 125 | 120.6 FAIL | 134.9 |
+| tx_clk90 | 125 | 477.8 | 538.5 |
+| usb_clk | 60 | 141.3 | 110.7 |
+
+Hold, from the routed SDF with `flow/signoff.sh` on seed 1, passes on every
+clock: 105,612 register inputs checked, worst slack 59 ps after the assumed
+300 ps clock skew. The crossing check lists 182 crossings and fails 10 of
+them: the PLL lock read into the core clock without a synchronizer, the
+quiesce decode in front of six domains' synchronizers (both fixed in
+c403dee), and the SDRAM controllers' counter snapshot handshake written
+outside the synchronizer wrappers.
+
+## Worst paths
+
+```
+core_clk seed 1  20.62 ns  u_consumer.return_ring CE: slot decode, held_entry
+                           LUT RAM read, three carry chains comparing the
+                           publication time with now minus the delay
+core_clk seed 4  21.29 ns  u_dma.free_pos -> close_ready -> u_engine close
+                           queue pop -> admission in u_engine.decide
+mem_clk  seed 1  10.13 ns  u_wbuf DP16KD (4.26 ns clock to out) -> DQ[29]
+                           I/O register, 5.9 ns of routing across the die
+mem_clk  seed 4   9.20 ns  memory reset synchronizer -> one LUT -> every
+                           register of both controllers
+rx_clk   seed 1   8.29 ns  bridge read pointer synchronizer -> Gray to
+                           binary -> room compare
+```
+
+Every unit met its clock with a third of margin alone
+(`runs/2026-12-20-ooc-units.md`); on the device at 78% of the LUTs the
+logic of each unit spreads out, and paths that cross units or reach the
+pins pay the distance. The four paths above are being cut as follows: a
+register slice between the close queue and the DMA (done in the commit
+after this run), a pipeline stage in the consumer's return decision, a
+register on the SDRAM write data between the buffer RAM and the pins, local
+reset synchronizers in each controller, and a registered Gray conversion in
+the bridge.
+
+## Router
+
+The first attempt used router1 on an earlier netlist of the same design.
+After 40 minutes it still had 82,000 of 285,894 arcs to route and each
+thousand iterations took up to 100 s, so it was stopped. router2 routed
+the same placement in 6.6 minutes, and this run in 8.3 minutes (seed 1).
+
+| Seed 1 | router1 | router2 |
+|---|---|---|
+| routed | no, stopped after 40 min | yes, 496 s |
+
+`runs/2026-12-20-pnr-full-seed1.png` shows seed 1: red is LUT use per
+tile, blue routing arcs, green the used block RAM rows. The design fills
+the whole die, with no region left for the engine, flow table and page
+store in the middle as the floorplan intends, because no floorplan
+constraint was applied in this run.
+
+Not checked in this run: the floorplan, and the timing budgets of the
+RGMII and USB pins.
