@@ -4,8 +4,10 @@ The whole prototype (commit d7a6a2a) was synthesized with `flow/synth.sh` and
 placed and routed on the LFE5U-85F-8BG554 with `flow/seeds.sh 1 2 3 4`
 (`nextpnr-ecp5 --placer static --router router2 --threads 3`, every clock
 constrained, no allow-fail or allow-unconstrained option). Seeds 1 and 4
-routed and packed into bitstreams. Seeds 2 and 3 were still routing when
-this record was written; their outcome is added below when known.
+routed and packed into bitstreams. Seeds 2 and 3 did not route: router2's
+overused wires stopped falling and rose again (seed 2 from 139 at iteration
+22 to 2,044 at iteration 99, seed 3 to 4,854 at iteration 36), and both
+were stopped after 35 minutes of routing.
 
 ## Resources
 
