@@ -228,15 +228,20 @@ The consumer counts the ``publish_valid`` pulses of each ring and reads
 published entries back in ring order, one 64-byte block per read through
 fabric read port 0, with up to four reads in flight. Each ring holds up to
 eight entries (page and time), so a ring is read only when the block fits.
-The rings are looked at one per cycle.
+The rings are looked at one every two core cycles. The entry at a ring's read
+pointer is read into registers in the first cycle and compared with the
+ring's delay in the second, to keep the entry read and the compare out of one
+cycle.
 
 An entry's page is returned through ``page_return`` once the ring's delay has
 passed since the entry's time, counted in units of 16 core cycles modulo
-2^20. A delay of 0xFFFFF holds every page of the ring. An entry whose phase
-is not the one expected for its index is counted, passed over and not
-returned. A publication whose index is not the next one of its ring is
-counted. The consumer keeps its own core cycle count, which equals the ring
-manager's because both are reset with the core.
+2^20. The delay is a minimum. A due page waits until the scan reaches its
+ring, up to 32 core cycles when no other page is being returned. A delay of
+0xFFFFF holds every page of the ring. An entry whose phase is not the one
+expected for its index is counted, passed over and not returned. A
+publication whose index is not the next one of its ring is counted. The
+consumer keeps its own core cycle count, which equals the ring manager's
+because both are reset with the core.
 
 Reads in flight at a memory reset return nothing, so the consumer also
 watches ``mem_epoch``. On a new epoch it offers no read in that cycle, drops

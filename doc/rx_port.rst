@@ -98,6 +98,12 @@ the next frame is written from the committed pointer again. The last frame
 byte always lies in a word that has been written, because the four FCS bytes
 follow it.
 
+The full flags of the store and of the frame queue are registered. The write
+address moves at least four cycles before the next word write, and a frame
+that can be committed lasts at least 64 cycles, so both flags see a settled
+write pointer. The read pointers they use are one rx_clk cycle older, which
+can only make the store or the queue look full for one cycle longer.
+
 The drop reason is the first that applies, in this order:
 
 =====  ================  ==================================================
@@ -124,7 +130,7 @@ The data store pointers take 2 × 3,072 values, which is not a power of two.
 The read pointer crosses to rx_clk as the reflected Gray code of its value
 plus 1,024 in a 13-bit code. The codes of 1,024 and 7,167 differ only in the
 top bit, so the wrap changes one bit like every other step. The write side
-turns the code back into an address and a lap bit over three pipelined
+turns the code back into an address and a lap bit over four pipelined
 register stages, which only makes its view of free space more conservative.
 
 Resets

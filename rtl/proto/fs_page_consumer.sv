@@ -63,7 +63,8 @@ module fs_page_consumer
     logic [19:0]       time_;
   } held_t;
 
-  held_t held_entry [RINGS * HOLD];
+  // kept in lut ram, because the registered read would otherwise be taken for a block ram
+  (* ram_style = "distributed" *) held_t held_entry [RINGS * HOLD];
 
   // block reads in flight, in order
   typedef struct packed {
@@ -118,22 +119,33 @@ module fs_page_consumer
     read_in.count = 3'(cmd_limit - fetched[fetch_ring]);
   end
 
-  // the entry at the read pointer of one ring at a time is looked at, then returned
-  // from registers in a second step
+  // the entry at the read pointer of one ring at a time is read into registers, judged
+  // in the next cycle, then returned from registers in a third step
   logic [RING_W-1:0]    return_ring;
   logic [HOLD_W-1:0]    return_slot;
   held_t                head;
+  logic                 head_held;
+  logic [19:0]          head_delay;
+  logic                 head_loaded;
   logic                 head_due, head_skip;
   logic                 returning, returning_skip;
   logic [HOLD_W-1:0]    returning_slot;
 
   assign return_slot = consumed[return_ring][HOLD_W-1:0];
-  assign head        = held_entry[{return_ring, return_slot}];
-  assign head_due    = held[return_ring][return_slot] && !head.skip && delay[return_ring] != '1 &&
-                       20'(now[23:4] - head.time_) >= delay[return_ring];
+
+  // The entry read and the age compare sit in different cycles for timing, so each ring
+  // takes two cycles of the scan and a page can be returned up to 16 cycles later.
+  always_ff @(posedge clk) begin
+    head       <= held_entry[{return_ring, return_slot}];
+    head_held  <= held[return_ring][return_slot];
+    head_delay <= delay[return_ring];
+  end
+
+  assign head_due = head_loaded && head_held && !head.skip && head_delay != '1 &&
+                    20'(now[23:4] - head.time_) >= head_delay;
 
   // an entry with the wrong phase is counted and passed over, its page is not returned
-  assign head_skip = held[return_ring][return_slot] && head.skip;
+  assign head_skip = head_loaded && head_held && head.skip;
 
   logic return_done;
   assign return_done       = returning && (returning_skip || page_return_ready);
@@ -194,6 +206,7 @@ module fs_page_consumer
       read_tail   <= '0;
       beat        <= '0;
       return_ring <= '0;
+      head_loaded <= 1'b0;
       returning   <= 1'b0;
       returning_skip <= 1'b0;
       returning_slot <= '0;
@@ -260,13 +273,18 @@ module fs_page_consumer
           consumed[return_ring] <= consumed[return_ring] + 1'b1;
           return_ring <= return_ring + 1'b1;
         end
-      end else if (head_due || head_skip) begin
-        returning        <= 1'b1;
-        returning_skip   <= head_skip;
-        returning_slot   <= return_slot;
-        page_return_page <= head.page;
+      end else if (!head_loaded) begin
+        head_loaded <= 1'b1;
       end else begin
-        return_ring <= return_ring + 1'b1;
+        head_loaded <= 1'b0;
+        if (head_due || head_skip) begin
+          returning        <= 1'b1;
+          returning_skip   <= head_skip;
+          returning_slot   <= return_slot;
+          page_return_page <= head.page;
+        end else begin
+          return_ring <= return_ring + 1'b1;
+        end
       end
     end
 

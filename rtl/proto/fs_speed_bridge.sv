@@ -49,10 +49,16 @@ module fs_speed_bridge #(
   localparam logic [2:0] DROP_OVERFLOW = 3'd4;
   localparam logic [2:0] DROP_RESET    = 3'd5;
 
-  function automatic logic [PTR_W-1:0] gray_to_bin(logic [PTR_W-1:0] g);
-    logic [PTR_W-1:0] b;
-    b[PTR_W-1] = g[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+  // Bits below high down to low turn from gray to binary, and bit high must be binary
+  // already. Each bit is its own parity of the bits above it, because the usual chain
+  // b[i] = b[i+1] ^ g[i] is mapped as one lut per bit in series.
+  function automatic logic [PTR_W-1:0] gray_to_bin(logic [PTR_W-1:0] g, int high, int low);
+    logic [PTR_W-1:0] b, above;
+    b = g;
+    for (int i = low; i < high; i++) begin
+      above = ((PTR_W'(1) << high) - 1'b1) & ~((PTR_W'(1) << i) - 1'b1);
+      b[i]  = g[high] ^ ^(g & above);
+    end
     return b;
   endfunction
 
@@ -102,19 +108,25 @@ module fs_speed_bridge #(
   assign rd_side_n = rd_rst_n & wr_ptr_at_rd_n;
 
   // read pointer seen at the write side
-  logic [PTR_W-1:0]  rd_code_bin, rd_index;
+  logic [PTR_W-1:0]  rd_code_part, rd_code_bin, rd_index;
   logic [ADDR_W-1:0] rd_addr_at_wr;
   logic              rd_lap_at_wr;
 
+  // The code is turned back into binary over two stages, upper half first, to keep
+  // the long route from the synchronizer apart from the xor chain.
+  localparam int SPLIT = PTR_W / 2;
+
   always_ff @(posedge wr_clk or negedge wr_ptr_rst_n)
     if (!wr_ptr_rst_n) begin
+      rd_code_part  <= {CODE_FIRST[PTR_W-1:SPLIT], GRAY_FIRST[SPLIT-1:0]};
       rd_code_bin   <= CODE_FIRST;
       rd_index      <= '0;
       rd_addr_at_wr <= '0;
       rd_lap_at_wr  <= 1'b0;
     end else begin
-      rd_code_bin <= gray_to_bin(rd_code_gray_at_wr);
-      rd_index    <= rd_code_bin - CODE_FIRST;
+      rd_code_part <= gray_to_bin(rd_code_gray_at_wr, PTR_W - 1, SPLIT);
+      rd_code_bin  <= gray_to_bin(rd_code_part, SPLIT, 0);
+      rd_index     <= rd_code_bin - CODE_FIRST;
       if (rd_index >= PTR_W'(WORDS)) begin
         rd_addr_at_wr <= ADDR_W'(rd_index - PTR_W'(WORDS));
         rd_lap_at_wr  <= 1'b1;
@@ -137,10 +149,21 @@ module fs_speed_bridge #(
   logic              overflow;
   logic              data_full, queue_full, commit;
 
-  assign data_full  = wr_addr == rd_addr_at_wr && wr_lap != rd_lap_at_wr;
-  assign queue_full = queue_wgray == {~queue_rgray_at_wr[FQ_W:FQ_W-1], queue_rgray_at_wr[FQ_W-2:0]};
-  assign commit     = !(frame_aborted || frame_er || frame_runt || frame_oversize ||
-                        overflow || queue_full || frame_fcs_bad);
+  assign commit = !(frame_aborted || frame_er || frame_runt || frame_oversize ||
+                   overflow || queue_full || frame_fcs_bad);
+
+  // Both full flags are registered to keep the pointer compares out of the write enables.
+  // The write address moves only at a frame start or a word write, at least four cycles
+  // before the next word write, and a frame that can commit lasts at least 64 cycles,
+  // so each flag sees a settled write pointer. A read pointer one cycle older only
+  // makes the answer more cautious.
+  always_ff @(posedge wr_clk or negedge wr_ptr_rst_n)
+    if (!wr_ptr_rst_n) data_full <= 1'b0;
+    else data_full <= wr_addr == rd_addr_at_wr && wr_lap != rd_lap_at_wr;
+
+  always_ff @(posedge wr_clk or negedge wr_ptr_rst_n)
+    if (!wr_ptr_rst_n) queue_full <= 1'b0;
+    else queue_full <= queue_wgray == {~queue_rgray_at_wr[FQ_W:FQ_W-1], queue_rgray_at_wr[FQ_W-2:0]};
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
