@@ -97,6 +97,13 @@ being sent when the memory reset asserts stays in step on the core side. Its
 remaining beats are accepted after the reset and dropped by the memory side.
 Acknowledgements of writes from an older core epoch are returned unchanged.
 
+The memory side of the fabric and each controller have their own reset
+synchronizer on mem_clk, fed by ``mem_rst_n``. Each copy asserts at once with
+``mem_rst_n`` and releases two mem_clk edges after it. Because ``mem_rst_n``
+is itself released at mem_clk, the three copies release at the same edge. A
+single tree reaching every register of both controllers did not meet mem_clk
+in the full device.
+
 The I/O-cell registers have no reset. They copy the controller's command
 register, which falls back to command inhibit (CS_N high) with the data bus
 released and the bytes masked as soon as its reset asserts, so an
@@ -139,6 +146,14 @@ written into the write buffer. The candidate's wait delays an access that
 finds slot 1 free by one memory cycle, and the queue register delays a write
 by one more. The spacing of commands does not change. A simulation check
 compares the copies with the state they are taken from in every cycle.
+
+The write buffer is a block RAM without output register, and its words pass
+through one more register beside the RAM before the PIO register, because the
+RAM's clock-to-output delay and the route to the pins do not fit in one
+mem_clk cycle. The buffer is therefore read one cycle ahead. The first word of
+a burst is read in the cycle before the WRITE is chosen, from the access that
+will be in slot 0 in that cycle, so the data and byte masks reach the pins in
+the same cycles relative to WRITE as without the extra register.
 
 Timing
 ~~~~~~
@@ -206,13 +221,12 @@ Registers
 ---------
 
 The counters are 48 bits and follow the low-then-high rule of the register
-bus. They count at mem_clk. Every few core cycles the core side toggles a
-request, the memory side copies all counters into a shadow and toggles an
-acknowledgement back, and the core side then copies the shadow, which stays
-still until the next request. A read therefore returns a coherent value at
-most about 0.3 µs old. The shadow bits are quasi-static at the crossing and
-their routed delay must be bounded below one core_clk period. A controller's
-counters clear with its memory-domain reset.
+bus. They count at mem_clk and reach core_clk through a bus synchronizer
+(fs_bus_sync): the memory side loads all counters into the held word, which
+stays still until core_clk has taken it, and then loads the next, so a read
+returns a coherent value at most about 0.15 µs old. The held bits are bounded
+by the crossing check like every held bus. A controller's counters clear with
+its memory-domain reset.
 
 Controller window (0x3400 for A, 0x3800 for B):
 
@@ -391,8 +405,8 @@ pins in banks 2 and 3.
 Unit                   LUT4   FF     EBR  LUTRAM  Seed 1 (MHz),    Seed 2 (MHz),
                                                   mem/core         mem/core
 =====================  =====  =====  ===  ======  ===============  ===============
-fs_sdram_ctrl          1,534  1,757  1    8       204.9 / 238.4    207.0 / 215.4
-fs_mem_fabric with     5,312  4,701  2    180     178.3 / 135.8    169.6 / 135.7
+fs_sdram_ctrl          1,566  1,797  1    8       181.5 / 236.0    181.5 / 250.6
+fs_mem_fabric with     5,339  4,788  2    180     174.5 / 132.6    173.5 / 114.0
 both controllers
 =====================  =====  =====  ===  ======  ===============  ===============
 
@@ -400,13 +414,14 @@ In the I/O-cell build nextpnr packed all 86 pin registers and the ODDRX1F
 into 55 IOLOGIC sites, and only the output enable register stayed in the
 fabric.
 
-The fabric meets the 167 MHz aim on both seeds, and on seeds 3 and 4 as well
-(177.1 and 167.1 MHz). On seeds 1 and 2 its worst path runs from the
-write-buffer fill pointer through the candidate choice into the candidate
-register (5.61 and 5.90 ns). On seeds 3 and 4 it is inside a read-data
-crossing queue, from a pointer through the full compare to the write enable of
-the queue's distributed RAM (5.65 and 5.99 ns). That queue is sized so that it
-never fills, but its full compare still gates every write.
+The fabric meets the 167 MHz aim on both seeds and on seed 3 (169.6 MHz).
+Seed 4 reaches 160.9 MHz, on a path inside the command choice of a
+controller, from ``run_q`` to the slot 1 turn flag (6.22 ns). On seeds 1 and
+2 the worst path is inside a read-data crossing queue, from a pointer through
+the full compare to the write enable of the queue's distributed RAM (5.73 and
+5.77 ns). That queue is sized so that it never fills, but its full compare
+still gates every write. Alone, the controller is limited by the write buffer
+RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns).
 
 The LUT count is above the estimate of 1,500 per controller, mostly for the
 145-bit write crossing queues in distributed RAM and the three copies of eight

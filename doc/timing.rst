@@ -157,6 +157,8 @@ fifo data                   any register, only the distributed RAM of      delay
                             fs_async_fifo behind it
 ram read data               any register, only the distributed RAM of      delay < 2 T(to)
                             fs_sram_dp behind it
+held bus                    dst_word of fs_bus_sync, only src_hold of the  delay < 2 T(to)
+                            same instance behind it
 block ram                   DP16KD of fs_sram_dp with two clocks           inside the RAM
 ==========================  =============================================  ======================
 
@@ -192,6 +194,14 @@ below two destination periods. The block RAMs of the speed bridges are
 ordered the same way by their Gray pointers, and their write-to-read path
 lies inside the tile, so no routed delay is given for them.
 
+An fs_bus_sync loads ``src_hold`` on the same source edge that toggles its
+request, and the request passes two synchronizer flops before ``dst_word``
+takes the word. The source register then stays still until the
+acknowledgement returns, so the held bus has the same bound as the word of
+an fs_async_fifo. The check finds both registers by name, so the FPGA side
+keeps them. The request and acknowledgement toggles are level crossings,
+and the two reset synchronizers are reset crossings.
+
 The instance and module of a register are taken from the net names that
 synthesis kept and from the instantiations in the source files that the
 netlist's source locations name. A register whose name was lost is shown by
@@ -200,109 +210,103 @@ its source line.
 Crossings of the design
 -----------------------
 
-The crossings of ``fs_top`` are listed below, one row for each group of
-like instances (p is a receive port, c an SDRAM controller, r a read port of
-the fabric and d a reset domain). Instance paths start below ``fs_top``. The
+The crossings of ``fs_top`` are listed below, one row for each group of like
+instances (p is a receive port, c an SDRAM controller, r a read port of the
+fabric and d a reset domain). Instance paths start below ``fs_top``. The
 routed figure is the worst over the instances of the row. A Gray row gives
 the delay bound and the skew bound, and the delay and the skew, each as a
 pair. The figures come from a full build routed with nextpnr-ecp5 0.11
-(static placer, router2, seed 1), so a new route changes the figures but
-not the rows. ``crossings.txt`` of each sign-off run holds the full list
-with one row per instance.
+(static placer, router2, seed 1), so a new route changes the figures but not
+the rows. ``crossings.txt`` of each sign-off run holds the full list with
+one row per instance. The rows of ``u_snapshot`` were found in the
+synthesized netlist and have not yet been routed in a full build, so they
+have no routed figure.
 
-============  ============  ===========================================  =========================  ====  ===========  ===========
-From          To            Instance                                     Kind                       Bits  Bound (ns)   Routed (ns)
-============  ============  ===========================================  =========================  ====  ===========  ===========
-async         core_clk      u_host_regs                                  unsynchronized             -     none         -
-async         core_clk      u_reset_ctrl.g_domain[d].u_por_sync          reset                      2     none         -
-async         core_clk      u_reset_ctrl.g_domain[d].u_rst_sync          reset                      2     none         -
-async         core_clk      u_reset_ctrl.u_por                           reset                      2     none         -
-async         mem_clk       u_reset_ctrl.g_domain[d].u_por_sync          reset                      2     none         -
-async         mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync          reset                      2     none         -
-async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_por_sync          reset                      2     none         -
-async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync          reset                      2     none         -
-async         usb_clk       u_reset_ctrl.g_domain[d].u_por_sync          reset                      2     none         -
-async         usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync          reset                      2     none         -
-core_clk      mem_clk       g_port[p].u_port.u_tx.u_mem_rst              reset                      2     none         5.68
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_ptr  gray pointer               6     8.0 / 8.0    1.58 / 0.66
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_rst  level                      1     8.0          4.68
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq            fifo data                  -     16.0         3.90
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_ptr   gray pointer               3     8.0 / 8.0    1.18 / 0.41
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_rst   level                      1     8.0          4.23
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_ptr            gray pointer               3     8.0 / 8.0    1.41 / 0.39
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_rst            level                      1     8.0          4.46
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snap_req         level                      1     8.0          1.16
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq                      fifo data                  -     16.0         6.56
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq.u_wr_ptr             gray pointer               5     8.0 / 8.0    1.37 / 0.53
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq.u_wr_rst             level                      1     8.0          3.76
-core_clk      mem_clk       u_fabric.u_core_up                           level                      1     8.0          3.64
-core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_quiesce           logic before synchronizer  -     8.0          2.14
-core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync          reset                      2     none         3.16
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_queue_rptr       gray pointer               9     8.0 / 8.0    1.99 / 0.95
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_rd_ptr           gray pointer               13    8.0 / 8.0    1.85 / 1.08
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_monitor.u_rx_por          reset                      2     none         8.76
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_ptr          gray pointer               4     8.0 / 8.0    1.32 / 0.54
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_rst          level                      1     8.0          4.89
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_logic_rst              reset                      2     none         3.19
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_ptr_rst                reset                      2     none         5.35
-core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_quiesce           logic before synchronizer  -     8.0          3.13
-core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync          reset                      2     none         2.64
-core_clk      tx_clk90      g_port[p].u_port.u_tx.u_clk90_rst            reset                      2     none         5.06
-core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_quiesce           logic before synchronizer  -     16.7         2.54
-core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync          reset                      2     none         1.78
-core_clk      usb_clk       u_usb_bridge.u_in.u_rd_ptr                   gray pointer               5     16.7 / 16.7  1.32 / 0.56
-core_clk      usb_clk       u_usb_bridge.u_in.u_rd_rst                   level                      1     16.7         1.44
-core_clk      usb_clk       u_usb_bridge.u_out                           fifo data                  -     33.3         0.83
-core_clk      usb_clk       u_usb_bridge.u_out.u_wr_ptr                  gray pointer               5     16.7 / 16.7  1.16 / 0.39
-core_clk      usb_clk       u_usb_bridge.u_out.u_wr_rst                  level                      1     16.7         1.44
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret           fifo data                  -     40.0         3.96
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_ptr  gray pointer               6     20.0 / 8.0   1.33 / 0.69
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_rst  level                      1     20.0         1.92
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_ptr   gray pointer               3     20.0 / 8.0   1.23 / 0.46
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_rst   level                      1     20.0         1.65
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack                     fifo data                  -     40.0         2.29
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_ptr            gray pointer               3     20.0 / 8.0   1.12 / 0.35
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_rst            level                      1     20.0         1.59
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl                    unsynchronized             -     20.0         2.20
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snap_ack         level                      1     20.0         1.11
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_status           level                      3     20.0         1.18
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_wq.u_rd_ptr             gray pointer               5     20.0 / 8.0   1.39 / 0.62
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_wq.u_rd_rst             level                      1     20.0         2.02
-mem_clk       core_clk      u_fabric.u_mem_up                            level                      1     20.0         1.17
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_data             block ram                  -     in RAM       -
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue            block ram                  -     in RAM       -
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue_wptr       gray pointer               9     20.0 / 8.0   1.32 / 0.67
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_wr_ptr_rst       level                      1     20.0         1.11
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_frame_open                level                      1     20.0         0.96
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_logic_rst                 level                      1     20.0         1.15
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_monitor.u_toggle          level                      1     20.0         1.13
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records                   fifo data                  -     40.0         11.23
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_ptr          gray pointer               4     20.0 / 8.0   1.18 / 0.40
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_rst          level                      1     20.0         1.13
-usb_clk       core_clk      u_usb_bridge.u_in                            fifo data                  -     40.0         7.80
-usb_clk       core_clk      u_usb_bridge.u_in.u_wr_ptr                   gray pointer               5     20.0 / 16.7  1.38 / 0.75
-usb_clk       core_clk      u_usb_bridge.u_in.u_wr_rst                   level                      1     20.0         1.10
-usb_clk       core_clk      u_usb_bridge.u_out.u_rd_ptr                  gray pointer               5     20.0 / 16.7  0.97 / 0.34
-usb_clk       core_clk      u_usb_bridge.u_out.u_rd_rst                  level                      1     20.0         1.10
-============  ============  ===========================================  =========================  ====  ===========  ===========
+============  ============  ==============================================  =========================  ====  ===========  ===========
+From          To            Instance                                        Kind                       Bits  Bound (ns)   Routed (ns)
+============  ============  ==============================================  =========================  ====  ===========  ===========
+async         core_clk      u_host_regs                                     unsynchronized             -     none         -
+async         core_clk      u_reset_ctrl.g_domain[d].u_por_sync             reset                      2     none         -
+async         core_clk      u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         -
+async         core_clk      u_reset_ctrl.u_por                              reset                      2     none         -
+async         mem_clk       u_reset_ctrl.g_domain[d].u_por_sync             reset                      2     none         -
+async         mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         -
+async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_por_sync             reset                      2     none         -
+async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         -
+async         usb_clk       u_reset_ctrl.g_domain[d].u_por_sync             reset                      2     none         -
+async         usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         -
+core_clk      mem_clk       g_port[p].u_port.u_tx.u_mem_rst                 reset                      2     none         5.68
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_ptr     gray pointer               6     8.0 / 8.0    1.58 / 0.66
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_rst     level                      1     8.0          4.68
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq               fifo data                  -     16.0         3.90
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_ptr      gray pointer               3     8.0 / 8.0    1.18 / 0.41
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_rst      level                      1     8.0          4.23
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_ptr               gray pointer               3     8.0 / 8.0    1.41 / 0.39
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_rst               level                      1     8.0          4.46
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_ack      level                      1     8.0          -
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_src_rst  reset                      2     none         -
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq                         fifo data                  -     16.0         6.56
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq.u_wr_ptr                gray pointer               5     8.0 / 8.0    1.37 / 0.53
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq.u_wr_rst                level                      1     8.0          3.76
+core_clk      mem_clk       u_fabric.u_core_up                              level                      1     8.0          3.64
+core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_quiesce              logic before synchronizer  -     8.0          2.14
+core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         3.16
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_queue_rptr          gray pointer               9     8.0 / 8.0    1.99 / 0.95
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_rd_ptr              gray pointer               13    8.0 / 8.0    1.85 / 1.08
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_monitor.u_rx_por             reset                      2     none         8.76
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_ptr             gray pointer               4     8.0 / 8.0    1.32 / 0.54
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_rst             level                      1     8.0          4.89
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_logic_rst                 reset                      2     none         3.19
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_ptr_rst                   reset                      2     none         5.35
+core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_quiesce              logic before synchronizer  -     8.0          3.13
+core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         2.64
+core_clk      tx_clk90      g_port[p].u_port.u_tx.u_clk90_rst               reset                      2     none         5.06
+core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_quiesce              logic before synchronizer  -     16.7         2.54
+core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         1.78
+core_clk      usb_clk       u_usb_bridge.u_in.u_rd_ptr                      gray pointer               5     16.7 / 16.7  1.32 / 0.56
+core_clk      usb_clk       u_usb_bridge.u_in.u_rd_rst                      level                      1     16.7         1.44
+core_clk      usb_clk       u_usb_bridge.u_out                              fifo data                  -     33.3         0.83
+core_clk      usb_clk       u_usb_bridge.u_out.u_wr_ptr                     gray pointer               5     16.7 / 16.7  1.16 / 0.39
+core_clk      usb_clk       u_usb_bridge.u_out.u_wr_rst                     level                      1     16.7         1.44
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret              fifo data                  -     40.0         3.96
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_ptr     gray pointer               6     20.0 / 8.0   1.33 / 0.69
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_rst     level                      1     20.0         1.92
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_ptr      gray pointer               3     20.0 / 8.0   1.23 / 0.46
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_rst      level                      1     20.0         1.65
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack                        fifo data                  -     40.0         2.29
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_ptr               gray pointer               3     20.0 / 8.0   1.12 / 0.35
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_rst               level                      1     20.0         1.59
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot            held bus                   -     40.0         -
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_dst_rst  reset                      2     none         -
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_request  level                      1     20.0         -
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_status              level                      3     20.0         1.18
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_wq.u_rd_ptr                gray pointer               5     20.0 / 8.0   1.39 / 0.62
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_wq.u_rd_rst                level                      1     20.0         2.02
+mem_clk       core_clk      u_fabric.u_mem_up                               level                      1     20.0         1.17
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_data                block ram                  -     in RAM       -
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue               block ram                  -     in RAM       -
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue_wptr          gray pointer               9     20.0 / 8.0   1.32 / 0.67
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_wr_ptr_rst          level                      1     20.0         1.11
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_frame_open                   level                      1     20.0         0.96
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_logic_rst                    level                      1     20.0         1.15
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_monitor.u_toggle             level                      1     20.0         1.13
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records                      fifo data                  -     40.0         11.23
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_ptr             gray pointer               4     20.0 / 8.0   1.18 / 0.40
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_rst             level                      1     20.0         1.13
+usb_clk       core_clk      u_usb_bridge.u_in                               fifo data                  -     40.0         7.80
+usb_clk       core_clk      u_usb_bridge.u_in.u_wr_ptr                      gray pointer               5     20.0 / 16.7  1.38 / 0.75
+usb_clk       core_clk      u_usb_bridge.u_in.u_wr_rst                      level                      1     20.0         1.10
+usb_clk       core_clk      u_usb_bridge.u_out.u_rd_ptr                     gray pointer               5     20.0 / 16.7  0.97 / 0.34
+usb_clk       core_clk      u_usb_bridge.u_out.u_rd_rst                     level                      1     20.0         1.10
+============  ============  ==============================================  =========================  ====  ===========  ===========
 
 Open crossings
 ^^^^^^^^^^^^^^
 
-Three groups break the rules and make the check fail on the current design.
-
-* ``u_host_regs`` reads ``pll_locked``, the PLL LOCK output, straight into
-  its global status register at core_clk. The bit needs an fs_sync in
-  core_clk before the register.
-* ``quiesce_req`` of ``u_reset_ctrl`` is decoded from the phase register
-  of each sequence (phase is not IDLE) in front of the quiesce synchronizer
-  of each domain. In the source encoding both phase bits change when the
-  phase steps from QUIESCE to RESET, and the decode can glitch low and be
-  sampled as a one-cycle release of quiesce. The request needs its own
-  register at core_clk.
-* The counter snapshot of each SDRAM controller copies the ``shadow``
-  registers (mem_clk) into ``held`` (core_clk) under a toggle handshake.
-  The handshake makes the copy stable, but the 384 bits cross outside the
-  synchronizer wrappers, so the check cannot tell them from an unguarded
-  bus. They need to move through an fs_async_fifo or a wrapper that the
-  check recognises.
+The crossing check passes on the current netlist: 185 crossings, none
+failing. Two groups failed on the first routed build of the full design and
+were fixed: ``pll_locked`` now passes an fs_sync in core_clk before the
+global status register, and the quiesce level of each domain now leaves a
+register in the reset controller before its synchronizer, because the
+decode of the phase could glitch when the phase stepped from QUIESCE to
+RESET.

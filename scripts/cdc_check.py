@@ -417,6 +417,19 @@ class Crossings:
             record["instance"] = netlist.instance_of(cell) or cell
             record["kind"], record["ok"] = "reset", True
             return record
+        if sources and source_kinds == {"TRELLIS_FF"} and pin in ("DI", "M") and \
+                module_of_src(netlist.cells[cell].get("attributes", {}).get("src")) == "fs_bus_sync":
+            instance = netlist.instance_of(cell)
+
+            def named(register, name):
+                path = f"{instance}.{name}" if instance else name
+                return any(re.sub(r"(\[\d+\])+$", "", alias) == path
+                           for alias in netlist.hdl_names.get(netlist.bit(register, "Q"), []))
+
+            if instance is not None and named(cell, "dst_word") and all(named(c, "src_hold") for c, _ in sources):
+                record["instance"] = instance
+                record["kind"], record["ok"] = "held bus", True
+                return record
         if sources and source_kinds == {"TRELLIS_DPR16X4"}:
             rams = {c for c, _ in sources}
             owners = set()
@@ -597,7 +610,7 @@ def main():
                 # a reset clear asserts at once and is released through both
                 # flops of its synchronizer, so its delay is listed but not bounded
                 if kind != "reset":
-                    limit = 2 * period if kind in ("fifo data", "ram read data") else period
+                    limit = 2 * period if kind in ("fifo data", "ram read data", "held bus") else period
                     bound_text = f"{limit / 1000:.2f}"
                     if worst >= limit:
                         verdict = "FAIL"

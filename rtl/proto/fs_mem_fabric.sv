@@ -227,9 +227,16 @@ module fs_mem_fabric #(
 
   // controllers
 
+  // the memory side and each controller take their own copy of mem_rst_n,
+  // because one tree reaching every register of both controllers misses
+  // mem_clk. assertion stays asynchronous, and every copy releases at the
+  // same edge since mem_rst_n itself is released at mem_clk
+  logic mem_side_rst_n;
+  fs_reset_sync u_mem_rst (.clk(mem_clk), .arst_n(mem_rst_n), .rst_n(mem_side_rst_n));
+
   logic quiesce_mem, core_up_mem;
-  fs_sync u_quiesce (.clk(mem_clk), .rst_n(mem_rst_n), .d(quiesce), .q(quiesce_mem));
-  fs_sync u_core_up (.clk(mem_clk), .rst_n(mem_rst_n), .d(core_rst_n), .q(core_up_mem));
+  fs_sync u_quiesce (.clk(mem_clk), .rst_n(mem_side_rst_n), .d(quiesce), .q(quiesce_mem));
+  fs_sync u_core_up (.clk(mem_clk), .rst_n(mem_side_rst_n), .d(core_rst_n), .q(core_up_mem));
 
   for (genvar c = 0; c < 2; c++) begin : g_ctrl
     logic         wq_valid, wq_ready;
@@ -244,7 +251,7 @@ module fs_mem_fabric #(
     fs_async_fifo #(.WIDTH(145), .ADDR_W(4)) u_wq (
       .wr_clk (core_clk), .wr_rst_n (core_rst_n), .wr_valid (wq_push[c]), .wr_ready (wq_room[c]),
       .wr_data (wq_entry),
-      .rd_clk (mem_clk), .rd_rst_n (mem_rst_n), .rd_valid (wq_valid), .rd_ready (wq_ready),
+      .rd_clk (mem_clk), .rd_rst_n (mem_side_rst_n), .rd_valid (wq_valid), .rd_ready (wq_ready),
       .rd_data (wq_data)
     );
 
@@ -252,14 +259,14 @@ module fs_mem_fabric #(
       fs_async_fifo #(.WIDTH(19), .ADDR_W(2)) u_rq (
         .wr_clk (core_clk), .wr_rst_n (core_rst_n), .wr_valid (rq_push[p][c]), .wr_ready (rq_room[p][c]),
         .wr_data ({rd_cmd_addr[p][25:10], rd_cmd_addr[p][8:6]}),
-        .rd_clk (mem_clk), .rd_rst_n (mem_rst_n), .rd_valid (rq_valid[p]), .rd_ready (rq_ready[p]),
+        .rd_clk (mem_clk), .rd_rst_n (mem_side_rst_n), .rd_valid (rq_valid[p]), .rd_ready (rq_ready[p]),
         .rd_data (rq_block[p])
       );
 
       // room for CREDITS blocks, so a push never finds it full
       logic unused_room;
       fs_async_fifo #(.WIDTH(32), .ADDR_W(5)) u_ret (
-        .wr_clk (mem_clk), .wr_rst_n (mem_rst_n), .wr_valid (rd_word_valid[p]), .wr_ready (unused_room),
+        .wr_clk (mem_clk), .wr_rst_n (mem_side_rst_n), .wr_valid (rd_word_valid[p]), .wr_ready (unused_room),
         .wr_data (rd_word),
         .rd_clk (core_clk), .rd_rst_n (core_rst_n), .rd_valid (ret_valid[p][c]), .rd_ready (ret_pop[p][c]),
         .rd_data (ret_word[p][c])
@@ -270,14 +277,17 @@ module fs_mem_fabric #(
     // least one per two core cycles, so this queue never fills
     logic unused_ack_room;
     fs_async_fifo #(.WIDTH(11), .ADDR_W(2)) u_ack (
-      .wr_clk (mem_clk), .wr_rst_n (mem_rst_n), .wr_valid (ack_push), .wr_ready (unused_ack_room),
+      .wr_clk (mem_clk), .wr_rst_n (mem_side_rst_n), .wr_valid (ack_push), .wr_ready (unused_ack_room),
       .wr_data (ack_word),
       .rd_clk (core_clk), .rd_rst_n (core_rst_n), .rd_valid (ack_valid[c]), .rd_ready (ack_pop[c]),
       .rd_data (ack_data[c])
     );
 
+    logic ctrl_rst_n;
+    fs_reset_sync u_ctrl_rst (.clk(mem_clk), .arst_n(mem_rst_n), .rst_n(ctrl_rst_n));
+
     fs_sdram_ctrl #(.REF_INTERVAL(REF_INTERVAL), .INIT_WAIT(INIT_WAIT)) u_ctrl (
-      .mem_clk, .mem_rst_n, .quiesce (quiesce_mem), .core_up (core_up_mem),
+      .mem_clk, .mem_rst_n (ctrl_rst_n), .quiesce (quiesce_mem), .core_up (core_up_mem),
       .wq_valid, .wq_ready, .wq_data,
       .rq_valid, .rq_ready, .rq_block,
       .rd_word_valid, .rd_word,

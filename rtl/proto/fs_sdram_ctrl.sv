@@ -700,26 +700,32 @@ module fs_sdram_ctrl #(
       sd_a   <= next_a;
     end
 
-  // write data, aligned with the command register
+  // write data
   logic       wr_go;
   assign wr_go = col_go && slot0.write;
 
   logic [3:0] wseq_left;
   logic       wseq_active;
+  logic       wseq_fetch;
   logic [3:0] wseq_word;
   logic [1:0] wseq_buffer;
+  logic       wseq_next;
+
+  assign wseq_next = wr_go || wseq_left != 0;
 
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) begin
       wseq_left   <= '0;
       wseq_active <= 1'b0;
+      wseq_fetch  <= 1'b0;
       wseq_word   <= '0;
       wseq_buffer <= '0;
     end else begin
-      wseq_active <= wr_go || wseq_left != 0;
+      wseq_active <= wseq_next;
+      wseq_fetch  <= wr_go || wseq_left > 4'd2;
       if (wr_go) begin
         wseq_left   <= 4'd7;
-        wseq_word   <= {slot0.half, 3'b001};
+        wseq_word   <= {slot0.half, 3'b010};
         wseq_buffer <= slot0.buffer;
       end else if (wseq_left != 0) begin
         wseq_left <= wseq_left - 1'b1;
@@ -727,10 +733,30 @@ module fs_sdram_ctrl #(
       end
     end
 
-  assign wbuf_raddr = wr_go ? {slot0.buffer, slot0.half, 3'b000} : {wseq_buffer, wseq_word};
-  assign sd_dq_o    = wbuf_rdata[31:0];
-  assign sd_dqm     = wseq_active ? ~wbuf_rdata[35:32] : 4'b0000;
-  assign sd_dq_oe   = wseq_active;
+  // the buffer is read a cycle ahead of the command and its output is
+  // registered next to the ram, because the ram's clock to out and the route
+  // to the pio together miss mem_clk. the first word is read in the cycle
+  // before the WRITE is chosen, from the access that will be in slot 0 then,
+  // and wr_go only steps the address to the second word
+  logic [1:0] fetch_buffer;
+  logic       fetch_half;
+
+  assign {fetch_buffer, fetch_half} = advance ? {slot1.buffer, slot1.half} : {slot0.buffer, slot0.half};
+  assign wbuf_raddr = wseq_fetch ? {wseq_buffer, wseq_word} : {fetch_buffer, fetch_half, 2'b00, wr_go};
+
+  logic [31:0] wr_word;
+  logic [3:0]  wr_mask;
+
+  always_ff @(posedge mem_clk)
+    wr_word <= wbuf_rdata[31:0];
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) wr_mask <= '0;
+    else            wr_mask <= wseq_next ? ~wbuf_rdata[35:32] : 4'b0000;
+
+  assign sd_dq_o  = wr_word;
+  assign sd_dqm   = wr_mask;
+  assign sd_dq_oe = wseq_active;
 
   // acknowledge once the last word has left the i/o register
   logic [3:0] ack_wait;
@@ -832,46 +858,26 @@ module fs_sdram_ctrl #(
         if (count_inc_q[i]) count[i] <= count[i] + 1'b1;
     end
 
-  // counter snapshot, handed to core_clk by a toggle handshake so that
-  // every copy taken on the core side is stable
-  logic [47:0] shadow [COUNTERS];
-  logic        snap_req_mem, snap_ack;
-  logic        snap_req_core, snap_ack_core;
+  // counter snapshot, reloaded whenever the crossing is free
+  logic [48*COUNTERS-1:0] snapshot_mem, snapshot_core;
+  logic                   snapshot_busy, snapshot_valid;
+  logic [47:0]            held [COUNTERS];
 
-  fs_sync u_snap_req (.clk(mem_clk), .rst_n(mem_rst_n), .d(snap_req_core), .q(snap_req_mem));
+  always_comb
+    for (int i = 0; i < COUNTERS; i++) snapshot_mem[48 * i +: 48] = count[i];
 
-  always_ff @(posedge mem_clk or negedge mem_rst_n)
-    if (!mem_rst_n) snap_ack <= 1'b0;
-    else            snap_ack <= snap_req_mem;
+  fs_bus_sync #(.WIDTH(48 * COUNTERS)) u_snapshot (
+    .src_clk (mem_clk),  .src_rst_n (mem_rst_n),  .src_load (1'b1), .src_busy (snapshot_busy),
+    .src_data (snapshot_mem),
+    .dst_clk (core_clk), .dst_rst_n (core_rst_n), .dst_valid (snapshot_valid), .dst_data (snapshot_core)
+  );
 
-  always_ff @(posedge mem_clk or negedge mem_rst_n)
-    if (!mem_rst_n)
-      for (int i = 0; i < COUNTERS; i++) shadow[i] <= '0;
-    else if (snap_req_mem != snap_ack)
-      for (int i = 0; i < COUNTERS; i++) shadow[i] <= count[i];
+  always_comb
+    for (int i = 0; i < COUNTERS; i++) held[i] = snapshot_core[48 * i +: 48];
 
-  logic [47:0] held [COUNTERS];
   logic [15:0] high_hold;
   logic [2:0]  status_core;
   logic [2:0]  status_mem;
-
-  fs_sync u_snap_ack (.clk(core_clk), .rst_n(core_rst_n), .d(snap_ack), .q(snap_ack_core));
-
-  // the first round after a reset only primes the handshake, because a
-  // request from before the reset may still be on its way
-  logic primed;
-
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      snap_req_core <= 1'b0;
-      primed        <= 1'b0;
-      for (int i = 0; i < COUNTERS; i++) held[i] <= '0;
-    end else if (snap_ack_core == snap_req_core) begin
-      if (primed)
-        for (int i = 0; i < COUNTERS; i++) held[i] <= shadow[i];
-      primed        <= 1'b1;
-      snap_req_core <= ~snap_req_core;
-    end
 
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) status_mem <= '0;
@@ -905,6 +911,6 @@ module fs_sdram_ctrl #(
     end
 
   logic unused;
-  assign unused = ^{cfg_wr, cfg_wdata};
+  assign unused = ^{cfg_wr, cfg_wdata, snapshot_busy, snapshot_valid};
 
 endmodule

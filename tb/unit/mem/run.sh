@@ -8,7 +8,7 @@ mkdir -p "$out"
 verilator --binary --timing -j 0 -O2 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style ${MEM_VFLAGS:-} \
   --top-module tb_mem -Mdir "$out/obj" -o tb_mem \
-  rtl/wrap/asic/fs_sync.sv rtl/wrap/asic/fs_reset_sync.sv rtl/wrap/asic/fs_async_fifo.sv \
+  rtl/wrap/asic/fs_sync.sv rtl/wrap/asic/fs_reset_sync.sv rtl/wrap/asic/fs_async_fifo.sv rtl/wrap/asic/fs_bus_sync.sv \
   rtl/wrap/asic/fs_sram_dp.sv tb/sim/BB.sv tb/sim/ODDRX1F.sv \
   "$src/fs_sdram_io.sv" "$src/fs_sdram_ctrl.sv" "$src/fs_mem_fabric.sv" \
   tb/models/fs_sdram_model.sv tb/unit/mem/tb_mem.sv > "$out/build.log" 2>&1 \

@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-BUILD = os.path.join(ROOT, "build", "wrap")
+BUILD = os.path.join(ROOT, os.environ.get("BUILD", "build"), "wrap")
 FPGA = os.path.join(ROOT, "rtl", "wrap", "fpga")
 SIM = os.path.join(ROOT, "tb", "sim")
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -121,6 +121,47 @@ def check_fifo():
     return f"PASS fifo: {counts['TRELLIS_DPR16X4']} TRELLIS_DPR16X4"
 
 
+def check_bus(root=ROOT, width=8):
+    """fs_bus_sync synthesized alone and judged by the crossing check."""
+    out = os.path.join(BUILD, "bus_crossings")
+    os.makedirs(out, exist_ok=True)
+    netlist = os.path.join(out, "fs_bus_sync.json")
+    log = os.path.join(out, "yosys.log")
+    if os.path.exists(netlist):
+        os.remove(netlist)
+    # relative source paths, because the crossing check finds the instances from them
+    files = [f"rtl/wrap/fpga/{name}.sv" for name in ("fs_bus_sync", "fs_sync", "fs_reset_sync")]
+    script = f"read_slang {' '.join(files)} --top fs_bus_sync -G WIDTH={width}; synth_ecp5 -top fs_bus_sync -json {netlist}"
+    with open(log, "w") as handle:
+        synthesis = subprocess.run(["yosys", "-p", script], stdout=handle, stderr=subprocess.STDOUT, cwd=root)
+    if synthesis.returncode or not os.path.exists(netlist):
+        return f"FAIL bus: yosys failed, see {log}"
+    flops = cell_counts(netlist)[0].get("TRELLIS_FF", 0)
+    report = os.path.join(out, "crossings.txt")
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "cdc_check.py"), netlist, "--root", root,
+                             "--async-input", "src_rst_n", "--async-input", "dst_rst_n", "--out", report],
+                            capture_output=True, text=True, cwd=root)
+    if result.returncode:
+        return f"FAIL bus: crossing check returned {result.returncode}, see {report}"
+    # columns are cut at the header's words, because the top's own instance name is empty
+    lines = result.stdout.splitlines()
+    starts = [match.start() for match in re.finditer(r"\S+", lines[1])][:6]
+    rows = {tuple(line[a:b].strip() for a, b in zip(starts, starts[1:])) for line in lines[2:]
+            if line.rstrip().endswith(" ok")}
+    expected = {("src_clk", "dst_clk", "", "held bus", str(width)),
+                ("src_clk", "dst_clk", "u_request", "level", "1"),
+                ("dst_clk", "src_clk", "u_ack", "level", "1")}
+    if not expected <= rows:
+        return f"FAIL bus: crossings {sorted(expected - rows)} not found, see {report}"
+    other = {row[3] for row in rows - expected} - {"reset"}
+    if other:
+        return f"FAIL bus: unexpected crossing kinds {sorted(other)}, see {report}"
+    # two words, three handshake flops, two synchronizers and two reset synchronizers
+    if flops != 2 * width + 3 + 8:
+        return f"FAIL bus: {flops} flops, expected {2 * width + 11}"
+    return f"PASS bus: held bus of {width} bits and both toggles accepted, {flops} flops kept"
+
+
 def check_pnr():
     """fs_pll and fs_reset_ctrl placed with the committed pin plan."""
     log = os.path.join(BUILD, "pnr_yosys.log")
@@ -228,6 +269,8 @@ UNITS = [
     ("pll", "tb_pll", ["tb/unit/wrap/tb_pll.sv", "rtl/proto/fs_pll.sv", "tb/sim/EHXPLLL.sv"]),
     ("reset_ctrl", "tb_reset_ctrl", ["tb/unit/wrap/tb_reset_ctrl.sv", "rtl/proto/fs_reset_ctrl.sv",
                                      "rtl/wrap/fpga/fs_reset_sync.sv", "rtl/wrap/fpga/fs_sync.sv"]),
+    ("bus_sync", "tb_bus_sync", ["tb/unit/wrap/tb_bus_sync.sv", "rtl/wrap/fpga/fs_bus_sync.sv",
+                                 "rtl/wrap/fpga/fs_sync.sv", "rtl/wrap/fpga/fs_reset_sync.sv"]),
 ]
 
 
@@ -242,7 +285,7 @@ def main():
             print(f"FAIL: {tool} not found")
             return 1
     cell_declarations()
-    jobs = [(check_shape, s) for s in SHAPES] + [(check_keep, None), (check_fifo, None), (check_pnr, None)]
+    jobs = [(check_shape, s) for s in SHAPES] + [(check_keep, None), (check_fifo, None), (check_bus, None), (check_pnr, None)]
     jobs.append((check_ports, None))
     jobs.append((check_pinplan, None))
     jobs += [(check_sim, s) for s in SIM_SHAPES]

@@ -1,0 +1,51 @@
+module fs_bus_sync #(
+  parameter int WIDTH = 32
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_load,
+  output logic             src_busy,
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic             dst_valid,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic             src_side_n, dst_side_n;
+  logic             src_request, src_ack, dst_request, dst_ack;
+  logic [WIDTH-1:0] src_hold;
+
+  // a reset of either side resets both at once, so no word from a source in
+  // reset is taken and the handshake restarts from zero
+  fs_reset_sync u_src_rst (.clk(src_clk), .arst_n(src_rst_n & dst_rst_n), .rst_n(src_side_n));
+  fs_reset_sync u_dst_rst (.clk(dst_clk), .arst_n(src_rst_n & dst_rst_n), .rst_n(dst_side_n));
+
+  fs_sync u_request (.clk(dst_clk), .rst_n(dst_side_n), .d(src_request), .q(dst_request));
+  fs_sync u_ack     (.clk(src_clk), .rst_n(src_side_n), .d(dst_ack),     .q(src_ack));
+
+  // source side
+  assign src_busy = !src_side_n || src_request != src_ack;
+
+  always_ff @(posedge src_clk or negedge src_side_n)
+    if (!src_side_n) begin
+      src_request <= 1'b0;
+      src_hold    <= '0;
+    end else if (src_load && !src_busy) begin
+      src_request <= ~src_request;
+      src_hold    <= src_data;
+    end
+
+  // destination side
+  always_ff @(posedge dst_clk or negedge dst_side_n)
+    if (!dst_side_n) begin
+      dst_ack   <= 1'b0;
+      dst_valid <= 1'b0;
+      dst_data  <= '0;
+    end else begin
+      dst_ack   <= dst_request;
+      dst_valid <= dst_request != dst_ack;
+      if (dst_request != dst_ack) dst_data <= src_hold;
+    end
+
+endmodule
