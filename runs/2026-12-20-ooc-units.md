@@ -36,3 +36,20 @@ and per-slot copies of the bank timer flags gave 178.3 MHz.
 
 The engine (5% above its target) and the consumer (8%) have the least
 margin. Seeds other than 1 were run only for the mover and the fabric.
+
+## After the first full place and route
+
+The first run on the device (`runs/2026-12-20-pnr-full.md`) showed paths
+that had margin alone but missed once the units spread over the die. Three
+units were changed and timed alone again, seed 1 unless noted.
+
+| Unit | Before | After | Change |
+|---|---|---|---|
+| fs_page_consumer clk | 72.3 | 84.1 | entry read and due compare in separate cycles |
+| fs_rx_port rx_clk | 173.8 | 222.1 | Gray conversion per bit over two stages, room and full flags registered |
+| fs_mem_fabric mem_clk, seeds 1 to 4 | 173.5, 159.1, 156.7, 168.4 | 174.5, 173.5, 169.6, 160.9 | write data registered beside the buffer RAM, local reset synchronizers |
+
+The fabric's seed 4 is below its target on a command-choice path
+(`run_q` to `turn_next`) that these changes did not touch. The receive
+port's placement did not settle its block RAMs on some seeds within five
+minutes, so only seed 1 of the final version was timed.
