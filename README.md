@@ -69,12 +69,12 @@ Each figure names the commit it comes from.
    misses 50 MHz on core_clk and 125 MHz on mem_clk and some receive clocks;
    figures, worst paths and causes are in `runs/2026-12-20-pnr-full.md`.
 2. **Page-to-entry latency exceeds the specification's 30 µs** in some
-   cases: `holes` 34.8 µs, `reorder` 32.8 µs, `long_bulk` 30.3 µs,
-   `long_slotpressure` 32.9 µs, `long_holes` 116 µs and
-   `long_dr3_evict_storm` 107 µs (worst, c403dee). Entries of a ring are
-   published in close order, so a page waits for older pages of its ring that
-   another port is still moving, which the latency budget does not count.
-   The figure is reported by the testbench, not failed.
+   cases (worst, 266c312): `holes` 34.8 µs, `reorder` 32.8 µs, `long_bulk`
+   30.3 µs, `long_slotpressure` 35.7 µs, `long_holes` 115.9 µs and
+   `long_dr3_evict_storm` 105.6 µs. Entries of a ring are published in
+   close order, so a page waits for older pages of its ring that another
+   port is still moving, which the latency budget does not count. The
+   testbench reports the figure and does not fail on it.
 3. **LUT use is far above the customer's estimate**: about 66,000 LUT cells
    after packing against 43,200. The engine (17,900 against 12,500 for engine
    and flow table), the ring manager and consumer (13,200 against 3,900), the
