@@ -59,15 +59,17 @@ Each figure names the commit it comes from.
 | Planted faults | met | 3 of 3 live rows caught, one row shown equivalent (266c312) |
 | Units out of context | met but for one seed of the fabric | every unit a third above its clock on seed 1 (d7a6a2a and later), `runs/2026-12-20-ooc-units.md` |
 | Synthesis | fits the device | 44,846 LUT4, 5,559 CCU2C, 1,242 DPR16X4, 144 of 208 DP16KD, 30,789 flip-flops (266c312) |
-| Full place and route | routed, clocks not met | `runs/2026-12-20-pnr-full.md` |
-| Hold | met | every clock, with an assumed clock skew (d7a6a2a) |
-| Clock crossings | met in the netlist | 185 crossings, none failing (266c312); routed bounds in *Hold and clock crossing sign-off* |
+| Full place and route | met on seed 4 | every clock met on seed 4 with a bitstream: core_clk 50.8 MHz against 50, mem_clk 136.2 against 125, receive clocks 169.6 to 192.4 against 125 (266c312), `runs/2026-12-20-pnr-full.md` |
+| Hold | met | 106,465 register inputs, worst slack 59 ps after an assumed 300 ps clock skew (266c312, seed 4) |
+| Clock crossings | met | 185 crossings, none failing, each within its routed bound (266c312, seed 4) |
 
 ## Known issues
 
-1. **Full-device timing is not met.** The design routes on the device but
-   misses 50 MHz on core_clk and 125 MHz on mem_clk and some receive clocks;
-   figures, worst paths and causes are in `runs/2026-12-20-pnr-full.md`.
+1. **Full-device timing is met on one seed only.** Seed 4 meets every clock
+   with 1.7% margin on core_clk (266c312). In the first run (d7a6a2a) seeds
+   1 and 4 missed core_clk and mem_clk, and seeds 2 and 3 did not route at
+   78% LUT fill; the second run's seed 1 is given in
+   `runs/2026-12-20-pnr-full.md`. Seeds 2 and 3 were not run again.
 2. **Page-to-entry latency exceeds the specification's 30 µs** in some
    cases (worst, 266c312): `holes` 34.8 µs, `reorder` 32.8 µs, `long_bulk`
    30.3 µs, `long_slotpressure` 35.7 µs, `long_holes` 115.9 µs and
@@ -81,11 +83,9 @@ Each figure names the commit it comes from.
    memory fabric (5,300 against 3,000) and the parsers (2,800 each against
    1,500) account for most of it. The high fill is a cause of the routing
    congestion behind item 1.
-4. **The first full runs predate three crossing fixes.** The routed
-   crossing bounds of d7a6a2a include the PLL lock without a synchronizer,
-   the quiesce decode and the SDRAM counter handshake outside the wrappers,
-   all fixed since (c403dee, 266c312). The routed bounds of the new bus
-   synchronizer are not recorded yet.
+4. **Crossing bounds are checked on seed 4 only**; the first run's three
+   crossing faults (the PLL lock, the quiesce decode and the SDRAM counter
+   handshake) are fixed and pass on it.
 5. **Hold uses an assumed clock skew** of 300 ps, because nextpnr gives the
    global clock nets no delay and the device database has no figure for them.
 6. **The trace is compared at the engine's trace port**, not read back

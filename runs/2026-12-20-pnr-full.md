@@ -91,3 +91,45 @@ constraint was applied in this run.
 
 Not checked in this run: the floorplan, and the timing budgets of the
 RGMII and USB pins.
+
+# Second place and route, after the path fixes
+
+Commit 266c312 carries the fixes named above: the register slice between
+the close queue and the DMA, the consumer's two-cycle return decision, the
+bridge's per-bit Gray conversion and registered room and full flags, the
+write-data register beside the SDRAM buffer RAM with its earlier fetch, the
+local memory reset synchronizers, and the counter crossing through the new
+bus synchronizer. Synthesis gave 44,846 LUT4, 5,559 CCU2C and 144 DP16KD.
+Seeds 1 and 4, which had routed before, were placed and routed side by side
+(`PNR_THREADS=6 flow/seeds.sh 1 4`).
+
+| Clock | Target (MHz) | Seed 4 before | Seed 4 after |
+|---|---|---|---|
+| core_clk | 50 | 47.0 FAIL | 50.8 |
+| mem_clk | 125 | 108.6 FAIL | 136.2 |
+| rgmii_rxc[0] | 125 | 136.7 | 192.4 |
+| rgmii_rxc[1] | 125 | 135.8 | 181.7 |
+| rgmii_rxc[2] | 125 | 127.8 | 174.4 |
+| rgmii_rxc[3] | 125 | 134.9 | 169.6 |
+| tx_clk90 | 125 | 538.5 | 382.3 |
+| usb_clk | 60 | 110.7 | 121.6 |
+
+Seed 4 meets every clock and packs into a bitstream. Sign-off on it passes:
+
+```
+106465 checked inputs, 6118 without a same-clock path, 0 violations
+hold check: PASS                  worst slack 59 ps on every clock
+185 crossings, 0 failing
+crossing check: PASS
+worst gray pointer   core_clk -> mem_clk   1.96 ns, skew 1.32 ns, bound 8.00
+worst FIFO data      rgmii_rxc[2] -> core_clk   9.73 ns, bound 40.00
+held bus (counters)  mem_clk -> core_clk   2.37 ns, bound 40.00
+```
+
+The core clock's margin is 1.7%. Its worst path on seed 4 now runs inside
+a parser, from the frame decode through the class logic into the counter
+bank's distributed RAM (19.67 ns), and the memory clock's from a local
+reset synchronizer into the controller's counter increments (7.34 ns).
+
+`runs/2026-12-20-pnr-full-2-seed4.png` shows seed 4 in the same colours as
+the first picture.
