@@ -1,6 +1,6 @@
 BUILD   ?= build
-SEED    ?= 1
-SEEDS   ?= 1 2 3 4
+SEED    ?= 4
+SEEDS   ?= 4 1 2 3
 JOBS    ?= $(shell nproc)
 export BUILD
 

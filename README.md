@@ -36,7 +36,7 @@ their inputs changes.
 | `make test` | the CI suite: lint, constraints, model unit tests, unit testbenches, the top-level testbench on the short cases, synthesis, pack, planted faults |
 | `make model` | protocol models (rumur), outside CI |
 | `make ooc` | each unit placed and routed alone, out of context |
-| `make seeds` | full place and route on seeds 1 to 4 side by side, with bitstreams |
+| `make seeds` | full place and route on seeds 4, 1, 2 and 3 side by side, with bitstreams |
 | `make signoff SEED=n` | hold and clock-crossing checks on a routed seed |
 | `make full` | every full-size result from committed files: `test`, `model`, `ooc`, `seeds`, the long top-level cases and sign-off |
 
@@ -68,8 +68,9 @@ Each figure names the commit it comes from.
 1. **Full-device timing is met on one seed only.** Seed 4 meets every clock
    with 1.7% margin on core_clk (266c312). In the first run (d7a6a2a) seeds
    1 and 4 missed core_clk and mem_clk, and seeds 2 and 3 did not route at
-   78% LUT fill; the second run's seed 1 is given in
-   `runs/2026-12-20-pnr-full.md`. Seeds 2 and 3 were not run again.
+   78% LUT fill. In the second run seed 1 did not finish routing (router2
+   oscillated between 80 and 120 overused wires), and seeds 2 and 3 were
+   not run again. The flow's default seed is 4.
 2. **Page-to-entry latency exceeds the specification's 30 µs** in some
    cases (worst, 266c312): `holes` 34.8 µs, `reorder` 32.8 µs, `long_bulk`
    30.3 µs, `long_slotpressure` 35.7 µs, `long_holes` 115.9 µs and

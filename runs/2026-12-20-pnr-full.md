@@ -131,5 +131,12 @@ a parser, from the frame decode through the class logic into the counter
 bank's distributed RAM (19.67 ns), and the memory clock's from a local
 reset synchronizer into the controller's counter increments (7.34 ns).
 
+Seed 1 did not finish routing: router2 came down to 31 overused wires at
+iteration 206 and then wandered between 80 and 120 until it was stopped at
+iteration 386, after 38 minutes of routing. Its placement estimate was
+core_clk 35.5 MHz and mem_clk 117.7 MHz. The flow's default seed is now 4,
+the seed that meets every clock; seeds 1 to 3 remain to be reported on this
+commit.
+
 `runs/2026-12-20-pnr-full-2-seed4.png` shows seed 4 in the same colours as
 the first picture.
