@@ -38,8 +38,7 @@ ready                                       out  rings cleared and pool built, d
 pool_avail[16], pool_page[16]               out  the prefetched page offered for each ring
 pool_take[16]                               in   one-hot, the engine takes the offered page
 close_valid/ready, close                    in   close records in decision order
-cmpl_valid/ready, cmpl, cmpl_page           in   mover completions, and the page that the
-                                                 completion names (``cmpl.page``)
+cmpl_valid/ready, cmpl                      in   mover completions, each naming its page
 buffer_gen[32]                              out  the generation that may write each buffer,
                                                  1 after reset
 store_rd_en, store_rd_addr[10:0]            out  page-store row read
@@ -80,8 +79,8 @@ is in use.
 Copy-out
 --------
 
-A completion names a slot, generation, SDRAM page, page offset and count, and
-the page arrives on ``cmpl_page``. A page's chunks are written before its
+A completion names a slot, generation, SDRAM page, page offset and count. A
+page's chunks are written before its
 close record arrives, so the completion is the only source of the page. The DMA copies the
 extent row by row. Every row touched becomes one chunk, a 64-byte block with
 byte enables for exactly the extent's bytes in that row. For each chunk the

@@ -212,7 +212,7 @@ module fs_core
     .ready,
     .pool_avail, .pool_page, .pool_take,
     .close_valid(dma_close_valid), .close_ready(dma_close_ready), .close(dma_close),
-    .cmpl_valid, .cmpl_ready, .cmpl, .cmpl_page(cmpl.page),
+    .cmpl_valid, .cmpl_ready, .cmpl,
     .buffer_gen,
     .store_rd_en, .store_rd_addr, .store_rd_data,
     .wr_cmd_valid, .wr_cmd_ready, .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,

@@ -24,7 +24,6 @@ module fs_page_dma
   /* verilator lint_off UNUSEDSIGNAL */
   input  completion_t              cmpl,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [PAGE_W-1:0]        cmpl_page,
   output logic [GEN_BITS-1:0]      buffer_gen [SLOTS],
 
   // page store read port
@@ -578,7 +577,7 @@ module fs_page_dma
       if (cmpl_valid && cmpl_ready) begin
         copying   <= 1'b1;
         copy_slot <= cmpl.slot;
-        copy_page <= cmpl_page;
+        copy_page <= cmpl.page;
         copy_off  <= cmpl.page_off;
         copy_end  <= {1'b0, cmpl.page_off} + {1'b0, cmpl.count};
         gen_error <= cmpl.gen != buffer_gen[cmpl.slot];

@@ -21,7 +21,6 @@ module fs_ring_manager
   input  logic                  cmpl_valid,
   output logic                  cmpl_ready,
   input  completion_t           cmpl,
-  input  logic [PAGE_W-1:0]     cmpl_page,
   output logic [GEN_BITS-1:0]   buffer_gen [SLOTS],
 
   // page store read port
@@ -131,7 +130,7 @@ module fs_ring_manager
     .clk, .rst_n, .core_epoch, .mem_epoch, .now,
     .ready (dma_ready),
     .close_valid, .close_ready, .close,
-    .cmpl_valid, .cmpl_ready, .cmpl, .cmpl_page, .buffer_gen,
+    .cmpl_valid, .cmpl_ready, .cmpl, .buffer_gen,
     .store_rd_en, .store_rd_addr, .store_rd_data,
     .wr_cmd_valid, .wr_cmd_ready, .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,
     .wr_dat_valid, .wr_dat_ready, .wr_dat, .wr_dat_be,

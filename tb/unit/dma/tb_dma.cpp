@@ -473,7 +473,6 @@ void Bench::drive() {
     uint64_t bits = uint64_t(t.slot) | uint64_t(t.gen) << 5 | uint64_t(e.off) << 13 | uint64_t(e.count) << 25 |
                     uint64_t(t.page) << 37;
     top->cmpl_bits = bits;
-    top->cmpl_page = t.page;
     top->cmpl_valid = 1;
   }
 

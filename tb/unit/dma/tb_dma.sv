@@ -17,7 +17,6 @@ module tb_dma
   input  logic                      cmpl_valid,
   output logic                      cmpl_ready,
   input  logic [$bits(completion_t)-1:0] cmpl_bits,
-  input  logic [PAGE_W-1:0]         cmpl_page,
   output logic [SLOTS*GEN_BITS-1:0] buffer_gen_flat,
 
   output logic                      store_rd_en,
@@ -80,7 +79,7 @@ module tb_dma
     .clk, .rst_n, .core_epoch, .mem_epoch, .ready,
     .pool_avail, .pool_page, .pool_take,
     .close_valid, .close_ready, .close(close_t'(close_bits)),
-    .cmpl_valid, .cmpl_ready, .cmpl(completion_t'(cmpl_bits)), .cmpl_page, .buffer_gen,
+    .cmpl_valid, .cmpl_ready, .cmpl(completion_t'(cmpl_bits)), .buffer_gen,
     .store_rd_en, .store_rd_addr, .store_rd_data,
     .wr_cmd_valid, .wr_cmd_ready, .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,
     .wr_dat_valid, .wr_dat_ready, .wr_dat, .wr_dat_be,

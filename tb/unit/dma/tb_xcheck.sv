@@ -37,7 +37,7 @@ module tb_xcheck;
     .clk, .rst_n, .core_epoch(2'd0), .mem_epoch(2'd0), .ready,
     .pool_avail, .pool_page, .pool_take('0),
     .close_valid(1'b0), .close_ready, .close('0),
-    .cmpl_valid(1'b0), .cmpl_ready, .cmpl('0), .cmpl_page('0), .buffer_gen,
+    .cmpl_valid(1'b0), .cmpl_ready, .cmpl('0), .buffer_gen,
     .store_rd_en, .store_rd_addr, .store_rd_data('0),
     .wr_cmd_valid, .wr_cmd_ready(1'b1), .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,
     .wr_dat_valid, .wr_dat_ready(1'b1), .wr_dat, .wr_dat_be,
