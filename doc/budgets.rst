@@ -44,8 +44,9 @@ Buffer                        Size                     Use
 ============================  =======================  ============================================
 speed bridge, per port        12,288 bytes             98 µs of core stall at line rate (12,288 × 8
                                                        / 1 Gb/s)
-staging FIFO, per parser      2,048 bytes (512 words)  the payload of one maximum frame while its
-                                                       descriptor waits
+staging FIFO, per parser      4,096 bytes (1,024       the payload of one maximum frame being moved
+                              words)                   and all of the next while its descriptor
+                                                       waits
 descriptor queue, per parser  4 descriptors            minimum frames while the engine serves the
                                                        other ports
 extent queue, per port        16 extents               a descriptor is offered only with room for
@@ -253,8 +254,8 @@ those shapes and is not taken from a synthesis report.
 ================================  ====  ========  ==============================================
 Unit                              RAMs  Estimate  RAM shapes in the RTL
 ================================  ====  ========  ==============================================
-RGMII MAC and speed bridge, four  32    32        bridge 3,072 × 32 (6), frame queue 256 × 11
-                                                  (1), parser staging 512 × 36 (1), per port
+RGMII MAC and speed bridge, four  36    32        bridge 3,072 × 32 (6), frame queue 256 × 11
+                                                  (1), parser staging 1,024 × 36 (2), per port
 flow table                        24    24        six 1,024 × 72
 reassembly engine                 4     8         close queue 64 × 137
 partial-page store                64    64        sixty-four 2,048 × 9
@@ -263,10 +264,12 @@ ring manager and page DMA         6     6         chunk buffers 512 × 144 (4), 
 SDRAM controllers, two            2     4         write buffer 64 × 36, each
 trace                             12    12        3,072 × 72
 host bridge                       0     2         byte queues in distributed RAM
-total                             144   152
+total                             148   152
 ================================  ====  ========  ==============================================
 
 The engine keeps its slot table, extent queues and flow-state pipeline in
 registers and distributed RAM, and every dual-clock FIFO stores its entries
-in distributed RAM, so the RTL needs 144 block RAMs (69%), eight fewer than
-the estimate.
+in distributed RAM, so the RTL needs 148 block RAMs (71%), four fewer than
+the estimate. The receive ports take one more RAM each than estimated,
+because the parser's staging FIFO holds two maximum payloads (*Receive data
+path*, section "Descriptor and staging commit").

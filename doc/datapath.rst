@@ -82,15 +82,23 @@ adds no idle cycle between frames. A frame is started (its first word
 accepted) only when the staging FIFO has room for 368 words and the descriptor
 queue has a free entry counting a descriptor written in that cycle.
 ``rx_ready`` is low between frames while either is short, and is high inside
-a frame. The staging FIFO has 512 words. 367 words hold the largest payload of
-a 1,522-byte frame (1,468 bytes), and one more covers a partial word written
-in the commit cycle of the previous frame. A frame whose payload would pass
-367 words is class 5.
+a frame. The staging FIFO has 1,024 words. 367 words hold the largest payload
+of a 1,522-byte frame (1,468 bytes), and one more covers a partial word
+written in the commit cycle of the previous frame. A frame whose payload would
+pass 367 words is class 5.
+
+The descriptor is written only at the end of its frame, so the mover copies a
+frame's payload while the parser reads the next frame. The staging FIFO must
+hold both payloads at once. With 512 words the next frame could start only
+after the mover had copied about 220 words of the last one, and a port then
+took about 660 core cycles (13.2 µs) per maximum frame against 12.3 µs of
+line time. Its speed bridge filled and dropped frames. With 1,024 words a
+maximum frame costs the mover time alone, about 460 cycles (9.2 µs).
 
 Staging FIFO
 ~~~~~~~~~~~~
 
-The staging FIFO is one 512 × 36 RAM (``fs_sram_dp``). An entry holds four
+The staging FIFO is one 1,024 × 36 RAM (``fs_sram_dp``), two block RAMs. An entry holds four
 payload bytes in stream order (byte n of the segment in lane n mod 4).
 
 =======  ==========================================================

@@ -31,8 +31,8 @@ module fs_parser
   output logic [31:0]        cfg_rdata
 );
 
-  localparam int STAGE_WORDS = 512;
-  localparam int STAGE_AW    = 9;
+  localparam int STAGE_WORDS = 1024;
+  localparam int STAGE_AW    = 10;
   // payload of a 1,522-byte frame with minimum headers
   localparam int MAX_WORDS   = 367;
   localparam int QUEUE_DEPTH = 4;

@@ -334,7 +334,8 @@ module tb_parser;
     send_all();
     drain();
 
-    // a stalled engine and mover hold the input
+    // a stalled engine and mover hold the input once three payloads of 250
+    // words leave less than 368 of the 1,024 staging words
     desc_ready_percent = 0;
     stage_ready_percent = 0;
     gap_percent = 0;
@@ -344,10 +345,10 @@ module tb_parser;
       send_all();
       begin
         repeat (3000) @(negedge clk);
-        check("frames accepted while stalled", 256'(frames_sent - base), 256'(1));
+        check("frames accepted while stalled", 256'(frames_sent - base), 256'(3));
         desc_ready_percent = 100;
         repeat (3000) @(negedge clk);
-        check("frames accepted with a stalled mover", 256'(frames_sent - base), 256'(1));
+        check("frames accepted with a stalled mover", 256'(frames_sent - base), 256'(3));
         stage_ready_percent = 100;
       end
     join
