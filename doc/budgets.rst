@@ -2,10 +2,10 @@ Rates and budgets
 =================
 
 The rates, buffer depths and budgets of the prototype follow from the
-customer's figures for line rate, core clock and memory, and from the sizes
-in the package ``fs_pkg``. The customer states the segment rate, the peak
-payload, the SDRAM rate at 70%, the bridge cover, the 30 µs limit and the
-unit estimates. Their derivations are repeated below so that each can be
+specification's figures for line rate, core clock and memory, and from the
+sizes in the package ``fs_pkg``. The specification states the segment rate,
+the peak payload, the SDRAM rate at 70%, the bridge cover, the 30 µs limit
+and the unit estimates. Their derivations are repeated below so that each can be
 checked, and every other figure is derived here once.
 
 Line and engine
@@ -84,7 +84,7 @@ total                                                                       4.56
 The writes (4.02 Gb/s) fit the fabric's 5.12 Gb/s with a margin of 1.27, and
 the total fits the 5.6 Gb/s of the two SDRAMs at 70% with a margin of 1.23.
 The host bridge cannot read faster than the USB FIFO accepts bytes, which
-keeps host reads under the customer's 0.5 Gb/s.
+keeps host reads under the specification's 0.5 Gb/s.
 
 Page to ring entry
 ------------------
@@ -223,7 +223,7 @@ core reset therefore drops traffic at the bridges while the rings clear.
 Resources
 ---------
 
-The customer estimates 43,200 LUTs and 152 block RAMs for the units below.
+The specification estimates 43,200 LUTs and 152 block RAMs for the units below.
 
 ========================================  =====  ==========  =========  ===========  ===========
 Unit                                      Count  LUTs each   RAMs each  LUTs         RAMs
@@ -241,8 +241,8 @@ total                                                                   43,200  
 ========================================  =====  ==========  =========  ===========  ===========
 
 The LFE5U-85F has 83,640 LUTs and 208 block RAMs (DP16KD). The 152 RAMs are
-73% of 208, which is the customer's percentage. The customer's first
-sentence gives "about 43,000 LUTs" next to the device name. That figure
+73% of 208, which is the specification's percentage. Its first sentence
+gives "about 43,000 LUTs" next to the device name. That figure
 cannot be the device's, which has nearly twice as many, so it is read as the
 size of the subsystem. It then agrees with the unit table's 43,200 LUTs,
 which is 52% of the device. No figure was changed by this reading.

@@ -78,7 +78,7 @@ Each figure names the commit it comes from.
    close order, so a page waits for older pages of its ring that another
    port is still moving, which the latency budget does not count. The
    testbench reports the figure and does not fail on it.
-3. **LUT use is far above the customer's estimate**: about 66,000 LUT cells
+3. **LUT use is far above the specification's estimate**: about 66,000 LUT cells
    after packing against 43,200. The engine (17,900 against 12,500 for engine
    and flow table), the ring manager and consumer (13,200 against 3,900), the
    memory fabric (5,300 against 3,000) and the parsers (2,800 each against
