@@ -140,3 +140,47 @@ commit.
 
 `runs/2026-12-20-pnr-full-2-seed4.png` shows seed 4 in the same colours as
 the first picture.
+
+# Third place and route, after the staging change
+
+Commit b3d522a doubles each parser's staging FIFO (two block RAMs instead of
+one), which the latency analysis showed to be the cause of the bridges
+filling under maximum frames. Synthesis gave 44,755 LUT4, 5,575 CCU2C, 148
+DP16KD and 30,801 flip-flops. Seeds 2, 3 and 4 were placed and routed side by
+side (`PNR_THREADS=2 flow/seeds.sh 2 3 4`) while other work loaded the
+machine. All three routed, which seeds 2 and 3 had not done on d7a6a2a.
+
+| Clock | Target (MHz) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 50 | 51.7 | 54.7 | 48.9 FAIL |
+| mem_clk | 125 | 133.1 | 137.5 | 127.7 |
+| rgmii_rxc[0] | 125 | 155.8 | 157.4 | 175.8 |
+| rgmii_rxc[1] | 125 | 116.7 FAIL | 204.0 | 180.9 |
+| rgmii_rxc[2] | 125 | 164.8 | 152.0 | 177.7 |
+| rgmii_rxc[3] | 125 | 160.0 | 174.1 | 200.1 |
+| tx_clk90 | 125 | 432.0 | 440.7 | 547.4 |
+| usb_clk | 60 | 132.4 | 141.5 | 138.7 |
+
+Seed 3 meets every clock and packs into a bitstream. Sign-off on it:
+
+```
+106605 checked inputs, 6118 without a same-clock path, 0 violations
+hold check: PASS        worst slack 17 ps on core_clk, 59 ps elsewhere
+185 crossings, 0 failing
+crossing check: PASS
+```
+
+Worst paths of the failing clocks and of seed 3's core clock:
+
+```
+core_clk     seed 4  20.43 ns  u_engine.a_pool_avail -> slot open and victim
+                               logic of the decision
+rgmii_rxc[1] seed 2   8.57 ns  u_mac.rx_byte -> u_mac.count (frame byte count)
+core_clk     seed 2  19.33 ns  u_dma.u_chunks.head -> chunk buffer RAM address
+core_clk     seed 3  18.28 ns  u_dma.scan_pos -> u_dma.scan_ring (publication scan)
+```
+
+Seed 1 was not run on this commit. Seed 4, the flow's default seed, misses
+core_clk by 2%, so the default moves to the seed that meets every clock only
+once the final commit has been run on all four. `runs/2026-12-20-pnr-full-3-seed3.png`
+shows seed 3 in the colours of the earlier pictures.
