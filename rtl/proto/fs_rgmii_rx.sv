@@ -33,19 +33,23 @@ module fs_rgmii_rx (
   IDDRX1F u_ctl (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
   logic [7:0] rx_byte;
-  logic       rx_dv, rx_er;
+  logic       rx_dv, rx_er, rx_sfd, rx_preamble;
 
   // rx_dv resets high, so the wait for an idle line after reset needs a real
   // idle sample rather than the reset value
   always_ff @(posedge rx_clk or negedge rst_n)
     if (!rst_n) begin
-      rx_byte <= '0;
-      rx_dv   <= 1'b1;
-      rx_er   <= 1'b0;
+      rx_byte     <= '0;
+      rx_dv       <= 1'b1;
+      rx_er       <= 1'b0;
+      rx_sfd      <= 1'b0;
+      rx_preamble <= 1'b0;
     end else begin
-      rx_byte <= {rxd_fall, rxd_rise};
-      rx_dv   <= ctl_rise;
-      rx_er   <= ctl_rise ^ ctl_fall;
+      rx_byte     <= {rxd_fall, rxd_rise};
+      rx_dv       <= ctl_rise;
+      rx_er       <= ctl_rise ^ ctl_fall;
+      rx_sfd      <= {rxd_fall, rxd_rise} == SFD;
+      rx_preamble <= {rxd_fall, rxd_rise} == PREAMBLE;
     end
 
   // frame state
@@ -94,26 +98,26 @@ module fs_rgmii_rx (
         IDLE:
           if (stop) state <= STOPPED;
           else if (rx_dv) begin
-            if (rx_byte == SFD) begin
+            if (rx_sfd) begin
               state       <= FRAME;
               frame_start <= 1'b1;
               crc         <= '1;
               count       <= '0;
               er_seen     <= 1'b0;
-            end else if (rx_byte == PREAMBLE) state <= PREAMBLE_BYTES;
+            end else if (rx_preamble) state <= PREAMBLE_BYTES;
             else                              state <= DISCARD;
           end
 
         PREAMBLE_BYTES:
           if (stop)        state <= STOPPED;
           else if (!rx_dv) state <= IDLE;
-          else if (rx_byte == SFD) begin
+          else if (rx_sfd) begin
             state       <= FRAME;
             frame_start <= 1'b1;
             crc         <= '1;
             count       <= '0;
             er_seen     <= 1'b0;
-          end else if (rx_byte != PREAMBLE) state <= DISCARD;
+          end else if (!rx_preamble) state <= DISCARD;
 
         FRAME:
           if (stop) begin
