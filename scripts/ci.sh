@@ -32,7 +32,7 @@ failed=0
 for stage in lint constraints model-test unit tb synth pack mutants; do
   read -r result seconds < "$log/$stage.result" || { result=FAILED; seconds=0; }
   echo "stage $stage: $result in $seconds s"
-  grep -E "^(lint|unit|tb|case|synth|pack|mutant|constraints)[ :]|^[0-9]+ passed, [0-9]+ failed" "$log/$stage.log" | tail -25 | sed 's/^/  /'
+  grep -E "^(lint|unit|tb|case|synth|pack|mutant|constraints)[ :]|^[0-9]+ passed, [0-9]+ failed" "$log/$stage.log" | tail -40 | sed 's/^/  /'
   if [ "$result" = passed ]; then
     passed=$((passed + 1))
   else

@@ -184,12 +184,52 @@ def compare_runs(first, second):
         compare_lines(f"{name} of the second run, page numbers aside", b, a, False)
 
 
+# the specification's page-to-entry limit
+LATENCY_LIMIT_US = 30.0
+
+
+def read_misses(path):
+    misses = {}
+    for number, line in enumerate(read_lines(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 4:
+            raise Failure(f"{path.name} line {number}: cannot parse '{line}'")
+        misses[fields[0]] = (float(fields[1]), float(fields[2]), fields[3])
+    return misses
+
+
+# the worst counted page against the limit, and a listed miss must still miss
+def check_latency(results, name, misses):
+    for key in ("latency_count", "latency_worst_us", "latency_p999_us", "latency_unmatched"):
+        if key not in results:
+            raise Failure(f"results.txt has no {key}")
+    if int(results["latency_unmatched"]) != 0:
+        raise Failure(f"{results['latency_unmatched']} closed pages have no known last byte")
+    worst = float(results["latency_worst_us"])
+    text = f"latency worst {worst:.3f} us p99.9 {float(results['latency_p999_us']):.3f} us"
+    if int(results["latency_count"]) == 0:
+        text = "no page closed by a segment"
+    listed = misses.get(name)
+    if worst > LATENCY_LIMIT_US and listed is None:
+        raise Failure(f"{text}, above the specification's {LATENCY_LIMIT_US:.0f} us")
+    if worst <= LATENCY_LIMIT_US and listed is not None:
+        raise Failure(f"{text}, within {LATENCY_LIMIT_US:.0f} us but listed as an expected miss "
+                      f"({listed[0]} us at {listed[2]}); take it off the list")
+    if listed is not None:
+        return True, f"{text} against {LATENCY_LIMIT_US:.0f} us, listed {listed[0]} us at {listed[2]}"
+    return False, text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
     parser.add_argument("run")
     parser.add_argument("--model", default="build/model/fs_model")
     parser.add_argument("--against", help="an earlier run of the same traffic that must decide identically")
+    parser.add_argument("--name", help="case name for the list of expected latency misses, the run's by default")
+    parser.add_argument("--misses", default=str(Path(__file__).with_name("latency_misses.txt")))
     args = parser.parse_args()
     case, run = Path(args.case), Path(args.run)
     work = run / "compare"
@@ -197,9 +237,11 @@ def main():
     try:
         if not Path(args.model).is_file():
             raise Failure(f"{args.model} is missing")
+        misses = read_misses(Path(args.misses))
         results, summary, lost = check_run(case, run, args.model, work)
         if args.against:
             compare_runs(Path(args.against), run)
+        missed, latency = check_latency(results, args.name or run.name, misses)
     except Failure as failure:
         print(f"FAIL {failure}")
         return 1
@@ -208,8 +250,7 @@ def main():
         return 1
     segments = sum(summary[f"frames_port{p}"] for p in range(4))
     note = f", {lost} frames lost in core resets" if lost else ""
-    print(f"PASS {segments} segments, {results.get('published')} pages, "
-          f"latency worst {results.get('latency_worst_us')} us p99.9 {results.get('latency_p999_us')} us{note}")
+    print(f"{'MISS' if missed else 'PASS'} {segments} segments, {results.get('published')} pages, {latency}{note}")
     return 0
 
 

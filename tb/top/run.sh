@@ -57,6 +57,7 @@ spec() {
 # model and simulation, built once
 failed=0
 passed=0
+missed=0
 build_ok=1
 if ! make -C model BUILD="$build" > "$out/model_build.log" 2>&1 || [ ! -x "$model" ]; then
   echo "tb build: model failed, see $out/model_build.log"
@@ -71,7 +72,7 @@ if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
   if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       ${TB_TRACE:+--trace -DTRACE} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
+       -Itb/top ${TB_TRACE:+--trace -DTRACE} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"
   else
@@ -93,8 +94,10 @@ run_case() {
     return
   fi
   local status=0
+  local timeline=
+  case " ${TB_TIMELINE:-} " in *" $name "*|*" all "*) timeline=+timeline ;; esac
   timeout 1800 "$sim" +case="$dir" +out="$dir_out" +scenario="$scenario" +timeout_us="$timeout_us" \
-    ${TB_VCD:++vcd} > "$dir_out/sim.log" 2>&1 || status=$?
+    ${TB_VCD:++vcd} $timeline > "$dir_out/sim.log" 2>&1 || status=$?
   echo "$status" > "$dir_out/sim.status"
 }
 
@@ -160,6 +163,9 @@ $(echo "$reason" | sed 's/^ *//')"
   if [[ $verdict == PASS* ]]; then
     echo "tb $name: passed (${verdict#PASS })"
     passed=$((passed + 1))
+  elif [[ $verdict == MISS* ]]; then
+    echo "tb $name: expected miss (${verdict#MISS })"
+    missed=$((missed + 1))
   else
     echo "tb $name: FAILED"
     echo "$verdict" | head -4 | sed 's/^/  /'
@@ -167,5 +173,7 @@ $(echo "$reason" | sed 's/^ *//')"
   fi
 done
 
+# an expected miss is neither a pass nor a failure
+[ "$missed" -eq 0 ] || echo "tb expected misses: $missed, each listed in tb/top/latency_misses.txt"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

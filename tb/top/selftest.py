@@ -39,7 +39,8 @@ def fake_run(case, accept_lines, name, resets=()):
     for port in range(4):
         dropped = sum(int(counts[f"{kind}_port{port}"]) for kind in ("mac_dropped", "skipped", "unused"))
         results.append(f"drops_port{port} {dropped}")
-    results += ["published %d" % len(entries), "latency_worst_us 0", "latency_p999_us 0", "sdram_errors 0 0",
+    results += ["published %d" % len(entries), "latency_count 0", "latency_worst_us 0", "latency_p999_us 0",
+                "latency_unmatched 0", "sdram_errors 0 0",
                 "usb_protocol_errors 0", "close_overflow 0", "tb_errors 0", "end normal"]
     (run / "results.txt").write_text("\n".join(results) + "\n")
     shutil.rmtree(run / "model")
@@ -177,6 +178,19 @@ def main():
     run = fake_run(bulk, swapped(plain), "again_bad")
     expect("second run alone", bulk, run, True)
     expect("second run decides differently", bulk, run, False, "--against", str(good))
+
+    misses = work / "latency_misses.txt"
+    misses.write_text("slow 31.000 31.000 0000000\n")
+    for label, line, name, word in (("latency above the limit", "latency_worst_us 30.5", "fast", "FAIL"),
+                                    ("latency above, listed", "latency_worst_us 31.0", "slow", "MISS"),
+                                    ("latency within, listed", "latency_worst_us 29.0", "slow", "FAIL"),
+                                    ("page without a last byte", "latency_unmatched 1", "fast", "FAIL")):
+        run = fake_run(bulk, plain, "latency")
+        edit(run, "results.txt", lambda l: l.__setitem__(l.index(line.split(" ")[0] + " 0"), line))
+        edit(run, "results.txt", lambda l: l.__setitem__(l.index("latency_count 0"), "latency_count 1"))
+        ok, output = verdict(bulk, run, "--name", name, "--misses", str(misses))
+        checks.append(bool(output) and output[0].startswith(word))
+        print(f"selftest {label}: {'as expected' if checks[-1] else 'WRONG'} ({output[0] if output else 'no output'})")
 
     # core reset: the model's own output, then a cut prefix before the reset
     bulk = ring0_case(bulk)

@@ -254,7 +254,7 @@ module tb_top;
     string  text;
   } pending_t;
 
-  int       accept_fd, trace_fd, entries_fd, segments_fd, latency_fd;
+  int       accept_fd, trace_fd, entries_fd, segments_fd;
   pending_t accept_pending [$];
   pending_t trace_pending [$];
   bit       monitors_on = 1'b0;
@@ -268,9 +268,6 @@ module tb_top;
   int       resets = 0;
   int       errors = 0;
   real      last_activity = 0.0;
-  real      latencies [$];
-  real      close_pin [int];
-  real      slot_pin [longint];
   longint   publishes = 0;
   longint   steered = 0;
 
@@ -278,6 +275,9 @@ module tb_top;
     errors++;
     $display("%t tb_top ERROR %s", $realtime, what);
   endtask
+
+`include "tb_timeline.svh"
+`include "tb_latency.svh"
 
   initial
     foreach (first_accept_after[p]) begin
@@ -334,6 +334,7 @@ module tb_top;
           flush_pending(64'h7fff_ffff_ffff_ffff);
           $fwrite(accept_fd, "R\n");
           $fwrite(segments_fd, "reset %0d %0d\n", trace_lines, entry_lines);
+          latency_core_reset();
           resets++;
         end
         core_was_up = 1'b0;
@@ -353,9 +354,7 @@ module tb_top;
           t = u_top.u_core.trace;
           trace_pending.push_back(pending(record_slot, trace_line(t)));
           last_activity = $realtime;
-          if ((t.kind == KIND_FLUSH || t.kind == KIND_EVICT || t.kind == KIND_COMPLETE) && t.flag &&
-              !(t.kind == KIND_FLUSH && t.reason == 4'(CLOSE_IDLE)) && slot_pin.exists(record_slot))
-            close_pin[{18'(t.ring), 14'(t.page)}] = slot_pin[record_slot];
+          latency_close(t, record_slot);
         end
 
         if (u_top.u_core.u_engine.mon_pool_valid) begin
@@ -375,14 +374,13 @@ module tb_top;
           if (d.cls == CLASS_TCP) begin
             steered++;
             index = match_frame(p, d.seq, int'(d.len));
-            if (index >= 0 && pin_time.exists(longint'(p) << 32 | longint'(index)))
-              slot_pin[cycle_now] = pin_time[longint'(p) << 32 | longint'(index)];
+            latency_accept(p, index, cycle_now);
           end
         end
 
         if (u_top.u_core.u_engine.mon_slot_start) begin
           flush_pending(slot_now - 18);
-          slot_pin.delete(slot_now - 60);
+          slot_frame.delete(slot_now - 60);
         end
       end
     end
@@ -411,11 +409,7 @@ module tb_top;
       entry_lines++;
       publishes++;
       last_activity = $realtime;
-      if (close_pin.exists({18'(ring), 14'(page)})) begin
-        latencies.push_back($realtime - close_pin[{18'(ring), 14'(page)}]);
-        $fwrite(latency_fd, "%0d %0d %0.1f\n", ring, page, $realtime - close_pin[{18'(ring), 14'(page)}]);
-        close_pin.delete({18'(ring), 14'(page)});
-      end
+      latency_publish(ring, index, page);
     end
 
   // close queue overflow
@@ -765,8 +759,7 @@ module tb_top;
     $fwrite(results_fd, "rx_down %0h\nepochs %0h\n", status[27:24], status[19:16]);
     if (release_time >= 0.0)
       $fwrite(results_fd, "access_after_reset_ns %0.1f\n", access_time < 0.0 ? -1.0 : access_time - release_time);
-    $fwrite(results_fd, "latency_count %0d\nlatency_worst_us %0.3f\nlatency_p999_us %0.3f\n", latencies.size(),
-            percentile(latencies, 1.0) / 1000.0, percentile(latencies, 0.999) / 1000.0);
+    latency_results(results_fd);
     u_sdram_a.check_refresh_window();
     u_sdram_b.check_refresh_window();
     $fwrite(results_fd, "sdram_errors %0d %0d\n", u_sdram_a.errors, u_sdram_b.errors);
