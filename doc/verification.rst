@@ -54,6 +54,7 @@ Plusarg                Meaning
 ``+timeout_us=<n>``    simulated time limit, 20,000 µs by default
 ``+quiet_us=<n>``      quiet period that ends the run, 150 µs by default
 ``+reset_at_us=<n>``   time of the reset in ``dr9_memory`` and ``dr9_core``
+``+timeline``          timeline monitor, off by default
 ``+vcd``               waveform dump, which needs a build with ``TB_TRACE=1``.
                        Verilator 5.046 stops on that build with an internal
                        error, so no waveform is available yet.
@@ -100,11 +101,45 @@ held in the bridges and parsers, so across a core reset the testbench adds
 the counts read just before it, and the drops may fall short of the frames
 passed over. The difference is reported as frames lost in core resets.
 
-Page-to-entry latency is measured for every page that a descriptor closes
-(every close but an idle flush), from the last byte at the pin of the frame
-behind that descriptor to ``publish_valid``. The frame is found by port and
-sequence number in the port file. The worst value and the 99.9th percentile
-are reported, and they are not a pass criterion of a case.
+Page-to-entry latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a page runs from the last byte at the pin of the segment that
+closed it to the write of its ring entry into memory.
+
+* The start is the end of the last RGMII data symbol of that frame, which is
+  the falling RXC edge that ends the symbol carrying the last FCS byte at the
+  PHY model. The frame is found by port, sequence number and payload length
+  in the port file.
+* The end is the rising SDRAM clock edge at which the SDRAM model takes the
+  last of the entry's four words. The testbench follows every burst at the
+  SDRAM pins as the model does, keeps the time of the last write of each word
+  of the ring area, and reads it when ``publish_valid`` names the entry. An
+  entry that is published without a write seen at the pins is an error.
+
+Every published page that a segment's decision closed is counted: a complete
+page, a page crossing, a flush by FIN, RST or SYN, and an eviction. An evicted
+page counts from the last byte of the segment whose decision evicted it. An
+idle flush is not counted, because no byte at a pin causes it and its entry
+follows the programmed idle limit. A discarded page writes no entry.
+
+A page whose interval overlaps an outage of the memory or core domain is
+reported apart and not counted, because the SDRAM alone needs 100 µs to start
+again. An outage starts when the domain's quiesce or reset asserts. It ends at
+the first write acknowledgement after a memory reset is released, or when the
+rings are cleared again after a core reset.
+
+Every case, short and long, fails when its worst counted latency is above the
+specification's 30 µs. A case that is above it today is listed with its figure
+and commit in ``tb/top/latency_misses.txt``. It is then reported as an
+expected miss, which does not fail the run. A listed case that comes within
+30 µs fails until it is taken off the list, and a closed page whose frame is
+not found fails the case.
+
+``publish_valid`` follows the entry's write by the time its acknowledgement
+takes to return. The mean of that lag was 0.16 to 0.21 µs in every short and
+long case, and the largest lag was 0.87 µs, in ``dr3_evict_storm`` (commit
+525594a).
 
 Each run leaves ``results.txt`` in its output directory, one figure a line:
 
@@ -121,11 +156,47 @@ Line                                        Meaning
                                             descriptor
 ``access_after_reset_ns``                   release of the reset to the acceptance of the
                                             access queued behind it
-``latency_worst_us``, ``latency_p999_us``   page-to-entry latency
+``latency_count``, ``latency_worst_us``,     counted pages, their worst and 99.9th percentile
+``latency_p999_us``                         page-to-entry latency
+``latency_publish_worst_us``                the worst counted page to ``publish_valid``
+``latency_publish_lag_us``                  entry write to ``publish_valid``, mean and largest
+``latency_idle_pages``                      pages closed by an idle flush, not counted
+``latency_outage_pages``                    pages across an outage, their number and worst
+``latency_outages``                         outages of the memory and core domains
+``latency_unmatched``                       closed pages whose frame was not found
 ``sdram_errors``, ``usb_protocol_errors``,  checks of the models and monitors, all zero in a
 ``close_overflow``, ``tb_errors``           good run
 ``end normal``                              the run ended by itself
 ==========================================  ==================================================
+
+Timeline monitor
+~~~~~~~~~~~~~~~~
+
+With ``+timeline`` the testbench writes ``timeline.txt``, one event a line with
+its time in ns:
+
+* the last byte of each frame at the pin, the bridge's commit or drop, and the
+  parser's first and last word of the frame;
+* the engine's accept and every close record;
+* the movers' extents and granted rows;
+* the DMA's completions, close records and buffer releases;
+* every fabric write and acknowledgement, and every publication with the time
+  of its entry's write.
+
+A sample line every microsecond adds running counts of the movers' waits
+(buffer generation, store turn, empty staging FIFO), engine stalls by the room
+rule, cycles with the close queue's head blocked, fabric write port use and
+refusals, blocks written and payload bytes moved, the SDRAM commands, and the
+occupancy of the bridges, staging FIFOs and chunk buffers. The monitor is off
+by default to keep CI's time. ``tb/top/run.sh`` turns it on for the cases
+named in ``TB_TIMELINE`` (``all`` for every case).
+
+``tb/top/timeline.py <run>`` prints the timeline of the counted page with the
+worst latency (``--rank n`` for the n-th, ``--page RING PAGE`` for another,
+``--chunks`` to list every chunk written after the last byte). It adds the
+older pages of the ring that were still unpublished at that last byte, each
+with its longest step, and the waits, occupancies, fabric and SDRAM use and
+bytes written per payload byte from the last byte to the entry.
 
 Cases
 -----

@@ -281,6 +281,11 @@ def print_page(chosen, events, samples, show_chunks, out):
           f"sdram data bus a {stats['sdram_a']:.1%}, b {stats['sdram_b']:.1%}", file=out)
     print(f"{stats['blocks']} blocks ({64 * stats['blocks']} bytes) written for {stats['payload']} payload bytes, "
           f"{stats['ratio']:.2f} bytes per payload byte", file=out)
+    published = [e for e in events["publish"] if pin <= e[0] <= entry]
+    entry_chunks = [i for i in events["issue"] if pin <= i[0] <= entry and i[2] < PAGE_BLOCK]
+    print(f"{len(published)} entries of {len(set(e[1] for e in published))} rings published in "
+          f"{len(entry_chunks)} entry chunks, one entry every {(entry - pin) / max(len(published), 1) / 1000.0:.2f} us",
+          file=out)
     drops = [d for d in events["bdrop"] if pin <= d[0] <= entry]
     if drops:
         print(f"{len(drops)} frames dropped by the bridges, ports "
