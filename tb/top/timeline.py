@@ -231,33 +231,40 @@ def print_page(chosen, events, samples, show_chunks, out):
     for time, text in sorted(lines, key=lambda l: (l[0] is None, l[0] or 0.0)):
         print(step_line(time, pin, text), file=out)
 
-    # older pages of the ring that were still open at the pin
+    # pages closed ahead of it in its ring that were not finished at the pin.
+    # a discarded page is finished once released with its chunks acknowledged
     print(file=out)
     older = []
     for close in events["dclose"]:
-        if close[1] == ring and close[0] < steps["dclose"][0] and close[2] != page:
-            published = first(events["publish"], lambda p: p[1] == ring and p[3] == close[2], after=close[0])
-            if published is None or published[0] > pin:
-                older.append((close, published))
+        if close[1] != ring or close[0] >= steps["dclose"][0] or close[2] == page:
+            continue
+        published = first(events["publish"], lambda p: p[1] == ring and p[3] == close[2], after=close[0])
+        other = page_steps(events, ring, close[2], published[0] if published else publish)
+        last_ack = max((a for a in other["acks"] if a), default=None)
+        if other["publish"]:
+            finished = published[0] if published else None
+        else:
+            finished = max(other["release"][0], last_ack or 0.0) if other["release"] else None
+        if finished is None or finished > pin:
+            older.append((other, published, last_ack))
     if older:
-        print(f"older pages of ring {ring} still unpublished at the pin:", file=out)
+        print(f"pages closed ahead of it in ring {ring} and not finished at the pin:", file=out)
         print(f"{'page':>6} {'slot':>4} {'decision':>10} {'last row':>10} {'release':>10} {'last ack':>10} "
               f"{'entry':>10}  longest step", file=out)
-    for close, published in older[-12:]:
-        other = page_steps(events, ring, close[2], published[0] if published else publish)
+    for other, published, last_ack in older[-12:]:
         times = [("decision", other["decision"][0] if other["decision"] else None),
                  ("last row", other["last_row"][0] if other["last_row"] else None),
                  ("release", other["release"][0] if other["release"] else None),
-                 ("last ack", max((a for a in other["acks"] if a), default=None)),
+                 ("last ack", last_ack),
                  ("entry", published[4] if published else None)]
-        known = [(name, t) for name, t in times if t is not None]
+        known = sorted(((name, t) for name, t in times if t is not None), key=lambda k: k[1])
         gaps = [(b[1] - a[1], f"{a[0]} to {b[0]}") for a, b in zip(known, known[1:])]
         wait = max(gaps) if gaps else (0.0, "")
         note = "" if other["publish"] else " (discarded)"
-        print(f"{close[2]:6d} {other['slot']:4d} " + " ".join(f"{(t - pin) / 1000.0:+10.3f}" if t is not None
+        print(f"{other['page']:6d} {other['slot']:4d} " + " ".join(f"{(t - pin) / 1000.0:+10.3f}" if t is not None
               else f"{'-':>10}" for _, t in times) + f"  {wait[1]} {wait[0] / 1000.0:.3f} us{note}", file=out)
     if not older:
-        print(f"no older page of ring {ring} was unpublished at the pin", file=out)
+        print(f"no page closed ahead of it in ring {ring} was unfinished at the pin", file=out)
 
     # what the whole subsystem was doing meanwhile
     stats = interval(samples, pin, entry)
@@ -281,6 +288,9 @@ def print_page(chosen, events, samples, show_chunks, out):
           f"sdram data bus a {stats['sdram_a']:.1%}, b {stats['sdram_b']:.1%}", file=out)
     print(f"{stats['blocks']} blocks ({64 * stats['blocks']} bytes) written for {stats['payload']} payload bytes, "
           f"{stats['ratio']:.2f} bytes per payload byte", file=out)
+    accepted = [e for e in events["accept"] if pin <= e[0] <= entry]
+    closed = [e for e in events["dclose"] if pin <= e[0] <= entry]
+    print(f"{len(accepted)} segments accepted and {len(closed)} close records taken by the dma", file=out)
     published = [e for e in events["publish"] if pin <= e[0] <= entry]
     entry_chunks = [i for i in events["issue"] if pin <= i[0] <= entry and i[2] < PAGE_BLOCK]
     print(f"{len(published)} entries of {len(set(e[1] for e in published))} rings published in "
