@@ -52,12 +52,18 @@ def read_timeline(run, start, end):
         raise Failure(f"{path} is missing, run the case with +timeline")
     events = defaultdict(list)
     samples = []
+    pending = 0
     with path.open() as text:
         for number, line in enumerate(text, 1):
             fields = line.split()
             if len(fields) < 2:
                 raise Failure(f"timeline.txt line {number}: cannot parse '{line.strip()}'")
             time = float(fields[0])
+
+            # pages the dma took a close record for and has not yet published
+            if fields[1] == "dclose" and fields[6] == "1" or fields[1] == "publish":
+                pending += 1 if fields[1] == "dclose" else -1
+                events["pending"].append((time, pending))
             if time < start:
                 continue
             # lines are written in time order up to a receive clock cycle
@@ -288,6 +294,9 @@ def print_page(chosen, events, samples, show_chunks, out):
           f"sdram data bus a {stats['sdram_a']:.1%}, b {stats['sdram_b']:.1%}", file=out)
     print(f"{stats['blocks']} blocks ({64 * stats['blocks']} bytes) written for {stats['payload']} payload bytes, "
           f"{stats['ratio']:.2f} bytes per payload byte", file=out)
+    pending = [p[1] for p in events["pending"] if pin <= p[0] <= entry]
+    if pending:
+        print(f"{min(pending)} to {max(pending)} pages between the dma's close record and publication", file=out)
     accepted = [e for e in events["accept"] if pin <= e[0] <= entry]
     closed = [e for e in events["dclose"] if pin <= e[0] <= entry]
     print(f"{len(accepted)} segments accepted and {len(closed)} close records taken by the dma", file=out)
