@@ -107,10 +107,10 @@ Page-to-entry latency
 The latency of a page runs from the last byte at the pin of the segment that
 closed it to the write of its ring entry into memory.
 
-* The start is the end of the last RGMII data symbol of that frame, which is
-  the falling RXC edge that ends the symbol carrying the last FCS byte at the
-  PHY model. The frame is found by port, sequence number and payload length
-  in the port file.
+* The start is the end of the last RGMII data symbol of that frame, the one
+  carrying the last FCS byte. The PHY model ends a symbol a quarter period
+  after its falling RXC edge, where the next symbol begins. The frame is found
+  by port, sequence number and payload length in the port file.
 * The end is the rising SDRAM clock edge at which the SDRAM model takes the
   last of the entry's four words. The testbench follows every burst at the
   SDRAM pins as the model does, keeps the time of the last write of each word
