@@ -97,8 +97,8 @@
     return 1'b0;
   endfunction
 
-  // ring entry writes at the sdram pins. The burst is tracked as the memory
-  // model tracks it, and only words of the ring area (rows 0 to 15) are kept.
+  // ring entry writes at the sdram pins. the burst is followed as the memory
+  // model follows it, and only words of the ring area (rows 0 to 15) are kept
   real entry_written [2][int unsigned];
   int  burst_length [2] = '{8, 8};
   int  burst_left [2] = '{0, 0};
