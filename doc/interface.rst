@@ -264,13 +264,40 @@ Trace unit (0x3C00)
 
 The trace unit records the engine's trace records (*Data formats and
 internal interfaces*, "Trace record") in a buffer of 3,072 entries. Arming
-restarts the buffer at index 0. While armed, every record is written, and
-the first record r with (r XOR match) AND mask equal to zero is the trigger.
-The unit then writes the number of records set by the post-trigger count and
-stops. A mask of zero makes the first record the trigger. Once the buffer
-has wrapped, the oldest record is at the write index, otherwise at index 0.
+restarts the buffer at index 0. From the cycle after the arm write, every
+record is written, and the first record r with (r XOR match) AND mask equal
+to zero is the trigger. The unit then writes the number of records set by
+the post-trigger count and stops. A mask of zero makes the first record the
+trigger. A record offered in the cycle of the arm write is not part of the
+new capture.
+
+A capture of n records since arming, with the trigger as record t (counted
+from 0), leaves the write index at n mod 3,072 and the trigger index at t mod
+3,072. The wrapped bit is set once n reaches 3,072. The buffer then holds the last 3,072 records
+with the oldest at the write index, and otherwise the n records from index
+0. A post-trigger count of 3,072 or more overwrites the trigger record
+itself. The unit writes only the engine's records, so a trigger on kind 7
+never fires and the unit keeps the last 3,072 records until it is stopped.
+
+The status bits follow the capture as below. Arming clears the triggered,
+done and wrapped bits, and the trigger index is meaningful only while the
+triggered bit is set.
+
+========================================  =====  =========  ====
+Capture                                   armed  triggered  done
+========================================  =====  =========  ====
+after reset                               0      0          0
+armed, waiting for the trigger            1      0          0
+writing the post-trigger records          0      1          0
+post-trigger records written              0      1          1
+stopped by the host before the trigger    0      0          1
+stopped by the host after the trigger     0      1          1
+========================================  =====  =========  ====
+
 The host reads a record by writing its index and then reading the three
-record words.
+record words. The words follow a new read index from the next command on,
+since the buffer read takes two core cycles and a command takes longer to
+arrive.
 
 ======  ======  =====  ==========================================================
 Offset  Access  Reset  Meaning

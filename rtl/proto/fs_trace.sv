@@ -25,7 +25,7 @@ module fs_trace
   logic [WIDTH-1:0]   mask, match;
   logic [INDEX_W-1:0] post_count, remaining;
   logic [INDEX_W-1:0] write_index, trigger_index, read_index;
-  logic               wrapped;
+  logic               wrapped, triggered;
   logic [WIDTH-1:0]   read_data;
   logic [47:0]        records, lost;
   logic [15:0]        snapshot;
@@ -42,6 +42,7 @@ module fs_trace
       trigger_index <= '0;
       remaining     <= '0;
       wrapped       <= 1'b0;
+      triggered     <= 1'b0;
     end else begin
       if (capture) begin
         write_index <= write_index == INDEX_W'(DEPTH - 1) ? '0 : write_index + 1'b1;
@@ -52,6 +53,7 @@ module fs_trace
         ARMED:
           if (trace_valid && hit) begin
             trigger_index <= write_index;
+            triggered     <= 1'b1;
             remaining     <= post_count;
             state         <= post_count == '0 ? DONE : TRIGGERED;
           end
@@ -69,6 +71,7 @@ module fs_trace
           state       <= ARMED;
           write_index <= '0;
           wrapped     <= 1'b0;
+          triggered   <= 1'b0;
         end
         if (cfg_wdata[1]) state <= DONE;
       end
@@ -139,7 +142,7 @@ module fs_trace
     cfg_rdata = '0;
     if (read_pending)
       case (read_addr)
-        8'h00: cfg_rdata = {28'd0, wrapped, state == DONE, state == TRIGGERED, state == ARMED};
+        8'h00: cfg_rdata = {28'd0, wrapped, state == DONE, triggered, state == ARMED};
         8'h01: cfg_rdata = mask[31:0];
         8'h02: cfg_rdata = mask[63:32];
         8'h03: cfg_rdata = 32'(mask[WIDTH-1:64]);
