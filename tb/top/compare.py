@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import trace_decode
+
 
 class Failure(Exception):
     pass
@@ -198,9 +200,12 @@ def main():
         if not Path(args.model).is_file():
             raise Failure(f"{args.model} is missing")
         results, summary, lost = check_run(case, run, args.model, work)
+        readback = ""
+        if results.get("scenario", "").startswith("trace_"):
+            readback = ", " + trace_decode.check_run(run, work / "model" / "trace.txt")
         if args.against:
             compare_runs(Path(args.against), run)
-    except Failure as failure:
+    except (Failure, trace_decode.Failure) as failure:
         print(f"FAIL {failure}")
         return 1
     except (OSError, ValueError, KeyError, IndexError) as problem:
@@ -209,7 +214,7 @@ def main():
     segments = sum(summary[f"frames_port{p}"] for p in range(4))
     note = f", {lost} frames lost in core resets" if lost else ""
     print(f"PASS {segments} segments, {results.get('published')} pages, "
-          f"latency worst {results.get('latency_worst_us')} us p99.9 {results.get('latency_p999_us')} us{note}")
+          f"latency worst {results.get('latency_worst_us')} us p99.9 {results.get('latency_p999_us')} us{note}{readback}")
     return 0
 
 

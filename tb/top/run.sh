@@ -14,10 +14,10 @@ usage() {
 }
 [ $# -gt 0 ] || usage
 
-short="selftest bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
+short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
   holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
-  long_holes long_dr3_evict_storm"
+  long_holes long_dr3_evict_storm long_trace_captures"
 case $1 in
   short) names=$short ;;
   long) names=$long ;;
@@ -49,6 +49,8 @@ spec() {
     dr9_resets_core) dir=$root/tests/cases/bulk scenario=dr9_core timeout_us=10000 ;;
     dr9_resets_usb) dir=$root/tests/cases/bulk scenario=dr9_usb timeout_us=10000 ;;
     dr9_resets_memory_early) dir=$root/tests/cases/bulk scenario=dr9_memory_early timeout_us=5000 ;;
+    trace_wrap) dir=$out/cases/evict_storm_2 scenario=trace_wrap timeout_us=8000 ;;
+    long_trace_captures) dir=$out/cases/long/evict_storm_64 scenario=trace_captures timeout_us=40000 ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
   esac
@@ -71,7 +73,7 @@ if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
   if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       ${TB_TRACE:+--trace -DTRACE} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
+       ${TB_TRACE:+--trace -DTRACE} -Itb/top --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"
   else
@@ -114,7 +116,9 @@ if [ $build_ok -eq 1 ]; then
     case $name in
       dr1_rx_reset) need_case evict_storm 2 "$dir" ;;
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
+      trace_wrap) need_case evict_storm 2 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;
+      long_trace_captures) need_case evict_storm 64 "$dir" ;;
       long_*) need_case "${name#long_}" 32 "$dir" ;;
     esac >> "$out/cases.log" 2>&1
   done

@@ -668,9 +668,12 @@ module tb_top;
         reset_with_access(0);
         apply_config();
       end
+      "trace_wrap", "trace_captures": trace_run();
       default: $fatal(1, "tb_top: unknown scenario %s", scenario);
     endcase
   endtask
+
+  `include "tb_trace.svh"
 
   // percentile of the measured latencies
   function automatic real percentile(real values [$], real fraction);
@@ -715,6 +718,7 @@ module tb_top;
     wait_ready();
     apply_config();
     $display("%t tb_top: configured, traffic starts", $realtime);
+    trace_setup();
     traffic_start = $realtime;
     traffic_go = 1'b1;
     fork
