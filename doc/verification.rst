@@ -168,11 +168,16 @@ Case                   Content
 ``dr9_resets``         a memory-domain reset and a core-domain reset, each
                        alone in mid-traffic, with an access in the first
                        cycle after each reset ends
+``trace_wrap``         the trace buffer read back through the USB FIFO
+                       after a trigger on a decision kind, with a window
+                       that wraps the buffer
 =====================  ==================================================
 
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,
 ``slotpressure``, ``minframes``, ``badfcs``, ``striped``, ``holes`` and
-``dr3_evict_storm``, each named with a ``long_`` prefix.
+``dr3_evict_storm``, each named with a ``long_`` prefix, and
+``long_trace_captures``, five trace captures in one run (section "Trace
+readback").
 
 Special cases
 -------------
@@ -235,3 +240,81 @@ The testbench has no way to hold the core from the pins other than a memory
 outage, so the core stall of ``dr1_rx_reset`` comes from the memory reset.
 The port resets of ports 1 to 3 are not exercised, and the port reset of
 port 0 has no access timed to its release.
+
+Trace readback
+--------------
+
+The trace scenarios check the trace unit as the bench sees it, through the
+USB FIFO. Each capture is programmed over the FIFO (mask, match and
+post-trigger count, then the arm write). The first capture is armed before
+traffic starts and each later one once the capture before it has been read
+back. When the status shows done, or once traffic has ended and the quiet
+period has passed, the testbench reads the trace window's registers and
+counters, then all 3,072 entries (a write of the read index and three word
+reads each, 32 entries to a burst of commands), then the registers again.
+The raw words go to ``trace_capture<N>.txt``. At the end of the run the
+counters and the number of records offered go to ``trace_unit.txt``.
+
+A probe counts the records at the trace unit's input and notes the count at
+each arm write. This arm point a is the only figure that the check takes
+from inside the design. The rest is derived from the model's decision
+sequence of N records and the settings that were written.
+``tb/top/trace_decode.py`` decodes the words by the trace record table and
+the trace window, and ``compare.py`` calls it for every ``trace_`` scenario.
+
+=================  =============================================================
+Quantity           Expected value
+=================  =============================================================
+trigger t          the first record at or after a that matches
+last record e      t plus the post-trigger count, or N − 1 if that is smaller or
+                   nothing matches
+records written n  e − a + 1
+status             by the status table of *Interface*, "Trace unit (0x3C00)",
+                   with wrapped set when n ≥ 3,072
+write index        n mod 3,072
+trigger index      (t − a) mod 3,072
+buffer             records max(a, e − 3,071) to e, from index 0, or from the
+                   write index when wrapped
+counters           records written and 9 bytes per record, summed over the
+                   captures so far, and no stalled cycle
+=================  =============================================================
+
+Every entry of the window must match its model record field by field. The
+settings must read back as written, the depth must read 3,072, and the status
+and indices must not change during the readback. At the end of the run the
+records written and the records not captured must add up to N, and the probe
+must have counted N records. A core reset clears the unit, so a trace run
+with a core reset fails.
+
+Each capture carries a label that names what it must show: a trigger on a
+named field after the arm point, an immediate trigger, a wrapped window, a
+trigger that never fires or a re-arm. The check fails when the capture does
+not show it, so a change in traffic or timing cannot leave a case passing
+without testing its point. Every readback is also checked in five broken
+copies, which must all fail: one field flipped, two records swapped, a record
+lost, the trigger index one off and the post-trigger count one off.
+
+=======================  =================  =========  ==========  ========================================
+Case                     Traffic            Trigger    Post count  Shows
+=======================  =================  =========  ==========  ========================================
+``trace_wrap``           evict storm × 2    kind HOLD  3,000       a kind trigger and a wrapped window
+``long_trace_captures``  evict storm × 64   mask 0     200         an immediate trigger
+\                        \                  kind HOLD  3,071       a wrapped window that starts at the
+                                                                   trigger record
+\                        \                  flow 214   200         a flow trigger after a re-arm
+\                        \                  ring 15    200         a ring trigger after a re-arm
+\                        \                  kind 7     1,536       no trigger, the last 3,072 records and
+                                                                   done low
+=======================  =================  =========  ==========  ========================================
+
+A readback moves 29 bytes per entry through the bridge. The 16 bytes from
+the host arrive at one byte per three usb_clk cycles, so 3,072 entries take
+3.1 ms of simulated time, about 30 s in Verilator. ``trace_wrap`` therefore
+runs about 45 s, longer than the other short cases, and the long case needs
+the evict storm at 64 times its length to keep traffic running until its
+last capture is armed.
+
+The stop bit, a post-trigger count of 3,072 or more, an arm write during a
+capture and a core reset during a capture are not exercised. Entries past
+the write index of a capture that has not wrapped are read but not
+compared, because the unit does not define them.

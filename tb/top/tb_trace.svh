@@ -49,9 +49,9 @@
       "trace_wrap": trace_plan = '{trace_on("kind wrap", "kind", KIND_HOLD, 3000)};
       "trace_captures": trace_plan = '{
         trace_on("immediate", "none", 0, 200),
+        trace_on("kind wrap rearm", "kind", KIND_HOLD, 3071),
         trace_on("flow rearm", "flow", 214, 200),
         trace_on("ring rearm", "ring", 15, 200),
-        trace_on("kind wrap rearm", "kind", KIND_HOLD, 3071),
         trace_on("never rearm", "kind", KIND_MARK, 1536)};
       default: return 1'b0;
     endcase

@@ -21,6 +21,7 @@ FIELDS = (
     ("class", 68, 4),
 )
 FIELD_NAMES = tuple(name for name, _, _ in FIELDS)
+FIELD_LOW = {name: low for name, low, _ in FIELDS}
 KINDS = {0: "MERGE", 1: "HOLD", 2: "DROP", 3: "FLUSH", 4: "EVICT", 5: "COMPLETE", 7: "MARK"}
 
 # trace window, offsets 0x000 to 0x034 in steps of 4
@@ -227,7 +228,7 @@ def plant_faults(capture, window):
     if order:
         middle = order[len(order) // 2]
         broken = copy()
-        broken["records"][middle] ^= 1 << dict((n, low) for n, low, _ in FIELDS)["ring"]
+        broken["records"][middle] ^= 1 << FIELD_LOW["ring"]
         faults.append(("one field flipped", broken))
     pairs = [k for k in range(len(order) - 1) if buffer[order[k]] != buffer[order[k + 1]]]
     if pairs:
@@ -240,10 +241,10 @@ def plant_faults(capture, window):
             broken["records"][order[j]] = buffer[order[j + 1]]
         faults.append(("a record lost", broken))
     if window["trigger"] is not None:
-        before = dict(capture["before"])
-        write, trigger_index = position(before["position"])
-        before["position"] = write | ((trigger_index + 1) % DEPTH) << 16
-        faults.append(("trigger index off by one", copy(before=before)))
+        write, trigger_index = position(capture["before"]["position"])
+        moved = write | ((trigger_index + 1) % DEPTH) << 16
+        faults.append(("trigger index off by one", copy(before=dict(capture["before"], position=moved),
+                                                        after=dict(capture["after"], position=moved))))
     if window["status"]["done"]:
         faults.append(("post-trigger count off by one", copy(post=capture["post"] + 1)))
     return faults
