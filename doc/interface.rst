@@ -269,7 +269,8 @@ record is written, and the first record r with (r XOR match) AND mask equal
 to zero is the trigger. The unit then writes the number of records set by
 the post-trigger count and stops. A mask of zero makes the first record the
 trigger. A record offered in the cycle of the arm write is not part of the
-new capture.
+new capture, and a record offered in the cycle of a stop write is still
+written.
 
 A capture of n records since arming, with the trigger as record t (counted
 from 0), leaves the write index at n mod 3,072 and the trigger index at t mod

@@ -176,8 +176,8 @@ Case                   Content
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,
 ``slotpressure``, ``minframes``, ``badfcs``, ``striped``, ``holes`` and
 ``dr3_evict_storm``, each named with a ``long_`` prefix, and
-``long_trace_captures``, five trace captures in one run (section "Trace
-readback").
+``long_trace_captures`` and ``long_trace_edges``, nine trace captures in two
+runs (section "Trace readback").
 
 Special cases
 -------------
@@ -256,18 +256,19 @@ The raw words go to ``trace_capture<N>.txt``. At the end of the run the
 counters and the number of records offered go to ``trace_unit.txt``.
 
 A probe counts the records at the trace unit's input and notes the count at
-each arm write. This arm point a is the only figure that the check takes
-from inside the design. The rest is derived from the model's decision
-sequence of N records and the settings that were written.
+each arm write and each stop write. These points (a and s) are the only
+figures that the check takes from inside the design. The rest is derived
+from the model's decision sequence of N records and the settings that were
+written. Without a stop, s is N.
 ``tb/top/trace_decode.py`` decodes the words by the trace record table and
 the trace window, and ``compare.py`` calls it for every ``trace_`` scenario.
 
 =================  =============================================================
 Quantity           Expected value
 =================  =============================================================
-trigger t          the first record at or after a that matches
-last record e      t plus the post-trigger count, or N − 1 if that is smaller or
-                   nothing matches
+trigger t          the first record from a to s − 1 that matches
+last record e      t plus the post-trigger count if that is below s, otherwise
+                   s − 1
 records written n  e − a + 1
 status             by the status table of *Interface*, "Trace unit (0x3C00)",
                    with wrapped set when n ≥ 3,072
@@ -288,11 +289,14 @@ with a core reset fails.
 
 Each capture carries a label that names what it must show: a trigger on a
 named field after the arm point, an immediate trigger, a wrapped window, a
-trigger that never fires or a re-arm. The check fails when the capture does
+trigger that never fires, a re-arm, a post-trigger count of zero, a trigger
+record overwritten by its own post-trigger records or a stop before the
+capture ends. The check fails when the capture does
 not show it, so a change in traffic or timing cannot leave a case passing
 without testing its point. Every readback is also checked in five broken
 copies, which must all fail: one field flipped, two records swapped, a record
-lost, the trigger index one off and the post-trigger count one off.
+lost, the trigger index one off and, where the count ended the capture, the
+post-trigger count one off.
 
 =======================  =================  =========  ==========  ========================================
 Case                     Traffic            Trigger    Post count  Shows
@@ -305,16 +309,22 @@ Case                     Traffic            Trigger    Post count  Shows
 \                        \                  ring 15    200         a ring trigger after a re-arm
 \                        \                  kind 7     1,536       no trigger, the last 3,072 records and
                                                                    done low
+``long_trace_edges``     evict storm × 64   kind HOLD  0           a capture that ends at its trigger
+\                        \                  kind HOLD  4,000       the trigger record overwritten
+\                        \                  kind 7     1,536       a stop 100 µs after arming, before any
+                                                                   trigger
+\                        \                  flow 214   4,000       a stop 100 µs after arming, after the
+                                                                   trigger
 =======================  =================  =========  ==========  ========================================
 
 A readback moves 29 bytes per entry through the bridge. The 16 bytes from
 the host arrive at one byte per three usb_clk cycles, so 3,072 entries take
 3.1 ms of simulated time, about 30 s in Verilator. ``trace_wrap`` therefore
-runs about 45 s, longer than the other short cases, and the long case needs
-the evict storm at 64 times its length to keep traffic running until its
+runs about 45 s, longer than the other short cases, and the long cases need
+the evict storm at 64 times its length to keep traffic running until their
 last capture is armed.
 
-The stop bit, a post-trigger count of 3,072 or more, an arm write during a
-capture and a core reset during a capture are not exercised. Entries past
+An arm write during a capture and a core reset during a capture are not
+exercised. Entries past
 the write index of a capture that has not wrapped are read but not
 compared, because the unit does not define them.

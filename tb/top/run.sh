@@ -17,7 +17,7 @@ usage() {
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
   holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
-  long_holes long_dr3_evict_storm long_trace_captures"
+  long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
 case $1 in
   short) names=$short ;;
   long) names=$long ;;
@@ -51,6 +51,7 @@ spec() {
     dr9_resets_memory_early) dir=$root/tests/cases/bulk scenario=dr9_memory_early timeout_us=5000 ;;
     trace_wrap) dir=$out/cases/evict_storm_2 scenario=trace_wrap timeout_us=8000 ;;
     long_trace_captures) dir=$out/cases/long/evict_storm_64 scenario=trace_captures timeout_us=40000 ;;
+    long_trace_edges) dir=$out/cases/long/evict_storm_64 scenario=trace_edges timeout_us=40000 ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
   esac
@@ -118,7 +119,7 @@ if [ $build_ok -eq 1 ]; then
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
       trace_wrap) need_case evict_storm 2 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;
-      long_trace_captures) need_case evict_storm 64 "$dir" ;;
+      long_trace_captures | long_trace_edges) need_case evict_storm 64 "$dir" ;;
       long_*) need_case "${name#long_}" 32 "$dir" ;;
     esac >> "$out/cases.log" 2>&1
   done

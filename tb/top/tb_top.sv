@@ -668,7 +668,7 @@ module tb_top;
         reset_with_access(0);
         apply_config();
       end
-      "trace_wrap", "trace_captures": trace_run();
+      "trace_wrap", "trace_captures", "trace_edges": trace_run();
       default: $fatal(1, "tb_top: unknown scenario %s", scenario);
     endcase
   endtask

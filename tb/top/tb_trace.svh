@@ -7,18 +7,28 @@
     trace_t mask;
     trace_t match;
     int     post;
+    real    stop_us;
   } trace_capture_t;
 
   trace_capture_t trace_plan [$];
   int             trace_offered = 0;
   int             trace_arm_points [$];
+  bit             trace_arm_cycle_records [$];
+  int             trace_stop_point = -1;
+  bit             trace_stop_cycle_record;
 
-  // a record offered in the cycle of the arm write is not part of the new
-  // capture, so it counts before the arm point
+  // a record offered in the cycle of an arm or stop write counts before its
+  // point. it is not part of a new capture but is still written before a stop
   always @(negedge core_clk)
     if (core_rst_n) begin
-      if (u_top.u_trace.cfg_wr && u_top.u_trace.cfg_addr == 8'h00 && u_top.u_trace.cfg_wdata[1:0] == 2'b01)
+      if (u_top.u_trace.cfg_wr && u_top.u_trace.cfg_addr == 8'h00 && u_top.u_trace.cfg_wdata[1:0] == 2'b01) begin
         trace_arm_points.push_back(trace_offered + int'(u_top.u_trace.trace_valid));
+        trace_arm_cycle_records.push_back(u_top.u_trace.trace_valid);
+      end
+      if (u_top.u_trace.cfg_wr && u_top.u_trace.cfg_addr == 8'h00 && u_top.u_trace.cfg_wdata[1]) begin
+        trace_stop_point = trace_offered + int'(u_top.u_trace.trace_valid);
+        trace_stop_cycle_record = u_top.u_trace.trace_valid;
+      end
       if (u_top.u_trace.trace_valid) trace_offered++;
     end
 
@@ -38,6 +48,13 @@
     capture.mask  = mask;
     capture.match = match;
     capture.post  = post;
+    capture.stop_us = 0.0;
+    return capture;
+  endfunction
+
+  // the host stops the capture this long after arming it
+  function automatic trace_capture_t trace_stopped(trace_capture_t capture, real stop_us);
+    capture.stop_us = stop_us;
     return capture;
   endfunction
 
@@ -53,6 +70,11 @@
         trace_on("flow rearm", "flow", 214, 200),
         trace_on("ring rearm", "ring", 15, 200),
         trace_on("never rearm", "kind", KIND_MARK, 1536)};
+      "trace_edges": trace_plan = '{
+        trace_on("kind nopost", "kind", KIND_HOLD, 0),
+        trace_on("kind overwrite rearm", "kind", KIND_HOLD, 4000),
+        trace_stopped(trace_on("stop rearm", "kind", KIND_MARK, 1536), 100.0),
+        trace_stopped(trace_on("flow stop rearm", "flow", 214, 4000), 100.0)};
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -127,9 +149,19 @@
 
   task automatic trace_run();
     logic [31:0] status;
-    int          fd;
+    int          fd, stop_point;
+    bit          stop_cycle_record;
     foreach (trace_plan[n]) begin
       if (n > 0) trace_program(trace_plan[n]);
+
+      stop_point = -1;
+      stop_cycle_record = 1'b0;
+      if (trace_plan[n].stop_us > 0.0) begin
+        #(trace_plan[n].stop_us * 1us);
+        host_write(TRACE_WINDOW, 32'h2);
+        stop_point = trace_stop_point;
+        stop_cycle_record = trace_stop_cycle_record;
+      end
 
       // done, or the end of traffic for a trigger that never fires
       do begin
@@ -140,7 +172,9 @@
       fd = $fopen($sformatf("%s/trace_capture%0d.txt", out_dir, n), "w");
       if (fd == 0) $fatal(1, "tb_top: cannot write to %s", out_dir);
       $fwrite(fd, "label %s\n", trace_plan[n].label);
-      $fwrite(fd, "arm %0d\n", trace_arm_points.size() > n ? trace_arm_points[n] : -1);
+      $fwrite(fd, "arm %0d\nstop %0d\n", trace_arm_points.size() > n ? trace_arm_points[n] : -1, stop_point);
+      $fwrite(fd, "record_in_cycle %0d %0d\n", trace_arm_cycle_records.size() > n ? trace_arm_cycle_records[n] : 0,
+              stop_cycle_record);
       $fwrite(fd, "program %018x %018x %0d\n", 72'(trace_plan[n].mask), 72'(trace_plan[n].match),
               trace_plan[n].post);
       trace_read_registers(fd, "before");

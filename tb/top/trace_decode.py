@@ -100,8 +100,10 @@ def read_capture(path):
         try:
             if key == "label":
                 capture["label"] = rest
-            elif key == "arm":
-                capture["arm"] = int(rest)
+            elif key in ("arm", "stop"):
+                capture[key] = int(rest)
+            elif key == "record_in_cycle":
+                capture["record_at_arm"], capture["record_at_stop"] = (int(word) for word in rest.split())
             elif key == "program":
                 mask, match, post = rest.split()
                 capture["mask"], capture["match"], capture["post"] = int(mask, 16), int(match, 16), int(post)
@@ -119,7 +121,7 @@ def read_capture(path):
                 raise ValueError(f"unknown line '{key}'")
         except ValueError as problem:
             raise Failure(f"{where} does not parse: {problem}")
-    for key in ("label", "arm", "mask", "before", "counters", "after"):
+    for key in ("label", "arm", "stop", "record_at_arm", "mask", "before", "counters", "after"):
         if key not in capture:
             raise Failure(f"{path.name} has no {key} line")
     if capture["arm"] < 0:
@@ -129,21 +131,23 @@ def read_capture(path):
     return capture
 
 
-# the window that the rule gives from the arm point on
-def expected_window(records, arm, mask, match, post):
-    trigger = next((i for i in range(arm, len(records)) if (records[i] ^ match) & mask == 0), None)
-    if trigger is None:
-        end, done = len(records) - 1, False
-    else:
-        end, done = min(trigger + post, len(records) - 1), trigger + post < len(records)
+# the window that the rule gives from the arm point to the stop point or the
+# end of the sequence
+def expected_window(records, arm, mask, match, post, stop):
+    limit = stop if stop >= 0 else len(records)
+    trigger = next((i for i in range(arm, limit) if (records[i] ^ match) & mask == 0), None)
+    counted = trigger is not None and trigger + post < limit
+    end = trigger + post if counted else limit - 1
+    done = counted or stop >= 0
     count = end - arm + 1
     return {
         "trigger": trigger,
         "end": end,
         "count": count,
+        "counted": counted,
         "first": max(arm, end - DEPTH + 1),
-        "status": {"armed": int(trigger is None), "triggered": int(trigger is not None), "done": int(done),
-                   "wrapped": int(count >= DEPTH)},
+        "status": {"armed": int(not done and trigger is None), "triggered": int(trigger is not None),
+                   "done": int(done), "wrapped": int(count >= DEPTH)},
         "write": count % DEPTH,
         "trigger_index": None if trigger is None else (trigger - arm) % DEPTH,
     }
@@ -155,7 +159,8 @@ def buffer_order(write, wrapped):
 
 def compare_capture(capture, records, written_before):
     problems = []
-    window = expected_window(records, capture["arm"], capture["mask"], capture["match"], capture["post"])
+    window = expected_window(records, capture["arm"], capture["mask"], capture["match"], capture["post"],
+                             capture["stop"])
     before, after = capture["before"], capture["after"]
 
     settings = {"mask": before["mask_low"] | before["mask_middle"] << 32 | (before["mask_high"] & 0xFF) << 64,
@@ -204,8 +209,11 @@ def coverage(label, capture, window, number):
     wanted = {
         "immediate": capture["mask"] == 0 and trigger == arm and status["done"],
         "wrap": late and status["wrapped"],
-        "never": trigger is None and status["wrapped"],
+        "never": trigger is None and status["wrapped"] and capture["stop"] < 0,
         "rearm": number > 0 and arm > 0,
+        "nopost": late and capture["post"] == 0,
+        "overwrite": late and window["counted"] and trigger < window["first"],
+        "stop": capture["stop"] > arm and not window["counted"],
     }
     for name, low, width in FIELDS:
         wanted[name] = late and capture["mask"] == ((1 << width) - 1) << low
@@ -245,7 +253,7 @@ def plant_faults(capture, window):
         moved = write | ((trigger_index + 1) % DEPTH) << 16
         faults.append(("trigger index off by one", copy(before=dict(capture["before"], position=moved),
                                                         after=dict(capture["after"], position=moved))))
-    if window["status"]["done"]:
+    if window["counted"]:
         faults.append(("post-trigger count off by one", copy(post=capture["post"] + 1)))
     return faults
 
@@ -276,6 +284,7 @@ def check_run(run, model_trace):
 
     written = 0
     planted = 0
+    edge_records = 0
     for number in range(captures):
         capture = read_capture(run / f"trace_capture{number}.txt")
         problems, window = compare_capture(capture, records, written)
@@ -289,11 +298,13 @@ def check_run(run, model_trace):
                 raise Failure(f"capture {number}: the check passes with {name}")
             planted += 1
         written += window["count"]
+        edge_records += capture["record_at_arm"] + capture["record_at_stop"]
 
     if end_counters != {"bytes": RECORD_BYTES * written, "records": written, "not_captured": len(records) - written,
                         "stalls": 0}:
         raise Failure(f"counters at the end {end_counters} after {written} of {len(records)} records written")
-    return f"{captures} trace captures read back and matched, {planted} planted faults caught"
+    return f"{captures} trace captures read back and matched, {edge_records} records in an arm or stop cycle, " \
+           f"{planted} planted faults caught"
 
 
 def main():
