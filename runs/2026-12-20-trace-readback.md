@@ -4,7 +4,7 @@ The trace cases program the trace unit over the USB FIFO model, read all 3,072 e
 
 ## Result
 
-At commit 4be5db4 both cases pass.
+At commit 6b8b1dc all three cases pass.
 
 | Case | Capture | Arm point | Trigger | Records written | armed, triggered, done, wrapped | Write index | Trigger index |
 |---|---|---|---|---|---|---|---|
@@ -14,15 +14,20 @@ At commit 4be5db4 both cases pass.
 | | flow 214, post 200 | 61,245 | 61,275 | 231 | 0 1 1 0 | 231 | 30 |
 | | ring 15, post 200 | 90,164 | 90,208 | 245 | 0 1 1 0 | 245 | 44 |
 | | kind 7, post 1,536 | 116,886 | none | 47,502 | 1 0 0 1 | 1,422 | not read |
+| `long_trace_edges` | kind HOLD, post 0 | 0 | 84 | 85 | 0 1 1 0 | 85 | 84 |
+| | kind HOLD, post 4,000 | 29,023 | 29,078 | 4,056 | 0 1 1 1 | 984 | 55 |
+| | kind 7, stop after 100 µs (stop point 62,945) | 62,029 | none | 916 | 0 0 1 0 | 916 | not read |
+| | flow 214, post 4,000, stop after 100 µs (stop point 92,376) | 91,538 | 91,542 | 838 | 0 1 1 0 | 838 | 4 |
 
-Arm points and triggers count records of the model's sequence from 0. The trace unit's counters at the end of the long run read 51,288 records written and 113,100 not captured, 164,388 in all, which is the model's count.
+Arm points, stop points and triggers count records of the model's sequence from 0. The trace unit's counters at the end of each long run add up to the model's 164,388 records (51,288 written and 113,100 not captured, and 5,895 written and 158,493 not captured). A record fell in the cycle of a write to the control register once, in the stop of the last `long_trace_edges` capture, and it was written as specified. No record fell in the cycle of an arm write, so that rule was not exercised.
 
 ```
-tb trace_wrap: passed (2682 segments, 2189 pages, latency worst 18.791 us p99.9 18.086 us, 1 trace captures read back and matched, 5 planted faults caught)
-tb long_trace_captures: passed (85824 segments, 71073 pages, latency worst 20.018 us p99.9 17.602 us, 5 trace captures read back and matched, 23 planted faults caught)
+tb trace_wrap: passed (2682 segments, 2189 pages, latency worst 18.791 us p99.9 18.086 us, 1 trace captures read back and matched, 0 records in an arm or stop cycle, 5 planted faults caught)
+tb long_trace_captures: passed (85824 segments, 71073 pages, latency worst 20.018 us p99.9 17.602 us, 5 trace captures read back and matched, 0 records in an arm or stop cycle, 23 planted faults caught)
+tb long_trace_edges: passed (85824 segments, 71073 pages, latency worst 20.018 us p99.9 17.602 us, 4 trace captures read back and matched, 1 records in an arm or stop cycle, 17 planted faults caught)
 ```
 
-`trace_wrap` took 41 s for 4.1 ms of simulated time and `long_trace_captures` 251 s for 22.8 ms. Each readback takes 3.1 ms of simulated time, because the host sends 16 bytes per entry at one byte per three usb_clk cycles and receives 13.
+`trace_wrap` took 44 s for 4.1 ms of simulated time, `long_trace_captures` 240 s for 22.8 ms and `long_trace_edges` 213 s for 19.7 ms. Each readback takes 3.1 ms of simulated time, because the host sends 16 bytes per entry at one byte per three usb_clk cycles and receives 13.
 
 ## Runs that failed first
 
@@ -42,7 +47,8 @@ The first version of `long_trace_captures` ran on the evict storm at 32 times it
 | RTL of 9fdb879 and later | `trace_wrap` | passes |
 | evict storm × 32 | `long_trace_captures` | fails, traffic over before the fourth capture |
 | evict storm × 64, kind capture fourth | `long_trace_captures` | fails, no hold after the arm |
-| 4be5db4 | `long_trace_captures` | passes |
+| 4be5db4 and 6b8b1dc | `long_trace_captures` | passes |
+| 6b8b1dc | `long_trace_edges` | passes at its first run |
 
 ## Checks seen to fail
 
@@ -60,7 +66,8 @@ Every readback is checked again in broken copies (one field flipped, two records
 | label `never` on the kind capture | the capture does not show never |
 | a model line whose ring differs from its hex | the model line's hex and fields disagree |
 | `trace_capture0.txt` removed, through `compare.py` | the file is missing |
+| stop point one later in the two stopped captures of `long_trace_edges` | write index, counters and the last record differ |
 
 ## Not checked
 
-The stop bit, post-trigger counts of 3,072 or more, an arm write during a capture and a core reset during a capture were not run. Entries past the write index of a capture that has not wrapped are read but not compared.
+An arm write during a capture, a record in the cycle of an arm write and a core reset during a capture were not run. Entries past the write index of a capture that has not wrapped are read but not compared.
