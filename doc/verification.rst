@@ -259,9 +259,9 @@ A probe counts the records at the trace unit's input and notes the count at
 each arm write and each stop write. These points (a and s) are the only
 figures that the check takes from inside the design. The rest is derived
 from the model's decision sequence of N records and the settings that were
-written. Without a stop, s is N.
-``tb/top/trace_decode.py`` decodes the words by the trace record table and
-the trace window, and ``compare.py`` calls it for every ``trace_`` scenario.
+written. Without a stop, s is N. ``tb/top/trace_decode.py`` decodes the
+words by the trace record table and the trace window, and ``compare.py``
+calls it for every ``trace_`` scenario.
 
 =================  =============================================================
 Quantity           Expected value
@@ -291,9 +291,8 @@ Each capture carries a label that names what it must show: a trigger on a
 named field after the arm point, an immediate trigger, a wrapped window, a
 trigger that never fires, a re-arm, a post-trigger count of zero, a trigger
 record overwritten by its own post-trigger records or a stop before the
-capture ends. The check fails when the capture does
-not show it, so a change in traffic or timing cannot leave a case passing
-without testing its point. Every readback is also checked in five broken
+capture ends. The check fails when the capture does not show it, so a change
+in traffic or timing cannot leave a case passing without testing its point. Every readback is also checked in five broken
 copies, which must all fail: one field flipped, two records swapped, a record
 lost, the trigger index one off and, where the count ended the capture, the
 post-trigger count one off.
@@ -325,6 +324,6 @@ the evict storm at 64 times its length to keep traffic running until their
 last capture is armed.
 
 An arm write during a capture and a core reset during a capture are not
-exercised. Entries past
-the write index of a capture that has not wrapped are read but not
-compared, because the unit does not define them.
+exercised, and no record has yet fallen in the cycle of an arm write. Entries
+past the write index of a capture that has not wrapped are read but not
+compared, because the specification does not define them.
