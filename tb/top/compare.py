@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import trace_decode
+
 
 class Failure(Exception):
     pass
@@ -239,10 +241,13 @@ def main():
             raise Failure(f"{args.model} is missing")
         misses = read_misses(Path(args.misses))
         results, summary, lost = check_run(case, run, args.model, work)
+        readback = ""
+        if results.get("scenario", "").startswith("trace_"):
+            readback = ", " + trace_decode.check_run(run, work / "model" / "trace.txt")
         if args.against:
             compare_runs(Path(args.against), run)
         missed, latency = check_latency(results, args.name or run.name, misses)
-    except Failure as failure:
+    except (Failure, trace_decode.Failure) as failure:
         print(f"FAIL {failure}")
         return 1
     except (OSError, ValueError, KeyError, IndexError) as problem:
@@ -250,7 +255,7 @@ def main():
         return 1
     segments = sum(summary[f"frames_port{p}"] for p in range(4))
     note = f", {lost} frames lost in core resets" if lost else ""
-    print(f"{'MISS' if missed else 'PASS'} {segments} segments, {results.get('published')} pages, {latency}{note}")
+    print(f"{'MISS' if missed else 'PASS'} {segments} segments, {results.get('published')} pages, {latency}{note}{readback}")
     return 0
 
 
