@@ -253,11 +253,19 @@ Fabric window (0x3000), counted at core_clk and cleared by the core reset:
 Offset  Name        Meaning
 ======  ==========  ===========================================================
 0x000   status      bit 0 memory domain up, bits 2:1 ``mem_epoch``
+0x008   stall       write command ready held low for [15:0] cycles, then
+                    free for [31:16] cycles, repeating. Off while either
+                    field is 0, which is the reset value
 0x100   bytes       64 per write or read command accepted
 0x108   frames      write and read commands accepted
 0x110   drops       writes not acknowledged when a memory reset asserted
 0x118   stalls      cycles in which a command or beat waited for ready
 ======  ==========  ===========================================================
+
+The stall register makes memory slow on purpose, so that a testbench can run
+the same traffic under different memory timing. Only write commands are held
+back. The beats of a command already taken always pass, so the fabric never
+splits a block, and the stalled cycles are counted at 0x118 like any other.
 
 I/O cells and interface timing
 ------------------------------

@@ -79,8 +79,34 @@ module fs_mem_fabric #(
   logic [1:0]   wr_beat;
   logic         cmd_ctrl;
 
+  // injected stall, write commands held back for stall_hold of every
+  // stall_hold + stall_open cycles. it stays off unless both are nonzero, so a
+  // setting can never hold the writer forever
+  logic [15:0] stall_hold, stall_open;
+  logic [16:0] stall_count, stall_next;
+  logic        stall_now;
+
+  assign stall_next = stall_count == 17'(stall_hold) + 17'(stall_open) - 1'b1 ? '0 : stall_count + 1'b1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      stall_hold  <= '0;
+      stall_open  <= '0;
+      stall_count <= '0;
+      stall_now   <= 1'b0;
+    end else begin
+      if (cfg_wr[0] && cfg_addr == 8'h02) {stall_open, stall_hold} <= cfg_wdata;
+      if (stall_hold == '0 || stall_open == '0) begin
+        stall_count <= '0;
+        stall_now   <= 1'b0;
+      end else begin
+        stall_count <= stall_next;
+        stall_now   <= stall_next < 17'(stall_hold);
+      end
+    end
+
   assign cmd_ctrl     = wr_cmd_addr[9] ^ wr_cmd_addr[12];
-  assign wr_cmd_ready = mem_up && !wr_busy && wq_room[cmd_ctrl];
+  assign wr_cmd_ready = mem_up && !wr_busy && wq_room[cmd_ctrl] && !stall_now;
   assign wr_dat_ready = mem_up && wr_busy && wq_room[wr_ctrl];
 
   always_comb begin
@@ -351,11 +377,13 @@ module fs_mem_fabric #(
           end
         end else if (cfg_addr == 8'h00) begin
           cfg_rdata[0] <= {29'd0, mem_epoch, mem_up};
+        end else if (cfg_addr == 8'h02) begin
+          cfg_rdata[0] <= {stall_open, stall_hold};
         end
       end
     end
 
   logic unused;
-  assign unused = ^{cfg_wr[0], cfg_wdata, wr_cmd_addr[9], rd_cmd_addr[0][9], rd_cmd_addr[1][9]};
+  assign unused = ^{wr_cmd_addr[9], rd_cmd_addr[0][9], rd_cmd_addr[1][9]};
 
 endmodule
