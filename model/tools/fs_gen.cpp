@@ -464,6 +464,33 @@ void loss(Generator& g)
     }
 }
 
+// one flow with random overlapping retransmissions
+void overlapping(Generator& g, int port)
+{
+    Flow flow = g.new_flow();
+    g.syn(port, flow);
+    uint32_t start = flow.isn + 1;
+    for (int i = 0; i < 40 * g.scale(); ++i) {
+        if (g.random().chance(30) && flow.sent != start) {
+            uint32_t sent = flow.sent - start;
+            uint32_t from = static_cast<uint32_t>(g.random().range(0, static_cast<int>(sent - 1)));
+            from = std::max<uint32_t>(from, sent > 3000 ? sent - 3000 : 0);
+            uint32_t to = std::min<uint32_t>(sent, from + static_cast<uint32_t>(g.random().range(1, 1460)));
+            g.range(port, flow, from, to);
+            if (g.random().chance(50)) {
+                int length = g.random().range(300, 1460);
+                g.range(port, flow, sent + 100, sent + 100 + length);
+                g.data(port, flow, 100);
+                flow.sent += length;
+            }
+        } else {
+            g.data(port, flow, g.random().range(100, 1460));
+        }
+    }
+    g.repair(port, flow);
+    g.update(flow);
+}
+
 void overlap(Generator& g)
 {
     // review case: E 2700, 3000 to 3100 held, retransmission 2700 to 4160
@@ -506,31 +533,8 @@ void overlap(Generator& g)
     g.fin(1, six);
     g.update(six);
 
-    // random overlapping retransmissions
-    for (int port = 2; port < fs::kPorts; ++port) {
-        Flow flow = g.new_flow();
-        g.syn(port, flow);
-        uint32_t start = flow.isn + 1;
-        for (int i = 0; i < 40 * g.scale(); ++i) {
-            if (g.random().chance(30) && flow.sent != start) {
-                uint32_t sent = flow.sent - start;
-                uint32_t from = static_cast<uint32_t>(g.random().range(0, static_cast<int>(sent - 1)));
-                from = std::max<uint32_t>(from, sent > 3000 ? sent - 3000 : 0);
-                uint32_t to = std::min<uint32_t>(sent, from + static_cast<uint32_t>(g.random().range(1, 1460)));
-                g.range(port, flow, from, to);
-                if (g.random().chance(50)) {
-                    int length = g.random().range(300, 1460);
-                    g.range(port, flow, sent + 100, sent + 100 + length);
-                    g.data(port, flow, 100);
-                    flow.sent += length;
-                }
-            } else {
-                g.data(port, flow, g.random().range(100, 1460));
-            }
-        }
-        g.repair(port, flow);
-        g.update(flow);
-    }
+    for (int port = 2; port < fs::kPorts; ++port)
+        overlapping(g, port);
 }
 
 void setconflict(Generator& g)
@@ -925,13 +929,100 @@ void holes(Generator& g)
     }
 }
 
+// a new flow that the RSS table sends to the given ring
+Flow flow_in_ring(Generator& g, int ring)
+{
+    Flow flow = g.new_flow();
+    while (g.config().rss[g.hash(flow) % fs::kRssEntries] != ring)
+        flow.src_port = static_cast<uint16_t>(flow.src_port + 1 < 1024 ? 1024 : flow.src_port + 1);
+    g.update(flow);
+    return flow;
+}
+
+// 64-byte frames on every port at line rate over 65 flows, four on each ring.
+// port 0 sends bursts of eight segments of one flow, port 1 one segment of
+// each flow in turn, and ports 2 and 3 share one flow in every other frame
+void rate_minframes(Generator& g)
+{
+    std::vector<Flow> flows[fs::kPorts];
+    for (int i = 0; i < 64; ++i)
+        flows[i % fs::kPorts].push_back(flow_in_ring(g, i / fs::kPorts));
+    Flow shared = flow_in_ring(g, 0);
+    for (int port = 0; port < fs::kPorts; ++port)
+        for (Flow& flow : flows[port])
+            g.syn(port, flow);
+    g.syn(2, shared);
+
+    for (int frame = 0; frame < 375 * g.scale(); ++frame) {
+        g.data(0, flows[0][frame / 8 % 16], 6);
+        g.data(1, flows[1][frame % 16], 6);
+        if (frame % 2 == 0) {
+            g.data(2, shared, 6);
+            g.data(3, shared, 6);
+        } else {
+            g.data(2, flows[2][frame / 2 % 16], 6);
+            g.data(3, flows[3][frame / 2 % 16], 6);
+        }
+    }
+
+    for (int port = 0; port < fs::kPorts; ++port)
+        for (Flow& flow : flows[port]) {
+            g.fin(port, flow);
+            g.update(flow);
+        }
+    g.fin(3, shared);
+    g.update(shared);
+}
+
+// 1,460-byte segments on every port at line rate, four flows a port
+void rate_maxframes(Generator& g)
+{
+    std::vector<Flow> flows;
+    for (int ring = 0; ring < fs::kRings; ++ring)
+        flows.push_back(flow_in_ring(g, ring));
+    for (size_t i = 0; i < flows.size(); ++i)
+        g.syn(i % fs::kPorts, flows[i]);
+    for (int round = 0; round < 3 * g.scale(); ++round)
+        for (size_t i = 0; i < flows.size(); ++i)
+            g.data(i % fs::kPorts, flows[i], 1460);
+    for (size_t i = 0; i < flows.size(); ++i) {
+        g.fin(i % fs::kPorts, flows[i]);
+        g.update(flows[i]);
+    }
+}
+
+// 512-byte segments of 64 flows in turn, every port at line rate
+void rate_granules(Generator& g)
+{
+    std::vector<Flow> flows;
+    for (int i = 0; i < 64; ++i)
+        flows.push_back(flow_in_ring(g, i / fs::kPorts));
+    for (size_t i = 0; i < flows.size(); ++i)
+        g.syn(i % fs::kPorts, flows[i]);
+    for (int round = 0; round < 2 * g.scale(); ++round)
+        for (size_t i = 0; i < flows.size(); ++i)
+            g.data(i % fs::kPorts, flows[i], 512);
+    for (size_t i = 0; i < flows.size(); ++i) {
+        g.fin(i % fs::kPorts, flows[i]);
+        g.update(flows[i]);
+    }
+}
+
+// overlapping retransmissions on every port
+void rate_overlap(Generator& g)
+{
+    for (int port = 0; port < fs::kPorts; ++port)
+        overlapping(g, port);
+}
+
 const std::map<std::string, std::function<void(Generator&)>>& scenarios()
 {
     static const std::map<std::string, std::function<void(Generator&)>> table = {
         {"bulk", bulk},           {"reorder", reorder},   {"loss", loss},       {"overlap", overlap},
         {"setconflict", setconflict}, {"slotpressure", slotpressure}, {"finrst", finrst}, {"wrap", wrap},
         {"minframes", minframes}, {"nontcp", nontcp},     {"badfcs", badfcs},   {"idle", idle},
-        {"striped", striped},     {"holes", holes}};
+        {"striped", striped},     {"holes", holes},       {"rate_minframes", rate_minframes},
+        {"rate_maxframes", rate_maxframes}, {"rate_granules", rate_granules}, {"rate_overlap", rate_overlap}};
     return table;
 }
 
