@@ -13,7 +13,7 @@ PROTO_SRC := $(sort $(wildcard rtl/proto/*.sv))
 SIM_PRIMS := $(sort $(wildcard tb/sim/*.sv))
 export CORE_SRC ASIC_WRAP FPGA_WRAP PROTO_SRC SIM_PRIMS
 
-.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds signoff ooc model full mutants clean
+.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds signoff ooc model rate full mutants clean
 
 all: test
 
@@ -63,8 +63,13 @@ model:
 mutants:
 	python3 scripts/mutate.py run
 
-full: test model ooc seeds
-	bash tb/top/run.sh long
+# long and rate cases, then one table of their figures
+rate:
+	status=0; bash tb/top/run.sh rate || status=1; \
+	python3 tb/top/rate_report.py $(BUILD)/tb --out $(BUILD)/tb/rate_report.md || status=1; \
+	exit $$status
+
+full: test model ooc seeds rate
 	for seed in $(SEEDS); do bash flow/signoff.sh $(BUILD)/pnr/seed$$seed || exit 1; done
 
 clean:

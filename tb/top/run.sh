@@ -9,7 +9,7 @@ jobs=${JOBS:-$(nproc)}
 mkdir -p "$out"
 
 usage() {
-  echo "usage: tb/top/run.sh short|long|selftest|<case>..." >&2
+  echo "usage: tb/top/run.sh short|long|rate|selftest|<case>..." >&2
   exit 2
 }
 [ $# -gt 0 ] || usage
@@ -18,9 +18,11 @@ short="selftest bulk reorder loss overlap setconflict slotpressure finrst wrap m
   holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm"
+rate="$long rate_minframes rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory"
 case $1 in
   short) names=$short ;;
   long) names=$long ;;
+  rate) names=$rate ;;
   *) names="$*" ;;
 esac
 
@@ -35,10 +37,11 @@ need_case() {
   fi
 }
 
-# name to case directory, scenario plusarg, time-out and earlier run to match
+# name to case directory, scenario plusarg, time-out, earlier run to match,
+# rate checks and the run that the rate checks compare with
 spec() {
   local name=$1
-  dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against=
+  dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against= checks= pair=
   case $name in
     dr1_rx_reset) dir=$out/cases/evict_storm_2 scenario=dr1_rx_reset timeout_us=10000 ;;
     dr2_clock_loss) dir=$root/tests/cases/bulk scenario=dr2_clock_loss timeout_us=10000 ;;
@@ -51,6 +54,14 @@ spec() {
     dr9_resets_memory_early) dir=$root/tests/cases/bulk scenario=dr9_memory_early timeout_us=5000 ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
+    rate_minframes) dir=$out/cases/rate/minframes scenario=rate timeout_us=30000 checks="steady drops wrap balance" ;;
+    rate_maxframes) dir=$out/cases/rate/maxframes scenario=rate timeout_us=30000 checks="steady drops payload" ;;
+    rate_maxframes_hostread) dir=$out/cases/rate/maxframes scenario=rate_hostread timeout_us=30000
+      checks="steady drops payload hostread" ;;
+    rate_granules) dir=$out/cases/rate/granules scenario=rate timeout_us=30000 checks="steady drops payload balance" ;;
+    rate_overlap) dir=$out/cases/rate/overlap scenario=rate timeout_us=30000 checks="steady drops" ;;
+    dr4_memory_base) dir=$root/tests/cases/slotpressure scenario=dr4_base ;;
+    dr4_memory_slow) dir=$root/tests/cases/slotpressure scenario=dr4_stall checks=differ pair=$out/dr4_memory_base ;;
   esac
 }
 
@@ -70,7 +81,7 @@ if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   start=$(date +%s)
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
-  if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb/top \
        ${TB_TRACE:+--trace -DTRACE} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"
@@ -103,10 +114,12 @@ expanded=
 for name in $names; do
   case $name in
     dr4_repeat) expanded="$expanded dr4_repeat dr4_repeat_load" ;;
+    dr4_memory) expanded="$expanded dr4_memory_base dr4_memory_slow" ;;
     dr9_resets) expanded="$expanded dr9_resets_memory dr9_resets_memory_early dr9_resets_core dr9_resets_usb" ;;
     *) expanded="$expanded $name" ;;
   esac
 done
+[ "$1" = rate ] && echo $expanded > "$out/rate_cases.txt"
 
 if [ $build_ok -eq 1 ]; then
   for name in $expanded; do
@@ -116,6 +129,7 @@ if [ $build_ok -eq 1 ]; then
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;
       long_*) need_case "${name#long_}" 32 "$dir" ;;
+      rate_*) need_case "rate_$(basename "$dir")" 32 "$dir" ;;
     esac >> "$out/cases.log" 2>&1
   done
   for name in $expanded; do
@@ -155,6 +169,10 @@ for name in $expanded; do
 $(echo "$reason" | sed 's/^ *//')"
   else
     verdict=$(python3 tb/top/compare.py "$dir" "$dir_out" --model "$model" ${against:+--against "$against"} 2>&1)
+  fi
+  if [[ $verdict == PASS* ]] && [ -n "$checks" ]; then
+    extra=$(python3 tb/top/rate_check.py "$dir" "$dir_out" --checks "$checks" ${pair:+--pair "$pair"} 2>&1)
+    if [[ $extra == PASS* ]]; then verdict="$verdict, ${extra#PASS }"; else verdict=$extra; fi
   fi
   echo "$verdict" > "$dir_out/verdict.txt"
   if [[ $verdict == PASS* ]]; then

@@ -610,9 +610,12 @@ module tb_top;
                               u_top.rd_cmd_valid[1] && u_top.rd_cmd_ready[1]))
       access_time = $realtime;
 
+`include "tb_rate.svh"
+
   task automatic run_scenario();
     case (scenario)
       "plain", "dr4_base": ;
+      "rate", "rate_hostread", "dr4_stall": rate_scenario();
       "dr4_load": begin
         load_on = 1'b1;
         fork read_load(); join_none
