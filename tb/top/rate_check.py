@@ -95,6 +95,7 @@ def main():
     checks = args.checks.split()
     figures = {}
     notes = []
+    misses = []
     try:
         unknown = set(checks) - {"steady", "drops", "wrap", "payload", "balance", "hostread", "differ"}
         if unknown:
@@ -107,11 +108,12 @@ def main():
 
         if "drops" in checks:
             bad = read_expect(case / "expect.txt")
+            drops = [int(results.get(f"drops_port{port}", "-1")) for port in range(PORTS)]
             for port in range(PORTS):
-                drops = int(results.get(f"drops_port{port}", "-1"))
-                if drops != bad[port]:
-                    raise Failure(f"port {port} dropped {drops} frames where the case injects {bad[port]}")
-            figures["drops"] = sum(bad.values())
+                if drops[port] != bad[port]:
+                    misses.append(f"port {port} dropped {drops[port]} frames where the case injects {bad[port]}")
+            figures["drops"] = sum(drops)
+            figures["injected"] = sum(bad.values())
 
         if "wrap" in checks:
             pools = read_pools(case / "config.txt")
@@ -121,7 +123,7 @@ def main():
                 published[ring] = published.get(ring, 0) + 1
             short = [ring for ring in range(16) if published.get(ring, 0) <= pools.get(ring, 1020)]
             if short:
-                raise Failure(f"the pool of ring {short[0]} did not wrap, {published.get(short[0], 0)} entries "
+                misses.append(f"the pool of ring {short[0]} did not wrap, {published.get(short[0], 0)} entries "
                               f"against {pools.get(short[0], 1020)} pages")
             figures["fewest_entries_per_ring"] = min(published.values())
             figures["entries"] = sum(published.values())
@@ -147,7 +149,7 @@ def main():
             figures["port_stall_cycles"] = sum(delta(counters, f"port{p}_stalls")[0] for p in range(PORTS))
             figures["overflow_drops"] = sum(counters[f"port{p}_overflow"]["second"] for p in range(PORTS))
             if backlog[1] - backlog[0] > STEADY_GROWTH:
-                raise Failure(f"frames past the pins but not accepted grew from {backlog[0]} to {backlog[1]} over "
+                misses.append(f"frames past the pins but not accepted grew from {backlog[0]} to {backlog[1]} over "
                               f"the rate window")
 
         if "payload" in checks:
@@ -160,7 +162,7 @@ def main():
             figures["payload_memory_gbps"] = round(memory_gbps, 3)
             figures["payload_pins_gbps"] = round(pin_gbps, 3)
             if memory_gbps < PAYLOAD_FRACTION * pin_gbps:
-                raise Failure(f"payload into memory {memory_gbps:.3f} Gb/s against {pin_gbps:.3f} Gb/s at the "
+                misses.append(f"payload into memory {memory_gbps:.3f} Gb/s against {pin_gbps:.3f} Gb/s at the "
                               f"pins, below {PAYLOAD_FRACTION}")
 
         if set(checks) & {"balance", "payload", "hostread"}:
@@ -176,7 +178,7 @@ def main():
             total = busy["a"] + busy["b"]
             figures["a_busy_share"] = round(busy["a"] / total, 4) if total else 0.0
             if "balance" in checks and not SHARE_LOW <= figures["a_busy_share"] <= SHARE_HIGH:
-                raise Failure(f"controller A holds {figures['a_busy_share']:.3f} of the busy cycles, outside "
+                misses.append(f"controller A holds {figures['a_busy_share']:.3f} of the busy cycles, outside "
                               f"{SHARE_LOW} to {SHARE_HIGH}")
 
         if "hostread" in checks:
@@ -184,9 +186,10 @@ def main():
                 raise Failure("rate.txt has no host_read line")
             count, ns = int(extra["host_read"][0]), float(extra["host_read"][1])
             if count <= 0 or ns <= 0:
-                raise Failure("no host read was answered in the rate window")
-            figures["host_read_mbyte_s"] = round(count / (ns * 1e-9) / 1e6, 2)
-            figures["host_read_gbps"] = round(count * 8 / (ns * 1e-9) / 1e9, 3)
+                misses.append("no host read was answered in the rate window")
+            else:
+                figures["host_read_mbyte_s"] = round(count / (ns * 1e-9) / 1e6, 2)
+                figures["host_read_gbps"] = round(count * 8 / (ns * 1e-9) / 1e9, 3)
 
         if "differ" in checks:
             if not args.pair:
@@ -194,12 +197,12 @@ def main():
             pair = Path(args.pair)
             verdict = (pair / "verdict.txt").read_text() if (pair / "verdict.txt").is_file() else "missing"
             if not verdict.startswith("PASS"):
-                raise Failure(f"the paired run {pair.name} did not pass: {verdict.strip()[:120]}")
+                misses.append(f"the paired run {pair.name} did not pass: {verdict.strip()[:120]}")
             mine, theirs = accept_lines(run / "accept.txt", "D"), accept_lines(pair / "accept.txt", "D")
             stamps = sum(1 for a, b in zip(mine, theirs) if a.split(" ")[1] != b.split(" ")[1])
             if len(mine) == len(theirs) and stamps == 0 and \
                     accept_lines(run / "accept.txt", "P") == accept_lines(pair / "accept.txt", "P"):
-                raise Failure(f"the accept log equals that of {pair.name}, so memory timing changed nothing")
+                misses.append(f"the accept log equals that of {pair.name}, so memory timing changed nothing")
             same = [line.split(" ", 2)[2] for line in mine] == [line.split(" ", 2)[2] for line in theirs]
             figures["descriptors"] = len(mine)
             figures["stamps_differing"] = stamps
@@ -213,6 +216,9 @@ def main():
         return 1
 
     (run / "rate_figures.txt").write_text("".join(f"{name} {value}\n" for name, value in figures.items()))
+    if misses:
+        print("FAIL " + "; ".join(misses))
+        return 1
     shown = [f"{name} {figures[name]}" for name in ("accepted_mpps", "cycles_per_segment", "payload_memory_gbps",
                                                     "a_busy_share", "host_read_mbyte_s") if name in figures]
     print("PASS " + ", ".join(shown + notes))
