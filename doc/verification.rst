@@ -235,3 +235,71 @@ The testbench has no way to hold the core from the pins other than a memory
 outage, so the core stall of ``dr1_rx_reset`` comes from the memory reset.
 The port resets of ports 1 to 3 are not exercised, and the port reset of
 port 0 has no access timed to its release.
+
+Rate runs
+---------
+
+``make rate`` runs the long cases and the rate cases (``tb/top/run.sh
+rate``) and then ``tb/top/rate_report.py``, which writes the verdict,
+latency and rate figures of every run into one report,
+``build/tb/rate_report.md``. It is not part of CI, and ``make full`` calls
+it. The rate cases are written by ``fs_gen`` at scale 32 into
+``build/tb/cases/rate``. Every port sends with the minimum gap of 12 bytes.
+
+===========================  =====================================  =========================
+Case                         Traffic                                Checks
+===========================  =====================================  =========================
+``rate_minframes``           64-byte frames over 65 flows, four on  steady, drops, wrap,
+                             each ring, 12,000 a port. Port 0 sends  balance
+                             bursts of eight segments of one flow,
+                             and ports 2 and 3 share one flow in
+                             every other frame
+``rate_maxframes``           1,460-byte segments of four flows a    steady, drops, payload
+                             port, 384 a port
+``rate_maxframes_hostread``  the same, with host memory reads       steady, drops, payload,
+                                                                    hostread
+``rate_granules``            512-byte segments of 64 flows in       steady, drops, payload,
+                             turn, 1,024 a port                     balance
+``rate_overlap``             overlapping retransmissions of one     steady, drops
+                             flow on each port
+``dr4_memory``               ``slotpressure`` twice, the second     differ
+                             run with memory slowed
+===========================  =====================================  =========================
+
+Each rate case is measured over a window that opens 400 µs after the start
+of traffic (``+rate_warmup_us``) and closes when the first port has sent 90%
+of its frames. At both ends the testbench pauses its host reads and records,
+per port, the frames past the pins, their TCP payload and the descriptors
+accepted. It then reads the counters of the engine, the DMA, the consumer,
+the fabric, both SDRAM controllers and the ports over USB, each with its own
+time and core cycle, into ``rate.txt``. ``tb/top/rate_check.py`` turns these
+into ``rate_figures.txt`` and applies the checks that the case's line in
+``tb/top/run.sh`` names, after the comparison with the model has passed.
+
+==========  ====================================================================
+Check       Passes when
+==========  ====================================================================
+steady      frames past the pins but not yet accepted grow by at most 8 over
+            the window
+drops       the drop counter of every port equals the bad frames that the case
+            injects
+wrap        every ring publishes more entries than its pool holds pages
+payload     payload into memory, the DMA's bytes written less 16 for each ring
+            entry, is at least 98% of the TCP payload that reached the pins in
+            the window
+balance     controller A has 40% to 60% of the busy cycles of both controllers
+hostread    the host read stream was answered during the window
+differ      the paired run passed and the two accept logs differ
+==========  ====================================================================
+
+The engine's cycles per segment are the core cycles of the window over the
+descriptors that its counter accepted in it. The host read stream
+(``rate_hostread``) sends memory read commands of 16 blocks from 0x4_0000
+upward and always keeps the next command queued behind the one being
+answered, so the bridge never waits for the host.
+
+The second run of ``dr4_memory`` writes 0x0001_0007 to the fabric's stall
+register (``+stall``), so write commands are taken in only one core cycle of
+every eight. Both runs must match the model. The order of acceptance across
+ports is free, so the decisions of the two runs may differ, and they are
+not compared with each other.
