@@ -75,14 +75,13 @@ def main():
         results_rows.append([name, "pass" if passed else "FAIL", results.get("steered", "none"),
                              results.get("published", "none"), worst, results.get("latency_p999_us", "none"), over])
         if "window_us" in figures:
-            rate_rows.append([name, figures.get("window_us", ""), figures.get("arrived_mpps", ""), figures.get("accepted_mpps", ""),
-                              figures.get("backlog_frames", ""), figures.get("cycles_per_segment", ""),
-                              figures.get("engine_stall_fraction", ""), figures.get("payload_memory_gbps", ""),
-                              figures.get("payload_pins_gbps", ""), figures.get("host_read_mbyte_s", "")])
+            rate_rows.append([name] + [figures.get(key, "") for key in (
+                "window_us", "arrived_mpps", "accepted_mpps", "backlog_frames", "cycles_per_segment",
+                "engine_stall_fraction", "payload_memory_gbps", "payload_pins_gbps", "host_read_mbyte_s")])
         if "a_busy_fraction" in figures:
-            memory_rows.append([name, figures.get("a_busy_fraction", ""), figures.get("b_busy_fraction", ""), figures.get("a_busy_share", ""),
-                                figures.get("a_stall_cycles", ""), figures.get("b_stall_cycles", ""), figures.get("a_blocks", ""),
-                                figures.get("b_blocks", "")])
+            memory_rows.append([name] + [figures.get(key, "") for key in (
+                "a_busy_fraction", "b_busy_fraction", "a_busy_share", "a_stall_cycles", "b_stall_cycles",
+                "a_blocks", "b_blocks")])
         case = Path(results["case"]) if "case" in results else None
         if case and (case / "port0.txt").is_file():
             spans = wire_ms(case)
