@@ -250,7 +250,7 @@ it. The rate cases are written by ``fs_gen`` at scale 32 into
 Case                         Traffic                                Checks
 ===========================  =====================================  =========================
 ``rate_minframes``           64-byte frames over 65 flows, four on  steady, drops, wrap,
-                             each ring, 12,000 a port. Port 0 sends  balance
+                             each ring, 16,000 a port. Port 0 sends  balance
                              bursts of eight segments of one flow,
                              and ports 2 and 3 share one flow in
                              every other frame

@@ -953,7 +953,7 @@ void rate_minframes(Generator& g)
             g.syn(port, flow);
     g.syn(2, shared);
 
-    for (int frame = 0; frame < 375 * g.scale(); ++frame) {
+    for (int frame = 0; frame < 500 * g.scale(); ++frame) {
         g.data(0, flows[0][frame / 8 % 16], 6);
         g.data(1, flows[1][frame % 16], 6);
         if (frame % 2 == 0) {
