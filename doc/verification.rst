@@ -279,8 +279,9 @@ into ``rate_figures.txt`` and applies the checks that the case's line in
 ==========  ====================================================================
 Check       Passes when
 ==========  ====================================================================
-steady      frames past the pins but not yet accepted grow by at most 8 over
-            the window
+steady      frames past the pins but not yet accepted, sampled every 10 µs,
+            never exceed their number at the start of the window by more
+            than 16
 drops       the drop counter of every port equals the bad frames that the case
             injects
 wrap        every ring publishes more entries than its pool holds pages

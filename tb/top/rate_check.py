@@ -7,7 +7,7 @@ PORTS = 4
 MEM_HZ = 125e6
 
 # limits of the rate checks
-STEADY_GROWTH = 2 * PORTS
+STEADY_GROWTH = 4 * PORTS
 PAYLOAD_FRACTION = 0.98
 SHARE_LOW, SHARE_HIGH = 0.4, 0.6
 
@@ -38,7 +38,7 @@ def read_rate(path):
             ports[int(fields[1])] = {"arrived": (values[0], values[3]), "payload": (values[1], values[4]),
                                      "accepted": (values[2], values[5]),
                                      "ns": (float(fields[8]), float(fields[9]))}
-        elif fields[0] in ("host_read", "stall") and len(fields) >= 2:
+        elif fields[0] in ("host_read", "stall", "backlog_max") and len(fields) >= 2:
             extra[fields[0]] = fields[1:]
         else:
             raise Failure(f"rate.txt: cannot parse '{line}'")
@@ -140,7 +140,10 @@ def main():
                 raise Failure("the engine accepted no descriptor in the rate window")
             backlog = [sum(ports[p]["arrived"][k] - ports[p]["accepted"][k] for p in range(PORTS)) for k in (0, 1)]
             figures["window_us"] = round(seconds * 1e6, 1)
-            figures["backlog_frames"] = f"{backlog[0]}/{backlog[1]}"
+            if "backlog_max" not in extra:
+                raise Failure("rate.txt has no backlog_max line")
+            peak = int(extra["backlog_max"][0])
+            figures["backlog_frames"] = f"{backlog[0]}/{peak}/{backlog[1]}"
             figures["arrived_mpps"] = round(arrived / seconds / 1e6, 3)
             figures["accepted_mpps"] = round(accepted / seconds / 1e6, 3)
             figures["cycles_per_segment"] = round(cycles / engine, 2)
@@ -148,9 +151,9 @@ def main():
             figures["engine_stall_fraction"] = round(stalls / cycles, 4)
             figures["port_stall_cycles"] = sum(delta(counters, f"port{p}_stalls")[0] for p in range(PORTS))
             figures["overflow_drops"] = sum(counters[f"port{p}_overflow"]["second"] for p in range(PORTS))
-            if backlog[1] - backlog[0] > STEADY_GROWTH:
-                misses.append(f"frames past the pins but not accepted grew from {backlog[0]} to {backlog[1]} over "
-                              f"the rate window")
+            if max(peak, backlog[1]) - backlog[0] > STEADY_GROWTH:
+                misses.append(f"frames past the pins but not accepted grew from {backlog[0]} to "
+                              f"{max(peak, backlog[1])} in the rate window")
 
         if "payload" in checks:
             written, seconds, _ = delta(counters, "dma_bytes")

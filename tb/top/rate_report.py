@@ -92,7 +92,7 @@ def main():
     text = [f"# Rate runs at {args.commit or commit()}", "",
             table(["Case", "Verdict", "Segments", "Pages", "Worst latency (µs)", "99.9th percentile (µs)",
                    "Above 30 µs"], results_rows), "",
-            table(["Case", "Window (µs)", "Arrived (Mpps)", "Accepted (Mpps)", "Backlog (frames)",
+            table(["Case", "Window (µs)", "Arrived (Mpps)", "Accepted (Mpps)", "Backlog start, peak, end (frames)",
                    "Cycles per segment", "Engine stalled", "Payload to memory (Gb/s)", "Payload at pins (Gb/s)",
                    "Host reads (MB/s)"], rate_rows), "",
             table(["Case", "A busy", "B busy", "A share", "A stalls", "B stalls", "A blocks", "B blocks"],

@@ -30,6 +30,9 @@
   real    rate_pin_time [2];
   real    rate_warmup_us;
   int     rate_stall;
+  bit     rate_sampling = 1'b0;
+  longint backlog_max = 0;
+  real    backlog_max_time = 0.0;
 
   initial begin
     if (!$value$plusargs("rate_warmup_us=%f", rate_warmup_us)) rate_warmup_us = 400.0;
@@ -98,6 +101,19 @@
     stream_pause = 1'b0;
   endtask
 
+  // frames past the pins and not yet accepted, sampled through the window
+  function automatic longint backlog_now();
+    longint total = 0;
+    for (int p = 0; p < PORTS; p++) total += frames_ended[p] - accepted[p];
+    return total;
+  endfunction
+
+  always #(10us)
+    if (rate_sampling && backlog_now() > backlog_max) begin
+      backlog_max = backlog_now();
+      backlog_max_time = $realtime;
+    end
+
   function automatic bit rate_window_over();
     for (int p = 0; p < PORTS; p++)
       if (frames_ended[p] * 10 >= frames_queued[p] * 9) return 1'b1;
@@ -117,6 +133,7 @@
       $fwrite(fd, "port %0d %0d %0d %0d %0d %0d %0d %0.1f %0.1f\n", p, rate_arrived[0][p], rate_payload[0][p],
               rate_accepted[0][p], rate_arrived[1][p], rate_payload[1][p], rate_accepted[1][p], rate_pin_time[0],
               rate_pin_time[1]);
+    $fwrite(fd, "backlog_max %0d %0.1f\n", backlog_max, backlog_max_time);
     if (scenario == "rate_hostread")
       $fwrite(fd, "host_read %0d %0.1f\n", stream_count[1] - stream_count[0], stream_stop[1] - stream_start[0]);
     $fwrite(fd, "end normal\n");
@@ -146,7 +163,11 @@
 
     while ($realtime < traffic_start + rate_warmup_us * 1us) #(1us);
     rate_snapshot(0);
+    backlog_max = backlog_now();
+    backlog_max_time = $realtime;
+    rate_sampling = 1'b1;
     while (!rate_window_over()) #(1us);
+    rate_sampling = 1'b0;
     rate_snapshot(1);
     stream_on = 1'b0;
     $display("%t tb_top: rate window %0.1f us to %0.1f us", $realtime, (rate_pin_time[0] - traffic_start) / 1000.0,
