@@ -166,8 +166,10 @@ access per 14 memory cycles per controller, less than the 16 bus cycles of a
 block. Memory therefore falls behind, pages wait longer for their
 acknowledgements before they are published, and the pages of each ring that
 wait together are combined, which brings the demand back toward the table.
-No run has covered this case yet, so the eviction rate that memory sustains
-over 16 rings and the page-to-entry latency that it costs are not known.
+The rate case ``rate_minframes`` (*Verification*, section "Rate runs") covers
+this case with a page closed for about one segment in three. Memory does not
+keep up there: latency rises to 165 µs and the bridges overflow 4.3 ms into
+the traffic (commit 0cdbc76, run record "Full-length rate runs").
 
 Close queue
 -----------
