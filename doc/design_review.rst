@@ -5,8 +5,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that
 covers it. Rows DR-1 to DR-12 come from the first review of the architecture,
-rows R2-1 to R2-6 from a second review of the plan, and rows PM-n from the
-protocol models. The status of each test is kept in the README's known-issues
+rows R2-1 to R2-6 from a second review of the plan, rows PM-n from the
+protocol models and rows LT-n from measurements of the finished design. The status of each test is kept in the README's known-issues
 list, not here.
 
 First review
@@ -206,3 +206,32 @@ Protocol models
        read, so no forwarding is needed.
      - pipeline model, ``engine`` unit test (idle check after an opening
        segment)
+
+Findings from measurement
+-------------------------
+
+Rows LT-n come from the top-level testbench's latency check against the
+specification's 30 µs, found after the RTL was written, and each change they
+led to was reviewed as the architecture was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LT-1
+     - Four ports of 1,518-byte frames at line rate. A descriptor is written
+       at the end of its frame and the staging FIFO held 512 words, so the
+       parser started the next frame only after the mover had copied about
+       220 words of the last one. A port took about 13.2 µs per frame
+       against 12.3 µs of line time, the speed bridges filled and dropped
+       frames, and pages waited up to 116 µs (``long_holes``).
+     - high
+     - The staging FIFO holds 1,024 words, so a maximum payload is moved
+       while the next frame is read.
+     - latency check in every top-level case, ``long_holes``,
+       ``long_dr3_evict_storm``, ``rate_maxframes``
