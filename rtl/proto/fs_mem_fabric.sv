@@ -56,7 +56,9 @@ module fs_mem_fabric #(
   logic mem_up;
   logic mem_up_q;
 
-  fs_sync u_mem_up (.clk(core_clk), .rst_n(core_por_n), .d(mem_rst_n), .q(mem_up));
+  // asserted with mem_rst_n, so that no command is taken while the memory
+  // side is in reset, and released two core cycles after it
+  fs_reset_sync u_mem_up (.clk(core_clk), .arst_n(core_por_n & mem_rst_n), .rst_n(mem_up));
 
   always_ff @(posedge core_clk or negedge core_por_n)
     if (!core_por_n) begin

@@ -19,16 +19,14 @@ module fs_async_fifo #(
   (* keep *) logic [ADDR_W:0] wr_gray, rd_gray;
   logic [ADDR_W:0] wr_bin, rd_bin;
   logic [ADDR_W:0] rd_gray_at_wr, wr_gray_at_rd;
-  logic            rd_rst_at_wr_n, wr_rst_at_rd_n;
   logic            wr_side_n, rd_side_n;
 
   (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
 
-  // either side in reset holds both pointers, so the queue restarts empty
-  fs_sync u_rd_rst (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_rst_n), .q(rd_rst_at_wr_n));
-  fs_sync u_wr_rst (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_rst_n), .q(wr_rst_at_rd_n));
-  assign wr_side_n = wr_rst_n & rd_rst_at_wr_n;
-  assign rd_side_n = rd_rst_n & wr_rst_at_rd_n;
+  // either side in reset holds both pointers at once, so the queue restarts
+  // empty and neither side takes a transfer while the other is in reset
+  fs_reset_sync u_rd_rst (.clk(wr_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(wr_side_n));
+  fs_reset_sync u_wr_rst (.clk(rd_clk), .arst_n(rd_rst_n & wr_rst_n), .rst_n(rd_side_n));
 
   fs_sync #(.WIDTH(ADDR_W + 1)) u_rd_ptr (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_gray), .q(rd_gray_at_wr));
   fs_sync #(.WIDTH(ADDR_W + 1)) u_wr_ptr (.clk(rd_clk), .rst_n(rd_side_n), .d(wr_gray), .q(wr_gray_at_rd));

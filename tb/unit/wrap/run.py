@@ -111,7 +111,7 @@ def check_keep():
 
 def check_fifo():
     log = os.path.join(BUILD, "fifo.log")
-    files = [os.path.join(FPGA, name) for name in ("fs_async_fifo.sv", "fs_sync.sv")]
+    files = [os.path.join(FPGA, name) for name in ("fs_async_fifo.sv", "fs_sync.sv", "fs_reset_sync.sv")]
     result = yosys("fs_async_fifo", files, {}, log)
     if result is None:
         return f"FAIL fifo: yosys failed, see {log}"
