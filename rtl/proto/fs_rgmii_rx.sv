@@ -1,6 +1,7 @@
 module fs_rgmii_rx (
   input  logic        rx_clk,
   input  logic        rst_n,
+  input  logic        line_rst_n,
   input  logic [3:0]  rgmii_rxd,
   input  logic        rgmii_rx_ctl,
   input  logic        stop,
@@ -36,9 +37,11 @@ module fs_rgmii_rx (
   logic       rx_dv, rx_er;
 
   // rx_dv resets high, so the wait for an idle line after reset needs a real
-  // idle sample rather than the reset value
-  always_ff @(posedge rx_clk or negedge rst_n)
-    if (!rst_n) begin
+  // idle sample rather than the reset value. A port reset leaves this register
+  // sampling the line, so that a preamble in the first cycle after the release
+  // is preceded by an idle sample and the frame is received.
+  always_ff @(posedge rx_clk or negedge line_rst_n)
+    if (!line_rst_n) begin
       rx_byte <= '0;
       rx_dv   <= 1'b1;
       rx_er   <= 1'b0;
@@ -58,6 +61,9 @@ module fs_rgmii_rx (
   logic [10:0] count;
   logic        er_seen;
   logic        ended, end_abort, end_crc_ok;
+  logic        frame_coming;
+
+  assign frame_coming = rx_dv && (rx_byte == PREAMBLE || rx_byte == SFD);
 
   function automatic logic [31:0] crc_byte(logic [31:0] c, logic [7:0] b);
     logic [31:0] r;
@@ -91,9 +97,15 @@ module fs_rgmii_rx (
           if (stop)        state <= STOPPED;
           else if (!rx_dv) state <= IDLE;
 
+        // A frame whose preamble has reached the mac when a stop arrives is
+        // cut and counted like one past its sfd, so that it is not lost
+        // without a count.
         IDLE:
-          if (stop) state <= STOPPED;
-          else if (rx_dv) begin
+          if (stop) begin
+            state     <= STOPPED;
+            ended     <= frame_coming;
+            end_abort <= frame_coming;
+          end else if (rx_dv) begin
             if (rx_byte == SFD) begin
               state       <= FRAME;
               frame_start <= 1'b1;
@@ -105,8 +117,11 @@ module fs_rgmii_rx (
           end
 
         PREAMBLE_BYTES:
-          if (stop)        state <= STOPPED;
-          else if (!rx_dv) state <= IDLE;
+          if (stop) begin
+            state     <= STOPPED;
+            ended     <= 1'b1;
+            end_abort <= 1'b1;
+          end else if (!rx_dv) state <= IDLE;
           else if (rx_byte == SFD) begin
             state       <= FRAME;
             frame_start <= 1'b1;
@@ -144,7 +159,7 @@ module fs_rgmii_rx (
       endcase
     end
 
-  assign in_frame = state == FRAME;
+  assign in_frame = state == FRAME || state == PREAMBLE_BYTES;
 
   // end of frame, one cycle after the last byte
   always_ff @(posedge rx_clk or negedge rst_n)

@@ -50,7 +50,7 @@ module fs_rx_port #(
   logic        frame_fcs_bad, frame_er, frame_runt, frame_oversize, frame_aborted;
 
   fs_rgmii_rx u_mac (
-    .rx_clk, .rst_n(rx_logic_rst_n), .rgmii_rxd, .rgmii_rx_ctl, .stop,
+    .rx_clk, .rst_n(rx_logic_rst_n), .line_rst_n(rx_ptr_rst_n), .rgmii_rxd, .rgmii_rx_ctl, .stop,
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_bytes,
     .frame_fcs_bad, .frame_er, .frame_runt, .frame_oversize, .frame_aborted,
     .in_frame(mac_in_frame)
