@@ -199,6 +199,96 @@ because the reset asserts asynchronously. The reset is released one core cycle
 and two receive clock cycles after rx_down falls. The global status register shows
 rx_down, and the reset control register shows which sequences are running.
 
+Single-domain resets
+^^^^^^^^^^^^^^^^^^^^
+
+A reset of one domain, commanded through the global reset register or caused
+by the loss of a receive clock, leaves every other domain running. The table
+gives what each one clears, what it leaves intact and what traffic sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 28 34
+
+   * - Domain
+     - Reset
+     - Survives
+     - Traffic
+   * - core
+     - The core with every flow entry, partial page and core register
+       window. The bridges' read sides, the frames held in the bridges and,
+       through the pointer reset, each MAC and bridge write side. The
+       consumer, the trace unit, the fabric's core side and every counter of
+       a window whose reset is the core (*Interface*, "Register access").
+     - The global window, the reset controller and both epochs, the host
+       bridge and its counters, the clock-loss monitors, the memory domain
+       with the SDRAM contents, and the USB domain.
+     - Frames held in the bridges and parsers are lost, and the drops
+       counted before the reset are cleared with the counters. Ring entries
+       read zero once cleared, and pages published before the reset keep
+       their bytes. No descriptor is taken until the ring clear has ended and
+       the host has written the configuration again.
+   * - memory
+     - Both SDRAM controllers, the fabric's memory side and crossing queues,
+       and the read state of its core side. The memory epoch counts up.
+     - The SDRAM contents, the core with every flow entry and partial page,
+       every counter outside the SDRAM controllers, and the other domains.
+     - Writes accepted but not acknowledged are written again by the DMA,
+       and reads in flight are asked for again by the consumer and the host
+       bridge. Writes wait while the controllers initialize again (100 µs),
+       and frames wait in the bridges meanwhile. No frame is lost unless a
+       bridge fills.
+   * - usb
+     - The USB bridge's FIFO side and both byte queues.
+     - Everything else, the host register block and its counters included.
+     - No frame is affected. A command partly received and a reply not yet
+       sent are dropped (*Host bridge*, "USB domain reset").
+   * - receive port p, commanded
+     - The port's MAC and bridge write side.
+     - Every committed frame, which the read side goes on delivering, the
+       port's counters and clock monitor, the other ports and the core.
+     - The frame whose preamble has reached the MAC when quiesce arrives is
+       dropped and counted with reason "reset". From quiesce to the release
+       no frame is received, and a frame already on the wire at the release
+       is ignored until the line is idle. Neither is counted. A frame whose
+       preamble begins in the first rx_clk cycle after the release is
+       received.
+   * - receive port p, clock loss
+     - As a commanded port reset, without quiesce, held from 2 µs after RXC
+       stops until 100 µs after it returns.
+     - As a commanded port reset.
+     - The frame cut by the stopped clock is counted as a clock-loss drop.
+       Frames that arrive before the port is up again are lost without a
+       count.
+
+Ports during a reset
+^^^^^^^^^^^^^^^^^^^^
+
+No port takes a transfer while the logic behind it is in reset. A port
+whose far side enters reset shows not ready, or not valid, from the first
+edge of its own clock after the reset asserts, because every reset that
+reaches another domain asserts through the asynchronous input of a
+``fs_reset_sync`` and not through a data synchronizer. The port is ready
+again two edges of its own clock after the release. The testbench checks
+each of these ports at every edge of its clock in every top-level case.
+
+=================================  =========  ===========================================
+Port                               Clock      Transfer refused while in reset
+=================================  =========  ===========================================
+rx_frame[p] (bridge to core)       core_clk   core
+MAC bytes into the bridge          rx_clk[p]  receive port p
+mem_write command and data         core_clk   core, memory
+consumer and host memory reads     core_clk   memory (and core for the consumer)
+reg (host registers to core)       core_clk   core
+host command and reply bytes       core_clk   usb
+SDRAM commands (anything but NOP)  mem_clk    memory
+USB FIFO reads and writes          usb_clk    usb
+every fs_async_fifo, each side     own clock  writer or reader
+=================================  =========  ===========================================
+
+The bridge's read side keeps delivering committed frames during a port
+reset, which is why rx_frame[p] is not refused for a receive port reset.
+
 Epochs
 ^^^^^^
 

@@ -29,14 +29,16 @@ First review
      - Only the bridge write side is reset. The read side drains every
        committed frame and both pointers restart when they meet.
      - ``rx_port`` unit test (clock stop and host reset with the reader
-       stalled), top-level case ``dr1_rx_reset``
+       stalled), top-level cases ``dr1_rx_reset`` and ``resets_rx0`` to
+       ``resets_rx3`` (host reset of each port, a frame at the release)
    * - DR-2
      - The clock-loss divider runs under the port reset, so once the port is
        held down the toggles that would release it never come.
      - high
      - The divider is reset only by the power-on reset.
-     - ``rx_port`` unit test (10 µs and 500 µs stops), top-level case
-       ``dr2_clock_loss``
+     - ``rx_port`` unit test (10 µs and 500 µs stops), top-level cases
+       ``dr2_clock_loss`` and ``clock_loss_ports`` (mid-frame and idle stops
+       on ports 0 and 3, others at line rate)
    * - DR-3
      - An evicted slot is reused about ten cycles after the decision while
        the DMA still copies the old page, so the old page is published with
@@ -88,7 +90,9 @@ First review
      - Writes and acknowledgements carry core and memory epochs. The DMA
        drops stale acknowledgements and rewrites every unacknowledged write
        when the memory epoch changes.
-     - ``dma`` and ``mem`` unit tests, top-level cases ``dr9_resets_memory``, ``dr9_resets_memory_early`` and ``dr9_resets_core``
+     - ``dma`` and ``mem`` unit tests, top-level cases ``dr9_resets_memory``,
+       ``dr9_resets_memory_early`` and ``dr9_resets_core``, with page
+       contents and counters compared across each reset
    * - DR-10
      - A retransmission over one held island needs three extents.
      - low
@@ -162,7 +166,10 @@ Second review
      - medium
      - A commanded reset first raises quiesce, which stops RAM writes and
        SDRAM commands synchronously, then asserts the reset.
-     - ``rx_port`` and ``mem`` unit tests (host reset in mid-traffic)
+     - ``rx_port`` and ``mem`` unit tests (host reset in mid-traffic), and
+       one top-level case per domain with the transfer checks of every port:
+       core ``dr9_resets_core``, memory ``dr9_resets_memory``, usb
+       ``dr9_resets_usb``, receive ports ``resets_rx0`` to ``resets_rx3``
 
 Protocol models
 ---------------

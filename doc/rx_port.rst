@@ -56,7 +56,10 @@ After reset, and after any stop request, the MAC waits for one sample of
 RX_CTL low on both edges before it looks for a frame. The byte register behind
 the capture cells resets to "data valid", so the reset value itself never
 counts as that idle sample. A frame that is already on the wire when the port
-leaves reset is therefore ignored without a count.
+leaves reset is therefore ignored without a count. The byte register is
+cleared by the pointer reset only, so through a port reset it goes on
+sampling the line. A frame whose preamble begins in the first rx_clk cycle
+after rx_rst_n is released then follows an idle sample and is received.
 
 A frame starts at the SFD (0xD5) after zero to seven preamble bytes (0x55).
 Any other byte before the SFD discards the burst until RX_DV falls. The frame
@@ -144,7 +147,8 @@ Reset               Asserted by                            Clears
 ==================  =====================================  ===============================
 pointer reset       power-on reset, core reset             committed pointers, frame queue
                                                            write pointer, the open-frame
-                                                           flag, record FIFO write side
+                                                           flag, record FIFO write side,
+                                                           the MAC's byte register
 logic reset         the above and rx_rst_n                 MAC, frame being written
 divider reset       power-on reset only                    clock monitor divider
 ==================  =====================================  ===============================
@@ -167,7 +171,9 @@ counters are cleared.
 A commanded port reset must raise ``quiesce`` at least 8 rx_clk periods
 (64 ns, four core_clk cycles are enough) before rx_rst_n asserts. On quiesce
 the MAC ends the frame in progress, which is dropped with reason "reset", and
-the write side stops writing the RAM. The drop record is in the record FIFO
+the write side stops writing the RAM. A frame counts as in progress from its
+first preamble byte at the MAC, and the open-frame flag of a stopped clock
+follows the same rule. The drop record is in the record FIFO
 before the reset can assert, and the record FIFO is not cleared by a port
 reset. ``quiesce`` may fall together with the release of rx_rst_n.
 

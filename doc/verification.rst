@@ -124,8 +124,33 @@ Line                                        Meaning
 ``latency_worst_us``, ``latency_p999_us``   page-to-entry latency
 ``sdram_errors``, ``usb_protocol_errors``,  checks of the models and monitors, all zero in a
 ``close_overflow``, ``tb_errors``           good run
+``reset_violations``                        transfers taken while the far side was in reset,
+                                            also counted in ``tb_errors``
+``domain_resets``                           assertions of each domain reset after traffic
+                                            starts, in the order core, memory, usb, ports 0
+                                            to 3
+``survivor_checks``, ``page_checks``        counters and published pages compared across
+                                            the domain resets
+``port_reset_port<N>``                      release of the port reset to the first preamble,
+                                            to the MAC's frame start and to the descriptor
+``clock_loss_<i>``                          port, kind, stop length, clock return to
+                                            ``rx_down`` falling and to the first descriptor,
+                                            clock-loss drops
 ``end normal``                              the run ended by itself
 ==========================================  ==================================================
+
+Every case also checks the domain resets. Each assertion of a domain reset
+after traffic starts must come from a host command or a receive clock loss,
+so no reset spills into another domain. When a reset asserts, the
+testbench takes the host bridge counters and, for every domain but the core,
+the fabric counters and all 48 receive port counters. One microsecond after
+the release none of them may be lower. For a core or memory reset it also
+takes a checksum of every published page that has not been returned, and
+the checksums must be unchanged after the release. The transfer checks of
+*Clock and reset plan*, section "Ports during a reset", are bound into
+``fs_top`` and every ``fs_async_fifo`` (``tb/top/fs_reset_checker.sv``) and
+are not checked before every domain has left its power-on reset once,
+because two-state simulation starts every flop at zero.
 
 Cases
 -----
@@ -168,6 +193,12 @@ Case                   Content
 ``dr9_resets``         a memory-domain reset and a core-domain reset, each
                        alone in mid-traffic, with an access in the first
                        cycle after each reset ends
+``resets_rx``          a host reset of each receive port alone in
+                       mid-traffic, with a frame starting in the first
+                       cycle after the release
+``clock_loss_ports``   receive clocks stopped mid-frame and between frames
+                       on ports 0 and 3 while the other ports run at line
+                       rate
 =====================  ==================================================
 
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,
@@ -218,6 +249,24 @@ Case                 Traffic           Events
                                        read follows the command at once and
                                        reaches the fabric while the domain is
                                        quiesced.
+``resets_rx``        ``minframes`` ×   four runs, one per port p, with a host
+                     4                 reset of port p at 40 + 30p µs, 200 ns
+                                       into a frame. The PHY finishes the frame
+                                       on the wire and starts no other from the
+                                       quiesce of the port until the release of
+                                       rx_rst_n[p], then starts the next
+                                       preamble in the first rx_clk cycle. The
+                                       MAC must take that frame within 120 ns of
+                                       its preamble.
+``clock_loss_ports`` ``bulk`` × 2      port 0's RXC stopped 1 µs into a frame
+                                       for 10 µs, port 3's between two frames
+                                       for 50 µs, port 0's between frames for
+                                       100 µs and port 3's mid-frame for 10 µs,
+                                       one after another. Each port must be up
+                                       and carry a frame within 1 ms of its
+                                       clock, count one clock-loss drop for a
+                                       mid-frame stop and none otherwise, and
+                                       go down once per stop.
 ===================  ================  ==========================================
 
 A stopped clock cuts the frame on the wire, and the PHY model then keeps the
@@ -233,5 +282,9 @@ that length, so that port 0 still has frames for its last event.
 
 The testbench has no way to hold the core from the pins other than a memory
 outage, so the core stall of ``dr1_rx_reset`` comes from the memory reset.
-The port resets of ports 1 to 3 are not exercised, and the port reset of
-port 0 has no access timed to its release.
+
+The receive clocks drift as given in the PHY instances of ``tb_top``: port
+offsets of +80, -60, +25 and -95 ppm with a slow sine of 15, 20, 40 and
+5 ppm, so every port stays within ±100 ppm. The link hold of 150 µs after a
+clock returns is a property of the bench, not of the port, and a partner
+that sends sooner loses frames without a count.

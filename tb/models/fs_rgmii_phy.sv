@@ -34,6 +34,7 @@ module fs_rgmii_phy #(
   int  frames_sent    = 0;
   bit  stopped        = 0;
   bit  sending        = 0;
+  bit  hold_start     = 0;
   real edge_time      = 0.0;
 
   // period with offset and slow sinusoidal drift
@@ -67,8 +68,9 @@ module fs_rgmii_phy #(
         edge_time += 4.0 * quarter;
         wait_until(edge_time);
       end else begin
-        if (symbols.size() != 0) s = symbols.pop_front();
-        else                     s = '{data: 8'h00, dv: 1'b0, er: 1'b0, sof: 1'b0, eof: 1'b0};
+        // a held line finishes the frame on the wire and starts no other
+        if (symbols.size() != 0 && !(hold_start && symbols[0].sof)) s = symbols.pop_front();
+        else s = '{data: 8'h00, dv: 1'b0, er: 1'b0, sof: 1'b0, eof: 1'b0};
         if (s.sof) frames_started++;
         sending = s.dv;
         rxd    = s.data[3:0];

@@ -15,7 +15,7 @@ usage() {
 [ $# -gt 0 ] || usage
 
 short="selftest bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
-  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
+  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm"
 case $1 in
@@ -38,7 +38,7 @@ need_case() {
 # name to case directory, scenario plusarg, time-out and earlier run to match
 spec() {
   local name=$1
-  dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against=
+  dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against= extra=
   case $name in
     dr1_rx_reset) dir=$out/cases/evict_storm_2 scenario=dr1_rx_reset timeout_us=10000 ;;
     dr2_clock_loss) dir=$root/tests/cases/bulk scenario=dr2_clock_loss timeout_us=10000 ;;
@@ -49,6 +49,9 @@ spec() {
     dr9_resets_core) dir=$root/tests/cases/bulk scenario=dr9_core timeout_us=10000 ;;
     dr9_resets_usb) dir=$root/tests/cases/bulk scenario=dr9_usb timeout_us=10000 ;;
     dr9_resets_memory_early) dir=$root/tests/cases/bulk scenario=dr9_memory_early timeout_us=5000 ;;
+    resets_rx[0-3]) dir=$out/cases/minframes_4 scenario=port_reset timeout_us=4000
+      extra="+reset_port=${name#resets_rx} +reset_at_us=$(( 40 + 30 * ${name#resets_rx} ))" ;;
+    clock_loss_ports) dir=$out/cases/bulk_2 scenario=clock_loss timeout_us=10000 ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
   esac
@@ -64,13 +67,13 @@ if ! make -C model BUILD="$build" > "$out/model_build.log" 2>&1 || [ ! -x "$mode
 fi
 
 sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/asic/*.sv) $(ls rtl/proto/*.sv)
-  $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/top/tb_top.sv"
+  $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/top/fs_reset_checker.sv tb/top/tb_top.sv"
 sim=$out/obj/tb_top
 if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   start=$(date +%s)
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
-  if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Itb/top -Wno-fatal -Wno-lint -Wno-style \
        ${TB_TRACE:+--trace -DTRACE} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"
@@ -94,7 +97,7 @@ run_case() {
   fi
   local status=0
   timeout 1800 "$sim" +case="$dir" +out="$dir_out" +scenario="$scenario" +timeout_us="$timeout_us" \
-    ${TB_VCD:++vcd} > "$dir_out/sim.log" 2>&1 || status=$?
+    $extra ${TB_VCD:++vcd} > "$dir_out/sim.log" 2>&1 || status=$?
   echo "$status" > "$dir_out/sim.status"
 }
 
@@ -104,15 +107,21 @@ for name in $names; do
   case $name in
     dr4_repeat) expanded="$expanded dr4_repeat dr4_repeat_load" ;;
     dr9_resets) expanded="$expanded dr9_resets_memory dr9_resets_memory_early dr9_resets_core dr9_resets_usb" ;;
+    resets_rx) expanded="$expanded resets_rx0 resets_rx1 resets_rx2 resets_rx3" ;;
     *) expanded="$expanded $name" ;;
   esac
 done
 
 if [ $build_ok -eq 1 ]; then
+  generated=
   for name in $expanded; do
     spec "$name"
+    [[ " $generated " == *" $dir "* ]] && continue
+    generated="$generated $dir"
     case $name in
       dr1_rx_reset) need_case evict_storm 2 "$dir" ;;
+      resets_rx*) need_case minframes 4 "$dir" ;;
+      clock_loss_ports) need_case bulk 2 "$dir" ;;
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;
       long_*) need_case "${name#long_}" 32 "$dir" ;;

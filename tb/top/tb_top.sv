@@ -610,6 +610,8 @@ module tb_top;
                               u_top.rd_cmd_valid[1] && u_top.rd_cmd_ready[1]))
       access_time = $realtime;
 
+`include "tb_resets.svh"
+
   task automatic run_scenario();
     case (scenario)
       "plain", "dr4_base": ;
@@ -668,7 +670,7 @@ module tb_top;
         reset_with_access(0);
         apply_config();
       end
-      default: $fatal(1, "tb_top: unknown scenario %s", scenario);
+      default: reset_scenario();
     endcase
   endtask
 
@@ -772,6 +774,7 @@ module tb_top;
     $fwrite(results_fd, "sdram_errors %0d %0d\n", u_sdram_a.errors, u_sdram_b.errors);
     $fwrite(results_fd, "usb_protocol_errors %0d\n", u_usb.protocol_errors - usb_errors_at_start);
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
+    reset_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
     $fwrite(results_fd, "end normal\n");
     $fclose(accept_fd);
