@@ -288,3 +288,16 @@ offsets of +80, -60, +25 and -95 ppm with a slow sine of 15, 20, 40 and
 5 ppm, so every port stays within ±100 ppm. The link hold of 150 µs after a
 clock returns is a property of the bench, not of the port, and a partner
 that sends sooner loses frames without a count.
+
+Waveforms
+---------
+
+``TB_TRACE=1 bash tb/top/run.sh <case>`` builds the testbench with FST
+tracing and writes ``build/tb/<case>/tb_top.fst``. Only ``u_top`` and the
+cell models below it are dumped. ``tb/top/trace.vlt`` turns tracing off for
+the testbench and its models, because Verilator 5.046 stops on a traced
+``tb_top`` with ``Internal Error: tb/top/tb_top.sv:3:8:
+../V3Localize.cpp:210: AstVarRef not under function``, with ``--trace`` and
+``--trace-fst`` alike. Adding ``-fno-localize`` to ``--trace-fst`` makes
+Verilator crash instead. The traced build is a separate build, so a normal
+run after it builds again without tracing.

@@ -20,8 +20,8 @@ module tb_top;
 
 `ifdef TRACE
   initial
-    if ($test$plusargs("vcd")) begin
-      $dumpfile({out_dir, "/tb_top.vcd"});
+    if ($test$plusargs("dump")) begin
+      $dumpfile({out_dir, "/tb_top.fst"});
       $dumpvars(0, tb_top);
     end
 `endif
