@@ -166,17 +166,20 @@
   longint       link_downs [PORTS];
   bit           watch_accept [PORTS];
   real          accept_after [PORTS];
+  real          port_down_end [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_loss_count
     always @(u_top.g_port[p].u_port.counter[9])  loss_drops[p] = u_top.g_port[p].u_port.counter[9];
     always @(u_top.g_port[p].u_port.counter[11]) link_downs[p] = u_top.g_port[p].u_port.counter[11];
     always @(accepted[p]) if (watch_accept[p] && accept_after[p] < 0.0) accept_after[p] = $realtime;
+    always @(negedge u_top.rx_down[p]) port_down_end[p] = $realtime;
   end
 
   task automatic clock_loss_event(int p, bit mid_frame, real length_us);
     clock_event_t record;
     longint       loss_before, down_before;
     real          back;
+    string        kind = mid_frame ? "mid-frame" : "between frames";
     record.port      = p;
     record.mid_frame = mid_frame;
     record.stop_us   = length_us;
@@ -193,8 +196,7 @@
     clock_stop[p] = 1'b1;
     #(10ns);
     link_hold[p] = 1'b1;
-    $display("%t tb_top: port %0d clock stopped %s for %0.1f us", $realtime, p,
-             mid_frame ? "mid-frame" : "between frames", length_us);
+    $display("%t tb_top: port %0d clock stopped %s for %0.1f us", $realtime, p, kind, length_us);
 
     #(length_us * 1us);
     clock_stop[p] = 1'b0;
@@ -215,16 +217,9 @@
     if (record.up_us < 0.0 || record.accept_us < 0.0 || record.accept_us >= 1000.0)
       error($sformatf("port %0d did not carry a frame within 1 ms of its clock", p));
     if (record.loss_drops != int'(mid_frame))
-      error($sformatf("port %0d counted %0d clock-loss drops for a stop %s", p, record.loss_drops,
-                      mid_frame ? "mid-frame" : "between frames"));
+      error($sformatf("port %0d counted %0d clock-loss drops for a stop %s", p, record.loss_drops, kind));
     if (record.downs != 1) error($sformatf("port %0d went down %0d times for one stop", p, record.downs));
   endtask
-
-  real port_down_end [PORTS];
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_down_watch
-    always @(negedge u_top.rx_down[p]) port_down_end[p] = $realtime;
-  end
 
   function automatic real port_up_after(int p, real back);
     return port_down_end[p] >= back ? (port_down_end[p] - back) / 1000.0 : -1.0;
@@ -269,8 +264,10 @@
               port_accept[p] - port_release[p]);
     end
 
-    foreach (clock_events[i])
+    foreach (clock_events[i]) begin
+      string kind = clock_events[i].mid_frame ? "mid-frame" : "idle";
       $fwrite(fd, "clock_loss_%0d port %0d %s stop_us %0.1f up_us %0.1f first_accept_us %0.1f loss_drops %0d\n", i,
-              clock_events[i].port, clock_events[i].mid_frame ? "mid-frame" : "idle", clock_events[i].stop_us,
-              clock_events[i].up_us, clock_events[i].accept_us, clock_events[i].loss_drops);
+              clock_events[i].port, kind, clock_events[i].stop_us, clock_events[i].up_us, clock_events[i].accept_us,
+              clock_events[i].loss_drops);
+    end
   endtask
