@@ -279,6 +279,8 @@ rx_frame[p] (bridge to core)       core_clk   core
 MAC bytes into the bridge          rx_clk[p]  receive port p
 mem_write command and data         core_clk   core, memory
 consumer and host memory reads     core_clk   memory (and core for the consumer)
+mem_ack and read data beats        core_clk   memory (and core for the consumer and
+                                              mem_ack), counted without a ready
 reg (host registers to core)       core_clk   core
 host command and reply bytes       core_clk   usb
 SDRAM commands (anything but NOP)  mem_clk    memory

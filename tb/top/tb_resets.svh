@@ -27,9 +27,10 @@
         page_open.delete(int'(u_top.page_return_ring) << 16 | int'(u_top.page_return_page));
     end
 
+  // fnv-1a over the whole page
   function automatic int unsigned page_checksum(int unsigned page);
-    int unsigned sum = 0;
-    for (int i = 0; i < 4096; i++) sum = {sum[30:0], sum[31]} ^ memory_byte(32'h4_0000 + page * 4096 + i);
+    int unsigned sum = 32'h811c_9dc5;
+    for (int i = 0; i < 4096; i++) sum = (sum ^ memory_byte(32'h4_0000 + page * 4096 + i)) * 32'h0100_0193;
     return sum;
   endfunction
 

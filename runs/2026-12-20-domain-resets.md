@@ -104,8 +104,17 @@ Each new check failed once on a broken copy that was not committed: taking
 register requests regardless of reset in `fs_core_regs` made `dr9_resets_core`
 report `reg: request taken in a core reset`, clearing the port counters with
 the port reset made `resets_rx0` report `counter 8 fell from 3600 to 48
-across the reset of domain 3`, and a 1.2 ms recovery made `clock_loss_ports`
-report `port 0 did not carry a frame within 1 ms of its clock`.
+across the reset of domain 3`, a 1.2 ms recovery made `clock_loss_ports`
+report `port 0 did not carry a frame within 1 ms of its clock`, and an
+acknowledgement register that reset to one made `dr9_resets_memory` report
+`mem_ack: acknowledgement, core reset 0, memory reset 1`. A reset controller
+that asserted the core reset with the memory reset made the same case report
+`domain 0 reset 1 times for 0 commands and 0 clock losses`, and one bit of a
+published page flipped in the SDRAM model during the memory reset made it
+report `page 1023 of ring 1 changed across the reset of domain 1`. The page
+check first used a rotate and XOR sum, which the flipped bit did not change
+because the sum of a page is blind to some patterns, so it was replaced by
+FNV-1a.
 
 ## Not run
 
