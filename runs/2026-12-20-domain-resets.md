@@ -111,10 +111,11 @@ acknowledgement register that reset to one made `dr9_resets_memory` report
 that asserted the core reset with the memory reset made the same case report
 `domain 0 reset 1 times for 0 commands and 0 clock losses`, and one bit of a
 published page flipped in the SDRAM model during the memory reset made it
-report `page 1023 of ring 1 changed across the reset of domain 1`. The page
-check first used a rotate and XOR sum, which the flipped bit did not change
-because the sum of a page is blind to some patterns, so it was replaced by
-FNV-1a.
+report `page 1023 of ring 1 changed across the reset of domain 1`. A first
+attempt flipped a bit of page 0 instead, because the injected address was a
+static variable set at time zero, and was not reported. While that was
+traced, the page sum was found to be a rotate and XOR that is zero for any
+page of one repeating 32-bit word, so it was replaced by FNV-1a.
 
 ## Not run
 
