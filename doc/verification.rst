@@ -212,62 +212,62 @@ The special cases take their traffic from a case directory and add events
 through the plusarg ``+scenario``. Times are counted from the start of
 traffic.
 
-===================  ================  ==========================================
-Case                 Traffic           Events
-===================  ================  ==========================================
-``dr1_rx_reset``     evict storm × 2   memory reset at 150 µs, which holds the
-                                       core for the controller's 100 µs start-up
-                                       so that the bridges fill. Port 0's RXC
-                                       stopped 40 µs later, 1 µs into a frame,
-                                       for 20 µs, and the frames then waiting
-                                       behind the port are reported. A second
-                                       memory reset 300 µs later, then a host
-                                       reset of port 0 2 µs into a frame.
-``dr2_clock_loss``   ``bulk``          port 1's RXC stopped 1 µs into a frame at
-                                       100 µs for 10 µs, then port 2's for
-                                       500 µs. The time from the clock's return
-                                       to the fall of ``rx_down`` is reported
-                                       and must stay under 1 ms.
-``dr3_evict_storm``  evict storm       none
-``dr4_repeat``       ``slotpressure``  run twice. The second run reads memory
-                                       through the USB FIFO without pause and
-                                       sets every consumer delay to 3d + 17 for
-                                       a configured d. Each run must match the
-                                       model, and the two runs' traces and
-                                       entries must be equal with page numbers
-                                       left out.
-``dr9_resets``       ``bulk``          four runs, each with one domain reset at
-                                       300 µs. The memory reset has a host
-                                       memory read behind it, the core reset a
-                                       register read, after which the
-                                       configuration is written again, and the
-                                       USB reset an identity read that must be
-                                       answered. Each access is sent once the
-                                       reset is seen asserted, and the time from
-                                       the release to its acceptance is
-                                       reported. In the fourth run the memory
-                                       read follows the command at once and
-                                       reaches the fabric while the domain is
-                                       quiesced.
-``resets_rx``        ``minframes`` ×   four runs, one per port p, with a host
-                     4                 reset of port p at 40 + 30p µs, 200 ns
-                                       into a frame. The PHY finishes the frame
-                                       on the wire and starts no other from the
-                                       quiesce of the port until the release of
-                                       rx_rst_n[p], then starts the next
-                                       preamble in the first rx_clk cycle. The
-                                       MAC must take that frame within 120 ns of
-                                       its preamble.
-``clock_loss_ports`` ``bulk`` × 2      port 0's RXC stopped 1 µs into a frame
-                                       for 10 µs, port 3's between two frames
-                                       for 50 µs, port 0's between frames for
-                                       100 µs and port 3's mid-frame for 10 µs,
-                                       one after another. Each port must be up
-                                       and carry a frame within 1 ms of its
-                                       clock, count one clock-loss drop for a
-                                       mid-frame stop and none otherwise, and
-                                       go down once per stop.
-===================  ================  ==========================================
+=====================  ================  ==========================================
+Case                   Traffic           Events
+=====================  ================  ==========================================
+``dr1_rx_reset``       evict storm × 2   memory reset at 150 µs, which holds the
+                                         core for the controller's 100 µs start-up
+                                         so that the bridges fill. Port 0's RXC
+                                         stopped 40 µs later, 1 µs into a frame,
+                                         for 20 µs, and the frames then waiting
+                                         behind the port are reported. A second
+                                         memory reset 300 µs later, then a host
+                                         reset of port 0 2 µs into a frame.
+``dr2_clock_loss``     ``bulk``          port 1's RXC stopped 1 µs into a frame at
+                                         100 µs for 10 µs, then port 2's for
+                                         500 µs. The time from the clock's return
+                                         to the fall of ``rx_down`` is reported
+                                         and must stay under 1 ms.
+``dr3_evict_storm``    evict storm       none
+``dr4_repeat``         ``slotpressure``  run twice. The second run reads memory
+                                         through the USB FIFO without pause and
+                                         sets every consumer delay to 3d + 17 for
+                                         a configured d. Each run must match the
+                                         model, and the two runs' traces and
+                                         entries must be equal with page numbers
+                                         left out.
+``dr9_resets``         ``bulk``          four runs, each with one domain reset at
+                                         300 µs. The memory reset has a host
+                                         memory read behind it, the core reset a
+                                         register read, after which the
+                                         configuration is written again, and the
+                                         USB reset an identity read that must be
+                                         answered. Each access is sent once the
+                                         reset is seen asserted, and the time from
+                                         the release to its acceptance is
+                                         reported. In the fourth run the memory
+                                         read follows the command at once and
+                                         reaches the fabric while the domain is
+                                         quiesced.
+``resets_rx``          ``minframes`` ×   four runs, one per port p, with a host
+                       4                 reset of port p at 40 + 30p µs, 200 ns
+                                         into a frame. The PHY finishes the frame
+                                         on the wire and starts no other from the
+                                         quiesce of the port until the release of
+                                         rx_rst_n[p], then starts the next
+                                         preamble in the first rx_clk cycle. The
+                                         MAC must take that frame within 120 ns of
+                                         its preamble.
+``clock_loss_ports``   ``bulk`` × 2      port 0's RXC stopped 1 µs into a frame
+                                         for 10 µs, port 3's between two frames
+                                         for 50 µs, port 0's between frames for
+                                         100 µs and port 3's mid-frame for 10 µs,
+                                         one after another. Each port must be up
+                                         and carry a frame within 1 ms of its
+                                         clock, count one clock-loss drop for a
+                                         mid-frame stop and none otherwise, and
+                                         go down once per stop.
+=====================  ================  ==========================================
 
 A stopped clock cuts the frame on the wire, and the PHY model then keeps the
 line idle for 150 µs after the clock returns, as a partner whose link went
