@@ -117,12 +117,28 @@ static variable set at time zero, and was not reported. While that was
 traced, the page sum was found to be a rotate and XOR that is zero for any
 page of one repeating 32-bit word, so it was replaced by FNV-1a.
 
+## Device run after the fixes
+
+The design with the fixed RTL (unchanged from a390e0d to 8714be0) was placed
+and routed on seed 4 with `make pnr SEED=4` (one nextpnr thread) and signed
+off with `make signoff SEED=4`. Every clock met, and the crossings of the
+dual-clock FIFOs and `u_fabric.u_mem_up`, listed as level synchronizers in
+*Hold and clock crossing sign-off*, are now reset synchronizers and pass.
+
+```
+  $glbnet$core_clk                            51.38 MHz  target   50.00  PASS
+  $glbnet$mem_clk                            126.36 MHz  target  125.00  PASS
+106605 checked inputs, 6118 without a same-clock path, 0 violations
+185 crossings, 0 failing
+mem_clk       core_clk      u_fabric.u_mem_up                                                        reset         1          1.67      -        -              ok
+```
+
+Seeds 1 to 3 were not run.
+
 ## Not run
 
-The crossing check and hold sign-off were not run again. The crossings
-`u_rd_rst` and `u_wr_rst` of every dual-clock FIFO and `u_fabric.u_mem_up`,
-listed as level synchronizers in *Hold and clock crossing sign-off*, are now
-reset synchronizers. The receive port's unit mutant "idle seen from the reset
-value" is no longer caught, because the line register's reset value now
-matters only after a power-on or core reset, which the unit test does not
-release into a preamble.
+The long cases were not run after the fixes. The receive port's unit mutant
+"idle seen from the reset value" is no longer caught (5 of 6 with
+`tb/unit/rx_port/run.sh --mutants`), because the line register's reset value
+now matters only after a power-on or core reset, which the unit test does
+not release into a preamble.
