@@ -266,10 +266,11 @@ Ports during a reset
 
 No port takes a transfer while the logic behind it is in reset. A port
 whose far side enters reset shows not ready, or not valid, from the first
-edge of its own clock after the reset asserts, because every reset that
-reaches another domain asserts through the asynchronous input of a
-``fs_reset_sync`` and not through a data synchronizer. The port is ready
-again two edges of its own clock after the release. The testbench checks
+edge of its own clock after the reset asserts. Each side of a
+``fs_async_fifo`` and the fabric's core side (``mem_up``) see the other
+side's reset through the asynchronous input of a ``fs_reset_sync``, not
+through a data synchronizer, and are ready again two edges of their own
+clock after the release. The testbench checks
 each of these ports at every edge of its clock in every top-level case.
 
 =================================  =========  ===========================================
