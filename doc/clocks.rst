@@ -270,8 +270,8 @@ edge of its own clock after the reset asserts. Each side of a
 ``fs_async_fifo`` and the fabric's core side (``mem_up``) see the other
 side's reset through the asynchronous input of a ``fs_reset_sync``, not
 through a data synchronizer, and are ready again two edges of their own
-clock after the release. The testbench checks
-each of these ports at every edge of its clock in every top-level case.
+clock after the release. The testbench checks each of these ports at every
+edge of its clock in every top-level case.
 
 =================================  =========  ===========================================
 Port                               Clock      Transfer refused while in reset
