@@ -166,6 +166,18 @@ Line                                        Meaning
 ``latency_unmatched``                       closed pages whose frame was not found
 ``sdram_errors``, ``usb_protocol_errors``,  checks of the models and monitors, all zero in a
 ``close_overflow``, ``tb_errors``           good run
+``reset_violations``                        transfers taken while the far side was in reset,
+                                            also counted in ``tb_errors``
+``domain_resets``                           assertions of each domain reset after traffic
+                                            starts, in the order core, memory, usb, ports 0
+                                            to 3
+``survivor_checks``, ``page_checks``        counters and published pages compared across
+                                            the domain resets
+``port_reset_port<N>``                      release of the port reset to the first preamble,
+                                            to the MAC's frame start and to the descriptor
+``clock_loss_<i>``                          port, kind, stop length, clock return to
+                                            ``rx_down`` falling and to the first descriptor,
+                                            clock-loss drops
 ``end normal``                              the run ended by itself
 ==========================================  ==================================================
 
@@ -197,6 +209,19 @@ worst latency (``--rank n`` for the n-th, ``--page RING PAGE`` for another,
 older pages of the ring that were still unpublished at that last byte, each
 with its longest step, and the waits, occupancies, fabric and SDRAM use and
 bytes written per payload byte from the last byte to the entry.
+
+Every case also checks the domain resets. Each assertion of a domain reset
+after traffic starts must come from a host command or a receive clock loss,
+so no reset spills into another domain. When a reset asserts, the
+testbench takes the host bridge counters and, for every domain but the core,
+the fabric counters and all 48 receive port counters. One microsecond after
+the release none of them may be lower. For a core or memory reset it also
+takes a checksum of every published page that has not been returned, and
+the checksums must be unchanged after the release. The transfer checks of
+*Clock and reset plan*, section "Ports during a reset", are bound into
+``fs_top`` and every ``fs_async_fifo`` (``tb/top/fs_reset_checker.sv``) and
+are not checked before every domain has left its power-on reset once,
+because two-state simulation starts every flop at zero.
 
 Cases
 -----
@@ -242,6 +267,12 @@ Case                   Content
 ``trace_wrap``         the trace buffer read back through the USB FIFO
                        after a trigger on a decision kind, with a window
                        that wraps the buffer
+``resets_rx``          a host reset of each receive port alone in
+                       mid-traffic, with a frame starting in the first
+                       cycle after the release
+``clock_loss_ports``   receive clocks stopped mid-frame and between frames
+                       on ports 0 and 3 while the other ports run at line
+                       rate
 =====================  ==================================================
 
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,
@@ -257,44 +288,62 @@ The special cases take their traffic from a case directory and add events
 through the plusarg ``+scenario``. Times are counted from the start of
 traffic.
 
-===================  ================  ==========================================
-Case                 Traffic           Events
-===================  ================  ==========================================
-``dr1_rx_reset``     evict storm × 2   memory reset at 150 µs, which holds the
-                                       core for the controller's 100 µs start-up
-                                       so that the bridges fill. Port 0's RXC
-                                       stopped 40 µs later, 1 µs into a frame,
-                                       for 20 µs, and the frames then waiting
-                                       behind the port are reported. A second
-                                       memory reset 300 µs later, then a host
-                                       reset of port 0 2 µs into a frame.
-``dr2_clock_loss``   ``bulk``          port 1's RXC stopped 1 µs into a frame at
-                                       100 µs for 10 µs, then port 2's for
-                                       500 µs. The time from the clock's return
-                                       to the fall of ``rx_down`` is reported
-                                       and must stay under 1 ms.
-``dr3_evict_storm``  evict storm       none
-``dr4_repeat``       ``slotpressure``  run twice. The second run reads memory
-                                       through the USB FIFO without pause and
-                                       sets every consumer delay to 3d + 17 for
-                                       a configured d. Each run must match the
-                                       model, and the two runs' traces and
-                                       entries must be equal with page numbers
-                                       left out.
-``dr9_resets``       ``bulk``          four runs, each with one domain reset at
-                                       300 µs. The memory reset has a host
-                                       memory read behind it, the core reset a
-                                       register read, after which the
-                                       configuration is written again, and the
-                                       USB reset an identity read that must be
-                                       answered. Each access is sent once the
-                                       reset is seen asserted, and the time from
-                                       the release to its acceptance is
-                                       reported. In the fourth run the memory
-                                       read follows the command at once and
-                                       reaches the fabric while the domain is
-                                       quiesced.
-===================  ================  ==========================================
+=====================  ================  ==========================================
+Case                   Traffic           Events
+=====================  ================  ==========================================
+``dr1_rx_reset``       evict storm × 2   memory reset at 150 µs, which holds the
+                                         core for the controller's 100 µs start-up
+                                         so that the bridges fill. Port 0's RXC
+                                         stopped 40 µs later, 1 µs into a frame,
+                                         for 20 µs, and the frames then waiting
+                                         behind the port are reported. A second
+                                         memory reset 300 µs later, then a host
+                                         reset of port 0 2 µs into a frame.
+``dr2_clock_loss``     ``bulk``          port 1's RXC stopped 1 µs into a frame at
+                                         100 µs for 10 µs, then port 2's for
+                                         500 µs. The time from the clock's return
+                                         to the fall of ``rx_down`` is reported
+                                         and must stay under 1 ms.
+``dr3_evict_storm``    evict storm       none
+``dr4_repeat``         ``slotpressure``  run twice. The second run reads memory
+                                         through the USB FIFO without pause and
+                                         sets every consumer delay to 3d + 17 for
+                                         a configured d. Each run must match the
+                                         model, and the two runs' traces and
+                                         entries must be equal with page numbers
+                                         left out.
+``dr9_resets``         ``bulk``          four runs, each with one domain reset at
+                                         300 µs. The memory reset has a host
+                                         memory read behind it, the core reset a
+                                         register read, after which the
+                                         configuration is written again, and the
+                                         USB reset an identity read that must be
+                                         answered. Each access is sent once the
+                                         reset is seen asserted, and the time from
+                                         the release to its acceptance is
+                                         reported. In the fourth run the memory
+                                         read follows the command at once and
+                                         reaches the fabric while the domain is
+                                         quiesced.
+``resets_rx``          ``minframes`` ×   four runs, one per port p, with a host
+                       4                 reset of port p at 40 + 30p µs, 200 ns
+                                         into a frame. The PHY finishes the frame
+                                         on the wire and starts no other from the
+                                         quiesce of the port until the release of
+                                         rx_rst_n[p], then starts the next
+                                         preamble in the first rx_clk cycle. The
+                                         MAC must take that frame within 120 ns of
+                                         its preamble.
+``clock_loss_ports``   ``bulk`` × 2      port 0's RXC stopped 1 µs into a frame
+                                         for 10 µs, port 3's between two frames
+                                         for 50 µs, port 0's between frames for
+                                         100 µs and port 3's mid-frame for 10 µs,
+                                         one after another. Each port must be up
+                                         and carry a frame within 1 ms of its
+                                         clock, count one clock-loss drop for a
+                                         mid-frame stop and none otherwise, and
+                                         go down once per stop.
+=====================  ================  ==========================================
 
 A stopped clock cuts the frame on the wire, and the PHY model then keeps the
 line idle for 150 µs after the clock returns, as a partner whose link went
@@ -309,9 +358,6 @@ that length, so that port 0 still has frames for its last event.
 
 The testbench has no way to hold the core from the pins other than a memory
 outage, so the core stall of ``dr1_rx_reset`` comes from the memory reset.
-The port resets of ports 1 to 3 are not exercised, and the port reset of
-port 0 has no access timed to its release.
-
 Trace readback
 --------------
 
@@ -467,3 +513,23 @@ register (``+stall``), so write commands are taken in only one core cycle of
 every eight. Both runs must match the model. The order of acceptance across
 ports is free, so the decisions of the two runs may differ, and they are
 not compared with each other.
+
+
+The receive clocks drift as given in the PHY instances of ``tb_top``: port
+offsets of +80, -60, +25 and -95 ppm with a slow sine of 15, 20, 40 and
+5 ppm, so every port stays within ±100 ppm. The link hold of 150 µs after a
+clock returns is a property of the bench, not of the port, and a partner
+that sends sooner loses frames without a count.
+
+Waveforms
+---------
+
+``TB_TRACE=1 bash tb/top/run.sh <case>`` builds the testbench with FST
+tracing and writes ``build/tb/<case>/tb_top.fst``. Only ``u_top`` and the
+cell models below it are dumped. ``tb/top/trace.vlt`` turns tracing off for
+the testbench and its models, because Verilator 5.046 stops on a traced
+``tb_top`` with ``Internal Error: tb/top/tb_top.sv:3:8:
+../V3Localize.cpp:210: AstVarRef not under function``, with ``--trace`` and
+``--trace-fst`` alike. Adding ``-fno-localize`` to ``--trace-fst`` makes
+Verilator crash instead. The traced build is a separate build, so a normal
+run after it builds again without tracing.

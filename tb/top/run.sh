@@ -15,7 +15,7 @@ usage() {
 [ $# -gt 0 ] || usage
 
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
-  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
+  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
 rate="$long rate_minframes rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory"
@@ -41,7 +41,7 @@ need_case() {
 # rate checks and the run that the rate checks compare with
 spec() {
   local name=$1
-  dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against= checks= pair=
+  dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against= checks= pair= extra=
   case $name in
     dr1_rx_reset) dir=$out/cases/evict_storm_2 scenario=dr1_rx_reset timeout_us=10000 ;;
     dr2_clock_loss) dir=$root/tests/cases/bulk scenario=dr2_clock_loss timeout_us=10000 ;;
@@ -55,6 +55,9 @@ spec() {
     trace_wrap) dir=$out/cases/evict_storm_2 scenario=trace_wrap timeout_us=8000 ;;
     long_trace_captures) dir=$out/cases/long/evict_storm_64 scenario=trace_captures timeout_us=40000 ;;
     long_trace_edges) dir=$out/cases/long/evict_storm_64 scenario=trace_edges timeout_us=40000 ;;
+    resets_rx[0-3]) dir=$out/cases/minframes_4 scenario=port_reset timeout_us=4000
+      extra="+reset_port=${name#resets_rx} +reset_at_us=$(( 40 + 30 * ${name#resets_rx} ))" ;;
+    clock_loss_ports) dir=$out/cases/bulk_2 scenario=clock_loss timeout_us=10000 ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
     rate_minframes) dir=$out/cases/rate/minframes scenario=rate timeout_us=30000 checks="steady drops wrap balance" ;;
@@ -79,14 +82,14 @@ if ! make -C model BUILD="$build" > "$out/model_build.log" 2>&1 || [ ! -x "$mode
 fi
 
 sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/asic/*.sv) $(ls rtl/proto/*.sv)
-  $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/top/tb_top.sv"
+  $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/top/fs_reset_checker.sv tb/top/tb_top.sv"
 sim=$out/obj/tb_top
 if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   start=$(date +%s)
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
-  if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       -Itb/top ${TB_TRACE:+--trace -DTRACE} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
+  if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Itb/top -Wno-fatal -Wno-lint -Wno-style \
+       ${TB_TRACE:+--trace-fst -DTRACE tb/top/trace.vlt} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"
   else
@@ -111,7 +114,7 @@ run_case() {
   local timeline=
   case " ${TB_TIMELINE:-} " in *" $name "*|*" all "*) timeline=+timeline ;; esac
   timeout 1800 "$sim" +case="$dir" +out="$dir_out" +scenario="$scenario" +timeout_us="$timeout_us" \
-    ${TB_VCD:++vcd} $timeline > "$dir_out/sim.log" 2>&1 || status=$?
+    $extra $timeline ${TB_TRACE:++dump} > "$dir_out/sim.log" 2>&1 || status=$?
   echo "$status" > "$dir_out/sim.status"
 }
 
@@ -122,16 +125,22 @@ for name in $names; do
     dr4_repeat) expanded="$expanded dr4_repeat dr4_repeat_load" ;;
     dr4_memory) expanded="$expanded dr4_memory_base dr4_memory_slow" ;;
     dr9_resets) expanded="$expanded dr9_resets_memory dr9_resets_memory_early dr9_resets_core dr9_resets_usb" ;;
+    resets_rx) expanded="$expanded resets_rx0 resets_rx1 resets_rx2 resets_rx3" ;;
     *) expanded="$expanded $name" ;;
   esac
 done
 [ "$1" = rate ] && echo $expanded > "$out/rate_cases.txt"
 
 if [ $build_ok -eq 1 ]; then
+  generated=
   for name in $expanded; do
     spec "$name"
+    [[ " $generated " == *" $dir "* ]] && continue
+    generated="$generated $dir"
     case $name in
       dr1_rx_reset) need_case evict_storm 2 "$dir" ;;
+      resets_rx*) need_case minframes 4 "$dir" ;;
+      clock_loss_ports) need_case bulk 2 "$dir" ;;
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
       trace_wrap) need_case evict_storm 2 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;

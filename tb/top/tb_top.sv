@@ -20,8 +20,8 @@ module tb_top;
 
 `ifdef TRACE
   initial
-    if ($test$plusargs("vcd")) begin
-      $dumpfile({out_dir, "/tb_top.vcd"});
+    if ($test$plusargs("dump")) begin
+      $dumpfile({out_dir, "/tb_top.fst"});
       $dumpvars(0, tb_top);
     end
 `endif
@@ -605,6 +605,7 @@ module tb_top;
       access_time = $realtime;
 
 `include "tb_rate.svh"
+`include "tb_resets.svh"
 
   task automatic run_scenario();
     case (scenario)
@@ -666,7 +667,7 @@ module tb_top;
         apply_config();
       end
       "trace_wrap", "trace_captures", "trace_edges": trace_run();
-      default: $fatal(1, "tb_top: unknown scenario %s", scenario);
+      default: reset_scenario();
     endcase
   endtask
 
@@ -772,6 +773,7 @@ module tb_top;
     $fwrite(results_fd, "sdram_errors %0d %0d\n", u_sdram_a.errors, u_sdram_b.errors);
     $fwrite(results_fd, "usb_protocol_errors %0d\n", u_usb.protocol_errors - usb_errors_at_start);
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
+    reset_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
     $fwrite(results_fd, "end normal\n");
     $fclose(accept_fd);
