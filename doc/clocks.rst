@@ -15,7 +15,8 @@ Clocks
 Clock          Frequency   Source                              Users
 =============  ==========  ==================================  ====================================
 core_clk       50 MHz      PLL CLKOS, divide by 10             core, bridge read sides, consumer,
-                                                               trace, host registers, reset control
+                                                               trace, host registers, reset control,
+                                                               MDIO master
 mem_clk        125 MHz     PLL CLKOP, divide by 4              SDRAM controllers, memory fabric,
                                                                RGMII transmit data
 tx_clk90       125 MHz     PLL CLKOS2, divide by 4, +90°       RGMII TXC outputs only
@@ -212,9 +213,9 @@ queues. The controller's own memory count is left unconnected.
 Clock crossings
 ---------------
 
-These are the crossings of the host bridge and the reset controller. The
-crossing check of *Hold and clock crossing sign-off* lists every crossing of
-the design with its routed delay bound.
+These are the crossings of the host bridge, the reset controller and the
+MDIO master. The crossing check of *Hold and clock crossing sign-off* lists
+every crossing of the design with its routed delay bound.
 
 =====================  ==========  ============  ==================  ===========================================
 Signal                 From        To            Synchronizer        Note
@@ -225,6 +226,8 @@ por release            async       every clock   fs_reset_sync       rst_btn_n a
 domain reset release   core_clk    own clock     fs_reset_sync       one per domain
 quiesce                core_clk    own clock     fs_sync             one per domain, reset by the power-on
                                                                      reset of the domain
+MDIO input             pin         core_clk      fs_sync             PHY output, changes up to 300 ns after
+                                                                     MDC rises
 =====================  ==========  ============  ==================  ===========================================
 
 rx_down, reset_busy and both epochs are generated and used at core_clk and

@@ -341,6 +341,7 @@ Window      Unit
 0x3400      SDRAM controller A (0x3800 B)
 0x3C00      trace unit
 0x4000      host bridge
+0x4400      PHY management (MDIO)
 ==========  =============================
 
 Counters are 48 bits. Each unit has at least four at window offset 0x100:

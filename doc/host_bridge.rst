@@ -77,9 +77,9 @@ fs_host_regs port             Dir  Meaning
 clk, rst_n                    in   core_clk and the power-on reset
 reg_req_*, reg_rsp_*          io   core register bus, as in the data formats
                                    document
-cfg_wr[16:0], cfg_rd[16:0]    out  unit strobes, index addr[15:10]
+cfg_wr[17:0], cfg_rd[17:0]    out  unit strobes, index addr[15:10]
 cfg_addr[9:2], cfg_wdata      out  shared address and write data
-cfg_rdata[17]                 in   read data per window, valid the cycle
+cfg_rdata[18]                 in   read data per window, valid the cycle
                                    after cfg_rd
 rd_cmd_*, rd_dat_*, rd_dat    io   fabric read port 1
 pll_locked                    in   PLL lock, for the status register
@@ -130,7 +130,8 @@ Windows          Target
 0x0400 - 0x1BFF  the core register port (``reg_req`` and ``reg_rsp``)
 0x1C00 - 0x3FFF  unit slave ports, ``cfg_wr[w]`` and ``cfg_rd[w]`` with w = addr[15:10]
 0x4000           host bridge window, in fs_host_regs
-0x4400 - 0xFFFF  unmapped, reads return 0 and writes are dropped
+0x4400           PHY management, unit slave port 17 (fs_mdio)
+0x4800 - 0xFFFF  unmapped, reads return 0 and writes are dropped
 ===============  ================================================================
 
 A core access holds ``reg_req_valid`` until the core accepts it and then

@@ -37,13 +37,18 @@ Pins
    * - rgmii_txd, rgmii_tx_ctl
      - out
      - Held low, so the transmit side is always idle.
-   * - mdc, mdio
+   * - mdc
+     - out
+     - Management clock of the clause 22 master, given in "PHY management"
+       below. Low between frames and while the power-on reset is asserted.
+   * - mdio
      - io
-     - MDC is held low and MDIO is not driven.
+     - Management data, shared by the four PHYs. Driven only during the
+       master's own bits of a frame, and otherwise released to the pull-up.
    * - phy_rst_n
      - out
-     - Low while the power-on reset is asserted in core_clk and released with
-       it, one pin per PHY.
+     - One pin per PHY. Low while the power-on reset is asserted in core_clk,
+       and afterwards low while the PHY's bit of PHY_RESET is set.
    * - sdram_a_*, sdram_b_*
      - io
      - One 8M × 32 SDR SDRAM each, at 125 MHz. CKE is held high and CLK runs
@@ -147,7 +152,11 @@ holds 1 KB.
      - host bridge counters
      - *Host bridge*, "Host bridge window"
      - power-on
-   * - 0x4400 to 0xFFFC
+   * - 0x4400
+     - PHY management (MDIO master and PHY resets)
+     - below
+     - power-on
+   * - 0x4800 to 0xFFFC
      - none, reads return 0 and writes are dropped
      -
      -
@@ -167,7 +176,7 @@ and by the reset named for their window. Only the receive ports keep one
 holding register per counter. Elsewhere one holding register serves a bank
 of counters (each parser, each mover, the page store, the engine, the ring
 manager, the consumer) or a whole window (the memory fabric, each SDRAM
-controller, the trace unit, the host bridge), so the high word must be read
+controller, the trace unit, the host bridge, PHY management), so the high word must be read
 directly after the low word of the same counter. A high word read before any
 low word returns 0.
 
@@ -302,6 +311,104 @@ Offset  Access  Reset  Counter
 0x118   RO      0      stalled cycles, always 0
 ======  ======  =====  ================================================
 
+PHY management (0x4400)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The MDIO master (fs_mdio) runs IEEE 802.3 clause 22 management frames on
+the MDC and MDIO pins that the four PHYs share, and it drives the four PHY
+reset pins. It runs at core_clk and is reset only by the power-on reset.
+
+A write of COMMAND starts one frame when none is running. Every field is sent
+most significant bit first.
+
+=========  =====  ======================================  ======================
+Bit        Field  Read frame                              Write frame
+=========  =====  ======================================  ======================
+0 to 31    PRE    32 ones, driven                         same
+32, 33     ST     01, driven                              same
+34, 35     OP     10, driven                              01, driven
+36 to 40   PHYAD  COMMAND [28:24], driven                 same
+41 to 45   REGAD  COMMAND [20:16], driven                 same
+46, 47     TA     released, the PHY drives bit 47 low     10, driven
+48 to 63   DATA   released, driven by the PHY             COMMAND [15:0], driven
+64         IDLE   released                                released
+=========  =====  ======================================  ======================
+
+A frame has 65 MDC cycles. STATUS shows busy for 1,560 core cycles
+(31.2 µs), from the cycle after the COMMAND write that starts the frame to
+the end of its idle bit. The host polls STATUS until busy is low before it
+writes the next command or uses the read data.
+
+======  ======  =====  ==============================================================
+Offset  Access  Reset  Meaning
+======  ======  =====  ==============================================================
+0x000   RW      0      COMMAND. [15:0] write data, [20:16] register address, [28:24]
+                       PHY address, [31] 1 for a write and 0 for a read. Reads return
+                       the last command taken.
+0x004   RO      0      STATUS. [15:0] data of the last read frame, [16] busy, [17] no
+                       answer, [18] command dropped
+0x008   RW      0      PHY_RESET. [3:0] bit p set holds phy_rst_n[p] low
+======  ======  =====  ==============================================================
+
+Bits not listed read as zero. STATUS [15:0] is loaded from the 16 data bits when a read frame
+ends, and a write frame leaves it unchanged. Bits 17 and 18 are cleared when
+a command is taken. Bit 17 is set at the end of a read frame whose bit 47
+was high, which means that no PHY answered at that address, and the data of
+such a read is whatever the line showed (0xFFFF with the pull-up alone).
+Bit 18 is set by a COMMAND write that arrives while busy is high. Such a
+command is dropped and does not change COMMAND.
+
+======  ======  =====  ==================================================
+Offset  Access  Reset  Counter
+======  ======  =====  ==================================================
+0x100   RO      0      bytes, 2 data bytes per completed frame
+0x108   RO      0      frames completed
+0x110   RO      0      commands dropped because a frame was running
+0x118   RO      0      stalled cycles, always 0
+0x120   RO      0      read frames with no answer
+======  ======  =====  ==================================================
+
+MDC is high for 12 core cycles and low for 12, so it runs at 2.083 MHz,
+and it stays low between frames. MDC, the MDIO output and its
+enable are registers at core_clk in the fabric, and the master changes its
+MDIO output, or releases it, only where MDC falls. The first preamble bit is
+driven 240 ns before the first MDC rising edge. MDIO is released where MDC
+falls at the start of bit 46 of a read and bit 64 of a write.
+
+The MDIO input passes the two flops of an fs_sync before it is used, because
+the PHY changes it up to 300 ns after an MDC rising edge, at any phase of
+core_clk. A read bit is therefore the value that the pin had two core cycles
+before the core_clk edge that raises MDC at the end of that bit. The
+pin delays of MDC and MDIO, a few nanoseconds, are left out of the figures
+below. Figures marked (a) are assumed for the board.
+
+=================================================  ==========================
+Figure                                             Value
+=================================================  ==========================
+MDC period, high time, low time                    480 ns, 240 ns, 240 ns
+MDIO setup to MDC rising, master driving           240 ns (clause 22: 10 ns)
+MDIO hold after MDC rising, master driving         240 ns (clause 22: 10 ns)
+PHY MDIO valid after MDC rising                    300 ns max
+read bit taken before MDC rising                   40 ns
+read margin after the PHY's 300 ns                 140 ns (480 − 300 − 40)
+PHY MDIO hold needed after MDC rising              none
+MDIO high after release, no PHY driving (a)        within 680 ns
+=================================================  ==========================
+
+When the register address ends in a zero, the no-answer flag relies on the
+clause 22 pull-up on the board to raise the line in that time, because the
+device's own pull-up (PULLMODE=UP on mdio) is weak.
+
+phy_rst_n[p] is a core_clk register. It is low while the power-on reset is
+asserted, and from the first cycle after its release it is the inverse of
+PHY_RESET bit p, so with the reset value of 0 the PHYs leave reset with the
+prototype. A write of PHY_RESET changes the pins in the cycle after the
+write. The power-on reset has no guaranteed length, because it ends when
+the button is released or the PLL locks. After power-on the host therefore
+resets each PHY by setting its bit for at least 10 ms (a figure assumed for
+the board's PHYs) and then clearing it, and waits as long as the PHY requires
+before the first frame to it.
+
 Where requests meet
 -------------------
 
@@ -378,8 +485,8 @@ log.
        long before the reset asserts. The unit windows from 0x1C00 to
        0x3FFF are reset with the core, so during a core reset their writes
        are dropped and their reads return 0. During a memory or receive port
-       reset they stay readable. The global and host bridge windows are
-       never reset except by the power-on reset.
+       reset they stay readable. The global, host bridge and PHY management
+       windows are never reset except by the power-on reset.
    * - a host reset request while another domain's reset is in progress
      - Every domain has its own sequence. A command for a domain whose
        sequence is running is ignored, and a command for any other domain
@@ -389,3 +496,21 @@ log.
    * - a pool range write during traffic
      - The rebuild frees every page of every ring, including pages in use, so
        pages can be given out twice. Ranges are written only before traffic.
+   * - a COMMAND write while an MDIO frame runs
+     - The write is dropped, STATUS bit 18 is set and the drop counter counts
+       it. The running frame, COMMAND and the read data are unchanged. The
+       host is the only source of commands, so a command written after STATUS
+       has shown busy low is always taken.
+   * - a PHY_RESET write during an MDIO frame
+     - phy_rst_n changes in the cycle after the write and the frame goes on.
+       A PHY held in reset does not answer, so a read frame to it ends with
+       the no-answer bit set.
+   * - a domain reset during an MDIO frame
+     - The PHY management window is reset only by the power-on reset. A
+       commanded reset of the core, memory, USB or a receive port neither
+       stops a frame nor changes phy_rst_n. A USB reset can lose the
+       acknowledgement of a COMMAND write, and the host then reads COMMAND
+       and STATUS to see whether the command was taken. The power-on reset
+       ends a frame at once. MDC goes low, MDIO is released, every phy_rst_n
+       goes low and the window's registers and counters clear. A PHY that saw
+       part of a frame finds the next one by its preamble.

@@ -264,7 +264,8 @@ Transmit side
 The transmit side only idles. TXD and TX_CTL are driven low by ODDRX1F cells
 on mem_clk, and TXC is forwarded by an ODDRX1F on tx_clk90 with 1 in the first
 half and 0 in the second, so the clock edges fall in the middle of the data
-eye. MDC is held low and MDIO is not driven.
+eye. The port's MDC and MDIO outputs are parked (MDC low, MDIO released)
+and left open at the top level, where fs_mdio drives the management pins.
 
 PHY model
 ---------
