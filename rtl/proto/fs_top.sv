@@ -79,8 +79,8 @@ module fs_top
   /* verilator lint_on PINCONNECTEMPTY */
 
   // register windows of the prototype units
-  localparam int WINDOWS = 17;
-  localparam int WIN_CONSUMER = 7, WIN_PORT = 8, WIN_FABRIC = 12, WIN_TRACE = 15;
+  localparam int WINDOWS = 18;
+  localparam int WIN_CONSUMER = 7, WIN_PORT = 8, WIN_FABRIC = 12, WIN_TRACE = 15, WIN_MDIO = 17;
 
   logic [WINDOWS-1:0] cfg_wr, cfg_rd;
   logic [9:2]         cfg_addr;
@@ -113,12 +113,17 @@ module fs_top
     );
   end
 
-  // the management interface belongs to port 0
-  assign mdc  = port_mdc[0];
-  assign mdio = port_mdio_oe[0] ? port_mdio_out[0] : 1'bz;
+  // phy management, alive through every reset but power-on
+  logic mdio_out, mdio_oe;
 
-  // phys leave reset with the power-on reset
-  assign phy_rst_n = {4{por_n}};
+  fs_mdio u_mdio (
+    .clk(core_clk), .rst_n(por_n),
+    .cfg_wr(cfg_wr[WIN_MDIO]), .cfg_rd(cfg_rd[WIN_MDIO]), .cfg_addr, .cfg_wdata,
+    .cfg_rdata(cfg_rdata[WIN_MDIO]),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio), .phy_rst_n
+  );
+
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
 
   // core
   logic               wr_cmd_valid, wr_cmd_ready, wr_dat_valid, wr_dat_ready;
