@@ -43,6 +43,11 @@ PHY is idle and no descriptor, trace record or ring entry has appeared for
 150 µs. The stamp of the last slot whose records are all out is the ``E``
 line.
 
+After the quiet period the testbench starts one MDIO read frame and checks
+that MDC pulses 65 times and that every phy_rst_n is high. No PHY model
+answers on MDIO, so this shows only that the management master is wired and
+runs. A wrong count or level is counted in ``tb_errors``.
+
 The testbench takes these plusargs:
 
 =====================  =======================================================

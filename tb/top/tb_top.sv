@@ -690,6 +690,8 @@ module tb_top;
     return 1'b1;
   endfunction
 
+  `include "tb/top/tb_mdio.svh"
+
   // main sequence
   int results_fd;
   bit scenario_done = 1'b0;
@@ -743,6 +745,7 @@ module tb_top;
     $fwrite(accept_fd, "E %0d\n", end_stamp);
 
     #(20us);
+    mdio_smoke();
     read_drops(drops);
     host_read(16'h0008, status);
 
