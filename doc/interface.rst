@@ -409,6 +409,24 @@ resets each PHY by setting its bit for at least 10 ms (a figure assumed for
 the board's PHYs) and then clearing it, and waits as long as the PHY requires
 before the first frame to it.
 
+fs_mdio is a unit slave on the register bus, and fs_top turns its output and
+enable into the tristate MDIO pin.
+
+=======================  ===  ======================================================
+fs_mdio port             Dir  Meaning
+=======================  ===  ======================================================
+clk, rst_n               in   core_clk and the power-on reset released in core_clk
+cfg_wr, cfg_rd           in   window strobes, read data in ``cfg_rdata`` the cycle
+                              after ``cfg_rd``
+cfg_addr[9:2]            in   register offset
+cfg_wdata[31:0]          in   write data
+cfg_rdata[31:0]          out  read data, zero in cycles without a read
+mdc                      out  MDC pin
+mdio_out, mdio_oe        out  MDIO value and enable
+mdio_in                  in   MDIO pin, not synchronized
+phy_rst_n[3:0]           out  PHY reset pins
+=======================  ===  ======================================================
+
 Where requests meet
 -------------------
 

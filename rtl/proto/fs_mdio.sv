@@ -54,6 +54,8 @@ module fs_mdio #(
   assign accept        = command_write && !busy;
   assign frame_end     = busy && phase == PHASE_W'(BIT_CYCLES - 1) && bit_index == 7'(IDLE_BIT);
 
+  // the idle bit ends every frame with mdio released for a whole mdc cycle, so
+  // a phy still driving the last read bit never meets the next preamble
   assign frame = {32'hffff_ffff, 2'b01, write ? 2'b01 : 2'b10, phy_address, register_address,
                   2'b10, write_data};
   assign drive = busy && bit_index < 7'(write ? IDLE_BIT : RELEASE_BIT);
@@ -106,7 +108,8 @@ module fs_mdio #(
       end
     end
 
-  // pins, registered
+  // pins, registered. the bit index steps in the cycle where mdc is computed
+  // low, so mdio changes on the same edge as the falling mdc
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       mdc       <= 1'b0;
