@@ -15,7 +15,7 @@ usage() {
 [ $# -gt 0 ] || usage
 
 short="selftest bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
-  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
+  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets mdio"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm"
 case $1 in
@@ -49,6 +49,7 @@ spec() {
     dr9_resets_core) dir=$root/tests/cases/bulk scenario=dr9_core timeout_us=10000 ;;
     dr9_resets_usb) dir=$root/tests/cases/bulk scenario=dr9_usb timeout_us=10000 ;;
     dr9_resets_memory_early) dir=$root/tests/cases/bulk scenario=dr9_memory_early timeout_us=5000 ;;
+    mdio) dir=$root/tests/cases/bulk scenario=mdio timeout_us=10000 ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
   esac
@@ -64,7 +65,8 @@ if ! make -C model BUILD="$build" > "$out/model_build.log" 2>&1 || [ ! -x "$mode
 fi
 
 sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/asic/*.sv) $(ls rtl/proto/*.sv)
-  $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/top/tb_top.sv"
+  $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/models/fs_mdio_phy.sv
+  tb/top/tb_top.sv"
 sim=$out/obj/tb_top
 if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   start=$(date +%s)

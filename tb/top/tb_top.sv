@@ -662,6 +662,7 @@ module tb_top;
         #(reset_at_us * 1us);
         reset_with_access(1, 1'b1);
       end
+      "mdio": mdio_scenario();
       "dr9_core": begin
         #(reset_at_us * 1us);
         read_drops(drops_before);
@@ -691,6 +692,7 @@ module tb_top;
   endfunction
 
   `include "tb/top/tb_mdio.svh"
+  `include "tb/top/tb_mdio_checks.svh"
 
   // main sequence
   int results_fd;
@@ -748,6 +750,7 @@ module tb_top;
     mdio_smoke();
     read_drops(drops);
     host_read(16'h0008, status);
+    mdio_finish();
 
     $fwrite(results_fd, "case %s\nscenario %s\n", case_dir, scenario);
     $fwrite(results_fd, "sim_time_us %0.1f\ntraffic_start_us %0.1f\n", $realtime / 1000.0, traffic_start / 1000.0);
