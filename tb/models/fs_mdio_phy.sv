@@ -21,7 +21,7 @@ module fs_mdio_phy #(
   localparam real DELAY_MAX      = 300.0;
 
   int    errors = 0;
-  string last_error = "";
+  string error_log [$];
   int    frames = 0;
   int    reads_answered = 0;
   int    writes_taken = 0;
@@ -37,15 +37,16 @@ module fs_mdio_phy #(
 
   task automatic fail(string what);
     errors++;
-    last_error = what;
+    error_log.push_back(what);
     $display("%t fs_mdio_phy %0d ERROR %s", $realtime, ADDRESS, what);
   endtask
 
   initial
     if (DELAY < 0.0 || DELAY > DELAY_MAX) $fatal(1, "fs_mdio_phy %0d: DELAY %0.1f ns is outside clause 22", ADDRESS, DELAY);
 
-  // frame state. bit_index counts mdc rises from the first preamble bit and
-  // is -1 while the phy hunts for a preamble
+  // frame state. bit_index is the frame bit taken at the last mdc rise, with
+  // the first start bit at 32 however long the preamble was, and -1 while the
+  // phy hunts for a preamble
   int          bit_index = -1;
   int          ones = 0;
   logic [1:0]  opcode;
@@ -65,7 +66,7 @@ module fs_mdio_phy #(
   // bit k of a frame is the master's while it hunts, up to the register
   // address, and through the data of a write
   function automatic bit master_owns(int k);
-    return k < 0 || k <= 45 || (k <= 63 && !reading());
+    return k <= 45 || (k <= 63 && !reading());
   endfunction
 
   task automatic reset_state();

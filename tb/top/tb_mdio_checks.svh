@@ -14,8 +14,8 @@
 
     always @(u_phy.errors)
       while (forwarded < u_phy.errors) begin
+        error($sformatf("mdio phy %0d: %s", MDIO_ADDRESS[p], u_phy.error_log[forwarded]));
         forwarded++;
-        error($sformatf("mdio phy %0d: %s", MDIO_ADDRESS[p], u_phy.last_error));
       end
 
     always @(u_phy.drive) mdio_phy_drive[p] = u_phy.drive;
@@ -94,7 +94,8 @@
       if (u_top.u_mdio.cfg_wr && u_top.u_mdio.cfg_addr == 8'h00 && !mdio_in_frame) mdio_command_cycles = 0;
       else if (mdio_command_cycles >= 0) mdio_command_cycles++;
       if (start) begin
-        if (mdio_command_cycles < 1 || mdio_command_cycles > 2)
+        if (mdio_command_cycles < 0) error("mdio frame started without a COMMAND write");
+        else if (mdio_command_cycles < 1 || mdio_command_cycles > 2)
           error($sformatf("mdio frame started %0d cycles after a COMMAND write", mdio_command_cycles));
         mdio_command_cycles = -1;
         mdio_in_frame = 1'b1;
@@ -126,9 +127,14 @@
         if (mdio_bit == 35) mdio_opcode[0] = mdio;
         if (mdio_bit >= 35 && mdio_opcode != 2'b10 && mdio_opcode != 2'b01)
           error($sformatf("mdio opcode %b", mdio_opcode));
-        if (oe !== (mdio_bit <= 45 || (mdio_bit <= 63 && mdio_opcode == 2'b01)))
-          error($sformatf("mdio %s in bit %0d of a %s frame", oe ? "driven" : "released", mdio_bit,
-                          mdio_opcode == 2'b01 ? "write" : "read"));
+        if (oe !== (mdio_bit <= 45 || (mdio_bit <= 63 && mdio_opcode == 2'b01))) begin
+          string level, kind;
+          level = "released";
+          kind = "read";
+          if (oe) level = "driven";
+          if (mdio_opcode == 2'b01) kind = "write";
+          error($sformatf("mdio %s in bit %0d of a %s frame", level, mdio_bit, kind));
+        end
         if (mdio_bit == 64) mdio_frames++;
       end
       if (fell && mdc_level_cycles != MDC_HALF_CYCLES) error($sformatf("mdc high for %0d cycles", mdc_level_cycles));
@@ -137,7 +143,7 @@
       mdio_drive_cycles++;
 
       // a frame runs without pause to the end of its idle bit
-      if (mdio_in_frame && mdio_bit == 64 && !mdc && mdc_level_cycles == MDC_HALF_CYCLES) mdio_in_frame = 1'b0;
+      if (mdio_in_frame && mdio_bit == 64 && fell) mdio_in_frame = 1'b0;
       if (mdio_in_frame && !mdio_stall_reported &&
           (mdio_bit < 0 ? mdio_drive_cycles > MDC_HALF_CYCLES : mdc_level_cycles > MDC_HALF_CYCLES)) begin
         error($sformatf("mdc stopped in bit %0d of a frame", mdio_bit));
@@ -282,7 +288,9 @@
     logic [31:0] status;
     int          frames_before;
 
-    // reset values
+    // reset values, with writes to read-only offsets dropped
+    host_write(MDIO_STATUS, 32'hffff_ffff);
+    host_write(16'h4508, 32'hffff_ffff);
     mdio_register(MDIO_COMMAND, "COMMAND after power-on", 32'h0);
     mdio_register(MDIO_STATUS, "STATUS after power-on", 32'h0);
     mdio_register(MDIO_PHY_RESET, "PHY_RESET after power-on", 32'h0);
