@@ -44,9 +44,10 @@ PHY is idle and no descriptor, trace record or ring entry has appeared for
 line.
 
 After the quiet period the testbench starts one MDIO read frame and checks
-that MDC pulses 65 times and that every phy_rst_n is high. No PHY model
-answers on MDIO, so this shows only that the management master is wired and
-runs. A wrong count or level is counted in ``tb_errors``.
+that MDC pulses 65 times and that every phy_rst_n is high. The read goes to
+address 0, where no PHY model answers, and the checks of "PHY management"
+below apply to it as to every frame. A wrong count or level is counted in
+``tb_errors``.
 
 The testbench takes these plusargs:
 
@@ -127,6 +128,7 @@ Line                                        Meaning
 ``access_after_reset_ns``                   release of the reset to the acceptance of the
                                             access queued behind it
 ``latency_worst_us``, ``latency_p999_us``   page-to-entry latency
+``mdio_frames``                             whole MDIO frames seen at the pins
 ``sdram_errors``, ``usb_protocol_errors``,  checks of the models and monitors, all zero in a
 ``close_overflow``, ``tb_errors``           good run
 ``end normal``                              the run ended by itself
@@ -173,6 +175,8 @@ Case                   Content
 ``dr9_resets``         a memory-domain reset and a core-domain reset, each
                        alone in mid-traffic, with an access in the first
                        cycle after each reset ends
+``mdio``               the PHY management window, the PHY models and the
+                       resets that meet an MDIO frame
 =====================  ==================================================
 
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,
@@ -223,6 +227,9 @@ Case                 Traffic           Events
                                        read follows the command at once and
                                        reaches the fabric while the domain is
                                        quiesced.
+``mdio``             ``bulk``          the steps of "PHY management" from the
+                                       start of traffic, and a power-on reset
+                                       after the case's last register reads
 ===================  ================  ==========================================
 
 A stopped clock cuts the frame on the wire, and the PHY model then keeps the
@@ -240,3 +247,145 @@ The testbench has no way to hold the core from the pins other than a memory
 outage, so the core stall of ``dr1_rx_reset`` comes from the memory reset.
 The port resets of ports 1 to 3 are not exercised, and the port reset of
 port 0 has no access timed to its release.
+
+PHY management
+--------------
+
+Four clause 22 PHY models (``tb/models/fs_mdio_phy.sv``) share the MDIO line,
+one on each phy_rst_n pin. They sit at addresses 1, 6, 17 and 30 for ports 0
+to 3, and address 9 is left to the pull-up. Each model decodes every frame on
+the line, keeps 32 registers and answers reads to its own address. Registers
+1 to 3 are read-only, and register 3 reads 0x1620 plus the port number. A
+model in reset releases the line and returns its registers to their reset
+values, so a read after a PHY reset shows that the pin reached the PHY.
+
+A model drives the second turnaround bit and each data bit after the MDC
+rising edge that ends the bit before. Until its clock-to-output delay has
+passed, the line carries the inverse of the new bit, so a master that samples
+early reads a wrong value. The delay is 300 ns, the clause 22 maximum, at
+ports 0 and 1, 150 ns at port 3 and 0 ns at port 2. A model flags these
+clause 22 violations, and each one counts in ``tb_errors``:
+
+=================================================  =================================
+Check                                              Error when
+=================================================  =================================
+MDC period                                         under 400 ns
+MDC high time, low time                            under 160 ns
+MDIO setup and hold at MDC rising, master's bits   under 10 ns
+preamble                                           fewer than 32 ones before a zero
+start, opcode                                      not 01, neither 10 nor 01
+write turnaround                                   not 10
+first turnaround bit of a read, idle bit           line low
+clock-to-output delay parameter                    above 300 ns (simulation stops)
+=================================================  =================================
+
+The master's bits are the preamble to the register address, and in a write
+also the turnaround and the data. The MDC checks are off while a model is in
+reset, because the power-on reset cuts MDC's high time together with
+phy_rst_n.
+
+The testbench checks the master against *Interface*, section "PHY
+management", in every case. It counts core cycles at the falling edge of
+core_clk and watches the ports of fs_mdio:
+
+* MDC is high for 12 cycles and low for 12, and the first MDC rise comes 12
+  cycles after the first preamble bit is driven.
+* A frame starts 1 or 2 cycles after a COMMAND write that arrives while no
+  frame runs, and it has 65 MDC rises without a pause.
+* The MDIO output and enable change only where MDC falls, apart from the
+  first preamble bit, and the enable follows the frame table in every bit.
+  MDIO is never driven between frames.
+* The master and the PHY models never drive the line at the same time, and
+  at most one model drives it.
+* phy_rst_n is low while the power-on reset is asserted, and otherwise it is
+  the inverse of PHY_RESET from the cycle after each write.
+
+The ``mdio`` case runs the steps below on ``bulk`` traffic. For every frame
+the testbench polls STATUS until busy is low, and it expects busy to read
+high at least once and exactly one more whole frame at the pins.
+
+=========================================  ==================================================
+Step                                       Expected
+=========================================  ==================================================
+writes of all ones to STATUS and to        COMMAND, STATUS, PHY_RESET, offset 0x00C and the
+counter 0x108, then reads                  five counters read 0
+writes of 0xA5C3 and 0x5A3C to register    the models hold the data, STATUS is unchanged and
+4 at addresses 1 and 6, and of 0x8001 to   COMMAND reads the command
+register 31 at address 1
+reads of those registers, and of           the data with neither flag, COMMAND reads the
+register 3 at every address                command
+reads of registers 2 and 16 at address 9   data 0xFFFF with bit 17
+a read at address 1, then a write to       STATUS reads busy with bit 18, and COMMAND reads
+address 6 while it runs                    the read. The frame ends with the read data and
+                                           bit 18, the model at address 6 is unchanged and
+                                           the next read clears bit 18
+PHY_RESET written 0xFFFFFFF5               reads 0x5 and phy_rst_n is 1010. A read at
+                                           address 1 has no answer and one at address 6 is
+                                           answered. After PHY_RESET 0, register 4 at
+                                           address 1 reads 0
+PHY_RESET 0x2 written in bits 20 to 45 of  the frame goes on and ends with data 0xFFFF and
+a read at address 6                        bit 17
+core, memory, USB and port 0 resets, each  each reset asserts while the frame runs, and the
+sent right behind a read of register 3 at  frame ends with 0x1620 and neither flag. The USB
+address 1                                  reset follows the COMMAND write without waiting
+                                           for its acknowledgement, and COMMAND reads the
+                                           command after the resync. The port reset waits
+                                           for the end of traffic, and the configuration
+                                           is written again after the core reset
+counters after each group of steps         bytes twice the frames, the frames at the pins,
+                                           one drop, the unanswered reads so far, no
+                                           stalled cycles
+power-on reset in bit 50 of a write, with  MDC low, MDIO high and undriven, phy_rst_n 0000.
+MDC high                                   After the resync the window and its counters
+                                           read 0, the write has not reached the model, and
+                                           a new write and read at address 1 succeed
+=========================================  ==================================================
+
+The power-on reset comes after the case's last register reads, so it leaves
+the model comparison and the drop counts alone. ``results.txt`` gives the
+number of frames seen at the pins as ``mdio_frames``.
+
+At f2efdae the ``mdio`` case passed with 25 whole frames in 1,507 µs of
+simulated time, and every other short case passed with the PHY models on the
+line. At b39c25c each check was seen to fail on one planted fault, each in
+its own copy of the tree and none of them committed:
+
+======================================================  =================================================
+Fault                                                   Error that caught it
+======================================================  =================================================
+preamble of 31 ones                                     preamble of 31 ones
+start bits 00                                           start bits 00
+opcode 11                                               opcode 11
+write turnaround 11                                     write turnaround 11
+master drives bit 46 low in every frame                 mdio low in the first turnaround bit of a read
+master drives the idle bit low                          mdio low in the idle bit
+MDC inverted, so MDIO changes where MDC rises           mdio changed 0.0 ns before mdc rose
+PHY model hold limit raised to 250 ns                   mdio changed 240.0 ns after mdc rose
+MDC high and low for 3 cycles                           mdc high for 60.0 ns, and the period and low time
+PHY model delay of 400 ns                               simulation stops on the parameter
+read bit taken 160 ns earlier                           STATUS after a read reads wrong data
+PHY model drives bit 47 high                            STATUS after a read reads bit 17
+PHY model drives from the rise of bit 45, a bit early   mdio driven by the master and by phys at once
+master releases MDIO one bit late in a read             mdio driven by the master and by phys at once
+master drives the idle bit of a write                   mdio driven in bit 64 of a write frame
+COMMAND taken while busy                                mdc stopped in bit 0 of a frame
+no-answer bit never set                                 STATUS after a read of phy 9 lacks bit 17
+phy_rst_n high in the power-on reset                    phy_rst_n is 1111, expected 0000
+phy_rst_n one cycle late after a PHY_RESET write        phy_rst_n is 1111, expected 1010
+fs_mdio reset by the core reset                         0 whole mdio frames ran for one command
+======================================================  =================================================
+
+These are not checked:
+
+* the busy bit to the core cycle. Only its level during and after a frame is
+  read. At the pins a frame lasts exactly 1,560 cycles from its first driven
+  bit to the last MDC fall, and starts 1 or 2 cycles after the write.
+* the 680 ns for the line to rise after release, because the testbench
+  pull-up is ideal, and the pin delays.
+* a COMMAND write whose acknowledgement is lost in a USB reset and which is
+  not taken. In the run the command is taken.
+* the resets of ports 1 to 3, a power-on reset in other bits of a frame, and a
+  PHY_RESET write after the turnaround of a read.
+* the board's 10 ms PHY reset time.
+* unknown values on MDIO, because Verilator is two-state.
+* a counter's high word read before its low word.
