@@ -234,6 +234,12 @@
                       mdio_phy_register(p, register), want));
   endtask
 
+  // the running frame at the given bit, or an error after a whole frame's time
+  task automatic mdio_reach(int bit_index);
+    for (int waited = 0; waited < 320 && !(mdio_in_frame && mdio_bit >= bit_index); waited++) #(100ns);
+    if (!(mdio_in_frame && mdio_bit >= bit_index)) error($sformatf("no mdio frame reached bit %0d", bit_index));
+  endtask
+
   // a read frame of phy 0's identifier with a domain reset asserted in it
   task automatic mdio_across_reset(int domain);
     logic [31:0] status;
@@ -343,8 +349,7 @@
     // a PHY_RESET write in a frame takes effect and the frame goes on
     frames_before = mdio_frames;
     host_write(MDIO_COMMAND, mdio_command(1'b0, MDIO_ADDRESS[1], 5'd4));
-    wait (mdio_in_frame);
-    while (mdio_bit < 20) #(1us);
+    mdio_reach(20);
     host_write(MDIO_PHY_RESET, 32'h2);
     if (phy_reset_write_bit < 20 || phy_reset_write_bit > 45)
       error($sformatf("PHY_RESET written in bit %0d, not before the turnaround", phy_reset_write_bit));
@@ -369,9 +374,8 @@
     int          frames_before = mdio_frames;
 
     host_write(MDIO_COMMAND, mdio_command(1'b1, MDIO_ADDRESS[0], 5'd4, 16'h1111));
-    wait (mdio_in_frame);
-    while (mdio_bit < 50) #(100ns);
-    wait (mdc);
+    mdio_reach(50);
+    for (int waited = 0; waited < 24 && !mdc; waited++) #(20ns);
     #(100ns);
     $display("%t tb_top: power-on reset in bit %0d of an mdio write", $realtime, mdio_bit);
     rst_btn_n = 1'b0;
