@@ -345,10 +345,12 @@ The power-on reset comes after the case's last register reads, so it leaves
 the model comparison and the drop counts alone. ``results.txt`` gives the
 number of frames seen at the pins as ``mdio_frames``.
 
-At f2efdae the ``mdio`` case passed with 25 whole frames in 1,507 µs of
+At 417dfa7 the ``mdio`` case passed with 25 whole frames in 1,507 µs of
 simulated time, and every other short case passed with the PHY models on the
-line. At b39c25c each check was seen to fail on one planted fault, each in
-its own copy of the tree and none of them committed:
+line. Each check was seen to fail on one planted fault, each in its own copy
+of the tree and none of them committed. The first nineteen faults were run
+at b39c25c, the rest at f33170e, and the fault that ignores reads again at
+417dfa7, where it fails without reaching the time-out:
 
 ======================================================  =================================================
 Fault                                                   Error that caught it
@@ -373,6 +375,13 @@ no-answer bit never set                                 STATUS after a read of p
 phy_rst_n high in the power-on reset                    phy_rst_n is 1111, expected 0000
 phy_rst_n one cycle late after a PHY_RESET write        phy_rst_n is 1111, expected 1010
 fs_mdio reset by the core reset                         0 whole mdio frames ran for one command
+reads ignored by the master                             COMMAND write while idle started no mdio frame
+MDIO enabled whenever no frame runs                     mdio driven between frames
+write data with bit 8 inverted                          mdio phy 1 register 4 holds a4c3
+MDC high in the power-on reset                          mdc 1 and mdio enable 0 during the power-on reset
+read frames never end                                   mdc rose outside a frame
+fs_mdio not reset by the power-on reset                 the write frame cut by the power-on reset ran
+                                                        to its end
 ======================================================  =================================================
 
 These are not checked:
@@ -389,3 +398,7 @@ These are not checked:
 * the board's 10 ms PHY reset time.
 * unknown values on MDIO, because Verilator is two-state.
 * a counter's high word read before its low word.
+
+Three guards of the testbench itself have not been seen to fail: a domain
+reset that never asserts, an MDC rise after the idle bit and a frame that
+starts other than 1 or 2 cycles after its COMMAND write.
