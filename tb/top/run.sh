@@ -15,7 +15,7 @@ usage() {
 [ $# -gt 0 ] || usage
 
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
-  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports"
+  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
 rate="$long rate_minframes rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory"
@@ -58,6 +58,7 @@ spec() {
     resets_rx[0-3]) dir=$out/cases/minframes_4 scenario=port_reset timeout_us=4000
       extra="+reset_port=${name#resets_rx} +reset_at_us=$(( 40 + 30 * ${name#resets_rx} ))" ;;
     clock_loss_ports) dir=$out/cases/bulk_2 scenario=clock_loss timeout_us=10000 ;;
+    mdio) dir=$root/tests/cases/bulk scenario=mdio timeout_us=10000 ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
     rate_minframes) dir=$out/cases/rate/minframes scenario=rate timeout_us=30000 checks="steady drops wrap balance" ;;
@@ -82,7 +83,8 @@ if ! make -C model BUILD="$build" > "$out/model_build.log" 2>&1 || [ ! -x "$mode
 fi
 
 sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/asic/*.sv) $(ls rtl/proto/*.sv)
-  $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/top/fs_reset_checker.sv tb/top/tb_top.sv"
+  $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/models/fs_mdio_phy.sv
+  tb/top/fs_reset_checker.sv tb/top/tb_top.sv"
 sim=$out/obj/tb_top
 if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   start=$(date +%s)

@@ -660,6 +660,7 @@ module tb_top;
         #(reset_at_us * 1us);
         reset_with_access(1, 1'b1);
       end
+      "mdio": mdio_scenario();
       "dr9_core": begin
         #(reset_at_us * 1us);
         read_drops(drops_before);
@@ -690,6 +691,9 @@ module tb_top;
       if (phy_busy[p] || clock_stop[p]) return 1'b0;
     return 1'b1;
   endfunction
+
+  `include "tb/top/tb_mdio.svh"
+  `include "tb/top/tb_mdio_checks.svh"
 
   // main sequence
   int results_fd;
@@ -745,8 +749,10 @@ module tb_top;
     $fwrite(accept_fd, "E %0d\n", end_stamp);
 
     #(20us);
+    mdio_smoke();
     read_drops(drops);
     host_read(16'h0008, status);
+    mdio_finish();
 
     $fwrite(results_fd, "case %s\nscenario %s\n", case_dir, scenario);
     $fwrite(results_fd, "sim_time_us %0.1f\ntraffic_start_us %0.1f\n", $realtime / 1000.0, traffic_start / 1000.0);
