@@ -7,6 +7,12 @@
   int domain_commanded [DOMAINS];
   int domain_clock_loss [DOMAINS];
 
+  // a board reset in a case's last steps resets every domain at once, so the
+  // single-domain checks stop there
+  bit board_reset = 1'b0;
+
+  always @(negedge rst_btn_n) if (traffic_go) board_reset = 1'b1;
+
   always @(posedge core_clk)
     if (traffic_go)
       for (int d = 0; d < DOMAINS; d++)
@@ -78,7 +84,7 @@
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain_watch
     always @(negedge domain_rst_n[d])
-      if (traffic_go) begin
+      if (traffic_go && !board_reset) begin
         domain_asserted[d]++;
         survivors(d);
         survivor_before[d] = survivor_values;
@@ -89,7 +95,7 @@
       end
 
     always @(posedge domain_rst_n[d])
-      if (traffic_go)
+      if (traffic_go && !board_reset)
         fork
           begin
             #(1us);
