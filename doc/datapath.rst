@@ -264,7 +264,8 @@ high-word offset of the bank returns. A low-then-high read of one counter is
 coherent. A low-word read of another counter of the same bank in between
 replaces the held value.
 
-The parsers' window is 0x0400.
+The parsers' window is 0x0400. The exact increment of every counter of the
+parsers, movers and store is given in *Interface*, section "Counters".
 
 =======================  =========================================================
 Offset                   Register

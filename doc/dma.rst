@@ -63,7 +63,9 @@ no forwarding, and a refill takes four cycles and a return three.
 
 Every ring keeps two prefetched pages. The older one is offered on
 ``pool_avail``/``pool_page`` and stays there until ``pool_take`` takes it. A
-take with ``pool_avail`` low takes nothing and is counted as a refusal. The
+take with ``pool_avail`` low takes nothing. A page open that the engine
+decides while its ring offers no page is a refusal, and the engine reports
+it beside the take so that the ring manager can count it. The
 pool refills the rings round robin, starting after the ring served last, and
 serves a waiting return after every refill so that neither can starve the
 other. Returns come from the consumer and from discarded pages, and the DMA's

@@ -231,7 +231,8 @@ Offset  Type  Contents
 ======  ====  ==============================================================
 
 Counters are 48 bits, read low word first (Data formats and internal
-interfaces, "Register bus").
+interfaces, "Register bus"). The exact increment of each counter is given in
+*Interface*, section "Counters".
 
 RSS window (0x0800): 16 read-write words at 0x000 to 0x03C, entry i in nibble
 i mod 8 of word i / 8. After reset entry i is i mod 16.

@@ -163,7 +163,7 @@ Host bridge window
 ------------------
 
 The window at 0x4000 holds the bridge counters at the standard counter
-offsets. Reading the low word of a counter latches its bits 47 to 32 for the
+offsets, defined exactly in *Interface*, section "Counters". Reading the low word of a counter latches its bits 47 to 32 for the
 read of the high word.
 
 ======  ===============================================================

@@ -158,32 +158,19 @@ the other registers show live status. In every window, an offset that holds
 no register reads 0 and a write to it is dropped, and so is a write to a
 register marked RO. RW registers are read and written.
 
-Counters
-~~~~~~~~
-
-Counters follow the low-then-high rule of *Data formats and internal
-interfaces*, section "Register bus", and are cleared by the power-on reset
-and by the reset named for their window. Only the receive ports keep one
-holding register per counter. Elsewhere one holding register serves a bank
-of counters (each parser, each mover, the page store, the engine, the ring
-manager, the consumer) or a whole window (the memory fabric, each SDRAM
-controller, the trace unit, the host bridge), so the high word must be read
-directly after the low word of the same counter. A high word read before any
-low word returns 0.
-
 Data path and engine windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hash key and the counters of the parsers (0x0400), the movers and the
-page store (0x1400) are given in *Receive data path*, section "Registers".
-The key words are read and write and reset to the values given there, and
-every other register of those windows is a read-only counter that resets to
-0. The key is read by all four parsers while headers pass, and the flows in
+The hash key of the parsers' window (0x0400) is given in *Receive data
+path*, section "Registers". The key words are read and write and reset to the
+values given there, and every other register of that window and of the
+movers' and store's window (0x1400) is a counter, given in "Counters" below. The key is read by all four parsers while headers pass, and the flows in
 the flow table keep the set that the old key gave them, so the key is
 written once after each core reset, before traffic.
 
 The RSS table, the flow table's error injection and the engine's registers
-and counters are given in *Reassembly engine*, section "Registers". Every
+are given in *Reassembly engine*, section "Registers", and the engine's
+counters in "Counters" below. Every
 register there resets to 0 except the RSS table, whose entry i resets to ring
 i mod 16. The ring of a flow is read from the RSS table when the flow's entry
 is created, so a change of the table affects only flows created after it. An
@@ -217,23 +204,6 @@ The phase of a ring's next entry is 1 on the first pass after reset and
 alternates at each wrap. The ready bit is low while the rings are cleared,
 while the pool is built and in the cycle of a range write.
 
-======  ======  =====  ==========================================================
-Offset  Access  Reset  Counter
-======  ======  =====  ==========================================================
-0x100   RO      0      bytes written to memory, every byte enable counted
-0x108   RO      0      ring entries published
-0x110   RO      0      pages discarded (closed with no in-order byte) and
-                       returned
-0x118   RO      0      stalled cycles, a write command or beat waiting for the
-                       fabric
-0x120   RO      0      blocks written again after a memory epoch change
-0x128   RO      0      pages taken from the pools
-0x130   RO      0      pages returned to the pools
-0x138   RO      0      pool takes that found no page
-0x140   RO      0      completions whose generation did not match the buffer
-0x148   RO      0      acknowledgements dropped for an old core or memory epoch
-======  ======  =====  ==========================================================
-
 Page consumer (0x1C00)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -247,17 +217,6 @@ Offset      Access  Reset  Meaning
 0x000 + 4r  RW      0      ring r (0 to 15), [19:0] delay in units of 16 core cycles
                            (0.32 µs)
 ==========  ======  =====  ==========================================================
-
-======  ======  =====  ===============================================
-Offset  Access  Reset  Counter
-======  ======  =====  ===============================================
-0x100   RO      0      bytes read, 16 per beat
-0x108   RO      0      ring entries read
-0x110   RO      0      entries read with the wrong phase
-0x118   RO      0      stalled cycles, a read or a page return waiting
-0x120   RO      0      pages returned
-0x128   RO      0      publications out of ring order
-======  ======  =====  ===============================================
 
 Trace unit (0x3C00)
 ~~~~~~~~~~~~~~~~~~~
@@ -293,14 +252,499 @@ Offset  Access  Reset  Meaning
 0x034   RO      3,072  buffer depth
 ======  ======  =====  ==========================================================
 
-======  ======  =====  ================================================
-Offset  Access  Reset  Counter
-======  ======  =====  ================================================
-0x100   RO      0      bytes written, 9 per record
-0x108   RO      0      records written
-0x110   RO      0      records offered while the unit was not capturing
-0x118   RO      0      stalled cycles, always 0
-======  ======  =====  ================================================
+Counters
+--------
+
+Every unit keeps 48-bit counters of bytes, frames (or the unit's own
+transfers), drops and stalled cycles, and most units keep a few more. A
+counter adds its increment in the clock named for its window, wraps at
+2^48 and reads 0 after the power-on reset and after the reset named for its
+window. A read returns the sum of every increment made before the cycle of
+the read strobe, except that the SDRAM controllers answer from a copy (see
+"SDRAM controllers" below).
+
+Counter i of a window is at offset 0x100 + 8i (bits 31 to 0) and
+0x104 + 8i (bits 47 to 32), relative to the base of its bank where a window
+holds several banks. Reading the low word copies bits 47 to 32 of the same
+value into a holding register, and the high-word offset returns that
+register. The receive ports keep one holding register per counter. Elsewhere
+one holding register serves a bank of counters (each parser, each mover, the
+page store, the engine, the ring manager, the consumer) or a whole window
+(the memory fabric, each SDRAM controller, the trace unit, the host bridge),
+so the high word is read directly after the low word of the same counter,
+and a low-word read of another counter of the bank in between replaces the
+held value. A high word read before any low word returns 0. Reads have no
+side effect on any count except the host bridge's own.
+
+The tables give, for every counter, the event that increments it and the
+value a testbench can expect. "At rest" means that traffic has stopped and
+the counter no longer changes: every frame delivered, every extent executed
+and every close published or returned, with no domain reset since the
+counters were cleared. Where the value depends on timing, a bound is given
+instead. The model's trace records and ring entries, the accept log (``D``
+and ``P`` lines) and the frames sent by the PHY models are the sources named
+below.
+
+Receive port counters (0x2000, 0x2400, 0x2800, 0x2C00)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at core_clk and cleared by the core reset. Drops reach core_clk as
+records through the port's record queue, a few core cycles after the frame
+ends on the wire. The drop reason is the first that applies, in the order of
+*Receive port*, section "Speed bridge".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - bytes delivered
+     - 4 for every word taken on rx_frame (rx_valid and rx_ready) except the
+       last of a frame, rx_count + 1 for the last. A frame adds its length
+       without the FCS. Equal to the bytes of the port's parser in every
+       cycle.
+   * - 0x108
+     - frames delivered
+     - 1 for every last word taken. At rest, the frames sent by the PHY model
+       less every drop below.
+   * - 0x110
+     - frames dropped
+     - the sum of 0x120 to 0x150 and 0x160, made in the same cycles
+   * - 0x118
+     - stalled cycles
+     - 1 in every cycle with rx_valid high and rx_ready low. Equal to the
+       stalled cycles of the port's parser in every cycle. Zero while the
+       parser has room for a maximum frame and a free descriptor entry.
+   * - 0x120
+     - bad FCS
+     - 1 per frame with a wrong CRC residue and no other reason (PHY flag
+       ``fcs``)
+   * - 0x128
+     - RX_ER
+     - 1 per frame with RX_ER inside it (PHY flag ``er``)
+   * - 0x130
+     - runts
+     - 1 per frame below 64 bytes from the destination address through the
+       FCS, without RX_ER
+   * - 0x138
+     - oversize
+     - 1 per frame above 1,522 bytes, without RX_ER
+   * - 0x140
+     - overflow
+     - 1 per otherwise good frame that found the data store or frame queue
+       full. Zero while the reader keeps up, at most every frame sent to a
+       stalled reader beyond the 12,288 bytes or 256 frames that the bridge
+       holds.
+   * - 0x148
+     - clock loss
+     - 1 when the port goes down with a frame open in the MAC, so at most 1
+       per loss of RXC
+   * - 0x150
+     - commanded reset
+     - 1 per frame cut by the quiesce of a commanded port reset, so at most 1
+       per command
+   * - 0x158
+     - times down
+     - 1 when ``rx_down`` rises. Exactly 1 per loss of RXC longer than 2.5 µs
+   * - 0x160
+     - frames not received
+     - 1 per frame whose RX_DV rises while the MAC is not listening: while
+       the port's receive logic is in reset (the port down or a commanded
+       reset), while the quiesce of a commanded reset is held, and after the
+       reset until the MAC has seen an idle line. This covers the frames sent
+       in the 100 µs before a recovering port is up. A frame already on the
+       line when a core reset ends is not counted.
+
+Parser counters (0x0400)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at core_clk and cleared by the core reset. Port p has a bank at
+0x100 + 0x80p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - bytes of frames taken
+     - 4 for every word accepted except the last of a frame, rx_count + 1 for
+       the last. Equal to the receive port's 0x100.
+   * - 0x108
+     - frames
+     - 1 in the cycle after a frame's last word. At rest, the receive port's
+       0x108 and the number of ``D`` lines of the port in the accept log.
+   * - 0x110
+     - frames not steered
+     - 1 per frame of class 1 to 5. At rest, the DROP NOT_STEERED records of
+       the port.
+   * - 0x118
+     - stalled cycles
+     - 1 in every cycle with rx_valid high and rx_ready low, the same cycles
+       as the receive port's 0x118
+   * - 0x120 + 8(c - 1)
+     - frames of class c, c = 1 to 5
+     - 1 per frame of class c, so that 0x120 to 0x140 add up to 0x110
+
+Mover and page store counters (0x1400)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at core_clk and cleared by the core reset. Mover m has a bank at
+0x100 + 0x40m and the store a bank at 0x200. The store has no counter of its
+own for bytes or stalled cycles, because every byte it holds is written by a
+mover (the movers' 0x100) and the only wait at its write port is a mover's
+wait for its turn (the movers' 0x120).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100 + 0x40m
+     - bytes written into the store
+     - the bytes copied into the row buffer in the cycle, 0 to 4. At rest the
+       four movers add up to the engine's 0x100.
+   * - 0x108 + 0x40m
+     - extents taken
+     - 1 per extent loaded, count 0 included. At rest at least one for every
+       class 0 descriptor of the port with payload, and at most six.
+   * - 0x110 + 0x40m
+     - payload bytes discarded
+     - the bytes taken from the staging FIFO and not copied (before
+       ``seg_off`` and after the last extent). At rest 0x100 + 0x110 of mover
+       m equals the sum of the payload lengths of the class 0 descriptors of
+       port m.
+   * - 0x118 + 0x40m
+     - cycles waiting for ``buffer_gen``
+     - 1 in every cycle with an extent ready to copy whose generation does not
+       yet own the buffer
+   * - 0x120 + 0x40m
+     - cycles with a row waiting for its write turn
+     - 1 in every cycle with a row offered outside the mover's turn. At most 3
+       per row that the mover writes.
+   * - 0x200
+     - rows written by the movers
+     - 1 per write turn taken. Each extent writes every 64-byte row it
+       touches once, so at rest this is the sum over all extents of the rows
+       each touches.
+   * - 0x208
+     - rows read
+     - 1 per row read by the page DMA, three cycles after the address. The
+       DMA reads each row four times, so at rest this is four times 0x200.
+   * - 0x210
+     - rows read with a parity error
+     - 1 per row read with a byte of odd parity. Zero without a damaged RAM.
+
+Engine and flow table counters (0x1000)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine window holds the counters of the engine and of the flow table,
+counted at core_clk and cleared by the core reset. The flow table window
+(0x0C00) and the RSS window (0x0800) hold no counters. The records counted here are those that the
+model produces from the accept log, so at rest each record counter equals
+the model's number of records of its kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - payload bytes written
+     - the sum of the extent counts of a decision, two cycles after it. At
+       rest, the sum of the length field of the MERGE and HOLD records.
+   * - 0x108
+     - descriptors accepted
+     - 1 per descriptor accepted. At rest, the ``D`` lines of the accept log.
+   * - 0x110
+     - DROP records
+     - 1 per DROP record
+   * - 0x118
+     - stalled cycles
+     - 1 in every cycle in which a port offers a descriptor and lacks room in
+       its extent queue or in the close queue. Cycles in which the rings are
+       being cleared or the flow table is being cleared after reset are not
+       counted.
+   * - 0x120
+     - MERGE records
+     - 1 per MERGE record
+   * - 0x128
+     - HOLD records
+     - 1 per HOLD record
+   * - 0x130
+     - FLUSH records
+     - 1 per FLUSH record, idle flushes included
+   * - 0x138
+     - EVICT records
+     - 1 per EVICT record, EVICT_FLOW records of a replaced flow that had no
+       page included
+   * - 0x140
+     - COMPLETE records
+     - 1 per COMPLETE record
+   * - 0x148
+     - ways with a corrected word
+     - per lookup of a class 0 descriptor, 1 for each way in which at least
+       one of the three words had a single-bit error. An injected single
+       error is corrected by the write back of its lookup, so it is counted
+       once.
+   * - 0x150
+     - ways with an uncorrectable word
+     - per lookup of a class 0 descriptor, 1 for each way with an
+       uncorrectable word. The word stays until its way is allocated, so it
+       is counted again by every lookup of its set until then.
+   * - 0x158
+     - idle checks
+     - 1 per slot without a descriptor, at the decision of the slot. Every
+       slot is a descriptor or an idle check, so 0x108 + 0x158 grows by one
+       every 6 core cycles from the release of the core reset and differs
+       from the core cycles since the release divided by 6 by at most 2.
+
+The records of one descriptor are counted together, 2 to 6 cycles after its
+decision, and the flow table clear after reset takes 1,024 cycles in which
+slots are idle checks.
+
+Ring manager counters (0x1800)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at core_clk and cleared by the core reset. Every ring clear after a
+reset writes 4,096 blocks of 64 bytes through the same path as pages, and
+they are counted like any write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - bytes written to memory
+     - the byte enables set in each data beat taken by the fabric. At rest,
+       262,144 for the ring clear, plus the movers' 0x100 (every copied
+       extent is written, islands of discarded pages included), plus 16 per
+       entry in 0x108, plus the bytes of the blocks counted in 0x120.
+   * - 0x108
+     - ring entries published
+     - 1 per ``publish_valid``. At rest, the model's ring entries.
+   * - 0x110
+     - pages discarded
+     - 1 per page closed with no in-order byte, once it is returned. At rest,
+       0x128 less 0x108 less the open slots (engine status bits 13 to 8).
+   * - 0x118
+     - stalled cycles
+     - 1 in every cycle with a write command or a data beat offered to the
+       fabric and not taken
+   * - 0x120
+     - blocks written again
+     - 1 per block issued again after a memory epoch change. Zero without a
+       memory reset.
+   * - 0x128
+     - pages taken from the pools
+     - 1 per page taken by the engine. At rest, the ``P`` lines with a page.
+   * - 0x130
+     - pages returned to the pools
+     - 1 per page put back into the bitmap, discarded pages and pages
+       returned by the consumer alike. At rest with every consumer delay
+       elapsed, 0x108 + 0x110.
+   * - 0x138
+     - pool refusals
+     - 1 per page open that found no page for its ring, one cycle after the
+       decision. At rest, the ``P`` lines with page -1.
+   * - 0x140
+     - completions of another generation
+     - 1 per completion whose generation does not own its buffer. Zero in
+       correct operation.
+   * - 0x148
+     - acknowledgements of another epoch
+     - 1 per acknowledgement dropped because its core or memory epoch is not
+       the current one. Zero without a domain reset.
+
+Page consumer counters (0x1C00)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at core_clk and cleared by the core reset. The consumer reads entries
+in blocks of four and keeps those that belong to the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - bytes read
+     - 16 per read beat returned, so 64 per block read
+   * - 0x108
+     - ring entries read
+     - 1 per beat kept as an entry. At rest with every delay elapsed, the
+       ring manager's 0x108.
+   * - 0x110
+     - entries read with the wrong phase
+     - 1 per entry kept whose phase is not the one expected for its index.
+       Zero in correct operation.
+   * - 0x118
+     - stalled cycles
+     - 1 in every cycle with a read command not taken by the fabric or a page
+       return not taken by the pool
+   * - 0x120
+     - pages returned
+     - 1 per page return taken by the pool. At rest with every delay elapsed,
+       0x108 less 0x110.
+   * - 0x128
+     - publications out of ring order
+     - 1 per publication whose index is not the next one of its ring. Zero in
+       correct operation.
+
+Memory fabric counters (0x3000)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at core_clk and cleared by the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - bytes
+     - 64 per write or read command taken
+   * - 0x108
+     - commands
+     - 1 per write or read command taken. At rest, the 4,096 blocks of the
+       ring clear, plus the page store's rows written (0x1400 + 0x200), plus
+       one per block of ring entries (at least a quarter of the ring
+       manager's 0x108 and at most all of it), plus the ring manager's 0x120,
+       plus the consumer's 0x100 / 64, plus the host's block reads.
+   * - 0x110
+     - writes lost at a memory reset
+     - when a memory reset is seen at core_clk, the write commands taken and
+       not yet acknowledged. Zero without a memory reset. Reads in flight at
+       the reset are not counted.
+   * - 0x118
+     - stalled cycles
+     - 1 in every cycle in which a write command, a write beat or a read
+       command of either port is offered and not taken
+
+SDRAM controller counters (0x3400, 0x3800)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at mem_clk, two cycles after the event, and cleared by the memory
+reset of the controller. The memory side copies all eight counters at once
+into a word that crosses to core_clk, and a read returns the last copy that
+has arrived, at most about 0.15 µs old. After a core reset the copy reads 0
+until the next one arrives. The value at rest is therefore exact once the
+memory has been idle for 1 µs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - bytes
+     - 64 per block moved
+   * - 0x108
+     - blocks
+     - 1 per block moved, at its second column command. At rest since the
+       power-on reset, the two controllers add up to the fabric's 0x108.
+   * - 0x110
+     - partial blocks
+     - 1 for a write head that arrives before the fourth beat of the block
+       before it, and 1 for every beat that arrives without a head. Zero
+       without a reset of the writer.
+   * - 0x118
+     - stalled cycles
+     - 1 in every cycle with no command issued after a cycle in which slot 0
+       held an access. It has no exact prediction. It is zero when no access
+       was taken, and it cannot exceed the cycles since initialization.
+   * - 0x120
+     - busy cycles
+     - 1 in every cycle with the data bus in use. A block holds the bus for
+       16 cycles, so at rest this is 16 × 0x108.
+   * - 0x128
+     - refreshes
+     - 1 per REFRESH command, the eight of initialization included. From
+       8 + ⌊t / 1,875⌋ - 3 to 8 + ⌊t / 1,875⌋ after t mem_clk cycles of
+       operation since initialization ended.
+   * - 0x130
+     - row hits
+     - 1 per access that found its row open on entering slot 1
+   * - 0x138
+     - row misses
+     - 1 per access that needed PRECHARGE or ACTIVATE. At rest 0x130 + 0x138
+       equals 0x108.
+
+Trace unit counters (0x3C00)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at core_clk and cleared by the core reset. The engine emits records
+whether or not the unit captures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - bytes written
+     - 9 per record written
+   * - 0x108
+     - records written
+     - 1 per record written into the buffer while armed or triggered
+   * - 0x110
+     - records not captured
+     - 1 per record offered while idle or done. At rest 0x108 + 0x110 equals
+       the sum of the engine's record counters (0x110 and 0x120 to 0x140).
+   * - 0x118
+     - stalled cycles
+     - always 0, because the engine's trace output has no ready
+
+Host bridge counters (0x4000)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted at core_clk and cleared by the power-on reset only. The host's own
+commands are counted, including the read that returns the value. A read of a
+low word is counted before it is answered, so bytes read back include the
+three bytes of that read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Offset
+     - Counter
+     - Increment and expected value
+   * - 0x100
+     - bytes received
+     - 1 per byte taken from the host. Without a USB reset, 7 per register
+       write, 3 per register read, 7 per memory read and 1 per byte in 0x110.
+   * - 0x108
+     - commands
+     - 1 per opcode byte of a write, read or memory read
+   * - 0x110
+     - bytes dropped
+     - 1 per byte received where an opcode is expected that is not one.
+       A command cut by a USB reset is dropped without a count.
+   * - 0x118
+     - stalled cycles
+     - 1 in every core cycle in which a reply byte waits for room in the
+       queue to the USB clock, which happens while the host does not read
 
 Where requests meet
 -------------------

@@ -221,7 +221,8 @@ Registers
 ---------
 
 The counters are 48 bits and follow the low-then-high rule of the register
-bus. They count at mem_clk and reach core_clk through a bus synchronizer
+bus, and the exact increment of each is given in *Interface*, section
+"Counters". They count at mem_clk and reach core_clk through a bus synchronizer
 (fs_bus_sync): the memory side loads all counters into the held word, which
 stays still until core_clk has taken it, and then loads the next, so a read
 returns a coherent value at most about 0.15 µs old. The held bits are bounded

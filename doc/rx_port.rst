@@ -211,7 +211,8 @@ the RGMII framing.
 
 Counters are 48 bits, wrap, and are cleared by the power-on reset and the core
 reset. Reading the low word of a counter copies its bits 47 to 32 into that
-counter's own holding register, which the high word returns.
+counter's own holding register, which the high word returns. The exact
+increment of each counter is given in *Interface*, section "Counters".
 
 =======  =========================================================================
 Offset   Register
@@ -230,6 +231,7 @@ Offset   Register
 0x148    drops for clock loss
 0x150    drops for a commanded reset
 0x158    times the port went down
+0x160    frames not received while the MAC was not listening
 =======  =========================================================================
 
 Clock crossings
