@@ -116,6 +116,7 @@ module fs_core
   close_t             close;
   logic [RINGS-1:0]   pool_avail, pool_take;
   logic [PAGE_W-1:0]  pool_page [RINGS];
+  logic               pool_answer, pool_refused;
   logic               ready;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -128,7 +129,8 @@ module fs_core
     .trace_valid, .trace,
     .pool_avail, .pool_page, .pool_take,
     .mon_accept_valid(), .mon_accept_port(), .mon_accept_stamp(), .mon_accept_desc(),
-    .mon_pool_valid(), .mon_pool_ring(), .mon_pool_page(), .mon_pool_refused(), .mon_slot_start(),
+    .mon_pool_valid(pool_answer), .mon_pool_ring(), .mon_pool_page(), .mon_pool_refused(pool_refused),
+    .mon_slot_start(),
     .cfg_wr_rss(cfg_wr[1]), .cfg_rd_rss(cfg_rd[1]), .cfg_addr_rss(cfg_addr),
     .cfg_wdata_rss(cfg_wdata), .cfg_rdata_rss(cfg_rdata[1]),
     .cfg_wr_flow(cfg_wr[2]), .cfg_rd_flow(cfg_rd[2]), .cfg_addr_flow(cfg_addr),
@@ -210,7 +212,7 @@ module fs_core
   fs_ring_manager #(.STORE_LATENCY(STORE_LATENCY)) u_ring_manager (
     .clk, .rst_n, .core_epoch, .mem_epoch,
     .ready,
-    .pool_avail, .pool_page, .pool_take,
+    .pool_avail, .pool_page, .pool_take, .pool_refuse(pool_answer && pool_refused),
     .close_valid(dma_close_valid), .close_ready(dma_close_ready), .close(dma_close),
     .cmpl_valid, .cmpl_ready, .cmpl,
     .buffer_gen,

@@ -25,7 +25,6 @@ module fs_page_pool
   input  logic [RING_W-1:0]          status_ring,
   output logic [PAGE_W:0]            status_free,
   output logic                       taken,
-  output logic                       refused,
   output logic                       returned
 );
 
@@ -212,13 +211,11 @@ module fs_page_pool
       prefer_return <= 1'b0;
       empty         <= '1;
       taken         <= 1'b0;
-      refused       <= 1'b0;
       returned      <= 1'b0;
       for (int r = 0; r < RINGS; r++) held[r] <= '0;
     end else begin
       pick_q   <= pick;
       taken    <= |(pool_take & pool_avail);
-      refused  <= |(pool_take & ~pool_avail);
       returned <= 1'b0;
 
       case (state)

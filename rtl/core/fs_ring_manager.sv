@@ -13,6 +13,7 @@ module fs_ring_manager
   output logic [RINGS-1:0]      pool_avail,
   output logic [PAGE_W-1:0]     pool_page [RINGS],
   input  logic [RINGS-1:0]      pool_take,
+  input  logic                  pool_refuse,
 
   // close queue and mover completions
   input  logic                  close_valid,
@@ -102,7 +103,7 @@ module fs_ring_manager
   assign discard_ready     = ret_ready;
   assign page_return_ready = ret_ready && !discard_valid;
 
-  logic            pool_ready, taken, refused, returned;
+  logic            pool_ready, taken, returned;
   logic [PAGE_W:0] status_free;
 
   logic [RINGS-1:0] avail;
@@ -118,7 +119,7 @@ module fs_ring_manager
     .ret_ring   (discard_valid ? discard_ring : page_return_ring),
     .ret_page   (discard_valid ? discard_page : page_return_page),
     .status_ring (cfg_addr[5:2]),
-    .status_free, .taken, .refused, .returned
+    .status_free, .taken, .returned
   );
 
   logic             dma_ready, stall, rewrite, stale, discarded, gen_error;
@@ -156,7 +157,7 @@ module fs_ring_manager
   assign inc[4] = 5'(rewrite);
   assign inc[5] = 5'(taken);
   assign inc[6] = 5'(returned);
-  assign inc[7] = 5'(refused);
+  assign inc[7] = 5'(pool_refuse);
   assign inc[8] = 5'(gen_error);
   assign inc[9] = 5'(stale);
 

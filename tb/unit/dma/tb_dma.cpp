@@ -156,6 +156,7 @@ class Bench {
   std::set<int> page_in_use;
   int opened = 0;
   int published = 0, discarded = 0, returned = 0;
+  int refused = 0;
   bool ready_seen = false;
   bool traffic = false;
   long worst_tail = 0;
@@ -527,17 +528,21 @@ void Bench::drive() {
   }
 
   // engine opens a page when a slot and a pooled page are free
+  // like the engine, a ring without a page is refused rather than taken
   top->pool_take = 0;
+  top->pool_refuse = 0;
   if (traffic && top->ready && opened < sc.pages && rand(sc.open_rate) == 0) {
     int free_slots = 0;
     for (int q = 0; q < SLOTS; q++) free_slots += slot_task[q] < 0;
     int ring = rand(sc.rings);
-    if (free_slots > 0) top->pool_take = 1u << ring;
+    if (free_slots > 0 && ((top->pool_avail >> ring) & 1)) top->pool_take = 1u << ring;
+    else if (free_slots > 0) top->pool_refuse = 1;
   }
 }
 
 void Bench::sample() {
   // pool answer
+  if (top->pool_refuse) refused++;
   if (top->pool_take) {
     int ring = __builtin_ctz(top->pool_take);
     if ((top->pool_avail >> ring) & 1) {
@@ -864,6 +869,7 @@ bool Bench::run() {
       tasks.clear();
       opened = 0;
       published = discarded = returned = 0;
+      refused = 0;
     }
     if (cycle == core_reset_until) {
       stale_epoch = (core_epoch << 2) | mem_epoch;
@@ -907,6 +913,8 @@ bool Bench::run() {
     if (free_pages != uint32_t(pool)) fail("ring " + std::to_string(r) + " has " + std::to_string(free_pages) + " free pages");
   }
   if (sc.pool_pages > 0 && refusals == 0) fail("small pools never refused a page");
+  if (refusals != uint32_t(refused)) fail("refusal counter " + std::to_string(refusals) + " against " +
+                                          std::to_string(refused));
   if (sc.mem_reset_at >= 0 && rewrites == 0) fail("memory reset rewrote no chunk");
 
   printf("%-14s %s  cycles %ld pages %d published %d discarded %d refusals %u rewrites %u"

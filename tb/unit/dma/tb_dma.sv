@@ -10,6 +10,7 @@ module tb_dma
   output logic [RINGS-1:0]          pool_avail,
   output logic [RINGS*PAGE_W-1:0]   pool_page_flat,
   input  logic [RINGS-1:0]          pool_take,
+  input  logic                      pool_refuse,
 
   input  logic                      close_valid,
   output logic                      close_ready,
@@ -77,7 +78,7 @@ module tb_dma
 
   fs_ring_manager u_manager (
     .clk, .rst_n, .core_epoch, .mem_epoch, .ready,
-    .pool_avail, .pool_page, .pool_take,
+    .pool_avail, .pool_page, .pool_take, .pool_refuse,
     .close_valid, .close_ready, .close(close_t'(close_bits)),
     .cmpl_valid, .cmpl_ready, .cmpl(completion_t'(cmpl_bits)), .buffer_gen,
     .store_rd_en, .store_rd_addr, .store_rd_data,

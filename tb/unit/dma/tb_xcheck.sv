@@ -35,7 +35,7 @@ module tb_xcheck;
 
   fs_ring_manager u_manager (
     .clk, .rst_n, .core_epoch(2'd0), .mem_epoch(2'd0), .ready,
-    .pool_avail, .pool_page, .pool_take('0),
+    .pool_avail, .pool_page, .pool_take('0), .pool_refuse(1'b0),
     .close_valid(1'b0), .close_ready, .close('0),
     .cmpl_valid(1'b0), .cmpl_ready, .cmpl('0), .buffer_gen,
     .store_rd_en, .store_rd_addr, .store_rd_data('0),
