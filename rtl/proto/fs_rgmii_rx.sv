@@ -14,7 +14,9 @@ module fs_rgmii_rx (
   output logic        frame_runt,
   output logic        frame_oversize,
   output logic        frame_aborted,
-  output logic        in_frame
+  output logic        in_frame,
+  output logic        line_dv,
+  output logic        listening
 );
 
   localparam logic [7:0]  PREAMBLE    = 8'h55;
@@ -144,7 +146,9 @@ module fs_rgmii_rx (
       endcase
     end
 
-  assign in_frame = state == FRAME;
+  assign in_frame  = state == FRAME;
+  assign listening = state != WAIT_IDLE && state != STOPPED;
+  assign line_dv   = ctl_rise;
 
   // end of frame, one cycle after the last byte
   always_ff @(posedge rx_clk or negedge rst_n)

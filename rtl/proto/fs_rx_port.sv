@@ -48,12 +48,13 @@ module fs_rx_port #(
   logic [7:0]  byte_data;
   logic [10:0] frame_bytes;
   logic        frame_fcs_bad, frame_er, frame_runt, frame_oversize, frame_aborted;
+  logic        line_dv, listening;
 
   fs_rgmii_rx u_mac (
     .rx_clk, .rst_n(rx_logic_rst_n), .rgmii_rxd, .rgmii_rx_ctl, .stop,
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_bytes,
     .frame_fcs_bad, .frame_er, .frame_runt, .frame_oversize, .frame_aborted,
-    .in_frame(mac_in_frame)
+    .in_frame(mac_in_frame), .line_dv, .listening
   );
 
   // bridge
@@ -82,12 +83,35 @@ module fs_rx_port #(
     if (!rx_ptr_rst_n)  frame_open <= 1'b0;
     else if (rx_active) frame_open <= mac_in_frame;
 
-  // drop records to core_clk
-  logic       record_valid, record_room;
+  // A frame whose RX_DV rises while the MAC is held in reset, stopped or
+  // still waiting for an idle line is never seen by it. These flops run
+  // through the port reset so that such a frame is still counted.
+  localparam logic [2:0] DROP_NOT_LISTENING = 3'd6;
+
+  logic dv_seen, dv_before, unheard, unheard_pending;
+  logic record_write, record_room;
+
+  assign unheard      = dv_seen && !dv_before && !listening;
+  assign record_write = drop_valid || unheard_pending;
+
+  always_ff @(posedge rx_clk or negedge rx_ptr_rst_n)
+    if (!rx_ptr_rst_n) begin
+      dv_seen         <= 1'b1;
+      dv_before       <= 1'b1;
+      unheard_pending <= 1'b0;
+    end else begin
+      dv_seen         <= line_dv;
+      dv_before       <= dv_seen;
+      unheard_pending <= unheard || (unheard_pending && (drop_valid || !record_room));
+    end
+
+  // drop records to core_clk, the bridge's first
+  logic       record_valid;
   logic [2:0] record_reason;
 
   fs_async_fifo #(.WIDTH(3), .ADDR_W(3)) u_records (
-    .wr_clk(rx_clk), .wr_rst_n(rx_ptr_rst_n), .wr_valid(drop_valid), .wr_ready(record_room), .wr_data(drop_reason),
+    .wr_clk(rx_clk), .wr_rst_n(rx_ptr_rst_n), .wr_valid(record_write), .wr_ready(record_room),
+    .wr_data(drop_valid ? drop_reason : DROP_NOT_LISTENING),
     .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_valid(record_valid), .rd_ready(1'b1), .rd_data(record_reason)
   );
 
@@ -117,10 +141,10 @@ module fs_rx_port #(
   assign loss_drop = down_rise && frame_open_at_core;
 
   // counters
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
   localparam int C_BYTES = 0, C_FRAMES = 1, C_DROPS = 2, C_STALLED = 3, C_FCS = 4, C_ER = 5,
                  C_RUNT = 6, C_OVERSIZE = 7, C_OVERFLOW = 8, C_CLOCK_LOSS = 9, C_RESET = 10,
-                 C_LINK_DOWN = 11;
+                 C_LINK_DOWN = 11, C_NOT_LISTENING = 12;
 
   logic [47:0] counter [COUNTERS];
   logic [15:0] high_hold [COUNTERS];
@@ -144,6 +168,7 @@ module fs_rx_port #(
         3'd2:    increment[C_RUNT]     = 3'd1;
         3'd3:    increment[C_OVERSIZE] = 3'd1;
         3'd4:    increment[C_OVERFLOW] = 3'd1;
+        3'd6:    increment[C_NOT_LISTENING] = 3'd1;
         default: increment[C_RESET]    = 3'd1;
       endcase
   end

@@ -164,10 +164,11 @@ module tb_rx_port;
   endtask
 
   typedef enum int {
-    BYTES, FRAMES, DROPS, STALLED, FCS, ER, RUNT, OVERSIZE, OVERFLOW, CLOCK_LOSS, HOST_RESET, LINK_DOWN
+    BYTES, FRAMES, DROPS, STALLED, FCS, ER, RUNT, OVERSIZE, OVERFLOW, CLOCK_LOSS, HOST_RESET, LINK_DOWN,
+    NOT_LISTENING
   } counter_e;
 
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
   typedef longint counters_t[COUNTERS];
 
   task automatic read_counter(input int k, output longint value);
@@ -188,17 +189,18 @@ module tb_rx_port;
   // only the named drop counters may move
   task automatic check_drops(counters_t later, counters_t earlier, longint drops, longint fcs, longint er,
                              longint runt, longint oversize, longint overflow, longint loss,
-                             longint reset, input string what);
+                             longint reset, input string what, input longint unheard = 0);
     check(delta(later, earlier, DROPS) == drops, $sformatf("%s: drops %0d, expected %0d", what,
           delta(later, earlier, DROPS), drops));
     check(delta(later, earlier, FCS) == fcs && delta(later, earlier, ER) == er &&
           delta(later, earlier, RUNT) == runt && delta(later, earlier, OVERSIZE) == oversize &&
           delta(later, earlier, OVERFLOW) == overflow && delta(later, earlier, CLOCK_LOSS) == loss &&
-          delta(later, earlier, HOST_RESET) == reset,
-          $sformatf("%s: reasons fcs %0d er %0d runt %0d oversize %0d overflow %0d loss %0d reset %0d",
+          delta(later, earlier, HOST_RESET) == reset && delta(later, earlier, NOT_LISTENING) == unheard,
+          $sformatf("%s: reasons fcs %0d er %0d runt %0d oversize %0d overflow %0d loss %0d reset %0d unheard %0d",
                     what, delta(later, earlier, FCS), delta(later, earlier, ER), delta(later, earlier, RUNT),
                     delta(later, earlier, OVERSIZE), delta(later, earlier, OVERFLOW),
-                    delta(later, earlier, CLOCK_LOSS), delta(later, earlier, HOST_RESET)));
+                    delta(later, earlier, CLOCK_LOSS), delta(later, earlier, HOST_RESET),
+                    delta(later, earlier, NOT_LISTENING)));
   endtask
 
   task automatic drain(input real limit_ns = 200000.0, input string what = "drain");
@@ -283,7 +285,7 @@ module tb_rx_port;
     drain(100000.0, "after overflow");
   endtask
 
-  task automatic clock_loss(real outage_ns, real stall_ns);
+  task automatic clock_loss(real outage_ns, real stall_ns, int early = 0);
     counters_t   earlier, later;
     real         stopped_at, returned_at;
     logic [31:0] status;
@@ -318,6 +320,9 @@ module tb_rx_port;
     #(stopped_at + outage_ns - $realtime);
     phy.start_clock();
     returned_at = $realtime;
+
+    // frames sent before the port is up are never seen by the mac
+    for (int i = 0; i < early; i++) phy.send_frame(make_frame(200), 12, 0, 0, 0);
     while (rx_down && $realtime - returned_at < 2.0 * LIMIT_NS) @(posedge core_clk);
     check(!rx_down && $realtime - returned_at < LIMIT_NS,
           $sformatf("%s: up %0.1f us after the clock returned", what, ($realtime - returned_at) / 1000.0));
@@ -332,7 +337,7 @@ module tb_rx_port;
     check(delta(later, earlier, FRAMES) == 8 && delta(later, earlier, LINK_DOWN) == 1,
           $sformatf("%s: frames %0d link down %0d", what, delta(later, earlier, FRAMES),
                     delta(later, earlier, LINK_DOWN)));
-    check_drops(later, earlier, 1, 0, 0, 0, 0, 0, 1, 0, what);
+    check_drops(later, earlier, 1 + early, 0, 0, 0, 0, 0, 1, 0, what, early);
   endtask
 
   task automatic host_reset();
@@ -362,7 +367,7 @@ module tb_rx_port;
   endtask
 
   // release a port reset five bytes into a preamble; that frame was not
-  // seen from an idle line and is ignored without a count
+  // seen from an idle line and is counted as not received
   task automatic port_release_in_preamble();
     counters_t earlier, later;
     read_counters(earlier);
@@ -378,7 +383,7 @@ module tb_rx_port;
     read_counters(later);
     check(delta(later, earlier, FRAMES) == 1, $sformatf("release in preamble: frames %0d",
           delta(later, earlier, FRAMES)));
-    check_drops(later, earlier, 0, 0, 0, 0, 0, 0, 0, 0, "release in preamble");
+    check_drops(later, earlier, 1, 0, 0, 0, 0, 0, 0, 0, "release in preamble", 1);
   endtask
 
   task automatic core_reset();
@@ -425,6 +430,7 @@ module tb_rx_port;
     overflow(64, 250, 200, 204);
     clock_loss(10000.0, 4000.0);
     clock_loss(500000.0, 400000.0);
+    clock_loss(20000.0, 10000.0, 3);
     host_reset();
     port_release_in_preamble();
     core_reset();
