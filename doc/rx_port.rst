@@ -193,6 +193,14 @@ reset while RXC is absent. After power-on the port starts up, and
 100.1 µs after its clock does, and the MAC then waits for an idle line.
 Neither the core nor the bridge read side is reset.
 
+A frame whose RX_DV rises while the MAC is not listening (its logic in reset,
+stopped by a quiesce, or waiting for an idle line after a reset) never reaches
+the bridge. Two flops on the pointer reset follow RX_DV through the port
+reset, and a rise seen while the MAC is not listening sends a drop record
+with reason code 6, after any record of the bridge in the same cycle. The
+frames that a partner sends before a recovering port is up are counted in
+this way.
+
 A frame cut by a stopped clock cannot report itself. The MAC keeps an
 open-frame flag that is cleared only by the pointer reset or by the MAC once
 it runs again. At core_clk, when ``rx_down`` rises with the synchronized flag
@@ -322,11 +330,14 @@ clock loss, 10 µs and 500 µs    clock stopped in a frame with 5 frames committ
                                 reader stalled. Down within 2.5 µs, the 5 frames arrive,
                                 exactly one drop (clock loss), up again within the
                                 specification's 1 ms.
+clock loss 20 µs, early frames  as above, with three frames sent as soon as the clock
+                                returns, before the port is up. They are counted as not
+                                received, four drops in all.
 host reset                      quiesce and reset in a frame with 4 frames committed and the
                                 reader stalled, released while the frame is on the wire.
                                 One drop (reset), the 4 frames and the next ones arrive.
 release in a preamble           reset released five bytes into a preamble. That frame is
-                                ignored, the next one arrives, no drop.
+                                not received and counted as such, the next one arrives.
 core reset                      reset in mid-traffic. In the first cycle after the release
                                 no word is offered and a counter reads zero, and the
                                 following frames arrive whole.

@@ -27,8 +27,6 @@ module fs_trace
   logic [INDEX_W-1:0] write_index, trigger_index, read_index;
   logic               wrapped;
   logic [WIDTH-1:0]   read_data;
-  logic [47:0]        records, lost;
-  logic [15:0]        snapshot;
 
   logic capture, hit;
   assign hit     = ((trace_record ^ match) & mask) == '0;
@@ -95,15 +93,20 @@ module fs_trace
       endcase
     end
 
-  // counters
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      records <= '0;
-      lost    <= '0;
-    end else begin
-      records <= records + 48'(capture);
-      lost    <= lost + 48'(trace_valid && !capture);
-    end
+  // counters: bytes, records, records not captured
+  logic [3:0]  count_inc [3];
+  logic        counter_hit;
+  logic [31:0] counter_data;
+
+  assign count_inc[0] = capture ? 4'd9 : 4'd0;
+  assign count_inc[1] = 4'(capture);
+  assign count_inc[2] = 4'(trace_valid && !capture);
+
+  fs_counter_bank #(.N(3), .INC_W(4), .BASE(8'h40)) u_counters (
+    .clk, .rst_n, .inc(count_inc), .cfg_rd, .cfg_addr,
+    .cfg_hit  (counter_hit),
+    .cfg_rdata(counter_data)
+  );
 
   fs_sram_dp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_buffer (
     .wr_clk (clk),
@@ -116,28 +119,21 @@ module fs_trace
     .rd_data(read_data)
   );
 
-  // register reads, a low counter word holds its high half
-  logic [47:0] bytes;
-  assign bytes = 48'(records * 9);
-
+  // register reads
   logic [9:2] read_addr;
   logic       read_pending;
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       read_addr    <= '0;
       read_pending <= 1'b0;
-      snapshot     <= '0;
     end else begin
       read_pending <= cfg_rd;
       if (cfg_rd) read_addr <= cfg_addr;
-      if (cfg_rd && cfg_addr == 8'h40) snapshot <= bytes[47:32];
-      if (cfg_rd && cfg_addr == 8'h42) snapshot <= records[47:32];
-      if (cfg_rd && cfg_addr == 8'h44) snapshot <= lost[47:32];
     end
 
   always_comb begin
-    cfg_rdata = '0;
-    if (read_pending)
+    cfg_rdata = counter_hit ? counter_data : '0;
+    if (read_pending && !counter_hit)
       case (read_addr)
         8'h00: cfg_rdata = {28'd0, wrapped, state == DONE, state == TRIGGERED, state == ARMED};
         8'h01: cfg_rdata = mask[31:0];
@@ -153,13 +149,6 @@ module fs_trace
         8'h0b: cfg_rdata = read_data[63:32];
         8'h0c: cfg_rdata = 32'(read_data[WIDTH-1:64]);
         8'h0d: cfg_rdata = 32'(DEPTH);
-        8'h40: cfg_rdata = bytes[31:0];
-        8'h41: cfg_rdata = 32'(snapshot);
-        8'h42: cfg_rdata = records[31:0];
-        8'h43: cfg_rdata = 32'(snapshot);
-        8'h44: cfg_rdata = lost[31:0];
-        8'h45: cfg_rdata = 32'(snapshot);
-        8'h46, 8'h47: cfg_rdata = '0;
         default: cfg_rdata = '0;
       endcase
   end
