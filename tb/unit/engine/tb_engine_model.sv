@@ -24,7 +24,7 @@ module tb_engine_model;
   logic [RING_W-1:0] mon_pool_ring;
   logic [PAGE_W-1:0] mon_pool_page;
 
-  logic        cfg_wr_engine = 0, cfg_wr_rss = 0;
+  logic        cfg_wr_engine = 0, cfg_wr_rss = 0, cfg_rd_engine = 0;
   logic [9:2]  cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
   logic [31:0] cfg_rdata_engine, cfg_rdata_rss, cfg_rdata_flow;
@@ -41,7 +41,7 @@ module tb_engine_model;
     .mon_pool_valid(mon_pool_valid), .mon_pool_ring(mon_pool_ring),
     .mon_pool_page(mon_pool_page), .mon_pool_refused(mon_pool_refused),
     .mon_slot_start(mon_slot_start),
-    .cfg_wr_engine(cfg_wr_engine), .cfg_rd_engine(1'b0), .cfg_addr_engine(cfg_addr),
+    .cfg_wr_engine(cfg_wr_engine), .cfg_rd_engine(cfg_rd_engine), .cfg_addr_engine(cfg_addr),
     .cfg_wdata_engine(cfg_wdata), .cfg_rdata_engine(cfg_rdata_engine),
     .cfg_wr_rss(cfg_wr_rss), .cfg_rd_rss(1'b0), .cfg_addr_rss(cfg_addr),
     .cfg_wdata_rss(cfg_wdata), .cfg_rdata_rss(cfg_rdata_rss),
@@ -142,6 +142,8 @@ module tb_engine_model;
     end
   end
 
+`include "tb_engine_counters.svh"
+
   // extents: one list per steered segment with a payload, ending with last
   int extent_lists [PORTS];
   always @(posedge clk)
@@ -222,6 +224,7 @@ module tb_engine_model;
     capture = 1'b0;
     $fdisplay(accept_file, "E %0d", last_stamp);
     repeat (3000) @(posedge clk);
+    check_counters();
     $fclose(accept_file);
     $fclose(trace_file);
     $fclose(close_file);
