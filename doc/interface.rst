@@ -261,16 +261,16 @@ counter adds its increment in the clock named for its window, wraps at
 2^48 and reads 0 after the power-on reset and after the reset named for its
 window. A read returns the sum of every increment made before the cycle of
 the read strobe, except that the SDRAM controllers answer from a copy (see
-"SDRAM controllers" below).
+"SDRAM controller counters" below).
 
 Counter i of a window is at offset 0x100 + 8i (bits 31 to 0) and
 0x104 + 8i (bits 47 to 32), relative to the base of its bank where a window
 holds several banks. Reading the low word copies bits 47 to 32 of the same
 value into a holding register, and the high-word offset returns that
-register. The receive ports keep one holding register per counter. Elsewhere
-one holding register serves a bank of counters (each parser, each mover, the
-page store, the engine, the ring manager, the consumer) or a whole window
-(the memory fabric, each SDRAM controller, the trace unit, the host bridge),
+register. One holding register serves a bank of counters (each parser, each
+mover, the page store, the engine, the ring manager, the consumer) or a whole
+window (each receive port, the memory fabric, each SDRAM controller, the
+trace unit, the host bridge),
 so the high word is read directly after the low word of the same counter,
 and a low-word read of another counter of the bank in between replaces the
 held value. A high word read before any low word returns 0. Reads have no

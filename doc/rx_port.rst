@@ -218,9 +218,10 @@ slower than the FIFO is emptied, so records are lost only on input that breaks
 the RGMII framing.
 
 Counters are 48 bits, wrap, and are cleared by the power-on reset and the core
-reset. Reading the low word of a counter copies its bits 47 to 32 into that
-counter's own holding register, which the high word returns. The exact
-increment of each counter is given in *Interface*, section "Counters".
+reset. They are kept in one ``fs_counter_bank``, so reading the low word of a
+counter copies its bits 47 to 32 into the port's one holding register, which
+every high word returns. The exact increment of each counter is given in
+*Interface*, section "Counters".
 
 =======  =========================================================================
 Offset   Register

@@ -146,8 +146,6 @@ module fs_rx_port #(
                  C_RUNT = 6, C_OVERSIZE = 7, C_OVERFLOW = 8, C_CLOCK_LOSS = 9, C_RESET = 10,
                  C_LINK_DOWN = 11, C_NOT_LISTENING = 12;
 
-  logic [47:0] counter [COUNTERS];
-  logic [15:0] high_hold [COUNTERS];
   logic [2:0]  increment [COUNTERS];
   logic        transfer;
 
@@ -163,47 +161,37 @@ module fs_rx_port #(
     increment[C_LINK_DOWN]  = {2'b0, down_rise};
     if (record_valid)
       unique case (record_reason)
-        3'd0:    increment[C_FCS]      = 3'd1;
-        3'd1:    increment[C_ER]       = 3'd1;
-        3'd2:    increment[C_RUNT]     = 3'd1;
-        3'd3:    increment[C_OVERSIZE] = 3'd1;
-        3'd4:    increment[C_OVERFLOW] = 3'd1;
+        3'd0:    increment[C_FCS]           = 3'd1;
+        3'd1:    increment[C_ER]            = 3'd1;
+        3'd2:    increment[C_RUNT]          = 3'd1;
+        3'd3:    increment[C_OVERSIZE]      = 3'd1;
+        3'd4:    increment[C_OVERFLOW]      = 3'd1;
         3'd6:    increment[C_NOT_LISTENING] = 3'd1;
-        default: increment[C_RESET]    = 3'd1;
+        default: increment[C_RESET]         = 3'd1;
       endcase
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) for (int k = 0; k < COUNTERS; k++) counter[k] <= '0;
-    else             for (int k = 0; k < COUNTERS; k++) counter[k] <= counter[k] + 48'(increment[k]);
+  logic        counter_hit;
+  logic [31:0] counter_data;
 
-  // nothing is writable, and a record offered to a full fifo is lost
+  fs_counter_bank #(.N(COUNTERS), .INC_W(3), .BASE(8'h40)) u_counters (
+    .clk(core_clk), .rst_n(core_rst_n), .inc(increment), .cfg_rd, .cfg_addr,
+    .cfg_hit(counter_hit), .cfg_rdata(counter_data)
+  );
+
+  // nothing is writable
   logic unused;
 
-  assign unused = ^{cfg_wr, cfg_wdata, record_room};
+  assign unused = ^{cfg_wr, cfg_wdata};
 
-  // register reads
-  logic [3:0] index;
-  logic       counter_space;
-
-  assign index         = cfg_addr[6:3];
-  assign counter_space = cfg_addr[9:7] == 3'b010 && index < 4'(COUNTERS);
+  // status register
+  logic [31:0] status_data;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      cfg_rdata <= '0;
-      for (int k = 0; k < COUNTERS; k++) high_hold[k] <= '0;
-    end else begin
-      cfg_rdata <= '0;
-      if (cfg_rd) begin
-        if (cfg_addr == 8'h00)
-          cfg_rdata <= {29'b0, !logic_rst_at_core_n, clock_present, !rx_down};
-        else if (counter_space && !cfg_addr[2]) begin
-          cfg_rdata        <= counter[index][31:0];
-          high_hold[index] <= counter[index][47:32];
-        end else if (counter_space)
-          cfg_rdata <= {16'b0, high_hold[index]};
-      end
-    end
+    if (!core_rst_n) status_data <= '0;
+    else             status_data <= cfg_rd && cfg_addr == 8'h00 ?
+                                    {29'b0, !logic_rst_at_core_n, clock_present, !rx_down} : '0;
+
+  assign cfg_rdata = counter_hit ? counter_data : status_data;
 
 endmodule
