@@ -348,7 +348,8 @@ ends on the wire. The drop reason is the first that applies, in the order of
        per command
    * - 0x158
      - times down
-     - 1 when ``rx_down`` rises. Exactly 1 per loss of RXC longer than 2.5 µs
+     - 1 when ``rx_down`` rises. Exactly 1 per loss of RXC longer than
+       2.5 µs, and none for a loss shorter than 2 µs
    * - 0x160
      - frames not received
      - 1 per frame whose RX_DV rises while the MAC is not listening: while
@@ -471,9 +472,9 @@ the model's number of records of its kind.
    * - 0x118
      - stalled cycles
      - 1 in every cycle in which a port offers a descriptor and lacks room in
-       its extent queue or in the close queue. Cycles in which the rings are
-       being cleared or the flow table is being cleared after reset are not
-       counted.
+       its extent queue or in the close queue. A descriptor held back only
+       because the rings or the flow table are still being cleared after
+       reset is not counted.
    * - 0x120
      - MERGE records
      - 1 per MERGE record
