@@ -270,10 +270,9 @@ value into a holding register, and the high-word offset returns that
 register. One holding register serves a bank of counters (each parser, each
 mover, the page store, the engine, the ring manager, the consumer) or a whole
 window (each receive port, the memory fabric, each SDRAM controller, the
-trace unit, the host bridge),
-so the high word is read directly after the low word of the same counter,
-and a low-word read of another counter of the bank in between replaces the
-held value. A high word read before any low word returns 0. Reads have no
+trace unit, the host bridge), so the high word is read directly after the
+low word of the same counter, and a low-word read of another counter of the
+bank in between replaces the held value. A high word read before any low word returns 0. Reads have no
 side effect on any count except the host bridge's own.
 
 The tables give, for every counter, the event that increments it and the
@@ -448,9 +447,9 @@ Engine and flow table counters (0x1000)
 
 The engine window holds the counters of the engine and of the flow table,
 counted at core_clk and cleared by the core reset. The flow table window
-(0x0C00) and the RSS window (0x0800) hold no counters. The records counted here are those that the
-model produces from the accept log, so at rest each record counter equals
-the model's number of records of its kind.
+(0x0C00) and the RSS window (0x0800) hold no counters. The records counted
+here are those that the model produces from the accept log, so at rest each
+record counter equals the model's number of records of its kind.
 
 .. list-table::
    :header-rows: 1
