@@ -355,8 +355,10 @@ ends on the wire. The drop reason is the first that applies, in the order of
        the port's receive logic is in reset (the port down or a commanded
        reset), while the quiesce of a commanded reset is held, and after the
        reset until the MAC has seen an idle line. This covers the frames sent
-       in the 100 µs before a recovering port is up. A frame already on the
-       line when a core reset ends is not counted.
+       in the 100 µs before a recovering port is up. Also 1 per frame that
+       leaves its preamble other than through the SFD: a byte other than
+       0x55 before the SFD, RX_DV falling, or a quiesce. A frame already on
+       the line when a core reset ends is not counted.
 
 Parser counters (0x0400)
 ~~~~~~~~~~~~~~~~~~~~~~~~

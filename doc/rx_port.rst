@@ -199,7 +199,9 @@ the bridge. Two flops on the pointer reset follow RX_DV through the port
 reset, and a rise seen while the MAC is not listening sends a drop record
 with reason code 6, after any record of the bridge in the same cycle. The
 frames that a partner sends before a recovering port is up are counted in
-this way.
+this way. A frame that the MAC drops in its preamble, for a byte other than
+0x55 before the SFD, for RX_DV falling or for a quiesce, sends the same
+record.
 
 A frame cut by a stopped clock cannot report itself. The MAC keeps an
 open-frame flag that is cleared only by the pointer reset or by the MAC once
@@ -289,7 +291,8 @@ period later, matching the MAC's capture above.
 ====================  ==============================================================
 Task or variable      Use
 ====================  ==============================================================
-send_frame            queue a frame (bytes through the FCS, gap, fcs, er, short)
+send_frame            queue a frame (bytes through the FCS, gap, fcs, er, short,
+                      a damaged preamble byte)
 play_file             queue every frame of a test case port file
 stop_clock            hold RXC low and drop the rest of the frame on the wire
 start_clock           restart RXC with an idle line
@@ -339,6 +342,8 @@ host reset                      quiesce and reset in a frame with 4 frames commi
                                 One drop (reset), the 4 frames and the next ones arrive.
 release in a preamble           reset released five bytes into a preamble. That frame is
                                 not received and counted as such, the next one arrives.
+bad preamble                    a frame with 0x5D in its preamble between two good frames.
+                                The good frames arrive, one drop (not received).
 core reset                      reset in mid-traffic. In the first cycle after the release
                                 no word is offered and a counter reads zero, and the
                                 following frames arrive whole.

@@ -16,7 +16,8 @@ module fs_rgmii_rx (
   output logic        frame_aborted,
   output logic        in_frame,
   output logic        line_dv,
-  output logic        listening
+  output logic        listening,
+  output logic        preamble_lost
 );
 
   localparam logic [7:0]  PREAMBLE    = 8'h55;
@@ -147,8 +148,16 @@ module fs_rgmii_rx (
     end
 
   assign in_frame  = state == FRAME;
-  assign listening = state != WAIT_IDLE && state != STOPPED;
+  assign listening = state != WAIT_IDLE && state != STOPPED && !stop;
   assign line_dv   = ctl_rise;
+
+  // a frame that leaves its preamble other than through the sfd leaves no record
+  always_comb
+    unique case (state)
+      IDLE:           preamble_lost = !stop && rx_dv && rx_byte != SFD && rx_byte != PREAMBLE;
+      PREAMBLE_BYTES: preamble_lost = stop || !rx_dv || (rx_byte != SFD && rx_byte != PREAMBLE);
+      default:        preamble_lost = 1'b0;
+    endcase
 
   // end of frame, one cycle after the last byte
   always_ff @(posedge rx_clk or negedge rst_n)

@@ -48,13 +48,13 @@ module fs_rx_port #(
   logic [7:0]  byte_data;
   logic [10:0] frame_bytes;
   logic        frame_fcs_bad, frame_er, frame_runt, frame_oversize, frame_aborted;
-  logic        line_dv, listening;
+  logic        line_dv, listening, preamble_lost;
 
   fs_rgmii_rx u_mac (
     .rx_clk, .rst_n(rx_logic_rst_n), .rgmii_rxd, .rgmii_rx_ctl, .stop,
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_bytes,
     .frame_fcs_bad, .frame_er, .frame_runt, .frame_oversize, .frame_aborted,
-    .in_frame(mac_in_frame), .line_dv, .listening
+    .in_frame(mac_in_frame), .line_dv, .listening, .preamble_lost
   );
 
   // bridge
@@ -85,13 +85,14 @@ module fs_rx_port #(
 
   // A frame whose RX_DV rises while the MAC is held in reset, stopped or
   // still waiting for an idle line is never seen by it. These flops run
-  // through the port reset so that such a frame is still counted.
+  // through the port reset so that such a frame is still counted, and so is
+  // a frame that the MAC drops in its preamble.
   localparam logic [2:0] DROP_NOT_LISTENING = 3'd6;
 
   logic dv_seen, dv_before, unheard, unheard_pending;
   logic record_write, record_room;
 
-  assign unheard      = dv_seen && !dv_before && !listening;
+  assign unheard      = (dv_seen && !dv_before && !listening) || preamble_lost;
   assign record_write = drop_valid || unheard_pending;
 
   always_ff @(posedge rx_clk or negedge rx_ptr_rst_n)

@@ -92,7 +92,8 @@ module fs_rgmii_phy #(
 
   // queue a frame, bytes from the destination address through the fcs
   task automatic send_frame(input byte unsigned bytes[$], input int gap,
-                            input bit fcs = 0, input bit er = 0, input bit short_preamble = 0);
+                            input bit fcs = 0, input bit er = 0, input bit short_preamble = 0,
+                            input bit bad_preamble = 0);
     frame_t  f;
     symbol_t s;
     int      preamble;
@@ -107,7 +108,8 @@ module fs_rgmii_phy #(
 
     for (int i = 0; i < gap; i++) symbols.push_back('{8'h00, 1'b0, 1'b0, 1'b0, 1'b0});
     preamble = short_preamble ? 1 : 7;
-    for (int i = 0; i < preamble; i++) symbols.push_back('{8'h55, 1'b1, 1'b0, i == 0, 1'b0});
+    for (int i = 0; i < preamble; i++)
+      symbols.push_back('{bad_preamble && i == preamble - 2 ? 8'h5d : 8'h55, 1'b1, 1'b0, i == 0, 1'b0});
     symbols.push_back('{8'hd5, 1'b1, 1'b0, 1'b0, 1'b0});
     for (int i = 0; i < f.bytes.size(); i++) begin
       s = '{f.bytes[i], 1'b1, 1'b0, 1'b0, i == f.bytes.size() - 1};

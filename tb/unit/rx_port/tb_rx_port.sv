@@ -386,6 +386,19 @@ module tb_rx_port;
     check_drops(later, earlier, 1, 0, 0, 0, 0, 0, 0, 0, "release in preamble", 1);
   endtask
 
+  // a frame with a damaged preamble byte is discarded by the mac and counted
+  task automatic bad_preamble();
+    counters_t earlier, later;
+    read_counters(earlier);
+    send(make_frame(300));
+    phy.send_frame(make_frame(300), 12, 0, 0, 0, 1);
+    send(make_frame(300));
+    drain(100000.0, "bad preamble");
+    read_counters(later);
+    check(delta(later, earlier, FRAMES) == 2, $sformatf("bad preamble: frames %0d", delta(later, earlier, FRAMES)));
+    check_drops(later, earlier, 1, 0, 0, 0, 0, 0, 0, 0, "bad preamble", 1);
+  endtask
+
   task automatic core_reset();
     logic [31:0] value;
     bit          valid_seen;
@@ -433,6 +446,7 @@ module tb_rx_port;
     clock_loss(20000.0, 10000.0, 3);
     host_reset();
     port_release_in_preamble();
+    bad_preamble();
     core_reset();
 
     $display("%0d passed, %0d failed", passed, failed);
