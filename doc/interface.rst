@@ -339,8 +339,8 @@ ends on the wire. The drop reason is the first that applies, in the order of
        holds.
    * - 0x148
      - clock loss
-     - 1 when the port goes down with a frame open in the MAC, so at most 1
-       per loss of RXC
+     - 1 when the port goes down with a frame open in the MAC (from its
+       first preamble byte), so at most 1 per loss of RXC
    * - 0x150
      - commanded reset
      - 1 per frame cut by the quiesce of a commanded port reset, so at most 1

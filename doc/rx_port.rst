@@ -204,8 +204,8 @@ this way. A frame that the MAC drops in its preamble, for a byte other than
 record.
 
 A frame cut by a stopped clock cannot report itself. The MAC keeps an
-open-frame flag that is cleared only by the pointer reset or by the MAC once
-it runs again. At core_clk, when ``rx_down`` rises with the synchronized flag
+open-frame flag, set from the first preamble byte to the end of the frame,
+that is cleared only by the pointer reset or by the MAC once it runs again. At core_clk, when ``rx_down`` rises with the synchronized flag
 high, one drop is counted with reason "clock loss". When the write side leaves
 reset, the flag is cleared without a record.
 

@@ -56,7 +56,7 @@ module fs_rgmii_rx (
     WAIT_IDLE, IDLE, PREAMBLE_BYTES, FRAME, DISCARD, STOPPED
   } state_e;
 
-  state_e      state;
+  state_e      state, state_before;
   logic [31:0] crc;
   logic [10:0] count;
   logic        er_seen;
@@ -147,17 +147,20 @@ module fs_rgmii_rx (
       endcase
     end
 
-  assign in_frame  = state == FRAME;
+  assign in_frame  = state == FRAME || state == PREAMBLE_BYTES;
   assign listening = state != WAIT_IDLE && state != STOPPED && !stop;
   assign line_dv   = ctl_rise;
 
-  // a frame that leaves its preamble other than through the sfd leaves no record
-  always_comb
-    unique case (state)
-      IDLE:           preamble_lost = !stop && rx_dv && rx_byte != SFD && rx_byte != PREAMBLE;
-      PREAMBLE_BYTES: preamble_lost = stop || !rx_dv || (rx_byte != SFD && rx_byte != PREAMBLE);
-      default:        preamble_lost = 1'b0;
-    endcase
+  // A frame that leaves its preamble other than through the sfd leaves no
+  // record. It is found from the state a cycle late, to keep it off the
+  // byte compares of the next-state logic.
+  always_ff @(posedge rx_clk or negedge rst_n)
+    if (!rst_n) state_before <= WAIT_IDLE;
+    else        state_before <= state;
+
+  assign preamble_lost = (state_before == PREAMBLE_BYTES &&
+                          (state == IDLE || state == STOPPED || state == DISCARD)) ||
+                         (state_before == IDLE && state == DISCARD);
 
   // end of frame, one cycle after the last byte
   always_ff @(posedge rx_clk or negedge rst_n)
