@@ -199,9 +199,19 @@ reset while RXC is absent. After power-on the port starts up, and
 100.1 µs after its clock does, and the MAC then waits for an idle line.
 Neither the core nor the bridge read side is reset.
 
+A frame whose RX_DV rises while the MAC is not listening (its logic in reset,
+stopped by a quiesce, or waiting for an idle line after a reset) never reaches
+the bridge. Two flops on the pointer reset follow RX_DV through the port
+reset, and a rise seen while the MAC is not listening sends a drop record
+with reason code 6, after any record of the bridge in the same cycle. The
+frames that a partner sends before a recovering port is up are counted in
+this way. A frame that the MAC drops in its preamble, for a byte other than
+0x55 before the SFD, for RX_DV falling or for a quiesce, sends the same
+record.
+
 A frame cut by a stopped clock cannot report itself. The MAC keeps an
-open-frame flag that is cleared only by the pointer reset or by the MAC once
-it runs again. At core_clk, when ``rx_down`` rises with the synchronized flag
+open-frame flag, set from the first preamble byte to the end of the frame,
+that is cleared only by the pointer reset or by the MAC once it runs again. At core_clk, when ``rx_down`` rises with the synchronized flag
 high, one drop is counted with reason "clock loss". When the write side leaves
 reset, the flag is cleared without a record.
 
@@ -216,8 +226,10 @@ slower than the FIFO is emptied, so records are lost only on input that breaks
 the RGMII framing.
 
 Counters are 48 bits, wrap, and are cleared by the power-on reset and the core
-reset. Reading the low word of a counter copies its bits 47 to 32 into that
-counter's own holding register, which the high word returns.
+reset. They are kept in one ``fs_counter_bank``, so reading the low word of a
+counter copies its bits 47 to 32 into the port's one holding register, which
+every high word returns. The exact increment of each counter is given in
+*Interface*, section "Counters".
 
 =======  =========================================================================
 Offset   Register
@@ -236,6 +248,7 @@ Offset   Register
 0x148    drops for clock loss
 0x150    drops for a commanded reset
 0x158    times the port went down
+0x160    frames not received while the MAC was not listening
 =======  =========================================================================
 
 Clock crossings
@@ -285,7 +298,8 @@ period later, matching the MAC's capture above.
 ====================  ==============================================================
 Task or variable      Use
 ====================  ==============================================================
-send_frame            queue a frame (bytes through the FCS, gap, fcs, er, short)
+send_frame            queue a frame (bytes through the FCS, gap, fcs, er, short,
+                      a damaged preamble byte)
 play_file             queue every frame of a test case port file
 stop_clock            hold RXC low and drop the rest of the frame on the wire
 start_clock           restart RXC with an idle line
@@ -327,11 +341,16 @@ clock loss, 10 µs and 500 µs    clock stopped in a frame with 5 frames committ
                                 reader stalled. Down within 2.5 µs, the 5 frames arrive,
                                 exactly one drop (clock loss), up again within the
                                 specification's 1 ms.
+clock loss 20 µs, early frames  as above, with three frames sent as soon as the clock
+                                returns, before the port is up. They are counted as not
+                                received, four drops in all.
 host reset                      quiesce and reset in a frame with 4 frames committed and the
                                 reader stalled, released while the frame is on the wire.
                                 One drop (reset), the 4 frames and the next ones arrive.
 release in a preamble           reset released five bytes into a preamble. That frame is
-                                ignored, the next one arrives, no drop.
+                                not received and counted as such, the next one arrives.
+bad preamble                    a frame with 0x5D in its preamble between two good frames.
+                                The good frames arrive, one drop (not received).
 core reset                      reset in mid-traffic. In the first cycle after the release
                                 no word is offered and a counter reads zero, and the
                                 following frames arrive whole.

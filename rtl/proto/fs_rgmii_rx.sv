@@ -15,7 +15,10 @@ module fs_rgmii_rx (
   output logic        frame_runt,
   output logic        frame_oversize,
   output logic        frame_aborted,
-  output logic        in_frame
+  output logic        in_frame,
+  output logic        line_dv,
+  output logic        listening,
+  output logic        preamble_lost
 );
 
   localparam logic [7:0]  PREAMBLE    = 8'h55;
@@ -60,7 +63,7 @@ module fs_rgmii_rx (
     WAIT_IDLE, IDLE, PREAMBLE_BYTES, FRAME, DISCARD, STOPPED
   } state_e;
 
-  state_e      state;
+  state_e      state, state_before;
   logic [31:0] crc;
   logic [10:0] count;
   logic        er_seen;
@@ -163,7 +166,19 @@ module fs_rgmii_rx (
       endcase
     end
 
-  assign in_frame = state == FRAME || state == PREAMBLE_BYTES;
+  assign in_frame  = state == FRAME || state == PREAMBLE_BYTES;
+  assign listening = state != WAIT_IDLE && state != STOPPED && !stop;
+  assign line_dv   = ctl_rise;
+
+  // A frame that leaves its preamble other than through the sfd leaves no
+  // record. It is found from the state a cycle late, to keep it off the
+  // byte compares of the next-state logic.
+  always_ff @(posedge rx_clk or negedge rst_n)
+    if (!rst_n) state_before <= WAIT_IDLE;
+    else        state_before <= state;
+
+  assign preamble_lost = (state_before == PREAMBLE_BYTES && (state == IDLE || state == DISCARD)) ||
+                         (state_before == IDLE && state == DISCARD);
 
   // end of frame, one cycle after the last byte
   always_ff @(posedge rx_clk or negedge rst_n)

@@ -48,12 +48,13 @@ module fs_rx_port #(
   logic [7:0]  byte_data;
   logic [10:0] frame_bytes;
   logic        frame_fcs_bad, frame_er, frame_runt, frame_oversize, frame_aborted;
+  logic        line_dv, listening, preamble_lost;
 
   fs_rgmii_rx u_mac (
     .rx_clk, .rst_n(rx_logic_rst_n), .line_rst_n(rx_ptr_rst_n), .rgmii_rxd, .rgmii_rx_ctl, .stop,
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_bytes,
     .frame_fcs_bad, .frame_er, .frame_runt, .frame_oversize, .frame_aborted,
-    .in_frame(mac_in_frame)
+    .in_frame(mac_in_frame), .line_dv, .listening, .preamble_lost
   );
 
   // bridge
@@ -82,12 +83,36 @@ module fs_rx_port #(
     if (!rx_ptr_rst_n)  frame_open <= 1'b0;
     else if (rx_active) frame_open <= mac_in_frame;
 
-  // drop records to core_clk
-  logic       record_valid, record_room;
+  // A frame whose RX_DV rises while the MAC is held in reset, stopped or
+  // still waiting for an idle line is never seen by it. These flops run
+  // through the port reset so that such a frame is still counted, and so is
+  // a frame that the MAC drops in its preamble.
+  localparam logic [2:0] DROP_NOT_LISTENING = 3'd6;
+
+  logic dv_seen, dv_before, unheard, unheard_pending;
+  logic record_write, record_room;
+
+  assign unheard      = (dv_seen && !dv_before && !listening) || preamble_lost;
+  assign record_write = drop_valid || unheard_pending;
+
+  always_ff @(posedge rx_clk or negedge rx_ptr_rst_n)
+    if (!rx_ptr_rst_n) begin
+      dv_seen         <= 1'b1;
+      dv_before       <= 1'b1;
+      unheard_pending <= 1'b0;
+    end else begin
+      dv_seen         <= line_dv;
+      dv_before       <= dv_seen;
+      unheard_pending <= unheard || (unheard_pending && (drop_valid || !record_room));
+    end
+
+  // drop records to core_clk, the bridge's first
+  logic       record_valid;
   logic [2:0] record_reason;
 
   fs_async_fifo #(.WIDTH(3), .ADDR_W(3)) u_records (
-    .wr_clk(rx_clk), .wr_rst_n(rx_ptr_rst_n), .wr_valid(drop_valid), .wr_ready(record_room), .wr_data(drop_reason),
+    .wr_clk(rx_clk), .wr_rst_n(rx_ptr_rst_n), .wr_valid(record_write), .wr_ready(record_room),
+    .wr_data(drop_valid ? drop_reason : DROP_NOT_LISTENING),
     .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_valid(record_valid), .rd_ready(1'b1), .rd_data(record_reason)
   );
 
@@ -117,13 +142,11 @@ module fs_rx_port #(
   assign loss_drop = down_rise && frame_open_at_core;
 
   // counters
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
   localparam int C_BYTES = 0, C_FRAMES = 1, C_DROPS = 2, C_STALLED = 3, C_FCS = 4, C_ER = 5,
                  C_RUNT = 6, C_OVERSIZE = 7, C_OVERFLOW = 8, C_CLOCK_LOSS = 9, C_RESET = 10,
-                 C_LINK_DOWN = 11;
+                 C_LINK_DOWN = 11, C_NOT_LISTENING = 12;
 
-  logic [47:0] counter [COUNTERS];
-  logic [15:0] high_hold [COUNTERS];
   logic [2:0]  increment [COUNTERS];
   logic        transfer;
 
@@ -139,46 +162,37 @@ module fs_rx_port #(
     increment[C_LINK_DOWN]  = {2'b0, down_rise};
     if (record_valid)
       unique case (record_reason)
-        3'd0:    increment[C_FCS]      = 3'd1;
-        3'd1:    increment[C_ER]       = 3'd1;
-        3'd2:    increment[C_RUNT]     = 3'd1;
-        3'd3:    increment[C_OVERSIZE] = 3'd1;
-        3'd4:    increment[C_OVERFLOW] = 3'd1;
-        default: increment[C_RESET]    = 3'd1;
+        3'd0:    increment[C_FCS]           = 3'd1;
+        3'd1:    increment[C_ER]            = 3'd1;
+        3'd2:    increment[C_RUNT]          = 3'd1;
+        3'd3:    increment[C_OVERSIZE]      = 3'd1;
+        3'd4:    increment[C_OVERFLOW]      = 3'd1;
+        3'd6:    increment[C_NOT_LISTENING] = 3'd1;
+        default: increment[C_RESET]         = 3'd1;
       endcase
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) for (int k = 0; k < COUNTERS; k++) counter[k] <= '0;
-    else             for (int k = 0; k < COUNTERS; k++) counter[k] <= counter[k] + 48'(increment[k]);
+  logic        counter_hit;
+  logic [31:0] counter_data;
 
-  // nothing is writable, and a record offered to a full fifo is lost
+  fs_counter_bank #(.N(COUNTERS), .INC_W(3), .BASE(8'h40)) u_counters (
+    .clk(core_clk), .rst_n(core_rst_n), .inc(increment), .cfg_rd, .cfg_addr,
+    .cfg_hit(counter_hit), .cfg_rdata(counter_data)
+  );
+
+  // nothing is writable
   logic unused;
 
-  assign unused = ^{cfg_wr, cfg_wdata, record_room};
+  assign unused = ^{cfg_wr, cfg_wdata};
 
-  // register reads
-  logic [3:0] index;
-  logic       counter_space;
-
-  assign index         = cfg_addr[6:3];
-  assign counter_space = cfg_addr[9:7] == 3'b010 && index < 4'(COUNTERS);
+  // status register
+  logic [31:0] status_data;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      cfg_rdata <= '0;
-      for (int k = 0; k < COUNTERS; k++) high_hold[k] <= '0;
-    end else begin
-      cfg_rdata <= '0;
-      if (cfg_rd) begin
-        if (cfg_addr == 8'h00)
-          cfg_rdata <= {29'b0, !logic_rst_at_core_n, clock_present, !rx_down};
-        else if (counter_space && !cfg_addr[2]) begin
-          cfg_rdata        <= counter[index][31:0];
-          high_hold[index] <= counter[index][47:32];
-        end else if (counter_space)
-          cfg_rdata <= {16'b0, high_hold[index]};
-      end
-    end
+    if (!core_rst_n) status_data <= '0;
+    else             status_data <= cfg_rd && cfg_addr == 8'h00 ?
+                                    {29'b0, !logic_rst_at_core_n, clock_present, !rx_down} : '0;
+
+  assign cfg_rdata = counter_hit ? counter_data : status_data;
 
 endmodule

@@ -40,6 +40,17 @@
     return sum;
   endfunction
 
+  // a receive port counter, read from its bank as the register read would
+  function automatic longint port_count(int p, int k);
+    case (p)
+      0: return longint'(u_top.g_port[0].u_port.u_counters.parts.filled[k] ? u_top.g_port[0].u_port.u_counters.parts.total[k] : 48'd0) + longint'(u_top.g_port[0].u_port.u_counters.parts.part[k]);
+      1: return longint'(u_top.g_port[1].u_port.u_counters.parts.filled[k] ? u_top.g_port[1].u_port.u_counters.parts.total[k] : 48'd0) + longint'(u_top.g_port[1].u_port.u_counters.parts.part[k]);
+      2: return longint'(u_top.g_port[2].u_port.u_counters.parts.filled[k] ? u_top.g_port[2].u_port.u_counters.parts.total[k] : 48'd0) + longint'(u_top.g_port[2].u_port.u_counters.parts.part[k]);
+      3: return longint'(u_top.g_port[3].u_port.u_counters.parts.filled[k] ? u_top.g_port[3].u_port.u_counters.parts.total[k] : 48'd0) + longint'(u_top.g_port[3].u_port.u_counters.parts.part[k]);
+      default: return 0;
+    endcase
+  endfunction
+
   // counters that only the power-on reset and the core reset clear, and the
   // host bridge counters that only the power-on reset clears
   longint survivor_values [$];
@@ -52,12 +63,8 @@
     values.push_back(u_top.u_host_regs.count_stalls);
     if (domain != 0) begin
       for (int k = 0; k < 4; k++) values.push_back(u_top.u_fabric.count[k]);
-      for (int k = 0; k < 12; k++) begin
-        values.push_back(u_top.g_port[0].u_port.counter[k]);
-        values.push_back(u_top.g_port[1].u_port.counter[k]);
-        values.push_back(u_top.g_port[2].u_port.counter[k]);
-        values.push_back(u_top.g_port[3].u_port.counter[k]);
-      end
+      for (int k = 0; k < 12; k++)
+        for (int p = 0; p < PORTS; p++) values.push_back(port_count(p, k));
     end
     survivor_values = values;
   endtask
@@ -176,8 +183,10 @@
   real          port_down_end [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_loss_count
-    always @(u_top.g_port[p].u_port.counter[9])  loss_drops[p] = u_top.g_port[p].u_port.counter[9];
-    always @(u_top.g_port[p].u_port.counter[11]) link_downs[p] = u_top.g_port[p].u_port.counter[11];
+    always @(posedge core_clk) begin
+      loss_drops[p] = port_count(p, 9);
+      link_downs[p] = port_count(p, 11);
+    end
     always @(accepted[p]) if (watch_accept[p] && accept_after[p] < 0.0) accept_after[p] = $realtime;
     always @(negedge u_top.rx_down[p]) port_down_end[p] = $realtime;
   end
