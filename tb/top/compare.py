@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import counter_check
+
 
 class Failure(Exception):
     pass
@@ -200,6 +202,8 @@ def main():
         results, summary, lost = check_run(case, run, args.model, work)
         if args.against:
             compare_runs(Path(args.against), run)
+        if problem := counter_check.check(case, run, work, args.model):
+            raise Failure(problem)
     except Failure as failure:
         print(f"FAIL {failure}")
         return 1

@@ -513,6 +513,8 @@ module tb_top;
     for (int p = 0; p < PORTS; p++) host_counter(16'h2110 + 16'(p * 16'h400), values[p]);
   endtask
 
+  `include "tb/top/tb_counters.svh"
+
   // scenarios
   real traffic_start;
 
@@ -745,6 +747,7 @@ module tb_top;
     #(20us);
     read_drops(drops);
     host_read(16'h0008, status);
+    read_counters();
 
     $fwrite(results_fd, "case %s\nscenario %s\n", case_dir, scenario);
     $fwrite(results_fd, "sim_time_us %0.1f\ntraffic_start_us %0.1f\n", $realtime / 1000.0, traffic_start / 1000.0);
