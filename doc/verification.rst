@@ -209,8 +209,10 @@ Case                 Traffic           Events
                                        300 µs. The memory reset has a host
                                        memory read behind it, the core reset a
                                        register read, after which the
-                                       configuration is written again, and the
-                                       USB reset an identity read that must be
+                                       configuration is written again and the
+                                       testbench waits until the engine is
+                                       ready, and the USB reset an identity
+                                       read that must be
                                        answered. Each access is sent once the
                                        reset is seen asserted, and the time from
                                        the release to its acceptance is
@@ -235,3 +237,117 @@ The testbench has no way to hold the core from the pins other than a memory
 outage, so the core stall of ``dr1_rx_reset`` comes from the memory reset.
 The port resets of ports 1 to 3 are not exercised, and the port reset of
 port 0 has no access timed to its release.
+
+Counter check
+-------------
+
+At the end of every top-level case, after the quiet period, the testbench
+reads every counter of the register map through the USB FIFO model, the low
+word and then the high word, and writes them to ``counters.txt`` with the
+ring manager's next entry and free pages of each ring. Each line
+holds the counter's address and value with the core cycles since the last
+core reset before and after its read, the memory cycles since each
+controller's initialization ended, and the host bytes, commands and dropped
+bytes that the bridge has taken so far. The testbench adds its own figures:
+frames started by each PHY model, frames started and on the line at the
+last release of the core reset, clock losses and their length, port reset
+commands, domain resets, host block reads per controller and the engine
+status.
+
+``tb/top/counter_check.py`` runs from the comparison once the trace and the
+entries match. It predicts every counter of *Interface*, section
+"Counters", and writes ``counters_check.txt`` into the case's output
+folder, one line per counter with its value, its prediction and the
+verdict. The case fails on any counter outside its prediction, on a counter
+of the register map that is missing from ``counters.txt``, on a line that
+does not parse, and when the file has no end line. Each failure names the
+counter and gives both values.
+
+Counters that are predicted exactly:
+
+=================================================  =================================================
+Counters                                           Prediction
+=================================================  =================================================
+receive port and parser bytes and frames           the port file's frames behind the ``D`` lines, less
+                                                   the FCS, and the good frames of the file
+drops by reason (FCS, RX_ER, runt, oversize)       the flags and lengths in the port file, in the drop
+                                                   order of the speed bridge
+overflow, clock loss, commanded reset, not         0 in a case without that event
+received
+times down                                         the clock losses longer than 2.5 µs
+parser classes and frames not steered              the model's parse of the delivered frames, and its
+                                                   DROP NOT_STEERED records of the port
+engine records, descriptors, payload bytes         the model's trace, ``D`` lines, MERGE and HOLD
+                                                   lengths
+mover bytes and discarded bytes, store rows        the model's extents and the class 0 payload of the
+                                                   port
+ring entries, pages taken, refusals                the model's entries, ``P`` lines with and without
+                                                   a page
+ring discarded and returned pages                  pages taken less entries and open slots (engine
+                                                   status bits 13 to 8)
+ring bytes                                         262,144 for the clear, the payload bytes and 16 per
+                                                   entry
+next entry of each ring (0x040 + 4r)               the model's entries of the ring, modulo 1,024, with
+                                                   phase 1 on the first pass
+free pages of each ring (0x080 + 4r)               the pool less the ``P`` lines of the ring that no
+                                                   close of the model has ended
+consumer entries and returns                       the model's entries
+trace records not captured                         the model's records less those written
+host bytes, commands and dropped bytes             the byte stream that the bridge took from the FIFO
+                                                   model
+error counters (parity, phase, order, generation)  0
+=================================================  =================================================
+
+The sums and products that the document states between counters (dropped
+frames, fabric and SDRAM bytes, busy cycles, row misses, trace bytes, the
+parser's stalled cycles) are checked against the values read.
+
+Counters that are given a bound:
+
+=======================================  ===================================================
+Counters                                 Bound
+=======================================  ===================================================
+stalled and waiting cycles               0 to the core cycles since the core reset, or the
+                                         memory cycles since initialization, and at most 3
+                                         per row for a mover's write turn
+idle checks                              core cycles / 6 less the descriptors, within 2
+mover extents                            one to six per class 0 descriptor with payload
+fabric commands                          the clear, the store's rows, the consumer's and
+                                         host's block reads and one to four entries per
+                                         block
+SDRAM blocks per controller              the same sources split by addr[9] XOR addr[12],
+                                         with each extent's page taken from the model's
+                                         close of its slot and generation, or from the last
+                                         MERGE or HOLD record of a slot still open, and the
+                                         two controllers together equal to the fabric
+refreshes                                8 + ⌊t / 1,875⌋ - 3 to 8 + ⌊t / 1,875⌋, with t
+                                         taken 20 memory cycles early for the copy's age
+consumer bytes                           a multiple of 64 and at least 16 per entry
+trace records written                    at most the model's records
+=======================================  ===================================================
+
+A case with an event uses the traffic after it. After a core reset the
+model's lines after the last ``R`` line, the ``D`` and ``P`` lines after it
+and the frames started after the release are used, less a frame on the line
+at the release. A domain reset stalls the reader, so overflow is then bounded
+by the frames started and bad FCS by its count in the port file. A clock
+loss leaves each drop reason of its port within one frame per loss, and a
+port reset command bounds them by the port file. After a USB reset the host
+counts are bounded by the stream taken.
+
+These counters are excluded, and the table gives the reason:
+
+==================================================  ==============================================
+Counters                                            Excluded when
+==================================================  ==============================================
+ring blocks written again, fabric writes lost       a memory reset, for which the document gives
+                                                    no value
+acknowledgements of another epoch                   any domain reset, for the same reason
+SDRAM blocks and partial blocks                     any domain reset, because the controllers'
+                                                    counts no longer follow the traffic
+==================================================  ==============================================
+
+A disagreement between the RTL and the document stays in the run as a
+listed miss in ``tb/top/counter_misses.txt``, one line per case and counter
+with its reason. A listed counter is reported as a miss and does not fail
+the case, and every other counter of that case is still checked.

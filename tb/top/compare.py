@@ -192,6 +192,7 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--model", default="build/model/fs_model")
     parser.add_argument("--against", help="an earlier run of the same traffic that must decide identically")
+    parser.add_argument("--no-counters", action="store_true", help="a run made from the model, with no counters")
     args = parser.parse_args()
     case, run = Path(args.case), Path(args.run)
     work = run / "compare"
@@ -202,7 +203,7 @@ def main():
         results, summary, lost = check_run(case, run, args.model, work)
         if args.against:
             compare_runs(Path(args.against), run)
-        if problem := counter_check.check(case, run, work, args.model):
+        if not args.no_counters and (problem := counter_check.check(case, run, work, args.model)):
             raise Failure(problem)
     except Failure as failure:
         print(f"FAIL {failure}")

@@ -32,6 +32,12 @@ BANKS = (
 
 COUNTERS = {f"{prefix}.{name}": base + 8 * i for base, prefix, names in BANKS for i, name in enumerate(names)}
 
+# ring pointers and free pages of the ring manager window
+REGISTERS = {}
+for ring in range(RINGS):
+    REGISTERS[f"ring{ring}.next_entry"] = 0x1840 + 4 * ring
+    REGISTERS[f"ring{ring}.free_pages"] = 0x1880 + 4 * ring
+
 KINDS = {0: "merge", 1: "hold", 2: "drop", 3: "flush", 4: "evict", 5: "complete"}
 REFRESH_INTERVAL = 1875
 COPY_AGE = 20
@@ -84,7 +90,7 @@ def lines_of(path):
 
 # counters.txt from the testbench
 def read_counters(path):
-    values, stamps, figures = {}, {}, {}
+    values, stamps, figures, registers = {}, {}, {}, {}
     ended = False
     for line in lines_of(path):
         fields = line.split(" ")
@@ -94,6 +100,8 @@ def read_counters(path):
                 values[addr] = int(fields[2])
                 stamps[addr] = {key: [int(x) for x in value.split(":")]
                                 for key, value in (field.split("=") for field in fields[3:])}
+            elif fields[0] == "register" and len(fields) == 3:
+                registers[int(fields[1], 16)] = int(fields[2])
             elif fields[0] == "tb" and len(fields) == 3:
                 figures[fields[1]] = int(fields[2])
             elif fields == ["end"]:
@@ -104,10 +112,11 @@ def read_counters(path):
             raise CounterError(f"counters.txt: cannot parse '{line}'")
     if not ended:
         raise CounterError("counters.txt has no end line")
-    missing = [name for name, addr in COUNTERS.items() if addr not in values]
+    missing = ([name for name, addr in COUNTERS.items() if addr not in values] +
+               [name for name, addr in REGISTERS.items() if addr not in registers])
     if missing:
         raise CounterError(f"counters.txt lacks {len(missing)} counters of the register map, first {missing[0]}")
-    return values, stamps, figures
+    return values, stamps, figures, registers
 
 
 def trace_fields(line):
@@ -171,7 +180,7 @@ def extent_rows(page_off, count):
 class Run:
     def __init__(self, case, run, work, model):
         self.case, self.run, self.work = case, run, work
-        self.values, self.stamps, self.tb = read_counters(run / "counters.txt")
+        self.values, self.stamps, self.tb, self.registers = read_counters(run / "counters.txt")
         self.results = dict(line.split(" ", 1) for line in lines_of(run / "results.txt"))
         self.resets = self.tb["core_resets"]
         self.memory_resets = self.tb["memory_resets"]
@@ -263,6 +272,7 @@ class Run:
             losses = self.tb[f"clock_losses_port{p}"]
             commands = self.tb[f"port_commands_port{p}"]
             quiet = losses == 0 and commands == 0
+            stalled_reader = self.memory_resets or self.resets
             port, parser = f"port{p}", f"parser{p}"
 
             # delivered frames, from the D lines
@@ -274,7 +284,7 @@ class Run:
                         ("bad_fcs", "rx_er", "runt", "oversize", "overflow", "clock_loss", "commanded_reset",
                          "not_received"))
             self.put(f"{port}.dropped", Exact(drops, "sum of the read reasons"))
-            if quiet and self.memory_resets == 0:
+            if quiet and not stalled_reader:
                 good = sum(1 for length, reason in window if reason is None)
                 self.put(f"{port}.frames", Exact(good, "good frames of the port file"))
             else:
@@ -288,12 +298,12 @@ class Run:
                     self.put(name, Bound(0, count, "port file, frames may be cut or not heard"))
                 elif losses:
                     self.put(name, Bound(max(count - losses, 0), count, "port file, one frame cut per loss"))
-                elif reason == "bad_fcs" and self.memory_resets:
+                elif reason == "bad_fcs" and stalled_reader:
                     self.put(name, Bound(0, count, "port file, overflow comes first"))
                 else:
                     self.put(name, Exact(count, "port file"))
-            if self.memory_resets:
-                self.put(f"{port}.overflow", Bound(0, len(window), "a memory reset stalls the reader"))
+            if stalled_reader:
+                self.put(f"{port}.overflow", Bound(0, len(window), "a domain reset stalls the reader"))
             else:
                 self.put(f"{port}.overflow", Exact(0, "the reader keeps up"))
             self.put(f"{port}.clock_loss", Bound(0, losses, "at most one per loss") if losses
@@ -338,6 +348,11 @@ class Run:
         for line in self.closes:
             fields = dict(field.split("=") for field in line.split(" ")[1:])
             closes.setdefault(int(fields["slot"]), []).append((int(fields["gen"]), int(fields["page"])))
+        # an extent with no close belongs to the page still open in its slot
+        open_page = {}
+        for record in self.trace:
+            if record["kind"] in (0, 1):
+                open_page[record["slot"]] = record["page"]
         position = {}
         self.rows_on = [0, 0]
         self.rows_unknown = 0
@@ -353,16 +368,22 @@ class Run:
                 per_port[port][1] += 1
                 per_port[port][2] += len(touched)
                 rows += len(touched)
+                if not touched:
+                    continue
                 queue = closes.get(slot, [])
                 at = position.get(slot, 0)
                 while at < len(queue) and queue[at][0] != gen:
                     at += 1
-                position[slot] = at
-                if at == len(queue):
+                if at < len(queue):
+                    position[slot] = at
+                    page = queue[at][1]
+                elif slot in open_page:
+                    page = open_page[slot]
+                else:
                     self.rows_unknown += len(touched)
                     continue
                 for row in touched:
-                    self.rows_on[(queue[at][1] & 1) ^ ((row >> 3) & 1)] += 1
+                    self.rows_on[(page & 1) ^ ((row >> 3) & 1)] += 1
         self.rows = rows
         for m in range(PORTS):
             mover = f"mover{m}"
@@ -403,6 +424,29 @@ class Run:
         self.put("ring.other_generation", Exact(0, "correct operation"))
         self.put("ring.other_epoch", Excluded("no bound is given after a domain reset") if domain_reset
                  else Exact(0, "no domain reset"))
+
+        # next entry and free pages of each ring
+        pools = {ring: 1020 for ring in range(RINGS)}
+        for line in lines_of(self.case / "config.txt"):
+            fields = line.split(" ")
+            if fields[0] == "pool":
+                pools[int(fields[1])] = int(fields[3])
+        published = [0] * RINGS
+        for ring, index in self.entries:
+            published[ring] += 1
+        in_use = [0] * RINGS
+        for line in self.accept:
+            fields = line.split(" ")
+            if fields[0] == "P" and fields[2] != "-1":
+                in_use[int(fields[1])] += 1
+        for line in self.closes:
+            fields = dict(field.split("=") for field in line.split(" ")[1:])
+            in_use[int(fields["ring"])] -= 1
+        for ring in range(RINGS):
+            count = published[ring]
+            phase = 1 - (count // 1024) % 2
+            self.put(f"ring{ring}.next_entry", Exact(phase << 10 | count % 1024, f"{count} model entries"))
+            self.put(f"ring{ring}.free_pages", Exact(pools[ring] - in_use[ring], "pool less pages still open"))
 
         self.put("consumer.bytes", Bound(16 * entries, None, "16 per entry read", 64))
         self.put("consumer.entries", Exact(entries, "model entries"))
@@ -507,8 +551,8 @@ def check(case, run, work, model):
 
     rows = []
     failures = []
-    for name, addr in COUNTERS.items():
-        value = state.values[addr]
+    for name, addr in list(COUNTERS.items()) + list(REGISTERS.items()):
+        value = state.values[addr] if name in COUNTERS else state.registers[addr]
         prediction = state.predictions.get(name)
         if prediction is None:
             failures.append(f"{name} has no prediction")
@@ -523,7 +567,7 @@ def check(case, run, work, model):
         rows.append(f"{name:26} 0x{addr:04x} {value:>12} {verdict:12} "
                     f"{prediction.text() if prediction else '-'}")
     for name in misses:
-        if name not in COUNTERS:
+        if name not in COUNTERS and name not in REGISTERS:
             failures.append(f"listed miss {name} is no counter of the register map")
     (run / "counters_check.txt").write_text(
         f"{'counter':26} {'address':6} {'value':>12} {'verdict':12} prediction\n" + "\n".join(rows) + "\n")

@@ -54,7 +54,8 @@ def edit(run, name, change):
 
 
 def verdict(case, run, *extra):
-    result = subprocess.run([sys.executable, str(compare), str(case), str(run), "--model", str(model), *extra],
+    result = subprocess.run([sys.executable, str(compare), str(case), str(run), "--model", str(model), "--no-counters",
+                             *extra],
                             capture_output=True, text=True, cwd=root)
     return result.returncode == 0, (result.stdout + result.stderr).strip().splitlines()
 

@@ -116,7 +116,7 @@
     int          fd;
     longint      value, first_cycle, first_mem [2];
     logic [15:0] addr;
-    logic [31:0] engine_status;
+    logic [31:0] engine_status, word;
     fd = $fopen({out_dir, "/counters.txt"}, "w");
     if (fd == 0) $fatal(1, "tb_top: cannot write %s/counters.txt", out_dir);
     host_read(16'h1004, engine_status);
@@ -130,6 +130,14 @@
                 value, first_cycle, core_cycles, power_cycles, first_mem[0], mem_run_cycles[0], first_mem[1],
                 mem_run_cycles[1], usb_bytes, usb_commands, usb_dropped);
       end
+
+    // ring pointers and free pages
+    for (int r = 0; r < 16; r++) begin
+      host_read(16'h1840 + 16'(4 * r), word);
+      $fwrite(fd, "register %04h %0d\n", 16'h1840 + 16'(4 * r), word);
+      host_read(16'h1880 + 16'(4 * r), word);
+      $fwrite(fd, "register %04h %0d\n", 16'h1880 + 16'(4 * r), word);
+    end
 
     $fwrite(fd, "tb engine_status %0d\n", engine_status);
     $fwrite(fd, "tb core_resets %0d\ntb memory_resets %0d\ntb usb_resets %0d\n", resets, memory_resets, usb_resets);

@@ -669,6 +669,7 @@ module tb_top;
         read_drops(drops_before);
         reset_with_access(0);
         apply_config();
+        wait_ready();
       end
       default: $fatal(1, "tb_top: unknown scenario %s", scenario);
     endcase
