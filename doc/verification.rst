@@ -351,3 +351,43 @@ A disagreement between the RTL and the document stays in the run as a
 listed miss in ``tb/top/counter_misses.txt``, one line per case and counter
 with its reason. A listed counter is reported as a miss and does not fail
 the case, and every other counter of that case is still checked.
+
+Counter results
+~~~~~~~~~~~~~~~
+
+Each run checks 199 values: the 167 counters and the 32 ring registers. The
+figures below come from commit c0518a9.
+
+=================  ====  =========  ==========  ========  ============
+Set                Runs  Exact, ok  Bound, ok   Excluded  Listed miss
+=================  ====  =========  ==========  ========  ============
+short cases        23    3,763      783         26        5
+long cases         10    1,670      320         0         0
+=================  ====  =========  ==========  ========  ============
+
+The listed misses are these:
+
+===========================  ===================  =====  ==============  ================================
+Case                         Counter              Read   Predicted       Cause
+===========================  ===================  =====  ==============  ================================
+``dr9_resets_core``          port 0 to 3 frames   12     11              the frame on the line at the
+                                                                         release is counted as a drop,
+                                                                         13 drops and 12 frames against
+                                                                         24 frames started
+``dr9_resets_memory_early``  fabric commands      8,810  8,760 to 8,809  one more command than the sum
+                                                                         after a host read that is taken
+                                                                         in the quiesce
+===========================  ===================  =====  ==============  ================================
+
+The check was seen to fail on a copy of the ``bulk`` run with the ring
+manager's entries changed from 72 to 71, on copies with one counter line
+removed, with one value written in hex and without the end line, and on runs
+written before the ring registers were read. In a copy of the RTL with the
+receive port's runt and oversize reasons swapped, ``badfcs`` failed on port
+0 (runts 1 against 3, oversize 3 against 1), where the model comparison and
+the total drop count still agree. Ports 1 to 3 of that case have as many
+runts as oversize frames, so the swap does not show there.
+
+With the check, ``tb/top/run.sh short`` took 309 s on three cores, the build
+included. The full CI suite (``make test``) was not run on this commit, and
+neither synthesis nor the unit testbenches read the files that it changes.

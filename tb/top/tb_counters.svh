@@ -16,7 +16,8 @@
     if (u_top.por_n) power_cycles++;
   end
 
-  // memory cycles since each controller's initialization ended
+  // memory cycles since each controller's initialization ended. the
+  // controller's states from 4 (S_RUN) up all follow initialization
   longint mem_run_cycles [2] = '{0, 0};
 
   always @(negedge u_top.mem_clk) begin
