@@ -4,6 +4,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+import counter_check
 import trace_decode
 
 
@@ -232,6 +233,7 @@ def main():
     parser.add_argument("--against", help="an earlier run of the same traffic that must decide identically")
     parser.add_argument("--name", help="case name for the list of expected latency misses, the run's by default")
     parser.add_argument("--misses", default=str(Path(__file__).with_name("latency_misses.txt")))
+    parser.add_argument("--no-counters", action="store_true", help="a run made from the model, with no counters")
     args = parser.parse_args()
     case, run = Path(args.case), Path(args.run)
     work = run / "compare"
@@ -246,6 +248,8 @@ def main():
             readback = ", " + trace_decode.check_run(run, work / "model" / "trace.txt")
         if args.against:
             compare_runs(Path(args.against), run)
+        if not args.no_counters and (problem := counter_check.check(case, run, work, args.model)):
+            raise Failure(problem)
         missed, latency = check_latency(results, args.name or run.name, misses)
     except (Failure, trace_decode.Failure) as failure:
         print(f"FAIL {failure}")

@@ -507,6 +507,8 @@ module tb_top;
     for (int p = 0; p < PORTS; p++) host_counter(16'h2110 + 16'(p * 16'h400), values[p]);
   endtask
 
+  `include "tb/top/tb_counters.svh"
+
   // scenarios
   real traffic_start;
 
@@ -666,6 +668,7 @@ module tb_top;
         read_drops(drops_before);
         reset_with_access(0);
         apply_config();
+        wait_ready();
       end
       "trace_wrap", "trace_captures", "trace_edges": trace_run();
       default: reset_scenario();
@@ -752,6 +755,7 @@ module tb_top;
     mdio_smoke();
     read_drops(drops);
     host_read(16'h0008, status);
+    read_counters();
     mdio_finish();
 
     $fwrite(results_fd, "case %s\nscenario %s\n", case_dir, scenario);
