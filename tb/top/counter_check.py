@@ -524,6 +524,10 @@ class Run:
                 self.put(f"host.{name}", Exact(sent, "byte stream taken from the host"))
         if self.tb["host_full"]:
             self.put("host.stalled", Bound(0, self.stamp("host.stalled", "power")[0], "at most the core cycles"))
+        elif self.results.get("scenario", "").startswith("trace_"):
+            # a readback sends commands in bursts, so replies wait for the slower usb side
+            self.put("host.stalled", Bound(0, self.stamp("host.stalled", "power")[0],
+                                           "at most the core cycles, commands sent in bursts"))
         else:
             self.put("host.stalled", Exact(0, "the host always reads"))
 

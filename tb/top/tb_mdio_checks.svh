@@ -286,7 +286,10 @@
                 mdio_status(16'h1620));
     mdio_last_read = status[15:0];
     if (seen && !during) error($sformatf("domain %0d reset asserted outside the mdio frame", domain));
-    if (domain == 0) apply_config();
+    if (domain == 0) begin
+      apply_config();
+      wait_ready();
+    end
   endtask
 
   // the register window and both phys, from traffic start
