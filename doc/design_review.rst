@@ -242,3 +242,109 @@ led to was reviewed as the architecture was.
        while the next frame is read.
      - latency check in every top-level case, ``long_holes``,
        ``long_dr3_evict_storm``, ``rate_maxframes``
+
+Review of the changes after measurement
+---------------------------------------
+
+Rows CR-n come from a review of three changes made after the measurements:
+the larger staging FIFO (b3d522a), the reset fixes f89d0e4 and a390e0d, and
+the page DMA and fabric changes 119068e to 67b0ab1. The cases were worked
+through by hand and, where a figure was needed, run on main at 1b70658 and on
+1b70658 merged with 67b0ab1. That merge conflicts in ``fs_mem_fabric`` and
+in *Rates and budgets*. In the fabric the write stall register was kept in
+front of the new command register.
+
+No fault was found in the staging FIFO change. A port takes about 615 core
+cycles of line time per maximum frame, and the parser reads it in 382 cycles
+while the mover copies the previous payload in about 460. The start rule of
+368 free words holds once the mover has copied 74 words of that payload,
+which takes about 93 cycles. With minimum frames the parser needs 18 cycles,
+the mover at most 8 and the engine 24 for four ports, against 33.6 cycles of
+line time. When a maximum frame is followed by minimum frames, about 14 of
+them arrive while its payload is moved, and the extent queue (10 before the
+engine holds back) and the descriptor queue (4) take them. The port still
+falls below line rate under minimum-frame evictions, as CR-1 gives.
+
+In the reset fixes the assertion and release of every ``fs_async_fifo`` side
+and of ``mem_up`` were worked through for a reset during a transfer on the
+far side and for a release in the cycle of a transfer, without a fault. On
+the merge, ``dr9_resets_memory``, ``dr9_resets_memory_early`` and
+``dr9_resets_core`` match the model. The two faults found are in the receive
+MAC (CR-2 and CR-3).
+
+In the page DMA changes no fault was found in the close order of each ring's
+entries, in publication only after every chunk of the page is acknowledged,
+in the buffer release, in the pairing of a held command with its beats across
+a memory reset, or in the entry snapshot. The page rate was recomputed for a
+page closed on every segment at 5.95 Mpps. Such a page leaves 8.4 core
+cycles, of which the chunk path needs 4 + 4/k. Memory has 21 cycles of each
+controller per page, or 2.0 accesses per page at the controller's 21 cycles
+per access, so with 0.34 consumer reads per page the entries must combine at
+least 1.52 to an entry chunk. ``slotpressure`` at four times the long length
+(48 flows on 16 rings, 24,672 segments, 24,576 pages) meets this on the
+merge: 5.952 Mpps accepted with a steady backlog and no drop, 1.56 entries
+per entry chunk, no engine stall and 18.4 µs worst latency.
+``rate_minframes``, in which a page closes on every second or third segment,
+does not (CR-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - ``rate_minframes`` (64-byte frames at 5.95 Mpps over 65 flows on 16
+       rings). A page closes only every second or third segment, but every
+       segment's extent is copied as its own block. Memory then needs 1.45 to
+       1.65 accesses per segment, one every 29 to 25 memory cycles of each
+       controller, and with most accesses missing their row (76% at 0cdbc76)
+       the controllers fall behind. At 1b70658, as at 0cdbc76, the backlog at
+       the pins grows from 88 to 888 frames, the bridges drop 59 frames and
+       the worst latency is 164.8 µs. With 67b0ab1 merged, faster publication
+       combines only 1.13 entries per entry chunk, accesses per segment rise
+       from 1.45 to 1.65, the engine is stalled in 81% of the window (44%
+       before), 35 frames are dropped and the worst latency is 158.0 µs.
+     - high
+     - Fewer memory accesses per segment. Short extents of one page row are
+       gathered into one block until the row fills, the page closes or a
+       bounded wait ends, and a controller serves a queued access to an open
+       row ahead of a row miss to another block.
+     - ``rate_minframes`` with its steady, drops and wrap checks
+       (``make rate``)
+   * - CR-2
+     - A commanded port reset ends with ``quiesce`` falling in the core cycle
+       that releases rx_rst_n, as *Receive port*, section "Resets" allows.
+       The two levels cross to rx_clk in separate synchronizers, so when the
+       core edge falls close to an rx_clk edge, ``stop`` can fall one rx_clk
+       cycle after the MAC's logic reset. The MAC then passes from WAIT_IDLE
+       through STOPPED back to WAIT_IDLE, and a frame whose preamble begins in
+       the first rx_clk cycle after rx_rst_n is released is ignored without a
+       count. A directed Icarus run of ``fs_rgmii_rx`` received that frame
+       with ``stop`` falling at the release and gave no frame end with
+       ``stop`` one cycle late.
+     - low
+     - The reset controller lowers ``quiesce`` at least two core cycles
+       before it releases rx_rst_n, so ``stop`` is low before the MAC leaves
+       reset.
+     - ``rx_port`` unit test with ``stop`` falling one rx_clk cycle after the
+       logic reset and a preamble in the first cycle after rx_rst_n,
+       ``resets_rx0`` to ``resets_rx3``
+   * - CR-3
+     - RXC stops right after the edge that loads the first preamble byte into
+       the MAC's byte register, or after the next edge. By the rule of
+       *Receive port*, section "Resets" the frame is in progress, and a
+       quiesce at the same point ends it as a reset drop. The open-frame flag
+       is registered from ``in_frame``, which rises one edge after the byte,
+       so the flag is still low when the clock stops and no clock-loss drop is
+       counted. The directed run showed ``frame_open`` low with the clock
+       stopped 0 and 1 edges after the byte, and high after 2.
+     - low
+     - The open-frame flag is also set when RX_CTL and the byte entering the
+       byte register show a preamble or SFD, so it rises on the edge that
+       loads the first preamble byte.
+     - ``rx_port`` unit test stopping RXC 0, 1 and 2 edges after the first
+       preamble byte, one clock-loss drop each
