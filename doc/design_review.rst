@@ -273,19 +273,25 @@ the merge, ``dr9_resets_memory``, ``dr9_resets_memory_early`` and
 MAC (CR-2 and CR-3).
 
 In the page DMA changes no fault was found in the close order of each ring's
-entries, in publication only after every chunk of the page is acknowledged,
-in the buffer release, in the pairing of a held command with its beats across
-a memory reset, or in the entry snapshot. The page rate was recomputed for a
-page closed on every segment at 5.95 Mpps. Such a page leaves 8.4 core
-cycles, of which the chunk path needs 4 + 4/k. Memory has 21 cycles of each
-controller per page, or 2.0 accesses per page at the controller's 21 cycles
-per access, so with 0.34 consumer reads per page the entries must combine at
-least 1.52 to an entry chunk. ``slotpressure`` at four times the long length
-(48 flows on 16 rings, 24,672 segments, 24,576 pages) meets this on the
-merge: 5.952 Mpps accepted with a steady backlog and no drop, 1.56 entries
-per entry chunk, no engine stall and 18.4 µs worst latency.
-``rate_minframes``, in which a page closes on every second or third segment,
-does not (CR-1).
+entries, in publication only after every chunk of the page is acknowledged, in
+the buffer release, in the pairing of a held command with its beats across a
+memory reset, or in the entry snapshot. On the merge, with a display added to
+the fabric, 30 memory resets commanded 300.0 to 301.3 µs into
+``dr9_resets_memory`` each found a command held in the fabric with its data
+queue full, and every run matched the model. No reset cut a block, because the
+quiesce phase fills the data queue at a block boundary, so the fabric's path
+that drops the rest of a cut block was not exercised.
+
+The page rate was recomputed for a page closed on every segment at 5.95 Mpps.
+Such a page leaves 8.4 core cycles, of which the chunk path needs 4 + 4/k.
+Memory has 21 cycles of each controller per page, or 2.0 accesses per page at
+the controller's 21 cycles per access, so with 0.34 consumer reads per page
+the entries must combine at least 1.52 to an entry chunk. ``slotpressure`` at
+four times the long length (48 flows on 16 rings, 24,672 segments, 24,576
+pages) meets this on the merge: 5.952 Mpps accepted with a steady backlog and
+no drop, 1.56 entries per entry chunk, no engine stall and 18.4 µs worst
+latency. ``rate_minframes``, in which a page closes on every second or third
+segment, does not (CR-1).
 
 .. list-table::
    :header-rows: 1
