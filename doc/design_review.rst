@@ -277,10 +277,9 @@ entries, in publication only after every chunk of the page is acknowledged, in
 the buffer release, in the pairing of a held command with its beats across a
 memory reset, or in the entry snapshot. On the merge, with a display added to
 the fabric, 30 memory resets commanded 300.0 to 301.3 µs into
-``dr9_resets_memory`` each found a command held in the fabric with its data
-queue full, and every run matched the model. No reset cut a block, because the
-quiesce phase fills the data queue at a block boundary, so the fabric's path
-that drops the rest of a cut block was not exercised.
+``dr9_resets_memory`` each found a command held in the fabric with its first
+beat waiting, and every run matched the model. No reset cut a block, so the
+fabric's path that drops the rest of a cut block was not exercised.
 
 The page rate was recomputed for a page closed on every segment at 5.95 Mpps.
 Such a page leaves 8.4 core cycles, of which the chunk path needs 4 + 4/k.
