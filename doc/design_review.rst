@@ -304,14 +304,14 @@ segment, does not (CR-1).
    * - CR-1
      - ``rate_minframes`` (64-byte frames at 5.95 Mpps over 65 flows on 16
        rings). A page closes only every second or third segment, but every
-       segment's extent is copied as its own block. Memory then needs 1.45 to
-       1.65 accesses per segment, one every 29 to 25 memory cycles of each
+       segment's extent is copied as its own block. Memory then moves 1.45 to
+       1.65 blocks per segment, one every 29 to 25 memory cycles of each
        controller, and with most accesses missing their row (76% at 0cdbc76)
        the controllers fall behind. At 1b70658, as at 0cdbc76, the backlog at
        the pins grows from 88 to 888 frames, the bridges drop 59 frames and
        the worst latency is 164.8 µs. With 67b0ab1 merged, faster publication
-       combines only 1.13 entries per entry chunk, accesses per segment rise
-       from 1.45 to 1.65, the engine is stalled in 81% of the window (44%
+       combines only 1.13 entries per entry chunk, blocks moved per segment
+       rise from 1.45 to 1.65, the engine is stalled in 81% of the window (44%
        before), 35 frames are dropped and the worst latency is 158.0 µs.
      - high
      - Fewer memory accesses per segment. Short extents of one page row are
