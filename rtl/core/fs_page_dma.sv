@@ -133,6 +133,7 @@ module fs_page_dma
   logic [1:0]        stage_first;
   logic [2:0]        stage_count;
   logic [127:0]      stage_entry [4];
+  logic [127:0]      send_entry  [4];
   logic [PAGE_W-1:0] stage_page  [4];
   logic [15:0]       stage_stamp;
   logic [5:0]        stage_timer;
@@ -271,7 +272,7 @@ module fs_page_dma
 
   always_ff @(posedge clk)
     written_data <= last_stage.read  ? store_rd_data[last_stage.beat * 128 +: 128] :
-                    last_stage.entry ? stage_entry[last_stage.beat] : '0;
+                    last_stage.entry ? send_entry[last_stage.beat] : '0;
 
   assign beat_valid = written.valid;
   assign beat_chunk = written.chunk;
@@ -305,7 +306,6 @@ module fs_page_dma
 
   // one slot event per cycle: an extent read out, or else a close record written
   logic              closing;
-  logic [1:0]        close_word;
   logic [SLOT_W-1:0] close_slot;
   logic [12:0]       close_extents;
   logic              event_extent, event_close, release_now;
@@ -315,7 +315,7 @@ module fs_page_dma
 
   always_comb begin
     event_extent = written.extent_end;
-    event_close  = closing && close_word == 2'd3 && !event_extent;
+    event_close  = closing && !event_extent;
     event_slot   = event_extent ? written.slot : close_slot;
     left_next    = event_extent ? left[event_slot] - 1'b1 : left[event_slot] + 14'(close_extents);
     release_now  = (event_extent && closed[event_slot] || event_close) && left_next == '0;
@@ -331,27 +331,8 @@ module fs_page_dma
     if (release_now) mark[release_pos] <= tail;
   end
 
-  // close records, four words each in the record store
-  logic              record_wr_en;
-  logic [PUB_W+1:0]  record_wr_addr;
-  logic [35:0]       record_wr_data;
-  logic              record_rd_en;
-  logic [PUB_W+1:0]  record_rd_addr;
-  logic [35:0]       record_rd_data;
-
-  fs_sram_dp #(.WIDTH(36), .DEPTH(PUB * 4)) u_records (
-    .wr_clk (clk),
-    .wr_en  (record_wr_en),
-    .wr_addr(record_wr_addr),
-    .wr_data(record_wr_data),
-    .rd_clk (clk),
-    .rd_en  (record_rd_en),
-    .rd_addr(record_rd_addr),
-    .rd_data(record_rd_data)
-  );
-
+  // close records, one per word of the record store
   typedef struct packed {
-    logic [16:0]       pad;
     logic [15:0]       stamp;
     logic              publish;
     logic [RING_W-1:0] ring;
@@ -364,10 +345,23 @@ module fs_page_dma
     logic [31:0]       seq;
   } record_t;
 
-  record_t    close_record, record_in;
+  record_t          close_record, record_in;
+  logic             record_rd_en;
+  logic [PUB_W-1:0] record_rd_addr;
+  record_t          record_rd_data;
+
+  fs_sram_dp #(.WIDTH($bits(record_t)), .DEPTH(PUB)) u_records (
+    .wr_clk (clk),
+    .wr_en  (closing),
+    .wr_addr(record_pos),
+    .wr_data(close_record),
+    .rd_clk (clk),
+    .rd_en  (record_rd_en),
+    .rd_addr(record_rd_addr),
+    .rd_data(record_rd_data)
+  );
 
   always_comb begin
-    record_in.pad     = '0;
     record_in.stamp   = now[15:0];
     record_in.publish = close.publish;
     record_in.ring    = close.ring;
@@ -383,16 +377,10 @@ module fs_page_dma
   assign close_ready = ready && (!closing || event_close) && free_any &&
                        buffer_gen[close.slot] == close.gen;
 
-  assign record_wr_en   = closing;
-  assign record_wr_addr = {record_pos, close_word};
-  assign record_wr_data = close_record[close_word * 36 +: 36];
-
   // oldest page of a ring
   typedef enum logic [2:0] {H_WAIT, H_READ, H_DECIDE, H_DISCARD} head_e;
 
   head_e      head_state;
-  logic [2:0] read_word;
-  logic [143:0] head_bits;
   /* verilator lint_off UNUSEDSIGNAL */
   record_t    head_record;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -402,20 +390,23 @@ module fs_page_dma
   logic [PUB_W-1:0]  scan_pos, head_pos;
   logic              scan_valid, scan_live;
   logic              head_done;
+  logic [PUB_W-1:0]  after_pos;
+  logic              after_live;
 
   // rings are looked at in turn, and a ring whose oldest page is ready keeps the turn.
   // The oldest position of a ring is registered a cycle before it is looked at, which is
-  // safe because only this ring's own unlink moves a head that is already there.
+  // safe because only this ring's own unlink moves a head that is already there. The
+  // unlink loads the ring's next position itself, so the turn costs no cycle.
   assign next_ring   = scan_ring + 1'b1;
   assign head_mark   = mark[scan_pos];
   assign head_ready  = scan_valid && scan_live && released[scan_pos] &&
                        PTR_W'(tail - head) <= PTR_W'(tail - head_mark);
   assign head_done   = add_entry || (head_state == H_DISCARD && discard_ready);
-  assign head_record = record_t'(head_bits);
+  assign after_pos   = ring_count[scan_ring] == (PUB_W + 1)'(1) ? record_pos : next_pos[head_pos];
+  assign after_live  = ring_count[scan_ring] != (PUB_W + 1)'(1) || (event_close && close_ring == scan_ring);
 
-  assign record_rd_en   = head_state == H_READ && read_word < 3'd4 ||
-                          head_state == H_WAIT && head_ready;
-  assign record_rd_addr = head_state == H_WAIT ? {scan_pos, 2'd0} : {head_pos, 2'(read_word)};
+  assign record_rd_en   = head_state == H_WAIT && head_ready;
+  assign record_rd_addr = scan_pos;
 
   // the entry for the head page, its index registered when the record is read
   ring_entry_t       new_entry;
@@ -437,7 +428,7 @@ module fs_page_dma
                        2'(stage_first + stage_count[1:0]) == new_index[1:0] && stage_count != 3'd4);
   end
 
-  assign add_entry = head_state == H_DECIDE && head_record.publish && fits && !flushing && !flush_want;
+  assign add_entry = head_state == H_DECIDE && head_record.publish && fits && !flush_want;
 
   assign flush_want = staged && !flushing && info_room &&
                       (stage_timer == '0 || stage_count == 3'd4 ||
@@ -446,6 +437,8 @@ module fs_page_dma
 
   always_ff @(posedge clk) begin
     if (add_entry) stage_entry[new_index[1:0]] <= new_entry;
+    if (start_chunk && start_source == FROM_ENTRY)
+      for (int i = 0; i < 4; i++) send_entry[i] <= stage_entry[i];
     if (event_close && ring_count[close_ring] != '0) next_pos[ring_tail[close_ring]] <= record_pos;
     if (head_done) free_q[free_wr[PUB_W-1:0]] <= head_pos;
   end
@@ -517,7 +510,6 @@ module fs_page_dma
       copy_end      <= '0;
       closed        <= '0;
       closing       <= 1'b0;
-      close_word    <= '0;
       close_record  <= '0;
       close_slot    <= '0;
       close_extents <= '0;
@@ -538,8 +530,7 @@ module fs_page_dma
         ring_count[r] <= '0;
       end
       head_state    <= H_WAIT;
-      read_word     <= '0;
-      head_bits     <= '0;
+      head_record   <= '0;
       new_index     <= '0;
       staged        <= 1'b0;
       flushing      <= 1'b0;
@@ -589,14 +580,12 @@ module fs_page_dma
       // close records
       if (close_valid && close_ready) begin
         closing       <= 1'b1;
-        close_word    <= '0;
         close_slot    <= close.slot;
         close_extents <= close.extents;
         close_record  <= record_in;
       end else if (event_close) begin
         closing <= 1'b0;
       end
-      if (closing && close_word != 2'd3) close_word <= close_word + 1'b1;
       if (close_valid && close_ready) begin
         record_pos <= free_pos;
         close_ring <= close.ring;
@@ -637,7 +626,6 @@ module fs_page_dma
             scan_live  <= ring_count[scan_ring] != '0;
           end else if (head_ready) begin
             head_state <= H_READ;
-            read_word  <= 3'd1;
             head_pos   <= scan_pos;
             scan_valid <= 1'b0;
           end else begin
@@ -646,10 +634,9 @@ module fs_page_dma
             scan_live  <= ring_count[next_ring] != '0;
           end
         H_READ: begin
-          read_word <= read_word + 1'b1;
-          head_bits[2'(read_word - 3'd1) * 36 +: 36] <= record_rd_data;
-          if (read_word == 3'd4) head_state <= H_DECIDE;
-          new_index <= ring_index[scan_ring];
+          head_record <= record_rd_data;
+          new_index   <= ring_index[scan_ring];
+          head_state  <= H_DECIDE;
         end
         H_DECIDE:
           if (!head_record.publish) begin
@@ -664,17 +651,20 @@ module fs_page_dma
           end
         default: head_state <= H_WAIT;
       endcase
+      if (head_done) begin
+        scan_valid <= 1'b1;
+        scan_pos   <= after_pos;
+        scan_live  <= after_live;
+      end
 
       // staging and flushing entries
       if (staged && stage_timer != '0) stage_timer <= stage_timer - 1'b1;
       if (start_chunk && start_source == FROM_ENTRY) begin
         flushing  <= 1'b1;
+        staged    <= 1'b0;
         info_tail <= info_tail + 1'b1;
       end
-      if (flushing && written.entry && written.beat == 2'd3) begin
-        flushing <= 1'b0;
-        staged   <= 1'b0;
-      end
+      if (flushing && last_stage.entry && last_stage.beat == 2'd3) flushing <= 1'b0;
       if (add_entry) begin
         ring_index[scan_ring] <= new_index + 1'b1;
         stage_page[new_index[1:0]]   <= head_record.page;
