@@ -74,23 +74,22 @@ module fs_mem_fabric #(
   // write split
 
   logic [1:0]   wq_push, wq_room;
-  logic [144:0] wq_entry;
+  logic [174:0] wq_entry;
   logic         wr_busy, wr_ctrl;
   logic [1:0]   wr_beat;
-  logic         cmd_ctrl;
+  logic         cmd_held, held_ctrl;
+  logic [29:0]  held_cmd;
 
-  assign cmd_ctrl     = wr_cmd_addr[9] ^ wr_cmd_addr[12];
-  assign wr_cmd_ready = mem_up && !wr_busy && wq_room[cmd_ctrl];
-  assign wr_dat_ready = mem_up && wr_busy && wq_room[wr_ctrl];
+  // a command waits in a register and is queued with its first beat, so that the next
+  // command is taken while the beats of a block go out and a block takes four core cycles
+  assign wr_busy      = wr_beat != 2'd0;
+  assign wr_cmd_ready = mem_up && !cmd_held;
+  assign wr_dat_ready = mem_up && (wr_busy ? wq_room[wr_ctrl] : cmd_held && wq_room[held_ctrl]);
 
   always_comb begin
     wq_push = 2'b00;
-    if (wr_cmd_valid && wr_cmd_ready) wq_push[cmd_ctrl] = 1'b1;
-    if (wr_dat_valid && wr_dat_ready) wq_push[wr_ctrl]  = 1'b1;
-    if (!wr_busy)
-      wq_entry = {1'b1, 114'd0, wr_cmd_epoch, wr_cmd_tag, wr_cmd_addr[25:10], wr_cmd_addr[8:6]};
-    else
-      wq_entry = {1'b0, wr_dat_be, wr_dat};
+    if (wr_dat_valid && wr_dat_ready) wq_push[wr_busy ? wr_ctrl : held_ctrl] = 1'b1;
+    wq_entry = {!wr_busy, held_cmd, wr_dat_be, wr_dat};
   end
 
   // a memory reset between a command and its last beat does not restart this
@@ -98,18 +97,24 @@ module fs_mem_fabric #(
   // that follow no head
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      wr_busy <= 1'b0;
-      wr_ctrl <= 1'b0;
-      wr_beat <= '0;
-    end else if (!wr_busy) begin
+      cmd_held  <= 1'b0;
+      held_ctrl <= 1'b0;
+      held_cmd  <= '0;
+      wr_ctrl   <= 1'b0;
+      wr_beat   <= '0;
+    end else begin
       if (wr_cmd_valid && wr_cmd_ready) begin
-        wr_busy <= 1'b1;
-        wr_ctrl <= cmd_ctrl;
-        wr_beat <= '0;
+        cmd_held  <= 1'b1;
+        held_ctrl <= wr_cmd_addr[9] ^ wr_cmd_addr[12];
+        held_cmd  <= {wr_cmd_epoch, wr_cmd_tag, wr_cmd_addr[25:10], wr_cmd_addr[8:6]};
       end
-    end else if (wr_dat_valid && wr_dat_ready) begin
-      wr_beat <= wr_beat + 1'b1;
-      if (wr_beat == 2'd3) wr_busy <= 1'b0;
+      if (wr_dat_valid && wr_dat_ready) begin
+        wr_beat <= wr_beat + 1'b1;
+        if (!wr_busy) begin
+          cmd_held <= 1'b0;
+          wr_ctrl  <= held_ctrl;
+        end
+      end
     end
 
   // reads split, in order per port
@@ -241,6 +246,8 @@ module fs_mem_fabric #(
   for (genvar c = 0; c < 2; c++) begin : g_ctrl
     logic         wq_valid, wq_ready;
     logic [144:0] wq_data;
+    logic         raw_valid, raw_ready;
+    logic [174:0] raw_data;
     logic [1:0]   rq_valid, rq_ready;
     logic [18:0]  rq_block [2];
     logic [1:0]   rd_word_valid;
@@ -248,12 +255,40 @@ module fs_mem_fabric #(
     logic         ack_push;
     logic [10:0]  ack_word;
 
-    fs_async_fifo #(.WIDTH(145), .ADDR_W(4)) u_wq (
+    fs_async_fifo #(.WIDTH(175), .ADDR_W(4)) u_wq (
       .wr_clk (core_clk), .wr_rst_n (core_rst_n), .wr_valid (wq_push[c]), .wr_ready (wq_room[c]),
       .wr_data (wq_entry),
-      .rd_clk (mem_clk), .rd_rst_n (mem_side_rst_n), .rd_valid (wq_valid), .rd_ready (wq_ready),
-      .rd_data (wq_data)
+      .rd_clk (mem_clk), .rd_rst_n (mem_side_rst_n), .rd_valid (raw_valid), .rd_ready (raw_ready),
+      .rd_data (raw_data)
     );
+
+    // split a first beat into its command and the beat again. The entry is held in a register
+    // so that the queue's ram read stays off the queue's read enable
+    logic         held_valid, held_split;
+    logic [174:0] held;
+    logic         held_head, held_done;
+
+    assign held_head = held[174] && !held_split;
+    assign held_done = held_valid && wq_ready && !held_head;
+    assign raw_ready = !held_valid || held_done;
+    assign wq_valid  = held_valid;
+    assign wq_data   = held_head ? {1'b1, 114'd0, held[173:144]} : {1'b0, held[143:0]};
+
+    always_ff @(posedge mem_clk or negedge mem_side_rst_n)
+      if (!mem_side_rst_n) begin
+        held_valid <= 1'b0;
+        held_split <= 1'b0;
+      end else begin
+        if (raw_ready) begin
+          held_valid <= raw_valid;
+          held_split <= 1'b0;
+        end else if (wq_ready && held_head) begin
+          held_split <= 1'b1;
+        end
+      end
+
+    always_ff @(posedge mem_clk)
+      if (raw_ready) held <= raw_data;
 
     for (genvar p = 0; p < 2; p++) begin : g_port
       fs_async_fifo #(.WIDTH(19), .ADDR_W(2)) u_rq (
