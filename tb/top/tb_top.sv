@@ -418,6 +418,8 @@ module tb_top;
       end
     end
 
+`include "tb/top/tb_dma_activity.svh"
+
   // close queue overflow
   bit close_overflow = 1'b0;
 
