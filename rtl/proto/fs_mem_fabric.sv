@@ -73,28 +73,26 @@ module fs_mem_fabric #(
 
   // write split
 
-  logic [1:0]   wq_push, wq_room;
-  logic [174:0] wq_entry;
+  logic [1:0]   dq_push, dq_room, cq_room;
   logic         wr_busy, wr_ctrl;
   logic [1:0]   wr_beat;
-  logic         cmd_held, held_ctrl;
+  logic         cmd_held, held_ctrl, discard;
   logic [29:0]  held_cmd;
 
-  // a command waits in a register and is queued with its first beat, so that the next
+  // a command waits in a register and is queued beside its first beat, so that the next
   // command is taken while the beats of a block go out and a block takes four core cycles
   assign wr_busy      = wr_beat != 2'd0;
   assign wr_cmd_ready = mem_up && !cmd_held;
-  assign wr_dat_ready = mem_up && (wr_busy ? wq_room[wr_ctrl] : cmd_held && wq_room[held_ctrl]);
+  assign wr_dat_ready = mem_up && (wr_busy ? discard || dq_room[wr_ctrl] :
+                                             cmd_held && dq_room[held_ctrl] && cq_room[held_ctrl]);
 
   always_comb begin
-    wq_push = 2'b00;
-    if (wr_dat_valid && wr_dat_ready) wq_push[wr_busy ? wr_ctrl : held_ctrl] = 1'b1;
-    wq_entry = {!wr_busy, held_cmd, wr_dat_be, wr_dat};
+    dq_push = 2'b00;
+    if (wr_dat_valid && wr_dat_ready && !(wr_busy && discard)) dq_push[wr_busy ? wr_ctrl : held_ctrl] = 1'b1;
   end
 
-  // a memory reset between a command and its last beat does not restart this
-  // sequence, so the writer stays in step and the memory side drops the beats
-  // that follow no head
+  // a memory reset empties both queues, so the rest of a block cut by it is taken from
+  // the writer, which stays in step, and dropped, because those beats follow no command
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       cmd_held  <= 1'b0;
@@ -102,6 +100,7 @@ module fs_mem_fabric #(
       held_cmd  <= '0;
       wr_ctrl   <= 1'b0;
       wr_beat   <= '0;
+      discard   <= 1'b0;
     end else begin
       if (wr_cmd_valid && wr_cmd_ready) begin
         cmd_held  <= 1'b1;
@@ -114,7 +113,9 @@ module fs_mem_fabric #(
           cmd_held <= 1'b0;
           wr_ctrl  <= held_ctrl;
         end
+        if (wr_beat == 2'd3) discard <= 1'b0;
       end
+      if (mem_up_q && !mem_up && wr_busy) discard <= 1'b1;
     end
 
   // reads split, in order per port
@@ -246,8 +247,10 @@ module fs_mem_fabric #(
   for (genvar c = 0; c < 2; c++) begin : g_ctrl
     logic         wq_valid, wq_ready;
     logic [144:0] wq_data;
-    logic         raw_valid, raw_ready;
-    logic [174:0] raw_data;
+    logic         cq_valid, cq_ready, dq_valid, dq_ready;
+    logic [29:0]  cq_data;
+    logic [143:0] dq_data;
+    logic [2:0]   beats_left;
     logic [1:0]   rq_valid, rq_ready;
     logic [18:0]  rq_block [2];
     logic [1:0]   rd_word_valid;
@@ -255,40 +258,31 @@ module fs_mem_fabric #(
     logic         ack_push;
     logic [10:0]  ack_word;
 
-    fs_async_fifo #(.WIDTH(175), .ADDR_W(4)) u_wq (
-      .wr_clk (core_clk), .wr_rst_n (core_rst_n), .wr_valid (wq_push[c]), .wr_ready (wq_room[c]),
-      .wr_data (wq_entry),
-      .rd_clk (mem_clk), .rd_rst_n (mem_side_rst_n), .rd_valid (raw_valid), .rd_ready (raw_ready),
-      .rd_data (raw_data)
+    fs_async_fifo #(.WIDTH(30), .ADDR_W(3)) u_cq (
+      .wr_clk (core_clk), .wr_rst_n (core_rst_n), .wr_valid (dq_push[c] && !wr_busy), .wr_ready (cq_room[c]),
+      .wr_data (held_cmd),
+      .rd_clk (mem_clk), .rd_rst_n (mem_side_rst_n), .rd_valid (cq_valid), .rd_ready (cq_ready),
+      .rd_data (cq_data)
     );
 
-    // split a first beat into its command and the beat again. The entry is held in a register
-    // so that the queue's ram read stays off the queue's read enable
-    logic         held_valid, held_split;
-    logic [174:0] held;
-    logic         held_head, held_done;
+    fs_async_fifo #(.WIDTH(144), .ADDR_W(4)) u_dq (
+      .wr_clk (core_clk), .wr_rst_n (core_rst_n), .wr_valid (dq_push[c]), .wr_ready (dq_room[c]),
+      .wr_data ({wr_dat_be, wr_dat}),
+      .rd_clk (mem_clk), .rd_rst_n (mem_side_rst_n), .rd_valid (dq_valid), .rd_ready (dq_ready),
+      .rd_data (dq_data)
+    );
 
-    assign held_head = held[174] && !held_split;
-    assign held_done = held_valid && wq_ready && !held_head;
-    assign raw_ready = !held_valid || held_done;
-    assign wq_valid  = held_valid;
-    assign wq_data   = held_head ? {1'b1, 114'd0, held[173:144]} : {1'b0, held[143:0]};
+    // the controller sees a head, then four beats. A core reset empties both queues, and the
+    // count is held at zero until well after it, before any new entry can cross
+    assign wq_valid = beats_left == '0 ? cq_valid : dq_valid;
+    assign wq_data  = beats_left == '0 ? {1'b1, 114'd0, cq_data} : {1'b0, dq_data};
+    assign cq_ready = beats_left == '0 && wq_ready;
+    assign dq_ready = beats_left != '0 && wq_ready;
 
     always_ff @(posedge mem_clk or negedge mem_side_rst_n)
-      if (!mem_side_rst_n) begin
-        held_valid <= 1'b0;
-        held_split <= 1'b0;
-      end else begin
-        if (raw_ready) begin
-          held_valid <= raw_valid;
-          held_split <= 1'b0;
-        end else if (wq_ready && held_head) begin
-          held_split <= 1'b1;
-        end
-      end
-
-    always_ff @(posedge mem_clk)
-      if (raw_ready) held <= raw_data;
+      if (!mem_side_rst_n)            beats_left <= '0;
+      else if (!core_up_mem)          beats_left <= '0;
+      else if (wq_valid && wq_ready) beats_left <= beats_left == '0 ? 3'd4 : beats_left - 1'b1;
 
     for (genvar p = 0; p < 2; p++) begin : g_port
       fs_async_fifo #(.WIDTH(19), .ADDR_W(2)) u_rq (
