@@ -4,7 +4,7 @@ module fs_page_dma
   parameter int STORE_LATENCY = 2,
   parameter int CHUNKS        = 128,
   parameter int COMBINE_WAIT  = 32,
-  parameter int BACKLOG       = 8
+  parameter int BACKLOG       = 12
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
