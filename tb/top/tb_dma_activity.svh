@@ -3,14 +3,14 @@
     ACT_CYCLES, ACT_PAGES, ACT_ISSUE_DATA, ACT_ISSUE_ENTRY, ACT_ISSUE_BACKLOG, ACT_HEAD_SCAN, ACT_HEAD_READ,
     ACT_HEAD_DECIDE, ACT_HEAD_STAGE_WAIT, ACT_HEAD_DISCARD, ACT_CLOSE_TAKEN, ACT_CLOSE_GEN_WAIT,
     ACT_CLOSE_FULL_WAIT, ACT_FABRIC_COMMANDS, ACT_FABRIC_BEATS, ACT_DATA_CHUNKS, ACT_ENTRY_CHUNKS, ACT_ENTRIES,
-    ACT_ENGINE_STALL, ACT_COUNT
+    ACT_CONSUMER_READS, ACT_ENGINE_STALL, ACT_COUNT
   } activity_e;
 
   string activity_name [ACT_COUNT] = '{
     "cycles", "pages", "issue_data_beats", "issue_entry_beats", "copy_held_by_backlog", "head_scan",
     "head_read", "head_decide", "head_stage_wait", "head_discard", "close_taken", "close_gen_wait",
     "close_records_full", "fabric_commands", "fabric_beats", "data_chunks", "entry_chunks", "entries",
-    "engine_stall"};
+    "consumer_reads", "engine_stall"};
 
   longint activity [ACT_COUNT];
   longint activity_first [ACT_COUNT];
@@ -66,6 +66,7 @@
         end
       end
 
+      if (u_top.u_fabric.rd_cmd_valid[0] && u_top.u_fabric.rd_cmd_ready[0]) activity[ACT_CONSUMER_READS]++;
       if (u_top.u_core.u_engine.stalled) activity[ACT_ENGINE_STALL]++;
 
       if (u_top.u_core.publish_valid) begin

@@ -44,6 +44,7 @@ struct Scenario {
   bool acks_at_change = false;
   int segment = 0;
   long limit = 2000000;
+  long close_bound = 0;
 };
 
 struct Extent {
@@ -64,6 +65,7 @@ struct Task {
   bool published = false, finished = false;
   long last_input = 0;
   long released_at = 0;
+  long closed_at = 0;
   std::vector<uint8_t> expect;
 };
 
@@ -161,6 +163,7 @@ class Bench {
   long worst_tail = 0;
   long tokens[MOVERS] = {};
   long worst_release = 0, worst_input_release = 0;
+  long worst_close = 0;
   long last_progress = 0;
 
   // fabric
@@ -678,6 +681,7 @@ void Bench::sample() {
       ring_returns[ring].push_back(t.page);
       worst_tail = std::max(worst_tail, cycle - t.last_input);
       worst_release = std::max(worst_release, cycle - t.released_at);
+      worst_close = std::max(worst_close, cycle - t.closed_at);
       worst_input_release = std::max(worst_input_release, t.released_at - t.last_input);
       t.published = true;
       published++;
@@ -780,6 +784,7 @@ void Bench::sample() {
     }
     if (t.decided == t.extents.size() && (sc.close_early || rand(4) == 0)) {
       t.closed = true;
+      t.closed_at = cycle;
       close_queue.push_back(id);
       if (t.publish) ring_expect[t.ring].push_back(id);
       slot_task[q] = -1;
@@ -908,11 +913,15 @@ bool Bench::run() {
   }
   if (sc.pool_pages > 0 && refusals == 0) fail("small pools never refused a page");
   if (sc.mem_reset_at >= 0 && rewrites == 0) fail("memory reset rewrote no chunk");
+  if (sc.close_bound > 0 && worst_close > sc.close_bound)
+    fail("a page waited " + std::to_string(worst_close) + " cycles from its close to its entry, more than " +
+         std::to_string(sc.close_bound));
 
   printf("%-14s %s  cycles %ld pages %d published %d discarded %d refusals %u rewrites %u"
-         " close to entry %u, last input to entry %ld (to release %ld, release to entry %ld)\n",
+         " close to entry %u, last input to entry %ld (to release %ld, release to entry %ld),"
+         " engine close to entry %ld\n",
          sc.name.c_str(), errors.empty() ? "PASS" : "FAIL", cycle, opened, published, discarded, refusals,
-         rewrites, latency, worst_tail, worst_input_release, worst_release);
+         rewrites, latency, worst_tail, worst_input_release, worst_release, worst_close);
   for (const auto& e : errors) printf("  %s\n", e.c_str());
   return errors.empty();
 }
@@ -999,6 +1008,23 @@ int main(int argc, char** argv) {
   s.ack_delay = 60;
   s.ack_slow = 0;
   s.ready_rate = 0.9;
+  scenarios.push_back(s);
+
+  // one short page per segment of minimum frames at line rate, spread over every ring
+  s = Scenario();
+  s.name = "evictions";
+  s.seed = 11;
+  s.pages = 4000;
+  s.rings = 16;
+  s.max_length = 6;
+  s.segment = 6;
+  s.island_rate = 0;
+  s.discard_rate = 0;
+  s.open_rate = 8;
+  s.ack_delay = 60;
+  s.ack_slow = 0;
+  s.ready_rate = 1;
+  s.close_bound = 600;
   scenarios.push_back(s);
 
   s = Scenario();
