@@ -52,7 +52,7 @@ descriptor queue, per parser  4 descriptors            minimum frames while the 
 extent queue, per port        16 extents               a descriptor is offered only with room for
                                                        six
 close queue                   64 records               see "Close queue" below
-DMA chunk buffers             128 chunks of 64 bytes   every write until it is acknowledged, 12.8
+DMA chunk buffers             128 chunks of 64 bytes   every write until it is acknowledged, 10.2
                                                        µs of writes at the fabric rate
 publication queue             64 closed pages          pages in close order until published
 ============================  =======================  ============================================
@@ -63,14 +63,14 @@ Memory bandwidth
 The page DMA copies every completed extent as whole 64-byte blocks with byte
 enables. An extent of 1,460 bytes at a random offset touches on average
 (1,460 + 63) / 64 = 23.8 rows, so 1,523 bytes cross the bus for 1,460 bytes
-of payload. The memory fabric takes a block in five core cycles (one command
-and four beats), which is below the 128-bit bus rate.
+of payload. The memory fabric takes a block in four core cycles, one per
+beat, which is the 128-bit bus rate.
 
 =========================  ===============================================  ======================
 Figure                     Derivation                                       Value
 =========================  ===============================================  ======================
 memory write bus           128 bits × 50 MHz                                6.4 Gb/s
-fabric write rate          64 bytes per 5 core cycles                       5.12 Gb/s
+fabric write rate          64 bytes per 4 core cycles                       6.4 Gb/s
 SDRAM peak                 2 × 32 bits × 125 MHz                            8.0 Gb/s
 SDRAM usable               70% of 8.0 Gb/s                                  5.6 Gb/s
 payload blocks             3.80 × 1,523 / 1,460                             3.96 Gb/s
@@ -81,7 +81,7 @@ host reads                 at most one byte per usb_clk cycle, 60 MB/s      0.48
 total                                                                       4.56 Gb/s
 =========================  ===============================================  ======================
 
-The writes (4.02 Gb/s) fit the fabric's 5.12 Gb/s with a margin of 1.27, and
+The writes (4.02 Gb/s) fit the fabric's 6.4 Gb/s with a margin of 1.59, and
 the total fits the 5.6 Gb/s of the two SDRAMs at 70% with a margin of 1.23.
 The host bridge cannot read faster than the USB FIFO accepts bytes, which
 keeps host reads under the customer's 0.5 Gb/s.
@@ -106,25 +106,62 @@ ring entry                         combining wait, entry write,                 
 total                                                                           21.7 µs
 =================================  ===========================================  =======
 
-The fabric takes a block in five core cycles, so the last 2 KB take 32 × 5
-cycles (3.2 µs) rather than 2.6 µs, and the total becomes 22.3 µs. That
-leaves 7.7 µs against the 30 µs limit. The RTL's combining wait is 32 core
-cycles (0.64 µs), inside the 1.5 µs of the last step.
+The fabric takes a block in four core cycles, the rate of the 128-bit bus, so
+the last 2 KB take 2.6 µs and the total stays at 21.7 µs, 8.3 µs below the
+30 µs limit. The RTL's combining wait is 32 core cycles (0.64 µs), inside the
+1.5 µs of the last step.
+
+Minimum frames over more flows than slots close a page for nearly every
+segment, one page every 8.4 core cycles. The path of one such page is short,
+but the DMA must finish each page's work within those 8.4 cycles on average,
+or the pages queue and every later page waits. The work of one page is one
+close record (1 cycle), the publication (3 cycles and the wait for the entry
+stage), and 1 + 1/k chunks on the chunk path at 4 cycles each, where k is the
+number of entries combined into one entry chunk. With k = 1 the chunk path
+needs 8 of the 8.4 cycles. Memory takes 1 + 1/k writes and the consumer's
+reads for each page. The figures measured in ``long_slotpressure`` are given
+in *Ring manager and page DMA*, section "Page rate".
+
+The long top-level cases give these worst page-to-entry latencies, measured
+from the page's last byte at the pin. The 99.9th percentiles at 84dc3ee are
+within 4.4 µs of the worst.
+
+=========================  ============  ============
+Case                       b3d522a (µs)  84dc3ee (µs)
+=========================  ============  ============
+long_bulk                  27.2          26.7
+long_reorder               23.5          22.9
+long_loss                  25.3          25.1
+long_overlap               21.8          21.6
+long_slotpressure          35.7          18.6
+long_minframes             4.8           3.9
+long_badfcs                22.2          22.1
+long_striped               20.5          20.3
+long_holes                 26.8          26.0
+long_dr3_evict_storm       21.0          25.3
+=========================  ============  ============
+
+Every case now meets the 30 µs limit, but ``long_bulk``, ``long_loss``,
+``long_holes`` and ``long_dr3_evict_storm`` are above 25 µs. In the first
+three the engine never stalled and the DMA's page rate is not the limit.
+Their cause was not analysed here. In the last the engine stalled in 5.7% of
+the cycles, and memory is the slowest step, as given in "Command rate"
+below.
 
 The budget holds because the DMA writes behind the movers. It copies every
 extent as soon as the extent's rows are in the page store, held islands
 included, so the work that waits for the DMA grows no faster than the ports'
-payload (3.80 Gb/s) and stays below the fabric's 5.12 Gb/s. A completing
+payload (3.80 Gb/s) and stays below the fabric's 6.4 Gb/s. A completing
 page then has little more than its last segment left to write.
 
 Were pages written only once complete, the four ports could complete one
 page for every maximum segment, one every 3.08 µs, while the fabric needs
-6.4 µs to write a page (4,096 bytes at 5.12 Gb/s). With all 32 slots nearly
+5.12 µs to write a page (4,096 bytes at 6.4 Gb/s). With all 32 slots nearly
 full, the 32nd page would wait for 31 pages ahead of it, and its entry would
-appear about 32 × 6.4 − 31 × 3.08 = 109 µs after its last byte. Held islands
+appear about 32 × 5.12 − 31 × 3.08 = 68 µs after its last byte. Held islands
 must be copied early for the same reason. A retransmission that fills one
 hole in each of eight pages otherwise releases 32 KB at once, which takes
-51 µs at the fabric rate.
+41 µs at the fabric rate.
 
 Command rate
 ------------
@@ -166,8 +203,11 @@ access per 14 memory cycles per controller, less than the 16 bus cycles of a
 block. Memory therefore falls behind, pages wait longer for their
 acknowledgements before they are published, and the pages of each ring that
 wait together are combined, which brings the demand back toward the table.
-No run has covered this case yet, so the eviction rate that memory sustains
-over 16 rings and the page-to-entry latency that it costs are not known.
+In ``long_slotpressure`` (48 flows over 16 rings at line rate, 84dc3ee) this
+settles at about 1.5 entries per write and one consumer read per three
+pages, so each controller sees one access about every 21 memory cycles
+rather than 28. No page waited more than 18.6 µs and the engine never
+stalled, but memory has no margin left in that case.
 
 Close queue
 -----------
@@ -201,8 +241,8 @@ writes is acknowledged.
 ==============================  =========================================  ==================
 Step after the core reset       Derivation                                 Time
 ==============================  =========================================  ==================
-ring clear                      16 rings × 1,024 entries × 16 bytes =      410 µs
-                                256 KB, 4,096 blocks × 5 core cycles
+ring clear                      16 rings × 1,024 entries × 16 bytes =      328 µs
+                                256 KB, 4,096 blocks × 4 core cycles
 memory side of the ring clear   2,048 blocks per controller × 16 memory    262 µs
                                 cycles
 flow table clear                1,024 sets, one per core cycle             20 µs
@@ -210,14 +250,14 @@ page store clear                2,048 rows, one per core cycle             41 µ
 pool bitmap build               512 words, one per core cycle              10 µs
 ==============================  =========================================  ==================
 
-The ring clear sets the time, 410 µs after a core reset alone. After power-on
+The ring clear sets the time, 328 µs after a core reset alone. After power-on
 the SDRAM controllers first wait 100 µs and initialize, so the engine takes
 its first descriptor about 0.5 ms after the power-on reset ends.
 
-This is four times the 98 µs that a bridge covers. A core reset also clears
-the bridges, so the frames held in them are lost. Each loaded port's bridge
-then fills in about 98 µs, and for the rest of the ring clear, about 310 µs
-at line rate, the port drops its frames as overflow and counts them. The
+This is more than three times the 98 µs that a bridge covers. A core reset
+also clears the bridges, so the frames held in them are lost. Each loaded
+port's bridge then fills in about 98 µs, and for the rest of the ring clear,
+about 230 µs at line rate, the port drops its frames as overflow and counts them. The
 core reset therefore drops traffic at the bridges while the rings clear.
 
 Resources
@@ -259,17 +299,20 @@ RGMII MAC and speed bridge, four  36    32        bridge 3,072 × 32 (6), frame 
 flow table                        24    24        six 1,024 × 72
 reassembly engine                 4     8         close queue 64 × 137
 partial-page store                64    64        sixty-four 2,048 × 9
-ring manager and page DMA         6     6         chunk buffers 512 × 144 (4), close records 256
-                                                  × 36 (1), pool bitmap 512 × 32 (1)
+ring manager and page DMA         9     6         chunk buffers 512 × 144 (4), close records 64
+                                                  × 127 (4), pool bitmap 512 × 32 (1)
 SDRAM controllers, two            2     4         write buffer 64 × 36, each
 trace                             12    12        3,072 × 72
 host bridge                       0     2         byte queues in distributed RAM
-total                             148   152
+total                             151   152
 ================================  ====  ========  ==============================================
 
 The engine keeps its slot table, extent queues and flow-state pipeline in
 registers and distributed RAM, and every dual-clock FIFO stores its entries
-in distributed RAM, so the RTL needs 148 block RAMs (71%), four fewer than
+in distributed RAM, so the RTL needs 151 block RAMs (73%), one fewer than
 the estimate. The receive ports take one more RAM each than estimated,
 because the parser's staging FIFO holds two maximum payloads (*Receive data
-path*, section "Descriptor and staging commit").
+path*, section "Descriptor and staging commit"). The ring manager takes three
+more, because its close records are kept one per word so that a record is
+written and read in one cycle (*Ring manager and page DMA*, section "Page
+rate").

@@ -14,7 +14,7 @@ gives published pages back after a programmed delay.
 Everything runs on core_clk and is reset by the core reset. The unit follows
 the ownership rules of *Page ownership and engine pipeline protocols*, with
 the two differences given in "Order of release and publication" below. It
-uses six block RAMs, all behind ``fs_sram_dp``.
+uses nine block RAMs, all behind ``fs_sram_dp``.
 
 ==================  =============  ==================================================
 RAM                 Shape          Contents
@@ -22,7 +22,7 @@ RAM                 Shape          Contents
 pool bitmap         512 × 32       one bit per page, 1 = free
 chunk buffers       512 × 144      128 chunks of four beats, 128 data bits and 16
                                    metadata bits per beat
-close records       256 × 36       64 records of four words
+close records       64 × 127       64 records, one per word, in four block RAMs
 ==================  =============  ==================================================
 
 Ports
@@ -92,9 +92,13 @@ cycle for whole rows.
 The copy runs behind the movers. An extent is copied as soon as its
 completion arrives, whether it extends the in-order prefix or a held island,
 so a completing page has only its last extents left to write. Copying stops
-while eight or more chunks wait to be sent, so the bytes wait in the page
+while twelve or more chunks wait to be sent, so the bytes wait in the page
 store rather than in a long send queue, and a ring entry is never queued
-behind more than eight data chunks.
+behind more than twelve data chunks. The limit trades two waits under
+minimum-frame evictions, where memory is the slowest step. With a limit of
+eight, buffers that movers waited for stayed unreleased and the engine
+stalled. With sixteen, each entry queued behind more data (section "Page
+rate").
 
 Chunk buffers
 -------------
@@ -162,9 +166,10 @@ closed before the earlier one is released, and its record then waits at the
 head of the close queue. No deadlock follows, because every extent that the
 release waits for was decided before that record.
 
-Close records are written into the record RAM, four words in four cycles. At
-most one slot event is handled per cycle. A read-out has priority, and the
-last word of a close record is held for a cycle when both meet.
+A close record is written into the record store in the cycle after it is
+taken, so the DMA takes one record per cycle. At most one slot event is
+handled per cycle. A read-out has priority, and the record's event is held
+for a cycle when both meet.
 
 Publication
 -----------
@@ -174,12 +179,21 @@ turn and takes a ring's oldest page when its buffer is released and every
 chunk allocated before the release has retired. A ring whose page is taken
 keeps the turn, so consecutive entries of one ring can be combined.
 
+A page takes three cycles: the ring's oldest position is checked, its record
+is read in one cycle, and the entry is decided in the next. Taking a page
+loads the ring's next position directly, so a ring with several pages ready
+publishes one every three cycles. A ring with nothing ready costs the scan
+one cycle.
+
 A published page gets the ring's next entry index and phase. Its entry (the
 fields of the close record, phase, time 0) joins an entry chunk being built
 for that ring's 64-byte block. The chunk is issued when the block is full,
 when the next page to publish does not fit the block, or 32 core cycles after
-its first entry, so no entry waits more than 0.64 µs for combining. Entry
-chunks are sent in allocation order like every chunk. Once an entry chunk is
+its first entry, so no entry waits more than 0.64 µs for combining. A chunk
+copies its four entries when its issue starts, so the next block is staged
+while the chunk is issued. The next entry chunk starts only after the last
+beat of the previous one has read the copy. Entry chunks are sent in
+allocation order like every chunk. Once an entry chunk is
 acknowledged, ``publish_valid`` pulses once per entry, in index order, and
 entry chunks are published in the order they were built. An entry chunk
 retires only after its entries are published. The entries of one ring are
@@ -212,6 +226,84 @@ is far below the page rate of minimum frames.
 The bound on generations in flight still holds. A slot has at most one taken
 record waiting for its release, so at most the 64 records of the close queue
 and one open page are in flight, against a generation range of 256.
+
+Page rate
+---------
+
+Minimum frames over more flows than slots close a page for nearly every
+segment, one page every 8.4 core cycles at line rate. Each page holds a few
+bytes, so its cost is set by the steps per page rather than by bytes.
+
+====================  ======================================================
+Step                  Cycles per page
+====================  ======================================================
+close record          1, on the record store's write port
+publication           3 (scan, record read, decision), plus any wait for the
+                      entry stage
+chunk issue           4 for the data chunk and 4/k for the entry chunk, where
+                      k is the number of entries per entry chunk
+fabric                the same 4(1 + 1/k) beats
+memory                1 + 1/k writes and the consumer's reads, over two
+                      controllers
+====================  ======================================================
+
+With k = 1 the chunk path needs 8 of the 8.4 cycles. k rises only when
+several pages of one ring are ready together, which happens when memory falls
+behind, because one ring's pages close far apart (*Rates and budgets*,
+section "Command rate").
+
+The top-level testbench writes ``dma_activity.txt`` for every case, with
+these cycles counted between the first and the last publication. The table
+compares ``long_slotpressure`` (48 flows over 16 rings, 6-byte payloads at
+line rate) before and after the changes of this section. The figures of
+b3d522a were taken with this counting added to its testbench.
+
+==============================  ==========  ==========
+Cycles per published page       b3d522a     84dc3ee
+==============================  ==========  ==========
+all cycles                      8.53        8.38
+publication, scan               2.14        1.96
+publication, record read        4.00        1.00
+publication, decision           1.00        1.00
+publication, entry stage wait   1.39        4.42
+close record waiting for a      7.14        0
+free record position
+chunk issue, data beats         3.97        3.97
+chunk issue, entry beats        1.35        2.60
+fabric beats (commands)         5.32        6.58
+                                (1.33)      (1.64)
+entries per entry chunk         2.97        1.54
+consumer reads                  0.30        0.34
+engine stalled                  3.52        0
+worst page-to-entry latency     35.7 µs     18.6 µs
+==============================  ==========  ==========
+
+At b3d522a the publication path was busy in every cycle. The four-word
+record read, the reload of the ring's position and the decision took 8.5
+cycles per page, so the 64 record positions stayed full. Close records then
+waited for a position, buffers were released late, movers waited for them,
+and the engine stalled in 41% of the cycles. The backlog grew for the whole
+run.
+
+The record store holds one record per word (64 × 127 bits in four block
+RAMs), so a record is written and read in one cycle each. Taking a page
+loads the ring's next position, and an entry chunk copies its entries when it
+starts, so the next block can be staged at once. The fabric takes a command
+beside the beats of the block before it, so a block costs four core cycles.
+The publication path now spends most of its time waiting for the chunk path,
+which is about 78% busy, and the engine does not stall.
+
+Faster publication combines fewer entries, and memory takes about 2.0
+accesses per page instead of 1.6. Each controller then sees one access about
+every 21 memory cycles. This is the saturated rate measured in *Memory
+fabric and SDRAM controllers*, section "Command rate", so memory is the
+slowest step in this case and sets the queue in front of it.
+``long_dr3_evict_storm``, which adds a maximum-segment flow on port 0, went
+from 21.0 µs at b3d522a to 25.3 µs at 84dc3ee for the same reason. There the
+copy-out limit matters. With the RTL of 5cb09e1 and only the limit changed,
+eight unsent chunks gave 37.0 µs (with the engine stalled in 19% of the
+cycles), twelve gave 25.3 µs and sixteen gave 22.2 µs, while
+``long_slotpressure`` went from 17.3 µs to 18.6 µs and 22.6 µs.
 
 Ring clearing
 -------------
@@ -307,6 +399,9 @@ core_reset      a core reset in mid-traffic, acknowledgements of the old core
                 epoch after the release, rings cleared again
 line_rate       1,460-byte segments paced at four ports' payload, page-to-entry
                 latency measured
+evictions       4,000 pages of 1 to 6 bytes in one extent each on 16 rings, a page
+                opened about every 8 cycles where a slot and a pooled page are free,
+                acknowledgements within 60 cycles
 consumer_hold   a delay of 0xFFFFF on every ring until all pages are published,
                 then a short delay
 pool_refill     six pages per ring, pages come back only through the consumer
@@ -323,7 +418,8 @@ zero when ``ready`` rises, that the pool never hands out a page in use or
 outside the ring's range, that discarded pages come back only after their
 islands are in memory, that the consumer returns pages in ring order and
 holds them under a delay of all ones, and the counters and free pages at the
-end.
+end. The evictions scenario also fails when a page waits more than 600 core
+cycles (12 µs) from its close in the engine to its publication.
 
 ``tb/unit/dma/run.sh`` builds and runs every scenario and prints
 ``N passed, N failed``. Without a scenario name it also runs
@@ -343,17 +439,24 @@ Results
 ==========================================  ==========================================
 Figure                                      Value
 ==========================================  ==========================================
-ring manager alone, seed 1                  70.8 MHz, 9,592 LUT4 cells, 3,753
+ring manager alone, seed 1 (84dc3ee)        71.7 MHz, 9,348 LUT4 cells, 4,783
+                                            flip-flops, 9 block RAMs
+ring manager alone, seed 1 (b3d522a)        72.6 MHz, 9,556 LUT4 cells, 3,753
                                             flip-flops, 6 block RAMs
-ring manager alone, seed 2                  69.8 MHz
+ring manager alone, seed 2                  69.8 MHz, before the one-word records,
+                                            not run again
 page consumer alone, seed 1                 72.3 MHz, 3,855 LUT4 cells, 1,479
                                             flip-flops
 line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
 publication, worst per run                  over 20 seeds
+evictions, engine close to publication,     330 to 395 core cycles over 4 seeds
+worst per run                               (84dc3ee), 3,535 at b3d522a
 ==========================================  ==========================================
 
 The cell counts include the distributed RAM and carry cells, and together are
-far above the 3,900 LUTs estimated for the unit. The latency of line_rate is
+far above the 3,900 LUTs estimated for the unit. The one-word record store
+adds three block RAMs, and the entry copy and the wider record register add
+about 1,030 flip-flops. The latency of line_rate is
 dominated by entries of one ring that wait for an older page of the same ring
 on another port, whose last segment is still being moved. The testbench lets
 a port run up to one segment ahead of its line rate, so this wait can reach

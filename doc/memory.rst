@@ -12,16 +12,17 @@ interfaces*, sections "Memory fabric ports" and "Memory map".
 Fabric
 ------
 
-A write command is routed to controller ``addr[9] ^ addr[12]`` and its four
-beats follow it into the same queue. A read command is routed the same way
-into the queue of its port and controller. Every crossing is a
-``fs_async_fifo``.
+A write command is routed to controller ``addr[9] ^ addr[12]``. It goes into
+that controller's command queue in the cycle its first beat goes into the
+controller's data queue, and the other three beats follow. A read command is
+routed the same way into the queue of its port and controller. Every
+crossing is a ``fs_async_fifo``.
 
 =============================  =========  =====  =====  ================================
 Queue                          Direction  Width  Depth  Entry
 =============================  =========  =====  =====  ================================
-write, per controller          to memory  145    16     a head (block, tag, epoch), then
-                                                        four beats (byte enables, data)
+write command, per controller  to memory  30     8      block, tag and epoch
+write data, per controller     to memory  144    16     byte enables and data of a beat
 read command, per controller   to memory  19     4      controller-local block address
 and port
 read data, per controller and  to core    32     32     SDRAM words in address order
@@ -30,10 +31,20 @@ acknowledgement, per           to core    11     4      epoch and tag
 controller
 =============================  =========  =====  =====  ================================
 
-A write takes five core cycles on the core side, one for the command and one
-for each beat. The head entry carries the controller-local block address
-``{addr[25:10], addr[8:6]}``. The memory side drops a partial block, which
-shows as a head arriving before the fourth beat or as beats with no head.
+A write takes four core cycles on the core side, one for each beat. The
+fabric takes a command into a holding register whenever the register is
+empty and queues it with the block's first beat, so the next command is
+taken while the beats of a block go out. The command carries the
+controller-local block address ``{addr[25:10], addr[8:6]}``. On the memory
+side a beat counter gives the controller the command as a head and then four
+beats, the same sequence that a single queue would carry.
+
+A memory reset empties both queues. If it cuts a block, the core side still
+takes the block's remaining beats from the writer and drops them, so the
+writer stays in step. The beat counter is cleared by the memory reset and
+held at zero while the core side is in reset, which ends long before a new
+entry can cross. The controller drops a partial block, which shows as a head
+arriving before the fourth beat or as beats with no head.
 
 Reads of one port are returned in command order although the two controllers
 finish them independently. The core side keeps, per port, the controller of
@@ -199,7 +210,12 @@ late. A write after a read loses 4 cycles to turnaround. With random banks
 about 18.4 cycles. The budget's command-rate case needs one short access per
 28 memory cycles per controller. The testbench saturates one controller with
 that mix and measures 21.0 cycles per access, including the refreshes of its
-shortened refresh interval, which gives a margin of 1.33.
+shortened refresh interval, which gives a margin of 1.33 against the budget.
+The budget assumes entries combined in fours. In the top-level case
+``long_slotpressure`` the DMA combines about 1.5 entries per write, and each
+controller sees one access about every 21 memory cycles (84dc3ee, *Ring
+manager and page DMA*, section "Page rate"), so memory has no margin left in
+that case.
 
 Refresh and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,8 +423,17 @@ Unit                   LUT4   FF     EBR  LUTRAM  Seed 1 (MHz),    Seed 2 (MHz),
 =====================  =====  =====  ===  ======  ===============  ===============
 fs_sdram_ctrl          1,566  1,797  1    8       181.5 / 236.0    181.5 / 250.6
 fs_mem_fabric with     5,339  4,788  2    180     174.5 / 132.6    173.5 / 114.0
-both controllers
+both controllers,
+b3d522a
+fs_mem_fabric with     5,626  4,894  2    194     175.4 / 130.8    not run
+both controllers,
+5cb09e1
 =====================  =====  =====  ===  ======  ===============  ===============
+
+The write command queues add 287 LUT4 cells and 106 flip-flops to the
+fabric. A first version that widened the write queue to 175 bits and held its
+output in a register reached only 155.4 MHz for mem_clk on seed 1, on a path
+through the read command queue of a controller, and was replaced.
 
 In the I/O-cell build nextpnr packed all 86 pin registers and the ODDRX1F
 into 55 IOLOGIC sites, and only the output enable register stayed in the
@@ -424,12 +449,13 @@ still gates every write. Alone, the controller is limited by the write buffer
 RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns).
 
 The LUT count is above the estimate of 1,500 per controller, mostly for the
-145-bit write crossing queues in distributed RAM and the three copies of eight
+144-bit write data queues in distributed RAM and the three copies of eight
 48-bit counters.
 
 Limitations
 -----------
 
-The write path is fixed at five core cycles per block. Accesses are served in order
+The write path is fixed at four core cycles per block, whatever the byte
+enables, so a short write costs as much as a full block. Accesses are served in order
 within a controller, so a block behind a bank conflict waits even when a
 later block could go first.
