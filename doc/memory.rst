@@ -41,7 +41,9 @@ beats, the same sequence that a single queue would carry.
 
 A memory reset empties both queues. If it cuts a block, the core side still
 takes the block's remaining beats from the writer and drops them, so the
-writer stays in step. The beat counter is cleared by the memory reset and
+writer stays in step. A command still in the holding register is queued
+with its first beat after the reset and written with its old epoch, so the
+writer drops its acknowledgement and writes the same bytes again. The beat counter is cleared by the memory reset and
 held at zero while the core side is in reset, which ends long before a new
 entry can cross. The controller drops a partial block, which shows as a head
 arriving before the fourth beat or as beats with no head.
