@@ -127,6 +127,9 @@ Line                                        Meaning
 ``end normal``                              the run ended by itself
 ==========================================  ==================================================
 
+Each run also leaves ``dma_activity.txt``, the page DMA's cycles by activity
+per published page (*Ring manager and page DMA*, section "Page rate").
+
 Cases
 -----
 
