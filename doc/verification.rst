@@ -230,6 +230,9 @@ the checksums must be unchanged after the release. The transfer checks of
 are not checked before every domain has left its power-on reset once,
 because two-state simulation starts every flop at zero.
 
+Each run also leaves ``dma_activity.txt``, the page DMA's cycles by activity
+per published page (*Ring manager and page DMA*, section "Page rate").
+
 Cases
 -----
 

@@ -412,6 +412,8 @@ module tb_top;
       latency_publish(ring, index, page);
     end
 
+`include "tb/top/tb_dma_activity.svh"
+
   // close queue overflow
   bit close_overflow = 1'b0;
 
