@@ -21,7 +21,8 @@ ring         ring, from the RSS table at creation
 E            next expected sequence number
 slot, gen    the page slot and generation the flow last opened
 slot_valid   slot and gen are meaningful
-disc         the next page opened for the flow carries the discontinuity flag
+disc         set when the flow starts from a data segment or restarts, and
+             cleared by its next MERGE that writes bytes
 ===========  ==============================================================
 
 Each set also holds a replacement bit, stored with way 0. Every descriptor
@@ -65,7 +66,7 @@ and wrapping. When every slot is open, the open slot with the largest age
 to the slot after the one used. The slot opens with gen + 1, owner, the
 flow's ring, the page given, base B, P = 0, no islands, last_touch = t, the
 flow's disc, and the flow's hash. The flow entry takes slot, gen and
-slot_valid = 1, and its disc is cleared.
+slot_valid = 1 and keeps its disc.
 
 **Write.** Writing bytes [a, b) of the sequence space into the held page
 (or the page opened for it) emits one extent per maximal run of bytes that
@@ -156,7 +157,9 @@ If the flow holds no page, a page is opened at B = E. A refusal gives drop,
 reason NO_PAGE.
 
 The bytes from E to min(end, B + 4,096) are written into the page, skipping
-islands. Then E' = end, and every island with B + s <= E' is joined, E'
+islands. Byte E lies in no island, so at least one byte is written, and the
+flow's disc is cleared at this point, before a remainder page can be opened.
+Then E' = end, and every island with B + s <= E' is joined, E'
 becoming max(E', B + e), in increasing order. The segment record is MERGE,
 with the page, slot and ring of this page, offset E - B and length equal to
 the bytes written in both pages.
@@ -250,8 +253,16 @@ Consequences
 
 * E advances only through MERGE, so a byte is never skipped. A dropped or
   discarded segment is recovered by the sender's retransmission as a MERGE.
-* The disc flag moves to the first page opened after the flow starts or
-  restarts. If that page is discarded without publication, the flag is lost.
+* Every page opened for a flow while its disc is set carries the flag. A
+  page that is discarded (closed with P = 0) takes its copy with it, and the
+  flow's own flag stays set, so the next page opened for the flow carries it
+  again. The page that takes the first MERGE after the start or restart has
+  P > 0 and is published when it closes, so exactly one ring entry of the
+  flow carries the flag for each start or restart. A remainder page opened by
+  that same MERGE does not carry it.
+* The firmware learns of every restart unless the flow ends before any byte
+  is merged (FIN, RST, flow replacement, an uncorrectable word or a core
+  reset). In that case no page of the restarted flow is published at all.
 * A flow entry with an uncorrectable error loses its slot binding. Its slot
   stays open until it is evicted or idles out, and is then published with
   the old owner's index.

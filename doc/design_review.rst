@@ -206,3 +206,30 @@ Protocol models
        read, so no forwarding is needed.
      - pipeline model, ``engine`` unit test (idle check after an opening
        segment)
+
+Later findings
+--------------
+
+These were found in the decision rules after design work, not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LF-1
+     - A flow restarts and its next segment is held beyond a hole. The page
+       opened for it took the discontinuity flag from the flow entry, idled
+       out or was evicted with no in-order byte and was discarded, so the
+       page published after the retransmission carried no flag and the
+       firmware never learned of the restart.
+     - medium
+     - The flow keeps its flag until a MERGE writes its bytes. Every page
+       opened before that carries the flag, and the page with the first
+       merged bytes is always published.
+     - model unit tests ``disc_after_idle`` and ``disc_kept``, ``engine``
+       unit test and top-level case ``restart``

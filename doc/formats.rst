@@ -209,7 +209,8 @@ Bits        Field      Meaning
 [90:78]     length     valid length in bytes, 1 to 4,096
 [93:91]     reason     0 COMPLETE, 1 CROSS, 2 FIN, 3 RST, 4 SYN, 5 IDLE,
                        6 EVICT_SLOT, 7 EVICT_FLOW
-[94]        disc       discontinuity: the flow restarted before this page
+[94]        disc       the first page published since the flow started
+                       from a data segment or restarted
 [95]        reserved   0
 [106:96]    flow       flow index (set × 2 + way)
 [126:107]   time       core cycle count at publication, bits 23 to 4

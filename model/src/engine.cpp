@@ -178,7 +178,6 @@ int Engine::open(Step& step, int flow, uint32_t base)
     entry.slot = static_cast<uint8_t>(chosen);
     entry.gen = slot.gen;
     entry.slot_valid = true;
-    entry.disc = false;
     return chosen;
 }
 
@@ -451,6 +450,9 @@ void Engine::merge(Step& step)
     int64_t segment_start = distance(d.seq, base);
     uint32_t written = write(step, index, start, static_cast<int>(std::min<int64_t>(end_offset, kPageBytes)),
                              segment_start);
+
+    // the page with the first merged bytes is always published, so the flag ends here
+    entry.disc = false;
 
     // join islands
     int64_t reach = end_offset;

@@ -925,13 +925,70 @@ void holes(Generator& g)
     }
 }
 
+void restart(Generator& g)
+{
+    g.config().idle_limit = 5000;
+
+    // restart, then a held segment that idles out before the hole is filled
+    Flow a = g.new_flow();
+    g.syn(0, a);
+    g.data(0, a, 1000);
+    g.data(0, a, 1000);
+    a.isn = static_cast<uint32_t>(g.random().next());
+    g.syn(0, a);
+    g.range(0, a, 1000, 2000);
+    g.lost(a, a.isn + 1, 1000);
+    g.range(0, a, 0, 1000, kAck | kPsh, 32000);
+    g.range(0, a, 1000, 2000);
+    a.sent = a.isn + 1 + 2000;
+    g.data(0, a, 1000);
+    g.fin(0, a);
+    g.update(a);
+
+    // restart, then a held segment whose page is evicted by the new flows below
+    Flow b = g.new_flow();
+    g.syn(1, b, 17000);
+    g.data(1, b, 500);
+    b.isn = static_cast<uint32_t>(g.random().next());
+    g.syn(1, b);
+    g.range(1, b, 200, 700);
+    g.lost(b, b.isn + 1, 200);
+    g.range(1, b, 0, 200, kAck | kPsh, 12000);
+    g.range(1, b, 200, 700);
+    b.sent = b.isn + 1 + 700;
+    g.fin(1, b);
+    g.update(b);
+
+    // restart, two held segments, then a merge that completes the page with a remainder
+    Flow c = g.new_flow();
+    g.syn(2, c);
+    g.data(2, c, 100);
+    c.isn = static_cast<uint32_t>(g.random().next());
+    g.syn(2, c);
+    g.range(2, c, 1000, 2400);
+    g.range(2, c, 2400, 3800);
+    g.range(2, c, 0, 1000);
+    g.range(2, c, 3800, 5000);
+    c.sent = c.isn + 1 + 5000;
+    g.fin(2, c);
+    g.update(c);
+
+    // new flows fill every slot after b's segment is held
+    for (int i = 0; i < 40; ++i) {
+        Flow filler = g.new_flow();
+        g.syn(3, filler, i == 0 ? 19000 : 12);
+        g.data(3, filler, 6);
+        g.update(filler);
+    }
+}
+
 const std::map<std::string, std::function<void(Generator&)>>& scenarios()
 {
     static const std::map<std::string, std::function<void(Generator&)>> table = {
         {"bulk", bulk},           {"reorder", reorder},   {"loss", loss},       {"overlap", overlap},
         {"setconflict", setconflict}, {"slotpressure", slotpressure}, {"finrst", finrst}, {"wrap", wrap},
         {"minframes", minframes}, {"nontcp", nontcp},     {"badfcs", badfcs},   {"idle", idle},
-        {"striped", striped},     {"holes", holes}};
+        {"striped", striped},     {"holes", holes},       {"restart", restart}};
     return table;
 }
 

@@ -553,13 +553,14 @@ module fs_engine
         fresh.slot_valid = 1'b0;
       end
       reach = a_reach_end ? a_e_merge : 14'(ien[2'(a_joined - 1'b1)]);
-      if (a_merge && !((!a_held || a_cross) && refused))
+      if (a_merge && !((!a_held || a_cross) && refused)) begin
         fresh.expected = a_expected_lo + (a_remainder && refused ? 32'd4096 : 32'(reach));
+        fresh.disc     = 1'b0;
+      end
       if (a_need_open && a_pool_avail) begin
         fresh.slot       = open_slot;
         fresh.gen        = open_gen;
         fresh.slot_valid = 1'b1;
-        fresh.disc       = 1'b0;
       end
       if (a_rst_hit || a_fin_merge || a_dup_fin ||
           (a_merge && d.fin && a_reach_end && !(refused && (a_remainder || !a_held))))
@@ -902,6 +903,7 @@ module fs_engine
         finished.prefix  = 13'(a_e_merge - 14'd4096);
         finished.islands = '0;
         finished.extents = 13'd1;
+        finished.disc    = 1'b0;
       end
 
       if (b_seg_write) body_mem[b_rem || b_page_new ? b_open_slot : a_entry.slot] <= finished;

@@ -14,7 +14,7 @@ usage() {
 }
 [ $# -gt 0 ] || usage
 
-short="selftest bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
+short="selftest bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped restart
   holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm"

@@ -10,7 +10,7 @@ for tool in verilator iverilog vvp python3 make g++; do
   command -v $tool > /dev/null || { echo "run.sh: $tool not found"; echo "0 passed, 1 failed"; exit 2; }
 done
 
-scenarios=(bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp idle striped holes)
+scenarios=(bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp idle striped holes restart)
 
 sources() {
   local rtl=$1
