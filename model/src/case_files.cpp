@@ -247,6 +247,14 @@ std::vector<AcceptLine> read_accept(const std::string& path)
                 line.page = -1;
             else
                 line.page = static_cast<int>(reader.decimal(f[2], kPages - 1));
+        } else if (f[0] == "F" && f.size() == 5) {
+            line.type = AcceptLine::kWordError;
+            line.set = static_cast<int>(reader.decimal(f[1], kFlowSets - 1));
+            line.way = static_cast<int>(reader.decimal(f[2], kWays - 1));
+            line.word = static_cast<int>(reader.decimal(f[3], 2));
+            line.bits = static_cast<int>(reader.decimal(f[4], 2));
+            if (line.bits == 0)
+                reader.fail("a word error needs 1 or 2 flipped bits");
         } else if (f[0] == "R" && f.size() == 1) {
             line.type = AcceptLine::kReset;
         } else if (f[0] == "E" && f.size() == 2) {

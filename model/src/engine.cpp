@@ -38,14 +38,11 @@ Engine::Engine(const EngineConfig& config, PagePool& pool, Listener& listener)
 {
 }
 
-void Engine::inject_uncorrectable(int set, int way)
+void Engine::inject_word_error(int set, int way, int word, int bits)
 {
-    flows_.at(set * kWays + way).uncorrectable = true;
-}
-
-void Engine::inject_correctable(int, int)
-{
-    ++counters_.corrected;
+    if (set < 0 || set >= kFlowSets || way < 0 || way >= kWays || word < 0 || word > 2 || bits < 1 || bits > 2)
+        throw std::invalid_argument("flow table word error outside the table or not of 1 or 2 bits");
+    flows_[set * kWays + way].word_errors[word] = static_cast<uint8_t>(bits);
 }
 
 bool Engine::any_open() const
@@ -303,12 +300,17 @@ void Engine::segment(Step& step)
     int hit = -1;
     bool usable[kWays];
     for (int way = 0; way < kWays; ++way) {
-        const FlowEntry& entry = flows_[set * kWays + way];
-        if (entry.uncorrectable)
-            ++counters_.uncorrectable;
-        usable[way] = entry.valid && !entry.uncorrectable;
+        FlowEntry& entry = flows_[set * kWays + way];
+        bool uncorrectable = entry.has_errors(2);
+        counters_.corrected += entry.has_errors(1);
+        counters_.uncorrectable += uncorrectable;
+        usable[way] = entry.valid && !uncorrectable;
         if (usable[way] && entry.key == d.key)
             hit = way;
+
+        // the write back stores every word of a way without an uncorrectable one
+        if (!uncorrectable)
+            entry.word_errors.fill(0);
     }
 
     // miss

@@ -279,6 +279,10 @@ RunResult run_case(const CaseData& data, const std::vector<AcceptLine>& log, con
             clock = std::make_unique<SlotClock>(*engine);
             continue;
         }
+        if (line.type == AcceptLine::kWordError) {
+            engine->inject_word_error(line.set, line.way, line.word, line.bits);
+            continue;
+        }
         if (line.type == AcceptLine::kEnd) {
             bool last_taken = clock->next() > 0 && SlotClock::stamp(clock->next() - 1) == line.stamp;
             if (!last_taken)
@@ -401,6 +405,8 @@ void write_accept(const std::string& path, const std::vector<AcceptLine>& log, c
             out << "P " << line.ring << " " << line.page << "\n";
         else if (line.type == AcceptLine::kReset)
             out << "R\n";
+        else if (line.type == AcceptLine::kWordError)
+            out << "F " << line.set << " " << line.way << " " << line.word << " " << line.bits << "\n";
         else
             out << "E " << line.stamp << "\n";
     }

@@ -175,6 +175,7 @@ class Case:
         self.trace = []
         self.entries = []
         self.extents = []
+        self.counts = {}
         self.expect_failure = None
         self.message = None
         self.trace_defaults = []
@@ -245,6 +246,11 @@ class Case:
         elif head == "P":
             ring = self.value(words[1], "ring")
             self.accept.append(f"P {ring} {int(words[2])}")
+        elif head == "F":
+            set_ = self.value(words[1], "set")
+            self.accept.append(f"F {set_} {int(words[2])} {int(words[3])} {int(words[4])}")
+        elif head == "count":
+            self.counts[words[1]] = int(words[2])
         elif head == "R":
             self.accept.append("R")
         elif head == "E":

@@ -87,6 +87,15 @@ def compare_extents(case, out):
         raise frames.CaseError(f"{len(actual)} extent lines, expected {len(case.extents)}")
 
 
+def compare_counts(case, out):
+    summary = dict(line.split(" ") for line in read_lines(out / "summary.txt"))
+    for name, want in case.counts.items():
+        if name not in summary:
+            raise frames.CaseError(f"summary.txt has no count {name}")
+        if int(summary[name]) != want:
+            raise frames.CaseError(f"count {name} is {summary[name]}, expected {want}")
+
+
 def run_case(directory, model, work):
     case = frames.Case(directory / "case.txt")
     generated = work / "case"
@@ -121,6 +130,7 @@ def run_case(directory, model, work):
     compare_entries(case, out)
     if case.extents:
         compare_extents(case, out)
+    compare_counts(case, out)
     return f"{len(case.trace)} records, {len(case.entries)} entries"
 
 

@@ -982,13 +982,35 @@ void restart(Generator& g)
     }
 }
 
+// two long flows per port sharing one set, so that both ways stay live for error injection
+void ecc(Generator& g)
+{
+    g.config().idle_limit = 5000;
+    for (int port = 0; port < fs::kPorts; ++port) {
+        int set = g.random().range(0, fs::kFlowSets - 1);
+        Flow a = g.flow_in_set(set);
+        Flow b = g.flow_in_set(set);
+        g.syn(port, a);
+        g.syn(port, b);
+        for (int i = 0; i < 60 * g.scale(); ++i) {
+            g.data(port, a, 1460);
+            g.data(port, b, 1460);
+        }
+        g.fin(port, a);
+        g.fin(port, b);
+        g.update(a);
+        g.update(b);
+    }
+}
+
 const std::map<std::string, std::function<void(Generator&)>>& scenarios()
 {
     static const std::map<std::string, std::function<void(Generator&)>> table = {
         {"bulk", bulk},           {"reorder", reorder},   {"loss", loss},       {"overlap", overlap},
         {"setconflict", setconflict}, {"slotpressure", slotpressure}, {"finrst", finrst}, {"wrap", wrap},
         {"minframes", minframes}, {"nontcp", nontcp},     {"badfcs", badfcs},   {"idle", idle},
-        {"striped", striped},     {"holes", holes},       {"restart", restart}};
+        {"striped", striped},     {"holes", holes},       {"restart", restart},
+        {"ecc", ecc}};
     return table;
 }
 

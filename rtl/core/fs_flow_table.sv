@@ -38,19 +38,33 @@ module fs_flow_table
     else if (!clear_done) clear_set <= clear_set + 1'b1;
 
   // injection registers
-  logic [71:0] inject_mask;
-  logic [2:0]  inject_word;
-  logic        inject_armed;
+  logic [71:0]      inject_mask;
+  logic [2:0]       inject_word;
+  logic             inject_armed;
+  logic             inject_match;
+  logic [SET_W-1:0] inject_set;
   logic [WORDS-1:0] inject_hit;
+  logic [71:0]      wr_code [WORDS];
+  logic [SET_W-1:0] captured_set;
+  logic [71:0]      captured_code;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      inject_mask  <= '0;
-      inject_word  <= '0;
-      inject_armed <= 1'b0;
-      cfg_rdata    <= '0;
+      inject_mask   <= '0;
+      inject_word   <= '0;
+      inject_armed  <= 1'b0;
+      inject_match  <= 1'b0;
+      inject_set    <= '0;
+      captured_set  <= '0;
+      captured_code <= '0;
+      cfg_rdata     <= '0;
     end else begin
-      if (inject_hit != '0) inject_armed <= 1'b0;
+      if (inject_hit != '0) begin
+        inject_armed <= 1'b0;
+        captured_set <= wr_set;
+      end
+      for (int k = 0; k < WORDS; k++)
+        if (inject_hit[k]) captured_code <= wr_code[k];
       if (cfg_wr)
         case (cfg_addr)
           8'h00: inject_mask[31:0]  <= cfg_wdata;
@@ -59,6 +73,8 @@ module fs_flow_table
           8'h03: begin
             inject_armed <= cfg_wdata[0];
             inject_word  <= cfg_wdata[6:4];
+            inject_match <= cfg_wdata[8];
+            inject_set   <= cfg_wdata[16 +: SET_W];
           end
           default: ;
         endcase
@@ -68,8 +84,12 @@ module fs_flow_table
           8'h00: cfg_rdata <= inject_mask[31:0];
           8'h01: cfg_rdata <= inject_mask[63:32];
           8'h02: cfg_rdata <= {24'h0, inject_mask[71:64]};
-          8'h03: cfg_rdata <= {25'h0, inject_word, 3'h0, inject_armed};
+          8'h03: cfg_rdata <= {6'h0, inject_set, 7'h0, inject_match, 1'b0, inject_word, 3'h0, inject_armed};
           8'h04: cfg_rdata <= {31'h0, clear_done};
+          8'h05: cfg_rdata <= {22'h0, captured_set};
+          8'h06: cfg_rdata <= captured_code[31:0];
+          8'h07: cfg_rdata <= captured_code[63:32];
+          8'h08: cfg_rdata <= {24'h0, captured_code[71:64]};
           default: ;
         endcase
     end
@@ -82,16 +102,16 @@ module fs_flow_table
 
   for (genvar k = 0; k < WORDS; k++) begin : g_word
     logic [63:0] wr_word;
-    logic [71:0] wr_code;
     logic        write;
 
     assign wr_word = clear_done ? wr_entry[k / 3][64 * (k % 3) +: 64] : '0;
     assign write   = !clear_done || wr_en[k / 3];
-    assign inject_hit[k] = clear_done && write && inject_armed && inject_word == 3'(k);
+    assign inject_hit[k] = clear_done && write && inject_armed && inject_word == 3'(k) &&
+                           (!inject_match || wr_set == inject_set);
 
     fs_secded u_code (
       .enc_data      (wr_word),
-      .enc_code      (wr_code),
+      .enc_code      (wr_code[k]),
       .check_code    (raw[k]),
       .check_syndrome(syndrome[k]),
       .fix_word      (raw[k][63:0]),
@@ -105,7 +125,7 @@ module fs_flow_table
       .wr_clk (clk),
       .wr_en  (write),
       .wr_addr(clear_done ? wr_set : clear_set[SET_W-1:0]),
-      .wr_data(inject_hit[k] ? wr_code ^ inject_mask : wr_code),
+      .wr_data(inject_hit[k] ? wr_code[k] ^ inject_mask : wr_code[k]),
       .rd_clk (clk),
       .rd_en  (rd_en),
       .rd_addr(rd_set),

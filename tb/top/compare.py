@@ -103,6 +103,10 @@ def check_run(case, run, model, work):
     model_entries = by_ring(read_lines(work / "model" / "entries.txt"))
     summary = read_summary(work / "model" / "summary.txt")
 
+    for name, value in results.items():
+        if name.startswith("count_") and summary.get(name[6:]) != int(value):
+            problems.append(f"{name[6:]} counted {value}, the model has {summary.get(name[6:], 'no count')}")
+
     # model line counts at each core reset
     trace_marks = []
     entry_marks = []

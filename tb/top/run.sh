@@ -15,7 +15,7 @@ usage() {
 [ $# -gt 0 ] || usage
 
 short="selftest bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped restart
-  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
+  ecc holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm"
 case $1 in
@@ -40,6 +40,7 @@ spec() {
   local name=$1
   dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against=
   case $name in
+    ecc) scenario=ecc ;;
     dr1_rx_reset) dir=$out/cases/evict_storm_2 scenario=dr1_rx_reset timeout_us=10000 ;;
     dr2_clock_loss) dir=$root/tests/cases/bulk scenario=dr2_clock_loss timeout_us=10000 ;;
     dr3_evict_storm) dir=$out/cases/evict_storm ;;
@@ -70,7 +71,7 @@ if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   start=$(date +%s)
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
-  if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb/top \
        ${TB_TRACE:+--trace -DTRACE} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"

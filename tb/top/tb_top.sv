@@ -363,6 +363,7 @@ module tb_top;
               u_top.u_core.u_engine.mon_pool_refused ? -1 : int'(u_top.u_core.u_engine.mon_pool_page))));
         end
 
+        ecc_monitor();
         if (u_top.u_core.u_engine.mon_accept_valid) begin
           descriptor_t d;
           int          p, index;
@@ -610,9 +611,12 @@ module tb_top;
                               u_top.rd_cmd_valid[1] && u_top.rd_cmd_ready[1]))
       access_time = $realtime;
 
+`include "tb_ecc.svh"
+
   task automatic run_scenario();
     case (scenario)
       "plain", "dr4_base": ;
+      "ecc": ecc_scenario();
       "dr4_load": begin
         load_on = 1'b1;
         fork read_load(); join_none

@@ -38,12 +38,16 @@ struct PortFrame {
 };
 
 struct AcceptLine {
-    enum Type { kDescriptor, kPool, kReset, kEnd } type = kDescriptor;
+    enum Type { kDescriptor, kPool, kReset, kEnd, kWordError } type = kDescriptor;
     uint32_t stamp = 0;
     int port = 0;
     Descriptor descriptor;
     int ring = 0;
     int page = 0;
+    int set = 0;
+    int way = 0;
+    int word = 0;
+    int bits = 0;
 };
 
 CaseConfig read_config(const std::string& path);

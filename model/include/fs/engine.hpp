@@ -1,5 +1,6 @@
 #pragma once
 
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <map>
@@ -42,7 +43,13 @@ struct FlowEntry {
     uint8_t gen = 0;
     bool slot_valid = false;
     bool disc = false;
-    bool uncorrectable = false;
+    // bits flipped in each stored word since it was last written clean
+    std::array<uint8_t, 3> word_errors{};
+
+    bool has_errors(uint8_t bits) const
+    {
+        return std::find(word_errors.begin(), word_errors.end(), bits) != word_errors.end();
+    }
 };
 
 struct Island {
@@ -86,9 +93,11 @@ public:
     void idle_check(uint32_t stamp);
     void decide(uint32_t stamp, int port, const Descriptor& descriptor, const std::vector<uint8_t>& payload);
 
-    // flow table error hooks, an uncorrectable word stays until its way is allocated again
-    void inject_uncorrectable(int set, int way);
-    void inject_correctable(int set, int way);
+    // flow table word stored with 1 or 2 flipped bits. a corrected word is cleaned by the
+    // next lookup of its set, an uncorrectable one stays until its way is allocated again
+    void inject_word_error(int set, int way, int word, int bits);
+    void inject_uncorrectable(int set, int way) { inject_word_error(set, way, 0, 2); }
+    void inject_correctable(int set, int way) { inject_word_error(set, way, 0, 1); }
 
     bool any_open() const;
     uint32_t idle_limit() const { return config_.idle_limit; }
