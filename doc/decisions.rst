@@ -100,8 +100,10 @@ Descriptor rules
    error. A word with an uncorrectable error makes its way invalid for lookup
    and for allocation and is counted. It stays until the way is allocated
    again, which writes all three words. A corrected single-bit error is
-   counted and the corrected value is written back with the update. The flow index is
-   set × 2 + way.
+   counted and the corrected value is written back with the update. Both
+   counts are per way and per lookup, so an uncorrectable word is counted at
+   every lookup of its set until its way is allocated, and a corrected word
+   only once. The flow index is set × 2 + way.
 
 3. **Miss.**
 

@@ -244,13 +244,25 @@ Offset  Type  Contents
 0x000   RW    injection mask, code bits 31 to 0
 0x004   RW    injection mask, code bits 63 to 32
 0x008   RW    injection mask, code bits 71 to 64 in [7:0]
-0x00C   RW    [0] armed, [6:4] word (3 × way + word)
+0x00C   RW    [0] armed, [6:4] word (3 × way + word), [8] set match,
+              [25:16] set
 0x010   RO    [0] clear finished
+0x014   RO    [9:0] set of the last write that took the mask
+0x018   RO    that word's code bits 31 to 0 as encoded, before the mask
+0x01C   RO    its code bits 63 to 32
+0x020   RO    its code bits 71 to 64 in [7:0]
 ======  ====  ==============================================================
 
 While armed, the next write of the chosen word is stored XOR the mask and the
-armed bit clears. One mask bit makes a correctable word, two make an
-uncorrectable one.
+armed bit clears. With the set match bit set, only a write of the set in
+[25:16] takes the mask. Flow table writes are the write backs of steered
+descriptors, so the mask waits until a descriptor looks up that set, and a
+way that holds an uncorrectable word takes it only when it is allocated.
+Code bits 63 to 0 are the data bits of the word in ``flow_entry_t`` order,
+bits 70 to 64 the check bits and bit 71 the overall parity. One mask bit
+makes a correctable word and two make an uncorrectable one, in data and
+check bits alike. A flipped bit goes from 0 to 1 or from 1 to 0 as the
+encoded word had it, and the host reads which from 0x018 to 0x020.
 
 Timing
 ------
@@ -282,6 +294,13 @@ critical path                   flow table RAM output, syndrome and
                                 clock-to-output)
 ==============================  ==============================================
 
+With the settings of ``make ooc`` (``synth_ecp5 -nowidelut``, static placer,
+seed 1) the engine reaches 71.4 MHz with 18,298 LUT cells at commit 4c15c97,
+against 70.3 MHz with 17,875 at commit b3d522a, before the set match and
+capture registers of the injection window. Its worst path then runs in phase
+5, from the registered pool answer to the victim slot choice. The flow table
+write data, which now passes the set compare of the injection, has margin.
+
 The logic is above the 12,500 LUTs that the architecture gives the flow table
 and the engine together. The encoder, syndrome and correction of one word
 take 258 LUTs, about 1,550 for the six words. Synthesis with one part cut
@@ -305,7 +324,7 @@ Testbench            Checks
                      COMPLETE with a remainder, FIN with an island left, flow
                      replacement, slot eviction, pool refusal, idle flush, SYN
                      restart, single and double errors from the injection
-                     registers, counters
+                     registers (without the set match), counters
 ``tb_engine_x``      four-state run in Icarus with traffic on all ports, no
                      unknown control output after reset and no unknown data
                      with a valid

@@ -51,6 +51,10 @@ Line                                    Meaning
 ``D <stamp> <port> <descriptor hex>``   an accepted descriptor, 197 bits as
                                         50 hex digits
 ``P <ring> <page>``                     a pool answer, page -1 for a refusal
+``F <set> <way> <word> <bits>``         the flow table write of the
+                                        descriptor on the D line before
+                                        stored word 0, 1 or 2 of that way
+                                        with 1 or 2 flipped bits
 ``R``                                   the core was reset: stamps restart
                                         at 0 and every flow, slot, pointer
                                         and ring index returns to its reset
@@ -58,7 +62,13 @@ Line                                    Meaning
 ``E <stamp>``                           the stamp of the last slot of the run
 ======================================  =====================================
 
-D lines are in acceptance order and P lines in decision order. The model
+D lines are in acceptance order and P lines in decision order. An F line
+takes effect from the next D line on, because the write lands before the next
+descriptor reads the table. The model counts a way with a 1-bit word as
+corrected and a way with a 2-bit word as uncorrectable at every lookup of its
+set, and cleans every word of a way that is written back (Reassembly
+decisions, rule 2). The testbench writes an F line for every write that the
+injection registers change, so the model sees the same errors. The model
 takes the payload of the n-th steered descriptor of port N from the n-th
 frame of ``port<N>.txt`` that parses to the same descriptor, and reports as
 ``skipped`` every frame that it passes over.

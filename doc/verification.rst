@@ -75,6 +75,8 @@ Source            Use
                   page bytes up to its length, both read from the SDRAM
                   models by the memory map, for an ``entries.txt`` line
 ``rst_n``         an ``R`` line and a line in ``segments.txt``
+``inject_hit``    an ``F`` line for a flow table write that took the
+                  injection mask, after the ``D`` line of its descriptor
 ================  =========================================================
 
 A slot is decided in phase 0 of the slot after it. Its pool answers appear in
@@ -124,6 +126,9 @@ Line                                        Meaning
 ``latency_worst_us``, ``latency_p999_us``   page-to-entry latency
 ``sdram_errors``, ``usb_protocol_errors``,  checks of the models and monitors, all zero in a
 ``close_overflow``, ``tb_errors``           good run
+``count_<name>``                             an engine counter read through the host bridge,
+                                            which must equal the model's count ``<name>``
+``ecc_injections``                          injections that a flow table write took
 ``end normal``                              the run ended by itself
 ==========================================  ==================================================
 
@@ -157,6 +162,10 @@ Case                   Content
 ``striped``            one flow over two ports
 ``holes``              a lost first segment per port, held islands, then
                        retransmission
+``restart``            restarted flows whose first page idles out or is
+                       evicted with no in-order byte, and one whose held page
+                       completes with a remainder
+``ecc``                flow table errors injected through the host bridge
 ``dr1_rx_reset``       receive clock stopped mid-frame with committed frames
                        queued and the core stalled, then a host reset of one
                        port
@@ -198,6 +207,25 @@ Case                 Traffic           Events
                                        to the fall of ``rx_down`` is reported
                                        and must stay under 1 ms.
 ``dr3_evict_storm``  evict storm       none
+``ecc``              ``ecc``           from 100 µs, seven injections, each aimed
+                                       at the set of the flow in the latest ring
+                                       entry of one way: single errors in a
+                                       data bit 0 to 1 and 1 to 0 and in two
+                                       check bits of the key word of opposite
+                                       value, then double errors in two check
+                                       bits (one of each value), two data bits
+                                       and a data and a check bit. After each,
+                                       the armed bit must clear within 400 µs,
+                                       the captured set must be the one aimed
+                                       at, and a single error must add exactly 1
+                                       to the corrected count and a double error
+                                       at least 1 to the uncorrectable count
+                                       and none to the corrected. Every
+                                       combination of size, data or check bit
+                                       and direction must have been seen in the
+                                       captured code, and every flow that took
+                                       a double error must publish a page with
+                                       the discontinuity flag.
 ``dr4_repeat``       ``slotpressure``  run twice. The second run reads memory
                                        through the USB FIFO without pause and
                                        sets every consumer delay to 3d + 17 for

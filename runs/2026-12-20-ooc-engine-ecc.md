@@ -1,0 +1,30 @@
+# Engine alone after the flag rule and the injection set match
+
+Two changes touch the engine. The flow entry keeps its discontinuity flag
+until a MERGE writes bytes, which moves one assignment in phase 5 and clears
+the flag of a remainder page in the body write. The flow table's injection
+gained a set match and capture registers for the set and the encoded word
+that took the mask, which puts a 10-bit set compare in front of the write
+data select and a 72-bit capture register behind the encoders.
+
+Both versions of the engine were synthesized and placed alone with the
+commands of `make ooc` (`synth_ecp5 -nowidelut`, `nextpnr-ecp5
+--out-of-context --placer static --seed 1`, clk at 67 MHz), in one run
+for each. The earlier version is commit b3d522a. The later one is the RTL
+of commit 4c15c97.
+
+| Figure | b3d522a | 4c15c97 |
+|---|---|---|
+| LUT cells (TRELLIS_COMB) | 17,875 | 18,298 |
+| flip-flops | 5,652 | 5,745 |
+| DP16KD | 28 | 28 |
+| clk (MHz, target 67) | 70.30 | 71.36 |
+
+The worst path before was `w_usable` to `a_freed` (14.22 ns, phase 4), and
+after it is `a_pool_avail` to the victim slot search (14.01 ns, phase 5).
+Neither runs through the flow table write data, so nothing was pipelined.
+The gain of 1 MHz is within what placement alone moves. The 423 more LUT
+cells are mostly the capture of the injected word (a six-way select of 72
+bits) and the wider read select of the window.
+
+Other seeds and the full device were not run for these changes.
