@@ -262,7 +262,10 @@ Code bits 63 to 0 are the data bits of the word in ``flow_entry_t`` order,
 bits 70 to 64 the check bits and bit 71 the overall parity. One mask bit
 makes a correctable word and two make an uncorrectable one, in data and
 check bits alike. A flipped bit goes from 0 to 1 or from 1 to 0 as the
-encoded word had it, and the host reads which from 0x018 to 0x020.
+encoded word had it, and the host reads which from 0x018 to 0x020. A host
+write of 0x00C in the cycle of a write that takes the mask wins, so the
+armed bit then holds the written value while 0x014 to 0x020 show the word
+that was hit.
 
 Timing
 ------

@@ -126,7 +126,7 @@ Line                                        Meaning
 ``latency_worst_us``, ``latency_p999_us``   page-to-entry latency
 ``sdram_errors``, ``usb_protocol_errors``,  checks of the models and monitors, all zero in a
 ``close_overflow``, ``tb_errors``           good run
-``count_<name>``                             an engine counter read through the host bridge,
+``count_<name>``                            an engine counter read through the host bridge,
                                             which must equal the model's count ``<name>``
 ``ecc_injections``                          injections that a flow table write took
 ``end normal``                              the run ended by itself
