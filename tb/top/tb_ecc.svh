@@ -40,7 +40,7 @@
       if (entry.disc && ecc_flag_due.exists(entry.flow)) ecc_flag_due.delete(entry.flow);
     end
 
-  // errors seen by size, kind of bit and direction: [double][check][0 to 1]
+  // errors seen by size, data or check bit and direction, each index 1 for double, check and 0 to 1
   bit ecc_seen [2][2][2];
   int ecc_injections = 0;
 
