@@ -1,4 +1,4 @@
-# Engine alone after the flag rule and the injection set match
+# Engine alone and full device after the flag rule and the injection set match
 
 Two changes touch the engine. The flow entry keeps its discontinuity flag
 until a MERGE writes bytes, which moves one assignment in phase 5 and clears
@@ -28,3 +28,30 @@ cells are mostly the capture of the injected word (a six-way select of 72
 bits) and the wider read select of the window.
 
 Other seeds and the full device were not run for these changes.
+
+## Full device, seed 4
+
+The whole design was synthesized and placed and routed on seed 4 with
+`make pnr SEED=4` (router2, three threads), once for each commit. Synthesis
+grew by 568 LUT4 and 93 flip-flops.
+
+| Figure | b3d522a | 4c15c97 |
+|---|---|---|
+| LUT4 after synthesis | 44,755 | 45,323 |
+| TRELLIS_COMB after packing | 66,008 | 66,576 |
+| placement | 716 s | 604 s |
+| routing | 323 s, no overuse after 51 iterations | stopped after about 38 min |
+| core_clk (MHz, target 50) | 48.94, FAIL | none |
+
+At b3d522a seed 4 no longer meets core_clk, which it met at 266c312. Its
+worst path is `a_pool_avail` to the victim slot choice in the engine (20.43
+ns), the same phase 5 path that is the engine's worst alone. With the
+injection changes router2 did not converge. Overuse fell to 250 wires by
+iteration 40 and then rose again, to 4,548 at iteration 101, where the run
+was stopped:
+
+    Info:     iter=40 wires=1190615 overused=250 overuse=250 archfail=NA
+    Info:     iter=101 wires=1221037 overused=4548 overuse=4601 archfail=NA
+
+Seeds 1, 2 and 3 of b3d522a were not run, and hold and the crossing checks
+were not run for either commit.
