@@ -127,11 +127,14 @@
 
     #(100us);
 
-    // single errors in data bits, both directions and both ways
+    // single errors in data bits, both directions and both ways. the captured
+    // word must show a live flow's valid bit and a spare bit as encoded
     ecc_target(0, set);
     ecc_inject("single data 0 to 1", set, 0, 1, '{ECC_FLAG_BIT}, code);
+    if (code[ECC_FLAG_BIT] !== 1'b0) error("ecc: the captured word has a spare bit set");
     ecc_target(1, set);
     ecc_inject("single data 1 to 0", set, 1, 1, '{ECC_VALID_BIT}, code);
+    if (code[ECC_VALID_BIT] !== 1'b1) error("ecc: the captured word of a live flow is not valid");
 
     // the key word keeps its code while the flow lives, so a first check bit
     // error reads it and the next ones choose bits of known value
@@ -143,7 +146,9 @@
       error("ecc: the key word's check bits all hold one value");
     end else begin
       ecc_inject("single check, other value", set, 0, 0, '{key_code[64] ? bit_zero : bit_one}, code);
+      if (code !== key_code) error("ecc: the key word was captured with another code");
       ecc_inject("double check", set, 0, 0, '{bit_one, bit_zero}, code);
+      if (code !== key_code) error("ecc: the key word was captured with another code");
     end
 
     // double errors in data bits and in a data and a check bit

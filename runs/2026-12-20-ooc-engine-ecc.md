@@ -53,5 +53,23 @@ was stopped:
     Info:     iter=40 wires=1190615 overused=250 overuse=250 archfail=NA
     Info:     iter=101 wires=1221037 overused=4548 overuse=4601 archfail=NA
 
-Seeds 1, 2 and 3 of b3d522a were not run, and hold and the crossing checks
-were not run for either commit.
+## Full device, seed 1
+
+Seed 1 of 4c15c97 was then run the same way. It routed in 363 s and meets
+core_clk with 2.4% margin, but misses mem_clk in the fabric, a path that
+these changes do not touch.
+
+| Clock | Achieved (MHz) | Target |
+|---|---|---|
+| core_clk | 51.20 | 50 |
+| mem_clk | 104.45 | 125, FAIL |
+| rgmii_rxc[0 to 3] | 186.53, 137.04, 150.63, 201.86 | 125 |
+| usb_clk | 131.77 | 60 |
+
+The worst core_clk path again ends at the engine's victim slot choice (19.53
+ns, from `a_entry`), and the worst mem_clk path runs from
+`slot0_bus_ok_next` to `wr_mask` in controller 1 (9.57 ns).
+
+Seeds 1, 2 and 3 of b3d522a and seeds 2 and 3 of 4c15c97 were not run, and
+hold and the crossing checks were not run for either commit. No seed of
+4c15c97 met every clock.
