@@ -1015,6 +1015,84 @@ void rate_overlap(Generator& g)
         overlapping(g, port);
 }
 
+void restart(Generator& g)
+{
+    g.config().idle_limit = 5000;
+
+    // restart, then a held segment that idles out before the hole is filled
+    Flow a = g.new_flow();
+    g.syn(0, a);
+    g.data(0, a, 1000);
+    g.data(0, a, 1000);
+    a.isn = static_cast<uint32_t>(g.random().next());
+    g.syn(0, a);
+    g.range(0, a, 1000, 2000);
+    g.lost(a, a.isn + 1, 1000);
+    g.range(0, a, 0, 1000, kAck | kPsh, 32000);
+    g.range(0, a, 1000, 2000);
+    a.sent = a.isn + 1 + 2000;
+    g.data(0, a, 1000);
+    g.fin(0, a);
+    g.update(a);
+
+    // restart, then a held segment whose page is evicted by the new flows below
+    Flow b = g.new_flow();
+    g.syn(1, b, 17000);
+    g.data(1, b, 500);
+    b.isn = static_cast<uint32_t>(g.random().next());
+    g.syn(1, b);
+    g.range(1, b, 200, 700);
+    g.lost(b, b.isn + 1, 200);
+    g.range(1, b, 0, 200, kAck | kPsh, 12000);
+    g.range(1, b, 200, 700);
+    b.sent = b.isn + 1 + 700;
+    g.fin(1, b);
+    g.update(b);
+
+    // restart, two held segments, then a merge that completes the page with a remainder
+    Flow c = g.new_flow();
+    g.syn(2, c);
+    g.data(2, c, 100);
+    c.isn = static_cast<uint32_t>(g.random().next());
+    g.syn(2, c);
+    g.range(2, c, 1000, 2400);
+    g.range(2, c, 2400, 3800);
+    g.range(2, c, 0, 1000);
+    g.range(2, c, 3800, 5000);
+    c.sent = c.isn + 1 + 5000;
+    g.fin(2, c);
+    g.update(c);
+
+    // new flows fill every slot after b's segment is held
+    for (int i = 0; i < 40; ++i) {
+        Flow filler = g.new_flow();
+        g.syn(3, filler, i == 0 ? 19000 : 12);
+        g.data(3, filler, 6);
+        g.update(filler);
+    }
+}
+
+// two long flows per port sharing one set, so that both ways stay live for error injection
+void ecc(Generator& g)
+{
+    g.config().idle_limit = 5000;
+    for (int port = 0; port < fs::kPorts; ++port) {
+        int set = g.random().range(0, fs::kFlowSets - 1);
+        Flow a = g.flow_in_set(set);
+        Flow b = g.flow_in_set(set);
+        g.syn(port, a);
+        g.syn(port, b);
+        for (int i = 0; i < 60 * g.scale(); ++i) {
+            g.data(port, a, 1460);
+            g.data(port, b, 1460);
+        }
+        g.fin(port, a);
+        g.fin(port, b);
+        g.update(a);
+        g.update(b);
+    }
+}
+
 const std::map<std::string, std::function<void(Generator&)>>& scenarios()
 {
     static const std::map<std::string, std::function<void(Generator&)>> table = {
@@ -1022,7 +1100,8 @@ const std::map<std::string, std::function<void(Generator&)>>& scenarios()
         {"setconflict", setconflict}, {"slotpressure", slotpressure}, {"finrst", finrst}, {"wrap", wrap},
         {"minframes", minframes}, {"nontcp", nontcp},     {"badfcs", badfcs},   {"idle", idle},
         {"striped", striped},     {"holes", holes},       {"rate_minframes", rate_minframes},
-        {"rate_maxframes", rate_maxframes}, {"rate_granules", rate_granules}, {"rate_overlap", rate_overlap}};
+        {"rate_maxframes", rate_maxframes}, {"rate_granules", rate_granules}, {"rate_overlap", rate_overlap},
+        {"restart", restart},     {"ecc", ecc}};
     return table;
 }
 

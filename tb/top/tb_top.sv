@@ -362,6 +362,7 @@ module tb_top;
               u_top.u_core.u_engine.mon_pool_refused ? -1 : int'(u_top.u_core.u_engine.mon_pool_page))));
         end
 
+        ecc_monitor();
         if (u_top.u_core.u_engine.mon_accept_valid) begin
           descriptor_t d;
           int          p, index;
@@ -610,11 +611,13 @@ module tb_top;
 
 `include "tb_rate.svh"
 `include "tb_resets.svh"
+`include "tb_ecc.svh"
 
   task automatic run_scenario();
     case (scenario)
       "plain", "dr4_base": ;
       "rate", "rate_hostread", "dr4_stall": rate_scenario();
+      "ecc": ecc_scenario();
       "dr4_load": begin
         load_on = 1'b1;
         fork read_load(); join_none
