@@ -9,12 +9,14 @@ run_unit() {
   local unit=$1; shift
   local out=$root/$unit
   local models=()
+  local seed=1
   mkdir -p "$out"
   : > "$out/clocks.lpf"
   for pair in "$@"; do
     case $pair in
       # pad-bound i/o cells become their simulation models, so the unit can stand without pads
       sim:*) for cell in $(echo "${pair#sim:}" | tr , ' '); do models+=("tb/sim/$cell.sv"); done ;;
+      seed:*) seed=${pair#seed:} ;;
       *) echo "FREQUENCY NET \"${pair%%:*}\" ${pair##*:} MHZ;" >> "$out/clocks.lpf" ;;
     esac
   done
@@ -25,9 +27,15 @@ run_unit() {
     synth_ecp5 -top $unit -nowidelut -json $out/$unit.json
     tee -q -o $out/stat.txt stat
   " > /dev/null 2>&1 || { echo "$unit: synthesis failed"; return 1; }
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json "$out/$unit.json" \
-    --lpf "$out/clocks.lpf" --lpf-allow-unconstrained --placer static --seed 1 --threads 1 \
-    --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1
+  # a placement that does not settle within the limit fails the unit
+  timeout "${OOC_LIMIT:-1800}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+    --json "$out/$unit.json" --lpf "$out/clocks.lpf" --lpf-allow-unconstrained --placer static --seed "$seed" \
+    --threads 1 --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1
+  if [ $? -eq 124 ]; then
+    echo "== $unit"
+    echo "$unit: place and route stopped after ${OOC_LIMIT:-1800} s on seed $seed"
+    return 1
+  fi
   python3 scripts/pnr_summary.py "$out" > "$out/summary.txt" 2>&1
   local verdict=$?
   echo "== $unit"
