@@ -108,12 +108,48 @@ module fs_page_dma
   logic               clearing;
   logic [CLEAR_W-1:0] clear_block;
 
-  // copy-out of the extent being read
+  // completion taken, decided in the next cycle against its slot's pending row
+  logic              deciding, decide_go;
+  logic [SLOT_W-1:0] decide_slot;
+  logic [PAGE_W-1:0] decide_page;
+  logic [11:0]       decide_off;
+  logic [12:0]       decide_end;
+  logic              decide_empty;
+
+  // the partial last row of each slot's in-order data, not yet copied
+  logic [SLOTS-1:0]  pend_valid;
+  logic [5:0]        pend_row     [SLOTS];
+  logic [5:0]        pend_first   [SLOTS];
+  logic [5:0]        pend_end     [SLOTS];
+  logic [PAGE_W-1:0] pend_page    [SLOTS];
+  logic [6:0]        pend_extents [SLOTS];
+
+  logic              joins, holds, same_row;
+  logic [11:0]       range_start;
+  logic [12:0]       range_end;
+  logic [6:0]        range_extents;
+
+  always_comb begin
+    joins = pend_valid[decide_slot] && decide_end != {1'b0, decide_off} &&
+            {pend_row[decide_slot], pend_end[decide_slot]} == decide_off;
+    holds = decide_end[5:0] != '0 && decide_end != {1'b0, decide_off} &&
+            (joins || !pend_valid[decide_slot]);
+    range_start   = joins ? {pend_row[decide_slot], pend_first[decide_slot]} : decide_off;
+    same_row      = range_start[11:6] == decide_end[11:6];
+    range_end     = holds ? {decide_end[12:6], 6'd0} : decide_end;
+    decide_empty  = holds && same_row;
+    // extents whose bytes are all in the rows copied now
+    range_extents = holds ? (joins && !same_row ? pend_extents[decide_slot] : 7'd0)
+                          : (joins ? pend_extents[decide_slot] + 7'd1 : 7'd1);
+  end
+
+  // copy-out of the range being read
   logic              copying;
   logic [SLOT_W-1:0] copy_slot;
   logic [PAGE_W-1:0] copy_page;
   logic [11:0]       copy_off;
   logic [12:0]       copy_end;
+  logic [6:0]        copy_extents;
   logic [5:0]        copy_row, copy_first, copy_last;
   logic [12:0]       copy_next;
   logic              copy_done;
@@ -125,6 +161,17 @@ module fs_page_dma
     copy_done  = copy_next >= copy_end;
     copy_last  = copy_done ? 6'(copy_end - 1'b1) : 6'd63;
   end
+
+  // a closed slot's pending row, picked a cycle ahead of its chunk
+  logic              flush_have, flush_ok, flush_start;
+  logic [SLOT_W-1:0] flush_slot;
+  logic [5:0]        flush_row, flush_first, flush_end;
+  logic [PAGE_W-1:0] flush_page;
+  logic [6:0]        flush_extents;
+  logic              decided, flushed;
+  logic [SLOT_W-1:0] decided_slot, flushed_slot;
+  logic [SLOTS-1:0]  flush_want_slots;
+  logic [SLOT_W-1:0] flush_pick;
 
   // entry staging
   logic              staged, flushing, flush_want, add_entry;
@@ -148,10 +195,11 @@ module fs_page_dma
     logic [15:0]       meta;
     logic              entry;
     logic              extent_end;
+    logic [6:0]        extents;
     logic [SLOT_W-1:0] slot;
   } issue_t;
 
-  typedef enum logic [1:0] {FROM_CLEAR, FROM_COPY, FROM_ENTRY} source_e;
+  typedef enum logic [1:0] {FROM_CLEAR, FROM_COPY, FROM_ENTRY, FROM_FLUSH} source_e;
 
   logic       issuing;
   logic [1:0] issue_beat;
@@ -161,6 +209,7 @@ module fs_page_dma
   logic [5:0] issue_first, issue_last;
   logic [19:0] issue_addr;
   logic       issue_end;
+  logic [6:0] issue_extents;
   logic [SLOT_W-1:0] issue_slot;
   logic [5:0] issue_row;
   logic       start_chunk;
@@ -172,10 +221,12 @@ module fs_page_dma
     start_source = FROM_COPY;
     if (clearing)        start_source = FROM_CLEAR;
     else if (flush_want) start_source = FROM_ENTRY;
+    else if (flush_ok)   start_source = FROM_FLUSH;
     // data chunks wait in the page store rather than in a long send queue, so that
     // an entry chunk is never queued behind more than the backlog
     start_chunk = (!issuing || issue_beat == 2'd3) && space &&
-                  (clearing || flush_want || (copying && unsent < PTR_W'(BACKLOG)));
+                  (clearing || flush_want || ((flush_ok || copying) && unsent < PTR_W'(BACKLOG)));
+    flush_start = start_chunk && start_source == FROM_FLUSH;
   end
 
   assign alloc = start_chunk;
@@ -191,11 +242,13 @@ module fs_page_dma
       issue_last   <= '0;
       issue_addr   <= '0;
       issue_end    <= 1'b0;
+      issue_extents <= '0;
       issue_slot   <= '0;
       issue_row    <= '0;
     end else if (start_chunk) begin
-      issue_slot   <= copy_slot;
-      issue_row    <= copy_row;
+      issue_slot   <= start_source == FROM_FLUSH ? flush_slot : copy_slot;
+      issue_row    <= start_source == FROM_FLUSH ? flush_row : copy_row;
+      issue_extents <= start_source == FROM_FLUSH ? flush_extents : copy_extents;
       issuing      <= 1'b1;
       issue_beat   <= '0;
       issue_source <= start_source;
@@ -215,12 +268,19 @@ module fs_page_dma
           issue_addr  <= {8'd0, stage_ring, stage_block};
           issue_end   <= 1'b0;
         end
+        FROM_FLUSH: begin
+          issue_kind  <= KIND_DATA;
+          issue_first <= flush_first;
+          issue_last  <= flush_end - 1'b1;
+          issue_addr  <= PAGE_BLOCK + {flush_page, flush_row};
+          issue_end   <= 1'b1;
+        end
         default: begin
           issue_kind  <= KIND_DATA;
           issue_first <= copy_first;
           issue_last  <= copy_last;
           issue_addr  <= PAGE_BLOCK + {copy_page, copy_row};
-          issue_end   <= copy_done;
+          issue_end   <= copy_done && copy_extents != '0;
         end
       endcase
     end else if (issuing) begin
@@ -230,10 +290,11 @@ module fs_page_dma
 
   always_comb begin
     issue.valid      = issuing;
-    issue.read       = issue_source == FROM_COPY;
+    issue.read       = issue_source == FROM_COPY || issue_source == FROM_FLUSH;
     issue.beat       = issue_beat;
     issue.chunk      = issue_chunk;
     issue.extent_end = issue_beat == 2'd3 && issue_end;
+    issue.extents    = issue_extents;
     issue.slot       = issue_slot;
     issue.entry      = issue_source == FROM_ENTRY;
     case (issue_beat)
@@ -244,7 +305,7 @@ module fs_page_dma
     endcase
   end
 
-  assign store_rd_en   = issuing && issue_source == FROM_COPY;
+  assign store_rd_en   = issuing && issue.read;
   assign store_rd_addr = {issue_slot, issue_row};
 
   // match the page store latency
@@ -285,6 +346,33 @@ module fs_page_dma
   logic [SLOTS-1:0] closed;
   logic [PUB_W-1:0] close_pos  [SLOTS];
 
+  always_comb begin
+    flush_want_slots = closed & pend_valid;
+    flush_pick = '0;
+    for (int q = SLOTS - 1; q >= 0; q--)
+      if (flush_want_slots[q]) flush_pick = SLOT_W'(q);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) flush_have <= 1'b0;
+    else        flush_have <= flush_want_slots != '0;
+
+  always_ff @(posedge clk) begin
+    flush_slot    <= flush_pick;
+    flush_row     <= pend_row[flush_pick];
+    flush_first   <= pend_first[flush_pick];
+    flush_end     <= pend_end[flush_pick];
+    flush_page    <= pend_page[flush_pick];
+    flush_extents <= pend_extents[flush_pick];
+  end
+
+  // The pick shows the state of the cycle before, so a slot changed in that cycle waits.
+  // A slot still copying waits as well, because the pending row may carry the count of
+  // the extent being copied, and its release must follow the extent's last row.
+  assign flush_ok = flush_have && !(decided && decided_slot == flush_slot) &&
+                    !(flushed && flushed_slot == flush_slot) &&
+                    !(copying && copy_slot == flush_slot);
+
   // closed pages wait in records, each ring's pages linked in close order
   logic [PUB-1:0]    released;
   logic [PTR_W-1:0]  mark [PUB];
@@ -317,7 +405,7 @@ module fs_page_dma
     event_extent = written.extent_end;
     event_close  = closing && !event_extent;
     event_slot   = event_extent ? written.slot : close_slot;
-    left_next    = event_extent ? left[event_slot] - 1'b1 : left[event_slot] + 14'(close_extents);
+    left_next    = event_extent ? left[event_slot] - 14'(written.extents) : left[event_slot] + 14'(close_extents);
     release_now  = (event_extent && closed[event_slot] || event_close) && left_next == '0;
     release_pos  = event_close ? record_pos : close_pos[event_slot];
   end
@@ -508,6 +596,17 @@ module fs_page_dma
       copy_page     <= '0;
       copy_off      <= '0;
       copy_end      <= '0;
+      copy_extents  <= '0;
+      deciding      <= 1'b0;
+      decide_slot   <= '0;
+      decide_page   <= '0;
+      decide_off    <= '0;
+      decide_end    <= '0;
+      pend_valid    <= '0;
+      decided       <= 1'b0;
+      decided_slot  <= '0;
+      flushed       <= 1'b0;
+      flushed_slot  <= '0;
       closed        <= '0;
       closing       <= 1'b0;
       close_record  <= '0;
@@ -566,16 +665,35 @@ module fs_page_dma
 
       // completions
       if (cmpl_valid && cmpl_ready) begin
-        copying   <= 1'b1;
-        copy_slot <= cmpl.slot;
-        copy_page <= cmpl.page;
-        copy_off  <= cmpl.page_off;
-        copy_end  <= {1'b0, cmpl.page_off} + {1'b0, cmpl.count};
-        gen_error <= cmpl.gen != buffer_gen[cmpl.slot];
+        deciding    <= 1'b1;
+        decide_slot <= cmpl.slot;
+        decide_page <= cmpl.page;
+        decide_off  <= cmpl.page_off;
+        decide_end  <= {1'b0, cmpl.page_off} + {1'b0, cmpl.count};
+        gen_error   <= cmpl.gen != buffer_gen[cmpl.slot];
+      end else if (decide_go) begin
+        deciding <= 1'b0;
+      end
+
+      // copy the rows before the partial last one, and keep that row pending
+      if (decide_go) begin
+        copying      <= !decide_empty;
+        copy_slot    <= decide_slot;
+        copy_page    <= decide_page;
+        copy_off     <= range_start;
+        copy_end     <= range_end;
+        copy_extents <= range_extents;
       end else if (start_chunk && start_source == FROM_COPY) begin
         copy_off <= copy_next[11:0];
         if (copy_done) copying <= 1'b0;
       end
+      if (decide_go && holds) pend_valid[decide_slot] <= 1'b1;
+      else if (decide_go && joins) pend_valid[decide_slot] <= 1'b0;
+      if (flush_start) pend_valid[flush_slot] <= 1'b0;
+      decided      <= decide_go;
+      decided_slot <= decide_slot;
+      flushed      <= flush_start;
+      flushed_slot <= flush_slot;
 
       // close records
       if (close_valid && close_ready) begin
@@ -698,6 +816,18 @@ module fs_page_dma
                          - (ID_W + 1)'(retire_valid && retire_ready && retire_entry);
     end
 
-  assign cmpl_ready = ready && (!copying || (start_chunk && start_source == FROM_COPY && copy_done));
+  always_ff @(posedge clk)
+    if (decide_go && holds) begin
+      pend_row[decide_slot]     <= decide_end[11:6];
+      pend_first[decide_slot]   <= same_row ? range_start[5:0] : 6'd0;
+      pend_end[decide_slot]     <= decide_end[5:0];
+      pend_page[decide_slot]    <= decide_page;
+      pend_extents[decide_slot] <= joins && same_row ? pend_extents[decide_slot] + 7'd1 : 7'd1;
+    end
+
+  // a flush of the same slot clears its pending row first
+  assign decide_go  = deciding && (!copying || (start_chunk && start_source == FROM_COPY && copy_done)) &&
+                      !(flush_start && flush_slot == decide_slot);
+  assign cmpl_ready = ready && (!deciding || decide_go);
 
 endmodule
