@@ -123,11 +123,12 @@ module fs_page_dma
   logic [5:0]        pend_end     [SLOTS];
   logic [PAGE_W-1:0] pend_page    [SLOTS];
   logic [6:0]        pend_extents [SLOTS];
+  logic [SLOTS-1:0]  pend_settled;
 
   logic              joins, holds, same_row;
   logic [11:0]       range_start;
   logic [12:0]       range_end;
-  logic [6:0]        range_extents;
+  logic [6:0]        range_extents, held_extents;
 
   always_comb begin
     joins = pend_valid[decide_slot] && decide_end != {1'b0, decide_off} &&
@@ -141,6 +142,7 @@ module fs_page_dma
     // extents whose bytes are all in the rows copied now
     range_extents = holds ? (joins && !same_row ? pend_extents[decide_slot] : 7'd0)
                           : (joins ? pend_extents[decide_slot] + 7'd1 : 7'd1);
+    held_extents  = joins && same_row ? pend_extents[decide_slot] + 7'd1 : 7'd1;
   end
 
   // copy-out of the range being read
@@ -347,7 +349,7 @@ module fs_page_dma
   logic [PUB_W-1:0] close_pos  [SLOTS];
 
   always_comb begin
-    flush_want_slots = closed & pend_valid;
+    flush_want_slots = closed & pend_valid & pend_settled;
     flush_pick = '0;
     for (int q = SLOTS - 1; q >= 0; q--)
       if (flush_want_slots[q]) flush_pick = SLOT_W'(q);
@@ -418,6 +420,28 @@ module fs_page_dma
     if (event_close) close_pos[event_slot] <= record_pos;
     if (release_now) mark[release_pos] <= tail;
   end
+
+  // A pending row is settled when its extents are all that the closed page still has to
+  // read out, so no later extent can join it. Flushing only then keeps the row whole when
+  // the close record arrives ahead of the page's last completions.
+  logic       holds_now, event_holds;
+  logic [6:0] event_pending;
+
+  always_comb begin
+    holds_now     = decide_go && holds;
+    event_holds   = holds_now && decide_slot == event_slot;
+    event_pending = event_holds ? held_extents : pend_extents[event_slot];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pend_settled <= '0;
+    end else begin
+      if (holds_now && !(event_holds && (event_extent || event_close)))
+        pend_settled[decide_slot] <= left[decide_slot] == 14'(held_extents);
+      if (event_extent || event_close)
+        pend_settled[event_slot] <= left_next == 14'(event_pending);
+    end
 
   // close records, one per word of the record store
   typedef struct packed {
@@ -822,7 +846,7 @@ module fs_page_dma
       pend_first[decide_slot]   <= same_row ? range_start[5:0] : 6'd0;
       pend_end[decide_slot]     <= decide_end[5:0];
       pend_page[decide_slot]    <= decide_page;
-      pend_extents[decide_slot] <= joins && same_row ? pend_extents[decide_slot] + 7'd1 : 7'd1;
+      pend_extents[decide_slot] <= held_extents;
     end
 
   // a flush of the same slot clears its pending row first

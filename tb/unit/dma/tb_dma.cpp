@@ -43,6 +43,8 @@ struct Scenario {
   bool hold = false;
   bool acks_at_change = false;
   int segment = 0;
+  int small_extent = 0;
+  double write_ratio = 0;
   long limit = 2000000;
   long close_bound = 0;
 };
@@ -165,6 +167,7 @@ class Bench {
   long tokens[MOVERS] = {};
   long worst_release = 0, worst_input_release = 0;
   long worst_close = 0;
+  long data_writes = 0, extents_made = 0;
   long last_progress = 0;
 
   // fabric
@@ -267,7 +270,9 @@ void Bench::new_task(int ring, int page) {
   int length = t.publish ? 1 + rand(sc.max_length) : 0;
   int at = 0;
   while (at < length) {
-    int count = std::min(length - at, sc.segment > 0 ? sc.segment : 1 + rand(std::min(sc.max_length, 1460)));
+    int count = sc.segment > 0 ? sc.segment : 1 + rand(std::min(sc.max_length, 1460));
+    if (sc.small_extent > 0) count = 1 + rand(sc.small_extent);
+    count = std::min(length - at, count);
     Extent e;
     e.off = at;
     e.count = count;
@@ -298,6 +303,7 @@ void Bench::new_task(int ring, int page) {
     for (int i = 0; i < e.count; i++)
       if (e.off + i < length) t.expect[e.off + i] = e.data[i];
   }
+  extents_made += long(t.extents.size());
   int id = int(tasks.size());
   tasks.push_back(t);
   slot_task[t.slot] = id;
@@ -606,6 +612,7 @@ void Bench::sample() {
     }
     w.due = cycle + delay;
     check_issue(w);
+    if (w.block * 64 >= RING_BYTES) data_writes++;
 
     // the same bytes of a page under one tag after an acknowledgement can only be a write
     // repeated by mistake
@@ -784,7 +791,9 @@ void Bench::sample() {
     if (sc.byte_rate > 0 ? q != line_slot : rand(6) != 0) continue;
     Task& t = tasks[id];
     if (t.decided < t.extents.size()) {
-      mover_queue[sc.byte_rate > 0 ? t.port : rand(MOVERS)].push_back({id, int(t.decided)});
+      // small extents keep to the page's own port, as one flow does, with a few striped
+      bool own_port = sc.byte_rate > 0 || (sc.small_extent > 0 && unit() >= 0.05);
+      mover_queue[own_port ? t.port : rand(MOVERS)].push_back({id, int(t.decided)});
       t.decided++;
     }
     if (t.decided == t.extents.size() && (sc.close_early || rand(4) == 0)) {
@@ -921,15 +930,19 @@ bool Bench::run() {
   if (refusals != uint32_t(refused)) fail("refusal counter " + std::to_string(refusals) + " against " +
                                           std::to_string(refused));
   if (sc.mem_reset_at >= 0 && rewrites == 0) fail("memory reset rewrote no chunk");
+  // small extents of one page must share their blocks
+  double ratio = extents_made ? double(data_writes) / double(extents_made) : 0;
+  if (sc.write_ratio > 0 && ratio > sc.write_ratio)
+    fail("data writes per extent " + std::to_string(ratio) + ", more than " + std::to_string(sc.write_ratio));
   if (sc.close_bound > 0 && worst_close > sc.close_bound)
     fail("a page waited " + std::to_string(worst_close) + " cycles from its close to its entry, more than " +
          std::to_string(sc.close_bound));
 
   printf("%-14s %s  cycles %ld pages %d published %d discarded %d refusals %u rewrites %u"
          " close to entry %u, last input to entry %ld (to release %ld, release to entry %ld),"
-         " engine close to entry %ld\n",
+         " engine close to entry %ld, data writes per extent %.3f\n",
          sc.name.c_str(), errors.empty() ? "PASS" : "FAIL", cycle, opened, published, discarded, refusals,
-         rewrites, latency, worst_tail, worst_input_release, worst_release, worst_close);
+         rewrites, latency, worst_tail, worst_input_release, worst_release, worst_close, ratio);
   for (const auto& e : errors) printf("  %s\n", e.c_str());
   return errors.empty();
 }
@@ -1033,6 +1046,19 @@ int main(int argc, char** argv) {
   s.ack_slow = 0;
   s.ready_rate = 1;
   s.close_bound = 600;
+  scenarios.push_back(s);
+
+  // many extents of a few bytes in each page, completed out of order across the movers
+  s = Scenario();
+  s.name = "small_extents";
+  s.seed = 12;
+  s.pages = 300;
+  s.rings = 8;
+  s.max_length = 600;
+  s.small_extent = 8;
+  s.island_rate = 0.3;
+  s.open_rate = 6;
+  s.write_ratio = 0.9;
   scenarios.push_back(s);
 
   s = Scenario();
