@@ -357,6 +357,7 @@ class Run:
         self.rows_on = [0, 0]
         self.rows_unknown = 0
         rows = 0
+        page_rows = set()
         per_port = [[0, 0, 0] for _ in range(PORTS)]
         for line in self.extents:
             fields = line.split(" ")
@@ -368,6 +369,7 @@ class Run:
                 per_port[port][1] += 1
                 per_port[port][2] += len(touched)
                 rows += len(touched)
+                page_rows.update((slot, gen, row) for row in touched)
                 if not touched:
                     continue
                 queue = closes.get(slot, [])
@@ -396,7 +398,8 @@ class Run:
             self.core_bound(f"{mover}.generation_wait")
             self.put(f"{mover}.turn_wait", Bound(0, 3 * touched, "three per row written"))
         self.put("store.rows_written", Exact(rows, "rows touched by the model extents"))
-        self.put("store.rows_read", Exact(4 * rows, "four reads per row"))
+        # the page DMA copies the small extents of one row together, once per row at best
+        self.put("store.rows_read", Bound(4 * len(page_rows), 4 * rows, "four reads per row copied", 4))
         self.put("store.parity_errors", Exact(0, "no damaged RAM"))
 
     def predict_ring(self):
