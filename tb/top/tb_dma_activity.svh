@@ -17,7 +17,7 @@
   longint activity_last [ACT_COUNT];
   bit     activity_seen = 1'b0;
 
-  // chunk sources FROM_CLEAR, FROM_COPY and FROM_ENTRY are 0, 1 and 2
+  // chunk sources FROM_CLEAR, FROM_COPY, FROM_ENTRY and FROM_FLUSH are 0, 1, 2 and 3
   always @(negedge core_clk)
     if (monitors_on && core_rst_n && u_top.u_core.u_ring_manager.u_dma.ready) begin
       activity[ACT_CYCLES]++;
@@ -61,7 +61,7 @@
         if (int'(u_top.u_core.u_ring_manager.u_dma.start_source) == 2) begin
           activity[ACT_ENTRY_CHUNKS]++;
           activity[ACT_ENTRIES] += u_top.u_core.u_ring_manager.u_dma.stage_count;
-        end else if (int'(u_top.u_core.u_ring_manager.u_dma.start_source) == 1) begin
+        end else if (int'(u_top.u_core.u_ring_manager.u_dma.start_source) inside {1, 3}) begin
           activity[ACT_DATA_CHUNKS]++;
         end
       end
