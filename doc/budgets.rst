@@ -204,9 +204,18 @@ block. Memory therefore falls behind, pages wait longer for their
 acknowledgements before they are published, and the pages of each ring that
 wait together are combined, which brings the demand back toward the table.
 The rate case ``rate_minframes`` (*Verification*, section "Rate runs") covers
-this case with a page closed for about one segment in three. Memory does not
-keep up there: latency rises to 165 µs and the bridges overflow 4.3 ms into
-the traffic (commit 0cdbc76, run record "Full-length rate runs").
+this case with a page closed about every second segment. The DMA keeps the
+partial last row of a page's in-order data pending, so the short segments of
+one page share a block (*Ring manager and page DMA*, section "Copy-out").
+Before this, every segment was written as its own block, memory moved 1.65
+blocks per segment with 74% row misses, the engine was stalled in 81% of the
+rate window, the bridges dropped 35 frames and the worst latency was 158.0 µs
+(99a4d1c). With the pending rows memory moves 1.52 blocks per segment with 81%
+row misses, because the writes that used to hit the same row are now one
+block. The engine never stalls, the backlog at the pins stays at 5 frames or
+fewer, no frame is dropped and the worst latency is 18.7 µs (2aea9de). The
+table's case of a page closed on every segment gains nothing from the pending
+rows.
 
 In ``long_slotpressure`` (48 flows over 16 rings at line rate, 84dc3ee) this
 settles at about 1.5 entries per write and one consumer read per three

@@ -82,25 +82,67 @@ Copy-out
 --------
 
 A completion names a slot, generation, SDRAM page, page offset and count. A
-page's chunks are written before its
-close record arrives, so the completion is the only source of the page. The DMA copies the
-extent row by row. Every row touched becomes one chunk, a 64-byte block with
-byte enables for exactly the extent's bytes in that row. For each chunk the
-DMA reads the page-store row four times, once per beat, and writes the beat
-into the chunk buffer when the row arrives ``STORE_LATENCY`` cycles later. A
-chunk therefore takes four cycles whatever its size, which is 16 bytes per
-cycle for whole rows.
+page's chunks are written before its close record arrives, so the completion
+is the only source of the page. The DMA takes a completion in one cycle and
+decides it in the next against the slot's pending row, then copies the
+decided range row by row. Every row copied becomes one chunk, a 64-byte block
+with byte enables for a contiguous range of bytes in that row. For each chunk
+the DMA reads the page-store row four times, once per beat, and writes the
+beat into the chunk buffer when the row arrives ``STORE_LATENCY`` cycles
+later. A chunk therefore takes four cycles whatever its size, which is 16
+bytes per cycle for whole rows.
+
+Each slot can keep one pending row. It is the partial last row of an extent,
+held back so that the next extent of the page can add its bytes to the same
+block. The slot keeps the row, its first and end byte, the SDRAM page and the
+number of extents whose last byte lies in the row (at most 63).
+
+=====================================  ==================================================
+Extent                                 Copy
+=====================================  ==================================================
+slot has no pending row                rows up to the extent's last row at once, a
+                                       partial last row kept pending
+starts exactly at the pending row's    from the pending row's first byte, so the first
+end                                    chunk carries both, and a partial last row kept
+                                       pending
+any other extent (a held island, a     the whole extent at once, as before, and the
+completion out of order, a second      pending row is left as it is
+port's extent of a striped flow)
+count of zero                          as before, nothing kept pending
+=====================================  ==================================================
+
+An extent that stays inside its pending row costs no chunk. Minimum frames
+therefore write one block for the two or three segments that a page holds
+under evictions, where each segment used to write its own.
+
+A pending row is written by a chunk of its own, the flush, once its page is
+closed and the extents in the row are all that the page has left to read out.
+The slot keeps a settled flag for this, set when the count of extents not yet
+read out equals the pending row's count. It is updated by the slot events
+and by the decision of a completion. Waiting for the flag keeps a row whole
+when the close record arrives ahead of the page's last completions. A page
+that is closed with nothing else outstanding is flushed at once, so a pending
+row adds one chunk time to the page-to-entry latency at most.
+
+The flushes have priority over copy chunks and come after the ring clear and
+entry chunks. The lowest closed slot with a settled row is picked and its
+row registered a cycle before the flush starts. A slot whose pending row was
+decided on or flushed in that cycle waits a cycle, because the registered row
+is then out of date. A slot that is still being copied also waits, because
+its pending row can hold the count of the extent being copied, and the
+release must follow that extent's last row. A completion of the slot being
+flushed is decided a cycle later, after the flush has cleared the row.
 
 The copy runs behind the movers. An extent is copied as soon as its
 completion arrives, whether it extends the in-order prefix or a held island,
-so a completing page has only its last extents left to write. Copying stops
-while twelve or more chunks wait to be sent, so the bytes wait in the page
-store rather than in a long send queue, and a ring entry is never queued
-behind more than twelve data chunks. The limit trades two waits under
-minimum-frame evictions, where memory is the slowest step. With a limit of
-eight, buffers that movers waited for stayed unreleased and the engine
-stalled. With sixteen, each entry queued behind more data (section "Page
-rate").
+so a completing page has only its pending row and last extents left to write.
+Copying stops while twelve or more chunks wait to be sent, so the bytes wait
+in the page store rather than in a long send queue, and a ring entry is never
+queued behind more than twelve data chunks. Flushes stop at the same limit.
+The limit trades two waits under minimum-frame evictions, where memory is the
+slowest step. With a limit of eight, buffers that movers waited for stayed
+unreleased and the engine stalled. With sixteen, each entry queued behind
+more data (section "Page rate").
 
 Chunk buffers
 -------------
@@ -159,8 +201,16 @@ keeps, for every slot, the number of extents decided into the page less the
 number read out. A read-out lowers it and the close record raises it by the
 record's ``extents``, so the count is negative while extents complete ahead of
 their close record. The buffer is released when the page is closed and the
-count is zero. An extent counts as read out when its last beat is written
-into the chunk buffer.
+count is zero.
+
+An extent counts as read out when the last beat of the chunk that holds its
+last byte is written into the chunk buffer. For an extent that ends in a
+pending row, that chunk is the first chunk of the next extent that joins the
+row, or the flush. Each chunk carries the number of extents that it completes,
+and its read-out lowers the count by that number. A pending row therefore
+keeps the count above zero, and the buffer is never released before the row
+is copied. Its chunk is allocated before the release, so the page's entry
+also waits for that chunk's acknowledgement.
 
 A close record is taken only when its generation owns the buffer
 (``buffer_gen[slot] == gen``). A later generation of the same slot can be
@@ -307,6 +357,37 @@ eight unsent chunks gave 37.0 µs (with the engine stalled in 19% of the
 cycles), twelve gave 25.3 µs and sixteen gave 22.2 µs, while
 ``long_slotpressure`` went from 17.3 µs to 18.6 µs and 22.6 µs.
 
+In ``rate_minframes`` (64-byte frames over 65 flows on 16 rings) a page
+holds about two segments, and before the pending rows each segment's extent
+was written as its own block. The table gives the figures of that case from
+``dma_activity.txt``, ``rate_figures.txt`` and ``results.txt``, at 99a4d1c
+and with the pending rows at 2aea9de. Data chunks are the fabric commands less
+the entry chunks, because the flushes were not yet counted in
+``dma_activity.txt`` at 2aea9de.
+
+===================================  ============  ============
+Figure                               99a4d1c       2aea9de
+===================================  ============  ============
+segments, published pages            64,071,       64,130,
+                                     29,981        34,014
+data chunks per page                 2.02          1.29
+entry chunks per page                0.88          0.93
+consumer reads per page              0.58          0.62
+SDRAM blocks per segment in the      1.65          1.52
+rate window
+controller A busy                    62.9%         57.6%
+engine stalled in the rate window    81.0%         0
+backlog at the pins, start, peak     52, 857, 38   4, 5, 3
+and end (frames)
+frames dropped                       35            0
+worst page-to-entry latency          158.0 µs      18.7 µs
+===================================  ============  ============
+
+Memory still takes more than one access per segment, because a page closes
+about every second segment and its row, its entry and the consumer's read
+are each one block. The saving of 0.13 blocks per segment is enough
+to keep the engine from stalling, so the backlog stays at a few frames.
+
 Ring clearing
 -------------
 
@@ -404,6 +485,9 @@ line_rate       1,460-byte segments paced at four ports' payload, page-to-entry
 evictions       4,000 pages of 1 to 6 bytes in one extent each on 16 rings, a page
                 opened about every 8 cycles where a slot and a pooled page are free,
                 acknowledgements within 60 cycles
+small_extents   300 pages of up to 600 bytes in extents of 1 to 8 bytes on 8 rings,
+                each page's extents moved by its own port and one in 20 by another
+                port, with islands and discarded pages
 consumer_hold   a delay of 0xFFFFF on every ring until all pages are published,
                 then a short delay
 pool_refill     six pages per ring, pages come back only through the consumer
@@ -421,7 +505,8 @@ outside the ring's range, that discarded pages come back only after their
 islands are in memory, that the consumer returns pages in ring order and
 holds them under a delay of all ones, and the counters and free pages at the
 end. The evictions scenario also fails when a page waits more than 600 core
-cycles (12 µs) from its close in the engine to its publication.
+cycles (12 µs) from its close in the engine to its publication. The
+small_extents scenario also fails when the data writes exceed 0.9 per extent.
 
 ``tb/unit/dma/run.sh`` builds and runs every scenario and prints
 ``N passed, N failed``. Without a scenario name it also runs
@@ -429,6 +514,7 @@ cycles (12 µs) from its close in the engine to its publication.
 the rings against an ideal fabric and no control output may be unknown from
 the first cycle after reset. ``run.sh --mutants`` builds copies of the RTL with one
 rule broken each (release without read-out, entry before acknowledgement,
+pending row never flushed, pending row flushed during its own copy,
 stale acknowledgement taken, no replay on a new epoch, replay behind the
 oldest chunk, pool range end ignored, consumer keeps reads lost to a memory
 reset) and fails unless the testbench catches every one within four seeds. ``SEEDS=n`` runs every
