@@ -358,6 +358,7 @@ class Run:
         self.rows_unknown = 0
         rows = 0
         page_rows = set()
+        page_rows_on = [set(), set()]
         per_port = [[0, 0, 0] for _ in range(PORTS)]
         for line in self.extents:
             fields = line.split(" ")
@@ -386,7 +387,12 @@ class Run:
                     continue
                 for row in touched:
                     self.rows_on[(page & 1) ^ ((row >> 3) & 1)] += 1
+                    page_rows_on[(page & 1) ^ ((row >> 3) & 1)].add((slot, gen, row))
         self.rows = rows
+        # small extents of one row share a chunk, and a page still open holds back its partial last row
+        self.open_slots = (self.tb["engine_status"] >> 8) & 0x3f
+        self.rows_low = max(len(page_rows) - self.open_slots, 0)
+        self.rows_low_on = [max(len(on) - self.open_slots, 0) for on in page_rows_on]
         for m in range(PORTS):
             mover = f"mover{m}"
             written, _, touched = per_port[m]
@@ -398,8 +404,7 @@ class Run:
             self.core_bound(f"{mover}.generation_wait")
             self.put(f"{mover}.turn_wait", Bound(0, 3 * touched, "three per row written"))
         self.put("store.rows_written", Exact(rows, "rows touched by the model extents"))
-        # the page DMA copies the small extents of one row together, once per row at best
-        self.put("store.rows_read", Bound(4 * len(page_rows), 4 * rows, "four reads per row copied", 4))
+        self.put("store.rows_read", Bound(4 * self.rows_low, 4 * rows, "four reads per row copied", 4))
         self.put("store.parity_errors", Exact(0, "no damaged RAM"))
 
     def predict_ring(self):
@@ -411,11 +416,13 @@ class Run:
         domain_reset = self.resets or self.memory_resets
         again = self.value("ring.blocks_again")
         base = 262144 + payload + 16 * entries
+        held = 63 * self.open_slots
         if self.memory_resets:
-            self.put("ring.bytes", Bound(base, base + 64 * again, "clear, payload, entries and blocks again"))
+            self.put("ring.bytes", Bound(base - held, base + 64 * again,
+                                         "clear, payload, entries and blocks again, less rows held by open pages"))
             self.put("ring.blocks_again", Excluded("no bound is given after a memory reset"))
         else:
-            self.put("ring.bytes", Exact(base, "clear, payload and 16 per entry"))
+            self.put("ring.bytes", Bound(base - held, base, "clear, payload and 16 per entry, less rows held by open pages"))
             self.put("ring.blocks_again", Exact(0, "no memory reset"))
         self.put("ring.entries", Exact(entries, "model entries"))
         open_slots = (self.tb["engine_status"] >> 8) & 0x3f
@@ -474,7 +481,7 @@ class Run:
         again = self.value("ring.blocks_again")
         consumer_blocks = self.value("consumer.bytes") // 64
         host = [self.tb["host_blocks0"], self.tb["host_blocks1"]]
-        low = 4096 + self.rows + sum(entry_blocks) + again + consumer_blocks + sum(host)
+        low = 4096 + self.rows_low + sum(entry_blocks) + again + consumer_blocks + sum(host)
         high = 4096 + self.rows + entries + again + consumer_blocks + sum(host)
         self.put("fabric.commands", Bound(low, high, "clear, rows, entry blocks, consumer and host reads"))
         self.put("fabric.bytes", Exact(64 * self.value("fabric.commands"), "64 per command"))
@@ -489,7 +496,7 @@ class Run:
                 self.put(f"{sdram}.blocks", Excluded("a domain reset cuts the count from the traffic"))
             else:
                 # every entry block is written and read at least once
-                low = 2048 + self.rows_on[c] + 2 * entry_blocks[c] + host[c]
+                low = 2048 + self.rows_low_on[c] + 2 * entry_blocks[c] + host[c]
                 high = (2048 + self.rows_on[c] + self.rows_unknown + entries_on[c] + again +
                         consumer_blocks - entry_blocks[1 - c] + host[c])
                 self.put(f"{sdram}.blocks", Bound(low, high, "interleave of clear, rows, entries and reads"))
