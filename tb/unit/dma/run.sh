@@ -20,7 +20,7 @@ sources() {
 build() {
   local rtl=$1 obj=$2
   mkdir -p "$obj"
-  verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --cc --exe --build -j "${JOBS:-3}" -O2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_dma -Mdir "$obj" -CFLAGS "-O2 -std=c++17" \
     $(sources "$rtl") "$here/tb_dma.cpp" > "$obj/build.log" 2>&1 \
     || { tail -30 "$obj/build.log"; return 1; }
