@@ -224,10 +224,11 @@ module fs_page_dma
     if (clearing)        start_source = FROM_CLEAR;
     else if (flush_want) start_source = FROM_ENTRY;
     else if (flush_ok)   start_source = FROM_FLUSH;
-    // data chunks wait in the page store rather than in a long send queue, so that
-    // an entry chunk is never queued behind more than the backlog
+    // Copied rows wait in the page store rather than in a long send queue, so that an
+    // entry chunk is never queued behind more than the backlog. A flush is let past the
+    // limit because the buffer release waits for it, and there is at most one per slot.
     start_chunk = (!issuing || issue_beat == 2'd3) && space &&
-                  (clearing || flush_want || ((flush_ok || copying) && unsent < PTR_W'(BACKLOG)));
+                  (clearing || flush_want || flush_ok || (copying && unsent < PTR_W'(BACKLOG)));
     flush_start = start_chunk && start_source == FROM_FLUSH;
   end
 
