@@ -213,7 +213,7 @@ rate window, the bridges dropped 35 frames and the worst latency was 158.0 µs
 (99a4d1c). With the pending rows memory moves 1.52 blocks per segment with 81%
 row misses, because the writes that used to hit the same row are now one
 block. The engine never stalls, the backlog at the pins stays at 5 frames or
-fewer, no frame is dropped and the worst latency is 18.7 µs (2aea9de). The
+fewer, no frame is dropped and the worst latency is 16.8 µs (25471be). The
 table's case of a page closed on every segment gains nothing from the pending
 rows.
 

@@ -318,16 +318,16 @@ segment, does not (CR-1).
        gathered into one block until the row fills, the page closes or a
        bounded wait ends, and a controller serves a queued access to an open
        row ahead of a row miss to another block. Fixed in the page DMA at
-       2aea9de without the bounded wait or the controller change. The
+       25471be without the bounded wait or the controller change. The
        partial last row of a page's in-order data is kept pending and
        written when a contiguous extent fills or continues it, or once the
        closed page has nothing else to read out (*Ring manager and page
        DMA*, section "Copy-out"). SDRAM blocks per segment fall from 1.65 to
        1.52.
      - ``rate_minframes`` with its steady, drops and wrap checks
-       (``make rate``) passes at 2aea9de with no drop, a backlog of 4, 5
+       (``make rate``) passes at 25471be with no drop, a backlog of 4, 5
        and 3 frames, the engine never stalled and a worst latency of
-       18.7 µs. The unit scenario small_extents and two mutants of the
+       16.8 µs. The unit scenario small_extents and two mutants of the
        pending row in ``tb/unit/dma``.
    * - CR-2
      - A commanded port reset ends with ``quiesce`` falling in the core cycle

@@ -137,8 +137,12 @@ The copy runs behind the movers. An extent is copied as soon as its
 completion arrives, whether it extends the in-order prefix or a held island,
 so a completing page has only its pending row and last extents left to write.
 Copying stops while twelve or more chunks wait to be sent, so the bytes wait
-in the page store rather than in a long send queue, and a ring entry is never
-queued behind more than twelve data chunks. Flushes stop at the same limit.
+in the page store rather than in a long send queue, and a ring entry is
+queued behind no more than twelve copied chunks. A flush is let past the
+limit, because its buffer's release waits for it. Held behind the limit,
+flushes kept buffers from the movers under eviction storms, which stalled the
+engine and raised the worst latency of ``trace_wrap`` from 20.0 µs (25471be)
+to 27.4 µs (046cfc3).
 The limit trades two waits under minimum-frame evictions, where memory is the
 slowest step. With a limit of eight, buffers that movers waited for stayed
 unreleased and the engine stalled. With sixteen, each entry queued behind
@@ -361,16 +365,14 @@ In ``rate_minframes`` (64-byte frames over 65 flows on 16 rings) a page
 holds about two segments, and before the pending rows each segment's extent
 was written as its own block. The table gives the figures of that case from
 ``dma_activity.txt``, ``rate_figures.txt`` and ``results.txt``, at 99a4d1c
-and with the pending rows at 2aea9de. Data chunks are the fabric commands less
-the entry chunks, because the flushes were not yet counted in
-``dma_activity.txt`` at 2aea9de.
+and with the pending rows at 25471be. The flushes are counted as data chunks.
 
 ===================================  ============  ============
-Figure                               99a4d1c       2aea9de
+Figure                               99a4d1c       25471be
 ===================================  ============  ============
 segments, published pages            64,071,       64,130,
                                      29,981        34,014
-data chunks per page                 2.02          1.29
+data chunks per page                 2.02          1.30
 entry chunks per page                0.88          0.93
 consumer reads per page              0.58          0.62
 SDRAM blocks per segment in the      1.65          1.52
@@ -380,7 +382,7 @@ engine stalled in the rate window    81.0%         0
 backlog at the pins, start, peak     52, 857, 38   4, 5, 3
 and end (frames)
 frames dropped                       35            0
-worst page-to-entry latency          158.0 µs      18.7 µs
+worst page-to-entry latency          158.0 µs      16.8 µs
 ===================================  ============  ============
 
 Memory still takes more than one access per segment, because a page closes
@@ -527,6 +529,14 @@ Results
 ==========================================  ==========================================
 Figure                                      Value
 ==========================================  ==========================================
+ring manager alone, seed 1 (25471be)        70.4 MHz, 10,274 LUT4 cells, 4,984
+                                            flip-flops, 204 distributed RAM cells,
+                                            9 block RAMs
+ring manager alone, seed 1 (99a4d1c)        74.6 MHz, 9,331 LUT4 cells, 4,782
+                                            flip-flops, 152 distributed RAM cells,
+                                            9 block RAMs
+ring manager alone, seed 2 (2aea9de)        67.7 MHz, with the critical path in the
+                                            page pool
 ring manager alone, seed 1 (84dc3ee)        71.7 MHz, 9,348 LUT4 cells, 4,783
                                             flip-flops, 9 block RAMs
 ring manager alone, seed 1 (b3d522a)        72.6 MHz, 9,556 LUT4 cells, 3,753
@@ -537,17 +547,27 @@ page consumer alone, seed 1                 72.3 MHz, 3,855 LUT4 cells, 1,479
                                             flip-flops
 line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
 publication, worst per run                  over 20 seeds
-evictions, engine close to publication,     330 to 395 core cycles over 4 seeds
-worst per run                               (84dc3ee), 3,535 at b3d522a
+evictions, engine close to publication,     570 to 750 core cycles over 4 seeds
+worst per run                               (25471be), above the bound of 600 for
+                                            seeds 2 and 3, 330 to 395 (99a4d1c and
+                                            84dc3ee), 3,535 at b3d522a
+small_extents, data writes per extent       0.704 (25471be), 1.096 (99a4d1c)
 ==========================================  ==========================================
 
 The cell counts include the distributed RAM and carry cells, and together are
 far above the 3,900 LUTs estimated for the unit. The one-word record store
 adds three block RAMs, and the entry copy and the wider record register add
-about 1,030 flip-flops. The latency of line_rate is
+about 1,030 flip-flops. The pending rows add about 940 LUT4 cells, 200
+flip-flops and 52 distributed RAM cells. The latency of line_rate is
 dominated by entries of one ring that wait for an older page of the same ring
 on another port, whose last segment is still being moved. The testbench lets
 a port run up to one segment ahead of its line rate, so this wait can reach
 two segment times (about 15 µs). The page-to-entry budget in *Budgets*
 follows one page alone and does not count this wait, which the ring order of
 entries makes unavoidable.
+
+The pending rows move a page's last write from its completion to its close.
+Every page of the evictions scenario holds one extent, so its write and the
+write's acknowledgement now follow the close, and the worst wait from close
+to publication grows by about 200 cycles. The line_rate figures were not run
+again with the pending rows.
