@@ -111,9 +111,9 @@ port's extent of a striped flow)
 count of zero                          as before, nothing kept pending
 =====================================  ==================================================
 
-An extent that stays inside its pending row costs no chunk. Minimum frames
-therefore write one block for the two or three segments that a page holds
-under evictions, where each segment used to write its own.
+An extent that stays inside its pending row costs no chunk. Under
+minimum-frame evictions a page then writes about one data block rather than
+one per segment (section "Page rate").
 
 A pending row is written by a chunk of its own, the flush, once its page is
 closed and the extents in the row are all that the page has left to read out.
@@ -121,8 +121,10 @@ The slot keeps a settled flag for this, set when the count of extents not yet
 read out equals the pending row's count. It is updated by the slot events
 and by the decision of a completion. Waiting for the flag keeps a row whole
 when the close record arrives ahead of the page's last completions. A page
-that is closed with nothing else outstanding is flushed at once, so a pending
-row adds one chunk time to the page-to-entry latency at most.
+that is closed with nothing else outstanding is flushed at once. The pending
+row still moves the page's last write from its completion to its close, so
+the entry of a page closed soon after its last segment also waits for that
+write's acknowledgement (section "Results").
 
 The flushes have priority over copy chunks and come after the ring clear and
 entry chunks. The lowest closed slot with a settled row is picked and its
@@ -134,19 +136,20 @@ release must follow that extent's last row. A completion of the slot being
 flushed is decided a cycle later, after the flush has cleared the row.
 
 The copy runs behind the movers. An extent is copied as soon as its
-completion arrives, whether it extends the in-order prefix or a held island,
-so a completing page has only its pending row and last extents left to write.
-Copying stops while twelve or more chunks wait to be sent, so the bytes wait
-in the page store rather than in a long send queue, and a ring entry is
-queued behind no more than twelve copied chunks. A flush is let past the
-limit, because its buffer's release waits for it. Held behind the limit,
-flushes kept buffers from the movers under eviction storms, which stalled the
-engine and raised the worst latency of ``trace_wrap`` from 20.0 µs (25471be)
-to 27.4 µs (046cfc3).
+completion arrives, apart from a pending row, whether it extends the in-order
+prefix or a held island, so a completing page has only its pending row and
+last extents left to write. Copying stops while twelve or more chunks wait to
+be sent, so the bytes wait in the page store rather than in a long send
+queue, and a ring entry is queued behind no more than twelve copied chunks.
 The limit trades two waits under minimum-frame evictions, where memory is the
 slowest step. With a limit of eight, buffers that movers waited for stayed
 unreleased and the engine stalled. With sixteen, each entry queued behind
 more data (section "Page rate").
+
+A flush is let past the limit, because its buffer's release waits for it.
+Held behind the limit, flushes kept buffers from the movers under eviction
+storms, which stalled the engine and raised the worst latency of
+``trace_wrap`` from 20.0 µs (25471be) to 27.4 µs (046cfc3).
 
 Chunk buffers
 -------------
