@@ -54,7 +54,54 @@ accepted_mpps 5.952, cycles_per_segment 8.4, a_busy_share 0.4975)
 
 ## Worst page-to-entry latency of every case
 
-LATENCY_TABLE
+| Case | 99a4d1c (µs) | Verdict | 25471be (µs) | Verdict |
+|---|---|---|---|---|
+| `trace_wrap` | 18.006 | pass | 20.014 | pass |
+| `bulk` | 24.843 | pass | 24.859 | pass |
+| `reorder` | 20.666 | pass | 20.650 | pass |
+| `loss` | 24.277 | pass | 23.781 | pass |
+| `overlap` | 19.951 | pass | 19.951 | pass |
+| `setconflict` | 19.700 | pass | 19.340 | pass |
+| `slotpressure` | 18.434 | pass | 23.955 | pass |
+| `finrst` | 20.442 | pass | 20.106 | pass |
+| `wrap` | 15.752 | pass | 15.752 | pass |
+| `minframes` | 3.439 | pass | 3.775 | pass |
+| `nontcp` | 16.474 | pass | 16.474 | pass |
+| `badfcs` | 17.706 | pass | 17.706 | pass |
+| `idle` | 18.766 | pass | 18.766 | pass |
+| `striped` | 19.192 | pass | 19.192 | pass |
+| `holes` | 25.730 | pass | 25.606 | pass |
+| `dr1_rx_reset` | 19.224 | pass | 25.563 | pass |
+| `dr2_clock_loss` | 24.279 | pass | 23.783 | pass |
+| `dr3_evict_storm` | 19.224 | pass | 25.563 | pass |
+| `dr4_repeat` | 18.434 | pass | 23.955 | pass |
+| `dr4_repeat_load` | 18.434 | pass | 23.955 | pass |
+| `dr9_resets_memory` | 24.279 | pass | 23.783 | pass |
+| `dr9_resets_memory_early` | 24.279 | pass | 23.783 | pass |
+| `dr9_resets_core` | 24.279 | pass | 23.783 | pass |
+| `dr9_resets_usb` | 24.843 | pass | 24.859 | pass |
+| `resets_rx0` | 3.162 | pass | 3.311 | pass |
+| `resets_rx1` | 3.115 | pass | 3.115 | pass |
+| `resets_rx2` | 3.026 | pass | 3.026 | pass |
+| `resets_rx3` | 3.218 | pass | 3.218 | pass |
+| `clock_loss_ports` | 22.273 | pass | 21.799 | pass |
+| `mdio` | 24.647 | pass | 24.159 | pass |
+| `long_bulk` | 26.595 | pass | 26.275 | pass |
+| `long_reorder` | 22.737 | pass | 22.401 | pass |
+| `long_loss` | 24.965 | pass | 24.797 | pass |
+| `long_overlap` | 21.387 | pass | 21.619 | pass |
+| `long_slotpressure` | 18.434 | FAIL | 23.955 | FAIL |
+| `long_minframes` | 3.724 | pass | 3.348 | pass |
+| `long_badfcs` | 21.929 | pass | 21.817 | pass |
+| `long_striped` | 20.099 | pass | 19.909 | pass |
+| `long_holes` | 25.747 | pass | 25.606 | pass |
+| `long_dr3_evict_storm` | 24.478 | pass | 27.548 | pass |
+| `long_trace_captures` | 26.683 | pass | 25.987 | pass |
+| `long_trace_edges` | 26.683 | pass | 25.987 | pass |
+| `rate_minframes` | 158.033 | FAIL | 16.753 | pass |
+| `rate_maxframes` | 26.596 | pass | 26.080 | pass |
+| `rate_granules` | 6.013 | pass | 6.013 | pass |
+| `rate_overlap` | 21.689 | pass | 21.433 | pass |
 
 ## Not met or not checked
 
@@ -62,7 +109,8 @@ LATENCY_TABLE
   expected latency misses still names it. The list was not changed.
 - Pages closed on their first segment now write that segment after the
   close, so eviction storms wait longer. `slotpressure` rose from 18.4 to
-  24.0 µs and `dr3_evict_storm` from 19.2 to 25.6 µs, below the 30 µs limit.
+  24.0 µs, `dr3_evict_storm` from 19.2 to 25.6 µs and `long_dr3_evict_storm`
+  from 24.5 to 27.5 µs, the last 2.5 µs below the 30 µs limit.
 - In the DMA unit testbench the evictions scenario passes with its own seed,
   but with `SEEDS=4` seeds 2 and 3 wait 750 and 605 cycles from close to
   publication, above the scenario's bound of 600 (330 to 395 at 99a4d1c).
@@ -73,4 +121,5 @@ LATENCY_TABLE
 - The full device was not placed and routed with the pending rows. The ring
   manager alone reaches 70.4 MHz with seed 1 and 67.7 MHz with seed 2 of
   2aea9de, against 74.6 MHz at 99a4d1c, and adds about 940 LUT4 cells.
-- The mutants of the DMA unit testbench were run at 2aea9de, not at 25471be.
+- Every mutant of the DMA unit testbench, the two of the pending row
+  included, was caught at 25471be.
