@@ -225,8 +225,8 @@ module fs_page_dma
     else if (flush_want) start_source = FROM_ENTRY;
     else if (flush_ok)   start_source = FROM_FLUSH;
     // Copied rows wait in the page store rather than in a long send queue, so that an
-    // entry chunk is never queued behind more than the backlog. A flush is let past the
-    // limit because the buffer release waits for it, and there is at most one per slot.
+    // entry chunk is not queued behind more than the backlog of them. A flush is let past
+    // the limit because the buffer release waits for it, and a closed page has at most one.
     start_chunk = (!issuing || issue_beat == 2'd3) && space &&
                   (clearing || flush_want || flush_ok || (copying && unsent < PTR_W'(BACKLOG)));
     flush_start = start_chunk && start_source == FROM_FLUSH;
