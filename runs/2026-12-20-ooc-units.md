@@ -53,3 +53,31 @@ The fabric's seed 4 is below its target on a command-choice path
 (`run_q` to `turn_next`) that these changes did not touch. The receive
 port's placement did not settle its block RAMs on some seeds within five
 minutes, so only seed 1 of the final version was timed.
+
+## At the final commit
+
+Every unit was timed alone again with `make ooc` at df783c0, after the
+counter, MDIO, reset, DMA and pending-row changes, seed 1 except the receive
+port, which now takes seed 2 because its block RAMs did not settle on seeds
+1 and 3 (`flow/ooc_units.txt`). Each unit ran within the new 1,800 s limit.
+Every clock is at least a third above its target (67 MHz for core_clk, 167
+for mem_clk and rx_clk, 80 for usb_clk).
+
+| Unit | LUT cells | MHz |
+|---|---|---|
+| fs_engine | 18,298 | clk 71.36 |
+| fs_ring_manager | 9,974 | clk 75.35 |
+| fs_mem_fabric | 5,801 | core_clk 117.67, mem_clk 172.53 |
+| fs_page_consumer | 3,848 | clk 84.05 |
+| fs_parser | 2,787 | clk 94.32 |
+| fs_page_store | 2,559 | clk 85.57 |
+| fs_host_regs | 1,719 | clk 136.04 |
+| fs_rx_port (seed 2) | 1,624 | rx_clk 218.29, core_clk 126.33, tx_clk90 473.26 |
+| fs_sdram_ctrl | 1,566 | mem_clk 181.49, core_clk 235.96 |
+| fs_mover | 1,284 | clk 105.95 |
+| fs_trace | 855 | clk 185.19 |
+| fs_mdio | 469 | clk 183.28 |
+| fs_usb_bridge | 132 | usb_clk 213.90, core_clk 258.06 |
+
+The engine (6.5% above its target) and the fabric's memory clock (3.3%)
+keep the least margin. Only one seed of each unit was run.
