@@ -60,8 +60,8 @@ Every unit was timed alone again with `make ooc` at df783c0, after the
 counter, MDIO, reset, DMA and pending-row changes, seed 1 except the receive
 port, which now takes seed 2 because its block RAMs did not settle on seeds
 1 and 3 (`flow/ooc_units.txt`). Each unit ran within the new 1,800 s limit.
-Every clock is at least a third above its target (67 MHz for core_clk, 167
-for mem_clk and rx_clk, 80 for usb_clk).
+Every clock meets its target, which is a third above the clock it runs on
+(67 MHz for core_clk, 167 for mem_clk and rx_clk, 80 for usb_clk).
 
 | Unit | LUT cells | MHz |
 |---|---|---|
