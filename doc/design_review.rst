@@ -363,6 +363,104 @@ segment, does not (CR-1).
      - ``rx_port`` unit test stopping RXC 0, 1 and 2 edges after the first
        preamble byte, one clock-loss drop each
 
+Review of the pending rows
+--------------------------
+
+Rows PR-n come from a review of the pending rows of the page DMA (f025c4b to
+25471be, merged as df783c0) against the requirements and the ownership rules
+of *Page ownership and engine pipeline protocols*. The cases were worked
+through the RTL by hand. Where a figure was needed, the DMA unit testbench
+and top-level cases were run on df783c0, and waits inside the DMA were
+measured with displays added to a copy of ``fs_page_dma``.
+
+No fault was found in the ownership of a pending row. A buffer is released
+only when ``left`` reaches zero, and the row's extents stay in ``left`` until
+the fourth beat of its flush is written. A slot is therefore never reopened
+by a new generation while the old row waits, and the flush has cleared
+``pend_valid`` before the new generation's first completion. In a striped
+flow closed while the other port's completion is still on its way, ``left``
+exceeds the row's count until that completion is read out, so the row is
+not settled. The completion then joins the row if it starts at the row's
+end, and is copied alone otherwise. An island that completes before the
+prefix becomes the slot's row, and the prefix, which does not start at the
+row's end, is copied whole. The mark taken at the release includes the flush
+chunk, because the chunk is allocated before its last beat is written, so
+both the ring entry and a discarded page's return to the pool wait for the
+flush's acknowledgement. A core reset clears ``pend_valid``,
+``pend_settled`` and ``closed`` with the rest of the unit. A memory reset
+leaves the row's registers alone and replays an unacknowledged flush like
+any other chunk. With ``SEEDS=4`` every scenario of the unit testbench except
+evictions passes on df783c0, memory_reset, memory_reset_2 and core_reset
+included, but whether a reset fell inside a flush was not measured.
+
+The command rate was recomputed for ``rate_minframes`` from the figures of
+25471be. A page holds 64,130 / 34,014 = 1.89 segments and costs 1.30 data
+chunks, 0.93 entry chunks and 0.62 consumer reads. That is 2.85 blocks per
+page or 1.51 per segment, in line with the 1.52 measured in the rate window.
+At 5.95 Mpps each controller then sees 4.5 M accesses per second, one every
+27.6 memory cycles, against the 21.0 cycles per access measured for the
+controller (a margin of 1.31, and 1.21 at 99a4d1c with 1.65 blocks). The
+chunk path needs (1.30 + 0.93) × 4 = 8.9 core cycles per page, or 4.7 of the
+8.4 cycles of a segment. A page closed on every segment still takes one data
+chunk, now its flush, so the page-rate case of *Rates and budgets* is
+unchanged.
+
+For a page closed on its first segment the data write now starts at the
+close. The flush takes a cycle for the close event, a cycle for the pick, up
+to three for the chunk being issued, and four beats and three cycles into the
+chunk buffer, then waits in the send queue and for its acknowledgement. With
+acknowledgements within 60 cycles, as in the evictions scenario, this adds
+about 70 cycles to the close-to-entry wait when the queue is short. The
+measured rise is larger, from 330 to 395 cycles at 99a4d1c to 570 to 750,
+and most of it is the wait for the pick (PR-1). With the pick changed to
+round robin the worst wait is 385 to 443 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The evictions scenario of the DMA unit testbench with ``SEEDS=4``
+       (pages of 1 to 6 bytes on 16 rings, one opened about every 8
+       cycles). Every page leaves a flush and an entry chunk, so the chunk
+       path is nearly full and several closed slots have settled rows at
+       once. The pick takes the lowest such slot, so slots 30 and 31 wait
+       while lower slots keep closing. From the cycle a row is settled and
+       closed to its flush, the worst wait was 384, 471, 265 and 403 cycles
+       over the four seeds, each in slot 30 or 31. The release, the page's
+       entry and every later entry of its ring wait with it, and the second
+       and third seeds wait 750 and 605 cycles from the engine's close to
+       publication, above the scenario's bound of 600.
+     - medium
+     - Pick the first closed slot with a settled row after the slot flushed
+       last (round robin). In a copy of the RTL with this change the worst
+       flush wait was 114 to 133 cycles and the close-to-publication wait
+       385 to 443 cycles over the same four seeds, and every scenario passed
+       with ``SEEDS=2``.
+     - evictions with ``SEEDS=4``, which fails on df783c0, and the
+       worst latency of ``slotpressure`` and ``dr3_evict_storm``
+   * - PR-2
+     - A page is closed before its last completion, and that extent spans
+       rows without joining a row (a maximum segment in the line_rate
+       scenario). Its full rows are copied and its partial last row is kept,
+       already settled, while the copy runs under the backlog limit. When
+       the slot is the lowest with a settled row, the pick stays on it and
+       ``flush_ok`` is low for the whole copy, so every other settled row
+       waits behind the limit that flushes were let past. In line_rate the
+       row of slot 24 waited 87 cycles behind the copy of slot 18. In
+       slow_fabric the row of slot 20 waited 257 cycles behind the copy of
+       slot 16, 239 of them with twelve chunks unsent.
+     - low
+     - Leave the slot being copied out of ``flush_want_slots`` when the
+       pick is made, and keep the check on the registered slot.
+     - a unit testbench check that no settled row waits while another
+       slot's copy holds the pick, in line_rate and slow_fabric
+
 Later findings
 --------------
 
