@@ -411,9 +411,21 @@ to three for the chunk being issued, and four beats and three cycles into the
 chunk buffer, then waits in the send queue and for its acknowledgement. With
 acknowledgements within 60 cycles, as in the evictions scenario, this adds
 about 70 cycles to the close-to-entry wait when the queue is short. The
-measured rise is larger, from 330 to 395 cycles at 99a4d1c to 570 to 750,
-and most of it is the wait for the pick (PR-1). With the pick changed to
-round robin the worst wait is 385 to 443 cycles.
+measured worst wait is larger, 570 to 750 cycles against 330 to 395 at
+99a4d1c, and most of the difference is the wait for the pick (PR-1). With
+the pick changed to round robin the worst wait is 385 to 443 cycles.
+
+In the top-level testbench on df783c0 the worst latency of
+``dr3_evict_storm`` is 25.563 µs and that of ``slotpressure`` 23.955 µs.
+With the round-robin pick they are 20.240 µs and 24.043 µs, so the rise in
+``dr3_evict_storm`` comes mostly from the pick order. In ``slotpressure`` no
+flush waited more than 17 cycles for the pick. The rise given for it, from
+18.4 to 24.0 µs (about 280 cycles), is then the flush itself, which queues
+behind the other writes because
+memory has no margin in that case (*Memory fabric and SDRAM controllers*,
+section "Command rate"). Both stay below the 30 µs limit, but the budget in
+*Rates and budgets*, section "Page to ring entry", follows a page completed
+by a maximum segment and does not contain this wait.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +455,8 @@ round robin the worst wait is 385 to 443 cycles.
        385 to 443 cycles over the same four seeds, and every scenario passed
        with ``SEEDS=2``.
      - evictions with ``SEEDS=4``, which fails on df783c0, and the
-       worst latency of ``slotpressure`` and ``dr3_evict_storm``
+       worst latency of ``dr3_evict_storm`` (25.563 µs on df783c0,
+       20.240 µs with the change)
    * - PR-2
      - A page is closed before its last completion, and that extent spans
        rows without joining a row (a maximum segment in the line_rate
