@@ -470,7 +470,11 @@ by a maximum segment and does not contain this wait.
        slot 16, 239 of them with twelve chunks unsent.
      - low
      - Leave the slot being copied out of ``flush_want_slots`` when the
-       pick is made, and keep the check on the registered slot.
+       pick is made, and keep the check on the registered slot. Added to
+       the round-robin pick of PR-1 in a copy of the RTL, it lowered the
+       worst flush wait in ``dr3_evict_storm`` from 501 to 139 cycles and
+       the 99.9th percentile latency from 20.215 to 19.257 µs, with the
+       worst unchanged at 20.240 µs.
      - a unit testbench check that no settled row waits while another
        slot's copy holds the pick, in line_rate and slow_fabric
 
