@@ -153,3 +153,47 @@ within 30 µs.
   0.8 µs apart, and each rate uses the times of its own reads.
 - Each case ran with one seed of traffic and the PHYs' fixed clock offsets.
 - The rate set is not part of CI.
+
+## At the final commit
+
+The rate cases and the long cases were run again at 42f0215, after the page
+DMA's faster publication (84dc3ee) and its pending rows (25471be), with
+`JOBS=5 bash tb/top/run.sh long` and `bash tb/top/run.sh rate_minframes
+rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory`.
+Every run matches the model byte for byte. `rate_minframes` now passes every
+check, and `dr4_memory_slow` misses the 30 µs limit, which it is listed for
+(`tb/top/latency_misses.txt`), because memory is slowed on purpose.
+
+| Case | Verdict | Mpps | Cycles per segment | Engine stalled | Drops | Payload into memory (Gb/s) | Busy A / B | Worst / 99.9% latency (µs) |
+|---|---|---|---|---|---|---|---|---|
+| rate_minframes | pass | 5.952 | 8.4 | 0 | 0 | | 57.6% / 58.2% | 16.8 / 14.6 |
+| rate_maxframes | pass | 0.325 | 153.7 | 0 | 0 | 3.796 | 50.4% / 47.6% | 26.1 / 26.1 |
+| rate_maxframes_hostread | pass | 0.325 | 154.1 | 0 | 0 | 3.794 | 53.7% / 50.9% | 26.3 / 26.3 |
+| rate_granules | pass | 0.848 | 59.0 | 0 | 0 | 3.472 | 47.2% / 46.9% | 6.0 / 6.0 |
+| rate_overlap | pass | 0.642 | 77.9 | 0 | 0 | | | 21.4 / 21.4 |
+| dr4_memory_base | pass | | | | | | | 24.0 / 24.0 |
+| dr4_memory_slow | pass, listed latency miss | | | | | | | 32.4 / 32.4 |
+
+The host read stream reached 34.5 MB/s (0.276 Gb/s) during full load. In
+`rate_minframes` the backlog at the pins stayed at 4 to 5 frames and each
+controller moved about 42,000 blocks in the window, A with 49.8% of the busy
+cycles. The pair check of `dr4_memory` found 66 of 288 accept stamps
+different from the base run.
+
+| Long case | Worst / 99.9% latency (µs) at 42f0215 |
+|---|---|
+| long_bulk | 26.3 / 26.2 |
+| long_reorder | 22.4 / 22.4 |
+| long_loss | 24.8 / 24.3 |
+| long_overlap | 21.6 / 21.6 |
+| long_slotpressure | 24.0 / 22.1 |
+| long_minframes | 3.3 / 3.3 |
+| long_badfcs | 21.8 / 21.8 |
+| long_striped | 19.9 / 19.9 |
+| long_holes | 25.6 / 25.5 |
+| long_dr3_evict_storm | 27.5 / 21.2 |
+| long_trace_captures | 26.0 / 20.1 |
+| long_trace_edges | 26.0 / 20.1 |
+
+`make rate` as a single target and its report were not run at this commit;
+the cases were run by name as above.
