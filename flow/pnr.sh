@@ -20,7 +20,7 @@ route)
   mkdir -p "$out"
   # router2 routes the full design in minutes where router1 had not converged after 40
   nextpnr-ecp5 "${device[@]}" --json "$json" --lpf constraints/fs_top.lpf \
-    --placer static --router router2 --seed "$seed" --threads "${PNR_THREADS:-3}" \
+    ${PNR_PLACER:---placer static} --router router2 --seed "$seed" --threads "${PNR_THREADS:-3}" \
     --report "$out/report.json" --detailed-timing-report --sdf "$out/fs_top.sdf" \
     --textcfg "$out/fs_top.config" \
     --log "$out/nextpnr.log" > /dev/null 2>&1 && routed=1 || routed=0
