@@ -184,3 +184,41 @@ Seed 1 was not run on this commit. Seed 4, the flow's default seed, misses
 core_clk by 2%, so the default moves to the seed that meets every clock only
 once the final commit has been run on all four. `runs/2026-12-20-pnr-full-3-seed3.png`
 shows seed 3 in the colours of the earlier pictures.
+
+# Runs after the counter, DMA, reset, MDIO, ECC and pending-row changes
+
+The later work added counters in every unit, the MDIO master, the ECC
+injection registers, reset synchronizers in every dual-clock FIFO, a faster
+page DMA and the DMA's pending rows. Each full run below used `make synth`
+and `flow/seeds.sh` with `PNR_THREADS=2` on the commit named, while other
+work loaded the machine. A seed whose router2 overuse rose for more than
+twenty iterations after its minimum was stopped, because no such seed of
+the earlier runs came back before it was stopped.
+
+| Commit | Packed LUT cells | Seed 4 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| b3d522a (third run) | 66,008 | routed, core_clk 48.9 FAIL | not run | routed, rgmii_rxc[1] 116.7 FAIL | routed, every clock met |
+| 99a4d1c | not recorded | stopped at iteration 26 by hand, 1,779 overused | routed, core_clk 46.6 FAIL, mem_clk 127.6 | not run | not run |
+| 0e37134 | 65,583 | did not route, 3,783 overused at iteration 59 | did not route, 3,429 at iteration 64 | routed, core_clk 45.6 FAIL, mem_clk 122.2 FAIL | did not route, 5,926 at iteration 35 |
+| df783c0 | 66,670 | did not route, least 1,772 overused at iteration 22, 5,555 at 47 | did not route, least 451 at 42, 3,623 at 92 | did not route, least 496 at 39, 2,078 at 69 | did not route, least 1,258 at 23, 3,861 at 50 |
+
+The placement estimates of df783c0 were core_clk 42.3, 44.4, 48.0 and 43.9
+MHz on seeds 4, 1, 2 and 3, and mem_clk 106.9, 135.7, 126.3 and 106.2 MHz.
+
+Worst paths of the routed seeds:
+
+```
+core_clk 99a4d1c seed 1  21.44 ns  u_engine.w_hit -> a_freed, twelve LUT levels
+                                   through the hold and containment compares,
+                                   19 ns of it routing across the die
+core_clk 0e37134 seed 2  21.91 ns  u_dma.free_pos -> close_ready -> free_rd,
+                                   through the 32-way buffer generation read
+mem_clk  0e37134 seed 2   8.19 ns  controller slot bus flag -> write mask
+```
+
+The engine's decision logic and the DMA's close acceptance are spread over
+the die at 78% LUT fill, so most of each path is routing. A registered
+generation compare for the close acceptance was tried on df783c0 and
+dropped before any run, because it made the DMA unit test's evictions
+scenario miss its 600-cycle bound (673 cycles). No floorplan constraint was
+applied in any run.
