@@ -84,11 +84,11 @@ df783c0 differ only in the page DMA's pending rows, and that of df783c0 and
    placer no seed of df783c0 routed: router2's overuse fell to 451 to 1,772
    wires and then rose again on every seed. At 0e37134 only seed 2 routed
    (core_clk 45.6 MHz, mem_clk 122.2 MHz), at 99a4d1c seed 1 routed with
-   core_clk 46.6 MHz, and at b3d522a seed 3 met every clock. Three rounds of
-   path fixes (266c312, b3d522a and the MAC's registered SFD compare) each
-   met timing on one seed of their commit, so the release condition (the
-   committed seed and one of three others) has not been met on any commit.
-   The flow's default seed is 4.
+   core_clk 46.6 MHz, and at b3d522a seed 3 met every clock. Two commits met
+   every clock on one seed each (266c312 on seed 4, b3d522a on seed 3), and
+   none on two seeds, so the release condition (the committed seed and one
+   of three others) has not been met on any commit. The flow's default seed
+   is 4.
 2. **LUT use is far above the specification's estimate**: 66,670 LUT cells
    after packing against 43,200 (df783c0). The engine (about 18,300
    with the flow table, against 12,500), the ring manager and consumer (about
