@@ -570,20 +570,27 @@ void setconflict(Generator& g)
         g.fin(1 + i % 2, b[i]), g.update(b[i]);
 }
 
+// every flow opened on port i mod 4, then one segment of each in turn for the
+// given rounds, then every flow closed
+void round_robin(Generator& g, std::vector<Flow>& flows, int rounds, int bytes)
+{
+    for (size_t i = 0; i < flows.size(); ++i)
+        g.syn(i % fs::kPorts, flows[i]);
+    for (int round = 0; round < rounds; ++round)
+        for (size_t i = 0; i < flows.size(); ++i)
+            g.data(i % fs::kPorts, flows[i], bytes);
+    for (size_t i = 0; i < flows.size(); ++i) {
+        g.fin(i % fs::kPorts, flows[i]);
+        g.update(flows[i]);
+    }
+}
+
 void slotpressure(Generator& g)
 {
     std::vector<Flow> flows;
     for (int i = 0; i < 48; ++i)
         flows.push_back(g.new_flow());
-    for (size_t i = 0; i < flows.size(); ++i)
-        g.syn(i % fs::kPorts, flows[i]);
-    for (int round = 0; round < 4 * g.scale(); ++round)
-        for (size_t i = 0; i < flows.size(); ++i)
-            g.data(i % fs::kPorts, flows[i], 6);
-    for (size_t i = 0; i < flows.size(); ++i) {
-        g.fin(i % fs::kPorts, flows[i]);
-        g.update(flows[i]);
-    }
+    round_robin(g, flows, 4 * g.scale(), 6);
 }
 
 void finrst(Generator& g)
@@ -980,15 +987,7 @@ void rate_maxframes(Generator& g)
     std::vector<Flow> flows;
     for (int ring = 0; ring < fs::kRings; ++ring)
         flows.push_back(flow_in_ring(g, ring));
-    for (size_t i = 0; i < flows.size(); ++i)
-        g.syn(i % fs::kPorts, flows[i]);
-    for (int round = 0; round < 3 * g.scale(); ++round)
-        for (size_t i = 0; i < flows.size(); ++i)
-            g.data(i % fs::kPorts, flows[i], 1460);
-    for (size_t i = 0; i < flows.size(); ++i) {
-        g.fin(i % fs::kPorts, flows[i]);
-        g.update(flows[i]);
-    }
+    round_robin(g, flows, 3 * g.scale(), 1460);
 }
 
 // 512-byte segments of 64 flows in turn, every port at line rate
@@ -997,15 +996,7 @@ void rate_granules(Generator& g)
     std::vector<Flow> flows;
     for (int i = 0; i < 64; ++i)
         flows.push_back(flow_in_ring(g, i / fs::kPorts));
-    for (size_t i = 0; i < flows.size(); ++i)
-        g.syn(i % fs::kPorts, flows[i]);
-    for (int round = 0; round < 2 * g.scale(); ++round)
-        for (size_t i = 0; i < flows.size(); ++i)
-            g.data(i % fs::kPorts, flows[i], 512);
-    for (size_t i = 0; i < flows.size(); ++i) {
-        g.fin(i % fs::kPorts, flows[i]);
-        g.update(flows[i]);
-    }
+    round_robin(g, flows, 2 * g.scale(), 512);
 }
 
 // overlapping retransmissions on every port
