@@ -222,3 +222,16 @@ generation compare for the close acceptance was tried on df783c0 and
 dropped before any run, because it made the DMA unit test's evictions
 scenario miss its 600-cycle bound (673 cycles). No floorplan constraint was
 applied in any run.
+
+The analytic placer was then tried on df783c0 with a lower density limit
+(`PNR_PLACER="--placer heap --placer-heap-beta 0.8"`, seeds 4, 3, 1 and 2,
+three threads each), to spread the cells where the static placement did not
+route. It placed with about 470,000 units of wire against 390,000 to 400,000
+for the static placer, estimated mem_clk at 83 to 84 MHz on every seed and
+core_clk at 45.0 to 49.6 MHz, and no seed routed: the least overuse was
+3,166, 1,416, 2,190 and 1,596 wires, and all four were stopped with 6,316,
+6,602, 2,976 and 5,084 overused wires and rising. The static placer stays
+the flow's default.
+
+Not run on df783c0, because no seed routed: hold and crossing sign-off, the
+bitstream and the placement picture.
