@@ -75,14 +75,16 @@ df783c0 differ only in the page DMA's pending rows, and that of df783c0 and
 | Planted faults | met | 3 of 3 live rows caught, one row shown equivalent (42f0215, CI) |
 | Units out of context | met | every unit a third above its clock, the engine at 71.4 MHz and the ring manager at 75.4 MHz against 67, the fabric's mem_clk at 172.5 against 167 (df783c0), `runs/2026-12-20-ooc-units.md` |
 | Synthesis | fits the device | 45,753 LUT4, 4,948 CCU2C, 1,377 DPR16X4, 151 of 208 DP16KD, 29,920 flip-flops; 66,670 LUT cells after packing, 79% (df783c0) |
-| Full place and route | not met | no seed of df783c0 routed with the static placer (seeds 4, 1, 2 and 3); at 0e37134 seed 2 routed and missed core_clk (45.6 MHz) and mem_clk (122.2); at b3d522a seed 3 met every clock (core_clk 54.7, mem_clk 137.5), `runs/2026-12-20-pnr-full.md` |
+| Full place and route | not met | no seed of df783c0 routed, with the static placer or with the analytic placer at a lower density (seeds 4, 1, 2 and 3 each); at 0e37134 seed 2 routed and missed core_clk (45.6 MHz) and mem_clk (122.2); at b3d522a seed 3 met every clock (core_clk 54.7, mem_clk 137.5), `runs/2026-12-20-pnr-full.md` |
 | Hold and clock crossings | met where a seed met timing | 106,605 register inputs, worst slack 17 ps after an assumed 300 ps clock skew, 185 crossings none failing (b3d522a, seed 3); not run at df783c0, where no seed routed |
 
 ## Known issues
 
 1. **Full-device timing is not met on the final commit.** With the static
    placer no seed of df783c0 routed: router2's overuse fell to 451 to 1,772
-   wires and then rose again on every seed. At 0e37134 only seed 2 routed
+   wires and then rose again on every seed, and the analytic placer with a
+   density limit of 0.8 did no better (least overuse 1,416 to 3,166 wires,
+   mem_clk estimated at 83 MHz). At 0e37134 only seed 2 routed
    (core_clk 45.6 MHz, mem_clk 122.2 MHz), at 99a4d1c seed 1 routed with
    core_clk 46.6 MHz, and at b3d522a seed 3 met every clock. Two commits met
    every clock on one seed each (266c312 on seed 4, b3d522a on seed 3), and
