@@ -383,21 +383,27 @@ private:
 
 // scenarios
 
+// two flows of 1,460-byte segments in turn on one port, opened and closed together
+void two_flows(Generator& g, int port, Flow& a, Flow& b, int segments)
+{
+    g.syn(port, a);
+    g.syn(port, b);
+    for (int i = 0; i < segments; ++i) {
+        g.data(port, a, 1460);
+        g.data(port, b, 1460);
+    }
+    g.fin(port, a);
+    g.fin(port, b);
+    g.update(a);
+    g.update(b);
+}
+
 void bulk(Generator& g)
 {
     for (int port = 0; port < fs::kPorts; ++port) {
         Flow a = g.new_flow();
         Flow b = g.new_flow();
-        g.syn(port, a);
-        g.syn(port, b);
-        for (int i = 0; i < 24 * g.scale(); ++i) {
-            g.data(port, a, 1460);
-            g.data(port, b, 1460);
-        }
-        g.fin(port, a);
-        g.fin(port, b);
-        g.update(a);
-        g.update(b);
+        two_flows(g, port, a, b, 24 * g.scale());
     }
 }
 
@@ -1071,16 +1077,7 @@ void ecc(Generator& g)
         int set = g.random().range(0, fs::kFlowSets - 1);
         Flow a = g.flow_in_set(set);
         Flow b = g.flow_in_set(set);
-        g.syn(port, a);
-        g.syn(port, b);
-        for (int i = 0; i < 60 * g.scale(); ++i) {
-            g.data(port, a, 1460);
-            g.data(port, b, 1460);
-        }
-        g.fin(port, a);
-        g.fin(port, b);
-        g.update(a);
-        g.update(b);
+        two_flows(g, port, a, b, 60 * g.scale());
     }
 }
 
