@@ -72,7 +72,7 @@ module fs_core
   );
 
   // hash key and parsers, window 0x0400
-  logic [319:0]       hash_key;
+  logic [127:0]       hash_key;
   logic               key_hit;
   logic [31:0]        key_rdata;
   logic [PORTS-1:0]   parser_hit;

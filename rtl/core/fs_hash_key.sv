@@ -10,7 +10,7 @@ module fs_hash_key #(
   input  logic [31:0]  cfg_wdata,
   output logic         cfg_hit,
   output logic [31:0]  cfg_rdata,
-  output logic [319:0] key
+  output logic [127:0] key
 );
 
   // key word i holds key bytes 4i to 4i+3, byte 4i in bits 31:24
@@ -19,8 +19,8 @@ module fs_hash_key #(
 
   assign in_range = cfg_addr < 8'd10;
 
-  always_comb
-    for (int i = 0; i < 10; i++) key[319 - 32 * i -: 32] = word[i];
+  // an ipv4 four-tuple of 96 bits reaches key bit 126 at most
+  assign key = {word[0], word[1], word[2], word[3]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -13,7 +13,7 @@ module fs_parser
   input  logic               rx_last,
   input  logic [1:0]         rx_count,
 
-  input  logic [319:0]       key,
+  input  logic [127:0]       key,
 
   output logic               desc_valid,
   input  logic               desc_ready,
@@ -38,16 +38,17 @@ module fs_parser
   localparam int QUEUE_DEPTH = 4;
 
   typedef struct packed {
-    logic [10:0] fw;
+    logic [2:0]  fw;
     logic        has_tag;
     logic        type_done;
     logic        ipv4;
     logic [11:0] vlan;
     logic [15:0] prev_hi;
-    logic [9:0]  j;
+    logic [4:0]  j;
     logic        version_bad;
     logic [3:0]  ihl;
     logic [15:0] total_len;
+    logic [16:0] left;
     logic        fragment;
     logic [7:0]  proto;
     logic [20:0] csum;
@@ -69,7 +70,7 @@ module fs_parser
 
   // end-of-frame record, acted on in the cycle after the last word
   logic        end_pending;
-  logic [11:0] end_ip_bytes;
+  logic        end_long;
   logic        tail_write;
   logic        tail_over;
   logic [31:0] tail_data;
@@ -82,11 +83,9 @@ module fs_parser
   logic [35:0]       stage_wdata;
 
   // descriptor queue
-  descriptor_t queue [QUEUE_DEPTH];
   logic [1:0]  queue_head, queue_tail;
   logic [2:0]  queue_count;
   logic        queue_push, queue_pop;
-  descriptor_t end_desc;
 
   // input acceptance
   logic room_ok, queue_ok;
@@ -109,8 +108,6 @@ module fs_parser
   logic        ip_valid;
   logic [3:0]  ihl_now;
   logic        payload_word;
-  logic [15:0] pay_left;
-  logic [11:0] frame_bytes;
 
   always_comb begin
     // header fields are rewritten by every frame that reaches them, so only
@@ -131,14 +128,16 @@ module fs_parser
     frame_d  = frame_base;
     ip_word  = {frame_base.prev_hi[7:0], frame_base.prev_hi[15:8], rx_data[7:0], rx_data[15:8]};
     ip_valid = frame_base.type_done && frame_base.ipv4 &&
-               frame_base.fw >= (frame_base.has_tag ? 11'd5 : 11'd4);
-    ihl_now  = frame_base.j == 10'd0 ? ip_word[27:24] : frame_base.ihl;
+               frame_base.fw >= (frame_base.has_tag ? 3'd5 : 3'd4);
+    ihl_now  = frame_base.j == 5'd0 ? ip_word[27:24] : frame_base.ihl;
 
+    // both word counts stop at their largest value, which lies past every
+    // position they are compared with
     frame_d.prev_hi = rx_data[31:16];
-    frame_d.fw      = frame_base.fw + 11'd1;
+    frame_d.fw      = frame_base.fw + 3'(frame_base.fw != 3'd7);
 
     // ethertype and tag
-    if (frame_base.fw == 11'd3) begin
+    if (frame_base.fw == 3'd3) begin
       if ({rx_data[7:0], rx_data[15:8]} == 16'h8100) begin
         frame_d.has_tag = 1'b1;
         frame_d.vlan   = {rx_data[19:16], rx_data[31:24]};
@@ -148,42 +147,43 @@ module fs_parser
         frame_d.ipv4      = {rx_data[7:0], rx_data[15:8]} == 16'h0800;
       end
     end
-    if (frame_base.fw == 11'd4 && frame_base.has_tag) begin
+    if (frame_base.fw == 3'd4 && frame_base.has_tag) begin
       frame_d.type_done = 1'b1;
       frame_d.ipv4      = {rx_data[7:0], rx_data[15:8]} == 16'h0800;
     end
 
     // ip and tcp header words
+    // left is the total length less the ip bytes taken so far
     payload_word = 1'b0;
-    pay_left     = frame_base.total_len - {4'h0, frame_base.j, 2'b00};
     if (ip_valid) begin
-      frame_d.j = frame_base.j + 10'd1;
+      frame_d.j    = frame_base.j + 5'(frame_base.j != 5'd31);
+      frame_d.left = (frame_base.j == 5'd0 ? {1'b0, ip_word[15:0]} : frame_base.left) - 17'd4;
       case (frame_base.j)
-        10'd0: begin
+        5'd0: begin
           frame_d.version_bad = ip_word[31:28] != 4'd4;
           frame_d.ihl         = ip_word[27:24];
           frame_d.total_len   = ip_word[15:0];
         end
-        10'd1: frame_d.fragment = ip_word[13] || ip_word[12:0] != 13'd0;
-        10'd2: frame_d.proto    = ip_word[23:16];
-        10'd3: frame_d.src      = ip_word;
-        10'd4: frame_d.dst      = ip_word;
+        5'd1: frame_d.fragment = ip_word[13] || ip_word[12:0] != 13'd0;
+        5'd2: frame_d.proto    = ip_word[23:16];
+        5'd3: frame_d.src      = ip_word;
+        5'd4: frame_d.dst      = ip_word;
         default: ;
       endcase
-      if (frame_base.j < {6'h0, ihl_now})
+      if (frame_base.j < {1'b0, ihl_now})
         frame_d.csum = frame_base.csum + {5'h0, ip_word[31:16]} + {5'h0, ip_word[15:0]};
       if (frame_base.ihl >= 4'd5) begin
-        if (frame_base.j == {6'h0, frame_base.ihl})         frame_d.ports = ip_word;
-        if (frame_base.j == {6'h0, frame_base.ihl} + 10'd1) frame_d.seq   = ip_word;
-        if (frame_base.j == {6'h0, frame_base.ihl} + 10'd3) begin
+        if (frame_base.j == {1'b0, frame_base.ihl})        frame_d.ports = ip_word;
+        if (frame_base.j == {1'b0, frame_base.ihl} + 5'd1) frame_d.seq   = ip_word;
+        if (frame_base.j == {1'b0, frame_base.ihl} + 5'd3) begin
           frame_d.doff = ip_word[31:28];
           frame_d.fin  = ip_word[16];
           frame_d.syn  = ip_word[17];
           frame_d.rst  = ip_word[18];
         end
         payload_word = frame_base.doff >= 4'd5 &&
-                       frame_base.j >= {6'h0, frame_base.ihl} + {6'h0, frame_base.doff} &&
-                       {4'h0, frame_base.j, 2'b00} < frame_base.total_len;
+                       frame_base.j >= {1'b0, frame_base.ihl} + {1'b0, frame_base.doff} &&
+                       !frame_base.left[16] && frame_base.left != '0;
       end
     end
 
@@ -191,8 +191,6 @@ module fs_parser
       if (frame_base.pay_words == 9'(MAX_WORDS)) frame_d.overflow = 1'b1;
       else                                      frame_d.pay_words = frame_base.pay_words + 9'd1;
     end
-
-    frame_bytes = {frame_base.fw[9:0], 2'b00} + {10'h0, rx_count} + 12'd1;
   end
 
   // hash
@@ -205,24 +203,26 @@ module fs_parser
     hash_load  = 1'b0;
     hash_index = 2'd0;
     if (accept && ip_valid) begin
-      if (frame_base.j == 10'd3) begin
+      if (frame_base.j == 5'd3) begin
         hash_load  = 1'b1;
         hash_index = 2'd0;
-      end else if (frame_base.j == 10'd4) begin
+      end else if (frame_base.j == 5'd4) begin
         hash_load  = 1'b1;
         hash_index = 2'd1;
-      end else if (frame_base.ihl >= 4'd5 && frame_base.j == {6'h0, frame_base.ihl}) begin
+      end else if (frame_base.ihl >= 4'd5 && frame_base.j == {1'b0, frame_base.ihl}) begin
         hash_load  = 1'b1;
         hash_index = 2'd2;
       end
     end
   end
 
+  // the source address restarts the hash, so it runs on past the frame's
+  // end until the next frame's source address
   fs_toeplitz u_hash (
     .clk        (clk),
     .rst_n      (rst_n),
     .key        (key),
-    .clear      (accept && rx_first),
+    .clear      (hash_load && hash_index == 2'd0),
     .load       (hash_load),
     .load_index (hash_index),
     .load_word  (ip_word),
@@ -235,8 +235,8 @@ module fs_parser
 
   assign tail_payload = frame_d.type_done && frame_d.ipv4 && rx_count[1] &&
                         frame_d.ihl >= 4'd5 && frame_d.doff >= 4'd5 &&
-                        frame_d.j >= {6'h0, frame_d.ihl} + {6'h0, frame_d.doff} &&
-                        {4'h0, frame_d.j, 2'b00} < frame_d.total_len;
+                        frame_d.j >= {1'b0, frame_d.ihl} + {1'b0, frame_d.doff} &&
+                        !frame_d.left[16] && frame_d.left != '0;
 
   // frame state
   always_ff @(posedge clk or negedge rst_n)
@@ -244,75 +244,59 @@ module fs_parser
       frame_q      <= '0;
       in_frame     <= 1'b0;
       end_pending  <= 1'b0;
-      end_ip_bytes <= '0;
+      end_long     <= 1'b0;
       tail_write   <= 1'b0;
       tail_over    <= 1'b0;
       tail_data    <= '0;
       tail_bytes   <= '0;
     end else begin
-      // a steered frame runs at least five ip words past its ports, so the
-      // six hash steps always end before its last word
-`ifndef SYNTHESIS
-      if (end_pending && end_class == CLASS_TCP && !hash_done)
-        $error("flow hash unfinished at the end of a frame");
-`endif
       end_pending <= accept && rx_last;
       if (accept) begin
         frame_q  <= frame_d;
         in_frame <= !rx_last;
       end
       if (accept && rx_last) begin
-        end_ip_bytes <= frame_bytes - (frame_d.has_tag ? 12'd18 : 12'd14);
+        // the frame's ip bytes number 4j + rx_count - 1, so the total length
+        // passes them when left is at least rx_count
+        end_long     <= !frame_d.left[16] && (frame_d.left[16:2] != '0 || frame_d.left[1:0] >= rx_count);
         tail_write   <= tail_payload && !frame_d.overflow && frame_d.pay_words != 9'(MAX_WORDS);
         tail_over    <= tail_payload && frame_d.pay_words == 9'(MAX_WORDS);
         tail_data    <= {16'h0, rx_data[31:16]};
-        tail_bytes   <= 3'(frame_d.total_len - {4'h0, frame_d.j, 2'b00});
+        tail_bytes   <= frame_d.left[2:0];
       end
     end
 
   // classification at the end of the frame
   class_e      end_class;
-  logic [16:0] csum_fold1;
-  logic [15:0] csum_fold2;
-  logic [15:0] header_bytes;
+  logic        csum_good;
+  logic [6:0]  header_bytes;
 
+  // the sum folds to 0xffff exactly when its low half and its carries add
+  // up to 0xffff, so the fold needs no adder
   always_comb begin
-    csum_fold1   = {1'b0, frame_q.csum[15:0]} + {12'h0, frame_q.csum[20:16]};
-    csum_fold2   = csum_fold1[15:0] + {15'h0, csum_fold1[16]};
-    header_bytes = {10'h0, frame_q.ihl, 2'b00} + {10'h0, frame_q.doff, 2'b00};
+    csum_good    = frame_q.csum[15:0] == {11'h7ff, ~frame_q.csum[20:16]};
+    header_bytes = {1'b0, frame_q.ihl, 2'b00} + {1'b0, frame_q.doff, 2'b00};
 
     if (!frame_q.type_done)
       end_class = CLASS_MALFORMED;
     else if (!frame_q.ipv4)
       end_class = CLASS_NOT_IPV4;
-    else if (frame_q.j == 10'd0 || frame_q.version_bad || frame_q.ihl < 4'd5 ||
-             frame_q.total_len < {10'h0, frame_q.ihl, 2'b00} ||
-             frame_q.total_len > {4'h0, end_ip_bytes})
+    else if (frame_q.j == 5'd0 || frame_q.version_bad || frame_q.ihl < 4'd5 ||
+             frame_q.total_len[15:6] == '0 && frame_q.total_len[5:0] < {frame_q.ihl, 2'b00} ||
+             end_long)
       end_class = CLASS_MALFORMED;
-    else if (csum_fold2 != 16'hffff)
+    else if (!csum_good)
       end_class = CLASS_BAD_CSUM;
     else if (frame_q.fragment)
       end_class = CLASS_FRAGMENT;
     else if (frame_q.proto != 8'd6)
       end_class = CLASS_NOT_TCP;
-    else if (frame_q.doff < 4'd5 || frame_q.total_len < header_bytes ||
+    else if (frame_q.doff < 4'd5 ||
+             frame_q.total_len[15:7] == '0 && frame_q.total_len[6:0] < header_bytes ||
              frame_q.overflow || tail_over)
       end_class = CLASS_MALFORMED;
     else
       end_class = CLASS_TCP;
-
-    end_desc = '0;
-    end_desc.cls = end_class;
-    if (end_class == CLASS_TCP) begin
-      end_desc.syn  = frame_q.syn;
-      end_desc.fin  = frame_q.fin;
-      end_desc.rst  = frame_q.rst;
-      end_desc.len  = 11'(frame_q.total_len - header_bytes);
-      end_desc.seq  = frame_q.seq;
-      end_desc.hash = hash_value;
-      end_desc.key  = {frame_q.src, frame_q.dst, frame_q.ports, 8'd6};
-      end_desc.vlan = frame_q.vlan;
-    end
   end
 
   // staging writes and commit
@@ -322,7 +306,7 @@ module fs_parser
     stage_wdata = '0;
     if (accept && payload_word && !frame_d.overflow) begin
       stage_we    = 1'b1;
-      stage_wdata = {pay_left <= 16'd4, pay_left <= 16'd4 ? pay_left[2:0] : 3'd4,
+      stage_wdata = {frame_base.left <= 17'd4, frame_base.left <= 17'd4 ? frame_base.left[2:0] : 3'd4,
                      ip_word[7:0], ip_word[15:8], ip_word[23:16], ip_word[31:24]};
     end else if (end_pending && tail_write) begin
       stage_we    = 1'b1;
@@ -395,23 +379,94 @@ module fs_parser
   assign stage_end   = ahead[ahead_head][35];
 
   // descriptor queue
-  always_ff @(posedge clk)
-    if (queue_push) queue[queue_tail] <= end_desc;
+  typedef struct packed {
+    logic [11:0] vlan;
+    logic [95:0] tuple;
+    logic [31:0] seq;
+    logic [10:0] len;
+    logic        rst;
+    logic        fin;
+    logic        syn;
+  } fields_t;
+
+  // fields of a descriptor that is not class 0 read as zero from slot 4. the
+  // slot is written in the first cycle after reset, when the frame state and
+  // the hash still hold their reset zeros, so no field needs a mask
+  localparam logic [2:0] ZERO_SLOT = 3'd4;
+
+  class_e      queue_class [QUEUE_DEPTH];
+  fields_t     queue_fields [5];
+  logic [31:0] queue_hash [5];
+  fields_t     end_fields;
+  logic        end_tcp, head_tcp;
+  logic [2:0]  head_slot;
+  logic        fields_we, hash_we;
+  logic [2:0]  fields_waddr, hash_waddr;
+
+  // a class 0 descriptor whose hash is still running waits in its slot
+  logic        hash_wait;
+  logic [1:0]  wait_slot;
+
+  assign end_tcp    = end_class == CLASS_TCP;
+  assign end_fields = '{vlan: frame_q.vlan, tuple: {frame_q.src, frame_q.dst, frame_q.ports},
+                        seq: frame_q.seq, len: frame_q.total_len[10:0] - {4'h0, header_bytes},
+                        rst: frame_q.rst, fin: frame_q.fin, syn: frame_q.syn};
+
+  assign fields_we    = !running || (end_pending && end_tcp);
+  assign fields_waddr = running ? {1'b0, queue_tail} : ZERO_SLOT;
+  assign hash_we      = !running || (hash_done && (hash_wait || (end_pending && end_tcp)));
+  assign hash_waddr   = !running ? ZERO_SLOT : {1'b0, hash_wait ? wait_slot : queue_tail};
+
+  always_ff @(posedge clk) begin
+    if (queue_push) queue_class[queue_tail] <= end_class;
+    if (fields_we) queue_fields[fields_waddr] <= end_fields;
+    if (hash_we) queue_hash[hash_waddr] <= hash_value;
+  end
 
   assign queue_push = end_pending;
   assign queue_pop  = desc_valid && desc_ready;
-  assign desc_valid = queue_count != 3'd0;
-  assign desc       = queue[queue_head];
+  assign desc_valid = queue_count != 3'd0 && !(hash_wait && queue_head == wait_slot);
+  assign head_tcp   = queue_class[queue_head] == CLASS_TCP;
+  assign head_slot  = head_tcp ? {1'b0, queue_head} : ZERO_SLOT;
+
+  always_comb begin
+    desc      = '0;
+    desc.cls  = queue_class[queue_head];
+    desc.vlan = queue_fields[head_slot].vlan;
+    desc.key  = {queue_fields[head_slot].tuple, 5'h0, head_tcp, head_tcp, 1'b0};
+    desc.hash = queue_hash[head_slot];
+    desc.seq  = queue_fields[head_slot].seq;
+    desc.len  = queue_fields[head_slot].len;
+    desc.rst  = queue_fields[head_slot].rst;
+    desc.fin  = queue_fields[head_slot].fin;
+    desc.syn  = queue_fields[head_slot].syn;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
+      hash_wait   <= 1'b0;
+      wait_slot   <= '0;
     end else begin
       if (queue_push) queue_tail <= queue_tail + 2'd1;
       if (queue_pop) queue_head <= queue_head + 2'd1;
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      if (end_pending && end_tcp && !hash_done) begin
+        hash_wait <= 1'b1;
+        wait_slot <= queue_tail;
+      end else if (hash_done) begin
+        hash_wait <= 1'b0;
+      end
+
+      // a class 0 frame is at least 14 words long and its hash ends 12
+      // cycles after its source address, so the hash is done before the
+      // next frame's source address restarts it
+`ifndef SYNTHESIS
+      if (hash_wait && (hash_load && hash_index == 2'd0 || end_pending && end_tcp))
+        $error("flow hash restarted before its descriptor took it");
+`endif
     end
 
   // counters: bytes, frames, drops, stalled cycles, then drops of classes 1 to 5

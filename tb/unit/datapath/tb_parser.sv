@@ -19,8 +19,9 @@ module tb_parser;
   logic [9:2]  cfg_addr = '0;
   logic        cfg_hit;
   logic [31:0] cfg_rdata;
-  logic [319:0] key =
+  logic [319:0] full_key =
     320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;
+  logic [127:0] key = full_key[319 -: 128];
 
   int passed = 0, failed = 0;
 
@@ -161,7 +162,7 @@ module tb_parser;
       d.rst  = s.tcp_flags[2];
       d.len  = 11'(len);
       d.seq  = s.seq;
-      d.hash = toeplitz(key, {s.src, s.dst, s.sport, s.dport});
+      d.hash = toeplitz(full_key, {s.src, s.dst, s.sport, s.dport});
       d.key  = {s.src, s.dst, s.sport, s.dport, 8'd6};
       d.vlan = s.vlan ? s.vid : 12'h0;
       for (int i = 0; i < len; i += 4) begin

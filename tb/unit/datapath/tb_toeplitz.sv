@@ -9,7 +9,9 @@ module tb_toeplitz;
   logic [31:0]  cfg_wdata = '0;
   logic         cfg_hit;
   logic [31:0]  cfg_rdata;
-  logic [319:0] key;
+  logic [127:0] key;
+  logic [319:0] full_key =
+    320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;
   logic         clear = 1'b0, load = 1'b0;
   logic [1:0]   load_index = '0;
   logic [31:0]  load_word = '0;
@@ -89,18 +91,23 @@ module tb_toeplitz;
     for (int w = 0; w < 10; w++) begin
       @(negedge clk) begin cfg_rd = 1'b1; cfg_addr = 8'(w); end
       @(negedge clk) cfg_rd = 1'b0;
-      check($sformatf("key word %0d", w), cfg_rdata, key[319 - 32 * w -: 32]);
+      check($sformatf("key word %0d", w), cfg_rdata, full_key[319 - 32 * w -: 32]);
       check("key hit", 32'(cfg_hit), 32'd1);
     end
-    check("key word 0 value", key[319 -: 32], 32'h6d5a56da);
+    check("key bytes 0 to 15", key, full_key[319 -: 128]);
 
     // programmed key
-    other = {10{32'h9e3779b9}} ^ {key[159:0], key[319:160]};
+    other = {10{32'h9e3779b9}} ^ {full_key[159:0], full_key[319:160]};
     for (int w = 0; w < 10; w++) begin
       @(negedge clk) begin cfg_wr = 1'b1; cfg_addr = 8'(w); cfg_wdata = other[319 - 32 * w -: 32]; end
     end
     @(negedge clk) cfg_wr = 1'b0;
-    check("key written", 32'(key == other), 32'd1);
+    check("key written", 32'(key == other[319 -: 128]), 32'd1);
+    for (int w = 0; w < 10; w++) begin
+      @(negedge clk) begin cfg_rd = 1'b1; cfg_addr = 8'(w); end
+      @(negedge clk) cfg_rd = 1'b0;
+      check($sformatf("written word %0d", w), cfg_rdata, other[319 - 32 * w -: 32]);
+    end
     for (int v = 0; v < 5; v++) begin
       run_hash(vec_src[v], vec_dst[v], vec_ports[v], 0, 1'b0, h);
       check($sformatf("programmed key %0d", v), h,
