@@ -49,6 +49,7 @@ module fs_parser
     logic [3:0]  ihl;
     logic [15:0] total_len;
     logic [16:0] left;
+    logic        in_payload;
     logic        fragment;
     logic [7:0]  proto;
     logic [20:0] csum;
@@ -73,7 +74,6 @@ module fs_parser
   logic        end_long;
   logic        tail_write;
   logic        tail_over;
-  logic [31:0] tail_data;
   logic [2:0]  tail_bytes;
 
   // staging pointers
@@ -123,6 +123,7 @@ module fs_parser
       frame_base.csum      = '0;
       frame_base.pay_words = '0;
       frame_base.overflow  = 1'b0;
+      frame_base.in_payload = 1'b0;
     end
 
     frame_d  = frame_base;
@@ -181,9 +182,7 @@ module fs_parser
           frame_d.syn  = ip_word[17];
           frame_d.rst  = ip_word[18];
         end
-        payload_word = frame_base.doff >= 4'd5 &&
-                       frame_base.j >= {1'b0, frame_base.ihl} + {1'b0, frame_base.doff} &&
-                       !frame_base.left[16] && frame_base.left != '0;
+        payload_word = frame_base.in_payload;
       end
     end
 
@@ -191,6 +190,11 @@ module fs_parser
       if (frame_base.pay_words == 9'(MAX_WORDS)) frame_d.overflow = 1'b1;
       else                                      frame_d.pay_words = frame_base.pay_words + 9'd1;
     end
+
+    // the next ip word is payload, decided once on the new state
+    frame_d.in_payload = frame_d.ihl >= 4'd5 && frame_d.doff >= 4'd5 &&
+                         frame_d.j >= {1'b0, frame_d.ihl} + {1'b0, frame_d.doff} &&
+                         !frame_d.left[16] && frame_d.left != '0;
   end
 
   // hash
@@ -233,10 +237,7 @@ module fs_parser
   // the upper half of the last word opens one more ip word
   logic tail_payload;
 
-  assign tail_payload = frame_d.type_done && frame_d.ipv4 && rx_count[1] &&
-                        frame_d.ihl >= 4'd5 && frame_d.doff >= 4'd5 &&
-                        frame_d.j >= {1'b0, frame_d.ihl} + {1'b0, frame_d.doff} &&
-                        !frame_d.left[16] && frame_d.left != '0;
+  assign tail_payload = frame_d.type_done && frame_d.ipv4 && rx_count[1] && frame_d.in_payload;
 
   // frame state
   always_ff @(posedge clk or negedge rst_n)
@@ -247,7 +248,6 @@ module fs_parser
       end_long     <= 1'b0;
       tail_write   <= 1'b0;
       tail_over    <= 1'b0;
-      tail_data    <= '0;
       tail_bytes   <= '0;
     end else begin
       end_pending <= accept && rx_last;
@@ -261,7 +261,6 @@ module fs_parser
         end_long     <= !frame_d.left[16] && (frame_d.left[16:2] != '0 || frame_d.left[1:0] >= rx_count);
         tail_write   <= tail_payload && !frame_d.overflow && frame_d.pay_words != 9'(MAX_WORDS);
         tail_over    <= tail_payload && frame_d.pay_words == 9'(MAX_WORDS);
-        tail_data    <= {16'h0, rx_data[31:16]};
         tail_bytes   <= frame_d.left[2:0];
       end
     end
@@ -300,19 +299,14 @@ module fs_parser
   end
 
   // staging writes and commit
-  always_comb begin
-    stage_we    = 1'b0;
-    stage_waddr = wr_ptr[STAGE_AW-1:0];
-    stage_wdata = '0;
-    if (accept && payload_word && !frame_d.overflow) begin
-      stage_we    = 1'b1;
-      stage_wdata = {frame_base.left <= 17'd4, frame_base.left <= 17'd4 ? frame_base.left[2:0] : 3'd4,
-                     ip_word[7:0], ip_word[15:8], ip_word[23:16], ip_word[31:24]};
-    end else if (end_pending && tail_write) begin
-      stage_we    = 1'b1;
-      stage_wdata = {1'b1, tail_bytes, tail_data};
-    end
-  end
+  // a payload entry and a tail entry both start with the held upper half of
+  // the previous word. the lanes of a tail entry past its two bytes carry
+  // whatever is on rx_data, because no reader takes bytes past the count
+  assign stage_we    = accept && payload_word && !frame_d.overflow || end_pending && tail_write;
+  assign stage_waddr = wr_ptr[STAGE_AW-1:0];
+  assign stage_wdata = end_pending ? {1'b1, tail_bytes, rx_data[15:0], frame_base.prev_hi} :
+                                     {frame_base.left <= 17'd4, frame_base.left <= 17'd4 ? frame_base.left[2:0] : 3'd4,
+                                      rx_data[15:0], frame_base.prev_hi};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

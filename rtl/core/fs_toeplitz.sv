@@ -10,25 +10,27 @@ module fs_toeplitz (
   output logic         done
 );
 
-  // tuple words in wire order, most significant byte first on the wire
-  logic [31:0] tuple [3];
   logic [2:0]  present;
   logic [3:0]  step;
 
   // key bits from the current tuple byte on, key bit 0 in bit 127
   logic [127:0] window;
 
+  // the byte of the current step is fetched one cycle ahead into a register,
+  // which keeps the byte select out of the product logic
+  logic [7:0]  chunk;
+  logic        chunk_ok;
+  logic [3:0]  fetch;
+  logic        fetch_ok;
+  logic [7:0]  lane_byte [4];
+
   logic        step_go;
-  logic [31:0] word;
-  // kept apart, because merging the byte select into the product tree
-  // costs about 130 more LUTs
-  (* keep *) logic [7:0] chunk;
   logic [31:0] product;
 
-  assign done    = step == 4'd12;
-  assign step_go = step[3:2] == 2'd0 ? present[0] : step[3:2] == 2'd1 ? present[1] : step[3:2] == 2'd2 && present[2];
-  assign word    = step[3] ? tuple[2] : step[2] ? tuple[1] : tuple[0];
-  assign chunk   = word[31 - 8 * step[1:0] -: 8];
+  assign done     = step == 4'd12;
+  assign step_go  = chunk_ok && !done;
+  assign fetch    = step + 4'(step_go);
+  assign fetch_ok = fetch[3:2] == 2'd0 ? present[0] : fetch[3:2] == 2'd1 ? present[1] : fetch[3:2] == 2'd2 && present[2];
 
   always_comb begin
     product = '0;
@@ -36,27 +38,47 @@ module fs_toeplitz (
       if (chunk[7 - j]) product ^= window[127 - j -: 32];
   end
 
-  // a clear restarts the hash, and a load in the same cycle still counts
+  // a clear restarts the hash, and a load in the same cycle still counts. the
+  // source address loaded with the clear is its own first byte
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      present <= '0;
-      step    <= '0;
-      hash    <= '0;
-      window  <= '0;
-      for (int i = 0; i < 3; i++) tuple[i] <= '0;
+      present  <= '0;
+      step     <= '0;
+      hash     <= '0;
+      window   <= '0;
+      chunk    <= '0;
+      chunk_ok <= 1'b0;
     end else begin
       if (clear) begin
-        step   <= '0;
-        hash   <= '0;
-        window <= key;
-      end else if (step_go) begin
-        step   <= step + 4'd1;
-        hash   <= hash ^ product;
-        window <= window << 8;
+        step     <= '0;
+        hash     <= '0;
+        window   <= key;
+        chunk    <= load_word[31:24];
+        chunk_ok <= load && load_index == 2'd0;
+      end else begin
+        if (step_go) begin
+          step   <= step + 4'd1;
+          hash   <= hash ^ product;
+          window <= window << 8;
+        end
+        if (step_go || !chunk_ok) begin
+          chunk    <= lane_byte[fetch[1:0]];
+          chunk_ok <= fetch_ok;
+        end
       end
-      if (load) tuple[load_index] <= load_word;
       if (clear) present <= load ? 3'(1) << load_index : '0;
       else if (load) present[load_index] <= 1'b1;
     end
+
+  // tuple bytes by lane, word w of lane l holding byte 4w + l in wire order.
+  // the lanes hold no reset, so they map to distributed ram
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic [7:0] word_byte [4];
+
+    always_ff @(posedge clk)
+      if (load) word_byte[load_index] <= load_word[31 - 8 * l -: 8];
+
+    assign lane_byte[l] = word_byte[fetch[3:2]];
+  end
 
 endmodule
