@@ -72,7 +72,10 @@ module fs_core
   );
 
   // hash key and parsers, window 0x0400
-  logic [127:0]       hash_key;
+  logic [39:0]        key_head;
+  logic               key_wr;
+  logic [3:0]         key_addr;
+  logic [7:0]         key_byte;
   logic               key_hit;
   logic [31:0]        key_rdata;
   logic [PORTS-1:0]   parser_hit;
@@ -81,7 +84,7 @@ module fs_core
   fs_hash_key u_hash_key (
     .clk, .rst_n,
     .cfg_wr(cfg_wr[0]), .cfg_rd(cfg_rd[0]), .cfg_addr, .cfg_wdata,
-    .cfg_hit(key_hit), .cfg_rdata(key_rdata), .key(hash_key)
+    .cfg_hit(key_hit), .cfg_rdata(key_rdata), .key_head, .key_wr, .key_addr, .key_byte
   );
 
   logic [PORTS-1:0]   desc_valid, desc_ready;
@@ -95,7 +98,7 @@ module fs_core
       .clk, .rst_n,
       .rx_valid(rx_valid[port]), .rx_ready(rx_ready[port]), .rx_data(rx_data[port]),
       .rx_first(rx_first[port]), .rx_last(rx_last[port]), .rx_count(rx_count[port]),
-      .key(hash_key),
+      .key_head, .key_wr, .key_addr, .key_byte,
       .desc_valid(desc_valid[port]), .desc_ready(desc_ready[port]), .desc(desc[port]),
       .stage_valid(stage_valid[port]), .stage_ready(stage_ready[port]),
       .stage_data(stage_data[port]), .stage_bytes(stage_bytes[port]), .stage_end(stage_end[port]),

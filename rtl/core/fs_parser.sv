@@ -13,7 +13,10 @@ module fs_parser
   input  logic               rx_last,
   input  logic [1:0]         rx_count,
 
-  input  logic [127:0]       key,
+  input  logic [39:0]        key_head,
+  input  logic               key_wr,
+  input  logic [3:0]         key_addr,
+  input  logic [7:0]         key_byte,
 
   output logic               desc_valid,
   input  logic               desc_ready,
@@ -90,7 +93,7 @@ module fs_parser
   // input acceptance
   logic room_ok, queue_ok;
 
-  assign room_ok  = (STAGE_AW + 1)'(STAGE_WORDS) - (wr_ptr - rd_ptr) >= (STAGE_AW + 1)'(MAX_WORDS + 1);
+  assign room_ok  = wr_ptr - rd_ptr <= (STAGE_AW + 1)'(STAGE_WORDS - MAX_WORDS - 1);
   assign queue_ok = queue_count + 3'(end_pending) < 3'(QUEUE_DEPTH);
 
   // nothing is taken while the core is in reset
@@ -225,7 +228,10 @@ module fs_parser
   fs_toeplitz u_hash (
     .clk        (clk),
     .rst_n      (rst_n),
-    .key        (key),
+    .key_head   (key_head),
+    .key_wr     (key_wr),
+    .key_addr   (key_addr),
+    .key_byte   (key_byte),
     .clear      (hash_load && hash_index == 2'd0),
     .load       (hash_load),
     .load_index (hash_index),
@@ -267,6 +273,7 @@ module fs_parser
 
   // classification at the end of the frame
   class_e      end_class;
+  logic        end_tcp;
   logic        csum_good;
   logic [6:0]  header_bytes;
 
@@ -298,6 +305,8 @@ module fs_parser
       end_class = CLASS_TCP;
   end
 
+  assign end_tcp = end_class == CLASS_TCP;
+
   // staging writes and commit
   // a payload entry and a tail entry both start with the held upper half of
   // the previous word. the lanes of a tail entry past its two bytes carry
@@ -308,22 +317,21 @@ module fs_parser
                                      {frame_base.left <= 17'd4, frame_base.left <= 17'd4 ? frame_base.left[2:0] : 3'd4,
                                       rx_data[15:0], frame_base.prev_hi};
 
+  // a frame that is not class 0, or never saw its last word, is dropped with
+  // its payload
+  logic [STAGE_AW:0] wr_next;
+  logic              roll_back;
+
+  assign wr_next   = wr_ptr + (STAGE_AW + 1)'(stage_we);
+  assign roll_back = end_pending ? !end_tcp : accept && rx_first && in_frame;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       wr_ptr     <= '0;
       commit_ptr <= '0;
-    end else if (end_pending) begin
-      if (end_class == CLASS_TCP) begin
-        wr_ptr     <= wr_ptr + (STAGE_AW + 1)'(tail_write);
-        commit_ptr <= wr_ptr + (STAGE_AW + 1)'(tail_write);
-      end else begin
-        wr_ptr <= commit_ptr;
-      end
-    end else if (accept && rx_first && in_frame) begin
-      // a frame that never saw its last word is dropped with its payload
-      wr_ptr <= commit_ptr;
-    end else if (stage_we) begin
-      wr_ptr <= wr_ptr + 1'b1;
+    end else begin
+      wr_ptr <= roll_back ? commit_ptr : wr_next;
+      if (end_pending && end_tcp) commit_ptr <= wr_next;
     end
 
   // staging ram and read-ahead
@@ -392,7 +400,7 @@ module fs_parser
   fields_t     queue_fields [5];
   logic [31:0] queue_hash [5];
   fields_t     end_fields;
-  logic        end_tcp, head_tcp;
+  logic        head_tcp;
   logic [2:0]  head_slot;
   logic        fields_we, hash_we;
   logic [2:0]  fields_waddr, hash_waddr;
@@ -401,7 +409,6 @@ module fs_parser
   logic        hash_wait;
   logic [1:0]  wait_slot;
 
-  assign end_tcp    = end_class == CLASS_TCP;
   assign end_fields = '{vlan: frame_q.vlan, tuple: {frame_q.src, frame_q.dst, frame_q.ports},
                         seq: frame_q.seq, len: frame_q.total_len[10:0] - {4'h0, header_bytes},
                         rst: frame_q.rst, fin: frame_q.fin, syn: frame_q.syn};

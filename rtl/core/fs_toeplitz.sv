@@ -1,7 +1,10 @@
 module fs_toeplitz (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [127:0] key,
+  input  logic [39:0]  key_head,
+  input  logic         key_wr,
+  input  logic [3:0]   key_addr,
+  input  logic [7:0]   key_byte,
   input  logic         clear,
   input  logic         load,
   input  logic [1:0]   load_index,
@@ -13,8 +16,10 @@ module fs_toeplitz (
   logic [2:0]  present;
   logic [3:0]  step;
 
-  // key bits from the current tuple byte on, key bit 0 in bit 127
-  logic [127:0] window;
+  // key bytes s to s + 4 at step s, the first key bit in bit 39. a step
+  // shifts in key byte s + 5 from the unit's own copy of key bytes 0 to 15
+  logic [39:0] window;
+  logic [7:0]  key_copy [16];
 
   // the byte of the current step is fetched one cycle ahead into a register,
   // which keeps the byte select out of the product logic
@@ -35,7 +40,7 @@ module fs_toeplitz (
   always_comb begin
     product = '0;
     for (int j = 0; j < 8; j++)
-      if (chunk[7 - j]) product ^= window[127 - j -: 32];
+      if (chunk[7 - j]) product ^= window[39 - j -: 32];
   end
 
   // a clear restarts the hash, and a load in the same cycle still counts. the
@@ -52,14 +57,14 @@ module fs_toeplitz (
       if (clear) begin
         step     <= '0;
         hash     <= '0;
-        window   <= key;
+        window   <= key_head;
         chunk    <= load_word[31:24];
         chunk_ok <= load && load_index == 2'd0;
       end else begin
         if (step_go) begin
           step   <= step + 4'd1;
           hash   <= hash ^ product;
-          window <= window << 8;
+          window <= {window[31:0], key_copy[step + 4'd5]};
         end
         if (step_go || !chunk_ok) begin
           chunk    <= lane_byte[fetch[1:0]];
@@ -69,6 +74,9 @@ module fs_toeplitz (
       if (clear) present <= load ? 3'(1) << load_index : '0;
       else if (load) present[load_index] <= 1'b1;
     end
+
+  always_ff @(posedge clk)
+    if (key_wr) key_copy[key_addr] <= key_byte;
 
   // tuple bytes by lane, word w of lane l holding byte 4w + l in wire order.
   // the lanes hold no reset, so they map to distributed ram

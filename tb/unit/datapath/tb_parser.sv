@@ -21,14 +21,26 @@ module tb_parser;
   logic [31:0] cfg_rdata;
   logic [319:0] full_key =
     320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;
-  logic [127:0] key = full_key[319 -: 128];
+  logic [39:0]  key_head;
+  logic         key_wr;
+  logic [3:0]   key_addr;
+  logic [7:0]   key_byte;
+  logic         key_hit;
+  logic [31:0]  key_rdata;
 
   int passed = 0, failed = 0;
 
   always #5 clk = !clk;
 
+  // the key unit at its reset value
+  fs_hash_key u_key (
+    .clk, .rst_n, .cfg_wr(1'b0), .cfg_rd(1'b0), .cfg_addr(8'h0), .cfg_wdata(32'h0),
+    .cfg_hit(key_hit), .cfg_rdata(key_rdata), .key_head, .key_wr, .key_addr, .key_byte
+  );
+
   fs_parser #(.COUNTER_BASE(8'h40)) dut (
-    .clk, .rst_n, .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_count, .key,
+    .clk, .rst_n, .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_count,
+    .key_head, .key_wr, .key_addr, .key_byte,
     .desc_valid, .desc_ready, .desc, .stage_valid, .stage_ready, .stage_data, .stage_bytes,
     .stage_end, .cfg_rd, .cfg_addr, .cfg_hit, .cfg_rdata
   );

@@ -9,7 +9,10 @@ module tb_toeplitz;
   logic [31:0]  cfg_wdata = '0;
   logic         cfg_hit;
   logic [31:0]  cfg_rdata;
-  logic [127:0] key;
+  logic [39:0]  key_head;
+  logic         key_wr;
+  logic [3:0]   key_addr;
+  logic [7:0]   key_byte;
   logic [319:0] full_key =
     320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;
   logic         clear = 1'b0, load = 1'b0;
@@ -22,11 +25,13 @@ module tb_toeplitz;
   always #5 clk = !clk;
 
   fs_hash_key u_key (
-    .clk, .rst_n, .cfg_wr, .cfg_rd, .cfg_addr, .cfg_wdata, .cfg_hit, .cfg_rdata, .key
+    .clk, .rst_n, .cfg_wr, .cfg_rd, .cfg_addr, .cfg_wdata, .cfg_hit, .cfg_rdata,
+    .key_head, .key_wr, .key_addr, .key_byte
   );
 
   fs_toeplitz dut (
-    .clk, .rst_n, .key, .clear, .load, .load_index, .load_word, .hash, .done
+    .clk, .rst_n, .key_head, .key_wr, .key_addr, .key_byte, .clear, .load, .load_index, .load_word,
+    .hash, .done
   );
 
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] want);
@@ -77,9 +82,10 @@ module tb_toeplitz;
     logic [31:0] h;
     logic [319:0] other;
 
+    // the key copies fill in the 16 cycles after reset
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    repeat (2) @(negedge clk);
+    repeat (17) @(negedge clk);
 
     // published vectors
     for (int v = 0; v < 5; v++) begin
@@ -94,7 +100,7 @@ module tb_toeplitz;
       check($sformatf("key word %0d", w), cfg_rdata, full_key[319 - 32 * w -: 32]);
       check("key hit", 32'(cfg_hit), 32'd1);
     end
-    check("key bytes 0 to 15", key, full_key[319 -: 128]);
+    check("key bytes 0 to 4", 32'(key_head == full_key[319 -: 40]), 32'd1);
 
     // programmed key
     other = {10{32'h9e3779b9}} ^ {full_key[159:0], full_key[319:160]};
@@ -102,7 +108,7 @@ module tb_toeplitz;
       @(negedge clk) begin cfg_wr = 1'b1; cfg_addr = 8'(w); cfg_wdata = other[319 - 32 * w -: 32]; end
     end
     @(negedge clk) cfg_wr = 1'b0;
-    check("key written", 32'(key == other[319 -: 128]), 32'd1);
+    check("key written", 32'(key_head == other[319 -: 40]), 32'd1);
     for (int w = 0; w < 10; w++) begin
       @(negedge clk) begin cfg_rd = 1'b1; cfg_addr = 8'(w); end
       @(negedge clk) cfg_rd = 1'b0;
