@@ -13,8 +13,9 @@ Module                            Contents
 ================================  ================================================
 ``fs_parser``                     one port: header decode, class, flow hash,
                                   staging FIFO, descriptor queue, counters
-``fs_toeplitz``                   flow hash of one parser, 16 bits per step
-``fs_hash_key``                   the shared 40-byte key registers
+``fs_toeplitz``                   flow hash of one parser, 8 bits per step
+``fs_hash_key``                   the shared 40-byte key registers and the
+                                  copy of key bytes 0 to 15 into every parser
 ``fs_mover``                      one port: extent execution, row buffer,
                                   completion queue, counters
 ``fs_page_store``                 64 RAMs, write rotation, row read, parity
@@ -71,7 +72,9 @@ Descriptor and staging commit
 
 In the cycle after a frame's last word the descriptor is written into the
 port's descriptor queue (four entries, ``desc_valid``/``desc_ready`` toward
-the engine). In the same cycle the payload of a class 0 frame is committed by
+the engine). A class 0 descriptor whose hash is still running keeps its
+entry, and the entry and every later one are offered only once the hash has
+been written into it (see "Flow hash"). In the same cycle the payload of a class 0 frame is committed by
 moving the committed pointer up to the write pointer. For any other class the
 write pointer is moved back to the committed pointer, so the staging FIFO
 holds nothing of that frame. A class 0 frame with no payload leaves the
@@ -109,6 +112,8 @@ Bits     Meaning
 [35]     last entry of the segment
 =======  ==========================================================
 
+Lanes past the valid bytes of the last entry hold undefined bytes.
+
 The mover reads it through a port with a read-ahead of four entries, so it
 can take one entry per cycle.
 
@@ -128,12 +133,31 @@ Flow hash
 ``fs_toeplitz`` hashes the 12 bytes src_ip, dst_ip, src_port, dst_port in
 wire order. Bit i of the input, counted from the most significant bit of
 src_ip, adds (XOR) key bits i to i + 31 to the result. The three tuple words
-are loaded as they pass, and the unit takes one 16-bit step per cycle once the
-bytes of that step are loaded, so it needs six steps. The source address
-arrives in IP word 3 and a steered frame runs to at least IP word IHL + 4, so
-the last step ends no later than the cycle of the last word, and the hash is
-ready when the descriptor is written. A simulation check reports a class 0
-frame whose hash is unfinished at that point.
+are written into four byte lanes of distributed RAM as they pass. The unit
+takes one tuple byte per step, twelve steps in all, and the byte of the next
+step is read into a register one cycle ahead. A step s XORs the eight 32-bit
+windows of a 40-bit key register that holds key bytes s to s + 4, and shifts
+key byte s + 5 into it from the unit's own 16-byte copy of the key. The
+source address loads key bytes 0 to 4 into the register, restarts the hash
+and is its own first byte, so step 0 runs in the next cycle.
+
+The source address arrives in IP word 3 and the hash is written 13 cycles
+later. A class 0 frame whose last word comes fewer than 12 words after the
+source address (under 77 bytes without a tag) ends before that, and its
+descriptor waits in the queue until the hash is written, 6 cycles for a
+54-byte frame and 5 for a 60-byte one. The hash runs past the frame's end and
+is restarted only by the next frame's source address. A class 0 frame has at
+least 14 words, so the next source address comes at least 14 cycles after
+this one, one cycle after the hash has been written. A simulation check
+reports a hash restarted while a descriptor still waits for it.
+
+``fs_hash_key`` gives every parser key bytes 0 to 4 from its registers and
+writes key bytes 0 to 15 into every parser's copy, one byte per cycle, in the
+16 cycles after a reset and again after each write to key words 0 to 3. A
+hash whose source address arrives within 17 cycles of such a write can mix
+both keys. The first step after a reset comes at least 9 cycles after it,
+when bytes 0 to 8 have been copied, and the copy stays ahead of every later
+step.
 
 Mover
 -----
@@ -327,7 +351,8 @@ counter_bank      snapshot of low then high word across carries into bit 32,
                   with nine (RAM totals)
 toeplitz          the five TCP/IPv4 vectors of "Verifying the RSS Hash
                   Calculation" (Microsoft network driver documentation), key
-                  read-back, a programmed key against a reference
+                  read-back, a programmed key against a reference, tuple
+                  words in any order and with gaps
 parser            frames built from fields: plain, tagged, IP and TCP options,
                   padded short frames, SYN, FIN and RST without payload, each
                   class and each malformed case, inconsistent lengths after
@@ -349,41 +374,63 @@ completion_arb    order per mover, no completion lost or repeated under random
 
 Each testbench has been seen to fail on a planted fault: a live high word in
 the counter bank, a total counted before its first turn, a lost part count, a
-shifted key window, a missing staging roll-back, a wrong VLAN field, an input
-taken during reset, no parity bit, ignored byte enables, a wrong rotation, no
-generation wait, an early completion and a fixed-priority arbiter.
+shifted key window, a key copy not redone after a write, a missing staging
+roll-back, a wrong VLAN field, no zero slot for the fields of a descriptor
+that is not class 0, a descriptor offered before its hash is written, an
+input taken during reset, no parity bit, ignored byte enables, a wrong
+rotation, no generation wait, an early completion and a fixed-priority
+arbiter.
 
 Results
 ~~~~~~~
 
 The testbenches pass: counter_bank 70 checks (three counters), the same
-testbench with nine counters 256, toeplitz 43, parser 75,230, page_store
-2,578, mover 5,670 and completion_arb 9,803. The parser and mover testbenches
+testbench with nine counters 256, toeplitz 53 and parser 72,991 (3d426b7),
+page_store 2,578, mover 5,670 and completion_arb 9,803. The parser and mover testbenches
 also reset the units in mid-traffic, check that no port takes a transfer
 during the reset and offer the next frame and extents before the reset ends.
 Every register and RAM starts with random contents, and the count of parser
-checks depends on the random frames. A planted fault in the hash, which leaves
-it unfinished at the end of a frame, stops the parser testbench through the
-simulation check.
+checks depends on the random frames. A planted fault that makes every hash
+step take two cycles stops the parser testbench through the restart check of
+"Flow hash".
 
 Each unit was placed and routed alone with nextpnr in out-of-context mode at
-67 MHz, on seeds 1 and 2. The frequencies are register to register. Paths
-from and to a unit's ports are timed only when the unit sits in the full
-design.
+67 MHz, on seeds 1 and 2. The parser's row comes from 3d426b7 on seed 1
+alone, and seed 2 was not run for it. The frequencies are register to
+register. Paths from and to a unit's ports are timed only when the unit sits
+in the full design.
 
 =====================  =========  =========  ===========  =====  =======  ======
 Unit                   Seed 1     Seed 2     LUT and ALU  FF     LUT RAM  DP16KD
 =====================  =========  =========  ===========  =====  =======  ======
-``fs_parser``          102 MHz    102 MHz    2,836        662    83       1
+``fs_parser``          97.5 MHz   not run    1,924        517    91       2
 ``fs_mover``           109 MHz    111 MHz    1,300        1,141  13       0
 ``fs_page_store``      77.7 MHz   79.3 MHz   3,333        2,754  0        64
 ``fs_completion_arb``  302 MHz    294 MHz    367          81     0        0
 =====================  =========  =========  ===========  =====  =======  ======
 
-The parser is nearly twice the estimate of 1,500 LUTs. About 800 go to the
-hash, which takes 16 bits per step so that it ends within the shortest steered
-frame. A hash of 8 bits per step synthesized larger, because the key window
-then has twelve positions. The mover's worst path runs from the extent's byte
+The parser's worst path runs from the staging write pointer through the room
+check, the input acceptance and the hash restart into the hash register. Its
+logic cells, counted as LUT4 + 2 × CCU2C + 2 × DPR16X4 by ``flow/area.sh
+fs_parser`` with the hierarchy kept, are given below. The counter bank is
+left out, and ``fs_hash_key`` serves all four parsers.
+
+=========================  ===============  ===============
+Part                       f8a4ec9 (cells)  3d426b7 (cells)
+=========================  ===============  ===============
+parser logic               1,057            628
+``fs_toeplitz``            852              306
+parser and hash            1,909            934
+``fs_hash_key`` (shared)   279              398
+=========================  ===============  ===============
+
+The hash takes one tuple byte per step from its own RAM and shifts a 40-bit
+key register, in place of 16 bits per step through a six-way mux of the key.
+A byte step costs six LUTs per hash bit, against about eleven and the mux for
+16 bits. The descriptor fields of other classes come from the zero slot
+without a mask, the word counts are five and three bits wide, and a running
+remaining length replaces the frame byte count and three 16-bit compares.
+The mover's worst path runs from the extent's byte
 counters through the step masks and the end-of-row decision into
 ``wr_valid``, ten LUT levels with no carry chain, about 60 % faster than
 67 MHz.

@@ -173,9 +173,10 @@ Data path and engine windows
 The hash key of the parsers' window (0x0400) is given in *Receive data
 path*, section "Registers". The key words are read and write and reset to the
 values given there, and every other register of that window and of the
-movers' and store's window (0x1400) is a counter, given in "Counters" below. The key is read by all four parsers while headers pass, and the flows in
-the flow table keep the set that the old key gave them, so the key is
-written once after each core reset, before traffic.
+movers' and store's window (0x1400) is a counter, given in "Counters" below. The key is read by all four parsers while headers pass and reaches them
+within 17 core cycles of a write, and the flows in the flow table keep the
+set that the old key gave them, so the key is written once after each core
+reset, before traffic.
 
 The RSS table, the flow table's error injection and the engine's registers
 are given in *Reassembly engine*, section "Registers", and the engine's
