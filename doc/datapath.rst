@@ -135,8 +135,9 @@ wire order. Bit i of the input, counted from the most significant bit of
 src_ip, adds (XOR) key bits i to i + 31 to the result. The three tuple words
 are written into four byte lanes of distributed RAM as they pass. The unit
 takes one tuple byte per step, twelve steps in all, and the byte of the next
-step is read into a register one cycle ahead. A step s XORs the eight 32-bit
-windows of a 40-bit key register that holds key bytes s to s + 4, and shifts
+step is read into a register one cycle ahead. For every set bit j of byte s,
+step s XORs the 32 key bits from key bit 8s + j on into the hash. They come
+from a 40-bit register that holds key bytes s to s + 4, and the step shifts
 key byte s + 5 into it from the unit's own 16-byte copy of the key. The
 source address loads key bytes 0 to 4 into the register, restarts the hash
 and is its own first byte, so step 0 runs in the next cycle.

@@ -43,7 +43,17 @@ values twice, once on the registered state and once on the next state.
 | parser and hash with a quarter of `fs_hash_key` | 1,979 | 1,034 |
 
 The cut is 975 cells a parser, or 945 with a quarter of the key unit's
-growth. The parser placed and routed alone (the `run_unit fs_parser clk:67`
+growth. The whole top with its hierarchy kept (`bash flow/area.sh fs_top`)
+falls from 60,900 cells at f8a4ec9 to 57,257 at 3d426b7, where each parser
+takes 623 and each hash 306. `make synth` and `make pack` pass at 3d426b7:
+
+```
+synth: LUT4 42818, CCU2C 4660 (LUT equivalent 52138 of 83640, 62.3%), DP16KD 151 of 208, TRELLIS_FF 29658, DPR16X4 1409
+pack: TRELLIS_COMB    63195 /  83640  75%
+```
+
+The packed figure was 66,670 (79%) at df783c0. Full place and route was not
+run. The parser placed and routed alone (the `run_unit fs_parser clk:67`
 call of `flow/ooc.sh`, seed 1) reaches 97.48 MHz against the 67 MHz bar
 (102 MHz in the earlier table of *Receive data path*), with 1,924
 TRELLIS_COMB, 517 TRELLIS_FF and 91 TRELLIS_RAMW. Its worst path runs from the staging write pointer through the room check and
@@ -57,7 +67,9 @@ posedge clk -> posedge clk: 10.26 ns, wr_ptr_TRELLIS_FF_Q_9 -> u_hash.hash_TRELL
 
 At 3d426b7 `make lint` is clean, the datapath testbenches pass (toeplitz 53
 checks, parser 72,991) and the 33 short top-level cases and `rate_minframes`
-pass against the model with two jobs. The rate case accepts 5.952 Mpps with
+pass against the model with two jobs, `make model-test` passes 32 of 32 and
+the planted faults are caught 3 of 3 (row 5 by the lint step of the datapath
+testbenches, since a ninth RAM bit changes no result). The rate case accepts 5.952 Mpps with
 8.4 core cycles per segment, no drop, no port or engine stall. Both commits
 were run on `rate_minframes` and `minframes`:
 
@@ -78,6 +90,7 @@ slot fails 15 parser checks and a descriptor offered before its hash fails
 42.
 
 Not run: seed 2 of the parser alone, the long top-level cases, the other
-rate cases and full place and route. A key write reaches the parsers within
+rate cases, full place and route and the unit testbenches other than the
+datapath ones, which include none of the changed files. A key write reaches the parsers within
 17 cycles, so a hash whose source address arrives in that time can mix both
 keys. No case writes the key during traffic.
