@@ -56,8 +56,9 @@ The packed figure was 66,670 (79%) at df783c0. Full place and route was not
 run. The parser placed and routed alone (the `run_unit fs_parser clk:67`
 call of `flow/ooc.sh`, seed 1) reaches 97.48 MHz against the 67 MHz bar
 (102 MHz in the earlier table of *Receive data path*), with 1,924
-TRELLIS_COMB, 517 TRELLIS_FF and 91 TRELLIS_RAMW. Its worst path runs from the staging write pointer through the room check and
-the input acceptance into the hash register:
+TRELLIS_COMB, 517 TRELLIS_FF and 91 TRELLIS_RAMW. Its worst path runs from
+the staging write pointer through the room check and the input acceptance
+into the hash register:
 
 ```
 posedge clk -> posedge clk: 10.26 ns, wr_ptr_TRELLIS_FF_Q_9 -> u_hash.hash_TRELLIS_FF_Q_10
@@ -69,17 +70,18 @@ At 3d426b7 `make lint` is clean, the datapath testbenches pass (toeplitz 53
 checks, parser 72,991) and the 33 short top-level cases and `rate_minframes`
 pass against the model with two jobs, `make model-test` passes 32 of 32 and
 the planted faults are caught 3 of 3 (row 5 by the lint step of the datapath
-testbenches, since a ninth RAM bit changes no result). The rate case accepts 5.952 Mpps with
-8.4 core cycles per segment, no drop, no port or engine stall. Both commits
-were run on `rate_minframes` and `minframes`:
+testbenches, since a ninth RAM bit changes no result). The rate case accepts
+5.952 Mpps with 8.4 core cycles per segment, no drop, no port or engine
+stall. Both commits were run on `rate_minframes` and `minframes`:
 
 | Case | f8a4ec9 worst / 99.9th (µs) | 3d426b7 worst / 99.9th (µs) |
 |---|---|---|
 | rate_minframes | 16.75 / 14.59 | 19.90 / 13.90 |
 | minframes | 3.78 / 3.78 | 3.75 / 3.75 |
 
-The mean page latency of `rate_minframes` rose by about 0.1 µs, the
-descriptor wait of minimum frames. The worst page rose by 3.1 µs while the
+The mean page latency of `rate_minframes` (written less start in
+`latency.txt`) rose from 4.81 to 4.90 µs, about the descriptor wait of
+minimum frames. The worst page rose by 3.1 µs while the
 99.9th percentile fell, so the worst page is taken to follow a changed
 interleaving of the page DMA, which was not traced further.
 
@@ -87,10 +89,10 @@ The new checks were each seen to fail on a planted fault in a copy of the
 RTL: two cycles per hash step stops the parser testbench through the restart
 check, a key copy not redone after a write fails 5 toeplitz checks, no zero
 slot fails 15 parser checks and a descriptor offered before its hash fails
-42.
+42 parser checks.
 
 Not run: seed 2 of the parser alone, the long top-level cases, the other
 rate cases, full place and route and the unit testbenches other than the
-datapath ones, which include none of the changed files. A key write reaches the parsers within
-17 cycles, so a hash whose source address arrives in that time can mix both
-keys. No case writes the key during traffic.
+datapath ones, which include none of the changed files. A key write reaches
+the parsers within 17 cycles, so a hash whose source address arrives in that
+time can mix both keys. No case writes the key during traffic.
