@@ -54,7 +54,8 @@ pack: TRELLIS_COMB    63195 /  83640  75%
 
 The packed figure was 66,670 (79%) at df783c0. Full place and route was not
 run. The parser placed and routed alone (the `run_unit fs_parser clk:67`
-call of `flow/ooc.sh`, seed 1) reaches 97.48 MHz against the 67 MHz bar
+call of `flow/ooc.sh`) reaches 97.48 MHz on seed 1 and 99.76 MHz on seed 2
+against the 67 MHz bar
 (102 MHz in the earlier table of *Receive data path*), with 1,924
 TRELLIS_COMB, 517 TRELLIS_FF and 91 TRELLIS_RAMW. Its worst path runs from
 the staging write pointer through the room check and the input acceptance
@@ -91,7 +92,7 @@ check, a key copy not redone after a write fails 5 toeplitz checks, no zero
 slot fails 15 parser checks and a descriptor offered before its hash fails
 42 parser checks.
 
-Not run: seed 2 of the parser alone, the long top-level cases, the other
+Not run: the long top-level cases, the other
 rate cases, full place and route and the unit testbenches other than the
 datapath ones, which include none of the changed files. A key write reaches
 the parsers within 17 cycles, so a hash whose source address arrives in that
