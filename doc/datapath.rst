@@ -396,9 +396,9 @@ step take two cycles stops the parser testbench through the restart check of
 "Flow hash".
 
 Each unit was placed and routed alone with nextpnr in out-of-context mode at
-67 MHz, on seeds 1 and 2. The parser's row comes from 3d426b7. The frequencies are register to
-register. Paths from and to a unit's ports are timed only when the unit sits
-in the full design.
+67 MHz, on seeds 1 and 2. The parser's row comes from 3d426b7. The
+frequencies are register to register. Paths from and to a unit's ports are
+timed only when the unit sits in the full design.
 
 =====================  =========  =========  ===========  =====  =======  ======
 Unit                   Seed 1     Seed 2     LUT and ALU  FF     LUT RAM  DP16KD
