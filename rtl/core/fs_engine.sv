@@ -101,13 +101,12 @@ module fs_engine
 
   logic [SLOTS-1:0]    slot_open;
   logic [GEN_BITS-1:0] slot_gen  [SLOTS];
-  logic [SLOT_W-1:0]   slot_rank [SLOTS];
+  logic [SLOT_W-1:0]   age_order [SLOTS];
   logic [SLOT_W-1:0]   alloc_ptr, idle_ptr;
   logic [31:0]         idle_limit;
   logic [6:0]          close_used;
   logic [5:0]          open_count;
   logic [5:0]          ext_used [PORTS];
-  logic [31:0]         rss_word [16];
 
   body_t               body_mem [SLOTS];
   logic [SLOT_W-1:0]   body_addr_a, body_addr_b;
@@ -175,6 +174,7 @@ module fs_engine
   // phase 1: flow table read, rss, slot search
 
   logic [RING_W-1:0] rss_ring;
+  logic [31:0]       rss_lookup;
   logic [31:0]       d_end;
   logic              free_any;
   logic [SLOT_W-1:0] free_slot, victim_slot;
@@ -212,7 +212,7 @@ module fs_engine
 
   // first closed slot from the allocation pointer, oldest open slot
   logic              search_any;
-  logic [SLOT_W-1:0] search_slot, search_victim;
+  logic [SLOT_W-1:0] search_slot;
 
   logic [SLOTS-1:0] closed, closed_above, candidates;
 
@@ -224,18 +224,15 @@ module fs_engine
     search_slot  = '0;
     for (int i = SLOTS - 1; i >= 0; i--)
       if (candidates[i]) search_slot = SLOT_W'(i);
-    search_victim = '0;
-    for (int i = SLOTS - 1; i >= 0; i--)
-      if (slot_rank[i] == '0) search_victim = SLOT_W'(i);
   end
 
   always_ff @(posedge clk)
     if (phase == 3'd1) begin
-      rss_ring    <= rss_word[d.hash[6:3]][4 * d.hash[2:0] +: 4];
+      rss_ring    <= rss_lookup[4 * d.hash[2:0] +: 4];
       d_end       <= d.seq + 32'(d.len);
       free_any    <= search_any;
       free_slot   <= search_slot;
-      victim_slot <= search_victim;
+      victim_slot <= age_order[0];
     end
 
   // phase 2: victim body on port a
@@ -251,7 +248,8 @@ module fs_engine
   logic [13:0]       w_d1 [2];
   logic [13:0]       w_d2 [2];
   logic [13:0]       w_start [2];
-  logic [31:0]       w_stop  [2];
+  logic [13:0]       w_stop  [2];
+  logic [1:0]        w_stop_over;
   logic              w_repl;
   logic              idle_due;
 
@@ -272,7 +270,7 @@ module fs_engine
     if (phase == 3'd3) begin : ways
       flow_entry_t e;
       body_t       b;
-      logic [31:0] d1, d2;
+      logic [31:0] d1, d2, stop;
       logic [13:0] start;
 
       for (int w = 0; w < 2; w++) begin
@@ -281,6 +279,7 @@ module fs_engine
         d1    = d.seq - e.expected;
         d2    = d_end - e.expected;
         start = 14'(d.seq - b.base);
+        stop  = d_end - b.base;
         w_entry[w]   <= e;
         w_body[w]    <= b;
         w_usable[w]  <= e.valid && !ft_double[w];
@@ -297,7 +296,8 @@ module fs_engine
         w_d2_zero[w] <= d2 == '0;
         w_d2_big[w]  <= !d2[31] && d2 > 32'd4096;
         w_start[w]   <= start;
-        w_stop[w]    <= d_end - b.base;
+        w_stop[w]    <= stop[13:0];
+        w_stop_over[w] <= stop[31:13] != '0 || (stop[12] && stop[11:0] != '0);
       end
       w_repl   <= way0.repl && !ft_double_word[0][1];
       idle_due <= slot_open[idle_ptr] && idle_limit != '0 && d_stamp - body_a.last_touch > idle_limit;
@@ -316,7 +316,7 @@ module fs_engine
   logic              a_contained, a_no_island;
   logic              a_complete, a_remainder, a_reach_end;
   logic [13:0]       a_e_merge, a_seg_start, a_lo, a_hi;
-  logic [2:0]        a_joined, a_left, a_count;
+  logic [2:0]        a_joined, a_count;
   logic [2:0]        a_below, a_touch;
   logic [2:0]        a_union_count;
   logic              a_need_open, a_freed;
@@ -332,10 +332,20 @@ module fs_engine
       body_t body;
       logic d1_neg, d1_zero, d1_pos, d1_next, d2_nonpos, d2_zero, d2_big;
       logic [13:0] d1, d2, prefix, s_held, e_held;
-      logic [31:0] stop;
       logic [2:0] n, below, above, joined;
-      logic data, hold, hold_in, crossing, e_over, merge, complete, reach_end, contained;
+      logic data, hold, hold_in, crossing, e_over, merge, complete, reach_end, contained, reached;
+      logic [1:0] held_full;
       logic [3:0][12:0] ist, ien;
+
+      // completion of each way as if held, ahead of the way choice
+      for (int w = 0; w < 2; w++) begin
+        body         = w_body[w];
+        ist          = body.isl_start;
+        ien          = body.isl_end;
+        held_full[w] = w_stop[w] >= 14'd4096;
+        for (int i = 0; i < 4; i++)
+          if (3'(i) < body.islands && 14'(ist[i]) <= w_stop[w] && ien[i] == FULL) held_full[w] = 1'b1;
+      end
 
       hit    = w_hit != '0;
       way    = w_hit[1] ? 1'b1 : w_hit[0] ? 1'b0 : !w_usable[0] ? 1'b0 : !w_usable[1] ? 1'b1 : w_repl;
@@ -390,9 +400,8 @@ module fs_engine
       ien    = body.isl_end;
       prefix = held ? 14'(body.prefix) : '0;
       s_held = held ? w_start[way] : d1;
-      e_held = held ? w_stop[way][13:0] : d2;
-      stop   = w_stop[way];
-      e_over = d2_big || (held && (stop[31:13] != '0 || (stop[12] && stop[11:0] != '0)));
+      e_held = held ? w_stop[way] : d2;
+      e_over = d2_big || (held && w_stop_over[way]);
 
       crossing = hold && held && n == '0 && e_over && !d2_big;
       hold_in  = hold && held && !e_over;
@@ -409,26 +418,25 @@ module fs_engine
       below     = '0;
       above     = '0;
       joined    = '0;
-      complete  = e_held >= 14'd4096;
+      complete  = held ? held_full[way] : hit && d2 >= 14'd4096;
       reach_end = 1'b1;
       for (int i = 0; i < 4; i++)
         if (3'(i) < n) begin
+          reached = 14'(ist[i]) <= e_held;
           if (14'(ist[i]) <= s_held && e_held <= 14'(ien[i])) contained = 1'b1;
           if (14'(ien[i]) < s_held) below = below + 1'b1;
-          if (14'(ist[i]) > e_held) above = above + 1'b1;
-          if (14'(ist[i]) <= e_held) begin
+          if (!reached) above = above + 1'b1;
+          if (reached) begin
             joined = joined + 1'b1;
-            if (ien[i] == FULL) complete = 1'b1;
             if (14'(ien[i]) > e_held) reach_end = 1'b0;
           end
         end
       a_contained   <= contained;
       a_no_island   <= below + above >= 3'd4;
-      a_union_count <= below + above + 1'b1;
+      a_union_count <= merge ? n - joined : below + above + 1'b1;
       a_below       <= below;
       a_touch       <= n - below - above;
       a_joined      <= joined;
-      a_left        <= n - joined;
       a_e_merge     <= e_held;
       a_reach_end   <= reach_end;
       a_complete    <= merge && complete;
@@ -470,6 +478,9 @@ module fs_engine
   logic [GEN_BITS-1:0] a_open_gen;
   logic              a_evict;
   logic              a_idle_close;
+  logic              a_opened, a_fin_acts, a_young;
+  logic [SLOT_W-1:0] a_touched;
+  logic [SLOTS-1:0]  a_shift, a_open_next;
   flow_entry_t       f_entry [2];
   logic [1:0]        f_write;
 
@@ -479,28 +490,34 @@ module fs_engine
       logic [12:0] s_held, e_held;
       logic [SLOT_W-1:0] dist_free, dist_freed, open_slot;
       logic [GEN_BITS-1:0] open_gen;
-      logic listed, refused;
+      logic listed, refused, opened, evict, freed_wins, fin_acts;
+      logic [2:0] index;
+      logic [SLOTS-1:0] shift_entry, shift_free, open_next;
       logic [13:0] reach;
       logic [12:0] gap_start, gap_end;
-      flow_entry_t fresh, kept;
+      flow_entry_t fresh, kept, other, way0_now, way1_now;
 
       ist    = a_body.isl_start;
       ien    = a_body.isl_end;
       s_held = a_lo[12:0];
       e_held = a_hi[12:0];
 
-      // union: islands below, the merged range, islands above
+      // island list after the segment. a merge drops the joined islands,
+      // otherwise the islands below, the merged range and those above remain
       for (int j = 0; j < 4; j++) begin
-        if (3'(j) < a_below) begin
-          a_union_start[j] <= ist[j];
-          a_union_end[j]   <= ien[j];
-        end else if (3'(j) == a_below) begin
-          a_union_start[j] <= a_touch != '0 && ist[a_below[1:0]] < s_held ? ist[a_below[1:0]] : s_held;
+        if (a_merge)             index = 3'(j) + a_joined;
+        else if (3'(j) > a_below) index = 3'(j - 1) + a_touch;
+        else                     index = 3'(j);
+        if (a_merge && index[2]) begin
+          a_union_start[j] <= '0;
+          a_union_end[j]   <= '0;
+        end else if (!a_merge && 3'(j) == a_below) begin
+          a_union_start[j] <= a_touch != '0 && ist[index[1:0]] < s_held ? ist[index[1:0]] : s_held;
           a_union_end[j]   <= a_touch != '0 && ien[2'(a_below + a_touch - 1'b1)] > e_held ?
                               ien[2'(a_below + a_touch - 1'b1)] : e_held;
         end else begin
-          a_union_start[j] <= ist[2'(j - 1 + a_touch)];
-          a_union_end[j]   <= ien[2'(j - 1 + a_touch)];
+          a_union_start[j] <= ist[index[1:0]];
+          a_union_end[j]   <= ien[index[1:0]];
         end
       end
 
@@ -520,7 +537,9 @@ module fs_engine
       // page slot, a slot freed by this decision competes with the free search
       dist_free  = free_slot - alloc_ptr;
       dist_freed = a_entry.slot - alloc_ptr;
-      if (a_freed && (!free_any || dist_freed < dist_free)) begin
+      freed_wins = a_freed && (!free_any || dist_freed < dist_free);
+      evict      = !a_freed && !free_any;
+      if (freed_wins) begin
         open_slot = a_entry.slot;
         open_gen  = a_gen_entry;
       end else if (free_any) begin
@@ -532,17 +551,46 @@ module fs_engine
       end
       a_open_slot  <= open_slot;
       a_open_gen   <= open_gen;
-      a_evict      <= !a_freed && !free_any;
+      a_evict      <= evict;
       a_idle_close <= !d_have && idle_due;
 
+      refused  = a_need_open && !a_pool_avail;
+      opened   = a_need_open && a_pool_avail;
+      fin_acts = a_fin_merge || a_dup_fin ||
+                 (a_merge && d.fin && a_reach_end && !(refused && (a_remainder || !a_held)));
+      a_opened   <= opened;
+      a_fin_acts <= fin_acts;
+
+      // slot flags after the decision, applied in phase 0
+      open_next = slot_open;
+      if (!d_have && idle_due) open_next[idle_ptr] = 1'b0;
+      if (a_replace_close || (a_held && (a_rst_hit || a_syn_restart || a_cross)) || a_complete)
+        open_next[a_entry.slot] = 1'b0;
+      if (opened) open_next[open_slot] = 1'b1;
+      if (fin_acts) begin
+        if (opened)                     open_next[open_slot] = 1'b0;
+        else if (a_held && !a_complete) open_next[a_entry.slot] = 1'b0;
+      end
+      a_open_next <= open_next;
+
+      // age order positions that move down when a slot is touched, one
+      // vector per candidate so that the pool answer only selects
+      shift_entry = '0;
+      shift_free  = '0;
+      for (int r = 0; r < SLOTS; r++) begin
+        shift_entry[r] = (r > 0 && shift_entry[r - 1]) || age_order[r] == a_entry.slot;
+        shift_free[r]  = (r > 0 && shift_free[r - 1]) || age_order[r] == free_slot;
+      end
+      a_young   <= opened || (a_held && !a_complete &&
+                              (a_merge || (a_hold_in && !a_contained && !a_no_island)));
+      a_touched <= opened ? open_slot : a_entry.slot;
+      a_shift   <= !opened || freed_wins ? shift_entry : free_any ? shift_free : '1;
+
       // new flow entry, written back in phase 0
-      refused = a_need_open && !a_pool_avail;
       fresh = a_entry;
       if (a_alloc) begin
         fresh          = '0;
         fresh.valid    = 1'b1;
-        fresh.key      = d.key;
-        fresh.vlan     = d.vlan;
         fresh.ring     = rss_ring;
         fresh.expected = d.syn ? d.seq + 1'b1 : d.seq;
         fresh.disc     = !d.syn;
@@ -566,10 +614,19 @@ module fs_engine
           (a_merge && d.fin && a_reach_end && !(refused && (a_remainder || !a_held))))
         fresh.valid = 1'b0;
 
-      kept = a_way ? w_entry[0] : fresh;
+      way0_now  = w_entry[0];
+      way1_now  = w_entry[1];
+      kept      = a_way ? way0_now : fresh;
       kept.repl = a_hit || a_alloc ? !a_way : w_repl;
+      other     = a_way ? fresh : way1_now;
+
+      // a hit way already holds the key, so only an allocated way takes a new one
+      kept.key   = a_alloc && !a_way ? d.key : way0_now.key;
+      kept.vlan  = a_alloc && !a_way ? d.vlan : way0_now.vlan;
+      other.key  = a_alloc && a_way ? d.key : way1_now.key;
+      other.vlan = a_alloc && a_way ? d.vlan : way1_now.vlan;
       f_entry[0] <= kept;
-      f_entry[1] <= a_way ? fresh : w_entry[1];
+      f_entry[1] <= other;
 
       // an uncorrectable way keeps its bad word unless it is allocated
       f_write[0] <= steered && (!w_double[0] || ((a_hit || a_alloc) && !a_way));
@@ -591,14 +648,13 @@ module fs_engine
 
   always_comb begin
     decide   = phase == '0 && warm;
-    refused  = a_need_open && !a_pool_avail;
-    opened   = a_need_open && a_pool_avail;
+    refused  = a_need_open && !a_opened;
+    opened   = a_opened;
     page_new = !a_held || a_cross;
     page_slot = page_new ? a_open_slot : a_entry.slot;
     page_gen  = page_new ? a_open_gen : a_entry.gen;
     pre_held  = a_held && (a_rst_hit || a_syn_restart || a_cross);
-    fin_acts  = a_fin_merge || a_dup_fin ||
-                (a_merge && d.fin && a_reach_end && !(refused && (a_remainder || !a_held)));
+    fin_acts  = a_fin_acts;
   end
 
   // slot flags in decision order
@@ -610,24 +666,11 @@ module fs_engine
       open_count <= '0;
       for (int i = 0; i < SLOTS; i++) begin
         slot_gen[i]  <= '0;
-        slot_rank[i] <= SLOT_W'(i);
+        age_order[i] <= SLOT_W'(i);
       end
-    end else if (decide) begin : update
-      logic [SLOTS-1:0]  open_next;
-      logic              touch;
-      logic [SLOT_W-1:0] touched;
-
-      open_next = slot_open;
-      if (a_idle_close) open_next[idle_ptr] = 1'b0;
-      if (a_replace_close || pre_held || a_complete) open_next[a_entry.slot] = 1'b0;
-      if (opened && a_evict) open_next[a_open_slot] = 1'b0;
-      if (opened) open_next[a_open_slot] = 1'b1;
-      if (fin_acts) begin
-        if (opened)                       open_next[a_open_slot] = 1'b0;
-        else if (a_held && !a_complete)   open_next[a_entry.slot] = 1'b0;
-      end
-      slot_open  <= open_next;
-      open_count <= 6'($countones(open_next));
+    end else if (decide) begin
+      slot_open  <= a_open_next;
+      open_count <= 6'($countones(a_open_next));
 
       if (opened) begin
         slot_gen[a_open_slot] <= a_open_gen;
@@ -635,13 +678,9 @@ module fs_engine
       end
 
       // the page written last becomes the youngest
-      touch   = opened || (a_held && !a_complete &&
-                           (a_merge || (a_hold_in && !a_contained && !a_no_island)));
-      touched = opened ? a_open_slot : a_entry.slot;
-      if (touch)
-        for (int i = 0; i < SLOTS; i++)
-          if (SLOT_W'(i) == touched)                    slot_rank[i] <= SLOT_W'(SLOTS - 1);
-          else if (slot_rank[i] > slot_rank[touched]) slot_rank[i] <= slot_rank[i] - 1'b1;
+      if (a_young)
+        for (int r = 0; r < SLOTS; r++)
+          if (a_shift[r]) age_order[r] <= r == SLOTS - 1 ? a_touched : age_order[(r + 1) % SLOTS];
 
       if (!d_have) idle_ptr <= idle_ptr + 1'b1;
     end
@@ -690,9 +729,9 @@ module fs_engine
   logic [5:0]               b_ext_valid;
   logic [5:0][10:0]         b_ext_seg_off, b_ext_count;
   logic [5:0][11:0]         b_ext_page_off;
-  logic [5:0][SLOT_W-1:0]   b_ext_slot;
-  logic [5:0][GEN_BITS-1:0] b_ext_gen;
-  logic [5:0][PAGE_W-1:0]   b_ext_page;
+  logic [SLOT_W-1:0]        b_run_slot;
+  logic [GEN_BITS-1:0]      b_run_gen;
+  logic [PAGE_W-1:0]        b_run_page;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) b_valid <= 1'b0;
@@ -732,17 +771,14 @@ module fs_engine
         b_ext_seg_off[j]  <= 11'(14'(a_run_start[j]) - a_seg_start);
         b_ext_count[j]    <= valid ? 11'(a_run_end[j] - a_run_start[j]) : '0;
         b_ext_page_off[j] <= 12'(a_run_start[j]);
-        b_ext_slot[j]     <= page_slot;
-        b_ext_gen[j]      <= page_gen;
-        b_ext_page[j]     <= page_new ? a_pool_page : a_body.page;
       end
       b_ext_valid[5]    <= seg_write && a_remainder && opened;
       b_ext_seg_off[5]  <= 11'(14'd4096 - a_seg_start);
       b_ext_count[5]    <= seg_write && a_remainder && opened ? 11'(a_e_merge - 14'd4096) : '0;
       b_ext_page_off[5] <= '0;
-      b_ext_slot[5]     <= a_open_slot;
-      b_ext_gen[5]      <= a_open_gen;
-      b_ext_page[5]     <= a_pool_page;
+      b_run_slot        <= page_slot;
+      b_run_gen         <= page_gen;
+      b_run_page        <= page_new ? a_pool_page : a_body.page;
 
       b_flow <= !steered ? '0 : a_no_flow ? {set, 1'b0} : {set, a_way};
       if (!steered) begin
@@ -791,9 +827,10 @@ module fs_engine
   // phase 1: closes, trace records, page update
 
   logic [2:0]        c_close_valid;
-  close_t            c_close [3];
+  close_t            c_close_q;
   logic [4:0]        c_trace_valid;
-  trace_t            c_trace [5];
+  trace_t            c_trace_q;
+  logic [2:0]        c_fin_islands;
   logic [12:0]       c_bytes;
   logic              c_ext_release;
   logic [2:0]        c_ext_unused;
@@ -839,156 +876,177 @@ module fs_engine
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
+  // bodies after the decision, from registers that hold until phase 3
+  body_t       body_page, finished, full, last;
+  logic [2:0]  runs;
+  logic [12:0] bytes, first;
+
+  always_comb begin : bodies
+    body_t       fresh;
+    logic [31:0] expected;
+
+    expected = a_alloc ? b_seq : a_entry.expected;
+
+    runs  = 3'($countones(b_ext_valid[4:0]));
+    bytes = (13'(b_ext_count[0]) + 13'(b_ext_count[1])) + (13'(b_ext_count[2]) + 13'(b_ext_count[3])) +
+            13'(b_ext_count[4]);
+    first = '0;
+    for (int j = 4; j >= 0; j--)
+      if (b_ext_valid[j]) first = 13'(b_ext_page_off[j]);
+
+    // page that the segment opened
+    fresh            = '0;
+    fresh.owner      = b_flow;
+    fresh.ring       = a_ring;
+    fresh.page       = b_page;
+    fresh.base       = expected;
+    fresh.last_touch = b_stamp;
+    fresh.disc       = a_alloc ? !b_syn : a_entry.disc;
+    fresh.hash       = b_hash;
+    fresh.extents    = 13'(runs);
+    if (a_merge) begin
+      fresh.prefix = a_reach[12:0];
+    end else begin
+      fresh.islands      = 3'd1;
+      fresh.isl_start[0] = a_run_start[0];
+      fresh.isl_end[0]   = a_run_end[0];
+    end
+
+    // held page after the segment
+    body_page            = a_body;
+    body_page.last_touch = b_stamp;
+    body_page.extents    = a_body.extents + 13'(runs);
+    body_page.islands    = a_union_count;
+    body_page.isl_start  = a_union_start;
+    body_page.isl_end    = a_union_end;
+    if (a_merge) body_page.prefix = a_reach[12:0];
+
+    // page that the remainder opened
+    finished = b_page_new ? fresh : body_page;
+    if (b_rem) begin
+      finished         = fresh;
+      finished.base    = a_body.base + 32'd4096;
+      finished.prefix  = 13'(a_e_merge - 14'd4096);
+      finished.islands = '0;
+      finished.extents = 13'd1;
+      finished.disc    = 1'b0;
+    end
+
+    full         = body_page;
+    full.prefix  = FULL;
+    full.islands = '0;
+    last         = b_seg_write ? finished : a_body;
+  end
+
   always_ff @(posedge clk)
-    if (b_valid) begin : stage_c
-      body_t               held, fresh, page, victim, finished, full, last;
-      logic [2:0]          runs;
-      logic [12:0]         bytes, first;
-      trace_t              seg, replaced;
-      logic [31:0]         expected;
-      close_reason_e       reason;
-      logic [SLOT_W-1:0]   fin_slot;
-      logic [GEN_BITS-1:0] fin_gen;
+    if (b_valid && b_seg_write) body_mem[b_rem || b_page_new ? b_open_slot : a_entry.slot] <= finished;
 
-      held   = a_body;
-      victim = victim_body;
-      expected = a_alloc ? b_seq : a_entry.expected;
-
-      runs  = 3'($countones(b_ext_valid[4:0]));
-      bytes = (13'(b_ext_count[0]) + 13'(b_ext_count[1])) + (13'(b_ext_count[2]) + 13'(b_ext_count[3])) +
-              13'(b_ext_count[4]);
-      first = '0;
-      for (int j = 4; j >= 0; j--)
-        if (b_ext_valid[j]) first = 13'(b_ext_page_off[j]);
-
-      // page that the segment opened
-      fresh            = '0;
-      fresh.owner      = b_flow;
-      fresh.ring       = a_ring;
-      fresh.page       = b_page;
-      fresh.base       = expected;
-      fresh.last_touch = b_stamp;
-      fresh.disc       = a_alloc ? !b_syn : a_entry.disc;
-      fresh.hash       = b_hash;
-      if (a_merge) begin
-        fresh.prefix  = a_reach[12:0];
-        fresh.extents = 13'(runs);
-      end else begin
-        fresh.islands      = 3'd1;
-        fresh.isl_start[0] = a_run_start[0];
-        fresh.isl_end[0]   = a_run_end[0];
-        fresh.extents      = 13'(runs);
-      end
-
-      // held page after the segment
-      page            = held;
-      page.last_touch = b_stamp;
-      page.extents    = held.extents + 13'(runs);
-      if (a_merge) begin
-        page.prefix  = a_reach[12:0];
-        page.islands = a_left;
-        page.isl_start = held.isl_start >> (13 * a_joined);
-        page.isl_end   = held.isl_end >> (13 * a_joined);
-      end else begin
-        page.islands   = a_union_count;
-        page.isl_start = a_union_start;
-        page.isl_end   = a_union_end;
-      end
-
-      // page that the remainder opened
-      finished = b_page_new ? fresh : page;
-      if (b_rem) begin
-        finished         = fresh;
-        finished.base    = held.base + 32'd4096;
-        finished.prefix  = 13'(a_e_merge - 14'd4096);
-        finished.islands = '0;
-        finished.extents = 13'd1;
-        finished.disc    = 1'b0;
-      end
-
-      if (b_seg_write) body_mem[b_rem || b_page_new ? b_open_slot : a_entry.slot] <= finished;
-
-      // close before the bytes are placed
-      c_close_valid <= '0;
-      c_trace_valid <= '0;
-      replaced        = '0;
-      replaced.kind   = KIND_EVICT;
-      replaced.reason = 4'(CLOSE_EVICT_FLOW);
-      replaced.port   = b_port;
-      replaced.flow   = b_flow;
-      c_trace[0] <= replaced;
-      c_trace_valid[0]  <= b_have && a_replace && !a_replace_close;
+  // which records the slot has, settled in phase 1
+  always_ff @(posedge clk)
+    if (b_valid) begin
+      c_close_valid    <= '0;
+      c_trace_valid    <= '0;
+      c_trace_valid[0] <= b_have && a_replace && !a_replace_close;
       if (!b_have && a_idle_close) begin
         c_close_valid[0] <= 1'b1;
-        c_close[0]       <= make_close(b_idle_slot, slot_gen[b_idle_slot], CLOSE_IDLE, w_body[0]);
-        c_trace[2]       <= close_trace(KIND_FLUSH, CLOSE_IDLE, '0, b_idle_slot, w_body[0]);
         c_trace_valid[2] <= 1'b1;
       end else if (b_have && a_replace_close) begin
         c_close_valid[0] <= 1'b1;
-        c_close[0]       <= make_close(a_entry.slot, a_entry.gen, CLOSE_EVICT_FLOW, held);
-        c_trace[0]       <= close_trace(KIND_EVICT, CLOSE_EVICT_FLOW, b_port, a_entry.slot, held);
         c_trace_valid[0] <= 1'b1;
-      end else if (b_have && b_pre_held) begin
-        if (a_rst_hit)          reason = CLOSE_RST;
-        else if (a_syn_restart) reason = CLOSE_SYN;
-        else                    reason = CLOSE_CROSS;
+      end else if (b_have && (b_pre_held || b_evict)) begin
         c_close_valid[0] <= 1'b1;
-        c_close[0]       <= make_close(a_entry.slot, a_entry.gen, reason, held);
-        c_trace[1]       <= close_trace(KIND_FLUSH, reason, b_port, a_entry.slot, held);
-        c_trace_valid[1] <= 1'b1;
-      end else if (b_have && b_evict) begin
-        c_close_valid[0] <= 1'b1;
-        c_close[0]       <= make_close(b_open_slot, b_open_gen - 1'b1, CLOSE_EVICT_SLOT, victim);
-        c_trace[1]       <= close_trace(KIND_EVICT, CLOSE_EVICT_SLOT, b_port, b_open_slot, victim);
         c_trace_valid[1] <= 1'b1;
       end
-
-      // segment record
-      seg        = '0;
-      seg.kind   = b_kind;
-      seg.reason = b_reason;
-      seg.flag   = a_alloc;
-      seg.port   = b_port;
-      seg.flow   = b_flow;
-      seg.ring   = !steered_b || a_no_flow ? '0 : a_ring;
-      seg.cls    = !steered_b ? 4'(b_cls) : '0;
-      if (b_seg_write) begin
-        seg.page   = b_page_new ? b_page : held.page;
-        seg.slot   = b_page_slot;
-        seg.offset = a_merge ? a_lo[12:0] : first;
-        seg.length = 11'(bytes + 13'(b_ext_count[5]));
-      end
-      if (b_have) begin
-        c_trace[2]       <= seg;
-        c_trace_valid[2] <= 1'b1;
-      end
-
-      // closes after the bytes are placed
+      if (b_have) c_trace_valid[2] <= 1'b1;
       if (b_have && a_complete) begin
-        full = page;
-        full.prefix  = FULL;
-        full.islands = '0;
         c_close_valid[1] <= 1'b1;
-        c_close[1]       <= make_close(a_entry.slot, a_entry.gen, CLOSE_COMPLETE, full);
-        c_trace[3]       <= close_trace(KIND_COMPLETE, CLOSE_COMPLETE, b_port, a_entry.slot, full);
         c_trace_valid[3] <= 1'b1;
       end
       if (b_have && b_fin_acts && (b_opened || (a_held && !a_complete))) begin
-        fin_slot = b_opened ? b_open_slot : a_entry.slot;
-        fin_gen  = b_opened ? b_open_gen : a_entry.gen;
-        last     = b_seg_write ? finished : held;
         c_close_valid[2] <= 1'b1;
-        c_close[2]       <= make_close(fin_slot, fin_gen, CLOSE_FIN, last);
-        c_trace[4]       <= close_trace(KIND_FLUSH, CLOSE_FIN, b_port, fin_slot, last);
         c_trace_valid[4] <= 1'b1;
       end
+      c_fin_islands <= last.islands;
 
-      c_bytes  <= bytes + 13'(b_ext_count[5]);
-      c_port   <= b_port;
+      c_bytes       <= bytes + 13'(b_ext_count[5]);
+      c_port        <= b_port;
       c_ext_release <= b_have;
       c_ext_unused  <= !b_payload ? 3'd6 : b_ext_valid == '0 ? 3'd5 : 3'(6 - $countones(b_ext_valid));
     end
 
+  // each record is formed in the cycle before it leaves, so one register
+  // serves the three closes and one the five trace records. the bodies
+  // hold until phase 3, the fin trace comes from the fin close
+  always_ff @(posedge clk) begin : records
+    close_reason_e reason;
+    trace_t        seg, replaced, fin;
+
+    if (a_rst_hit)          reason = CLOSE_RST;
+    else if (a_syn_restart) reason = CLOSE_SYN;
+    else                    reason = CLOSE_CROSS;
+
+    case (phase)
+      3'd1: begin
+        replaced        = '0;
+        replaced.kind   = KIND_EVICT;
+        replaced.reason = 4'(CLOSE_EVICT_FLOW);
+        replaced.port   = b_port;
+        replaced.flow   = b_flow;
+        c_trace_q <= replaced;
+        if (!b_have) begin
+          c_close_q <= make_close(b_idle_slot, slot_gen[b_idle_slot], CLOSE_IDLE, w_body[0]);
+        end else if (a_replace_close) begin
+          c_close_q <= make_close(a_entry.slot, a_entry.gen, CLOSE_EVICT_FLOW, a_body);
+          c_trace_q <= close_trace(KIND_EVICT, CLOSE_EVICT_FLOW, b_port, a_entry.slot, a_body);
+        end else if (b_pre_held) begin
+          c_close_q <= make_close(a_entry.slot, a_entry.gen, reason, a_body);
+        end else begin
+          c_close_q <= make_close(b_open_slot, b_open_gen - 1'b1, CLOSE_EVICT_SLOT, victim_body);
+        end
+      end
+      3'd2: begin
+        c_close_q <= make_close(a_entry.slot, a_entry.gen, CLOSE_COMPLETE, full);
+        if (b_pre_held) c_trace_q <= close_trace(KIND_FLUSH, reason, b_port, a_entry.slot, a_body);
+        else            c_trace_q <= close_trace(KIND_EVICT, CLOSE_EVICT_SLOT, b_port, b_open_slot, victim_body);
+      end
+      3'd3: begin
+        c_close_q <= make_close(b_opened ? b_open_slot : a_entry.slot, b_opened ? b_open_gen : a_entry.gen,
+                                CLOSE_FIN, last);
+        seg        = '0;
+        seg.kind   = b_kind;
+        seg.reason = b_reason;
+        seg.flag   = a_alloc;
+        seg.port   = b_port;
+        seg.flow   = b_flow;
+        seg.ring   = !steered_b || a_no_flow ? '0 : a_ring;
+        seg.cls    = !steered_b ? 4'(b_cls) : '0;
+        if (b_seg_write) begin
+          seg.page   = b_page_new ? b_page : a_body.page;
+          seg.slot   = b_page_slot;
+          seg.offset = a_merge ? a_lo[12:0] : first;
+          seg.length = 11'(bytes + 13'(b_ext_count[5]));
+        end
+        if (b_have) c_trace_q <= seg;
+        else        c_trace_q <= close_trace(KIND_FLUSH, CLOSE_IDLE, '0, b_idle_slot, w_body[0]);
+      end
+      3'd4: c_trace_q <= close_trace(KIND_COMPLETE, CLOSE_COMPLETE, b_port, a_entry.slot, full);
+      3'd5: begin
+        fin        = '0;
+        fin.kind   = KIND_FLUSH;
+        fin.reason = 4'(CLOSE_FIN);
+        fin.flag   = c_close_q.publish;
+        fin.port   = b_port;
+        fin.flow   = c_close_q.flow;
+        fin.ring   = c_close_q.ring;
+        fin.page   = c_close_q.page;
+        fin.offset = c_close_q.length;
+        fin.slot   = c_close_q.slot;
+        fin.cls    = 4'(c_fin_islands);
+        c_trace_q <= fin;
+      end
+      default: ;
+    endcase
+  end
 
   // emission over the following slot
 
@@ -1018,10 +1076,10 @@ module fs_engine
     ext_entry.last     = !ext_later[ext_index];
     ext_entry.seg_off  = b_ext_seg_off[ext_index];
     ext_entry.count    = b_ext_count[ext_index];
-    ext_entry.slot     = b_ext_slot[ext_index];
-    ext_entry.gen      = b_ext_gen[ext_index];
+    ext_entry.slot     = ext_index == 3'd5 ? b_open_slot : b_run_slot;
+    ext_entry.gen      = ext_index == 3'd5 ? b_open_gen : b_run_gen;
     ext_entry.page_off = b_ext_page_off[ext_index];
-    ext_entry.page     = b_ext_page[ext_index];
+    ext_entry.page     = ext_index == 3'd5 ? b_page : b_run_page;
     ext_push = e_live && b_payload && b_ext_valid[ext_index];
     if (e_live && b_payload && b_ext_valid == '0 && ext_index == '0) begin
       ext_entry      = '0;
@@ -1052,14 +1110,14 @@ module fs_engine
     close_push  = c_live && phase >= 3'd2 && phase <= 3'd4 && c_close_valid[close_index];
     trace_index = phase == '0 ? 3'd4 : phase - 3'd2;
     trace_valid = c_live && phase != 3'd1 && c_trace_valid[trace_index];
-    trace       = c_trace[trace_index];
+    trace       = c_trace_q;
   end
 
   fs_engine_close_queue u_close_queue (
     .clk      (clk),
     .rst_n    (rst_n),
     .push     (close_push),
-    .push_data(c_close[close_index]),
+    .push_data(c_close_q),
     .out_valid(close_valid),
     .out_ready(close_ready),
     .out_data (close)
@@ -1145,14 +1203,38 @@ module fs_engine
   assign cfg_rdata_engine = counter_hit ? counter_data : engine_rdata;
 
   // rss table, entry i in nibble i mod 8 of word i / 8
+
+  // the table is a distributed ram without reset, so it is loaded with the
+  // reset values in the 16 cycles after reset. words that the host writes
+  // meanwhile are skipped, and words not yet loaded read as their reset value
+  logic [31:0] rss_mem [16];
+  logic [4:0]  rss_fill;
+  logic [15:0] rss_kept;
+  logic        rss_host_wr, rss_fill_wr, rss_host_hit;
+  logic [3:0]  rss_host_addr;
+
+  assign rss_host_addr = cfg_addr_rss[5:2];
+  assign rss_host_hit  = cfg_addr_rss[9:6] == '0;
+  assign rss_host_wr   = cfg_wr_rss && rss_host_hit;
+  assign rss_fill_wr   = !rss_fill[4] && !rss_host_wr && !rss_kept[rss_fill[3:0]];
+  assign rss_lookup    = rss_mem[d.hash[6:3]];
+
+  always_ff @(posedge clk)
+    if (rss_host_wr)      rss_mem[rss_host_addr]  <= cfg_wdata_rss;
+    else if (rss_fill_wr) rss_mem[rss_fill[3:0]] <= rss_fill[0] ? 32'hfedc_ba98 : 32'h7654_3210;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      rss_fill      <= '0;
+      rss_kept      <= '0;
       cfg_rdata_rss <= '0;
-      for (int w = 0; w < 16; w++)
-        for (int n = 0; n < 8; n++) rss_word[w][4 * n +: 4] <= 4'(8 * w + n);
     end else begin
-      if (cfg_wr_rss && cfg_addr_rss[9:6] == '0) rss_word[cfg_addr_rss[5:2]] <= cfg_wdata_rss;
-      cfg_rdata_rss <= cfg_rd_rss && cfg_addr_rss[9:6] == '0 ? rss_word[cfg_addr_rss[5:2]] : '0;
+      if (!rss_fill[4] && !rss_host_wr) rss_fill <= rss_fill + 1'b1;
+      if (!rss_fill[4] && rss_host_wr) rss_kept[rss_host_addr] <= 1'b1;
+      cfg_rdata_rss <= '0;
+      if (cfg_rd_rss && rss_host_hit)
+        cfg_rdata_rss <= !rss_fill[4] && !rss_kept[rss_host_addr] && 5'(rss_host_addr) >= rss_fill ?
+                         (rss_host_addr[0] ? 32'hfedc_ba98 : 32'h7654_3210) : rss_mem[rss_host_addr];
     end
 
 endmodule

@@ -81,8 +81,8 @@ fi
 
 # each mutant breaks one rule and must make a testbench fail
 mutants=(
-  "slot_rank\[i\] == '0) search_victim|slot_rank[i] == 5'd1) search_victim|victim is not the oldest slot"
-  "if (14'(ist\[i\]) <= e_held) begin|if (14'(ist[i]) < e_held) begin|island touching the new end not joined"
+  "victim_slot <= age_order\[0\];|victim_slot <= age_order[1];|victim is not the oldest slot"
+  "reached = 14'(ist\[i\]) <= e_held;|reached = 14'(ist[i]) < e_held;|island touching the new end not joined"
   "? !a_way : w_repl;|? a_way : w_repl;|replacement bit names the way just used"
   "dist_freed < dist_free)) begin|dist_freed > dist_free)) begin|freed slot loses to a farther free slot"
 )

@@ -135,8 +135,8 @@ module tb_engine_model;
       else                  $fdisplay(accept_file, "P %0d %0d", mon_pool_ring, mon_pool_page);
     end
     if (capture && trace_valid) $fdisplay(trace_file, "%018h", trace);
-    if (capture && dut.close_push && dut.c_close[dut.close_index].publish) begin
-      automatic close_t c = dut.c_close[dut.close_index];
+    if (capture && dut.close_push && dut.c_close_q.publish) begin
+      automatic close_t c = dut.c_close_q;
       $fdisplay(close_file, "%0d %0d %0d %0d %0d %0d %08h %0d", c.ring, c.page, c.length, c.reason,
                 c.disc, c.flow, c.hash, c.seq);
     end
