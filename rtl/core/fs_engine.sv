@@ -81,6 +81,68 @@ module fs_engine
     logic [12:0]        extents;
   } body_t;
 
+  // the body array is split by the phase that first needs a field. the
+  // fields of phase 3 and the island bounds are in distributed ram, read
+  // asynchronously, the rest is in block ram and arrives in phase 4
+  typedef struct packed {
+    logic [FLOW_W-1:0]  owner;
+    logic [31:0]        base;
+    logic [3:0][12:0]   isl_start;
+    logic [3:0][12:0]   isl_end;
+    logic [31:0]        last_touch;
+  } body_near_t;
+
+  typedef struct packed {
+    logic [RING_W-1:0]  ring;
+    logic [PAGE_W-1:0]  page;
+    logic [12:0]        prefix;
+    logic [2:0]         islands;
+    logic               disc;
+    logic [31:0]        hash;
+    logic [12:0]        extents;
+  } body_far_t;
+
+  function automatic body_t join_body(body_near_t near, body_far_t far);
+    body_t b;
+    b.owner      = near.owner;
+    b.base       = near.base;
+    b.isl_start  = near.isl_start;
+    b.isl_end    = near.isl_end;
+    b.last_touch = near.last_touch;
+    b.ring       = far.ring;
+    b.page       = far.page;
+    b.prefix     = far.prefix;
+    b.islands    = far.islands;
+    b.disc       = far.disc;
+    b.hash       = far.hash;
+    b.extents    = far.extents;
+    return b;
+  endfunction
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic body_near_t near_part(body_t b);
+    body_near_t near;
+    near.owner      = b.owner;
+    near.base       = b.base;
+    near.isl_start  = b.isl_start;
+    near.isl_end    = b.isl_end;
+    near.last_touch = b.last_touch;
+    return near;
+  endfunction
+
+  function automatic body_far_t far_part(body_t b);
+    body_far_t far;
+    far.ring    = b.ring;
+    far.page    = b.page;
+    far.prefix  = b.prefix;
+    far.islands = b.islands;
+    far.disc    = b.disc;
+    far.hash    = b.hash;
+    far.extents = b.extents;
+    return far;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
   // slot clock
 
   logic [2:0]  phase;
@@ -99,6 +161,7 @@ module fs_engine
 
   // state
 
+  logic                decide, opened;
   logic [SLOTS-1:0]    slot_open;
   logic [GEN_BITS-1:0] slot_gen  [SLOTS];
   logic [SLOT_W-1:0]   age_order [SLOTS];
@@ -108,9 +171,10 @@ module fs_engine
   logic [5:0]          open_count;
   logic [5:0]          ext_used [PORTS];
 
-  body_t               body_mem [SLOTS];
+  body_near_t          body_mem [SLOTS];
   logic [SLOT_W-1:0]   body_addr_a, body_addr_b;
-  body_t               body_a, body_b;
+  body_near_t          body_a, body_b;
+  body_far_t           far_a, far_b;
 
   assign body_a = body_mem[body_addr_a];
   assign body_b = body_mem[body_addr_b];
@@ -179,6 +243,8 @@ module fs_engine
   logic              free_any;
   logic [SLOT_W-1:0] free_slot, victim_slot;
   body_t             victim_body;
+  body_near_t        victim_near;
+  body_far_t         victim_far;
 
   flow_entry_t       ft_entry  [2];
   logic              ft_single [2];
@@ -235,15 +301,19 @@ module fs_engine
       victim_slot <= age_order[0];
     end
 
-  // phase 2: victim body on port a
-  always_ff @(posedge clk)
-    if (phase == 3'd2) victim_body <= body_a;
+  // phase 2: victim body on port a, its block ram part in phase 3
+  always_ff @(posedge clk) begin
+    if (phase == 3'd2) victim_near <= body_a;
+    if (phase == 3'd3) victim_far  <= far_a;
+  end
+
+  assign victim_body = join_body(victim_near, victim_far);
 
   // phase 3: both ways
 
   logic [1:0]        w_usable, w_hit, w_holds, w_double;
   flow_entry_t       w_entry [2];
-  body_t             w_body  [2];
+  body_near_t        w_body  [2];
   logic [1:0]        w_d1_neg, w_d1_zero, w_d1_next, w_d2_neg, w_d2_zero, w_d2_big;
   logic [13:0]       w_d1 [2];
   logic [13:0]       w_d2 [2];
@@ -263,13 +333,29 @@ module fs_engine
   always_comb begin
     body_addr_a = victim_slot;
     if (phase == 3'd3) body_addr_a = d_have ? way0.slot : idle_ptr;
-    body_addr_b = way1.slot;
+    body_addr_b = phase == 3'd2 ? free_slot : way1.slot;
   end
+
+  // generations, a distributed ram read on the two body addresses. it is
+  // zeroed in the 32 cycles after reset, long before the flow table clear
+  // lets the first descriptor in
+  logic [SLOT_W:0]     gen_fill;
+  logic [GEN_BITS-1:0] gen_a, gen_b, gen_free, gen_victim;
+  logic [GEN_BITS-1:0] w_gen [2];
+
+  assign gen_a = slot_gen[body_addr_a];
+  assign gen_b = slot_gen[body_addr_b];
+
+  always_ff @(posedge clk)
+    if (phase == 3'd2) begin
+      gen_victim <= gen_a;
+      gen_free   <= gen_b;
+    end
 
   always_ff @(posedge clk)
     if (phase == 3'd3) begin : ways
       flow_entry_t e;
-      body_t       b;
+      body_near_t  b;
       logic [31:0] d1, d2, stop;
       logic [13:0] start;
 
@@ -285,7 +371,8 @@ module fs_engine
         w_usable[w]  <= e.valid && !ft_double[w];
         w_hit[w]     <= e.valid && !ft_double[w] && e.key == d.key;
         w_holds[w]   <= e.valid && !ft_double[w] && e.slot_valid && slot_open[e.slot] &&
-                        b.owner == {set, w == 1} && slot_gen[e.slot] == e.gen;
+                        b.owner == {set, w == 1} && (w == 0 ? gen_a : gen_b) == e.gen;
+        w_gen[w]     <= w == 0 ? gen_a : gen_b;
         w_double[w]  <= ft_double[w];
         w_d1[w]      <= d1[13:0];
         w_d2[w]      <= d2[13:0];
@@ -339,7 +426,7 @@ module fs_engine
 
       // completion of each way as if held, ahead of the way choice
       for (int w = 0; w < 2; w++) begin
-        body         = w_body[w];
+        body         = join_body(w_body[w], w == 0 ? far_a : far_b);
         ist          = body.isl_start;
         ien          = body.isl_end;
         held_full[w] = w_stop[w] >= 14'd4096;
@@ -350,7 +437,7 @@ module fs_engine
       hit    = w_hit != '0;
       way    = w_hit[1] ? 1'b1 : w_hit[0] ? 1'b0 : !w_usable[0] ? 1'b0 : !w_usable[1] ? 1'b1 : w_repl;
       entry  = w_entry[way];
-      body   = w_body[way];
+      body   = join_body(w_body[way], way ? far_b : far_a);
       usable = w_usable[way];
       held   = hit && w_holds[way];
       alloc  = steered && !hit && !(d.rst || (d.len == '0 && !d.syn));
@@ -363,7 +450,7 @@ module fs_engine
       a_replace_close <= alloc && usable && w_holds[way];
       a_held          <= held;
       a_entry         <= entry;
-      a_body          <= body;
+      a_body          <= d_have ? body : join_body(w_body[0], far_a);
       a_ring          <= hit ? entry.ring : rss_ring;
 
       // distances to E, a new flow starts at the segment
@@ -462,9 +549,9 @@ module fs_engine
       // inputs of the page open and of the new E, ready for phase 5
       a_pool_avail  <= pool_avail[hit ? entry.ring : rss_ring];
       a_pool_page   <= pool_page[hit ? entry.ring : rss_ring];
-      a_gen_entry   <= slot_gen[entry.slot] + 1'b1;
-      a_gen_free    <= slot_gen[free_slot] + 1'b1;
-      a_gen_victim  <= slot_gen[victim_slot] + 1'b1;
+      a_gen_entry   <= w_gen[way] + 1'b1;
+      a_gen_free    <= gen_free + 1'b1;
+      a_gen_victim  <= gen_victim + 1'b1;
       a_expected_lo <= (alloc ? d.seq : entry.expected) - 32'(prefix);
     end
 
@@ -490,7 +577,7 @@ module fs_engine
       logic [12:0] s_held, e_held;
       logic [SLOT_W-1:0] dist_free, dist_freed, open_slot;
       logic [GEN_BITS-1:0] open_gen;
-      logic listed, refused, opened, evict, freed_wins, fin_acts;
+      logic listed, refused, opens, evict, freed_wins, fin_acts;
       logic [2:0] index;
       logic [SLOTS-1:0] shift_entry, shift_free, open_next;
       logic [13:0] reach;
@@ -555,10 +642,10 @@ module fs_engine
       a_idle_close <= !d_have && idle_due;
 
       refused  = a_need_open && !a_pool_avail;
-      opened   = a_need_open && a_pool_avail;
+      opens   = a_need_open && a_pool_avail;
       fin_acts = a_fin_merge || a_dup_fin ||
                  (a_merge && d.fin && a_reach_end && !(refused && (a_remainder || !a_held)));
-      a_opened   <= opened;
+      a_opened   <= opens;
       a_fin_acts <= fin_acts;
 
       // slot flags after the decision, applied in phase 0
@@ -566,9 +653,9 @@ module fs_engine
       if (!d_have && idle_due) open_next[idle_ptr] = 1'b0;
       if (a_replace_close || (a_held && (a_rst_hit || a_syn_restart || a_cross)) || a_complete)
         open_next[a_entry.slot] = 1'b0;
-      if (opened) open_next[open_slot] = 1'b1;
+      if (opens) open_next[open_slot] = 1'b1;
       if (fin_acts) begin
-        if (opened)                     open_next[open_slot] = 1'b0;
+        if (opens)                     open_next[open_slot] = 1'b0;
         else if (a_held && !a_complete) open_next[a_entry.slot] = 1'b0;
       end
       a_open_next <= open_next;
@@ -581,10 +668,10 @@ module fs_engine
         shift_entry[r] = (r > 0 && shift_entry[r - 1]) || age_order[r] == a_entry.slot;
         shift_free[r]  = (r > 0 && shift_free[r - 1]) || age_order[r] == free_slot;
       end
-      a_young   <= opened || (a_held && !a_complete &&
+      a_young   <= opens || (a_held && !a_complete &&
                               (a_merge || (a_hold_in && !a_contained && !a_no_island)));
-      a_touched <= opened ? open_slot : a_entry.slot;
-      a_shift   <= !opened || freed_wins ? shift_entry : free_any ? shift_free : '1;
+      a_touched <= opens ? open_slot : a_entry.slot;
+      a_shift   <= !opens || freed_wins ? shift_entry : free_any ? shift_free : '1;
 
       // new flow entry, written back in phase 0
       fresh = a_entry;
@@ -641,8 +728,7 @@ module fs_engine
     if (!rst_n)             warm <= 1'b0;
     else if (phase == 3'd5) warm <= 1'b1;
 
-  logic decide;
-  logic refused, opened, page_new, fin_acts, pre_held;
+  logic refused, page_new, fin_acts, pre_held;
   logic [SLOT_W-1:0]   page_slot;
   logic [GEN_BITS-1:0] page_gen;
 
@@ -657,6 +743,14 @@ module fs_engine
     fin_acts  = a_fin_acts;
   end
 
+  always_ff @(posedge clk)
+    if (decide && opened)     slot_gen[a_open_slot] <= a_open_gen;
+    else if (!gen_fill[SLOT_W]) slot_gen[gen_fill[SLOT_W-1:0]] <= '0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                                        gen_fill <= '0;
+    else if (!gen_fill[SLOT_W] && !(decide && opened)) gen_fill <= gen_fill + 1'b1;
+
   // slot flags in decision order
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -664,18 +758,12 @@ module fs_engine
       alloc_ptr  <= '0;
       idle_ptr   <= '0;
       open_count <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        slot_gen[i]  <= '0;
-        age_order[i] <= SLOT_W'(i);
-      end
+      for (int i = 0; i < SLOTS; i++) age_order[i] <= SLOT_W'(i);
     end else if (decide) begin
       slot_open  <= a_open_next;
       open_count <= 6'($countones(a_open_next));
 
-      if (opened) begin
-        slot_gen[a_open_slot] <= a_open_gen;
-        alloc_ptr <= a_open_slot + 1'b1;
-      end
+      if (opened) alloc_ptr <= a_open_slot + 1'b1;
 
       // the page written last becomes the youngest
       if (a_young)
@@ -878,6 +966,8 @@ module fs_engine
 
   // bodies after the decision, from registers that hold until phase 3
   body_t       body_page, finished, full, last;
+  logic [SLOT_W-1:0] body_slot;
+  logic        body_write;
   logic [2:0]  runs;
   logic [12:0] bytes, first;
 
@@ -939,7 +1029,33 @@ module fs_engine
   end
 
   always_ff @(posedge clk)
-    if (b_valid && b_seg_write) body_mem[b_rem || b_page_new ? b_open_slot : a_entry.slot] <= finished;
+    if (b_valid && b_seg_write) body_mem[body_slot] <= near_part(finished);
+
+  assign body_slot  = b_rem || b_page_new ? b_open_slot : a_entry.slot;
+  assign body_write = b_valid && b_seg_write;
+
+  // one copy per read port
+  fs_sram_dp #(.WIDTH($bits(body_far_t)), .DEPTH(SLOTS)) u_body_far_a (
+    .wr_clk (clk),
+    .wr_en  (body_write),
+    .wr_addr(body_slot),
+    .wr_data(far_part(finished)),
+    .rd_clk (clk),
+    .rd_en  (phase == 3'd2 || phase == 3'd3),
+    .rd_addr(body_addr_a),
+    .rd_data(far_a)
+  );
+
+  fs_sram_dp #(.WIDTH($bits(body_far_t)), .DEPTH(SLOTS)) u_body_far_b (
+    .wr_clk (clk),
+    .wr_en  (body_write),
+    .wr_addr(body_slot),
+    .wr_data(far_part(finished)),
+    .rd_clk (clk),
+    .rd_en  (phase == 3'd3),
+    .rd_addr(body_addr_b),
+    .rd_data(far_b)
+  );
 
   // which records the slot has, settled in phase 1
   always_ff @(posedge clk)
@@ -994,7 +1110,7 @@ module fs_engine
         replaced.flow   = b_flow;
         c_trace_q <= replaced;
         if (!b_have) begin
-          c_close_q <= make_close(b_idle_slot, slot_gen[b_idle_slot], CLOSE_IDLE, w_body[0]);
+          c_close_q <= make_close(b_idle_slot, w_gen[0], CLOSE_IDLE, a_body);
         end else if (a_replace_close) begin
           c_close_q <= make_close(a_entry.slot, a_entry.gen, CLOSE_EVICT_FLOW, a_body);
           c_trace_q <= close_trace(KIND_EVICT, CLOSE_EVICT_FLOW, b_port, a_entry.slot, a_body);
@@ -1027,7 +1143,7 @@ module fs_engine
           seg.length = 11'(bytes + 13'(b_ext_count[5]));
         end
         if (b_have) c_trace_q <= seg;
-        else        c_trace_q <= close_trace(KIND_FLUSH, CLOSE_IDLE, '0, b_idle_slot, w_body[0]);
+        else        c_trace_q <= close_trace(KIND_FLUSH, CLOSE_IDLE, '0, b_idle_slot, a_body);
       end
       3'd4: c_trace_q <= close_trace(KIND_COMPLETE, CLOSE_COMPLETE, b_port, a_entry.slot, full);
       3'd5: begin

@@ -45,6 +45,7 @@ module fs_flow_table
   logic [SET_W-1:0] inject_set;
   logic [WORDS-1:0] inject_hit;
   logic [71:0]      wr_code [WORDS];
+  logic [71:0]      wr_stored [WORDS];
   logic [SET_W-1:0] captured_set;
   logic [71:0]      captured_code;
 
@@ -104,10 +105,14 @@ module fs_flow_table
     logic [63:0] wr_word;
     logic        write;
 
-    assign wr_word = clear_done ? wr_entry[k / 3][64 * (k % 3) +: 64] : '0;
+    assign wr_word = wr_entry[k / 3][64 * (k % 3) +: 64];
     assign write   = !clear_done || wr_en[k / 3];
     assign inject_hit[k] = clear_done && write && inject_armed && inject_word == 3'(k) &&
                            (!inject_match || wr_set == inject_set);
+
+    // the clear writes the zero codeword, gated after the encoder where the
+    // injection mask is applied anyway
+    assign wr_stored[k] = (clear_done ? wr_code[k] : '0) ^ (inject_hit[k] ? inject_mask : '0);
 
     fs_secded u_code (
       .enc_data      (wr_word),
@@ -125,7 +130,7 @@ module fs_flow_table
       .wr_clk (clk),
       .wr_en  (write),
       .wr_addr(clear_done ? wr_set : clear_set[SET_W-1:0]),
-      .wr_data(inject_hit[k] ? wr_code[k] ^ inject_mask : wr_code[k]),
+      .wr_data(wr_stored[k]),
       .rd_clk (clk),
       .rd_en  (rd_en),
       .rd_addr(rd_set),
