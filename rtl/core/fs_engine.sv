@@ -381,7 +381,7 @@ module fs_engine
         w_d1_next[w] <= d1 == 32'hffff_ffff;
         w_d2_neg[w]  <= d2[31];
         w_d2_zero[w] <= d2 == '0;
-        w_d2_big[w]  <= !d2[31] && d2 > 32'd4096;
+        w_d2_big[w]  <= !d2[31] && (d2[30:13] != '0 || (d2[12] && d2[11:0] != '0));
         w_start[w]   <= start;
         w_stop[w]    <= stop[13:0];
         w_stop_over[w] <= stop[31:13] != '0 || (stop[12] && stop[11:0] != '0);
@@ -815,8 +815,8 @@ module fs_engine
   logic [3:0]               b_reason;
   logic [FLOW_W-1:0]        b_flow;
   logic [5:0]               b_ext_valid;
-  logic [5:0][10:0]         b_ext_seg_off, b_ext_count;
-  logic [5:0][11:0]         b_ext_page_off;
+  logic [5:0][10:0]         b_ext_count;
+  logic [13:0]              b_seg_start;
   logic [SLOT_W-1:0]        b_run_slot;
   logic [GEN_BITS-1:0]      b_run_gen;
   logic [PAGE_W-1:0]        b_run_page;
@@ -828,6 +828,7 @@ module fs_engine
   always_ff @(posedge clk)
     if (decide) begin : record
       logic seg_write, valid;
+      logic [13:0] span;
 
       seg_write = (a_merge || a_hold_new || (a_hold_in && !a_contained && !a_no_island)) &&
                   !(page_new && refused);
@@ -853,17 +854,16 @@ module fs_engine
       b_pre_held  <= pre_held;
       b_idle_slot <= idle_ptr;
 
+      // a run is written when its end lies above its start
       for (int j = 0; j < 5; j++) begin
-        valid = seg_write && a_run_valid[j] && a_run_start[j] < a_run_end[j];
-        b_ext_valid[j]    <= valid;
-        b_ext_seg_off[j]  <= 11'(14'(a_run_start[j]) - a_seg_start);
-        b_ext_count[j]    <= valid ? 11'(a_run_end[j] - a_run_start[j]) : '0;
-        b_ext_page_off[j] <= 12'(a_run_start[j]);
+        span  = {1'b0, a_run_end[j]} - {1'b0, a_run_start[j]};
+        valid = seg_write && a_run_valid[j] && !span[13] && span[12:0] != '0;
+        b_ext_valid[j] <= valid;
+        b_ext_count[j] <= valid ? 11'(span) : '0;
       end
       b_ext_valid[5]    <= seg_write && a_remainder && opened;
-      b_ext_seg_off[5]  <= 11'(14'd4096 - a_seg_start);
       b_ext_count[5]    <= seg_write && a_remainder && opened ? 11'(a_e_merge - 14'd4096) : '0;
-      b_ext_page_off[5] <= '0;
+      b_seg_start       <= a_seg_start;
       b_run_slot        <= page_slot;
       b_run_gen         <= page_gen;
       b_run_page        <= page_new ? a_pool_page : a_body.page;
@@ -982,7 +982,7 @@ module fs_engine
             13'(b_ext_count[4]);
     first = '0;
     for (int j = 4; j >= 0; j--)
-      if (b_ext_valid[j]) first = 13'(b_ext_page_off[j]);
+      if (b_ext_valid[j]) first = {1'b0, 12'(a_run_start[j])};
 
     // page that the segment opened
     fresh            = '0;
@@ -1182,19 +1182,25 @@ module fs_engine
   // extents, entry j in phase j + 1
   logic [2:0]  ext_index;
   logic [5:0]  ext_later;
+  logic [13:0] run_start;
   logic        ext_push;
   extent_t     ext_entry;
 
   always_comb begin
     ext_index = phase == '0 ? 3'd5 : phase - 1'b1;
+
+    // the runs hold until phase 5, and the remainder starts at the page end
+    run_start = 14'd4096;
+    for (int j = 0; j < 5; j++)
+      if (ext_index == 3'(j)) run_start = 14'(a_run_start[j]);
     for (int j = 0; j < 6; j++) ext_later[j] = (b_ext_valid >> (j + 1)) != '0;
     ext_entry          = '0;
     ext_entry.last     = !ext_later[ext_index];
-    ext_entry.seg_off  = b_ext_seg_off[ext_index];
+    ext_entry.seg_off  = 11'(run_start - b_seg_start);
     ext_entry.count    = b_ext_count[ext_index];
     ext_entry.slot     = ext_index == 3'd5 ? b_open_slot : b_run_slot;
     ext_entry.gen      = ext_index == 3'd5 ? b_open_gen : b_run_gen;
-    ext_entry.page_off = b_ext_page_off[ext_index];
+    ext_entry.page_off = 12'(run_start);
     ext_entry.page     = ext_index == 3'd5 ? b_page : b_run_page;
     ext_push = e_live && b_payload && b_ext_valid[ext_index];
     if (e_live && b_payload && b_ext_valid == '0 && ext_index == '0) begin

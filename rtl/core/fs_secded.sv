@@ -44,6 +44,11 @@ module fs_secded (
                           MASK3 = check_mask(3'd3), MASK4 = check_mask(3'd4), MASK5 = check_mask(3'd5),
                           MASK6 = check_mask(3'd6);
 
+  // a data bit enters the check bits once per set position bit, so the
+  // parity of the whole code is the parity of the data bits at positions
+  // with an even number of set bits
+  localparam logic [63:0] EVEN = ~(MASK0 ^ MASK1 ^ MASK2 ^ MASK3 ^ MASK4 ^ MASK5 ^ MASK6);
+
   function automatic logic [6:0] checks(logic [63:0] data);
     return {^(data & MASK6), ^(data & MASK5), ^(data & MASK4), ^(data & MASK3),
             ^(data & MASK2), ^(data & MASK1), ^(data & MASK0)};
@@ -53,7 +58,7 @@ module fs_secded (
   logic [6:0] enc_check;
 
   assign enc_check = checks(enc_data);
-  assign enc_code  = {^{enc_data, enc_check}, enc_check, enc_data};
+  assign enc_code  = {^(enc_data & EVEN), enc_check, enc_data};
 
   // syndrome
   assign check_syndrome = {^check_code, checks(check_code[63:0]) ^ check_code[70:64]};
