@@ -64,23 +64,27 @@ k      0           round robin over the offered ports, ``desc_ready``, the
                    descriptor and its stamp are registered
 k      1           flow table read of set hash[9:0] (six words), RSS lookup,
                    end = S + L, first closed slot from the allocation
-                   pointer, oldest open slot
+                   pointer, oldest open slot (head of the age order)
 k      2           syndrome and correction of the six words, victim slot
-                   body read
-k      3           both ways: key compare, valid and uncorrectable, body of
-                   the way's slot, holds check, S - E, end - E, S - B,
-                   end - B; idle check of the idle pointer's slot
-k      4           way choice, rule flags, island comparisons against the
-                   new range (contained, below, above, joined), complete,
-                   pool answer of the flow's ring sampled, generation of
-                   each candidate page slot
-k      5           island union, prefix after a merge, five write runs,
-                   page slot choice, the new flow entry of both ways
+                   body read, generations of the victim and of the first
+                   closed slot
+k      3           both ways: key compare, valid and uncorrectable, body and
+                   generation of the way's slot, holds check, S - E,
+                   end - E, S - B, end - B; idle check of the idle
+                   pointer's slot
+k      4           block RAM part of both bodies, completion of each way,
+                   way choice, rule flags, island comparisons against the
+                   new range (contained, below, above, joined), pool answer
+                   of the flow's ring sampled, generation of each candidate
+                   page slot
+k      5           island list, prefix after a merge, five write runs,
+                   page slot choice, the new flow entry of both ways, slot
+                   flags, age order shift and FIN flag of the decision
 k + 1  0           flow table write back (encode only), refusal applied,
-                   segment record, extents, slot flags, generations, ages,
-                   allocation and idle pointers
-k + 1  1           page body written, close and trace records formed,
-                   pool_take, extent 0 pushed
+                   segment record, extent lengths, slot flags,
+                   generations, age order, allocation and idle pointers
+k + 1  1           page body written, pool_take, extent 0 pushed, first
+                   close and trace records formed
 k + 1  1 to 5, 0   extents 0 to 5 pushed, one per cycle
 k + 1  2 to 4      close records pushed, one per cycle
 k + 1  2 to 5, 0   trace records emitted, one per cycle
@@ -104,6 +108,16 @@ The trace records of a slot come out in the order of Reassembly decisions,
 "Records": flow replacement, the close before the bytes, the segment record,
 COMPLETE, FIN. A position without a record is skipped, so the trace output
 carries at most four records in the five cycles.
+
+Each close record and each trace record is formed in the cycle before it
+leaves, into one close register and one trace register. The registers that
+the records read (the held body, the victim body, the write runs and the
+decision flags) are written for the next descriptor only at or after the
+cycle in which the last record that needs them is formed. The FIN trace
+record leaves in phase 0, after the held body has been replaced, so it is
+copied from the FIN close record, which stays in the close register until
+phase 1. An extent's offsets are likewise formed as it leaves, from the write
+runs, which hold until phase 5 (extent 5 starts at the page end).
 
 Flow table
 ----------
@@ -148,33 +162,51 @@ Slot table
 Field                     Bits    Storage
 ========================  ======  =================================================
 open                      1       flops, cleared by reset
-gen                       8       flops, cleared by reset
-age rank                  5       flops, slot i has rank i after reset
-owner                     11      body array
-ring, page                18      body array
-base B                    32      body array
-prefix P                  13      body array
-islands, start and end    3+104   body array
-last_touch                32      body array
-disc, hash                33      body array
-extents                   13      body array
+gen                       8       distributed RAM, zeroed after reset
+age order position        5       flops, position i holds slot i after reset
+owner                     11      body array, distributed RAM
+base B                    32      body array, distributed RAM
+island start and end      104     body array, distributed RAM
+last_touch                32      body array, distributed RAM
+ring, page                18      body array, block RAM
+prefix P                  13      body array, block RAM
+island count              3       body array, block RAM
+disc, hash                33      body array, block RAM
+extents                   13      body array, block RAM
 ========================  ======  =================================================
 
-The body array is 32 × 259 bits with one write port and two asynchronous read
-ports. On the FPGA it maps to distributed RAM. Read port A serves the victim
-in phase 2 and the slot of way 0 (or the idle pointer's slot) in phase 3,
-port B the slot of way 1 in phase 3. A decision writes at most one body, the
-page that the segment wrote last, because a close only clears the open flag.
+The body array is 32 × 259 bits in two parts with one write port and two
+read ports each. The fields that phase 3 needs and the island bounds
+(179 bits) are a distributed RAM with asynchronous reads. The island bounds
+stay there because phase 4 compares them with the new range right after the
+way choice, where the clock-to-output time of a block RAM would lengthen the
+longest path. The other 80 bits are two copies of a 32 × 80 ``fs_sram_dp``
+(three DP16KD each), one per read port, which are read with the same
+addresses and deliver their data one cycle later. Read port A serves the
+victim in phase 2 and the slot of way 0 (or the idle pointer's slot) in
+phase 3, port B the slot of way 1 in phase 3. A decision writes at most one
+body, the page that the segment wrote last, because a close only clears the
+open flag.
 
-The oldest open slot is found from the age ranks rather than from 32
-subtractions. A slot that is written (opened or given bytes) takes rank 31 and
-every slot above its old rank moves down by one, so rank 0 is always the least
-recently touched slot. Eviction happens only when every slot is open, and
-then rank 0 is the slot with the largest ``t - last_touch``. Ties cannot occur
-because a decision touches only one slot that stays open. The two orders
-differ only if an open slot stays untouched for 2^32 core cycles (86 s) with
-the idle limit at zero, where the rule's unsigned age wraps and the rank does
-not.
+The generations are a 32 × 8 distributed RAM read on the same two addresses.
+Port B carries the first closed slot in phase 2, where it reads only the
+generation. The RAM has no reset and is written with zero in the 32 cycles
+after the reset, long before the flow table clear (1,024 cycles) lets the
+first descriptor in.
+
+The oldest open slot is found from an age order rather than from 32
+subtractions. The age order lists the 32 slots from the least to the most
+recently touched. A slot that is written (opened or given bytes) moves to the
+last position and every slot behind its old position moves forward by one,
+so the first position always holds the least recently touched slot. Phase 5
+prepares the positions that move for each candidate slot (the flow's slot,
+the first closed slot, or the whole list for the victim), so that the pool
+answer only selects one of them. Eviction happens only when every slot is
+open, and then the first position holds the slot with the largest
+``t - last_touch``. Ties cannot occur because a decision touches only one
+slot that stays open. The two orders differ only if an open slot stays
+untouched for 2^32 core cycles (86 s) with the idle limit at zero, where the
+rule's unsigned age wraps and the age order does not.
 
 A slot freed by the same decision before a page open (flow replacement,
 CROSS, COMPLETE) competes with the precomputed first closed slot by its
@@ -235,7 +267,11 @@ interfaces, "Register bus"). The exact increment of each counter is given in
 *Interface*, section "Counters".
 
 RSS window (0x0800): 16 read-write words at 0x000 to 0x03C, entry i in nibble
-i mod 8 of word i / 8. After reset entry i is i mod 16.
+i mod 8 of word i / 8. After reset entry i is i mod 16. The table is a
+distributed RAM, which is loaded with these values in the 16 cycles after
+the reset. A word that the host writes during the load keeps the written
+value, and a word not yet loaded reads as its reset value, so the load is
+not visible on the register bus.
 
 Flow table window (0x0C00):
 

@@ -85,6 +85,7 @@ mutants=(
   "reached = 14'(ist\[i\]) <= e_held;|reached = 14'(ist[i]) < e_held;|island touching the new end not joined"
   "? !a_way : w_repl;|? a_way : w_repl;|replacement bit names the way just used"
   "dist_freed < dist_free)) begin|dist_freed > dist_free)) begin|freed slot loses to a farther free slot"
+  "!rss_host_wr \&\& !rss_kept\[rss_fill\[3:0\]\];|!rss_host_wr;|rss word written during the load is overwritten"
 )
 for m in "${mutants[@]}"; do
   IFS='|' read -r pattern replacement label <<< "$m"

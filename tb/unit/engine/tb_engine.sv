@@ -275,11 +275,13 @@ module tb_engine;
   endtask
 
   `include "tb_engine_cases.svh"
+  `include "tb_engine_rss.svh"
 
   initial begin
     for (int p = 0; p < PORTS; p++) desc[p] = '0;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
+    check_rss_load();
     repeat (1100) @(posedge clk);
     run_cases();
     repeat (20) @(posedge clk);
