@@ -419,19 +419,36 @@ module fs_engine
       body_t body;
       logic d1_neg, d1_zero, d1_pos, d1_next, d2_nonpos, d2_zero, d2_big;
       logic [13:0] d1, d2, prefix, s_held, e_held;
-      logic [2:0] n, below, above, joined;
-      logic data, hold, hold_in, crossing, e_over, merge, complete, reach_end, contained, reached;
-      logic [1:0] held_full;
+      logic [2:0] n;
+      logic data, hold, hold_in, crossing, e_over, merge, complete, reached;
+      logic [1:0] held_full, held_contained, held_reach_end;
+      logic [1:0][2:0] held_below, held_above, held_joined;
       logic [3:0][12:0] ist, ien;
 
-      // completion of each way as if held, ahead of the way choice
+      // islands of each way against the new range as if the way held the
+      // page, ahead of the way choice. a page that is not held has no islands
       for (int w = 0; w < 2; w++) begin
-        body         = join_body(w_body[w], w == 0 ? far_a : far_b);
-        ist          = body.isl_start;
-        ien          = body.isl_end;
-        held_full[w] = w_stop[w] >= 14'd4096;
+        body              = join_body(w_body[w], w == 0 ? far_a : far_b);
+        ist               = body.isl_start;
+        ien               = body.isl_end;
+        held_full[w]      = w_stop[w] >= 14'd4096;
+        held_contained[w] = 1'b0;
+        held_reach_end[w] = 1'b1;
+        held_below[w]     = '0;
+        held_above[w]     = '0;
+        held_joined[w]    = '0;
         for (int i = 0; i < 4; i++)
-          if (3'(i) < body.islands && 14'(ist[i]) <= w_stop[w] && ien[i] == FULL) held_full[w] = 1'b1;
+          if (3'(i) < body.islands) begin
+            reached = 14'(ist[i]) <= w_stop[w];
+            if (14'(ist[i]) <= w_start[w] && w_stop[w] <= 14'(ien[i])) held_contained[w] = 1'b1;
+            if (14'(ien[i]) < w_start[w]) held_below[w] = held_below[w] + 1'b1;
+            if (!reached) held_above[w] = held_above[w] + 1'b1;
+            if (reached) begin
+              held_joined[w] = held_joined[w] + 1'b1;
+              if (ien[i] == FULL) held_full[w] = 1'b1;
+              if (14'(ien[i]) > w_stop[w]) held_reach_end[w] = 1'b0;
+            end
+          end
       end
 
       hit    = w_hit != '0;
@@ -483,8 +500,6 @@ module fs_engine
 
       // held page, offsets from its base
       n      = held ? body.islands : '0;
-      ist    = body.isl_start;
-      ien    = body.isl_end;
       prefix = held ? 14'(body.prefix) : '0;
       s_held = held ? w_start[way] : d1;
       e_held = held ? w_stop[way] : d2;
@@ -501,31 +516,25 @@ module fs_engine
       a_count    <= n;
 
       // islands against the new range
-      contained = 1'b0;
-      below     = '0;
-      above     = '0;
-      joined    = '0;
-      complete  = held ? held_full[way] : hit && d2 >= 14'd4096;
-      reach_end = 1'b1;
-      for (int i = 0; i < 4; i++)
-        if (3'(i) < n) begin
-          reached = 14'(ist[i]) <= e_held;
-          if (14'(ist[i]) <= s_held && e_held <= 14'(ien[i])) contained = 1'b1;
-          if (14'(ien[i]) < s_held) below = below + 1'b1;
-          if (!reached) above = above + 1'b1;
-          if (reached) begin
-            joined = joined + 1'b1;
-            if (14'(ien[i]) > e_held) reach_end = 1'b0;
-          end
-        end
-      a_contained   <= contained;
-      a_no_island   <= below + above >= 3'd4;
-      a_union_count <= merge ? n - joined : below + above + 1'b1;
-      a_below       <= below;
-      a_touch       <= n - below - above;
-      a_joined      <= joined;
-      a_e_merge     <= e_held;
-      a_reach_end   <= reach_end;
+      complete = held ? held_full[way] : hit && d2 >= 14'd4096;
+      if (held) begin
+        a_contained   <= held_contained[way];
+        a_no_island   <= held_below[way] + held_above[way] >= 3'd4;
+        a_union_count <= merge ? n - held_joined[way] : held_below[way] + held_above[way] + 1'b1;
+        a_below       <= held_below[way];
+        a_touch       <= n - held_below[way] - held_above[way];
+        a_joined      <= held_joined[way];
+        a_reach_end   <= held_reach_end[way];
+      end else begin
+        a_contained   <= 1'b0;
+        a_no_island   <= 1'b0;
+        a_union_count <= merge ? '0 : 3'd1;
+        a_below       <= '0;
+        a_touch       <= '0;
+        a_joined      <= '0;
+        a_reach_end   <= 1'b1;
+      end
+      a_e_merge <= e_held;
       a_complete    <= merge && complete;
       a_remainder   <= merge && e_held > 14'd4096;
 
