@@ -311,20 +311,23 @@ Unit                              RAMs  Estimate  RAM shapes in the RTL
 RGMII MAC and speed bridge, four  36    32        bridge 3,072 × 32 (6), frame queue 256 × 11
                                                   (1), parser staging 1,024 × 36 (2), per port
 flow table                        24    24        six 1,024 × 72
-reassembly engine                 4     8         close queue 64 × 137
+reassembly engine                 10    8         close queue 64 × 137 (4), late body fields
+                                                  32 × 80 (3), two copies
 partial-page store                64    64        sixty-four 2,048 × 9
 ring manager and page DMA         9     6         chunk buffers 512 × 144 (4), close records 64
                                                   × 127 (4), pool bitmap 512 × 32 (1)
 SDRAM controllers, two            2     4         write buffer 64 × 36, each
 trace                             12    12        3,072 × 72
 host bridge                       0     2         byte queues in distributed RAM
-total                             151   152
+total                             157   152
 ================================  ====  ========  ==============================================
 
-The engine keeps its slot table, extent queues and flow-state pipeline in
-registers and distributed RAM, and every dual-clock FIFO stores its entries
-in distributed RAM, so the RTL needs 151 block RAMs (73%), one fewer than
-the estimate. The receive ports take one more RAM each than estimated,
+The engine keeps its extent queues, flow-state pipeline and most of its slot
+table in registers and distributed RAM, and every dual-clock FIFO stores its
+entries in distributed RAM, so the RTL needs 157 block RAMs (75%), five more
+than the estimate. The engine takes two more, because the slot body fields
+that it needs only from phase 4 on are in block RAM (*Reassembly engine*,
+section "Slot table"). The receive ports take one more RAM each than estimated,
 because the parser's staging FIFO holds two maximum payloads (*Receive data
 path*, section "Descriptor and staging commit"). The ring manager takes three
 more, because its close records are kept one per word so that a record is

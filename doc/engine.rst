@@ -310,43 +310,62 @@ Timing
 Phases 3 to 5 carry the deep logic and each ends in a register. The
 comparisons against the islands use offsets from the page base (S - B and
 end - B), computed per way in phase 3 from the slot body, so phase 4 starts
-from registered offsets and never adds the prefix to a distance. The pool
-answer and the generation of every candidate slot are registered in phase 4,
-so that phase 5 can form the complete new flow entry and phase 0 only
-encodes it on the way to the RAMs. Nothing in the engine is a multicycle
-path.
+from registered offsets and never adds the prefix to a distance. Phase 4
+compares the islands of both ways with the new range as if each way held the
+page, and only the results pass the way choice and the holds check, so the
+key compare does not lie in front of the island comparisons. The pool answer
+and the generation of every candidate slot are registered in phase 4, so
+that phase 5 can form the complete new flow entry, the slot flags and the
+age order shift. Phase 0 then only encodes the entry on the way to the RAMs
+and loads the slot state. Nothing in the engine is a multicycle path.
 
-The engine alone, synthesized with ``synth_ecp5`` and placed and routed out
-of context for 67 MHz (``make -C tb/unit/engine synth``, seed 1), gives:
+The figures below are for the engine alone. Logic cells come from
+``flow/area.sh fs_engine`` (LUT4 + 2 × CCU2C + 2 × DPR16X4, hierarchy
+kept), the timing from place and route out of context with the settings of
+``flow/ooc.sh`` (``synth_ecp5 -nowidelut``, static placer, seed 1,
+67 MHz). LUT levels are counted on the same netlist with
+``scripts/lut_levels.py``.
 
-==============================  ==============================================
-Figure                          Value
-==============================  ==============================================
-LUT4                            14,036
-carry cells (CCU2C)             959
-distributed RAM (DPR16X4)       353
-flip-flops                      6,798
-block RAM (DP16KD)              28 (24 flow table, 4 close queue)
-maximum frequency               77.4 MHz against 67 MHz
-critical path                   flow table RAM output, syndrome and
-                                correction of one word, corrected entry
-                                register (12.9 ns, 4.3 ns of it the RAM's
-                                clock-to-output)
-==============================  ==============================================
+==================================  ======================  ======================
+Figure                              commit f8a4ec9          commit 5835323
+==================================  ======================  ======================
+logic cells, fs_engine              12,186                  8,353
+LUT4, CCU2C, DPR16X4, flip-flops    10,148, 773, 246,       6,625, 676, 188,
+                                    4,800                   3,367
+logic cells, fs_flow_table          1,381                   1,008
+logic cells, one fs_secded          245                     238
+logic cells, engine with all        16,444                  12,196
+instances below it
+block RAM (DP16KD)                  28                      34
+LUT cells after packing             18,298                  13,914
+maximum frequency                   71.4 MHz                77.2 MHz
+worst path                          pool answer to the      corrected flow entry
+                                    age rank update         through the idle
+                                    (14.0 ns)               pointer's body read to
+                                                            the idle check
+                                                            (13.0 ns)
+LUT levels, key compare (w_hit)     15                      10
+to a_freed
+LUT levels, key compare to any      15                      11
+register
+LUT levels, pool answer to any      12                      7
+register
+==================================  ======================  ======================
 
-With the settings of ``make ooc`` (``synth_ecp5 -nowidelut``, static placer,
-seed 1) the engine reaches 71.4 MHz with 18,298 LUT cells at commit 4c15c97,
-against 70.3 MHz with 17,875 at commit b3d522a, before the set match and
-capture registers of the injection window. Its worst path then runs in phase
-5, from the registered pool answer to the victim slot choice. The flow table
-write data, which now passes the set compare of the injection, has margin.
+The counters (``fs_counter_bank``, 1,073 cells in both runs), the extent
+queues and the close queue are included in the last cell row and were not
+changed. The six additional block RAMs are the two copies of the late body
+fields. At commit c9d707c, one step earlier and with nearly the same logic,
+the engine placed at 71.2 MHz with its worst path from a flow table RAM
+through the syndrome to the uncorrectable flag (14.0 ns, 4.3 ns of it the
+RAM's clock-to-output). That path has no register to spare in phase 2 and
+limits the engine once placement is less favourable.
 
-The logic is above the 12,500 LUTs that the architecture gives the flow table
-and the engine together. The encoder, syndrome and correction of one word
-take 258 LUTs, about 1,550 for the six words. Synthesis with one part cut
-off puts the close records (three candidates of 137 bits, formed from four
-slot bodies, and the queue's output stage) at about 1,200 LUTs, the counters
-at about 850, the trace records at about 360 and the RSS table at about 280.
+With all instances below it the engine takes 12,196 logic cells, below the
+12,500 LUTs that the architecture gives the flow table and the engine
+together. The flow table with its six SECDED units takes 2,436 of them
+against the specification's 5,500, the rest (slot table, decision pipeline,
+counters and queues) 9,760 against 7,000.
 
 Verification
 ------------
@@ -364,7 +383,9 @@ Testbench            Checks
                      COMPLETE with a remainder, FIN with an island left, flow
                      replacement, slot eviction, pool refusal, idle flush, SYN
                      restart, single and double errors from the injection
-                     registers (without the set match), counters
+                     registers (without the set match), counters, and the
+                     RSS table during and after its load, with a host
+                     write while it is loaded
 ``tb_engine_x``      four-state run in Icarus with traffic on all ports, no
                      unknown control output after reset and no unknown data
                      with a valid
@@ -381,4 +402,5 @@ decides most accepts and the close queue reaches its admission limit. That
 testbench also stops on a push into a full close queue and checks that every
 segment with a payload got exactly one extent list. ``run.sh --mutants``
 plants faults in copies of the engine (oldest slot, island join, replacement
-bit, freed slot choice) and fails unless a testbench catches each one.
+bit, freed slot choice, RSS load) and fails unless a testbench catches each
+one.

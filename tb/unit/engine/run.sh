@@ -84,7 +84,7 @@ mutants=(
   "victim_slot <= age_order\[0\];|victim_slot <= age_order[1];|victim is not the oldest slot"
   "reached = 14'(ist\[i\]) <= w_stop\[w\];|reached = 14'(ist[i]) < w_stop[w];|island touching the new end not joined"
   "? !a_way : w_repl;|? a_way : w_repl;|replacement bit names the way just used"
-  "dist_freed < dist_free)) begin|dist_freed > dist_free)) begin|freed slot loses to a farther free slot"
+  "dist_freed < dist_free);|dist_freed > dist_free);|freed slot loses to a farther free slot"
   "!rss_host_wr \&\& !rss_kept\[rss_fill\[3:0\]\];|!rss_host_wr;|rss word written during the load is overwritten"
 )
 for m in "${mutants[@]}"; do
