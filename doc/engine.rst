@@ -67,8 +67,9 @@ k      1           flow table read of set hash[9:0] (six words), RSS lookup,
                    pointer, oldest open slot (head of the age order)
 k      2           syndrome and correction of the six words, victim slot
                    body read, generations of the victim and of the first
-                   closed slot
-k      3           both ways: key compare, valid and uncorrectable, body and
+                   closed slot, age of the idle pointer's slot
+k      3           error flags from the registered syndromes; both ways:
+                   key compare, valid and uncorrectable, body and
                    generation of the way's slot, holds check, S - E,
                    end - E, S - B, end - B; idle check of the idle
                    pointer's slot
@@ -184,15 +185,16 @@ longest path. The other 80 bits are two copies of a 32 × 80 ``fs_sram_dp``
 (three DP16KD each), one per read port, which are read with the same
 addresses and deliver their data one cycle later. Read port A serves the
 victim in phase 2 and the slot of way 0 (or the idle pointer's slot) in
-phase 3, port B the slot of way 1 in phase 3. A decision writes at most one
-body, the page that the segment wrote last, because a close only clears the
-open flag.
+phase 3. Port B serves the idle pointer's slot in phase 2, where only its
+``last_touch`` is used, and the slot of way 1 in phase 3. A decision writes
+at most one body, the page that the segment wrote last, because a close only
+clears the open flag.
 
-The generations are a 32 × 8 distributed RAM read on the same two addresses.
-Port B carries the first closed slot in phase 2, where it reads only the
-generation. The RAM has no reset and is written with zero in the 32 cycles
-after the reset, long before the flow table clear (1,024 cycles) lets the
-first descriptor in.
+The generations are a 32 × 8 distributed RAM with two read ports. Port A
+follows body port A. Port B reads the first closed slot in phase 2 and the
+slot of way 1 in phase 3. The RAM has no reset and is written with zero in
+the 32 cycles after the reset, long before the flow table clear (1,024
+cycles) lets the first descriptor in.
 
 The oldest open slot is found from an age order rather than from 32
 subtractions. The age order lists the 32 slots from the least to the most

@@ -172,7 +172,7 @@ module fs_engine
   logic [5:0]          ext_used [PORTS];
 
   body_near_t          body_mem [SLOTS];
-  logic [SLOT_W-1:0]   body_addr_a, body_addr_b;
+  logic [SLOT_W-1:0]   body_addr_a, body_addr_b, gen_addr_b;
   body_near_t          body_a, body_b;
   body_far_t           far_a, far_b;
 
@@ -333,7 +333,8 @@ module fs_engine
   always_comb begin
     body_addr_a = victim_slot;
     if (phase == 3'd3) body_addr_a = d_have ? way0.slot : idle_ptr;
-    body_addr_b = phase == 3'd2 ? free_slot : way1.slot;
+    body_addr_b = phase == 3'd2 ? idle_ptr : way1.slot;
+    gen_addr_b  = phase == 3'd2 ? free_slot : way1.slot;
   end
 
   // generations, a distributed ram read on the two body addresses. it is
@@ -344,12 +345,17 @@ module fs_engine
   logic [GEN_BITS-1:0] w_gen [2];
 
   assign gen_a = slot_gen[body_addr_a];
-  assign gen_b = slot_gen[body_addr_b];
+  assign gen_b = slot_gen[gen_addr_b];
+
+  // the idle pointer's age is taken on port b in phase 2, after the body
+  // write of phase 1 and away from the flow table's output
+  logic [31:0] idle_age;
 
   always_ff @(posedge clk)
     if (phase == 3'd2) begin
       gen_victim <= gen_a;
       gen_free   <= gen_b;
+      idle_age   <= d_stamp - body_b.last_touch;
     end
 
   always_ff @(posedge clk)
@@ -387,7 +393,7 @@ module fs_engine
         w_stop_over[w] <= stop[31:13] != '0 || (stop[12] && stop[11:0] != '0);
       end
       w_repl   <= way0.repl && !ft_double_word[0][1];
-      idle_due <= slot_open[idle_ptr] && idle_limit != '0 && d_stamp - body_a.last_touch > idle_limit;
+      idle_due <= slot_open[idle_ptr] && idle_limit != '0 && idle_age > idle_limit;
     end
 
   // phase 4: decision, rule and island comparisons

@@ -98,6 +98,7 @@ module fs_flow_table
   // word rams, way w word k is ram 3w + k
   logic [71:0]      raw      [WORDS];
   logic [7:0]       syndrome [WORDS];
+  logic [7:0]       syndrome_held [WORDS];
   logic [63:0]      fixed    [WORDS];
   logic [WORDS-1:0] single, double;
 
@@ -122,9 +123,12 @@ module fs_flow_table
       .fix_word      (raw[k][63:0]),
       .fix_syndrome  (syndrome[k]),
       .fix_data      (fixed[k]),
+      .flag_syndrome (syndrome_held[k]),
       .fix_single    (single[k]),
       .fix_double    (double[k])
     );
+
+    always_ff @(posedge clk) syndrome_held[k] <= syndrome[k];
 
     fs_sram_dp #(.WIDTH(72), .DEPTH(FLOW_SETS)) u_ram (
       .wr_clk (clk),
@@ -138,13 +142,16 @@ module fs_flow_table
     );
   end
 
-  // corrected entries
+  // corrected entries. the error flags come from the registered syndromes,
+  // which takes the flag decode off the ram output path of phase 2
   always_ff @(posedge clk)
+    for (int w = 0; w < 2; w++) rd_entry[w] <= {fixed[3 * w + 2], fixed[3 * w + 1], fixed[3 * w]};
+
+  always_comb
     for (int w = 0; w < 2; w++) begin
-      rd_entry[w]       <= {fixed[3 * w + 2], fixed[3 * w + 1], fixed[3 * w]};
-      rd_single[w]      <= |single[3 * w +: 3];
-      rd_double[w]      <= |double[3 * w +: 3];
-      rd_double_word[w] <= double[3 * w +: 3];
+      rd_single[w]      = |single[3 * w +: 3];
+      rd_double[w]      = |double[3 * w +: 3];
+      rd_double_word[w] = double[3 * w +: 3];
     end
 
 endmodule

@@ -8,6 +8,7 @@ module fs_secded (
   input  logic [63:0] fix_word,
   input  logic [7:0]  fix_syndrome,
   output logic [63:0] fix_data,
+  input  logic [7:0]  flag_syndrome,
   output logic        fix_single,
   output logic        fix_double
 );
@@ -78,8 +79,9 @@ module fs_secded (
                                         high_hot[POSITION[6:3]]);
   end
 
-  // odd parity with a syndrome beyond the last position is no single error
-  assign fix_single = fix_syndrome[7] && fix_syndrome[6:0] <= 7'd71;
-  assign fix_double = fix_syndrome[6:0] != '0 && !fix_single;
+  // odd parity with a syndrome beyond the last position is no single error.
+  // the flags take their own syndrome, which the user may register first
+  assign fix_single = flag_syndrome[7] && flag_syndrome[6:0] <= 7'd71;
+  assign fix_double = flag_syndrome[6:0] != '0 && !fix_single;
 
 endmodule

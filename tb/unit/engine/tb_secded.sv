@@ -14,6 +14,7 @@ module tb_secded;
     .check_syndrome(syndrome),
     .fix_word      (bad[63:0]),
     .fix_syndrome  (syndrome),
+    .flag_syndrome (syndrome),
     .fix_data      (fixed),
     .fix_single    (single),
     .fix_double    (double)
