@@ -329,45 +329,52 @@ kept), the timing from place and route out of context with the settings of
 ``scripts/lut_levels.py``.
 
 ==================================  ======================  ======================
-Figure                              commit f8a4ec9          commit 5835323
+Figure                              commit f8a4ec9          commit 0d7470b
 ==================================  ======================  ======================
-logic cells, fs_engine              12,186                  8,353
-LUT4, CCU2C, DPR16X4, flip-flops    10,148, 773, 246,       6,625, 676, 188,
-                                    4,800                   3,367
-logic cells, fs_flow_table          1,381                   1,008
-logic cells, one fs_secded          245                     238
-logic cells, engine with all        16,444                  12,196
+logic cells, fs_engine              12,186                  8,362
+LUT4, CCU2C, DPR16X4, flip-flops    10,148, 773, 246,       6,634, 676, 188,
+                                    4,800                   3,399
+logic cells, fs_flow_table          1,381                   997
+logic cells, one fs_secded          245                     237
+logic cells, engine with all        16,444                  12,188
 instances below it
 block RAM (DP16KD)                  28                      34
-LUT cells after packing             18,298                  13,914
-maximum frequency                   71.4 MHz                77.2 MHz
-worst path                          pool answer to the      corrected flow entry
-                                    age rank update         through the idle
-                                    (14.0 ns)               pointer's body read to
-                                                            the idle check
-                                                            (13.0 ns)
+LUT cells after packing             18,298                  13,853
+maximum frequency                   71.4 MHz                71.8 MHz
+worst path                          pool answer to the      flow table clear flag
+                                    age rank update         through the round
+                                    (14.0 ns, 11.0 ns of    robin to the extent
+                                    it routing)             queue room (13.9 ns,
+                                                            11.4 ns of it routing)
 LUT levels, key compare (w_hit)     15                      10
 to a_freed
 LUT levels, key compare to any      15                      11
 register
-LUT levels, pool answer to any      12                      7
+LUT levels, pool answer to any      12                      6
 register
 ==================================  ======================  ======================
 
 The counters (``fs_counter_bank``, 1,073 cells in both runs), the extent
-queues and the close queue are included in the last cell row and were not
-changed. The six additional block RAMs are the two copies of the late body
-fields. At commit c9d707c, one step earlier and with nearly the same logic,
-the engine placed at 71.2 MHz with its worst path from a flow table RAM
-through the syndrome to the uncorrectable flag (14.0 ns, 4.3 ns of it the
-RAM's clock-to-output). That path has no register to spare in phase 2 and
-limits the engine once placement is less favourable.
+queues and the close queue are included in the cell row of the whole engine
+and were not changed. The six additional block RAMs are the two copies of
+the late body fields.
 
-With all instances below it the engine takes 12,196 logic cells, below the
+The worst path of commit 0d7470b has eight LUT levels and a carry chain, and
+most of its delay is routing, so the maximum frequency depends on the
+placement more than on the logic. At commit 5835323, with the same decision logic, the engine placed at
+77.2 MHz with its worst path from the corrected flow entry through the body
+address to the idle check (13.0 ns). At commit c9d707c it placed at
+71.2 MHz with its worst path from a flow table RAM through the syndrome to
+the uncorrectable flag (14.0 ns, 4.3 ns of it the RAM's clock-to-output).
+Commit 0d7470b takes both of these off their paths: the idle age is
+computed in phase 2 from body port B, and the error flags are decoded in
+phase 3 from registered syndromes.
+
+With all instances below it the engine takes 12,188 logic cells, below the
 12,500 LUTs that the architecture gives the flow table and the engine
-together. The flow table with its six SECDED units takes 2,436 of them
+together. The flow table with its six SECDED units takes 2,419 of them
 against the specification's 5,500, the rest (slot table, decision pipeline,
-counters and queues) 9,760 against 7,000.
+counters and queues) 9,769 against 7,000.
 
 Verification
 ------------
