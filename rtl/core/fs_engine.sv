@@ -337,9 +337,10 @@ module fs_engine
     gen_addr_b  = phase == 3'd2 ? free_slot : way1.slot;
   end
 
-  // generations, a distributed ram read on the two body addresses. it is
-  // zeroed in the 32 cycles after reset, long before the flow table clear
-  // lets the first descriptor in
+  // generations, a distributed ram read on the slots of both ways and, in
+  // phase 2, on the victim and the first closed slot. it is zeroed in the 32
+  // cycles after reset, long before the flow table clear lets the first
+  // descriptor in
   logic [SLOT_W:0]     gen_fill;
   logic [GEN_BITS-1:0] gen_a, gen_b, gen_free, gen_victim;
   logic [GEN_BITS-1:0] w_gen [2];
