@@ -745,17 +745,18 @@ module fs_sdram_ctrl #(
   assign wbuf_raddr = wseq_fetch ? {wseq_buffer, wseq_word} : {fetch_buffer, fetch_half, 2'b00, wr_go};
 
   logic [31:0] wr_word;
-  logic [3:0]  wr_mask;
+  logic [3:0]  wr_enables;
 
-  always_ff @(posedge mem_clk)
-    wr_word <= wbuf_rdata[31:0];
+  always_ff @(posedge mem_clk) begin
+    wr_word    <= wbuf_rdata[31:0];
+    wr_enables <= wbuf_rdata[35:32];
+  end
 
-  always_ff @(posedge mem_clk or negedge mem_rst_n)
-    if (!mem_rst_n) wr_mask <= '0;
-    else            wr_mask <= wseq_next ? ~wbuf_rdata[35:32] : 4'b0000;
-
+  // the masks are gated behind their register by the flag that also drives
+  // the output enable, so the choice of a WRITE reaches no register through
+  // the mask logic. The pins see the same values as from a gated register
   assign sd_dq_o  = wr_word;
-  assign sd_dqm   = wr_mask;
+  assign sd_dqm   = wseq_active ? ~wr_enables : 4'b0000;
   assign sd_dq_oe = wseq_active;
 
   // acknowledge once the last word has left the i/o register

@@ -5,7 +5,7 @@ out=${BUILD:-build}/mem/unit${MEM_VARIANT:+-$MEM_VARIANT}
 src=${MEM_SRC:-rtl/proto}
 mkdir -p "$out"
 
-verilator --binary --timing -j 0 -O2 --timescale 1ns/1ps \
+verilator --binary --timing -j "${JOBS:-2}" -O2 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style ${MEM_VFLAGS:-} \
   --top-module tb_mem -Mdir "$out/obj" -o tb_mem \
   rtl/wrap/asic/fs_sync.sv rtl/wrap/asic/fs_reset_sync.sv rtl/wrap/asic/fs_async_fifo.sv rtl/wrap/asic/fs_bus_sync.sv \
