@@ -303,7 +303,9 @@ module fs_mem_fabric #(
     // the controller sees a head, then four beats. A core reset empties both queues, and the
     // count is held at zero until well after it, before any new entry can cross
     assign wq_valid = beats_left == '0 ? cq_valid : dq_valid;
-    assign wq_data  = beats_left == '0 ? {1'b1, 114'd0, cq_data} : {1'b0, dq_data};
+    // a head carries its command in the low 30 bits and the controller reads
+    // nothing above them, so the upper bits pass the data queue unselected
+    assign wq_data  = {beats_left == '0, dq_data[143:30], beats_left == '0 ? cq_data : dq_data[29:0]};
     assign cq_ready = beats_left == '0 && wq_ready;
     assign dq_ready = beats_left != '0 && wq_ready;
 
