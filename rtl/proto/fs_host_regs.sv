@@ -62,6 +62,8 @@ module fs_host_regs #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]  wdata;
   logic [4:0]   window;
+  logic [WINDOWS-1:0] window_hit;
+  logic [31:0]  window_rdata;
   logic [1:0]   read_epoch;
   logic [2:0]   send_left;
   logic [31:0]  send_word;
@@ -176,10 +178,7 @@ module fs_host_regs #(
             state     <= SEND;
           end
         CFG_RSP: begin
-          send_word <= opcode == OP_WRITE ? 32'(OP_WRITE) :
-                       window == 0 ? global_rdata :
-                       window == 16 ? bridge_rdata :
-                       window == 5'h1f ? 32'h0 : cfg_rdata[window];
+          send_word <= opcode == OP_WRITE ? 32'(OP_WRITE) : window_rdata;
           send_left <= opcode == OP_WRITE ? 3'd1 : 3'd4;
           state     <= SEND;
         end
@@ -235,6 +234,24 @@ module fs_host_regs #(
   // block buffer, filled in beat order
   always_ff @(posedge clk)
     if (state == MEM_DATA && rd_dat_valid) buffer[beat] <= rd_dat;
+
+  // read data of the window, selected by a one-hot copy of the window taken
+  // in ACCESS. Windows 1 to 6 go to the core port and never reach CFG_RSP,
+  // so their inputs are left out
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) window_hit <= '0;
+    else
+      for (int w = 0; w < WINDOWS; w++) window_hit[w] <= window == 5'(w);
+
+  always_comb begin
+    window_rdata = (global_rdata & {32{window_hit[0]}}) | (bridge_rdata & {32{window_hit[16]}});
+    for (int w = 7; w < WINDOWS; w++)
+      if (w != 16) window_rdata |= cfg_rdata[w] & {32{window_hit[w]}};
+  end
+
+  logic unused_rdata;
+  assign unused_rdata = ^{cfg_rdata[0], cfg_rdata[1], cfg_rdata[2], cfg_rdata[3], cfg_rdata[4], cfg_rdata[5],
+                          cfg_rdata[6], cfg_rdata[16]};
 
   // unit windows: one strobe, read data the next cycle
   always_comb begin
