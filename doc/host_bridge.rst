@@ -139,6 +139,9 @@ waits for ``reg_rsp_valid``. The core does not accept a request while it is
 in reset, so an access during a core reset completes after the reset ends.
 A unit access raises one strobe for one cycle and takes ``cfg_rdata[w]`` in
 the following cycle. ``cfg_addr`` and ``cfg_wdata`` are shared by all units.
+The answer is selected by a one-hot copy of the window, registered in the
+strobe cycle, and the inputs of windows 1 to 6 are left out because those
+windows go to the core port.
 
 Global window
 -------------

@@ -37,7 +37,9 @@ empty and queues it with the block's first beat, so the next command is
 taken while the beats of a block go out. The command carries the
 controller-local block address ``{addr[25:10], addr[8:6]}``. On the memory
 side a beat counter gives the controller the command as a head and then four
-beats, the same sequence that a single queue would carry.
+beats, the same sequence that a single queue would carry. A head uses only
+the low 30 bits of the word, and its upper bits carry whatever the data queue
+shows, because the controller never reads them.
 
 A memory reset empties both queues. If it cuts a block, the core side still
 takes the block's remaining beats from the writer and drops them, so the
@@ -167,6 +169,13 @@ mem_clk cycle. The buffer is therefore read one cycle ahead. The first word of
 a burst is read in the cycle before the WRITE is chosen, from the access that
 will be in slot 0 in that cycle, so the data and byte masks reach the pins in
 the same cycles relative to WRITE as without the extra register.
+
+The byte enables beside the RAM are registered whatever the buffer reads, and
+the masks are cleared behind that register while the output enable flag
+(``wseq_active``) is low. The WRITE choice therefore reaches only that flag
+in its cycle, not the mask register through a multiplexer. On the one seed of
+the full device that routed at 0e37134, mem_clk failed on that path from a
+slot bus flag to the mask register (8.19 ns against 8.0 ns).
 
 Timing
 ~~~~~~
