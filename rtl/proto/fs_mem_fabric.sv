@@ -158,7 +158,7 @@ module fs_mem_fabric #(
   logic [1:0]  block_done;
   logic [1:0]  ret_pop [2];
   logic [1:0]  ret_valid [2];
-  logic [31:0] ret_word [2][2];
+  logic [63:0] ret_pair [2][2];
 
   for (genvar p = 0; p < 2; p++) begin : g_read_side
     assign rd_ctrl[p]      = rd_cmd_addr[p][9] ^ rd_cmd_addr[p][12];
@@ -171,15 +171,18 @@ module fs_mem_fabric #(
       if (rd_cmd_valid[p] && rd_cmd_ready[p]) rq_push[p][rd_ctrl[p]] = 1'b1;
     end
 
-    logic [3:0]  word_count;
-    logic [95:0] gather;
+    // words cross in pairs, and a pair is taken at most every other cycle, so
+    // a beat still takes at least four cycles
+    logic [2:0]  pair_count;
+    logic        pair_wait;
+    logic [63:0] gather;
 
     always_comb begin
       ret_pop[p] = 2'b00;
-      if (order_count[p] != 0) ret_pop[p][order_head[p]] = ret_valid[p][order_head[p]];
+      if (order_count[p] != 0 && !pair_wait) ret_pop[p][order_head[p]] = ret_valid[p][order_head[p]];
     end
 
-    assign block_done[p] = ret_pop[p] != 2'b00 && word_count == 4'd15;
+    assign block_done[p] = ret_pop[p] != 2'b00 && pair_count == 3'd7;
 
     always_ff @(posedge core_clk or negedge side_rst_n)
       if (!side_rst_n) begin
@@ -187,18 +190,20 @@ module fs_mem_fabric #(
         order[p]        <= '0;
         credit[p][0]    <= 2'(CREDITS);
         credit[p][1]    <= 2'(CREDITS);
-        word_count      <= '0;
+        pair_count      <= '0;
+        pair_wait       <= 1'b0;
         gather          <= '0;
         rd_dat_valid[p] <= 1'b0;
         rd_dat[p]       <= '0;
       end else begin
         rd_dat_valid[p] <= 1'b0;
+        pair_wait       <= ret_pop[p] != 2'b00;
         if (ret_pop[p] != 2'b00) begin
-          word_count <= word_count + 1'b1;
-          gather     <= {ret_word[p][order_head[p]], gather[95:32]};
-          if (word_count[1:0] == 2'd3) begin
+          pair_count <= pair_count + 1'b1;
+          gather     <= ret_pair[p][order_head[p]];
+          if (pair_count[0]) begin
             rd_dat_valid[p] <= 1'b1;
-            rd_dat[p]       <= {ret_word[p][order_head[p]], gather};
+            rd_dat[p]       <= {ret_pair[p][order_head[p]], gather};
           end
         end
 
@@ -322,13 +327,32 @@ module fs_mem_fabric #(
         .rd_data (rq_block[p])
       );
 
+      // words are paired before the crossing, because a 16-entry queue of 64
+      // bits needs no multiplexer behind its distributed ram. A burst is eight
+      // words, so a pair never spans two blocks. The pairing restarts while
+      // the core side is in reset, which can cut a burst
+      logic        pair_high;
+      logic [31:0] pair_low;
+
+      always_ff @(posedge mem_clk or negedge mem_side_rst_n)
+        if (!mem_side_rst_n) begin
+          pair_high <= 1'b0;
+          pair_low  <= '0;
+        end else if (!core_up_mem) begin
+          pair_high <= 1'b0;
+        end else if (rd_word_valid[p]) begin
+          pair_high <= !pair_high;
+          if (!pair_high) pair_low <= rd_word;
+        end
+
       // room for CREDITS blocks, so a push never finds it full
       logic unused_room;
-      fs_async_fifo #(.WIDTH(32), .ADDR_W(5)) u_ret (
-        .wr_clk (mem_clk), .wr_rst_n (mem_side_rst_n), .wr_valid (rd_word_valid[p]), .wr_ready (unused_room),
-        .wr_data (rd_word),
+      fs_async_fifo #(.WIDTH(64), .ADDR_W(4)) u_ret (
+        .wr_clk (mem_clk), .wr_rst_n (mem_side_rst_n),
+        .wr_valid (rd_word_valid[p] && pair_high && core_up_mem), .wr_ready (unused_room),
+        .wr_data ({rd_word, pair_low}),
         .rd_clk (core_clk), .rd_rst_n (core_rst_n), .rd_valid (ret_valid[p][c]), .rd_ready (ret_pop[p][c]),
-        .rd_data (ret_word[p][c])
+        .rd_data (ret_pair[p][c])
       );
     end
 
