@@ -25,7 +25,7 @@ write command, per controller  to memory  30     8      block, tag and epoch
 write data, per controller     to memory  144    16     byte enables and data of a beat
 read command, per controller   to memory  19     4      controller-local block address
 and port
-read data, per controller and  to core    32     32     SDRAM words in address order
+read data, per controller and  to core    64     16     two SDRAM words in address order
 port
 acknowledgement, per           to core    11     4      epoch and tag
 controller
@@ -56,8 +56,12 @@ each accepted command in an order queue of four entries and takes words only
 from the read-data queue that the oldest command is waiting for. A port may
 have two blocks outstanding in each controller. This credit guarantees room
 in the read-data queue, so a controller never waits on it and its burst is
-never cut. The core side gathers four words into each 128-bit beat, so a port
-delivers at most one beat every four core cycles (1.6 Gb/s).
+never cut. The memory side pairs the words of a port before the queue, which
+a burst of eight always fills evenly, so the queue's distributed RAM needs no
+read multiplexer. The pairing restarts while the core side is in reset,
+because that can cut a burst. The core side takes a pair at most every other
+cycle and gathers two pairs into each 128-bit beat, so a port delivers at
+most one beat every four core cycles (1.6 Gb/s).
 
 The two acknowledgement queues are taken in turn. An acknowledgement is
 pushed only after the last word of the write has left the I/O cell, so an
