@@ -390,6 +390,10 @@ Unit                   Seed 1     Seed 2     LUT and ALU  FF     LUT RAM  DP16KD
 ``fs_completion_arb``  302 MHz    294 MHz    367          81     0        0
 =====================  =========  =========  ===========  =====  =======  ======
 
+At 313547d, with the root stage taken from the cleared row copies, the page
+store reaches 92.0 MHz on seed 1 with 1,390 LUT and ALU cells and 3,234
+flip-flops, and the mover 109.2 MHz with 1,271 cells. Seed 2 was not run.
+
 The parser is nearly twice the estimate of 1,500 LUTs. About 800 go to the
 hash, which takes 16 bits per step so that it ends within the shortest steered
 frame. A hash of 8 bits per step synthesized larger, because the key window

@@ -452,6 +452,11 @@ b3d522a
 fs_mem_fabric with     5,626  4,894  2    194     175.4 / 130.8    not run
 both controllers,
 5cb09e1
+fs_mem_fabric with     5,495  4,980  2    194     179.8 / 122.8    not run
+both controllers,
+313547d
+fs_sdram_ctrl,         1,569  1,797  1    8       192.3 / 247.0    not run
+313547d
 =====================  =====  =====  ===  ======  ===============  ===============
 
 The write command queues add 287 LUT4 cells and 106 flip-flops to the
@@ -470,7 +475,9 @@ controller, from ``run_q`` to the slot 1 turn flag (6.22 ns). On seeds 1 and
 the full compare to the write enable of the queue's distributed RAM (5.73 and
 5.77 ns). That queue is sized so that it never fills, but its full compare
 still gates every write. Alone, the controller is limited by the write buffer
-RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns).
+RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns),
+and at 313547d, with the mask gated behind that register, by the same delay
+into the byte-enable register (5.20 ns).
 
 The LUT count is above the estimate of 1,500 per controller, mostly for the
 144-bit write data queues in distributed RAM and the three copies of eight
