@@ -97,6 +97,18 @@ three cases moved:
 | `dr1_rx_reset` worst latency | 25.563 µs | 25.595 µs |
 | `dr3_evict_storm` worst, p99.9 latency | 25.563, 22.441 µs | 25.595, 22.569 µs |
 
+The two rate cases that read memory from the host were run at 313547d
+(`JOBS=1 bash tb/top/run.sh rate_maxframes rate_maxframes_hostread`) and
+pass:
+
+```
+tb rate_maxframes: passed (1568 segments, 560 pages, latency worst 26.080 us p99.9 26.080 us,
+accepted_mpps 0.325, cycles_per_segment 153.66, payload_memory_gbps 3.796, a_busy_share 0.5142)
+tb rate_maxframes_hostread: passed (1568 segments, 560 pages, latency worst 26.224 us p99.9 26.224 us,
+accepted_mpps 0.325, cycles_per_segment 153.82, payload_memory_gbps 3.796, a_busy_share 0.5131,
+host_read_mbyte_s 34.71)
+```
+
 A simulation check in the page store reports a row copy that is not clear
 during the clear after reset. It was seen to fire once, with a copy of the
 store that loads a copy without waiting for `init_done` and a copy of the
@@ -106,4 +118,5 @@ page store testbench that offers a row during the clear.
 
 The full device was not placed and routed, so the failing mem_clk path is
 shown shorter only by its structure and by the units alone. Seeds other
-than 1, the long and rate top-level sets and the four-state run were not run.
+than 1, the long set, the other rate cases and the four-state run were not
+run.
