@@ -229,6 +229,16 @@ The RAMs are driven in four groups of four banks (16 RAMs, 16 bytes of the
 row). Each group has its own register stage for the write and read buses, so
 every RAM input comes from a flip-flop of its own group.
 
+The root stage of the write bus keeps one copy of each mover's row, address
+and byte enables. A copy is loaded in its mover's turn when the mover offers
+a row and is cleared in every other cycle, so the group stage takes the OR of
+the four copies and computes the parity from it. An OR costs one LUT per bit
+where the four-way multiplexer it replaces cost three. The copies have no
+reset. They are cleared by the clock edges that the reset synchronizer gives
+while ``rst_n`` is low, and no copy is loaded before ``init_done``, so the
+clear after reset writes zero without a term of its own. A simulation check
+reports any copy that is not clear during the clear.
+
 =========  =============================================================
 Path       Latency
 =========  =============================================================
@@ -415,22 +425,6 @@ logic cells, counted as LUT4 + 2 × CCU2C + 2 × DPR16X4 by ``flow/area.sh
 fs_parser`` with the hierarchy kept, are given below. The counter bank is
 left out, and ``fs_hash_key`` serves all four parsers.
 
-=========================  ===============  ===============
-Part                       f8a4ec9 (cells)  3d426b7 (cells)
-=========================  ===============  ===============
-parser logic               1,057            628
-``fs_toeplitz``            852              306
-parser and hash            1,909            934
-``fs_hash_key`` (shared)   279              398
-=========================  ===============  ===============
-
-The hash takes one tuple byte per step from its own RAM and shifts a 40-bit
-key register, in place of 16 bits per step through a six-way mux of the key.
-A byte step costs six LUTs per hash bit, against about eleven and the mux for
-16 bits. The descriptor fields of other classes come from the zero slot
-without a mask, the word counts are five and three bits wide, and a running
-remaining length replaces the frame byte count and three 16-bit compares.
-The mover's worst path runs from the extent's byte
-counters through the step masks and the end-of-row decision into
+=========================  ===============  ========counters through the step masks and the end-of-row decision into
 ``wr_valid``, ten LUT levels with no carry chain, about 60 % faster than
 67 MHz.

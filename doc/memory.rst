@@ -25,7 +25,7 @@ write command, per controller  to memory  30     8      block, tag and epoch
 write data, per controller     to memory  144    16     byte enables and data of a beat
 read command, per controller   to memory  19     4      controller-local block address
 and port
-read data, per controller and  to core    32     32     SDRAM words in address order
+read data, per controller and  to core    64     16     two SDRAM words in address order
 port
 acknowledgement, per           to core    11     4      epoch and tag
 controller
@@ -37,7 +37,9 @@ empty and queues it with the block's first beat, so the next command is
 taken while the beats of a block go out. The command carries the
 controller-local block address ``{addr[25:10], addr[8:6]}``. On the memory
 side a beat counter gives the controller the command as a head and then four
-beats, the same sequence that a single queue would carry.
+beats, the same sequence that a single queue would carry. A head uses only
+the low 30 bits of the word, and its upper bits carry whatever the data queue
+shows, because the controller never reads them.
 
 A memory reset empties both queues. If it cuts a block, the core side still
 takes the block's remaining beats from the writer and drops them, so the
@@ -54,8 +56,12 @@ each accepted command in an order queue of four entries and takes words only
 from the read-data queue that the oldest command is waiting for. A port may
 have two blocks outstanding in each controller. This credit guarantees room
 in the read-data queue, so a controller never waits on it and its burst is
-never cut. The core side gathers four words into each 128-bit beat, so a port
-delivers at most one beat every four core cycles (1.6 Gb/s).
+never cut. The memory side pairs the words of a port before the queue, which
+a burst of eight always fills evenly, so the queue's distributed RAM needs no
+read multiplexer. The pairing restarts while the core side is in reset,
+because that can cut a burst. The core side takes a pair at most every other
+cycle and gathers two pairs into each 128-bit beat, so a port delivers at
+most one beat every four core cycles (1.6 Gb/s).
 
 The two acknowledgement queues are taken in turn. An acknowledgement is
 pushed only after the last word of the write has left the I/O cell, so an
@@ -167,6 +173,13 @@ mem_clk cycle. The buffer is therefore read one cycle ahead. The first word of
 a burst is read in the cycle before the WRITE is chosen, from the access that
 will be in slot 0 in that cycle, so the data and byte masks reach the pins in
 the same cycles relative to WRITE as without the extra register.
+
+The byte enables beside the RAM are registered whatever the buffer reads, and
+the masks are cleared behind that register while the output enable flag
+(``wseq_active``) is low. The WRITE choice therefore reaches only that flag
+in its cycle, not the mask register through a multiplexer. On the one seed of
+the full device that routed at 0e37134, mem_clk failed on that path from a
+slot bus flag to the mask register (8.19 ns against 8.0 ns).
 
 Timing
 ~~~~~~
@@ -439,6 +452,11 @@ b3d522a
 fs_mem_fabric with     5,626  4,894  2    194     175.4 / 130.8    not run
 both controllers,
 5cb09e1
+fs_mem_fabric with     5,495  4,980  2    194     179.8 / 122.8    not run
+both controllers,
+313547d
+fs_sdram_ctrl,         1,569  1,797  1    8       192.3 / 247.0    not run
+313547d
 =====================  =====  =====  ===  ======  ===============  ===============
 
 The write command queues add 287 LUT4 cells and 106 flip-flops to the
@@ -457,7 +475,9 @@ controller, from ``run_q`` to the slot 1 turn flag (6.22 ns). On seeds 1 and
 the full compare to the write enable of the queue's distributed RAM (5.73 and
 5.77 ns). That queue is sized so that it never fills, but its full compare
 still gates every write. Alone, the controller is limited by the write buffer
-RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns).
+RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns),
+and at 313547d, with the mask gated behind that register, by the same delay
+into the byte-enable register (5.20 ns).
 
 The LUT count is above the estimate of 1,500 per controller, mostly for the
 144-bit write data queues in distributed RAM and the three copies of eight
