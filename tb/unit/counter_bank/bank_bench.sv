@@ -210,16 +210,25 @@ module bank_bench #(
     rst_n = 1'b1;
   endtask
 
-  // one read in every cycle from the release on, counter (c + rotation) mod N in cycle c
+  // Every counter first counts far past the width of an increment. After the
+  // release one read is made in every cycle, of counter (c + rotation) mod N
+  // in cycle c, or a low and high pair of counter (c / 2 + rotation) mod N.
   task automatic early_reads(int rotation, bit with_high, mode_t mode);
+    repeat (64 + $urandom_range(255)) step(ALL_MAX, 10);
     reset_now(1 + $urandom_range(3));
+
+    // on odd rotations a second reset ends within the first N cycles
+    if (rotation % 2 == 1) begin
+      repeat (rotation) step(ALL_MAX, 0);
+      reset_now(1);
+    end
+
     for (int c = 0; c < 2 * N + 2; c++) begin
-      int index = (c + rotation) % N;
       drive_counts(mode);
-      if (!with_high) read_low(index);
-      else if (c == 0) read_high(index);
-      else if (c % 2 == 1) read_low(index);
-      else read_high((c - 1 + rotation) % N);
+      if (!with_high) read_low((c + rotation) % N);
+      else if (c == 0) read_high(rotation % N);
+      else if (c % 2 == 1) read_low((c / 2 + rotation) % N);
+      else read_high(((c - 1) / 2 + rotation) % N);
       note_read();
       tick();
     end
@@ -308,15 +317,8 @@ module bank_bench #(
     sweep(RANDOM);
     for (int c = 0; c < (short_run ? 500 : 3000); c++) step(RANDOM, 60);
 
-    // a reset in mid-count clears the held word too
-    reset_now(1);
-    for (int c = 0; c < 2 * N; c++) begin
-      drive_counts(ALL_MAX);
-      if (c < N) read_high(c);
-      else read_low(c - N);
-      note_read();
-      tick();
-    end
+    // a reset with every count past bit 32 clears the counts and the held word
+    early_reads(0, 1'b1, ALL_MAX);
     for (int c = 0; c < (short_run ? 500 : 2000); c++) step(MIXED, 50);
 
     cfg_rd = 1'b0;

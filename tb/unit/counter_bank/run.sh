@@ -3,6 +3,7 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build}
+mkdir -p "$build"
 build=$(cd "$build" 2>/dev/null && pwd || echo "$root/build")/counter_bank
 here=$root/tb/unit/counter_bank
 bank=${BANK:-$root/rtl/core/fs_counter_bank.sv}
