@@ -303,7 +303,7 @@ module bank_bench #(
     foreach (modes[m])
       foreach (rates[r]) begin
         for (int c = 0; c < (short_run ? 150 : 1500); c++) step(modes[m], rates[r]);
-        reset_now(1 + $urandom_range(4));
+        reset_now(1 + $urandom_range(2 * N + 2));
       end
     for (int c = 0; c < (short_run ? 1000 : 20_000); c++) begin
       step(modes[$urandom_range(4)], rates[$urandom_range(2)]);
