@@ -40,6 +40,9 @@ module bank_bench #(
   int              since_reset;
   int              last_read;
   bit              low_since_reset;
+  int              read_offset;
+  int              read_index;
+  bit              all_max;
   bit              cfg_rd_was_low;
   int              previous_index;
 
@@ -77,8 +80,7 @@ module bank_bench #(
 
   // the model takes the inputs at the edge, and the answer to a strobe at
   // that edge is compared 1 ns later, inside the following cycle
-  task automatic tick();
-    @(posedge clk);
+  always @(posedge clk) if (!done) begin
     cycles++;
     answer_hit  = 1'b0;
     answer_data = '0;
@@ -91,35 +93,33 @@ module bank_bench #(
       if (cfg_rd) reset_reads++;
     end else begin
       if (cfg_rd && in_bank(cfg_addr)) begin
-        int offset = int'(cfg_addr) - int'(BASE);
-        int index  = offset / 2;
+        read_offset = int'(cfg_addr) - int'(BASE);
+        read_index  = read_offset / 2;
         answer_hit = 1'b1;
         reads++;
-        if (offset % 2 == 0) begin
-          answer_data = total[index][31:0];
-          held        = total[index][47:32];
+        if (read_offset % 2 == 0) begin
+          answer_data = total[read_index][31:0];
+          held        = total[read_index][47:32];
           low_reads++;
-          if (since_reset < N) early[since_reset][index] = 1'b1;
-          if (total[index] >= WORD && total[index][31:0] < 4 * MAX) carry_reads++;
+          if (since_reset < N) early[since_reset][read_index] = 1'b1;
+          if (total[read_index] >= WORD && total[read_index][31:0] < 4 * MAX) carry_reads++;
           low_since_reset = 1'b1;
-          last_read       = offset;
+          last_read       = read_offset;
         end else begin
           answer_data = {16'h0, held};
           if (!low_since_reset) high_first++;
-          else if (last_read == offset - 1) high_paired++;
+          else if (last_read == read_offset - 1) high_paired++;
           else high_unpaired++;
           if (held != 0) held_nonzero++;
           if (held > highest_high) highest_high = held;
-          last_read = offset;
+          last_read = read_offset;
         end
       end else if (cfg_rd) begin
         outside_reads++;
       end
-      begin
-        bit all_max = 1'b1;
-        foreach (inc[i]) all_max &= inc[i] == '1;
-        if (all_max) all_max_cycles++;
-      end
+      all_max = 1'b1;
+      foreach (inc[i]) all_max &= inc[i] == '1;
+      if (all_max) all_max_cycles++;
       foreach (total[i]) total[i] = (total[i] + inc[i]) & MASK;
       since_reset++;
     end
@@ -128,6 +128,12 @@ module bank_bench #(
       fail($sformatf("cycle %0d after reset: hit %b data %h, expected hit %b data %h", since_reset, cfg_hit,
                      cfg_rdata, answer_hit, answer_data));
     else passed++;
+  end
+
+  // inputs change 2 ns after the edge
+  task automatic tick();
+    @(posedge clk);
+    #2;
   endtask
 
   // stimulus
@@ -152,8 +158,16 @@ module bank_bench #(
     endcase
   endfunction
 
+  // increments are drawn 3 ns after the edge, once the pattern is set
+  mode_t count_mode = RANDOM;
+
+  always @(posedge clk) begin
+    #3;
+    foreach (inc[i]) inc[i] = draw(count_mode, i);
+  end
+
   task automatic drive_counts(mode_t mode);
-    foreach (inc[i]) inc[i] = draw(mode, i);
+    count_mode = mode;
   endtask
 
   task automatic read_low(int index);
@@ -197,7 +211,7 @@ module bank_bench #(
     drive_counts(RANDOM);
     drive_read(50);
     note_read();
-    #($urandom_range(7, 1));
+    #($urandom_range(6, 1));
     rst_n = 1'b0;
     resets++;
     tick();

@@ -39,6 +39,10 @@ FAULTS = [
        "      foreach (total[i]) total[i] = (total[i] + inc[i]) & MASK;\n      if (cfg_rd && in_bank(cfg_addr)) begin"),
       ("      foreach (total[i]) total[i] = (total[i] + inc[i]) & MASK;\n      since_reset++;",
        "      since_reset++;")]),
+    ("stimulus guard: the long run cut to 1,000 cycles", "bank_bench.sv",
+     [("if (!short_run) long_run(LONG_CYCLES);", "if (!short_run) long_run(1000);")]),
+    ("stimulus guard: no early reads", "bank_bench.sv",
+     [("      early_reads(rotation, 1'b0,", "      if (0) early_reads(rotation, 1'b0,")]),
 ]
 
 
