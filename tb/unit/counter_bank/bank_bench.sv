@@ -78,8 +78,12 @@ module bank_bench #(
     if (failed <= 10) $display("FAIL %s %0t: %s", NAME, $time, what);
   endtask
 
-  // the model takes the inputs at the edge, and the answer to a strobe at
-  // that edge is compared 1 ns later, inside the following cycle
+  // The model takes the inputs at the edge, and the answer to a strobe at
+  // that edge is compared 1 ns later, inside the following cycle. The next
+  // increments are then drawn in the pattern that the stimulus set a cycle
+  // before, so a pattern takes effect one cycle late.
+  mode_t count_mode = RANDOM;
+
   always @(posedge clk) if (!done) begin
     cycles++;
     answer_hit  = 1'b0;
@@ -128,6 +132,8 @@ module bank_bench #(
       fail($sformatf("cycle %0d after reset: hit %b data %h, expected hit %b data %h", since_reset, cfg_hit,
                      cfg_rdata, answer_hit, answer_data));
     else passed++;
+
+    foreach (inc[i]) inc[i] = draw(count_mode, i);
   end
 
   // inputs change 2 ns after the edge
@@ -157,14 +163,6 @@ module bank_bench #(
       default: return INC_W'($urandom);
     endcase
   endfunction
-
-  // increments are drawn 3 ns after the edge, once the pattern is set
-  mode_t count_mode = RANDOM;
-
-  always @(posedge clk) begin
-    #3;
-    foreach (inc[i]) inc[i] = draw(count_mode, i);
-  end
 
   task automatic drive_counts(mode_t mode);
     count_mode = mode;
