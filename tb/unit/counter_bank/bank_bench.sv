@@ -78,7 +78,7 @@ module bank_bench #(
     if (failed <= 10) $display("FAIL %s %0t: %s", NAME, $time, what);
   endtask
 
-  // The model takes the inputs at the edge, and the answer to a strobe at
+  // the model takes the inputs at the edge, and the answer to a strobe at
   // that edge is compared 1 ns later, inside the following cycle. The next
   // increments are then drawn in the pattern that the stimulus set a cycle
   // before, so a pattern takes effect one cycle late.
@@ -154,7 +154,7 @@ module bank_bench #(
                  2: return INC_W'(1);
                  default: return INC_W'($urandom);
                endcase
-      // every third counter at the maximum, every third at half of the cycles
+      // counters 0, 3, 6 at the maximum, 1, 4, 7 at it half of the time
       STREAM:  case (index % 3)
                  0: return '1;
                  1: return $urandom_range(1) ? '1 : '0;
@@ -222,7 +222,7 @@ module bank_bench #(
     rst_n = 1'b1;
   endtask
 
-  // Every counter first counts far past the width of an increment. After the
+  // every counter first counts far past the width of an increment. After the
   // release one read is made in every cycle, of counter (c + rotation) mod N
   // in cycle c, or a low and high pair of counter (c / 2 + rotation) mod N.
   task automatic early_reads(int rotation, bit with_high, mode_t mode);

@@ -112,7 +112,7 @@ for number, (label, file, edits) in enumerate(FAULTS):
         print("fault '%s': no verdict, see %s" % (label, os.path.join(build, name)))
         failed += 1
     elif errors > 0:
-        first = next(line for line in output.splitlines() if line.startswith("FAIL"))
+        first = next((line for line in output.splitlines() if line.startswith(("FAIL", "time-out"))), "")
         print("fault '%s': caught, %d errors, first: %s" % (label, errors, first[:150]))
         passed += 1
     else:
