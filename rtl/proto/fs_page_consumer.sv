@@ -49,12 +49,19 @@ module fs_page_consumer
     if (!rst_n) now <= '0;
     else        now <= now + 1'b1;
 
-  // per ring: delay, publish count, fetch and read pointers, all with a pass bit
+  // per ring: delay, publish count, fetch and read pointers with a pass bit, and the
+  // count of entries received, each in lut ram
   logic [19:0]        delay     [RINGS];
   logic [INDEX_W-1:0] published [RINGS];
   logic [INDEX_W-1:0] fetched   [RINGS];
   logic [INDEX_W-1:0] consumed  [RINGS];
-  logic [HOLD-1:0]    held      [RINGS];
+  logic [3:0]         received  [RINGS];
+  logic [RINGS-1:0]   delay_set;
+
+  // The pointer rams cannot be reset, so they are written to zero in the first cycles
+  // after reset. The ring manager publishes nothing for thousands of cycles after reset.
+  logic              clearing;
+  logic [RING_W-1:0] clear_ring;
 
   // entry store, page and time of each held entry
   typedef struct packed {
@@ -104,7 +111,7 @@ module fs_page_consumer
   logic [INDEX_W-1:0]   rewind_first;
 
   assign epoch_change = seen_epoch != mem_epoch;
-  assign issue        = (!cmd_pending || rd_cmd_ready) && fetch_any && !rewinding && !epoch_change;
+  assign issue        = (!cmd_pending || rd_cmd_ready) && fetch_any && !rewinding && !epoch_change && !clearing;
 
   // no read is offered in the cycle of a new epoch, so every read dropped by the rewind
   // belongs to the old one
@@ -129,7 +136,6 @@ module fs_page_consumer
   logic                 head_loaded;
   logic                 head_due, head_skip;
   logic                 returning, returning_skip;
-  logic [HOLD_W-1:0]    returning_slot;
 
   assign return_slot = consumed[return_ring][HOLD_W-1:0];
 
@@ -137,8 +143,8 @@ module fs_page_consumer
   // takes two cycles of the scan and a page can be returned up to 16 cycles later.
   always_ff @(posedge clk) begin
     head       <= held_entry[{return_ring, return_slot}];
-    head_held  <= held[return_ring][return_slot];
-    head_delay <= delay[return_ring];
+    head_held  <= received[return_ring] != consumed[return_ring][3:0];
+    head_delay <= delay_set[return_ring] ? delay[return_ring] : '0;
   end
 
   assign head_due = head_loaded && head_held && !head.skip && head_delay != '1 &&
@@ -193,8 +199,34 @@ module fs_page_consumer
   logic order_wrong;
   assign order_wrong = publish_valid && publish_index != published[publish_ring][ENTRY_W-1:0];
 
+  // pointer rams, one write port each
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      published[clear_ring] <= '0;
+      fetched[clear_ring]   <= '0;
+      consumed[clear_ring]  <= '0;
+      received[clear_ring]  <= '0;
+    end else begin
+      if (publish_valid)
+        published[publish_ring] <= published[publish_ring] + 1'b1;
+      if (issue)
+        fetched[fetch_ring] <= cmd_limit;
+      else if (rewinding && !epoch_change)
+        fetched[rewind_read.ring] <= rewind_first;
+      if (return_done)
+        consumed[return_ring] <= consumed[return_ring] + 1'b1;
+      if (beat_keep)
+        received[beat_read.ring] <= received[beat_read.ring] + 1'b1;
+    end
+    if (cfg_wr && cfg_addr[9:6] == 4'd0)
+      delay[cfg_addr[5:2]] <= cfg_wdata[19:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      clearing    <= 1'b1;
+      clear_ring  <= '0;
+      delay_set   <= '0;
       cmd_pending <= 1'b0;
       rd_cmd_addr <= '0;
       seen_epoch  <= '0;
@@ -209,22 +241,14 @@ module fs_page_consumer
       head_loaded <= 1'b0;
       returning   <= 1'b0;
       returning_skip <= 1'b0;
-      returning_slot <= '0;
       page_return_page <= '0;
       for (int i = 0; i < OUTSTANDING; i++) read_queue[i] <= '0;
-      for (int r = 0; r < RINGS; r++) begin
-        delay[r]     <= '0;
-        published[r] <= '0;
-        fetched[r]   <= '0;
-        consumed[r]  <= '0;
-        held[r]      <= '0;
-      end
     end else begin
-      if (cfg_wr && cfg_addr[9:6] == 4'd0)
-        delay[cfg_addr[5:2]] <= cfg_wdata[19:0];
+      clear_ring <= clear_ring + 1'b1;
+      if (clear_ring == RING_W'(RINGS - 1)) clearing <= 1'b0;
 
-      if (publish_valid)
-        published[publish_ring] <= published[publish_ring] + 1'b1;
+      if (cfg_wr && cfg_addr[9:6] == 4'd0)
+        delay_set[cfg_addr[5:2]] <= 1'b1;
 
       // issue a block read
       if (cmd_pending && rd_cmd_ready)
@@ -234,15 +258,12 @@ module fs_page_consumer
         rd_cmd_addr <= {8'd0, fetch_ring, fetched[fetch_ring][ENTRY_W-1:2]};
         read_queue[read_tail] <= read_in;
         read_tail <= read_tail + 1'b1;
-        fetched[fetch_ring] <= cmd_limit;
       end
       if (!fetch_any) fetch_ring <= fetch_ring + 1'b1;
 
       // take the beats of the oldest read
       if (rd_dat_valid) begin
         beat <= beat + 1'b1;
-        if (beat_keep)
-          held[beat_read.ring][beat_index[HOLD_W-1:0]] <= 1'b1;
         if (beat == 2'd3)
           read_head <= read_head + 1'b1;
       end
@@ -255,7 +276,6 @@ module fs_page_consumer
         rewinding   <= read_count != '0;
         rewind_at   <= read_tail - 1'b1;
       end else if (rewinding) begin
-        fetched[rewind_read.ring] <= rewind_first;
         rewind_at <= rewind_at - 1'b1;
         if (rewind_at == read_head) begin
           rewinding  <= 1'b0;
@@ -268,19 +288,16 @@ module fs_page_consumer
       // return pages whose delay has passed
       if (returning) begin
         if (return_done) begin
-          returning <= 1'b0;
-          held[return_ring][returning_slot] <= 1'b0;
-          consumed[return_ring] <= consumed[return_ring] + 1'b1;
+          returning   <= 1'b0;
           return_ring <= return_ring + 1'b1;
         end
       end else if (!head_loaded) begin
-        head_loaded <= 1'b1;
+        head_loaded <= !clearing;
       end else begin
         head_loaded <= 1'b0;
         if (head_due || head_skip) begin
           returning        <= 1'b1;
           returning_skip   <= head_skip;
-          returning_slot   <= return_slot;
           page_return_page <= head.page;
         end else begin
           return_ring <= return_ring + 1'b1;
@@ -317,7 +334,7 @@ module fs_page_consumer
     if (!rst_n) reg_data <= '0;
     else begin
       reg_data <= '0;
-      if (cfg_rd && cfg_addr[9:6] == 4'd0)
+      if (cfg_rd && cfg_addr[9:6] == 4'd0 && delay_set[cfg_addr[5:2]])
         reg_data <= {12'd0, delay[cfg_addr[5:2]]};
     end
 
