@@ -197,23 +197,12 @@ module fs_core
     .out_valid(cmpl_valid), .out_ready(cmpl_ready), .out_comp(cmpl)
   );
 
-  // the close queue's pop and the dma's acceptance meet in a register slice,
-  // because together they spanned two units and missed the clock on the device
-  logic   dma_close_valid, dma_close_ready;
-  close_t dma_close;
-
-  fs_register_slice #(.WIDTH($bits(close_t))) u_close_slice (
-    .clk, .rst_n,
-    .in_valid(close_valid), .in_ready(close_ready), .in_data(close),
-    .out_valid(dma_close_valid), .out_ready(dma_close_ready), .out_data(dma_close)
-  );
-
   // ring manager and page dma, window 0x1800
   fs_ring_manager #(.STORE_LATENCY(STORE_LATENCY)) u_ring_manager (
     .clk, .rst_n, .core_epoch, .mem_epoch,
     .ready,
     .pool_avail, .pool_page, .pool_take, .pool_refuse(pool_answer && pool_refused),
-    .close_valid(dma_close_valid), .close_ready(dma_close_ready), .close(dma_close),
+    .close_valid, .close_ready, .close,
     .cmpl_valid, .cmpl_ready, .cmpl,
     .buffer_gen,
     .store_rd_en, .store_rd_addr, .store_rd_data,

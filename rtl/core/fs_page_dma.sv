@@ -51,7 +51,8 @@ module fs_page_dma
   output logic [RING_W-1:0]        publish_ring,
   output logic [PAGE_W-1:0]        publish_page,
   output logic [ENTRY_W-1:0]       publish_index,
-  output logic [ENTRY_W:0]         ring_index [RINGS],
+  input  logic [RING_W-1:0]        index_ring,
+  output logic [ENTRY_W:0]         index_value,
 
   // discarded pages back to the pool
   output logic                     discard_valid,
@@ -172,8 +173,8 @@ module fs_page_dma
   logic [6:0]        flush_extents;
   logic              decided, flushed;
   logic [SLOT_W-1:0] decided_slot, flushed_slot;
-  logic [SLOTS-1:0]  flush_want_slots;
-  logic [SLOT_W-1:0] flush_pick;
+  logic [SLOTS-1:0]  flush_want_slots, flush_after;
+  logic [SLOT_W-1:0] flush_pick, flush_next;
 
   // entry staging
   logic              staged, flushing, flush_want, add_entry;
@@ -349,16 +350,28 @@ module fs_page_dma
   logic [SLOTS-1:0] closed;
   logic [PUB_W-1:0] close_pos  [SLOTS];
 
+  // Settled rows are picked round robin from the slot after the last flush, so no slot
+  // waits behind lower ones that keep closing. The slot being copied is passed over,
+  // because it cannot be flushed before its copy ends and would hold the pick.
   always_comb begin
     flush_want_slots = closed & pend_valid & pend_settled;
-    flush_pick = '0;
+    if (copying) flush_want_slots[copy_slot] = 1'b0;
+    flush_after = flush_want_slots & ({SLOTS{1'b1}} << flush_next);
+    flush_pick  = '0;
     for (int q = SLOTS - 1; q >= 0; q--)
       if (flush_want_slots[q]) flush_pick = SLOT_W'(q);
+    for (int q = SLOTS - 1; q >= 0; q--)
+      if (flush_after[q]) flush_pick = SLOT_W'(q);
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) flush_have <= 1'b0;
-    else        flush_have <= flush_want_slots != '0;
+    if (!rst_n) begin
+      flush_have <= 1'b0;
+      flush_next <= '0;
+    end else begin
+      flush_have <= flush_want_slots != '0;
+      if (flush_start) flush_next <= flush_slot + 1'b1;
+    end
 
   always_ff @(posedge clk) begin
     flush_slot    <= flush_pick;
@@ -412,6 +425,51 @@ module fs_page_dma
     release_now  = (event_extent && closed[event_slot] || event_close) && left_next == '0;
     release_pos  = event_close ? record_pos : close_pos[event_slot];
   end
+
+  // Close records wait in a two-entry slice. Whether a record's generation owns its
+  // buffer is decided as it enters and updated by each release, so the acceptance reads
+  // a register instead of the 32-way generation compare.
+  logic                close_head_valid, close_head_owned, close_spare_valid, close_spare_owned;
+  logic                close_take, in_owned, head_owned_next, spare_owned_next;
+  close_t              close_head, close_spare;
+  logic [GEN_BITS-1:0] gen_after;
+
+  always_comb begin
+    gen_after        = buffer_gen[event_slot] + 1'b1;
+    in_owned         = release_now && event_slot == close.slot ? gen_after == close.gen
+                                                               : buffer_gen[close.slot] == close.gen;
+    head_owned_next  = close_head_owned ||
+                       (release_now && event_slot == close_head.slot && gen_after == close_head.gen);
+    spare_owned_next = close_spare_owned ||
+                       (release_now && event_slot == close_spare.slot && gen_after == close_spare.gen);
+  end
+
+  assign close_ready = !close_spare_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      close_head_valid  <= 1'b0;
+      close_head_owned  <= 1'b0;
+      close_spare_valid <= 1'b0;
+      close_spare_owned <= 1'b0;
+    end else begin
+      close_spare_owned <= spare_owned_next;
+      if (close_take || !close_head_valid) begin
+        close_head_valid  <= close_spare_valid || close_valid;
+        close_head_owned  <= close_spare_valid ? spare_owned_next : in_owned;
+        close_spare_valid <= 1'b0;
+      end else begin
+        close_head_owned <= head_owned_next;
+        if (close_valid && !close_spare_valid) begin
+          close_spare_valid <= 1'b1;
+          close_spare_owned <= in_owned;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (close_take || !close_head_valid) close_head <= close_spare_valid ? close_spare : close;
+    else if (close_valid && !close_spare_valid) close_spare <= close;
 
   // left counts extents decided into a page less those read out, so it runs below zero
   // until the close record arrives
@@ -476,19 +534,18 @@ module fs_page_dma
 
   always_comb begin
     record_in.stamp   = now[15:0];
-    record_in.publish = close.publish;
-    record_in.ring    = close.ring;
-    record_in.page    = close.page;
-    record_in.length  = close.length;
-    record_in.reason  = close.reason;
-    record_in.disc    = close.disc;
-    record_in.flow    = close.flow;
-    record_in.hash    = close.hash;
-    record_in.seq     = close.seq;
+    record_in.publish = close_head.publish;
+    record_in.ring    = close_head.ring;
+    record_in.page    = close_head.page;
+    record_in.length  = close_head.length;
+    record_in.reason  = close_head.reason;
+    record_in.disc    = close_head.disc;
+    record_in.flow    = close_head.flow;
+    record_in.hash    = close_head.hash;
+    record_in.seq     = close_head.seq;
   end
 
-  assign close_ready = ready && (!closing || event_close) && free_any &&
-                       buffer_gen[close.slot] == close.gen;
+  assign close_take = close_head_valid && close_head_owned && ready && (!closing || event_close) && free_any;
 
   // oldest page of a ring
   typedef enum logic [2:0] {H_WAIT, H_READ, H_DECIDE, H_DISCARD} head_e;
@@ -547,6 +604,15 @@ module fs_page_dma
                       (stage_timer == '0 || stage_count == 3'd4 ||
                        2'(stage_first + stage_count[1:0]) == 2'd0 ||
                        (head_state == H_DECIDE && head_record.publish && !fits));
+
+  // next entry index and phase of each ring, zeroed while the rings are cleared
+  logic [ENTRY_W:0] ring_index [RINGS];
+
+  assign index_value = ring_index[index_ring];
+
+  always_ff @(posedge clk)
+    if (clearing)       ring_index[clear_block[RING_W-1:0]] <= '0;
+    else if (add_entry) ring_index[scan_ring] <= new_index + 1'b1;
 
   always_ff @(posedge clk) begin
     if (add_entry) stage_entry[new_index[1:0]] <= new_entry;
@@ -676,7 +742,6 @@ module fs_page_dma
       for (int q = 0; q < SLOTS; q++) begin
         buffer_gen[q] <= GEN_BITS'(1);
       end
-      for (int r = 0; r < RINGS; r++) ring_index[r] <= '0;
     end else begin
       discarded <= 1'b0;
       gen_error <= 1'b0;
@@ -721,17 +786,17 @@ module fs_page_dma
       flushed_slot <= flush_slot;
 
       // close records
-      if (close_valid && close_ready) begin
+      if (close_take) begin
         closing       <= 1'b1;
-        close_slot    <= close.slot;
-        close_extents <= close.extents;
+        close_slot    <= close_head.slot;
+        close_extents <= close_head.extents;
         close_record  <= record_in;
       end else if (event_close) begin
         closing <= 1'b0;
       end
-      if (close_valid && close_ready) begin
+      if (close_take) begin
         record_pos <= free_pos;
-        close_ring <= close.ring;
+        close_ring <= close_head.ring;
         if (fresh != (PUB_W + 1)'(PUB)) fresh <= fresh + 1'b1;
         else                            free_rd <= free_rd + 1'b1;
       end
@@ -809,7 +874,6 @@ module fs_page_dma
       end
       if (flushing && last_stage.entry && last_stage.beat == 2'd3) flushing <= 1'b0;
       if (add_entry) begin
-        ring_index[scan_ring] <= new_index + 1'b1;
         stage_page[new_index[1:0]]   <= head_record.page;
         if (!staged) begin
           staged      <= 1'b1;

@@ -5,8 +5,9 @@ module fs_page_pool
   input  logic                       rst_n,
 
   // pool ranges
-  input  logic [PAGE_W-1:0]          range_first [RINGS],
-  input  logic [PAGE_W:0]            range_count [RINGS],
+  output logic [RING_W-1:0]          range_ring,
+  input  logic [PAGE_W-1:0]          range_first,
+  input  logic [PAGE_W:0]            range_count,
   input  logic                       rebuild,
   output logic                       ready,
 
@@ -102,8 +103,9 @@ module fs_page_pool
 
   always_comb begin
     range_index = state == BUILD ? build_addr[RING_W-1:0] : op_ring;
-    sel_first   = range_first[range_index];
-    sel_count   = range_count[range_index];
+    range_ring  = range_index;
+    sel_first   = range_first;
+    sel_count   = range_count;
     sel_end     = {1'b0, sel_first} + sel_count;
   end
 

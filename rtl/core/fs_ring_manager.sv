@@ -73,25 +73,38 @@ module fs_ring_manager
     if (!rst_n) now <= '0;
     else        now <= now + 1'b1;
 
-  // pool ranges
-  logic [PAGE_W-1:0] range_first [RINGS];
-  logic [PAGE_W:0]   range_count [RINGS];
+  // pool ranges in lut ram, each ring on its default range until its register is written
+  logic [PAGE_W-1:0] range_first_ram [RINGS];
+  logic [PAGE_W:0]   range_count_ram [RINGS];
+  logic [RINGS-1:0]  range_set;
   logic              rebuild;
+
+  always_ff @(posedge clk)
+    if (cfg_wr && cfg_addr[9:6] == 4'h0) begin
+      range_first_ram[cfg_addr[5:2]] <= cfg_wdata[PAGE_W-1:0];
+      range_count_ram[cfg_addr[5:2]] <= cfg_wdata[16 +: PAGE_W + 1];
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      rebuild <= 1'b0;
-      for (int r = 0; r < RINGS; r++) begin
-        range_first[r] <= PAGE_W'(r * DEFAULT_POOL);
-        range_count[r] <= (PAGE_W + 1)'(DEFAULT_POOL);
-      end
+      rebuild   <= 1'b0;
+      range_set <= '0;
     end else begin
       rebuild <= cfg_wr && cfg_addr[9:6] == 4'h0;
-      if (cfg_wr && cfg_addr[9:6] == 4'h0) begin
-        range_first[cfg_addr[5:2]] <= cfg_wdata[PAGE_W-1:0];
-        range_count[cfg_addr[5:2]] <= cfg_wdata[16 +: PAGE_W + 1];
-      end
+      if (cfg_wr && cfg_addr[9:6] == 4'h0) range_set[cfg_addr[5:2]] <= 1'b1;
     end
+
+  logic [RING_W-1:0] range_ring;
+  logic [PAGE_W-1:0] range_first, reg_first;
+  logic [PAGE_W:0]   range_count, reg_count;
+
+  always_comb begin
+    range_first = range_set[range_ring] ? range_first_ram[range_ring] : PAGE_W'(range_ring) * PAGE_W'(DEFAULT_POOL);
+    range_count = range_set[range_ring] ? range_count_ram[range_ring] : (PAGE_W + 1)'(DEFAULT_POOL);
+    reg_first   = range_set[cfg_addr[5:2]] ? range_first_ram[cfg_addr[5:2]]
+                                           : PAGE_W'(cfg_addr[5:2]) * PAGE_W'(DEFAULT_POOL);
+    reg_count   = range_set[cfg_addr[5:2]] ? range_count_ram[cfg_addr[5:2]] : (PAGE_W + 1)'(DEFAULT_POOL);
+  end
 
   // returned pages, discards first
   logic              discard_valid, discard_ready;
@@ -110,7 +123,7 @@ module fs_ring_manager
 
   fs_page_pool u_pool (
     .clk, .rst_n,
-    .range_first, .range_count, .rebuild,
+    .range_ring, .range_first, .range_count, .rebuild,
     .ready      (pool_ready),
     .pool_avail (avail),
     .pool_page, .pool_take,
@@ -125,7 +138,7 @@ module fs_ring_manager
   logic             dma_ready, stall, rewrite, stale, discarded, gen_error;
   logic [4:0]       bytes_sent;
   logic [15:0]      worst_latency;
-  logic [ENTRY_W:0] ring_index [RINGS];
+  logic [ENTRY_W:0] index_value;
 
   fs_page_dma #(.STORE_LATENCY(STORE_LATENCY)) u_dma (
     .clk, .rst_n, .core_epoch, .mem_epoch, .now,
@@ -136,7 +149,8 @@ module fs_ring_manager
     .wr_cmd_valid, .wr_cmd_ready, .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,
     .wr_dat_valid, .wr_dat_ready, .wr_dat, .wr_dat_be,
     .wr_ack_valid, .wr_ack_tag, .wr_ack_epoch, .wr_ack_abort,
-    .publish_valid, .publish_ring, .publish_page, .publish_index, .ring_index,
+    .publish_valid, .publish_ring, .publish_page, .publish_index,
+    .index_ring (cfg_addr[5:2]), .index_value,
     .discard_valid, .discard_ready, .discard_ring, .discard_page,
     .bytes_sent, .stall, .rewrite, .stale, .discarded, .worst_latency, .gen_error
   );
@@ -176,8 +190,8 @@ module fs_ring_manager
       reg_data <= '0;
       if (cfg_rd)
         case (cfg_addr[9:6])
-          4'h0: reg_data <= {1'b0, 15'(range_count[cfg_addr[5:2]]), 2'd0, range_first[cfg_addr[5:2]]};
-          4'h1: reg_data <= {21'd0, ~ring_index[cfg_addr[5:2]][ENTRY_W], ring_index[cfg_addr[5:2]][ENTRY_W-1:0]};
+          4'h0: reg_data <= {1'b0, 15'(reg_count), 2'd0, reg_first};
+          4'h1: reg_data <= dma_ready ? {21'd0, ~index_value[ENTRY_W], index_value[ENTRY_W-1:0]} : 32'h400;
           4'h2: reg_data <= 32'(status_free);
           4'h3:
             case (cfg_addr[5:2])
