@@ -58,10 +58,20 @@ module fs_dma_chunks
   localparam logic [1:0] KIND_ENTRY = 2'd1;
 
   logic [PTR_W-1:0]  committed, sent;
-  logic [CHUNKS-1:0] acked;
   logic              entry_kind [CHUNKS];
 
-  assign space  = PTR_W'(tail - head) < PTR_W'(CHUNKS);
+  // A chunk is acknowledged when its buffer holds the lap bit of the chunk's own
+  // pointer, so retiring needs no write. The lap bits are set apart from the lap of
+  // the first chunks after reset, ahead of allocation.
+  logic              ack_lap [CHUNKS];
+  logic              lap_ready;
+  logic [ID_W-1:0]   lap_init;
+
+  function automatic logic lap_of(logic [ID_W-1:0] chunk, logic [PTR_W-1:0] oldest);
+    return oldest[ID_W] ^ (chunk < oldest[ID_W-1:0]);
+  endfunction
+
+  assign space  = PTR_W'(tail - head) < PTR_W'(CHUNKS) && (lap_ready || lap_init > tail[ID_W-1:0]);
   assign unsent = PTR_W'(tail - sent);
 
   // chunk store, 128 data bits and 16 bits of metadata per beat
@@ -118,7 +128,7 @@ module fs_dma_chunks
     replay_at     = replay_behind[PTR_W-1] ? head : replay;
     replay_left   = replay_end - replay_at;
     pick_replay   = replaying && replay_left != '0 && !replay_left[PTR_W-1];
-    skip          = pick_replay && acked[replay_at[ID_W-1:0]];
+    skip          = pick_replay && ack_lap[replay_at[ID_W-1:0]] == lap_of(replay_at[ID_W-1:0], head);
     pick_chunk    = pick_replay ? replay_at[ID_W-1:0] : sent[ID_W-1:0];
     pick          = (!reading || read_beat == 2'd3) && credit >= 4'd4 && cmd_room && !skip &&
                     (pick_replay || (!replaying && sent != committed));
@@ -273,7 +283,6 @@ module fs_dma_chunks
       replaying  <= 1'b0;
       replay     <= '0;
       replay_end <= '0;
-      acked      <= '0;
       head       <= '0;
     end else begin
       if (pick_replay && (start || skip)) replay <= replay_at + 1'b1;
@@ -287,19 +296,31 @@ module fs_dma_chunks
         replay_end <= start && !pick_replay ? sent + 1'b1 : sent;
       end
 
-      for (int c = 0; c < CHUNKS; c++) begin
-        if (ack_current && !wr_ack_abort && wr_ack_tag[ID_W-1:0] == ID_W'(c)) acked[c] <= 1'b1;
-        if (retire_valid && retire_ready && head[ID_W-1:0] == ID_W'(c))       acked[c] <= 1'b0;
-      end
       if (retire_valid && retire_ready) head <= head + 1'b1;
     end
+
+  logic ack_take;
+  assign ack_take = ack_current && !wr_ack_abort;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lap_ready <= 1'b0;
+      lap_init  <= '0;
+    end else if (!lap_ready && !ack_take) begin
+      lap_init <= lap_init + 1'b1;
+      if (lap_init == ID_W'(CHUNKS - 1)) lap_ready <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (ack_take)        ack_lap[wr_ack_tag[ID_W-1:0]] <= lap_of(wr_ack_tag[ID_W-1:0], head);
+    else if (!lap_ready) ack_lap[lap_init] <= 1'b1;
 
   // beat 3 repeats the kind in its metadata
   always_ff @(posedge clk)
     if (commit) entry_kind[beat_chunk[ID_W-1:0]] <= beat_meta[15:14] == KIND_ENTRY;
 
-  assign retire_valid = head != tail && acked[head[ID_W-1:0]];
+  assign retire_valid = head != tail && ack_lap[head[ID_W-1:0]] == head[ID_W];
   assign retire_entry = entry_kind[head[ID_W-1:0]];
-  assign probe_acked  = acked[probe_chunk[ID_W-1:0]];
+  assign probe_acked  = ack_lap[probe_chunk[ID_W-1:0]] == lap_of(probe_chunk[ID_W-1:0], head);
 
 endmodule
