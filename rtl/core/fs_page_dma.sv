@@ -393,9 +393,17 @@ module fs_page_dma
   logic [PUB-1:0]    released;
   logic [PTR_W-1:0]  mark [PUB];
   logic [PUB_W-1:0]  next_pos [PUB];
-  logic [PUB_W-1:0]  ring_head [RINGS];
-  logic [PUB_W-1:0]  ring_tail [RINGS];
-  logic [PUB_W:0]    ring_count [RINGS];
+
+  // ring lists in lut ram: the tail, the counts of pages linked and unlinked, and the
+  // head as last written by a link to an empty ring or by an unlink
+  logic [PUB_W-1:0]  ring_tail     [RINGS];
+  logic [PUB_W:0]    ring_linked   [RINGS];
+  logic [PUB_W:0]    ring_unlinked [RINGS];
+  logic [PUB_W-1:0]  head_linked   [RINGS];
+  logic [PUB_W-1:0]  head_unlinked [RINGS];
+  logic [RINGS-1:0]  head_by_unlink;
+  logic [PUB_W:0]    count_scan, count_next, count_close;
+  logic [PUB_W-1:0]  head_scan, head_next;
 
   // free record positions, the unused ones first
   logic [PUB_W-1:0]  free_q [PUB];
@@ -568,12 +576,43 @@ module fs_page_dma
   // safe because only this ring's own unlink moves a head that is already there. The
   // unlink loads the ring's next position itself, so the turn costs no cycle.
   assign next_ring   = scan_ring + 1'b1;
+
+  always_comb begin
+    count_scan  = ring_linked[scan_ring] - ring_unlinked[scan_ring];
+    count_next  = ring_linked[next_ring] - ring_unlinked[next_ring];
+    count_close = ring_linked[close_ring] - ring_unlinked[close_ring];
+    head_scan   = head_by_unlink[scan_ring] ? head_unlinked[scan_ring] : head_linked[scan_ring];
+    head_next   = head_by_unlink[next_ring] ? head_unlinked[next_ring] : head_linked[next_ring];
+  end
+
   assign head_mark   = mark[scan_pos];
   assign head_ready  = scan_valid && scan_live && released[scan_pos] &&
                        PTR_W'(tail - head) <= PTR_W'(tail - head_mark);
   assign head_done   = add_entry || (head_state == H_DISCARD && discard_ready);
-  assign after_pos   = ring_count[scan_ring] == (PUB_W + 1)'(1) ? record_pos : next_pos[head_pos];
-  assign after_live  = ring_count[scan_ring] != (PUB_W + 1)'(1) || (event_close && close_ring == scan_ring);
+  assign after_pos   = count_scan == (PUB_W + 1)'(1) ? record_pos : next_pos[head_pos];
+  assign after_live  = count_scan != (PUB_W + 1)'(1) || (event_close && close_ring == scan_ring);
+
+  // ring lists, a page linked at the tail and the oldest unlinked at the head
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      ring_linked[clear_block[RING_W-1:0]]   <= '0;
+      ring_unlinked[clear_block[RING_W-1:0]] <= '0;
+    end else begin
+      if (event_close) ring_linked[close_ring]  <= ring_linked[close_ring] + 1'b1;
+      if (head_done)   ring_unlinked[scan_ring] <= ring_unlinked[scan_ring] + 1'b1;
+    end
+    if (event_close)                      ring_tail[close_ring]     <= record_pos;
+    if (event_close && count_close == '0) head_linked[close_ring]   <= record_pos;
+    if (head_done)                        head_unlinked[scan_ring]  <= after_pos;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_by_unlink <= '0;
+    end else begin
+      if (event_close && count_close == '0) head_by_unlink[close_ring] <= 1'b0;
+      if (head_done)                        head_by_unlink[scan_ring]  <= 1'b1;
+    end
 
   assign record_rd_en   = head_state == H_WAIT && head_ready;
   assign record_rd_addr = scan_pos;
@@ -618,7 +657,7 @@ module fs_page_dma
     if (add_entry) stage_entry[new_index[1:0]] <= new_entry;
     if (start_chunk && start_source == FROM_ENTRY)
       for (int i = 0; i < 4; i++) send_entry[i] <= stage_entry[i];
-    if (event_close && ring_count[close_ring] != '0) next_pos[ring_tail[close_ring]] <= record_pos;
+    if (event_close && count_close != '0) next_pos[ring_tail[close_ring]] <= record_pos;
     if (head_done) free_q[free_wr[PUB_W-1:0]] <= head_pos;
   end
 
@@ -714,11 +753,6 @@ module fs_page_dma
       scan_valid    <= 1'b0;
       scan_live     <= 1'b0;
       head_pos      <= '0;
-      for (int r = 0; r < RINGS; r++) begin
-        ring_head[r]  <= '0;
-        ring_tail[r]  <= '0;
-        ring_count[r] <= '0;
-      end
       head_state    <= H_WAIT;
       head_record   <= '0;
       new_index     <= '0;
@@ -805,18 +839,7 @@ module fs_page_dma
         released[record_pos] <= 1'b0;
       end
 
-      // ring lists, a page linked at the tail and the oldest unlinked at the head
       if (head_done) free_wr <= free_wr + 1'b1;
-      for (int r = 0; r < RINGS; r++) begin
-        logic link, unlink;
-        link   = event_close && close_ring == RING_W'(r);
-        unlink = head_done && scan_ring == RING_W'(r);
-        if (link) ring_tail[r] <= record_pos;
-        if (unlink && ring_count[r] == (PUB_W + 1)'(1)) ring_head[r] <= record_pos;
-        else if (unlink)                                 ring_head[r] <= next_pos[head_pos];
-        else if (link && ring_count[r] == '0)            ring_head[r] <= record_pos;
-        ring_count[r] <= ring_count[r] + (PUB_W + 1)'(link) - (PUB_W + 1)'(unlink);
-      end
 
       // buffer release
       if (release_now) begin
@@ -830,16 +853,16 @@ module fs_page_dma
         H_WAIT:
           if (!scan_valid) begin
             scan_valid <= 1'b1;
-            scan_pos   <= ring_head[scan_ring];
-            scan_live  <= ring_count[scan_ring] != '0;
+            scan_pos   <= head_scan;
+            scan_live  <= count_scan != '0;
           end else if (head_ready) begin
             head_state <= H_READ;
             head_pos   <= scan_pos;
             scan_valid <= 1'b0;
           end else begin
             scan_ring  <= next_ring;
-            scan_pos   <= ring_head[next_ring];
-            scan_live  <= ring_count[next_ring] != '0;
+            scan_pos   <= head_next;
+            scan_live  <= count_next != '0;
           end
         H_READ: begin
           head_record <= record_rd_data;

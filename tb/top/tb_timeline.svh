@@ -60,10 +60,12 @@
       if (u_top.u_core.cmpl_valid && u_top.u_core.cmpl_ready)
         $fwrite(timeline_fd, "%0.1f cmpl %0d %0d %0d %0d %0d\n", $realtime, u_top.u_core.cmpl.page,
                 u_top.u_core.cmpl.slot, u_top.u_core.cmpl.gen, u_top.u_core.cmpl.page_off, u_top.u_core.cmpl.count);
-      if (u_top.u_core.dma_close_valid && u_top.u_core.dma_close_ready)
-        $fwrite(timeline_fd, "%0.1f dclose %0d %0d %0d %0d %0d %0d\n", $realtime, u_top.u_core.dma_close.ring,
-                u_top.u_core.dma_close.page, u_top.u_core.dma_close.slot, u_top.u_core.dma_close.gen,
-                u_top.u_core.dma_close.publish, u_top.u_core.dma_close.extents);
+      if (u_top.u_core.u_ring_manager.u_dma.close_take)
+        $fwrite(timeline_fd, "%0.1f dclose %0d %0d %0d %0d %0d %0d\n", $realtime,
+                u_top.u_core.u_ring_manager.u_dma.close_head.ring, u_top.u_core.u_ring_manager.u_dma.close_head.page,
+                u_top.u_core.u_ring_manager.u_dma.close_head.slot, u_top.u_core.u_ring_manager.u_dma.close_head.gen,
+                u_top.u_core.u_ring_manager.u_dma.close_head.publish,
+                u_top.u_core.u_ring_manager.u_dma.close_head.extents);
       for (int s = 0; s < SLOTS; s++)
         if (u_top.u_core.buffer_gen[s] != seen_gen[s]) begin
           $fwrite(timeline_fd, "%0.1f release %0d %0d\n", $realtime, s, seen_gen[s]);
