@@ -139,6 +139,7 @@ class Bench {
   std::mt19937_64 rng;
   Vtb_dma* top;
   long cycle = 0;
+  int flush_held_run = 0;
   std::vector<uint8_t> mem;
   uint8_t store[SLOTS][PAGE_BYTES];
   std::vector<std::string> errors;
@@ -651,6 +652,10 @@ void Bench::sample() {
     for (int b = 0; b < 4; b++) read_beats.push_back({reads.front().block, b});
     reads.pop_front();
   }
+
+  // a copy may hold the flush pick for the cycle in which it starts, never longer
+  flush_held_run = top->flush_held ? flush_held_run + 1 : 0;
+  if (flush_held_run == 2) fail("a settled row waited while another slot's copy held the flush pick");
 
   // buffer release
   for (int q = 0; q < SLOTS; q++) {

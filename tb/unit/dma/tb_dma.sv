@@ -49,6 +49,7 @@ module tb_dma
   output logic [PAGE_W-1:0]         return_page,
   output logic                      discard_fire,
   output logic [PAGE_W-1:0]         discard_page,
+  output logic                      flush_held,
 
   output logic                      rd_cmd_valid,
   input  logic                      rd_cmd_ready,
@@ -105,5 +106,13 @@ module tb_dma
   // discarded pages leave the dma inside the manager
   assign discard_fire = u_manager.discard_valid && u_manager.discard_ready;
   assign discard_page = u_manager.discard_page;
+
+  // the flush pick sits on the slot being copied while another closed slot has a
+  // settled row
+  logic [SLOTS-1:0] settled_rows;
+  assign settled_rows = u_manager.u_dma.closed & u_manager.u_dma.pend_valid & u_manager.u_dma.pend_settled;
+  assign flush_held   = u_manager.u_dma.flush_have && u_manager.u_dma.copying &&
+                        u_manager.u_dma.copy_slot == u_manager.u_dma.flush_slot &&
+                        (settled_rows & ~(SLOTS'(1) << u_manager.u_dma.flush_slot)) != '0;
 
 endmodule
