@@ -353,15 +353,21 @@ module fs_page_dma
   // Settled rows are picked round robin from the slot after the last flush, so no slot
   // waits behind lower ones that keep closing. The slot being copied is passed over,
   // because it cannot be flushed before its copy ends and would hold the pick.
+  // the lowest slot of each set is isolated with an add, so the encoder is a tree
+  logic [SLOTS-1:0] flush_first_after, flush_first_any, flush_onehot;
+
   always_comb begin
     flush_want_slots = closed & pend_valid & pend_settled;
     if (copying) flush_want_slots[copy_slot] = 1'b0;
-    flush_after = flush_want_slots & ({SLOTS{1'b1}} << flush_next);
-    flush_pick  = '0;
-    for (int q = SLOTS - 1; q >= 0; q--)
-      if (flush_want_slots[q]) flush_pick = SLOT_W'(q);
-    for (int q = SLOTS - 1; q >= 0; q--)
-      if (flush_after[q]) flush_pick = SLOT_W'(q);
+    flush_after       = flush_want_slots & ({SLOTS{1'b1}} << flush_next);
+    flush_first_after = flush_after & (~flush_after + 1'b1);
+    flush_first_any   = flush_want_slots & (~flush_want_slots + 1'b1);
+    flush_onehot      = flush_after != '0 ? flush_first_after : flush_first_any;
+    for (int k = 0; k < SLOT_W; k++) begin
+      flush_pick[k] = 1'b0;
+      for (int q = 0; q < SLOTS; q++)
+        if (((q >> k) & 1) != 0) flush_pick[k] = flush_pick[k] | flush_onehot[q];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
