@@ -449,14 +449,14 @@ by a maximum segment and does not contain this wait.
        and third seeds wait 750 and 605 cycles from the engine's close to
        publication, above the scenario's bound of 600.
      - medium
-     - Pick the first closed slot with a settled row after the slot flushed
-       last (round robin). In a copy of the RTL with this change the worst
-       flush wait was 114 to 133 cycles and the close-to-publication wait
-       385 to 443 cycles over the same four seeds, and every scenario passed
-       with ``SEEDS=2``.
-     - evictions with ``SEEDS=4``, which fails on df783c0, and the
-       worst latency of ``dr3_evict_storm`` (25.563 µs on df783c0,
-       20.240 µs with the change)
+     - Fixed in c9bbd58. The pick takes the first closed slot with a
+       settled row after the slot flushed last (round robin). With
+       ``SEEDS=4`` the worst wait from the engine's close to publication in
+       the evictions scenario is 387, 347, 392 and 341 cycles (68241cd),
+       against 570, 750, 605 and 584 on f8a4ec9.
+     - evictions with ``SEEDS=4``, which fails on f8a4ec9 for seeds 2 and
+       3 and passes at 68241cd, and the worst latency of
+       ``dr3_evict_storm`` (25.563 µs on f8a4ec9, 20.240 µs at d16b7f7)
    * - PR-2
      - A page is closed before its last completion, and that extent spans
        rows without joining a row (a maximum segment in the line_rate
@@ -469,14 +469,15 @@ by a maximum segment and does not contain this wait.
        slow_fabric the row of slot 20 waited 257 cycles behind the copy of
        slot 16, 239 of them with twelve chunks unsent.
      - low
-     - Leave the slot being copied out of ``flush_want_slots`` when the
-       pick is made, and keep the check on the registered slot. Added to
-       the round-robin pick of PR-1 in a copy of the RTL, it lowered the
-       worst flush wait in ``dr3_evict_storm`` from 501 to 139 cycles and
-       the 99.9th percentile latency from 20.215 to 19.257 µs, with the
-       worst unchanged at 20.240 µs.
-     - a unit testbench check that no settled row waits while another
-       slot's copy holds the pick, in line_rate and slow_fabric
+     - Fixed in c9bbd58. The slot being copied is left out of
+       ``flush_want_slots`` when the pick is made, and ``flush_ok`` keeps
+       the check on the registered slot, so a copy that starts in the cycle
+       after the pick holds it for that cycle only.
+     - a check in every scenario of the DMA unit testbench (68241cd) that
+       fails when the pick stays on the slot being copied for two cycles
+       while another closed slot has a settled row. It fails line_rate and
+       slow_fabric on f8a4ec9, and every scenario passes with ``SEEDS=4``
+       at 68241cd
 
 Later findings
 --------------

@@ -54,7 +54,9 @@ Page pool
 ---------
 
 Each ring owns a range of pages (first page, count). After reset ring r owns
-pages 1,020r to 1,020r + 1,019. The bitmap holds one bit per page. A refill
+pages 1,020r to 1,020r + 1,019. The ranges are written into LUT RAM, with one
+flip-flop per ring that selects the default range until the ring's register
+is written. The bitmap holds one bit per page. A refill
 reads the bitmap word at the ring's scan pointer, takes the lowest free page
 at or after the pointer inside the range, clears its bit and moves the pointer
 past it, wrapping at the end of the range. A return reads the word and sets
@@ -127,13 +129,16 @@ the entry of a page closed soon after its last segment also waits for that
 write's acknowledgement (section "Results").
 
 The flushes have priority over copy chunks and come after the ring clear and
-entry chunks. The lowest closed slot with a settled row is picked and its
-row registered a cycle before the flush starts. A slot whose pending row was
-decided on or flushed in that cycle waits a cycle, because the registered row
-is then out of date. A slot that is still being copied also waits, because
-its pending row can hold the count of the extent being copied, and the
-release must follow that extent's last row. A completion of the slot being
-flushed is decided a cycle later, after the flush has cleared the row.
+entry chunks. The closed slots with a settled row are picked round robin,
+starting after the slot flushed last, and the picked row is registered a
+cycle before the flush starts. A slot whose pending row was decided on or
+flushed in that cycle waits a cycle, because the registered row is then out
+of date. A slot that is still being copied is passed over by the pick,
+because its pending row can hold the count of the extent being copied, and
+the release must follow that extent's last row. If its copy starts in the
+cycle after the pick, the flush waits that one cycle and the next pick moves
+to another slot. A completion of the slot being flushed is decided a cycle
+later, after the flush has cleared the row.
 
 The copy runs behind the movers. An extent is copied as soon as its
 completion arrives, apart from a pending row, whether it extends the in-order
@@ -159,6 +164,16 @@ chunk is allocated when its first beat is issued, committed when its fourth
 beat is written, sent in order, and retired in order once acknowledged. A
 chunk stays in its buffer until it retires, so it can be written again after
 a memory reset. The fabric tag of a chunk is its buffer index.
+
+An acknowledgement writes the lap bit of the chunk's pointer (bit 7) into a
+128 × 1 LUT RAM at the buffer index. A chunk counts as acknowledged while
+the stored bit equals its own lap, which for a buffer between the oldest
+chunk and the newest follows from the oldest chunk's pointer. Retiring
+therefore writes nothing, and the next chunk in the same buffer starts
+unacknowledged. After reset the RAM is written with the lap opposite to
+that of the first 128 chunks, one word per cycle, and a chunk is allocated
+only once the word of its buffer has been written. This delays the first
+allocation by one cycle.
 
 Each beat carries 16 metadata bits, which the sender reads back with the
 data.
@@ -225,6 +240,16 @@ closed before the earlier one is released, and its record then waits at the
 head of the close queue. No deadlock follows, because every extent that the
 release waits for was decided before that record.
 
+Close records enter the DMA through a two-entry register slice, so that
+``close_ready`` comes from a register. Ownership is decided when a record
+enters the slice, against the generation that its buffer holds after that
+cycle's release, and a record held in the slice becomes owner when its slot
+is released to its generation. Generations only rise by one at a release, so
+a record that owns its buffer keeps it until it is taken. The acceptance
+reads this registered bit, and the 32-way generation compare lies between
+the close queue and the slice rather than in front of the record store and
+the queue of free record positions.
+
 A close record is written into the record store in the cycle after it is
 taken, so the DMA takes one record per cycle. At most one slot event is
 handled per cycle. A read-out has priority, and the record's event is held
@@ -237,6 +262,12 @@ Each ring links its closed pages in close order. The DMA looks at the rings in
 turn and takes a ring's oldest page when its buffer is released and every
 chunk allocated before the release has retired. A ring whose page is taken
 keeps the turn, so consecutive entries of one ring can be combined.
+
+The lists are kept in LUT RAM. Each ring has its tail, a count of pages
+linked and a count of pages unlinked, whose difference is the number of
+pages in the list, and two head words, one written when a page is linked to
+an empty ring and one written when the oldest page is unlinked. A flip-flop
+per ring names the head word written last.
 
 A page takes three cycles: the ring's oldest position is checked, its record
 is read in one cycle, and the entry is decided in the next. Taking a page
@@ -398,7 +429,10 @@ Ring clearing
 
 After reset the DMA writes zero to every ring entry, 4,096 blocks of 64 bytes,
 through the same chunk buffers, and raises ``ready`` once every one of those
-writes has retired. Each ring then starts at index 0 with phase 1.
+writes has retired. Each ring then starts at index 0 with phase 1. The
+rings' entry indexes and list counts are LUT RAMs, zeroed during the
+clearing, and the index registers (0x1840) read as index 0, phase 1 until
+``ready`` rises.
 
 Page consumer
 -------------
@@ -421,6 +455,13 @@ expected for its index is counted, passed over and not returned. A
 publication whose index is not the next one of its ring is counted. The
 consumer keeps its own core cycle count, which equals the ring manager's
 because both are reset with the core.
+
+The consumer keeps each ring's delay, publication count, fetch and read
+pointers and count of entries received in LUT RAM. The pointer RAMs are
+written to zero in the 16 cycles after reset, while the ring manager is
+still clearing the rings, and a delay reads as zero until its register is
+written. An entry is held while the count received differs from the read
+pointer.
 
 Reads in flight at a memory reset return nothing, so the consumer also
 watches ``mem_epoch``. On a new epoch it offers no read in that cycle, drops
@@ -508,8 +549,9 @@ twice in one epoch and no acknowledged write is repeated, that ring memory is
 zero when ``ready`` rises, that the pool never hands out a page in use or
 outside the ring's range, that discarded pages come back only after their
 islands are in memory, that the consumer returns pages in ring order and
-holds them under a delay of all ones, and the counters and free pages at the
-end. The evictions scenario also fails when a page waits more than 600 core
+holds them under a delay of all ones, that a copy holds the flush pick for
+no more than the cycle in which it starts while another closed slot has a
+settled row, and the counters and free pages at the end. The evictions scenario also fails when a page waits more than 600 core
 cycles (12 µs) from its close in the engine to its publication. The
 small_extents scenario also fails when the data writes exceed 0.9 per extent.
 
@@ -548,17 +590,58 @@ ring manager alone, seed 2                  69.8 MHz, before the one-word record
                                             not run again
 page consumer alone, seed 1                 72.3 MHz, 3,855 LUT4 cells, 1,479
                                             flip-flops
+ring manager alone, ``flow/ooc.sh``         75.4 MHz, 9,974 TRELLIS_COMB cells,
+settings, seed 1 (f8a4ec9)                  worst path 13.3 ns in the page pool
+ring manager alone, same (080683f)          71.4 MHz, 8,512 TRELLIS_COMB cells with
+                                            the close slice, worst path 14.0 ns
+                                            from the pool bitmap read to a ring's
+                                            free count
+page consumer alone, same (f8a4ec9)         84.1 MHz, 3,848 TRELLIS_COMB cells
+page consumer alone, same (080683f)         100.5 MHz, 1,938 TRELLIS_COMB cells,
+                                            worst path 9.95 ns from the fetch ring
+                                            to the fetch pointer RAM
+``dr3_evict_storm``, worst latency          25.563 µs (f8a4ec9), 20.240 µs (d16b7f7)
+``slotpressure``, worst latency             23.955 µs (f8a4ec9), 24.043 µs (d16b7f7)
 line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
 publication, worst per run                  over 20 seeds
 evictions, engine close to publication,     570 to 750 core cycles over 4 seeds
 worst per run                               (25471be), above the bound of 600 for
                                             seeds 2 and 3, 330 to 395 (99a4d1c and
-                                            84dc3ee), 3,535 at b3d522a
+                                            84dc3ee), 3,535 at b3d522a, 341 to 392
+                                            with the round-robin pick (68241cd)
 small_extents, data writes per extent       0.704 (25471be), 1.096 (99a4d1c)
 ==========================================  ==========================================
 
 The cell counts include the distributed RAM and carry cells, and together are
-far above the 3,900 LUTs estimated for the unit. The one-word record store
+far above the 3,900 LUTs estimated for the unit.
+
+The table gives logic cells (LUT4 + 2 × CCU2C + 2 × DPR16X4) per instance
+from ``flow/area.sh fs_ring_manager`` and ``flow/area.sh fs_page_consumer``,
+without the counter banks (650 and 539 cells, unchanged). At d16b7f7 the
+page DMA also holds the close slice, which at f8a4ec9 was a separate
+144-cell instance in the core.
+
+===================================  =========  =========
+Instance                             f8a4ec9    d16b7f7
+===================================  =========  =========
+page DMA (``u_dma``)                 4,301      3,837
+chunk buffers (``u_dma.u_chunks``)   1,390      791
+page pool (``u_pool``)               1,872      1,503
+ring manager, own logic              681        284
+page consumer, own logic             2,886      926
+total                                11,130     7,341
+===================================  =========  =========
+
+The round-robin pick, first written as two 32-step priority chains, set the
+ring manager's worst path out of context at 61.1 MHz (d16b7f7). Each set's
+lowest slot is now isolated with an add, as in the pool's refill, and the
+pick is unchanged.
+
+Most of the saving comes from per-ring and per-chunk state that moved from
+flip-flops with 16-way or 128-way read multiplexers into LUT RAM: the
+consumer's pointers and delays, the pool ranges, the ring lists and entry
+indexes, and the acknowledgement bits. The ring manager's own units still
+come to 6,415 cells against the estimate of 3,900. The one-word record store
 adds three block RAMs, and the entry copy and the wider record register add
 about 1,030 flip-flops. The pending rows add about 940 LUT4 cells, 200
 flip-flops and 52 distributed RAM cells. The latency of line_rate is
