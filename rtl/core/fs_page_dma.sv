@@ -440,9 +440,12 @@ module fs_page_dma
     release_pos  = event_close ? record_pos : close_pos[event_slot];
   end
 
-  // Close records wait in a two-entry slice. Whether a record's generation owns its
-  // buffer is decided as it enters and updated by each release, so the acceptance reads
-  // a register instead of the 32-way generation compare.
+  // Close records are registered, then wait in a two-entry slice. Whether a record's
+  // generation owns its buffer is decided as it enters the slice and updated by each
+  // release, so the acceptance reads a register instead of the 32-way generation
+  // compare, and the compare starts from a register of this unit.
+  logic                close_in_valid;
+  close_t              close_in;
   logic                close_head_valid, close_head_owned, close_spare_valid, close_spare_owned;
   logic                close_take, in_owned, head_owned_next, spare_owned_next;
   close_t              close_head, close_spare;
@@ -450,15 +453,22 @@ module fs_page_dma
 
   always_comb begin
     gen_after        = buffer_gen[event_slot] + 1'b1;
-    in_owned         = release_now && event_slot == close.slot ? gen_after == close.gen
-                                                               : buffer_gen[close.slot] == close.gen;
+    in_owned         = release_now && event_slot == close_in.slot ? gen_after == close_in.gen
+                                                                  : buffer_gen[close_in.slot] == close_in.gen;
     head_owned_next  = close_head_owned ||
                        (release_now && event_slot == close_head.slot && gen_after == close_head.gen);
     spare_owned_next = close_spare_owned ||
                        (release_now && event_slot == close_spare.slot && gen_after == close_spare.gen);
   end
 
-  assign close_ready = !close_spare_valid;
+  assign close_ready = !close_in_valid || !close_spare_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) close_in_valid <= 1'b0;
+    else if (close_ready) close_in_valid <= close_valid;
+
+  always_ff @(posedge clk)
+    if (close_ready) close_in <= close;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -469,12 +479,12 @@ module fs_page_dma
     end else begin
       close_spare_owned <= spare_owned_next;
       if (close_take || !close_head_valid) begin
-        close_head_valid  <= close_spare_valid || close_valid;
+        close_head_valid  <= close_spare_valid || close_in_valid;
         close_head_owned  <= close_spare_valid ? spare_owned_next : in_owned;
         close_spare_valid <= 1'b0;
       end else begin
         close_head_owned <= head_owned_next;
-        if (close_valid && !close_spare_valid) begin
+        if (close_in_valid && !close_spare_valid) begin
           close_spare_valid <= 1'b1;
           close_spare_owned <= in_owned;
         end
@@ -482,8 +492,8 @@ module fs_page_dma
     end
 
   always_ff @(posedge clk)
-    if (close_take || !close_head_valid) close_head <= close_spare_valid ? close_spare : close;
-    else if (close_valid && !close_spare_valid) close_spare <= close;
+    if (close_take || !close_head_valid) close_head <= close_spare_valid ? close_spare : close_in;
+    else if (close_in_valid && !close_spare_valid) close_spare <= close_in;
 
   // left counts extents decided into a page less those read out, so it runs below zero
   // until the close record arrives

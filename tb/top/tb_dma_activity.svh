@@ -42,11 +42,10 @@
         default: activity[ACT_HEAD_DISCARD]++;
       endcase
 
-      if (u_top.u_core.u_ring_manager.u_dma.close_valid) begin
-        if (u_top.u_core.u_ring_manager.u_dma.close_ready)
+      if (u_top.u_core.u_ring_manager.u_dma.close_head_valid) begin
+        if (u_top.u_core.u_ring_manager.u_dma.close_take)
           activity[ACT_CLOSE_TAKEN]++;
-        else if (u_top.u_core.u_ring_manager.u_dma.buffer_gen[u_top.u_core.u_ring_manager.u_dma.close.slot] !=
-                 u_top.u_core.u_ring_manager.u_dma.close.gen)
+        else if (!u_top.u_core.u_ring_manager.u_dma.close_head_owned)
           activity[ACT_CLOSE_GEN_WAIT]++;
         else if (!u_top.u_core.u_ring_manager.u_dma.free_any)
           activity[ACT_CLOSE_FULL_WAIT]++;
