@@ -240,15 +240,17 @@ closed before the earlier one is released, and its record then waits at the
 head of the close queue. No deadlock follows, because every extent that the
 release waits for was decided before that record.
 
-Close records enter the DMA through a two-entry register slice, so that
-``close_ready`` comes from a register. Ownership is decided when a record
-enters the slice, against the generation that its buffer holds after that
-cycle's release, and a record held in the slice becomes owner when its slot
-is released to its generation. Generations only rise by one at a release, so
-a record that owns its buffer keeps it until it is taken. The acceptance
-reads this registered bit, and the 32-way generation compare lies between
-the close queue and the slice rather than in front of the record store and
-the queue of free record positions.
+A close record is registered as it enters the DMA and then waits in a
+two-entry register slice, so that ``close_ready`` comes from registers.
+Ownership is decided when the record moves from that register into the
+slice, against the generation that its buffer holds after that cycle's
+release, and a record held in the slice becomes owner when its slot is
+released to its generation. Generations only rise by one at a release, so a
+record that owns its buffer keeps it until it is taken. The acceptance
+reads this registered bit, so the 32-way generation compare lies between two
+registers of the DMA rather than in front of the record store and the queue
+of free record positions. The input register adds one cycle to a record's
+way through the DMA and takes nothing from its rate.
 
 A close record is written into the record store in the cycle after it is
 taken, so the DMA takes one record per cycle. At most one slot event is
@@ -600,6 +602,10 @@ page consumer alone, same (f8a4ec9)         84.1 MHz, 3,848 TRELLIS_COMB cells
 page consumer alone, same (080683f)         100.5 MHz, 1,938 TRELLIS_COMB cells,
                                             worst path 9.95 ns from the fetch ring
                                             to the fetch pointer RAM
+whole design, ``make synth`` and            41,762 LUT4, 4,954 CCU2C, 1,468 DPR16X4,
+``make pack`` (a11f8c9)                     63,225 TRELLIS_COMB cells after packing
+                                            (75%), against 45,753, 4,948, 1,377 and
+                                            66,670 (79%) at f8a4ec9
 ``dr3_evict_storm``, worst latency          25.563 µs (f8a4ec9), 20.240 µs (d16b7f7)
 ``slotpressure``, worst latency             23.955 µs (f8a4ec9), 24.043 µs (d16b7f7)
 line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
