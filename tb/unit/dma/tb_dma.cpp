@@ -653,6 +653,8 @@ void Bench::sample() {
     reads.pop_front();
   }
 
+  if (top->owned_wrong) fail("close slice ownership differs from the generation compare");
+
   // a copy may hold the flush pick for the cycle in which it starts, never longer
   flush_held_run = top->flush_held ? flush_held_run + 1 : 0;
   if (flush_held_run == 2) fail("a settled row waited while another slot's copy held the flush pick");

@@ -50,6 +50,7 @@ module tb_dma
   output logic                      discard_fire,
   output logic [PAGE_W-1:0]         discard_page,
   output logic                      flush_held,
+  output logic                      owned_wrong,
 
   output logic                      rd_cmd_valid,
   input  logic                      rd_cmd_ready,
@@ -110,6 +111,11 @@ module tb_dma
   // the flush pick sits on the slot being copied while another closed slot has a
   // settled row
   logic [SLOTS-1:0] settled_rows;
+  // the ownership bit of the close slice's head against the generation compare it stands for
+  assign owned_wrong = u_manager.u_dma.close_head_valid &&
+                       u_manager.u_dma.close_head_owned !=
+                       (buffer_gen[u_manager.u_dma.close_head.slot] == u_manager.u_dma.close_head.gen);
+
   assign settled_rows = u_manager.u_dma.closed & u_manager.u_dma.pend_valid & u_manager.u_dma.pend_settled;
   assign flush_held   = u_manager.u_dma.flush_have && u_manager.u_dma.copying &&
                         u_manager.u_dma.copy_slot == u_manager.u_dma.flush_slot &&
