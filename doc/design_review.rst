@@ -452,10 +452,10 @@ by a maximum segment and does not contain this wait.
      - Fixed in c9bbd58. The pick takes the first closed slot with a
        settled row after the slot flushed last (round robin). With
        ``SEEDS=4`` the worst wait from the engine's close to publication in
-       the evictions scenario is 387, 347, 392 and 341 cycles (68241cd),
+       the evictions scenario is 362, 383, 392 and 389 cycles (f03d299),
        against 570, 750, 605 and 584 on f8a4ec9.
      - evictions with ``SEEDS=4``, which fails on f8a4ec9 for seeds 2 and
-       3 and passes at 68241cd, and the worst latency of
+       3 and passes at f03d299, and the worst latency of
        ``dr3_evict_storm`` (25.563 µs on f8a4ec9, 20.240 µs at d16b7f7)
    * - PR-2
      - A page is closed before its last completion, and that extent spans
@@ -477,7 +477,7 @@ by a maximum segment and does not contain this wait.
        fails when the pick stays on the slot being copied for two cycles
        while another closed slot has a settled row. It fails line_rate and
        slow_fabric on f8a4ec9, and every scenario passes with ``SEEDS=4``
-       at 68241cd
+       at f03d299
 
 Later findings
 --------------

@@ -553,7 +553,8 @@ outside the ring's range, that discarded pages come back only after their
 islands are in memory, that the consumer returns pages in ring order and
 holds them under a delay of all ones, that a copy holds the flush pick for
 no more than the cycle in which it starts while another closed slot has a
-settled row, and the counters and free pages at the end. The evictions scenario also fails when a page waits more than 600 core
+settled row, that the ownership bit of the close slice's head equals the
+generation compare, and the counters and free pages at the end. The evictions scenario also fails when a page waits more than 600 core
 cycles (12 µs) from its close in the engine to its publication. The
 small_extents scenario also fails when the data writes exceed 0.9 per extent.
 
@@ -608,13 +609,17 @@ whole design, ``make synth`` and            41,762 LUT4, 4,954 CCU2C, 1,468 DPR1
                                             66,670 (79%) at f8a4ec9
 ``dr3_evict_storm``, worst latency          25.563 µs (f8a4ec9), 20.240 µs (d16b7f7)
 ``slotpressure``, worst latency             23.955 µs (f8a4ec9), 24.043 µs (d16b7f7)
+``long_dr3_evict_storm``, worst latency     27.548 µs (f8a4ec9), 29.241 µs (080683f),
+                                            26.102 µs (a11f8c9), the 99.9th
+                                            percentile 21.205, 21.216 and 20.480 µs
+``long_slotpressure``, worst latency        24.043 µs (080683f), 24.975 µs (a11f8c9)
 line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
 publication, worst per run                  over 20 seeds
 evictions, engine close to publication,     570 to 750 core cycles over 4 seeds
 worst per run                               (25471be), above the bound of 600 for
                                             seeds 2 and 3, 330 to 395 (99a4d1c and
-                                            84dc3ee), 3,535 at b3d522a, 341 to 392
-                                            with the round-robin pick (68241cd)
+                                            84dc3ee), 3,535 at b3d522a, 362 to 392
+                                            with the round-robin pick (f03d299)
 small_extents, data writes per extent       0.704 (25471be), 1.096 (99a4d1c)
 ==========================================  ==========================================
 
@@ -642,6 +647,11 @@ The round-robin pick, first written as two 32-step priority chains, set the
 ring manager's worst path out of context at 61.1 MHz (d16b7f7). Each set's
 lowest slot is now isolated with an add, as in the pool's refill, and the
 pick is unchanged.
+
+The worst latency of ``long_dr3_evict_storm`` is set by a single page and
+moved between 26.1 and 29.2 µs with changes of a few cycles in the DMA,
+while the 99.9th percentile stayed near 21 µs. Its margin to the 30 µs
+limit is therefore thin whatever the pick order.
 
 Most of the saving comes from per-ring and per-chunk state that moved from
 flip-flops with 16-way or 128-way read multiplexers into LUT RAM: the
