@@ -470,9 +470,11 @@ by a maximum segment and does not contain this wait.
        slot 16, 239 of them with twelve chunks unsent.
      - low
      - Fixed in c9bbd58. The slot being copied is left out of
-       ``flush_want_slots`` when the pick is made, and ``flush_ok`` keeps
-       the check on the registered slot, so a copy that starts in the cycle
-       after the pick holds it for that cycle only.
+       ``flush_want_slots`` when the pick is made. A copy that starts in the
+       cycle after the pick follows a decision on its slot, which holds the
+       registered pick for that cycle, so the check on the registered slot
+       in ``flush_ok`` became redundant and was removed in a later
+       commit.
      - a check in every scenario of the DMA unit testbench (68241cd) that
        fails when the pick stays on the slot being copied for two cycles
        while another closed slot has a settled row. It fails line_rate and

@@ -599,6 +599,9 @@ ring manager alone, same (080683f)          71.4 MHz, 8,512 TRELLIS_COMB cells w
                                             the close slice, worst path 14.0 ns
                                             from the pool bitmap read to a ring's
                                             free count
+ring manager alone, same (a11f8c9)          72.4 MHz, 8,545 TRELLIS_COMB cells,
+                                            worst path 13.8 ns from the pool
+                                            bitmap read
 page consumer alone, same (f8a4ec9)         84.1 MHz, 3,848 TRELLIS_COMB cells
 page consumer alone, same (080683f)         100.5 MHz, 1,938 TRELLIS_COMB cells,
                                             worst path 9.95 ns from the fetch ring
@@ -607,12 +610,15 @@ whole design, ``make synth`` and            41,762 LUT4, 4,954 CCU2C, 1,468 DPR1
 ``make pack`` (a11f8c9)                     63,225 TRELLIS_COMB cells after packing
                                             (75%), against 45,753, 4,948, 1,377 and
                                             66,670 (79%) at f8a4ec9
-``dr3_evict_storm``, worst latency          25.563 µs (f8a4ec9), 20.240 µs (d16b7f7)
-``slotpressure``, worst latency             23.955 µs (f8a4ec9), 24.043 µs (d16b7f7)
+``dr3_evict_storm``, worst latency          25.563 µs (f8a4ec9), 20.240 µs (d16b7f7),
+                                            21.136 µs (a11f8c9)
+``slotpressure``, worst latency             23.955 µs (f8a4ec9), 24.043 µs (d16b7f7),
+                                            24.647 µs (a11f8c9)
 ``long_dr3_evict_storm``, worst latency     27.548 µs (f8a4ec9), 29.241 µs (080683f),
                                             26.102 µs (a11f8c9), the 99.9th
                                             percentile 21.205, 21.216 and 20.480 µs
-``long_slotpressure``, worst latency        24.043 µs (080683f), 24.975 µs (a11f8c9)
+``long_slotpressure``, worst latency        23.955 µs (f8a4ec9), 24.043 µs (080683f),
+                                            24.975 µs (a11f8c9)
 line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
 publication, worst per run                  over 20 seeds
 evictions, engine close to publication,     570 to 750 core cycles over 4 seeds

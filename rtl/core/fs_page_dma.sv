@@ -389,11 +389,10 @@ module fs_page_dma
   end
 
   // The pick shows the state of the cycle before, so a slot changed in that cycle waits.
-  // A slot still copying waits as well, because the pending row may carry the count of
-  // the extent being copied, and its release must follow the extent's last row.
+  // A copy starts only after a decision on its slot, so a slot whose copy starts after
+  // it was picked also waits here, and the next pick passes it over.
   assign flush_ok = flush_have && !(decided && decided_slot == flush_slot) &&
-                    !(flushed && flushed_slot == flush_slot) &&
-                    !(copying && copy_slot == flush_slot);
+                    !(flushed && flushed_slot == flush_slot);
 
   // closed pages wait in records, each ring's pages linked in close order
   logic [PUB-1:0]    released;

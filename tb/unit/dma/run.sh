@@ -55,7 +55,7 @@ mutants=(
   "core/fs_page_dma.sv@(event_extent && closed[event_slot] || event_close) && left_next == '0@(event_extent && closed[event_slot] || event_close)@release before read-out"
   "core/fs_page_dma.sv@PTR_W'(tail - head) <= PTR_W'(tail - head_mark)@1'b1@entry before acknowledgement"
   "core/fs_page_dma.sv@flush_want_slots = closed & pend_valid & pend_settled;@flush_want_slots = '0;@pending row never flushed"
-  "core/fs_page_dma.sv@!(copying && copy_slot == flush_slot)@1'b1@pending row flushed during its own copy"
+  "core/fs_page_dma.sv@if (copying) flush_want_slots[copy_slot] = 1'b0;@@pending row flushed during its own copy"
   "core/fs_dma_chunks.sv@wr_ack_valid && wr_ack_epoch == {core_epoch, seen_epoch}@wr_ack_valid@stale acknowledgement taken"
   "core/fs_dma_chunks.sv@if (seen_epoch != mem_epoch) begin@if (1'b0) begin@no replay on a new epoch"
   "core/fs_dma_chunks.sv@replay_at     = replay_behind[PTR_W-1] ? head : replay;@replay_at     = replay;@replay behind the oldest chunk"
