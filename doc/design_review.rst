@@ -473,8 +473,7 @@ by a maximum segment and does not contain this wait.
        ``flush_want_slots`` when the pick is made. A copy that starts in the
        cycle after the pick follows a decision on its slot, which holds the
        registered pick for that cycle, so the check on the registered slot
-       in ``flush_ok`` became redundant and was removed in a later
-       commit.
+       in ``flush_ok`` became redundant and was removed (032a936).
      - a check in every scenario of the DMA unit testbench (68241cd) that
        fails when the pick stays on the slot being copied for two cycles
        while another closed slot has a settled row. It fails line_rate and
