@@ -634,19 +634,19 @@ far above the 3,900 LUTs estimated for the unit.
 
 The table gives logic cells (LUT4 + 2 × CCU2C + 2 × DPR16X4) per instance
 from ``flow/area.sh fs_ring_manager`` and ``flow/area.sh fs_page_consumer``,
-without the counter banks (650 and 539 cells, unchanged). At d16b7f7 the
-page DMA also holds the close slice, which at f8a4ec9 was a separate
-144-cell instance in the core.
+without the counter banks (650 and 539 cells, unchanged). At a11f8c9 the
+page DMA also holds the close slice and its input register, where f8a4ec9
+had a separate 144-cell slice in the core.
 
 ===================================  =========  =========
-Instance                             f8a4ec9    d16b7f7
+Instance                             f8a4ec9    a11f8c9
 ===================================  =========  =========
-page DMA (``u_dma``)                 4,301      3,837
+page DMA (``u_dma``)                 4,301      3,937
 chunk buffers (``u_dma.u_chunks``)   1,390      791
-page pool (``u_pool``)               1,872      1,503
+page pool (``u_pool``)               1,872      1,494
 ring manager, own logic              681        284
 page consumer, own logic             2,886      926
-total                                11,130     7,341
+total                                11,130     7,432
 ===================================  =========  =========
 
 The round-robin pick, first written as two 32-step priority chains, set the
@@ -663,7 +663,7 @@ Most of the saving comes from per-ring and per-chunk state that moved from
 flip-flops with 16-way or 128-way read multiplexers into LUT RAM: the
 consumer's pointers and delays, the pool ranges, the ring lists and entry
 indexes, and the acknowledgement bits. The ring manager's own units still
-come to 6,415 cells against the estimate of 3,900. The one-word record store
+come to 6,506 cells against the estimate of 3,900. The one-word record store
 adds three block RAMs, and the entry copy and the wider record register add
 about 1,030 flip-flops. The pending rows add about 940 LUT4 cells, 200
 flip-flops and 52 distributed RAM cells. The latency of line_rate is
