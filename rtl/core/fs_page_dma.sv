@@ -352,8 +352,8 @@ module fs_page_dma
 
   // Settled rows are picked round robin from the slot after the last flush, so no slot
   // waits behind lower ones that keep closing. The slot being copied is passed over,
-  // because it cannot be flushed before its copy ends and would hold the pick.
-  // the lowest slot of each set is isolated with an add, so the encoder is a tree
+  // because it cannot be flushed before its copy ends and would hold the pick. The
+  // lowest slot of each set is isolated with an add, so the encoder is a tree.
   logic [SLOTS-1:0] flush_first_after, flush_first_any, flush_onehot;
 
   always_comb begin
