@@ -51,7 +51,8 @@ module fs_page_dma
   output logic [RING_W-1:0]        publish_ring,
   output logic [PAGE_W-1:0]        publish_page,
   output logic [ENTRY_W-1:0]       publish_index,
-  output logic [ENTRY_W:0]         ring_index [RINGS],
+  input  logic [RING_W-1:0]        index_ring,
+  output logic [ENTRY_W:0]         index_value,
 
   // discarded pages back to the pool
   output logic                     discard_valid,
@@ -172,8 +173,8 @@ module fs_page_dma
   logic [6:0]        flush_extents;
   logic              decided, flushed;
   logic [SLOT_W-1:0] decided_slot, flushed_slot;
-  logic [SLOTS-1:0]  flush_want_slots;
-  logic [SLOT_W-1:0] flush_pick;
+  logic [SLOTS-1:0]  flush_want_slots, flush_after;
+  logic [SLOT_W-1:0] flush_pick, flush_next;
 
   // entry staging
   logic              staged, flushing, flush_want, add_entry;
@@ -349,16 +350,34 @@ module fs_page_dma
   logic [SLOTS-1:0] closed;
   logic [PUB_W-1:0] close_pos  [SLOTS];
 
+  // Settled rows are picked round robin from the slot after the last flush, so no slot
+  // waits behind lower ones that keep closing. The slot being copied is passed over,
+  // because it cannot be flushed before its copy ends and would hold the pick. The
+  // lowest slot of each set is isolated with an add, so the encoder is a tree.
+  logic [SLOTS-1:0] flush_first_after, flush_first_any, flush_onehot;
+
   always_comb begin
     flush_want_slots = closed & pend_valid & pend_settled;
-    flush_pick = '0;
-    for (int q = SLOTS - 1; q >= 0; q--)
-      if (flush_want_slots[q]) flush_pick = SLOT_W'(q);
+    if (copying) flush_want_slots[copy_slot] = 1'b0;
+    flush_after       = flush_want_slots & ({SLOTS{1'b1}} << flush_next);
+    flush_first_after = flush_after & (~flush_after + 1'b1);
+    flush_first_any   = flush_want_slots & (~flush_want_slots + 1'b1);
+    flush_onehot      = flush_after != '0 ? flush_first_after : flush_first_any;
+    for (int k = 0; k < SLOT_W; k++) begin
+      flush_pick[k] = 1'b0;
+      for (int q = 0; q < SLOTS; q++)
+        if (((q >> k) & 1) != 0) flush_pick[k] = flush_pick[k] | flush_onehot[q];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) flush_have <= 1'b0;
-    else        flush_have <= flush_want_slots != '0;
+    if (!rst_n) begin
+      flush_have <= 1'b0;
+      flush_next <= '0;
+    end else begin
+      flush_have <= flush_want_slots != '0;
+      if (flush_start) flush_next <= flush_slot + 1'b1;
+    end
 
   always_ff @(posedge clk) begin
     flush_slot    <= flush_pick;
@@ -370,19 +389,26 @@ module fs_page_dma
   end
 
   // The pick shows the state of the cycle before, so a slot changed in that cycle waits.
-  // A slot still copying waits as well, because the pending row may carry the count of
-  // the extent being copied, and its release must follow the extent's last row.
+  // A copy starts only after a decision on its slot, so a slot whose copy starts after
+  // it was picked also waits here, and the next pick passes it over.
   assign flush_ok = flush_have && !(decided && decided_slot == flush_slot) &&
-                    !(flushed && flushed_slot == flush_slot) &&
-                    !(copying && copy_slot == flush_slot);
+                    !(flushed && flushed_slot == flush_slot);
 
   // closed pages wait in records, each ring's pages linked in close order
   logic [PUB-1:0]    released;
   logic [PTR_W-1:0]  mark [PUB];
   logic [PUB_W-1:0]  next_pos [PUB];
-  logic [PUB_W-1:0]  ring_head [RINGS];
-  logic [PUB_W-1:0]  ring_tail [RINGS];
-  logic [PUB_W:0]    ring_count [RINGS];
+
+  // ring lists in lut ram: the tail, the counts of pages linked and unlinked, and the
+  // head as last written by a link to an empty ring or by an unlink
+  logic [PUB_W-1:0]  ring_tail     [RINGS];
+  logic [PUB_W:0]    ring_linked   [RINGS];
+  logic [PUB_W:0]    ring_unlinked [RINGS];
+  logic [PUB_W-1:0]  head_linked   [RINGS];
+  logic [PUB_W-1:0]  head_unlinked [RINGS];
+  logic [RINGS-1:0]  head_by_unlink;
+  logic [PUB_W:0]    count_scan, count_next, count_close;
+  logic [PUB_W-1:0]  head_scan, head_next;
 
   // free record positions, the unused ones first
   logic [PUB_W-1:0]  free_q [PUB];
@@ -412,6 +438,61 @@ module fs_page_dma
     release_now  = (event_extent && closed[event_slot] || event_close) && left_next == '0;
     release_pos  = event_close ? record_pos : close_pos[event_slot];
   end
+
+  // Close records are registered, then wait in a two-entry slice. Whether a record's
+  // generation owns its buffer is decided as it enters the slice and updated by each
+  // release, so the acceptance reads a register instead of the 32-way generation
+  // compare, and the compare starts from a register of this unit.
+  logic                close_in_valid;
+  close_t              close_in;
+  logic                close_head_valid, close_head_owned, close_spare_valid, close_spare_owned;
+  logic                close_take, in_owned, head_owned_next, spare_owned_next;
+  close_t              close_head, close_spare;
+  logic [GEN_BITS-1:0] gen_after;
+
+  always_comb begin
+    gen_after        = buffer_gen[event_slot] + 1'b1;
+    in_owned         = release_now && event_slot == close_in.slot ? gen_after == close_in.gen
+                                                                  : buffer_gen[close_in.slot] == close_in.gen;
+    head_owned_next  = close_head_owned ||
+                       (release_now && event_slot == close_head.slot && gen_after == close_head.gen);
+    spare_owned_next = close_spare_owned ||
+                       (release_now && event_slot == close_spare.slot && gen_after == close_spare.gen);
+  end
+
+  assign close_ready = !close_in_valid || !close_spare_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) close_in_valid <= 1'b0;
+    else if (close_ready) close_in_valid <= close_valid;
+
+  always_ff @(posedge clk)
+    if (close_ready) close_in <= close;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      close_head_valid  <= 1'b0;
+      close_head_owned  <= 1'b0;
+      close_spare_valid <= 1'b0;
+      close_spare_owned <= 1'b0;
+    end else begin
+      close_spare_owned <= spare_owned_next;
+      if (close_take || !close_head_valid) begin
+        close_head_valid  <= close_spare_valid || close_in_valid;
+        close_head_owned  <= close_spare_valid ? spare_owned_next : in_owned;
+        close_spare_valid <= 1'b0;
+      end else begin
+        close_head_owned <= head_owned_next;
+        if (close_in_valid && !close_spare_valid) begin
+          close_spare_valid <= 1'b1;
+          close_spare_owned <= in_owned;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (close_take || !close_head_valid) close_head <= close_spare_valid ? close_spare : close_in;
+    else if (close_in_valid && !close_spare_valid) close_spare <= close_in;
 
   // left counts extents decided into a page less those read out, so it runs below zero
   // until the close record arrives
@@ -476,19 +557,18 @@ module fs_page_dma
 
   always_comb begin
     record_in.stamp   = now[15:0];
-    record_in.publish = close.publish;
-    record_in.ring    = close.ring;
-    record_in.page    = close.page;
-    record_in.length  = close.length;
-    record_in.reason  = close.reason;
-    record_in.disc    = close.disc;
-    record_in.flow    = close.flow;
-    record_in.hash    = close.hash;
-    record_in.seq     = close.seq;
+    record_in.publish = close_head.publish;
+    record_in.ring    = close_head.ring;
+    record_in.page    = close_head.page;
+    record_in.length  = close_head.length;
+    record_in.reason  = close_head.reason;
+    record_in.disc    = close_head.disc;
+    record_in.flow    = close_head.flow;
+    record_in.hash    = close_head.hash;
+    record_in.seq     = close_head.seq;
   end
 
-  assign close_ready = ready && (!closing || event_close) && free_any &&
-                       buffer_gen[close.slot] == close.gen;
+  assign close_take = close_head_valid && close_head_owned && ready && (!closing || event_close) && free_any;
 
   // oldest page of a ring
   typedef enum logic [2:0] {H_WAIT, H_READ, H_DECIDE, H_DISCARD} head_e;
@@ -511,12 +591,43 @@ module fs_page_dma
   // safe because only this ring's own unlink moves a head that is already there. The
   // unlink loads the ring's next position itself, so the turn costs no cycle.
   assign next_ring   = scan_ring + 1'b1;
+
+  always_comb begin
+    count_scan  = ring_linked[scan_ring] - ring_unlinked[scan_ring];
+    count_next  = ring_linked[next_ring] - ring_unlinked[next_ring];
+    count_close = ring_linked[close_ring] - ring_unlinked[close_ring];
+    head_scan   = head_by_unlink[scan_ring] ? head_unlinked[scan_ring] : head_linked[scan_ring];
+    head_next   = head_by_unlink[next_ring] ? head_unlinked[next_ring] : head_linked[next_ring];
+  end
+
   assign head_mark   = mark[scan_pos];
   assign head_ready  = scan_valid && scan_live && released[scan_pos] &&
                        PTR_W'(tail - head) <= PTR_W'(tail - head_mark);
   assign head_done   = add_entry || (head_state == H_DISCARD && discard_ready);
-  assign after_pos   = ring_count[scan_ring] == (PUB_W + 1)'(1) ? record_pos : next_pos[head_pos];
-  assign after_live  = ring_count[scan_ring] != (PUB_W + 1)'(1) || (event_close && close_ring == scan_ring);
+  assign after_pos   = count_scan == (PUB_W + 1)'(1) ? record_pos : next_pos[head_pos];
+  assign after_live  = count_scan != (PUB_W + 1)'(1) || (event_close && close_ring == scan_ring);
+
+  // ring lists, a page linked at the tail and the oldest unlinked at the head
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      ring_linked[clear_block[RING_W-1:0]]   <= '0;
+      ring_unlinked[clear_block[RING_W-1:0]] <= '0;
+    end else begin
+      if (event_close) ring_linked[close_ring]  <= ring_linked[close_ring] + 1'b1;
+      if (head_done)   ring_unlinked[scan_ring] <= ring_unlinked[scan_ring] + 1'b1;
+    end
+    if (event_close)                      ring_tail[close_ring]     <= record_pos;
+    if (event_close && count_close == '0) head_linked[close_ring]   <= record_pos;
+    if (head_done)                        head_unlinked[scan_ring]  <= after_pos;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_by_unlink <= '0;
+    end else begin
+      if (event_close && count_close == '0) head_by_unlink[close_ring] <= 1'b0;
+      if (head_done)                        head_by_unlink[scan_ring]  <= 1'b1;
+    end
 
   assign record_rd_en   = head_state == H_WAIT && head_ready;
   assign record_rd_addr = scan_pos;
@@ -548,11 +659,20 @@ module fs_page_dma
                        2'(stage_first + stage_count[1:0]) == 2'd0 ||
                        (head_state == H_DECIDE && head_record.publish && !fits));
 
+  // next entry index and phase of each ring, zeroed while the rings are cleared
+  logic [ENTRY_W:0] ring_index [RINGS];
+
+  assign index_value = ring_index[index_ring];
+
+  always_ff @(posedge clk)
+    if (clearing)       ring_index[clear_block[RING_W-1:0]] <= '0;
+    else if (add_entry) ring_index[scan_ring] <= new_index + 1'b1;
+
   always_ff @(posedge clk) begin
     if (add_entry) stage_entry[new_index[1:0]] <= new_entry;
     if (start_chunk && start_source == FROM_ENTRY)
       for (int i = 0; i < 4; i++) send_entry[i] <= stage_entry[i];
-    if (event_close && ring_count[close_ring] != '0) next_pos[ring_tail[close_ring]] <= record_pos;
+    if (event_close && count_close != '0) next_pos[ring_tail[close_ring]] <= record_pos;
     if (head_done) free_q[free_wr[PUB_W-1:0]] <= head_pos;
   end
 
@@ -648,11 +768,6 @@ module fs_page_dma
       scan_valid    <= 1'b0;
       scan_live     <= 1'b0;
       head_pos      <= '0;
-      for (int r = 0; r < RINGS; r++) begin
-        ring_head[r]  <= '0;
-        ring_tail[r]  <= '0;
-        ring_count[r] <= '0;
-      end
       head_state    <= H_WAIT;
       head_record   <= '0;
       new_index     <= '0;
@@ -676,7 +791,6 @@ module fs_page_dma
       for (int q = 0; q < SLOTS; q++) begin
         buffer_gen[q] <= GEN_BITS'(1);
       end
-      for (int r = 0; r < RINGS; r++) ring_index[r] <= '0;
     end else begin
       discarded <= 1'b0;
       gen_error <= 1'b0;
@@ -721,17 +835,17 @@ module fs_page_dma
       flushed_slot <= flush_slot;
 
       // close records
-      if (close_valid && close_ready) begin
+      if (close_take) begin
         closing       <= 1'b1;
-        close_slot    <= close.slot;
-        close_extents <= close.extents;
+        close_slot    <= close_head.slot;
+        close_extents <= close_head.extents;
         close_record  <= record_in;
       end else if (event_close) begin
         closing <= 1'b0;
       end
-      if (close_valid && close_ready) begin
+      if (close_take) begin
         record_pos <= free_pos;
-        close_ring <= close.ring;
+        close_ring <= close_head.ring;
         if (fresh != (PUB_W + 1)'(PUB)) fresh <= fresh + 1'b1;
         else                            free_rd <= free_rd + 1'b1;
       end
@@ -740,18 +854,7 @@ module fs_page_dma
         released[record_pos] <= 1'b0;
       end
 
-      // ring lists, a page linked at the tail and the oldest unlinked at the head
       if (head_done) free_wr <= free_wr + 1'b1;
-      for (int r = 0; r < RINGS; r++) begin
-        logic link, unlink;
-        link   = event_close && close_ring == RING_W'(r);
-        unlink = head_done && scan_ring == RING_W'(r);
-        if (link) ring_tail[r] <= record_pos;
-        if (unlink && ring_count[r] == (PUB_W + 1)'(1)) ring_head[r] <= record_pos;
-        else if (unlink)                                 ring_head[r] <= next_pos[head_pos];
-        else if (link && ring_count[r] == '0)            ring_head[r] <= record_pos;
-        ring_count[r] <= ring_count[r] + (PUB_W + 1)'(link) - (PUB_W + 1)'(unlink);
-      end
 
       // buffer release
       if (release_now) begin
@@ -765,16 +868,16 @@ module fs_page_dma
         H_WAIT:
           if (!scan_valid) begin
             scan_valid <= 1'b1;
-            scan_pos   <= ring_head[scan_ring];
-            scan_live  <= ring_count[scan_ring] != '0;
+            scan_pos   <= head_scan;
+            scan_live  <= count_scan != '0;
           end else if (head_ready) begin
             head_state <= H_READ;
             head_pos   <= scan_pos;
             scan_valid <= 1'b0;
           end else begin
             scan_ring  <= next_ring;
-            scan_pos   <= ring_head[next_ring];
-            scan_live  <= ring_count[next_ring] != '0;
+            scan_pos   <= head_next;
+            scan_live  <= count_next != '0;
           end
         H_READ: begin
           head_record <= record_rd_data;
@@ -809,7 +912,6 @@ module fs_page_dma
       end
       if (flushing && last_stage.entry && last_stage.beat == 2'd3) flushing <= 1'b0;
       if (add_entry) begin
-        ring_index[scan_ring] <= new_index + 1'b1;
         stage_page[new_index[1:0]]   <= head_record.page;
         if (!staged) begin
           staged      <= 1'b1;
