@@ -229,16 +229,6 @@ The RAMs are driven in four groups of four banks (16 RAMs, 16 bytes of the
 row). Each group has its own register stage for the write and read buses, so
 every RAM input comes from a flip-flop of its own group.
 
-The root stage of the write bus keeps one copy of each mover's row, address
-and byte enables. A copy is loaded in its mover's turn when the mover offers
-a row and is cleared in every other cycle, so the group stage takes the OR of
-the four copies and computes the parity from it. An OR costs one LUT per bit
-where the four-way multiplexer it replaces cost three. The copies have no
-reset. They are cleared by the clock edges that the reset synchronizer gives
-while ``rst_n`` is low, and no copy is loaded before ``init_done``, so the
-clear after reset writes zero without a term of its own. A simulation check
-reports any copy that is not clear during the clear.
-
 =========  =============================================================
 Path       Latency
 =========  =============================================================

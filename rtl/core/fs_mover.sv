@@ -223,15 +223,14 @@ module fs_mover
       row_pending <= 1'b0;
       row_comp    <= 1'b0;
     end else begin
-      // row_be is zero whenever row_empty is set, so clearing it on the grant
-      // alone keeps the bytes of a row that is still filling
-      row_be <= new_en | (row_be & ~{64{row_pending && wr_grant}});
       if (row_pending && wr_grant) begin
         row_pending <= 1'b0;
         row_comp    <= 1'b0;
+        row_be      <= '0;
         row_empty   <= 1'b1;
       end
       if (consume && copying) begin
+        row_be    <= (row_fresh ? 64'h0 : row_be) | new_en;
         row_empty <= 1'b0;
         for (int i = 0; i < 64; i++)
           if (new_en[i]) row_data[8 * i +: 8] <= rotated[8 * (i % 4) +: 8];

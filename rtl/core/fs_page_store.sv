@@ -48,76 +48,35 @@ module fs_page_store
   always_comb
     for (int m = 0; m < PORTS; m++) wr_grant[m] = init_done && turn == PORT_W'(m);
 
-  // write root stage, one copy per mover, cleared outside its turn, so the
-  // group stage takes an OR of the copies rather than a four-way multiplexer.
-  // The copies have no reset. They clear at the clock edges that the reset
-  // synchronizer gives while rst_n is low, and stay clear through the
-  // initial clear, which needs no data term for that reason
-  logic [PORTS-1:0] take;
-  logic             root_count, root_init;
-  logic [10:0]      root_init_row;
-  logic [10:0]      copy_row  [PORTS];
-  logic [511:0]     copy_data [PORTS];
-  logic [63:0]      copy_be   [PORTS];
-
-  assign take = wr_grant & wr_valid;
-
-  always_ff @(posedge clk)
-    for (int m = 0; m < PORTS; m++)
-      if (take[m]) begin
-        copy_row[m]  <= wr_row[m];
-        copy_data[m] <= wr_data[m];
-        copy_be[m]   <= wr_be[m];
-      end else begin
-        copy_row[m]  <= '0;
-        copy_data[m] <= '0;
-        copy_be[m]   <= '0;
-      end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      root_count    <= 1'b0;
-      root_init     <= 1'b1;
-      root_init_row <= '0;
-    end else begin
-      root_count    <= take != '0;
-      root_init     <= !init_done;
-      root_init_row <= init_row;
-    end
-
+  // write root stage
+  logic         root_valid, root_count;
   logic [10:0]  root_row;
   logic [511:0] root_data;
   logic [63:0]  root_be;
 
-  always_comb begin
-    root_row  = '0;
-    root_data = '0;
-    root_be   = '0;
-    for (int m = 0; m < PORTS; m++) begin
-      root_row  |= copy_row[m];
-      root_data |= copy_data[m];
-      root_be   |= copy_be[m];
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      root_valid <= 1'b0;
+      root_count <= 1'b0;
+      root_row   <= '0;
+      root_data  <= '0;
+      root_be    <= '0;
+    end else if (!init_done) begin
+      root_valid <= 1'b1;
+      root_count <= 1'b0;
+      root_row   <= init_row;
+      root_data  <= '0;
+      root_be    <= '1;
+    end else begin
+      root_valid <= wr_valid[turn];
+      root_count <= wr_valid[turn];
+      root_row   <= wr_row[turn];
+      root_data  <= wr_data[turn];
+      root_be    <= wr_be[turn];
     end
-    if (root_init) begin
-      root_row = root_init_row;
-      root_be  = '1;
-    end
-  end
 
-`ifndef SYNTHESIS
-  bit copies_checked;
-
-  initial copies_checked = 1'b0;
-
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      copies_checked <= 1'b1;
-    else if (copies_checked && root_init && root_data != '0)
-      $error("row copies not clear during the initial clear");
-`endif
-
-  // write and read group stages, four banks each. A turn without a row
-  // leaves the byte enables clear, so they alone enable the rams
+  // write and read group stages, four banks each
+  logic        grp_wr_valid [GROUPS];
   logic [10:0] grp_wr_row   [GROUPS];
   logic [8:0]  grp_wr_byte  [GROUPS][16];
   logic [15:0] grp_wr_be    [GROUPS];
@@ -128,12 +87,14 @@ module fs_page_store
   for (genvar g = 0; g < GROUPS; g++) begin : group
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
+        grp_wr_valid[g] <= 1'b0;
         grp_wr_row[g]   <= '0;
         grp_wr_be[g]    <= '0;
         grp_rd_valid[g] <= 1'b0;
         grp_rd_row[g]   <= '0;
         for (int b = 0; b < 16; b++) grp_wr_byte[g][b] <= '0;
       end else begin
+        grp_wr_valid[g] <= root_valid;
         grp_wr_row[g]   <= root_row;
         grp_wr_be[g]    <= root_be[16 * g +: 16];
         grp_rd_valid[g] <= rd_valid;
@@ -147,7 +108,7 @@ module fs_page_store
     for (genvar b = 0; b < 16; b++) begin : lane
       fs_sram_dp #(.WIDTH(9), .DEPTH(ROWS)) u_ram (
         .wr_clk  (clk),
-        .wr_en   (grp_wr_be[g][b]),
+        .wr_en   (grp_wr_valid[g] && grp_wr_be[g][b]),
         .wr_addr (grp_wr_row[g]),
         .wr_data (grp_wr_byte[g][b]),
         .rd_clk  (clk),
