@@ -14,80 +14,89 @@ module fs_counter_bank #(
 
   localparam int INDEX_W = N > 1 ? $clog2(N) : 1;
 
-  logic [INDEX_W-1:0] pick;
-  logic [47:0]        chosen;
+  // each count is a short low part in flops, which takes its increments, and
+  // a high part in a small ram. The low part holds the increments of a full
+  // turn, so it wraps at most once between two visits of the turn, and the
+  // visit adds that carry into the high part.
+  localparam int LOW_W  = $clog2(longint'(N) * ((longint'(1) << INC_W) - 1) + 1);
+  localparam int HIGH_W = 48 - LOW_W;
 
-  // a bank of eight or more keeps its totals in a small ram, and each counter
-  // adds its increments into a short part count that one total per cycle
-  // takes in, which saves most of the 48-bit adders
-  if (N < 8) begin : flops
-    logic [47:0] count [N];
+  // masked increment, written out bit by bit so that the mask and the sum
+  // share one lut per bit instead of a carry chain and a row of and gates
+  function automatic logic [HIGH_W-1:0] step(logic [HIGH_W-1:0] value, logic keep, logic add);
+    logic ones;
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        for (int i = 0; i < N; i++) count[i] <= '0;
-      end else begin
-        for (int i = 0; i < N; i++) count[i] <= count[i] + 48'(inc[i]);
+    ones = add;
+    for (int b = 0; b < HIGH_W; b++) begin
+      step[b] = keep && value[b] ^ ones || b == 0 && !keep && add;
+      ones    = ones && value[b];
+    end
+  endfunction
+
+  logic [LOW_W-1:0]   low   [N];
+  logic [N-1:0]       carry;
+  logic [HIGH_W-1:0]  high  [N];
+  logic [INDEX_W-1:0] turn;
+  logic               swept;
+
+  // low parts and carries
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      turn  <= '0;
+      swept <= 1'b0;
+      carry <= '0;
+      for (int i = 0; i < N; i++) low[i] <= '0;
+    end else begin
+      turn <= turn == INDEX_W'(N - 1) ? '0 : turn + 1'b1;
+      if (turn == INDEX_W'(N - 1)) swept <= 1'b1;
+      for (int i = 0; i < N; i++) begin
+        logic [LOW_W:0] sum;
+
+        sum    = {1'b0, low[i]} + (LOW_W + 1)'(inc[i]);
+        low[i] <= sum[LOW_W-1:0];
+        if (INDEX_W'(i) == turn) carry[i] <= sum[LOW_W];
+        else                     carry[i] <= carry[i] | sum[LOW_W];
       end
+    end
 
-    assign chosen = count[pick];
-  end else begin : parts
-    // a part count holds the increments of one full turn
-    localparam int PART_W = $clog2(longint'(N) * ((longint'(1) << INC_W) - 1) + 1);
-
-    logic [PART_W-1:0]  part  [N];
-    logic [47:0]        total [N];
-    logic [N-1:0]       filled;
-    logic [INDEX_W-1:0] turn;
-    logic [47:0]        turn_total;
-
-    assign turn_total = filled[turn] ? total[turn] : '0;
-
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        turn   <= '0;
-        filled <= '0;
-        for (int i = 0; i < N; i++) part[i] <= '0;
-      end else begin
-        turn         <= turn == INDEX_W'(N - 1) ? '0 : turn + 1'b1;
-        filled[turn] <= 1'b1;
-        for (int i = 0; i < N; i++)
-          if (INDEX_W'(i) == turn) part[i] <= PART_W'(inc[i]);
-          else                     part[i] <= part[i] + PART_W'(inc[i]);
-      end
-
-    // the totals hold no reset, so a total counts only once its turn has come
-    always_ff @(posedge clk)
-      total[turn] <= turn_total + 48'(part[turn]);
-
-    assign chosen = (filled[pick] ? total[pick] : '0) + 48'(part[pick]);
-  end
+  // the high parts have no reset, so the first turn after a reset writes each
+  // one from its carry alone, and until then a read takes the carry alone
+  always_ff @(posedge clk)
+    high[turn] <= step(high[turn], swept, carry[turn]);
 
   // read with high-word snapshot
-  logic [9:2]  offset;
-  logic [7:0]  index;
-  logic        in_range;
-  logic [15:0] high;
+  logic [9:2]         offset;
+  logic [7:0]         index;
+  logic               in_range;
+  logic [INDEX_W-1:0] pick;
+  logic               written;
+  logic [HIGH_W-1:0]  pick_high;
+  logic [47:0]        chosen;
+  logic [15:0]        held;
 
   assign offset   = cfg_addr - BASE;
   assign index    = {1'b0, offset[9:3]};
   assign in_range = cfg_addr >= BASE && index < 8'(N);
   assign pick     = index[INDEX_W-1:0];
+  assign written  = swept || pick < turn;
+
+  assign pick_high = step(high[pick], written, carry[pick]);
+  assign chosen    = {pick_high, low[pick]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       cfg_hit   <= 1'b0;
       cfg_rdata <= '0;
-      high      <= '0;
+      held      <= '0;
     end else begin
       cfg_hit   <= cfg_rd && in_range;
       cfg_rdata <= '0;
       if (cfg_rd && in_range) begin
         if (!offset[2]) begin
           cfg_rdata <= chosen[31:0];
-          high      <= chosen[47:32];
+          held      <= chosen[47:32];
         end else begin
-          cfg_rdata <= {16'h0, high};
+          cfg_rdata <= {16'h0, held};
         end
       end
     end
