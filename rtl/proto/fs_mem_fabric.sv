@@ -358,10 +358,11 @@ module fs_mem_fabric #(
 
   end
 
-  // fabric counters at core_clk
+  // fabric counters at core_clk, with bytes kept as 64 times the commands
   localparam int COUNTERS = 4;
 
-  logic [47:0] count [COUNTERS];
+  logic [47:0] count [1:COUNTERS-1];
+  logic [47:0] value [COUNTERS];
   logic [7:0]  in_flight;
   logic [7:0]  reads_taken;
   logic [15:0] high_hold;
@@ -376,10 +377,9 @@ module fs_mem_fabric #(
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) count[i] <= '0;
+      for (int i = 1; i < COUNTERS; i++) count[i] <= '0;
       in_flight <= '0;
     end else begin
-      count[0] <= count[0] + 48'({reads_taken + 8'(write_taken), 6'd0});
       count[1] <= count[1] + 48'(reads_taken + 8'(write_taken));
       if (stalled) count[3] <= count[3] + 1'b1;
       if (mem_up_q && !mem_up) begin
@@ -392,6 +392,11 @@ module fs_mem_fabric #(
       end
     end
 
+  always_comb begin
+    value[0] = {count[1][41:0], 6'd0};
+    for (int i = 1; i < COUNTERS; i++) value[i] = count[i];
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       cfg_rdata[0] <= '0;
@@ -401,8 +406,8 @@ module fs_mem_fabric #(
       if (cfg_rd[0]) begin
         if (cfg_addr[9:8] == 2'b01 && cfg_addr[7:5] == 3'b000) begin
           if (!cfg_addr[2]) begin
-            cfg_rdata[0] <= count[cfg_addr[4:3]][31:0];
-            high_hold    <= count[cfg_addr[4:3]][47:32];
+            cfg_rdata[0] <= value[cfg_addr[4:3]][31:0];
+            high_hold    <= value[cfg_addr[4:3]][47:32];
           end else begin
             cfg_rdata[0] <= {16'd0, high_hold};
           end

@@ -827,14 +827,13 @@ module fs_sdram_ctrl #(
       rd_word       <= sd_dq_i;
     end
 
-  // counters
+  // counters, with bytes kept as 64 times the blocks
   localparam int COUNTERS = 8;
 
-  logic [47:0]         count [COUNTERS];
-  logic [COUNTERS-1:0] count_inc, count_inc_q;
+  logic [47:0]         count [1:COUNTERS-1];
+  logic [COUNTERS-1:1] count_inc, count_inc_q;
   logic                waiting_q;
 
-  assign count_inc[0] = retire;
   assign count_inc[1] = retire;
   assign count_inc[2] = drop_event;
   assign count_inc[3] = waiting_q && sd_cmd == CMD_NOP;
@@ -849,31 +848,32 @@ module fs_sdram_ctrl #(
     if (!mem_rst_n) begin
       waiting_q   <= 1'b0;
       count_inc_q <= '0;
-      for (int i = 0; i < COUNTERS; i++) count[i] <= '0;
+      for (int i = 1; i < COUNTERS; i++) count[i] <= '0;
     end else begin
       waiting_q   <= run_q && slot0.valid;
       count_inc_q <= count_inc;
-      if (count_inc_q[0]) count[0] <= count[0] + 48'd64;
       for (int i = 1; i < COUNTERS; i++)
         if (count_inc_q[i]) count[i] <= count[i] + 1'b1;
     end
 
   // counter snapshot, reloaded whenever the crossing is free
-  logic [48*COUNTERS-1:0] snapshot_mem, snapshot_core;
-  logic                   snapshot_busy, snapshot_valid;
-  logic [47:0]            held [COUNTERS];
+  logic [48*(COUNTERS-1)-1:0] snapshot_mem, snapshot_core;
+  logic                       snapshot_busy, snapshot_valid;
+  logic [47:0]                held [COUNTERS];
 
   always_comb
-    for (int i = 0; i < COUNTERS; i++) snapshot_mem[48 * i +: 48] = count[i];
+    for (int i = 1; i < COUNTERS; i++) snapshot_mem[48 * (i - 1) +: 48] = count[i];
 
-  fs_bus_sync #(.WIDTH(48 * COUNTERS)) u_snapshot (
+  fs_bus_sync #(.WIDTH(48 * (COUNTERS - 1))) u_snapshot (
     .src_clk (mem_clk),  .src_rst_n (mem_rst_n),  .src_load (1'b1), .src_busy (snapshot_busy),
     .src_data (snapshot_mem),
     .dst_clk (core_clk), .dst_rst_n (core_rst_n), .dst_valid (snapshot_valid), .dst_data (snapshot_core)
   );
 
-  always_comb
-    for (int i = 0; i < COUNTERS; i++) held[i] = snapshot_core[48 * i +: 48];
+  always_comb begin
+    for (int i = 1; i < COUNTERS; i++) held[i] = snapshot_core[48 * (i - 1) +: 48];
+    held[0] = {held[1][41:0], 6'd0};
+  end
 
   logic [15:0] high_hold;
   logic [2:0]  status_core;
