@@ -249,13 +249,17 @@ Every unit has the ``cfg`` slave port of the register bus. A unit answers
 with ``cfg_hit`` and ``cfg_rdata`` in the cycle after ``cfg_rd`` and drives
 zero otherwise, so the answers of several units are combined with OR.
 
-Counters are kept by ``fs_counter_bank``. A bank of up to seven counters has
-a 48-bit adder for each. A bank of eight or more keeps its totals in a small
-RAM. Each counter then adds its increments into a short part count, and one
-counter per cycle in turn adds its part count into its total. A read adds the
-part count to the total, so the value read is exact in every cycle, including
-the first cycle after a reset, which clears the part counts and marks every
-total empty until its turn has come.
+Counters are kept by ``fs_counter_bank``. Each count of a bank of N
+counters is split into a low part in flip-flops and a high part in a small
+RAM. The low part is ceil(log2(N (2^INC_W - 1) + 1)) bits wide, enough for
+the increments of N cycles, so it wraps at most once between two turns, and a
+wrap sets the counter's carry flag. One counter per cycle in turn adds its
+carry flag into its high part. A read joins the high part plus the carry flag
+with the low part, so the value read is exact in every cycle. The RAM has no
+reset, so the first turn after a reset writes every high part from the carry
+flag alone, and a counter whose turn has not yet come reads as its low part
+and carry flag. The ``WIDTH`` parameter narrows the counts for the formal
+equivalence check and is 48 in every unit.
 
 Counter i of a bank is at
 bank offset 8i (bits 31 to 0) and 8i + 4 (bits 47 to 32). A read of the low

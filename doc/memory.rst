@@ -245,7 +245,10 @@ bus, and the exact increment of each is given in *Interface*, section
 stays still until core_clk has taken it, and then loads the next, so a read
 returns a coherent value at most about 0.15 µs old. The held bits are bounded
 by the crossing check like every held bus. A controller's counters clear with
-its memory-domain reset.
+its memory-domain reset. The byte counter adds 64 in exactly the cycles in
+which the block counter adds 1, so it is not kept. A read of it returns the
+block count of the held word shifted left by six, and the fabric's byte
+counter is read from its command counter in the same way.
 
 Controller window (0x3400 for A, 0x3800 for B):
 
@@ -460,8 +463,8 @@ still gates every write. Alone, the controller is limited by the write buffer
 RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns).
 
 The LUT count is above the estimate of 1,500 per controller, mostly for the
-144-bit write data queues in distributed RAM and the three copies of eight
-48-bit counters.
+144-bit write data queues in distributed RAM and the three copies of the
+48-bit counters (eight counters before b2fc429, seven since).
 
 Limitations
 -----------

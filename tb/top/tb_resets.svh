@@ -41,15 +41,25 @@
   endfunction
 
   // a receive port counter, read from its bank as the register read would
+  function automatic longint bank_count(bit written, longint high, bit carry, longint low, int low_bits);
+    return (((written ? high : 0) + longint'(carry)) << low_bits | low) & 64'hffff_ffff_ffff;
+  endfunction
+
+`define FS_PORT_COUNT(P) bank_count(u_top.g_port[P].u_port.u_counters.swept || k < int'(u_top.g_port[P].u_port.u_counters.turn), \
+    longint'(u_top.g_port[P].u_port.u_counters.high[k]), u_top.g_port[P].u_port.u_counters.carry[k], \
+    longint'(u_top.g_port[P].u_port.u_counters.low[k]), $bits(u_top.g_port[P].u_port.u_counters.low[0]))
+
   function automatic longint port_count(int p, int k);
     case (p)
-      0: return longint'(u_top.g_port[0].u_port.u_counters.parts.filled[k] ? u_top.g_port[0].u_port.u_counters.parts.total[k] : 48'd0) + longint'(u_top.g_port[0].u_port.u_counters.parts.part[k]);
-      1: return longint'(u_top.g_port[1].u_port.u_counters.parts.filled[k] ? u_top.g_port[1].u_port.u_counters.parts.total[k] : 48'd0) + longint'(u_top.g_port[1].u_port.u_counters.parts.part[k]);
-      2: return longint'(u_top.g_port[2].u_port.u_counters.parts.filled[k] ? u_top.g_port[2].u_port.u_counters.parts.total[k] : 48'd0) + longint'(u_top.g_port[2].u_port.u_counters.parts.part[k]);
-      3: return longint'(u_top.g_port[3].u_port.u_counters.parts.filled[k] ? u_top.g_port[3].u_port.u_counters.parts.total[k] : 48'd0) + longint'(u_top.g_port[3].u_port.u_counters.parts.part[k]);
+      0: return `FS_PORT_COUNT(0);
+      1: return `FS_PORT_COUNT(1);
+      2: return `FS_PORT_COUNT(2);
+      3: return `FS_PORT_COUNT(3);
       default: return 0;
     endcase
   endfunction
+
+`undef FS_PORT_COUNT
 
   // counters that only the power-on reset and the core reset clear, and the
   // host bridge counters that only the power-on reset clears
@@ -62,7 +72,7 @@
     values.push_back(u_top.u_host_regs.count_drops);
     values.push_back(u_top.u_host_regs.count_stalls);
     if (domain != 0) begin
-      for (int k = 0; k < 4; k++) values.push_back(u_top.u_fabric.count[k]);
+      for (int k = 0; k < 4; k++) values.push_back(u_top.u_fabric.value[k]);
       for (int k = 0; k < 12; k++)
         for (int p = 0; p < PORTS; p++) values.push_back(port_count(p, k));
     end
