@@ -1,7 +1,8 @@
 module fs_counter_bank #(
   parameter int N     = 4,
   parameter int INC_W = 12,
-  parameter logic [9:2] BASE = 8'h40
+  parameter logic [9:2] BASE = 8'h40,
+  parameter int WIDTH = 48
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,7 +20,7 @@ module fs_counter_bank #(
   // turn, so it wraps at most once between two visits of the turn, and the
   // visit adds that carry into the high part.
   localparam int LOW_W  = $clog2(longint'(N) * ((longint'(1) << INC_W) - 1) + 1);
-  localparam int HIGH_W = 48 - LOW_W;
+  localparam int HIGH_W = WIDTH - LOW_W;
 
   // masked increment, written out bit by bit so that the mask and the sum
   // share one lut per bit instead of a carry chain and a row of and gates
@@ -70,9 +71,10 @@ module fs_counter_bank #(
   logic               in_range;
   logic [INDEX_W-1:0] pick;
   logic               written;
-  logic [HIGH_W-1:0]  pick_high;
-  logic [47:0]        chosen;
-  logic [15:0]        held;
+  logic [HIGH_W-1:0]  pick_sum;
+  logic [47:0]        full, fresh;
+  logic [15:0]        held_full, held_fresh;
+  logic               held_written;
 
   assign offset   = cfg_addr - BASE;
   assign index    = {1'b0, offset[9:3]};
@@ -80,23 +82,30 @@ module fs_counter_bank #(
   assign pick     = index[INDEX_W-1:0];
   assign written  = swept || pick < turn;
 
-  assign pick_high = step(high[pick], written, carry[pick]);
-  assign chosen    = {pick_high, low[pick]};
+  // a high part not yet written since the reset is left out at the output,
+  // where the read select already gates every bit
+  assign pick_sum = high[pick] + HIGH_W'(carry[pick]);
+  assign full     = 48'({pick_sum, low[pick]});
+  assign fresh    = 48'({carry[pick], low[pick]});
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      cfg_hit   <= 1'b0;
-      cfg_rdata <= '0;
-      held      <= '0;
+      cfg_hit      <= 1'b0;
+      cfg_rdata    <= '0;
+      held_full    <= '0;
+      held_fresh   <= '0;
+      held_written <= 1'b0;
     end else begin
       cfg_hit   <= cfg_rd && in_range;
       cfg_rdata <= '0;
       if (cfg_rd && in_range) begin
         if (!offset[2]) begin
-          cfg_rdata <= chosen[31:0];
-          held      <= chosen[47:32];
+          cfg_rdata    <= written ? full[31:0] : fresh[31:0];
+          held_full    <= full[47:32];
+          held_fresh   <= fresh[47:32];
+          held_written <= written;
         end else begin
-          cfg_rdata <= {16'h0, held};
+          cfg_rdata <= {16'h0, held_written ? held_full : held_fresh};
         end
       end
     end
