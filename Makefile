@@ -13,7 +13,7 @@ PROTO_SRC := $(sort $(wildcard rtl/proto/*.sv))
 SIM_PRIMS := $(sort $(wildcard tb/sim/*.sv))
 export CORE_SRC ASIC_WRAP FPGA_WRAP PROTO_SRC SIM_PRIMS
 
-.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds signoff ooc model rate full mutants clean
+.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds signoff ooc model formal rate full mutants clean
 
 all: test
 
@@ -62,6 +62,10 @@ model:
 
 mutants:
 	python3 scripts/mutate.py run
+
+# bounded equivalence of the counter bank with its earlier implementation, outside CI
+formal:
+	bash tb/formal/counter_bank/run.sh
 
 # long and rate cases, then one table of their figures
 rate:

@@ -887,3 +887,33 @@ runts as oversize frames, so the swap does not show there.
 With the check, ``tb/top/run.sh short`` took 309 s on three cores, the build
 included. The full CI suite (``make test``) was not run on this commit, and
 neither synthesis nor the unit testbenches read the files that it changes.
+
+Counter bank equivalence
+------------------------
+
+``make formal`` (``tb/formal/counter_bank/run.sh``, outside CI) compares
+``fs_counter_bank`` with the implementation that it replaced, kept beside the
+check as ``fs_counter_bank_reference``. Both banks take the same increments,
+read strobes and addresses, which are free in every cycle. Both start in
+reset, and the reset is free in every later cycle, so a reset in mid-count
+is covered. The RAMs of both banks start with arbitrary contents. From the
+second cycle on, ``cfg_hit`` and ``cfg_rdata`` of the two banks must be equal.
+The check is a bounded model check (SymbiYosys, ``abc bmc3``).
+
+To keep the solver fast, the counts are narrowed with the ``WIDTH``
+parameter, which both banks take, and the increments are narrowed where the
+table says so. The widths change the sizes of the low and high parts but not
+the logic, except that counts narrower than 33 bits leave the high word at
+zero, so only the wide task reaches the high word.
+
+========  ==  =====  =====  =====  ============================================
+Task      N   INC_W  WIDTH  Depth  Covers
+========  ==  =====  =====  =====  ============================================
+rx_port   13  1      12     28     two turns of the largest bank and the reset
+engine    12  2      12     26     two turns with two-bit increments
+mover     5   3      16     12     two turns with the movers' increments
+wide      3   32     48     8      two turns with the full width, so that the
+                                   high word carries up to 2^35
+planted   5   3      16     12     a bank whose read takes the high part in the
+                                   cycle of its first turn, which must fail
+========  ==  =====  =====  =====  ============================================
