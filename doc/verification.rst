@@ -917,3 +917,10 @@ wide      3   32     48     8      two turns with the full width, so that the
 planted   5   3      16     12     a bank whose read takes the high part in the
                                    cycle of its first turn, which must fail
 ========  ==  =====  =====  =====  ============================================
+
+At 3c6ee7f the rx_port task passed in 621 s, the mover task in 1 s and the
+wide task in 2 s. The engine task did not finish: the solver reached depth
+15 of 26 and the run stopped at its 900 s limit, which the script counts as
+a failure. In the planted task abc bmc3 returned FAIL, but SymbiYosys ended
+with ERROR because no trace was written, so the script counts that task as
+failed too. The script therefore does not pass yet.

@@ -20,12 +20,13 @@ stage() {
   else
     cp "$root/rtl/core/fs_counter_bank.sv" "$dir/"
   fi
+  return 0
 }
 
 passed=0
 failed=0
 for task in $tasks planted; do
-  stage "$task" || { failed=$((failed + 1)); continue; }
+  stage "$task" || { echo "formal $task: not staged"; failed=$((failed + 1)); continue; }
   start=$(date +%s)
   (cd "$build/$task" && timeout "${FORMAL_LIMIT:-3600}" sby -f -d run equiv.sby "$task" > sby.log 2>&1)
   verdict=$(awk '{print $1; exit}' "$build/$task/run/status" 2>/dev/null)
