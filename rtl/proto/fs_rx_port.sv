@@ -43,6 +43,15 @@ module fs_rx_port #(
   fs_reset_sync u_rx_logic_rst (.clk(rx_clk), .arst_n(por_n & core_rst_n & rx_rst_n), .rst_n(rx_logic_rst_n));
   fs_sync       u_quiesce      (.clk(rx_clk), .rst_n(rx_ptr_rst_n), .d(quiesce), .q(stop));
 
+  // the core side watches a copy of the logic reset, so that the placer keeps
+  // the synchronizer beside the port logic it releases instead of pulling it
+  // towards the core
+  logic rx_logic_core_n;
+
+  always_ff @(posedge rx_clk or negedge rx_logic_rst_n)
+    if (!rx_logic_rst_n) rx_logic_core_n <= 1'b0;
+    else                 rx_logic_core_n <= 1'b1;
+
   // mac
   logic        byte_valid, frame_start, frame_end, mac_in_frame;
   logic [7:0]  byte_data;
@@ -132,7 +141,7 @@ module fs_rx_port #(
   logic frame_open_at_core, logic_rst_at_core_n, down_seen, down_rise, loss_drop;
 
   fs_sync u_frame_open (.clk(core_clk), .rst_n(core_rst_n), .d(frame_open),     .q(frame_open_at_core));
-  fs_sync u_logic_rst  (.clk(core_clk), .rst_n(core_rst_n), .d(rx_logic_rst_n), .q(logic_rst_at_core_n));
+  fs_sync u_logic_rst  (.clk(core_clk), .rst_n(core_rst_n), .d(rx_logic_core_n), .q(logic_rst_at_core_n));
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) down_seen <= 1'b0;
