@@ -64,23 +64,28 @@ k      0           round robin over the offered ports, ``desc_ready``, the
                    descriptor and its stamp are registered
 k      1           flow table read of set hash[9:0] (six words), RSS lookup,
                    end = S + L, first closed slot from the allocation
-                   pointer, oldest open slot
+                   pointer, oldest open slot (head of the age order)
 k      2           syndrome and correction of the six words, victim slot
-                   body read
-k      3           both ways: key compare, valid and uncorrectable, body of
-                   the way's slot, holds check, S - E, end - E, S - B,
-                   end - B; idle check of the idle pointer's slot
-k      4           way choice, rule flags, island comparisons against the
-                   new range (contained, below, above, joined), complete,
-                   pool answer of the flow's ring sampled, generation of
-                   each candidate page slot
-k      5           island union, prefix after a merge, five write runs,
-                   page slot choice, the new flow entry of both ways
+                   body read, generations of the victim and of the first
+                   closed slot, age of the idle pointer's slot
+k      3           error flags from the registered syndromes; both ways:
+                   key compare, valid and uncorrectable, body and
+                   generation of the way's slot, holds check, S - E,
+                   end - E, S - B, end - B; idle check of the idle
+                   pointer's slot
+k      4           block RAM part of both bodies, completion of each way,
+                   way choice, rule flags, island comparisons against the
+                   new range (contained, below, above, joined), pool answer
+                   of the flow's ring sampled, generation of each candidate
+                   page slot
+k      5           island list, prefix after a merge, five write runs,
+                   page slot choice, the new flow entry of both ways, slot
+                   flags, age order shift and FIN flag of the decision
 k + 1  0           flow table write back (encode only), refusal applied,
-                   segment record, extents, slot flags, generations, ages,
-                   allocation and idle pointers
-k + 1  1           page body written, close and trace records formed,
-                   pool_take, extent 0 pushed
+                   segment record, extent lengths, slot flags,
+                   generations, age order, allocation and idle pointers
+k + 1  1           page body written, pool_take, extent 0 pushed, first
+                   close and trace records formed
 k + 1  1 to 5, 0   extents 0 to 5 pushed, one per cycle
 k + 1  2 to 4      close records pushed, one per cycle
 k + 1  2 to 5, 0   trace records emitted, one per cycle
@@ -104,6 +109,16 @@ The trace records of a slot come out in the order of Reassembly decisions,
 "Records": flow replacement, the close before the bytes, the segment record,
 COMPLETE, FIN. A position without a record is skipped, so the trace output
 carries at most four records in the five cycles.
+
+Each close record and each trace record is formed in the cycle before it
+leaves, into one close register and one trace register. The registers that
+the records read (the held body, the victim body, the write runs and the
+decision flags) are written for the next descriptor only at or after the
+cycle in which the last record that needs them is formed. The FIN trace
+record leaves in phase 0, after the held body has been replaced, so it is
+copied from the FIN close record, which stays in the close register until
+phase 1. An extent's offsets are likewise formed as it leaves, from the write
+runs, which hold until phase 5 (extent 5 starts at the page end).
 
 Flow table
 ----------
@@ -148,33 +163,52 @@ Slot table
 Field                     Bits    Storage
 ========================  ======  =================================================
 open                      1       flops, cleared by reset
-gen                       8       flops, cleared by reset
-age rank                  5       flops, slot i has rank i after reset
-owner                     11      body array
-ring, page                18      body array
-base B                    32      body array
-prefix P                  13      body array
-islands, start and end    3+104   body array
-last_touch                32      body array
-disc, hash                33      body array
-extents                   13      body array
+gen                       8       distributed RAM, zeroed after reset
+age order position        5       flops, position i holds slot i after reset
+owner                     11      body array, distributed RAM
+base B                    32      body array, distributed RAM
+island start and end      104     body array, distributed RAM
+last_touch                32      body array, distributed RAM
+ring, page                18      body array, block RAM
+prefix P                  13      body array, block RAM
+island count              3       body array, block RAM
+disc, hash                33      body array, block RAM
+extents                   13      body array, block RAM
 ========================  ======  =================================================
 
-The body array is 32 × 259 bits with one write port and two asynchronous read
-ports. On the FPGA it maps to distributed RAM. Read port A serves the victim
-in phase 2 and the slot of way 0 (or the idle pointer's slot) in phase 3,
-port B the slot of way 1 in phase 3. A decision writes at most one body, the
-page that the segment wrote last, because a close only clears the open flag.
+The body array is 32 × 259 bits in two parts with one write port and two
+read ports each. The fields that phase 3 needs and the island bounds
+(179 bits) are a distributed RAM with asynchronous reads. The island bounds
+stay there because phase 4 compares them with the new range right after the
+way choice, where the clock-to-output time of a block RAM would lengthen the
+longest path. The other 80 bits are two copies of a 32 × 80 ``fs_sram_dp``
+(three DP16KD each), one per read port, which are read with the same
+addresses and deliver their data one cycle later. Read port A serves the
+victim in phase 2 and the slot of way 0 (or the idle pointer's slot) in
+phase 3. Port B serves the idle pointer's slot in phase 2, where only its
+``last_touch`` is used, and the slot of way 1 in phase 3. A decision writes
+at most one body, the page that the segment wrote last, because a close only
+clears the open flag.
 
-The oldest open slot is found from the age ranks rather than from 32
-subtractions. A slot that is written (opened or given bytes) takes rank 31 and
-every slot above its old rank moves down by one, so rank 0 is always the least
-recently touched slot. Eviction happens only when every slot is open, and
-then rank 0 is the slot with the largest ``t - last_touch``. Ties cannot occur
-because a decision touches only one slot that stays open. The two orders
-differ only if an open slot stays untouched for 2^32 core cycles (86 s) with
-the idle limit at zero, where the rule's unsigned age wraps and the rank does
-not.
+The generations are a 32 × 8 distributed RAM with two read ports. Port A
+follows body port A. Port B reads the first closed slot in phase 2 and the
+slot of way 1 in phase 3. The RAM has no reset and is written with zero in
+the 32 cycles after the reset, long before the flow table clear (1,024
+cycles) lets the first descriptor in.
+
+The oldest open slot is found from an age order rather than from 32
+subtractions. The age order lists the 32 slots from the least to the most
+recently touched. A slot that is written (opened or given bytes) moves to the
+last position and every slot behind its old position moves forward by one,
+so the first position always holds the least recently touched slot. Phase 5
+prepares the positions that move for each candidate slot (the flow's slot,
+the first closed slot, or the whole list for the victim), so that the pool
+answer only selects one of them. Eviction happens only when every slot is
+open, and then the first position holds the slot with the largest
+``t - last_touch``. Ties cannot occur because a decision touches only one
+slot that stays open. The two orders differ only if an open slot stays
+untouched for 2^32 core cycles (86 s) with the idle limit at zero, where the
+rule's unsigned age wraps and the age order does not.
 
 A slot freed by the same decision before a page open (flow replacement,
 CROSS, COMPLETE) competes with the precomputed first closed slot by its
@@ -235,7 +269,11 @@ interfaces, "Register bus"). The exact increment of each counter is given in
 *Interface*, section "Counters".
 
 RSS window (0x0800): 16 read-write words at 0x000 to 0x03C, entry i in nibble
-i mod 8 of word i / 8. After reset entry i is i mod 16.
+i mod 8 of word i / 8. After reset entry i is i mod 16. The table is a
+distributed RAM, which is loaded with these values in the 16 cycles after
+the reset. A word that the host writes during the load keeps the written
+value, and a word not yet loaded reads as its reset value, so the load is
+not visible on the register bus.
 
 Flow table window (0x0C00):
 
@@ -274,43 +312,69 @@ Timing
 Phases 3 to 5 carry the deep logic and each ends in a register. The
 comparisons against the islands use offsets from the page base (S - B and
 end - B), computed per way in phase 3 from the slot body, so phase 4 starts
-from registered offsets and never adds the prefix to a distance. The pool
-answer and the generation of every candidate slot are registered in phase 4,
-so that phase 5 can form the complete new flow entry and phase 0 only
-encodes it on the way to the RAMs. Nothing in the engine is a multicycle
-path.
+from registered offsets and never adds the prefix to a distance. Phase 4
+compares the islands of both ways with the new range as if each way held the
+page, and only the results pass the way choice and the holds check, so the
+key compare does not lie in front of the island comparisons. The pool answer
+and the generation of every candidate slot are registered in phase 4, so
+that phase 5 can form the complete new flow entry, the slot flags and the
+age order shift. Phase 0 then only encodes the entry on the way to the RAMs
+and loads the slot state. Nothing in the engine is a multicycle path.
 
-The engine alone, synthesized with ``synth_ecp5`` and placed and routed out
-of context for 67 MHz (``make -C tb/unit/engine synth``, seed 1), gives:
+The figures below are for the engine alone. Logic cells come from
+``flow/area.sh fs_engine`` (LUT4 + 2 × CCU2C + 2 × DPR16X4, hierarchy
+kept), the timing from place and route out of context with the settings of
+``flow/ooc.sh`` (``synth_ecp5 -nowidelut``, static placer, seed 1,
+67 MHz). LUT levels are counted on the same netlist with
+``scripts/lut_levels.py``.
 
-==============================  ==============================================
-Figure                          Value
-==============================  ==============================================
-LUT4                            14,036
-carry cells (CCU2C)             959
-distributed RAM (DPR16X4)       353
-flip-flops                      6,798
-block RAM (DP16KD)              28 (24 flow table, 4 close queue)
-maximum frequency               77.4 MHz against 67 MHz
-critical path                   flow table RAM output, syndrome and
-                                correction of one word, corrected entry
-                                register (12.9 ns, 4.3 ns of it the RAM's
-                                clock-to-output)
-==============================  ==============================================
+==================================  ======================  ======================
+Figure                              commit f8a4ec9          commit 0d7470b
+==================================  ======================  ======================
+logic cells, fs_engine              12,186                  8,362
+LUT4, CCU2C, DPR16X4, flip-flops    10,148, 773, 246,       6,634, 676, 188,
+                                    4,800                   3,399
+logic cells, fs_flow_table          1,381                   997
+logic cells, one fs_secded          245                     237
+logic cells, engine with all        16,444                  12,188
+instances below it
+block RAM (DP16KD)                  28                      34
+LUT cells after packing             18,298                  13,853
+maximum frequency                   71.4 MHz                71.8 MHz
+worst path                          pool answer to the      flow table clear flag
+                                    age rank update         through the round
+                                    (14.0 ns, 11.0 ns of    robin to the extent
+                                    it routing)             queue room (13.9 ns,
+                                                            11.4 ns of it routing)
+LUT levels, key compare (w_hit)     15                      10
+to a_freed
+LUT levels, key compare to any      15                      11
+register
+LUT levels, pool answer to any      12                      6
+register
+==================================  ======================  ======================
 
-With the settings of ``make ooc`` (``synth_ecp5 -nowidelut``, static placer,
-seed 1) the engine reaches 71.4 MHz with 18,298 LUT cells at commit 4c15c97,
-against 70.3 MHz with 17,875 at commit b3d522a, before the set match and
-capture registers of the injection window. Its worst path then runs in phase
-5, from the registered pool answer to the victim slot choice. The flow table
-write data, which now passes the set compare of the injection, has margin.
+The counters (``fs_counter_bank``, 1,073 cells in both runs), the extent
+queues and the close queue are included in the cell row of the whole engine
+and were not changed. The six additional block RAMs are the two copies of
+the late body fields.
 
-The logic is above the 12,500 LUTs that the architecture gives the flow table
-and the engine together. The encoder, syndrome and correction of one word
-take 258 LUTs, about 1,550 for the six words. Synthesis with one part cut
-off puts the close records (three candidates of 137 bits, formed from four
-slot bodies, and the queue's output stage) at about 1,200 LUTs, the counters
-at about 850, the trace records at about 360 and the RSS table at about 280.
+The worst path of commit 0d7470b has eight LUT levels and a carry chain, and
+most of its delay is routing, so the maximum frequency depends on the
+placement more than on the logic. At commit 5835323, with the same decision logic, the engine placed at
+77.2 MHz with its worst path from the corrected flow entry through the body
+address to the idle check (13.0 ns). At commit c9d707c it placed at
+71.2 MHz with its worst path from a flow table RAM through the syndrome to
+the uncorrectable flag (14.0 ns, 4.3 ns of it the RAM's clock-to-output).
+Commit 0d7470b takes both of these off their paths: the idle age is
+computed in phase 2 from body port B, and the error flags are decoded in
+phase 3 from registered syndromes.
+
+With all instances below it the engine takes 12,188 logic cells, below the
+12,500 LUTs that the architecture gives the flow table and the engine
+together. The flow table with its six SECDED units takes 2,419 of them
+against the specification's 5,500, the rest (slot table, decision pipeline,
+counters and queues) 9,769 against 7,000.
 
 Verification
 ------------
@@ -328,7 +392,9 @@ Testbench            Checks
                      COMPLETE with a remainder, FIN with an island left, flow
                      replacement, slot eviction, pool refusal, idle flush, SYN
                      restart, single and double errors from the injection
-                     registers (without the set match), counters
+                     registers (without the set match), counters, and the
+                     RSS table during and after its load, with a host
+                     write while it is loaded
 ``tb_engine_x``      four-state run in Icarus with traffic on all ports, no
                      unknown control output after reset and no unknown data
                      with a valid
@@ -345,4 +411,5 @@ decides most accepts and the close queue reaches its admission limit. That
 testbench also stops on a push into a full close queue and checks that every
 segment with a payload got exactly one extent list. ``run.sh --mutants``
 plants faults in copies of the engine (oldest slot, island join, replacement
-bit, freed slot choice) and fails unless a testbench catches each one.
+bit, freed slot choice, RSS load) and fails unless a testbench catches each
+one.

@@ -45,6 +45,7 @@ module fs_flow_table
   logic [SET_W-1:0] inject_set;
   logic [WORDS-1:0] inject_hit;
   logic [71:0]      wr_code [WORDS];
+  logic [71:0]      wr_stored [WORDS];
   logic [SET_W-1:0] captured_set;
   logic [71:0]      captured_code;
 
@@ -97,6 +98,7 @@ module fs_flow_table
   // word rams, way w word k is ram 3w + k
   logic [71:0]      raw      [WORDS];
   logic [7:0]       syndrome [WORDS];
+  logic [7:0]       syndrome_held [WORDS];
   logic [63:0]      fixed    [WORDS];
   logic [WORDS-1:0] single, double;
 
@@ -104,10 +106,14 @@ module fs_flow_table
     logic [63:0] wr_word;
     logic        write;
 
-    assign wr_word = clear_done ? wr_entry[k / 3][64 * (k % 3) +: 64] : '0;
+    assign wr_word = wr_entry[k / 3][64 * (k % 3) +: 64];
     assign write   = !clear_done || wr_en[k / 3];
     assign inject_hit[k] = clear_done && write && inject_armed && inject_word == 3'(k) &&
                            (!inject_match || wr_set == inject_set);
+
+    // the clear writes the zero codeword, gated after the encoder where the
+    // injection mask is applied anyway
+    assign wr_stored[k] = (clear_done ? wr_code[k] : '0) ^ (inject_hit[k] ? inject_mask : '0);
 
     fs_secded u_code (
       .enc_data      (wr_word),
@@ -117,15 +123,18 @@ module fs_flow_table
       .fix_word      (raw[k][63:0]),
       .fix_syndrome  (syndrome[k]),
       .fix_data      (fixed[k]),
+      .flag_syndrome (syndrome_held[k]),
       .fix_single    (single[k]),
       .fix_double    (double[k])
     );
+
+    always_ff @(posedge clk) syndrome_held[k] <= syndrome[k];
 
     fs_sram_dp #(.WIDTH(72), .DEPTH(FLOW_SETS)) u_ram (
       .wr_clk (clk),
       .wr_en  (write),
       .wr_addr(clear_done ? wr_set : clear_set[SET_W-1:0]),
-      .wr_data(inject_hit[k] ? wr_code[k] ^ inject_mask : wr_code[k]),
+      .wr_data(wr_stored[k]),
       .rd_clk (clk),
       .rd_en  (rd_en),
       .rd_addr(rd_set),
@@ -133,13 +142,16 @@ module fs_flow_table
     );
   end
 
-  // corrected entries
+  // corrected entries. the error flags come from the registered syndromes,
+  // which takes the flag decode off the ram output path of phase 2
   always_ff @(posedge clk)
+    for (int w = 0; w < 2; w++) rd_entry[w] <= {fixed[3 * w + 2], fixed[3 * w + 1], fixed[3 * w]};
+
+  always_comb
     for (int w = 0; w < 2; w++) begin
-      rd_entry[w]       <= {fixed[3 * w + 2], fixed[3 * w + 1], fixed[3 * w]};
-      rd_single[w]      <= |single[3 * w +: 3];
-      rd_double[w]      <= |double[3 * w +: 3];
-      rd_double_word[w] <= double[3 * w +: 3];
+      rd_single[w]      = |single[3 * w +: 3];
+      rd_double[w]      = |double[3 * w +: 3];
+      rd_double_word[w] = double[3 * w +: 3];
     end
 
 endmodule

@@ -8,6 +8,7 @@ module fs_secded (
   input  logic [63:0] fix_word,
   input  logic [7:0]  fix_syndrome,
   output logic [63:0] fix_data,
+  input  logic [7:0]  flag_syndrome,
   output logic        fix_single,
   output logic        fix_double
 );
@@ -44,6 +45,11 @@ module fs_secded (
                           MASK3 = check_mask(3'd3), MASK4 = check_mask(3'd4), MASK5 = check_mask(3'd5),
                           MASK6 = check_mask(3'd6);
 
+  // a data bit enters the check bits once per set position bit, so the
+  // parity of the whole code is the parity of the data bits at positions
+  // with an even number of set bits
+  localparam logic [63:0] EVEN = ~(MASK0 ^ MASK1 ^ MASK2 ^ MASK3 ^ MASK4 ^ MASK5 ^ MASK6);
+
   function automatic logic [6:0] checks(logic [63:0] data);
     return {^(data & MASK6), ^(data & MASK5), ^(data & MASK4), ^(data & MASK3),
             ^(data & MASK2), ^(data & MASK1), ^(data & MASK0)};
@@ -53,7 +59,7 @@ module fs_secded (
   logic [6:0] enc_check;
 
   assign enc_check = checks(enc_data);
-  assign enc_code  = {^{enc_data, enc_check}, enc_check, enc_data};
+  assign enc_code  = {^(enc_data & EVEN), enc_check, enc_data};
 
   // syndrome
   assign check_syndrome = {^check_code, checks(check_code[63:0]) ^ check_code[70:64]};
@@ -73,8 +79,9 @@ module fs_secded (
                                         high_hot[POSITION[6:3]]);
   end
 
-  // odd parity with a syndrome beyond the last position is no single error
-  assign fix_single = fix_syndrome[7] && fix_syndrome[6:0] <= 7'd71;
-  assign fix_double = fix_syndrome[6:0] != '0 && !fix_single;
+  // odd parity with a syndrome beyond the last position is no single error.
+  // the flags take their own syndrome, which the user may register first
+  assign fix_single = flag_syndrome[7] && flag_syndrome[6:0] <= 7'd71;
+  assign fix_double = flag_syndrome[6:0] != '0 && !fix_single;
 
 endmodule
