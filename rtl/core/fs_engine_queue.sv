@@ -15,24 +15,33 @@ module fs_engine_queue #(
   logic [WIDTH-1:0]  entry [DEPTH];
   logic [ADDR_W-1:0] head, tail;
   logic [ADDR_W:0]   count;
-  logic              pop;
+  logic              held, take, bypass, store;
 
-  assign out_valid = count != '0;
-  assign out_data  = entry[head];
-  assign pop       = out_valid && out_ready;
+  // the head entry waits in an output register, so a reader sees no ram
+  // read or pointer logic. a push into an empty queue goes straight to the
+  // register, which keeps the latency of one cycle
+  assign held   = count != '0;
+  assign take   = !out_valid || out_ready;
+  assign bypass = push && take && !held;
+  assign store  = push && !bypass;
 
   always_ff @(posedge clk)
-    if (push) entry[tail] <= push_data;
+    if (store) entry[tail] <= push_data;
+
+  always_ff @(posedge clk)
+    if (take) out_data <= held ? entry[head] : push_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      head  <= '0;
-      tail  <= '0;
-      count <= '0;
+      out_valid <= 1'b0;
+      head      <= '0;
+      tail      <= '0;
+      count     <= '0;
     end else begin
-      if (push) tail <= tail + 1'b1;
-      if (pop)  head <= head + 1'b1;
-      count <= count + (ADDR_W + 1)'(push) - (ADDR_W + 1)'(pop);
+      if (take) out_valid <= held || push;
+      if (store) tail <= tail + 1'b1;
+      if (take && held) head <= head + 1'b1;
+      count <= count + (ADDR_W + 1)'(store) - (ADDR_W + 1)'(take && held);
     end
 
 endmodule

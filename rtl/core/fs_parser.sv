@@ -91,20 +91,28 @@ module fs_parser
   logic        queue_push, queue_pop;
 
   // input acceptance
-  logic room_ok, queue_ok;
+  // ready is decided a cycle ahead, so the bridge's pop starts at a register.
+  // the room check takes one word off for the write of the cycle between, and
+  // the queue check counts the end of a frame taken now but no pop
+  logic room_ok, queue_ok, in_frame_next;
 
-  assign room_ok  = wr_ptr - rd_ptr <= (STAGE_AW + 1)'(STAGE_WORDS - MAX_WORDS - 1);
-  assign queue_ok = queue_count + 3'(end_pending) < 3'(QUEUE_DEPTH);
+  assign room_ok       = wr_ptr - rd_ptr <= (STAGE_AW + 1)'(STAGE_WORDS - MAX_WORDS - 2);
+  assign queue_ok      = queue_count + 3'(end_pending) + 3'(accept && rx_last) < 3'(QUEUE_DEPTH);
+  assign in_frame_next = accept ? !rx_last : in_frame;
 
   // nothing is taken while the core is in reset
   logic running;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) running <= 1'b0;
-    else        running <= 1'b1;
+    if (!rst_n) begin
+      running  <= 1'b0;
+      rx_ready <= 1'b0;
+    end else begin
+      running  <= 1'b1;
+      rx_ready <= running && (in_frame_next || (room_ok && queue_ok));
+    end
 
-  assign rx_ready = running && (in_frame || (room_ok && queue_ok));
-  assign accept   = rx_valid && rx_ready;
+  assign accept = rx_valid && rx_ready;
 
   // word decode
   logic [31:0] ip_word;
@@ -201,8 +209,9 @@ module fs_parser
   end
 
   // hash
-  logic        hash_load;
-  logic [1:0]  hash_index;
+  logic        hash_load, hash_load_q;
+  logic [1:0]  hash_index, hash_index_q;
+  logic [31:0] hash_word_q;
   logic [31:0] hash_value;
   logic        hash_done;
 
@@ -223,6 +232,18 @@ module fs_parser
     end
   end
 
+  // tuple words reach the hash a cycle after they are taken, to keep the
+  // frame decode off the hash unit's enables
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) hash_load_q <= 1'b0;
+    else        hash_load_q <= hash_load;
+
+  always_ff @(posedge clk)
+    if (hash_load) begin
+      hash_index_q <= hash_index;
+      hash_word_q  <= ip_word;
+    end
+
   // the source address restarts the hash, so it runs on past the frame's
   // end until the next frame's source address
   fs_toeplitz u_hash (
@@ -232,10 +253,10 @@ module fs_parser
     .key_wr     (key_wr),
     .key_addr   (key_addr),
     .key_byte   (key_byte),
-    .clear      (hash_load && hash_index == 2'd0),
-    .load       (hash_load),
-    .load_index (hash_index),
-    .load_word  (ip_word),
+    .clear      (hash_load_q && hash_index_q == 2'd0),
+    .load       (hash_load_q),
+    .load_index (hash_index_q),
+    .load_word  (hash_word_q),
     .hash       (hash_value),
     .done       (hash_done)
   );
@@ -340,9 +361,9 @@ module fs_parser
   logic [35:0]         ahead [4];
   logic [1:0]          ahead_head, ahead_tail;
   logic [2:0]          ahead_count;
-  logic                stage_pop;
+  logic                ahead_valid, ahead_pop;
 
-  assign stage_pop = stage_valid && stage_ready;
+  assign ahead_valid = ahead_count != 3'd0;
   assign rd_issue  = commit_ptr != rd_ptr && ahead_count + 3'(rd_inflight) <= 3'd2;
 
   fs_sram_dp #(.WIDTH(36), .DEPTH(STAGE_WORDS)) u_stage (
@@ -367,18 +388,41 @@ module fs_parser
       rd_inflight <= rd_issue;
       if (rd_issue) rd_ptr <= rd_ptr + 1'b1;
       if (rd_inflight) ahead_tail <= ahead_tail + 2'd1;
-      if (stage_pop) ahead_head <= ahead_head + 2'd1;
-      ahead_count <= ahead_count + 3'(rd_inflight) - 3'(stage_pop);
+      if (ahead_pop) ahead_head <= ahead_head + 2'd1;
+      ahead_count <= ahead_count + 3'(rd_inflight) - 3'(ahead_pop);
     end
 
   // small queues hold no reset, so they map to distributed ram
   always_ff @(posedge clk)
     if (rd_inflight) ahead[ahead_tail] <= ram_q;
 
-  assign stage_valid = ahead_count != 3'd0;
-  assign stage_data  = ahead[ahead_head][31:0];
-  assign stage_bytes = ahead[ahead_head][34:32];
-  assign stage_end   = ahead[ahead_head][35];
+  // two-entry skid buffer on the stage output, so the mover's ready ends
+  // here and the mover reads registers
+  logic        skid_full;
+  logic [35:0] skid_entry, stage_entry;
+
+  assign ahead_pop = ahead_valid && !skid_full;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      skid_full   <= 1'b0;
+    end else begin
+      if (stage_ready || !stage_valid) begin
+        stage_valid <= skid_full || ahead_valid;
+        skid_full   <= 1'b0;
+      end else if (ahead_pop) begin
+        skid_full <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (stage_ready || !stage_valid) stage_entry <= skid_full ? skid_entry : ahead[ahead_head];
+    else if (ahead_pop)              skid_entry  <= ahead[ahead_head];
+
+  assign stage_data  = stage_entry[31:0];
+  assign stage_bytes = stage_entry[34:32];
+  assign stage_end   = stage_entry[35];
 
   // descriptor queue
   typedef struct packed {
@@ -461,11 +505,11 @@ module fs_parser
         hash_wait <= 1'b0;
       end
 
-      // a class 0 frame is at least 14 words long and its hash ends 12
-      // cycles after its source address, so the hash is done before the
-      // next frame's source address restarts it
+      // a class 0 frame is at least 14 words long and its hash ends 13
+      // cycles after its source address is taken, so the hash is done before
+      // the next frame's source address restarts it
 `ifndef SYNTHESIS
-      if (hash_wait && (hash_load && hash_index == 2'd0 || end_pending && end_tcp))
+      if (hash_wait && (hash_load_q && hash_index_q == 2'd0 || end_pending && end_tcp))
         $error("flow hash restarted before its descriptor took it");
 `endif
     end
