@@ -81,14 +81,19 @@ holds nothing of that frame. A class 0 frame with no payload leaves the
 staging FIFO unchanged.
 
 The next frame's first word may be taken in that same cycle, so the parser
-adds no idle cycle between frames. A frame is started (its first word
-accepted) only when the staging FIFO has room for 368 words and the descriptor
-queue has a free entry counting a descriptor written in that cycle.
-``rx_ready`` is low between frames while either is short, and is high inside
-a frame. The staging FIFO has 1,024 words. 367 words hold the largest payload
-of a 1,522-byte frame (1,468 bytes), and one more covers a partial word
-written in the commit cycle of the previous frame. A frame whose payload would
-pass 367 words is class 5.
+adds no idle cycle between frames. ``rx_ready`` is a register, decided in the
+cycle before, so the speed bridge's pop starts at a register. It is high in
+the cycle after a word that is not a frame's last, and between frames it is
+high only when the staging FIFO has room for 369 words and the descriptor
+queue has a free entry. The room is counted from the pointers of the cycle
+before, less one word for the write that may come in between. The queue check
+counts a descriptor written in the next cycle and takes no credit for a
+descriptor taken by the engine in this one. Both checks can therefore hold a
+frame back for one cycle longer than needed, which the speed bridge absorbs.
+The staging FIFO has 1,024 words. 367 words hold the largest payload of a
+1,522-byte frame (1,468 bytes), one more covers a partial word written in the
+commit cycle of the previous frame, and one more the write between the check
+and the first word. A frame whose payload would pass 367 words is class 5.
 
 The descriptor is written only at the end of its frame, so the mover copies a
 frame's payload while the parser reads the next frame. The staging FIFO must
@@ -114,8 +119,11 @@ Bits     Meaning
 
 Lanes past the valid bytes of the last entry hold undefined bytes.
 
-The mover reads it through a port with a read-ahead of four entries, so it
-can take one entry per cycle.
+The mover reads it through a read-ahead of four entries and a two-entry
+skid buffer, so it can take one entry per cycle. The outputs below come from
+the skid buffer's registers, and ``stage_ready`` ends there. The skid buffer
+adds one cycle between the commit of a payload and its first entry on the
+interface, and none to the rate.
 
 ===============  ===  ============================================
 Signal           Dir  Meaning
@@ -142,15 +150,18 @@ key byte s + 5 into it from the unit's own 16-byte copy of the key. The
 source address loads key bytes 0 to 4 into the register, restarts the hash
 and is its own first byte, so step 0 runs in the next cycle.
 
-The source address arrives in IP word 3 and the hash is written 13 cycles
-later. A class 0 frame whose last word comes fewer than 12 words after the
-source address (under 77 bytes without a tag) ends before that, and its
-descriptor waits in the queue until the hash is written, 6 cycles for a
-54-byte frame and 5 for a 60-byte one. The hash runs past the frame's end and
-is restarted only by the next frame's source address. A class 0 frame has at
-least 14 words, so the next source address comes at least 14 cycles after
-this one, one cycle after the hash has been written. A simulation check
-reports a hash restarted while a descriptor still waits for it.
+Each tuple word reaches ``fs_toeplitz`` in the cycle after it is taken,
+from registers, so the frame decode does not drive the unit's enables. The
+source address arrives in IP word 3 and the hash is written 14 cycles after
+it is taken. A class 0 frame whose last word comes fewer than 13 words after
+the source address (under 81 bytes without a tag) ends before that, and its
+descriptor waits in the queue until the hash is written, 7 cycles for a
+54-byte frame and 6 for a 60-byte one. The hash runs past the frame's end and
+is restarted only by the next frame's source address, one cycle after that
+address is taken. A class 0 frame has at least 14 words, so the restart comes
+at least 15 cycles after this frame's source address was taken, one cycle
+after the hash has been written. A simulation check reports a hash restarted
+while a descriptor still waits for it.
 
 ``fs_hash_key`` gives every parser key bytes 0 to 4 from its registers and
 writes key bytes 0 to 15 into every parser's copy, one byte per cycle, in the
