@@ -505,10 +505,16 @@ module fs_parser
         hash_wait <= 1'b0;
       end
 
+`ifndef SYNTHESIS
+      // the early ready never starts a frame that the checks of this cycle refuse
+      if (accept && !in_frame &&
+          !(wr_ptr - rd_ptr <= (STAGE_AW + 1)'(STAGE_WORDS - MAX_WORDS - 1) &&
+            queue_count + 3'(end_pending) < 3'(QUEUE_DEPTH)))
+        $error("frame started without staging room or a free descriptor entry");
+
       // a class 0 frame is at least 14 words long and its hash ends 13
       // cycles after its source address is taken, so the hash is done before
       // the next frame's source address restarts it
-`ifndef SYNTHESIS
       if (hash_wait && (hash_load_q && hash_index_q == 2'd0 || end_pending && end_tcp))
         $error("flow hash restarted before its descriptor took it");
 `endif
