@@ -420,8 +420,13 @@ Unit                   Seed 1     Seed 2     LUT and ALU  FF     LUT RAM  DP16KD
 ``fs_completion_arb``  302 MHz    294 MHz    367          81     0        0
 =====================  =========  =========  ===========  =====  =======  ======
 
-The parser's worst path runs from the staging write pointer through the room
-check, the input acceptance and the hash restart into the hash register. Its
+At 3d426b7 the parser's worst path ran from the staging write pointer
+through the room check, the input acceptance and the hash restart into the
+hash register. With the early ready, the registered hash loads and the skid
+buffer (a4808c8) the parser places at 106.7 MHz on seed 1 with 1,954 LUT and
+ALU cells and 627 flip-flops, and its worst path (9.4 ns, 5.8 ns of it
+routing) runs from the frame's header fields through the length checks of the
+class into the counter bank. Seed 2 was not run for a4808c8. Its
 logic cells, counted as LUT4 + 2 × CCU2C + 2 × DPR16X4 by ``flow/area.sh
 fs_parser`` with the hierarchy kept, are given below. The counter bank is
 left out, and ``fs_hash_key`` serves all four parsers.
