@@ -90,6 +90,8 @@ before, less one word for the write that may come in between. The queue check
 counts a descriptor written in the next cycle and takes no credit for a
 descriptor taken by the engine in this one. Both checks can therefore hold a
 frame back for one cycle longer than needed, which the speed bridge absorbs.
+A simulation check reports a frame started while the room or queue check of
+that same cycle fails.
 The staging FIFO has 1,024 words. 367 words hold the largest payload of a
 1,522-byte frame (1,468 bytes), one more covers a partial word written in the
 commit cycle of the previous frame, and one more the write between the check
@@ -404,7 +406,9 @@ during the reset and offer the next frame and extents before the reset ends.
 Every register and RAM starts with random contents, and the count of parser
 checks depends on the random frames. A planted fault that makes every hash
 step take two cycles stops the parser testbench through the restart check of
-"Flow hash".
+"Flow hash", and one that holds ``rx_ready`` high stops it through the frame
+start check (both on c0f36ac, where the parser testbench passes 78,699
+checks).
 
 Each unit was placed and routed alone with nextpnr in out-of-context mode at
 67 MHz, on seeds 1 and 2. The parser's row comes from 3d426b7. The
