@@ -15,21 +15,19 @@ module fs_engine_queue #(
   logic [WIDTH-1:0]  entry [DEPTH];
   logic [ADDR_W-1:0] head, tail;
   logic [ADDR_W:0]   count;
-  logic              held, take, bypass, store;
+  logic              held, take;
 
   // the head entry waits in an output register, so a reader sees no ram
-  // read or pointer logic. a push into an empty queue goes straight to the
-  // register, which keeps the latency of one cycle
-  assign held   = count != '0;
-  assign take   = !out_valid || out_ready;
-  assign bypass = push && take && !held;
-  assign store  = push && !bypass;
+  // read or pointer logic. an entry pushed into an empty queue is offered
+  // two cycles later
+  assign held = count != '0;
+  assign take = !out_valid || out_ready;
 
   always_ff @(posedge clk)
-    if (store) entry[tail] <= push_data;
+    if (push) entry[tail] <= push_data;
 
   always_ff @(posedge clk)
-    if (take) out_data <= held ? entry[head] : push_data;
+    if (take) out_data <= entry[head];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -38,10 +36,10 @@ module fs_engine_queue #(
       tail      <= '0;
       count     <= '0;
     end else begin
-      if (take) out_valid <= held || push;
-      if (store) tail <= tail + 1'b1;
+      if (take) out_valid <= held;
+      if (push) tail <= tail + 1'b1;
       if (take && held) head <= head + 1'b1;
-      count <= count + (ADDR_W + 1)'(store) - (ADDR_W + 1)'(take && held);
+      count <= count + (ADDR_W + 1)'(push) - (ADDR_W + 1)'(take && held);
     end
 
 endmodule
