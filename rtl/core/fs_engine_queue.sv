@@ -15,24 +15,31 @@ module fs_engine_queue #(
   logic [WIDTH-1:0]  entry [DEPTH];
   logic [ADDR_W-1:0] head, tail;
   logic [ADDR_W:0]   count;
-  logic              pop;
+  logic              held, take;
 
-  assign out_valid = count != '0;
-  assign out_data  = entry[head];
-  assign pop       = out_valid && out_ready;
+  // the head entry waits in an output register, so a reader sees no ram
+  // read or pointer logic. an entry pushed into an empty queue is offered
+  // two cycles later
+  assign held = count != '0;
+  assign take = !out_valid || out_ready;
 
   always_ff @(posedge clk)
     if (push) entry[tail] <= push_data;
 
+  always_ff @(posedge clk)
+    if (take) out_data <= entry[head];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      head  <= '0;
-      tail  <= '0;
-      count <= '0;
+      out_valid <= 1'b0;
+      head      <= '0;
+      tail      <= '0;
+      count     <= '0;
     end else begin
+      if (take) out_valid <= held;
       if (push) tail <= tail + 1'b1;
-      if (pop)  head <= head + 1'b1;
-      count <= count + (ADDR_W + 1)'(push) - (ADDR_W + 1)'(pop);
+      if (take && held) head <= head + 1'b1;
+      count <= count + (ADDR_W + 1)'(push) - (ADDR_W + 1)'(take && held);
     end
 
 endmodule
