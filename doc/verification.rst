@@ -898,7 +898,9 @@ read strobes and addresses, which are free in every cycle. Both start in
 reset, and the reset is free in every later cycle, so a reset in mid-count
 is covered. The RAMs of both banks start with arbitrary contents. From the
 second cycle on, ``cfg_hit`` and ``cfg_rdata`` of the two banks must be equal.
-The check is a bounded model check (SymbiYosys, ``abc bmc3``).
+The check is a bounded model check (SymbiYosys, ``abc bmc3``, and
+``smtbmc`` with Yices for the planted task, because abc writes no trace for
+this design).
 
 To keep the solver fast, the counts are narrowed with the ``WIDTH``
 parameter, which both banks take, and the increments are narrowed where the
@@ -921,6 +923,6 @@ planted   5   3      16     12     a bank whose read takes the high part in the
 At 3c6ee7f the rx_port task passed in 621 s, the mover task in 1 s and the
 wide task in 2 s. The engine task did not finish: the solver reached depth
 15 of 26 and the run stopped at its 900 s limit, which the script counts as
-a failure. In the planted task abc bmc3 returned FAIL, but SymbiYosys ended
-with ERROR because no trace was written, so the script counts that task as
-failed too. The script therefore does not pass yet.
+a failure, so ``make formal`` does not pass. At a82c759 the planted task
+runs with smtbmc and ends in FAIL as it must (under a second), and the mover
+task passed again; the other tasks were not run again there.
