@@ -217,7 +217,10 @@ distance from the allocation pointer.
 Queues and acceptance
 ---------------------
 
-The extent queues hold 16 entries each in flops. The close queue is a
+The extent queues hold 16 entries each in distributed RAM, with the head
+entry in an output register, so that a mover loads its extent from a flop.
+An extent pushed into an empty queue is offered two cycles later, and a full
+queue holds 17 entries. The close queue is a
 64 × 137 ``fs_sram_dp`` with a two-entry output stage. A port's descriptor is
 offered when all of these hold:
 
