@@ -952,9 +952,11 @@ module fs_page_dma
       pend_extents[decide_slot] <= held_extents;
     end
 
-  // a flush of the same slot clears its pending row first
-  assign decide_go  = deciding && (!copying || (start_chunk && start_source == FROM_COPY && copy_done)) &&
-                      !(flush_start && flush_slot == decide_slot);
+  // The decision waits for the copy to end and for any flush of its own slot that may
+  // start, both seen in registers only. This keeps the chunk buffer out of the path from
+  // the completion queue's pop to the pending rows, at no cost in rate because the next
+  // copy cannot start before the last chunk's fourth beat.
+  assign decide_go  = deciding && !copying && !(flush_ok && flush_slot == decide_slot);
   assign cmpl_ready = ready && (!deciding || decide_go);
 
 endmodule
