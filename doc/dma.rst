@@ -86,8 +86,14 @@ Copy-out
 A completion names a slot, generation, SDRAM page, page offset and count. A
 page's chunks are written before its close record arrives, so the completion
 is the only source of the page. The DMA takes a completion in one cycle and
-decides it in the next against the slot's pending row, then copies the
-decided range row by row. Every row copied becomes one chunk, a 64-byte block
+decides it against the slot's pending row once the previous range has been
+copied, then copies the decided range row by row. The decision and the
+acceptance of the next completion depend on registers only (the copy flag,
+the registered flush pick and the completion held for decision), so the chunk
+buffer and the fabric are not in the path from the completion queue to the
+pending rows. The decision lands in the cycle after the last chunk of the
+previous range starts, which costs no rate because the next chunk cannot start
+before that chunk's fourth beat. Every row copied becomes one chunk, a 64-byte block
 with byte enables for a contiguous range of bytes in that row. For each chunk
 the DMA reads the page-store row four times, once per beat, and writes the
 beat into the chunk buffer when the row arrives ``STORE_LATENCY`` cycles
@@ -137,8 +143,8 @@ of date. A slot that is still being copied is passed over by the pick,
 because its pending row can hold the count of the extent being copied, and
 the release must follow that extent's last row. If its copy starts in the
 cycle after the pick, the flush waits that one cycle and the next pick moves
-to another slot. A completion of the slot being flushed is decided a cycle
-later, after the flush has cleared the row.
+to another slot. A completion of the picked slot waits while its flush is
+ready, and is decided after the flush has cleared the row.
 
 The copy runs behind the movers. An extent is copied as soon as its
 completion arrives, apart from a pending row, whether it extends the in-order
