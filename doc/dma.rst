@@ -617,12 +617,14 @@ whole design, ``make synth`` and            41,762 LUT4, 4,954 CCU2C, 1,468 DPR1
                                             (75%), against 45,753, 4,948, 1,377 and
                                             66,670 (79%) at f8a4ec9
 ``dr3_evict_storm``, worst latency          25.563 µs (f8a4ec9), 20.240 µs (d16b7f7),
-                                            21.136 µs (a11f8c9)
+                                            21.136 µs (a11f8c9), 21.136 µs with the
+                                            decision from registers (0e87a67)
 ``slotpressure``, worst latency             23.955 µs (f8a4ec9), 24.043 µs (d16b7f7),
-                                            24.647 µs (a11f8c9)
+                                            24.647 µs (a11f8c9 and 0e87a67)
 ``long_dr3_evict_storm``, worst latency     27.548 µs (f8a4ec9), 29.241 µs (080683f),
                                             26.102 µs (a11f8c9), the 99.9th
-                                            percentile 21.205, 21.216 and 20.480 µs
+                                            percentile 21.205, 21.216 and 20.480 µs,
+                                            26.592 µs and 21.049 µs (487991a)
 ``long_slotpressure``, worst latency        23.955 µs (f8a4ec9), 24.043 µs (080683f),
                                             24.975 µs (a11f8c9)
 line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
@@ -631,7 +633,9 @@ evictions, engine close to publication,     570 to 750 core cycles over 4 seeds
 worst per run                               (25471be), above the bound of 600 for
                                             seeds 2 and 3, 330 to 395 (99a4d1c and
                                             84dc3ee), 3,535 at b3d522a, 362 to 392
-                                            with the round-robin pick (f03d299)
+                                            with the round-robin pick (f03d299),
+                                            the same with the decision from
+                                            registers (0e87a67)
 small_extents, data writes per extent       0.704 (25471be), 1.096 (99a4d1c)
 ==========================================  ==========================================
 
