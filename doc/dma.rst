@@ -608,6 +608,20 @@ ring manager alone, same (080683f)          71.4 MHz, 8,512 TRELLIS_COMB cells w
 ring manager alone, same (a11f8c9)          72.4 MHz, 8,545 TRELLIS_COMB cells,
                                             worst path 13.8 ns from the pool
                                             bitmap read
+ring manager alone, same (63ace44)          71.6 MHz, 8,524 TRELLIS_COMB cells,
+                                            worst path 14.0 ns from the pool
+                                            bitmap read to a ring's free count
+ring manager alone, same (0e87a67)          69.5 MHz, 8,521 TRELLIS_COMB cells,
+                                            worst path 14.4 ns on the same pool
+                                            path, with routing slower to converge
+page DMA alone, same (63ace44)              80.2 MHz, 5,824 TRELLIS_COMB cells,
+                                            worst path 12.5 ns from the decided
+                                            slot through the pending rows and
+                                            ``left`` to a buffer generation
+page DMA alone, same (0e87a67)              75.9 MHz, 5,821 TRELLIS_COMB cells,
+                                            worst path 13.2 ns from the copy slot
+                                            through the flush pick to the picked
+                                            row's page
 page consumer alone, same (f8a4ec9)         84.1 MHz, 3,848 TRELLIS_COMB cells
 page consumer alone, same (080683f)         100.5 MHz, 1,938 TRELLIS_COMB cells,
                                             worst path 9.95 ns from the fetch ring
