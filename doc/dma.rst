@@ -86,8 +86,14 @@ Copy-out
 A completion names a slot, generation, SDRAM page, page offset and count. A
 page's chunks are written before its close record arrives, so the completion
 is the only source of the page. The DMA takes a completion in one cycle and
-decides it in the next against the slot's pending row, then copies the
-decided range row by row. Every row copied becomes one chunk, a 64-byte block
+decides it against the slot's pending row once the previous range has been
+copied, then copies the decided range row by row. The decision and the
+acceptance of the next completion depend on registers only (the copy flag,
+the registered flush pick and the completion held for decision), so the chunk
+buffer and the fabric are not in the path from the completion queue to the
+pending rows. The decision lands in the cycle after the last chunk of the
+previous range starts, which costs no rate because the next chunk cannot start
+before that chunk's fourth beat. Every row copied becomes one chunk, a 64-byte block
 with byte enables for a contiguous range of bytes in that row. For each chunk
 the DMA reads the page-store row four times, once per beat, and writes the
 beat into the chunk buffer when the row arrives ``STORE_LATENCY`` cycles
@@ -137,8 +143,8 @@ of date. A slot that is still being copied is passed over by the pick,
 because its pending row can hold the count of the extent being copied, and
 the release must follow that extent's last row. If its copy starts in the
 cycle after the pick, the flush waits that one cycle and the next pick moves
-to another slot. A completion of the slot being flushed is decided a cycle
-later, after the flush has cleared the row.
+to another slot. A completion of the picked slot waits while its flush is
+ready, and is decided after the flush has cleared the row.
 
 The copy runs behind the movers. An extent is copied as soon as its
 completion arrives, apart from a pending row, whether it extends the in-order
@@ -602,6 +608,20 @@ ring manager alone, same (080683f)          71.4 MHz, 8,512 TRELLIS_COMB cells w
 ring manager alone, same (a11f8c9)          72.4 MHz, 8,545 TRELLIS_COMB cells,
                                             worst path 13.8 ns from the pool
                                             bitmap read
+ring manager alone, same (63ace44)          71.6 MHz, 8,524 TRELLIS_COMB cells,
+                                            worst path 14.0 ns from the pool
+                                            bitmap read to a ring's free count
+ring manager alone, same (0e87a67)          69.5 MHz, 8,521 TRELLIS_COMB cells,
+                                            worst path 14.4 ns on the same pool
+                                            path, with routing slower to converge
+page DMA alone, same (63ace44)              80.2 MHz, 5,824 TRELLIS_COMB cells,
+                                            worst path 12.5 ns from the decided
+                                            slot through the pending rows and
+                                            ``left`` to a buffer generation
+page DMA alone, same (0e87a67)              75.9 MHz, 5,821 TRELLIS_COMB cells,
+                                            worst path 13.2 ns from the copy slot
+                                            through the flush pick to the picked
+                                            row's page
 page consumer alone, same (f8a4ec9)         84.1 MHz, 3,848 TRELLIS_COMB cells
 page consumer alone, same (080683f)         100.5 MHz, 1,938 TRELLIS_COMB cells,
                                             worst path 9.95 ns from the fetch ring
@@ -611,12 +631,14 @@ whole design, ``make synth`` and            41,762 LUT4, 4,954 CCU2C, 1,468 DPR1
                                             (75%), against 45,753, 4,948, 1,377 and
                                             66,670 (79%) at f8a4ec9
 ``dr3_evict_storm``, worst latency          25.563 µs (f8a4ec9), 20.240 µs (d16b7f7),
-                                            21.136 µs (a11f8c9)
+                                            21.136 µs (a11f8c9), 21.136 µs with the
+                                            decision from registers (0e87a67)
 ``slotpressure``, worst latency             23.955 µs (f8a4ec9), 24.043 µs (d16b7f7),
-                                            24.647 µs (a11f8c9)
+                                            24.647 µs (a11f8c9 and 0e87a67)
 ``long_dr3_evict_storm``, worst latency     27.548 µs (f8a4ec9), 29.241 µs (080683f),
                                             26.102 µs (a11f8c9), the 99.9th
-                                            percentile 21.205, 21.216 and 20.480 µs
+                                            percentile 21.205, 21.216 and 20.480 µs,
+                                            26.592 µs and 21.049 µs (487991a)
 ``long_slotpressure``, worst latency        23.955 µs (f8a4ec9), 24.043 µs (080683f),
                                             24.975 µs (a11f8c9)
 line_rate, last completion or close to      440 to 954 core cycles (8.8 to 19.1 µs)
@@ -625,7 +647,9 @@ evictions, engine close to publication,     570 to 750 core cycles over 4 seeds
 worst per run                               (25471be), above the bound of 600 for
                                             seeds 2 and 3, 330 to 395 (99a4d1c and
                                             84dc3ee), 3,535 at b3d522a, 362 to 392
-                                            with the round-robin pick (f03d299)
+                                            with the round-robin pick (f03d299),
+                                            the same with the decision from
+                                            registers (0e87a67)
 small_extents, data writes per extent       0.704 (25471be), 1.096 (99a4d1c)
 ==========================================  ==========================================
 
