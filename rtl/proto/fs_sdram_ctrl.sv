@@ -111,7 +111,9 @@ module fs_sdram_ctrl #(
   assign wbuf_waddr = {fill_ptr[1:0], fill_beat, fill_lane};
   assign wbuf_wdata = {beat[128 + 4 * fill_lane +: 4], beat[32 * fill_lane +: 32]};
 
-  fs_sram_dp #(.WIDTH(36), .DEPTH(64)) u_wbuf (
+  // the ram's own output register is the write word register, so the route
+  // to the pins starts at a register rather than behind the ram's read time
+  fs_sram_dp #(.WIDTH(36), .DEPTH(64), .OUT_REG(1'b1)) u_wbuf (
     .wr_clk (mem_clk), .wr_en (wbuf_we), .wr_addr (wbuf_waddr), .wr_data (wbuf_wdata),
     .rd_clk (mem_clk), .rd_en (1'b1),    .rd_addr (wbuf_raddr), .rd_data (wbuf_rdata)
   );
@@ -747,10 +749,8 @@ module fs_sdram_ctrl #(
   logic [31:0] wr_word;
   logic [3:0]  wr_enables;
 
-  always_ff @(posedge mem_clk) begin
-    wr_word    <= wbuf_rdata[31:0];
-    wr_enables <= wbuf_rdata[35:32];
-  end
+  assign wr_word    = wbuf_rdata[31:0];
+  assign wr_enables = wbuf_rdata[35:32];
 
   // the masks are gated behind their register by the flag that also drives
   // the output enable, so the choice of a WRITE reaches no register through

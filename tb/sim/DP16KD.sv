@@ -21,27 +21,32 @@ module DP16KD #(
   output logic DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-  // behavioural model: equal port widths, no output register, chip
-  // selects tied low, normal write mode, reset pins unused
+  // behavioural model: equal port widths, chip selects tied low, normal
+  // write mode, reset pins unused. In the 36-bit mode both output halves
+  // come from the read port, so their output registers take its clock
   localparam int W     = DATA_WIDTH_A;
   localparam int SHIFT = W == 36 ? 5 : W == 18 ? 4 : W == 9 ? 3 : W == 4 ? 2 : W == 2 ? 1 : 0;
   localparam int WORDS = 16384 >> SHIFT;
 
   logic [W-1:0]  mem [WORDS];
   logic [13:0]   ada, adb;
-  logic [17:0]   dia, dib, doa, dob, doa_port, dob_port;
+  logic [17:0]   dia, dib, doa, dob, doa_port, dob_port, doa_raw, dob_raw;
+  logic [17:0]   doa_reg, dob_reg;
   logic [35:0]   wide_out;
   logic [35:0]   wide_in;
   logic [W-1:0]  word_a, word_b;
 
   initial begin
     if (DATA_WIDTH_A != DATA_WIDTH_B) $fatal(1, "DP16KD model: port widths differ");
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") $fatal(1, "DP16KD model: output registers not modelled");
+    if (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") $fatal(1, "DP16KD model: bad REGMODE_A");
+    if (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG") $fatal(1, "DP16KD model: bad REGMODE_B");
     if (WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL") $fatal(1, "DP16KD model: only NORMAL write mode");
     if (W != 1 && W != 2 && W != 4 && W != 9 && W != 18 && W != 36) $fatal(1, "DP16KD model: bad width %0d", W);
     doa_port = '0;
     dob_port = '0;
     wide_out = '0;
+    doa_reg  = '0;
+    dob_reg  = '0;
   end
 
   assign ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
@@ -51,8 +56,25 @@ module DP16KD #(
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
   assign wide_in = {dib, dia};
-  assign doa = W == 36 ? wide_out[17:0] : doa_port;
-  assign dob = W == 36 ? wide_out[35:18] : dob_port;
+  assign doa_raw = W == 36 ? wide_out[17:0] : doa_port;
+  assign dob_raw = W == 36 ? wide_out[35:18] : dob_port;
+  assign doa     = REGMODE_A == "OUTREG" ? doa_reg : doa_raw;
+  assign dob     = REGMODE_B == "OUTREG" ? dob_reg : dob_raw;
+
+  // output registers
+  if (W == 36) begin : g_reg36
+    always @(posedge CLKB)
+      if (OCEB) begin
+        doa_reg <= doa_raw;
+        dob_reg <= dob_raw;
+      end
+  end else begin : g_reg
+    always @(posedge CLKA)
+      if (OCEA) doa_reg <= doa_raw;
+
+    always @(posedge CLKB)
+      if (OCEB) dob_reg <= dob_raw;
+  end
 
   // byte enables in the low address bits of the 18 and 36 bit modes
   function automatic logic [W-1:0] merge(logic [W-1:0] old, logic [W-1:0] new_, logic [3:0] be);

@@ -1,6 +1,7 @@
 module fs_sram_dp #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter bit OUT_REG = 1'b0,
   localparam int ADDR_W = $clog2(DEPTH)
 ) (
   input  logic              wr_clk,
@@ -18,7 +19,15 @@ module fs_sram_dp #(
   always_ff @(posedge wr_clk)
     if (wr_en) mem[wr_addr] <= wr_data;
 
+  logic [WIDTH-1:0] rd_word;
+
   always_ff @(posedge rd_clk)
-    if (rd_en) rd_data <= mem[rd_addr];
+    if (rd_en) rd_word <= mem[rd_addr];
+
+  if (OUT_REG) begin : g_out_reg
+    always_ff @(posedge rd_clk) rd_data <= rd_word;
+  end else begin : g_out_latch
+    assign rd_data = rd_word;
+  end
 
 endmodule

@@ -1,6 +1,7 @@
 module fs_sram_dp #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter bit OUT_REG = 1'b0,
   localparam int ADDR_W = $clog2(DEPTH)
 ) (
   input  logic              wr_clk,
@@ -52,8 +53,16 @@ module fs_sram_dp #(
     always_ff @(posedge wr_clk)
       if (wr_en) mem[wr_addr] <= wr_data;
 
+    logic [WIDTH-1:0] rd_word;
+
     always_ff @(posedge rd_clk)
-      if (rd_en) rd_data <= mem[rd_addr];
+      if (rd_en) rd_word <= mem[rd_addr];
+
+    if (OUT_REG) begin : g_out_reg
+      always_ff @(posedge rd_clk) rd_data <= rd_word;
+    end else begin : g_out_latch
+      assign rd_data = rd_word;
+    end
 
   end else begin : g_ebr
 
@@ -77,9 +86,19 @@ module fs_sram_dp #(
 
     assign wr_wide = (COLS * TILE_W)'(wr_data);
 
-    // the row select follows the ram output, so it is held with it
-    always_ff @(posedge rd_clk)
-      if (rd_en) rd_row_held <= rd_row;
+    // the row select follows the ram output, so it is held with it, and a
+    // cycle longer behind the output register
+    if (OUT_REG) begin : g_row_reg
+      logic [ROW_A-1:0] rd_row_read;
+
+      always_ff @(posedge rd_clk) begin
+        if (rd_en) rd_row_read <= rd_row;
+        rd_row_held <= rd_row_read;
+      end
+    end else begin : g_row_latch
+      always_ff @(posedge rd_clk)
+        if (rd_en) rd_row_held <= rd_row;
+    end
 
     assign rd_data = WIDTH'(rd_wide[ROWS > 1 ? rd_row_held : 0]);
 
@@ -121,8 +140,8 @@ module fs_sram_dp #(
         DP16KD #(
           .DATA_WIDTH_A(TILE_W),
           .DATA_WIDTH_B(TILE_W),
-          .REGMODE_A("NOREG"),
-          .REGMODE_B("NOREG"),
+          .REGMODE_A(OUT_REG ? "OUTREG" : "NOREG"),
+          .REGMODE_B(OUT_REG ? "OUTREG" : "NOREG"),
           .RESETMODE("SYNC"),
           .ASYNC_RESET_RELEASE("SYNC"),
           .WRITEMODE_A("NORMAL"),

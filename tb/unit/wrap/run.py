@@ -27,7 +27,8 @@ SHAPES = [
     (32, 16, 0),
 ]
 
-SIM_SHAPES = [(72, 1024), (9, 2048), (36, 512), (1, 16384), (32, 3072), (32, 16)]
+SIM_SHAPES = [(72, 1024, 0), (9, 2048, 0), (36, 512, 0), (1, 16384, 0), (32, 3072, 0), (32, 16, 0),
+              (36, 64, 1), (32, 3072, 1), (32, 16, 1)]
 
 
 def run(cmd, log, timeout=600):
@@ -191,22 +192,24 @@ def check_pnr():
 
 
 def check_sim(shape):
-    width, depth = shape
-    mdir = os.path.join(BUILD, f"sim_{depth}x{width}")
+    width, depth, out_reg = shape
+    name = f"{depth}x{width}" + ("r" if out_reg else "")
+    mdir = os.path.join(BUILD, f"sim_{name}")
     log = mdir + ".log"
     if os.path.isdir(mdir):
         shutil.rmtree(mdir)
     ok = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-              "--top-module", "tb_sram", f"-GWIDTH={width}", f"-GDEPTH={depth}", "-Mdir", mdir,
+              "--top-module", "tb_sram", f"-GWIDTH={width}", f"-GDEPTH={depth}", f"-GOUT_REG={out_reg}",
+              "-Mdir", mdir,
               "-o", "sim", os.path.join(HERE, "tb_sram.sv"), os.path.join(FPGA, "fs_sram_dp.sv"),
               os.path.join(SIM, "DP16KD.sv")], log)
     if not ok:
-        return f"FAIL sim {depth}x{width}: build failed, see {log}"
-    out = os.path.join(BUILD, f"sim_{depth}x{width}.out")
+        return f"FAIL sim {name}: build failed, see {log}"
+    out = os.path.join(BUILD, f"sim_{name}.out")
     run([os.path.join(mdir, "sim")], out, timeout=120)
     lines = [l for l in open(out) if l.startswith(("PASS", "FAIL"))]
     if len(lines) != 1 or not lines[0].startswith("PASS"):
-        return f"FAIL sim {depth}x{width}: " + (lines[0].strip() if lines else "no verdict")
+        return f"FAIL sim {name}: " + (lines[0].strip() if lines else "no verdict")
     return lines[0].strip()
 
 

@@ -2,7 +2,8 @@
 
 module tb_sram #(
   parameter int WIDTH = 72,
-  parameter int DEPTH = 1024
+  parameter int DEPTH = 1024,
+  parameter bit OUT_REG = 1'b0
 );
 
   localparam int ADDR_W = $clog2(DEPTH);
@@ -18,7 +19,7 @@ module tb_sram #(
   logic              expect_known;
   int                errors = 0, checks = 0;
 
-  fs_sram_dp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
+  fs_sram_dp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUT_REG(OUT_REG)) dut (.*);
 
   // unrelated clocks, as in the design
   always #5   wr_clk = ~wr_clk;
@@ -51,7 +52,8 @@ module tb_sram #(
     write_word(DEPTH - 1, random_word());
     for (int i = 0; i < 200; i++) write_word($urandom_range(DEPTH - 1), random_word());
 
-    // read latency one, output held while rd_en is low
+    // read latency one, two with the output register, output held while
+    // rd_en is low
     for (int i = 0; i < 2000; i++) begin
       int address;
       address = written[$urandom_range(written.size() - 1)];
@@ -61,6 +63,7 @@ module tb_sram #(
       @(negedge rd_clk);
       rd_en   = 0;
       rd_addr = ADDR_W'($urandom_range(DEPTH - 1));
+      if (OUT_REG) @(negedge rd_clk);
       expect_data = shadow[address];
       if (rd_data !== expect_data) begin
         errors++;
@@ -77,7 +80,7 @@ module tb_sram #(
       end
     end
 
-    if (errors == 0 && checks > 1000) $display("PASS sram %0dx%0d checks %0d", DEPTH, WIDTH, checks);
+    if (errors == 0 && checks > 1000) $display("PASS sram %0dx%0d%s checks %0d", DEPTH, WIDTH, OUT_REG ? " registered" : "", checks);
     else $display("FAIL sram %0dx%0d errors %0d checks %0d", DEPTH, WIDTH, errors, checks);
     $finish;
   end
