@@ -80,6 +80,32 @@ module tb_sram #(
       end
     end
 
+    // a read every cycle, each word due exactly its latency later
+    begin
+      logic [WIDTH-1:0] due [$];
+
+      for (int i = 0; i < 500 + 1 + OUT_REG; i++) begin
+        @(negedge rd_clk);
+        if (due.size() == 1 + OUT_REG) begin
+          expect_data = due.pop_front();
+          if (rd_data !== expect_data) begin
+            errors++;
+            if (errors < 5) $display("FAIL stream got %h expected %h", rd_data, expect_data);
+          end
+          checks++;
+        end
+        if (i < 500) begin
+          int address;
+          address = written[$urandom_range(written.size() - 1)];
+          rd_en   = 1;
+          rd_addr = ADDR_W'(address);
+          due.push_back(shadow[address]);
+        end else begin
+          rd_en = 0;
+        end
+      end
+    end
+
     if (errors == 0 && checks > 1000) $display("PASS sram %0dx%0d%s checks %0d", DEPTH, WIDTH, OUT_REG ? " registered" : "", checks);
     else $display("FAIL sram %0dx%0d errors %0d checks %0d", DEPTH, WIDTH, errors, checks);
     $finish;
