@@ -1,5 +1,5 @@
 BUILD   ?= build
-SEED    ?= 4
+SEED    ?= 2
 SEEDS   ?= 4 1 2 3
 JOBS    ?= $(shell nproc)
 export BUILD

@@ -39,6 +39,7 @@ their inputs changes.
 | `make seeds` | full place and route on seeds 4, 1, 2 and 3 side by side, with bitstreams |
 | `make signoff SEED=n` | hold and clock-crossing checks on a routed seed |
 | `make rate` | the long top-level cases and the full-length rate runs, with their report |
+| `make formal` | bounded equivalence of the counter bank with its earlier implementation, outside CI |
 | `make full` | every full-size result from committed files: `test`, `model`, `ooc`, `seeds`, `rate` and sign-off |
 
 `bash .ci/run` installs what CI needs and runs `make test`. Waveforms of a
@@ -46,80 +47,75 @@ case are written with `TB_TRACE=1 bash tb/top/run.sh <case>` (FST of the
 design under test, *Verification*, section "Waveforms").
 
 On this machine `bash .ci/run` passed from a clean clone with an empty HOME
-in 438 s at commit 42f0215 (lint 9 s, model tests 11 s, unit testbenches
-245 s and the top-level testbench 396 s beside synthesis 310 s, pack 12 s,
-planted faults 22 s).
+in 450 s at commit 3042968 (lint 9 s, model tests 10 s, unit testbenches
+224 s and the top-level testbench 398 s beside synthesis 270 s, pack 12 s,
+planted faults 33 s).
 
 ## Status
 
-Each figure names the commit it comes from. The RTL of 0e37134 and of
-df783c0 differ only in the page DMA's pending rows, and that of df783c0 and
-42f0215 only in a comment.
+Each figure names the commit it comes from. The RTL of 4f32766 is that of
+the final commit; later commits change testbenches and documents only.
 
 | Item | State | Figure |
 |---|---|---|
-| Top-level testbench, short cases (CI) | met | 33 of 33 cases match the model exactly (every trace record, ring entry and page byte), meet the 30 µs page-to-entry latency and pass the counter check with its listed misses (42f0215, CI) |
-| Page-to-entry latency against the specification's 30 µs | met in every short, long and rate case but one | worst short case `holes` 25.6 µs, worst long case `long_dr3_evict_storm` 27.5 µs (99.9th percentile 21.2), `long_holes` 25.6, `long_slotpressure` 24.0, `rate_minframes` 16.8 (42f0215). `dr4_memory_slow`, with memory slowed on purpose, is a listed miss at 32.4 µs. Before the fixes: `long_holes` 115.9, `long_dr3_evict_storm` 105.6, `long_slotpressure` 35.7 µs. `runs/2026-12-20-latency-cause.md`, `runs/2026-12-20-dma-page-rate.md`, `runs/2026-12-20-pending-rows.md` |
-| Top-level testbench, long cases | met | 12 of 12 match the model (42f0215), `runs/2026-12-20-rate-runs.md` |
-| Full-length rate runs | met | 64-byte frames at 5.952 Mpps on four ports, 8.4 core cycles per segment, engine never stalled, no drop; maximum frames with 3.796 Gb/s of payload into memory, the line's limit, controller A 51.4% of the busy cycles; 512-byte granules 3.472 Gb/s, A 50.2%; host reads at 34.5 MB/s during full load (42f0215). Before the pending rows the bridges dropped 35 frames of 64-byte traffic (0e37134). `runs/2026-12-20-rate-runs.md`, `runs/2026-12-20-pending-rows.md` |
-| DR-4, memory independence | met | with the fabric's write stall register set, 66 of 288 accept stamps differ from the base run and both runs match the model (42f0215) |
-| Trace readback through the USB bridge | met | 10 captures (kind, flow and ring triggers, immediate, wrapped, never firing, re-arm, host stops) decoded and matched to the model field by field (6b8b1dc), `runs/2026-12-20-trace-readback.md` |
-| Counters of every unit | met but for listed misses | 199 values read over USB and predicted in every case, exact or within a stated bound; 5 listed misses (c0518a9), `runs/2026-12-20-counters.md` |
+| Top-level testbench, short cases (CI) | met | 33 of 33 cases match the model exactly (every trace record, ring entry and page byte), meet the 30 µs page-to-entry latency and pass the counter check with its listed misses (3042968, CI) |
+| Page-to-entry latency against the specification's 30 µs | met in every short, long and rate case but one | worst long case `long_dr3_evict_storm` 27.8 µs (99.9th percentile 20.3), `long_bulk` 26.3, `long_holes` 25.8, `long_slotpressure` 25.0, `rate_minframes` 20.3, worst short case `holes` 25.7 (3042968). `dr4_memory_slow`, with memory slowed on purpose, is a listed miss at 32.5 µs. Before the fixes of the earlier runs: `long_holes` 115.9, `long_dr3_evict_storm` 105.6, `long_slotpressure` 35.7 µs. `runs/2026-12-20-latency-cause.md`, `runs/2026-12-20-dma-page-rate.md`, `runs/2026-12-20-pending-rows.md` |
+| Top-level testbench, long cases | met | 12 of 12 match the model (3042968), `make rate` |
+| Full-length rate runs | met | 64-byte frames at 5.952 Mpps on four ports, 8.4 core cycles per segment, engine never stalled, no drop; maximum frames with 3.796 Gb/s of payload into memory, the line's limit, controller A 51.4% of the busy cycles; 512-byte granules 3.472 Gb/s, A 50.1%; host reads at 34.7 MB/s during full load (3042968). `runs/2026-12-20-rate-runs.md` for the cases and their checks |
+| DR-4, memory independence | met | with the fabric's write stall register set, 57 of 288 accept stamps differ from the base run and both runs match the model (3042968) |
+| Trace readback through the USB bridge | met | 10 captures (kind, flow and ring triggers, immediate, wrapped, never firing, re-arm, host stops) decoded and matched to the model field by field (6b8b1dc, again in `long_trace_captures` and `long_trace_edges` at 3042968), `runs/2026-12-20-trace-readback.md` |
+| Counters of every unit | met but for listed misses | 199 values read over USB and predicted in every case, exact or within a stated bound, with the 5 listed misses of `tb/top/counter_misses.txt` (3042968, CI), `runs/2026-12-20-counters.md`. The counter bank has its own testbench written from the register map (eight parameter sets, 10 planted faults caught) and a bounded equivalence check with its earlier implementation (`runs/2026-12-21-counter-area.md`) |
 | Single-domain resets | met | core, memory, USB and each receive port reset alone in mid-traffic, each with an access in the first cycles after the release (core 40 ns, memory 104 ns, USB 83 ns, ports 88 ns to the MAC's frame start); a checker in every port finds no transfer taken in reset (8b903eb), `runs/2026-12-20-domain-resets.md` |
 | Receive clock loss | met | ports 0 and 3 stopped mid-frame and between frames at ±100 ppm, one drop per mid-frame stop, up 100.1 µs after the clock returns and carrying frames after 170 µs, no core reset (8b903eb) |
 | Flow-table ECC injection | met | single and double errors in data and check bits both ways: 4 corrected, 4 uncorrectable, equal to the model (4c15c97) |
 | MDIO master | met | clause 22 reads, writes, a PHY that does not answer, a command while busy and the PHY resets checked against two PHY models (417dfa7), `runs/2026-12-20-mdio.md` |
 | Model unit tests | met | 32 of 32 hand-worked cases (42f0215, CI) |
-| Unit testbenches | met with one seed | datapath, dma, engine, mem, rx_port, trace, usb and wrap all pass (42f0215, CI); with four seeds the DMA's evictions scenario misses its bound on two (known issue 4) |
-| Protocol models | met within their budgets, not run again | ownership 1.5 M to 12.8 M states, pipeline 50.6 M states, each under 80 s (e248191), `runs/2026-12-20-murphi-*.md`. The page DMA changes keep the ownership rules that the models check and were not modelled again |
-| Planted faults | met | 3 of 3 live rows caught, one row shown equivalent (42f0215, CI) |
-| Units out of context | met | every unit a third above its clock, the engine at 71.4 MHz and the ring manager at 75.4 MHz against 67, the fabric's mem_clk at 172.5 against 167 (df783c0), `runs/2026-12-20-ooc-units.md` |
-| Synthesis | fits the device | 45,753 LUT4, 4,948 CCU2C, 1,377 DPR16X4, 151 of 208 DP16KD, 29,920 flip-flops; 66,670 LUT cells after packing, 79% (df783c0) |
-| Full place and route | not met | no seed of df783c0 routed, with the static placer or with the analytic placer at a lower density (seeds 4, 1, 2 and 3 each); at 0e37134 seed 2 routed and missed core_clk (45.6 MHz) and mem_clk (122.2); at b3d522a seed 3 met every clock (core_clk 54.7, mem_clk 137.5), `runs/2026-12-20-pnr-full.md` |
-| Hold and clock crossings | met where a seed met timing | 106,605 register inputs, worst slack 17 ps after an assumed 300 ps clock skew, 185 crossings none failing (b3d522a, seed 3); not run at df783c0, where no seed routed |
+| Unit testbenches | met | counter_bank, datapath, dma, engine, mem, rx_port, trace, usb and wrap all pass (3042968, CI); with four seeds the DMA's evictions scenario takes 362 to 392 cycles against its 600-cycle bound (0e87a67) |
+| Protocol models | met within their budgets, not run again | ownership 1.5 M to 12.8 M states, pipeline 50.6 M states, each under 80 s (e248191), `runs/2026-12-20-murphi-*.md`. The page DMA's pending rows, round-robin flush pick and close input register keep the ownership rules that the models check and were not modelled again |
+| Planted faults | met | 3 of 3 live rows caught (3042968, CI) |
+| Units out of context | met for the units timed, not run again as a set | each changed unit was timed alone on its own branch, a third above its clock: engine 78.0 MHz (99b2edd), parser 106.7 (a4808c8), ring manager 69.5 and page DMA 75.9 (0e87a67), page consumer 100.5 (a11f8c9), page store 85.6 and mover 106.0 (unchanged since df783c0), fabric mem_clk 169.9 and core_clk 115.9 (3c6ee7f), SDRAM controller 192.3 and host bridge 150.1 (313547d), all against 67 and 167. The receive port was not timed on the final RTL (its run stopped at 1,800 s on seed 2 at 3c6ee7f). `runs/2026-12-20-ooc-units.md` and the unit records of 2026-12-21 |
+| Synthesis | fits the device | 33,038 LUT4, 3,795 CCU2C, 1,552 DPR16X4, 157 of 208 DP16KD, 25,604 flip-flops; 52,287 LUT cells after packing, 62% (4f32766), against 66,670 and 79% at df783c0. `flow/area.sh` gives 45,407 cells with the hierarchy kept (603b9d2), `runs/2026-12-21-pnr-full.md` |
+| Full place and route | met on one seed, release condition not met | seed 2 meets every clock (core_clk 58.27 MHz, mem_clk 130.68, receive clocks 166 to 194, usb_clk 149.1) with a bitstream; seeds 4, 1 and 3 did not route (4f32766). At 603b9d2 seed 2 met every clock as well. `runs/2026-12-21-pnr-full.md` |
+| Hold and clock crossings | met on every seed that met timing | seed 2: 99,872 register inputs, worst slack 17 ps after an assumed 300 ps clock skew, 195 crossings none failing (4f32766) |
 
 ## Known issues
 
-1. **Full-device timing is not met on the final commit.** With the static
-   placer no seed of df783c0 routed: router2's overuse fell to 451 to 1,772
-   wires and then rose again on every seed, and the analytic placer with a
-   density limit of 0.8 did no better (least overuse 1,416 to 3,166 wires,
-   mem_clk estimated at 83 MHz). At 0e37134 only seed 2 routed
-   (core_clk 45.6 MHz, mem_clk 122.2 MHz), at 99a4d1c seed 1 routed with
-   core_clk 46.6 MHz, and at b3d522a seed 3 met every clock. Two commits met
-   every clock on one seed each (266c312 on seed 4, b3d522a on seed 3), and
-   none on two seeds, so the release condition (the committed seed and one
-   of three others) has not been met on any commit. The flow's default seed
-   is 4.
-2. **LUT use is far above the specification's estimate**: 66,670 LUT cells
-   after packing against 43,200 (df783c0). The engine (about 18,300
-   with the flow table, against 12,500), the ring manager and consumer (about
-   14,000 against 3,900), the memory fabric (5,600 against 3,000) and the
-   parsers account for most of it. The fill of about 78% is the cause of the
-   routing failures of item 1.
-3. **The engine's decision path and the DMA's close acceptance limit
-   core_clk on the device.** On the routed seeds their worst paths run 20 to
-   22 ns, of which 17 to 19 ns is routing between cells spread across the
-   die (the engine's `w_hit` to `a_freed` and `a_pool_avail` to the victim
-   choice, the DMA's `free_pos` through `close_ready` to `free_rd`). A
-   registered generation compare for the close acceptance was tried and
-   dropped, because it pushed the DMA unit test's evictions scenario over
-   its 600-cycle bound. No floorplan is applied.
-4. **The page DMA's pending rows cost latency and speed**: a page closed on
-   its first segment now writes that segment after the close, so
-   `slotpressure` rose from 18.4 to 24.0 µs and `long_dr3_evict_storm` from
-   24.5 to 27.5 µs (42f0215), and the ring manager gained about 940 LUT4
-   cells (2aea9de). The flush pick takes the lowest closed slot first and a
-   slot still copying holds every other flush (review findings PR-1 and
-   PR-2), so with `SEEDS=4` the DMA unit test's evictions scenario misses
-   its 600-cycle bound on seeds 2 and 3 (750 and 605 cycles, df783c0); CI
-   runs one seed, which passes. A round-robin pick, tried outside the
-   repository, gave 385 to 443 cycles and 20.2 µs in `dr3_evict_storm`.
-5. **Latency margin is thin in the large-frame cases**: `bulk` 24.9 µs,
-   `holes` 25.6 µs, `long_bulk` 26.3 µs, `long_holes` 25.6 µs against 30
-   (42f0215). Reading and moving a maximum frame are serial (7.1 + 6.6 µs)
+1. **Full-device timing meets on one seed only.** Seed 2 of 4f32766 meets
+   every clock with hold and crossings passing, and the flow's default seed
+   is now 2. Seeds 4, 1 and 3 did not route: router2 came down to 5 to 12
+   overused wires and then wandered and rose. The release condition (the
+   committed seed and one of three others) is therefore not met
+   (`runs/2026-12-21-pnr-full.md`).
+2. **LUT use is above the specification's estimate**: 52,287 LUT cells after
+   packing against 43,200 (4f32766), and 157 block RAMs against 152. With the
+   hierarchy kept the engine without its flow table is about 9,800 cells
+   against 7,000, the ring manager and page DMA about 6,900 against 3,900,
+   and each parser with its hash about 1,450 against 1,500; the page consumer
+   (1,300) has no estimate (603b9d2). The six extra block RAMs hold the
+   engine's page bodies and generations.
+3. **Routing congestion sits where the movers meet the page store**: the
+   four 576-bit rows converge on the store's root stage beside the page DMA
+   (router2 heatmaps, `runs/2026-12-21-pnr-full.md`). Per-mover row copies
+   (1,771 flip-flops) made the region unroutable and were reverted; a
+   quarter-row transfer was built on a branch and not taken, because it
+   added 1,660 flip-flops there. Seeds 1 and 3 of 603b9d2 did not route. No
+   floorplan is applied.
+4. **Core paths near the clock**: on the routed seeds core_clk reached 58.3
+   MHz on seed 2 (4f32766), but a page DMA path through the flush pick
+   (13.2 ns alone, 0e87a67), the ring manager's pool bitmap read (14.4 ns
+   alone) and the engine's flow table correction (12.8 ns alone, 99b2edd)
+   are the next candidates. The page DMA now defers a completion while a
+   flush of its own slot is ready, and no unit scenario reaches that case:
+   removing the guard passes every DMA unit run (0e87a67). The `small_extents`
+   scenario's cycles vary by up to 10% with the decision timing and are not
+   bounded by the test.
+5. **Latency margin is thin in the large-frame cases**: `long_bulk` 26.3 µs,
+   `long_holes` 25.8 µs and `long_dr3_evict_storm` 27.8 µs against 30
+   (3042968). Reading and moving a maximum frame are serial (7.1 + 6.6 µs)
    where the budget counts 8.6 µs for both, and the completion then waits
-   about 6 µs for the DMA (`runs/2026-12-20-latency-cause.md`).
+   about 6 µs for the DMA (`runs/2026-12-20-latency-cause.md`). At 603b9d2,
+   before the DMA decided completions from its own registers, one page of
+   `long_trace_captures` took 31.0 µs; the cause was not traced.
 6. **Latency is not judged across domain outages**: pages whose interval
    spans a memory or core reset are reported but not counted
    (`dr1_rx_reset` worst 122 µs, `dr9_resets_memory` 119.6 µs, 84dc3ee). A
@@ -209,4 +205,28 @@ df783c0 differ only in the page DMA's pending rows, and that of df783c0 and
 23. **The expected-miss lists** record each case's figure, but a listed case
     that gets worse than its figure is not flagged, and the SDRAM entry
     watcher of the latency check follows the burst rules the same way the
-    memory model does.
+    memory model does. `dr4_memory_slow` is now 32.506 µs against its listed
+    32.436 µs (3042968).
+24. **Counter bank checks**: `make formal` fails, because its engine task (12
+    counters, two-bit increments, depth 26) reaches depth 15 in 900 s; the
+    formal tasks narrow the counts to 12 to 16 bits, so only the three-counter
+    wide task reaches the high word. The bank's testbench never reaches a
+    non-zero high word for increments of 2 to 5 bits, and checks the answer
+    only 1 ns after each edge. `tb/top/tb_resets.svh` reads the bank's
+    internal names. The host bridge and MDIO counters are still flip-flop
+    counters.
+25. **Parser timing rules held by simulation checks only**: the hash has one
+    cycle of margin between its write and the next frame's restart, and relies
+    on a steered frame having at least 14 words; a key write reaches the
+    parsers within 17 cycles, so a hash started then can mix old and new key,
+    and no test writes the key during traffic. A steered frame under 77 bytes
+    gets its descriptor up to 7 cycles later than before, and each parser's
+    stalled-cycle counter now also counts the cycles its early ready holds
+    back. The lanes of a staging tail entry past its valid bytes carry raw
+    input bytes, which a four-state run would show as unknown.
+26. **Reset-free RAMs**: the engine's RSS table and generation RAM, the page
+    consumer's pointer RAMs and the chunk buffer's acknowledgement lap bits
+    load in the first 16 to 32 cycles after reset and rely on nothing being
+    accepted or published in that time (the 1,024-cycle flow table clear and
+    the ring clear).
+

@@ -120,3 +120,13 @@ The full device was not placed and routed, so the failing mem_clk path is
 shown shorter only by its structure and by the units alone. Seeds other
 than 1, the long set, the other rate cases and the four-state run were not
 run.
+
+## Row copies reverted
+
+The per-mover row copies were taken out again before the full-device runs
+(5753d66). Router2's congestion maps put the design's overuse in the region
+where the movers meet the page store, and with the copies a merged design
+with every unit's cuts did not route on seeds 1 and 2; with the four-way
+multiplexer both routed (`runs/2026-12-21-pnr-full.md`). The page store and
+movers are therefore as before this record, and its figures for them no
+longer hold.
