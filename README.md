@@ -98,8 +98,11 @@ the final commit; later commits change testbenches and documents only.
    (router2 heatmaps, `runs/2026-12-21-pnr-full.md`). Per-mover row copies
    (1,771 flip-flops) made the region unroutable and were reverted; a
    quarter-row transfer was built on a branch and not taken, because it
-   added 1,660 flip-flops there. Seeds 1 and 3 of 603b9d2 did not route. No
-   floorplan is applied.
+   added 1,660 flip-flops there. Seeds 1 and 3 of 603b9d2 did not route. A
+   page store whose groups take their bytes straight from the movers routed
+   on seeds 4, 2 and 3 but met timing on none (the memory clock at the write
+   buffer RAM's inputs, 114.8 and 120.1 MHz, and a mover's decode at 49.0
+   MHz on core_clk), so it was not taken. No floorplan is applied.
 4. **Core paths near the clock**: on the routed seeds core_clk reached 58.3
    MHz on seed 2 (4f32766), but a page DMA path through the flush pick
    (13.2 ns alone, 0e87a67), the ring manager's pool bitmap read (14.4 ns

@@ -150,5 +150,29 @@ condition, the committed seed and one of three others, is still not met,
 because none of seeds 4, 1 and 3 met timing: router2 wandered at a few tens
 of overused wires and then rose on each of them.
 
+## A page store without its root stage
+
+To take more of the demand out of the hotspot, a variant of this RTL was
+built and run on the four seeds in which each of the page store's four
+group stages selects its own 16 bytes straight from the granted mover, so
+that the root register (587 flip-flops) goes and the rows meet at four
+places beside the group RAMs. It passed the data path unit benches (with
+the store bench expecting the row one cycle after the grant) and the 33
+short cases. It routed on more seeds but met timing on none, so it was not
+taken:
+
+| Seed | Result |
+|---|---|
+| 4 | routed in 45 iterations, core_clk 48.99 FAIL (a mover's stage decode, 20.41 ns), mem_clk 134.03 |
+| 1 | did not route: least 809 overused wires, 1,416 at iteration 47 when stopped |
+| 2 | routed in 78 iterations, core_clk 57.83, mem_clk 114.77 FAIL |
+| 3 | routed in 61 iterations, core_clk 59.30, mem_clk 120.12 FAIL |
+
+Both memory clock failures end at the write buffer RAM's inputs (a
+controller's `retire` into the RAM, 8.71 and 8.32 ns): with its output
+register driving the pins, the RAM sits near the pins and its write and
+address inputs travel instead. A register stage on those inputs, and the
+mover's stage decode, are the next cuts; neither was made.
+
 Not run here: the floorplan, the other seeds with the analytic placer, and
 `make ooc` as a set on the final RTL.
