@@ -54,7 +54,8 @@ planted faults 33 s).
 ## Status
 
 Each figure names the commit it comes from. The RTL of 4f32766 is that of
-the final commit; later commits change testbenches and documents only.
+the final commit; later commits change testbenches, documents and the
+flow's default seed only.
 
 | Item | State | Figure |
 |---|---|---|
