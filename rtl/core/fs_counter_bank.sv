@@ -72,9 +72,8 @@ module fs_counter_bank #(
   logic [INDEX_W-1:0] pick;
   logic               written;
   logic [HIGH_W-1:0]  pick_sum;
-  logic [47:0]        full, fresh;
-  logic [15:0]        held_full, held_fresh;
-  logic               held_written;
+  logic [47:0]        full, fresh, chosen;
+  logic [15:0]        held;
 
   assign offset   = cfg_addr - BASE;
   assign index    = {1'b0, offset[9:3]};
@@ -87,25 +86,22 @@ module fs_counter_bank #(
   assign pick_sum = high[pick] + HIGH_W'(carry[pick]);
   assign full     = 48'({pick_sum, low[pick]});
   assign fresh    = 48'({carry[pick], low[pick]});
+  assign chosen   = written ? full : fresh;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      cfg_hit      <= 1'b0;
-      cfg_rdata    <= '0;
-      held_full    <= '0;
-      held_fresh   <= '0;
-      held_written <= 1'b0;
+      cfg_hit   <= 1'b0;
+      cfg_rdata <= '0;
+      held      <= '0;
     end else begin
       cfg_hit   <= cfg_rd && in_range;
       cfg_rdata <= '0;
       if (cfg_rd && in_range) begin
         if (!offset[2]) begin
-          cfg_rdata    <= written ? full[31:0] : fresh[31:0];
-          held_full    <= full[47:32];
-          held_fresh   <= fresh[47:32];
-          held_written <= written;
+          cfg_rdata <= chosen[31:0];
+          held      <= chosen[47:32];
         end else begin
-          cfg_rdata <= {16'h0, held_written ? held_full : held_fresh};
+          cfg_rdata <= {16'h0, held};
         end
       end
     end
