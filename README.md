@@ -53,9 +53,11 @@ planted faults 33 s).
 
 ## Status
 
-Each figure names the commit it comes from. The RTL of 4f32766 is that of
-the final commit; later commits change testbenches, documents and the
-flow's default seed only.
+Each figure names the commit it comes from. The RTL of 4f32766 differs from
+that of the final commit only in the counter bank, which holds its chosen
+high word in one register instead of both candidates and the choice
+(4ab0281); the other later commits change testbenches, documents and the
+flow's default seed only. The place-and-route figures are of 4f32766.
 
 | Item | State | Figure |
 |---|---|---|
