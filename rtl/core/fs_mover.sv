@@ -58,15 +58,14 @@ module fs_mover
   logic         row_comp;
 
   // completion delay and queue
-  logic        delay_valid [2];
-  completion_t delay_rec   [2];
+  logic        delay_valid;
+  completion_t delay_rec;
   completion_t comp_queue  [COMP_DEPTH];
   logic [1:0]  comp_head, comp_tail;
   logic [2:0]  comp_count;
   logic [2:0]  comp_used;
 
-  assign comp_used = comp_count + 3'(delay_valid[0]) + 3'(delay_valid[1]) +
-                     3'(row_pending && row_comp);
+  assign comp_used = comp_count + 3'(delay_valid) + 3'(row_pending && row_comp);
 
   // nothing is taken while the core is in reset
   logic running;
@@ -74,6 +73,20 @@ module fs_mover
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) running <= 1'b0;
     else        running <= 1'b1;
+
+  // two-entry skid buffer on the stage input, so the step decode starts from
+  // registers of the mover and the parser sees a registered ready
+  logic        head_valid, spare_valid, spare_next;
+  logic [35:0] head_entry, spare_entry;
+  logic [31:0] head_data;
+  logic [2:0]  head_bytes;
+  logic        head_end;
+  logic        stage_take;
+
+  assign head_data  = head_entry[31:0];
+  assign head_bytes = head_entry[34:32];
+  assign head_end   = head_entry[35];
+  assign stage_take = stage_valid && stage_ready;
 
   // step decode
   logic [5:0]  row_pos;
@@ -116,7 +129,7 @@ module fs_mover
     count_small = !count_high && count_left[2:0] <= 3'd4;
     row_tail    = row_pos[5:2] == 4'hf;
 
-    for (int k = 0; k < 4; k++) head_mask[k] = stage_bytes > 3'(k) + {1'b0, word_off};
+    for (int k = 0; k < 4; k++) head_mask[k] = head_bytes > 3'(k) + {1'b0, word_off};
     skip_mask  = left_mask(skip_left[2:0], skip_high);
     count_mask = left_mask(count_left[2:0], count_high);
     row_mask   = left_mask(3'd4 - {1'b0, row_pos[1:0]}, !row_tail);
@@ -130,7 +143,7 @@ module fs_mover
     row_end    = copying && row_tail && (row_mask & ~take_mask) == '0;
 
     take_ok = 1'b0;
-    if (stage_valid) begin
+    if (head_valid) begin
       if (draining && !seg_done) take_ok = 1'b1;
       if (skipping)              take_ok = 1'b1;
       if (copying && gen_match && !row_blocked &&
@@ -146,7 +159,7 @@ module fs_mover
     // the lanes below it in the next word
     row_fresh = row_empty || (row_pending && wr_grant);
     for (int lane = 0; lane < 4; lane++) begin
-      rotated[8 * lane +: 8] = stage_data[8 * ((lane - int'(row_pos[1:0]) + int'(word_off)) & 3) +: 8];
+      rotated[8 * lane +: 8] = head_data[8 * ((lane - int'(row_pos[1:0]) + int'(word_off)) & 3) +: 8];
       first_lanes[lane]  = 2'(lane) >= row_pos[1:0] && take_mask[2'(lane - int'(row_pos[1:0]))];
       second_lanes[lane] = 2'(lane) < row_pos[1:0] && take_mask[2'(lane - int'(row_pos[1:0]))];
     end
@@ -159,8 +172,24 @@ module fs_mover
                   ((first_word[i / 4] && first_lanes[i % 4]) || (second_word[i / 4] && second_lanes[i % 4]));
   end
 
-  assign stage_ready = pop;
-  assign ext_ready   = load;
+  assign ext_ready = load;
+
+  assign spare_next = !(pop || !head_valid) && (spare_valid || stage_take);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      stage_ready <= 1'b0;
+    end else begin
+      if (pop || !head_valid) head_valid <= spare_valid || stage_take;
+      spare_valid <= spare_next;
+      stage_ready <= !spare_next;
+    end
+
+  always_ff @(posedge clk)
+    if (pop || !head_valid) head_entry  <= spare_valid ? spare_entry : {stage_end, stage_bytes, stage_data};
+    else if (stage_take)    spare_entry <= {stage_end, stage_bytes, stage_data};
 
   // stream and extent state
   always_ff @(posedge clk or negedge rst_n)
@@ -197,7 +226,7 @@ module fs_mover
           count_left <= count_left - {8'h0, take};
           page_pos   <= page_pos + {9'h0, take};
         end
-        if (pop && stage_end) seg_done <= 1'b1;
+        if (pop && head_end) seg_done <= 1'b1;
       end
 
       // end of an extent, then of its segment
@@ -205,7 +234,7 @@ module fs_mover
         have_ext <= 1'b0;
         if (cur_last) draining <= 1'b1;
       end
-      if (draining && (seg_done || (consume && pop && stage_end))) begin
+      if (draining && (seg_done || (consume && pop && head_end))) begin
         draining <= 1'b0;
         seg_done <= 1'b0;
         pos      <= '0;
@@ -247,8 +276,9 @@ module fs_mover
   assign wr_data  = row_data;
   assign wr_be    = row_be;
 
-  // the store writes its rams two edges after the grant, so a completion
-  // waits that long before the dma may read the row
+  // the store writes its rams on the edge after the grant, and a completion
+  // enters the queue on that same edge, so the dma never reads a row before
+  // its write
   completion_t row_done_rec;
   logic        comp_pop;
 
@@ -263,25 +293,21 @@ module fs_mover
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (int k = 0; k < 2; k++) begin
-        delay_valid[k] <= 1'b0;
-        delay_rec[k]   <= '0;
-      end
+      delay_valid <= 1'b0;
+      delay_rec   <= '0;
       comp_head  <= '0;
       comp_tail  <= '0;
       comp_count <= '0;
     end else begin
-      delay_valid[0] <= row_pending && wr_grant && row_comp;
-      delay_rec[0]   <= row_done_rec;
-      delay_valid[1] <= delay_valid[0];
-      delay_rec[1]   <= delay_rec[0];
-      if (delay_valid[1]) comp_tail <= comp_tail + 2'd1;
+      delay_valid <= row_pending && wr_grant && row_comp;
+      delay_rec   <= row_done_rec;
+      if (delay_valid) comp_tail <= comp_tail + 2'd1;
       if (comp_pop) comp_head <= comp_head + 2'd1;
-      comp_count <= comp_count + 3'(delay_valid[1]) - 3'(comp_pop);
+      comp_count <= comp_count + 3'(delay_valid) - 3'(comp_pop);
     end
 
   always_ff @(posedge clk)
-    if (delay_valid[1]) comp_queue[comp_tail] <= delay_rec[1];
+    if (delay_valid) comp_queue[comp_tail] <= delay_rec;
 
   assign comp_valid = comp_count != 3'd0;
   assign comp       = comp_queue[comp_head];

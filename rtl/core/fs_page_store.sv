@@ -48,45 +48,35 @@ module fs_page_store
   always_comb
     for (int m = 0; m < PORTS; m++) wr_grant[m] = init_done && turn == PORT_W'(m);
 
-  // write root stage
-  logic         root_valid, root_count;
-  logic [10:0]  root_row;
-  logic [511:0] root_data;
-  logic [63:0]  root_be;
+  // one count per row taken
+  logic row_taken;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      root_valid <= 1'b0;
-      root_count <= 1'b0;
-      root_row   <= '0;
-      root_data  <= '0;
-      root_be    <= '0;
-    end else if (!init_done) begin
-      root_valid <= 1'b1;
-      root_count <= 1'b0;
-      root_row   <= init_row;
-      root_data  <= '0;
-      root_be    <= '1;
-    end else begin
-      root_valid <= wr_valid[turn];
-      root_count <= wr_valid[turn];
-      root_row   <= wr_row[turn];
-      root_data  <= wr_data[turn];
-      root_be    <= wr_be[turn];
-    end
+    if (!rst_n) row_taken <= 1'b0;
+    else        row_taken <= init_done && wr_valid[turn];
 
-  // write and read group stages, four banks each
-  logic        grp_wr_valid [GROUPS];
-  logic [10:0] grp_wr_row   [GROUPS];
-  logic [8:0]  grp_wr_byte  [GROUPS][16];
-  logic [15:0] grp_wr_be    [GROUPS];
-  logic        grp_rd_valid [GROUPS];
-  logic [10:0] grp_rd_row   [GROUPS];
-  logic [8:0]  ram_q        [64];
+  // write and read group stages, four banks each. every group takes its
+  // part of the granted row straight from the movers, with its own copy of
+  // the turn, so the rows meet beside the group rams and no select fans out
+  // from one register
+  logic [PORT_W-1:0] grp_turn     [GROUPS];
+  logic              grp_wr_valid [GROUPS];
+  logic [10:0]       grp_wr_row   [GROUPS];
+  logic [8:0]        grp_wr_byte  [GROUPS][16];
+  logic [15:0]       grp_wr_be    [GROUPS];
+  logic              grp_rd_valid [GROUPS];
+  logic [10:0]       grp_rd_row   [GROUPS];
+  logic [8:0]        ram_q        [64];
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
+    logic [7:0] wr_byte [16];
+
+    always_comb
+      for (int b = 0; b < 16; b++) wr_byte[b] = wr_data[grp_turn[g]][8 * (16 * g + b) +: 8];
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
+        grp_turn[g]     <= '0;
         grp_wr_valid[g] <= 1'b0;
         grp_wr_row[g]   <= '0;
         grp_wr_be[g]    <= '0;
@@ -94,13 +84,19 @@ module fs_page_store
         grp_rd_row[g]   <= '0;
         for (int b = 0; b < 16; b++) grp_wr_byte[g][b] <= '0;
       end else begin
-        grp_wr_valid[g] <= root_valid;
-        grp_wr_row[g]   <= root_row;
-        grp_wr_be[g]    <= root_be[16 * g +: 16];
+        grp_turn[g]     <= grp_turn[g] + 1'b1;
         grp_rd_valid[g] <= rd_valid;
         grp_rd_row[g]   <= rd_row;
-        for (int b = 0; b < 16; b++) begin
-          grp_wr_byte[g][b] <= {^root_data[8 * (16 * g + b) +: 8], root_data[8 * (16 * g + b) +: 8]};
+        if (!init_done) begin
+          grp_wr_valid[g] <= 1'b1;
+          grp_wr_row[g]   <= init_row;
+          grp_wr_be[g]    <= '1;
+          for (int b = 0; b < 16; b++) grp_wr_byte[g][b] <= '0;
+        end else begin
+          grp_wr_valid[g] <= wr_valid[grp_turn[g]];
+          grp_wr_row[g]   <= wr_row[grp_turn[g]];
+          grp_wr_be[g]    <= wr_be[grp_turn[g]][16 * g +: 16];
+          for (int b = 0; b < 16; b++) grp_wr_byte[g][b] <= {^wr_byte[b], wr_byte[b]};
         end
       end
 
@@ -147,7 +143,7 @@ module fs_page_store
 
   // counters: rows written, rows read, rows read with a parity error
   always_comb begin
-    count_inc[0] = 2'(root_count);
+    count_inc[0] = 2'(row_taken);
     count_inc[1] = 2'(rd_valid_3);
     count_inc[2] = 2'(parity_bad_q);
   end

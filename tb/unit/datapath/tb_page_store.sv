@@ -148,15 +148,16 @@ module tb_page_store;
     check("every port written once", 512'(wr_valid), 512'(0));
     read_rows('{100, 101, 102, 103});
 
-    // a read issued two cycles after the grant sees the row
+    // a read issued one cycle after the grant sees the row. a read in the
+    // turn cycle meets the write at the rams and is not checked
     @(negedge clk);
     data = random_row();
     wr_valid[2] = 1'b1; wr_row[2] = 11'd700; wr_data[2] = data; wr_be[2] = '1;
     while (!wr_grant[2]) @(negedge clk);
-    @(negedge clk) begin wr_valid[2] = 1'b0; rd_valid = 1'b1; rd_row = 11'd700; end
-    @(negedge clk) rd_valid = 1'b1;
-    @(negedge clk) begin rd_valid = 1'b0; check("read one cycle after the grant", rd_data, model[700]); end
-    @(negedge clk) check("read two cycles after the grant", rd_data, data);
+    rd_valid = 1'b1; rd_row = 11'd700;
+    @(negedge clk) wr_valid[2] = 1'b0;
+    @(negedge clk) rd_valid = 1'b0;
+    @(negedge clk) check("read one cycle after the grant", rd_data, data);
     model[700] = data;
     rows_written++;
     rows_read += 2;
