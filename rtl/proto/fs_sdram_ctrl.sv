@@ -65,7 +65,7 @@ module fs_sdram_ctrl #(
 
   // write buffer fill
 
-  logic [2:0]  fill_ptr, issue_ptr, free_ptr;
+  logic [2:0]  fill_ptr, filled_ptr, issue_ptr, free_ptr;
   logic        have_head;
   logic [1:0]  fill_beat, fill_lane;
   logic [18:0] head_block [4];
@@ -112,11 +112,32 @@ module fs_sdram_ctrl #(
   assign wbuf_wdata = {beat[128 + 4 * fill_lane +: 4], beat[32 * fill_lane +: 32]};
 
   // the ram's own output register is the write word register, so the route
-  // to the pins starts at a register rather than behind the ram's read time
+  // to the pins starts at a register rather than behind the ram's read time.
+  // that register pulls the ram to the pins, so its write inputs and read
+  // address come from registers of their own as well
+  logic        wbuf_we_q;
+  logic [5:0]  wbuf_waddr_q;
+  logic [35:0] wbuf_wdata_q;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) wbuf_we_q <= 1'b0;
+    else            wbuf_we_q <= wbuf_we;
+
+  always_ff @(posedge mem_clk) begin
+    wbuf_waddr_q <= wbuf_waddr;
+    wbuf_wdata_q <= wbuf_wdata;
+  end
+
   fs_sram_dp #(.WIDTH(36), .DEPTH(64), .OUT_REG(1'b1)) u_wbuf (
-    .wr_clk (mem_clk), .wr_en (wbuf_we), .wr_addr (wbuf_waddr), .wr_data (wbuf_wdata),
-    .rd_clk (mem_clk), .rd_en (1'b1),    .rd_addr (wbuf_raddr), .rd_data (wbuf_rdata)
+    .wr_clk (mem_clk), .wr_en (wbuf_we_q), .wr_addr (wbuf_waddr_q), .wr_data (wbuf_wdata_q),
+    .rd_clk (mem_clk), .rd_en (1'b1),      .rd_addr (wbuf_raddr),   .rd_data (wbuf_rdata)
   );
+
+  // a block is offered to the command side only once its last word is in the
+  // ram, a cycle after the fill pointer moves
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) filled_ptr <= '0;
+    else            filled_ptr <= fill_ptr;
 
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) begin
@@ -211,7 +232,7 @@ module fs_sdram_ctrl #(
   logic [3:0]  bank_match;
   logic        slot0_match;
 
-  assign write_ready = issue_ptr != fill_ptr;
+  assign write_ready = issue_ptr != filled_ptr;
 
   // candidate register, loaded from the queues while it is empty
   always_comb begin
@@ -293,8 +314,8 @@ module fs_sdram_ctrl #(
   // slot 0 prepares only while it is not open, and slot 1 only while slot 0
   // is empty or open and waiting for the bus, so the three choices exclude
   // each other without a priority chain
-  logic col_want, slot1_turn;
-  assign col_want = slot0.valid && slot0.prep == OPEN && slot0_rcd_ok && slot0_bus_ok;
+  logic col_want, slot1_turn, slot0_data_ok;
+  assign col_want = slot0.valid && slot0.prep == OPEN && slot0_rcd_ok && slot0_bus_ok && slot0_data_ok;
 
   logic act0, pre0, act1, pre1;
   assign act0 = run_q && slot0_act_ready && rrd_zero;
@@ -708,9 +729,6 @@ module fs_sdram_ctrl #(
 
   logic [3:0] wseq_left;
   logic       wseq_active;
-  logic       wseq_fetch;
-  logic [3:0] wseq_word;
-  logic [1:0] wseq_buffer;
   logic       wseq_next;
 
   assign wseq_next = wr_go || wseq_left != 0;
@@ -719,32 +737,51 @@ module fs_sdram_ctrl #(
     if (!mem_rst_n) begin
       wseq_left   <= '0;
       wseq_active <= 1'b0;
-      wseq_fetch  <= 1'b0;
-      wseq_word   <= '0;
-      wseq_buffer <= '0;
     end else begin
       wseq_active <= wseq_next;
-      wseq_fetch  <= wr_go || wseq_left > 4'd2;
-      if (wr_go) begin
-        wseq_left   <= 4'd7;
-        wseq_word   <= {slot0.half, 3'b010};
-        wseq_buffer <= slot0.buffer;
-      end else if (wseq_left != 0) begin
-        wseq_left <= wseq_left - 1'b1;
-        wseq_word <= wseq_word + 1'b1;
-      end
+      if (wr_go)                wseq_left <= 4'd7;
+      else if (wseq_left != 0)  wseq_left <= wseq_left - 1'b1;
     end
 
-  // the buffer is read a cycle ahead of the command and its output is
-  // registered next to the ram, because the ram's clock to out and the route
-  // to the pio together miss mem_clk. the first word is read in the cycle
-  // before the WRITE is chosen, from the access that will be in slot 0 then,
-  // and wr_go only steps the address to the second word
+  // buffer read address. a word reaches the pins three cycles after its
+  // address is chosen, so the first two words of a burst are read before the
+  // WRITE is chosen. while no burst streams, the address rests on word 0 of
+  // the half that slot 0 will hold in the next cycle, and steps to word 1
+  // when the flags of slot 0 will all be set in the next cycle. a WRITE may
+  // go only in a cycle that reads word 1 after word 0 (slot0_data_ok), and
+  // wr_go then steps on through words 2 to 7. a slot that moves up waits at
+  // least one cycle on word 0
+  logic [2:0] fetch_left;
   logic [1:0] fetch_buffer;
   logic       fetch_half;
+  logic [5:0] fetch_first;
+  logic       fetch_stream;
+  logic [5:0] raddr_next;
+  logic       slot0_write_next;
+  logic       fetch_step;
 
   assign {fetch_buffer, fetch_half} = advance ? {slot1.buffer, slot1.half} : {slot0.buffer, slot0.half};
-  assign wbuf_raddr = wseq_fetch ? {wseq_buffer, wseq_word} : {fetch_buffer, fetch_half, 2'b00, wr_go};
+  assign fetch_first      = {fetch_buffer, fetch_half, 3'b000};
+  assign fetch_stream     = wr_go || fetch_left != 0;
+  assign slot0_write_next = advance ? slot1.write : slot0.write;
+  assign fetch_step       = !advance && slot0.valid && slot0.write && slot0.prep == OPEN &&
+                            stay0_rcd_ok && slot0_bus_ok_next && wbuf_raddr == fetch_first;
+
+  always_comb
+    if (fetch_stream)                    raddr_next = {wbuf_raddr[5:3], wbuf_raddr[2:0] + 3'd1};
+    else if (fetch_step)                 raddr_next = fetch_first | 6'd1;
+    else                                 raddr_next = fetch_first;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      wbuf_raddr    <= '0;
+      fetch_left    <= '0;
+      slot0_data_ok <= 1'b0;
+    end else begin
+      wbuf_raddr    <= raddr_next;
+      fetch_left    <= wr_go ? 3'd5 : fetch_left - 3'(fetch_left != 0);
+      slot0_data_ok <= !slot0_write_next || (!fetch_stream && fetch_step);
+    end
 
   logic [31:0] wr_word;
   logic [3:0]  wr_enables;
