@@ -82,7 +82,6 @@ module fs_page_store
         grp_wr_be[g]    <= '0;
         grp_rd_valid[g] <= 1'b0;
         grp_rd_row[g]   <= '0;
-        for (int b = 0; b < 16; b++) grp_wr_byte[g][b] <= '0;
       end else begin
         grp_turn[g]     <= grp_turn[g] + 1'b1;
         grp_rd_valid[g] <= rd_valid;
@@ -91,14 +90,17 @@ module fs_page_store
           grp_wr_valid[g] <= 1'b1;
           grp_wr_row[g]   <= init_row;
           grp_wr_be[g]    <= '1;
-          for (int b = 0; b < 16; b++) grp_wr_byte[g][b] <= '0;
         end else begin
           grp_wr_valid[g] <= wr_valid[grp_turn[g]];
           grp_wr_row[g]   <= wr_row[grp_turn[g]];
           grp_wr_be[g]    <= wr_be[grp_turn[g]][16 * g +: 16];
-          for (int b = 0; b < 16; b++) grp_wr_byte[g][b] <= {^wr_byte[b], wr_byte[b]};
         end
       end
+
+    // the bytes hold no reset, so the clear after reset maps onto the
+    // flip-flops' synchronous clear rather than into the select and parity
+    always_ff @(posedge clk)
+      for (int b = 0; b < 16; b++) grp_wr_byte[g][b] <= init_done ? {^wr_byte[b], wr_byte[b]} : 9'h000;
 
     // byte b of the row sits in bank b / 4, lane b mod 4
     for (genvar b = 0; b < 16; b++) begin : lane
