@@ -123,9 +123,10 @@ Lanes past the valid bytes of the last entry hold undefined bytes.
 
 The mover reads it through a read-ahead of four entries and a two-entry
 skid buffer, so it can take one entry per cycle. The outputs below come from
-the skid buffer's registers, and ``stage_ready`` ends there. The skid buffer
-adds one cycle between the commit of a payload and its first entry on the
-interface, and none to the rate.
+the skid buffer's registers, and ``stage_ready`` is a register of the mover
+(see "Mover"), so neither direction of the interface passes through logic of
+the other side. The skid buffer adds one cycle between the commit of a
+payload and its first entry on the interface, and none to the rate.
 
 ===============  ===  ============================================
 Signal           Dir  Meaning
@@ -188,6 +189,14 @@ compare of the 11-bit counters. The bytes are rotated by the difference
 between their position in the staging entry and their page offset, so any
 alignment of ``seg_off`` and ``page_off`` runs at full rate.
 
+The mover takes staging entries into a two-entry skid buffer of its own, a
+head register that the step works on and a spare register that catches the
+entry offered in the cycle the head is not used up. ``stage_ready`` is
+registered and high while the spare is empty, so the step decode starts
+from the head register and never reaches the parser. The buffer fills while
+the mover waits for an extent. An entry offered while the mover already
+waits for one reaches the step a cycle later, and the rate is unchanged.
+
 A row is handed to the store when it is full or when the extent ends, with a
 byte enable for every byte the extent wrote. A row therefore never carries
 bytes of two extents. While a row waits for its write turn the mover can fill
@@ -215,16 +224,15 @@ extent has completed, so the match holds until then.
 Completions
 ~~~~~~~~~~~
 
-The store writes its RAMs two clock edges after the edge that ends the write
-turn. The last row of an extent carries the extent's completion into a
-two-stage delay,
-so the completion enters the mover's completion queue on that same edge, and
-the DMA sees it only once the bytes are in the RAMs. A read that the DMA
-issues in the first cycle a completion is visible returns the new bytes.
-The queue has four entries. An extent's last bytes are taken only when the
-queue, the delay stages and the waiting row together hold fewer than four
-completions, so a DMA that stops taking completions stops the mover without
-loss.
+The store writes its RAMs on the clock edge after the edge that ends the
+write turn. The last row of an extent carries the extent's completion into a
+one-stage delay, so the completion enters the mover's completion queue on
+that same edge, and the DMA sees it only once the bytes are in the RAMs. A
+read that the DMA issues in the first cycle a completion is visible returns
+the new bytes. The queue has four entries. An extent's last bytes are taken
+only when the queue, the delay stage and the waiting row together hold fewer
+than four completions, so a DMA that stops taking completions stops the
+mover without loss.
 
 ``fs_completion_arb`` serves the four movers round robin, starting after the
 port served last, into a two-entry output queue. Completions of one mover keep
@@ -240,13 +248,19 @@ number of ones in the nine bits even.
 
 The RAMs are driven in four groups of four banks (16 RAMs, 16 bytes of the
 row). Each group has its own register stage for the write and read buses, so
-every RAM input comes from a flip-flop of its own group.
+every RAM input comes from a flip-flop of its own group. A group's write
+stage takes its 16 bytes, their 16 byte enables, the row address and the
+valid flag straight from the mover whose turn it is, with the parity bits
+formed on the way in. Each group selects the mover with its own copy of the
+turn counter, so the four movers' rows meet at four places beside the group
+RAMs and no select fans out from one register. The copies are reset
+together and count together with the turn that drives ``wr_grant``.
 
 =========  =============================================================
 Path       Latency
 =========  =============================================================
-write      the turn cycle's edge loads the root stage, the next edge the
-           group stage, and the edge after that writes the RAMs
+write      the turn cycle's edge loads the group stage, and the next edge
+           writes the RAMs
 read       the address edge loads the group stage, the next edge reads the
            RAMs, and the data is on ``rd_data`` two cycles after the
            address, straight from the RAM output registers
@@ -254,12 +268,15 @@ parity     the read row is checked in the cycle its data is valid and a bad
            row is counted two edges later
 =========  =============================================================
 
-A read issued two or more cycles after a row's write turn returns the written
-bytes. The read path has no return register because the DMA registers the row
-itself. After reset the store writes zero with good parity into every row,
-one row per cycle for 2,048 cycles, so that a parity error always means a
-damaged byte. ``init_done`` rises when the clear ends, and no write turn is
-granted before.
+A read issued one or more cycles after a row's write turn returns the written
+bytes. A read issued in the turn cycle itself reaches the RAMs on the edge
+that writes them, and its data is undefined. The read path has no return
+register because the DMA registers the row itself. After reset the store
+writes zero with good parity into every row, one row per cycle for 2,048
+cycles, through the same group registers, so that a parity error always
+means a damaged byte. ``init_done`` rises when the clear ends, and no write
+turn is granted before. The rows-written counter counts a flag registered
+from the granted mover's ``wr_valid``, once per row.
 
 The write turn rotates every cycle over the four movers, and
 ``wr_grant[m]`` is high in mover m's cycle. A mover with a row ready holds
@@ -378,7 +395,7 @@ parser            frames built from fields: plain, tagged, IP and TCP options,
                   frames under back-pressure, the room and queue stalls, and
                   every counter
 page_store        clear after reset, fixed rotation, random byte enables from
-                  every port, read latency, a read two cycles after the turn,
+                  every port, read latency, a read one cycle after the turn,
                   injected parity errors, counters
 mover             every page offset and segment offset modulo four, extents
                   split at row ends, whole segments, count 0 extents,
@@ -404,7 +421,10 @@ Results
 
 The testbenches pass: counter_bank 70 checks (three counters), the same
 testbench with nine counters 256, toeplitz 53 and parser 72,991 (3d426b7),
-page_store 2,578, mover 5,670 and completion_arb 9,803. The parser and mover testbenches
+page_store 2,577 and mover 5,591 (531afdc) and completion_arb 9,803. The
+mover count depends on when the random completions are taken. A copy of the
+page store with the root stage it had before 531afdc, which wrote the RAMs
+a cycle later, fails the check of a read one cycle after the turn. The parser and mover testbenches
 also reset the units in mid-traffic, check that no port takes a transfer
 during the reset and offer the next frame and extents before the reset ends.
 Every register and RAM starts with random contents, and the count of parser
@@ -439,6 +459,43 @@ logic cells, counted as LUT4 + 2 × CCU2C + 2 × DPR16X4 by ``flow/area.sh
 fs_parser`` with the hierarchy kept, are given below. The counter bank is
 left out, and ``fs_hash_key`` serves all four parsers.
 
-=========================  ===============  ========counters through the step masks and the end-of-row decision into
+=========================  ===============  ===============
+Part                       f8a4ec9 (cells)  3d426b7 (cells)
+=========================  ===============  ===============
+parser logic               1,057            628
+``fs_toeplitz``            852              306
+parser and hash            1,909            934
+``fs_hash_key`` (shared)   279              398
+=========================  ===============  ===============
+
+The hash takes one tuple byte per step from its own RAM and shifts a 40-bit
+key register, in place of 16 bits per step through a six-way mux of the key.
+A byte step costs six LUTs per hash bit, against about eleven and the mux for
+16 bits. The descriptor fields of other classes come from the zero slot
+without a mask, the word counts are five and three bits wide, and a running
+remaining length replaces the frame byte count and three 16-bit compares.
+The mover's worst path runs from the extent's byte
+counters through the step masks and the end-of-row decision into
 ``wr_valid``, ten LUT levels with no carry chain, about 60 % faster than
 67 MHz.
+
+The page store and the mover were placed and routed alone again on seed 1
+with the commands of ``flow/ooc.sh``, before and after the group stages took
+the rows straight from the movers and the mover took its skid buffer. The
+mover is the same at 531afdc and 3b8dc81.
+
+=================  =============  =============  =================  ===========
+Unit               7868a6f (MHz)  3b8dc81 (MHz)  LUT cells          FF
+=================  =============  =============  =================  ===========
+``fs_page_store``  82.6           79.7           2,658 to 2,770     1,337 to 793
+``fs_mover``       75.3           83.3           1,232 to 1,275     940 to 964
+=================  =============  =============  =================  ===========
+
+The store's worst path at 3b8dc81 runs from a group RAM's output through the
+parity check (12.54 ns), on the read side, which did not change. The paths
+from the movers' rows into the group stages start at the unit's ports and
+are timed only in the full design. The mover's worst path now starts at the
+head of its skid buffer and runs through the step decode into its counter
+bank (12.01 ns). At 7868a6f the worst paths of both units ended in a counter
+bank's RAM. In the synthesized mover ``stage_ready`` is driven by a
+flip-flop, where at 7868a6f it was a LUT output.

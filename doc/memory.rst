@@ -166,16 +166,37 @@ finds slot 1 free by one memory cycle, and the queue register delays a write
 by one more. The spacing of commands does not change. A simulation check
 compares the copies with the state they are taken from in every cycle.
 
-The write buffer is a block RAM without output register, and its words pass
-through one more register beside the RAM before the PIO register, because the
-RAM's clock-to-output delay and the route to the pins do not fit in one
-mem_clk cycle. The buffer is therefore read one cycle ahead. The first word of
-a burst is read in the cycle before the WRITE is chosen, from the access that
-will be in slot 0 in that cycle, so the data and byte masks reach the pins in
-the same cycles relative to WRITE as without the extra register.
+The write buffer is a 64 × 36 block RAM whose own output register feeds the
+PIO registers of the data and byte masks, because the RAM's clock-to-output
+delay and the route to the pins do not fit in one mem_clk cycle. That
+register holds the RAM beside the pins, so the RAM's write enable, write
+address, write data and read address each come from a register of their own
+as well, and no logic of the controller drives a RAM input directly.
 
-The byte enables beside the RAM are registered whatever the buffer reads, and
-the masks are cleared behind that register while the output enable flag
+A word written into the buffer reaches the RAM one cycle after the fill
+logic produces it. The command side sees a block through a copy of the fill
+pointer that moves on the edge that writes the block's last word, so every
+word of a block is in the RAM before the block can be taken.
+
+A word reaches the pins three cycles after its read address is chosen (the
+address register, the RAM read and its output register), so the first two
+words of a burst are read before the WRITE is chosen. While no burst is
+being read, the address rests on word 0 of the half that slot 0 will hold in
+the next cycle. It steps to word 1 in the cycle before slot 0's row, tRCD
+and bus flags will all be set, and a WRITE can be chosen only in a cycle
+that reads word 1 right after word 0 (``slot0_data_ok``). The WRITE then
+steps the address through words 2 to 7, and the data and byte masks reach
+the pins in the same cycles relative to the WRITE as before the address
+register. The second burst of a block is read from the end of the first and
+goes at the earliest cycle the bus allows. A write that has just moved up
+from slot 1 cannot issue its WRITE in its first cycle in slot 0, and a WRITE
+that was expected but not chosen (``run_q`` low for a refresh or quiesce)
+waits two cycles while words 0 and 1 are read again. In the saturated phase of the memory unit
+testbench controller A takes 20.8 memory cycles per access at 531afdc,
+against 20.7 at 7868a6f.
+
+The byte enables leave the RAM's output register whatever the buffer reads,
+and the masks are cleared behind that register while the output enable flag
 (``wseq_active``) is low. The WRITE choice therefore reaches only that flag
 in its cycle, not the mask register through a multiplexer. On the one seed of
 the full device that routed at 0e37134, mem_clk failed on that path from a
@@ -481,6 +502,15 @@ still gates every write. Alone, the controller is limited by the write buffer
 RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns),
 and at 313547d, with the mask gated behind that register, by the same delay
 into the byte-enable register (5.20 ns).
+
+With the write buffer RAM's inputs registered (531afdc) the controller alone
+reaches 202.6 MHz for mem_clk and 255.0 MHz for core_clk on seed 1, against
+204.9 and 262.1 MHz at 7868a6f, with 1,525 LUT cells and 1,684 flip-flops
+against 1,515 and 1,635. The fabric with both controllers reaches 174.7 and
+116.3 MHz, against 170.8 and 119.4 MHz. Out of context nothing pulls the
+RAM to the pins, so these runs cannot show the full-device path that the
+registers cut, and the full device was not placed and routed for this
+change.
 
 The LUT count is above the estimate of 1,500 per controller, mostly for the
 144-bit write data queues in distributed RAM and the three copies of the
