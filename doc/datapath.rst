@@ -255,6 +255,9 @@ formed on the way in. Each group selects the mover with its own copy of the
 turn counter, so the four movers' rows meet at four places beside the group
 RAMs and no select fans out from one register. The copies are reset
 together and count together with the turn that drives ``wr_grant``.
+Synthesis keeps the four write stages apart, but merges the four read
+stages into one, because they load the same signals, so the read address
+reaches all 64 RAMs from one set of registers.
 
 =========  =============================================================
 Path       Latency
@@ -499,3 +502,9 @@ head of its skid buffer and runs through the step decode into its counter
 bank (12.01 ns). At 7868a6f the worst paths of both units ended in a counter
 bank's RAM. In the synthesized mover ``stage_ready`` is driven by a
 flip-flop, where at 7868a6f it was a LUT output.
+
+With ``make pack`` the whole design at 3b8dc81 synthesizes to 33,600 LUT4
+and 25,237 flip-flops and packs into 52,851 LUT cells, against 33,373,
+25,587 and 52,622 at 7868a6f. The store's root stage took 587 flip-flops,
+and the movers' skid buffers and the write buffer's input registers add
+back about 200.
