@@ -19,6 +19,14 @@ module fs_usb_host #(
   bit           tx_full = 0;
   int           protocol_errors = 0;
 
+  // status stalls: each edge raises txe_n or rxf_n with this chance in
+  // percent, whatever the buffers hold, for one to stall_length cycles
+  int           txe_stall_percent = 0;
+  int           rxf_stall_percent = 0;
+  int           stall_length = 3;
+  int           txe_stalled = 0, rxf_stalled = 0;
+  int           writes_refused = 0, reads_refused = 0;
+
   initial usb_clk = 0;
   always #(PERIOD / 2) usb_clk = ~usb_clk;
 
@@ -31,10 +39,16 @@ module fs_usb_host #(
     if (!usb_wr_n && !usb_oe_n) protocol_errors++;
     take = !usb_rd_n && !usb_rxf_n && to_fpga.size() != 0;
     if (!usb_wr_n && !usb_txe_n) from_fpga.push_back(usb_d);
+    if (!usb_wr_n && usb_txe_n) writes_refused++;
+    if (!usb_rd_n && usb_rxf_n) reads_refused++;
     #1;
     if (take) void'(to_fpga.pop_front());
-    usb_rxf_n <= to_fpga.size() == 0;
-    usb_txe_n <= tx_full;
+    if (txe_stalled != 0) txe_stalled--;
+    else if ($urandom_range(99) < txe_stall_percent) txe_stalled = $urandom_range(stall_length, 1);
+    if (rxf_stalled != 0) rxf_stalled--;
+    else if ($urandom_range(99) < rxf_stall_percent) rxf_stalled = $urandom_range(stall_length, 1);
+    usb_rxf_n <= to_fpga.size() == 0 || rxf_stalled != 0;
+    usb_txe_n <= tx_full || txe_stalled != 0;
   end
 
   task automatic send(byte unsigned data []);

@@ -164,6 +164,40 @@ module tb_usb;
     host.reg_read(16'h4108, value);
     expect_equal(value, 32'd28, "frame counter");
 
+    // status stalls: txe_n and rxf_n rise at random edges, so bytes are
+    // refused and must be offered or read again
+    host.txe_stall_percent = 30;
+    host.rxf_stall_percent = 30;
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] address;
+      address = 16'h1000 + 16'(4 * i);
+      host.reg_write(address, 32'h5a5a_0000 + i);
+      host.reg_read(address, value);
+      expect_equal(value, (32'h5a5a_0000 + i) ^ {16'h0, address}, "core window under stalls");
+    end
+    host.mem_read(26'h010_0000, 8, data);
+    for (int i = 0; i < 8 * 64; i++)
+      if (data[i] != pattern(26'h010_0000 + 26'(i))) begin
+        errors++;
+        if (errors < 5) $display("FAIL stalled memory byte %0d got %h expected %h", i, data[i],
+                                 pattern(26'h010_0000 + 26'(i)));
+      end
+    host.stall_length = 1;
+    host.mem_read(26'h020_0040, 4, data);
+    for (int i = 0; i < 4 * 64; i++)
+      if (data[i] != pattern(26'h020_0040 + 26'(i))) begin
+        errors++;
+        if (errors < 5) $display("FAIL one-cycle stall memory byte %0d got %h expected %h", i, data[i],
+                                 pattern(26'h020_0040 + 26'(i)));
+      end
+    host.txe_stall_percent = 0;
+    host.rxf_stall_percent = 0;
+    $display("stalls: %0d writes and %0d reads refused by the chip", host.writes_refused, host.reads_refused);
+    if (host.writes_refused == 0 || host.reads_refused == 0) begin
+      errors++;
+      $display("FAIL the stalls refused no write or no read");
+    end
+
     // usb domain reset in the middle of a long memory read, then a read
     // sent as the sequence ends
     host.send('{8'h03, 8'h00, 8'h00, 8'h04, 8'h00, 8'd40, 8'h00});
