@@ -41,7 +41,8 @@ synth:
 	  -o $(BUILD)/synth/fs_top.json -- bash flow/synth.sh
 
 pack: synth
-	$(STAGE) pack -i $(BUILD)/synth/fs_top.json constraints/fs_top.lpf flow/pnr.sh \
+	$(STAGE) pack -i $(BUILD)/synth/fs_top.json constraints/fs_top.lpf flow/pnr.sh flow/io_registers.txt \
+	  scripts/check_pack.py scripts/check_io_registers.py \
 	  -o $(BUILD)/pack/report.json -- bash flow/pnr.sh pack
 
 # full-size runs, outside CI

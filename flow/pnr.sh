@@ -11,9 +11,10 @@ pack)
   out=$BUILD/pack
   mkdir -p "$out"
   nextpnr-ecp5 "${device[@]}" --json "$json" --lpf constraints/fs_top.lpf \
-    --pack-only --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1 \
+    --pack-only --report "$out/report.json" --write "$out/packed.json" --log "$out/nextpnr.log" > /dev/null 2>&1 \
     || { tail -30 "$out/nextpnr.log"; exit 1; }
   python3 scripts/check_pack.py "$out/nextpnr.log" "$out/report.json"
+  python3 scripts/check_io_registers.py "$out/packed.json" flow/io_registers.txt --out "$out/io_registers.txt"
   ;;
 route)
   out=$BUILD/pnr/seed$seed
