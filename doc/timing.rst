@@ -27,7 +27,7 @@ netlist that the seed was routed from:
 The netlist defaults to ``build/synth/fs_top.json``. ``ROOT`` names the tree
 that the netlist's source paths start from when it is not the current one,
 and ``ASYNC_INPUTS`` lists the input pins that have no clock (``rst_btn_n``
-unless set). The results are written under ``build/timing/seed1``.
+and ``mdio`` unless set). The results are written under ``build/timing/seed1``.
 
 ===============  ==============================================================
 File             Contents
@@ -88,7 +88,7 @@ Because the model holds no skew for the primary clock network, the check
 subtracts a fixed allowance from every slack. It is 300 ps, an assumed
 figure, not taken from a device document, and must be replaced by the
 primary clock skew of the data sheet when one is at hand
-(``--skew-ps``). In the full build of the crossing list below, the slack
+(``--skew-ps``). In the routed design of 4f32766 on seed 2, the slack
 before the allowance was 317 ps at worst, for a register that drives an
 address input of a block RAM over a 74 ps net. A register that drives the M
 input of a nearby slice, the most common short path, had 359 ps. The slack
@@ -97,10 +97,10 @@ after the allowance was as follows.
 =============  ===============  ====================
 Clock          Checked inputs   Worst slack (ps)
 =============  ===============  ====================
-core_clk       90,042           17
-mem_clk        9,172            59
-rgmii_rxc[p]   1,054 each       59
-tx_clk90       8                102
+core_clk       85,548           17
+mem_clk        9,757            59
+rgmii_rxc[p]   1,095 each       59
+tx_clk90       8                61
 usb_clk        179              59
 =============  ===============  ====================
 
@@ -131,7 +131,7 @@ tx_clk90                  8.0            PLL CLKOS2
 sdram_clk                 8.0            PLL CLKOS3
 rgmii_rxc[0..3]           8.0            pin
 usb_clk                   16.7           pin
-async                     none           PLL LOCK, rst_btn_n
+async                     none           PLL LOCK, rst_btn_n, mdio
 ========================  =============  =============================
 
 Registers, RAM ports and I/O registers launch their outputs in their own
@@ -207,6 +207,45 @@ synthesis kept and from the instantiations in the source files that the
 netlist's source locations name. A register whose name was lost is shown by
 its source line.
 
+Input pins
+^^^^^^^^^^
+
+Every input pin of ``fs_top`` is judged too. A pin whose loads are all
+clock inputs is a clock. A pin whose loads are all I/O registers of one
+clock, flops with ``syn_useioff`` that take the pin on their data input or
+IDDRX1F cells, is sampled by its own clock, and its timing belongs to its
+interface budget. Every other pin is asynchronous: it launches in the async
+domain, so each register it reaches is a crossing endpoint and must be the
+first flop of an ``fs_sync`` or the clear input of an ``fs_reset_sync``. An
+asynchronous pin must also be listed in ``ASYNC_INPUTS``, so that a new pin
+never passes unseen, and a pin listed there is treated as asynchronous even
+if an I/O register samples it. The check fails on an asynchronous pin that
+is not listed, that reaches no register or that reaches a register other
+than a synchronizer. The report ends with one row for each group of pins,
+their kind and their clock or the synchronizers they reach.
+
+A USB input that fabric logic reads straight from the pin, as in 4f32766,
+is therefore asynchronous by this rule and fails the check. The USB bridge
+now samples every FIFO input in its I/O cells.
+
+I/O-cell registers
+------------------
+
+``scripts/check_io_registers.py`` runs in the pack step (``make pack``) on
+the design that nextpnr writes after packing (``--pack-only --write``). It
+reads the pins and the registers each must have in its I/O cell from
+``flow/io_registers.txt``: an output register, an input register or an
+output enable register, where a DDR cell counts as the register of its
+direction. A pin passes when its PIO takes its data, its input or its
+tristate control from the I/O logic of the same site and that I/O logic is
+in the matching mode. The check fails when a listed register is missing,
+when a pattern matches a number of pins other than the list gives, and when
+the design cannot be read. The list holds the SDRAM command, address, mask,
+clock and data pins, the RGMII data, control and transmit clock pins, and
+the USB FIFO data, strobe and status pins. The SDRAM data output enable is
+not listed, because one fabric register drives all 32 pads. The result is
+written to ``build/pack/io_registers.txt``.
+
 Crossings of the design
 -----------------------
 
@@ -215,98 +254,113 @@ instances (p is a receive port, c an SDRAM controller, r a read port of the
 fabric and d a reset domain). Instance paths start below ``fs_top``. The
 routed figure is the worst over the instances of the row. A Gray row gives
 the delay bound and the skew bound, and the delay and the skew, each as a
-pair. The figures come from a full build routed with nextpnr-ecp5 0.11
-(static placer, router2, seed 1), so a new route changes the figures but not
-the rows. ``crossings.txt`` of each sign-off run holds the full list with
-one row per instance. The rows of ``u_snapshot`` were found in the
-synthesized netlist and have not yet been routed in a full build, so they
-have no routed figure.
+pair. The figures come from the sign-off of 4f32766 routed with nextpnr-ecp5
+0.11 on seed 2 (static placer, router2), so a new route changes the figures
+but not the rows. ``crossings.txt`` of each sign-off run holds the full list
+with one row per instance. The USB row stands for the twelve groups of
+usb_clk registers that the bridge of 4f32766 fed straight from its input
+pins.
 
-============  ============  ==============================================  =========================  ====  ===========  ===========
-From          To            Instance                                        Kind                       Bits  Bound (ns)   Routed (ns)
-============  ============  ==============================================  =========================  ====  ===========  ===========
-async         core_clk      u_host_regs                                     unsynchronized             -     none         -
-async         core_clk      u_reset_ctrl.g_domain[d].u_por_sync             reset                      2     none         -
-async         core_clk      u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         -
-async         core_clk      u_reset_ctrl.u_por                              reset                      2     none         -
-async         mem_clk       u_reset_ctrl.g_domain[d].u_por_sync             reset                      2     none         -
-async         mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         -
-async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_por_sync             reset                      2     none         -
-async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         -
-async         usb_clk       u_reset_ctrl.g_domain[d].u_por_sync             reset                      2     none         -
-async         usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         -
-core_clk      mem_clk       g_port[p].u_port.u_tx.u_mem_rst                 reset                      2     none         5.68
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_ptr     gray pointer               6     8.0 / 8.0    1.58 / 0.66
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_rst     level                      1     8.0          4.68
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq               fifo data                  -     16.0         3.90
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_ptr      gray pointer               3     8.0 / 8.0    1.18 / 0.41
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_rst      level                      1     8.0          4.23
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_ptr               gray pointer               3     8.0 / 8.0    1.41 / 0.39
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_rst               level                      1     8.0          4.46
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_ack      level                      1     8.0          -
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_src_rst  reset                      2     none         -
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq                         fifo data                  -     16.0         6.56
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq.u_wr_ptr                gray pointer               5     8.0 / 8.0    1.37 / 0.53
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_wq.u_wr_rst                level                      1     8.0          3.76
-core_clk      mem_clk       u_fabric.u_core_up                              level                      1     8.0          3.64
-core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_quiesce              logic before synchronizer  -     8.0          2.14
-core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         3.16
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_queue_rptr          gray pointer               9     8.0 / 8.0    1.99 / 0.95
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_rd_ptr              gray pointer               13    8.0 / 8.0    1.85 / 1.08
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_monitor.u_rx_por             reset                      2     none         8.76
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_ptr             gray pointer               4     8.0 / 8.0    1.32 / 0.54
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_rst             level                      1     8.0          4.89
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_logic_rst                 reset                      2     none         3.19
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_ptr_rst                   reset                      2     none         5.35
-core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_quiesce              logic before synchronizer  -     8.0          3.13
-core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         2.64
-core_clk      tx_clk90      g_port[p].u_port.u_tx.u_clk90_rst               reset                      2     none         5.06
-core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_quiesce              logic before synchronizer  -     16.7         2.54
-core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync             reset                      2     none         1.78
-core_clk      usb_clk       u_usb_bridge.u_in.u_rd_ptr                      gray pointer               5     16.7 / 16.7  1.32 / 0.56
-core_clk      usb_clk       u_usb_bridge.u_in.u_rd_rst                      level                      1     16.7         1.44
-core_clk      usb_clk       u_usb_bridge.u_out                              fifo data                  -     33.3         0.83
-core_clk      usb_clk       u_usb_bridge.u_out.u_wr_ptr                     gray pointer               5     16.7 / 16.7  1.16 / 0.39
-core_clk      usb_clk       u_usb_bridge.u_out.u_wr_rst                     level                      1     16.7         1.44
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret              fifo data                  -     40.0         3.96
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_ptr     gray pointer               6     20.0 / 8.0   1.33 / 0.69
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_rst     level                      1     20.0         1.92
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_ptr      gray pointer               3     20.0 / 8.0   1.23 / 0.46
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_rst      level                      1     20.0         1.65
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack                        fifo data                  -     40.0         2.29
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_ptr               gray pointer               3     20.0 / 8.0   1.12 / 0.35
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_rst               level                      1     20.0         1.59
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot            held bus                   -     40.0         -
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_dst_rst  reset                      2     none         -
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_request  level                      1     20.0         -
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_status              level                      3     20.0         1.18
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_wq.u_rd_ptr                gray pointer               5     20.0 / 8.0   1.39 / 0.62
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_wq.u_rd_rst                level                      1     20.0         2.02
-mem_clk       core_clk      u_fabric.u_mem_up                               level                      1     20.0         1.17
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_data                block ram                  -     in RAM       -
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue               block ram                  -     in RAM       -
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue_wptr          gray pointer               9     20.0 / 8.0   1.32 / 0.67
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_wr_ptr_rst          level                      1     20.0         1.11
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_frame_open                   level                      1     20.0         0.96
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_logic_rst                    level                      1     20.0         1.15
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_monitor.u_toggle             level                      1     20.0         1.13
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records                      fifo data                  -     40.0         11.23
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_ptr             gray pointer               4     20.0 / 8.0   1.18 / 0.40
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_rst             level                      1     20.0         1.13
-usb_clk       core_clk      u_usb_bridge.u_in                               fifo data                  -     40.0         7.80
-usb_clk       core_clk      u_usb_bridge.u_in.u_wr_ptr                      gray pointer               5     20.0 / 16.7  1.38 / 0.75
-usb_clk       core_clk      u_usb_bridge.u_in.u_wr_rst                      level                      1     20.0         1.10
-usb_clk       core_clk      u_usb_bridge.u_out.u_rd_ptr                     gray pointer               5     20.0 / 16.7  0.97 / 0.34
-usb_clk       core_clk      u_usb_bridge.u_out.u_rd_rst                     level                      1     20.0         1.10
-============  ============  ==============================================  =========================  ====  ===========  ===========
+============  ============  =================================================  ==============  ====  =============  ===========
+From          To            Instance                                           Kind            Bits  Bound (ns)     Routed (ns)
+============  ============  =================================================  ==============  ====  =============  ===========
+async         core_clk      u_locked_sync                                      level           1     -              -
+async         core_clk      u_mdio.u_mdio_sync                                 level           1     -              -
+async         core_clk      u_reset_ctrl.g_domain[d].u_por_sync                reset           2     none           -
+async         core_clk      u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           -
+async         core_clk      u_reset_ctrl.u_por                                 reset           2     none           -
+async         mem_clk       u_reset_ctrl.g_domain[d].u_por_sync                reset           2     none           -
+async         mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           -
+async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_por_sync                reset           2     none           -
+async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           -
+async         usb_clk       u_reset_ctrl.g_domain[d].u_por_sync                reset           2     none           -
+async         usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           -
+async         usb_clk       u_usb_bridge, 12 groups                            unsynchronized  -     fails          -
+core_clk      mem_clk       g_port[p].u_port.u_tx.u_mem_rst                    reset           2     none           7.06
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_ptr        gray pointer    5     8.00 / 8.00    1.31 / 0.46
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_rst        reset           2     none           4.27
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq                  fifo data       -     16.00          2.55
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq                  fifo data       -     16.00          3.62
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_ptr         gray pointer    3     8.00 / 8.00    1.36 / 0.69
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_rst         reset           2     none           4.67
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_ptr                  gray pointer    3     8.00 / 8.00    1.32 / 0.55
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_rst                  reset           2     none           3.88
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq + u_fabric.g_ctrl[c].u_dq  fifo data       -     16.00          2.10
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq.u_wr_ptr                   gray pointer    4     8.00 / 8.00    1.44 / 0.67
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq.u_wr_rst                   reset           2     none           4.36
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_ack         level           1     8.00           1.02
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_src_rst     reset           2     none           3.01
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq                            fifo data       -     16.00          0.83
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq.u_wr_ptr                   gray pointer    5     8.00 / 8.00    1.38 / 0.62
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq.u_wr_rst                   reset           2     none           4.32
+core_clk      mem_clk       u_fabric.u_core_up                                 level           1     8.00           2.54
+core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_quiesce                 level           1     8.00           0.94
+core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           1.62
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_queue_rptr             gray pointer    9     8.00 / 8.00    1.59 / 0.80
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_rd_ptr                 gray pointer    13    8.00 / 8.00    1.54 / 0.91
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_monitor.u_rx_por                reset           2     none           7.07
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_ptr                gray pointer    4     8.00 / 8.00    1.33 / 0.51
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_rst                reset           2     none           6.78
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_logic_rst                    reset           2     none           5.65
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_ptr_rst                      reset           2     none           7.12
+core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_quiesce                 level           1     8.00           1.45
+core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           2.28
+core_clk      tx_clk90      g_port[p].u_port.u_tx.u_clk90_rst                  reset           2     none           6.61
+core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_quiesce                 level           1     16.67          1.32
+core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           1.75
+core_clk      usb_clk       u_usb_bridge.u_in.u_rd_ptr                         gray pointer    5     16.67 / 16.67  1.12 / 0.33
+core_clk      usb_clk       u_usb_bridge.u_in.u_rd_rst                         reset           2     none           2.62
+core_clk      usb_clk       u_usb_bridge.u_out                                 fifo data       -     33.33          0.83
+core_clk      usb_clk       u_usb_bridge.u_out.u_wr_ptr                        gray pointer    5     16.67 / 16.67  1.31 / 0.54
+core_clk      usb_clk       u_usb_bridge.u_out.u_wr_rst                        reset           2     none           2.62
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret                 fifo data       -     40.00          3.41
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_ptr        gray pointer    5     20.00 / 8.00   1.36 / 0.59
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_rst        reset           2     none           3.69
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_ptr         gray pointer    3     20.00 / 8.00   1.53 / 0.56
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_rst         reset           2     none           3.64
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack                           fifo data       -     40.00          2.12
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_ptr                  gray pointer    3     20.00 / 8.00   1.31 / 0.55
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_rst                  reset           3     none           3.47
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_cq.u_rd_ptr                   gray pointer    4     20.00 / 8.00   1.42 / 0.69
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_cq.u_rd_rst                   reset           2     none           3.64
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot               held bus        336   40.00          2.43
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_dst_rst     reset           2     none           1.40
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_request     level           1     20.00          1.12
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_status                 level           3     20.00          1.46
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_dq.u_rd_ptr                   gray pointer    5     20.00 / 8.00   1.34 / 0.52
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_dq.u_rd_rst                   reset           3     none           3.26
+mem_clk       core_clk      u_fabric.u_mem_up                                  reset           2     none           1.96
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_data                   block ram       -     in RAM         -
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue                  block ram       -     in RAM         -
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue_wptr             gray pointer    9     20.00 / 8.00   1.38 / 0.73
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_wr_ptr_rst             level           1     20.00          1.40
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_frame_open                      level           1     20.00          1.23
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_logic_rst                       level           1     20.00          1.37
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_monitor.u_toggle                level           1     20.00          0.94
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records                         fifo data       -     40.00          8.88
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_ptr                gray pointer    4     20.00 / 8.00   1.13 / 0.47
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_rst                reset           2     none           2.01
+usb_clk       core_clk      u_usb_bridge.u_in                                  fifo data       -     40.00          5.64
+usb_clk       core_clk      u_usb_bridge.u_in.u_wr_ptr                         gray pointer    5     20.00 / 16.67  1.53 / 0.76
+usb_clk       core_clk      u_usb_bridge.u_in.u_wr_rst                         reset           2     none           1.65
+usb_clk       core_clk      u_usb_bridge.u_out.u_rd_ptr                        gray pointer    5     20.00 / 16.67  1.13 / 0.36
+usb_clk       core_clk      u_usb_bridge.u_out.u_rd_rst                        reset           2     none           1.65
+============  ============  =================================================  ==============  ====  =============  ===========
 
 Open crossings
 ^^^^^^^^^^^^^^
 
-The crossing check passes on the current netlist: 185 crossings, none
-failing. Two groups failed on the first routed build of the full design and
-were fixed: ``pll_locked`` now passes an fs_sync in core_clk before the
-global status register, and the quiesce level of each domain now leaves a
-register in the reset controller before its synchronizer, because the
-decode of the phase could glitch when the phase stepped from QUIESCE to
-RESET.
+The sign-off of 4f32766 on seed 2 finds 208 crossings, 12 of them failing,
+and 102 input pins, 10 of them failing: usb_d, usb_rxf_n and usb_txe_n
+reached fabric registers of usb_clk straight from their pins, so the input
+rule counts them as asynchronous and unsynchronized. The hold check of that
+run passes. The bridge now samples these pins in I/O registers, and the
+crossing check on the synthesized netlist of 88980f4, without routed delays,
+finds 196 crossings and 102 input pins, none failing. The figures of this
+section will be replaced by those of the first routed run of that RTL.
+
+Two groups failed on the first routed build of the full design and were
+fixed: ``pll_locked`` now passes an fs_sync in core_clk before the global
+status register, and the quiesce level of each domain now leaves a register
+in the reset controller before its synchronizer, because the decode of the
+phase could glitch when the phase stepped from QUIESCE to RESET.

@@ -20,9 +20,10 @@ python3 scripts/hold_check.py "$seed_dir/fs_top.sdf" --netlist "$netlist" --root
   --out "$out/hold.txt" > /dev/null
 hold=$?
 
-# crossings between clocks, the board reset button has no clock
+# crossings between clocks. The reset button and the shared mdio line have no
+# clock, and every other input must be sampled by I/O registers of one clock
 async=()
-for port in ${ASYNC_INPUTS-rst_btn_n}; do async+=(--async-input "$port"); done
+for port in ${ASYNC_INPUTS-rst_btn_n mdio}; do async+=(--async-input "$port"); done
 python3 scripts/cdc_check.py "$netlist" --sdf "$seed_dir/fs_top.sdf" --report "$seed_dir/report.json" \
   "${async[@]}" --root "${ROOT:-.}" --out "$out/crossings.txt" > /dev/null
 crossings=$?
@@ -36,7 +37,7 @@ crossings=$?
     echo "hold check: no report"
   fi
   if [ -f "$out/crossings.txt" ]; then
-    grep -E "^[0-9]+ crossings, |^crossing check: " "$out/crossings.txt"
+    grep -E "^[0-9]+ crossings, |^[0-9]+ input pins, |^crossing check: " "$out/crossings.txt"
     grep -E "  FAIL$" "$out/crossings.txt" | cut -c1-200 || true
   else
     echo "crossing check: no report"

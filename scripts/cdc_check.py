@@ -323,15 +323,89 @@ class Crossings:
                     self.through[bit].extend(self._bits(name, "DO"))
             if kind == "DP16KD" and len(set(domains.values())) > 1:
                 self.rams.append((name, domains.get("CLKA"), domains.get("CLKB")))
-        for port in netlist.async_inputs:
-            found = [bit for bit, (cell, label) in netlist.driver.items()
-                     if cell == "$port" and re.sub(r"\[\d+\]$", "", label) == port]
-            if not found:
-                raise AnalysisError(f"asynchronous input {port} is not a port of {netlist.top}")
-            for bit in found:
-                self.launch[bit] = ("$port", netlist.driver[bit][1], "async")
         if unknown:
             raise AnalysisError(f"no timing roles for cell types {', '.join(sorted(unknown))}")
+        self._inputs()
+
+    def _inputs(self):
+        # every input pin is a clock, sampled only by I/O registers of one
+        # clock, or asynchronous. An asynchronous pin launches in the async
+        # domain, so each of its endpoints must be a synchronizer
+        netlist = self.netlist
+        ports = {re.sub(r"\[\d+\]$", "", port) for port in netlist.async_inputs}
+        missing = ports - set(netlist.ports)
+        if missing:
+            raise AnalysisError(f"asynchronous input {', '.join(sorted(missing))} is not a port of {netlist.top}")
+        sinks = defaultdict(list)
+        pad_outputs = defaultdict(list)
+        for name, cell in netlist.cells.items():
+            directions = cell["port_directions"]
+            for port, bits in cell["connections"].items():
+                if directions[port] == "input":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            sinks[bit].append((name, port))
+            if cell["type"] in PADS and "B" in cell["connections"]:
+                for bit in self._bits(name, "B"):
+                    pad_outputs[bit].extend(self._bits(name, "O"))
+        self.pins = []
+        for port, entry in netlist.ports.items():
+            if entry["direction"] not in ("input", "inout"):
+                continue
+            for index, bit in enumerate(entry["bits"]):
+                if not isinstance(bit, int):
+                    continue
+                label = port if len(entry["bits"]) == 1 else f"{port}[{index + entry.get('offset', 0)}]"
+                entries = [bit] + pad_outputs.get(bit, [])
+                loads = [(cell, pin) for b in entries for cell, pin in sinks.get(b, ())
+                         if netlist.cells[cell]["type"] not in PADS]
+                pin = {"port": port, "label": label, "entries": entries, "declared": port in ports}
+                if not loads:
+                    pin["class"] = "unused"
+                elif all(self._clock_load(cell, name) for cell, name in loads):
+                    pin["class"] = "clock"
+                else:
+                    registers = {netlist.clock_of(cell, "CLK") for cell, name in loads if self._io_register(cell, name)}
+                    if port not in ports and len(registers) == 1 and all(self._io_register(c, n) for c, n in loads):
+                        pin["class"], pin["domain"] = "io register", registers.pop()
+                    else:
+                        pin["class"] = "async"
+                        for entry_bit in entries:
+                            self.launch[entry_bit] = ("$port", label, "async")
+                self.pins.append(pin)
+
+    def _clock_load(self, cell, pin):
+        kind = self.netlist.cells[cell]["type"]
+        return pin in ("CLK", "WCK", "SCLK", "CLKA", "CLKB") or (pin == "CLKI" and kind in ("EHXPLLL", "DCCA"))
+
+    def _io_register(self, cell, pin):
+        # a flop marked for the pio with the pin on its data input, or a ddr input cell
+        entry = self.netlist.cells[cell]
+        if entry["type"] == "IDDRX1F":
+            return pin == "D"
+        marked = str(entry.get("attributes", {}).get("syn_useioff", "0")).strip("0") != ""
+        return entry["type"] == "TRELLIS_FF" and pin in ("DI", "M") and marked
+
+    def input_report(self):
+        # endpoints of each asynchronous pin, judged like any other crossing
+        rows = []
+        for pin in self.pins:
+            if pin["class"] != "async":
+                rows.append((pin, None))
+                continue
+            reached, work = set(pin["entries"]), list(pin["entries"])
+            while work:
+                bit = work.pop()
+                for out in self.through.get(bit, ()):
+                    if out not in reached:
+                        reached.add(out)
+                        work.append(out)
+            judged = []
+            for bit in sorted(reached):
+                for cell, capture_pin, domain in self.capture.get(bit, ()):
+                    judged.append(self._judge(cell, capture_pin, domain, "async", self.sources(bit, "async")))
+            rows.append((pin, judged))
+        return rows
 
     def reach(self):
         # launching domains that reach each bit through logic
@@ -458,6 +532,18 @@ def group(records):
     return groups
 
 
+def summary(judged):
+    # endpoints of one asynchronous input by kind, instances named when few
+    parts = []
+    for kind in sorted({r["kind"] for r in judged}):
+        members = [r for r in judged if r["kind"] == kind]
+        instances = sorted({r["instance"] for r in members})
+        clocks = sorted({r["destination"] for r in members})
+        named = ", ".join(instances) if len(instances) <= 2 else f"{len(instances)} instances"
+        parts.append(f"{kind}: {named} in {', '.join(clocks)}")
+    return "; ".join(parts)
+
+
 def clock_periods(report_path, netlist, domains):
     if not os.path.exists(report_path):
         raise AnalysisError(f"{report_path} missing")
@@ -551,7 +637,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--sdf", help="routed SDF for the delay of each crossing")
     parser.add_argument("--report", help="nextpnr report with the clock constraints")
-    parser.add_argument("--async-input", action="append", default=[], help="input port with no clock")
+    parser.add_argument("--async-input", action="append", default=[],
+                        help="input port with no clock; any other input sampled by more than I/O registers fails")
     parser.add_argument("--root", default=".", help="directory that the netlist's source paths start from")
     parser.add_argument("--speed", default="8")
     parser.add_argument("--out", help="write the table here as well")
@@ -642,6 +729,43 @@ def main():
                 names = sorted({netlist.register_name(c) if netlist.cells.get(c, {}).get("type") == "TRELLIS_FF"
                                 else f"{c}/{p}" for c, p in record["sources"]})
                 say(f"    {cell}/{pin} from {', '.join(names) or 'no register'}")
+
+    # input pins, bits of one bus with the same verdict on one row
+    pin_rows = []
+    pin_failures = 0
+    for pin, judged in crossings.input_report():
+        kind, where, verdict = pin["class"], "-", "ok"
+        if kind == "io register":
+            where = pin["domain"]
+        elif kind == "async":
+            where = summary(judged) or "no register"
+            if not judged or not all(r["ok"] for r in judged):
+                verdict = "FAIL"
+            if not pin["declared"]:
+                kind, verdict = "async, not declared", "FAIL"
+        pin_failures += verdict == "FAIL"
+        index = re.search(r"\[(\d+)\]$", pin["label"])
+        key = (pin["port"], kind, where, verdict)
+        if pin_rows and pin_rows[-1][0] == key and index:
+            pin_rows[-1][2] = int(index.group(1))
+        else:
+            first = int(index.group(1)) if index else None
+            pin_rows.append([key, first, first])
+    table = []
+    for (port, kind, where, verdict), first, last in pin_rows:
+        name = port if first is None else (f"{port}[{first}]" if first == last else f"{port}[{first}..{last}]")
+        table.append((name, kind, where, verdict))
+    header = ("input", "kind", "clock, or endpoints of an asynchronous input", "")
+    widths = [max(len(row[i]) for row in table + [header]) for i in range(len(header))]
+    say()
+    say("input pins")
+    say("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
+    for row in table:
+        say("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+    say()
+    asynchronous = sum(1 for pin in crossings.pins if pin["class"] == "async")
+    say(f"{len(crossings.pins)} input pins, {asynchronous} asynchronous, {pin_failures} failing")
+    failures += pin_failures
     if missing:
         say(f"no routed path found for {len(missing)} endpoints, first {missing[0]}")
     say("crossing check: " + ("FAIL" if failures else "PASS"))
