@@ -333,3 +333,90 @@ path*, section "Descriptor and staging commit"). The ring manager takes three
 more, because its close records are kept one per word so that a record is
 written and read in one cycle (*Ring manager and page DMA*, section "Page
 rate").
+
+External interfaces
+-------------------
+
+Each external interface has a timing budget in its own chapter, and the
+PHY management interface has its budget below. ``scripts/io_budget.py``
+computes every budget from a routed seed folder:
+
+.. code-block:: sh
+
+   python3 scripts/io_budget.py build/pnr/seed2 --out build/timing/seed2/io_budget.txt
+
+It takes the routed delays from the seed's SDF, the cell and buffer delays
+from the Project Trellis timing database for the ECP5, speed grade 8, and
+the I/O type of each pin from the constraints. The assumed figures are
+listed in the script and marked (a) in its report and in the chapters. The
+script lists every figure with its source, exits with status 1 when a
+margin is zero or less and with status 2 when a figure it needs is missing,
+for instance when a listed register is not in its I/O cell in the run.
+
+nextpnr gives the global clock networks no delay and the database has no
+figure for them, so the delay from a clock buffer to the registers is
+assumed to lie between 1.0 and 2.5 ns. It cancels where both ends of a path
+hang on global networks of the PLL (the SDRAM and the RGMII transmit side),
+which leaves only their skew, assumed to be 0.3 ns as in the hold check. It
+counts in full where an external clock enters on a pin and clocks the
+input or output registers (the RGMII receive side and the USB FIFO).
+
+==================  ====================================  ===========  ========================
+Interface           Tightest path                         Margin (ns)  Chapter
+==================  ====================================  ===========  ========================
+RGMII receive       setup, PHY delay off                  0.29         *Receive port*
+RGMII transmit      setup and hold at the PHY             0.60         *Receive port*
+SDRAM               first write word, controller A        −0.85        *Memory fabric and SDRAM
+                                                                       controllers*
+SDRAM, other paths  read setup                            0.93         *Memory fabric and SDRAM
+                                                                       controllers*
+USB FIFO            outputs, setup at the chip            1.04         *Host bridge*
+MDIO                read, PHY output to the sampling      122.8        below
+                    edge
+==================  ====================================  ===========  ========================
+
+The RGMII, SDRAM and MDIO figures come from the routed design of 4f32766 on
+seed 2. That run predates the USB bridge's I/O registers, so the USB figures
+use the I/O cell connection figures of its other pins, as given in *Host
+bridge*. The first write word of an SDRAM burst has no margin and is a
+listed miss.
+
+PHY management
+^^^^^^^^^^^^^^
+
+MDC and the MDIO output and enable leave fabric registers on core_clk, and
+the MDIO input enters the first flop of an ``fs_sync`` (*Interface*,
+section "PHY management (0x4400)"). MDIO changes on the core_clk edge that lowers MDC, 240 ns
+before the next rising edge and 240 ns after the last. A read bit is taken
+40 ns before the core_clk edge that raises MDC at the end of the bit, 440 ns
+after the rising edge that started it.
+
+=============================================  ==============  ================
+Figure                                         Value (ns)      Source
+=============================================  ==============  ================
+MDC register to its pad                        4.866 to 5.457  routed, 4f32766
+MDIO output and enable registers to the pad    4.677 to 5.393  routed, 4f32766
+LVCMOS25 output buffer                         1.736 to 1.766  device data
+LVCMOS25 input buffer                          0.826 to 0.876  device data
+MDIO pad to the first synchronizer flop        4.158 to 4.606  routed, 4f32766
+global network, clock buffer to a leaf (a)     1.0 to 2.5
+trace each way (a)                             1.0
+PHY MDIO valid after MDC rising (a)            300
+PHY MDIO setup and hold to MDC rising (a)      10 (clause 22)
+=============================================  ==============  ================
+
+==============================  ==============================================  ===========
+Path                            Derivation                                      Margin (ns)
+==============================  ==============================================  ===========
+setup at the PHY, master        240 − (5.393 − 4.866) − 10                      229.47
+driving
+hold at the PHY, master         240 + 4.677 − 5.457 − 10                        229.22
+driving
+read                            440 − (2.5 + 5.457 + 1.766 + 1.0 + 300 + 1.0    122.80
+                                + 0.876 + 4.606)
+==============================  ==============================================  ===========
+
+The MDC and MDIO pads share the output buffer type and the core_clk network,
+so those terms cancel in the first two paths. The read path takes every term
+at its largest, and the synchronizer flop's own setup is zero in the
+database.

@@ -25,40 +25,96 @@ usb_oe_n      out  low to let the chip drive usb_d
 usb_siwu_n    out  send immediate, held high
 ============  ===  ===========================================================
 
-All FIFO signals are sampled and driven on the rising edge of usb_clk. A read
-lowers usb_oe_n for one cycle, then usb_rd_n for one cycle, and stores the
-byte on usb_d at the rising edge that ends the usb_rd_n cycle if usb_rxf_n is
-low there. Both are then raised again. One byte is read per burst, so that
-the receive queue always has room for it, which gives at most 20 MB/s from
-the host. A write drives the byte and lowers usb_wr_n. The chip takes the
-byte at each rising edge where usb_wr_n and usb_txe_n are both low, and the
-bridge then offers the next byte in the same way, up to one byte per cycle.
-Reads take priority over writes when both are possible, and the bridge
-releases usb_d in the cycle before it lowers usb_oe_n.
+Each FIFO pin but usb_clk and the constant usb_siwu_n passes a register in
+its I/O cell. usb_rd_n, usb_wr_n,
+usb_oe_n and the eight data outputs are registered on the rising edge of
+usb_clk, and so is the output enable of each data pad, which has a register
+of its own because one register cannot sit in eight I/O cells. The bridge
+logic never reads these registers back. usb_d, usb_rxf_n and usb_txe_n are
+registered on the falling edge. The chip changes its outputs shortly after
+its rising edge, and usb_clk reaches the I/O registers through its pin and
+the global network several nanoseconds later, so a rising-edge input
+register would sample after the chip's outputs had changed ("Interface
+timing" below). The falling-edge sample holds the values that the chip acts
+on at the next rising edge. At that edge the bridge therefore knows whether
+the chip gives or takes a byte, and it judges every byte by the status
+sampled with it.
+
+A read lowers usb_oe_n for one cycle, then usb_rd_n for one cycle, and then
+raises both. The byte sampled in the usb_rd_n cycle is stored if usb_rxf_n
+was low in the same sample. Otherwise the chip kept the byte and nothing is
+stored. One byte is read per burst, so that the receive queue always has
+room for it, which gives at most 20 MB/s from the host. A write drives the
+byte and lowers usb_wr_n. The chip takes the byte at each rising edge where
+usb_wr_n and usb_txe_n are both low. A byte offered while usb_txe_n was high
+stays on the pins with usb_wr_n low and is offered again at the next edge.
+Once a byte is taken the bridge offers the next in the same way, up to one
+byte per cycle. Reads take priority over writes when both are possible, and
+the bridge releases usb_d in the cycle before it lowers usb_oe_n.
 
 While its quiesce level is high, the bridge starts no transfer and ends a
-write burst after the byte being offered.
+write burst once the byte being offered has been taken.
 
-The budget below assumes the chip's figures marked (a). usb_clk reaches the
-FPGA flops through a PCLK pin and a global clock, so the internal edge lags
-the pin edge by the clock insertion delay, which helps the input path and
-costs the output path.
+Interface timing
+^^^^^^^^^^^^^^^^
 
-===================================================  ==========
-Figure                                               Value
-===================================================  ==========
-usb_clk period                                       16.7 ns
-chip data and RXF_N/TXE_N valid after CLKOUT (a)     7.2 ns max
-chip setup of RD_N, OE_N, WR_N and data (a)          1.0 ns min
-chip hold of RD_N, OE_N, WR_N and data (a)           0.0 ns min
-FPGA output delay from the pin edge, insertion        15.7 ns max
-delay included
-FPGA input window before the next pin edge           9.5 ns
-===================================================  ==========
+The chip's CLKOUT edge reaches the I/O registers through the trace, the
+LVCMOS33 input buffer, the pin's connection to its clock buffer and the
+global network. The outputs then pass the output register, its connection
+and the output buffer, or the enable register and the tristate control for
+the data pads, and the trace back. The inputs pass the trace, the input
+buffer and the connection to the falling-edge input register. Figures
+marked (a) are assumed and must be replaced by the data sheets' figures.
 
-The FPGA side has not been checked against these figures yet, because the
-constraints give only the clock frequency. The outputs are fabric flops
-rather than I/O-cell registers.
+=============================================  ==============  ================
+Figure                                         Value (ns)      Source
+=============================================  ==============  ================
+usb_clk period                                 16.667
+LVCMOS33 input buffer                          0.921 to 0.970  device data
+usb_clk pin to its clock buffer                0.250           routed, 4f32766
+global network, clock buffer to a leaf (a)     1.0 to 2.5
+output register, CLK to the pad connection     1.018           device data
+enable register, CLK to the pad connection     0.763           device data
+I/O cell connection, output and enable         0.100           see below
+I/O cell connection, input                     0.050           see below
+LVCMOS33 output buffer                         1.819 to 2.193  device data
+LVCMOS33 tristate control to the pad           2.113 to 2.542  device data
+input register setup, hold                     0.317, 0.258    device data
+trace each way (a)                             0.5
+chip outputs valid after CLKOUT (a)            1.0 to 7.2
+chip setup before CLKOUT (a)                   7.5
+chip hold after CLKOUT (a)                     0.0
+CLKOUT high and low time (a)                   7.5 at least
+=============================================  ==============  ================
+
+The device data are those of the Project Trellis timing database for the
+ECP5, speed grade 8. The routed design of 4f32766 (seed 2) predates these
+I/O registers, so ``scripts/io_budget.py`` stops on the USB pins of that
+run. The I/O cell connections above are the figures that nextpnr gives
+every such connection in that run (the SDRAM and RGMII pins), and the enable
+connection, which that run does not use, is taken as equal to the output
+one. The budget must be computed again on the first routed seed of this
+RTL.
+
+The CLKOUT edge reaches the registers 2.67 to 4.22 ns after it leaves the
+chip, and the outputs reach the chip 6.11 to 8.13 ns after its edge.
+
+======================================  ===========================================  ===========
+Path                                    Derivation                                   Margin (ns)
+======================================  ===========================================  ===========
+outputs, setup at the chip              16.667 − 8.13 − 7.5                          1.04
+outputs, hold at the chip               6.11 − 0.0                                   6.11
+inputs, setup at the falling edge       7.5 + 2.67 − (7.2 + 0.5 + 0.970 + 0.050)    1.13
+                                        − 0.317
+inputs, hold at the falling edge        16.667 + 1.0 + 0.5 + 0.921 + 0.050          5.49
+                                        − (16.667 − 7.5 + 4.22) − 0.258
+inputs captured on the rising edge,     1.0 + 0.5 + 0.921 + 0.050 − 4.22 − 0.258    −2.01
+hold (not used)
+======================================  ===========================================  ===========
+
+The latest output is the enable of a data pad (4.22 + 0.763 + 0.100 +
+2.542 + 0.5). The input registers pass their values to the bridge logic in
+half a period, 8.3 ns, and no routed run covers that path yet.
 
 Ports
 -----

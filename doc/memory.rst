@@ -307,62 +307,83 @@ I/O cells and interface timing
 
 Command, address, byte masks and write data leave through output registers
 in the PIO, and read data enters through the PIO input registers, all on
-mem_clk. The registers carry ``syn_useioff``, and nextpnr reports each of them
-as an IOLOGIC component. The data output enable is one fabric register that
-drives the tristate control of all 32 DQ pads, because a single register
-cannot sit in 32 PIOs and yosys merges identical ones. Its timing is not
-critical, since the bus is idle for a cycle at every turnaround. The SDRAM
-CLK is forwarded by an ODDRX1F (D0 = 1, D1 = 0) clocked by sdram_clk, so the
-pin follows sdram_clk through the same kind of output path as the data.
+mem_clk. The registers carry ``syn_useioff``, and the pack check
+(*Hold and clock crossing sign-off*, section "I/O-cell registers") fails
+when one of them is not in its I/O cell. The data output enable is one
+fabric register that drives the tristate control of all 32 DQ pads. The
+SDRAM CLK is forwarded by an ODDRX1F (D0 = 1, D1 = 0) clocked by sdram_clk,
+so the pin follows sdram_clk through the same kind of output path as the
+data.
 
 sdram_clk lags mem_clk by 180° (4 ns). With the 500 MHz VCO this is two VCO
 cycles of coarse phase on CLKOS3.
 
-The figures below are assumed and must be checked against the data sheets.
+The budget is computed by ``scripts/io_budget.py`` from a routed seed folder
+(``--interfaces sdram``). The FPGA figures below come from the routed design
+of 4f32766 on seed 2 where its SDF gives them, and from the Project Trellis
+timing database for the ECP5, speed grade 8 (device data), otherwise.
+nextpnr gives the global clock networks no delay, and the database has no
+figure for them. mem_clk and sdram_clk leave the same PLL through global
+networks of the same kind, so only their skew at the leaves enters the
+budget, and it is assumed. Figures marked (a) are assumed and must be
+replaced by the data sheets' figures.
 
-=========================================  ===============
-Figure                                     Assumed value
-=========================================  ===============
-FPGA output register to pad, tCO           2.5 to 4.5 ns
-skew between CLK and data outputs          0.5 ns
-FPGA input register setup, tSU             0.5 ns
-FPGA input register hold, tH               1.5 ns
-board trace, each way, clock and data      0.5 ns, matched
-SDRAM input setup, tIS                     1.5 ns
-SDRAM input hold, tIH                      0.8 ns
-SDRAM access time from CLK, tAC (CL 3)     5.4 ns
-SDRAM output hold, tOH                     2.5 ns
-=========================================  ===============
+============================================  ==================  ======================
+Figure                                        Value (ns)          Source
+============================================  ==================  ======================
+output register, CLK to the pad connection    1.018               device data
+ODDRX1F, CLK to the pad connection            0.739 to 0.743      device data
+I/O cell connection, output and input         0.100, 0.050        routed, 4f32766
+LVCMOS33 output buffer                        1.819 to 2.193      device data
+LVCMOS33 tristate control to the pad          2.113 to 2.542      device data
+LVCMOS33 input buffer                         0.921 to 0.970      device data
+input register setup, hold                    0.317, 0.258        device data
+enable register to the farthest DQ pad        A 3.535, B 2.907    routed, 4f32766
+skew of sdram_clk to mem_clk (a)              ±0.3
+board trace each way, clock and data (a)      0.5, matched
+SDRAM input setup tIS (a)                     1.5
+SDRAM input hold tIH (a)                      0.8
+SDRAM access time from CLK tAC, CL 3 (a)      5.4
+SDRAM output hold tOH (a)                     2.5
+============================================  ==================  ======================
 
-Commands and write data are launched at mem_clk edge k and captured at the
-SDRAM by CLK edge k, which reaches the pin 4 ns plus the clock path's tCO
-later. Clock and data share the output path and the trace length, so only
-their skew counts.
-
-============  =====================================  =======  ======
-Path          Derivation                             Slack    Margin
-============  =====================================  =======  ======
-write setup   4 − 0.5 skew                           3.5 ns   2.0 ns
-write hold    8 − 4 − 0.5 skew                       3.5 ns   2.7 ns
-============  =====================================  =======  ======
-
-Were the clock and data output delays independent over the whole tCO range,
-the write setup and hold would still keep 0.5 ns and 1.2 ns.
+Commands, addresses, masks and write data leave mem_clk edge k through the
+output register, and the CLK edge that captures them leaves sdram_clk 4 ns
+later through the ODDRX1F. Both pass the same kind of pad and matched traces,
+so those terms cancel at the SDRAM. The output enable leaves its fabric
+register on the same edge as the first word of a write, and the pins are
+released before it, so the first word is valid at the SDRAM only once the
+enable has reached its pad.
 
 A READ captured at SDRAM edge S returns its first word valid from
-S + 16 + tAC to S + 24 + tOH, plus 0.5 ns of trace. S lies 4 ns plus tCO plus
-0.5 ns of trace after the launching mem_clk edge k, so the word is valid at
-the FPGA pin from k + 22.4 ns + tCO to k + 27.5 ns + tCO. The input register
-captures it at edge k + 4 (32 ns).
+S + 16 + tAC to S + 24 + tOH. S reaches the SDRAM 4 ns plus the clock path
+and one trace after the launching mem_clk edge k, the word returns through
+the second trace, the input buffer and the connection, and the input
+register captures it at edge k + 4 (32 ns).
 
-============  =================================================  ======
-Path          Derivation                                         Margin
-============  =================================================  ======
-read setup    32 − 0.5 tSU − (22.4 + 4.5 tCO max + 4 phase)      0.6 ns
-read hold     (27.5 + 2.5 tCO min + 4 phase) − 32 − 1.5 tH       0.5 ns
-============  =================================================  ======
+==================  ===================================================  ===========
+Path                Derivation                                           Margin (ns)
+==================  ===================================================  ===========
+write setup         4 − 0.3 + 0.739 + 0.100 − (1.018 + 0.100) − tIS     1.92
+write hold          8 + 1.018 + 0.100 − (4 + 0.3 + 0.743 + 0.100) − tIH  3.18
+first write word,   4 − 0.3 + 0.739 + 0.100 + 2.193 − (3.535 + 2.542)   −0.85
+controller A        − tIS
+first write word,   the same with 2.907 for the enable                   −0.22
+controller B
+read setup          32 − 0.3 − (4 + 0.743 + 0.100 + 2.193 + 0.5 + 16     0.93
+                    + tAC + 0.5 + 0.970 + 0.050) − 0.317
+read hold           4 + 0.739 + 0.100 + 1.819 + 0.5 + 24 + tOH + 0.5     2.57
+                    + 0.921 + 0.050 − 32 − 0.3 − 0.258
+==================  ===================================================  ===========
 
-The read window is the tightest path of the interface. The read data reach
+Every path but the first word of a write keeps its margin. The first word
+misses, because the single enable register sits in the fabric and its route
+to the farthest DQ pad is 3.5 ns on controller A and 2.9 ns on B. The
+later words of a burst find the enable already on. An enable register in each DQ PIO,
+as the USB bridge has, would bring the enable to the pad in 0.763 + 0.100 +
+2.542 ns and the margin to 1.83 ns. This is a listed miss.
+
+The read window is the tightest path that has margin. The read data reach
 the controller ``CL + 1`` cycles after the READ leaves its command register
 (the parameter ``RD_DELAY``), and a later capture edge can be chosen by that
 parameter if the fitted part needs it. In simulation the SDRAM model adds the

@@ -44,10 +44,11 @@ cfg_rdata[31:0]          out  core_clk    read data in the cycle after cfg_rd, e
 Receive MAC
 -----------
 
-RXD and RX_CTL are captured by IDDRX1F cells clocked by rx_clk. The PHY is
-expected to run with its internal receive clock delay on, so RXC arrives a
-quarter period after each data transition and both edges of rx_clk sample the
-middle of the eye. The MAC adds no delay of its own. Q0 of each IDDRX1F is
+RXD and RX_CTL are captured by IDDRX1F cells clocked by rx_clk. The PHY
+must run with its internal receive clock delay off. RXC then changes with
+the data at the pins, and the delay of rx_clk through its pin and the
+global network moves the sampling edges into the eye ("Interface timing"
+below). The MAC adds no delay of its own. Q0 of each IDDRX1F is
 taken as the rising-edge sample and Q1 as the falling-edge sample that follows
 it, so a byte is ``{Q1 of RXD, Q0 of RXD}``. This pairing is an assumption about
 the primitive that the bench must confirm.
@@ -285,6 +286,70 @@ on mem_clk, and TXC is forwarded by an ODDRX1F on tx_clk90 with 1 in the first
 half and 0 in the second, so the clock edges fall in the middle of the data
 eye. The port's MDC and MDIO outputs are parked (MDC low, MDIO released)
 and left open at the top level, where fs_mdio drives the management pins.
+
+Interface timing
+----------------
+
+The budget is computed by ``scripts/io_budget.py`` from a routed seed folder
+(``--interfaces rgmii_rx,rgmii_tx``). The FPGA figures come from the routed
+design of 4f32766 on seed 2 where its SDF gives them, and from the Project
+Trellis timing database for the ECP5, speed grade 8 (device data),
+otherwise. Figures marked (a) are assumed and must be replaced by the data
+sheets' figures. The PHY figures are those of the RGMII 2.0 specification
+for a PHY with and without its internal delay.
+
+=============================================  ==============  ================
+Figure                                         Value (ns)      Source
+=============================================  ==============  ================
+LVCMOS25 input buffer                          0.826 to 0.876  device data
+I/O cell connection to the IDDRX1F             0.050           routed, 4f32766
+RXC pin to its clock buffer                    0.250           routed, 4f32766
+global network, clock buffer to a leaf (a)     1.0 to 2.5
+IDDRX1F setup, hold                            0.305, 0.197    device data
+ODDRX1F, CLK to the pad connection             0.739 to 0.743  device data
+I/O cell connection from the ODDRX1F           0.100           routed, 4f32766
+skew of tx_clk90 to mem_clk (a)                ±0.3
+trace mismatch of clock and data (a)           0.1
+PHY data to RXC, delay off (a)                 ±0.5
+PHY data valid around RXC, delay on (a)        1.2 before and after
+PHY TXD setup and hold to TXC, delay off (a)   1.0 each
+=============================================  ==============  ================
+
+RXC and the data pass the same kind of input buffer, so that term cancels.
+rx_clk reaches the IDDRX1F 0.250 ns plus the global network after its
+buffer, and the data 0.050 ns after theirs, so every sampling edge lies
+1.20 to 2.70 ns after the PHY's edge as the data see it. With the PHY's
+delay off, a data half period is valid from 0.5 ns after one RXC edge to
+0.5 ns before the next, 4 ns later.
+
+=================  =============================================  ===========
+Path               Derivation                                     Margin (ns)
+=================  =============================================  ===========
+receive setup,     1.20 − 0.5 − 0.1 − 0.305                       0.29
+delay off
+receive hold,      4 − 0.5 − 2.70 − 0.1 − 0.197                   0.50
+delay off
+receive setup,     1.2 + 1.20 − 0.1 − 0.305                       1.99
+delay on
+receive hold,      1.2 − 2.70 − 0.1 − 0.197                       −1.80
+delay on
+transmit setup     2 + 0.739 − 0.743 − 0.3 − 0.1 − 1.0            0.60
+transmit hold      4 + 0.739 − 2 − 0.743 − 0.3 − 0.1 − 1.0        0.60
+=================  =============================================  ===========
+
+With the PHY's receive delay off, the capture has margin for any global
+network delay from 0.71 to 3.00 ns. With the delay on, the PHY's 2 ns and
+the network's delay add up, and the hold check passes only below 0.70 ns,
+under the assumed range, so the delay must be off. The margins rest
+on the assumed network delay, and the setup margin of 0.29 ns is thin. An
+input delay cell on the data would move the window if the bench shows the
+capture at its edge.
+
+TXD and TX_CTL change on mem_clk and TXC on tx_clk90 a quarter period later,
+through the same kind of cell and pad, so TXC reaches the PHY 2 ns after the
+data less the clock skew, the spread of the ODDRX1F and the trace mismatch.
+The PHY must run with its transmit delay off. The transmit side idles in
+this design, and the budget holds for the day it carries frames.
 
 PHY model
 ---------
