@@ -37,13 +37,12 @@ module fs_usb_bridge (
   (* syn_useioff = 1 *) logic [7:0] d_out_q;
   (* syn_useioff = 1 *) logic       rd_n_q, wr_n_q, oe_n_q;
 
-  // inputs are sampled on the falling edge. The chip's outputs change
-  // shortly after the rising edge, and usb_clk reaches the I/O registers
-  // through the global network, so a rising-edge capture would have no hold
-  // margin (see the interface budget). The falling-edge sample holds the
-  // status that the chip acts on at the next rising edge, so every byte is
-  // judged by the status sampled with it. The reset matches that of the
-  // output registers, because the pio has one clear for both
+  // inputs are sampled on the falling edge, because the chip's outputs
+  // change soon after its rising edge and usb_clk reaches these registers
+  // later through the global network, which leaves a rising-edge capture
+  // no hold margin. The sample holds the status that the chip acts on at
+  // the next rising edge. The clear matches the output registers', since
+  // the pio has one for both
   always_ff @(negedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) begin
       d_in_q  <= '0;
