@@ -210,7 +210,10 @@ its source line.
 Input pins
 ^^^^^^^^^^
 
-Every input pin of ``fs_top`` is judged too. A pin whose loads are all
+With ``--input-pins``, which ``flow/signoff.sh`` passes, every input pin of
+``fs_top`` is judged too. A unit checked alone has no pins, so without the
+option only the inputs named by ``--async-input`` launch in the async
+domain and the others are left out. A pin whose loads are all
 clock inputs is a clock. A pin whose loads are all I/O registers of one
 clock, flops with ``syn_useioff`` that take the pin on their data input or
 IDDRX1F cells, is sampled by its own clock, and its timing belongs to its

@@ -25,7 +25,7 @@ hold=$?
 async=()
 for port in ${ASYNC_INPUTS-rst_btn_n mdio}; do async+=(--async-input "$port"); done
 python3 scripts/cdc_check.py "$netlist" --sdf "$seed_dir/fs_top.sdf" --report "$seed_dir/report.json" \
-  "${async[@]}" --root "${ROOT:-.}" --out "$out/crossings.txt" > /dev/null
+  --input-pins "${async[@]}" --root "${ROOT:-.}" --out "$out/crossings.txt" > /dev/null
 crossings=$?
 
 {

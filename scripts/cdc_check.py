@@ -257,8 +257,9 @@ class Netlist:
 
 
 class Crossings:
-    def __init__(self, netlist):
+    def __init__(self, netlist, judge_pins=False):
         self.netlist = netlist
+        self.judge_pins = judge_pins
         self.capture = {}   # bit of a sequential input -> [(cell, pin, domain)]
         self.launch = {}    # bit -> (cell, port, domain)
         self.through = defaultdict(list)  # input bit -> output bits of combinational cells
@@ -360,6 +361,12 @@ class Crossings:
                 loads = [(cell, pin) for b in entries for cell, pin in sinks.get(b, ())
                          if netlist.cells[cell]["type"] not in PADS]
                 pin = {"port": port, "label": label, "entries": entries, "declared": port in ports}
+                if not self.judge_pins:
+                    # a unit alone has no pins, so only the inputs named asynchronous launch
+                    if port in ports:
+                        for entry_bit in entries:
+                            self.launch[entry_bit] = ("$port", label, "async")
+                    continue
                 if not loads:
                     pin["class"] = "unused"
                 elif all(self._clock_load(cell, name) for cell, name in loads):
@@ -639,6 +646,8 @@ def main():
     parser.add_argument("--report", help="nextpnr report with the clock constraints")
     parser.add_argument("--async-input", action="append", default=[],
                         help="input port with no clock; any other input sampled by more than I/O registers fails")
+    parser.add_argument("--input-pins", action="store_true",
+                        help="judge every input of the top as a pin: a clock, sampled by I/O registers, or asynchronous")
     parser.add_argument("--root", default=".", help="directory that the netlist's source paths start from")
     parser.add_argument("--speed", default="8")
     parser.add_argument("--out", help="write the table here as well")
@@ -655,7 +664,7 @@ def main():
 
     try:
         netlist = Netlist(args.netlist, args.async_input, args.root)
-        crossings = Crossings(netlist)
+        crossings = Crossings(netlist, args.input_pins)
         records = crossings.classify()
         periods, missing = {}, []
         if args.sdf:
@@ -731,41 +740,42 @@ def main():
                 say(f"    {cell}/{pin} from {', '.join(names) or 'no register'}")
 
     # input pins, bits of one bus with the same verdict on one row
-    pin_rows = []
-    pin_failures = 0
-    for pin, judged in crossings.input_report():
-        kind, where, verdict = pin["class"], "-", "ok"
-        if kind == "io register":
-            where = pin["domain"]
-        elif kind == "async":
-            where = summary(judged) or "no register"
-            if not judged or not all(r["ok"] for r in judged):
-                verdict = "FAIL"
-            if not pin["declared"]:
-                kind, verdict = "async, not declared", "FAIL"
-        pin_failures += verdict == "FAIL"
-        index = re.search(r"\[(\d+)\]$", pin["label"])
-        key = (pin["port"], kind, where, verdict)
-        if pin_rows and pin_rows[-1][0] == key and index:
-            pin_rows[-1][2] = int(index.group(1))
-        else:
-            first = int(index.group(1)) if index else None
-            pin_rows.append([key, first, first])
-    table = []
-    for (port, kind, where, verdict), first, last in pin_rows:
-        name = port if first is None else (f"{port}[{first}]" if first == last else f"{port}[{first}..{last}]")
-        table.append((name, kind, where, verdict))
-    header = ("input", "kind", "clock, or endpoints of an asynchronous input", "")
-    widths = [max(len(row[i]) for row in table + [header]) for i in range(len(header))]
-    say()
-    say("input pins")
-    say("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
-    for row in table:
-        say("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
-    say()
-    asynchronous = sum(1 for pin in crossings.pins if pin["class"] == "async")
-    say(f"{len(crossings.pins)} input pins, {asynchronous} asynchronous, {pin_failures} failing")
-    failures += pin_failures
+    if args.input_pins:
+        pin_rows = []
+        pin_failures = 0
+        for pin, judged in crossings.input_report():
+            kind, where, verdict = pin["class"], "-", "ok"
+            if kind == "io register":
+                where = pin["domain"]
+            elif kind == "async":
+                where = summary(judged) or "no register"
+                if not judged or not all(r["ok"] for r in judged):
+                    verdict = "FAIL"
+                if not pin["declared"]:
+                    kind, verdict = "async, not declared", "FAIL"
+            pin_failures += verdict == "FAIL"
+            index = re.search(r"\[(\d+)\]$", pin["label"])
+            key = (pin["port"], kind, where, verdict)
+            if pin_rows and pin_rows[-1][0] == key and index:
+                pin_rows[-1][2] = int(index.group(1))
+            else:
+                first = int(index.group(1)) if index else None
+                pin_rows.append([key, first, first])
+        table = []
+        for (port, kind, where, verdict), first, last in pin_rows:
+            name = port if first is None else (f"{port}[{first}]" if first == last else f"{port}[{first}..{last}]")
+            table.append((name, kind, where, verdict))
+        header = ("input", "kind", "clock, or endpoints of an asynchronous input", "")
+        widths = [max(len(row[i]) for row in table + [header]) for i in range(len(header))]
+        say()
+        say("input pins")
+        say("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
+        for row in table:
+            say("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+        say()
+        asynchronous = sum(1 for pin in crossings.pins if pin["class"] == "async")
+        say(f"{len(crossings.pins)} input pins, {asynchronous} asynchronous, {pin_failures} failing")
+        failures += pin_failures
     if missing:
         say(f"no routed path found for {len(missing)} endpoints, first {missing[0]}")
     say("crossing check: " + ("FAIL" if failures else "PASS"))
