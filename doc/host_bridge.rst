@@ -104,11 +104,11 @@ Path                                    Derivation                              
 ======================================  ===========================================  ===========
 outputs, setup at the chip              16.667 − 8.13 − 7.5                          1.04
 outputs, hold at the chip               6.11 − 0.0                                   6.11
-inputs, setup at the falling edge       7.5 + 2.67 − (7.2 + 0.5 + 0.970 + 0.050)    1.13
+inputs, setup at the falling edge       7.5 + 2.67 − (7.2 + 0.5 + 0.970 + 0.050)     1.13
                                         − 0.317
-inputs, hold at the falling edge        16.667 + 1.0 + 0.5 + 0.921 + 0.050          5.49
+inputs, hold at the falling edge        16.667 + 1.0 + 0.5 + 0.921 + 0.050           5.49
                                         − (16.667 − 7.5 + 4.22) − 0.258
-inputs captured on the rising edge,     1.0 + 0.5 + 0.921 + 0.050 − 4.22 − 0.258    −2.01
+inputs captured on the rising edge,     1.0 + 0.5 + 0.921 + 0.050 − 4.22 − 0.258     −2.01
 hold (not used)
 ======================================  ===========================================  ===========
 

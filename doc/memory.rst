@@ -364,9 +364,9 @@ register captures it at edge k + 4 (32 ns).
 ==================  ===================================================  ===========
 Path                Derivation                                           Margin (ns)
 ==================  ===================================================  ===========
-write setup         4 − 0.3 + 0.739 + 0.100 − (1.018 + 0.100) − tIS     1.92
+write setup         4 − 0.3 + 0.739 + 0.100 − (1.018 + 0.100) − tIS      1.92
 write hold          8 + 1.018 + 0.100 − (4 + 0.3 + 0.743 + 0.100) − tIH  3.18
-first write word,   4 − 0.3 + 0.739 + 0.100 + 2.193 − (3.535 + 2.542)   −0.85
+first write word,   4 − 0.3 + 0.739 + 0.100 + 2.193 − (3.535 + 2.542)    −0.85
 controller A        − tIS
 first write word,   the same with 2.907 for the enable                   −0.22
 controller B

@@ -311,7 +311,7 @@ I/O cell connection from the ODDRX1F           0.100           routed, 4f32766
 skew of tx_clk90 to mem_clk (a)                ±0.3
 trace mismatch of clock and data (a)           0.1
 PHY data to RXC, delay off (a)                 ±0.5
-PHY data valid around RXC, delay on (a)        1.2 before and after
+PHY data valid around RXC, delay on (a)        1.2 each side
 PHY TXD setup and hold to TXC, delay off (a)   1.0 each
 =============================================  ==============  ================
 
