@@ -26,14 +26,13 @@ module fs_sdram_io (
   // controller's outputs fall back to command inhibit, released data and masked bytes as
   // soon as its reset asserts and these registers pass that on at the next
   // edge, so a reset never changes a pin between clock edges. the initial
-  // values hold the same state from configuration on. the output enable
-  // stays in the fabric, since one register drives all 32 pads
+  // values hold the same state from configuration on
   (* syn_useioff = 1 *) logic        cs_n_q, ras_n_q, cas_n_q, we_n_q;
   (* syn_useioff = 1 *) logic [1:0]  ba_q;
   (* syn_useioff = 1 *) logic [11:0] a_q;
   (* syn_useioff = 1 *) logic [3:0]  dqm_q;
   (* syn_useioff = 1 *) logic [31:0] dq_o_q;
-  logic [31:0] dq_t_q;
+  (* syn_useioff = 1, keep *) logic [31:0] dq_t_q;
   (* syn_useioff = 1 *) logic [31:0] dq_i_q;
 
   logic [31:0] dq_pad_in;
@@ -54,8 +53,14 @@ module fs_sdram_io (
     a_q    <= sd_a;
     dqm_q  <= sd_dqm;
     dq_o_q <= sd_dq_o;
-    dq_t_q <= {32{~sd_dq_oe}};
     dq_i_q <= dq_pad_in;
+  end
+
+  // one release register per pad, kept apart so that each sits in its pio.
+  // From a single fabric register the enable reaches the farthest pad too
+  // late for the first word of a write burst
+  for (genvar i = 0; i < 32; i++) begin : g_release
+    (* keep *) always_ff @(posedge mem_clk) dq_t_q[i] <= ~sd_dq_oe;
   end
 
   assign sdram_cke   = 1'b1;
