@@ -68,9 +68,6 @@ module fs_rgmii_rx (
   logic [10:0] count;
   logic        er_seen;
   logic        ended, end_abort, end_crc_ok;
-  logic        frame_coming;
-
-  assign frame_coming = rx_dv && (rx_preamble || rx_sfd);
 
   function automatic logic [31:0] crc_byte(logic [31:0] c, logic [7:0] b);
     logic [31:0] r;
@@ -100,19 +97,17 @@ module fs_rgmii_rx (
       byte_data   <= rx_byte;
 
       unique case (state)
+        // The wait ignores the stop, which can fall a cycle after the reset is
+        // released, so that the idle sample taken under the reset still
+        // counts. IDLE stops the mac if the stop is still high.
         WAIT_IDLE:
-          if (stop)        state <= STOPPED;
-          else if (!rx_dv) state <= IDLE;
+          if (!rx_dv) state <= IDLE;
 
-        // A frame whose preamble has reached the mac when a stop arrives is
-        // cut and counted like one past its sfd, so that it is not lost
-        // without a count.
+        // RX_DV rising together with a stop is a frame the mac does not
+        // hear, and the port counts it as such, so it is not ended here.
         IDLE:
-          if (stop) begin
-            state     <= STOPPED;
-            ended     <= frame_coming;
-            end_abort <= frame_coming;
-          end else if (rx_dv) begin
+          if (stop) state <= STOPPED;
+          else if (rx_dv) begin
             if (rx_sfd) begin
               state       <= FRAME;
               frame_start <= 1'b1;
