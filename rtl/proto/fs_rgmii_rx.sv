@@ -15,7 +15,6 @@ module fs_rgmii_rx (
   output logic        frame_runt,
   output logic        frame_oversize,
   output logic        frame_aborted,
-  output logic        in_frame,
   output logic        line_dv,
   output logic        listening,
   output logic        preamble_lost
@@ -161,7 +160,6 @@ module fs_rgmii_rx (
       endcase
     end
 
-  assign in_frame  = state == FRAME || state == PREAMBLE_BYTES;
   assign listening = state != WAIT_IDLE && state != STOPPED && !stop;
   assign line_dv   = ctl_rise;
 

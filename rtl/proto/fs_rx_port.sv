@@ -53,7 +53,7 @@ module fs_rx_port #(
     else                 rx_logic_core_n <= 1'b1;
 
   // mac
-  logic        byte_valid, frame_start, frame_end, mac_in_frame;
+  logic        byte_valid, frame_start, frame_end;
   logic [7:0]  byte_data;
   logic [10:0] frame_bytes;
   logic        frame_fcs_bad, frame_er, frame_runt, frame_oversize, frame_aborted;
@@ -63,34 +63,21 @@ module fs_rx_port #(
     .rx_clk, .rst_n(rx_logic_rst_n), .line_rst_n(rx_ptr_rst_n), .rgmii_rxd, .rgmii_rx_ctl, .stop,
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_bytes,
     .frame_fcs_bad, .frame_er, .frame_runt, .frame_oversize, .frame_aborted,
-    .in_frame(mac_in_frame), .line_dv, .listening, .preamble_lost
+    .line_dv, .listening, .preamble_lost
   );
 
   // bridge
-  logic       drop_valid;
+  logic       drop_valid, committed;
   logic [2:0] drop_reason;
 
   fs_speed_bridge u_bridge (
     .wr_clk(rx_clk), .wr_rst_n(rx_logic_rst_n), .wr_ptr_rst_n(rx_ptr_rst_n), .wr_stop(stop),
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_bytes,
     .frame_fcs_bad, .frame_er, .frame_runt, .frame_oversize, .frame_aborted,
-    .drop_valid, .drop_reason,
+    .drop_valid, .drop_reason, .committed,
     .rd_clk(core_clk), .rd_rst_n(core_rst_n),
     .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_count
   );
-
-  // A frame cut by a stopped clock cannot report itself. Its open flag is
-  // kept through the port reset and read at core_clk when the port goes
-  // down, then cleared without a record once the port runs again.
-  logic rx_active, frame_open;
-
-  always_ff @(posedge rx_clk or negedge rx_logic_rst_n)
-    if (!rx_logic_rst_n) rx_active <= 1'b0;
-    else                 rx_active <= 1'b1;
-
-  always_ff @(posedge rx_clk or negedge rx_ptr_rst_n)
-    if (!rx_ptr_rst_n)  frame_open <= 1'b0;
-    else if (rx_active) frame_open <= mac_in_frame;
 
   // A frame whose RX_DV rises while the MAC is held in reset, stopped or
   // still waiting for an idle line is never seen by it. These flops run
@@ -114,6 +101,24 @@ module fs_rx_port #(
       dv_before       <= dv_seen;
       unheard_pending <= unheard || (unheard_pending && (drop_valid || !record_room));
     end
+
+  // A frame that the MAC hears is open from the cycle after its first byte
+  // until it is committed, its drop is recorded or its preamble is lost. A
+  // stopped clock can end it in between, with the MAC and bridge then reset,
+  // so the core counts it when the port goes down. In the first cycle of the
+  // returning clock the logic is still in reset and the flag is cleared.
+  logic rx_active, frame_open, heard, frame_closed;
+
+  always_ff @(posedge rx_clk or negedge rx_logic_rst_n)
+    if (!rx_logic_rst_n) rx_active <= 1'b0;
+    else                 rx_active <= 1'b1;
+
+  assign heard        = dv_seen && !dv_before && listening;
+  assign frame_closed = committed || drop_valid || preamble_lost;
+
+  always_ff @(posedge rx_clk or negedge rx_ptr_rst_n)
+    if (!rx_ptr_rst_n) frame_open <= 1'b0;
+    else               frame_open <= heard || (frame_open && rx_active && !frame_closed);
 
   // drop records to core_clk, the bridge's first
   logic       record_valid;

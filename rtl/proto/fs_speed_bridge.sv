@@ -18,6 +18,7 @@ module fs_speed_bridge #(
   input  logic        frame_aborted,
   output logic        drop_valid,
   output logic [2:0]  drop_reason,
+  output logic        committed,
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
@@ -142,6 +143,8 @@ module fs_speed_bridge #(
   logic [FQ_W:0]     queue_wbin;
 
   // frame being written
+  logic [ADDR_W-1:0] commit_next_addr;
+  logic              commit_next_lap;
   logic [ADDR_W-1:0] wr_addr;
   logic              wr_lap;
   logic [1:0]        lane;
@@ -180,6 +183,8 @@ module fs_speed_bridge #(
       queue_wdata <= '0;
       drop_valid  <= 1'b0;
       drop_reason <= '0;
+      commit_next_addr <= '0;
+      commit_next_lap  <= 1'b0;
     end else begin
       data_we    <= 1'b0;
       queue_we   <= 1'b0;
@@ -207,12 +212,21 @@ module fs_speed_bridge #(
         end
       end
 
-      // commit or drop
+      // commit or drop. The last frame byte is always in a written word
+      // because the fcs follows it. When the fcs fills the last written word,
+      // that word is left out of the commit, otherwise every written word is kept.
       if (frame_end) begin
         if (commit) begin
           queue_we    <= 1'b1;
           queue_waddr <= queue_wbin[FQ_W-1:0];
           queue_wdata <= frame_bytes - 11'd4;
+          if (lane != 2'd0) begin
+            commit_next_addr <= wr_addr;
+            commit_next_lap  <= wr_lap;
+          end else begin
+            commit_next_addr <= wr_addr == '0 ? ADDR_W'(WORDS - 1) : wr_addr - 1'b1;
+            commit_next_lap  <= wr_addr == '0 ? ~wr_lap : wr_lap;
+          end
         end else begin
           drop_valid  <= 1'b1;
           drop_reason <= frame_aborted                ? DROP_RESET    :
@@ -225,32 +239,23 @@ module fs_speed_bridge #(
       end
     end
 
-  // The last frame byte is always in a written word because the fcs follows
-  // it. When the fcs fills the last written word, that word is left out of the
-  // commit, otherwise every written word is kept.
+  // The committed pointer moves with the queue entry's write, so that a
+  // stopped clock and the port reset that follows it either keep the whole
+  // frame or leave both untouched.
   always_ff @(posedge wr_clk or negedge wr_ptr_rst_n)
     if (!wr_ptr_rst_n) begin
       commit_addr <= '0;
       commit_lap  <= 1'b0;
       queue_wbin  <= '0;
       queue_wgray <= '0;
-    end else begin
-      if (frame_end && commit) begin
-        if (lane != 2'd0) begin
-          commit_addr <= wr_addr;
-          commit_lap  <= wr_lap;
-        end else begin
-          commit_addr <= wr_addr == '0 ? ADDR_W'(WORDS - 1) : wr_addr - 1'b1;
-          commit_lap  <= wr_addr == '0 ? ~wr_lap : wr_lap;
-        end
-      end
-
-      // publish with the entry's write
-      if (queue_we) begin
-        queue_wbin  <= queue_wbin + 1'b1;
-        queue_wgray <= (queue_wbin + 1'b1) ^ ((queue_wbin + 1'b1) >> 1);
-      end
+    end else if (queue_we) begin
+      commit_addr <= commit_next_addr;
+      commit_lap  <= commit_next_lap;
+      queue_wbin  <= queue_wbin + 1'b1;
+      queue_wgray <= (queue_wbin + 1'b1) ^ ((queue_wbin + 1'b1) >> 1);
     end
+
+  assign committed = queue_we;
 
   // read side
   typedef enum logic [1:0] {HEADER, LENGTH, WORDS_OUT} rd_state_e;
