@@ -123,6 +123,11 @@ module fs_rgmii_phy #(
     end
   endtask
 
+  // the line is held idle with a frame start waiting
+  function automatic bit held();
+    return hold_start && symbols.size() != 0 && symbols[0].sof;
+  endfunction
+
   task automatic wait_idle();
     while (symbols.size() != 0 || sending) @(negedge rxc or posedge stopped);
   endtask

@@ -2,6 +2,7 @@
 """Plant known faults in copies of the receive port and check that the unit test fails on each."""
 
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -43,11 +44,13 @@ def main():
             (work / source).parent.mkdir(parents=True, exist_ok=True)
             shutil.copy(ROOT / source, work / source)
         (work / "tests").symlink_to(ROOT / "tests")
+        # any run of white space matches any other, so that realigned code keeps its mutants
         text = (work / path).read_text()
-        if text.count(old) != 1:
+        pattern = re.compile(r"\s+".join(re.escape(word) for word in old.split()))
+        if len(pattern.findall(text)) != 1:
             print(f"mutant {number} ({name}): line not found")
             return 1
-        (work / path).write_text(text.replace(old, new))
+        (work / path).write_text(pattern.sub(lambda match: new, text))
         build = run(["verilator", "--binary", "--timing", "-O2", "--timescale", "1ns/1fs",
                      "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_rx_port",
                      "-Mdir", "obj", "-o", "Vtb_rx_port"] + sources, work, work / "build.log")

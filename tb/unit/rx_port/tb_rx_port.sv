@@ -427,6 +427,248 @@ module tb_rx_port;
     ready_percent = 100;
   endtask
 
+  // Edges inside the port, in rx_clk cycles. RX_DV is sampled at the output
+  // of the capture cells on the edge that loads it into the byte register.
+  // The sweeps use these to find the edge that each step reached, and the
+  // expected count follows from that edge by the rules of the receive port
+  // chapter.
+  longint rx_cycle = 0;
+  longint dv_rise_at = -1, dv_fall_at = -1, logic_release_at = -1, line_release_at = -1;
+  longint stop_rise_at = -1, stop_fall_at = -1;
+  bit     dv_sampled = 1'b0, first_sample_dv = 1'b0;
+
+  always @(posedge rxc) begin
+    rx_cycle++;
+    if (dut.line_dv && !dv_sampled) dv_rise_at = rx_cycle;
+    if (!dut.line_dv && dv_sampled) dv_fall_at = rx_cycle;
+    if (rx_cycle == line_release_at + 1) first_sample_dv = dut.line_dv;
+    dv_sampled = dut.line_dv;
+  end
+
+  always @(posedge dut.rx_logic_rst_n) logic_release_at = rx_cycle;
+  always @(posedge dut.rx_ptr_rst_n) line_release_at = rx_cycle;
+  always @(posedge dut.stop) stop_rise_at = rx_cycle;
+  always @(negedge dut.stop) stop_fall_at = rx_cycle;
+
+  // one frame queued behind a held line, to be let go on a chosen edge
+  task automatic hold_frame(bytes_t b);
+    phy.hold_start = 1;
+    send(b, 12, 0, 0, 0, 1, 1);
+    while (!phy.held()) @(posedge rxc);
+  endtask
+
+  task automatic let_go();
+    #1 phy.hold_start = 0;
+  endtask
+
+  task automatic settle();
+    phy.wait_idle();
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  // every frame sent in a step is delivered or counted as exactly one drop
+  task automatic check_once(counters_t later, counters_t earlier, int got, int sent, string what);
+    check(delta(later, earlier, FRAMES) == got && got + delta(later, earlier, DROPS) == sent &&
+          mismatches == 0 && protocol_errors == 0,
+          $sformatf("%s: %0d of %0d frames delivered, %0d counted, %0d drops, %0d mismatches", what, got, sent,
+                    delta(later, earlier, FRAMES), delta(later, earlier, DROPS), mismatches));
+    expected.delete();
+    mismatches = 0;
+    protocol_errors = 0;
+  endtask
+
+  // a commanded reset whose stop reaches the MAC from six cycles before to
+  // six cycles after the first preamble byte
+  task automatic quiesce_at_frame_start();
+    bit reached [int];
+    for (int step = -6; step <= 6; step++) begin
+      counters_t earlier, later;
+      int        first;
+      string     what = $sformatf("quiesce at preamble %0d", step);
+      read_counters(earlier);
+      first = delivered_log.size();
+      hold_frame(make_frame(100));
+      @(posedge rxc);
+      if (step <= 0) begin
+        #1 quiesce = 1;
+        repeat (-step) @(posedge rxc);
+        let_go();
+      end else begin
+        let_go();
+        repeat (step) @(posedge rxc);
+        #1 quiesce = 1;
+      end
+      #1300 host_rst = 1;
+      #320;
+      host_rst = 0;
+      quiesce  = 0;
+      settle();
+      read_counters(later);
+      reached[int'(dv_rise_at - stop_rise_at)] = 1;
+      check_once(later, earlier, delivered_log.size() - first, 1, what);
+      check(delta(later, earlier, dv_rise_at >= stop_rise_at ? NOT_LISTENING : HOST_RESET) == 1,
+            $sformatf("%s: RX_DV rose %0d cycles after the stop, drops %0d, reset %0d, not received %0d", what,
+                      dv_rise_at - stop_rise_at, delta(later, earlier, DROPS), delta(later, earlier, HOST_RESET),
+                      delta(later, earlier, NOT_LISTENING)));
+    end
+    check(reached.exists(-1) && reached.exists(0) && reached.exists(1),
+          "quiesce at preamble: the stop did not meet the first preamble byte in its own cycle");
+  endtask
+
+  // back-to-back minimum frames through a whole commanded reset, its start
+  // moved one rx_clk cycle per step across a frame and its gap
+  task automatic frames_through_host_reset();
+    int total_sent = 0, total_got = 0;
+    for (int step = 0; step < 84; step++) begin
+      counters_t earlier, later;
+      int        first, started;
+      read_counters(earlier);
+      first   = delivered_log.size();
+      started = phy.frames_started;
+      for (int i = 0; i < 8; i++) send(make_frame(64), 12, 0, 0, 0, 1, 1);
+      wait_frame_started(started + 2);
+      @(posedge rxc);
+      repeat (step) @(posedge rxc);
+      #1 quiesce = 1;
+      #1280 host_rst = 1;
+      #320;
+      host_rst = 0;
+      quiesce  = 0;
+      settle();
+      read_counters(later);
+      total_sent += phy.frames_started - started;
+      total_got  += delivered_log.size() - first;
+      check_once(later, earlier, delivered_log.size() - first, phy.frames_started - started,
+                 $sformatf("host reset %0d cycles into a frame", step));
+    end
+    $display("frames through host resets: %0d sent, %0d delivered", total_sent, total_got);
+  endtask
+
+  // the logic reset released with the first preamble byte four cycles before
+  // to four cycles after the first cycle after the release, and the stop
+  // falling with the release or one cycle later
+  task automatic release_at_frame_start();
+    bit reached [int];
+    for (int lag = 0; lag <= 1; lag++)
+      for (int step = -4; step <= 4; step++) begin
+        counters_t earlier, later;
+        int        first, offset;
+        string     what = $sformatf("release, stop %0d late, preamble at %0d", lag, step);
+        read_counters(earlier);
+        first = delivered_log.size();
+        #1 quiesce = 1;
+        #200 host_rst = 1;
+        #500;
+        hold_frame(make_frame(100));
+        for (int edge_index = 0; edge_index <= 9; edge_index++) begin
+          @(posedge rxc);
+          #1;
+          if (edge_index == 4 - step) phy.hold_start = 0;
+          if (edge_index == 4)        host_rst = 0;
+          if (edge_index == 4 + lag)  quiesce = 0;
+        end
+        settle();
+        read_counters(later);
+        offset = int'(dv_rise_at - logic_release_at);
+        reached[lag * 100 + offset] = 1;
+        check_once(later, earlier, delivered_log.size() - first, 1, what);
+        check((delivered_log.size() - first == 1) == (offset >= 1) &&
+              delta(later, earlier, DROPS) == delta(later, earlier, NOT_LISTENING),
+              $sformatf("%s: preamble %0d cycles after the release, %0d delivered", what, offset,
+                        delivered_log.size() - first));
+      end
+    for (int lag = 0; lag <= 1; lag++)
+      check(reached.exists(lag * 100) && reached.exists(lag * 100 + 1),
+            $sformatf("release: the first preamble byte did not reach the release edge (stop %0d late)", lag));
+  endtask
+
+  // rx_clk stopped right after each edge from the one before the first
+  // preamble byte to three after it, and from the one before the first idle
+  // byte after the frame to five after it
+  task automatic clock_stop_at_edges();
+    string byte_name [2] = '{"preamble", "idle"};
+    bit    reached [int];
+    for (int at_end = 0; at_end <= 1; at_end++)
+      for (int step = -1; step <= (at_end ? 5 : 3); step++) begin
+        counters_t earlier, later;
+        int        first;
+        longint    target, stopped_after;
+        real       back;
+        string     what;
+        what = $sformatf("clock stop %0d edges after the first %s byte", step, byte_name[at_end]);
+        read_counters(earlier);
+        first = delivered_log.size();
+        hold_frame(make_frame(100));
+        @(posedge rxc);
+        let_go();
+        // the first preamble byte reaches the byte register two edges after its release
+        target = rx_cycle + 2 + (at_end ? 8 + 100 : 0) + step;
+        while (rx_cycle < target) @(posedge rxc);
+        #1 phy.stop_clock();
+        stopped_after = rx_cycle;
+        if (at_end) reached[100 + int'(rx_cycle - dv_fall_at)] = 1;
+        else        reached[int'(rx_cycle - dv_rise_at)] = 1;
+        #3000;
+        phy.start_clock();
+        back = $realtime;
+        while (rx_down && $realtime - back < 1.0e6) @(posedge core_clk);
+        settle();
+        read_counters(later);
+        check_once(later, earlier, delivered_log.size() - first, 1, what);
+        check(delta(later, earlier, DROPS) == delta(later, earlier, CLOCK_LOSS) + delta(later, earlier, NOT_LISTENING) &&
+              delta(later, earlier, LINK_DOWN) == 1,
+              $sformatf("%s: drops %0d, clock loss %0d, down %0d", what, delta(later, earlier, DROPS),
+                        delta(later, earlier, CLOCK_LOSS), delta(later, earlier, LINK_DOWN)));
+        // a frame is open from the cycle after its first byte enters the byte register
+        if (!at_end)
+          check(delta(later, earlier, step >= 1 ? CLOCK_LOSS : NOT_LISTENING) == 1,
+                $sformatf("%s: counted as the wrong reason", what));
+        $display("%s: delivered %0d, clock loss %0d, not received %0d", what, delivered_log.size() - first,
+                 delta(later, earlier, CLOCK_LOSS), delta(later, earlier, NOT_LISTENING));
+      end
+    for (int step = 0; step <= 2; step++)
+      check(reached.exists(step), $sformatf("clock stop: no stop %0d edges after the first preamble byte", step));
+    for (int step = 0; step <= 4; step++)
+      check(reached.exists(100 + step), $sformatf("clock stop: no stop %0d edges after the first idle byte", step));
+  endtask
+
+  // a core reset released with a frame on the line, or with one starting
+  // near the release. A frame on the line is neither delivered nor counted,
+  // and one that starts after the release is received
+  task automatic core_reset_at_frame();
+    bit reached [int];
+    int steps [$] = '{-60, -20, -8, -6, -5, -4, -3, -2, -1, 0, 1, 2, 4};
+    foreach (steps[i]) begin
+      counters_t zero, later;
+      int        first;
+      bit        after;
+      string     what = $sformatf("core reset, frame let go %0d cycles from the release", steps[i]);
+      first   = delivered_log.size();
+      foreach (zero[k]) zero[k] = 0;
+      hold_frame(make_frame(200));
+      @(posedge core_clk);
+      #1 core_rst_n = 0;
+      repeat (5) @(posedge core_clk);
+      if (steps[i] < 0) begin
+        @(posedge rxc);
+        let_go();
+        repeat (-steps[i]) @(posedge rxc);
+        #1 core_rst_n = 1;
+      end else begin
+        @(posedge rxc);
+        #1 core_rst_n = 1;
+        repeat (steps[i]) @(posedge rxc);
+        let_go();
+      end
+      settle();
+      read_counters(later);
+      after = !first_sample_dv;
+      reached[after] = 1;
+      check_once(later, zero, delivered_log.size() - first, after, what);
+    end
+    check(reached.exists(0) && reached.exists(1), "core reset: the frame did not fall on both sides of the release");
+  endtask
+
   initial begin
     logic [31:0] status;
     #100 por_n = 1;
@@ -448,6 +690,11 @@ module tb_rx_port;
     port_release_in_preamble();
     bad_preamble();
     core_reset();
+    quiesce_at_frame_start();
+    frames_through_host_reset();
+    release_at_frame_start();
+    clock_stop_at_edges();
+    core_reset_at_frame();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "rx_port unit test failed");
