@@ -247,6 +247,75 @@
     if (record.downs != 1) error($sformatf("port %0d went down %0d times for one stop", p, record.downs));
   endtask
 
+  // a stop on an exact edge of a frame, counted from the edge that loads its
+  // first preamble byte or the first idle byte behind it into the MAC's byte
+  // register
+  longint rx_edges [PORTS];
+  int     dv_rises [PORTS];
+  int     dv_falls [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_edge_watch
+    initial begin
+      rx_edges[p] = 0;
+      dv_rises[p] = 0;
+      dv_falls[p] = 0;
+    end
+    always @(posedge rgmii_rxc[p]) rx_edges[p]++;
+    always @(posedge u_top.g_port[p].u_port.u_mac.rx_dv) dv_rises[p]++;
+    always @(negedge u_top.g_port[p].u_port.u_mac.rx_dv) dv_falls[p]++;
+  end
+
+  task automatic clock_loss_at_edge(int p, bit at_end, int edges, int loss_expected);
+    clock_event_t record;
+    longint       loss_before, down_before, target;
+    int           seen;
+    real          back;
+    string        byte_name [2] = '{"preamble", "idle"};
+    string        kind = $sformatf("%0d edges after the first %s byte", edges, byte_name[at_end]);
+    record.port      = p;
+    record.mid_frame = 1'b1;
+    record.stop_us   = 10.0;
+
+    wait_frame(p);
+    if (at_end) begin
+      seen = dv_falls[p];
+      wait (dv_falls[p] != seen);
+    end else begin
+      while (phy_sending[p]) #(2ns);
+      seen = dv_rises[p];
+      wait (dv_rises[p] != seen);
+    end
+    target = rx_edges[p] + edges;
+    wait (rx_edges[p] >= target);
+    loss_before = loss_drops[p];
+    down_before = link_downs[p];
+    #(1ns);
+    clock_stop[p] = 1'b1;
+    #(10ns);
+    link_hold[p] = 1'b1;
+    $display("%t tb_top: port %0d clock stopped %s", $realtime, p, kind);
+
+    #(10us);
+    clock_stop[p] = 1'b0;
+    back = $realtime;
+    accept_after[p] = -1.0;
+    watch_accept[p] = 1'b1;
+    while ((u_top.rx_down[p] || accept_after[p] < 0.0) && $realtime - back < 1000_000.0) #(1us);
+    watch_accept[p] = 1'b0;
+    record.up_us     = port_up_after(p, back);
+    record.accept_us = accept_after[p] < 0.0 ? -1.0 : (accept_after[p] - back) / 1000.0;
+    #(1us);
+    record.loss_drops = int'(loss_drops[p] - loss_before);
+    record.downs      = int'(link_downs[p] - down_before);
+    clock_events.push_back(record);
+
+    if (record.up_us < 0.0 || record.accept_us < 0.0 || record.accept_us >= 1000.0)
+      error($sformatf("port %0d did not carry a frame within 1 ms of its clock", p));
+    if (record.loss_drops != loss_expected)
+      error($sformatf("port %0d counted %0d clock-loss drops for a stop %s", p, record.loss_drops, kind));
+    if (record.downs != 1) error($sformatf("port %0d went down %0d times for one stop", p, record.downs));
+  endtask
+
   function automatic real port_up_after(int p, real back);
     return port_down_end[p] >= back ? (port_down_end[p] - back) / 1000.0 : -1.0;
   endfunction
@@ -256,10 +325,18 @@
       "port_reset": port_reset(reset_port);
       "clock_loss": begin
         #(50us);
-        clock_loss_event(0, 1'b1, 10.0);
-        clock_loss_event(3, 1'b0, 50.0);
-        clock_loss_event(0, 1'b0, 100.0);
-        clock_loss_event(3, 1'b1, 10.0);
+        fork
+          begin
+            clock_loss_event(0, 1'b1, 10.0);
+            clock_loss_event(3, 1'b0, 50.0);
+            clock_loss_event(0, 1'b0, 100.0);
+            clock_loss_event(3, 1'b1, 10.0);
+          end
+          begin
+            clock_loss_at_edge(1, 1'b0, 1, 1);
+            clock_loss_at_edge(2, 1'b1, 2, 1);
+          end
+        join
       end
       default: $fatal(1, "tb_top: unknown scenario %s", scenario);
     endcase
