@@ -248,19 +248,19 @@ gives what each one clears, what it leaves intact and what traffic sees.
      - The port's MAC and bridge write side.
      - Every committed frame, which the read side goes on delivering, the
        port's counters and clock monitor, the other ports and the core.
-     - The frame whose preamble has reached the MAC when quiesce arrives is
-       dropped and counted with reason "reset". From quiesce to the release
-       no frame is received, and a frame already on the wire at the release
-       is ignored until the line is idle. Neither is counted. A frame whose
-       preamble begins in the first rx_clk cycle after the release is
-       received.
+     - The frame that the MAC has taken when quiesce reaches it is dropped
+       and counted with reason "reset". A frame whose RX_DV rises from then
+       until the release, or that is on the wire at the release, is not
+       received and is counted as such. A frame whose first preamble byte
+       reaches the MAC in its first cycle after the release is received.
    * - receive port p, clock loss
      - As a commanded port reset, without quiesce, held from 2 µs after RXC
        stops until 100 µs after it returns.
      - As a commanded port reset.
-     - The frame cut by the stopped clock is counted as a clock-loss drop.
-       Frames that arrive before the port is up again are lost without a
-       count.
+     - A frame that the MAC has taken and the bridge has not yet committed
+       or recorded is counted as a clock-loss drop when the port goes down.
+       Frames that arrive before the port is up again are counted as not
+       received.
 
 Ports during a reset
 ^^^^^^^^^^^^^^^^^^^^

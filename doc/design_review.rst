@@ -341,12 +341,22 @@ segment, does not (CR-1).
        with ``stop`` falling at the release and gave no frame end with
        ``stop`` one cycle late.
      - low
-     - The reset controller lowers ``quiesce`` at least two core cycles
-       before it releases rx_rst_n, so ``stop`` is low before the MAC leaves
-       reset.
-     - ``rx_port`` unit test with ``stop`` falling one rx_clk cycle after the
-       logic reset and a preamble in the first cycle after rx_rst_n,
-       ``resets_rx0`` to ``resets_rx3``
+     - Fixed in the MAC at d04a482. Its wait for an idle sample no longer
+       looks at ``stop``, so the idle sample taken under the reset stands,
+       and a ``stop`` still high once the MAC is idle stops it there. The
+       reset controller is unchanged. In the whole port the lost frame was counted as not
+       received by the RX_DV rise detector, so it was lost but not
+       uncounted. The unit sweep that covers this row also found a frame
+       counted twice, as a reset drop and as not received, when its RX_DV
+       rose in the cycle that ``stop`` reached the MAC. IDLE no longer ends
+       such a frame.
+     - ``rx_port`` unit cases "release at a frame start" (``stop`` falling
+       with the release and one rx_clk cycle after it, the first preamble
+       byte loaded from four edges before the first MAC cycle to four
+       after), "quiesce at a frame start" and "frames through a host reset".
+       At the top level ``resets_rx0`` to ``resets_rx3`` take the frame that
+       starts at the release, but there both levels always cross on the same
+       edge, so the late ``stop`` is reached only in the unit test.
    * - CR-3
      - RXC stops right after the edge that loads the first preamble byte into
        the MAC's byte register, or after the next edge. By the rule of
@@ -357,11 +367,27 @@ segment, does not (CR-1).
        counted. The directed run showed ``frame_open`` low with the clock
        stopped 0 and 1 edges after the byte, and high after 2.
      - low
-     - The open-frame flag is also set when RX_CTL and the byte entering the
-       byte register show a preamble or SFD, so it rises on the edge that
-       loads the first preamble byte.
-     - ``rx_port`` unit test stopping RXC 0, 1 and 2 edges after the first
-       preamble byte, one clock-loss drop each
+     - Fixed in the port at 2cf39fe, not as first proposed (the flag set on
+       the edge that loads the byte), because the returning clock also sees
+       that frame's RX_DV rise with the MAC in reset and counts it as not
+       received, twice in all. The flag is now set in the cycle after a
+       frame's first byte is loaded, if the MAC takes it, and cleared only
+       when the frame is committed, its drop is recorded or its preamble is
+       found lost. A stop right after the edge that loads the first byte
+       leaves the frame to be counted as not received when the clock
+       returns, as the old port already did. One edge later the old port
+       lost the frame without a count. The unit sweep also found a stop 2 or 3 edges after a
+       frame's first idle byte losing the frame without a count, the 3 also
+       leaving the committed pointer past a frame that had no queue entry,
+       so that the port then delivered each later frame with the bytes of
+       the one before. The committed pointer now moves with the queue
+       entry's write.
+     - ``rx_port`` unit case "clock stop at each edge" (RXC stopped after
+       each edge from one before the first preamble byte to three after it,
+       and from one before the first idle byte to five after it), each frame
+       delivered or counted once. ``clock_loss_ports`` stops port 1 one edge
+       after a first preamble byte and port 2 two edges after a first idle
+       byte, one clock-loss drop each.
 
 Review of the pending rows
 --------------------------

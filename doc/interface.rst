@@ -377,12 +377,13 @@ ends on the wire. The drop reason is the first that applies, in the order of
        holds.
    * - 0x148
      - clock loss
-     - 1 when the port goes down with a frame open in the MAC (from its
-       first preamble byte), so at most 1 per loss of RXC
+     - 1 when the port goes down with a frame that the MAC has taken (from
+       the cycle after its first byte is loaded) and the bridge has not yet
+       committed or recorded, so at most 1 per loss of RXC
    * - 0x150
      - commanded reset
-     - 1 per frame cut by the quiesce of a commanded port reset, so at most 1
-       per command
+     - 1 per frame cut by the quiesce of a commanded port reset, in its
+       preamble or after it, so at most 1 per command
    * - 0x158
      - times down
      - 1 when ``rx_down`` rises. Exactly 1 per loss of RXC longer than
@@ -395,8 +396,10 @@ ends on the wire. The drop reason is the first that applies, in the order of
        reset until the MAC has seen an idle line. This covers the frames sent
        in the 100 µs before a recovering port is up. Also 1 per frame that
        leaves its preamble other than through the SFD: a byte other than
-       0x55 before the SFD, RX_DV falling, or a quiesce. A frame already on
-       the line when a core reset ends is not counted.
+       0x55 before the SFD or RX_DV falling. A frame whose
+       first byte is the last one loaded before RXC stops is counted here
+       when the clock returns. A frame already on the line when a core reset
+       ends is not counted.
 
 Parser counters (0x0400)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,14 +52,23 @@ taken as the rising-edge sample and Q1 as the falling-edge sample that follows
 it, so a byte is ``{Q1 of RXD, Q0 of RXD}``. This pairing is an assumption about
 the primitive that the bench must confirm.
 
-After reset, and after any stop request, the MAC waits for one sample of
-RX_CTL low on both edges before it looks for a frame. The byte register behind
-the capture cells resets to "data valid", so the reset value itself never
-counts as that idle sample. A frame that is already on the wire when the port
-leaves reset is therefore ignored without a count. The byte register is
-cleared by the pointer reset only, so through a port reset it goes on
-sampling the line. A frame whose preamble begins in the first rx_clk cycle
-after rx_rst_n is released then follows an idle sample and is received.
+After reset, and after any stop request, the MAC waits for one idle sample
+(RX_DV low) in the byte register behind the capture cells before it looks
+for a frame. The byte register is cleared only by the pointer reset, to
+"data valid", so the reset value never counts as that idle sample. A frame
+already on the wire when a core reset ends, with RX_DV high in the first
+sample after the pointer reset, is therefore neither received nor counted.
+
+Through a port reset the byte register goes on sampling the line. A frame
+whose first preamble byte is loaded into the byte register on the first
+rx_clk edge after the edge that releases the MAC's logic reset, or later,
+follows an idle sample and is received. A frame whose first byte was loaded
+on the releasing edge or earlier is counted as not received. The wait for the
+idle sample does not look at the stop request. The stop and the logic reset
+reach the MAC through separate synchronizers, so the stop can fall one cycle
+after the release, and a wait that returned to the stopped state would lose
+the frame received above. A stop still high once the MAC is idle stops it
+there.
 
 A frame starts at the SFD (0xD5) after zero to seven preamble bytes (0x55).
 Any other byte before the SFD discards the burst until RX_DV falls. The frame
@@ -171,11 +180,13 @@ counters are cleared.
 A commanded port reset must raise ``quiesce`` at least 8 rx_clk periods
 (64 ns, four core_clk cycles are enough) before rx_rst_n asserts. On quiesce
 the MAC ends the frame in progress, which is dropped with reason "reset", and
-the write side stops writing the RAM. A frame counts as in progress from its
-first preamble byte at the MAC, and the open-frame flag of a stopped clock
-follows the same rule. The drop record is in the record FIFO
-before the reset can assert, and the record FIFO is not cleared by a port
-reset. ``quiesce`` may fall together with the release of rx_rst_n.
+the write side stops writing the RAM. A frame is in progress once the MAC has
+taken its first preamble byte or SFD, one cycle after the byte is loaded into
+the byte register. A frame whose RX_DV rises in the cycle that the stop
+reaches the MAC, or later, is counted as not received instead. The drop
+record is in the record FIFO before the reset can assert, and the record FIFO
+is not cleared by a port reset. ``quiesce`` may fall together with the
+release of rx_rst_n.
 
 Receive clock loss
 ------------------
@@ -206,14 +217,33 @@ reset, and a rise seen while the MAC is not listening sends a drop record
 with reason code 6, after any record of the bridge in the same cycle. The
 frames that a partner sends before a recovering port is up are counted in
 this way. A frame that the MAC drops in its preamble, for a byte other than
-0x55 before the SFD, for RX_DV falling or for a quiesce, sends the same
-record.
+0x55 before the SFD or for RX_DV falling, sends the same record.
 
-A frame cut by a stopped clock cannot report itself. The MAC keeps an
-open-frame flag, set from the first preamble byte to the end of the frame,
-that is cleared only by the pointer reset or by the MAC once it runs again. At core_clk, when ``rx_down`` rises with the synchronized flag
-high, one drop is counted with reason "clock loss". When the write side leaves
-reset, the flag is cleared without a record.
+A frame cut by a stopped clock cannot report itself, because the port reset
+that follows clears the MAC and the bridge write side. The port therefore
+keeps an open-frame flag on the pointer reset. It is set in the cycle after a
+frame's first byte is loaded into the byte register, if the MAC takes that
+byte, and cleared in the cycle that the frame is committed, its drop record
+is written or its preamble is found lost. A good frame is committed on the
+fourth rx_clk edge after its first idle byte is loaded, when the frame queue
+entry is written and the committed pointer moves with the queue's write
+pointer. A port reset that cuts the commit therefore leaves both pointers as
+they were. At core_clk, when ``rx_down`` rises with the synchronized flag
+high, one drop is counted with reason "clock loss". In the first cycle of the
+returning clock the logic is still in reset, and the flag is cleared without
+a record.
+
+Every other record survives the outage, in the record FIFO or in the flops
+on the pointer reset, and is written once the clock returns. A frame whose
+first byte is the last one loaded before the clock stops is not yet open. Its
+RX_DV rise is seen in the first cycle of the returning clock, while the MAC is
+in reset, and it is counted as not received then.
+
+The flag is set and cleared per frame, so the previous frame must be
+committed or recorded before the next frame's first byte is taken. The write
+side starts the next frame at the committed pointer, so that pointer must
+have moved before the SFD is taken. Both hold with three idle cycles between
+frames, and legal RGMII framing keeps far more.
 
 Counters and registers
 ----------------------
@@ -354,13 +384,44 @@ bad preamble                    a frame with 0x5D in its preamble between two go
 core reset                      reset in mid-traffic. In the first cycle after the release
                                 no word is offered and a counter reads zero, and the
                                 following frames arrive whole.
+quiesce at a frame start        the stop reaches the MAC from six cycles before the first
+                                preamble byte to six after it. Each frame is counted once,
+                                as not received if its RX_DV rose with the stop high and
+                                as a reset drop otherwise.
+frames through a host reset     64-byte frames at the minimum gap through a whole commanded
+                                reset, its start moved one cycle per step over 84 steps.
+                                Every frame is delivered or counted once.
+release at a frame start        the stop falling with the logic reset's release and one
+                                cycle after it, and the first preamble byte loaded from
+                                four edges before the first MAC cycle to four after. The
+                                frame is received from the first MAC cycle on, and counted
+                                as not received before it.
+clock stop at each edge         RXC stopped after each edge from one before the first
+                                preamble byte to three after it, and from one before the
+                                first idle byte to five after it. Each frame is delivered
+                                or counted once, a clock-loss drop from one edge after its
+                                first byte.
+core reset at a frame           a core reset released 60 to 1 cycles after a frame starts
+                                on the wire, and 0 to 4 cycles before one starts. A frame
+                                on the wire at the port's first sample is neither
+                                delivered nor counted, and a later one is received.
 ==============================  ==============================================================
+
+In these sweeps the testbench samples RX_DV at the output of the capture
+cells, the stop and the reset releases inside the port to find the edge that
+each step reached. The expected count follows from that edge by the rules
+above, and a case fails if the edges named in the table were not reached.
+Every result checked is a counter or a delivered frame.
 
 ``tb/unit/rx_port/mutants.py`` plants six faults in copies of the design and
 checks that the testbench fails on each: committed pointers cleared by the
 port reset, the clock monitor reset with the port, an idle taken from the reset
 value, a maximum length one byte short, an output buffer credit one word too
-large and a commit point one word off.
+large and a commit point one word off. Each fault's line is found with any
+run of white space matching any other. The byte register is reset by the
+pointer reset only, so the idle taken from the reset value shows only at the
+release of a core reset with a frame on the wire, where the "core reset at a
+frame" case counts or receives that frame.
 
 A second testbench (``tb_rx_port_x``) runs the port in Icarus with four-state
 values and fails if rx_valid, rx_down, cfg_rdata or any transmit output is
