@@ -284,6 +284,21 @@ module tb_mover;
     for (int m = 0; m < PORTS; m++)
       if (wr_valid[m] && wr_grant[m]) slot_writes[wr_row[m][10:6]]++;
 
+  // cycle of every mover's row turns
+  longint cycle = 0;
+  longint last_grant [PORTS];
+  longint grant_times [PORTS][$];
+  int     timing_counts [7] = '{1, 4, 61, 64, 65, 130, 200};
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int m = 0; m < PORTS; m++)
+      if (wr_valid[m] && wr_grant[m]) begin
+        last_grant[m] = cycle;
+        grant_times[m].push_back(cycle);
+      end
+  end
+
   initial begin
     extent_t list [$];
     logic [47:0] value;
@@ -365,6 +380,78 @@ module tb_mover;
     wait_idle(20000);
     read_counter(1, 3, value);
     check("release wait counted", 64'(value >= 290 && value <= 310), 64'(1));
+
+    // a row still waits for its turn while the next extent of the segment
+    // waits for the next generation of the same slot
+    list.delete();
+    list.push_back(make_extent(0, 70, 28, 0));
+    list.push_back(make_extent(70, 100, 28, 128));
+    list[1].gen = buffer_gen[28] + 8'd1;
+    add_segment(0, 170, list);
+    writes_before = slot_writes[28];
+    repeat (200) @(negedge clk);
+    check("rows of the older generation written", 64'(slot_writes[28] - writes_before), 64'(2));
+    check("older generation completed, newer held", 64'(want_comp[0].size()), 64'(1));
+    buffer_gen[28] = buffer_gen[28] + 8'd1;
+    wait_idle(20000);
+    check("newer generation written after the release", 64'(slot_writes[28] - writes_before), 64'(4));
+    next_off[28] = 228;
+
+    // a completion is visible from the second cycle after the turn of its
+    // extent's last row, and a read issued in that cycle returns the bytes
+    dma_on = 1'b0;
+    foreach (timing_counts[k]) begin
+      completion_t c;
+      logic [511:0] data;
+      int first, last, gap, bad;
+      list.delete();
+      first = next_off[27] + k % 3;
+      last = first + timing_counts[k] - 1;
+      list.push_back(make_extent(k % 4, timing_counts[k], 27, first));
+      next_off[27] = last + 1;
+      add_segment(2, k % 4 + timing_counts[k] + 2, list);
+      while (!comp_valid[2]) @(negedge clk);
+      gap = int'(cycle - last_grant[2]);
+      rd_valid = 1'b1;
+      rd_row = 11'(27 * 64 + last / 64);
+      @(negedge clk) rd_valid = 1'b0;
+      @(negedge clk) data = rd_data;
+      bad = 0;
+      for (int b = 0; b < 64; b++)
+        if (64 * (last / 64) + b >= first && 64 * (last / 64) + b <= last &&
+            data[8 * b +: 8] !== page[27][64 * (last / 64) + b]) bad++;
+      check($sformatf("cycles from the last turn to the completion, %0d bytes", timing_counts[k]), 64'(gap), 64'(2));
+      check($sformatf("row read with the completion, %0d bytes", timing_counts[k]), 64'(bad), 64'(0));
+      while (!out_valid) @(negedge clk);
+      c = out_comp;
+      out_ready = 1'b1;
+      @(negedge clk) out_ready = 1'b0;
+      seen_comp.push_back(c);
+    end
+    dma_on = 1'b1;
+    wait_idle(20000);
+
+    // with the staging entries always offered, an aligned extent fills a row
+    // every 16 cycles and a misaligned one at least every 20
+    stage_percent = 100;
+    ext_percent = 100;
+    grant_times[3].delete();
+    list.delete();
+    list.push_back(make_extent(0, 1024, 29, 0));
+    add_segment(3, 1024, list);
+    wait_idle(20000);
+    for (int k = 2; k < 16; k++)
+      check($sformatf("aligned row %0d after the one before", k), 64'(grant_times[3][k] - grant_times[3][k - 1]), 64'(16));
+    grant_times[3].delete();
+    list.delete();
+    list.push_back(make_extent(0, 1024, 29, 1026));
+    add_segment(3, 1024, list);
+    wait_idle(20000);
+    for (int k = 2; k < 16; k++)
+      check($sformatf("misaligned row %0d within 20 cycles", k), 64'(grant_times[3][k] - grant_times[3][k - 1] <= 20), 64'(1));
+    next_off[29] = 2050;
+    stage_percent = 70;
+    ext_percent = 60;
 
     // all four movers together with random segments and back-pressure
     for (int n = 0; n < 150; n++)

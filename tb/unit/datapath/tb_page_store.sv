@@ -174,12 +174,66 @@ module tb_page_store;
     read_counter(1, value); check("rows read", 512'(value), 512'(rows_read));
     read_counter(2, value); check("parity errors", 512'(value), 512'(2));
 
+    // a core reset in mid-rotation, one cycle after port 1's turn, while the
+    // group stages hold its row and the other ports still offer theirs
+    for (int p = 0; p < PORTS; p++) begin
+      wr_row[p] = 11'(1000 + p); wr_data[p] = random_row(); wr_be[p] = '1;
+    end
+    wr_valid = '1;
+    while (!wr_grant[1]) @(negedge clk);
+    @(negedge clk) begin
+      rst_n = 1'b0;
+      wr_valid = '0;
+    end
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    for (int r = 0; r < 2048; r++) model[r] = '0;
+    start = int'(cycle);
+    while (!init_done) begin
+      @(negedge clk);
+      if (!init_done && wr_grant != '0) begin
+        failed++;
+        $display("FAIL grant during the clear after a reset");
+        break;
+      end
+    end
+    check("clear length after a reset", 512'(int'(cycle) - start), 512'(2048));
+    rows.delete();
+    for (int r = 0; r < 2048; r++) rows.push_back(r);
+    read_rows(rows);
+
+    // the last and first rows of neighbouring slots from consecutive turns
+    wr_row[0] = 11'd63; wr_row[1] = 11'd64; wr_row[2] = 11'd2047; wr_row[3] = 11'd0;
+    for (int p = 0; p < PORTS; p++) begin
+      wr_data[p] = random_row(); wr_be[p] = '1;
+      model[wr_row[p]] = wr_data[p];
+    end
+    wr_grant_q = '0;
+    wr_valid = '1;
+    for (int k = 0; k <= PORTS; k++) begin
+      if (k > 0) @(negedge clk);
+      wr_valid &= ~wr_grant_q;
+      wr_grant_q = wr_grant;
+    end
+    check("every port written once after a reset", 512'(wr_valid), 512'(0));
+    read_rows('{62, 63, 64, 65, 2046, 2047, 0, 1});
+    repeat (4) @(negedge clk);
+    read_counter(0, value); check("rows written after a reset", 512'(value), 512'(4));
+    check("turn copies equal to the turn", 512'(turn_mismatches), 512'(0));
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "page store test failed");
     $finish;
   end
 
   logic [PORTS-1:0] wr_grant_q;
+
+  // the groups' copies of the turn follow the one that drives wr_grant
+  int turn_mismatches = 0;
+
+  always @(posedge clk)
+    for (int g = 0; g < 4; g++)
+      if (dut.grp_turn[g] !== dut.turn) turn_mismatches++;
 
   initial begin
     #10000000;

@@ -474,6 +474,41 @@ module tb_mem #(
     mem_arst_n = 1;
   endtask
 
+  // memory reset without quiesce, as at a loss of lock, asserted inside a
+  // write burst of controller A. a cut block may stay partial until it is
+  // written again, but no byte outside its enables may change
+  task automatic memory_reset_in_burst();
+    logic [1:0] epoch_before;
+    int         cut, outside;
+    epoch_before = mem_epoch;
+    do @(posedge mem_clk); while (!sd_dq_oe[0]);
+    repeat ($urandom_range(0, 6)) @(posedge mem_clk);
+    #1;
+    check(sd_dq_oe[0], "memory reset asserted inside a write burst");
+    mem_arst_n = 0;
+    wait (mem_epoch != epoch_before);
+    @(negedge core_clk);
+    check(mem_epoch == epoch_before + 1'b1, "mem_epoch counts a memory reset without quiesce");
+    cut = 0;
+    outside = 0;
+    for (int t = 0; t < 128; t++)
+      if (tag_busy[t]) begin
+        for (int b = 0; b < 4; b++)
+          for (int i = 0; i < 16; i++)
+            if (!tag_be[t][b][i] && model_byte(tag_blk[t] * 64 + b * 16 + i) !== tag_old[t][b * 16 + i]) outside++;
+        rewrite_q.push_back(t);
+        cut++;
+      end
+    check(outside == 0, $sformatf("%0d bytes outside the enables of %0d cut writes changed", outside, cut));
+    for (int p = 0; p < 2; p++) begin
+      foreach (rd_expect[p][i]) blk_reads[rd_expect[p][i]]--;
+      rd_expect[p].delete();
+      beat_count[p] = 0;
+    end
+    #300;
+    mem_arst_n = 1;
+  endtask
+
   // core reset alone, after which writes in flight are whole or absent,
   // reads in flight never return and traffic restarts in the first cycle
   int   orphan_tags [$];
@@ -604,6 +639,14 @@ module tb_mem #(
     #20000;
     memory_reset();
     @(posedge core_clk);
+    #25000;
+    traffic(0);
+    drain(100);
+
+    // memory reset without quiesce inside a write burst, traffic straight after
+    traffic(1);
+    #20000;
+    memory_reset_in_burst();
     #25000;
     traffic(0);
     drain(100);
