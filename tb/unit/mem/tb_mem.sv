@@ -175,10 +175,15 @@ module tb_mem #(
   // every testbench drive happens at a falling edge, and a ready is read
   // 2 ns later, when it is settled until the rising edge that transfers
   // a core reset abandons the transfer, as the writer's own reset would
+  // a command still offered when the memory reset asserts goes out in the
+  // new epoch, so the reset must not queue it for a rewrite as well
+  int offered_tag = -1;
+
   task automatic send_write(int tag);
     wr_cmd_valid = 1'b1;
     wr_cmd_addr  = 20'(tag_blk[tag]);
     wr_cmd_tag   = 7'(tag);
+    offered_tag  = tag;
     forever begin
       wr_cmd_epoch = {2'(core_epoch), mem_epoch};
       #2;
@@ -190,12 +195,14 @@ module tb_mem #(
           tags_busy--;
           blk_writes[tag_blk[tag]]--;
         end
+        offered_tag = -1;
         return;
       end
       if (wr_cmd_ready) break;
       @(negedge core_clk);
     end
     tag_epoch[tag] = wr_cmd_epoch;
+    offered_tag = -1;
     @(negedge core_clk);
     wr_cmd_valid = 1'b0;
     for (int b = 0; b < 4; b++) begin
@@ -426,13 +433,23 @@ module tb_mem #(
     reader_on[1] = on;
   endtask
 
-  // memory reset with quiesce, as the reset controller does it
-  task automatic memory_reset();
+  // memory reset with quiesce, as the reset controller does it. with
+  // in_fill the reset asserts after the shortest quiesce, in the cycle that
+  // registers a word for controller A's write buffer
+  task automatic memory_reset(bit in_fill = 0);
     logic [1:0] epoch_before;
     int         ok_blocks, bad_blocks;
     epoch_before = mem_epoch;
     quiesce = 1;
-    #2000;
+    if (!in_fill) #2000;
+    else begin
+      realtime start;
+      #1000;
+      start = $realtime;
+      do @(posedge mem_clk); while (!dut.g_ctrl[0].u_ctrl.wbuf_we_q && $realtime - start < 5000.0);
+      #1;
+      check(dut.g_ctrl[0].u_ctrl.wbuf_we_q, "memory reset asserted with a buffer word registered");
+    end
     mem_arst_n = 0;
     quiesce = 0;
     wait (mem_epoch != epoch_before);
@@ -443,7 +460,7 @@ module tb_mem #(
     ok_blocks  = 0;
     bad_blocks = 0;
     for (int t = 0; t < 128; t++)
-      if (tag_busy[t]) begin
+      if (tag_busy[t] && t != offered_tag) begin
         bit all_new, all_old;
         all_new = 1;
         all_old = 1;
@@ -474,39 +491,28 @@ module tb_mem #(
     mem_arst_n = 1;
   endtask
 
-  // memory reset without quiesce, as at a loss of lock, asserted inside a
-  // write burst of controller A. a cut block may stay partial until it is
-  // written again, but no byte outside its enables may change
-  task automatic memory_reset_in_burst();
-    logic [1:0] epoch_before;
-    int         cut, outside;
-    epoch_before = mem_epoch;
+  // power-on reset, as at a loss of lock, asserted inside a write burst of
+  // controller A. the SDRAM finishes the cut burst by itself, so no byte
+  // outside the enables of an unacknowledged write may change
+  task automatic power_on_reset_in_burst();
+    int cut, outside;
+    do @(posedge mem_clk); while (sd_dq_oe[0]);
     do @(posedge mem_clk); while (!sd_dq_oe[0]);
-    repeat ($urandom_range(0, 6)) @(posedge mem_clk);
+    repeat ($urandom_range(0, 5)) @(posedge mem_clk);
     #1;
-    check(sd_dq_oe[0], "memory reset asserted inside a write burst");
-    mem_arst_n = 0;
-    wait (mem_epoch != epoch_before);
-    @(negedge core_clk);
-    check(mem_epoch == epoch_before + 1'b1, "mem_epoch counts a memory reset without quiesce");
+    check(sd_dq_oe[0], "power-on reset asserted inside a write burst");
+    por_arst_n = 0;
+    #1000;
     cut = 0;
     outside = 0;
     for (int t = 0; t < 128; t++)
       if (tag_busy[t]) begin
+        cut++;
         for (int b = 0; b < 4; b++)
           for (int i = 0; i < 16; i++)
             if (!tag_be[t][b][i] && model_byte(tag_blk[t] * 64 + b * 16 + i) !== tag_old[t][b * 16 + i]) outside++;
-        rewrite_q.push_back(t);
-        cut++;
       end
     check(outside == 0, $sformatf("%0d bytes outside the enables of %0d cut writes changed", outside, cut));
-    for (int p = 0; p < 2; p++) begin
-      foreach (rd_expect[p][i]) blk_reads[rd_expect[p][i]]--;
-      rd_expect[p].delete();
-      beat_count[p] = 0;
-    end
-    #300;
-    mem_arst_n = 1;
   endtask
 
   // core reset alone, after which writes in flight are whole or absent,
@@ -643,13 +649,17 @@ module tb_mem #(
     traffic(0);
     drain(100);
 
-    // memory reset without quiesce inside a write burst, traffic straight after
+    // memory reset in the cycle that registers a buffer word, with writes
+    // slow enough that the buffer is still filling after the quiesce
+    write_gap = 24;
     traffic(1);
     #20000;
-    memory_reset_in_burst();
+    memory_reset(1);
+    @(posedge core_clk);
     #25000;
     traffic(0);
     drain(100);
+    write_gap = 2;
 
     // core reset alone in mid-traffic, then an access in its first cycle
     traffic(1);
@@ -715,6 +725,11 @@ module tb_mem #(
         if (model_byte(addr) !== ref_mem[addr]) mismatches++;
       check(mismatches == 0, $sformatf("%0d of %0d written bytes differ in memory", mismatches, ref_mem.size()));
     end
+
+    // power-on reset inside a write burst, as the last event of the run
+    traffic(1);
+    #5000;
+    power_on_reset_in_burst();
 
     check(errors_seen == 0, $sformatf("%0d data or acknowledgement errors", errors_seen));
     check(reset_leaks == 0, $sformatf("%0d transfers while the memory domain was in reset", reset_leaks));
