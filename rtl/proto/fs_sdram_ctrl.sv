@@ -791,9 +791,17 @@ module fs_sdram_ctrl #(
 
   // the masks are gated behind their register by the flag that also drives
   // the output enable, so the choice of a WRITE reaches no register through
-  // the mask logic. The pins see the same values as from a gated register
+  // the mask logic. The pins see the same values as from a gated register.
+  // the bytes stay masked while the controller is in reset, because a reset
+  // without quiesce leaves the SDRAM to finish a cut burst from a released bus
+  logic reset_mask;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) reset_mask <= 1'b1;
+    else            reset_mask <= 1'b0;
+
   assign sd_dq_o  = wr_word;
-  assign sd_dqm   = wseq_active ? ~wr_enables : 4'b0000;
+  assign sd_dqm   = wseq_active ? ~wr_enables : {4{reset_mask}};
   assign sd_dq_oe = wseq_active;
 
   // acknowledge once the last word has left the i/o register
