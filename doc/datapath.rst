@@ -257,7 +257,9 @@ RAMs and no select fans out from one register. The copies are reset
 together and count together with the turn that drives ``wr_grant``.
 Synthesis keeps the four write stages apart, but merges the four read
 stages into one, because they load the same signals, so the read address
-reaches all 64 RAMs from one set of registers.
+reaches all 64 RAMs from one set of registers. The turn and its four copies
+stay five separate counters, in the store alone and in the whole design
+(3f03e1b).
 
 =========  =============================================================
 Path       Latency
@@ -399,12 +401,21 @@ parser            frames built from fields: plain, tagged, IP and TCP options,
                   every counter
 page_store        clear after reset, fixed rotation, random byte enables from
                   every port, read latency, a read one cycle after the turn,
-                  injected parity errors, counters
+                  injected parity errors, counters, a core reset one cycle
+                  after a turn with a row in the group stages and the clear
+                  after it, the last and first rows of neighbouring slots in
+                  consecutive turns, every group's turn copy equal to the turn
+                  in every cycle
 mover             every page offset and segment offset modulo four, extents
                   split at row ends, whole segments, count 0 extents,
-                  ``buffer_gen`` wait with no write before the release,
-                  completions in order per mover, extent bytes read back when
-                  the completion arrives, a DMA that stops, four movers with
+                  ``buffer_gen`` wait with no write before the release, a row
+                  waiting for its turn while the next extent waits for the
+                  next generation of the same slot, completions in order per
+                  mover, a completion visible exactly two cycles after its
+                  last row's turn with the row read in that cycle, extent
+                  bytes read back when the completion arrives, a row turn
+                  every 16 cycles for an aligned extent and at most every 20
+                  for a misaligned one, a DMA that stops, four movers with
                   random extents, the whole store at the end, counters
 completion_arb    order per mover, no completion lost or repeated under random
                   valid and ready, strict rotation when every mover offers
@@ -417,14 +428,18 @@ roll-back, a wrong VLAN field, no zero slot for the fields of a descriptor
 that is not class 0, a descriptor offered before its hash is written, an
 input taken during reset, no parity bit, ignored byte enables, a wrong
 rotation, no generation wait, an early completion and a fixed-priority
-arbiter.
+arbiter. On 3f03e1b the page store testbench also fails when the turn copies
+are not reset or one copy runs a turn ahead, and the mover testbench when the
+completion skips its delay stage or takes two, when a pending row is held
+while the next extent waits for its generation, and when ``stage_ready`` is
+low in the cycle after each take.
 
 Results
 ~~~~~~~
 
 The testbenches pass: counter_bank 70 checks (three counters), the same
 testbench with nine counters 256, toeplitz 53 and parser 72,991 (3d426b7),
-page_store 2,577 and mover 5,591 (531afdc) and completion_arb 9,803. The
+page_store 4,637 and mover 5,793 (f4bd4a2) and completion_arb 9,803. The
 mover count depends on when the random completions are taken. A copy of the
 page store with the root stage it had before 531afdc, which wrote the RAMs
 a cycle later, fails the check of a read one cycle after the turn. The parser and mover testbenches

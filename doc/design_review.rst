@@ -480,6 +480,147 @@ by a maximum segment and does not contain this wait.
        slow_fabric on f8a4ec9, and every scenario passes with ``SEEDS=4``
        at f03d299
 
+Review of the rootless page store
+---------------------------------
+
+Rows SR-n come from a review of the change from 21815ab to 3f03e1b: the page
+store's group stages that take each granted row straight from the movers,
+with a copy of the turn each, the movers' input skid buffer and one-stage
+completion delay, and the registers on the inputs of the SDRAM write
+buffer RAM. The cases were worked through the RTL cycle by cycle and then
+run in the unit testbenches on 3f03e1b, with the scenarios added at f4bd4a2
+and b5245c3. The DMA's part of the write path was counted from the RTL of
+``fs_page_dma`` and was not measured.
+
+For a row of mover m granted in turn cycle T the write path is as follows.
+
+============  ==================================================================
+Cycle         Registers
+============  ==================================================================
+T             ``wr_grant[m]`` high, each group selects mover m's 16 bytes,
+              byte enables, row and valid with its own copy of the turn
+edge after T  group stages load, the mover frees its row buffer, the
+              completion enters the delay stage, ``row_taken`` is set
+T + 1         group stages drive the RAM write ports
+edge after    RAMs written, completion enters the mover's queue
+T + 1
+T + 2         ``comp_valid``, pushed into the arbiter's output queue
+T + 3         the DMA takes the completion (``cmpl_valid``)
+T + 4         earliest ``decide_go``
+T + 5         earliest ``start_chunk`` of the copy
+T + 6         earliest ``store_rd_en``, the RAMs are read on the edge after T + 7
+============  ==================================================================
+
+A read issued from T + 1 on returns the row, so the DMA's first read comes
+five cycles later than it must. A read issued in T meets the write on the
+same edge and is undefined, and no completion is visible before T + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Rows at a slot boundary: movers 0 and 1 offer row 63 (last of slot 0)
+       and row 64 (first of slot 1) in consecutive turns, movers 2 and 3 rows
+       2,047 and 0. Every field of a group stage is selected by the same turn
+       copy, so each row is written whole. A mover whose extent ends at page
+       offset 4,096 writes the row latched when the row was started (slot ×
+       64 + 63), while the page position wraps to 0. No fault.
+     - none
+     - none needed
+     - ``page_store`` (the four rows after a reset), ``mover`` (a 1,176-byte
+       extent ending at offset 4,096, then slot 23 from offset 0)
+   * - SR-2
+     - A row of slot 28 waits for its turn while the next extent of the
+       segment waits for the next generation of slot 28. The generation wait
+       stops only the copy, so the row is granted and completes. The DMA
+       raises ``buffer_gen`` only after the old page's last row has been read
+       into the chunk buffer, and the new generation's first RAM write comes
+       at least four edges after that. No fault.
+     - none
+     - none needed
+     - ``mover`` (pending row while the next generation waits, two rows
+       before the release and two after)
+   * - SR-3
+     - The DMA copies rows of a slot while a mover still writes later rows of
+       it (table above). The completion is visible at T + 2 and the first
+       read is issued at T + 6 at the earliest, so the one-stage delay holds
+       one edge more than the store needs. No fault. Before this review no
+       test saw a completion that came a cycle early.
+     - none
+     - none needed
+     - ``mover`` (completion visible exactly two cycles after the last row's
+       turn, row read in that cycle, extents of 1 to 200 bytes). Fails with
+       no delay stage and with two.
+   * - SR-4
+     - Core reset one cycle after port 1's turn, with its row in the group
+       stages and ports 2, 3 and 0 offering rows. The reset clears the group
+       valid flags before the RAM write, and ``turn`` and the four copies
+       together. The clear then writes zero with good parity for 2,048
+       cycles with no grant. Yosys keeps ``turn`` and the copies as five
+       counters, in ``fs_page_store`` alone and in ``fs_top`` at 3f03e1b, and
+       nothing depends on their being merged. No fault.
+     - none
+     - none needed
+     - ``page_store`` (reset in mid-rotation, clear, every row read as zero,
+       each copy compared with ``turn`` in every cycle). Fails when the
+       copies are not reset or one runs a turn ahead.
+   * - SR-5
+     - Skid buffer with an entry offered in every cycle. ``stage_ready``
+       equals an empty spare from the first edge after reset, so an entry is
+       only taken into a free register, and a pop reloads the head from the
+       spare first. A partial take, a blocked row and the end of a segment
+       keep the head. An aligned extent fills a row every 16 cycles. A
+       misaligned one takes 17 and waits for the next turn, so its rows go
+       every 20. No fault.
+     - none
+     - none needed
+     - ``mover`` (1,024-byte aligned and misaligned extents, turns 16 and at
+       most 20 cycles apart, random segments under back-pressure). A ready
+       that stays low in the cycle after each take is caught by this check
+       only.
+   * - SR-6
+     - Write buffer input stage: a word read right after its write, a burst
+       that starts right after its last word, a memory reset during the
+       fill. In the memory testbench the shortest gap between a word's last
+       RAM write and the read that sends it was 20 edges on both controllers,
+       and 19 with blocks offered from ``fill_ptr``, so the filled pointer is
+       a guard that no run can exercise. The bench's quiesced reset came with
+       no buffer word registered. No fault.
+     - none
+     - none needed
+     - ``mem`` (memory reset after a 1 µs quiesce in the cycle that
+       registers a buffer word, every unacknowledged write whole or absent)
+   * - SR-7
+     - A power-on reset (button or loss of lock) asserts inside a write
+       burst. The reset cleared ``wseq_active``, which released the bus and
+       set the masks to zero, and the SDRAM finished the burst by itself, so
+       the remaining words overwrote bytes outside the write's enables, which
+       a rewrite does not restore. In the memory testbench 12 bytes outside
+       the enables of 3 cut writes changed.
+     - low (only a power-on reset cuts a burst, and it restarts every ring
+       and pool)
+     - Fixed in e313566. A register set by the controller's reset holds
+       every mask high until the first edge after the release.
+     - ``mem`` (power-on reset inside a write burst), fails on 3f03e1b,
+       passes at e313566 with the default seed and seeds 1 to 6
+   * - SR-8
+     - Memory testbench with seed 2 on 3f03e1b. A write command is on offer
+       when the quiesced memory reset asserts and its ready falls before the
+       edge, so the command goes out after the reset in the new epoch. The
+       reset task had also queued it for a rewrite, so it was sent twice and
+       the second acknowledgement was reported as one for an idle tag. At
+       7868a6f the same seed passes because the controller's timing differs.
+     - low (testbench)
+     - Fixed in b5245c3. The reset tasks leave the command on offer out of
+       the rewrites.
+     - ``mem`` with seeds 1 to 6 at e313566
+
 Later findings
 --------------
 

@@ -197,7 +197,9 @@ against 20.7 at 7868a6f.
 
 The byte enables leave the RAM's output register whatever the buffer reads,
 and the masks are cleared behind that register while the output enable flag
-(``wseq_active``) is low. The WRITE choice therefore reaches only that flag
+(``wseq_active``) is low. While the controller is in reset a register holds
+every mask high instead, because a power-on reset can cut a write burst and
+the SDRAM finishes it from the released bus. The WRITE choice therefore reaches only that flag
 in its cycle, not the mask register through a multiplexer. On the one seed of
 the full device that routed at 0e37134, mem_clk failed on that path from a
 slot bus flag to the mask register (8.19 ns against 8.0 ns).
@@ -430,6 +432,9 @@ an access in the first cycle after it       unacknowledged write whole or
                                             absent, nothing accepted or
                                             returned during the reset,
                                             rewritten blocks correct
+memory reset after a 1 µs quiesce, in the   as above, with the reset asserted
+cycle that registers a write buffer word    while a word waits in the buffer's
+of controller A, writes slowed              write register
 core reset alone mid-traffic, an access     every orphaned write whole or
 in the first cycle after it                 absent, ``mem_epoch`` unchanged
 core reset with eight reads inside the      no read word returned for a
@@ -437,10 +442,13 @@ controllers                                 command taken before the reset
 counters read low then high                 frames match the model's commands,
                                             refreshes counted
 pins                                        no DQ contention, no model error
+power-on reset inside a write burst of      no byte outside the enables of an
+controller A, at the end of the run         unacknowledged write changes
 ==========================================  =====================================
 
-The run passes 26 checks with three seeds. Each of the following changes to
-a copy of the design made the testbench fail:
+The run passes 32 checks with the default seed and with seeds 1 to 6
+(e313566). Each of the following changes to a copy of the design made the
+testbench fail:
 
 =========================================  ====================================
 Change                                     Failing check
@@ -453,6 +461,8 @@ refresh interval doubled                   SDRAM model refresh errors
 ``mem_epoch`` never incremented            time-out, reported as a failure
 read words of a reset reader returned      data errors after the core reset
 model read delay of 7.5 ns                 data errors
+byte masks low while the controller is     12 bytes outside the enables of 3
+in reset (3f03e1b)                         cut writes changed
 =========================================  ====================================
 
 Run it with ``tb/unit/mem/run.sh``. Build products go to ``build/mem/unit``.
