@@ -73,18 +73,21 @@ module fs_core
 
   // hash key and parsers, window 0x0400
   logic [39:0]        key_head;
+  logic               key_bank;
   logic               key_wr;
-  logic [3:0]         key_addr;
+  logic [4:0]         key_addr;
   logic [7:0]         key_byte;
+  logic [PORTS-1:0]   key_old;
   logic               key_hit;
   logic [31:0]        key_rdata;
   logic [PORTS-1:0]   parser_hit;
   logic [31:0]        parser_rdata [PORTS];
 
-  fs_hash_key u_hash_key (
+  fs_hash_key #(.UNITS(PORTS)) u_hash_key (
     .clk, .rst_n,
     .cfg_wr(cfg_wr[0]), .cfg_rd(cfg_rd[0]), .cfg_addr, .cfg_wdata,
-    .cfg_hit(key_hit), .cfg_rdata(key_rdata), .key_head, .key_wr, .key_addr, .key_byte
+    .cfg_hit(key_hit), .cfg_rdata(key_rdata), .key_head, .key_bank, .key_wr, .key_addr, .key_byte,
+    .key_old
   );
 
   logic [PORTS-1:0]   desc_valid, desc_ready;
@@ -98,7 +101,7 @@ module fs_core
       .clk, .rst_n,
       .rx_valid(rx_valid[port]), .rx_ready(rx_ready[port]), .rx_data(rx_data[port]),
       .rx_first(rx_first[port]), .rx_last(rx_last[port]), .rx_count(rx_count[port]),
-      .key_head, .key_wr, .key_addr, .key_byte,
+      .key_head, .key_bank, .key_wr, .key_addr, .key_byte, .key_old(key_old[port]),
       .desc_valid(desc_valid[port]), .desc_ready(desc_ready[port]), .desc(desc[port]),
       .stage_valid(stage_valid[port]), .stage_ready(stage_ready[port]),
       .stage_data(stage_data[port]), .stage_bytes(stage_bytes[port]), .stage_end(stage_end[port]),

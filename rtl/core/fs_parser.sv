@@ -14,9 +14,11 @@ module fs_parser
   input  logic [1:0]         rx_count,
 
   input  logic [39:0]        key_head,
+  input  logic               key_bank,
   input  logic               key_wr,
-  input  logic [3:0]         key_addr,
+  input  logic [4:0]         key_addr,
   input  logic [7:0]         key_byte,
+  output logic               key_old,
 
   output logic               desc_valid,
   input  logic               desc_ready,
@@ -214,6 +216,7 @@ module fs_parser
   logic [31:0] hash_word_q;
   logic [31:0] hash_value;
   logic        hash_done;
+  logic        hash_bank;
 
   always_comb begin
     hash_load  = 1'b0;
@@ -250,6 +253,7 @@ module fs_parser
     .clk        (clk),
     .rst_n      (rst_n),
     .key_head   (key_head),
+    .key_bank   (key_bank),
     .key_wr     (key_wr),
     .key_addr   (key_addr),
     .key_byte   (key_byte),
@@ -258,7 +262,8 @@ module fs_parser
     .load_index (hash_index_q),
     .load_word  (hash_word_q),
     .hash       (hash_value),
-    .done       (hash_done)
+    .done       (hash_done),
+    .bank       (hash_bank)
   );
 
   // the upper half of the last word opens one more ip word
@@ -452,6 +457,11 @@ module fs_parser
   // a class 0 descriptor whose hash is still running waits in its slot
   logic        hash_wait;
   logic [1:0]  wait_slot;
+
+  // a hash still needed by its frame holds the key bank that it started
+  // with. one that its frame left unfinished, because the frame was not
+  // class 0, holds nothing
+  assign key_old = !hash_done && hash_bank != key_bank && (in_frame || end_pending || hash_wait);
 
   assign end_fields = '{vlan: frame_q.vlan, tuple: {frame_q.src, frame_q.dst, frame_q.ports},
                         seq: frame_q.seq, len: frame_q.total_len[10:0] - {4'h0, header_bytes},

@@ -2,24 +2,27 @@ module fs_toeplitz (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [39:0]  key_head,
+  input  logic         key_bank,
   input  logic         key_wr,
-  input  logic [3:0]   key_addr,
+  input  logic [4:0]   key_addr,
   input  logic [7:0]   key_byte,
   input  logic         clear,
   input  logic         load,
   input  logic [1:0]   load_index,
   input  logic [31:0]  load_word,
   output logic [31:0]  hash,
-  output logic         done
+  output logic         done,
+  output logic         bank
 );
 
   logic [2:0]  present;
   logic [3:0]  step;
 
   // key bytes s to s + 4 at step s, the first key bit in bit 39. a step
-  // shifts in key byte s + 5 from the unit's own copy of key bytes 0 to 15
+  // shifts in key byte s + 5 from the unit's own copy of key bytes 0 to 15,
+  // in the bank taken with the clear
   logic [39:0] window;
-  logic [7:0]  key_copy [16];
+  logic [7:0]  key_copy [32];
 
   // the byte of the current step is fetched one cycle ahead into a register,
   // which keeps the byte select out of the product logic
@@ -53,18 +56,20 @@ module fs_toeplitz (
       window   <= '0;
       chunk    <= '0;
       chunk_ok <= 1'b0;
+      bank     <= 1'b0;
     end else begin
       if (clear) begin
         step     <= '0;
         hash     <= '0;
         window   <= key_head;
+        bank     <= key_bank;
         chunk    <= load_word[31:24];
         chunk_ok <= load && load_index == 2'd0;
       end else begin
         if (step_go) begin
           step   <= step + 4'd1;
           hash   <= hash ^ product;
-          window <= {window[31:0], key_copy[step + 4'd5]};
+          window <= {window[31:0], key_copy[{bank, step + 4'd5}]};
         end
         if (step_go || !chunk_ok) begin
           chunk    <= lane_byte[fetch[1:0]];

@@ -22,25 +22,30 @@ module tb_parser;
   logic [319:0] full_key =
     320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;
   logic [39:0]  key_head;
+  logic         key_bank;
   logic         key_wr;
-  logic [3:0]   key_addr;
+  logic [4:0]   key_addr;
   logic [7:0]   key_byte;
+  logic         key_old;
   logic         key_hit;
   logic [31:0]  key_rdata;
+  logic         key_cfg_wr = 1'b0;
+  logic [9:2]   key_cfg_addr = '0;
+  logic [31:0]  key_cfg_wdata = '0;
 
   int passed = 0, failed = 0;
 
   always #5 clk = !clk;
 
-  // the key unit at its reset value
-  fs_hash_key u_key (
-    .clk, .rst_n, .cfg_wr(1'b0), .cfg_rd(1'b0), .cfg_addr(8'h0), .cfg_wdata(32'h0),
-    .cfg_hit(key_hit), .cfg_rdata(key_rdata), .key_head, .key_wr, .key_addr, .key_byte
+  fs_hash_key #(.UNITS(1)) u_key (
+    .clk, .rst_n, .cfg_wr(key_cfg_wr), .cfg_rd(1'b0), .cfg_addr(key_cfg_addr), .cfg_wdata(key_cfg_wdata),
+    .cfg_hit(key_hit), .cfg_rdata(key_rdata), .key_head, .key_bank, .key_wr, .key_addr, .key_byte,
+    .key_old
   );
 
   fs_parser #(.COUNTER_BASE(8'h40)) dut (
     .clk, .rst_n, .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_count,
-    .key_head, .key_wr, .key_addr, .key_byte,
+    .key_head, .key_bank, .key_wr, .key_addr, .key_byte, .key_old,
     .desc_valid, .desc_ready, .desc, .stage_valid, .stage_ready, .stage_data, .stage_bytes,
     .stage_end, .cfg_rd, .cfg_addr, .cfg_hit, .cfg_rdata
   );
@@ -82,6 +87,7 @@ module tb_parser;
   typedef byte unsigned bytes_t [$];
 
   bytes_t      frames [$];
+  int          src_words [$];
   descriptor_t want_desc [$];
   word_t       want_words [$];
   longint      tally_bytes, tally_frames, tally_drops, tally_stall;
@@ -193,16 +199,85 @@ module tb_parser;
     tally_bytes += f.size();
     want_desc.push_back(d);
     frames.push_back(f);
+    src_words.push_back((ip_start + 15) / 4);
   endtask
 
   // input with random gaps
   int gap_percent = 20;
+  int sending_word = -1, sending_src_word = -1;
+
+  // key writes during traffic. the host's key after each write is kept with
+  // the cycle of its write strobe, and every steered frame records the cycle
+  // in which its source address word was taken
+  typedef logic [319:0] key_t;
+  key_t   key_states [$];
+  longint key_cycles [$];
+  longint src_cycles [$];
+  longint cycle = 0;
+  longint frame_src;
+  bit     key_mode = 1'b0;
+  bit     key_exact = 1'b0;
+  int     key_used = 0;
+  int     key_frames [4];
+  int     boundary_seen [2];
+
+  int     copy_waits = 0;
+
+  always @(negedge clk) cycle++;
+  always @(posedge clk) if (u_key.pending && u_key.sweep[4] && key_old) copy_waits++;
+
+  always @(posedge clk) begin
+    if (rst_n && rx_valid && rx_ready && sending_word == sending_src_word) frame_src = cycle;
+    if (key_cfg_wr && key_cfg_addr[9:4] == '0) begin
+      key_t k;
+      k = key_states[key_states.size() - 1];
+      k[319 - 32 * int'(key_cfg_addr[3:2]) -: 32] = key_cfg_wdata;
+      key_states.push_back(k);
+      key_cycles.push_back(cycle);
+    end
+  end
+
+  task automatic key_write(input int word, input logic [31:0] value);
+    @(negedge clk) begin key_cfg_wr = 1'b1; key_cfg_addr = 8'(word); key_cfg_wdata = value; end
+    @(negedge clk) key_cfg_wr = 1'b0;
+  endtask
+
+  // a hash takes a key written at least 17 cycles before its source address
+  // and never one older than the key of an earlier frame. with isolated
+  // writes it takes exactly the newest such key
+  task automatic check_key(input descriptor_t got, input longint src);
+    int newest, found;
+    newest = 0;
+    for (int i = 1; i < key_states.size(); i++) if (key_cycles[i] + 17 <= src) newest = i;
+    found = -1;
+    for (int i = newest; i >= key_used && found < 0; i--)
+      if (toeplitz(key_states[i], got.key[103:8]) == got.hash) found = i;
+    if (found < 0) begin
+      failed++;
+      $display("FAIL hash %h of a frame with its source address at cycle %0d matches no key from %0d to %0d",
+               got.hash, src, key_used, newest);
+      for (int i = 0; i < key_states.size(); i++)
+        if (toeplitz(key_states[i], got.key[103:8]) == got.hash || (i > newest - 4 && i < newest + 4))
+          $display("  key %0d written at %0d matches %0d", i, key_cycles[i],
+                   toeplitz(key_states[i], got.key[103:8]) == got.hash);
+    end else if (key_exact && found != newest) begin
+      failed++;
+      $display("FAIL source address %0d cycles after the write took key %0d, want %0d",
+               src - key_cycles[newest < key_cycles.size() - 1 ? newest + 1 : newest], found, newest);
+    end else begin
+      passed++;
+      key_used = found;
+    end
+  endtask
 
   task automatic send_all();
     while (frames.size() > 0) begin
       bytes_t f = frames.pop_front();
       int words = (f.size() + 3) / 4;
+      sending_src_word = src_words.pop_front();
+      frame_src = -1;
       for (int w = 0; w < words; w++) begin
+        sending_word = w;
         while ($urandom_range(99) < gap_percent) begin
           rx_valid = 1'b0;
           @(negedge clk);
@@ -223,6 +298,8 @@ module tb_parser;
       rx_valid = 1'b0;
       rx_first = 1'b0;
       rx_last  = 1'b0;
+      sending_word = -1;
+      src_cycles.push_back(frame_src);
       frames_sent++;
     end
   endtask
@@ -242,9 +319,16 @@ module tb_parser;
         failed++;
         $display("FAIL unexpected descriptor %h", desc);
       end else begin
-        descriptor_t w;
+        descriptor_t w, got;
+        longint      src;
         w = want_desc.pop_front();
-        check($sformatf("descriptor %0d", descs_seen), 256'(desc), 256'(w));
+        got = desc;
+        src = src_cycles.pop_front();
+        if (key_mode && w.cls == CLASS_TCP) begin
+          check_key(got, src);
+          got.hash = w.hash;
+        end
+        check($sformatf("descriptor %0d", descs_seen), 256'(got), 256'(w));
       end
     end
     if (rst_n && stage_valid && stage_ready) begin
@@ -396,6 +480,8 @@ module tb_parser;
     check("no descriptor in reset", 256'(desc_valid), 256'(0));
     check("no payload in reset", 256'(stage_valid), 256'(0));
     frames.delete();
+    src_words.delete();
+    src_cycles.delete();
     want_desc.delete();
     want_words.delete();
     tally_bytes = 0; tally_frames = 0; tally_drops = 0; tally_stall = 0;
@@ -423,6 +509,90 @@ module tb_parser;
       read_counter(3 + c, value);
       check($sformatf("class %0d counter", c), 256'(value), 256'(tally_class[c]));
     end
+
+    // key write against the source address, one isolated write per frame
+    // with the frame started 2 to 16 cycles after it, so that the source
+    // address is taken 9 to 23 cycles after the write
+    key_states = '{full_key};
+    key_cycles = '{-1000};
+    key_used = 0;
+    key_mode = 1'b1;
+    key_exact = 1'b1;
+    desc_ready_percent = 100;
+    stage_ready_percent = 100;
+    gap_percent = 0;
+    repeat (50) @(negedge clk);
+    for (int offset = 2; offset <= 16; offset++) begin
+      add_frame(tcp_spec(20));
+      fork
+        key_write(0, $urandom);
+        begin
+          repeat (offset) @(negedge clk);
+          send_all();
+        end
+      join
+      repeat (60) @(negedge clk);
+      if (frame_src - key_cycles[key_cycles.size() - 1] == 16) boundary_seen[0]++;
+      if (frame_src - key_cycles[key_cycles.size() - 1] == 17) boundary_seen[1]++;
+    end
+    drain();
+    check("source address 16 cycles after a write", 256'(boundary_seen[0] > 0), 256'(1));
+    check("source address 17 cycles after a write", 256'(boundary_seen[1] > 0), 256'(1));
+
+    // slow frames with long IP headers, whose hash waits for the ports word
+    // while a second write follows the first. the copy of the second key
+    // must wait for a hash still running with the key it replaces
+    key_exact = 1'b0;
+    gap_percent = 85;
+    desc_ready_percent = 70;
+    stage_ready_percent = 70;
+    for (int n = 0; n < 40; n++) begin
+      int first_at;
+      s = tcp_spec($urandom_range(0, 40));
+      s.vlan = n % 2;
+      s.ihl = 15;
+      add_frame(s);
+      first_at = $urandom_range(0, 60);
+      fork
+        send_all();
+        begin
+          repeat (first_at) @(negedge clk);
+          key_write($urandom_range(3), $urandom);
+          repeat ($urandom_range(18, 40)) @(negedge clk);
+          key_write($urandom_range(3), $urandom);
+        end
+      join
+    end
+    drain();
+    check("a key copy waited for a running hash", 256'(copy_waits > 0), 256'(1));
+
+    // random frames and random writes, some inside the 16-cycle copy
+    gap_percent = 20;
+    for (int n = 0; n < 300; n++) begin
+      s = tcp_spec($urandom_range(99) < 10 ? $urandom_range(600, 1460) : $urandom_range(0, 80));
+      s.vlan = $urandom_range(1);
+      if ($urandom_range(3) == 0) s.ihl = 4'($urandom_range(5, 15));
+      if ($urandom_range(9) == 0) s.proto = 17;
+      if ($urandom_range(9) == 0) s.cut = 40;
+      add_frame(s);
+    end
+    fork
+      send_all();
+      for (int n = 0; n < 150; n++) begin
+        repeat ($urandom_range(99) < 30 ? $urandom_range(1, 16) : $urandom_range(20, 400)) @(negedge clk);
+        key_write($urandom_range(3), $urandom);
+      end
+    join
+    drain();
+
+    // once the writes stop, every frame takes the last key
+    repeat (200) @(negedge clk);
+    key_exact = 1'b1;
+    for (int n = 0; n < 8; n++) add_frame(tcp_spec($urandom_range(0, 200)));
+    send_all();
+    drain();
+    check("last key taken", 256'(key_used), 256'(key_states.size() - 1));
+    $display("key writes: %0d keys, %0d cycles in which a copy waited", key_states.size() - 1, copy_waits);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "parser test failed");

@@ -10,9 +10,11 @@ module tb_toeplitz;
   logic         cfg_hit;
   logic [31:0]  cfg_rdata;
   logic [39:0]  key_head;
+  logic         key_bank;
   logic         key_wr;
-  logic [3:0]   key_addr;
+  logic [4:0]   key_addr;
   logic [7:0]   key_byte;
+  logic         bank;
   logic [319:0] full_key =
     320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;
   logic         clear = 1'b0, load = 1'b0;
@@ -24,14 +26,15 @@ module tb_toeplitz;
 
   always #5 clk = !clk;
 
-  fs_hash_key u_key (
+  // an unfinished hash keeps its bank, as a parser's frame would
+  fs_hash_key #(.UNITS(1)) u_key (
     .clk, .rst_n, .cfg_wr, .cfg_rd, .cfg_addr, .cfg_wdata, .cfg_hit, .cfg_rdata,
-    .key_head, .key_wr, .key_addr, .key_byte
+    .key_head, .key_bank, .key_wr, .key_addr, .key_byte, .key_old(!done && bank != key_bank)
   );
 
   fs_toeplitz dut (
-    .clk, .rst_n, .key_head, .key_wr, .key_addr, .key_byte, .clear, .load, .load_index, .load_word,
-    .hash, .done
+    .clk, .rst_n, .key_head, .key_bank, .key_wr, .key_addr, .key_byte, .clear, .load, .load_index,
+    .load_word, .hash, .done, .bank
   );
 
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] want);
@@ -108,6 +111,8 @@ module tb_toeplitz;
       @(negedge clk) begin cfg_wr = 1'b1; cfg_addr = 8'(w); cfg_wdata = other[319 - 32 * w -: 32]; end
     end
     @(negedge clk) cfg_wr = 1'b0;
+    check("old key until the copy ends", 32'(key_head == full_key[319 -: 40]), 32'd1);
+    repeat (18) @(negedge clk);
     check("key written", 32'(key_head == other[319 -: 40]), 32'd1);
     for (int w = 0; w < 10; w++) begin
       @(negedge clk) begin cfg_rd = 1'b1; cfg_addr = 8'(w); end
