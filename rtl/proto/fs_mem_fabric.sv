@@ -7,6 +7,7 @@ module fs_mem_fabric #(
   input  logic         core_por_n,
   input  logic         mem_clk,
   input  logic         mem_rst_n,
+  input  logic         mem_por_n,
   input  logic         quiesce,
 
   // writes
@@ -370,7 +371,7 @@ module fs_mem_fabric #(
     fs_reset_sync u_ctrl_rst (.clk(mem_clk), .arst_n(mem_rst_n), .rst_n(ctrl_rst_n));
 
     fs_sdram_ctrl #(.REF_INTERVAL(REF_INTERVAL), .INIT_WAIT(INIT_WAIT)) u_ctrl (
-      .mem_clk, .mem_rst_n (ctrl_rst_n), .quiesce (quiesce_mem), .core_up (core_up_mem),
+      .mem_clk, .mem_rst_n (ctrl_rst_n), .mem_por_n, .quiesce (quiesce_mem), .core_up (core_up_mem),
       .wq_valid, .wq_ready, .wq_data,
       .rq_valid, .rq_ready, .rq_block,
       .rd_word_valid, .rd_word,

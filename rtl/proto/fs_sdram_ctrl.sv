@@ -9,11 +9,13 @@ module fs_sdram_ctrl #(
   parameter int T_MRD          = 2,
   parameter int REF_INTERVAL   = 1875,
   parameter int INIT_WAIT      = 12500,
+  parameter int WARM_WAIT      = 16,
   parameter int INIT_REFRESHES = 8,
   parameter int RD_DELAY       = CL + 1
 ) (
   input  logic         mem_clk,
   input  logic         mem_rst_n,
+  input  logic         mem_por_n,
   input  logic         quiesce,
   input  logic         core_up,
 
@@ -473,6 +475,16 @@ module fs_sdram_ctrl #(
                ({12{maint_pre_all}} & 12'h400) | ({12{maint_mrs}} & MODE);
   end
 
+  // the sdram stays powered and clocked through a memory reset that is not
+  // power-on, so after one the power-up wait is cut to cover the last
+  // refresh or row still under way. warm is cleared only by the power-on
+  // reset and set when an initialization ends
+  logic warm, restart;
+
+  always_ff @(posedge mem_clk or negedge mem_por_n)
+    if (!mem_por_n) warm <= 1'b0;
+    else if (state == S_INIT_MRS && wait_zero) warm <= 1'b1;
+
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) begin
       state     <= S_WAIT;
@@ -480,14 +492,17 @@ module fs_sdram_ctrl #(
       wait_zero <= 1'b0;
       refs_left <= '0;
       run_q     <= 1'b0;
+      restart   <= 1'b1;
     end else begin
+      restart <= 1'b0;
       if (!wait_zero) begin
         wait_cnt  <= wait_cnt - 1'b1;
         wait_zero <= wait_cnt == 1;
       end
       case (state)
         S_WAIT:
-          if (wait_zero) state <= S_INIT_PRE;
+          if (restart && warm) wait_cnt <= WAIT_W'(WARM_WAIT);
+          else if (wait_zero)  state <= S_INIT_PRE;
         S_INIT_PRE:
           if (wait_zero) begin
             state     <= S_INIT_REF;

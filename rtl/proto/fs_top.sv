@@ -64,7 +64,7 @@ module fs_top
   logic [6:0] reset_cmd, reset_busy;
   logic [3:0] rx_down, rx_rst_n, rx_quiesce;
   logic [1:0] core_epoch;
-  logic       por_n, core_rst_n, mem_rst_n, usb_rst_n, usb_quiesce, mem_quiesce, core_quiesce;
+  logic       por_n, core_rst_n, mem_rst_n, mem_por_n, usb_rst_n, usb_quiesce, mem_quiesce, core_quiesce;
 
   /* verilator lint_off PINCONNECTEMPTY */
   fs_reset_ctrl u_reset_ctrl (
@@ -72,7 +72,7 @@ module fs_top
     .rst_btn_n, .pll_locked, .reset_cmd, .rx_down,
     .por_n, .reset_busy, .core_epoch, .mem_epoch(),
     .core_rst_n, .core_quiesce,
-    .mem_rst_n, .mem_por_n(), .mem_quiesce,
+    .mem_rst_n, .mem_por_n, .mem_quiesce,
     .usb_rst_n, .usb_por_n(), .usb_quiesce,
     .rx_rst_n, .rx_por_n(), .rx_quiesce
   );
@@ -170,7 +170,7 @@ module fs_top
 
   fs_mem_fabric #(.REF_INTERVAL(REF_INTERVAL), .INIT_WAIT(INIT_WAIT)) u_fabric (
     .core_clk, .core_rst_n, .core_por_n(por_n),
-    .mem_clk, .mem_rst_n, .quiesce(mem_quiesce),
+    .mem_clk, .mem_rst_n, .mem_por_n, .quiesce(mem_quiesce),
     .wr_cmd_valid, .wr_cmd_ready, .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,
     .wr_dat_valid, .wr_dat_ready, .wr_dat, .wr_dat_be,
     .wr_ack_valid, .wr_ack_tag, .wr_ack_epoch, .wr_ack_abort,

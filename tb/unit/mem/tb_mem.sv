@@ -22,12 +22,13 @@ module tb_mem #(
 
   // resets
   logic por_arst_n = 1, core_arst_n = 1, mem_arst_n = 1;
-  logic core_por_n, core_rst_n, mem_rst_n;
+  logic core_por_n, core_rst_n, mem_rst_n, mem_por_n;
   logic quiesce = 0;
 
   fs_reset_sync u_por_sync  (.clk(core_clk), .arst_n(por_arst_n), .rst_n(core_por_n));
   fs_reset_sync u_core_sync (.clk(core_clk), .arst_n(por_arst_n & core_arst_n), .rst_n(core_rst_n));
   fs_reset_sync u_mem_sync  (.clk(mem_clk),  .arst_n(por_arst_n & mem_arst_n), .rst_n(mem_rst_n));
+  fs_reset_sync u_mem_por   (.clk(mem_clk),  .arst_n(por_arst_n), .rst_n(mem_por_n));
 
   // core side
   logic         wr_cmd_valid = 0, wr_cmd_ready;
@@ -68,7 +69,7 @@ module tb_mem #(
   end
 
   fs_mem_fabric #(.REF_INTERVAL(REF_INTERVAL), .INIT_WAIT(INIT_WAIT)) dut (
-    .core_clk, .core_rst_n, .core_por_n, .mem_clk, .mem_rst_n, .quiesce,
+    .core_clk, .core_rst_n, .core_por_n, .mem_clk, .mem_rst_n, .mem_por_n, .quiesce,
     .wr_cmd_valid, .wr_cmd_ready, .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,
     .wr_dat_valid, .wr_dat_ready, .wr_dat, .wr_dat_be,
     .wr_ack_valid, .wr_ack_tag, .wr_ack_epoch, .wr_ack_abort, .mem_epoch,
@@ -102,6 +103,27 @@ module tb_mem #(
     .cas_n (sdram_cas_n[1]), .we_n (sdram_we_n[1]), .ba (sdram_ba[1]), .a (sdram_a[1]),
     .dqm (sdram_dqm[1]), .dq (sdram_dq[1])
   );
+
+  // memory cycles from the release of the memory reset to the first
+  // PRECHARGE of each controller, the start of its initialization
+  localparam int WARM_WAIT = 16;
+  int restart_cycles [2] = '{-1, -1};
+  int mode_cycles [2] = '{-1, -1};
+  int since_release = -1;
+
+  always @(posedge mem_clk)
+    if (!mem_rst_n) since_release = -1;
+    else begin
+      if (since_release < 0) begin
+        since_release = 0;
+        restart_cycles = '{-1, -1};
+        mode_cycles = '{-1, -1};
+      end else since_release++;
+      for (int c = 0; c < 2; c++) begin
+        if (restart_cycles[c] < 0 && sd_cmd[c] == 4'b0010) restart_cycles[c] = since_release;
+        if (mode_cycles[c] < 0 && sd_cmd[c] == 4'b0000) mode_cycles[c] = since_release;
+      end
+    end
 
   // results
 
@@ -558,6 +580,12 @@ module tb_mem #(
     #10000;
     traffic(1);
 
+    $display("%t power-on: PRECHARGE %0d and %0d, mode register %0d and %0d cycles after the release", $realtime,
+             restart_cycles[0], restart_cycles[1], mode_cycles[0], mode_cycles[1]);
+    check(restart_cycles[0] >= INIT_WAIT && restart_cycles[1] >= INIT_WAIT,
+          $sformatf("power-on waits %0d and %0d cycles before PRECHARGE, at least %0d", restart_cycles[0],
+                    restart_cycles[1], INIT_WAIT));
+
     // random masked traffic across both controllers
     #300000;
     traffic(0);
@@ -605,6 +633,12 @@ module tb_mem #(
     memory_reset();
     @(posedge core_clk);
     #25000;
+    $display("%t memory reset: PRECHARGE %0d and %0d, mode register %0d and %0d cycles after the release",
+             $realtime, restart_cycles[0], restart_cycles[1], mode_cycles[0], mode_cycles[1]);
+    check(restart_cycles[0] >= WARM_WAIT && restart_cycles[0] <= WARM_WAIT + 6 &&
+          restart_cycles[1] >= WARM_WAIT && restart_cycles[1] <= WARM_WAIT + 6,
+          $sformatf("memory reset waits %0d and %0d cycles before PRECHARGE, %0d to %0d", restart_cycles[0],
+                    restart_cycles[1], WARM_WAIT, WARM_WAIT + 6));
     traffic(0);
     drain(100);
 
@@ -663,6 +697,19 @@ module tb_mem #(
     drain(100);
     u_sdram_a.check_refresh_window();
     u_sdram_b.check_refresh_window();
+
+    // a memory reset during the power-on wait keeps the whole wait, because
+    // that sdram may not have been initialized
+    #2000;
+    por_arst_n = 0;
+    #60;
+    por_arst_n = 1;
+    #(INIT_WAIT * 4.0);
+    memory_reset();
+    #(INIT_WAIT * 8.0 + 2000);
+    check(restart_cycles[0] >= INIT_WAIT && restart_cycles[1] >= INIT_WAIT,
+          $sformatf("memory reset in the power-on wait waits %0d and %0d cycles, at least %0d", restart_cycles[0],
+                    restart_cycles[1], INIT_WAIT));
 
     // memory against the reference, byte for byte
     begin
