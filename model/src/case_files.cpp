@@ -255,6 +255,11 @@ std::vector<AcceptLine> read_accept(const std::string& path)
             line.bits = static_cast<int>(reader.decimal(f[4], 2));
             if (line.bits == 0)
                 reader.fail("a word error needs 1 or 2 flipped bits");
+        } else if (f[0] == "K" && f.size() == 2 + kHashKeyBytes / 4) {
+            line.type = AcceptLine::kKey;
+            line.port = static_cast<int>(reader.decimal(f[1], kPorts - 1));
+            for (int i = 0; i < kHashKeyBytes; ++i)
+                line.key[i] = static_cast<uint8_t>(reader.hex_word(f[2 + i / 4]) >> (24 - 8 * (i % 4)));
         } else if (f[0] == "R" && f.size() == 1) {
             line.type = AcceptLine::kReset;
         } else if (f[0] == "E" && f.size() == 2) {

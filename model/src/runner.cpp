@@ -267,16 +267,26 @@ RunResult run_case(const CaseData& data, const std::vector<AcceptLine>& log, con
     auto clock = std::make_unique<SlotClock>(*engine);
     RunResult result;
     std::array<size_t, kPorts> position{};
+    std::array<HashKey, kPorts> port_key;
+    port_key.fill(data.config.hash_key);
 
     for (const AcceptLine& line : log) {
         if (line.type == AcceptLine::kPool)
             continue;
 
-        // a core reset drops every flow, slot and ring index, and stamps restart
+        // a K line gives the key of the port's later descriptors
+        if (line.type == AcceptLine::kKey) {
+            port_key[line.port] = line.key;
+            continue;
+        }
+
+        // a core reset drops every flow, slot and ring index, and stamps
+        // restart. the key returns to the configured one
         if (line.type == AcceptLine::kReset) {
             add_counters(result.counters, engine->counters());
             engine = std::make_unique<Engine>(engine_config(data.config), pool, listener);
             clock = std::make_unique<SlotClock>(*engine);
+            port_key.fill(data.config.hash_key);
             continue;
         }
         if (line.type == AcceptLine::kWordError) {
@@ -296,11 +306,14 @@ RunResult run_case(const CaseData& data, const std::vector<AcceptLine>& log, con
         PortTally& tally = result.ports[line.port];
         size_t& at = position[line.port];
         bool found = false;
+        const bool own_key = port_key[line.port] != data.config.hash_key;
         while (at < frames.size() && !found) {
             const PortFrame& frame = frames[at++];
             if (frame.status != MacStatus::kGood)
                 ++tally.mac_dropped;
-            else if (frame.parsed.descriptor == line.descriptor)
+            else if ((own_key ? parse_frame(frame.wire.bytes.data(), frame.wire.bytes.size() - 4,
+                                            port_key[line.port]).descriptor
+                              : frame.parsed.descriptor) == line.descriptor)
                 found = true;
             else
                 ++tally.skipped;
@@ -405,6 +418,17 @@ void write_accept(const std::string& path, const std::vector<AcceptLine>& log, c
             out << "P " << line.ring << " " << line.page << "\n";
         else if (line.type == AcceptLine::kReset)
             out << "R\n";
+        else if (line.type == AcceptLine::kKey) {
+            char word[16];
+            out << "K " << line.port;
+            for (int w = 0; w < kHashKeyBytes / 4; ++w) {
+                std::snprintf(word, sizeof word, " %08x",
+                              uint32_t{line.key[4 * w]} << 24 | uint32_t{line.key[4 * w + 1]} << 16 |
+                                  uint32_t{line.key[4 * w + 2]} << 8 | line.key[4 * w + 3]);
+                out << word;
+            }
+            out << "\n";
+        }
         else if (line.type == AcceptLine::kWordError)
             out << "F " << line.set << " " << line.way << " " << line.word << " " << line.bits << "\n";
         else

@@ -15,7 +15,8 @@ usage() {
 [ $# -gt 0 ] || usage
 
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
-  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio restart ecc"
+  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio restart ecc
+  hash_key_write"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
 rate="$long rate_minframes rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory"
@@ -60,6 +61,7 @@ spec() {
       extra="+reset_port=${name#resets_rx} +reset_at_us=$(( 40 + 30 * ${name#resets_rx} ))" ;;
     clock_loss_ports) dir=$out/cases/bulk_2 scenario=clock_loss timeout_us=10000 ;;
     mdio) dir=$root/tests/cases/bulk scenario=mdio timeout_us=10000 ;;
+    hash_key_write) dir=$root/tests/cases/bulk scenario=key_write ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
     rate_minframes) dir=$out/cases/rate/minframes scenario=rate timeout_us=30000 checks="steady drops wrap balance" ;;

@@ -180,6 +180,27 @@ def main():
     expect("second run alone", bulk, run, True)
     expect("second run decides differently", bulk, run, False, "--against", str(good))
 
+    # a key written during traffic: descriptors hashed with another key are
+    # matched only after a K line names that key for their port
+    rekeyed = work / "bulk_rekeyed"
+    shutil.rmtree(rekeyed, ignore_errors=True)
+    shutil.copytree(bulk, rekeyed)
+    other_key = "hash_key " + " ".join(f"{0x9e3779b9 * (i + 1) & 0xffffffff:08x}" for i in range(10))
+    config = [other_key if line.startswith("hash_key ") else line
+              for line in (rekeyed / "config.txt").read_text().splitlines()]
+    (rekeyed / "config.txt").write_text("\n".join(config) + "\n")
+    key_lines = [f"K {port} {other_key.split(' ', 1)[1]}" for port in range(4)]
+    keyed = schedule(rekeyed)
+    run = fake_run(bulk, key_lines + keyed, "key_lines")
+    expect("key lines for every port", bulk, run, True)
+    edit(run, "accept.txt", lambda l: l.remove(key_lines[2]))
+    expect("key line of one port missing", bulk, run, False)
+    run = fake_run(bulk, key_lines + keyed, "key_late")
+    first_d = next(i for i, x in enumerate(keyed) if x.startswith("D ") and x.split(" ")[2] == "1")
+    late = keyed[:first_d + 1] + key_lines[1:2] + keyed[first_d + 1:]
+    edit(run, "accept.txt", lambda l: (l.clear(), l.extend(key_lines[0:1] + key_lines[2:] + late)))
+    expect("key line after the first descriptor of its port", bulk, run, False)
+
     misses = work / "latency_misses.txt"
     misses.write_text("slow 31.000 31.000 0000000\n")
     for label, line, name, word in (("latency above the limit", "latency_worst_us 30.5", "fast", "FAIL"),

@@ -293,6 +293,8 @@ module tb_top;
     return entry;
   endfunction
 
+`include "tb_keys.svh"
+
   // pool answers trail their descriptor by one slot, so the queue is not in
   // slot order and a cut has to look at every line
   task automatic cut_pending(longint last);
@@ -335,6 +337,7 @@ module tb_top;
           $fwrite(accept_fd, "R\n");
           $fwrite(segments_fd, "reset %0d %0d\n", trace_lines, entry_lines);
           latency_core_reset();
+          key_core_reset();
           resets++;
         end
         core_was_up = 1'b0;
@@ -368,6 +371,7 @@ module tb_top;
           int          p, index;
           d = u_top.u_core.u_engine.mon_accept_desc;
           p = int'(u_top.u_core.u_engine.mon_accept_port);
+          key_accept(p, d, cycle_now);
           accept_pending.push_back(pending(cycle_now, $sformatf("D %0d %0d %050h", stamp, p, {3'b000, d})));
           last_activity = $realtime;
           accepted[p]++;
@@ -447,6 +451,9 @@ module tb_top;
         count = $sscanf(line, "hash_key %h %h %h %h %h %h %h %h %h %h", w[0], w[1], w[2], w[3], w[4], w[5], w[6],
                         w[7], w[8], w[9]);
         if (count != 10) $fatal(1, "tb_top: config: %s", line);
+        key_config = $sformatf("%08h %08h %08h %08h %08h %08h %08h %08h %08h %08h", w[0], w[1], w[2], w[3], w[4],
+                               w[5], w[6], w[7], w[8], w[9]);
+        foreach (key_told[p]) key_told[p] = key_config;
         for (int i = 0; i < 10; i++) host_write(16'h0400 + 16'(4 * i), w[i]);
       end else if (name == "ring_delay") begin
         if ($sscanf(line, "ring_delay %d %d", ring, value) != 2) $fatal(1, "tb_top: config: %s", line);
@@ -668,6 +675,7 @@ module tb_top;
         reset_with_access(1, 1'b1);
       end
       "mdio": mdio_scenario();
+      "key_write": key_write_scenario();
       "dr9_core": begin
         #(reset_at_us * 1us);
         read_drops(drops_before);
@@ -789,6 +797,7 @@ module tb_top;
     $fwrite(results_fd, "usb_protocol_errors %0d\n", u_usb.protocol_errors - usb_errors_at_start);
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
     reset_results(results_fd);
+    key_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
     $fwrite(results_fd, "end normal\n");
     $fclose(accept_fd);

@@ -38,7 +38,7 @@ struct PortFrame {
 };
 
 struct AcceptLine {
-    enum Type { kDescriptor, kPool, kReset, kEnd, kWordError } type = kDescriptor;
+    enum Type { kDescriptor, kPool, kReset, kEnd, kWordError, kKey } type = kDescriptor;
     uint32_t stamp = 0;
     int port = 0;
     Descriptor descriptor;
@@ -48,6 +48,7 @@ struct AcceptLine {
     int way = 0;
     int word = 0;
     int bits = 0;
+    HashKey key{};
 };
 
 CaseConfig read_config(const std::string& path);
