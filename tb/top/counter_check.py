@@ -144,8 +144,9 @@ def port_frames(case, port):
     return frames
 
 
-def parse_frames(model, case):
-    result = subprocess.run([model, "parse", str(case)], capture_output=True, text=True)
+def parse_frames(model, case, key=None):
+    result = subprocess.run([model, "parse", str(case)] + (key.split(" ") if key else []), capture_output=True,
+                            text=True)
     if result.returncode != 0:
         raise CounterError(f"fs_model parse failed with status {result.returncode}")
     parsed = [dict() for _ in range(PORTS)]
@@ -157,12 +158,15 @@ def parse_frames(model, case):
     return parsed
 
 
-# the frame index behind each D line, as the model matches them
-def match_frames(parsed, descriptors, frame_count):
+# the frame index behind each D line, as the model matches them. each
+# descriptor comes with the key that the K lines name for it, None for the
+# case's own
+def match_frames(parsed, descriptors, frame_count, parse_key=None):
     matched = []
     at = 0
-    for descriptor in descriptors:
-        while at < frame_count and (at not in parsed or parsed[at][0] != descriptor):
+    for descriptor, key in descriptors:
+        table = parsed if key is None else parse_key(key)
+        while at < frame_count and (at not in table or table[at][0] != descriptor):
             at += 1
         if at == frame_count:
             raise CounterError(f"descriptor {descriptor} matches no frame")
@@ -179,7 +183,7 @@ def extent_rows(page_off, count):
 
 class Run:
     def __init__(self, case, run, work, model):
-        self.case, self.run, self.work = case, run, work
+        self.case, self.run, self.work, self.model = case, run, work, model
         self.values, self.stamps, self.tb, self.registers = read_counters(run / "counters.txt")
         self.results = dict(line.split(" ", 1) for line in lines_of(run / "results.txt"))
         self.resets = self.tb["core_resets"]
@@ -255,15 +259,27 @@ class Run:
 
     def predict_ports(self):
         descriptors = [[] for _ in range(PORTS)]
+        keys = [None] * PORTS
         for line in self.accept:
+            if line.startswith("K "):
+                fields = line.split(" ", 2)
+                keys[int(fields[1])] = fields[2]
             if line.startswith("D "):
                 fields = line.split(" ")
-                descriptors[int(fields[2])].append(fields[3].lower())
+                descriptors[int(fields[2])].append((fields[3].lower(), keys[int(fields[2])]))
+        keyed = {}
+
+        def parse_key(key):
+            if key not in keyed:
+                keyed[key] = parse_frames(self.model, self.case, key)
+            return keyed[key]
+
         self.class0_payload = [0] * PORTS
         self.class0_descriptors = [0] * PORTS
         for p in range(PORTS):
             frames = port_frames(self.case, p)
-            matched = match_frames(self.parsed[p], descriptors[p], len(frames))
+            matched = match_frames(self.parsed[p], descriptors[p], len(frames),
+                                   lambda key, p=p: parse_key(key)[p])
             started = self.tb[f"frames_started_port{p}"]
             first = 0
             if self.resets:
