@@ -236,9 +236,11 @@ gives what each one clears, what it leaves intact and what traffic sees.
        every counter outside the SDRAM controllers, and the other domains.
      - Writes accepted but not acknowledged are written again by the DMA,
        and reads in flight are asked for again by the consumer and the host
-       bridge. Writes wait while the controllers initialize again (100 µs),
-       and frames wait in the bridges meanwhile. No frame is lost unless a
-       bridge fills.
+       bridge. Writes wait while the controllers initialize again, about
+       0.8 µs after the release because the SDRAMs stay powered and clocked
+       (*Memory fabric and SDRAM controllers*, section "Refresh and
+       initialization"), and frames wait in the bridges meanwhile. No frame
+       is lost unless a bridge fills.
    * - usb
      - The USB bridge's FIFO side and both byte queues.
      - Everything else, the host register block and its counters included.

@@ -14,8 +14,9 @@ Module                            Contents
 ``fs_parser``                     one port: header decode, class, flow hash,
                                   staging FIFO, descriptor queue, counters
 ``fs_toeplitz``                   flow hash of one parser, 8 bits per step
-``fs_hash_key``                   the shared 40-byte key registers and the
-                                  copy of key bytes 0 to 15 into every parser
+``fs_hash_key``                   the shared 40-byte key registers, the key
+                                  bank in use and the copy of key bytes 0 to 15
+                                  into the other bank of every parser
 ``fs_mover``                      one port: extent execution, row buffer,
                                   completion queue, counters
 ``fs_page_store``                 64 RAMs, write rotation, row read, parity
@@ -166,13 +167,53 @@ at least 15 cycles after this frame's source address was taken, one cycle
 after the hash has been written. A simulation check reports a hash restarted
 while a descriptor still waits for it.
 
-``fs_hash_key`` gives every parser key bytes 0 to 4 from its registers and
-writes key bytes 0 to 15 into every parser's copy, one byte per cycle, in the
-16 cycles after a reset and again after each write to key words 0 to 3. A
-hash whose source address arrives within 17 cycles of such a write can mix
-both keys. The first step after a reset comes at least 9 cycles after it,
-when bytes 0 to 8 have been copied, and the copy stays ahead of every later
-step.
+``fs_hash_key`` holds the ten key words that the host reads and writes. An
+IPv4 four-tuple uses key bytes 0 to 15 only, so every ``fs_toeplitz`` keeps
+those bytes in two banks of its own distributed RAM (32 × 8), and
+``fs_hash_key`` gives every unit the number of the current bank
+(``key_bank``) and key bytes 0 to 4 of that bank from a 40-bit register.
+The source address loads that register into the hash's window and records
+the bank, and every later step of the hash reads the recorded bank. A hash
+therefore uses one key from its first step to its last.
+
+A write of key words 0 to 3 makes the key unit copy bytes 0 to 15 from its
+words into the other bank of every unit, one byte per cycle, and turn
+``key_bank`` over, with the new bytes 0 to 4, in the cycle the copy ends. A
+write of words 4 to 9 changes only what the host reads. The timing of one
+write is given in the table.
+
+======  ==========================================================
+Cycle   Event
+======  ==========================================================
+w       the register write strobe reaches the key unit
+w + 1   the copy is pending
+w + 2   byte 0 is written into the other bank of every unit
+w + 17  byte 15 is written and ``key_bank`` turns over
+======  ==========================================================
+
+A hash whose source address word is taken in cycle w + 17 or later uses the
+new key, and one whose source address word is taken earlier uses the key
+before it. The copy can be held back before it starts, as given below, and
+the turn-over then moves by the same number of cycles. A write that arrives while a copy runs stops the copy, and the
+copy starts again from byte 0 in the cycle after, so the table then holds
+for the later write and a bank never holds a mix of two keys.
+
+The bank being copied into may still hold the key before the current one,
+used by a hash that started before the last turn-over and is still running.
+Each parser reports such a hash on ``key_old`` while its frame still needs
+it, which is while the frame is being taken, in the cycle after its last
+word and while its descriptor waits for the hash. A hash left unfinished by a
+frame that is not class 0 is not reported, because its value is never used.
+A pending copy starts only when no parser reports, so it waits at most for
+the rest of one frame. A frame whose hash straddles two writes keeps the key
+it started with, and the next frame of that port takes the newest key whose
+copy has ended.
+
+After a reset no hash holds an older key. The key unit then copies the reset
+value of bytes 0 to 15 into the current bank, in the 16 cycles after the
+reset, and the copy stays ahead of the first hash. The first step after a
+reset comes at least 9 cycles after it, when bytes 0 to 8 have been copied.
+A key write during those 16 cycles is copied into the other bank afterwards.
 
 Mover
 -----
@@ -389,14 +430,23 @@ counter_bank      snapshot of low then high word across carries into bit 32,
                   with nine (RAM totals)
 toeplitz          the five TCP/IPv4 vectors of "Verifying the RSS Hash
                   Calculation" (Microsoft network driver documentation), key
-                  read-back, a programmed key against a reference, tuple
-                  words in any order and with gaps
+                  read-back, a programmed key against a reference, the old
+                  key until the copy ends, tuple words in any order and with
+                  gaps
 parser            frames built from fields: plain, tagged, IP and TCP options,
                   padded short frames, SYN, FIN and RST without payload, each
                   class and each malformed case, inconsistent lengths after
                   payload, the published vectors inside frames, 400 random
-                  frames under back-pressure, the room and queue stalls, and
-                  every counter
+                  frames under back-pressure, the room and queue stalls,
+                  every counter, and key writes during traffic: a write 9 to
+                  23 cycles before the source address (the old key up to 16
+                  cycles, the new one from 17), slow frames with long IP
+                  headers whose hash straddles two writes, and 150 random
+                  writes, some inside a copy, during 300 random frames. Every
+                  hash must be that of one key the host wrote, never one
+                  older than the last frame's, never one written less than
+                  17 cycles before the source address, and the last key once
+                  the writes stop
 page_store        clear after reset, fixed rotation, random byte enables from
                   every port, read latency, a read one cycle after the turn,
                   injected parity errors, counters
@@ -417,13 +467,16 @@ roll-back, a wrong VLAN field, no zero slot for the fields of a descriptor
 that is not class 0, a descriptor offered before its hash is written, an
 input taken during reset, no parity bit, ignored byte enables, a wrong
 rotation, no generation wait, an early completion and a fixed-priority
-arbiter.
+arbiter. The key write checks of the parser testbench fail on each of a copy
+that does not wait for a running hash (4 failed checks), a copy that goes on
+through a write (22) and a hash that reads the current bank instead of its
+own (16), each planted in a copy of the design at dca9ed1.
 
 Results
 ~~~~~~~
 
 The testbenches pass: counter_bank 70 checks (three counters), the same
-testbench with nine counters 256, toeplitz 53 and parser 72,991 (3d426b7),
+testbench with nine counters 256, toeplitz 54 and parser 106,926 (dca9ed1),
 page_store 2,577 and mover 5,591 (531afdc) and completion_arb 9,803. The
 mover count depends on when the random completions are taken. A copy of the
 page store with the root stage it had before 531afdc, which wrote the RAMs
@@ -470,6 +523,23 @@ parser logic               1,057            628
 parser and hash            1,909            934
 ``fs_hash_key`` (shared)   279              398
 =========================  ===============  ===============
+
+The two key banks were chosen over a copy of the key in every parser taken
+at each frame start, which would cost 128 flip-flops per parser for key
+bytes 0 to 15 (512 in all, or 1,280 for the whole key). Each unit alone
+through ``synth_ecp5`` gives the cost of the banks below (3f03e1b without
+them, dca9ed1 with them). The four parsers' ``key_old`` terms were not
+counted.
+
+==================  ============================  ============================
+Unit                3f03e1b                       dca9ed1
+==================  ============================  ============================
+``fs_toeplitz``     370 LUT4, 10 DPR16X4, 88 FF   378 LUT4, 12 DPR16X4, 89 FF
+``fs_hash_key``     450 LUT4, 6 CCU2C, 358 FF     510 LUT4, 6 CCU2C, 401 FF
+==================  ============================  ============================
+
+With four hash units the banks add 92 LUT4, 8 DPR16X4 and 47 flip-flops,
+of which 40 flip-flops hold key bytes 0 to 4 of the current bank.
 
 The hash takes one tuple byte per step from its own RAM and shifts a 40-bit
 key register, in place of 16 bits per step through a six-way mux of the key.

@@ -173,10 +173,26 @@ Data path and engine windows
 The hash key of the parsers' window (0x0400) is given in *Receive data
 path*, section "Registers". The key words are read and write and reset to the
 values given there, and every other register of that window and of the
-movers' and store's window (0x1400) is a counter, given in "Counters" below. The key is read by all four parsers while headers pass and reaches them
-within 17 core cycles of a write, and the flows in the flow table keep the
-set that the old key gave them, so the key is written once after each core
-reset, before traffic.
+movers' and store's window (0x1400) is a counter, given in "Counters" below.
+
+Reads of a key word return the written value from the next register access.
+A write of key words 0 to 3 changes the key of all four parsers between
+frames and never within one hash. A frame whose source address word is taken
+by its parser 17 or more core cycles after the write is hashed with the new
+key, and an earlier frame with the key before it. The change is delayed
+only while a frame that started with the key before the current one is
+still being taken, so that frame keeps its key (*Receive data path*, section
+"Flow hash"). Every write takes effect on its own, so frames that pass
+between the writes of a multi-word key are hashed with the key as it stood
+after each write. Words 4 to 9 do not take part in an IPv4 hash.
+
+A flow keeps the set and ring that its first hash gave it. After a key
+change its next segment has another hash, finds no entry in its new set and
+starts a new entry there as a flow first seen on a data segment (*Reassembly
+decisions*). The old entry and its open page stay until they are replaced,
+evicted or flushed by the idle limit. A key write during traffic is
+therefore allowed, but it restarts every flow, and the key is normally
+written once after each core reset, before traffic.
 
 The RSS table, the flow table's error injection and the engine's registers
 are given in *Reassembly engine*, section "Registers", and the engine's
@@ -906,16 +922,19 @@ Where requests meet
 -------------------
 
 The table gives the outcome wherever two requests can meet on one address or
-resource. Where the order is free, each order gives a result that follows
-from the rules, and the order that the engine took is recorded in the accept
-log.
+resource, or says that the order is free. Where the order is free, each
+order gives a result that follows from the rules, and the order that the
+engine took is recorded in the accept log. The last column names the unit
+testbench (unit) or top-level case (case) that exercises the meeting, or
+says that none does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 56 22
 
    * - Case
      - Outcome
+     - Shown by
    * - segments of one flow on two ports
      - The engine takes one descriptor per slot, round robin from the port
        after the one last served, so the two segments are decided in the
@@ -923,19 +942,23 @@ log.
        pages and entries follow exactly from that order. The two movers may
        write the same page but never the same byte, so the page contents do
        not depend on which mover writes first.
+     - case ``striped``, ``overlap``
    * - two movers on one row
      - The store's write port serves the movers in a fixed rotation of one row
        per cycle. Each write carries byte enables, so writes of different
        extents to one row never disturb each other.
+     - unit page_store, mover
    * - a mover write and a DMA read of one row
      - The DMA reads a row only for an extent that has completed, and copies
        only that extent's bytes, so a write of another extent into the same
        row in the same cycle changes nothing that it copies.
+     - every case, through the page bytes compared with the model
    * - completions of two movers
      - The DMA takes the completions of the four movers round robin, one at a
        time. The order between movers is free, and each mover's own order is
        kept. A buffer is released only when every extent of its page has been
        copied, so the order changes nothing in memory.
+     - unit completion_arb
    * - a page return and an allocation on one ring
      - An allocation takes the ring's prefetched page in the decision, and a
        returned page goes into the free-page bitmap, from which a later refill
@@ -943,6 +966,8 @@ log.
        pool's answer. An open is refused only when the ring holds no
        prefetched page at the decision. Pages discarded by the DMA are put
        back before pages returned by the consumer.
+     - rate case ``rate_minframes``, whose rings publish more entries than
+       their pools hold pages
    * - two evictions choosing one slot
      - Cannot occur. A decision opens at most one page, and the slot table is
        updated at the end of the decision, before the next slot searches it.
@@ -950,26 +975,80 @@ log.
        CROSS, COMPLETE) takes part in that decision's search for the first
        closed slot from the allocation pointer, and the oldest open slot is
        evicted only when no slot is closed.
+     - case ``slotpressure``, ``dr3_evict_storm``
    * - an idle check and a descriptor on one page slot
      - Cannot occur. A slot of the engine either takes a descriptor or makes
        an idle check.
-   * - a host read and a page write to one address
+     - case ``idle``
+   * - a host read of a counter in the cycle that the counter counts
+     - The read returns every increment made before the cycle of the read
+       strobe, and the increment of that cycle shows in the next read
+       ("Counters").
+     - unit counter_bank
+   * - a host write to a counter or to any RO register
+     - The write is dropped and the unit's count or status is unchanged.
+     - untested
+   * - a host write to a register that its unit also changes: the trace
+       control register, the flow table's injection control (0x0C00 +
+       0x00C) and MDIO COMMAND
+     - The host write wins over the unit's change in the same cycle. A trace
+       arm in the cycle of a trigger record starts a new capture and the
+       trigger is lost. A stop in that cycle keeps the trigger (triggered
+       and done both set) and ends the capture with no post-trigger record. An injection control write in the cycle in which a flow table
+       write takes the mask stores the new value, so that write is corrupted
+       with the old mask and the injection stays armed as written. A COMMAND
+       write in the last cycle of a frame is dropped, because busy is still
+       high in that cycle (MDIO rows below). No other register is changed by
+       its unit.
+     - untested in the same cycle
+   * - a host memory read of a block that the DMA is writing
      - Each controller takes writes before consumer reads and consumer reads
-       before host reads, but finishes an access that it has taken first.
-       A host read returns the 64-byte block either wholly before or wholly
-       after a write to it, and which one is free. Ring entries and pages
-       are read at rest after the consumer delays are set to 0xFFFFF and the
-       published count has stopped.
+       before host reads, but finishes an access that it has taken first,
+       both halves of a 64-byte block included. A host read returns each
+       64-byte block either wholly before or wholly after a write to it, and
+       which one is free. Ring entries and pages are read at rest after the
+       consumer delays are set to 0xFFFFF and the published count has
+       stopped.
+     - untested: the memory unit testbench never reads a block with a write
+       to it in flight, and ``rate_maxframes_hostread`` does not compare the
+       read data
    * - a consumer read and the write of a ring entry
      - The consumer reads an entry only after its publication, which follows
        the entry's acknowledgement, so it never reads a stale entry of the
        current pass.
-   * - a trace trigger during readout
+     - every case whose consumer delay is below 0xFFFFF
+   * - a trace record and a readout
      - The buffer is written while the unit is armed or triggered, so a read
        in those states may return a record that is overwritten in the same
        period, and the order is free. The host reads after the status shows
-       done, or after a stop. An arm or stop written in the cycle of a
-       trigger record takes effect and the trigger is lost.
+       done, or after a stop.
+     - untested while armed, case ``trace_wrap`` after done
+   * - a trace arm written during a capture
+     - The capture is abandoned and a new one starts. The write index
+       returns to 0, the triggered, done and wrapped bits clear, and the
+       records of the old capture stay in the buffer until overwritten. A
+       record offered in the cycle of the arm write is written at the old
+       index and is not part of the new capture.
+     - untested
+   * - a trace stop written during a capture
+     - The capture ends in the cycle of the write, the status shows done and
+       the triggered bit is kept. A record offered in that cycle is still
+       written. Arm and stop in one write give a stop.
+     - unit trace (stop after the trigger), long case ``long_trace_edges``
+       (stops 100 µs after arming)
+   * - a core reset during a capture
+     - The trace unit is reset with the core. The capture ends, the status
+       and the write, trigger and read indexes return to 0 and the counters
+       clear. The buffer RAM has
+       no reset and keeps its records, but no status gives their positions.
+     - untested: the trace unit testbench resets a stopped capture only
+   * - a hash key write during a frame
+     - The frame keeps the key that its hash started with. A frame whose
+       source address word is taken 17 or more core cycles after the write
+       uses the new key, and an earlier one the key before it, unless a frame
+       that started with an older key is still being taken, in which case the
+       change waits for its end ("Data path and engine windows").
+     - unit parser, case ``hash_key_write``
    * - a register write during a domain reset
      - A core register request (0x0400 to 0x1BFF) waits until the core is
        out of reset and is taken from the second cycle after the release.
@@ -980,24 +1059,31 @@ log.
        are dropped and their reads return 0. During a memory or receive port
        reset they stay readable. The global, host bridge and PHY management
        windows are never reset except by the power-on reset.
+     - case ``dr9_resets_core`` (a read taken after the release); writes
+       during a core reset untested
    * - a host reset request while another domain's reset is in progress
      - Every domain has its own sequence. A command for a domain whose
        sequence is running is ignored, and a command for any other domain
        starts at once and runs alongside. Several bits written together
        start their sequences in the same cycle. While the USB sequence runs,
        the host registers take no byte from the host.
+     - untested
    * - a pool range write during traffic
      - The rebuild frees every page of every ring, including pages in use, so
        pages can be given out twice. Ranges are written only before traffic.
+     - not tested, because the outcome is not allowed
    * - a COMMAND write while an MDIO frame runs
      - The write is dropped, STATUS bit 18 is set and the drop counter counts
-       it. The running frame, COMMAND and the read data are unchanged. The
-       host is the only source of commands, so a command written after STATUS
+       it. The running frame, COMMAND and the read data are unchanged. A
+       write in the last cycle of the frame is dropped the same way. The host
+       is the only source of commands, so a command written after STATUS
        has shown busy low is always taken.
+     - case ``mdio``
    * - a PHY_RESET write during an MDIO frame
      - phy_rst_n changes in the cycle after the write and the frame goes on.
        A PHY held in reset does not answer, so a read frame to it ends with
        the no-answer bit set.
+     - case ``mdio``
    * - a domain reset during an MDIO frame
      - The PHY management window is reset only by the power-on reset. A
        commanded reset of the core, memory, USB or a receive port neither
@@ -1007,3 +1093,34 @@ log.
        ends a frame at once. MDC goes low, MDIO is released, every phy_rst_n
        goes low and the window's registers and counters clear. A PHY that saw
        part of a frame finds the next one by its preamble.
+     - case ``mdio``
+   * - a core reset during traffic
+     - As given in *Clock and reset plan*, section "Single-domain resets".
+       Frames held in the bridges and parsers, segments not yet published and
+       the core counters are lost. Acknowledgements from before the reset are
+       dropped by their epoch. No descriptor is taken until the rings are
+       cleared and the host has configured the core again.
+     - case ``dr9_resets_core``
+   * - a memory reset during traffic
+     - Nothing that the core has taken is lost. Writes accepted but not
+       acknowledged are written again when the memory epoch changes, reads in
+       flight are issued again, and memory writes wait about 2.4 µs in all
+       while the frames wait in the bridges. A memory read that reaches the
+       fabric during the quiesce is answered after the reset.
+     - case ``dr9_resets_memory``, ``dr9_resets_memory_early``, unit mem
+   * - a USB reset during traffic
+     - Traffic is not affected. A command partly received and a reply not
+       yet sent are dropped (*Host bridge*, "USB domain reset").
+     - case ``dr9_resets_usb``
+   * - a receive port reset or clock loss during traffic
+     - The frame on the port's line is dropped and counted once, every
+       committed frame is delivered, and no other port, flow or counter is
+       affected (*Receive port*, "Resets" and "Receive clock loss").
+     - case ``resets_rx``, ``dr1_rx_reset``, ``dr2_clock_loss``,
+       ``clock_loss_ports``
+   * - a power-on reset during traffic
+     - Everything in flight is lost and every domain restarts, with the
+       SDRAMs' 100 µs power-up wait. A burst cut by the reset can leave one
+       block partly written, and the rebuilt pools and cleared rings make
+       every page free again.
+     - untested during traffic (case ``mdio`` asserts it after traffic)

@@ -75,6 +75,8 @@ Signal              Dir  Meaning
 ==================  ===  ====================================================
 core_por_n          in   power-on reset at core_clk, clears ``mem_epoch``
 mem_rst_n           in   memory-domain reset, released at mem_clk
+mem_por_n           in   power-on reset released at mem_clk, tells the
+                         controllers which wait to take
 quiesce             in   from the reset controller, synchronized here
 cfg_wr[2:0],        in   register windows 0x3000 (fabric), 0x3400 (A) and
 cfg_rd[2:0]              0x3800 (B), one strobe pair each
@@ -222,6 +224,12 @@ tWR         12 ns                 2       last write word to PRECHARGE
 tRFC        66 ns                 9       REFRESH to any command
 tMRD        2 clocks              2       mode register set to any command
 refresh     4,096 rows in 64 ms   1,875   one REFRESH every 15.0 µs
+power-up    100 µs once power     12,500  NOP for 100 µs after power-on, then
+            and clock are                 PRECHARGE ALL, eight REFRESH and the
+            stable, then                  mode register
+            PRECHARGE ALL, two
+            REFRESH, mode
+            register
 ==========  ====================  ======  ======================================
 
 ================  ==============================================
@@ -262,12 +270,44 @@ traffic is never lost. An owed refresh stops new accesses from entering the
 slots, waits for both slots to empty, precharges all banks when any is open
 and issues REFRESH. It waits at most about 40 cycles.
 
-After power-on and after every controller reset the controller waits 12,500
-cycles (100 µs) with NOP, precharges all banks, issues eight auto refreshes,
-sets the mode register and starts the refresh timer. The eight refreshes
-make up for 120 µs without refresh, more than the wait, so a controller reset
-costs no refresh margin and the SDRAM contents survive it. The SDRAM keeps
-its own refresh row counter across the reset.
+After power-on the controller waits 12,500 cycles (100 µs) with command
+inhibit, precharges all banks, issues eight auto refreshes, sets the mode
+register and starts the refresh timer. The wait is the data sheet's
+power-up wait, which is counted from the time power and clock are stable.
+
+A memory reset that is not a power-on reset leaves the SDRAM powered, with
+CKE high and its clock running, because sdram_clk stops only when the PLL
+loses lock, and loss of lock is a power-on reset (*Clock and reset plan*,
+section "Resets"). The SDRAM is then already initialized and needs no
+power-up wait. It only has to be idle before the PRECHARGE ALL, so the
+controller waits ``WARM_WAIT`` (16) cycles instead, which covers the longest
+command that can still be under way when the reset asserts (tRFC, 9 cycles,
+for a REFRESH issued during the quiesce, and tRAS for a row opened then). The
+reset itself lasts 16 core cycles (40 memory cycles), so the margin is larger
+than the wait. The rest of the sequence is the same, and the mode register is
+written again with the same value.
+
+The controller tells the two cases apart by a flag that only the power-on
+reset clears (``mem_por_n``) and that is set when an initialization ends. A
+memory reset during the power-on wait therefore keeps the whole wait.
+
+================================  ==================  ==================
+Cycles after the reset's release  Power-on            Memory reset
+================================  ==================  ==================
+PRECHARGE ALL                     ``INIT_WAIT`` + 4   ``WARM_WAIT`` + 5
+mode register set                 ``INIT_WAIT`` + 79  ``WARM_WAIT`` + 80
+in the full design                12,579 (100.6 µs)   96 (0.77 µs)
+================================  ==================  ==================
+
+The counts were measured in the memory unit testbench (404 and 479 cycles
+with its wait scaled to 400, 21 and 96 after a memory reset, 5850760). They
+include the controller's two-flop reset release and its command register.
+Accesses start two cycles after the mode register is set. With the 64-cycle
+quiesce and the 16-cycle reset, a commanded memory reset holds memory writes
+for about 2.4 µs, well inside a bridge's 98 µs cover. The eight refreshes make up for up to 120 µs without refresh, so a
+controller reset costs no refresh margin after either wait and the SDRAM
+contents survive it. The SDRAM keeps its own refresh row counter across the
+reset.
 
 Registers
 ---------
@@ -429,7 +469,12 @@ memory reset mid-traffic with quiesce,      ``mem_epoch`` rises by one, every
 an access in the first cycle after it       unacknowledged write whole or
                                             absent, nothing accepted or
                                             returned during the reset,
-                                            rewritten blocks correct
+                                            rewritten blocks correct,
+                                            PRECHARGE ALL 16 to 22 cycles
+                                            after the release
+power-on, and a memory reset inside the     PRECHARGE ALL no earlier than
+power-on wait                               ``INIT_WAIT`` cycles after the
+                                            release
 core reset alone mid-traffic, an access     every orphaned write whole or
 in the first cycle after it                 absent, ``mem_epoch`` unchanged
 core reset with eight reads inside the      no read word returned for a
@@ -439,7 +484,7 @@ counters read low then high                 frames match the model's commands,
 pins                                        no DQ contention, no model error
 ==========================================  =====================================
 
-The run passes 26 checks with three seeds. Each of the following changes to
+The run passes 31 checks (5850760). Each of the following changes to
 a copy of the design made the testbench fail:
 
 =========================================  ====================================
@@ -451,6 +496,9 @@ quiesce ignored                            partial block after the memory
                                            reset, data errors
 refresh interval doubled                   SDRAM model refresh errors
 ``mem_epoch`` never incremented            time-out, reported as a failure
+short wait after power-on too              power-on wait 21 cycles, SDRAM
+                                           model power-up errors
+``WARM_WAIT`` of 2 cycles                  memory reset wait 7 cycles
 read words of a reset reader returned      data errors after the core reset
 model read delay of 7.5 ns                 data errors
 =========================================  ====================================

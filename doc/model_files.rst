@@ -55,6 +55,9 @@ Line                                    Meaning
                                         descriptor on the D line before
                                         stored word 0, 1 or 2 of that way
                                         with 1 or 2 flipped bits
+``K <port> <10 hex words>``             the port's later descriptors were
+                                        hashed with this key, key byte 0 in
+                                        the top byte of the first word
 ``R``                                   the core was reset: stamps restart
                                         at 0 and every flow, slot, pointer
                                         and ring index returns to its reset
@@ -62,7 +65,14 @@ Line                                    Meaning
 ``E <stamp>``                           the stamp of the last slot of the run
 ======================================  =====================================
 
-D lines are in acceptance order and P lines in decision order. An F line
+D lines are in acceptance order and P lines in decision order. A K line
+stands before the first steered descriptor of its port whose hash used a
+key other than the last one named for that port. The testbench takes the
+key of each frame from the bank that the port's hash unit recorded at the
+frame's source address and the key words held when that bank was last
+filled. Until the first K line of a port, and again after every R line, the
+port's key is the ``hash_key`` of ``config.txt``, and the model parses the
+port's frames with the port's key when it matches descriptors to frames. An F line
 takes effect from the next D line on, because the write lands before the next
 descriptor reads the table. The model counts a way with a 1-bit word as
 corrected and a way with a 2-bit word as uncorrectable at every lookup of its

@@ -319,10 +319,13 @@ host bridge counters and the global window are kept.
 Memory reset
 ~~~~~~~~~~~~
 
-A memory reset loses nothing that the core has taken. The controllers finish the accesses they had
-taken, then reset, wait 100 µs and initialize the SDRAMs again. The SDRAM
-contents survive, because the eight refreshes of the initialization cover
-the time without refresh.
+A memory reset loses nothing that the core has taken. The controllers finish
+the accesses they had taken, then reset and initialize the SDRAMs again
+without the power-up wait, because the SDRAMs stay powered and clocked. They
+precharge all banks 21 memory cycles after the release, and the whole
+commanded reset holds memory writes for about 2.4 µs. The SDRAM contents
+survive, because the eight refreshes of the initialization cover the time
+without refresh.
 
 Every write that the fabric took before the reset is either in memory whole
 or not performed. The memory epoch counts up, and the DMA then writes every
@@ -365,7 +368,7 @@ Power-on reset
 The board button and PLL loss of lock reset every domain at once, including
 the reset controller, both epochs, the host registers and the receive
 clock monitors. All traffic in flight is lost and every counter is cleared.
-The SDRAM controllers initialize after their 100 µs wait, and the rings are
+The SDRAM controllers initialize after the 100 µs power-up wait, and the rings are
 cleared as after a core reset before the engine takes its first descriptor. A power-on reset can cut an SDRAM burst,
 so a block may be left partly written. The cleared rings and the rebuilt
 pools make every page free again, so no content from before the reset is

@@ -18,7 +18,9 @@ simulation model, which derives every clock from the 25 MHz input.
 While the case runs, monitors write three files:
 
 * ``accept.txt`` from the engine's monitor port: every accepted descriptor
-  with its port and stamp, every pool answer, and the last slot stamp.
+  with its port and stamp, every pool answer, and the last slot stamp, and
+  a ``K`` line wherever a port's descriptors start to carry the hash of a
+  new key.
 * ``trace.txt`` from the engine's trace output, decoded.
 * ``entries.txt`` at every ``publish_valid``: the ring entry read from SDRAM
   and the bytes of its page, up to its valid length, read at the moment of
@@ -294,6 +296,11 @@ Case                   Content
                        rate
 ``mdio``               the PHY management window, the PHY models and the
                        resets that meet an MDIO frame
+``hash_key_write``     the ``bulk`` traffic with three key writes while
+                       every port is loaded, 120 µs apart (ten words, ten
+                       words, then words 0 and 1), each port's switch
+                       point given to the model in ``K`` lines, and at least
+                       three of them required on every port
 =====================  ==================================================
 
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,
@@ -765,7 +772,9 @@ Counters that are predicted exactly:
 Counters                                           Prediction
 =================================================  =================================================
 receive port and parser bytes and frames           the port file's frames behind the ``D`` lines, less
-                                                   the FCS, and the good frames of the file
+                                                   the FCS, and the good frames of the file. A frame
+                                                   is found by its descriptor, parsed with the key
+                                                   that the ``K`` lines give for its port
 drops by reason (FCS, RX_ER, runt, oversize)       the flags and lengths in the port file, in the drop
                                                    order of the speed bridge
 overflow, clock loss, commanded reset, not         0 in a case without that event
