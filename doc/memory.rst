@@ -513,7 +513,7 @@ controller A, at the end of the run         unacknowledged write changes
 ==========================================  =====================================
 
 The run passes 37 checks with the default seed and with Verilator seeds 1
-to 3, at the merge of the short restart with the write path review. Each of
+to 3 (6e5fc36). Each of
 the following changes to a copy of the design made the testbench fail:
 
 =========================================  ====================================
