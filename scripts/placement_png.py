@@ -1,48 +1,99 @@
 #!/usr/bin/env python3
-import re
+import argparse
+import collections
+import importlib.util
+import os
 import subprocess
 import sys
 
-# tile map of a routed design from its text configuration: logic use in red,
-# routing arcs in blue, used block RAM columns in green
-config, output = sys.argv[1], sys.argv[2]
+parser = argparse.ArgumentParser(description="placement picture of a run, coloured by unit, with its floorplan regions")
+parser.add_argument("run", help="run folder with cells.txt and, with a floorplan, placement.txt")
+parser.add_argument("output", help="PNG file")
+parser.add_argument("--netlist", required=True, help="synthesized JSON")
+args = parser.parse_args()
 
-logic, arcs, ram = {}, {}, set()
-tile = None
-for line in open(config):
-    if line.startswith(".tile"):
-        name = line.split()[1]
-        match = re.search(r"R(\d+)C(\d+)", name)
-        tile = (int(match.group(1)), int(match.group(2))) if match else None
-        if tile and "EBR" in name:
-            ram.add(tile)
-        continue
-    if tile is None:
-        continue
-    if line.startswith("arc:"):
-        arcs[tile] = arcs.get(tile, 0) + 1
-    elif re.match(r"word: SLICE[A-D]\.K[01]\.INIT", line):
-        logic[tile] = logic.get(tile, 0) + 1
-if not logic:
-    sys.exit("placement_png: no logic found in " + config)
+spec = importlib.util.spec_from_file_location("floorplan", os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan.py"))
+floorplan = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(floorplan)
 
-rows = max(r for r, _ in arcs) + 1
-cols = max(c for _, c in arcs) + 1
-peak_arcs = max(arcs.values())
-cell = 6
-parts = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{cols * cell}" height="{rows * cell}">',
-         f'<rect width="100%" height="100%" fill="#000"/>']
-for r in range(rows):
-    for c in range(cols):
-        red = int(255 * min(logic.get((r, c), 0), 8) / 8)
-        blue = int(255 * arcs.get((r, c), 0) / peak_arcs)
-        green = 160 if (r, c) in ram and arcs.get((r, c), 0) else 0
-        if red or blue or green:
-            parts.append(f'<rect x="{c * cell}" y="{r * cell}" width="{cell}" height="{cell}" '
-                         f'fill="rgb({red},{green},{blue})"/>')
+COLOURS = {
+    "ports": ("#e6194b", "receive ports (MAC, speed bridge)"),
+    "parsers": ("#f58231", "parsers and flow hash"),
+    "engine": ("#ffe119", "engine and flow table"),
+    "movers": ("#3cb44b", "movers"),
+    "store": ("#42d4f4", "page store"),
+    "dma": ("#4363d8", "page DMA"),
+    "ring": ("#911eb4", "ring manager and pool"),
+    "fabric": ("#f032e6", "memory fabric"),
+    "sdram0": ("#bfef45", "SDRAM A controller"),
+    "sdram1": ("#469990", "SDRAM B controller"),
+    "consumer": ("#dcbeff", "page consumer"),
+    "trace": ("#9a6324", "trace unit"),
+    "usb": ("#fffac8", "USB host bridge"),
+    "host": ("#aaffc3", "host registers, MDIO, reset"),
+    "other": ("#808080", "unassigned"),
+}
+
+cells_path = os.path.join(args.run, "cells.txt")
+if not os.path.exists(cells_path):
+    sys.exit(f"placement_png: {cells_path} missing")
+label = floorplan.label_cells(args.netlist)
+tiles = collections.defaultdict(collections.Counter)
+for line in open(cells_path):
+    name, kind, x, y = line.split()
+    if kind in floorplan.PLACED_TYPES:
+        unit = label.get(floorplan.netlist_name(name, label), "other")
+        tiles[(int(x), int(y))][unit if unit in COLOURS else "other"] += 1
+if not tiles:
+    sys.exit("placement_png: no placed logic in " + cells_path)
+
+regions = []
+assignment = os.path.join(args.run, "placement.txt")
+if os.path.exists(assignment):
+    for line in open(assignment):
+        fields = line.split()
+        if fields[0] == "region":
+            regions.append((fields[1], [int(value) for value in fields[2:6]]))
+unit_of_region = {name: units[0] for name, _, units in floorplan.REGIONS}
+
+cell = 7
+width, height = 127 * cell, 96 * cell
+legend_x = width + 20
+parts = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{legend_x + 250}" height="{height}" '
+         f'font-family="sans-serif" font-size="12">',
+         f'<rect width="100%" height="100%" fill="#fff"/>',
+         f'<rect width="{width}" height="{height}" fill="#202020"/>']
+
+# tiles in the colour of their main unit, darker when less full
+for (x, y), units in sorted(tiles.items()):
+    unit, count = units.most_common(1)[0]
+    opacity = 0.35 + 0.65 * min(sum(units.values()), 16) / 16
+    parts.append(f'<rect x="{x * cell}" y="{y * cell}" width="{cell}" height="{cell}" '
+                 f'fill="{COLOURS[unit][0]}" fill-opacity="{opacity:.2f}"/>')
+
+# region outlines
+for name, (x0, y0, x1, y1) in regions:
+    colour = COLOURS.get(unit_of_region.get(name, "other"), COLOURS["other"])[0]
+    parts.append(f'<rect x="{x0 * cell}" y="{y0 * cell}" width="{(x1 - x0 + 1) * cell}" height="{(y1 - y0 + 1) * cell}" '
+                 f'fill="none" stroke="{colour}" stroke-width="3"/>')
+    parts.append(f'<text x="{x0 * cell + 4}" y="{y0 * cell + 14}" fill="#fff" stroke="#000" stroke-width="0.6" '
+                 f'font-weight="bold">{name}</text>')
+
+# legend
+for index, (unit, (colour, text)) in enumerate(COLOURS.items()):
+    y = 20 + index * 22
+    parts.append(f'<rect x="{legend_x}" y="{y}" width="16" height="16" fill="{colour}" stroke="#000"/>')
+    parts.append(f'<text x="{legend_x + 24}" y="{y + 13}">{text}</text>')
+y = 20 + len(COLOURS) * 22 + 10
+parts.append(f'<text x="{legend_x}" y="{y + 13}">outline: floorplan region</text>')
+parts.append(f'<text x="{legend_x}" y="{y + 31}">one square per tile, x right, y down</text>')
 parts.append("</svg>")
-svg = output + ".svg"
+
+svg = args.output + ".svg"
 open(svg, "w").write("\n".join(parts))
-subprocess.run(["rsvg-convert", svg, "-o", output], check=True)
-used = sum(logic.values())
-print(f"placement_png: {len(logic)} logic tiles, {used} LUTs, peak {peak_arcs} arcs per tile")
+subprocess.run(["rsvg-convert", svg, "-o", args.output], check=True)
+used = collections.Counter()
+for units in tiles.values():
+    used.update(units)
+print(f"placement_png: {len(tiles)} tiles, {len(regions)} regions, " +
+      ", ".join(f"{unit} {count}" for unit, count in used.most_common()))
