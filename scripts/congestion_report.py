@@ -52,6 +52,28 @@ def overused_by_type(number):
     return counts
 
 
+# unit of each placed cell, when the netlist is given
+cells_path = os.path.join(args.run, "cells.txt")
+nets_path = os.path.join(args.run, "nets.txt")
+placed = []
+label = {}
+if os.path.exists(cells_path):
+    placed = [line.split() for line in open(cells_path)]
+    if args.netlist:
+        spec = importlib.util.spec_from_file_location("floorplan", os.path.join(os.path.dirname(__file__), "..", "flow", "floorplan.py"))
+        floorplan = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(floorplan)
+        netlist_label = floorplan.label_cells(args.netlist)
+        for name, _, _, _ in placed:
+            label[name] = netlist_label.get(floorplan.netlist_name(name, netlist_label), "other")
+
+
+def units_on(tiles):
+    counts = collections.Counter(label.get(name, "unnamed") for name, _, x, y in placed if (int(x), int(y)) in tiles)
+    total = sum(counts.values()) or 1
+    return ", ".join(f"{unit} {count / total:.0%}" for unit, count in counts.most_common(6)) or "no placed cells"
+
+
 x0, y0, x1, y1 = (int(value) for value in args.hotspot.split(","))
 routed = iterations[final][0] == 0
 print(f"iterations: {final}, routed: {'yes' if routed else 'no'}")
@@ -73,7 +95,7 @@ for name, number in checked:
         xs = sorted(x for x, _ in grid)
         ys = sorted(y for _, y in grid)
         print(f"  overused tiles x {xs[0]}..{xs[-1]} (median {xs[len(xs) // 2]}), "
-              f"y {ys[0]}..{ys[-1]} (median {ys[len(ys) // 2]})")
+              f"y {ys[0]}..{ys[-1]} (median {ys[len(ys) // 2]}); cells there: {units_on(set(grid))}")
 
 # tiles overused in every one of the last iterations, and the nets with pins there
 recent = [number for number in sorted(maps) if number > final - args.last]
@@ -81,33 +103,14 @@ steady = set(coordinate_map(recent[0]))
 for number in recent[1:]:
     steady &= set(coordinate_map(number))
 print(f"tiles overused in each of the last {len(recent)} iterations: {len(steady)}")
-cells_path = os.path.join(args.run, "cells.txt")
-nets_path = os.path.join(args.run, "nets.txt")
 if steady and os.path.exists(nets_path) and os.path.exists(cells_path):
-    label = {}
-    if args.netlist:
-        spec = importlib.util.spec_from_file_location("floorplan", os.path.join(os.path.dirname(__file__), "..", "flow", "floorplan.py"))
-        floorplan = importlib.util.module_from_spec(spec)
-        spec.loader.exec_module(floorplan)
-        netlist_label = floorplan.label_cells(args.netlist)
-        for line in open(cells_path):
-            name = line.split()[0]
-            label[name] = netlist_label.get(floorplan.netlist_name(name, netlist_label), "other")
-    units = collections.Counter()
     nets = []
     for line in open(nets_path):
         fields = line.split()
         tiles = {tuple(int(value) for value in tile.split(",")) for tile in fields[1:]}
         if tiles & steady:
             nets.append(fields[0])
-    cell_units = collections.Counter()
-    for line in open(cells_path):
-        name, _, x, y = line.split()
-        if (int(x), int(y)) in steady:
-            cell_units[label.get(name, "unnamed")] += 1
     print(f"nets with a pin on those tiles: {len(nets)}")
-    total = sum(cell_units.values())
-    print("cells on those tiles by unit: " + ", ".join(
-        f"{unit} {count / total:.0%}" for unit, count in cell_units.most_common(8)))
+    print("cells on those tiles by unit: " + units_on(steady))
     stems = collections.Counter(re.sub(r"(\[\d+\])+$", "", name.split("_TRELLIS")[0].split("_LUT4")[0]) for name in nets)
     print("net names: " + ", ".join(f"{stem} ({count})" for stem, count in stems.most_common(8)))
