@@ -17,6 +17,7 @@ Receive steering prototype
    host_bridge
    clocks
    pins
+   floorplan
    protocol
    timing
    model_files

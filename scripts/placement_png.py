@@ -5,6 +5,7 @@ import importlib.util
 import os
 import subprocess
 import sys
+import tempfile
 
 parser = argparse.ArgumentParser(description="placement picture of a run, coloured by unit, with its floorplan regions")
 parser.add_argument("run", help="run folder with cells.txt and, with a floorplan, placement.txt")
@@ -53,13 +54,13 @@ if os.path.exists(assignment):
     for line in open(assignment):
         fields = line.split()
         if fields[0] == "region":
-            regions.append((fields[1], [int(value) for value in fields[2:6]]))
-unit_of_region = {name: units[0] for name, _, units in floorplan.REGIONS}
+            regions.append((fields[1], [int(value) for value in fields[2:6]], "nothing to constrain" in line))
+unit_of_region = {region[0]: region[2][0] for region in floorplan.REGIONS}
 
 cell = 7
 width, height = 127 * cell, 96 * cell
 legend_x = width + 20
-parts = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{legend_x + 250}" height="{height}" '
+parts = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{legend_x + 290}" height="{height}" '
          f'font-family="sans-serif" font-size="12">',
          f'<rect width="100%" height="100%" fill="#fff"/>',
          f'<rect width="{width}" height="{height}" fill="#202020"/>']
@@ -72,10 +73,11 @@ for (x, y), units in sorted(tiles.items()):
                  f'fill="{COLOURS[unit][0]}" fill-opacity="{opacity:.2f}"/>')
 
 # region outlines
-for name, (x0, y0, x1, y1) in regions:
+for name, (x0, y0, x1, y1), empty in regions:
     colour = COLOURS.get(unit_of_region.get(name, "other"), COLOURS["other"])[0]
+    dash = ' stroke-dasharray="8,6"' if empty else ""
     parts.append(f'<rect x="{x0 * cell}" y="{y0 * cell}" width="{(x1 - x0 + 1) * cell}" height="{(y1 - y0 + 1) * cell}" '
-                 f'fill="none" stroke="{colour}" stroke-width="3"/>')
+                 f'fill="none" stroke="{colour}" stroke-width="3"{dash}/>')
     parts.append(f'<text x="{x0 * cell + 4}" y="{y0 * cell + 14}" fill="#fff" stroke="#000" stroke-width="0.6" '
                  f'font-weight="bold">{name}</text>')
 
@@ -86,12 +88,14 @@ for index, (unit, (colour, text)) in enumerate(COLOURS.items()):
     parts.append(f'<text x="{legend_x + 24}" y="{y + 13}">{text}</text>')
 y = 20 + len(COLOURS) * 22 + 10
 parts.append(f'<text x="{legend_x}" y="{y + 13}">outline: floorplan region</text>')
-parts.append(f'<text x="{legend_x}" y="{y + 31}">one square per tile, x right, y down</text>')
+parts.append(f'<text x="{legend_x}" y="{y + 31}">dashed: region with nothing to constrain</text>')
+parts.append(f'<text x="{legend_x}" y="{y + 49}">one square per tile, x right, y down</text>')
 parts.append("</svg>")
 
-svg = args.output + ".svg"
-open(svg, "w").write("\n".join(parts))
-subprocess.run(["rsvg-convert", svg, "-o", args.output], check=True)
+with tempfile.NamedTemporaryFile("w", suffix=".svg") as svg:
+    svg.write("\n".join(parts))
+    svg.flush()
+    subprocess.run(["rsvg-convert", svg.name, "-o", args.output], check=True)
 used = collections.Counter()
 for units in tiles.values():
     used.update(units)
