@@ -88,8 +88,8 @@ under this placer, and are drawn dashed in the picture.
 
 Under the analytic placer (``PNR_PLACER="--placer heap"``) every cell of each
 region's units is constrained. That placer keeps cells inside their regions
-while it solves, but it had not finished its first iteration after 35
-minutes on this design, so it is not used.
+while it solves, but it had not finished its first iteration after more
+than 30 minutes on this design, so it is not used.
 
 Before placement every region is checked against its capacity. The cells of
 one region may fill at most 65% of its LUT, flip-flop and distributed-RAM

@@ -52,6 +52,7 @@ route)
   fi
   [ -s "$out/cells.txt" ] && python3 scripts/placement_png.py "$out" "$out/placement.png" --netlist "$json" || true
   python3 scripts/pnr_summary.py "$out" > "$out/summary.txt" || true
+  [ "$FLOORPLAN_APPLIED" = 1 ] && { grep "^floorplan:" "$out/floorplan.txt" 2>/dev/null || echo "floorplan: no report"; } >> "$out/summary.txt"
   cat "$out/summary.txt"
   [ "$routed" = 1 ]
   ;;
