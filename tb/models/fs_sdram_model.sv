@@ -40,6 +40,13 @@ module fs_sdram_model #(
 
   logic [31:0] mem [int unsigned];
 
+  // the last two reads of every word and the last write, for the host read check
+  logic [31:0] read_word [int unsigned];
+  real         read_at [int unsigned];
+  logic [31:0] read_word_before [int unsigned];
+  real         read_at_before [int unsigned];
+  real         written_at [int unsigned];
+
   // mode
   bit  mode_set = 0;
   int  cas_latency = 3;
@@ -137,11 +144,18 @@ module fs_sdram_model #(
       for (int i = 0; i < 4; i++)
         if (!dqm[i]) old[8 * i +: 8] = dq[8 * i +: 8];
       mem[key] = old;
+      written_at[key] = $realtime;
       if (!single_write || burst_left == burst_length)
         t_write_end[burst_bank] = $realtime;
       if (single_write) burst_left = 1;
     end else begin
       out_word[edge_count + cas_latency] = mem.exists(key) ? mem[key] : default_word(key);
+      if (read_at.exists(key)) begin
+        read_word_before[key] = read_word[key];
+        read_at_before[key]   = read_at[key];
+      end
+      read_word[key] = out_word[edge_count + cas_latency];
+      read_at[key]   = $realtime;
     end
     burst_left--;
   endtask
@@ -314,6 +328,27 @@ module fs_sdram_model #(
 
   function automatic logic [7:0] read_global(int unsigned addr);
     return read_local(global_to_local(addr));
+  endfunction
+
+  // the time of a read of the word at a global byte address since a given time that returned
+  // the expected byte, the later of the last two reads first, or -1
+  function automatic real read_matching(int unsigned addr, real since, logic [7:0] value);
+    int unsigned key;
+    int          lane;
+    key  = local_key(global_to_local(addr));
+    lane = int'(addr & 3);
+    if (read_at.exists(key) && read_at[key] >= since && read_word[key][8 * lane +: 8] == value)
+      return read_at[key];
+    if (read_at_before.exists(key) && read_at_before[key] >= since &&
+        read_word_before[key][8 * lane +: 8] == value)
+      return read_at_before[key];
+    return -1.0;
+  endfunction
+
+  function automatic real last_write(int unsigned addr);
+    int unsigned key;
+    key = local_key(global_to_local(addr));
+    return written_at.exists(key) ? written_at[key] : -1.0;
   endfunction
 
   task automatic dump(string path);

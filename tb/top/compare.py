@@ -82,15 +82,22 @@ def reset_logs(accept_lines):
     return logs
 
 
+# scenarios whose host reads memory through the bridge
+MEMORY_READERS = ("dr4_load", "dr9_memory", "dr9_memory_early", "rate_hostread")
+
+
 def check_run(case, run, model, work):
     results = read_results(run / "results.txt")
     problems = []
     errors = results.get("sdram_errors", "missing").split(" ")
     if errors != ["0", "0"]:
         problems.append(f"sdram timing violations {' '.join(errors)}")
-    for name in ("usb_protocol_errors", "close_overflow", "tb_errors"):
+    for name in ("usb_protocol_errors", "close_overflow", "host_read_wrong", "pool_refusals_spurious",
+                 "pool_empty_takes", "tb_errors"):
         if results.get(name) != "0":
             problems.append(f"{name} {results.get(name, 'missing')}")
+    if results.get("scenario") in MEMORY_READERS and int(results.get("host_read_blocks", "0")) == 0:
+        problems.append(f"scenario {results.get('scenario')} reads memory but no host read was checked")
 
     for name, value in results.items():
         if name.startswith("port_up_us") and not 0 <= float(value) < 1000:
@@ -201,13 +208,17 @@ def read_misses(path):
         fields = line.split()
         if not fields:
             continue
-        if len(fields) != 4:
+        if len(fields) != 5:
             raise Failure(f"{path.name} line {number}: cannot parse '{line}'")
-        misses[fields[0]] = (float(fields[1]), float(fields[2]), fields[3])
+        worst, p999, tolerance = (float(x) for x in fields[1:4])
+        if tolerance < 0:
+            raise Failure(f"{path.name} line {number}: negative tolerance")
+        misses[fields[0]] = (worst, p999, tolerance, fields[4])
     return misses
 
 
-# the worst counted page against the limit, and a listed miss must still miss
+# the worst counted page against the limit. a listed miss must still miss, and by no more
+# than its listed figure and tolerance
 def check_latency(results, name, misses):
     for key in ("latency_count", "latency_worst_us", "latency_p999_us", "latency_unmatched"):
         if key not in results:
@@ -221,12 +232,16 @@ def check_latency(results, name, misses):
     listed = misses.get(name)
     if worst > LATENCY_LIMIT_US and listed is None:
         raise Failure(f"{text}, above the specification's {LATENCY_LIMIT_US:.0f} us")
-    if worst <= LATENCY_LIMIT_US and listed is not None:
+    if listed is None:
+        return False, text
+    figure, _, tolerance, commit = listed
+    if worst <= LATENCY_LIMIT_US:
         raise Failure(f"{text}, within {LATENCY_LIMIT_US:.0f} us but listed as an expected miss "
-                      f"({listed[0]} us at {listed[2]}); take it off the list")
-    if listed is not None:
-        return True, f"{text} against {LATENCY_LIMIT_US:.0f} us, listed {listed[0]} us at {listed[2]}"
-    return False, text
+                      f"({figure} us at {commit}); take it off the list")
+    if worst > figure + tolerance:
+        raise Failure(f"{text}, worse than its listed {figure} us at {commit} by more than {tolerance} us")
+    return True, (f"{text} against {LATENCY_LIMIT_US:.0f} us, listed {figure} us within {tolerance} us "
+                  f"at {commit}")
 
 
 def main():

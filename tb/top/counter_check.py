@@ -542,15 +542,49 @@ class Run:
             self.put("host.stalled", Exact(0, "the host always reads"))
 
 
+# how far a value lies outside its prediction, negative below it, 0 inside
+def deviation(prediction, value):
+    if prediction.holds(value):
+        return 0
+    if isinstance(prediction, Exact):
+        return value - prediction.value
+    if isinstance(prediction, Bound):
+        if value < prediction.low:
+            return value - prediction.low
+        if prediction.high is not None and value > prediction.high:
+            return value - prediction.high
+        # inside the range but off its step
+        return value % prediction.step or prediction.step
+    raise CounterError(f"no deviation for {prediction.text()}")
+
+
+# a listed miss passes only while it misses on the listed side by at most its figure and tolerance
+def judge_miss(prediction, value, listed):
+    figure, tolerance, _ = listed
+    off = deviation(prediction, value)
+    if off == 0:
+        return f"holds its prediction {prediction.text()} but is listed as a miss of {figure:+d}; take it off the list"
+    if (off > 0) != (figure > 0) or abs(off) > abs(figure) + tolerance:
+        return f"misses by {off:+d}, worse than its listed {figure:+d} within {tolerance}"
+    return None
+
+
 def read_misses(path, name):
     misses = {}
-    if path.is_file():
-        for line in lines_of(path):
-            fields = line.split(" ", 2)
-            if len(fields) != 3:
-                raise CounterError(f"{path.name}: cannot parse '{line}'")
-            if fields[0] == name:
-                misses[fields[1]] = fields[2]
+    if not path.is_file():
+        raise CounterError(f"{path} is missing")
+    for line in lines_of(path):
+        fields = line.split(" ", 4)
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            figure, tolerance = int(fields[2]), int(fields[3])
+            if figure == 0 or tolerance < 0:
+                raise ValueError
+        except ValueError:
+            raise CounterError(f"{path.name}: cannot parse '{line}'")
+        if fields[0] == name:
+            misses[fields[1]] = (figure, tolerance, fields[4])
     return misses
 
 
@@ -571,10 +605,13 @@ def check(case, run, work, model):
         if prediction is None:
             failures.append(f"{name} has no prediction")
             verdict = "MISSING"
+        elif name in misses:
+            problem = judge_miss(prediction, value, misses[name])
+            verdict = "LISTED" if problem else "listed miss"
+            if problem:
+                failures.append(f"listed {name} read {value}, {problem}")
         elif prediction.holds(value):
             verdict = "excluded" if isinstance(prediction, Excluded) else "ok"
-        elif name in misses:
-            verdict = "listed miss"
         else:
             verdict = "MISMATCH"
             failures.append(f"{name} read {value}, predicted {prediction.text()}")

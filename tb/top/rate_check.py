@@ -187,7 +187,15 @@ def main():
         if "hostread" in checks:
             if "host_read" not in extra:
                 raise Failure("rate.txt has no host_read line")
+            if len(extra["host_read"]) != 4:
+                raise Failure("rate.txt: the host_read line has no checked block counts")
             count, ns = int(extra["host_read"][0]), float(extra["host_read"][1])
+            checked, wrong = int(extra["host_read"][2]), int(extra["host_read"][3])
+            figures["host_read_blocks_checked"] = checked
+            if wrong:
+                misses.append(f"{wrong} of {checked} host read blocks differ from memory")
+            if 64 * checked < count:
+                misses.append(f"{checked} host read blocks checked against {count // 64} read in the window")
             if count <= 0 or ns <= 0:
                 misses.append("no host read was answered in the rate window")
             else:
@@ -223,7 +231,8 @@ def main():
         print("FAIL " + "; ".join(misses))
         return 1
     shown = [f"{name} {figures[name]}" for name in ("accepted_mpps", "cycles_per_segment", "payload_memory_gbps",
-                                                    "a_busy_share", "host_read_mbyte_s") if name in figures]
+                                                    "a_busy_share", "host_read_mbyte_s", "host_read_blocks_checked")
+             if name in figures]
     print("PASS " + ", ".join(shown + notes))
     return 0
 

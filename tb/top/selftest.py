@@ -5,6 +5,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import counter_check
+
 root = Path(__file__).resolve().parents[2]
 build = (root / os.environ.get("BUILD", "build")).resolve()
 model = build / "model" / "fs_model"
@@ -41,7 +43,9 @@ def fake_run(case, accept_lines, name, resets=()):
         results.append(f"drops_port{port} {dropped}")
     results += ["published %d" % len(entries), "latency_count 0", "latency_worst_us 0", "latency_p999_us 0",
                 "latency_unmatched 0", "sdram_errors 0 0",
-                "usb_protocol_errors 0", "close_overflow 0", "tb_errors 0", "end normal"]
+                "usb_protocol_errors 0", "close_overflow 0", "host_read_blocks 0", "host_read_wrong 0",
+                "pool_refusals 0", "pool_refusals_checked 0", "pool_refusals_spurious 0", "pool_empty_takes 0",
+                "tb_errors 0", "end normal"]
     (run / "results.txt").write_text("\n".join(results) + "\n")
     shutil.rmtree(run / "model")
     return run
@@ -157,6 +161,14 @@ def main():
     edit(run, "results.txt", lambda l: l.__setitem__(l.index("sdram_errors 0 0"), "sdram_errors 0 2"))
     expect("sdram violation", bulk, run, False)
 
+    for label, old, new in (("host read differs from memory", "host_read_wrong 0", "host_read_wrong 1"),
+                            ("memory reader without a checked read", "scenario plain", "scenario dr4_load"),
+                            ("spurious refusal", "pool_refusals_spurious 0", "pool_refusals_spurious 1"),
+                            ("page taken from an empty pool", "pool_empty_takes 0", "pool_empty_takes 1")):
+        run = fake_run(bulk, plain, "results_line")
+        edit(run, "results.txt", lambda l: l.__setitem__(l.index(old), new))
+        expect(label, bulk, run, False)
+
     run = fake_run(bulk, plain, "no_end")
     edit(run, "results.txt", lambda l: l.remove("end normal"))
     expect("run cut short", bulk, run, False)
@@ -181,9 +193,12 @@ def main():
     expect("second run decides differently", bulk, run, False, "--against", str(good))
 
     misses = work / "latency_misses.txt"
-    misses.write_text("slow 31.000 31.000 0000000\n")
+    misses.write_text("slow 31.000 31.000 0.200 0000000\n")
     for label, line, name, word in (("latency above the limit", "latency_worst_us 30.5", "fast", "FAIL"),
                                     ("latency above, listed", "latency_worst_us 31.0", "slow", "MISS"),
+                                    ("latency above, listed, within tolerance", "latency_worst_us 31.2", "slow",
+                                     "MISS"),
+                                    ("latency above, listed, worse", "latency_worst_us 31.3", "slow", "FAIL"),
                                     ("latency within, listed", "latency_worst_us 29.0", "slow", "FAIL"),
                                     ("page without a last byte", "latency_unmatched 1", "fast", "FAIL")):
         run = fake_run(bulk, plain, "latency")
@@ -192,6 +207,21 @@ def main():
         ok, output = verdict(bulk, run, "--name", name, "--misses", str(misses))
         checks.append(bool(output) and output[0].startswith(word))
         print(f"selftest {label}: {'as expected' if checks[-1] else 'WRONG'} ({output[0] if output else 'no output'})")
+
+    # counter misses judged both ways
+    exact, bound = counter_check.Exact(11, "test"), counter_check.Bound(8760, 8809, "test")
+    for label, prediction, value, listed, passes in (
+            ("counter miss as listed", exact, 12, (1, 0), True),
+            ("counter miss now holds", exact, 11, (1, 0), False),
+            ("counter miss worse", exact, 13, (1, 0), False),
+            ("counter miss on the other side", exact, 10, (1, 0), False),
+            ("counter miss within tolerance", exact, 13, (1, 1), True),
+            ("bounded counter miss as listed", bound, 8810, (1, 0), True),
+            ("bounded counter miss worse", bound, 8812, (1, 0), False),
+            ("bounded counter miss now holds", bound, 8809, (1, 0), False)):
+        problem = counter_check.judge_miss(prediction, value, (*listed, "test"))
+        checks.append((problem is None) == passes)
+        print(f"selftest {label}: {'as expected' if checks[-1] else 'WRONG'} ({problem or 'listed miss'})")
 
     # core reset: the model's own output, then a cut prefix before the reset
     bulk = ring0_case(bulk)

@@ -56,18 +56,27 @@
   task automatic host_stream();
     byte unsigned data [];
     int unsigned  addr = 32'h4_0000;
+    int unsigned  asked [$];
+    real          sent [$];
     bit           queued;
     while (stream_on) begin
       wait (!stream_pause || !stream_on);
       if (!stream_on) break;
       host_lock.get();
       stream_command(addr);
+      asked.push_back(addr);
+      sent.push_back($realtime);
       queued = 1'b1;
       while (queued) begin
         addr = addr + 64 * STREAM_BLOCKS >= 32'h400_0000 ? 32'h4_0000 : addr + 64 * STREAM_BLOCKS;
         queued = stream_on && !stream_pause;
-        if (queued) stream_command(addr);
+        if (queued) begin
+          stream_command(addr);
+          asked.push_back(addr);
+          sent.push_back($realtime);
+        end
         u_usb.receive(64 * STREAM_BLOCKS, data);
+        check_host_read(asked.pop_front(), data, sent.pop_front());
         stream_bytes += 64 * STREAM_BLOCKS;
       end
       host_lock.put();
@@ -135,7 +144,8 @@
               rate_pin_time[1]);
     $fwrite(fd, "backlog_max %0d %0.1f\n", backlog_max, backlog_max_time);
     if (scenario == "rate_hostread")
-      $fwrite(fd, "host_read %0d %0.1f\n", stream_count[1] - stream_count[0], stream_stop[1] - stream_start[0]);
+      $fwrite(fd, "host_read %0d %0.1f %0d %0d\n", stream_count[1] - stream_count[0], stream_stop[1] - stream_start[0],
+              host_read_blocks, host_read_wrong);
     $fwrite(fd, "end normal\n");
     $fclose(fd);
   endtask

@@ -114,6 +114,47 @@ module tb_top;
     value = {16'h0, high[15:0], low};
   endtask
 
+  // host read data against the words that the sdram models gave out since the command was sent,
+  // and no write to a block between the reads of its words
+  longint host_read_blocks = 0;
+  longint host_read_wrong = 0;
+
+  task automatic check_host_read(int unsigned addr, byte unsigned data [], real sent);
+    for (int block = 0; block < data.size() / 64; block++) begin
+      int unsigned base = addr + 64 * block;
+      real         first = -1.0, last = -1.0;
+      bit          wrong = 1'b0;
+      for (int i = 0; i < 64; i++) begin
+        int unsigned byte_addr = base + i;
+        real         at;
+        at = (byte_addr[9] ^ byte_addr[12]) ? u_sdram_b.read_matching(byte_addr, sent, data[64 * block + i])
+                                             : u_sdram_a.read_matching(byte_addr, sent, data[64 * block + i]);
+        if (at < 0.0) begin
+          if (!wrong)
+            error($sformatf("host read of %07h byte %0d gave %02h, memory held %02h and no read since the command gave it",
+                            base, i, data[64 * block + i], memory_byte(byte_addr)));
+          wrong = 1'b1;
+        end else begin
+          if (first < 0.0 || at < first) first = at;
+          if (at > last) last = at;
+        end
+      end
+      if (!wrong)
+        for (int i = 0; i < 64; i += 4) begin
+          int unsigned byte_addr = base + i;
+          real         written;
+          written = (byte_addr[9] ^ byte_addr[12]) ? u_sdram_b.last_write(byte_addr) : u_sdram_a.last_write(byte_addr);
+          if (written > first && written < last) begin
+            error($sformatf("host read of %07h was written at %0.1f ns between the reads of its words", base, written));
+            wrong = 1'b1;
+            break;
+          end
+        end
+      host_read_blocks++;
+      if (wrong) host_read_wrong++;
+    end
+  endtask
+
   // phys
   localparam int  LINK_HOLD_SYMBOLS = 150_000 / 8;
   localparam real PPM [PORTS]   = '{80.0, -60.0, 25.0, -95.0};
@@ -414,6 +455,7 @@ module tb_top;
     end
 
 `include "tb/top/tb_dma_activity.svh"
+`include "tb/top/tb_pool.svh"
 
   // close queue overflow
   bit close_overflow = 1'b0;
@@ -553,9 +595,12 @@ module tb_top;
     byte unsigned data [];
     int unsigned  addr = 32'h4_0000;
     while (load_on) begin
+      real sent;
       host_lock.get();
+      sent = $realtime;
       u_usb.mem_read(26'(addr), 16, data);
       host_lock.put();
+      check_host_read(addr, data, sent);
       addr = addr + 16 * 64 >= 32'h400_0000 ? 32'h4_0000 : addr + 16 * 64;
     end
   endtask
@@ -571,6 +616,7 @@ module tb_top;
   task automatic reset_with_access(int domain, bit early = 1'b0);
     byte unsigned ack [];
     byte unsigned data [];
+    real          sent;
     host_lock.get();
     $display("%t tb_top: host reset of domain %0d with an access behind it", $realtime, domain);
     access_domain = domain;
@@ -587,11 +633,13 @@ module tb_top;
       end
     join_any
     disable fork;
+    sent = $realtime;
     if (domain == 1) u_usb.send('{8'h03, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00});
     else             u_usb.send('{8'h02, 8'h00, 8'h10});
     u_usb.receive(1, ack);
     u_usb.receive(domain == 1 ? 64 : 4, data);
     host_lock.put();
+    if (domain == 1) check_host_read(0, data, sent);
     if (ack[0] != 8'h01) error("reset command not acknowledged");
     $display("%t tb_top: access behind the reset of domain %0d completed", $realtime, domain);
   endtask
@@ -788,6 +836,8 @@ module tb_top;
     $fwrite(results_fd, "sdram_errors %0d %0d\n", u_sdram_a.errors, u_sdram_b.errors);
     $fwrite(results_fd, "usb_protocol_errors %0d\n", u_usb.protocol_errors - usb_errors_at_start);
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
+    $fwrite(results_fd, "host_read_blocks %0d\nhost_read_wrong %0d\n", host_read_blocks, host_read_wrong);
+    pool_results(results_fd);
     reset_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
     $fwrite(results_fd, "end normal\n");
