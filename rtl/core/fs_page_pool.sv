@@ -37,6 +37,7 @@ module fs_page_pool
 
   state_e            state;
   logic [WORD_W-1:0] build_addr;
+  logic              filling;
 
   // two prefetched pages per ring, the older one is offered to the engine
   logic [PAGE_W-1:0] prefetch [RINGS][2];
@@ -197,6 +198,7 @@ module fs_page_pool
     if (!rst_n) begin
       state         <= BUILD;
       build_addr    <= '0;
+      filling       <= 1'b0;
       ready         <= 1'b0;
       op_ring       <= '0;
       op_page       <= '0;
@@ -225,8 +227,8 @@ module fs_page_pool
           build_addr <= build_addr + 1'b1;
           if (ring_wr) empty[ring_wr_index] <= ring_wr_free == '0;
           if (build_addr == WORD_W'(WORDS - 1)) begin
-            state <= IDLE;
-            ready <= 1'b1;
+            state   <= IDLE;
+            filling <= 1'b1;
           end
         end
 
@@ -278,6 +280,13 @@ module fs_page_pool
         default: state <= IDLE;
       endcase
 
+      // ready once every ring holds its two pages or has no more, because a descriptor
+      // taken earlier would find its ring's page still being fetched and be refused
+      if (filling && state == IDLE && need == '0) begin
+        filling <= 1'b0;
+        ready   <= 1'b1;
+      end
+
       // prefetched pages
       for (int r = 0; r < RINGS; r++) begin
         logic pop, push;
@@ -292,6 +301,7 @@ module fs_page_pool
       if (rebuild) begin
         state      <= BUILD;
         build_addr <= '0;
+        filling    <= 1'b0;
         ready      <= 1'b0;
         for (int r = 0; r < RINGS; r++) held[r] <= '0;
         take_side <= '0;
