@@ -95,7 +95,6 @@ module fs_page_pool
   logic [PAGE_W-1:0] op_first;
   logic [31:0]       op_mask;
   logic              op_in_range;
-  logic              prefer_return;
 
   // one range read serves the rebuild, a return and a refill
   logic [RING_W-1:0] range_index;
@@ -130,7 +129,9 @@ module fs_page_pool
     after      = found ? {1'b0, found_page} + 1'b1 : {1'b0, op_page[PAGE_W-1:5], 5'd0} + 32;
   end
 
-  assign ret_ready = state == IDLE && ret_valid && (prefer_return || !refill);
+  // refills go first. a refill and a return together take seven cycles against six per
+  // decision, so alternating them let a burst of page opens empty the prefetched pages
+  assign ret_ready = state == IDLE && ret_valid && !refill;
 
   always_comb begin
     map_rd_en   = state == RETURN_READ || state == REFILL_READ;
@@ -212,7 +213,6 @@ module fs_page_pool
       op_in_range   <= 1'b0;
       last_ring     <= '0;
       pick_q        <= '0;
-      prefer_return <= 1'b0;
       empty         <= '1;
       taken         <= 1'b0;
       returned      <= 1'b0;
@@ -237,13 +237,11 @@ module fs_page_pool
             state         <= RETURN_READ;
             op_ring       <= ret_ring;
             op_page       <= ret_page;
-            prefer_return <= 1'b0;
           end else if (refill) begin
             state         <= REFILL_READ;
             op_ring       <= pick_q;
             op_page       <= scan[pick_q];
             last_ring     <= pick_q;
-            prefer_return <= 1'b1;
           end
 
         RETURN_READ: begin
