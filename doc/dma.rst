@@ -33,8 +33,8 @@ Port                                        Dir  Use
 ==========================================  ===  ================================================
 clk, rst_n                                  in   core_clk and the core reset
 core_epoch[1:0], mem_epoch[1:0]             in   reset counts of the core and the memory domain
-ready                                       out  rings cleared and pool built, descriptors may
-                                                 be accepted
+ready                                       out  rings cleared, pool built and every ring's
+                                                 pages prefetched, descriptors may be accepted
 pool_avail[16], pool_page[16]               out  the prefetched page offered for each ring
 pool_take[16]                               in   one-hot, the engine takes the offered page
 close_valid/ready, close                    in   close records in decision order
@@ -69,16 +69,41 @@ take with ``pool_avail`` low takes nothing. A page open that the engine
 decides while its ring offers no page is a refusal, and the engine reports
 it beside the take so that the ring manager can count it. The
 pool refills the rings round robin, starting after the ring served last, and
-serves a waiting return after every refill so that neither can starve the
-other. Returns come from the consumer and from discarded pages, and the DMA's
-returns are served first. A page returned twice, or outside its ring's range,
+serves a waiting return only when no ring needs a refill. A refill takes
+four cycles, less than the six of an engine decision, so the refills keep up
+with page opens at any rate and the returns take the cycles left over.
+Alternating them cost seven cycles per open, which the backlog after a
+memory reset outran. Returns come from the consumer and from discarded
+pages, and the DMA's returns are served first. A page returned twice, or outside its ring's range,
 sets its bit but leaves the free count alone.
 
 After reset, and in the cycle after any write of a range register, the pool
 writes every bitmap word to all ones (512 cycles), drops the prefetched pages
 and reloads each ring's scan pointer and free count from its range. Pages in
 use at that moment are forgotten, so ranges are written only while no page
-is in use.
+is in use. The pool then fetches the prefetched pages of every ring, 32
+refills of four cycles, and raises ``ready`` only when every ring holds two
+pages or has no free page left, about 640 cycles after the range write.
+Without this wait a descriptor that waited through the build would be
+decided while its ring's first page was still being fetched, and refused.
+
+Refill bound
+~~~~~~~~~~~~
+
+A refill reads one bitmap word of 32 pages, so a ring whose range spans w
+words finds a free page within w + 1 of its own refills. The refills go
+round robin over the 16 rings, so a ring waits for at most 15 refills of
+four cycles, a return already started and one cycle for a stale pick, which
+is less than 128 cycles. A page returned at cycle t is therefore offered by
+cycle t + 128 × (w + 2), which includes the three cycles of the return
+itself and the engine's sampling of ``pool_avail`` before its decision. For
+the default range of 1,020 pages (32 words) that is 4,352 cycles, or 87 µs.
+
+Two prefetched pages cover two page opens of one ring in consecutive
+decisions. The refill after the first take lands 5 to 15 cycles after it,
+depending on the other rings' refills, while the next decision but one
+samples ``pool_avail`` 9 cycles after the take, so a third open of the same
+ring can find no page even though the bitmap holds free pages.
 
 Copy-out
 --------

@@ -194,7 +194,11 @@ Each ring's pool is a range of page numbers. Page p is at byte address
 different rings must not overlap. A write of any range register rebuilds the
 whole pool and forgets the pages in use (*Ring manager and page DMA*, section
 "Page pool"), so the ranges are written after a core reset and before
-traffic. The engine takes no descriptor while the pool is rebuilt.
+traffic. The engine takes no descriptor while the pool is rebuilt and its
+prefetched pages are fetched, which ends within 1,024 core cycles of the
+last range write. A descriptor accepted
+before a range write can still be decided during the rebuild and is then
+refused.
 
 ==========  ======  ========  ==========================================================
 Offset      Access  Reset     Meaning
@@ -203,8 +207,8 @@ Offset      Access  Reset     Meaning
                               count. Resets to first page 1,020r and count 1,020.
 0x040 + 4r  RO      0x400     ring r, [9:0] index of the next entry, [10] its phase
 0x080 + 4r  RO      1,020     ring r, free pages in the pool, prefetched pages included
-0x0C0       RO      0         [0] ready for descriptors, [1] pool built, [2] rings
-                              cleared
+0x0C0       RO      0         [0] ready for descriptors, [1] pool built and every
+                              ring's pages prefetched, [2] rings cleared
 0x0C4       RO      0         [15:0] largest time in core cycles from the DMA taking a
                               close record to the acknowledgement of its entry, modulo
                               65,536
@@ -942,7 +946,15 @@ log.
        takes it. Which page an open receives is free and is recorded as the
        pool's answer. An open is refused only when the ring holds no
        prefetched page at the decision. Pages discarded by the DMA are put
-       back before pages returned by the consumer.
+       back before pages returned by the consumer. Seen at the ports, the
+       free pages of ring r are its range count, less the pages taken
+       (``pool_take``), plus the pages given back. When the ready bit (0x18C0
+       bit 0) rises after a range write or a core reset, every ring with free
+       pages offers one.
+       After that, an open of ring r is refused only when every free page of
+       r was given back less than 128 × (⌈count / 32⌉ + 2) core cycles before
+       the decision (4,352 cycles for a range of 1,020 pages), or when two
+       pages of r were taken in the 32 cycles before the refusal.
    * - two evictions choosing one slot
      - Cannot occur. A decision opens at most one page, and the slot table is
        updated at the end of the decision, before the next slot searches it.
