@@ -63,16 +63,16 @@
   // (MARK) never comes from the engine, so that trigger never fires
   function automatic bit trace_scenario();
     case (scenario)
-      "trace_wrap": trace_plan = '{trace_on("kind wrap", "kind", KIND_HOLD, 3000)};
+      "trace_wrap": trace_plan = '{trace_on("kind wrap", "kind", KIND_EVICT, 3071)};
       "trace_captures": trace_plan = '{
         trace_on("immediate", "none", 0, 200),
-        trace_on("kind wrap rearm", "kind", KIND_HOLD, 3071),
+        trace_on("kind wrap rearm", "kind", KIND_EVICT, 3071),
         trace_on("flow rearm", "flow", 214, 200),
         trace_on("ring rearm", "ring", 15, 200),
         trace_on("never rearm", "kind", KIND_MARK, 1536)};
       "trace_edges": trace_plan = '{
-        trace_on("kind nopost", "kind", KIND_HOLD, 0),
-        trace_on("kind overwrite rearm", "kind", KIND_HOLD, 4000),
+        trace_on("kind nopost", "kind", KIND_EVICT, 0),
+        trace_on("kind overwrite rearm", "kind", KIND_EVICT, 4000),
         trace_stopped(trace_on("stop rearm", "kind", KIND_MARK, 1536), 100.0),
         trace_stopped(trace_on("flow stop rearm", "flow", 214, 4000), 100.0)};
       default: return 1'b0;
