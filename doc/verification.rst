@@ -139,10 +139,10 @@ rings are cleared again after a core reset.
 
 Every case, short and long, fails when its worst counted latency is above the
 specification's 30 µs. A case that is above it today is listed with its figure
-and commit in ``tb/top/latency_misses.txt``. It is then reported as an
-expected miss, which does not fail the run. A listed case that comes within
-30 µs fails until it is taken off the list, and a closed page whose frame is
-not found fails the case.
+in ``tb/top/latency_misses.txt`` and reported as an expected miss, which does
+not fail the run unless it does worse than its figure or comes within 30 µs
+(section "Expected misses"). A closed page whose frame is not found fails the
+case.
 
 ``publish_valid`` follows the entry's write by the time its acknowledgement
 takes to return. The mean of that lag was 0.16 to 0.21 µs in every short and
@@ -175,6 +175,12 @@ Line                                        Meaning
 ``mdio_frames``                             whole MDIO frames seen at the pins
 ``sdram_errors``, ``usb_protocol_errors``,  checks of the models and monitors, all zero in a
 ``close_overflow``, ``tb_errors``           good run
+``host_read_blocks``, ``host_read_wrong``   host read blocks checked against memory, and
+                                            those that differ (section "Host reads")
+``pool_refusals``,                          pool refusals, those judged, those with a settled
+``pool_refusals_checked``,                  free page and takes from an empty pool (section
+``pool_refusals_spurious``,                 "Pool refusals")
+``pool_empty_takes``
 ``reset_violations``                        transfers taken while the far side was in reset,
                                             also counted in ``tb_errors``
 ``domain_resets``                           assertions of each domain reset after traffic
@@ -462,21 +468,24 @@ post-trigger count one off.
 =======================  =================  =========  ==========  ========================================
 Case                     Traffic            Trigger    Post count  Shows
 =======================  =================  =========  ==========  ========================================
-``trace_wrap``           evict storm × 2    kind HOLD  3,000       a kind trigger and a wrapped window
+``trace_wrap``           evict storm × 2    kind 4     3,071       a kind trigger and a wrapped window
 ``long_trace_captures``  evict storm × 64   mask 0     200         an immediate trigger
-\                        \                  kind HOLD  3,071       a wrapped window that starts at the
+\                        \                  kind 4     3,071       a wrapped window that starts at the
                                                                    trigger record
 \                        \                  flow 214   200         a flow trigger after a re-arm
 \                        \                  ring 15    200         a ring trigger after a re-arm
 \                        \                  kind 7     1,536       no trigger, the last 3,072 records and
                                                                    done low
-``long_trace_edges``     evict storm × 64   kind HOLD  0           a capture that ends at its trigger
-\                        \                  kind HOLD  4,000       the trigger record overwritten
+``long_trace_edges``     evict storm × 64   kind 4     0           a capture that ends at its trigger
+\                        \                  kind 4     4,000       the trigger record overwritten
 \                        \                  kind 7     1,536       a stop 100 µs after arming, before any
                                                                    trigger
 \                        \                  flow 214   4,000       a stop 100 µs after arming, after the
                                                                    trigger
 =======================  =================  =========  ==========  ========================================
+
+Kind 4 is EVICT. The evict storm holds no segment beyond a hole, so it gives
+no HOLD record unless a page open is refused.
 
 A readback moves 29 bytes per entry through the bridge. The 16 bytes from
 the host arrive at one byte per three usb_clk cycles, so 3,072 entries take
@@ -543,7 +552,9 @@ payload     payload into memory, the DMA's bytes written less 16 for each ring
             entry, is at least 98% of the TCP payload that reached the pins in
             the window
 balance     controller A has 40% to 60% of the busy cycles of both controllers
-hostread    the host read stream was answered during the window
+hostread    the host read stream was answered during the window, and every block
+            read was checked against memory and was correct (section "Host
+            reads")
 differ      the paired run passed and the two accept logs differ
 ==========  ====================================================================
 
@@ -565,6 +576,124 @@ offsets of +80, -60, +25 and -95 ppm with a slow sine of 15, 20, 40 and
 5 ppm, so every port stays within ±100 ppm. The link hold of 150 µs after a
 clock returns is a property of the bench, not of the port, and a partner
 that sends sooner loses frames without a count.
+
+Pool refusals
+-------------
+
+The pool's answer to every page open is an input of the model, so a refusal
+that the RTL gives wrongly matches the model. ``tb/top/tb_pool.svh``
+therefore checks each refusal against the free pages of its ring as the
+ports show them (*Interface*, section "Where requests meet"):
+
+=====================================  ===========================================================
+Event                                  Effect on ring r
+=====================================  ===========================================================
+core reset                             every ring free with its full range, 1,020 pages
+range write (``cfg_wr`` to 0x000 +     ring r takes the written count, and every ring is free with
+4r of the ring manager)                its full range again, because the rebuild frees every page
+rise of ``ready`` after either         the pages of the range count as settled
+``pool_take`` with ``pool_avail``      one page fewer, an error if none was free
+``page_return_valid`` and ``_ready``   one page more, never above the range, settled 128 ×
+                                       (⌈count / 32⌉ + 2) cycles later
+=====================================  ===========================================================
+
+A refusal (``mon_pool_valid`` with ``mon_pool_refused``) on a ring that has
+a settled free page fails the case, unless two pages of the ring were taken
+in the 32 cycles before it. Refusals before ``ready`` rises are counted but
+not judged, because a descriptor accepted before a range write is decided
+during the rebuild. Pages that the DMA discards go back to the pool inside
+the ring manager, at no port that the specification names, so the check
+does not count them, and a refusal on a ring whose only free pages are
+discarded ones passes. ``results.txt`` gives ``pool_refusals``,
+``pool_refusals_checked``, ``pool_refusals_spurious`` and
+``pool_empty_takes``, and the comparison fails unless the last two are 0.
+The simulation log names the ring, cycle and free pages of every refusal.
+
+The check found two causes of refusals with free pages, both fixed in the
+page pool (``runs/2026-12-21-pool-refusals.md``). At 7868a6f, 14 of the 32
+simulated short runs failed it: the pool raised ``ready`` when its bitmap
+was rewritten, 514 cycles after the last range write, while the rings'
+first pages were still being fetched, so the descriptors that had waited
+were refused 11 to 215 cycles later with 1,017 to 1,020 pages of the ring
+free. With ``ready`` held until the pages are fetched (3436c86), ``dr1_rx_reset``
+still failed, with 56 refusals in the backlog after its two memory resets,
+each on a ring with 974 or more free pages, because refills alternated
+with returns. With refills served first (5218591) no short run refuses a
+page open.
+
+The check was seen to fail on a copy of the RTL whose ring manager drops
+``pool_avail`` of every ring after the 20th page taken until one open is
+refused. ``bulk`` then failed with ``ring 12 refused a page open with 1016 of
+its 1018 free pages free for 4352 cycles`` while the model comparison
+passed. The guard against a take from an empty pool has not been seen to
+fail in a simulation.
+
+Host reads
+----------
+
+The SDRAM models keep, for every word, the data and time of its last two
+reads and the time of its last write. Each 64-byte block that the host reads
+through the USB bridge is compared byte by byte with the reads of its words
+since the host sent the command, so the data must be what the SDRAM gave out
+for that address. A block fails when a byte matches neither read, and when
+one of its words was written between the first and the last read of the
+block, which the interface rules out. Host reads are made by ``dr4_load``
+(``dr4_repeat_load``), by the memory reset cases (``dr9_resets_memory``,
+``dr9_resets_memory_early``) and by the host read stream of
+``rate_maxframes_hostread``. ``results.txt`` gives ``host_read_blocks`` and
+``host_read_wrong``, and the comparison fails when a block is wrong or when
+one of these scenarios checked no block. The rate check ``hostread`` also
+needs the blocks checked to cover the stream's bytes in the window.
+
+At 06eb72d, ``dr4_repeat_load`` checked 112 blocks, each memory reset case
+one block and ``rate_maxframes_hostread`` 2,352 blocks, all correct. The
+check was seen to fail on a copy of the RTL in which bit 0 of the tenth host
+read beat is flipped at the bridge's fabric port. ``dr4_repeat_load`` then
+failed with ``host read of 0040080 byte 16 gave 05, memory held 04``.
+
+Expected misses
+---------------
+
+A case that misses a target today is listed with the figure it is judged
+against, and the check fails both when the case does worse than that figure
+and when it starts to pass, so that the list cannot go stale.
+
+======================================  ============================================================
+List                                    Line
+======================================  ============================================================
+``tb/top/latency_misses.txt``           case, worst and 99.9th percentile page-to-entry latency in
+                                        µs, tolerance of the worst in µs, commit of the figure
+``tb/top/counter_misses.txt``           case, counter, signed distance of the value from its
+                                        prediction (read less predicted, or less the nearer end of
+                                        a bound), tolerance, reason
+======================================  ============================================================
+
+A listed latency fails when it is at or below the specification's 30 µs and
+when it exceeds its figure by more than the tolerance. A listed counter
+fails when it holds its prediction, when it misses on the other side, and
+when its distance exceeds the listed one by more than the tolerance. A line
+that does not parse, and a missing list, fail every case.
+
+The listed ``dr4_memory_slow`` latency moves with the timing of the engine's
+accepts, by 0.07 µs between 42f0215 and 3042968, so it has a tolerance of
+0.25 µs. The counter misses of ``dr9_resets_core`` are exact, with a
+tolerance of 0.
+
+Both directions failed on real runs. The ``dr9_resets_memory_early`` miss of
+the fabric's commands no longer missed at 7868a6f (8,643 in 8,593 to 8,818)
+and was taken off the list. At 06eb72d ``dr4_memory_slow`` reached 35.299 µs
+against its listed 32.506 µs and failed as worse. The pool's ready now rises
+129 cycles later after the range writes, so more segments wait at the start
+of traffic, and the worst page of this case falls in that first burst while
+memory takes a write command in one cycle of eight. A copy of the RTL with
+only the later ready (3436c86) gave the same 35.299 µs. The list now gives
+35.299 µs at 06eb72d. The run of ``dr9_resets_core`` also failed when its
+listed +1 was changed to -1.
+
+``tb/top/selftest.py`` runs each direction on made-up figures: a latency
+listed at 31.0 µs with 0.2 µs tolerance passes at 31.0 and 31.2 µs and
+fails at 31.3 and 29.0 µs, and a counter listed at +1 passes at +1, fails
+at 0, +2 and -1, and passes at +2 with a tolerance of 1.
 
 Waveforms
 ---------
@@ -845,8 +974,10 @@ SDRAM blocks and partial blocks                     any domain reset, because th
 
 A disagreement between the RTL and the document stays in the run as a
 listed miss in ``tb/top/counter_misses.txt``, one line per case and counter
-with its reason. A listed counter is reported as a miss and does not fail
-the case, and every other counter of that case is still checked.
+with its distance from the prediction and its reason. A listed counter is
+reported as a miss and does not fail the case while it misses as listed
+(section "Expected misses"), and every other counter of that case is still
+checked.
 
 Counter results
 ~~~~~~~~~~~~~~~
@@ -861,7 +992,7 @@ short cases        23    3,763      783         26        5
 long cases         10    1,670      320         0         0
 =================  ====  =========  ==========  ========  ============
 
-The listed misses are these:
+At c0518a9 the listed misses were these:
 
 ===========================  ===================  =====  ==============  ================================
 Case                         Counter              Read   Predicted       Cause
@@ -874,6 +1005,9 @@ Case                         Counter              Read   Predicted       Cause
                                                                          after a host read that is taken
                                                                          in the quiesce
 ===========================  ===================  =====  ==============  ================================
+
+The ``dr9_resets_memory_early`` entry was taken off the list at b1a2e31,
+because it no longer missed (section "Expected misses").
 
 The check was seen to fail on a copy of the ``bulk`` run with the ring
 manager's entries changed from 72 to 71, on copies with one counter line
