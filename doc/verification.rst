@@ -610,7 +610,7 @@ discarded ones passes. ``results.txt`` gives ``pool_refusals``,
 The simulation log names the ring, cycle and free pages of every refusal.
 
 The check found two causes of refusals with free pages, both fixed in the
-page pool (``runs/2026-12-21-pool-refusals.md``). At 7868a6f, 14 of the 32
+page pool. At 7868a6f, 14 of the 32
 simulated short runs failed it: the pool raised ``ready`` when its bitmap
 was rewritten, 514 cycles after the last range write, while the rings'
 first pages were still being fetched, so the descriptors that had waited
