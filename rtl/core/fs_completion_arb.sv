@@ -25,10 +25,12 @@ module fs_completion_arb
   always_comb begin
     any  = 1'b0;
     pick = next;
+    // the index wraps in PORT_W bits and stays unsigned, so that a four-state
+    // simulator never indexes outside in_valid
     for (int k = PORTS - 1; k >= 0; k--)
-      if (in_valid[PORT_W'(int'(next) + k)]) begin
+      if (in_valid[next + PORT_W'(k)]) begin
         any  = 1'b1;
-        pick = PORT_W'(int'(next) + k);
+        pick = next + PORT_W'(k);
       end
   end
 

@@ -92,7 +92,9 @@ module fs_page_consumer
 
   always_comb begin
     block_end = {fetched[fetch_ring][INDEX_W-1:2] + 1'b1, 2'b00};
-    fetch_any = published[fetch_ring] != fetched[fetch_ring] &&
+    // nothing is looked at while the pointers are cleared, so that the rings not yet
+    // cleared cannot hold fetch_ring
+    fetch_any = !clearing && published[fetch_ring] != fetched[fetch_ring] &&
                 INDEX_W'(block_end - consumed[fetch_ring]) <= INDEX_W'(HOLD) &&
                 read_count != (PENDING_W + 1)'(OUTSTANDING);
   end
