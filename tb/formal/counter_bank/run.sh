@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# bounded equivalence of fs_counter_bank with its earlier implementation
+# equivalence of fs_counter_bank with its earlier implementation, by induction
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=$(realpath -m "${BUILD:-$root/build}")/formal/counter_bank
-tasks=${*:-rx_port engine mover wide}
+tasks=${*:-rx_port engine parser ring_manager consumer mover trace page_store}
 mkdir -p "$build"
+
+command -v sby > /dev/null || { echo "formal: sby not found"; exit 1; }
 
 # the planted task takes a bank whose reads see a high part one cycle before its first turn
 stage() {
@@ -28,11 +30,16 @@ failed=0
 for task in $tasks planted; do
   stage "$task" || { echo "formal $task: not staged"; failed=$((failed + 1)); continue; }
   start=$(date +%s)
-  (cd "$build/$task" && timeout "${FORMAL_LIMIT:-3600}" sby -f -d run equiv.sby "$task" > sby.log 2>&1)
+  (cd "$build/$task" && timeout "${FORMAL_LIMIT:-900}" sby -f -d run equiv.sby "$task" > sby.log 2>&1)
   verdict=$(awk '{print $1; exit}' "$build/$task/run/status" 2>/dev/null)
   seconds=$(( $(date +%s) - start ))
+
+  # the planted bank must fail on its answers, not on an invariant of the proof
   if [ "$task" = planted ]; then
     want=FAIL
+    if [ "${verdict:-none}" = FAIL ] && ! grep -q 'failed assertion equiv.answers_match ' "$build/$task/sby.log"; then
+      verdict="FAIL on another assertion"
+    fi
   else
     want=PASS
   fi
