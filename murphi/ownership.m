@@ -1,18 +1,20 @@
--- page ownership, write-behind copy-out and ring publication
+-- page ownership, write-behind copy-out with pending rows, ring publication
 
 const
   SLOTS: 2;
   MOVERS: 2;
-  MOVER_DEPTH: 2;
+  MOVER_DEPTH: 1;
   PAGES: 2;
-  REGIONS: 2;
+  UNITS: 4;
+  ROW: 3;
+  EXTENTS: 2;
   CHUNKS: 2;
   ENTRIES: 2;
   CLOSE_DEPTH: 2;
   GENS: 4;
   EPOCHS: 2;
   ORDERS: 2;
-  OPENS: 4;
+  OPENS: 3;
   CORE_RESETS: 0;
   MEMORY_RESETS: 0;
 
@@ -23,29 +25,37 @@ const
   --   4 ring entry sent before the page's chunks are acknowledged
   --   5 consumer reads the ring before the clear is acknowledged
   --   6 acknowledgement epoch not checked
+  --   7 flush pick takes the slot being copied
+  --   8 completion decided while a flush of its own slot is ready
+  --   9 pending row settled as soon as it is held, and the decision does not
+  --     wait for a flush of its own slot
   FAULT: 0;
 
 type
   slot_t: scalarset(SLOTS);
   mover_t: scalarset(MOVERS);
   page_t: scalarset(PAGES);
-  region_t: 0..REGIONS-1;
+  unit_t: 0..UNITS-1;
+  pos_t: 0..UNITS;
   chunk_t: scalarset(CHUNKS);
   entry_t: 0..ENTRIES-1;
   gen_t: 0..GENS-1;
   epoch_t: 0..EPOCHS-1;
   order_t: 0..ORDERS-1;
-  count_t: 0..REGIONS;
+  count_t: 0..EXTENTS;
+  left_t: -EXTENTS..EXTENTS;
 
   tag_t: record
     page: page_t;
     use: 0..1;
   end;
 
+  -- bytes start to stop - 1 of a page, in units
   extent_t: record
     slot: slot_t;
     gen: gen_t;
-    region: region_t;
+    start: unit_t;
+    stop: pos_t;
     page: page_t;
     use: 0..1;
   end;
@@ -55,8 +65,9 @@ type
     gen: gen_t;
     page: page_t;
     extents: count_t;
-    length: count_t;
+    length: pos_t;
     order: order_t;
+    released: boolean;
   end;
 
   kind_t: enum { DATA, ENTRY, ZERO };
@@ -65,15 +76,16 @@ type
     phase: 0..1;
     page: page_t;
     use: 0..1;
-    length: count_t;
+    length: pos_t;
     order: order_t;
   end;
 
   write_t: record
     kind: kind_t;
     page: page_t;
-    region: region_t;
-    data: tag_t;
+    start: unit_t;
+    stop: pos_t;
+    use: 0..1;
     index: entry_t;
     value: entry_value_t;
     core_epoch: epoch_t;
@@ -111,7 +123,10 @@ var
   slot_gen: array [slot_t] of gen_t;
   slot_page: array [slot_t] of page_t;
   page_table: array [slot_t] of page_t;
-  slot_decided: array [slot_t] of array [region_t] of boolean;
+  slot_next: array [slot_t] of pos_t;
+  slot_island: array [slot_t] of boolean;
+  island_start: array [slot_t] of unit_t;
+  island_stop: array [slot_t] of pos_t;
   slot_extents: array [slot_t] of count_t;
   next_order: order_t;
 
@@ -121,25 +136,46 @@ var
   mover_state: array [mover_t] of mover_state_t;
 
   -- page store
-  buffer: array [slot_t] of array [region_t] of tag_t;
+  buffer: array [slot_t] of array [unit_t] of tag_t;
 
   -- channels
   completion: extent_t;
   completion_full: boolean;
   close_queue: array [0..CLOSE_DEPTH-1] of close_t;
   close_count: 0..CLOSE_DEPTH;
+  taken_count: 0..CLOSE_DEPTH;
   ack: ack_t;
   ack_full: boolean;
 
-  -- dma
+  -- dma, decision and copy
   buffer_gen: array [slot_t] of gen_t;
-  done: array [slot_t] of array [region_t] of boolean;
-  read_out: array [slot_t] of array [region_t] of boolean;
-  done_count: array [slot_t] of count_t;
-  done_page: array [slot_t] of page_t;
+  deciding: boolean;
+  decide: extent_t;
+  copying: boolean;
+  copy_slot: slot_t;
+  copy_page: page_t;
+  copy_off: unit_t;
+  copy_end: pos_t;
+  copy_extents: count_t;
+
+  -- dma, pending rows and release counts
+  pend_valid: array [slot_t] of boolean;
+  pend_start: array [slot_t] of unit_t;
+  pend_stop: array [slot_t] of pos_t;
+  pend_page: array [slot_t] of page_t;
+  pend_extents: array [slot_t] of count_t;
+  pend_settled: array [slot_t] of boolean;
+  closed: array [slot_t] of boolean;
+  left: array [slot_t] of left_t;
+
+  -- dma, registered flush pick
+  flush_have: boolean;
+  flush_slot: slot_t;
+  flush_stale: boolean;
+
+  -- dma, chunks and ring
   chunk: array [chunk_t] of chunk_rec_t;
   outstanding: array [page_t] of 0..CHUNKS;
-  head_released: boolean;
   head_entry: boolean;
   write_pointer: entry_t;
   write_phase: 0..1;
@@ -160,7 +196,7 @@ var
   mem_epoch: epoch_t;
   busy: write_t;
   busy_full: boolean;
-  written: array [page_t] of array [region_t] of boolean;
+  written: array [page_t] of array [unit_t] of boolean;
   ring_mem: array [entry_t] of ring_value_t;
 
   -- ghost
@@ -191,15 +227,37 @@ begin
   error "no free chunk";
 end;
 
-procedure clear_dma_slot(s: slot_t);
+function row_of(x: pos_t): pos_t;
 begin
-  for r: region_t do
-    done[s][r] := false;
-    read_out[s][r] := false;
-    undefine buffer[s][r];
-  end;
-  done_count[s] := 0;
-  undefine done_page[s];
+  return x / ROW;
+end;
+
+-- the flush pick passes over the slot being copied
+function wanted(s: slot_t): boolean;
+begin
+  return closed[s] & pend_valid[s] & pend_settled[s]
+         & (FAULT = 7 | !(copying & copy_slot = s));
+end;
+
+-- a pick is stale once its slot was decided on or flushed after it
+function flush_ready(): boolean;
+begin
+  return flush_have & !flush_stale;
+end;
+
+procedure clear_pending(s: slot_t);
+begin
+  pend_valid[s] := false;
+  undefine pend_start[s];
+  undefine pend_stop[s];
+  undefine pend_page[s];
+  undefine pend_extents[s];
+  pend_settled[s] := false;
+end;
+
+procedure settle(s: slot_t);
+begin
+  pend_settled[s] := pend_valid[s] & left[s] = pend_extents[s];
 end;
 
 procedure pop_close();
@@ -209,7 +267,7 @@ begin
   end;
   undefine close_queue[CLOSE_DEPTH-1];
   close_count := close_count - 1;
-  head_released := false;
+  taken_count := taken_count - 1;
   head_entry := false;
 end;
 
@@ -218,6 +276,79 @@ begin
   assert page_state[p] != POOL "page returned twice";
   pool[p] := true;
   page_state[p] := POOL;
+  for u: unit_t do written[p][u] := false; end;
+end;
+
+procedure release(s: slot_t);
+var found: boolean;
+begin
+  if pend_valid[s] then error "buffer released with a pending row"; endif;
+  if copying & copy_slot = s then error "buffer released while it is being copied"; endif;
+  found := false;
+  for i: 0..CLOSE_DEPTH-1 do
+    if !found & i < taken_count then
+      if close_queue[i].slot = s & !close_queue[i].released then
+        close_queue[i].released := true;
+        found := true;
+      endif;
+    endif;
+  end;
+  if !found then error "buffer released without its close record"; endif;
+  buffer_gen[s] := (buffer_gen[s] + 1) % GENS;
+  in_flight[s] := in_flight[s] - 1;
+  closed[s] := false;
+  for u: unit_t do undefine buffer[s][u]; end;
+end;
+
+-- an extent counts as read out with the chunk that holds its last byte
+procedure read_out(s: slot_t; n: count_t);
+begin
+  left[s] := left[s] - n;
+  settle(s);
+  if closed[s] & left[s] = 0 then release(s); endif;
+end;
+
+-- read a range of the buffer into a chunk and return the allocation of its
+-- bytes, each read once, so the model forgets them
+function take_bytes(s: slot_t; p: page_t; a: unit_t; b: pos_t): 0..1;
+var use: 0..1;
+begin
+  for u: unit_t do
+    if a <= u & u < b then
+      if isundefined(buffer[s][u].page) then
+        error "copy of bytes that no mover wrote";
+      endif;
+      if buffer[s][u].page != p then
+        error "bytes of one page copied into another page";
+      endif;
+      if u = a then
+        use := buffer[s][u].use;
+      elsif buffer[s][u].use != use then
+        error "bytes of two allocations of a page in one chunk";
+      endif;
+      undefine buffer[s][u];
+    endif;
+  end;
+  return use;
+end;
+
+procedure send_data(s: slot_t; p: page_t; a: unit_t; b: pos_t);
+var c: chunk_t;
+var w: write_t;
+begin
+  c := first_free_chunk();
+  w.kind := DATA;
+  w.page := p;
+  w.start := a;
+  w.stop := b;
+  w.use := take_bytes(s, p, a, b);
+  undefine w.index;
+  undefine w.value;
+  w.chunk := c;
+  chunk[c].state := PENDING;
+  chunk[c].write := w;
+  chunk[c].landed := false;
+  outstanding[p] := outstanding[p] + 1;
 end;
 
 -- core domain reset, also used at power-on
@@ -228,11 +359,17 @@ begin
     slot_gen[s] := 0;
     undefine slot_page[s];
     undefine page_table[s];
-    for r: region_t do slot_decided[s][r] := false; end;
+    slot_next[s] := 0;
+    slot_island[s] := false;
+    undefine island_start[s];
+    undefine island_stop[s];
     slot_extents[s] := 0;
     buffer_gen[s] := 1;
     in_flight[s] := 0;
-    clear_dma_slot(s);
+    clear_pending(s);
+    closed[s] := false;
+    left[s] := 0;
+    for u: unit_t do undefine buffer[s][u]; end;
   end;
   next_order := 0;
   for m: mover_t do
@@ -244,6 +381,18 @@ begin
   completion_full := false;
   undefine close_queue;
   close_count := 0;
+  taken_count := 0;
+  deciding := false;
+  undefine decide;
+  copying := false;
+  undefine copy_slot;
+  undefine copy_page;
+  undefine copy_off;
+  undefine copy_end;
+  undefine copy_extents;
+  flush_have := false;
+  undefine flush_slot;
+  flush_stale := false;
   for c: chunk_t do
     chunk[c].state := FREE;
     undefine chunk[c].write;
@@ -254,7 +403,6 @@ begin
     pool[p] := true;
     page_state[p] := POOL;
   end;
-  head_released := false;
   head_entry := false;
   write_pointer := 0;
   write_phase := 1;
@@ -280,7 +428,7 @@ begin
   undefine busy;
   busy_full := false;
   for p: page_t do
-    for r: region_t do written[p][r] := false; end;
+    for u: unit_t do written[p][u] := false; end;
   end;
 
   -- power-on memory holds stale entries with a valid phase
@@ -297,25 +445,54 @@ end;
 
 -- engine decisions
 
-procedure decide_extent(s: slot_t; r: region_t; m: mover_t);
+-- an extent either continues the in-order prefix or is an island in the last
+-- unit beyond a gap, and the prefix takes in an island that it reaches. The
+-- first extent of a prefix holds one unit or the whole page, which with any
+-- second extent reaches every case of the decision.
+function may_decide(s: slot_t; a: unit_t; b: pos_t): boolean;
+begin
+  if a >= b | slot_extents[s] = EXTENTS then return false; endif;
+  if a = 0 & b != 1 & b != UNITS then return false; endif;
+  if a = slot_next[s] then
+    return !slot_island[s] | b <= island_start[s];
+  endif;
+  return !slot_island[s] & a > slot_next[s] & a = UNITS - 1;
+end;
+
+procedure decide_extent(s: slot_t; a: unit_t; b: pos_t; m: mover_t);
 var e: extent_t;
 begin
   e.slot := s;
   e.gen := slot_gen[s];
-  e.region := r;
+  e.start := a;
+  e.stop := b;
   e.page := slot_page[s];
   e.use := page_use[slot_page[s]];
   mover_queue[m][mover_count[m]] := e;
   mover_count[m] := mover_count[m] + 1;
-  slot_decided[s][r] := true;
   slot_extents[s] := slot_extents[s] + 1;
+  if a = slot_next[s] then
+    slot_next[s] := b;
+    if slot_island[s] then
+      if b = island_start[s] then slot_next[s] := island_stop[s]; endif;
+      if b = island_start[s] then
+        slot_island[s] := false;
+        undefine island_start[s];
+        undefine island_stop[s];
+      endif;
+    endif;
+  else
+    slot_island[s] := true;
+    island_start[s] := a;
+    island_stop[s] := b;
+  endif;
 end;
 
 -- a page is only opened for bytes, so the open carries its first extent
-ruleset s: slot_t; p: page_t; r: region_t; m: mover_t do
+ruleset s: slot_t; p: page_t; a: unit_t; b: pos_t; m: mover_t do
   rule "engine opens a page"
     !slot_open[s] & pool[p] & !clearing() & mover_count[m] < MOVER_DEPTH
-    & opens_left > 0
+    & opens_left > 0 & a < b & (a = 0 & (b = 1 | b = UNITS) | a = UNITS - 1)
   ==>
   begin
     opens_left := opens_left - 1;
@@ -327,23 +504,22 @@ ruleset s: slot_t; p: page_t; r: region_t; m: mover_t do
     pool[p] := false;
     page_state[p] := OWNED;
     page_use[p] := 1 - page_use[p];
-    for i: region_t do written[p][i] := false; end;
     slot_open[s] := true;
     slot_gen[s] := (slot_gen[s] + 1) % GENS;
     slot_page[s] := p;
     if FAULT = 2 then page_table[s] := p; endif;
-    for i: region_t do slot_decided[s][i] := false; end;
+    slot_next[s] := 0;
     slot_extents[s] := 0;
-    decide_extent(s, r, m);
+    decide_extent(s, a, b, m);
   end;
 end;
 
-ruleset s: slot_t; r: region_t; m: mover_t do
+ruleset s: slot_t; a: unit_t; b: pos_t; m: mover_t do
   rule "engine decides an extent"
-    slot_open[s] & !slot_decided[s][r] & mover_count[m] < MOVER_DEPTH
+    slot_open[s] & mover_count[m] < MOVER_DEPTH & may_decide(s, a, b)
   ==>
   begin
-    decide_extent(s, r, m);
+    decide_extent(s, a, b, m);
   end;
 end;
 
@@ -358,13 +534,8 @@ ruleset s: slot_t do
     c.gen := slot_gen[s];
     c.page := slot_page[s];
     c.extents := slot_extents[s];
-    if !slot_decided[s][0] then
-      c.length := 0;
-    elsif slot_decided[s][1] then
-      c.length := 2;
-    else
-      c.length := 1;
-    endif;
+    c.length := slot_next[s];
+    c.released := false;
     if c.length > 0 then
       c.order := next_order;
       next_order := (next_order + 1) % ORDERS;
@@ -375,7 +546,10 @@ ruleset s: slot_t do
     close_count := close_count + 1;
     slot_open[s] := false;
     undefine slot_page[s];
-    for r: region_t do slot_decided[s][r] := false; end;
+    slot_next[s] := 0;
+    slot_island[s] := false;
+    undefine island_start[s];
+    undefine island_stop[s];
     slot_extents[s] := 0;
   end;
 end;
@@ -397,8 +571,12 @@ ruleset m: mover_t do
   var e: extent_t;
   begin
     e := mover_queue[m][0];
-    buffer[e.slot][e.region].page := e.page;
-    buffer[e.slot][e.region].use := e.use;
+    for u: unit_t do
+      if e.start <= u & u < e.stop then
+        buffer[e.slot][u].page := e.page;
+        buffer[e.slot][u].use := e.use;
+      endif;
+    end;
     completion := e;
     completion_full := true;
     for i: 0..MOVER_DEPTH-1 do
@@ -410,74 +588,167 @@ ruleset m: mover_t do
   end;
 end;
 
--- dma
+-- dma, completions against the pending rows
 
 rule "dma takes a completion"
-  completion_full
+  completion_full & !deciding
 ==>
-var e: extent_t;
 begin
-  e := completion;
-  if e.gen != buffer_gen[e.slot] then
+  if completion.gen != buffer_gen[completion.slot] then
     error "completion from a generation that does not own the buffer";
   endif;
-  if done[e.slot][e.region] then
-    error "second completion for one region";
-  endif;
-  if done_count[e.slot] > 0 & done_page[e.slot] != e.page then
-    error "completions of one buffer name two pages";
-  endif;
-  done[e.slot][e.region] := true;
-  done_count[e.slot] := done_count[e.slot] + 1;
-  done_page[e.slot] := e.page;
+  decide := completion;
+  deciding := true;
   undefine completion;
   completion_full := false;
 end;
 
-ruleset s: slot_t; r: region_t do
-  rule "dma copies a completed region"
-    done[s][r] & !read_out[s][r] & chunk_free()
+-- the decision waits for the copy to end and for a ready flush of its own slot
+rule "dma decides a completion"
+  deciding & !copying
+  & (FAULT = 8 | FAULT = 9 | !(flush_ready() & flush_slot = decide.slot))
+==>
+var s: slot_t;
+var joins, holds, same_row: boolean;
+var range_start: unit_t;
+var range_end: pos_t;
+var range_extents, held_extents: count_t;
+begin
+  s := decide.slot;
+  if flush_ready() & flush_slot = s then
+    error "completion decided while a flush of its own slot is ready";
+  endif;
+  joins := pend_valid[s];
+  if joins then joins := pend_stop[s] = decide.start; endif;
+  if joins & pend_page[s] != decide.page then
+    error "extent joins the pending row of another page";
+  endif;
+  holds := decide.stop % ROW != 0 & (joins | !pend_valid[s]);
+  if joins then range_start := pend_start[s]; else range_start := decide.start; endif;
+  same_row := row_of(range_start) = row_of(decide.stop);
+  if holds then range_end := row_of(decide.stop) * ROW; else range_end := decide.stop; endif;
+
+  -- extents whose bytes are all in the rows copied now
+  if holds & joins & !same_row then
+    range_extents := pend_extents[s];
+  elsif holds then
+    range_extents := 0;
+  elsif joins then
+    range_extents := pend_extents[s] + 1;
+  else
+    range_extents := 1;
+  endif;
+  if joins & same_row then held_extents := pend_extents[s] + 1; else held_extents := 1; endif;
+
+  if !(holds & same_row) then
+    copying := true;
+    copy_slot := s;
+    if FAULT = 2 then copy_page := page_table[s]; else copy_page := decide.page; endif;
+    copy_off := range_start;
+    copy_end := range_end;
+    copy_extents := range_extents;
+  endif;
+
+  if holds then
+    pend_valid[s] := true;
+    if same_row then pend_start[s] := range_start; else pend_start[s] := row_of(decide.stop) * ROW; endif;
+    pend_stop[s] := decide.stop;
+    if FAULT = 2 then pend_page[s] := page_table[s]; else pend_page[s] := decide.page; endif;
+    pend_extents[s] := held_extents;
+    settle(s);
+    if FAULT = 9 then pend_settled[s] := true; endif;
+  elsif joins then
+    clear_pending(s);
+  endif;
+
+  if flush_have & flush_slot = s then flush_stale := true; endif;
+  deciding := false;
+  undefine decide;
+end;
+
+-- one chunk per row, flushes first
+rule "dma copies a row"
+  copying & chunk_free() & !flush_ready()
+==>
+var stop: pos_t;
+var last: boolean;
+begin
+  last := (row_of(copy_off) + 1) * ROW >= copy_end;
+  if last then stop := copy_end; else stop := (row_of(copy_off) + 1) * ROW; endif;
+  send_data(copy_slot, copy_page, copy_off, stop);
+  if last then
+    copying := false;
+    read_out(copy_slot, copy_extents);
+    undefine copy_slot;
+    undefine copy_page;
+    undefine copy_off;
+    undefine copy_end;
+    undefine copy_extents;
+  else
+    copy_off := stop;
+  endif;
+end;
+
+-- dma, flushes of settled rows
+
+-- the pick is registered, so it can be one step out of date, and any settled
+-- row may be picked (the round robin order is one of these choices)
+ruleset s: slot_t do
+  rule "dma picks a settled row"
+    wanted(s) & !(flush_ready() & flush_slot = s)
   ==>
-  var c: chunk_t;
-  var w: write_t;
   begin
-    c := first_free_chunk();
-    w.kind := DATA;
-    if FAULT = 2 then
-      w.page := page_table[s];
-    else
-      w.page := done_page[s];
-    endif;
-    w.region := r;
-    w.data := buffer[s][r];
-    undefine w.index;
-    undefine w.value;
-    w.chunk := c;
-    chunk[c].state := PENDING;
-    chunk[c].write := w;
-    chunk[c].landed := false;
-    outstanding[w.page] := outstanding[w.page] + 1;
-    read_out[s][r] := true;
+    flush_have := true;
+    flush_slot := s;
+    flush_stale := false;
   end;
 end;
 
-rule "dma releases the head page's buffer"
-  close_count > 0 & !head_released
-  & buffer_gen[close_queue[0].slot] = close_queue[0].gen
-  & done_count[close_queue[0].slot] = close_queue[0].extents
-  & forall r: region_t do done[close_queue[0].slot][r] -> read_out[close_queue[0].slot][r] end
+rule "dma drops its flush pick"
+  flush_have & !(exists s: slot_t do wanted(s) end)
+==>
+begin
+  flush_have := false;
+  undefine flush_slot;
+  flush_stale := false;
+end;
+
+rule "dma flushes a pending row"
+  flush_ready() & chunk_free()
+==>
+var s: slot_t;
+var n: count_t;
+begin
+  s := flush_slot;
+  if !pend_valid[s] then error "flush of a row that is not pending"; endif;
+  if !closed[s] | !pend_settled[s] then error "flush of a row that is not settled"; endif;
+  send_data(s, pend_page[s], pend_start[s], pend_stop[s]);
+  n := pend_extents[s];
+  clear_pending(s);
+  flush_stale := true;
+  read_out(s, n);
+end;
+
+-- dma, close records and publication
+
+-- a close record is taken once its generation owns the buffer
+rule "dma takes a close record"
+  taken_count < close_count
+  & buffer_gen[close_queue[taken_count].slot] = close_queue[taken_count].gen
 ==>
 var s: slot_t;
 begin
-  s := close_queue[0].slot;
-  buffer_gen[s] := (buffer_gen[s] + 1) % GENS;
-  in_flight[s] := in_flight[s] - 1;
-  clear_dma_slot(s);
-  head_released := true;
+  s := close_queue[taken_count].slot;
+  if closed[s] then error "close record taken while its slot holds another closed page"; endif;
+  taken_count := taken_count + 1;
+  closed[s] := true;
+  left[s] := left[s] + close_queue[taken_count - 1].extents;
+  settle(s);
+  if left[s] = 0 then release(s); endif;
 end;
 
 rule "dma discards the head page"
-  close_count > 0 & head_released & close_queue[0].length = 0
+  taken_count > 0 & close_queue[0].released & close_queue[0].length = 0
   & (FAULT = 3 | outstanding[close_queue[0].page] = 0)
 ==>
 begin
@@ -486,7 +757,7 @@ begin
 end;
 
 rule "dma sends the head page's ring entry"
-  close_count > 0 & head_released & close_queue[0].length > 0 & !head_entry
+  taken_count > 0 & close_queue[0].released & close_queue[0].length > 0 & !head_entry
   & (FAULT = 4 | outstanding[close_queue[0].page] = 0) & chunk_free()
 ==>
 var c: chunk_t;
@@ -495,8 +766,9 @@ begin
   c := first_free_chunk();
   w.kind := ENTRY;
   w.page := close_queue[0].page;
-  undefine w.region;
-  undefine w.data;
+  undefine w.start;
+  undefine w.stop;
+  undefine w.use;
   w.index := write_pointer;
   w.value.phase := write_phase;
   w.value.page := close_queue[0].page;
@@ -519,8 +791,9 @@ begin
   c := first_free_chunk();
   w.kind := ZERO;
   undefine w.page;
-  undefine w.region;
-  undefine w.data;
+  undefine w.start;
+  undefine w.stop;
+  undefine w.use;
   w.index := clear_next;
   w.value.phase := 0;
   undefine w.value.page;
@@ -569,7 +842,7 @@ begin
     case DATA:
       outstanding[chunk[c].write.page] := outstanding[chunk[c].write.page] - 1;
     case ENTRY:
-      if !(close_count > 0 & head_entry) then
+      if !(taken_count > 0 & head_entry) then
         error "entry acknowledged without a head page";
       endif;
       assert chunk[c].landed "entry acknowledged before it was written";
@@ -603,16 +876,15 @@ var p: page_t;
 begin
   switch w.kind
   case DATA:
-    if w.data.page != w.page then
-      error "bytes of one page copied into another page";
-    endif;
     if w.core_epoch = core_epoch then
-      if page_state[w.page] != OWNED | w.data.use != page_use[w.page] then
+      if page_state[w.page] != OWNED | w.use != page_use[w.page] then
         error "page memory written while the page is not owned";
       endif;
-      written[w.page][w.region] := true;
+      for u: unit_t do
+        if w.start <= u & u < w.stop then written[w.page][u] := true; endif;
+      end;
+      chunk[w.chunk].landed := true;
     endif;
-    if w.core_epoch = core_epoch then chunk[w.chunk].landed := true; endif;
   case ENTRY:
     -- an entry whose acknowledgement was lost is written again with the
     -- same value, so only its first landing publishes the page
@@ -624,8 +896,8 @@ begin
       if outstanding[p] != 0 then
         error "ring entry ahead of its page's data acknowledgement";
       endif;
-      for r: region_t do
-        if r < w.value.length & !written[p][r] then
+      for u: unit_t do
+        if u < w.value.length & !written[p][u] then
           error "published page is missing data";
         endif;
       end;
@@ -633,6 +905,7 @@ begin
         error "ring entry overwritten before the consumer read it";
       endif;
       page_state[p] := PUBLISHED;
+      for u: unit_t do written[p][u] := false; end;
     endif;
     if w.core_epoch = core_epoch then chunk[w.chunk].landed := true; endif;
     ring_mem[w.index].phase := w.value.phase;
@@ -749,15 +1022,14 @@ invariant "a writer owns its buffer"
 invariant "a page is in the pool exactly when free"
   forall p: page_t do pool[p] = (page_state[p] = POOL) end;
 
-
 -- the checker reports a deadlock wherever nothing can fire, so this rule
 -- marks the only state in which a run may end
 rule "all work retired"
   close_count = 0 & !clearing() & !busy_full & !ack_full & !completion_full
-  & !holding & !(mem_seen != mem_epoch)
+  & !holding & !(mem_seen != mem_epoch) & !deciding & !copying & !flush_have
   & (forall c: chunk_t do chunk[c].state = FREE end)
   & (forall m: mover_t do mover_count[m] = 0 end)
-  & (forall s: slot_t do !slot_open[s] end)
+  & (forall s: slot_t do !slot_open[s] & !pend_valid[s] & !closed[s] end)
 ==>
 begin
 end;

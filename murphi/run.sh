@@ -64,14 +64,16 @@ check() {
     fi
 }
 
-# ownership and publication
+# ownership, pending rows and publication
 check ownership ownership.m pass
 check ownership_resets ownership.m pass \
     's/CORE_RESETS: 0;/CORE_RESETS: 1;/' 's/MEMORY_RESETS: 0;/MEMORY_RESETS: 1;/' \
-    's/OPENS: 4;/OPENS: 3;/'
-check ownership_resets_shallow ownership.m pass \
-    's/CORE_RESETS: 0;/CORE_RESETS: 1;/' 's/MEMORY_RESETS: 0;/MEMORY_RESETS: 1;/' \
-    's/MOVER_DEPTH: 2;/MOVER_DEPTH: 1;/' 's/CLOSE_DEPTH: 2;/CLOSE_DEPTH: 1;/'
+    's/OPENS: 3;/OPENS: 2;/'
+check ownership_queues ownership.m pass \
+    's/MOVER_DEPTH: 1;/MOVER_DEPTH: 2;/' 's/OPENS: 3;/OPENS: 2;/'
+
+# without its wait the decision still never meets a ready flush of its own slot
+check decision_unguarded ownership.m pass 's/FAULT: 0;/FAULT: 8;/'
 
 # engine pipeline, as planned and overlapped without forwarding
 check pipeline pipeline.m pass
@@ -89,6 +91,9 @@ check fault_ack_epoch ownership.m 'acknowledgement' \
     's/FAULT: 0;/FAULT: 6;/' 's/CORE_RESETS: 0;/CORE_RESETS: 1;/'
 check fault_close_depth ownership.m 'slot generation wraps onto a generation in flight' \
     's/GENS: 4;/GENS: 2;/' 's/PAGES: 2;/PAGES: 3;/'
+check fault_flush_copy ownership.m 'buffer released while it is being copied' 's/FAULT: 0;/FAULT: 7;/'
+check fault_settle_early ownership.m 'completion decided while a flush of its own slot is ready' \
+    's/FAULT: 0;/FAULT: 9;/'
 
 if [ $failures -ne 0 ]; then
     echo "$failures check(s) failed"
