@@ -140,6 +140,7 @@ class Bench {
   Vtb_dma* top;
   long cycle = 0;
   int flush_held_run = 0;
+  long own_flush_waits = 0;
   std::vector<uint8_t> mem;
   uint8_t store[SLOTS][PAGE_BYTES];
   std::vector<std::string> errors;
@@ -658,6 +659,7 @@ void Bench::sample() {
   // a copy may hold the flush pick for the cycle in which it starts, never longer
   flush_held_run = top->flush_held ? flush_held_run + 1 : 0;
   if (flush_held_run == 2) fail("a settled row waited while another slot's copy held the flush pick");
+  if (top->rst_n && top->own_flush_wait) own_flush_waits++;
 
   // buffer release
   for (int q = 0; q < SLOTS; q++) {
@@ -947,9 +949,9 @@ bool Bench::run() {
 
   printf("%-14s %s  cycles %ld pages %d published %d discarded %d refusals %u rewrites %u"
          " close to entry %u, last input to entry %ld (to release %ld, release to entry %ld),"
-         " engine close to entry %ld, data writes per extent %.3f\n",
+         " engine close to entry %ld, data writes per extent %.3f, decisions held by their own flush %ld\n",
          sc.name.c_str(), errors.empty() ? "PASS" : "FAIL", cycle, opened, published, discarded, refusals,
-         rewrites, latency, worst_tail, worst_input_release, worst_release, worst_close, ratio);
+         rewrites, latency, worst_tail, worst_input_release, worst_release, worst_close, ratio, own_flush_waits);
   for (const auto& e : errors) printf("  %s\n", e.c_str());
   return errors.empty();
 }

@@ -50,6 +50,7 @@ module tb_dma
   output logic                      discard_fire,
   output logic [PAGE_W-1:0]         discard_page,
   output logic                      flush_held,
+  output logic                      own_flush_wait,
   output logic                      owned_wrong,
 
   output logic                      rd_cmd_valid,
@@ -120,5 +121,10 @@ module tb_dma
   assign flush_held   = u_manager.u_dma.flush_have && u_manager.u_dma.copying &&
                         u_manager.u_dma.copy_slot == u_manager.u_dma.flush_slot &&
                         (settled_rows & ~(SLOTS'(1) << u_manager.u_dma.flush_slot)) != '0;
+
+  // a completion held back only because a flush of its own slot is ready
+  assign own_flush_wait = u_manager.u_dma.deciding && !u_manager.u_dma.copying &&
+                          u_manager.u_dma.flush_ok &&
+                          u_manager.u_dma.flush_slot == u_manager.u_dma.decide_slot;
 
 endmodule
