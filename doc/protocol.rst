@@ -22,10 +22,12 @@ from the read of its entry until it returns the page.
 2. Every extent and every mover completion names the SDRAM page of its
    generation. The DMA copies a completed region to the page named by its
    completion, never to the page that the slot holds at the time of the copy.
-3. ``buffer_gen[slot]`` is raised when the head close record names that
-   slot and generation, every extent counted in the record has completed and
-   every completed region has been read out of the buffer. Discarded islands
-   count like any other extent.
+3. ``buffer_gen[slot]`` is raised once the slot's close record is taken and
+   every extent counted in the record has been read out of the buffer. An
+   extent is read out with the chunk that holds its last byte, which for an
+   extent that ends in a pending row is the chunk that copies the row.
+   Discarded islands count like any other extent. A close record is taken
+   only when its generation owns the buffer.
 4. The DMA retires close records one at a time in close order. A record is
    retired when its page's ring entry is acknowledged, or, for a discarded
    page, when its buffer is released and every chunk copied from the page is
@@ -44,6 +46,11 @@ from the read of its entry until it returns the page.
    its buffer is released, and its close record waits in the close queue, so
    at most ``CLOSE_DEPTH + 1`` (65) generations of one slot are in flight
    against a range of 256.
+10. A pending row is flushed only when its page is closed and the row's
+    extents are all that the page has left to read out (the row is settled),
+    and never while its slot is being copied.
+11. A completion is decided only once the previous range has been copied and
+    while no flush of its own slot is ready.
 
 A ring entry that reaches memory but loses its acknowledgement to a memory
 reset can be read by the consumer, and its page returned, before the DMA
@@ -60,19 +67,40 @@ Ownership model
 The model abstracts the engine into three free choices: open a closed slot
 with a free page and its first extent, decide a further extent of an open
 page, and close an open page. Completion, flush and eviction look the same to
-the page's owners. A page has two regions, each written by at most one
-extent. Region 0 is the page head, so a page closed without region 0 holds
-only an island and is discarded. Data carry a tag of the page and of the
-page's allocation (a bit that toggles at each open), so a write of stale
-bytes into a reused page is caught.
+the page's owners. A page holds four units of bytes and a page-store row
+three, so a page has a full row and a short one. An extent continues the
+in-order prefix or is an island in the last unit, beyond a gap, and the
+prefix takes in an island that it reaches. The first extent of a prefix holds
+one unit or the whole page and a second extent any length, which with two
+extents a page reaches every case of the copy-out table in *Ring manager and
+page DMA*: a row held, joined and held again in its own row or in the next,
+joined and ended, an extent beside a pending row, and extents completed out
+of order. A page closed without a prefix holds only an island and is
+discarded. Data carry a tag of the page and of the page's allocation (a bit
+that toggles at each open), so a copy of stale or foreign bytes is caught. A
+unit of the buffer is forgotten once it is read, so a second read is caught
+as well.
+
+The DMA takes the steps of the RTL. It takes a completion into a register,
+decides it against the slot's pending row once no copy is running and no
+flush of the slot is ready, and copies the decided range one row per chunk.
+Each slot counts its extents left to read out, lowered by each chunk by the
+extents that it reads out and raised by the close record when it is taken,
+and the buffer is released when the page is closed and the count is zero.
+The flush pick is a register. Any closed slot with a settled row, except the
+slot being copied, can be picked, which includes the round-robin order. A
+pick becomes stale when its slot is decided on or flushed, as the RTL's
+``decided`` and ``flushed`` flags make it, and a flush may start from any
+pick that is not stale, because the RTL's pick is a cycle old.
 
 ==========================  =====  ============================================
 Item                        Size   Note
 ==========================  =====  ============================================
 slots                       2      scalarset
-movers                      2      scalarset, queue of 2 extents each
+movers                      2      scalarset, queue of 1 extent each
 pages in the pool           2      scalarset, one ring
-regions per page            2
+units per page              4      rows of 3 units
+extents per page            2
 DMA chunk buffers           2      shared by data, entries and ring clearing
 ring entries                2      phase bit, consumer read pointer
 close queue                 2
@@ -97,9 +125,17 @@ invariant:
 * a buffer never has writers of two generations, and a writer's generation
   owns the buffer;
 * a completion from a generation that does not own the buffer is an error,
-  as is a second completion for one region or an acknowledgement for a chunk
-  that is not sent;
-* the bytes of one page never reach another page's memory;
+  as is an acknowledgement for a chunk that is not sent;
+* the bytes of one page never reach another page's memory, and a copy or
+  flush reads only bytes that a mover wrote for the chunk's page and
+  allocation, each once;
+* an extent joins only a pending row of its own page;
+* a buffer is never released with a pending row, while it is being copied or
+  without its close record, and a close record is taken only while its slot
+  holds no other closed page;
+* a flush starts only for a pending, settled row of a closed page;
+* a completion is never decided while a flush of its own slot is ready
+  (reached only with the wait removed, see P9);
 * page memory is written only while the page is owned by the engine and DMA
   in its current allocation;
 * a ring entry reaches memory only when its page's chunks are all
@@ -195,12 +231,29 @@ P7    With the write-back in the cycle of the next slot's read     The write lan
       (cycle 7), a segment opens slot 0 for a new flow and the     next read, so no forwarding is needed.
       idle check in the next slot reads slot 0 as closed, so the
       idle flush that the sequential rules make is lost.
+P8    A flush pick that takes the slot being copied flushes the    Rule 10. The pick passes over the slot
+      short last row of a one-extent page while its full row is    being copied, as the RTL does.
+      still being copied. The flush reads out the extent, the
+      buffer is released under the copy, and the next
+      generation's mover can overwrite the row before it is read.
+P9    The decision's wait for a ready flush of its own slot never  Rule 11 is kept as a guard. No test can
+      holds a completion back. A settled row means that every      reach the wait, so none checks it.
+      other extent of its page is read out, so no completion of
+      that generation is left, and the next generation cannot
+      write the buffer before the flush releases it. The wait
+      matters only if a row is settled before the page's last
+      completion is decided.
 ====  ===========================================================  ==========================================
 
 P1, P2 and P4 are gaps in the written interfaces. P3, P5 and P6 confirm rules
-that the specification already gives, and P7 confirms the engine timing.
-Each was found by the models with the rule removed, and ``murphi/run.sh``
-plants each fault again on every run and fails unless it is caught.
+that the specification already gives, P7 confirms the engine timing and P8
+the flush pick. P1 to P8 each show in the models with the rule removed,
+and ``murphi/run.sh`` plants each fault again on every run and fails
+unless it is caught. P9 was found with the wait removed: that run explores
+exactly the states of the design's run and reports no error, and the run
+script repeats it. With rows settled as soon as they are held and the wait
+removed, the model decides a completion while a flush of its own slot is
+ready, and the run script plants that fault as well.
 
 Tests from the models
 ---------------------
@@ -261,27 +314,54 @@ its first page's extents are held back, until the close queue is full.
 Expected: no mover writes a page of a later generation before the earlier
 one is copied out.
 
+**Flush during its own copy (P8).** The DMA unit testbench's mutant "pending
+row flushed during its own copy" removes the pass-over from the pick and must
+be caught, and every scenario fails when a copy holds the pick for more than
+the cycle in which it starts while another closed slot has a settled row.
+
+**Decision held by its own flush (P9).** No traffic reaches the wait. The DMA
+unit testbench counts, in every scenario, the cycles in which a completion
+waits only for a ready flush of its own slot and prints the count on the
+scenario's line (``decisions held by their own flush``). The count is not
+judged, because the wait is correct whether or not it is reached. At 2407e59
+every scenario printed 0. In a copy of the RTL whose rows are settled as soon
+as they are held, every scenario passed and printed up to 279, and with the
+wait also removed ``short_pages`` and ``small_extents`` stopped with pages
+unpublished and ``pool_refill`` wrote an entry ahead of its data.
+
 Memory-domain resets (rule 6) are covered by the review's domain-reset test,
 which the ownership model checks at one reset of each domain per run.
 
 What the models leave out
 -------------------------
 
-The ownership model runs in three configurations, each under five minutes.
+The ownership model runs in four configurations, each under five minutes
+with three threads. The figures are of de810a0.
 
-=============================  =========================================================
-Configuration                  Budget
-=============================  =========================================================
-``ownership``                  4 page opens, no resets
-``ownership_resets``           3 page opens, one core reset and one memory reset
-``ownership_resets_shallow``   4 page opens, one reset of each domain, mover queue and
-                               close queue of one
-=============================  =========================================================
+=========================  ===============================================  ==========  ========
+Configuration              Budget                                           States      Time
+=========================  ===============================================  ==========  ========
+``ownership``              3 page opens, no resets                          7,704,843   214 s
+``ownership_resets``       2 page opens, one core and one memory reset      7,577,337   239 s
+``ownership_queues``       2 page opens, mover queues of 2                  609,806     20 s
+``decision_unguarded``     as ``ownership``, without the decision's wait    7,704,843   241 s
+=========================  ===============================================  ==========  ========
+
+With every extent shape, four page opens and mover queues of 2, the search
+passed 22 million states in ten minutes with its queue still growing, so the
+shapes were cut to those above and the budgets to three and two opens.
 
 It leaves out:
 
-* a published page with a discarded island, which needs three regions (the
-  release rule does not depend on it);
+* pages of more than two extents or two rows, islands other than in the last
+  unit, and a first extent of two or three units;
+* the delay between a chunk's allocation and its read-out, which the model
+  takes in one step (the RTL reads out a chunk's extents when its fourth beat
+  is written, in allocation order);
+* the copy backlog limit and every priority between chunk sources other than
+  flushes before copies;
+* the round-robin order as such (any settled row may be picked), so a row
+  that waits for ever is not found, because a starved rule is not a deadlock;
 * more than one ring, the combining of ring entries and the second memory
   controller (writes to one address stay in order in one controller);
 * abort acknowledgements, since the DMA acts on the epoch change alone and an
@@ -290,7 +370,9 @@ It leaves out:
   reads memory directly);
 * a reset while another reset of the same domain is pending, so no write in
   the controller spans two core resets and no memory epoch is missed;
-* runs with more page opens or resets than the budgets above.
+* runs with more page opens or resets than the budgets above. Only
+  ``ownership`` opens a third page, so a slot or page is reused only without
+  resets and with mover queues of one.
 
 The pipeline model leaves out HOLD and islands (a segment ahead of E is
 dropped), SYN and RST, pool refusals, ECC errors and the trace fields. Islands

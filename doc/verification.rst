@@ -891,38 +891,58 @@ neither synthesis nor the unit testbenches read the files that it changes.
 Counter bank equivalence
 ------------------------
 
-``make formal`` (``tb/formal/counter_bank/run.sh``, outside CI) compares
-``fs_counter_bank`` with the implementation that it replaced, kept beside the
-check as ``fs_counter_bank_reference``. Both banks take the same increments,
-read strobes and addresses, which are free in every cycle. Both start in
-reset, and the reset is free in every later cycle, so a reset in mid-count
-is covered. The RAMs of both banks start with arbitrary contents. From the
-second cycle on, ``cfg_hit`` and ``cfg_rdata`` of the two banks must be equal.
-The check is a bounded model check (SymbiYosys, ``abc bmc3``, and
-``smtbmc`` with Yices for the planted task, because abc writes no trace for
-this design).
+``make formal`` (``tb/formal/counter_bank/run.sh``, outside CI) proves that
+``fs_counter_bank`` answers every read as the implementation that it
+replaced, kept beside the check as ``fs_counter_bank_reference``. Both banks
+take the same increments, read strobes and addresses, which are free in
+every cycle. Both start in reset, and the reset is free in every later cycle,
+so a reset in mid-count is covered. The RAMs of both banks start with
+arbitrary contents. From the second cycle on, ``cfg_hit`` and ``cfg_rdata``
+of the two banks must be equal (the assertion ``answers_match``).
 
-To keep the solver fast, the counts are narrowed with the ``WIDTH``
-parameter, which both banks take, and the increments are narrowed where the
-table says so. The widths change the sizes of the low and high parts but not
-the logic, except that counts narrower than 33 bits leave the high word at
-zero, so only the wide task reaches the high word.
+The proof is a k-induction (SymbiYosys ``mode prove``, ``smtbmc`` with
+Yices, depth 2), so it holds for runs of any length. Because the step starts
+from any state that meets the assertions, the check also asserts invariants
+that tie the two banks together, and each is proved with the answers.
 
-========  ==  =====  =====  =====  ============================================
-Task      N   INC_W  WIDTH  Depth  Covers
-========  ==  =====  =====  =====  ============================================
-rx_port   13  1      12     28     two turns of the largest bank and the reset
-engine    12  2      12     26     two turns with two-bit increments
-mover     5   3      16     12     two turns with the movers' increments
-wide      3   32     48     8      two turns with the full width, so that the
-                                   high word carries up to 2^35
-planted   5   3      16     12     a bank whose read takes the high part in the
-                                   cycle of its first turn, which must fail
-========  ==  =====  =====  =====  ============================================
+==================================================  ==========================================
+Invariant                                           Needed because
+==================================================  ==========================================
+each count is equal in both banks, formed from the  a counter that has not been read could
+high part (once its turn has come), carry and low   differ
+part, and from the total (once filled) and part
+the held high words are equal                       a high-word read returns the held word
+the turns are equal and below N, and the filled     the counts are formed from them
+flags are the counters whose turn has come
+a low part with its carry set holds less than the   it then cannot wrap twice between turns
+largest increment times the cycles since its turn
+a part count holds at most the largest increment    it then cannot overflow
+times the cycles since its turn
+==================================================  ==========================================
 
-At 3c6ee7f the rx_port task passed in 621 s, the mover task in 1 s and the
-wide task in 2 s. The engine task did not finish: the solver reached depth
-15 of 26 and the run stopped at its 900 s limit, which the script counts as
-a failure, so ``make formal`` does not pass. At a82c759 the planted task
-runs with smtbmc and ends in FAIL as it must (under a second), and the mover
-task passed again; the other tasks were not run again there.
+Each task takes the parameters of one unit's bank at the full width of 48
+bits. Narrower counts are not used, because the reference widens its read
+sum to 48 bits before it wraps, so a narrowed count carries into bit
+``WIDTH`` of the low word where the bank's count wraps. The planted task
+leaves the invariants out, takes a bank whose read uses the high part in the
+cycle of the counter's first turn, and must fail on ``answers_match``.
+
+==============  ==  =====  ======  ======
+Task            N   INC_W  Result  Time
+==============  ==  =====  ======  ======
+rx_port         13  3      PASS    174 s
+engine          12  13     PASS    136 s
+parser          9   3      PASS    79 s
+ring_manager    10  5      PASS    107 s
+consumer        6   12     PASS    20 s
+mover           5   3      PASS    13 s
+trace           3   4      PASS    5 s
+page_store      3   2      PASS    4 s
+planted         5   3      FAIL    1 s
+==============  ==  =====  ======  ======
+
+The figures are of de810a0. Each task has a limit of 900 s
+(``FORMAL_LIMIT``), and a task that ends in anything but its expected
+verdict, a time-out included, fails the run. A bank whose carry flag keeps
+only the last wrap between two turns passes the basecase and fails the
+induction on the count invariant, which also fails the run.
