@@ -683,8 +683,7 @@ that does not parse, and a missing list, fail every case.
 
 The listed ``dr4_memory_slow`` latency moves with the timing of the engine's
 accepts, by 0.07 µs between 42f0215 and 3042968, so it has a tolerance of
-0.25 µs. The counter misses of ``dr9_resets_core`` are exact, with a
-tolerance of 0.
+0.25 µs.
 
 Both directions failed on real runs. The ``dr9_resets_memory_early`` miss of
 the fabric's commands no longer missed at 7868a6f (8,643 in 8,593 to 8,818)
@@ -962,12 +961,14 @@ trace records written                    at most the model's records
 
 A case with an event uses the traffic after it. After a core reset the
 model's lines after the last ``R`` line, the ``D`` and ``P`` lines after it
-and the frames started after the release are used, less a frame on the line
-at the release. A domain reset stalls the reader, so overflow is then bounded
-by the frames started and bad FCS by its count in the port file. A clock
-loss leaves each drop reason of its port within one frame per loss, and a
-port reset command bounds them by the port file. After a USB reset the host
-counts are bounded by the stream taken.
+and the frames that the PHY model starts after the release are used. A frame
+on the line at the release is already among the frames started before it,
+and it is left out, because the port neither receives nor counts it
+(*Receive port*, section "Receive MAC"). A domain reset stalls the reader,
+so overflow is then bounded by the frames started and bad FCS by its count
+in the port file. A clock loss leaves each drop reason of its port within
+one frame per loss, and a port reset command bounds them by the port file.
+After a USB reset the host counts are bounded by the stream taken.
 
 These counters are excluded, and the table gives the reason:
 

@@ -283,7 +283,7 @@ class Run:
             started = self.tb[f"frames_started_port{p}"]
             first = 0
             if self.resets:
-                first = self.tb[f"started_at_release_port{p}"] + self.tb[f"on_line_at_release_port{p}"]
+                first = self.tb[f"started_at_release_port{p}"]
             window = frames[first:started]
             losses = self.tb[f"clock_losses_port{p}"]
             commands = self.tb[f"port_commands_port{p}"]
