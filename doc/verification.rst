@@ -477,22 +477,29 @@ Case                     Traffic            Trigger    Post count  Shows
 =======================  =================  =========  ==========  ========================================
 ``trace_wrap``           evict storm × 2    kind 4     3,071       a kind trigger and a wrapped window
 ``long_trace_captures``  evict storm × 64   mask 0     200         an immediate trigger
-\                        \                  kind 4     3,071       a wrapped window that starts at the
+\                        \                  kind 0     3,071       a wrapped window that starts at the
                                                                    trigger record
 \                        \                  flow 214   200         a flow trigger after a re-arm
 \                        \                  ring 15    200         a ring trigger after a re-arm
 \                        \                  kind 7     1,536       no trigger, the last 3,072 records and
                                                                    done low
 ``long_trace_edges``     evict storm × 64   kind 4     0           a capture that ends at its trigger
-\                        \                  kind 4     4,000       the trigger record overwritten
+\                        \                  kind 0     4,000       the trigger record overwritten
 \                        \                  kind 7     1,536       a stop 100 µs after arming, before any
                                                                    trigger
 \                        \                  flow 214   4,000       a stop 100 µs after arming, after the
                                                                    trigger
 =======================  =================  =========  ==========  ========================================
 
-Kind 4 is EVICT. The evict storm holds no segment beyond a hole, so it gives
-no HOLD record unless a page open is refused.
+Kind 0 is MERGE and kind 4 is EVICT. The evict storm holds no segment
+beyond a hole, so it gives no HOLD record unless a page open is refused.
+Once its first 32 segments have taken every slot, each segment gives an
+EVICT record followed by a MERGE record, and a COMPLETE record comes only at
+the end of the traffic. The re-arm points of both long cases fall on an
+EVICT record, so their re-armed kind captures trigger on MERGE, because a
+trigger on the arm record itself shows no late trigger. If a change of timing
+moves an arm point onto a MERGE record, the capture fails as not showing its
+wrapped window or overwritten trigger.
 
 A readback moves 29 bytes per entry through the bridge. The 16 bytes from
 the host arrive at one byte per three usb_clk cycles, so 3,072 entries take
