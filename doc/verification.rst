@@ -1026,6 +1026,16 @@ Case                         Counter              Read   Predicted       Cause
 The ``dr9_resets_memory_early`` entry was taken off the list at b1a2e31,
 because it no longer missed (section "Expected misses").
 
+The ``dr9_resets_core`` entries were a fault of the check, and they were
+taken off the list at 9984ad6. Each port had started 27 frames at the
+release, the last of them on the line, and 52 in all. The check began its
+window at frame 28 and so predicted 24 frames less 13 drops. The port
+delivers frames 27 to 36, 50 and 51 and drops 37 to 49 for overflow, 25
+frames in all, and neither receives nor counts frame 26, as the receive
+MAC's rules require. With the window starting at frame 27 every port
+predicts and reads 12 frames. A copy of the check whose window also takes
+in the frame on the line predicts 13 on every port and fails.
+
 The check was seen to fail on a copy of the ``bulk`` run with the ring
 manager's entries changed from 72 to 71, on copies with one counter line
 removed, with one value written in hex and without the end line, and on runs
