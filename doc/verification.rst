@@ -686,7 +686,10 @@ A listed latency fails when it is at or below the specification's 30 µs and
 when it exceeds its figure by more than the tolerance. A listed counter
 fails when it holds its prediction, when it misses on the other side, and
 when its distance exceeds the listed one by more than the tolerance. A line
-that does not parse, and a missing list, fail every case.
+that does not parse, and a missing list, fail every case. A case that misses
+as listed still runs the rate checks of its line in ``tb/top/run.sh``, and
+the report of ``make rate`` shows it as a listed miss, which does not fail
+the target.
 
 The listed ``dr4_memory_slow`` latency moves with the timing of the engine's
 accepts, by 0.07 µs between 42f0215 and 3042968, so it has a tolerance of

@@ -60,19 +60,25 @@ def main():
         return 1
     names = listing.read_text().split()
 
-    failed = []
+    failed, missed = [], []
     results_rows, rate_rows, memory_rows, load_rows = [], [], [], []
     for name in names:
         run = tb / name
         verdict = (run / "verdict.txt").read_text().strip() if (run / "verdict.txt").is_file() else "FAIL no verdict"
         results = read_pairs(run / "results.txt")
         figures = read_pairs(run / "rate_figures.txt")
-        passed = verdict.startswith("PASS")
-        if not passed:
+        # a listed miss is neither a pass nor a failure
+        if verdict.startswith("PASS"):
+            state = "pass"
+        elif verdict.startswith("MISS"):
+            state = "listed miss"
+            missed.append(name)
+        else:
+            state = "FAIL"
             failed.append(name)
         worst = results.get("latency_worst_us", "none")
         over = "yes" if worst != "none" and float(worst) > LATENCY_LIMIT_US else "no"
-        results_rows.append([name, "pass" if passed else "FAIL", results.get("steered", "none"),
+        results_rows.append([name, state, results.get("steered", "none"),
                              results.get("published", "none"), worst, results.get("latency_p999_us", "none"), over])
         if "window_us" in figures:
             rate_rows.append([name] + [figures.get(key, "") for key in (
@@ -86,7 +92,7 @@ def main():
         if case and (case / "port0.txt").is_file():
             spans = wire_ms(case)
             load_rows.append([name] + [f"{span:.2f}" for span in spans] + [f"{min(spans) / max(spans):.2f}"])
-        if not passed:
+        if state != "pass":
             print(f"{name}: {verdict.splitlines()[0][:200]}", file=sys.stderr)
 
     text = [f"# Rate runs at {args.commit or commit()}", "",
@@ -99,7 +105,8 @@ def main():
                   memory_rows), "",
             table(["Case", "Port 0 (ms)", "Port 1 (ms)", "Port 2 (ms)", "Port 3 (ms)", "Shortest / longest"],
                   load_rows), "",
-            f"{len(names) - len(failed)} of {len(names)} runs passed" +
+            f"{len(names) - len(failed) - len(missed)} of {len(names)} runs passed" +
+            (f", listed misses: {' '.join(missed)}" if missed else "") +
             (f", failed: {' '.join(failed)}" if failed else "")]
     report = "\n".join(text) + "\n"
     if args.out:

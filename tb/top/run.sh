@@ -192,7 +192,7 @@ $(echo "$reason" | sed 's/^ *//')"
   else
     verdict=$(python3 tb/top/compare.py "$dir" "$dir_out" --model "$model" ${against:+--against "$against"} 2>&1)
   fi
-  if [[ $verdict == PASS* ]] && [ -n "$checks" ]; then
+  if [[ $verdict == PASS* || $verdict == MISS* ]] && [ -n "$checks" ]; then
     extra=$(python3 tb/top/rate_check.py "$dir" "$dir_out" --checks "$checks" ${pair:+--pair "$pair"} 2>&1)
     if [[ $extra == PASS* ]]; then verdict="$verdict, ${extra#PASS }"; else verdict=$extra; fi
   fi
