@@ -7,7 +7,9 @@ kind triggers of the long trace cases moved to MERGE (6a96df0). Both changes
 are in the testbench and its checks, so the RTL is that of 288060b. The pool
 now raises `ready` only when every ring holds its prefetched pages and serves
 refills ahead of returns, which moves the start of every case, and no long
-case had run since.
+case had run since. `JOBS=4 make rate` at 4db17a8, after the report fix
+below, gave every figure of this record again and exited 0, and
+`JOBS=4 bash tb/top/run.sh short` at 4db17a8 passed 34 of 34.
 
 Every run matches the model in every trace record, ring entry and page byte,
 and every run meets the specification's 30 µs page-to-entry limit except
@@ -160,8 +162,7 @@ logs.
 ## Failed and not checked
 
 - No case failed. `make rate` itself failed at ecca90d on the report fault
-  above. The full target was not run again after 3fe9362. Only the
-  `dr4_memory` pair and `dr9_resets_core` were run with the change.
+  above, and passed at 4db17a8.
 - The long trace cases were not run with EVICT re-arm triggers at this
   commit. Their failure is derived from the model's records at the arm
   points, which do not depend on the later captures' triggers.
@@ -173,6 +174,6 @@ logs.
   few receive clock cycles later. A frame that starts between the two would
   be counted in the window though the port neither receives nor counts it.
   No run has had one.
-- The short set was not run in full. Only `dr9_resets_core` and `trace_wrap`
-  of it were run.
+- With the pool changes the worst short case is `slotpressure` at
+  26.083 µs, the same page as in `long_slotpressure`.
 - Every case ran with one seed of traffic and the PHYs' fixed clock offsets.
