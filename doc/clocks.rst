@@ -72,7 +72,8 @@ Wrapper        ASIC side                      FPGA side
 =============  =============================  ======================================================
 fs_sram_dp     register array, read latency   DP16KD tiles, read latency 1, output held while
                1, output held while rd_en     rd_en is low. Below 2 Kbit, distributed RAM with an
-               is low                         output register.
+               is low. ``OUT_REG`` adds an    output register. ``OUT_REG`` selects the tile's
+               output register (latency 2)    own output register (latency 2).
 fs_sync        two flops                      two flops kept apart by ``keep`` on the flops and
                                               their process, so that they are neither merged
                                               nor retimed
@@ -96,28 +97,34 @@ word while the source register clears. ``src_busy`` is then high and
 ``dst_data`` is zero until both resets have been released.
 
 fs_clock_div passes its input through on the FPGA, because the PLL already
-gives core_clk at 50 MHz. Its DIV parameter and reset are ignored there, and
-the clock that the core boundary exports is the PLL CLKOS output itself.
+gives core_clk at 50 MHz, and its DIV parameter and reset are ignored there.
+The prototype instantiates neither fs_clock_div nor fs_clock_gate nor
+fs_pulse_sync. The core's ``clk`` input is the PLL CLKOS output itself, and
+fs_core exports no clock.
 
 The block RAM tile is the DP16KD mode with the fewest RAMs, and among equal
 counts the one with the fewest rows, so no output multiplexer is added where
 it can be avoided. The row select is registered with the read and held with
-the output.
+the output. Every fs_sram_dp of the prototype holds 2 Kbit or more and takes
+one of the shapes below, 157 DP16KD in all, as in the synthesized netlist of
+288060b.
 
-==============  ======  ========  ========
-Shape           Mode    DP16KD    Rows
-==============  ======  ========  ========
-1,024 × 18      × 18    1         1
-1,024 × 72      × 18    4         1
-2,048 × 9       × 9     1         1
-2,048 × 36      × 9     4         1
-512 × 36        × 36    1         1
-16,384 × 1      × 1     1         1
-3,072 × 32      × 18    6         3
-3,072 × 72      × 18    12        3
-64 × 128        × 36    4         1
-16 × 32         LUT     0         -
-==============  ======  ========  ========
+===================  ================================  =====  =========  ====  =========
+Shape                Memory                            Mode   DP16KD     Rows  Instances
+===================  ================================  =====  =========  ====  =========
+3,072 × 32           speed bridge data                 × 18   6          3     4
+256 × 11             speed bridge frame queue          × 18   1          1     4
+1,024 × 36           parser staging                    × 18   2          1     4
+1,024 × 72           flow table word                   × 18   4          1     6
+32 × 80              engine page bodies                × 36   3          1     2
+64 × 137             engine close queue                × 36   4          1     1
+2,048 × 9            page store byte lane              × 9    1          1     64
+512 × 144            page DMA chunk buffer             × 36   4          1     1
+64 × 127             page DMA close records            × 36   4          1     1
+512 × 32             free-page bitmap                  × 36   1          1     1
+64 × 36, OUT_REG     SDRAM controller write buffer     × 36   1          1     2
+3,072 × 72           trace buffer                      × 18   12         3     1
+===================  ================================  =====  =========  ====  =========
 
 Resets
 ------
@@ -308,8 +315,8 @@ queues. The controller's own memory count is left unconnected.
 Clock crossings
 ---------------
 
-These are the crossings of the host bridge, the reset controller and the
-MDIO master. The crossing check of *Hold and clock crossing sign-off* lists
+These are the crossings of the host bridge, the reset controller, the PLL
+lock and the MDIO master. The crossing check of *Hold and clock crossing sign-off* lists
 every crossing of the design with its routed delay bound.
 
 =====================  ==========  ============  ==================  ===========================================
@@ -318,6 +325,8 @@ Signal                 From        To            Synchronizer        Note
 host command bytes     usb_clk     core_clk      fs_async_fifo       8 bits, 16 entries
 reply bytes            core_clk    usb_clk       fs_async_fifo       8 bits, 16 entries
 por release            async       every clock   fs_reset_sync       rst_btn_n and PLL lock, one per domain
+PLL lock               async       core_clk      fs_sync             for the global status register
+                                                                     (u_locked_sync)
 domain reset release   core_clk    own clock     fs_reset_sync       one per domain
 quiesce                core_clk    own clock     fs_sync             one per domain, reset by the power-on
                                                                      reset of the domain

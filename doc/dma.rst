@@ -506,15 +506,8 @@ Registers
 ---------
 
 The registers of both windows are given in *Interface*, sections "Ring
-manager and page DMA (0x1800)" and "Page consumer (0x1C00)". The ring manager
-has one counter beyond that list.
-
-======  ======  =====  =======================================================
-Offset  Access  Reset  Counter
-======  ======  =====  =======================================================
-0x148   RO      0      acknowledgements of another core or memory epoch,
-                       dropped
-======  ======  =====  =======================================================
+manager and page DMA (0x1800)" and "Page consumer (0x1C00)", and their
+counters, 0x148 of the ring manager included, in section "Counters".
 
 Interface assumptions
 ---------------------

@@ -35,18 +35,21 @@ Rows (y)                   Contents
 The tile of each pin comes from the package table of the device database.
 The pins of each interface lie as follows (*Pin and bank plan*).
 
-====================  ===========  ============================
-Interface             Banks        Tiles
-====================  ===========  ============================
-RGMII ports 0 to 3    6, 7         x 0, y 17 to 74
-MDIO and PHY resets   6            x 0, y 77 to 80
-SDRAM A commands      2            x 126, y 11 to 41
-SDRAM A data          2, 3         x 126, y 41 to 77
-SDRAM B commands      0            y 0, x 4 to 76
-SDRAM B data          0, 1         y 0, x 76 to 121
-USB FIFO              0, 1         y 0, x 56 to 74
-board                 4            y 95, x 107 to 112
-====================  ===========  ============================
+==========================  ===========  ============================
+Interface                   Banks        Tiles
+==========================  ===========  ============================
+RGMII ports 0 to 3          6, 7         x 0, y 17 to 74
+MDIO and PHY resets         6            x 0, y 77 to 80
+SDRAM A commands and masks  2            x 126, y 11 to 41
+SDRAM A data                2, 3         x 126, y 41 to 77
+SDRAM B commands and masks  0, 1         y 0, x 4 to 76
+SDRAM B data                1            y 0, x 76 to 121
+USB FIFO                    0, 1         y 0, x 56 to 74
+board                       4            y 95, x 107 to 112
+==========================  ===========  ============================
+
+The command rows include the CLK pin, and the masks are the four DQM pins.
+DQM 2 and 3 of SDRAM B lie in bank 1, with all of its data pins.
 
 Regions
 -------

@@ -120,8 +120,9 @@ Ports
 -----
 
 fs_usb_bridge has the FIFO pins above, its own ``usb_rst_n`` and
-``usb_quiesce`` at usb_clk, and two byte streams at core_clk, reset by
-``core_rst_n``. The stream from the host is ``host_valid``, ``host_ready``
+``usb_quiesce`` at usb_clk, and two byte streams at core_clk. Their reset
+input ``core_rst_n`` is tied to the power-on reset in fs_top, so a core
+reset leaves both byte queues intact. The stream from the host is ``host_valid``, ``host_ready``
 and ``host_data``, and the stream to the host is ``reply_valid``,
 ``reply_ready`` and ``reply_data``. fs_host_regs takes these streams, the
 core register port, the unit slave ports, the fabric's host read port and
