@@ -307,6 +307,12 @@ Case                   Content
                        words, then words 0 and 1), each port's switch
                        point given to the model in ``K`` lines, and at least
                        three of them required on every port
+``bench``              the ``bulk`` traffic behind the register reads of
+                       *Bench bring-up*, each checked against its table:
+                       the reads before the configuration, the ring
+                       manager's ready bits after the pool ranges, and at
+                       rest each ring's next entry and one ring entry read
+                       from memory
 =====================  ==================================================
 
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,

@@ -16,7 +16,7 @@ usage() {
 
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
   holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio restart ecc
-  hash_key_write"
+  hash_key_write bench"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
 rate="$long rate_minframes rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory"
@@ -62,6 +62,7 @@ spec() {
     clock_loss_ports) dir=$out/cases/bulk_2 scenario=clock_loss timeout_us=10000 ;;
     mdio) dir=$root/tests/cases/bulk scenario=mdio timeout_us=10000 ;;
     hash_key_write) dir=$root/tests/cases/bulk scenario=key_write ;;
+    bench) dir=$root/tests/cases/bulk scenario=bench ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
     rate_minframes) dir=$out/cases/rate/minframes scenario=rate timeout_us=30000 checks="steady drops wrap balance" ;;

@@ -666,11 +666,12 @@ module tb_top;
 
 `include "tb_rate.svh"
 `include "tb_resets.svh"
+`include "tb_bench.svh"
 `include "tb_ecc.svh"
 
   task automatic run_scenario();
     case (scenario)
-      "plain", "dr4_base": ;
+      "plain", "dr4_base", "bench": ;
       "rate", "rate_hostread", "dr4_stall": rate_scenario();
       "ecc": ecc_scenario();
       "dr4_load": begin
@@ -782,7 +783,9 @@ module tb_top;
 
     monitors_on = 1'b1;
     wait_ready();
+    if (scenario == "bench") bench_idle_reads();
     apply_config();
+    if (scenario == "bench") bench_pools_ready();
     $display("%t tb_top: configured, traffic starts", $realtime);
     trace_setup();
     traffic_start = $realtime;
@@ -817,6 +820,7 @@ module tb_top;
     read_drops(drops);
     host_read(16'h0008, status);
     read_counters();
+    if (scenario == "bench") bench_traffic_reads();
     mdio_finish();
 
     $fwrite(results_fd, "case %s\nscenario %s\n", case_dir, scenario);
