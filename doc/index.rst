@@ -20,6 +20,7 @@ Receive steering prototype
    floorplan
    protocol
    timing
+   bench
    model_files
    verification
    design_review
