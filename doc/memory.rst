@@ -372,8 +372,10 @@ Command, address, byte masks and write data leave through output registers
 in the PIO, and read data enters through the PIO input registers, all on
 mem_clk. The registers carry ``syn_useioff``, and the pack check
 (*Hold and clock crossing sign-off*, section "I/O-cell registers") fails
-when one of them is not in its I/O cell. The data output enable is one
-fabric register that drives the tristate control of all 32 DQ pads. The
+when one of them is not in its I/O cell. The data output enable has a
+register of its own in each DQ PIO, 32 copies of the controller's enable
+kept apart by ``keep``, because a single fabric register reached the
+farthest pad too late for the first word of a write burst. The
 SDRAM CLK is forwarded by an ODDRX1F (D0 = 1, D1 = 0) clocked by sdram_clk,
 so the pin follows sdram_clk through the same kind of output path as the
 data.
@@ -401,7 +403,7 @@ LVCMOS33 output buffer                        1.819 to 2.193      device data
 LVCMOS33 tristate control to the pad          2.113 to 2.542      device data
 LVCMOS33 input buffer                         0.921 to 0.970      device data
 input register setup, hold                    0.317, 0.258        device data
-enable register to the farthest DQ pad        A 3.535, B 2.907    routed, 4f32766
+enable register, CLK to the pad connection    0.763               device data
 skew of sdram_clk to mem_clk (a)              ±0.3
 board trace each way, clock and data (a)      0.5, matched
 SDRAM input setup tIS (a)                     1.5
@@ -413,10 +415,12 @@ SDRAM output hold tOH (a)                     2.5
 Commands, addresses, masks and write data leave mem_clk edge k through the
 output register, and the CLK edge that captures them leaves sdram_clk 4 ns
 later through the ODDRX1F. Both pass the same kind of pad and matched traces,
-so those terms cancel at the SDRAM. The output enable leaves its fabric
+so those terms cancel at the SDRAM. The output enable leaves its PIO
 register on the same edge as the first word of a write, and the pins are
 released before it, so the first word is valid at the SDRAM only once the
-enable has reached its pad.
+enable has reached its pad. The routed design of 4f32766 predates the
+enable registers in the PIO, so the enable connection is taken as equal to
+the output one.
 
 A READ captured at SDRAM edge S returns its first word valid from
 S + 16 + tAC to S + 24 + tOH. S reaches the SDRAM 4 ns plus the clock path
@@ -429,22 +433,19 @@ Path                Derivation                                           Margin 
 ==================  ===================================================  ===========
 write setup         4 − 0.3 + 0.739 + 0.100 − (1.018 + 0.100) − tIS      1.92
 write hold          8 + 1.018 + 0.100 − (4 + 0.3 + 0.743 + 0.100) − tIH  3.18
-first write word,   4 − 0.3 + 0.739 + 0.100 + 2.193 − (3.535 + 2.542)    −0.85
-controller A        − tIS
-first write word,   the same with 2.907 for the enable                   −0.22
-controller B
+first write word    4 − 0.3 + 0.739 + 0.100 + 2.193 − (0.763 + 0.100     1.83
+                    + 2.542) − tIS
 read setup          32 − 0.3 − (4 + 0.743 + 0.100 + 2.193 + 0.5 + 16     0.93
                     + tAC + 0.5 + 0.970 + 0.050) − 0.317
 read hold           4 + 0.739 + 0.100 + 1.819 + 0.5 + 24 + tOH + 0.5     2.57
                     + 0.921 + 0.050 − 32 − 0.3 − 0.258
 ==================  ===================================================  ===========
 
-Every path but the first word of a write keeps its margin. The first word
-misses, because the single enable register sits in the fabric and its route
-to the farthest DQ pad is 3.5 ns on controller A and 2.9 ns on B. The
-later words of a burst find the enable already on. An enable register in each DQ PIO,
-as the USB bridge has, would bring the enable to the pad in 0.763 + 0.100 +
-2.542 ns and the margin to 1.83 ns. This is a listed miss.
+Every path keeps its margin. With the single fabric enable register of
+4f32766, the first word of a write missed by 0.85 ns on controller A and
+0.22 ns on B, because the routes to the farthest DQ pad took 3.5 ns and
+2.9 ns. The later words of a burst find the enable already on. The margins
+must be computed again on the first routed seed of this RTL.
 
 The read window is the tightest path that has margin. The read data reach
 the controller ``CL + 1`` cycles after the READ leaves its command register

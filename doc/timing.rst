@@ -245,9 +245,9 @@ in the matching mode. The check fails when a listed register is missing,
 when a pattern matches a number of pins other than the list gives, and when
 the design cannot be read. The list holds the SDRAM command, address, mask,
 clock and data pins, the RGMII data, control and transmit clock pins, and
-the USB FIFO data, strobe and status pins. The SDRAM data output enable is
-not listed, because one fabric register drives all 32 pads. The result is
-written to ``build/pack/io_registers.txt``.
+the USB FIFO data, strobe and status pins, with an output enable register
+in each SDRAM and USB data pad. The result is written to
+``build/pack/io_registers.txt``.
 
 Crossings of the design
 -----------------------
