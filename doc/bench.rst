@@ -189,8 +189,9 @@ Address           Register                 Expected    Meaning of the expected v
 0x1840 + 4r       ring r next entry        0x00000400  index 0, phase 1
 ================  =======================  ==========  =========================================
 
-A port whose PHY gives no receive clock reads 0x00000000 at 0x2000 + 0x400p
-and sets its bit in STATUS [27:24].
+A port whose PHY gives no receive clock reads 0x00000004 at 0x2000 + 0x400p
+(down, no clock, receive logic held in reset) and sets its bit in STATUS
+[27:24].
 
 PHY reset and management
 ------------------------
