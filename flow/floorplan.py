@@ -5,18 +5,25 @@ import os
 # tiles: x from the left edge (columns 2 to 124 hold logic), y from the top edge
 # (rows 2 to 93), block RAM rows at y 22, 46, 70 and 82
 REGIONS = [
-    ("ports", (2, 14, 24, 86), ["ports"]),
+    ("ports", (2, 14, 23, 86), ["ports"]),
+    ("parsers", (2, 76, 38, 93), ["parsers"]),
     ("usb", (52, 2, 78, 8), ["usb"]),
-    ("sdram_b", (104, 2, 124, 23), ["sdram1"]),
+    ("sdram_b", (111, 2, 124, 23), ["sdram1"]),
     ("sdram_a", (106, 24, 124, 62), ["sdram0"]),
-    ("engine", (24, 2, 103, 36), ["engine"]),
+    ("trace", (103, 40, 124, 76), ["trace"]),
+    ("engine", (24, 2, 110, 36), ["engine"]),
     ("movers", (24, 37, 104, 52), ["movers"]),
-    ("store", (26, 44, 100, 72), ["store"]),
-    ("dma", (40, 73, 112, 93), ["dma"]),
+    ("store", (24, 44, 102, 72), ["store"]),
+    ("dma", (40, 73, 112, 93), ["dma", "ring"]),
 ]
 
-# logic fill of a region by its own cells, block RAMs may fill their rows
+# logic fill of a region by its own cells
 FILL_LIMIT = 0.65
+
+# The static placer legalises block RAMs one by one, so a region whose sites are nearly
+# all needed loses one to a RAM legalised before it. Every RAM is therefore constrained,
+# and each region keeps a tenth of its sites spare.
+RAM_FILL_LIMIT = 0.92
 
 # units by instance path, and the source files whose registers and carries belong to them
 UNITS = {
@@ -155,7 +162,7 @@ def apply(ctx):
                 if used[kind]:
                     fill = used[kind] / max(capacity[region][kind], 1)
                     fills.append(f"{kind} {used[kind]}/{capacity[region][kind]} ({fill:.0%})")
-                    if fill > (1.0 if kind == "DP16KD" else FILL_LIMIT):
+                    if fill > (RAM_FILL_LIMIT if kind == "DP16KD" else FILL_LIMIT):
                         problems.append(f"{region}: {kind} fill {fill:.0%} over the limit")
             assignment.write(f"region {region} {x0} {y0} {x1} {y1} " + (", ".join(fills) or "nothing to constrain") + "\n")
             for name, _ in members[region]:
