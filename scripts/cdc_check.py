@@ -585,7 +585,26 @@ def clock_periods(report_path, netlist, domains):
     return periods
 
 
-def routed_delays(sdf, records, speed):
+def io_cell_inputs(netlist):
+    # a flop that drives a pad's data or tristate input is packed into the pad's I/O
+    # logic, where the SDF names its data input after the pad
+    pad_pins = {}
+    for name, cell in netlist.cells.items():
+        if cell["type"] in ("BB", "OB", "TRELLIS_IO"):
+            for port, sdf_pin in (("I", "TXDATA0"), ("T", "TSDATA0")):
+                for bit in cell["connections"].get(port, ()):
+                    if isinstance(bit, int):
+                        pad_pins[bit] = (f"{name}$IOL", sdf_pin)
+    moved = {}
+    for name, cell in netlist.cells.items():
+        if cell["type"] == "TRELLIS_FF":
+            bits = cell["connections"].get("Q", ())
+            if bits and bits[0] in pad_pins:
+                moved[name] = pad_pins[bits[0]]
+    return moved
+
+
+def routed_delays(sdf, records, speed, io_inputs=None):
     # worst and best routed delay from the launching clock pin to each endpoint
     from hold_check import lutram_clock_to_out
     lutram = lutram_clock_to_out(speed)
@@ -628,6 +647,8 @@ def routed_delays(sdf, records, speed):
         candidates = [(cell, pin)]
         if pin == "DI":
             candidates.append((cell, "M"))
+            if io_inputs and cell in io_inputs:
+                candidates.append(io_inputs[cell])
         if re.match(r"(DI|WAD|WRE)", pin) and f"{cell}$DPRAM_COMB0" in sdf.cell_type:
             candidates = [(f"{cell}$DPRAM_COMB{k}", p) for k in range(4)
                           for p in ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")]
@@ -673,7 +694,7 @@ def main():
                 raise AnalysisError("--sdf needs --report for the clock periods")
             periods = clock_periods(args.report, netlist, {r["destination"] for r in records} |
                                     {r["source"] for r in records})
-            missing = routed_delays(Sdf(args.sdf), records, args.speed)
+            missing = routed_delays(Sdf(args.sdf), records, args.speed, io_cell_inputs(netlist))
     except Exception as error:
         print(f"crossing check: cannot analyse: {error}", file=sys.stderr)
         return 2
