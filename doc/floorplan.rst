@@ -1,15 +1,17 @@
 Floorplan
 =========
 
-The floorplan steers the block RAMs of the units that own most of them, and
-with them the logic around those RAMs. The receive ports sit at their RGMII
-pins on the left edge, the engine and its flow table fill the upper band,
-the page store takes the middle of the lower half and the page DMA lies
-below and to the right of it, towards the memory fabric and the SDRAM A data
-pins. Each SDRAM controller's write buffer RAM sits beside its own bank. The
-movers have no block RAM. They gather between the parsers' staging RAMs on
-the left and the store, so that their rows enter the store from the left
-while the DMA's read rows leave it towards the right.
+The floorplan steers every block RAM, and with them the logic around those
+RAMs. The receive ports sit at their RGMII pins on the left edge, the
+parsers' staging RAMs in the lower left corner, the engine and its flow
+table fill the upper band, the page store takes the middle of the lower half
+and the page DMA with the free-page bitmap lies below and to the right of
+it, towards the memory fabric and the SDRAM A data pins. The trace buffer
+sits on the right edge below the SDRAM A command pins, and each SDRAM
+controller's write buffer RAM sits beside its own bank. The movers have no
+block RAM. They gather between the parsers' staging RAMs on the left and the
+store, so that their rows enter the store from the left while the DMA's read
+rows leave it towards the right.
 
 ``flow/floorplan.py`` applies the floorplan in every place and route run of
 ``flow/pnr.sh`` as a nextpnr pre-place script, and ``flow/floorplan_check.py``
@@ -54,26 +56,34 @@ DQM 2 and 3 of SDRAM B lie in bank 1, with all of its data pins.
 Regions
 -------
 
-========  ====================  ====================  ============  ====================================================
-Region    Tiles                 Units                 Block RAMs    Reason
-========  ====================  ====================  ============  ====================================================
-ports     (2, 14)-(24, 86)      receive ports 0 to 3  28 of 40      RGMII pins on the left edge. Four RAM rows give the
-                                                                    speed bridges their 28 RAMs.
-engine    (24, 2)-(103, 36)     engine, flow table    34 of 35      row 22 holds its 34 RAMs, and the engine's 12,500
-                                                                    LUT cells stay out of the store's rows
-store     (26, 44)-(100, 72)    page store            64 of 66      rows 46 and 70 give 66 RAMs for the 64 byte lanes
-dma       (40, 73)-(112, 93)    page DMA              8 of 32       below the store, in row 82, and reaching right
-                                                                    towards the fabric
-sdram_a   (106, 24)-(124, 62)   SDRAM controller A    1 of 7        SDRAM A pins (right edge), write buffer in row 46
-sdram_b   (104, 2)-(124, 23)    SDRAM controller B    1 of 8        SDRAM B data pins (top edge), write buffer in row 22
-movers    (24, 37)-(104, 52)    movers                none          above the store, for the analytic placer only
-usb       (52, 2)-(78, 8)       USB host bridge       none          USB FIFO pins, for the analytic placer only
-========  ====================  ====================  ============  ====================================================
+========  ====================  =======================  ============  ====================================================
+Region    Tiles                 Units                    Block RAMs    Reason
+========  ====================  =======================  ============  ====================================================
+ports     (2, 14)-(23, 86)      receive ports 0 to 3     28 of 36      RGMII pins on the left edge. Four RAM rows give the
+                                                                       speed bridges their 28 RAMs.
+parsers   (2, 76)-(38, 93)      parsers                  8 of 16       the staging RAMs in row 82, left of the movers
+engine    (24, 2)-(110, 36)     engine, flow table       34 of 38      row 22 holds its 34 RAMs, and the engine's LUT
+                                                                       cells stay out of the store's rows
+store     (24, 44)-(102, 72)    page store               64 of 70      rows 46 and 70 give 70 RAMs for the 64 byte lanes
+dma       (40, 73)-(112, 93)    page DMA, ring manager   9 of 32       below the store, in row 82, and reaching right
+                                                                       towards the fabric. The ring manager's RAM is the
+                                                                       free-page bitmap.
+trace     (103, 40)-(124, 76)   trace unit               12 of 16      rows 46 and 70 at the right edge, out of the store's
+                                                                       and the engine's rows
+sdram_a   (106, 24)-(124, 62)   SDRAM controller A       1 of 7        SDRAM A pins (right edge), write buffer in row 46
+sdram_b   (111, 2)-(124, 23)    SDRAM controller B       1 of 5        SDRAM B data pins (top edge), write buffer in row 22
+movers    (24, 37)-(104, 52)    movers                   none          above the store, for the analytic placer only
+usb       (52, 2)-(78, 8)       USB host bridge          none          USB FIFO pins, for the analytic placer only
+========  ====================  =======================  ============  ====================================================
 
-The parsers, memory fabric, ring manager, page consumer, trace unit, host
-registers, MDIO master and reset controller have no region. They are small
-or talk to several of the units above, and the placer puts them where their
-connections pull them. The picture below shows where each unit ended up.
+The block RAM counts are the sites of each rectangle, from the DP16KD bels
+that nextpnr-ecp5 0.11.1 gives the device. The ports and parsers regions
+share the RAM sites of row 82 from x 4 to 22, and the trace and sdram_a
+regions those of row 46 from x 107 to 120. The memory fabric, page consumer,
+host registers, MDIO master and reset controller have no region. They are
+small or talk to several of the units above, and the placer puts them where
+their connections pull them. The picture below shows where each unit ended
+up under the earlier floorplan of b69b384.
 
 Which cells are constrained
 ---------------------------
@@ -96,8 +106,11 @@ than 30 minutes on this design, so it is not used.
 
 Before placement every region is checked against its capacity. The cells of
 one region may fill at most 65% of its LUT, flip-flop and distributed-RAM
-sites and all of its block RAM sites, and the script stops the run
-otherwise. The block RAM rows are the tight resource here. The fill of each
+sites and 92% of its block RAM sites, and the script stops the run
+otherwise. The static placer legalises block RAMs one by one, so a region
+whose sites are nearly all needed can lose one to a RAM legalised before
+it, and every RAM is therefore constrained with a tenth of the sites
+spare. The block RAM rows are the tight resource here. The fill of each
 region is written to ``placement.txt``.
 
 Unit membership
