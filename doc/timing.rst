@@ -173,7 +173,10 @@ check cannot see for itself.
 The delay of a crossing is the longest routed path from the launching clock
 pin to the endpoint, clock-to-out, nets and logic at the largest figure of
 each triple. The skew of a Gray bus is its longest bit delay less its
-shortest.
+shortest. An endpoint flop that packing moved into a pad's I/O logic has no
+cell of its own in the SDF, so its path is followed to the TXDATA0 or
+TSDATA0 input of that I/O logic, as for the word of the USB reply queue
+that reaches the data pads.
 
 A Gray bus must arrive within one period of the destination clock, so that
 the first flop sees each code by the edge after the one it missed. The bits
