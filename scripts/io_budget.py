@@ -213,6 +213,7 @@ def sdram(f):
     tac, toh = assumed(f, "sdram_tac"), assumed(f, "sdram_toh")
     oreg = f.cell_path("IOLOGIC:MODE=OREG", "CLK", "IOLDO")
     oddr = f.cell_path("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO")
+    tsreg = f.cell_path("IOLOGIC:MODE=TSREG", "CLK", "IOLTO")
     su, h = f.cell_check("IOLOGIC:MODE=IREG", "DI")
     pad_out = f.pad("sdram_a_dq[0]", "PADDO", "PAD")
     pad_enable = f.pad("sdram_a_dq[0]", "PADDT", "PAD")
@@ -230,17 +231,10 @@ def sdram(f):
         # data and clock leave through the same pad type and matched traces
         rows.append((f"SDRAM {side.upper()}, write setup", clock_min - (oreg[1] + out_net[1]) - tis, True))
         rows.append((f"SDRAM {side.upper()}, write hold", 8.0 + oreg[0] + out_net[0] - clock_max - tih, True))
-        worst = None
-        for i in range(32):
-            value = f.arrival((f.pio(f"sdram_{side}_dq[{i}]"), "T"), None)
-            if value is None:
-                raise Missing(f"sdram_{side}_dq[{i}]: no register drives its enable in {f.seed}")
-            worst = value if worst is None else (min(worst[0], value[0]), max(worst[1], value[1]))
-        enable = f.note(f"SDRAM {side.upper()} enable register to the DQ pads", (worst[0] / 1000, worst[1] / 1000),
-                        f"routed, {f.seed}")
-        # the enable leaves a fabric register on the edge of the first write word
-        rows.append((f"SDRAM {side.upper()}, first write word behind the fabric enable",
-                     clock_min + pad_out[1] - (enable[1] + pad_enable[1]) - tis, True))
+        # each pad's enable leaves its own I/O-cell register on the edge of the first write word
+        enable_net = f.io_net([f"sdram_{side}_dq[{i}]" for i in range(32)], "enable")
+        rows.append((f"SDRAM {side.upper()}, first write word behind the I/O-cell enable",
+                     clock_min + pad_out[1] - (tsreg[1] + enable_net[1] + pad_enable[1]) - tis, True))
         # read: READ taken at sdram edge S, word valid from S + 16 + tac to S + 24 + toh,
         # captured by the mem_clk edge 32 ns after the one that launched the READ
         launch_min = 4.0 + oddr[0] + clock_net[0] + pad_out[0] + trace
