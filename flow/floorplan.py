@@ -22,7 +22,7 @@ FILL_LIMIT = 0.65
 
 # The static placer legalises block RAMs one by one, so a region whose sites are nearly
 # all needed loses one to a RAM legalised before it. Every RAM is therefore constrained,
-# and each region keeps a tenth of its sites spare.
+# and each region keeps at least 8% of its sites spare.
 RAM_FILL_LIMIT = 0.92
 
 # units by instance path, and the source files whose registers and carries belong to them
