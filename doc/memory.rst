@@ -385,20 +385,22 @@ cycles of coarse phase on CLKOS3.
 
 The budget is computed by ``scripts/io_budget.py`` from a routed seed folder
 (``--interfaces sdram``). The FPGA figures below come from the routed design
-of 4f32766 on seed 2 where its SDF gives them, and from the Project Trellis
-timing database for the ECP5, speed grade 8 (device data), otherwise.
+of 2c0bb36 on seed 2 where its SDF gives them, and from the Project Trellis
+timing database for the ECP5, speed grade 8 (device data), otherwise. Seeds
+1, 3 and 4 of 2c0bb36 give the same routed figures on both controllers.
 nextpnr gives the global clock networks no delay, and the database has no
 figure for them. mem_clk and sdram_clk leave the same PLL through global
 networks of the same kind, so only their skew at the leaves enters the
 budget, and it is assumed. Figures marked (a) are assumed and must be
 replaced by the data sheets' figures.
 
-============================================  ==================  ======================
+============================================  ==================  =======================
 Figure                                        Value (ns)          Source
-============================================  ==================  ======================
+============================================  ==================  =======================
 output register, CLK to the pad connection    1.018               device data
 ODDRX1F, CLK to the pad connection            0.739 to 0.743      device data
-I/O cell connection, output and input         0.100, 0.050        routed, 4f32766
+I/O cell connection, output and input         0.100, 0.050        routed, 2c0bb36, seed 2
+I/O cell connection, output enable            0.050               routed, 2c0bb36, seed 2
 LVCMOS33 output buffer                        1.819 to 2.193      device data
 LVCMOS33 tristate control to the pad          2.113 to 2.542      device data
 LVCMOS33 input buffer                         0.921 to 0.970      device data
@@ -410,7 +412,7 @@ SDRAM input setup tIS (a)                     1.5
 SDRAM input hold tIH (a)                      0.8
 SDRAM access time from CLK tAC, CL 3 (a)      5.4
 SDRAM output hold tOH (a)                     2.5
-============================================  ==================  ======================
+============================================  ==================  =======================
 
 Commands, addresses, masks and write data leave mem_clk edge k through the
 output register, and the CLK edge that captures them leaves sdram_clk 4 ns
@@ -418,9 +420,7 @@ later through the ODDRX1F. Both pass the same kind of pad and matched traces,
 so those terms cancel at the SDRAM. The output enable leaves its PIO
 register on the same edge as the first word of a write, and the pins are
 released before it, so the first word is valid at the SDRAM only once the
-enable has reached its pad. The routed design of 4f32766 predates the
-enable registers in the PIO, so the enable connection is taken as equal to
-the output one.
+enable has reached its pad.
 
 A READ captured at SDRAM edge S returns its first word valid from
 S + 16 + tAC to S + 24 + tOH. S reaches the SDRAM 4 ns plus the clock path
@@ -433,7 +433,7 @@ Path                Derivation                                           Margin 
 ==================  ===================================================  ===========
 write setup         4 − 0.3 + 0.739 + 0.100 − (1.018 + 0.100) − tIS      1.92
 write hold          8 + 1.018 + 0.100 − (4 + 0.3 + 0.743 + 0.100) − tIH  3.18
-first write word    4 − 0.3 + 0.739 + 0.100 + 2.193 − (0.763 + 0.100     1.83
+first write word    4 − 0.3 + 0.739 + 0.100 + 2.193 − (0.763 + 0.050     1.88
                     + 2.542) − tIS
 read setup          32 − 0.3 − (4 + 0.743 + 0.100 + 2.193 + 0.5 + 16     0.93
                     + tAC + 0.5 + 0.970 + 0.050) − 0.317
@@ -441,16 +441,17 @@ read hold           4 + 0.739 + 0.100 + 1.819 + 0.5 + 24 + tOH + 0.5     2.57
                     + 0.921 + 0.050 − 32 − 0.3 − 0.258
 ==================  ===================================================  ===========
 
-Every path keeps its margin. With the single fabric enable register of
-4f32766, the first word of a write missed by 0.85 ns on controller A and
-0.22 ns on B, because the routes to the farthest DQ pad took 3.5 ns and
-2.9 ns. The later words of a burst find the enable already on. The margins
-must be computed again on the first routed seed of this RTL.
+Every path has margin on both controllers and on all four seeds, and
+``scripts/io_budget.py`` reports the same five margins for controllers A and
+B. With the single fabric enable register of 4f32766, the first word of a
+write missed by 0.85 ns on controller A and 0.22 ns on B, because the routes
+to the farthest DQ pad took 3.5 ns and 2.9 ns. The later words of a burst
+find the enable already on.
 
-The read window is the tightest path that has margin. The read data reach
-the controller ``CL + 1`` cycles after the READ leaves its command register
-(the parameter ``RD_DELAY``), and a later capture edge can be chosen by that
-parameter if the fitted part needs it. In simulation the SDRAM model adds the
+The read setup is the tightest path. The read data reach the controller
+``CL + 1`` cycles after the READ leaves its command register (the parameter
+``RD_DELAY``), and a later capture edge can be chosen by that parameter if
+the fitted part needs it. In simulation the SDRAM model adds the
 clock output delay and the trace round trip (4.5 ns nominal) to its read data
 and the testbench passes with 3.5 ns and 5.5 ns as well, which shows the
 capture edge inside the window. It fails at 7.5 ns.
