@@ -66,17 +66,18 @@ the data pads, and the trace back. The inputs pass the trace, the input
 buffer and the connection to the falling-edge input register. Figures
 marked (a) are assumed and must be replaced by the data sheets' figures.
 
-=============================================  ==============  ================
+=============================================  ==============  =======================
 Figure                                         Value (ns)      Source
-=============================================  ==============  ================
+=============================================  ==============  =======================
 usb_clk period                                 16.667
 LVCMOS33 input buffer                          0.921 to 0.970  device data
-usb_clk pin to its clock buffer                0.250           routed, 4f32766
+usb_clk pin to its clock buffer                0.250           routed, 2c0bb36, seed 2
 global network, clock buffer to a leaf (a)     1.0 to 2.5
 output register, CLK to the pad connection     1.018           device data
 enable register, CLK to the pad connection     0.763           device data
-I/O cell connection, output and enable         0.100           see below
-I/O cell connection, input                     0.050           see below
+I/O cell connection, output                    0.100           routed, 2c0bb36, seed 2
+I/O cell connection, enable                    0.050           routed, 2c0bb36, seed 2
+I/O cell connection, input                     0.050           routed, 2c0bb36, seed 2
 LVCMOS33 output buffer                         1.819 to 2.193  device data
 LVCMOS33 tristate control to the pad           2.113 to 2.542  device data
 input register setup, hold                     0.317, 0.258    device data
@@ -85,24 +86,22 @@ chip outputs valid after CLKOUT (a)            1.0 to 7.2
 chip setup before CLKOUT (a)                   7.5
 chip hold after CLKOUT (a)                     0.0
 CLKOUT high and low time (a)                   7.5 at least
-=============================================  ==============  ================
+=============================================  ==============  =======================
 
 The device data are those of the Project Trellis timing database for the
-ECP5, speed grade 8. The routed design of 4f32766 (seed 2) predates these
-I/O registers, so ``scripts/io_budget.py`` stops on the USB pins of that
-run. The I/O cell connections above are the figures that nextpnr gives
-every such connection in that run (the SDRAM and RGMII pins), and the enable
-connection, which that run does not use, is taken as equal to the output
-one. The budget must be computed again on the first routed seed of this
-RTL.
+ECP5, speed grade 8. The routed figures are those that
+``scripts/io_budget.py`` reads from the sign-off of 2c0bb36 on seed 2, where
+every FIFO pin but usb_clk and usb_siwu_n has its register in its I/O cell.
+Seeds 1, 3 and 4 give the same routed figures, so the margins below hold on
+all four seeds.
 
 The CLKOUT edge reaches the registers 2.67 to 4.22 ns after it leaves the
-chip, and the outputs reach the chip 6.11 to 8.13 ns after its edge.
+chip, and the outputs reach the chip 6.11 to 8.08 ns after its edge.
 
 ======================================  ===========================================  ===========
 Path                                    Derivation                                   Margin (ns)
 ======================================  ===========================================  ===========
-outputs, setup at the chip              16.667 − 8.13 − 7.5                          1.04
+outputs, setup at the chip              16.667 − 8.075 − 7.5                         1.09
 outputs, hold at the chip               6.11 − 0.0                                   6.11
 inputs, setup at the falling edge       7.5 + 2.67 − (7.2 + 0.5 + 0.970 + 0.050)     1.13
                                         − 0.317
@@ -112,9 +111,13 @@ inputs captured on the rising edge,     1.0 + 0.5 + 0.921 + 0.050 − 4.22 − 0
 hold (not used)
 ======================================  ===========================================  ===========
 
-The latest output is the enable of a data pad (4.22 + 0.763 + 0.100 +
-2.542 + 0.5). The input registers pass their values to the bridge logic in
-half a period, 8.3 ns, and no routed run covers that path yet.
+The latest output is the enable of a data pad (4.22 + 0.763 + 0.050 +
+2.542 + 0.5 = 8.075 ns), 0.04 ns behind the data outputs (4.22 + 1.018 +
+0.100 + 2.193 + 0.5 = 8.031 ns). The input registers pass their values to
+the bridge logic in half a period, 8.3 ns, and no check of the project
+bounds that path. nextpnr meets usb_clk on all four seeds of 2c0bb36, but it
+has not been confirmed that it times the falling-edge I/O-cell registers to
+half a period, so its figure is not counted for this path.
 
 Ports
 -----
