@@ -366,20 +366,21 @@ Interface           Tightest path                         Margin (ns)  Chapter
 ==================  ====================================  ===========  ========================
 RGMII receive       setup, PHY delay off                  0.29         *Receive port*
 RGMII transmit      setup and hold at the PHY             0.60         *Receive port*
-SDRAM               first write word, controller A        −0.85        *Memory fabric and SDRAM
+SDRAM               read setup                            0.93         *Memory fabric and SDRAM
                                                                        controllers*
-SDRAM, other paths  read setup                            0.93         *Memory fabric and SDRAM
-                                                                       controllers*
-USB FIFO            outputs, setup at the chip            1.04         *Host bridge*
-MDIO                read, PHY output to the sampling      122.8        below
+USB FIFO            outputs, setup at the chip            1.09         *Host bridge*
+MDIO                read, PHY output to the sampling      122.40       below
                     edge
 ==================  ====================================  ===========  ========================
 
-The RGMII, SDRAM and MDIO figures come from the routed design of 4f32766 on
-seed 2. That run predates the USB bridge's I/O registers, so the USB figures
-use the I/O cell connection figures of its other pins, as given in *Host
-bridge*. The first write word of an SDRAM burst has no margin and is a
-listed miss.
+Every margin is taken from the report of ``scripts/io_budget.py`` on the
+routed design of 2c0bb36, seed 2 (nextpnr-ecp5 0.11, static placer,
+router2, floorplan applied), which computes all five interfaces and finds
+no margin missed. No budget is a listed miss. Seeds 1, 3 and 4 give the
+same I/O cell and clock pin connections, so every margin but those of MDIO
+is the same on all four seeds. The first write word of an SDRAM burst,
+which missed by 0.85 ns in 4f32766 with one fabric enable register, has
+1.88 ns behind the enable registers in the DQ pads.
 
 PHY management
 ^^^^^^^^^^^^^^
@@ -391,32 +392,48 @@ before the next rising edge and 240 ns after the last. A read bit is taken
 40 ns before the core_clk edge that raises MDC at the end of the bit, 440 ns
 after the rising edge that started it.
 
-=============================================  ==============  ================
+=============================================  ==============  =======================
 Figure                                         Value (ns)      Source
-=============================================  ==============  ================
-MDC register to its pad                        4.866 to 5.457  routed, 4f32766
-MDIO output and enable registers to the pad    4.677 to 5.393  routed, 4f32766
+=============================================  ==============  =======================
+MDC register to its pad                        5.202 to 5.779  routed, 2c0bb36, seed 2
+MDIO output register to its pad                5.609 to 6.279  routed, 2c0bb36, seed 2
+MDIO enable register to its pad                6.041 to 6.844  routed, 2c0bb36, seed 2
 LVCMOS25 output buffer                         1.736 to 1.766  device data
 LVCMOS25 input buffer                          0.826 to 0.876  device data
-MDIO pad to the first synchronizer flop        4.158 to 4.606  routed, 4f32766
+MDIO pad to the first synchronizer flop        4.241 to 4.679  routed, 2c0bb36, seed 2
 global network, clock buffer to a leaf (a)     1.0 to 2.5
 trace each way (a)                             1.0
 PHY MDIO valid after MDC rising (a)            300
 PHY MDIO setup and hold to MDC rising (a)      10 (clause 22)
-=============================================  ==============  ================
+=============================================  ==============  =======================
+
+The setup path takes the later of the MDIO output and enable at the pad
+(the enable, 6.844 ns), and the hold path the earlier (the output,
+5.609 ns).
 
 ==============================  ==============================================  ===========
 Path                            Derivation                                      Margin (ns)
 ==============================  ==============================================  ===========
-setup at the PHY, master        240 − (5.393 − 4.866) − 10                      229.47
+setup at the PHY, master        240 − (6.844 − 5.202) − 10                      228.36
 driving
-hold at the PHY, master         240 + 4.677 − 5.457 − 10                        229.22
+hold at the PHY, master         240 + 5.609 − 5.779 − 10                        229.83
 driving
-read                            440 − (2.5 + 5.457 + 1.766 + 1.0 + 300 + 1.0    122.80
-                                + 0.876 + 4.606)
+read                            440 − (2.5 + 5.779 + 1.766 + 1.0 + 300 + 1.0    122.40
+                                + 0.876 + 4.679)
 ==============================  ==============================================  ===========
 
 The MDC and MDIO pads share the output buffer type and the core_clk network,
 so those terms cancel in the first two paths. The read path takes every term
 at its largest, and the synchronizer flop's own setup is zero in the
 database.
+
+The routes of MDC and MDIO differ from seed to seed, and so do the margins.
+The tightest is the read on seed 1.
+
+==============================  ========  ========  ========  ========
+Path (margin in ns, 2c0bb36)    Seed 1    Seed 2    Seed 3    Seed 4
+==============================  ========  ========  ========  ========
+setup at the PHY                228.87    228.36    228.21    228.33
+hold at the PHY                 229.61    229.83    229.67    229.93
+read                            121.72    122.40    122.57    122.23
+==============================  ========  ========  ========  ========
