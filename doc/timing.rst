@@ -88,21 +88,25 @@ Because the model holds no skew for the primary clock network, the check
 subtracts a fixed allowance from every slack. It is 300 ps, an assumed
 figure, not taken from a device document, and must be replaced by the
 primary clock skew of the data sheet when one is at hand
-(``--skew-ps``). In the routed design of 4f32766 on seed 2, the slack
-before the allowance was 317 ps at worst, for a register that drives an
-address input of a block RAM over a 74 ps net. A register that drives the M
-input of a nearby slice, the most common short path, had 359 ps. The slack
-after the allowance was as follows.
+(``--skew-ps``). In the sign-off of 2c0bb36, the slack before the
+allowance was 317 ps at worst, on seeds 3 and 4, for a register of the trace
+unit that drives an address input of a block RAM over a 74 ps net. On seed 2
+the worst was 358 ps, at the write address of a distributed RAM in a read
+return FIFO of the memory fabric. A register that drives the M input of a
+nearby slice, the most common short path, had 359 ps on every seed. Each
+seed checks 99,599 register inputs, 7,176 of which have no path from their
+own clock, and finds no violation. The worst slack after the allowance,
+from ``hold.txt`` of each seed, was as follows.
 
-=============  ===============  ====================
-Clock          Checked inputs   Worst slack (ps)
-=============  ===============  ====================
-core_clk       85,548           17
-mem_clk        9,757            59
-rgmii_rxc[p]   1,095 each       59
-tx_clk90       8                61
-usb_clk        179              59
-=============  ===============  ====================
+=============  ==============  ===========  ===========  ===========  ===========
+Clock          Checked inputs  Seed 1 (ps)  Seed 2 (ps)  Seed 3 (ps)  Seed 4 (ps)
+=============  ==============  ===========  ===========  ===========  ===========
+core_clk       84,937          59           59           17           17
+mem_clk        9,931           59           58           59           59
+rgmii_rxc[p]   1,133 each      59           59           59           59
+tx_clk90       8               59           59           61           59
+usb_clk        191             59           59           59           59
+=============  ==============  ===========  ===========  ===========  ===========
 
 Limits
 ^^^^^^
