@@ -526,10 +526,10 @@ it. The rate cases are written by ``fs_gen`` at scale 32 into
 Case                         Traffic                                Checks
 ===========================  =====================================  =========================
 ``rate_minframes``           64-byte frames over 65 flows, four on  steady, drops, wrap,
-                             each ring, 16,000 a port. Port 0 sends  balance
-                             bursts of eight segments of one flow,
-                             and ports 2 and 3 share one flow in
-                             every other frame
+                             each ring, 16,000 a port. Port 0       balance
+                             sends bursts of eight segments of one
+                             flow, and ports 2 and 3 share one
+                             flow in every other frame
 ``rate_maxframes``           1,460-byte segments of four flows a    steady, drops, payload
                              port, 384 a port
 ``rate_maxframes_hostread``  the same, with host memory reads       steady, drops, payload,
