@@ -281,11 +281,11 @@ figures. A new route changes the figures but not the rows, and
 ``crossings.txt`` of each sign-off run holds the full list with one row per
 instance.
 
-The script stops with status 1 and prints no table when a row of
-``crossings.txt`` has no verdict it can read, when the header or the
-summary line is missing, and when the number of rows differs from the
-summary's count. A delay or skew that is not a number is shown as ``-`` and
-does not stop it.
+The script stops with status 1 and prints no table on a line of
+``crossings.txt`` that it cannot read (a row without an ``ok`` or ``FAIL``
+verdict), when the header or the summary line is missing, and when the
+number of rows differs from the summary's count. A delay or skew that is not
+a number is shown as ``-`` and does not stop it.
 
 ============  ============  =================================================  ============  ====  =============  ===========
 From          To            Instance                                           Kind          Bits  Bound (ns)     Routed (ns)
