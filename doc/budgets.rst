@@ -374,7 +374,7 @@ MDIO                read, PHY output to the sampling      122.40       below
 ==================  ====================================  ===========  ========================
 
 Every margin is taken from the report of ``scripts/io_budget.py`` on the
-routed design of 2c0bb36, seed 2 (nextpnr-ecp5 0.11, static placer,
+routed design of 2c0bb36, seed 2 (nextpnr-ecp5 0.11.1, static placer,
 router2, floorplan applied), which computes all five interfaces and finds
 no margin missed. No budget is a listed miss. Seeds 1, 3 and 4 give the
 same I/O cell and clock pin connections, so every margin but those of MDIO
