@@ -24,11 +24,16 @@ def fold(text):
     return " + ".join(parts)
 
 
+WORDS = ("-", "async", "in ram", "no path")
+
+
 def number(text):
+    if text in WORDS:
+        return None
     try:
         return float(text)
     except ValueError:
-        return None
+        sys.exit(f"crossing_table: unreadable figure '{text}'")
 
 
 def read(path):

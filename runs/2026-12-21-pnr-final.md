@@ -52,7 +52,8 @@ no routed path found for 8 endpoints, first u_usb_bridge.d_out_q_TRELLIS_FF_Q/DI
 ```
 
 The check now follows such a flop to the pad's `TXDATA0` or `TSDATA0` input
-(9243fa5), and the crossing measures 1.91 ns against its bound of 33.33 ns.
+(9243fa5). In the final run the crossing measures 1.82 to 1.85 ns against its
+bound of 33.33 ns (1.91 ns on the first run's seed 4).
 
 ## Final run (2c0bb36)
 
