@@ -107,6 +107,7 @@ inputs, setup at the falling edge       7.5 + 2.67 − (7.2 + 0.5 + 0.970 + 0.05
                                         − 0.317
 inputs, hold at the falling edge        16.667 + 1.0 + 0.5 + 0.921 + 0.050           5.49
                                         − (16.667 − 7.5 + 4.22) − 0.258
+input register to the bridge logic     7.5 − 5.398                                  2.10
 inputs captured on the rising edge,     1.0 + 0.5 + 0.921 + 0.050 − 4.22 − 0.258     −2.01
 hold (not used)
 ======================================  ===========================================  ===========
@@ -114,10 +115,14 @@ hold (not used)
 The latest output is the enable of a data pad (4.22 + 0.763 + 0.050 +
 2.542 + 0.5 = 8.075 ns), 0.04 ns behind the data outputs (4.22 + 1.018 +
 0.100 + 2.193 + 0.5 = 8.031 ns). The input registers pass their values to
-the bridge logic in half a period, 8.3 ns, and no check of the project
-bounds that path. nextpnr meets usb_clk on all four seeds of 2c0bb36, but it
-has not been confirmed that it times the falling-edge I/O-cell registers to
-half a period, so its figure is not counted for this path.
+the bridge logic in the low time of CLKOUT, at least 7.5 ns (assumed). The
+script takes the latest arrival at any register input behind the ten input
+registers from the SDF, with the register's setup: 5.398 ns on seed 2 and
+5.33 to 5.43 ns on the others, margins 2.07 to 2.34 ns. Both edges leave the
+same clock network, so its delay cancels, but the duty cycle that the input
+buffer and the global network add is not counted. nextpnr meets usb_clk on
+all four seeds of 2c0bb36, but its report names no falling-edge path, so its
+figure is not used for this path.
 
 Ports
 -----

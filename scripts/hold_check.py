@@ -48,6 +48,7 @@ class Sdf:
         self.fanin = defaultdict(list)         # (cell, pin) -> [(cell, pin, min, max)]
         self.clock_to_out = defaultdict(list)  # cell -> [(clock pin, out pin, min, max)]
         self.checks = []                       # (cell, data pin, clock pin, clock edge, hold min, hold max)
+        self.setup = {}                        # (cell, data pin) -> worst setup
         self.interconnects = 0
         self._parse()
 
@@ -110,6 +111,10 @@ class Sdf:
                     if hold is not None:
                         self.checks.append((cell, data, match.group(3), match.group(2),
                                             hold[0] * scale, hold[1] * scale))
+                    setup = triple(match.group(4))
+                    if setup is not None:
+                        key = (cell, data)
+                        self.setup[key] = max(self.setup.get(key, 0.0), setup[1] * scale)
                     continue
                 match = line_re["hold"].fullmatch(line)
                 if match:

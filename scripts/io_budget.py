@@ -129,6 +129,34 @@ class Figures:
         return self.note(f"I/O cell {kind} connection, {ports[0]} and {len(ports) - 1} more",
                          (min(lows), max(highs)), f"routed, {self.seed}")
 
+    def latest_capture(self, starts, label):
+        # worst arrival plus setup at any register input behind the given launch pins
+        memo = {}
+
+        def latest(node):
+            if node in memo:
+                return memo[node]
+            memo[node] = None
+            best = None
+            if node in self.sdf.setup:
+                best = self.sdf.setup[node]
+            for cell, pin, _, high in self.sdf.arcs.get(node, ()):
+                after = latest((cell, pin))
+                if after is not None and (best is None or high + after > best):
+                    best = high + after
+            memo[node] = best
+            return best
+
+        worst = None
+        for cell, pin in starts:
+            launch = [high for _, out, _, high in self.sdf.clock_to_out.get(cell, ()) if out == pin]
+            after = latest((cell, pin))
+            if not launch or after is None:
+                raise Missing(f"{label}: no timed path from {cell}/{pin} in {self.seed}")
+            value = max(launch) + after
+            worst = value if worst is None else max(worst, value)
+        return self.note(label, worst / 1000, f"routed, {self.seed}")
+
     def clock_pin(self, port):
         pio = self.pio(port)
         buffer = f"$gbuf${port}$TRELLIS_IO_IN"
@@ -277,6 +305,11 @@ def usb(f):
     data_change = period + tco[0] + trace + pad_in[0] + in_net[0]
     rows.append(("inputs, setup at the falling edge", half + edge[0] - data_late - su, True))
     rows.append(("inputs, hold at the falling edge", data_change - (period - half + edge[1]) - h, True))
+    # the falling-edge registers feed the bridge logic, which takes them on the next rising edge
+    inputs = ["usb_rxf_n", "usb_txe_n"] + [f"usb_d[{i}]" for i in range(8)]
+    inner = f.latest_capture([(f"{f.pio(port)}$IOL", "INFF") for port in inputs],
+                             "input registers to the bridge logic, with its setup")
+    rows.append(("inputs, falling-edge register to the next rising edge", half - inner, True))
     rows.append(("inputs, hold were they captured on the rising edge",
                  tco[0] + trace + pad_in[0] + in_net[0] - edge[1] - h, False))
     return rows
