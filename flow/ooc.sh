@@ -22,9 +22,12 @@ run_unit() {
   done
   local exclude=$(basename -a "${models[@]}" 2>/dev/null | sed 's/\.sv$//' | paste -sd, -)
   python3 flow/blackboxes.py "$out/ecp5_blackboxes.sv" 'rtl/proto/*.sv' 'rtl/wrap/fpga/*.sv' "--exclude=$exclude" > /dev/null
+  # out of context a unit has no pads, so its I/O-cell registers stay in the fabric
   yosys -q -l "$out/yosys.log" -p "
     read_slang $out/ecp5_blackboxes.sv ${models[*]} ${files[*]} --top $unit
-    synth_ecp5 -top $unit -nowidelut -json $out/$unit.json
+    synth_ecp5 -top $unit -nowidelut
+    setattr -unset syn_useioff t:TRELLIS_FF
+    write_json $out/$unit.json
     tee -q -o $out/stat.txt stat
   " > /dev/null 2>&1 || { echo "$unit: synthesis failed"; return 1; }
   # a placement that does not settle within the limit fails the unit
