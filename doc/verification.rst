@@ -483,22 +483,29 @@ Case                     Traffic            Trigger    Post count  Shows
 =======================  =================  =========  ==========  ========================================
 ``trace_wrap``           evict storm × 2    kind 4     3,071       a kind trigger and a wrapped window
 ``long_trace_captures``  evict storm × 64   mask 0     200         an immediate trigger
-\                        \                  kind 4     3,071       a wrapped window that starts at the
+\                        \                  kind 0     3,071       a wrapped window that starts at the
                                                                    trigger record
 \                        \                  flow 214   200         a flow trigger after a re-arm
 \                        \                  ring 15    200         a ring trigger after a re-arm
 \                        \                  kind 7     1,536       no trigger, the last 3,072 records and
                                                                    done low
 ``long_trace_edges``     evict storm × 64   kind 4     0           a capture that ends at its trigger
-\                        \                  kind 4     4,000       the trigger record overwritten
+\                        \                  kind 0     4,000       the trigger record overwritten
 \                        \                  kind 7     1,536       a stop 100 µs after arming, before any
                                                                    trigger
 \                        \                  flow 214   4,000       a stop 100 µs after arming, after the
                                                                    trigger
 =======================  =================  =========  ==========  ========================================
 
-Kind 4 is EVICT. The evict storm holds no segment beyond a hole, so it gives
-no HOLD record unless a page open is refused.
+Kind 0 is MERGE and kind 4 is EVICT. The evict storm holds no segment
+beyond a hole, so it gives no HOLD record unless a page open is refused.
+Once its first 32 segments have taken every slot, each segment gives an
+EVICT record followed by a MERGE record, and a COMPLETE record comes only at
+the end of the traffic. The re-arm points of both long cases fall on an
+EVICT record, so their re-armed kind captures trigger on MERGE, because a
+trigger on the arm record itself shows no late trigger. If a change of timing
+moves an arm point onto a MERGE record, the capture fails as not showing its
+wrapped window or overwritten trigger.
 
 A readback moves 29 bytes per entry through the bridge. The 16 bytes from
 the host arrive at one byte per three usb_clk cycles, so 3,072 entries take
@@ -685,12 +692,14 @@ A listed latency fails when it is at or below the specification's 30 µs and
 when it exceeds its figure by more than the tolerance. A listed counter
 fails when it holds its prediction, when it misses on the other side, and
 when its distance exceeds the listed one by more than the tolerance. A line
-that does not parse, and a missing list, fail every case.
+that does not parse, and a missing list, fail every case. A case that misses
+as listed still runs the rate checks of its line in ``tb/top/run.sh``, and
+the report of ``make rate`` shows it as a listed miss, which does not fail
+the target.
 
 The listed ``dr4_memory_slow`` latency moves with the timing of the engine's
 accepts, by 0.07 µs between 42f0215 and 3042968, so it has a tolerance of
-0.25 µs. The counter misses of ``dr9_resets_core`` are exact, with a
-tolerance of 0.
+0.25 µs.
 
 Both directions failed on real runs. The ``dr9_resets_memory_early`` miss of
 the fabric's commands no longer missed at 7868a6f (8,643 in 8,593 to 8,818)
@@ -968,12 +977,14 @@ trace records written                    at most the model's records
 
 A case with an event uses the traffic after it. After a core reset the
 model's lines after the last ``R`` line, the ``D`` and ``P`` lines after it
-and the frames started after the release are used, less a frame on the line
-at the release. A domain reset stalls the reader, so overflow is then bounded
-by the frames started and bad FCS by its count in the port file. A clock
-loss leaves each drop reason of its port within one frame per loss, and a
-port reset command bounds them by the port file. After a USB reset the host
-counts are bounded by the stream taken.
+and the frames that the PHY model starts after the release are used. A frame
+on the line at the release is already among the frames started before it,
+and it is left out, because the port neither receives nor counts it
+(*Receive port*, section "Receive MAC"). A domain reset stalls the reader,
+so overflow is then bounded by the frames started and bad FCS by its count
+in the port file. A clock loss leaves each drop reason of its port within
+one frame per loss, and a port reset command bounds them by the port file.
+After a USB reset the host counts are bounded by the stream taken.
 
 These counters are excluded, and the table gives the reason:
 
@@ -1023,6 +1034,16 @@ Case                         Counter              Read   Predicted       Cause
 
 The ``dr9_resets_memory_early`` entry was taken off the list at b1a2e31,
 because it no longer missed (section "Expected misses").
+
+The ``dr9_resets_core`` entries were a fault of the check, and they were
+taken off the list at 9984ad6. Each port had started 27 frames at the
+release, the last of them on the line, and 52 in all. The check began its
+window at frame 28 and so predicted 24 frames less 13 drops. The port
+delivers frames 27 to 36, 50 and 51 and drops 37 to 49 for overflow, 25
+frames in all, and neither receives nor counts frame 26, as the receive
+MAC's rules require. With the window starting at frame 27 every port
+predicts and reads 12 frames. A copy of the check whose window also takes
+in the frame on the line predicts 13 on every port and fails.
 
 The check was seen to fail on a copy of the ``bulk`` run with the ring
 manager's entries changed from 72 to 71, on copies with one counter line
