@@ -372,8 +372,10 @@ Command, address, byte masks and write data leave through output registers
 in the PIO, and read data enters through the PIO input registers, all on
 mem_clk. The registers carry ``syn_useioff``, and the pack check
 (*Hold and clock crossing sign-off*, section "I/O-cell registers") fails
-when one of them is not in its I/O cell. The data output enable is one
-fabric register that drives the tristate control of all 32 DQ pads. The
+when one of them is not in its I/O cell. The data output enable has a
+register of its own in each DQ PIO, 32 copies of the controller's enable
+kept apart by ``keep``, because a single fabric register reached the
+farthest pad too late for the first word of a write burst. The
 SDRAM CLK is forwarded by an ODDRX1F (D0 = 1, D1 = 0) clocked by sdram_clk,
 so the pin follows sdram_clk through the same kind of output path as the
 data.
@@ -383,37 +385,39 @@ cycles of coarse phase on CLKOS3.
 
 The budget is computed by ``scripts/io_budget.py`` from a routed seed folder
 (``--interfaces sdram``). The FPGA figures below come from the routed design
-of 4f32766 on seed 2 where its SDF gives them, and from the Project Trellis
-timing database for the ECP5, speed grade 8 (device data), otherwise.
+of 2c0bb36 on seed 2 where its SDF gives them, and from the Project Trellis
+timing database for the ECP5, speed grade 8 (device data), otherwise. Seeds
+1, 3 and 4 of 2c0bb36 give the same routed figures on both controllers.
 nextpnr gives the global clock networks no delay, and the database has no
 figure for them. mem_clk and sdram_clk leave the same PLL through global
 networks of the same kind, so only their skew at the leaves enters the
 budget, and it is assumed. Figures marked (a) are assumed and must be
 replaced by the data sheets' figures.
 
-============================================  ==================  ======================
+============================================  ==================  =======================
 Figure                                        Value (ns)          Source
-============================================  ==================  ======================
+============================================  ==================  =======================
 output register, CLK to the pad connection    1.018               device data
 ODDRX1F, CLK to the pad connection            0.739 to 0.743      device data
-I/O cell connection, output and input         0.100, 0.050        routed, 4f32766
+I/O cell connection, output and input         0.100, 0.050        routed, 2c0bb36, seed 2
+I/O cell connection, output enable            0.050               routed, 2c0bb36, seed 2
 LVCMOS33 output buffer                        1.819 to 2.193      device data
 LVCMOS33 tristate control to the pad          2.113 to 2.542      device data
 LVCMOS33 input buffer                         0.921 to 0.970      device data
 input register setup, hold                    0.317, 0.258        device data
-enable register to the farthest DQ pad        A 3.535, B 2.907    routed, 4f32766
+enable register, CLK to the pad connection    0.763               device data
 skew of sdram_clk to mem_clk (a)              ±0.3
 board trace each way, clock and data (a)      0.5, matched
 SDRAM input setup tIS (a)                     1.5
 SDRAM input hold tIH (a)                      0.8
 SDRAM access time from CLK tAC, CL 3 (a)      5.4
 SDRAM output hold tOH (a)                     2.5
-============================================  ==================  ======================
+============================================  ==================  =======================
 
 Commands, addresses, masks and write data leave mem_clk edge k through the
 output register, and the CLK edge that captures them leaves sdram_clk 4 ns
 later through the ODDRX1F. Both pass the same kind of pad and matched traces,
-so those terms cancel at the SDRAM. The output enable leaves its fabric
+so those terms cancel at the SDRAM. The output enable leaves its PIO
 register on the same edge as the first word of a write, and the pins are
 released before it, so the first word is valid at the SDRAM only once the
 enable has reached its pad.
@@ -429,27 +433,25 @@ Path                Derivation                                           Margin 
 ==================  ===================================================  ===========
 write setup         4 − 0.3 + 0.739 + 0.100 − (1.018 + 0.100) − tIS      1.92
 write hold          8 + 1.018 + 0.100 − (4 + 0.3 + 0.743 + 0.100) − tIH  3.18
-first write word,   4 − 0.3 + 0.739 + 0.100 + 2.193 − (3.535 + 2.542)    −0.85
-controller A        − tIS
-first write word,   the same with 2.907 for the enable                   −0.22
-controller B
+first write word    4 − 0.3 + 0.739 + 0.100 + 2.193 − (0.763 + 0.050     1.88
+                    + 2.542) − tIS
 read setup          32 − 0.3 − (4 + 0.743 + 0.100 + 2.193 + 0.5 + 16     0.93
                     + tAC + 0.5 + 0.970 + 0.050) − 0.317
 read hold           4 + 0.739 + 0.100 + 1.819 + 0.5 + 24 + tOH + 0.5     2.57
                     + 0.921 + 0.050 − 32 − 0.3 − 0.258
 ==================  ===================================================  ===========
 
-Every path but the first word of a write keeps its margin. The first word
-misses, because the single enable register sits in the fabric and its route
-to the farthest DQ pad is 3.5 ns on controller A and 2.9 ns on B. The
-later words of a burst find the enable already on. An enable register in each DQ PIO,
-as the USB bridge has, would bring the enable to the pad in 0.763 + 0.100 +
-2.542 ns and the margin to 1.83 ns. This is a listed miss.
+Every path has margin on both controllers and on all four seeds, and
+``scripts/io_budget.py`` reports the same five margins for controllers A and
+B. With the single fabric enable register of 4f32766, the first word of a
+write missed by 0.85 ns on controller A and 0.22 ns on B, because the routes
+to the farthest DQ pad took 3.5 ns and 2.9 ns. The later words of a burst
+find the enable already on.
 
-The read window is the tightest path that has margin. The read data reach
-the controller ``CL + 1`` cycles after the READ leaves its command register
-(the parameter ``RD_DELAY``), and a later capture edge can be chosen by that
-parameter if the fitted part needs it. In simulation the SDRAM model adds the
+The read setup is the tightest path. The read data reach the controller
+``CL + 1`` cycles after the READ leaves its command register (the parameter
+``RD_DELAY``), and a later capture edge can be chosen by that parameter if
+the fitted part needs it. In simulation the SDRAM model adds the
 clock output delay and the trace round trip (4.5 ns nominal) to its read data
 and the testbench passes with 3.5 ns and 5.5 ns as well, which shows the
 capture edge inside the window. It fails at 7.5 ns.

@@ -88,21 +88,25 @@ Because the model holds no skew for the primary clock network, the check
 subtracts a fixed allowance from every slack. It is 300 ps, an assumed
 figure, not taken from a device document, and must be replaced by the
 primary clock skew of the data sheet when one is at hand
-(``--skew-ps``). In the routed design of 4f32766 on seed 2, the slack
-before the allowance was 317 ps at worst, for a register that drives an
-address input of a block RAM over a 74 ps net. A register that drives the M
-input of a nearby slice, the most common short path, had 359 ps. The slack
-after the allowance was as follows.
+(``--skew-ps``). In the sign-off of 2c0bb36, the slack before the
+allowance was 317 ps at worst, on seeds 3 and 4, for a register of the trace
+unit that drives an address input of a block RAM over a 74 ps net. On seed 2
+the worst was 358 ps, at the write address of a distributed RAM in a read
+return FIFO of the memory fabric. A register that drives the M input of a
+nearby slice, the most common short path, had 359 ps on every seed. Each
+seed checks 99,599 register inputs, 7,176 of which have no path from their
+own clock, and finds no violation. The worst slack after the allowance,
+from ``hold.txt`` of each seed, was as follows.
 
-=============  ===============  ====================
-Clock          Checked inputs   Worst slack (ps)
-=============  ===============  ====================
-core_clk       85,548           17
-mem_clk        9,757            59
-rgmii_rxc[p]   1,095 each       59
-tx_clk90       8                61
-usb_clk        179              59
-=============  ===============  ====================
+=============  ==============  ===========  ===========  ===========  ===========
+Clock          Checked inputs  Seed 1 (ps)  Seed 2 (ps)  Seed 3 (ps)  Seed 4 (ps)
+=============  ==============  ===========  ===========  ===========  ===========
+core_clk       84,937          59           59           17           17
+mem_clk        9,931           59           58           59           59
+rgmii_rxc[p]   1,133 each      59           59           59           59
+tx_clk90       8               59           59           61           59
+usb_clk        191             59           59           59           59
+=============  ==============  ===========  ===========  ===========  ===========
 
 Limits
 ^^^^^^
@@ -173,7 +177,10 @@ check cannot see for itself.
 The delay of a crossing is the longest routed path from the launching clock
 pin to the endpoint, clock-to-out, nets and logic at the largest figure of
 each triple. The skew of a Gray bus is its longest bit delay less its
-shortest.
+shortest. An endpoint flop that packing moved into a pad's I/O logic has no
+cell of its own in the SDF, so its path is followed to the TXDATA0 or
+TSDATA0 input of that I/O logic, as for the word of the USB reply queue
+that reaches the data pads.
 
 A Gray bus must arrive within one period of the destination clock, so that
 the first flop sees each code by the edge after the one it missed. The bits
@@ -227,9 +234,11 @@ is not listed, that reaches no register or that reaches a register other
 than a synchronizer. The report ends with one row for each group of pins,
 their kind and their clock or the synchronizers they reach.
 
-A USB input that fabric logic reads straight from the pin, as in 4f32766,
-is therefore asynchronous by this rule and fails the check. The USB bridge
-now samples every FIFO input in its I/O cells.
+A USB input that fabric logic read straight from the pin would therefore
+be asynchronous by this rule and fail the check, as the inputs of the USB
+bridge did in 4f32766. The bridge samples every FIFO input in its I/O
+cells, and the sign-off of 2c0bb36 judges usb_d, usb_rxf_n and usb_txe_n
+as I/O registers of usb_clk on every seed.
 
 I/O-cell registers
 ------------------
@@ -245,9 +254,9 @@ in the matching mode. The check fails when a listed register is missing,
 when a pattern matches a number of pins other than the list gives, and when
 the design cannot be read. The list holds the SDRAM command, address, mask,
 clock and data pins, the RGMII data, control and transmit clock pins, and
-the USB FIFO data, strobe and status pins. The SDRAM data output enable is
-not listed, because one fabric register drives all 32 pads. The result is
-written to ``build/pack/io_registers.txt``.
+the USB FIFO data, strobe and status pins, with an output enable register
+in each SDRAM and USB data pad. The result is written to
+``build/pack/io_registers.txt``.
 
 Crossings of the design
 -----------------------
@@ -255,112 +264,129 @@ Crossings of the design
 The crossings of ``fs_top`` are listed below, one row for each group of like
 instances (p is a receive port, c an SDRAM controller, r a read port of the
 fabric and d a reset domain). Instance paths start below ``fs_top``. The
-routed figure is the worst over the instances of the row. A Gray row gives
-the delay bound and the skew bound, and the delay and the skew, each as a
-pair. The figures come from the sign-off of 4f32766 routed with nextpnr-ecp5
-0.11 on seed 2 (static placer, router2), so a new route changes the figures
-but not the rows. ``crossings.txt`` of each sign-off run holds the full list
-with one row per instance. The USB row stands for the twelve groups of
-usb_clk registers that the bridge of 4f32766 fed straight from its input
-pins.
+table is generated by ``scripts/crossing_table.py`` from ``crossings.txt``
+of the sign-off of 2c0bb36 on seed 2 (nextpnr-ecp5 0.11.1, static placer,
+router2, floorplan applied) and is not edited by hand:
 
-============  ============  =================================================  ==============  ====  =============  ===========
-From          To            Instance                                           Kind            Bits  Bound (ns)     Routed (ns)
-============  ============  =================================================  ==============  ====  =============  ===========
-async         core_clk      u_locked_sync                                      level           1     -              -
-async         core_clk      u_mdio.u_mdio_sync                                 level           1     -              -
-async         core_clk      u_reset_ctrl.g_domain[d].u_por_sync                reset           2     none           -
-async         core_clk      u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           -
-async         core_clk      u_reset_ctrl.u_por                                 reset           2     none           -
-async         mem_clk       u_reset_ctrl.g_domain[d].u_por_sync                reset           2     none           -
-async         mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           -
-async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_por_sync                reset           2     none           -
-async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           -
-async         usb_clk       u_reset_ctrl.g_domain[d].u_por_sync                reset           2     none           -
-async         usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           -
-async         usb_clk       u_usb_bridge, 12 groups                            unsynchronized  -     fails          -
-core_clk      mem_clk       g_port[p].u_port.u_tx.u_mem_rst                    reset           2     none           7.06
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_ptr        gray pointer    5     8.00 / 8.00    1.31 / 0.46
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_rst        reset           2     none           4.27
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq                  fifo data       -     16.00          2.55
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq                  fifo data       -     16.00          3.62
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_ptr         gray pointer    3     8.00 / 8.00    1.36 / 0.69
-core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_rst         reset           2     none           4.67
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_ptr                  gray pointer    3     8.00 / 8.00    1.32 / 0.55
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_rst                  reset           2     none           3.88
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq + u_fabric.g_ctrl[c].u_dq  fifo data       -     16.00          2.10
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq.u_wr_ptr                   gray pointer    4     8.00 / 8.00    1.44 / 0.67
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq.u_wr_rst                   reset           2     none           4.36
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_ack         level           1     8.00           1.02
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_src_rst     reset           2     none           3.01
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq                            fifo data       -     16.00          0.83
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq.u_wr_ptr                   gray pointer    5     8.00 / 8.00    1.38 / 0.62
-core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq.u_wr_rst                   reset           2     none           4.32
-core_clk      mem_clk       u_fabric.u_core_up                                 level           1     8.00           2.54
-core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_quiesce                 level           1     8.00           0.94
-core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           1.62
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_queue_rptr             gray pointer    9     8.00 / 8.00    1.59 / 0.80
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_rd_ptr                 gray pointer    13    8.00 / 8.00    1.54 / 0.91
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_monitor.u_rx_por                reset           2     none           7.07
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_ptr                gray pointer    4     8.00 / 8.00    1.33 / 0.51
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_rst                reset           2     none           6.78
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_logic_rst                    reset           2     none           5.65
-core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_ptr_rst                      reset           2     none           7.12
-core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_quiesce                 level           1     8.00           1.45
-core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           2.28
-core_clk      tx_clk90      g_port[p].u_port.u_tx.u_clk90_rst                  reset           2     none           6.61
-core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_quiesce                 level           1     16.67          1.32
-core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset           2     none           1.75
-core_clk      usb_clk       u_usb_bridge.u_in.u_rd_ptr                         gray pointer    5     16.67 / 16.67  1.12 / 0.33
-core_clk      usb_clk       u_usb_bridge.u_in.u_rd_rst                         reset           2     none           2.62
-core_clk      usb_clk       u_usb_bridge.u_out                                 fifo data       -     33.33          0.83
-core_clk      usb_clk       u_usb_bridge.u_out.u_wr_ptr                        gray pointer    5     16.67 / 16.67  1.31 / 0.54
-core_clk      usb_clk       u_usb_bridge.u_out.u_wr_rst                        reset           2     none           2.62
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret                 fifo data       -     40.00          3.41
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_ptr        gray pointer    5     20.00 / 8.00   1.36 / 0.59
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_rst        reset           2     none           3.69
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_ptr         gray pointer    3     20.00 / 8.00   1.53 / 0.56
-mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_rst         reset           2     none           3.64
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack                           fifo data       -     40.00          2.12
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_ptr                  gray pointer    3     20.00 / 8.00   1.31 / 0.55
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_rst                  reset           3     none           3.47
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_cq.u_rd_ptr                   gray pointer    4     20.00 / 8.00   1.42 / 0.69
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_cq.u_rd_rst                   reset           2     none           3.64
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot               held bus        336   40.00          2.43
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_dst_rst     reset           2     none           1.40
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_request     level           1     20.00          1.12
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_status                 level           3     20.00          1.46
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_dq.u_rd_ptr                   gray pointer    5     20.00 / 8.00   1.34 / 0.52
-mem_clk       core_clk      u_fabric.g_ctrl[c].u_dq.u_rd_rst                   reset           3     none           3.26
-mem_clk       core_clk      u_fabric.u_mem_up                                  reset           2     none           1.96
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_data                   block ram       -     in RAM         -
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue                  block ram       -     in RAM         -
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue_wptr             gray pointer    9     20.00 / 8.00   1.38 / 0.73
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_wr_ptr_rst             level           1     20.00          1.40
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_frame_open                      level           1     20.00          1.23
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_logic_rst                       level           1     20.00          1.37
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_monitor.u_toggle                level           1     20.00          0.94
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records                         fifo data       -     40.00          8.88
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_ptr                gray pointer    4     20.00 / 8.00   1.13 / 0.47
-rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_rst                reset           2     none           2.01
-usb_clk       core_clk      u_usb_bridge.u_in                                  fifo data       -     40.00          5.64
-usb_clk       core_clk      u_usb_bridge.u_in.u_wr_ptr                         gray pointer    5     20.00 / 16.67  1.53 / 0.76
-usb_clk       core_clk      u_usb_bridge.u_in.u_wr_rst                         reset           2     none           1.65
-usb_clk       core_clk      u_usb_bridge.u_out.u_rd_ptr                        gray pointer    5     20.00 / 16.67  1.13 / 0.36
-usb_clk       core_clk      u_usb_bridge.u_out.u_rd_rst                        reset           2     none           1.65
-============  ============  =================================================  ==============  ====  =============  ===========
+.. code-block:: sh
 
-Open crossings
-^^^^^^^^^^^^^^
+   python3 scripts/crossing_table.py build/timing/seed2/crossings.txt
 
-The sign-off of 4f32766 on seed 2 finds 208 crossings, 12 of them failing,
-and 102 input pins, 10 of them failing: usb_d, usb_rxf_n and usb_txe_n
-reached fabric registers of usb_clk straight from their pins, so the input
-rule counts them as asynchronous and unsynchronized. The hold check of that
-run passes. The bridge now samples these pins in I/O registers, and the
-crossing check on the synthesized netlist of 88980f4, without routed delays,
-finds 196 crossings and 102 input pins, none failing. The figures of this
-section will be replaced by those of the first routed run of that RTL.
+The routed figure is the worst over the instances of the row. A Gray row
+gives the delay bound and the skew bound, and the delay and the skew, each
+as a pair. The Bits column is the largest endpoint count of the row's
+instances, and a fifo data row shows none. A block RAM has no endpoint in
+the fabric and its bound lies inside the RAM, so its row shows 0 and no
+figures. A new route changes the figures but not the rows, and
+``crossings.txt`` of each sign-off run holds the full list with one row per
+instance.
+
+The script stops with status 1 and prints no table on a line of
+``crossings.txt`` that it cannot read (a row without an ``ok`` or ``FAIL``
+verdict), when the header or the summary line is missing, and when the
+number of rows differs from the summary's count. A delay or skew that is not
+a number is shown as ``-`` and does not stop it.
+
+============  ============  =================================================  ============  ====  =============  ===========
+From          To            Instance                                           Kind          Bits  Bound (ns)     Routed (ns)
+============  ============  =================================================  ============  ====  =============  ===========
+async         core_clk      u_locked_sync                                      level         1     -              -
+async         core_clk      u_mdio.u_mdio_sync                                 level         1     -              -
+async         core_clk      u_reset_ctrl.g_domain[d].u_por_sync                reset         2     none           -
+async         core_clk      u_reset_ctrl.g_domain[d].u_rst_sync                reset         2     none           -
+async         core_clk      u_reset_ctrl.u_por                                 reset         2     none           -
+async         mem_clk       u_reset_ctrl.g_domain[d].u_por_sync                reset         2     none           -
+async         mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset         2     none           -
+async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_por_sync                reset         2     none           -
+async         rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync                reset         2     none           -
+async         usb_clk       u_reset_ctrl.g_domain[d].u_por_sync                reset         2     none           -
+async         usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset         2     none           -
+core_clk      mem_clk       g_port[p].u_port.u_tx.u_mem_rst                    reset         2     none           5.57
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_ptr        gray pointer  5     8.00 / 8.00    1.54 / 0.73
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_ret.u_rd_rst        reset         2     none           4.07
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq                  fifo data     -     16.00          3.75
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_ptr         gray pointer  3     8.00 / 8.00    1.33 / 0.36
+core_clk      mem_clk       u_fabric.g_ctrl[c].g_port[r].u_rq.u_wr_rst         reset         2     none           3.12
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_ptr                  gray pointer  3     8.00 / 8.00    1.21 / 0.43
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ack.u_rd_rst                  reset         2     none           4.13
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq + u_fabric.g_ctrl[c].u_dq  fifo data     -     16.00          2.39
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq.u_wr_ptr                   gray pointer  4     8.00 / 8.00    1.17 / 0.40
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_cq.u_wr_rst                   reset         3     none           3.85
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_ack         level         1     8.00           1.34
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_src_rst     reset         2     none           3.29
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq                            fifo data     -     16.00          0.83
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq.u_wr_ptr                   gray pointer  5     8.00 / 8.00    1.16 / 0.53
+core_clk      mem_clk       u_fabric.g_ctrl[c].u_dq.u_wr_rst                   reset         1     none           3.31
+core_clk      mem_clk       u_fabric.u_core_up                                 level         1     8.00           1.88
+core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_quiesce                 level         1     8.00           0.77
+core_clk      mem_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset         2     none           1.75
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_queue_rptr             gray pointer  9     8.00 / 8.00    2.13 / 1.50
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_bridge.u_rd_ptr                 gray pointer  13    8.00 / 8.00    2.00 / 1.36
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_monitor.u_rx_por                reset         2     none           5.26
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_ptr                gray pointer  4     8.00 / 8.00    1.34 / 0.48
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_records.u_rd_rst                reset         2     none           6.28
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_logic_rst                    reset         2     none           5.86
+core_clk      rgmii_rxc[p]  g_port[p].u_port.u_rx_ptr_rst                      reset         2     none           6.95
+core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_quiesce                 level         1     8.00           1.45
+core_clk      rgmii_rxc[p]  u_reset_ctrl.g_domain[d].u_rst_sync                reset         2     none           3.12
+core_clk      tx_clk90      g_port[p].u_port.u_tx.u_clk90_rst                  reset         2     none           5.46
+core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_quiesce                 level         1     16.67          1.71
+core_clk      usb_clk       u_reset_ctrl.g_domain[d].u_rst_sync                reset         2     none           2.17
+core_clk      usb_clk       u_usb_bridge.u_in.u_rd_ptr                         gray pointer  5     16.67 / 16.67  1.34 / 0.57
+core_clk      usb_clk       u_usb_bridge.u_in.u_rd_rst                         reset         2     none           3.27
+core_clk      usb_clk       u_usb_bridge.u_out                                 fifo data     -     33.33          1.85
+core_clk      usb_clk       u_usb_bridge.u_out.u_wr_ptr                        gray pointer  5     16.67 / 16.67  1.13 / 0.36
+core_clk      usb_clk       u_usb_bridge.u_out.u_wr_rst                        reset         2     none           3.27
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret                 fifo data     -     40.00          2.84
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_ptr        gray pointer  5     20.00 / 8.00   1.64 / 0.87
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_ret.u_wr_rst        reset         2     none           3.95
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_ptr         gray pointer  3     20.00 / 8.00   1.12 / 0.35
+mem_clk       core_clk      u_fabric.g_ctrl[c].g_port[r].u_rq.u_rd_rst         reset         2     none           3.45
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack                           fifo data     -     40.00          2.16
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_ptr                  gray pointer  3     20.00 / 8.00   0.96 / 0.19
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ack.u_wr_rst                  reset         3     none           3.83
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_cq.u_rd_ptr                   gray pointer  4     20.00 / 8.00   1.38 / 0.74
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_cq.u_rd_rst                   reset         2     none           3.79
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot               held bus      336   40.00          2.61
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_dst_rst     reset         2     none           2.16
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_snapshot.u_request     level         1     20.00          1.32
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_ctrl.u_status                 level         3     20.00          1.84
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_dq.u_rd_ptr                   gray pointer  5     20.00 / 8.00   1.36 / 0.72
+mem_clk       core_clk      u_fabric.g_ctrl[c].u_dq.u_rd_rst                   reset         3     none           3.79
+mem_clk       core_clk      u_fabric.u_mem_up                                  reset         2     none           1.83
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_data                   block ram     0     -              -
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue                  block ram     0     -              -
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_queue_wptr             gray pointer  9     20.00 / 8.00   1.72 / 1.09
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_bridge.u_wr_ptr_rst             level         1     20.00          1.34
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_frame_open                      level         1     20.00          1.24
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_logic_rst                       level         1     20.00          1.40
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_monitor.u_toggle                level         1     20.00          1.20
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records                         fifo data     -     40.00          8.59
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_ptr                gray pointer  4     20.00 / 8.00   1.39 / 0.69
+rgmii_rxc[p]  core_clk      g_port[p].u_port.u_records.u_wr_rst                reset         2     none           1.87
+usb_clk       core_clk      u_usb_bridge.u_in                                  fifo data     -     40.00          6.03
+usb_clk       core_clk      u_usb_bridge.u_in.u_wr_ptr                         gray pointer  5     20.00 / 16.67  1.12 / 0.35
+usb_clk       core_clk      u_usb_bridge.u_in.u_wr_rst                         reset         2     none           2.43
+usb_clk       core_clk      u_usb_bridge.u_out.u_rd_ptr                        gray pointer  5     20.00 / 16.67  1.12 / 0.48
+usb_clk       core_clk      u_usb_bridge.u_out.u_rd_rst                        reset         2     none           2.72
+============  ============  =================================================  ============  ====  =============  ===========
+
+Sign-off result
+^^^^^^^^^^^^^^^
+
+The sign-off of 2c0bb36 passes on all four seeds (4, 1, 2 and 3). Each finds
+196 crossings, none failing, and 102 input pins, two of them asynchronous
+(rst_btn_n and mdio), none failing. usb_d, usb_rxf_n and usb_txe_n are
+sampled by I/O registers of usb_clk, and their timing belongs to the USB
+budget (*Host bridge*, section "Interface timing"). The twelve failing
+groups and ten failing pins of 4f32766, where fabric registers of usb_clk
+took these pins straight from the pads, are gone.
+
+The data of the USB output FIFO (``u_usb_bridge.u_out``) end in the output
+registers of the eight data pads, which packing moved into the I/O cells.
+The check follows them to the TXDATA0 inputs of those cells and times them
+as fifo data, 1.85 ns against 33.33 ns on seed 2 and 1.82 to 1.85 ns on the
+four seeds.
 
 Two groups failed on the first routed build of the full design and were
 fixed: ``pll_locked`` now passes an fs_sync in core_clk before the global

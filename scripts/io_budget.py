@@ -129,6 +129,34 @@ class Figures:
         return self.note(f"I/O cell {kind} connection, {ports[0]} and {len(ports) - 1} more",
                          (min(lows), max(highs)), f"routed, {self.seed}")
 
+    def latest_capture(self, starts, label):
+        # worst arrival plus setup at any register input behind the given launch pins
+        memo = {}
+
+        def latest(node):
+            if node in memo:
+                return memo[node]
+            memo[node] = None
+            best = None
+            if node in self.sdf.setup:
+                best = self.sdf.setup[node]
+            for cell, pin, _, high in self.sdf.arcs.get(node, ()):
+                after = latest((cell, pin))
+                if after is not None and (best is None or high + after > best):
+                    best = high + after
+            memo[node] = best
+            return best
+
+        worst = None
+        for cell, pin in starts:
+            launch = [high for _, out, _, high in self.sdf.clock_to_out.get(cell, ()) if out == pin]
+            after = latest((cell, pin))
+            if not launch or after is None:
+                raise Missing(f"{label}: no timed path from {cell}/{pin} in {self.seed}")
+            value = max(launch) + after
+            worst = value if worst is None else max(worst, value)
+        return self.note(label, worst / 1000, f"routed, {self.seed}")
+
     def clock_pin(self, port):
         pio = self.pio(port)
         buffer = f"$gbuf${port}$TRELLIS_IO_IN"
@@ -213,6 +241,7 @@ def sdram(f):
     tac, toh = assumed(f, "sdram_tac"), assumed(f, "sdram_toh")
     oreg = f.cell_path("IOLOGIC:MODE=OREG", "CLK", "IOLDO")
     oddr = f.cell_path("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO")
+    tsreg = f.cell_path("IOLOGIC:MODE=TSREG", "CLK", "IOLTO")
     su, h = f.cell_check("IOLOGIC:MODE=IREG", "DI")
     pad_out = f.pad("sdram_a_dq[0]", "PADDO", "PAD")
     pad_enable = f.pad("sdram_a_dq[0]", "PADDT", "PAD")
@@ -230,17 +259,10 @@ def sdram(f):
         # data and clock leave through the same pad type and matched traces
         rows.append((f"SDRAM {side.upper()}, write setup", clock_min - (oreg[1] + out_net[1]) - tis, True))
         rows.append((f"SDRAM {side.upper()}, write hold", 8.0 + oreg[0] + out_net[0] - clock_max - tih, True))
-        worst = None
-        for i in range(32):
-            value = f.arrival((f.pio(f"sdram_{side}_dq[{i}]"), "T"), None)
-            if value is None:
-                raise Missing(f"sdram_{side}_dq[{i}]: no register drives its enable in {f.seed}")
-            worst = value if worst is None else (min(worst[0], value[0]), max(worst[1], value[1]))
-        enable = f.note(f"SDRAM {side.upper()} enable register to the DQ pads", (worst[0] / 1000, worst[1] / 1000),
-                        f"routed, {f.seed}")
-        # the enable leaves a fabric register on the edge of the first write word
-        rows.append((f"SDRAM {side.upper()}, first write word behind the fabric enable",
-                     clock_min + pad_out[1] - (enable[1] + pad_enable[1]) - tis, True))
+        # each pad's enable leaves its own I/O-cell register on the edge of the first write word
+        enable_net = f.io_net([f"sdram_{side}_dq[{i}]" for i in range(32)], "enable")
+        rows.append((f"SDRAM {side.upper()}, first write word behind the I/O-cell enable",
+                     clock_min + pad_out[1] - (tsreg[1] + enable_net[1] + pad_enable[1]) - tis, True))
         # read: READ taken at sdram edge S, word valid from S + 16 + tac to S + 24 + toh,
         # captured by the mem_clk edge 32 ns after the one that launched the READ
         launch_min = 4.0 + oddr[0] + clock_net[0] + pad_out[0] + trace
@@ -283,6 +305,11 @@ def usb(f):
     data_change = period + tco[0] + trace + pad_in[0] + in_net[0]
     rows.append(("inputs, setup at the falling edge", half + edge[0] - data_late - su, True))
     rows.append(("inputs, hold at the falling edge", data_change - (period - half + edge[1]) - h, True))
+    # the falling-edge registers feed the bridge logic, which takes them on the next rising edge
+    inputs = ["usb_rxf_n", "usb_txe_n"] + [f"usb_d[{i}]" for i in range(8)]
+    inner = f.latest_capture([(f"{f.pio(port)}$IOL", "INFF") for port in inputs],
+                             "input registers to the bridge logic, with its setup")
+    rows.append(("inputs, falling-edge register to the next rising edge", half - inner, True))
     rows.append(("inputs, hold were they captured on the rising edge",
                  tco[0] + trace + pad_in[0] + in_net[0] - edge[1] - h, False))
     return rows
