@@ -9,7 +9,10 @@ now raises `ready` only when every ring holds its prefetched pages and serves
 refills ahead of returns, which moves the start of every case, and no long
 case had run since. `JOBS=4 make rate` at 4db17a8, after the report fix
 below, gave every figure of this record again and exited 0, and
-`JOBS=4 bash tb/top/run.sh short` at 4db17a8 passed 34 of 34.
+`JOBS=4 bash tb/top/run.sh short` at 4db17a8 passed 34 of 34. With the
+mover's lane index and the DMA's chunk kind changed on main (d8618ab,
+1aeac14) and merged, `JOBS=4 make rate` at af5709a gave the same verdicts and
+figures to the last digit and exited 0.
 
 Every run matches the model in every trace record, ring entry and page byte,
 and every run meets the specification's 30 µs page-to-entry limit except
