@@ -13,7 +13,7 @@ PROTO_SRC := $(sort $(wildcard rtl/proto/*.sv))
 SIM_PRIMS := $(sort $(wildcard tb/sim/*.sv))
 export CORE_SRC ASIC_WRAP FPGA_WRAP PROTO_SRC SIM_PRIMS
 
-.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds signoff ooc model formal rate full mutants clean
+.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds signoff ooc model formal rate coverage full mutants clean
 
 all: test
 
@@ -73,7 +73,13 @@ rate:
 	python3 tb/top/rate_report.py $(BUILD)/tb --out $(BUILD)/tb/rate_report.md || status=1; \
 	exit $$status
 
-full: test model ooc seeds rate
+# line coverage of the synthesized rtl over the short and long cases, per file
+coverage:
+	status=0; JOBS=$(JOBS) TB_COVERAGE=1 bash tb/top/run.sh all || status=1; \
+	python3 tb/top/coverage_report.py $(BUILD)/coverage/tb --out $(BUILD)/coverage/report.md || status=1; \
+	exit $$status
+
+full: test model ooc seeds rate coverage
 	for seed in $(SEEDS); do bash flow/signoff.sh $(BUILD)/pnr/seed$$seed || exit 1; done
 
 clean:

@@ -4,12 +4,18 @@ cd "$(dirname "$0")/../.."
 root=$PWD
 build=$(realpath -m "${BUILD:-build}")
 out=$build/tb
+wrap=asic
+# line coverage build, with the fpga side of the wrappers as synthesized
+if [ -n "${TB_COVERAGE:-}" ]; then
+  out=$build/coverage/tb
+  wrap=fpga
+fi
 model=$build/model/fs_model
 jobs=${JOBS:-$(nproc)}
 mkdir -p "$out"
 
 usage() {
-  echo "usage: tb/top/run.sh short|long|rate|selftest|<case>..." >&2
+  echo "usage: tb/top/run.sh short|long|all|rate|selftest|<case>..." >&2
   exit 2
 }
 [ $# -gt 0 ] || usage
@@ -23,6 +29,7 @@ case $1 in
   short) names=$short ;;
   long) names=$long ;;
   rate) names=$rate ;;
+  all) names="$long $short" ;;
   *) names="$*" ;;
 esac
 
@@ -83,7 +90,7 @@ if ! make -C model BUILD="$build" > "$out/model_build.log" 2>&1 || [ ! -x "$mode
   build_ok=0
 fi
 
-sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/asic/*.sv) $(ls rtl/proto/*.sv)
+sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/$wrap/*.sv) $(ls rtl/proto/*.sv)
   $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/models/fs_mdio_phy.sv
   tb/top/fs_reset_checker.sv tb/top/tb_top.sv"
 sim=$out/obj/tb_top
@@ -92,7 +99,7 @@ if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
   if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Itb/top -Wno-fatal -Wno-lint -Wno-style \
-       ${TB_TRACE:+--trace-fst -DTRACE tb/top/trace.vlt} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
+       ${TB_TRACE:+--trace-fst -DTRACE tb/top/trace.vlt} ${TB_COVERAGE:+--coverage-line} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"
   else
@@ -117,7 +124,8 @@ run_case() {
   local timeline=
   case " ${TB_TIMELINE:-} " in *" $name "*|*" all "*) timeline=+timeline ;; esac
   timeout 1800 "$sim" +case="$dir" +out="$dir_out" +scenario="$scenario" +timeout_us="$timeout_us" \
-    $extra $timeline ${TB_TRACE:++dump} > "$dir_out/sim.log" 2>&1 || status=$?
+    $extra $timeline ${TB_TRACE:++dump} ${TB_COVERAGE:++verilator+coverage+file+$dir_out/coverage.dat} \
+    > "$dir_out/sim.log" 2>&1 || status=$?
   echo "$status" > "$dir_out/sim.status"
 }
 
@@ -133,6 +141,7 @@ for name in $names; do
   esac
 done
 [ "$1" = rate ] && echo $expanded > "$out/rate_cases.txt"
+[ -n "${TB_COVERAGE:-}" ] && echo $expanded > "$out/coverage_cases.txt"
 
 if [ $build_ok -eq 1 ]; then
   generated=
