@@ -21,7 +21,8 @@ usage() {
 [ $# -gt 0 ] || usage
 
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
-  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio restart ecc"
+  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio restart ecc
+  registers retransmit"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
 rate="$long rate_minframes rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory"
@@ -51,6 +52,7 @@ spec() {
   dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against= checks= pair= extra=
   case $name in
     ecc) scenario=ecc ;;
+    registers) dir=$root/tests/cases/bulk scenario=registers ;;
     dr1_rx_reset) dir=$out/cases/evict_storm_2 scenario=dr1_rx_reset timeout_us=10000 ;;
     dr2_clock_loss) dir=$root/tests/cases/bulk scenario=dr2_clock_loss timeout_us=10000 ;;
     dr3_evict_storm) dir=$out/cases/evict_storm ;;

@@ -425,11 +425,22 @@ module tb_top;
       close_overflow = 1'b1;
     end
 
-  // configuration from config.txt
+  // configuration from config.txt, kept for the register scenario, over the
+  // reset values
+  logic [31:0] config_idle, config_rss [16], config_key [10], config_pool [16], config_delay [16];
+  bit          config_key_set;
+
   task automatic apply_config();
     int    fd, count, ring, value, first, pages;
     string line, name;
     logic [31:0] w [16];
+    config_idle = '0;
+    config_key_set = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      config_rss[i]   = i % 2 ? 32'hfedc_ba98 : 32'h7654_3210;
+      config_pool[i]  = (32'd1020 << 16) | 32'(1020 * i);
+      config_delay[i] = '0;
+    end
     fd = $fopen({case_dir, "/config.txt"}, "r");
     if (fd == 0) $fatal(1, "tb_top: cannot open %s/config.txt", case_dir);
     while ($fgets(line, fd) != 0) begin
@@ -438,22 +449,28 @@ module tb_top;
       if (name == "idle_limit") begin
         if ($sscanf(line, "idle_limit %d", value) != 1) $fatal(1, "tb_top: config: %s", line);
         host_write(16'h1000, value);
+        config_idle = value;
       end else if (name == "rss") begin
         count = $sscanf(line, "rss %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", w[0], w[1], w[2], w[3],
                         w[4], w[5], w[6], w[7], w[8], w[9], w[10], w[11], w[12], w[13], w[14], w[15]);
         if (count != 16) $fatal(1, "tb_top: config: %s", line);
         for (int i = 0; i < 16; i++) host_write(16'h0800 + 16'(4 * i), w[i]);
+        config_rss = w;
       end else if (name == "hash_key") begin
         count = $sscanf(line, "hash_key %h %h %h %h %h %h %h %h %h %h", w[0], w[1], w[2], w[3], w[4], w[5], w[6],
                         w[7], w[8], w[9]);
         if (count != 10) $fatal(1, "tb_top: config: %s", line);
         for (int i = 0; i < 10; i++) host_write(16'h0400 + 16'(4 * i), w[i]);
+        for (int i = 0; i < 10; i++) config_key[i] = w[i];
+        config_key_set = 1'b1;
       end else if (name == "ring_delay") begin
         if ($sscanf(line, "ring_delay %d %d", ring, value) != 2) $fatal(1, "tb_top: config: %s", line);
         host_write(16'h1c00 + 16'(4 * ring), scenario_delay(value));
+        config_delay[ring] = scenario_delay(value);
       end else if (name == "pool") begin
         if ($sscanf(line, "pool %d %d %d", ring, first, pages) != 3) $fatal(1, "tb_top: config: %s", line);
         host_write(16'h1800 + 16'(4 * ring), (pages << 16) | first);
+        config_pool[ring] = (pages << 16) | first;
       end else $fatal(1, "tb_top: config: unknown line %s", line);
     end
     $fclose(fd);
@@ -612,12 +629,14 @@ module tb_top;
 `include "tb_rate.svh"
 `include "tb_resets.svh"
 `include "tb_ecc.svh"
+`include "tb_registers.svh"
 
   task automatic run_scenario();
     case (scenario)
       "plain", "dr4_base": ;
       "rate", "rate_hostread", "dr4_stall": rate_scenario();
       "ecc": ecc_scenario();
+      "registers": registers_scenario();
       "dr4_load": begin
         load_on = 1'b1;
         fork read_load(); join_none
@@ -788,6 +807,7 @@ module tb_top;
     $fwrite(results_fd, "sdram_errors %0d %0d\n", u_sdram_a.errors, u_sdram_b.errors);
     $fwrite(results_fd, "usb_protocol_errors %0d\n", u_usb.protocol_errors - usb_errors_at_start);
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
+    if (scenario == "registers") $fwrite(results_fd, "register_checks %0d\n", register_checks);
     reset_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
     $fwrite(results_fd, "end normal\n");
