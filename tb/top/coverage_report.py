@@ -71,7 +71,7 @@ def read_info(path):
     for number, line in enumerate(open(path), 1):
         line = line.strip()
         if line.startswith("SF:"):
-            name = os.path.relpath(os.path.join(ROOT, line[3:]), ROOT) if not os.path.isabs(line[3:]) else line[3:]
+            name = os.path.relpath(os.path.join(ROOT, line[3:]), ROOT)
             current = name if name.startswith(MEASURED) else None
             if current is None and name.startswith("rtl/"):
                 fail(f"{name} is in the data but is not synthesized, so the wrong sources were built")
