@@ -182,6 +182,8 @@ std::vector<PortFrame> read_port(const std::string& path, const HashKey& key)
                     frame.wire.rx_er = true;
                 else if (flag == "short")
                     frame.wire.short_preamble = true;
+                else if (flag == "nopre")
+                    frame.wire.no_preamble = true;
                 else
                     reader.fail("unknown flag '" + flag + "'");
             }
@@ -214,6 +216,8 @@ std::string frame_line(const WireFrame& frame)
         flags += flags.empty() ? "er" : ",er";
     if (frame.short_preamble)
         flags += flags.empty() ? "short" : ",short";
+    if (frame.no_preamble)
+        flags += flags.empty() ? "nopre" : ",nopre";
     std::string line = std::to_string(frame.gap) + " " + (flags.empty() ? "-" : flags) + " ";
     for (uint8_t b : frame.bytes) {
         line += symbols[b >> 4];

@@ -95,7 +95,7 @@ module fs_rgmii_phy #(
   // queue a frame, bytes from the destination address through the fcs
   task automatic send_frame(input byte unsigned bytes[$], input int gap,
                             input bit fcs = 0, input bit er = 0, input bit short_preamble = 0,
-                            input bit bad_preamble = 0);
+                            input bit bad_preamble = 0, input bit no_preamble = 0);
     frame_t  f;
     symbol_t s;
     int      preamble;
@@ -109,10 +109,10 @@ module fs_rgmii_phy #(
     frame_log.push_back(f);
 
     for (int i = 0; i < gap; i++) symbols.push_back('{8'h00, 1'b0, 1'b0, 1'b0, 1'b0});
-    preamble = short_preamble ? 1 : 7;
+    preamble = no_preamble ? 0 : short_preamble ? 1 : 7;
     for (int i = 0; i < preamble; i++)
       symbols.push_back('{bad_preamble && i == preamble - 2 ? 8'h5d : 8'h55, 1'b1, 1'b0, i == 0, 1'b0});
-    symbols.push_back('{8'hd5, 1'b1, 1'b0, 1'b0, 1'b0});
+    symbols.push_back('{8'hd5, 1'b1, 1'b0, preamble == 0, 1'b0});
     for (int i = 0; i < f.bytes.size(); i++) begin
       s = '{f.bytes[i], 1'b1, 1'b0, 1'b0, i == f.bytes.size() - 1};
       if (er && i == f.bytes.size() / 2) begin
@@ -150,7 +150,7 @@ module fs_rgmii_phy #(
     int           fd, gap, fields, line_number, hi, lo;
     string        line, flags, hex, flag;
     byte unsigned bytes[$];
-    bit           fcs, er, short_preamble;
+    bit           fcs, er, short_preamble, no_preamble;
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "fs_rgmii_phy: cannot open %s", path);
     line_number = 0;
@@ -164,6 +164,7 @@ module fs_rgmii_phy #(
       fcs = 0;
       er = 0;
       short_preamble = 0;
+      no_preamble = 0;
       if (flags != "-") begin
         flags = {flags, ","};
         flag = "";
@@ -173,6 +174,7 @@ module fs_rgmii_phy #(
             if (flag == "fcs")        fcs = 1;
             else if (flag == "er")    er = 1;
             else if (flag == "short") short_preamble = 1;
+            else if (flag == "nopre") no_preamble = 1;
             else $fatal(1, "fs_rgmii_phy: %s:%0d: unknown flag %s", path, line_number, flag);
             flag = "";
           end
@@ -185,7 +187,7 @@ module fs_rgmii_phy #(
         if (hi < 0 || lo < 0) $fatal(1, "fs_rgmii_phy: %s:%0d: bad hex", path, line_number);
         bytes.push_back(8'(hi * 16 + lo));
       end
-      send_frame(bytes, gap, fcs, er, short_preamble);
+      send_frame(bytes, gap, fcs, er, short_preamble, 0, no_preamble);
     end
     $fclose(fd);
   endtask

@@ -81,6 +81,8 @@ def write_case(out, command, scenario, seed, lines):
 # the next two segments are held as one island and then sent again whole and
 # in parts, which are duplicates inside the island. The lost segment then
 # joins the island, and the flow runs on past its first page and ends in a FIN.
+# The SYN and the lost segment come with no preamble before the SFD, and the
+# duplicates with a preamble of one byte.
 def held_retransmit(out, scale, seed):
     rng = random.Random(seed)
     lines = {port: [] for port in range(4)}
@@ -107,7 +109,8 @@ def held_retransmit(out, scale, seed):
                 payload = flow["stream"][max(0, first):end]
                 seq = (start + 1 + first) & 0xFFFFFFFF if first >= 0 else start
                 data = frame(flow["src"], flow["dst"], flow["sport"], flow["dport"], seq, payload, ident, flags)
-                lines[port].append(f"12 - {data.hex()}")
+                marks = "nopre" if turn in (0, 7) else "short" if turn in (4, 5, 6) else "-"
+                lines[port].append(f"12 {marks} {data.hex()}")
                 ident += 1
     write_case(out, f"held_retransmit {seed} --scale {scale}", "held_retransmit", seed, lines)
 

@@ -25,6 +25,7 @@ struct WireFrame {
     bool bad_fcs_flag = false;
     bool rx_er = false;
     bool short_preamble = false;
+    bool no_preamble = false;
     std::vector<uint8_t> bytes;
 };
 
