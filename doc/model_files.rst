@@ -37,8 +37,9 @@ Line                           Meaning
 A frame line in ``port<N>.txt`` is ``<gap> <flags> <hex bytes>``: the idle
 byte times before the frame (at least 12), a flag word (``-`` for none, or
 any of ``fcs`` for a corrupted FCS, ``er`` for RX_ER asserted in the middle,
-``short`` for a preamble of one byte, ``nopre`` for none before the SFD),
-and the frame from the destination address
+``short`` for a preamble of one byte, ``nopre`` for none before the SFD,
+``badpre`` for 0x5D in the sixth preamble byte, which the MAC drops), and the
+frame from the destination address
 through the FCS. The FCS is always present in the file.
 
 Accept log

@@ -311,9 +311,11 @@ frame_log             every queued frame as sent, with its flags
 
 In a port file, several flags are joined by commas (``fcs,er``). The flag
 ``fcs`` inverts the last FCS byte, ``er`` replaces the middle byte with an
-error symbol (RX_DV and RX_ER high, data 0x0E), and ``short`` sends one
-preamble byte before the SFD. The MAC accepts a short preamble, so a frame
-flagged only ``short`` is delivered.
+error symbol (RX_DV and RX_ER high, data 0x0E), ``short`` sends one
+preamble byte before the SFD and ``nopre`` none. The MAC accepts a short or
+missing preamble, so a frame flagged only ``short`` or ``nopre`` is
+delivered. ``badpre`` sends 0x5D as the sixth of seven preamble bytes, so
+the MAC drops the frame as not received.
 
 Verification
 ------------

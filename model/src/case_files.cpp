@@ -184,6 +184,8 @@ std::vector<PortFrame> read_port(const std::string& path, const HashKey& key)
                     frame.wire.short_preamble = true;
                 else if (flag == "nopre")
                     frame.wire.no_preamble = true;
+                else if (flag == "badpre")
+                    frame.wire.bad_preamble = true;
                 else
                     reader.fail("unknown flag '" + flag + "'");
             }
@@ -218,6 +220,8 @@ std::string frame_line(const WireFrame& frame)
         flags += flags.empty() ? "short" : ",short";
     if (frame.no_preamble)
         flags += flags.empty() ? "nopre" : ",nopre";
+    if (frame.bad_preamble)
+        flags += flags.empty() ? "badpre" : ",badpre";
     std::string line = std::to_string(frame.gap) + " " + (flags.empty() ? "-" : flags) + " ";
     for (uint8_t b : frame.bytes) {
         line += symbols[b >> 4];

@@ -76,6 +76,7 @@ const char* mac_status_name(MacStatus status)
     case MacStatus::kRxEr: return "er";
     case MacStatus::kRunt: return "runt";
     case MacStatus::kOversize: return "oversize";
+    case MacStatus::kPreamble: return "preamble";
     }
     return "unknown";
 }
@@ -83,6 +84,8 @@ const char* mac_status_name(MacStatus status)
 MacStatus mac_check(const WireFrame& frame)
 {
     size_t n = frame.bytes.size();
+    if (frame.bad_preamble)
+        return MacStatus::kPreamble;
     if (frame.rx_er)
         return MacStatus::kRxEr;
     if (n < kMinFrame)

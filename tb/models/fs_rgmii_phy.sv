@@ -150,7 +150,7 @@ module fs_rgmii_phy #(
     int           fd, gap, fields, line_number, hi, lo;
     string        line, flags, hex, flag;
     byte unsigned bytes[$];
-    bit           fcs, er, short_preamble, no_preamble;
+    bit           fcs, er, short_preamble, no_preamble, bad_preamble;
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "fs_rgmii_phy: cannot open %s", path);
     line_number = 0;
@@ -165,6 +165,7 @@ module fs_rgmii_phy #(
       er = 0;
       short_preamble = 0;
       no_preamble = 0;
+      bad_preamble = 0;
       if (flags != "-") begin
         flags = {flags, ","};
         flag = "";
@@ -175,6 +176,7 @@ module fs_rgmii_phy #(
             else if (flag == "er")    er = 1;
             else if (flag == "short") short_preamble = 1;
             else if (flag == "nopre") no_preamble = 1;
+            else if (flag == "badpre") bad_preamble = 1;
             else $fatal(1, "fs_rgmii_phy: %s:%0d: unknown flag %s", path, line_number, flag);
             flag = "";
           end
@@ -187,7 +189,7 @@ module fs_rgmii_phy #(
         if (hi < 0 || lo < 0) $fatal(1, "fs_rgmii_phy: %s:%0d: bad hex", path, line_number);
         bytes.push_back(8'(hi * 16 + lo));
       end
-      send_frame(bytes, gap, fcs, er, short_preamble, 0, no_preamble);
+      send_frame(bytes, gap, fcs, er, short_preamble, bad_preamble, no_preamble);
     end
     $fclose(fd);
   endtask

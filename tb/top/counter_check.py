@@ -130,7 +130,9 @@ def port_frames(case, port):
         gap, flags, data = line.split(" ")
         flags = set(flags.split(","))
         length = len(data) // 2
-        if "er" in flags:
+        if "badpre" in flags:
+            reason = "not_received"
+        elif "er" in flags:
             reason = "rx_er"
         elif length < 64:
             reason = "runt"
@@ -312,7 +314,8 @@ class Run:
                      else Exact(0, "no port reset"))
             long_losses = self.tb[f"long_clock_losses_port{p}"]
             self.put(f"{port}.times_down", Exact(long_losses, "losses of RXC over 2.5 us"))
-            self.put(f"{port}.not_received", Exact(0, "the MAC always listens") if quiet
+            damaged = sum(1 for length, why in window if why == "not_received")
+            self.put(f"{port}.not_received", Exact(damaged, "damaged preambles of the port file") if quiet
                      else Bound(0, len(window), "frames started"))
             self.core_bound(f"{port}.stalled")
             self.put(f"{parser}.stalled", Exact(self.value(f"{port}.stalled"), "the port's stalled cycles"))

@@ -73,7 +73,9 @@ def write_case(out, command, scenario, seed, lines):
         (out / f"port{port}.txt").write_text("\n".join([head] + lines[port]) + "\n")
     expect = [head, f"scenario {scenario}", f"seed {seed}"]
     expect += [f"frames {port} {len(lines[port])}" for port in range(4)]
-    expect += [f"bad {port} 0" for port in range(4)]
+    dropped = {port: sum(1 for line in lines[port] if {"fcs", "er", "badpre"} & set(line.split(" ")[1].split(",")))
+               for port in range(4)}
+    expect += [f"bad {port} {dropped[port]}" for port in range(4)]
     (out / "expect.txt").write_text("\n".join(expect) + "\n")
 
 
@@ -81,6 +83,7 @@ def write_case(out, command, scenario, seed, lines):
 # the next two segments are held as one island and then sent again whole and
 # in parts, which are duplicates inside the island. The lost segment then
 # joins the island, and the flow runs on past its first page and ends in a FIN.
+# The lost segment is first sent with a damaged preamble, which the MAC drops.
 # The SYN and the lost segment come with no preamble before the SFD, and the
 # duplicates with a preamble of one byte.
 def held_retransmit(out, scale, seed):
@@ -94,7 +97,7 @@ def held_retransmit(out, scale, seed):
                     "dport": 5001}
             start = rng.getrandbits(32)
             pieces = [(-1, 0, 0x02), (0, 1000, 0x10), (2000, 3000, 0x10), (3000, 3460, 0x10), (2000, 3000, 0x10),
-                      (2200, 2700, 0x10), (2500, 3400, 0x10), (1000, 2000, 0x10)]
+                      (2200, 2700, 0x10), (2500, 3400, 0x10), (1000, 2000, 0x10), (1000, 2000, 0x10)]
             for first in range(3460, 3460 + 4 * 1460, 1460):
                 pieces.append((first, first + 1460, 0x10))
             pieces[-1] = pieces[-1][:2] + (0x11,)
@@ -109,7 +112,7 @@ def held_retransmit(out, scale, seed):
                 payload = flow["stream"][max(0, first):end]
                 seq = (start + 1 + first) & 0xFFFFFFFF if first >= 0 else start
                 data = frame(flow["src"], flow["dst"], flow["sport"], flow["dport"], seq, payload, ident, flags)
-                marks = "nopre" if turn in (0, 7) else "short" if turn in (4, 5, 6) else "-"
+                marks = {0: "nopre", 4: "short", 5: "short", 6: "short", 7: "badpre", 8: "nopre"}.get(turn, "-")
                 lines[port].append(f"12 {marks} {data.hex()}")
                 ident += 1
     write_case(out, f"held_retransmit {seed} --scale {scale}", "held_retransmit", seed, lines)

@@ -214,7 +214,8 @@ module tb_top;
       if (count != 3) $fatal(1, "tb_top: port%0d.txt: cannot parse a line", p);
       bytes = hex.len() / 2;
       id = '{seq: 0, length: 0, tcp: 1'b0, bad: 1'b0};
-      id.bad = bytes < 64 || bytes > 1522 || has_flag(flags, "fcs") || has_flag(flags, "er");
+      id.bad = bytes < 64 || bytes > 1522 || has_flag(flags, "fcs") || has_flag(flags, "er") ||
+               has_flag(flags, "badpre");
       ip = 14;
       if (bytes > 18 && frame_byte(hex, 12) == 8'h81 && frame_byte(hex, 13) == 8'h00) ip = 18;
       if (bytes >= ip + 24 && frame_byte(hex, ip - 2) == 8'h08 && frame_byte(hex, ip - 1) == 8'h00) begin

@@ -26,10 +26,11 @@ struct WireFrame {
     bool rx_er = false;
     bool short_preamble = false;
     bool no_preamble = false;
+    bool bad_preamble = false;
     std::vector<uint8_t> bytes;
 };
 
-enum class MacStatus { kGood, kBadFcs, kRxEr, kRunt, kOversize };
+enum class MacStatus { kGood, kBadFcs, kRxEr, kRunt, kOversize, kPreamble };
 
 const char* mac_status_name(MacStatus status);
 
