@@ -146,8 +146,9 @@ def port_frames(case, port):
     return frames
 
 
-def parse_frames(model, case):
-    result = subprocess.run([model, "parse", str(case)], capture_output=True, text=True)
+def parse_frames(model, case, key=None):
+    result = subprocess.run([model, "parse", str(case)] + (key.split(" ") if key else []), capture_output=True,
+                            text=True)
     if result.returncode != 0:
         raise CounterError(f"fs_model parse failed with status {result.returncode}")
     parsed = [dict() for _ in range(PORTS)]
@@ -159,12 +160,15 @@ def parse_frames(model, case):
     return parsed
 
 
-# the frame index behind each D line, as the model matches them
-def match_frames(parsed, descriptors, frame_count):
+# the frame index behind each D line, as the model matches them. each
+# descriptor comes with the key that the K lines name for it, None for the
+# case's own
+def match_frames(parsed, descriptors, frame_count, parse_key=None):
     matched = []
     at = 0
-    for descriptor in descriptors:
-        while at < frame_count and (at not in parsed or parsed[at][0] != descriptor):
+    for descriptor, key in descriptors:
+        table = parsed if key is None else parse_key(key)
+        while at < frame_count and (at not in table or table[at][0] != descriptor):
             at += 1
         if at == frame_count:
             raise CounterError(f"descriptor {descriptor} matches no frame")
@@ -181,7 +185,7 @@ def extent_rows(page_off, count):
 
 class Run:
     def __init__(self, case, run, work, model):
-        self.case, self.run, self.work = case, run, work
+        self.case, self.run, self.work, self.model = case, run, work, model
         self.values, self.stamps, self.tb, self.registers = read_counters(run / "counters.txt")
         self.results = dict(line.split(" ", 1) for line in lines_of(run / "results.txt"))
         self.resets = self.tb["core_resets"]
@@ -257,15 +261,27 @@ class Run:
 
     def predict_ports(self):
         descriptors = [[] for _ in range(PORTS)]
+        keys = [None] * PORTS
         for line in self.accept:
+            if line.startswith("K "):
+                fields = line.split(" ", 2)
+                keys[int(fields[1])] = fields[2]
             if line.startswith("D "):
                 fields = line.split(" ")
-                descriptors[int(fields[2])].append(fields[3].lower())
+                descriptors[int(fields[2])].append((fields[3].lower(), keys[int(fields[2])]))
+        keyed = {}
+
+        def parse_key(key):
+            if key not in keyed:
+                keyed[key] = parse_frames(self.model, self.case, key)
+            return keyed[key]
+
         self.class0_payload = [0] * PORTS
         self.class0_descriptors = [0] * PORTS
         for p in range(PORTS):
             frames = port_frames(self.case, p)
-            matched = match_frames(self.parsed[p], descriptors[p], len(frames))
+            matched = match_frames(self.parsed[p], descriptors[p], len(frames),
+                                   lambda key, p=p: parse_key(key)[p])
             started = self.tb[f"frames_started_port{p}"]
             first = 0
             if self.resets:
@@ -545,15 +561,49 @@ class Run:
             self.put("host.stalled", Exact(0, "the host always reads"))
 
 
+# how far a value lies outside its prediction, negative below it, 0 inside
+def deviation(prediction, value):
+    if prediction.holds(value):
+        return 0
+    if isinstance(prediction, Exact):
+        return value - prediction.value
+    if isinstance(prediction, Bound):
+        if value < prediction.low:
+            return value - prediction.low
+        if prediction.high is not None and value > prediction.high:
+            return value - prediction.high
+        # inside the range but off its step
+        return value % prediction.step or prediction.step
+    raise CounterError(f"no deviation for {prediction.text()}")
+
+
+# a listed miss passes only while it misses on the listed side by at most its figure and tolerance
+def judge_miss(prediction, value, listed):
+    figure, tolerance, _ = listed
+    off = deviation(prediction, value)
+    if off == 0:
+        return f"holds its prediction {prediction.text()} but is listed as a miss of {figure:+d}; take it off the list"
+    if (off > 0) != (figure > 0) or abs(off) > abs(figure) + tolerance:
+        return f"misses by {off:+d}, worse than its listed {figure:+d} within {tolerance}"
+    return None
+
+
 def read_misses(path, name):
     misses = {}
-    if path.is_file():
-        for line in lines_of(path):
-            fields = line.split(" ", 2)
-            if len(fields) != 3:
-                raise CounterError(f"{path.name}: cannot parse '{line}'")
-            if fields[0] == name:
-                misses[fields[1]] = fields[2]
+    if not path.is_file():
+        raise CounterError(f"{path} is missing")
+    for line in lines_of(path):
+        fields = line.split(" ", 4)
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            figure, tolerance = int(fields[2]), int(fields[3])
+            if figure == 0 or tolerance < 0:
+                raise ValueError
+        except ValueError:
+            raise CounterError(f"{path.name}: cannot parse '{line}'")
+        if fields[0] == name:
+            misses[fields[1]] = (figure, tolerance, fields[4])
     return misses
 
 
@@ -574,10 +624,13 @@ def check(case, run, work, model):
         if prediction is None:
             failures.append(f"{name} has no prediction")
             verdict = "MISSING"
+        elif name in misses:
+            problem = judge_miss(prediction, value, misses[name])
+            verdict = "LISTED" if problem else "listed miss"
+            if problem:
+                failures.append(f"listed {name} read {value}, {problem}")
         elif prediction.holds(value):
             verdict = "excluded" if isinstance(prediction, Excluded) else "ok"
-        elif name in misses:
-            verdict = "listed miss"
         else:
             verdict = "MISMATCH"
             failures.append(f"{name} read {value}, predicted {prediction.text()}")

@@ -114,6 +114,47 @@ module tb_top;
     value = {16'h0, high[15:0], low};
   endtask
 
+  // host read data against the words that the sdram models gave out since the command was sent,
+  // and no write to a block between the reads of its words
+  longint host_read_blocks = 0;
+  longint host_read_wrong = 0;
+
+  task automatic check_host_read(int unsigned addr, byte unsigned data [], real sent);
+    for (int block = 0; block < data.size() / 64; block++) begin
+      int unsigned base = addr + 64 * block;
+      real         first = -1.0, last = -1.0;
+      bit          wrong = 1'b0;
+      for (int i = 0; i < 64; i++) begin
+        int unsigned byte_addr = base + i;
+        real         at;
+        at = (byte_addr[9] ^ byte_addr[12]) ? u_sdram_b.read_matching(byte_addr, sent, data[64 * block + i])
+                                             : u_sdram_a.read_matching(byte_addr, sent, data[64 * block + i]);
+        if (at < 0.0) begin
+          if (!wrong)
+            error($sformatf("host read of %07h byte %0d gave %02h, memory held %02h and no read since the command gave it",
+                            base, i, data[64 * block + i], memory_byte(byte_addr)));
+          wrong = 1'b1;
+        end else begin
+          if (first < 0.0 || at < first) first = at;
+          if (at > last) last = at;
+        end
+      end
+      if (!wrong)
+        for (int i = 0; i < 64; i += 4) begin
+          int unsigned byte_addr = base + i;
+          real         written;
+          written = (byte_addr[9] ^ byte_addr[12]) ? u_sdram_b.last_write(byte_addr) : u_sdram_a.last_write(byte_addr);
+          if (written > first && written < last) begin
+            error($sformatf("host read of %07h was written at %0.1f ns between the reads of its words", base, written));
+            wrong = 1'b1;
+            break;
+          end
+        end
+      host_read_blocks++;
+      if (wrong) host_read_wrong++;
+    end
+  endtask
+
   // phys
   localparam int  LINK_HOLD_SYMBOLS = 150_000 / 8;
   localparam real PPM [PORTS]   = '{80.0, -60.0, 25.0, -95.0};
@@ -294,6 +335,8 @@ module tb_top;
     return entry;
   endfunction
 
+`include "tb_keys.svh"
+
   // pool answers trail their descriptor by one slot, so the queue is not in
   // slot order and a cut has to look at every line
   task automatic cut_pending(longint last);
@@ -336,6 +379,7 @@ module tb_top;
           $fwrite(accept_fd, "R\n");
           $fwrite(segments_fd, "reset %0d %0d\n", trace_lines, entry_lines);
           latency_core_reset();
+          key_core_reset();
           resets++;
         end
         core_was_up = 1'b0;
@@ -369,6 +413,7 @@ module tb_top;
           int          p, index;
           d = u_top.u_core.u_engine.mon_accept_desc;
           p = int'(u_top.u_core.u_engine.mon_accept_port);
+          key_accept(p, d, cycle_now);
           accept_pending.push_back(pending(cycle_now, $sformatf("D %0d %0d %050h", stamp, p, {3'b000, d})));
           last_activity = $realtime;
           accepted[p]++;
@@ -415,6 +460,7 @@ module tb_top;
     end
 
 `include "tb/top/tb_dma_activity.svh"
+`include "tb/top/tb_pool.svh"
 
   // close queue overflow
   bit close_overflow = 1'b0;
@@ -461,6 +507,9 @@ module tb_top;
         count = $sscanf(line, "hash_key %h %h %h %h %h %h %h %h %h %h", w[0], w[1], w[2], w[3], w[4], w[5], w[6],
                         w[7], w[8], w[9]);
         if (count != 10) $fatal(1, "tb_top: config: %s", line);
+        key_config = $sformatf("%08h %08h %08h %08h %08h %08h %08h %08h %08h %08h", w[0], w[1], w[2], w[3], w[4],
+                               w[5], w[6], w[7], w[8], w[9]);
+        foreach (key_told[p]) key_told[p] = key_config;
         for (int i = 0; i < 10; i++) host_write(16'h0400 + 16'(4 * i), w[i]);
         for (int i = 0; i < 10; i++) config_key[i] = w[i];
         config_key_set = 1'b1;
@@ -571,9 +620,12 @@ module tb_top;
     byte unsigned data [];
     int unsigned  addr = 32'h4_0000;
     while (load_on) begin
+      real sent;
       host_lock.get();
+      sent = $realtime;
       u_usb.mem_read(26'(addr), 16, data);
       host_lock.put();
+      check_host_read(addr, data, sent);
       addr = addr + 16 * 64 >= 32'h400_0000 ? 32'h4_0000 : addr + 16 * 64;
     end
   endtask
@@ -589,6 +641,7 @@ module tb_top;
   task automatic reset_with_access(int domain, bit early = 1'b0);
     byte unsigned ack [];
     byte unsigned data [];
+    real          sent;
     host_lock.get();
     $display("%t tb_top: host reset of domain %0d with an access behind it", $realtime, domain);
     access_domain = domain;
@@ -605,11 +658,13 @@ module tb_top;
       end
     join_any
     disable fork;
+    sent = $realtime;
     if (domain == 1) u_usb.send('{8'h03, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00});
     else             u_usb.send('{8'h02, 8'h00, 8'h10});
     u_usb.receive(1, ack);
     u_usb.receive(domain == 1 ? 64 : 4, data);
     host_lock.put();
+    if (domain == 1) check_host_read(0, data, sent);
     if (ack[0] != 8'h01) error("reset command not acknowledged");
     $display("%t tb_top: access behind the reset of domain %0d completed", $realtime, domain);
   endtask
@@ -688,6 +743,7 @@ module tb_top;
         reset_with_access(1, 1'b1);
       end
       "mdio": mdio_scenario();
+      "key_write": key_write_scenario();
       "dr9_core": begin
         #(reset_at_us * 1us);
         read_drops(drops_before);
@@ -808,8 +864,11 @@ module tb_top;
     $fwrite(results_fd, "sdram_errors %0d %0d\n", u_sdram_a.errors, u_sdram_b.errors);
     $fwrite(results_fd, "usb_protocol_errors %0d\n", u_usb.protocol_errors - usb_errors_at_start);
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
+    $fwrite(results_fd, "host_read_blocks %0d\nhost_read_wrong %0d\n", host_read_blocks, host_read_wrong);
+    pool_results(results_fd);
     if (scenario == "registers") $fwrite(results_fd, "register_checks %0d\n", register_checks);
     reset_results(results_fd);
+    key_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
     $fwrite(results_fd, "end normal\n");
     $fclose(accept_fd);
