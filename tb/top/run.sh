@@ -144,7 +144,13 @@ for name in $names; do
   esac
 done
 [ "$1" = rate ] && echo $expanded > "$out/rate_cases.txt"
-[ -n "${TB_COVERAGE:-}" ] && echo $expanded > "$out/coverage_cases.txt"
+# the cases and commit of a coverage run, for its report
+if [ -n "${TB_COVERAGE:-}" ]; then
+  echo $expanded > "$out/coverage_cases.txt"
+  commit=$(git rev-parse --short HEAD 2> /dev/null) && [ -n "$(git status --porcelain --untracked-files=no)" ] &&
+    commit="$commit+changes"
+  echo "$commit" > "$out/commit.txt"
+fi
 
 if [ $build_ok -eq 1 ]; then
   generated=
