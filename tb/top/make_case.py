@@ -29,7 +29,7 @@ def frame(src_ip, dst_ip, sport, dport, seq, payload, ident, flags=0x10):
 
 # 64-byte frames over 63 flows on ports 1 to 3 while port 0 streams 1,460-byte
 # segments of a 64th flow, every port at line rate
-def evict_storm(out, scale, seed):
+def evict_storm(out, scale, seed, duplicate_every=0):
     rng = random.Random(seed)
     flows = []
     for index in range(64):
@@ -40,12 +40,19 @@ def evict_storm(out, scale, seed):
     ident = 1
     lines = {port: [] for port in range(4)}
     stream = flows[0]
-    for _ in range(big):
+    sent = []
+    for index in range(big):
         payload = bytes(rng.getrandbits(8) for _ in range(1460))
         data = frame(stream["src"], stream["dst"], stream["sport"], stream["dport"], stream["seq"], payload, ident)
+        sent.append((stream["seq"], payload))
         stream["seq"] = (stream["seq"] + len(payload)) & 0xFFFFFFFF
         lines[0].append(f"12 - {data.hex()}")
         ident += 1
+        if duplicate_every and index % duplicate_every == duplicate_every - 1:
+            seq, payload = sent[-2]
+            data = frame(stream["src"], stream["dst"], stream["sport"], stream["dport"], seq, payload, ident)
+            lines[0].append(f"12 - {data.hex()}")
+            ident += 1
     turn = 0
     for _ in range(small):
         for port in (1, 2, 3):
@@ -57,7 +64,16 @@ def evict_storm(out, scale, seed):
             lines[port].append(f"12 - {data.hex()}")
             ident += 1
 
-    write_case(out, f"evict_storm {seed} --scale {scale}", "evict_storm", seed, lines)
+    if duplicate_every:
+        write_case(out, f"trace_storm {seed} --scale {scale}", "trace_storm", seed, lines)
+    else:
+        write_case(out, f"evict_storm {seed} --scale {scale}", "evict_storm", seed, lines)
+
+
+# the evict storm with every 16th segment of port 0 followed by the one two
+# before it again, a duplicate that gives a rare DROP record to trigger on
+def trace_storm(out, scale, seed):
+    evict_storm(out, scale, seed, duplicate_every=16)
 
 
 def write_case(out, command, scenario, seed, lines):
@@ -120,13 +136,13 @@ def held_retransmit(out, scale, seed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("scenario", choices=["evict_storm", "held_retransmit"])
+    parser.add_argument("scenario", choices=["evict_storm", "trace_storm", "held_retransmit"])
     parser.add_argument("seed", type=int)
     parser.add_argument("out")
     parser.add_argument("--scale", type=int, default=1)
     args = parser.parse_args()
-    {"evict_storm": evict_storm, "held_retransmit": held_retransmit}[args.scenario](Path(args.out), args.scale,
-                                                                                   args.seed)
+    generators = {"evict_storm": evict_storm, "trace_storm": trace_storm, "held_retransmit": held_retransmit}
+    generators[args.scenario](Path(args.out), args.scale, args.seed)
 
 
 if __name__ == "__main__":

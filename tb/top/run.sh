@@ -38,11 +38,10 @@ esac
 need_case() {
   local scenario=$1 scale=$2 dir=$3
   rm -rf "$dir"
-  if [ "$scenario" = evict_storm ]; then
-    python3 tb/top/make_case.py evict_storm 1 "$dir" --scale "$scale"
-  else
-    "$build/model/fs_gen" "$scenario" 1 "$dir" --scale "$scale"
-  fi
+  case $scenario in
+    evict_storm | trace_storm) python3 tb/top/make_case.py "$scenario" 1 "$dir" --scale "$scale" ;;
+    *) "$build/model/fs_gen" "$scenario" 1 "$dir" --scale "$scale" ;;
+  esac
 }
 
 # name to case directory, scenario plusarg, time-out, earlier run to match,
@@ -63,8 +62,8 @@ spec() {
     dr9_resets_usb) dir=$root/tests/cases/bulk scenario=dr9_usb timeout_us=10000 ;;
     dr9_resets_memory_early) dir=$root/tests/cases/bulk scenario=dr9_memory_early timeout_us=5000 ;;
     trace_wrap) dir=$out/cases/evict_storm_2 scenario=trace_wrap timeout_us=8000 ;;
-    long_trace_captures) dir=$out/cases/long/evict_storm_64 scenario=trace_captures timeout_us=40000 ;;
-    long_trace_edges) dir=$out/cases/long/evict_storm_64 scenario=trace_edges timeout_us=40000 ;;
+    long_trace_captures) dir=$out/cases/long/trace_storm_64 scenario=trace_captures timeout_us=40000 ;;
+    long_trace_edges) dir=$out/cases/long/trace_storm_64 scenario=trace_edges timeout_us=40000 ;;
     resets_rx[0-3]) dir=$out/cases/minframes_4 scenario=port_reset timeout_us=4000
       extra="+reset_port=${name#resets_rx} +reset_at_us=$(( 40 + 30 * ${name#resets_rx} ))" ;;
     clock_loss_ports) dir=$out/cases/bulk_2 scenario=clock_loss timeout_us=10000 ;;
@@ -165,7 +164,7 @@ if [ $build_ok -eq 1 ]; then
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
       trace_wrap) need_case evict_storm 2 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;
-      long_trace_captures | long_trace_edges) need_case evict_storm 64 "$dir" ;;
+      long_trace_captures | long_trace_edges) need_case trace_storm 64 "$dir" ;;
       long_*) need_case "${name#long_}" 32 "$dir" ;;
       rate_*) need_case "rate_$(basename "$dir")" 32 "$dir" ;;
     esac >> "$out/cases.log" 2>&1

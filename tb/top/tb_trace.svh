@@ -60,19 +60,22 @@
 
   // captures of each scenario, the first armed before traffic and each
   // later one armed once the one before it has been read back. a kind of 7
-  // (MARK) never comes from the engine, so that trigger never fires
+  // (MARK) never comes from the engine, so that trigger never fires. the
+  // long kind captures trigger on the rare DROP records of the trace storm,
+  // because its EVICT and MERGE records alternate and an EVICT trigger after
+  // a re-arm can fall on the arm point itself
   function automatic bit trace_scenario();
     case (scenario)
       "trace_wrap": trace_plan = '{trace_on("kind wrap", "kind", KIND_EVICT, 3071)};
       "trace_captures": trace_plan = '{
         trace_on("immediate", "none", 0, 200),
-        trace_on("kind wrap rearm", "kind", KIND_EVICT, 3071),
+        trace_on("kind wrap rearm", "kind", KIND_DROP, 3071),
         trace_on("flow rearm", "flow", 214, 200),
         trace_on("ring rearm", "ring", 15, 200),
         trace_on("never rearm", "kind", KIND_MARK, 1536)};
       "trace_edges": trace_plan = '{
-        trace_on("kind nopost", "kind", KIND_EVICT, 0),
-        trace_on("kind overwrite rearm", "kind", KIND_EVICT, 4000),
+        trace_on("kind nopost", "kind", KIND_DROP, 0),
+        trace_on("kind overwrite rearm", "kind", KIND_DROP, 4000),
         trace_stopped(trace_on("stop rearm", "kind", KIND_MARK, 1536), 100.0),
         trace_stopped(trace_on("flow stop rearm", "flow", 214, 4000), 100.0)};
       default: return 1'b0;
