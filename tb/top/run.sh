@@ -22,7 +22,7 @@ usage() {
 
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
   holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio restart ecc
-  hash_key_write registers retransmit"
+  hash_key_write registers retransmit pool_exhaustion"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
 rate="$long rate_minframes rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory"
@@ -39,7 +39,7 @@ need_case() {
   local scenario=$1 scale=$2 dir=$3
   rm -rf "$dir"
   case $scenario in
-    evict_storm | trace_storm) python3 tb/top/make_case.py "$scenario" 1 "$dir" --scale "$scale" ;;
+    evict_storm | trace_storm | pool_exhaustion) python3 tb/top/make_case.py "$scenario" 1 "$dir" --scale "$scale" ;;
     *) "$build/model/fs_gen" "$scenario" 1 "$dir" --scale "$scale" ;;
   esac
 }
@@ -55,6 +55,7 @@ spec() {
     dr1_rx_reset) dir=$out/cases/evict_storm_2 scenario=dr1_rx_reset timeout_us=10000 ;;
     dr2_clock_loss) dir=$root/tests/cases/bulk scenario=dr2_clock_loss timeout_us=10000 ;;
     dr3_evict_storm) dir=$out/cases/evict_storm ;;
+    pool_exhaustion) dir=$out/cases/pool_exhaustion ;;
     dr4_repeat) dir=$root/tests/cases/slotpressure scenario=dr4_base ;;
     dr4_repeat_load) dir=$root/tests/cases/slotpressure scenario=dr4_load against=$out/dr4_repeat ;;
     dr9_resets_memory) dir=$root/tests/cases/bulk scenario=dr9_memory timeout_us=10000 ;;
@@ -162,6 +163,7 @@ if [ $build_ok -eq 1 ]; then
       resets_rx*) need_case minframes 4 "$dir" ;;
       clock_loss_ports) need_case bulk 2 "$dir" ;;
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
+      pool_exhaustion) need_case pool_exhaustion 1 "$dir" ;;
       trace_wrap) need_case evict_storm 2 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;
       long_trace_captures | long_trace_edges) need_case trace_storm 64 "$dir" ;;
