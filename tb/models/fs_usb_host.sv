@@ -78,6 +78,16 @@ module fs_usb_host #(
     if (ack[0] != 8'h01) $fatal(1, "fs_usb_host: bad write ack %h", ack[0]);
   endtask
 
+  // commands sent back to back, the acknowledgements taken after the last
+  task automatic reg_writes(input logic [15:0] addr [], input logic [31:0] value []);
+    byte unsigned ack [];
+    foreach (addr[i])
+      send('{8'h01, addr[i][7:0], addr[i][15:8], value[i][7:0], value[i][15:8], value[i][23:16], value[i][31:24]});
+    receive(addr.size(), ack);
+    foreach (ack[i])
+      if (ack[i] != 8'h01) $fatal(1, "fs_usb_host: bad write ack %h", ack[i]);
+  endtask
+
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] value);
     byte unsigned data [];
     send('{8'h02, addr[7:0], addr[15:8]});

@@ -66,13 +66,23 @@
     foreach (key_told[p]) key_told[p] = key_config;
   endfunction
 
+  function automatic logic [31:0] key_scenario_word(int round, int i);
+    return 32'h9e37_79b9 * (round * 16 + i + 1) ^ 32'h5bd1_e995;
+  endfunction
+
   // the scenario writes three keys while every port carries traffic
   task automatic key_write_scenario();
     for (int round = 1; round <= 3; round++) begin
       #(120us);
       $display("%t tb_top: hash key write %0d", $realtime, round);
-      for (int i = 0; i < (round == 3 ? 2 : 10); i++)
-        host_write(16'h0400 + 16'(4 * i), 32'h9e37_79b9 * (round * 16 + i + 1) ^ 32'h5bd1_e995);
+      if (round < 3)
+        for (int i = 0; i < 10; i++) host_write(16'h0400 + 16'(4 * i), key_scenario_word(round, i));
+      else begin
+        // two writes back to back, so that the second meets the bank copy of the first
+        host_lock.get();
+        u_usb.reg_writes('{16'h0400, 16'h0404}, '{key_scenario_word(round, 0), key_scenario_word(round, 1)});
+        host_lock.put();
+      end
     end
   endtask
 
