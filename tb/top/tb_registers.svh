@@ -23,6 +23,11 @@
 
     #(100us);
 
+    // the chip model stalls both directions of the fifo from here to the
+    // end of the checks
+    u_usb.txe_stall_percent = 30;
+    u_usb.rxf_stall_percent = 30;
+
     // global window
     expect_register(16'h0000, 32'h4653_5031);
     expect_register(16'h0004, 32'h0001_0000);
@@ -83,5 +88,9 @@
     register_checks++;
     if (value == 0 || value >= 1500)
       error($sformatf("largest close to entry time reads %0d core cycles, expected 1 to 1,499", value));
-    $display("%t tb_top: %0d register checks", $realtime, register_checks);
+    u_usb.txe_stall_percent = 0;
+    u_usb.rxf_stall_percent = 0;
+    if (u_usb.writes_refused == 0) error("the chip model refused no byte, so the bridge never offered one again");
+    $display("%t tb_top: %0d register checks, %0d bytes refused to the bridge", $realtime, register_checks,
+             u_usb.writes_refused);
   endtask
