@@ -77,7 +77,8 @@ rate:
 # line coverage of the synthesized rtl over the short and long cases, per file
 coverage:
 	status=0; JOBS=$(JOBS) TB_COVERAGE=1 bash tb/top/run.sh all || status=1; \
-	python3 tb/top/coverage_report.py $(BUILD)/coverage/tb --out $(BUILD)/coverage/report.md || status=1; \
+	python3 tb/top/coverage_report.py $(BUILD)/coverage/tb --out $(BUILD)/coverage/report.md \
+	  --rst $(BUILD)/coverage/coverage.rst || status=1; \
 	exit $$status
 
 full: test model ooc seeds rate coverage
