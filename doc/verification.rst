@@ -304,20 +304,25 @@ Case                   Content
                        resets that meet an MDIO frame
 ``hash_key_write``     the ``bulk`` traffic with three key writes while
                        every port is loaded, 120 µs apart (ten words, ten
-                       words, then words 0 and 1), each port's switch
-                       point given to the model in ``K`` lines, and at least
-                       three of them required on every port
-``registers``          the register map read back while traffic runs
+                       words, then words 0 and 1 sent back to back), each
+                       port's switch point given to the model in ``K``
+                       lines, and at least three of them required on every
+                       port
+``registers``          the register map read back while traffic runs, with
+                       the USB FIFO stalled in both directions
 ``retransmit``         held segments sent again, whole and in parts,
                        before the hole below them is filled, and frames
                        with no preamble or a damaged one
+``pool_exhaustion``    the evict storm on pools of four pages a ring, so
+                       that page opens are refused (DROP NO_PAGE) until the
+                       consumer returns pages
 =====================  ==================================================
 
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,
 ``slotpressure``, ``minframes``, ``badfcs``, ``striped``, ``holes`` and
 ``dr3_evict_storm``, each named with a ``long_`` prefix, and
 ``long_trace_captures`` and ``long_trace_edges``, nine trace captures in two
-runs (section "Trace readback").
+runs on the trace storm (section "Trace readback").
 
 Special cases
 -------------
@@ -407,7 +412,8 @@ Case                   Traffic           Events
                                          after the case's last register reads
 ``registers``          ``bulk``          from 100 µs, the reads and writes below,
                                          with the fabric's write stall at 1 cycle
-                                         in 8 for 50 µs. Every read must give the
+                                         in 8 for 50 µs and the USB FIFO stalled
+                                         as described below. Every read must give the
                                          value of the register tables of
                                          *Interface*, *Host bridge*, *Reassembly
                                          engine* and *Memory fabric and SDRAM
@@ -435,6 +441,12 @@ The ``registers`` case makes 100 checks and reports their number as
   and a largest close-to-entry time of 1 to 1,499 core cycles, since no
   counted page may take 30 µs.
 
+From its first read to its last, the case has the FIFO chip model raise
+TXE# and RXF# on 30% of the usb_clk edges for one to three cycles each,
+whatever its buffers hold. A byte that the bridge drives while TXE# is high
+is refused and must be driven again. The case fails if no byte was refused,
+and the log gives their number.
+
 A stopped clock cuts the frame on the wire, and the PHY model then keeps the
 line idle for 150 µs after the clock returns, as a partner whose link went
 down with it. Frames sent before the port is up again (about 100 µs) are
@@ -444,7 +456,14 @@ The evict storm is written by ``tb/top/make_case.py`` into
 ``build/tb/cases``: 439 frames of 64 bytes with 6-byte payloads on each of
 ports 1 to 3 over 63 flows in turn, and 24 segments of 1,460 bytes of a 64th
 flow on port 0, every port at line rate. ``dr1_rx_reset`` takes it at twice
-that length, so that port 0 still has frames for its last event.
+that length, so that port 0 still has frames for its last event. Two
+variants are written the same way. The trace storm follows every 16th
+segment of port 0 with the one two before it again, a duplicate that drops
+as DUPLICATE and gives the long trace cases a rare record to trigger on.
+``pool_exhaustion`` gives every ring a pool of four pages. Each page comes
+back 20 µs after its entry is published, while the storm opens a page on a
+ring about every 4 µs, so page opens are refused and their segments drop as
+NO_PAGE. The refusal check of section "Pool refusals" judges each of them.
 
 ``tests/cases/retransmit`` is written by ``tb/top/make_case.py
 held_retransmit 1``. Each port carries two flows that take turns. Each flow
@@ -460,6 +479,7 @@ duplicates with a preamble of one byte (``short``).
 
 The testbench has no way to hold the core from the pins other than a memory
 outage, so the core stall of ``dr1_rx_reset`` comes from the memory reset.
+
 Trace readback
 --------------
 
@@ -520,23 +540,28 @@ post-trigger count one off.
 Case                     Traffic            Trigger    Post count  Shows
 =======================  =================  =========  ==========  ========================================
 ``trace_wrap``           evict storm × 2    kind 4     3,071       a kind trigger and a wrapped window
-``long_trace_captures``  evict storm × 64   mask 0     200         an immediate trigger
-\                        \                  kind 4     3,071       a wrapped window that starts at the
+``long_trace_captures``  trace storm × 64   mask 0     200         an immediate trigger
+\                        \                  kind 2     3,071       a wrapped window that starts at the
                                                                    trigger record
 \                        \                  flow 214   200         a flow trigger after a re-arm
 \                        \                  ring 15    200         a ring trigger after a re-arm
 \                        \                  kind 7     1,536       no trigger, the last 3,072 records and
                                                                    done low
-``long_trace_edges``     evict storm × 64   kind 4     0           a capture that ends at its trigger
-\                        \                  kind 4     4,000       the trigger record overwritten
+``long_trace_edges``     trace storm × 64   kind 2     0           a capture that ends at its trigger
+\                        \                  kind 2     4,000       the trigger record overwritten
 \                        \                  kind 7     1,536       a stop 100 µs after arming, before any
                                                                    trigger
 \                        \                  flow 214   4,000       a stop 100 µs after arming, after the
                                                                    trigger
 =======================  =================  =========  ==========  ========================================
 
-Kind 4 is EVICT. The evict storm holds no segment beyond a hole, so it gives
-no HOLD record unless a page open is refused.
+Kind 4 is EVICT and kind 2 is DROP. The evict storm holds no segment beyond
+a hole, so it gives no HOLD record unless a page open is refused. Its EVICT
+and MERGE records alternate, so a re-armed EVICT trigger may fall on the
+record at the arm point, which the check does not count as a trigger after
+it. Both long cases failed that way at de7f7d7 (trigger and arm point at
+record 29,180 and at 29,030), and they therefore trigger on the DROP
+records of the trace storm, one in about 1,800 records.
 
 A readback moves 29 bytes per entry through the bridge. The 16 bytes from
 the host arrive at one byte per three usb_clk cycles, so 3,072 entries take
