@@ -70,9 +70,11 @@
                  pool_cycle, pool_write_cycle < 0 ? -1 : pool_cycle - pool_write_cycle);
       end
 
-      // returns from the consumer, never more than the range
-      if (u_top.u_core.u_ring_manager.page_return_valid && u_top.u_core.u_ring_manager.page_return_ready) begin
-        ring = int'(u_top.u_core.u_ring_manager.page_return_ring);
+      // returns from the consumer and pages that the dma discarded, never
+      // more than the range. discards take the pool's return input ahead of
+      // the consumer and appear at no port, so the input itself is watched
+      if (u_top.u_core.u_ring_manager.u_pool.ret_valid && u_top.u_core.u_ring_manager.u_pool.ret_ready) begin
+        ring = int'(u_top.u_core.u_ring_manager.u_pool.ret_ring);
         if (pool_free[ring] < pool_range[ring]) begin
           pool_free[ring]++;
           pool_returned_at[ring].push_back(pool_cycle);
