@@ -669,8 +669,8 @@ range write (``cfg_wr`` to 0x000 +     ring r takes the written count, and every
 4r of the ring manager)                its full range again, because the rebuild frees every page
 rise of ``ready`` after either         the pages of the range count as settled
 ``pool_take`` with ``pool_avail``      one page fewer, an error if none was free
-``page_return_valid`` and ``_ready``   one page more, never above the range, settled 128 ×
-                                       (⌈count / 32⌉ + 2) cycles later
+a return taken at the pool's input    one page more, never above the range, settled 128 ×
+(``ret_valid`` and ``ret_ready``)      (⌈count / 32⌉ + 2) cycles later
 =====================================  ===========================================================
 
 A refusal (``mon_pool_valid`` with ``mon_pool_refused``) on a ring that has
@@ -678,9 +678,9 @@ a settled free page fails the case, unless two pages of the ring were taken
 in the 32 cycles before it. Refusals before ``ready`` rises are counted but
 not judged, because a descriptor accepted before a range write is decided
 during the rebuild. Pages that the DMA discards go back to the pool inside
-the ring manager, at no port that the specification names, so the check
-does not count them, and a refusal on a ring whose only free pages are
-discarded ones passes. ``results.txt`` gives ``pool_refusals``,
+the ring manager ahead of the consumer's returns, at no port that the
+specification names, so the check takes every return at the pool's own
+input. ``results.txt`` gives ``pool_refusals``,
 ``pool_refusals_checked``, ``pool_refusals_spurious`` and
 ``pool_empty_takes``, and the comparison fails unless the last two are 0.
 The simulation log names the ring, cycle and free pages of every refusal.
@@ -701,8 +701,12 @@ The check was seen to fail on a copy of the RTL whose ring manager drops
 ``pool_avail`` of every ring after the 20th page taken until one open is
 refused. ``bulk`` then failed with ``ring 12 refused a page open with 1016 of
 its 1018 free pages free for 4352 cycles`` while the model comparison
-passed. The guard against a take from an empty pool has not been seen to
-fail in a simulation.
+passed. The guard against a take from an empty pool failed 800 times in
+``pool_exhaustion`` at edb7b80, when it still counted only the consumer's
+returns. That case discards about 800 pages of held islands, each
+returned inside the ring manager, and every take after such a return was
+reported. The model comparison passed, and with discards counted the guard
+has not been seen to fail.
 
 Host reads
 ----------
