@@ -22,4 +22,5 @@ Receive steering prototype
    timing
    model_files
    verification
+   coverage
    design_review

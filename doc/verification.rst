@@ -669,7 +669,7 @@ range write (``cfg_wr`` to 0x000 +     ring r takes the written count, and every
 4r of the ring manager)                its full range again, because the rebuild frees every page
 rise of ``ready`` after either         the pages of the range count as settled
 ``pool_take`` with ``pool_avail``      one page fewer, an error if none was free
-a return taken at the pool's input    one page more, never above the range, settled 128 ×
+a return taken at the pool's input     one page more, never above the range, settled 128 ×
 (``ret_valid`` and ``ret_ready``)      (⌈count / 32⌉ + 2) cycles later
 =====================================  ===========================================================
 
@@ -1171,10 +1171,16 @@ Line coverage
 top-level testbench reaches. It runs ``TB_COVERAGE=1 tb/top/run.sh all``,
 which builds ``tb_top`` with Verilator's ``--coverage-line`` in
 ``build/coverage/tb`` and runs the long and short cases of the case table
-through it, each writing ``coverage.dat`` into its output folder. Then
-``tb/top/coverage_report.py`` merges the files with ``verilator_coverage``,
-prints the figure and writes ``build/coverage/report.md`` with the table per
-file and the unreached lines grouped by file. ``make full`` includes it.
+through it, each writing ``coverage.dat`` into its output folder. The run
+also writes its cases and its commit there (``coverage_cases.txt`` and
+``commit.txt``, the commit followed by ``+changes`` when tracked files
+differ from it). Then ``tb/top/coverage_report.py`` merges the files with
+``verilator_coverage``, prints the figure and writes
+``build/coverage/report.md``, with the table per file and the unreached
+lines grouped by file, and ``build/coverage/coverage.rst``, the chapter
+*Line coverage results* with the commit of the run. That chapter of these
+documents is the file as a run wrote it. ``make full`` includes the
+target.
 
 The coverage build takes the FPGA side of every wrapper (``rtl/wrap/fpga``)
 with the cell models of ``tb/sim``, while the CI build of the testbench takes
@@ -1214,100 +1220,92 @@ file outside the measured folders, when a measured file has no line in the
 data and is not listed, when a listed file has lines in the data, and when a
 line of a listed function is reached. It also fails when a case of the run
 did not pass, left no ``coverage.dat`` or left one with a line that does not
-parse, when ``verilator_coverage`` is missing or fails, and when the figure
-is below the specification's 90%.
+parse, when the run's commit is not recorded, when ``verilator_coverage`` is
+missing or fails, and when the figure is below the specification's 90%.
 
 Coverage results
 ~~~~~~~~~~~~~~~~
 
-``make coverage JOBS=4`` at commit bcbd153 (the RTL of 7868a6f) passed 47 of
-47 cases (46 simulations and the self-test) and reached 3,552 of 3,575 lines,
-99.4%. The run took 34 minutes on four cores with other work on the machine,
-the build included.
+The figures of the latest run are in *Line coverage results*, per file,
+with the lines that no case reached. At 2ad134c ``make coverage JOBS=4``
+passed 49 of 49 cases (48 simulations and the self-test) and
+reached 3,639 of 3,652 lines (99.6%). The run took 39 minutes on
+four cores with other work on the machine, the build included. The unit
+testbenches were not merged into this figure, and no figure with them was
+made.
 
-=====================================  =====  =====  ======
-File                                   Lines  Hit    %
-=====================================  =====  =====  ======
-``rtl/core/fs_completion_arb.sv``         27     27   100.0
-``rtl/core/fs_core.sv``                    8      8   100.0
-``rtl/core/fs_core_regs.sv``              37     37   100.0
-``rtl/core/fs_counter_bank.sv``           38     38   100.0
-``rtl/core/fs_dma_chunks.sv``            118    118   100.0
-``rtl/core/fs_engine.sv``                737    737   100.0
-``rtl/core/fs_engine_close_queue.sv``     17     17   100.0
-``rtl/core/fs_engine_queue.sv``           15     15   100.0
-``rtl/core/fs_flow_table.sv``             52     52   100.0
-``rtl/core/fs_hash_key.sv``               12     12   100.0
-``rtl/core/fs_mover.sv``                 134    134   100.0
-``rtl/core/fs_page_dma.sv``              426    425    99.8
-``rtl/core/fs_page_pool.sv``             147    146    99.3
-``rtl/core/fs_page_store.sv``             68     68   100.0
-``rtl/core/fs_parser.sv``                205    205   100.0
-``rtl/core/fs_ring_manager.sv``           37     37   100.0
-``rtl/core/fs_secded.sv``                  6      6   100.0
-``rtl/core/fs_toeplitz.sv``               34     34   100.0
-``rtl/proto/fs_host_regs.sv``            167    163    97.6
-``rtl/proto/fs_mdio.sv``                  79     79   100.0
-``rtl/proto/fs_mem_fabric.sv``           150    150   100.0
-``rtl/proto/fs_page_consumer.sv``        121    121   100.0
-``rtl/proto/fs_reset_ctrl.sv``            33     33   100.0
-``rtl/proto/fs_rgmii_rx.sv``             109     96    88.1
-``rtl/proto/fs_rx_clock_monitor.sv``      22     22   100.0
-``rtl/proto/fs_rx_port.sv``               43     42    97.7
-``rtl/proto/fs_sdram_ctrl.sv``           406    404    99.5
-``rtl/proto/fs_sdram_io.sv``              16     16   100.0
-``rtl/proto/fs_speed_bridge.sv``         155    154    99.4
-``rtl/proto/fs_top.sv``                    4      4   100.0
-``rtl/proto/fs_trace.sv``                 75     75   100.0
-``rtl/proto/fs_usb_bridge.sv``            34     34   100.0
-``rtl/wrap/fpga/fs_async_fifo.sv``        16     16   100.0
-``rtl/wrap/fpga/fs_bus_sync.sv``          16     16   100.0
-``rtl/wrap/fpga/fs_reset_sync.sv``         3      3   100.0
-``rtl/wrap/fpga/fs_sram_dp.sv``            5      5   100.0
-``rtl/wrap/fpga/fs_sync.sv``               3      3   100.0
-total                                  3,575  3,552    99.4
-=====================================  =====  =====  ======
+======================================  =====  =====  ======  ================================
+Run                                     Lines  Hit    %       Cases
+======================================  =====  =====  ======  ================================
+bcbd153, the RTL of 7868a6f             3,575  3,552  99.4    47 of 47 passed
+de7f7d7, after the merge of the RTL of  3,652  3,631  99.4    46 of 48 passed
+288060b                                                       (``long_trace_captures`` and
+                                                              ``long_trace_edges`` failed)
+2ad134c, with the cases below           3,652  3,639  99.6    49 of 49 passed
+======================================  =====  =====  ======  ================================
 
-The 23 lines that no case reaches fall into these groups:
+The merge brought 77 more lines, most of them in the USB bridge, the SDRAM
+controller and the key banks of ``fs_hash_key``. The figure of de7f7d7 was
+taken from the data of that run with the report's case check set aside, for
+comparison only, because the report refuses a run with a failed case. Three
+groups of lines that it did not reach are function that a user relies on,
+and each now has a case:
+
+========================================  =====  ==================================================
+Lines                                     Count  Reached by
+========================================  =====  ==================================================
+``fs_engine`` 912 to 913, DROP NO_PAGE    2      ``pool_exhaustion``, the first short case whose
+                                                 page opens are refused since the pool's fixes
+``fs_hash_key`` 69 to 73, a key write     5      ``hash_key_write``, whose third key now comes as
+during the bank copy restarts it                 two commands sent back to back
+``fs_usb_bridge`` 141 to 143, a byte      3      ``registers``, with the FIFO chip model's stalls
+refused by the FIFO chip is driven again
+========================================  =====  ==================================================
+
+The 13 lines that no case reaches fall into these groups:
 
 ========================================  =====  ==================================================
 Lines                                     Count  Reason
 ========================================  =====  ==================================================
-``default`` arms of the state machines    5      the state registers take only the listed states
-in ``fs_page_dma`` 898, ``fs_page_pool``         (page DMA head, page pool, MAC frame state, SDRAM
-278, ``fs_rgmii_rx`` 165,                        controller, bridge read side)
-``fs_sdram_ctrl`` 504 and
-``fs_speed_bridge`` 327
+``default`` arms of the state machines    5      unreachable by design, because the state registers
+in ``fs_page_dma`` 898, ``fs_page_pool``         take only the listed states (page DMA head, page
+278, ``fs_rgmii_rx`` 159,                        pool, MAC frame state, SDRAM controller, bridge
+``fs_sdram_ctrl`` 540 and                        read side)
+``fs_speed_bridge`` 332
 ``fs_host_regs`` 89 to 92                 4      not a gap. The case items of ``arg_bytes`` end in
                                                  ``return``, and Verilator 5.046 records no hit for
                                                  such items although every command passes through
                                                  them. A small module with the same function reads
                                                  0 for each item, and 1 once the items assign the
                                                  function name instead
-``fs_rgmii_rx`` 116 to 121, 123, 131,     11     the PHY model always sends one or seven preamble
-158 to 160                                       bytes and the SFD, so an SFD with no preamble,
-                                                 another byte before the SFD and RX_DV falling in
-                                                 the preamble never occur at the top level
-``fs_rgmii_rx`` 104                       1      the clock never stops while the MAC waits for an
-                                                 idle line after a reset or a clock return
-``fs_rx_port`` 179                        1      no frame starts while the MAC is not listening,
-                                                 because the PHY model holds the line idle for 150
-                                                 µs after its clock returns and starts no frame
-                                                 during a port reset, so the not-received counter
-                                                 stays 0
-``fs_sdram_ctrl`` 139                     1      a partial block that shows as beats with no head,
-                                                 which the memory resets of ``dr1_rx_reset`` and
+``fs_rgmii_rx`` 117 and 125               2      error paths of a faulty line: a frame that starts
+                                                 with a byte that is neither preamble nor SFD, and
+                                                 RX_DV falling inside the preamble. The PHY model
+                                                 sends a damaged preamble byte only after the first
+                                                 (``badpre``), so neither occurs at the top level.
+                                                 Both are specified (*Receive port*, a frame
+                                                 dropped in its preamble is counted as not
+                                                 received). The coverage of the receive port's
+                                                 unit testbench was not measured, so whether its
+                                                 bad-preamble cases reach them is not known
+``fs_rgmii_rx`` 153                       1      error path: the receive clock stopping while the
+                                                 MAC discards such a frame
+``fs_sdram_ctrl`` 162                     1      error path after a memory-side reset: a partial
+                                                 block that shows as beats with no head, which the
+                                                 memory resets of ``dr1_rx_reset`` and
                                                  ``dr9_resets`` did not give
 ========================================  =====  ==================================================
 
-The receive port's unit testbench has the cases "bad preamble", "release in
-a preamble" and "clock loss 20 µs, early frames" (*Receive port*, section
-"Verification"), which send what the top-level bench does not. Its coverage
-was not merged into the figure.
+Reaching ``fs_rgmii_rx`` 117 and 125 at the top level needs two more
+port-file flags, a first preamble byte other than 0x55 and RX_DV falling
+inside the preamble, in the PHY model, the model's reader and the counter
+check. They have not been added.
 
-Before ``registers`` and ``retransmit`` were added, the same cases reached
-3,515 of 3,575 lines (98.3%). The 37 lines that the two cases added were the
-register reads of the global, RSS, flow table, engine, ring manager,
-consumer, fabric and SDRAM windows, the reads and writes of offsets that hold
-no register, the fabric's write stall, and the engine's DUPLICATE decision
-for a segment inside an island.
+The report was seen to fail on bad input, each time with exit status 1 and
+a message that names the fault. On the data of 2ad134c it failed with
+``--minimum 99.9`` (``line coverage 99.6% (3639 of 3652 lines, 48 cases) is
+under 99.9%``), with the lines of ``fs_trace.sv`` removed from every
+``coverage.dat`` (``rtl/proto/fs_trace.sv has no line in the data and is not
+listed``) and with the ``coverage.dat`` of ``bulk`` removed (``bulk: no
+coverage data``). The run of de7f7d7 failed ``make coverage`` on its two
+failed cases (``2 of 48 cases failed or left no data``).
