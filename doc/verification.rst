@@ -463,7 +463,9 @@ as DUPLICATE and gives the long trace cases a rare record to trigger on.
 ``pool_exhaustion`` gives every ring a pool of four pages. Each page comes
 back 20 µs after its entry is published, while the storm opens a page on a
 ring about every 4 µs, so page opens are refused and their segments drop as
-NO_PAGE. The refusal check of section "Pool refusals" judges each of them.
+NO_PAGE. The later segments of such a flow lie beyond its next byte, so they
+are held as islands and the DMA discards their pages (about 800 pages). The
+refusal check of section "Pool refusals" judges the refusals.
 
 ``tests/cases/retransmit`` is written by ``tb/top/make_case.py
 held_retransmit 1``. Each port carries two flows that take turns. Each flow
