@@ -23,4 +23,5 @@ Receive steering prototype
    bench
    model_files
    verification
+   coverage
    design_review

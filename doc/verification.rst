@@ -304,22 +304,31 @@ Case                   Content
                        resets that meet an MDIO frame
 ``hash_key_write``     the ``bulk`` traffic with three key writes while
                        every port is loaded, 120 µs apart (ten words, ten
-                       words, then words 0 and 1), each port's switch
-                       point given to the model in ``K`` lines, and at least
-                       three of them required on every port
+                       words, then words 0 and 1 sent back to back), each
+                       port's switch point given to the model in ``K``
+                       lines, and at least three of them required on every
+                       port
 ``bench``              the ``bulk`` traffic behind the register reads of
                        *Bench bring-up*, each checked against its table:
                        the reads before the configuration, the ring
                        manager's ready bits after the pool ranges, and at
                        rest each ring's next entry and one ring entry read
                        from memory
+``registers``          the register map read back while traffic runs, with
+                       the USB FIFO stalled in both directions
+``retransmit``         held segments sent again, whole and in parts,
+                       before the hole below them is filled, and frames
+                       with no preamble or a damaged one
+``pool_exhaustion``    the evict storm on pools of four pages a ring, so
+                       that page opens are refused (DROP NO_PAGE) until the
+                       consumer returns pages
 =====================  ==================================================
 
 The long set is ``bulk``, ``reorder``, ``loss``, ``overlap``,
 ``slotpressure``, ``minframes``, ``badfcs``, ``striped``, ``holes`` and
 ``dr3_evict_storm``, each named with a ``long_`` prefix, and
 ``long_trace_captures`` and ``long_trace_edges``, nine trace captures in two
-runs (section "Trace readback").
+runs on the trace storm (section "Trace readback").
 
 Special cases
 -------------
@@ -407,7 +416,42 @@ Case                   Traffic           Events
 ``mdio``               ``bulk``          the steps of "PHY management" from the
                                          start of traffic, and a power-on reset
                                          after the case's last register reads
+``registers``          ``bulk``          from 100 µs, the reads and writes below,
+                                         with the fabric's write stall at 1 cycle
+                                         in 8 for 50 µs and the USB FIFO stalled
+                                         as described below. Every read must give the
+                                         value of the register tables of
+                                         *Interface*, *Host bridge*, *Reassembly
+                                         engine* and *Memory fabric and SDRAM
+                                         controllers*
 =====================  ================  ==========================================
+
+The ``registers`` case makes 100 checks and reports their number as
+``register_checks``:
+
+* the identity and version, a status with only the PLL lock set, the epoch
+  register equal to the status epochs, the reset register reading 0, two
+  patterns in SCRATCH and a write to the identity that is dropped
+* the idle limit, RSS table, hash key, pool ranges and consumer delays as the
+  configuration wrote them
+* the flow table's injection registers written with patterns and read back
+  without the armed bit, the clear bit, the captured registers at 0, and a
+  write to the clear bit that is dropped
+* the fabric status, both controllers' status (initialized and taking
+  accesses) and configuration (0x3075_030D for CAS latency 3, 1,875 and
+  12,500 cycles), and the stall register written and read
+* the ready bits of the ring manager and the engine
+* a write and a read of 0 at offsets that hold no register (0x0018, 0x0C24,
+  0x100C, 0x18C8, 0x3004, 0x3408, 0x3808, 0x4000, 0x4800, 0xFFFC)
+* once traffic has ended and 100 µs have passed, no close queue entry in use
+  and a largest close-to-entry time of 1 to 1,499 core cycles, since no
+  counted page may take 30 µs.
+
+From its first read to its last, the case has the FIFO chip model raise
+TXE# and RXF# on 30% of the usb_clk edges for one to three cycles each,
+whatever its buffers hold. A byte that the bridge drives while TXE# is high
+is refused and must be driven again. The case fails if no byte was refused,
+and the log gives their number.
 
 A stopped clock cuts the frame on the wire, and the PHY model then keeps the
 line idle for 150 µs after the clock returns, as a partner whose link went
@@ -418,10 +462,32 @@ The evict storm is written by ``tb/top/make_case.py`` into
 ``build/tb/cases``: 439 frames of 64 bytes with 6-byte payloads on each of
 ports 1 to 3 over 63 flows in turn, and 24 segments of 1,460 bytes of a 64th
 flow on port 0, every port at line rate. ``dr1_rx_reset`` takes it at twice
-that length, so that port 0 still has frames for its last event.
+that length, so that port 0 still has frames for its last event. Two
+variants are written the same way. The trace storm follows every 16th
+segment of port 0 with the one two before it again, a duplicate that drops
+as DUPLICATE and gives the long trace cases a rare record to trigger on.
+``pool_exhaustion`` gives every ring a pool of four pages. Each page comes
+back 20 µs after its entry is published, while the storm opens a page on a
+ring about every 4 µs, so page opens are refused and their segments drop as
+NO_PAGE. The later segments of such a flow lie beyond its next byte, so they
+are held as islands and the DMA discards their pages (about 800 pages). The
+refusal check of section "Pool refusals" judges the refusals.
+
+``tests/cases/retransmit`` is written by ``tb/top/make_case.py
+held_retransmit 1``. Each port carries two flows that take turns. Each flow
+opens with a SYN and sends bytes 0 to 999, loses 1,000 to 1,999 and sends
+2,000 to 2,999 and 3,000 to 3,459, which are held as one island. It then
+sends 2,000 to 2,999, 2,200 to 2,699 and 2,500 to 3,399 again, which lie
+inside the island and drop as DUPLICATE, and then the lost bytes, which
+join the island. Four segments of 1,460 bytes follow, the last with FIN.
+The lost bytes are first sent with a damaged preamble (flag ``badpre``),
+which the MAC drops and counts as not received. The SYN and the lost bytes
+then come with no preamble before the SFD (``nopre``) and the three
+duplicates with a preamble of one byte (``short``).
 
 The testbench has no way to hold the core from the pins other than a memory
 outage, so the core stall of ``dr1_rx_reset`` comes from the memory reset.
+
 Trace readback
 --------------
 
@@ -482,30 +548,28 @@ post-trigger count one off.
 Case                     Traffic            Trigger    Post count  Shows
 =======================  =================  =========  ==========  ========================================
 ``trace_wrap``           evict storm × 2    kind 4     3,071       a kind trigger and a wrapped window
-``long_trace_captures``  evict storm × 64   mask 0     200         an immediate trigger
-\                        \                  kind 0     3,071       a wrapped window that starts at the
+``long_trace_captures``  trace storm × 64   mask 0     200         an immediate trigger
+\                        \                  kind 2     3,071       a wrapped window that starts at the
                                                                    trigger record
 \                        \                  flow 214   200         a flow trigger after a re-arm
 \                        \                  ring 15    200         a ring trigger after a re-arm
 \                        \                  kind 7     1,536       no trigger, the last 3,072 records and
                                                                    done low
-``long_trace_edges``     evict storm × 64   kind 4     0           a capture that ends at its trigger
-\                        \                  kind 0     4,000       the trigger record overwritten
+``long_trace_edges``     trace storm × 64   kind 2     0           a capture that ends at its trigger
+\                        \                  kind 2     4,000       the trigger record overwritten
 \                        \                  kind 7     1,536       a stop 100 µs after arming, before any
                                                                    trigger
 \                        \                  flow 214   4,000       a stop 100 µs after arming, after the
                                                                    trigger
 =======================  =================  =========  ==========  ========================================
 
-Kind 0 is MERGE and kind 4 is EVICT. The evict storm holds no segment
-beyond a hole, so it gives no HOLD record unless a page open is refused.
-Once its first 32 segments have taken every slot, each segment gives an
-EVICT record followed by a MERGE record, and a COMPLETE record comes only at
-the end of the traffic. The re-arm points of both long cases fall on an
-EVICT record, so their re-armed kind captures trigger on MERGE, because a
-trigger on the arm record itself shows no late trigger. If a change of timing
-moves an arm point onto a MERGE record, the capture fails as not showing its
-wrapped window or overwritten trigger.
+Kind 4 is EVICT and kind 2 is DROP. The evict storm holds no segment beyond
+a hole, so it gives no HOLD record unless a page open is refused. Its EVICT
+and MERGE records alternate, so a re-armed EVICT trigger may fall on the
+record at the arm point, which the check does not count as a trigger after
+it. Both long cases failed that way at de7f7d7 (trigger and arm point at
+record 29,180 and at 29,030), and they therefore trigger on the DROP
+records of the trace storm, one in about 1,800 records.
 
 A readback moves 29 bytes per entry through the bridge. The 16 bytes from
 the host arrive at one byte per three usb_clk cycles, so 3,072 entries take
@@ -613,8 +677,8 @@ range write (``cfg_wr`` to 0x000 +     ring r takes the written count, and every
 4r of the ring manager)                its full range again, because the rebuild frees every page
 rise of ``ready`` after either         the pages of the range count as settled
 ``pool_take`` with ``pool_avail``      one page fewer, an error if none was free
-``page_return_valid`` and ``_ready``   one page more, never above the range, settled 128 ×
-                                       (⌈count / 32⌉ + 2) cycles later
+a return taken at the pool's input     one page more, never above the range, settled 128 ×
+(``ret_valid`` and ``ret_ready``)      (⌈count / 32⌉ + 2) cycles later
 =====================================  ===========================================================
 
 A refusal (``mon_pool_valid`` with ``mon_pool_refused``) on a ring that has
@@ -622,9 +686,9 @@ a settled free page fails the case, unless two pages of the ring were taken
 in the 32 cycles before it. Refusals before ``ready`` rises are counted but
 not judged, because a descriptor accepted before a range write is decided
 during the rebuild. Pages that the DMA discards go back to the pool inside
-the ring manager, at no port that the specification names, so the check
-does not count them, and a refusal on a ring whose only free pages are
-discarded ones passes. ``results.txt`` gives ``pool_refusals``,
+the ring manager ahead of the consumer's returns, at no port that the
+specification names, so the check takes every return at the pool's own
+input. ``results.txt`` gives ``pool_refusals``,
 ``pool_refusals_checked``, ``pool_refusals_spurious`` and
 ``pool_empty_takes``, and the comparison fails unless the last two are 0.
 The simulation log names the ring, cycle and free pages of every refusal.
@@ -645,8 +709,12 @@ The check was seen to fail on a copy of the RTL whose ring manager drops
 ``pool_avail`` of every ring after the 20th page taken until one open is
 refused. ``bulk`` then failed with ``ring 12 refused a page open with 1016 of
 its 1018 free pages free for 4352 cycles`` while the model comparison
-passed. The guard against a take from an empty pool has not been seen to
-fail in a simulation.
+passed. The guard against a take from an empty pool failed 800 times in
+``pool_exhaustion`` at edb7b80, when it still counted only the consumer's
+returns. That case discards about 800 pages of held islands, each
+returned inside the ring manager, and every take after such a return was
+reported. The model comparison passed, and with discards counted the guard
+has not been seen to fail.
 
 Host reads
 ----------
@@ -921,8 +989,9 @@ receive port and parser bytes and frames           the port file's frames behind
                                                    that the ``K`` lines give for its port
 drops by reason (FCS, RX_ER, runt, oversize)       the flags and lengths in the port file, in the drop
                                                    order of the speed bridge
-overflow, clock loss, commanded reset, not         0 in a case without that event
-received
+overflow, clock loss, commanded reset, not         0 in a case without that event, and not
+received                                           received the ``badpre`` frames of the port file
+                                                   in a case without a clock loss or port reset
 times down                                         the clock losses longer than 2.5 µs
 parser classes and frames not steered              the model's parse of the delivered frames, and its
                                                    DROP NOT_STEERED records of the port
@@ -1116,3 +1185,149 @@ The figures are of de810a0. Each task has a limit of 900 s
 verdict, a time-out included, fails the run. A bank whose carry flag keeps
 only the last wrap between two turns passes the basecase and fails the
 induction on the count invariant, which also fails the run.
+
+Line coverage
+-------------
+
+``make coverage`` measures the lines of the synthesized RTL that the
+top-level testbench reaches. It runs ``TB_COVERAGE=1 tb/top/run.sh all``,
+which builds ``tb_top`` with Verilator's ``--coverage-line`` in
+``build/coverage/tb`` and runs the long and short cases of the case table
+through it, each writing ``coverage.dat`` into its output folder. The run
+also writes its cases and its commit there (``coverage_cases.txt`` and
+``commit.txt``, the commit followed by ``+changes`` when tracked files
+differ from it). Then ``tb/top/coverage_report.py`` merges the files with
+``verilator_coverage``, prints the figure and writes
+``build/coverage/report.md``, with the table per file and the unreached
+lines grouped by file, and ``build/coverage/coverage.rst``, the chapter
+*Line coverage results* with the commit of the run. That chapter of these
+documents is the file as a run wrote it. ``make full`` includes the
+target.
+
+The coverage build takes the FPGA side of every wrapper (``rtl/wrap/fpga``)
+with the cell models of ``tb/sim``, while the CI build of the testbench takes
+the ASIC side. The lines measured are then exactly the files that synthesis
+reads (``rtl/core``, ``rtl/proto`` and ``rtl/wrap/fpga``), and every case
+also runs once on the block RAM tiles, distributed RAMs and kept
+synchronizers that the device gets. The ASIC side is not measured, because
+it is not synthesized for the device. It runs in every CI case.
+
+Verilator places a line point on each statement block of an ``always``,
+``initial`` or function body and on each branch of an ``if`` or ``case``.
+A line is counted when it holds a point, and it is reached when a case
+reaches it in any instance. Continuous assignments, instances and
+declarations hold no point, so they are neither counted nor reported. The
+testbench, its models and the cell models (``tb/``) are not measured.
+
+========================================  ===========================================
+Excluded                                  Reason
+========================================  ===========================================
+``rtl/core/fs_pkg.sv``                    types and constants only
+``rtl/proto/fs_pll.sv``,                  instances and constant assignments only,
+``rtl/proto/fs_rgmii_tx.sv``              so no line holds a point
+``fs_clock_div``, ``fs_clock_gate``,      not instantiated by ``fs_top``, so not
+``fs_pulse_sync`` (FPGA sides)            synthesized
+``data_position`` and ``check_mask`` of   evaluated at elaboration for parameters,
+``fs_secded``, ``tile_width`` and         with no logic of their own
+``tile_depth`` of ``fs_sram_dp``
+lines under ```ifndef SYNTHESIS``         simulation checks that synthesis does not
+(2 in ``fs_parser``, 5 in                 read
+``fs_sdram_ctrl``)
+========================================  ===========================================
+
+The exclusions are listed in ``tb/top/coverage_exclude.txt``, a file or a
+file and function a line with its reason, and the ```ifndef SYNTHESIS``
+regions are found in the sources. The report fails when the data names a
+file outside the measured folders, when a measured file has no line in the
+data and is not listed, when a listed file has lines in the data, and when a
+line of a listed function is reached. It also fails when a case of the run
+did not pass, left no ``coverage.dat`` or left one with a line that does not
+parse, when the run's commit is not recorded, when ``verilator_coverage`` is
+missing or fails, and when the figure is below the specification's 90%.
+
+Coverage results
+~~~~~~~~~~~~~~~~
+
+The figures of the latest run are in *Line coverage results*, per file,
+with the lines that no case reached. At 2ad134c ``make coverage JOBS=4``
+passed 49 of 49 cases (48 simulations and the self-test) and
+reached 3,639 of 3,652 lines (99.6%). The run took 39 minutes on
+four cores with other work on the machine, the build included. The unit
+testbenches were not merged into this figure, and no figure with them was
+made.
+
+======================================  =====  =====  ======  ================================
+Run                                     Lines  Hit    %       Cases
+======================================  =====  =====  ======  ================================
+bcbd153, the RTL of 7868a6f             3,575  3,552  99.4    47 of 47 passed
+de7f7d7, after the merge of the RTL of  3,652  3,631  99.4    46 of 48 passed
+288060b                                                       (``long_trace_captures`` and
+                                                              ``long_trace_edges`` failed)
+2ad134c, with the cases below           3,652  3,639  99.6    49 of 49 passed
+======================================  =====  =====  ======  ================================
+
+The merge brought 77 more lines, most of them in the USB bridge, the SDRAM
+controller and the key banks of ``fs_hash_key``. The figure of de7f7d7 was
+taken from the data of that run with the report's case check set aside, for
+comparison only, because the report refuses a run with a failed case. Three
+groups of lines that it did not reach are function that a user relies on,
+and each now has a case:
+
+========================================  =====  ==================================================
+Lines                                     Count  Reached by
+========================================  =====  ==================================================
+``fs_engine`` 912 to 913, DROP NO_PAGE    2      ``pool_exhaustion``, the first short case whose
+                                                 page opens are refused since the pool's fixes
+``fs_hash_key`` 69 to 73, a key write     5      ``hash_key_write``, whose third key now comes as
+during the bank copy restarts it                 two commands sent back to back
+``fs_usb_bridge`` 141 to 143, a byte      3      ``registers``, with the FIFO chip model's stalls
+refused by the FIFO chip is driven again
+========================================  =====  ==================================================
+
+The 13 lines that no case reaches fall into these groups:
+
+========================================  =====  ==================================================
+Lines                                     Count  Reason
+========================================  =====  ==================================================
+``default`` arms of the state machines    5      unreachable by design, because the state registers
+in ``fs_page_dma`` 898, ``fs_page_pool``         take only the listed states (page DMA head, page
+278, ``fs_rgmii_rx`` 159,                        pool, MAC frame state, SDRAM controller, bridge
+``fs_sdram_ctrl`` 540 and                        read side)
+``fs_speed_bridge`` 332
+``fs_host_regs`` 89 to 92                 4      not a gap. The case items of ``arg_bytes`` end in
+                                                 ``return``, and Verilator 5.046 records no hit for
+                                                 such items although every command passes through
+                                                 them. A small module with the same function reads
+                                                 0 for each item, and 1 once the items assign the
+                                                 function name instead
+``fs_rgmii_rx`` 117 and 125               2      error paths of a faulty line: a frame that starts
+                                                 with a byte that is neither preamble nor SFD, and
+                                                 RX_DV falling inside the preamble. The PHY model
+                                                 sends a damaged preamble byte only after the first
+                                                 (``badpre``), so neither occurs at the top level.
+                                                 Both are specified (*Receive port*, a frame
+                                                 dropped in its preamble is counted as not
+                                                 received). The coverage of the receive port's
+                                                 unit testbench was not measured, so whether its
+                                                 bad-preamble cases reach them is not known
+``fs_rgmii_rx`` 153                       1      error path: the receive clock stopping while the
+                                                 MAC discards such a frame
+``fs_sdram_ctrl`` 162                     1      error path after a memory-side reset: a partial
+                                                 block that shows as beats with no head, which the
+                                                 memory resets of ``dr1_rx_reset`` and
+                                                 ``dr9_resets`` did not give
+========================================  =====  ==================================================
+
+Reaching ``fs_rgmii_rx`` 117 and 125 at the top level needs two more
+port-file flags, a first preamble byte other than 0x55 and RX_DV falling
+inside the preamble, in the PHY model, the model's reader and the counter
+check. They have not been added.
+
+The report was seen to fail on bad input, each time with exit status 1 and
+a message that names the fault. On the data of 2ad134c it failed with
+``--minimum 99.9`` (``line coverage 99.6% (3639 of 3652 lines, 48 cases) is
+under 99.9%``), with the lines of ``fs_trace.sv`` removed from every
+``coverage.dat`` (``rtl/proto/fs_trace.sv has no line in the data and is not
+listed``) and with the ``coverage.dat`` of ``bulk`` removed (``bulk: no
+coverage data``). The run of de7f7d7 failed ``make coverage`` on its two
+failed cases (``2 of 48 cases failed or left no data``).

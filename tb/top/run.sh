@@ -4,19 +4,25 @@ cd "$(dirname "$0")/../.."
 root=$PWD
 build=$(realpath -m "${BUILD:-build}")
 out=$build/tb
+wrap=asic
+# line coverage build, with the fpga side of the wrappers as synthesized
+if [ -n "${TB_COVERAGE:-}" ]; then
+  out=$build/coverage/tb
+  wrap=fpga
+fi
 model=$build/model/fs_model
 jobs=${JOBS:-$(nproc)}
 mkdir -p "$out"
 
 usage() {
-  echo "usage: tb/top/run.sh short|long|rate|selftest|<case>..." >&2
+  echo "usage: tb/top/run.sh short|long|all|rate|selftest|<case>..." >&2
   exit 2
 }
 [ $# -gt 0 ] || usage
 
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
   holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio restart ecc
-  hash_key_write bench"
+  hash_key_write bench registers retransmit pool_exhaustion"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
 rate="$long rate_minframes rate_maxframes rate_maxframes_hostread rate_granules rate_overlap dr4_memory"
@@ -24,6 +30,7 @@ case $1 in
   short) names=$short ;;
   long) names=$long ;;
   rate) names=$rate ;;
+  all) names="$long $short" ;;
   *) names="$*" ;;
 esac
 
@@ -31,11 +38,10 @@ esac
 need_case() {
   local scenario=$1 scale=$2 dir=$3
   rm -rf "$dir"
-  if [ "$scenario" = evict_storm ]; then
-    python3 tb/top/make_case.py evict_storm 1 "$dir" --scale "$scale"
-  else
-    "$build/model/fs_gen" "$scenario" 1 "$dir" --scale "$scale"
-  fi
+  case $scenario in
+    evict_storm | trace_storm | pool_exhaustion) python3 tb/top/make_case.py "$scenario" 1 "$dir" --scale "$scale" ;;
+    *) "$build/model/fs_gen" "$scenario" 1 "$dir" --scale "$scale" ;;
+  esac
 }
 
 # name to case directory, scenario plusarg, time-out, earlier run to match,
@@ -45,9 +51,11 @@ spec() {
   dir=$root/tests/cases/$name scenario=plain timeout_us=8000 against= checks= pair= extra=
   case $name in
     ecc) scenario=ecc ;;
+    registers) dir=$root/tests/cases/bulk scenario=registers ;;
     dr1_rx_reset) dir=$out/cases/evict_storm_2 scenario=dr1_rx_reset timeout_us=10000 ;;
     dr2_clock_loss) dir=$root/tests/cases/bulk scenario=dr2_clock_loss timeout_us=10000 ;;
     dr3_evict_storm) dir=$out/cases/evict_storm ;;
+    pool_exhaustion) dir=$out/cases/pool_exhaustion ;;
     dr4_repeat) dir=$root/tests/cases/slotpressure scenario=dr4_base ;;
     dr4_repeat_load) dir=$root/tests/cases/slotpressure scenario=dr4_load against=$out/dr4_repeat ;;
     dr9_resets_memory) dir=$root/tests/cases/bulk scenario=dr9_memory timeout_us=10000 ;;
@@ -55,8 +63,8 @@ spec() {
     dr9_resets_usb) dir=$root/tests/cases/bulk scenario=dr9_usb timeout_us=10000 ;;
     dr9_resets_memory_early) dir=$root/tests/cases/bulk scenario=dr9_memory_early timeout_us=5000 ;;
     trace_wrap) dir=$out/cases/evict_storm_2 scenario=trace_wrap timeout_us=8000 ;;
-    long_trace_captures) dir=$out/cases/long/evict_storm_64 scenario=trace_captures timeout_us=40000 ;;
-    long_trace_edges) dir=$out/cases/long/evict_storm_64 scenario=trace_edges timeout_us=40000 ;;
+    long_trace_captures) dir=$out/cases/long/trace_storm_64 scenario=trace_captures timeout_us=40000 ;;
+    long_trace_edges) dir=$out/cases/long/trace_storm_64 scenario=trace_edges timeout_us=40000 ;;
     resets_rx[0-3]) dir=$out/cases/minframes_4 scenario=port_reset timeout_us=4000
       extra="+reset_port=${name#resets_rx} +reset_at_us=$(( 40 + 30 * ${name#resets_rx} ))" ;;
     clock_loss_ports) dir=$out/cases/bulk_2 scenario=clock_loss timeout_us=10000 ;;
@@ -86,7 +94,7 @@ if ! make -C model BUILD="$build" > "$out/model_build.log" 2>&1 || [ ! -x "$mode
   build_ok=0
 fi
 
-sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/asic/*.sv) $(ls rtl/proto/*.sv)
+sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/$wrap/*.sv) $(ls rtl/proto/*.sv)
   $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/models/fs_mdio_phy.sv
   tb/top/fs_reset_checker.sv tb/top/tb_top.sv"
 sim=$out/obj/tb_top
@@ -95,7 +103,7 @@ if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
   if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Itb/top -Wno-fatal -Wno-lint -Wno-style \
-       ${TB_TRACE:+--trace-fst -DTRACE tb/top/trace.vlt} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
+       ${TB_TRACE:+--trace-fst -DTRACE tb/top/trace.vlt} ${TB_COVERAGE:+--coverage-line} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"
   else
@@ -120,7 +128,8 @@ run_case() {
   local timeline=
   case " ${TB_TIMELINE:-} " in *" $name "*|*" all "*) timeline=+timeline ;; esac
   timeout 1800 "$sim" +case="$dir" +out="$dir_out" +scenario="$scenario" +timeout_us="$timeout_us" \
-    $extra $timeline ${TB_TRACE:++dump} > "$dir_out/sim.log" 2>&1 || status=$?
+    $extra $timeline ${TB_TRACE:++dump} ${TB_COVERAGE:++verilator+coverage+file+$dir_out/coverage.dat} \
+    > "$dir_out/sim.log" 2>&1 || status=$?
   echo "$status" > "$dir_out/sim.status"
 }
 
@@ -136,6 +145,13 @@ for name in $names; do
   esac
 done
 [ "$1" = rate ] && echo $expanded > "$out/rate_cases.txt"
+# the cases and commit of a coverage run, for its report
+if [ -n "${TB_COVERAGE:-}" ]; then
+  echo $expanded > "$out/coverage_cases.txt"
+  commit=$(git rev-parse --short HEAD 2> /dev/null) && [ -n "$(git status --porcelain --untracked-files=no)" ] &&
+    commit="$commit+changes"
+  echo "$commit" > "$out/commit.txt"
+fi
 
 if [ $build_ok -eq 1 ]; then
   generated=
@@ -148,9 +164,10 @@ if [ $build_ok -eq 1 ]; then
       resets_rx*) need_case minframes 4 "$dir" ;;
       clock_loss_ports) need_case bulk 2 "$dir" ;;
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
+      pool_exhaustion) need_case pool_exhaustion 1 "$dir" ;;
       trace_wrap) need_case evict_storm 2 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;
-      long_trace_captures | long_trace_edges) need_case evict_storm 64 "$dir" ;;
+      long_trace_captures | long_trace_edges) need_case trace_storm 64 "$dir" ;;
       long_*) need_case "${name#long_}" 32 "$dir" ;;
       rate_*) need_case "rate_$(basename "$dir")" 32 "$dir" ;;
     esac >> "$out/cases.log" 2>&1

@@ -255,7 +255,8 @@ module tb_top;
       if (count != 3) $fatal(1, "tb_top: port%0d.txt: cannot parse a line", p);
       bytes = hex.len() / 2;
       id = '{seq: 0, length: 0, tcp: 1'b0, bad: 1'b0};
-      id.bad = bytes < 64 || bytes > 1522 || has_flag(flags, "fcs") || has_flag(flags, "er");
+      id.bad = bytes < 64 || bytes > 1522 || has_flag(flags, "fcs") || has_flag(flags, "er") ||
+               has_flag(flags, "badpre");
       ip = 14;
       if (bytes > 18 && frame_byte(hex, 12) == 8'h81 && frame_byte(hex, 13) == 8'h00) ip = 18;
       if (bytes >= ip + 24 && frame_byte(hex, ip - 2) == 8'h08 && frame_byte(hex, ip - 1) == 8'h00) begin
@@ -471,11 +472,22 @@ module tb_top;
       close_overflow = 1'b1;
     end
 
-  // configuration from config.txt
+  // configuration from config.txt, kept for the register scenario, over the
+  // reset values
+  logic [31:0] config_idle, config_rss [16], config_key [10], config_pool [16], config_delay [16];
+  bit          config_key_set;
+
   task automatic apply_config();
     int    fd, count, ring, value, first, pages;
     string line, name;
     logic [31:0] w [16];
+    config_idle = '0;
+    config_key_set = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      config_rss[i]   = i % 2 ? 32'hfedc_ba98 : 32'h7654_3210;
+      config_pool[i]  = (32'd1020 << 16) | 32'(1020 * i);
+      config_delay[i] = '0;
+    end
     fd = $fopen({case_dir, "/config.txt"}, "r");
     if (fd == 0) $fatal(1, "tb_top: cannot open %s/config.txt", case_dir);
     while ($fgets(line, fd) != 0) begin
@@ -484,11 +496,13 @@ module tb_top;
       if (name == "idle_limit") begin
         if ($sscanf(line, "idle_limit %d", value) != 1) $fatal(1, "tb_top: config: %s", line);
         host_write(16'h1000, value);
+        config_idle = value;
       end else if (name == "rss") begin
         count = $sscanf(line, "rss %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", w[0], w[1], w[2], w[3],
                         w[4], w[5], w[6], w[7], w[8], w[9], w[10], w[11], w[12], w[13], w[14], w[15]);
         if (count != 16) $fatal(1, "tb_top: config: %s", line);
         for (int i = 0; i < 16; i++) host_write(16'h0800 + 16'(4 * i), w[i]);
+        config_rss = w;
       end else if (name == "hash_key") begin
         count = $sscanf(line, "hash_key %h %h %h %h %h %h %h %h %h %h", w[0], w[1], w[2], w[3], w[4], w[5], w[6],
                         w[7], w[8], w[9]);
@@ -497,12 +511,16 @@ module tb_top;
                                w[5], w[6], w[7], w[8], w[9]);
         foreach (key_told[p]) key_told[p] = key_config;
         for (int i = 0; i < 10; i++) host_write(16'h0400 + 16'(4 * i), w[i]);
+        for (int i = 0; i < 10; i++) config_key[i] = w[i];
+        config_key_set = 1'b1;
       end else if (name == "ring_delay") begin
         if ($sscanf(line, "ring_delay %d %d", ring, value) != 2) $fatal(1, "tb_top: config: %s", line);
         host_write(16'h1c00 + 16'(4 * ring), scenario_delay(value));
+        config_delay[ring] = scenario_delay(value);
       end else if (name == "pool") begin
         if ($sscanf(line, "pool %d %d %d", ring, first, pages) != 3) $fatal(1, "tb_top: config: %s", line);
         host_write(16'h1800 + 16'(4 * ring), (pages << 16) | first);
+        config_pool[ring] = (pages << 16) | first;
       end else $fatal(1, "tb_top: config: unknown line %s", line);
     end
     $fclose(fd);
@@ -668,12 +686,14 @@ module tb_top;
 `include "tb_resets.svh"
 `include "tb_bench.svh"
 `include "tb_ecc.svh"
+`include "tb_registers.svh"
 
   task automatic run_scenario();
     case (scenario)
       "plain", "dr4_base", "bench": ;
       "rate", "rate_hostread", "dr4_stall": rate_scenario();
       "ecc": ecc_scenario();
+      "registers": registers_scenario();
       "dr4_load": begin
         load_on = 1'b1;
         fork read_load(); join_none
@@ -850,6 +870,7 @@ module tb_top;
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
     $fwrite(results_fd, "host_read_blocks %0d\nhost_read_wrong %0d\n", host_read_blocks, host_read_wrong);
     pool_results(results_fd);
+    if (scenario == "registers") $fwrite(results_fd, "register_checks %0d\n", register_checks);
     reset_results(results_fd);
     key_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
