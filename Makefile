@@ -13,7 +13,7 @@ PROTO_SRC := $(sort $(wildcard rtl/proto/*.sv))
 SIM_PRIMS := $(sort $(wildcard tb/sim/*.sv))
 export CORE_SRC ASIC_WRAP FPGA_WRAP PROTO_SRC SIM_PRIMS
 
-.PHONY: all test lint constraints model-test unit tb synth pack pnr seeds signoff ooc model formal rate full mutants clean
+.PHONY: all test lint constraints model-test unit tb synth pack netlist fourstate pnr seeds signoff ooc model formal rate full mutants clean
 
 all: test
 
@@ -43,6 +43,14 @@ synth:
 pack: synth
 	$(STAGE) pack -i $(BUILD)/synth/fs_top.json constraints/fs_top.lpf flow/pnr.sh \
 	  -o $(BUILD)/pack/report.json -- bash flow/pnr.sh pack
+
+# the synthesized netlist on one short case against the model
+netlist: synth
+	bash tb/netlist/run.sh
+
+# the elaborated top level in four-state simulation, replaying a short case
+fourstate:
+	bash tb/fourstate/run.sh
 
 # full-size runs, outside CI
 pnr: synth

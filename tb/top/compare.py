@@ -82,13 +82,14 @@ def reset_logs(accept_lines):
     return logs
 
 
-def check_run(case, run, model, work):
+def check_run(case, run, model, work, netlist=False):
     results = read_results(run / "results.txt")
     problems = []
     errors = results.get("sdram_errors", "missing").split(" ")
     if errors != ["0", "0"]:
         problems.append(f"sdram timing violations {' '.join(errors)}")
-    for name in ("usb_protocol_errors", "close_overflow", "tb_errors"):
+    # the netlist has no close queue to watch
+    for name in ("usb_protocol_errors", "tb_errors") if netlist else ("usb_protocol_errors", "close_overflow", "tb_errors"):
         if results.get(name) != "0":
             problems.append(f"{name} {results.get(name, 'missing')}")
 
@@ -238,6 +239,8 @@ def main():
     parser.add_argument("--name", help="case name for the list of expected latency misses, the run's by default")
     parser.add_argument("--misses", default=str(Path(__file__).with_name("latency_misses.txt")))
     parser.add_argument("--no-counters", action="store_true", help="a run made from the model, with no counters")
+    parser.add_argument("--netlist", action="store_true",
+                        help="a run of the synthesized netlist, which has no close queue or latency figures")
     args = parser.parse_args()
     case, run = Path(args.case), Path(args.run)
     work = run / "compare"
@@ -246,7 +249,7 @@ def main():
         if not Path(args.model).is_file():
             raise Failure(f"{args.model} is missing")
         misses = read_misses(Path(args.misses))
-        results, summary, lost = check_run(case, run, args.model, work)
+        results, summary, lost = check_run(case, run, args.model, work, args.netlist)
         readback = ""
         if results.get("scenario", "").startswith("trace_"):
             readback = ", " + trace_decode.check_run(run, work / "model" / "trace.txt")
@@ -254,7 +257,10 @@ def main():
             compare_runs(Path(args.against), run)
         if not args.no_counters and (problem := counter_check.check(case, run, work, args.model)):
             raise Failure(problem)
-        missed, latency = check_latency(results, args.name or run.name, misses)
+        if args.netlist:
+            missed, latency = False, "latency not measured"
+        else:
+            missed, latency = check_latency(results, args.name or run.name, misses)
     except (Failure, trace_decode.Failure) as failure:
         print(f"FAIL {failure}")
         return 1

@@ -166,7 +166,9 @@ module tb_top;
 
     always @(u_phy.sending) phy_sending[p] = u_phy.sending;
 
+`ifndef NETLIST
     always @(negedge u_top.rx_down[p]) if (clock_back[p] >= 0.0) port_up[p] = $realtime;
+`endif
 
     always #(1us) phy_busy[p] = u_phy.symbols.size() != 0 || u_phy.sending;
   end
@@ -246,8 +248,13 @@ module tb_top;
   endfunction
 
   // monitors
+`ifdef NETLIST
+  wire core_clk = u_top.\u_core.clk ;
+  wire core_rst_n = u_top.\u_core.rst_n ;
+`else
   wire core_clk = u_top.u_core.clk;
   wire core_rst_n = u_top.u_core.rst_n;
+`endif
 
   typedef struct {
     longint slot;
@@ -276,8 +283,10 @@ module tb_top;
     $display("%t tb_top ERROR %s", $realtime, what);
   endtask
 
+`ifndef NETLIST
 `include "tb_timeline.svh"
 `include "tb_latency.svh"
+`endif
 
   initial
     foreach (first_accept_after[p]) begin
@@ -323,6 +332,7 @@ module tb_top;
                      t.slot, t.cls);
   endfunction
 
+`ifndef NETLIST
   // a slot is decided in phase 0 of the next slot. its pool answers come in
   // phase 1 and its records from phase 2 to phase 0 of the slot after, so a
   // slot is complete once the phase 0 two slots later has been sampled
@@ -414,16 +424,19 @@ module tb_top;
     end
 
 `include "tb/top/tb_dma_activity.svh"
+`endif
 
   // close queue overflow
   bit close_overflow = 1'b0;
 
+`ifndef NETLIST
   always @(negedge core_clk)
     if (monitors_on && core_rst_n && u_top.u_core.u_engine.u_close_queue.push &&
         u_top.u_core.u_engine.u_close_queue.stored >= CLOSE_DEPTH && !u_top.u_core.u_engine.u_close_queue.fetch) begin
       if (!close_overflow) error("close queue written while full");
       close_overflow = 1'b1;
     end
+`endif
 
   // configuration from config.txt
   task automatic apply_config();
@@ -510,7 +523,9 @@ module tb_top;
     for (int p = 0; p < PORTS; p++) host_counter(16'h2110 + 16'(p * 16'h400), values[p]);
   endtask
 
+`ifndef NETLIST
   `include "tb/top/tb_counters.svh"
+`endif
 
   // scenarios
   real traffic_start;
@@ -567,6 +582,8 @@ module tb_top;
   real release_time = -1.0;
   real access_time = -1.0;
   int  access_domain = -1;
+
+`ifndef NETLIST
 
   task automatic reset_with_access(int domain, bit early = 1'b0);
     byte unsigned ack [];
@@ -681,6 +698,15 @@ module tb_top;
   endtask
 
   `include "tb_trace.svh"
+`else
+`include "tb/netlist/tb_netlist.svh"
+`endif
+`ifdef TRACE_ALL
+`include "tb/netlist/tb_trace_all.svh"
+`endif
+`ifdef PIN_RECORD
+`include "tb/fourstate/pin_record.svh"
+`endif
 
   // percentile of the measured latencies
   function automatic real percentile(real values [$], real fraction);
@@ -701,7 +727,9 @@ module tb_top;
   endfunction
 
   `include "tb/top/tb_mdio.svh"
+`ifndef NETLIST
   `include "tb/top/tb_mdio_checks.svh"
+`endif
 
   // main sequence
   int results_fd;
@@ -729,6 +757,9 @@ module tb_top;
     apply_config();
     $display("%t tb_top: configured, traffic starts", $realtime);
     trace_setup();
+`ifdef TRACE_ALL
+    trace_capture_all();
+`endif
     traffic_start = $realtime;
     traffic_go = 1'b1;
     fork
@@ -744,6 +775,10 @@ module tb_top;
     while (!traffic_done() || $realtime - last_activity < quiet_us * 1us) #(5us);
     load_on = 1'b0;
 
+`ifdef NETLIST
+    monitors_closed = 1'b1;
+    netlist_entries();
+`else
     // the last slot whose records are all out
     @(negedge core_clk);
     while (!u_top.u_core.u_engine.mon_slot_start) @(negedge core_clk);
@@ -755,6 +790,7 @@ module tb_top;
     flush_pending(64'h7fff_ffff_ffff_ffff);
     monitors_closed = 1'b1;
     $fwrite(accept_fd, "E %0d\n", end_stamp);
+`endif
 
     #(20us);
     mdio_smoke();
@@ -768,7 +804,9 @@ module tb_top;
     for (int p = 0; p < PORTS; p++) begin
       $fwrite(results_fd, "frames_port%0d %0d\n", p, frames_queued[p]);
       $fwrite(results_fd, "frames_ended_port%0d %0d\n", p, frames_ended[p]);
+`ifndef NETLIST
       $fwrite(results_fd, "accepted_port%0d %0d\n", p, accepted[p]);
+`endif
       $fwrite(results_fd, "drops_port%0d %0d\n", p, drops[p] + drops_before[p]);
       if (clock_back[p] >= 0.0) begin
         $fwrite(results_fd, "frames_waiting_at_stop_port%0d %0d\n", p, waiting_at_stop[p]);
@@ -778,7 +816,11 @@ module tb_top;
                 first_accept_after[p] < 0.0 ? -1.0 : (first_accept_after[p] - clock_back[p]) / 1000.0);
       end
     end
+`ifdef NETLIST
+    $fwrite(results_fd, "published %0d\n", publishes);
+`else
     $fwrite(results_fd, "steered %0d\npublished %0d\ncore_resets %0d\n", steered, publishes, resets);
+`endif
     $fwrite(results_fd, "rx_down %0h\nepochs %0h\n", status[27:24], status[19:16]);
     if (release_time >= 0.0)
       $fwrite(results_fd, "access_after_reset_ns %0.1f\n", access_time < 0.0 ? -1.0 : access_time - release_time);
@@ -787,7 +829,9 @@ module tb_top;
     u_sdram_b.check_refresh_window();
     $fwrite(results_fd, "sdram_errors %0d %0d\n", u_sdram_a.errors, u_sdram_b.errors);
     $fwrite(results_fd, "usb_protocol_errors %0d\n", u_usb.protocol_errors - usb_errors_at_start);
+`ifndef NETLIST
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
+`endif
     reset_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
     $fwrite(results_fd, "end normal\n");

@@ -1,0 +1,38 @@
+module MULT18X18D #(
+  parameter string REG_INPUTA_CLK = "NONE",
+  parameter string REG_INPUTB_CLK = "NONE",
+  parameter string REG_INPUTC_CLK = "NONE",
+  parameter string REG_PIPELINE_CLK = "NONE",
+  parameter string REG_OUTPUT_CLK = "NONE",
+  parameter string SOURCEB_MODE = "B_SHIFT",
+  parameter string MULT_BYPASS = "DISABLED"
+) (
+  input  logic A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
+  input  logic B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
+  input  logic C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0,
+  input  logic SIGNEDA, SIGNEDB, SOURCEA, SOURCEB,
+  output logic P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
+  output logic P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0
+);
+
+  // combinational multiply only, the one use that synthesis makes of the block
+  initial
+    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
+        REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED")
+      $fatal(1, "MULT18X18D model: registers and bypass are not modelled");
+
+  logic [17:0] a, b;
+  logic [35:0] product;
+
+  assign a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  assign b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+
+  // operands widened to the product, so the low 36 bits are right for either sign
+  always_comb
+    if (SOURCEA || SOURCEB) product = 'x;
+    else product = {{18{SIGNEDA & a[17]}}, a} * {{18{SIGNEDB & b[17]}}, b};
+
+  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
+          P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
+
+endmodule
