@@ -81,7 +81,7 @@ rate:
 	python3 tb/top/rate_report.py $(BUILD)/tb --out $(BUILD)/tb/rate_report.md || status=1; \
 	exit $$status
 
-full: test model ooc seeds rate
+full: test model ooc seeds rate netlist fourstate
 	for seed in $(SEEDS); do bash flow/signoff.sh $(BUILD)/pnr/seed$$seed || exit 1; done
 
 clean:
