@@ -52,6 +52,13 @@
   always @(usb_oe_n or usb_d) record(10, 64'({!usb_oe_n, usb_oe_n ? 8'h00 : usb_d}));
   always @(mdio_phy_drive or mdio) record(11, 64'({|mdio_phy_drive, mdio}));
 
+  // the pll's outputs, which the replay takes in place of its own pll model,
+  // because the model's edges land a picosecond apart in the two simulators
+  always @(u_top.u_pll.u_pll.CLKOP or u_top.u_pll.u_pll.CLKOS or u_top.u_pll.u_pll.CLKOS2 or
+           u_top.u_pll.u_pll.CLKOS3 or u_top.u_pll.u_pll.LOCK)
+    record(14, 64'({u_top.u_pll.u_pll.LOCK, u_top.u_pll.u_pll.CLKOS3, u_top.u_pll.u_pll.CLKOS2,
+                    u_top.u_pll.u_pll.CLKOS, u_top.u_pll.u_pll.CLKOP}));
+
   // outputs other than clocks, for the replay to compare
   assign pins_out = 64'({sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n, sdram_a_ba,
                          sdram_a_addr, sdram_a_dqm, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,

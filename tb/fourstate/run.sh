@@ -48,8 +48,8 @@ elaborate() {
   yosys -q -p "read_json $dir/fs_top_sim.json; write_verilog -noattr $dir/fs_top.v" > /dev/null || return 1
   python3 tb/fourstate/watch.py "$dir/fs_top.json" "$dir/hierarchy.json" tb/fourstate/control_signals.txt \
     "$dir/watch.svh" || return 1
-  iverilog -g2012 -I"$dir" -o "$dir/tb_fourstate.vvp" -s tb_fourstate "$dir/fs_top.v" tb/sim/*.sv \
-    tb/fourstate/tb_fourstate.sv > "$dir/iverilog.log" 2>&1 || { grep -m 5 error "$dir/iverilog.log"; return 1; }
+  iverilog -g2012 -I"$dir" -o "$dir/tb_fourstate.vvp" -s tb_fourstate "$dir/fs_top.v" \
+    $(ls tb/sim/*.sv | grep -v EHXPLLL) tb/fourstate/EHXPLLL.sv tb/fourstate/tb_fourstate.sv > "$dir/iverilog.log" 2>&1 || { grep -m 5 error "$dir/iverilog.log"; return 1; }
 }
 
 replay() {
