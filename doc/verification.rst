@@ -888,6 +888,183 @@ With the check, ``tb/top/run.sh short`` took 309 s on three cores, the build
 included. The full CI suite (``make test``) was not run on this commit, and
 neither synthesis nor the unit testbenches read the files that it changes.
 
+Netlist smoke test
+------------------
+
+``make netlist`` (``tb/netlist/run.sh``) runs the netlist of ``make synth``
+(``build/synth/fs_top.json``) through the top-level testbench on the short
+case ``slotpressure``, 72 frames on each of the four ports. The netlist is
+written as Verilog by Yosys and simulated in Verilator with these models:
+
+====================================  ==========================================
+Cells                                 Model
+====================================  ==========================================
+LUT4, CCU2C, TRELLIS_FF,              the installed Yosys library
+TRELLIS_DPR16X4                       (``ecp5/common_sim.vh``, ``ecp5/ccu2c_sim.vh``)
+``$_TBUF_`` (the MDIO driver)         the installed ``simcells.v``
+DP16KD, EHXPLLL, IDDRX1F, ODDRX1F     the project's models in ``tb/sim``
+TRELLIS_IO (all 72 bidirectional)     the project's BB model, which has the same
+                                      pins, because Verilator takes no tristate
+                                      through the library's I/O cell
+MULT18X18D (two)                      ``tb/netlist/MULT18X18D.sv``, a product
+                                      without registers, the only form that
+                                      synthesis uses
+====================================  ==========================================
+
+``tb/netlist/prepare.py`` removes the parameters that a project model does
+not declare, but only at their neutral value (an input multiplexer that
+passes its pin, zero initial contents, GSR, and the PLL's trim and lock
+settings). Any other value stops the run. The C++ of the netlist is about
+150 MB, so it is compiled with ``-O1`` and ``-O0``.
+
+Synthesis keeps no monitor port, so the netlist build (``tb_top`` with the
+define ``NETLIST``) takes its files another way:
+
+* ``trace.txt`` comes from the write port of the trace buffer, three rows of
+  four DP16KD. The trace unit is armed before traffic to capture every
+  record (define ``TRACE_ALL``: any record triggers, and 4,095 records
+  follow the trigger).
+* ``entries.txt`` is read from the SDRAM models once the run is over, ring
+  by ring in index order. Every entry of the first pass has phase 1. A page
+  that appears in two entries, or an entry of a second pass, fails the run,
+  because its bytes may have been overwritten.
+* ``accept.txt``, the model's input, is the one of an RTL run of the same
+  case with the same arming (``tb/netlist/reference.sh``). That run must
+  pass the full comparison first. A netlist that accepted a descriptor in
+  another cycle would give other trace records, so the trace comparison
+  also covers the accept log.
+
+``compare.py --netlist --no-counters`` then runs the model on the accept log
+and requires the netlist's trace and every ring entry with its page bytes
+to equal the model's. The run also requires no SDRAM timing violation, no
+USB protocol error, the drop count of each port equal to the frames that
+the model passed over, the MDIO smoke frame of 65 MDC pulses, and the run
+ending by itself. Last, ``trace.txt`` and ``entries.txt`` must equal those
+of the RTL run.
+
+The netlist run leaves out what needs the design's internal names:
+page-to-entry latency, the counter check, the close queue overflow check,
+the per-port count of accepted descriptors, the domain reset and transfer
+checks (``fs_reset_checker`` is not bound), the timeline and DMA activity
+files, the MDIO PHY models and their frame checks, and every scenario but
+``plain``.
+
+At f1a3398 ``make netlist`` passed: 288 segments and 192 pages, with the
+480 trace records and the 192 entries equal to the model's and to those of
+the RTL run. The netlist build took 731 s with three jobs and its run 56 s
+for 782 µs of simulated time. The RTL reference build took 260 s and its
+run 37 s (e548786). The netlist build has to follow synthesis, and the two
+together pass CI's 15 minutes, so the smoke test runs in ``make full`` and
+not in CI.
+
+The check was seen to fail on a copy of the netlist in which bit 5 of SDRAM
+controller A's write data was wired to bit 4 (``FAIL entries.txt ring 0
+(part 0) line 1 differs``, the first page byte ``ce`` against ``ee``). A
+copy with the write enable of one page-store RAM row inverted still passed,
+so a fault that this one case does not reach goes unseen. ``prepare.py``
+stops on a DP16KD whose ADA3MUX is set to INV.
+
+Four-state run
+--------------
+
+``make fourstate`` (``tb/fourstate/run.sh``) runs ``fs_top`` in Icarus
+Verilog, where every register and memory starts unknown. Icarus 13 does not
+parse the RTL (named assignment patterns, member selects on arrays of
+structures, implicit enum casts) or the testbench models (unpacked
+structures), so the run differs from the top-level testbench in two ways.
+
+* The design is elaborated by Yosys (``read_slang``, ``proc``, ``flatten``)
+  with the ASIC wrappers, as ``tb_top`` has it, and written as Verilog with
+  no optimization. The vendor cells use the models in ``tb/sim``. Because
+  ``proc`` turns every ``if`` and ``case`` into multiplexers, an unknown
+  condition gives an unknown result where an RTL simulator would take the
+  ``else`` branch, so the run is stricter than four-state RTL simulation.
+* The stimulus is a recording. The RTL reference run of ``slotpressure``
+  (``tb/netlist/reference.sh``, define ``PIN_RECORD``) writes every input
+  pin, the model side of each shared line (SDRAM data, USB data, MDIO) and
+  the PLL's outputs with their time in picoseconds, once per time step.
+  ``tb_fourstate`` replays them to ``fs_top``, with the PLL's clocks and
+  lock driven through a stand-in EHXPLLL (``tb/fourstate/EHXPLLL.sv``),
+  because the PLL model's edges land a picosecond apart in the two
+  simulators and so move clock-domain crossings by a cycle.
+* The replay cannot answer the design, so it compares the non-clock outputs
+  (SDRAM commands and addresses, USB strobes, MDC, PHY resets, RGMII
+  transmit and LEDs) with the recording. Every recorded value must follow
+  in order. A change more than 5 ps from its recorded time is counted as
+  shifted and reported, and a different value fails the run, because the
+  recorded answers then no longer fit the design.
+
+The check starts once the core, memory, USB and all four receive resets
+have ended and runs to the end of the recording. It samples every
+nanosecond, and again 1 ps later, so that a value caught within its time
+step does not count. It fails on an unknown or floating output pin, an
+unknown value driven on a bidirectional pin, or an unknown bit in any
+signal of the watch list. ``tb/fourstate/watch.py`` draws the list from the
+patterns of ``tb/fourstate/control_signals.txt``: the ports of every unit
+instance named like a valid, ready, grant, request, enable, write strobe,
+busy or done signal, and every register named ``state``, ``*_state``,
+``state_*`` or ``phase``. The ports come from a second elaboration that keeps the
+hierarchy. A pattern that matches nothing, or a port that is missing from
+the flattened design, stops the run. At e548786 the list holds 650
+signals (2,994 bits), with 28 output and 4 bidirectional pins.
+
+The reset-free RAMs (the engine's RSS table and generation RAM, the page
+consumer's pointer RAMs and the chunk buffer's acknowledgement lap bits)
+start unknown like every memory. Their data outputs are not in the list, so
+they may stay unknown until they are loaded, but a listed signal that takes
+them in may not.
+
+``tb/fourstate/run.sh --planted`` runs a copy of the RTL in which the trace
+unit's state register has lost its reset. It passes only if that run fails
+and names ``u_trace.state`` among the unknown signals.
+
+At e548786 ``make fourstate`` fails, and the failure stays in as a listed
+miss. The whole run took 281 s, 62 s of it to elaborate and compile, after
+the reference build of 260 s. With CI's 460 s that passes 15 minutes, so the
+run is part of ``make full`` and not of CI. Of the
+650 signals, 101 were unknown at some sample, and 17 pins:
+
+==================================  ==========  ===============================
+Signal                              Unknown     Cause
+==================================  ==========  ===============================
+``u_dma.u_chunks.retire_ready``     2.62 µs,    the lap bits are read while
+                                    180 ns      they are loaded after reset
+``u_consumer.rd_cmd_valid`` and     from        ``fetch_ring`` steps on
+every fabric queue after it         3.6 µs      ``fetch_any``, which reads the
+                                                pointer RAMs before the clear
+                                                has reached them
+``u_completion_arb.out_valid``,     from        the index
+the movers' ``comp_ready`` and      3.6 µs      ``PORT_W'(int'(next) + k)`` is
+the DMA's ``cmpl_valid``                        signed, so ports 2 and 3 are
+                                                read out of range
+SDRAM command, address and data     from        the two above, once the
+pins, USB data from 860.5 µs        103.7 µs    controllers leave their
+                                                start-up
+==================================  ==========  ===============================
+
+On silicon the first cause gives an arbitrary but valid ring index and does
+no harm. The second relies on how a tool reads a negative index: Verilator
+and synthesis take the low bits, and a four-state simulator returns an
+unknown. A copy of the RTL with ``if (!fetch_any || clearing)`` in the page
+consumer and ``unsigned'`` around the arbiter's index (not taken, because
+the RTL is not changed here) left 6 unknown signals: ``retire_ready`` as
+above, the write enables of page-store lanes 2, 3, 6 and 7 of group 0 from
+541.8 to 568.6 µs, and controller A's data pins once at 552.3 µs. Their
+cause was not traced.
+
+The replay does not stay in step with the design to the end. At 87.7 µs
+the USB bridge lowers usb_wr_n one USB cycle (17 ns) before the recorded
+run, in the base run and in the copy alike, and from 93.2 µs the recorded
+output values no longer follow, so the host's bytes no longer fit the
+bridge's reads. Replaying the PLL's outputs did not change this, so it is
+not the PLL model, and the crossing behind it was not found. The unknown
+value check still covers the whole run, but after 93.2 µs the traffic is
+no longer the case's exchange.
+
+The planted copy failed as it must, with ``u_trace.state`` unknown from
+2.620 µs until the arm write at 526.142 µs, where the base run has it known
+throughout.
+
 Counter bank equivalence
 ------------------------
 
