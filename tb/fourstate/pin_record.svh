@@ -2,8 +2,8 @@
   // line holds the time in ps, a stream number and the stream's value in hex.
   // A stream is written once per time step, with the value it settled on.
   int     record_fd = 0;
-  longint record_time [16];
-  logic [63:0] record_value [16];
+  longint record_time [18];
+  logic [63:0] record_value [18];
 
   initial begin
     string path;
@@ -59,10 +59,14 @@
     record(14, 64'({u_top.u_pll.u_pll.LOCK, u_top.u_pll.u_pll.CLKOS3, u_top.u_pll.u_pll.CLKOS2,
                     u_top.u_pll.u_pll.CLKOS, u_top.u_pll.u_pll.CLKOP}));
 
-  // outputs other than clocks, for the replay to compare
+  // outputs other than clocks and usb strobes, for the replay to compare
   assign pins_out = 64'({sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n, sdram_a_ba,
                          sdram_a_addr, sdram_a_dqm, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,
-                         sdram_b_we_n, sdram_b_ba, sdram_b_addr, sdram_b_dqm, usb_rd_n, usb_wr_n, usb_oe_n,
-                         usb_siwu_n, mdc, phy_rst_n});
+                         sdram_b_we_n, sdram_b_ba, sdram_b_addr, sdram_b_dqm, usb_siwu_n, mdc, phy_rst_n});
   always @(pins_out) record(12, pins_out);
   always @(rgmii_tx_ctl or rgmii_txd or led) record(13, 64'({rgmii_tx_ctl, rgmii_txd, led}));
+
+  // usb strobes, and each byte that the chip took from the bridge, for the
+  // replay's host side
+  always @(usb_rd_n or usb_wr_n or usb_oe_n) record(16, 64'({usb_rd_n, usb_wr_n, usb_oe_n}));
+  always @(posedge usb_clk) if (!usb_wr_n && !usb_txe_n) record(17, 64'(usb_d));

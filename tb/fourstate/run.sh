@@ -55,7 +55,8 @@ elaborate() {
 replay() {
   local dir=$1
   timeout "${FOURSTATE_TIMEOUT:-3600}" vvp -n "$dir/tb_fourstate.vvp" +inputs="$out/inputs.txt" \
-    +outputs0="$out/outputs12.txt" +outputs1="$out/outputs13.txt" > "$dir/sim.log" 2>&1
+    +outputs0="$out/outputs12.txt" +outputs1="$out/outputs13.txt" +host="$out/host_bytes.txt" \
+    +received="$out/received.txt" > "$dir/sim.log" 2>&1
   grep -E "^tb_fourstate: (PASS|FAIL)" "$dir/sim.log" | tail -1
 }
 
@@ -63,10 +64,15 @@ replay() {
 bash tb/netlist/reference.sh "$name" || fail "no reference run"
 pins=$build/reference/$name/pins.txt
 [ -s "$pins" ] || fail "$pins is missing"
-sort -s -n -k1,1 "$pins" | awk -v dir="$out" '
+sort -s -n -k1,1 "$pins" > "$out/pins_sorted.txt"
+python3 tb/fourstate/host_bytes.py "$out/pins_sorted.txt" "$out/host_bytes.txt" "$out/received.txt" \
+  || fail "no host bytes"
+rm -f "$out/inputs.txt" "$out/outputs12.txt" "$out/outputs13.txt"
+awk -v dir="$out" '
   $2 == 12 { print > (dir "/outputs12.txt"); next }
   $2 == 13 { print > (dir "/outputs13.txt"); next }
-  { print > (dir "/inputs.txt") }'
+  $2 == 16 || $2 == 17 { next }
+  { print > (dir "/inputs.txt") }' "$out/pins_sorted.txt"
 echo "fourstate: $(wc -l < "$out/inputs.txt") input changes recorded"
 
 if [ "${1:-}" = --planted ]; then

@@ -29,14 +29,13 @@ module tb_fourstate;
   logic [4:0]  pll_outputs = '0;
 
   // the model sides of the shared lines, as recorded
-  logic        a_drive = 1'b0, b_drive = 1'b0, d_drive = 1'b0, m_drive = 1'b0, m_value = 1'b1;
+  logic        a_drive = 1'b0, b_drive = 1'b0, m_drive = 1'b0, m_value = 1'b1;
   logic [31:0] a_word = '0, b_word = '0;
-  logic [7:0]  d_byte = '0;
 
   assign sdram_a_dq = a_drive ? a_word : 32'hz;
   assign sdram_b_dq = b_drive ? b_word : 32'hz;
-  assign usb_d      = d_drive ? d_byte : 8'hz;
   assign mdio       = m_drive ? m_value : 1'bz;
+
   pullup (mdio);
 
   fs_top u_top (
@@ -157,8 +156,8 @@ module tb_fourstate;
         6: {a_drive, a_word} = value[32:0];
         7: {b_drive, b_word} = value[32:0];
         8: usb_clk = value[0];
-        9: {usb_rxf_n, usb_txe_n} = value[1:0];
-        10: {d_drive, d_byte} = value[8:0];
+        9: usb_txe_n = value[0];
+        10: ;  // the host side of usb_d is answered from the host bytes
         11: {m_drive, m_value} = value[1:0];
         14: pll_outputs = value[4:0];
         15: begin
@@ -170,6 +169,99 @@ module tb_fourstate;
     end
   end
 
+  // the host's side of the FIFO answers the design as the chip model does,
+  // because a clock crossing of the bridge can resolve a cycle apart in the
+  // two simulators and a replayed handshake would then no longer fit. Each
+  // byte that the recorded run took becomes available when the host's queue
+  // last filled before it was taken. An empty queue drives zero, as the
+  // two-state run saw. Bytes that the design writes must be those that the
+  // recorded host took, in order, at whatever time
+  localparam int HOST_BYTES = 1 << 16;
+
+  longint      host_available [HOST_BYTES];
+  logic [7:0]  host_byte [HOST_BYTES];
+  int          host_count = 0;
+  int          host_head = 0;
+  logic        host_empty = 1'b1;
+  logic [7:0]  host_front = '0;
+
+  assign usb_d = !usb_oe_n ? host_front : 8'hz;
+
+  initial begin
+    string       path;
+    int          fd;
+    longint      at;
+    logic [7:0]  data;
+    if (!$value$plusargs("host=%s", path)) $fatal(1, "tb_fourstate: +host=<file> is required");
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "tb_fourstate: cannot open %s", path);
+    while ($fscanf(fd, "%d %h\n", at, data) == 2) begin
+      if (host_count == HOST_BYTES) $fatal(1, "tb_fourstate: more than %0d host bytes", HOST_BYTES);
+      host_available[host_count] = at;
+      host_byte[host_count] = data;
+      host_count++;
+    end
+    $fclose(fd);
+  end
+
+  task automatic host_look();
+    host_empty = host_head >= host_count || host_available[host_head] > now_ps();
+    host_front = host_head < host_count ? host_byte[host_head] : 8'h00;
+  endtask
+
+  // bytes that the recorded host took from the design
+  localparam longint HOST_SLACK_PS = 1000000;
+
+  longint      received_at [HOST_BYTES];
+  logic [7:0]  received_byte [HOST_BYTES];
+  int          received_count = 0;
+  int          received_next = 0;
+  int          host_errors = 0;
+
+  initial begin
+    string       path;
+    int          fd;
+    longint      at;
+    logic [7:0]  data;
+    if (!$value$plusargs("received=%s", path)) $fatal(1, "tb_fourstate: +received=<file> is required");
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "tb_fourstate: cannot open %s", path);
+    while ($fscanf(fd, "%d %h\n", at, data) == 2) begin
+      if (received_count == HOST_BYTES) $fatal(1, "tb_fourstate: more than %0d received bytes", HOST_BYTES);
+      received_at[received_count] = at;
+      received_byte[received_count] = data;
+      received_count++;
+    end
+    $fclose(fd);
+  end
+
+  task automatic host_receive(logic [7:0] data);
+    if (mismatches != 0) return;
+    if (received_next >= received_count) begin
+      $display("%t tb_fourstate: MISMATCH the design wrote byte %h to the host after the %0d bytes of the recorded run",
+               $realtime, data, received_count);
+      mismatches++;
+    end else if (data !== received_byte[received_next]) begin
+      $display("%t tb_fourstate: MISMATCH the design wrote byte %0d to the host as %h, the recorded run had %h at %0d ps",
+               $realtime, received_next, data, received_byte[received_next], received_at[received_next]);
+      mismatches++;
+    end
+    received_next++;
+  endtask
+
+  always @(negedge usb_clk) host_look();
+
+  always @(posedge usb_clk) begin
+    bit take;
+    take = !usb_rd_n && !usb_rxf_n && !host_empty;
+    if (checking && (!usb_rd_n && usb_oe_n || !usb_wr_n && !usb_oe_n)) host_errors++;
+    if (!usb_wr_n && !usb_txe_n) host_receive(usb_d);
+    #1;
+    if (take) host_head++;
+    host_look();
+    usb_rxf_n <= host_empty;
+  end
+
   // outputs against the recorded run, one value per time step, from the time
   // checking starts. Every value must follow in the recorded order. A change
   // more than SKEW_PS away from its recorded time counts as shifted, which
@@ -179,8 +271,7 @@ module tb_fourstate;
   logic [63:0] outputs [2];
   assign outputs[0] = 64'({sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n, sdram_a_ba,
                            sdram_a_addr, sdram_a_dqm, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,
-                           sdram_b_we_n, sdram_b_ba, sdram_b_addr, sdram_b_dqm, usb_rd_n, usb_wr_n, usb_oe_n,
-                           usb_siwu_n, mdc, phy_rst_n});
+                           sdram_b_we_n, sdram_b_ba, sdram_b_addr, sdram_b_dqm, usb_siwu_n, mdc, phy_rst_n});
   assign outputs[1] = 64'({rgmii_tx_ctl, rgmii_txd, led});
 
   // the pll model rounds its edges to the picosecond in either simulator
@@ -253,18 +344,31 @@ module tb_fourstate;
           mismatches++;
         end
     end
+    // the host's exchange, up to the slack that a shifted bridge may still owe
+    if (mismatches == 0 && received_next < received_count &&
+        received_at[received_next] < end_time - HOST_SLACK_PS) begin
+      $display("%t tb_fourstate: MISMATCH the design wrote %0d of the %0d bytes that the recorded host took by %0d ps",
+               $realtime, received_next, received_count, end_time - HOST_SLACK_PS);
+      mismatches++;
+    end
+    if (mismatches == 0 && host_head < host_count && host_available[host_head] < end_time - HOST_SLACK_PS) begin
+      $display("%t tb_fourstate: MISMATCH the design took %0d of the %0d host bytes, byte %0d waiting from %0d ps",
+               $realtime, host_head, host_count, host_head, host_available[host_head]);
+      mismatches++;
+    end
+    if (host_errors != 0) $display("tb_fourstate: %0d USB strobe errors", host_errors);
     for (int i = 0; i < WATCH_CHECKS; i++)
       if (first_unknown[i] >= 0)
         $display("tb_fourstate: unknown from %0.3f to %0.3f us: %s (first %s)", first_unknown[i] / 1.0e6,
                  last_unknown[i] / 1.0e6, unknown_name[i], unknown_value[i]);
     if (check_start < 0) $display("tb_fourstate: FAIL the resets never ended");
-    else if (unknown_samples != 0 || mismatches != 0)
-      $display("tb_fourstate: FAIL %0d samples with unknown values, %0d output differences, from %0.1f to %0.1f us, %0d output changes shifted by up to %0d ps",
-               unknown_samples, mismatches, check_start / 1.0e6, end_time / 1.0e6, shifted, worst_shift);
+    else if (unknown_samples != 0 || mismatches != 0 || host_errors != 0)
+      $display("tb_fourstate: FAIL %0d samples with unknown values, %0d output differences, %0d USB strobe errors, from %0.1f to %0.1f us, %0d output changes shifted by up to %0d ps",
+               unknown_samples, mismatches, host_errors, check_start / 1.0e6, end_time / 1.0e6, shifted, worst_shift);
     else
-      $display("tb_fourstate: PASS %0d control signals (%0d bits) and every pin known from %0.1f to %0.1f us, %0d output changes in the recorded order, %0d of them shifted by up to %0d ps",
+      $display("tb_fourstate: PASS %0d control signals (%0d bits) and every pin known from %0.1f to %0.1f us, %0d output changes in the recorded order, %0d of them shifted by up to %0d ps, %0d and %0d bytes to and from the host",
                WATCH_SIGNALS, WATCH_BITS, check_start / 1.0e6, end_time / 1.0e6, compared[0] + compared[1],
-               shifted, worst_shift);
+               shifted, worst_shift, host_head, received_next);
     $finish;
   endtask
 
