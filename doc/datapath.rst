@@ -14,8 +14,9 @@ Module                            Contents
 ``fs_parser``                     one port: header decode, class, flow hash,
                                   staging FIFO, descriptor queue, counters
 ``fs_toeplitz``                   flow hash of one parser, 8 bits per step
-``fs_hash_key``                   the shared 40-byte key registers and the
-                                  copy of key bytes 0 to 15 into every parser
+``fs_hash_key``                   the shared 40-byte key registers, the key
+                                  bank in use and the copy of key bytes 0 to 15
+                                  into the other bank of every parser
 ``fs_mover``                      one port: extent execution, row buffer,
                                   completion queue, counters
 ``fs_page_store``                 64 RAMs, write rotation, row read, parity
@@ -123,9 +124,10 @@ Lanes past the valid bytes of the last entry hold undefined bytes.
 
 The mover reads it through a read-ahead of four entries and a two-entry
 skid buffer, so it can take one entry per cycle. The outputs below come from
-the skid buffer's registers, and ``stage_ready`` ends there. The skid buffer
-adds one cycle between the commit of a payload and its first entry on the
-interface, and none to the rate.
+the skid buffer's registers, and ``stage_ready`` is a register of the mover
+(see "Mover"), so neither direction of the interface passes through logic of
+the other side. The skid buffer adds one cycle between the commit of a
+payload and its first entry on the interface, and none to the rate.
 
 ===============  ===  ============================================
 Signal           Dir  Meaning
@@ -165,13 +167,53 @@ at least 15 cycles after this frame's source address was taken, one cycle
 after the hash has been written. A simulation check reports a hash restarted
 while a descriptor still waits for it.
 
-``fs_hash_key`` gives every parser key bytes 0 to 4 from its registers and
-writes key bytes 0 to 15 into every parser's copy, one byte per cycle, in the
-16 cycles after a reset and again after each write to key words 0 to 3. A
-hash whose source address arrives within 17 cycles of such a write can mix
-both keys. The first step after a reset comes at least 9 cycles after it,
-when bytes 0 to 8 have been copied, and the copy stays ahead of every later
-step.
+``fs_hash_key`` holds the ten key words that the host reads and writes. An
+IPv4 four-tuple uses key bytes 0 to 15 only, so every ``fs_toeplitz`` keeps
+those bytes in two banks of its own distributed RAM (32 × 8), and
+``fs_hash_key`` gives every unit the number of the current bank
+(``key_bank``) and key bytes 0 to 4 of that bank from a 40-bit register.
+The source address loads that register into the hash's window and records
+the bank, and every later step of the hash reads the recorded bank. A hash
+therefore uses one key from its first step to its last.
+
+A write of key words 0 to 3 makes the key unit copy bytes 0 to 15 from its
+words into the other bank of every unit, one byte per cycle, and turn
+``key_bank`` over, with the new bytes 0 to 4, in the cycle the copy ends. A
+write of words 4 to 9 changes only what the host reads. The timing of one
+write is given in the table.
+
+======  ==========================================================
+Cycle   Event
+======  ==========================================================
+w       the register write strobe reaches the key unit
+w + 1   the copy is pending
+w + 2   byte 0 is written into the other bank of every unit
+w + 17  byte 15 is written and ``key_bank`` turns over
+======  ==========================================================
+
+A hash whose source address word is taken in cycle w + 17 or later uses the
+new key, and one whose source address word is taken earlier uses the key
+before it. The copy can be held back before it starts, as given below, and
+the turn-over then moves by the same number of cycles. A write that arrives while a copy runs stops the copy, and the
+copy starts again from byte 0 in the cycle after, so the table then holds
+for the later write and a bank never holds a mix of two keys.
+
+The bank being copied into may still hold the key before the current one,
+used by a hash that started before the last turn-over and is still running.
+Each parser reports such a hash on ``key_old`` while its frame still needs
+it, which is while the frame is being taken, in the cycle after its last
+word and while its descriptor waits for the hash. A hash left unfinished by a
+frame that is not class 0 is not reported, because its value is never used.
+A pending copy starts only when no parser reports, so it waits at most for
+the rest of one frame. A frame whose hash straddles two writes keeps the key
+it started with, and the next frame of that port takes the newest key whose
+copy has ended.
+
+After a reset no hash holds an older key. The key unit then copies the reset
+value of bytes 0 to 15 into the current bank, in the 16 cycles after the
+reset, and the copy stays ahead of the first hash. The first step after a
+reset comes at least 9 cycles after it, when bytes 0 to 8 have been copied.
+A key write during those 16 cycles is copied into the other bank afterwards.
 
 Mover
 -----
@@ -187,6 +229,14 @@ than k bytes are left, so the limits combine with an AND and the step needs no
 compare of the 11-bit counters. The bytes are rotated by the difference
 between their position in the staging entry and their page offset, so any
 alignment of ``seg_off`` and ``page_off`` runs at full rate.
+
+The mover takes staging entries into a two-entry skid buffer of its own, a
+head register that the step works on and a spare register that catches the
+entry offered in the cycle the head is not used up. ``stage_ready`` is
+registered and high while the spare is empty, so the step decode starts
+from the head register and never reaches the parser. The buffer fills while
+the mover waits for an extent. An entry offered while the mover already
+waits for one reaches the step a cycle later, and the rate is unchanged.
 
 A row is handed to the store when it is full or when the extent ends, with a
 byte enable for every byte the extent wrote. A row therefore never carries
@@ -215,16 +265,15 @@ extent has completed, so the match holds until then.
 Completions
 ~~~~~~~~~~~
 
-The store writes its RAMs two clock edges after the edge that ends the write
-turn. The last row of an extent carries the extent's completion into a
-two-stage delay,
-so the completion enters the mover's completion queue on that same edge, and
-the DMA sees it only once the bytes are in the RAMs. A read that the DMA
-issues in the first cycle a completion is visible returns the new bytes.
-The queue has four entries. An extent's last bytes are taken only when the
-queue, the delay stages and the waiting row together hold fewer than four
-completions, so a DMA that stops taking completions stops the mover without
-loss.
+The store writes its RAMs on the clock edge after the edge that ends the
+write turn. The last row of an extent carries the extent's completion into a
+one-stage delay, so the completion enters the mover's completion queue on
+that same edge, and the DMA sees it only once the bytes are in the RAMs. A
+read that the DMA issues in the first cycle a completion is visible returns
+the new bytes. The queue has four entries. An extent's last bytes are taken
+only when the queue, the delay stage and the waiting row together hold fewer
+than four completions, so a DMA that stops taking completions stops the
+mover without loss.
 
 ``fs_completion_arb`` serves the four movers round robin, starting after the
 port served last, into a two-entry output queue. Completions of one mover keep
@@ -240,13 +289,24 @@ number of ones in the nine bits even.
 
 The RAMs are driven in four groups of four banks (16 RAMs, 16 bytes of the
 row). Each group has its own register stage for the write and read buses, so
-every RAM input comes from a flip-flop of its own group.
+every RAM input comes from a flip-flop of its own group. A group's write
+stage takes its 16 bytes, their 16 byte enables, the row address and the
+valid flag straight from the mover whose turn it is, with the parity bits
+formed on the way in. Each group selects the mover with its own copy of the
+turn counter, so the four movers' rows meet at four places beside the group
+RAMs and no select fans out from one register. The copies are reset
+together and count together with the turn that drives ``wr_grant``.
+Synthesis keeps the four write stages apart, but merges the four read
+stages into one, because they load the same signals, so the read address
+reaches all 64 RAMs from one set of registers. The turn and its four copies
+stay five separate counters, in the store alone and in the whole design
+(3f03e1b).
 
 =========  =============================================================
 Path       Latency
 =========  =============================================================
-write      the turn cycle's edge loads the root stage, the next edge the
-           group stage, and the edge after that writes the RAMs
+write      the turn cycle's edge loads the group stage, and the next edge
+           writes the RAMs
 read       the address edge loads the group stage, the next edge reads the
            RAMs, and the data is on ``rd_data`` two cycles after the
            address, straight from the RAM output registers
@@ -254,12 +314,15 @@ parity     the read row is checked in the cycle its data is valid and a bad
            row is counted two edges later
 =========  =============================================================
 
-A read issued two or more cycles after a row's write turn returns the written
-bytes. The read path has no return register because the DMA registers the row
-itself. After reset the store writes zero with good parity into every row,
-one row per cycle for 2,048 cycles, so that a parity error always means a
-damaged byte. ``init_done`` rises when the clear ends, and no write turn is
-granted before.
+A read issued one or more cycles after a row's write turn returns the written
+bytes. A read issued in the turn cycle itself reaches the RAMs on the edge
+that writes them, and its data is undefined. The read path has no return
+register because the DMA registers the row itself. After reset the store
+writes zero with good parity into every row, one row per cycle for 2,048
+cycles, through the same group registers, so that a parity error always
+means a damaged byte. ``init_done`` rises when the clear ends, and no write
+turn is granted before. The rows-written counter counts a flag registered
+from the granted mover's ``wr_valid``, once per row.
 
 The write turn rotates every cycle over the four movers, and
 ``wr_grant[m]`` is high in mover m's cycle. A mover with a row ready holds
@@ -369,22 +432,40 @@ counter_bank      snapshot of low then high word across carries into bit 32,
                   with nine (RAM totals)
 toeplitz          the five TCP/IPv4 vectors of "Verifying the RSS Hash
                   Calculation" (Microsoft network driver documentation), key
-                  read-back, a programmed key against a reference, tuple
-                  words in any order and with gaps
+                  read-back, a programmed key against a reference, the old
+                  key until the copy ends, tuple words in any order and with
+                  gaps
 parser            frames built from fields: plain, tagged, IP and TCP options,
                   padded short frames, SYN, FIN and RST without payload, each
                   class and each malformed case, inconsistent lengths after
                   payload, the published vectors inside frames, 400 random
-                  frames under back-pressure, the room and queue stalls, and
-                  every counter
+                  frames under back-pressure, the room and queue stalls,
+                  every counter, and key writes during traffic: a write 9 to
+                  23 cycles before the source address (the old key up to 16
+                  cycles, the new one from 17), slow frames with long IP
+                  headers whose hash straddles two writes, and 150 random
+                  writes, some inside a copy, during 300 random frames. Every
+                  hash must be that of one key the host wrote, never one
+                  older than the last frame's, never one written less than
+                  17 cycles before the source address, and the last key once
+                  the writes stop
 page_store        clear after reset, fixed rotation, random byte enables from
-                  every port, read latency, a read two cycles after the turn,
-                  injected parity errors, counters
+                  every port, read latency, a read one cycle after the turn,
+                  injected parity errors, counters, a core reset one cycle
+                  after a turn with a row in the group stages and the clear
+                  after it, the last and first rows of neighbouring slots in
+                  consecutive turns, every group's turn copy equal to the turn
+                  in every cycle
 mover             every page offset and segment offset modulo four, extents
                   split at row ends, whole segments, count 0 extents,
-                  ``buffer_gen`` wait with no write before the release,
-                  completions in order per mover, extent bytes read back when
-                  the completion arrives, a DMA that stops, four movers with
+                  ``buffer_gen`` wait with no write before the release, a row
+                  waiting for its turn while the next extent waits for the
+                  next generation of the same slot, completions in order per
+                  mover, a completion visible exactly two cycles after its
+                  last row's turn with the row read in that cycle, extent
+                  bytes read back when the completion arrives, a row turn
+                  every 16 cycles for an aligned extent and at most every 20
+                  for a misaligned one, a DMA that stops, four movers with
                   random extents, the whole store at the end, counters
 completion_arb    order per mover, no completion lost or repeated under random
                   valid and ready, strict rotation when every mover offers
@@ -397,14 +478,25 @@ roll-back, a wrong VLAN field, no zero slot for the fields of a descriptor
 that is not class 0, a descriptor offered before its hash is written, an
 input taken during reset, no parity bit, ignored byte enables, a wrong
 rotation, no generation wait, an early completion and a fixed-priority
-arbiter.
+arbiter. On 3f03e1b the page store testbench also fails when the turn copies
+are not reset or one copy runs a turn ahead, and the mover testbench when the
+completion skips its delay stage or takes two, when a pending row is held
+while the next extent waits for its generation, and when ``stage_ready`` is
+low in the cycle after each take.
+The key write checks of the parser testbench fail on each of a copy
+that does not wait for a running hash (4 failed checks), a copy that goes on
+through a write (22) and a hash that reads the current bank instead of its
+own (16), each planted in a copy of the design at dca9ed1.
 
 Results
 ~~~~~~~
 
 The testbenches pass: counter_bank 70 checks (three counters), the same
-testbench with nine counters 256, toeplitz 53 and parser 72,991 (3d426b7),
-page_store 2,578, mover 5,670 and completion_arb 9,803. The parser and mover testbenches
+testbench with nine counters 256, toeplitz 54 and parser 106,926 (dca9ed1),
+page_store 4,637 and mover 5,793 (f4bd4a2) and completion_arb 9,803. The
+mover count depends on when the random completions are taken. A copy of the
+page store with the root stage it had before 531afdc, which wrote the RAMs
+a cycle later, fails the check of a read one cycle after the turn. The parser and mover testbenches
 also reset the units in mid-traffic, check that no port takes a transfer
 during the reset and offer the next frame and extents before the reset ends.
 Every register and RAM starts with random contents, and the count of parser
@@ -439,6 +531,66 @@ logic cells, counted as LUT4 + 2 × CCU2C + 2 × DPR16X4 by ``flow/area.sh
 fs_parser`` with the hierarchy kept, are given below. The counter bank is
 left out, and ``fs_hash_key`` serves all four parsers.
 
-=========================  ===============  ========counters through the step masks and the end-of-row decision into
+=========================  ===============  ===============
+Part                       f8a4ec9 (cells)  3d426b7 (cells)
+=========================  ===============  ===============
+parser logic               1,057            628
+``fs_toeplitz``            852              306
+parser and hash            1,909            934
+``fs_hash_key`` (shared)   279              398
+=========================  ===============  ===============
+
+The two key banks were chosen over a copy of the key in every parser taken
+at each frame start, which would cost 128 flip-flops per parser for key
+bytes 0 to 15 (512 in all, or 1,280 for the whole key). Each unit alone
+through ``synth_ecp5`` gives the cost of the banks below (3f03e1b without
+them, dca9ed1 with them). The four parsers' ``key_old`` terms were not
+counted.
+
+==================  ============================  ============================
+Unit                3f03e1b                       dca9ed1
+==================  ============================  ============================
+``fs_toeplitz``     370 LUT4, 10 DPR16X4, 88 FF   378 LUT4, 12 DPR16X4, 89 FF
+``fs_hash_key``     450 LUT4, 6 CCU2C, 358 FF     510 LUT4, 6 CCU2C, 401 FF
+==================  ============================  ============================
+
+With four hash units the banks add 92 LUT4, 8 DPR16X4 and 47 flip-flops,
+of which 40 flip-flops hold key bytes 0 to 4 of the current bank.
+
+The hash takes one tuple byte per step from its own RAM and shifts a 40-bit
+key register, in place of 16 bits per step through a six-way mux of the key.
+A byte step costs six LUTs per hash bit, against about eleven and the mux for
+16 bits. The descriptor fields of other classes come from the zero slot
+without a mask, the word counts are five and three bits wide, and a running
+remaining length replaces the frame byte count and three 16-bit compares.
+The mover's worst path runs from the extent's byte
+counters through the step masks and the end-of-row decision into
 ``wr_valid``, ten LUT levels with no carry chain, about 60 % faster than
 67 MHz.
+
+The page store and the mover were placed and routed alone again on seed 1
+with the commands of ``flow/ooc.sh``, before and after the group stages took
+the rows straight from the movers and the mover took its skid buffer. The
+mover is the same at 531afdc and 3b8dc81.
+
+=================  =============  =============  =================  ===========
+Unit               7868a6f (MHz)  3b8dc81 (MHz)  LUT cells          FF
+=================  =============  =============  =================  ===========
+``fs_page_store``  82.6           79.7           2,658 to 2,770     1,337 to 793
+``fs_mover``       75.3           83.3           1,232 to 1,275     940 to 964
+=================  =============  =============  =================  ===========
+
+The store's worst path at 3b8dc81 runs from a group RAM's output through the
+parity check (12.54 ns), on the read side, which did not change. The paths
+from the movers' rows into the group stages start at the unit's ports and
+are timed only in the full design. The mover's worst path now starts at the
+head of its skid buffer and runs through the step decode into its counter
+bank (12.01 ns). At 7868a6f the worst paths of both units ended in a counter
+bank's RAM. In the synthesized mover ``stage_ready`` is driven by a
+flip-flop, where at 7868a6f it was a LUT output.
+
+With ``make pack`` the whole design at 3b8dc81 synthesizes to 33,600 LUT4
+and 25,237 flip-flops and packs into 52,851 LUT cells, against 33,373,
+25,587 and 52,622 at 7868a6f. The store's root stage took 587 flip-flops,
+and the movers' skid buffers and the write buffer's input registers add
+back about 200.

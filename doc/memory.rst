@@ -75,6 +75,8 @@ Signal              Dir  Meaning
 ==================  ===  ====================================================
 core_por_n          in   power-on reset at core_clk, clears ``mem_epoch``
 mem_rst_n           in   memory-domain reset, released at mem_clk
+mem_por_n           in   power-on reset released at mem_clk, tells the
+                         controllers which wait to take
 quiesce             in   from the reset controller, synchronized here
 cfg_wr[2:0],        in   register windows 0x3000 (fabric), 0x3400 (A) and
 cfg_rd[2:0]              0x3800 (B), one strobe pair each
@@ -166,17 +168,40 @@ finds slot 1 free by one memory cycle, and the queue register delays a write
 by one more. The spacing of commands does not change. A simulation check
 compares the copies with the state they are taken from in every cycle.
 
-The write buffer is a block RAM without output register, and its words pass
-through one more register beside the RAM before the PIO register, because the
-RAM's clock-to-output delay and the route to the pins do not fit in one
-mem_clk cycle. The buffer is therefore read one cycle ahead. The first word of
-a burst is read in the cycle before the WRITE is chosen, from the access that
-will be in slot 0 in that cycle, so the data and byte masks reach the pins in
-the same cycles relative to WRITE as without the extra register.
+The write buffer is a 64 × 36 block RAM whose own output register feeds the
+PIO registers of the data and byte masks, because the RAM's clock-to-output
+delay and the route to the pins do not fit in one mem_clk cycle. That
+register holds the RAM beside the pins, so the RAM's write enable, write
+address, write data and read address each come from a register of their own
+as well, and no logic of the controller drives a RAM input directly.
 
-The byte enables beside the RAM are registered whatever the buffer reads, and
-the masks are cleared behind that register while the output enable flag
-(``wseq_active``) is low. The WRITE choice therefore reaches only that flag
+A word written into the buffer reaches the RAM one cycle after the fill
+logic produces it. The command side sees a block through a copy of the fill
+pointer that moves on the edge that writes the block's last word, so every
+word of a block is in the RAM before the block can be taken.
+
+A word reaches the pins three cycles after its read address is chosen (the
+address register, the RAM read and its output register), so the first two
+words of a burst are read before the WRITE is chosen. While no burst is
+being read, the address rests on word 0 of the half that slot 0 will hold in
+the next cycle. It steps to word 1 in the cycle before slot 0's row, tRCD
+and bus flags will all be set, and a WRITE can be chosen only in a cycle
+that reads word 1 right after word 0 (``slot0_data_ok``). The WRITE then
+steps the address through words 2 to 7, and the data and byte masks reach
+the pins in the same cycles relative to the WRITE as before the address
+register. The second burst of a block is read from the end of the first and
+goes at the earliest cycle the bus allows. A write that has just moved up
+from slot 1 cannot issue its WRITE in its first cycle in slot 0, and a WRITE
+that was expected but not chosen (``run_q`` low for a refresh or quiesce)
+waits two cycles while words 0 and 1 are read again. In the saturated phase of the memory unit
+testbench controller A takes 20.8 memory cycles per access at 531afdc,
+against 20.7 at 7868a6f.
+
+The byte enables leave the RAM's output register whatever the buffer reads,
+and the masks are cleared behind that register while the output enable flag
+(``wseq_active``) is low. While the controller is in reset a register holds
+every mask high instead, because a power-on reset can cut a write burst and
+the SDRAM finishes it from the released bus. The WRITE choice therefore reaches only that flag
 in its cycle, not the mask register through a multiplexer. On the one seed of
 the full device that routed at 0e37134, mem_clk failed on that path from a
 slot bus flag to the mask register (8.19 ns against 8.0 ns).
@@ -201,6 +226,12 @@ tWR         12 ns                 2       last write word to PRECHARGE
 tRFC        66 ns                 9       REFRESH to any command
 tMRD        2 clocks              2       mode register set to any command
 refresh     4,096 rows in 64 ms   1,875   one REFRESH every 15.0 µs
+power-up    100 µs once power     12,500  NOP for 100 µs after power-on, then
+            and clock are                 PRECHARGE ALL, eight REFRESH and the
+            stable, then                  mode register
+            PRECHARGE ALL, two
+            REFRESH, mode
+            register
 ==========  ====================  ======  ======================================
 
 ================  ==============================================
@@ -241,12 +272,44 @@ traffic is never lost. An owed refresh stops new accesses from entering the
 slots, waits for both slots to empty, precharges all banks when any is open
 and issues REFRESH. It waits at most about 40 cycles.
 
-After power-on and after every controller reset the controller waits 12,500
-cycles (100 µs) with NOP, precharges all banks, issues eight auto refreshes,
-sets the mode register and starts the refresh timer. The eight refreshes
-make up for 120 µs without refresh, more than the wait, so a controller reset
-costs no refresh margin and the SDRAM contents survive it. The SDRAM keeps
-its own refresh row counter across the reset.
+After power-on the controller waits 12,500 cycles (100 µs) with command
+inhibit, precharges all banks, issues eight auto refreshes, sets the mode
+register and starts the refresh timer. The wait is the data sheet's
+power-up wait, which is counted from the time power and clock are stable.
+
+A memory reset that is not a power-on reset leaves the SDRAM powered, with
+CKE high and its clock running, because sdram_clk stops only when the PLL
+loses lock, and loss of lock is a power-on reset (*Clock and reset plan*,
+section "Resets"). The SDRAM is then already initialized and needs no
+power-up wait. It only has to be idle before the PRECHARGE ALL, so the
+controller waits ``WARM_WAIT`` (16) cycles instead, which covers the longest
+command that can still be under way when the reset asserts (tRFC, 9 cycles,
+for a REFRESH issued during the quiesce, and tRAS for a row opened then). The
+reset itself lasts 16 core cycles (40 memory cycles), so the margin is larger
+than the wait. The rest of the sequence is the same, and the mode register is
+written again with the same value.
+
+The controller tells the two cases apart by a flag that only the power-on
+reset clears (``mem_por_n``) and that is set when an initialization ends. A
+memory reset during the power-on wait therefore keeps the whole wait.
+
+================================  ==================  ==================
+Cycles after the reset's release  Power-on            Memory reset
+================================  ==================  ==================
+PRECHARGE ALL                     ``INIT_WAIT`` + 4   ``WARM_WAIT`` + 5
+mode register set                 ``INIT_WAIT`` + 79  ``WARM_WAIT`` + 80
+in the full design                12,579 (100.6 µs)   96 (0.77 µs)
+================================  ==================  ==================
+
+The counts were measured in the memory unit testbench (404 and 479 cycles
+with its wait scaled to 400, 21 and 96 after a memory reset, 5850760). They
+include the controller's two-flop reset release and its command register.
+Accesses start two cycles after the mode register is set. With the 64-cycle
+quiesce and the 16-cycle reset, a commanded memory reset holds memory writes
+for about 2.4 µs, well inside a bridge's 98 µs cover. The eight refreshes make up for up to 120 µs without refresh, so a
+controller reset costs no refresh margin after either wait and the SDRAM
+contents survive it. The SDRAM keeps its own refresh row counter across the
+reset.
 
 Registers
 ---------
@@ -307,62 +370,83 @@ I/O cells and interface timing
 
 Command, address, byte masks and write data leave through output registers
 in the PIO, and read data enters through the PIO input registers, all on
-mem_clk. The registers carry ``syn_useioff``, and nextpnr reports each of them
-as an IOLOGIC component. The data output enable is one fabric register that
-drives the tristate control of all 32 DQ pads, because a single register
-cannot sit in 32 PIOs and yosys merges identical ones. Its timing is not
-critical, since the bus is idle for a cycle at every turnaround. The SDRAM
-CLK is forwarded by an ODDRX1F (D0 = 1, D1 = 0) clocked by sdram_clk, so the
-pin follows sdram_clk through the same kind of output path as the data.
+mem_clk. The registers carry ``syn_useioff``, and the pack check
+(*Hold and clock crossing sign-off*, section "I/O-cell registers") fails
+when one of them is not in its I/O cell. The data output enable is one
+fabric register that drives the tristate control of all 32 DQ pads. The
+SDRAM CLK is forwarded by an ODDRX1F (D0 = 1, D1 = 0) clocked by sdram_clk,
+so the pin follows sdram_clk through the same kind of output path as the
+data.
 
 sdram_clk lags mem_clk by 180° (4 ns). With the 500 MHz VCO this is two VCO
 cycles of coarse phase on CLKOS3.
 
-The figures below are assumed and must be checked against the data sheets.
+The budget is computed by ``scripts/io_budget.py`` from a routed seed folder
+(``--interfaces sdram``). The FPGA figures below come from the routed design
+of 4f32766 on seed 2 where its SDF gives them, and from the Project Trellis
+timing database for the ECP5, speed grade 8 (device data), otherwise.
+nextpnr gives the global clock networks no delay, and the database has no
+figure for them. mem_clk and sdram_clk leave the same PLL through global
+networks of the same kind, so only their skew at the leaves enters the
+budget, and it is assumed. Figures marked (a) are assumed and must be
+replaced by the data sheets' figures.
 
-=========================================  ===============
-Figure                                     Assumed value
-=========================================  ===============
-FPGA output register to pad, tCO           2.5 to 4.5 ns
-skew between CLK and data outputs          0.5 ns
-FPGA input register setup, tSU             0.5 ns
-FPGA input register hold, tH               1.5 ns
-board trace, each way, clock and data      0.5 ns, matched
-SDRAM input setup, tIS                     1.5 ns
-SDRAM input hold, tIH                      0.8 ns
-SDRAM access time from CLK, tAC (CL 3)     5.4 ns
-SDRAM output hold, tOH                     2.5 ns
-=========================================  ===============
+============================================  ==================  ======================
+Figure                                        Value (ns)          Source
+============================================  ==================  ======================
+output register, CLK to the pad connection    1.018               device data
+ODDRX1F, CLK to the pad connection            0.739 to 0.743      device data
+I/O cell connection, output and input         0.100, 0.050        routed, 4f32766
+LVCMOS33 output buffer                        1.819 to 2.193      device data
+LVCMOS33 tristate control to the pad          2.113 to 2.542      device data
+LVCMOS33 input buffer                         0.921 to 0.970      device data
+input register setup, hold                    0.317, 0.258        device data
+enable register to the farthest DQ pad        A 3.535, B 2.907    routed, 4f32766
+skew of sdram_clk to mem_clk (a)              ±0.3
+board trace each way, clock and data (a)      0.5, matched
+SDRAM input setup tIS (a)                     1.5
+SDRAM input hold tIH (a)                      0.8
+SDRAM access time from CLK tAC, CL 3 (a)      5.4
+SDRAM output hold tOH (a)                     2.5
+============================================  ==================  ======================
 
-Commands and write data are launched at mem_clk edge k and captured at the
-SDRAM by CLK edge k, which reaches the pin 4 ns plus the clock path's tCO
-later. Clock and data share the output path and the trace length, so only
-their skew counts.
-
-============  =====================================  =======  ======
-Path          Derivation                             Slack    Margin
-============  =====================================  =======  ======
-write setup   4 − 0.5 skew                           3.5 ns   2.0 ns
-write hold    8 − 4 − 0.5 skew                       3.5 ns   2.7 ns
-============  =====================================  =======  ======
-
-Were the clock and data output delays independent over the whole tCO range,
-the write setup and hold would still keep 0.5 ns and 1.2 ns.
+Commands, addresses, masks and write data leave mem_clk edge k through the
+output register, and the CLK edge that captures them leaves sdram_clk 4 ns
+later through the ODDRX1F. Both pass the same kind of pad and matched traces,
+so those terms cancel at the SDRAM. The output enable leaves its fabric
+register on the same edge as the first word of a write, and the pins are
+released before it, so the first word is valid at the SDRAM only once the
+enable has reached its pad.
 
 A READ captured at SDRAM edge S returns its first word valid from
-S + 16 + tAC to S + 24 + tOH, plus 0.5 ns of trace. S lies 4 ns plus tCO plus
-0.5 ns of trace after the launching mem_clk edge k, so the word is valid at
-the FPGA pin from k + 22.4 ns + tCO to k + 27.5 ns + tCO. The input register
-captures it at edge k + 4 (32 ns).
+S + 16 + tAC to S + 24 + tOH. S reaches the SDRAM 4 ns plus the clock path
+and one trace after the launching mem_clk edge k, the word returns through
+the second trace, the input buffer and the connection, and the input
+register captures it at edge k + 4 (32 ns).
 
-============  =================================================  ======
-Path          Derivation                                         Margin
-============  =================================================  ======
-read setup    32 − 0.5 tSU − (22.4 + 4.5 tCO max + 4 phase)      0.6 ns
-read hold     (27.5 + 2.5 tCO min + 4 phase) − 32 − 1.5 tH       0.5 ns
-============  =================================================  ======
+==================  ===================================================  ===========
+Path                Derivation                                           Margin (ns)
+==================  ===================================================  ===========
+write setup         4 − 0.3 + 0.739 + 0.100 − (1.018 + 0.100) − tIS      1.92
+write hold          8 + 1.018 + 0.100 − (4 + 0.3 + 0.743 + 0.100) − tIH  3.18
+first write word,   4 − 0.3 + 0.739 + 0.100 + 2.193 − (3.535 + 2.542)    −0.85
+controller A        − tIS
+first write word,   the same with 2.907 for the enable                   −0.22
+controller B
+read setup          32 − 0.3 − (4 + 0.743 + 0.100 + 2.193 + 0.5 + 16     0.93
+                    + tAC + 0.5 + 0.970 + 0.050) − 0.317
+read hold           4 + 0.739 + 0.100 + 1.819 + 0.5 + 24 + tOH + 0.5     2.57
+                    + 0.921 + 0.050 − 32 − 0.3 − 0.258
+==================  ===================================================  ===========
 
-The read window is the tightest path of the interface. The read data reach
+Every path but the first word of a write keeps its margin. The first word
+misses, because the single enable register sits in the fabric and its route
+to the farthest DQ pad is 3.5 ns on controller A and 2.9 ns on B. The
+later words of a burst find the enable already on. An enable register in each DQ PIO,
+as the USB bridge has, would bring the enable to the pad in 0.763 + 0.100 +
+2.542 ns and the margin to 1.83 ns. This is a listed miss.
+
+The read window is the tightest path that has margin. The read data reach
 the controller ``CL + 1`` cycles after the READ leaves its command register
 (the parameter ``RD_DELAY``), and a later capture edge can be chosen by that
 parameter if the fitted part needs it. In simulation the SDRAM model adds the
@@ -408,7 +492,15 @@ memory reset mid-traffic with quiesce,      ``mem_epoch`` rises by one, every
 an access in the first cycle after it       unacknowledged write whole or
                                             absent, nothing accepted or
                                             returned during the reset,
-                                            rewritten blocks correct
+                                            rewritten blocks correct,
+                                            PRECHARGE ALL 16 to 22 cycles
+                                            after the release
+memory reset after a 1 µs quiesce, in the   as above, with the reset asserted
+cycle that registers a write buffer word    while a word waits in the buffer's
+of controller A, writes slowed              write register
+power-on, and a memory reset inside the     PRECHARGE ALL no earlier than
+power-on wait                               ``INIT_WAIT`` cycles after the
+                                            release
 core reset alone mid-traffic, an access     every orphaned write whole or
 in the first cycle after it                 absent, ``mem_epoch`` unchanged
 core reset with eight reads inside the      no read word returned for a
@@ -416,10 +508,13 @@ controllers                                 command taken before the reset
 counters read low then high                 frames match the model's commands,
                                             refreshes counted
 pins                                        no DQ contention, no model error
+power-on reset inside a write burst of      no byte outside the enables of an
+controller A, at the end of the run         unacknowledged write changes
 ==========================================  =====================================
 
-The run passes 26 checks with three seeds. Each of the following changes to
-a copy of the design made the testbench fail:
+The run passes 37 checks with the default seed and with Verilator seeds 1
+to 3 (6e5fc36). Each of
+the following changes to a copy of the design made the testbench fail:
 
 =========================================  ====================================
 Change                                     Failing check
@@ -430,8 +525,13 @@ quiesce ignored                            partial block after the memory
                                            reset, data errors
 refresh interval doubled                   SDRAM model refresh errors
 ``mem_epoch`` never incremented            time-out, reported as a failure
+short wait after power-on too              power-on wait 21 cycles, SDRAM
+                                           model power-up errors
+``WARM_WAIT`` of 2 cycles                  memory reset wait 7 cycles
 read words of a reset reader returned      data errors after the core reset
 model read delay of 7.5 ns                 data errors
+byte masks low while the controller is     12 bytes outside the enables of 3
+in reset (3f03e1b)                         cut writes changed
 =========================================  ====================================
 
 Run it with ``tb/unit/mem/run.sh``. Build products go to ``build/mem/unit``.
@@ -481,6 +581,15 @@ still gates every write. Alone, the controller is limited by the write buffer
 RAM's clock-to-output delay into the byte-mask register beside it (5.51 ns),
 and at 313547d, with the mask gated behind that register, by the same delay
 into the byte-enable register (5.20 ns).
+
+With the write buffer RAM's inputs registered (531afdc) the controller alone
+reaches 202.6 MHz for mem_clk and 255.0 MHz for core_clk on seed 1, against
+204.9 and 262.1 MHz at 7868a6f, with 1,525 LUT cells and 1,684 flip-flops
+against 1,515 and 1,635. The fabric with both controllers reaches 174.7 and
+116.3 MHz, against 170.8 and 119.4 MHz. Out of context nothing pulls the
+RAM to the pins, so these runs cannot show the full-device path that the
+registers cut, and the full device was not placed and routed for this
+change.
 
 The LUT count is above the estimate of 1,500 per controller, mostly for the
 144-bit write data queues in distributed RAM and the three copies of the

@@ -37,6 +37,7 @@ module fs_page_pool
 
   state_e            state;
   logic [WORD_W-1:0] build_addr;
+  logic              filling;
 
   // two prefetched pages per ring, the older one is offered to the engine
   logic [PAGE_W-1:0] prefetch [RINGS][2];
@@ -94,7 +95,6 @@ module fs_page_pool
   logic [PAGE_W-1:0] op_first;
   logic [31:0]       op_mask;
   logic              op_in_range;
-  logic              prefer_return;
 
   // one range read serves the rebuild, a return and a refill
   logic [RING_W-1:0] range_index;
@@ -129,7 +129,9 @@ module fs_page_pool
     after      = found ? {1'b0, found_page} + 1'b1 : {1'b0, op_page[PAGE_W-1:5], 5'd0} + 32;
   end
 
-  assign ret_ready = state == IDLE && ret_valid && (prefer_return || !refill);
+  // refills go first. a refill and a return together take seven cycles against six per
+  // decision, so alternating them let a burst of page opens empty the prefetched pages
+  assign ret_ready = state == IDLE && ret_valid && !refill;
 
   always_comb begin
     map_rd_en   = state == RETURN_READ || state == REFILL_READ;
@@ -197,6 +199,7 @@ module fs_page_pool
     if (!rst_n) begin
       state         <= BUILD;
       build_addr    <= '0;
+      filling       <= 1'b0;
       ready         <= 1'b0;
       op_ring       <= '0;
       op_page       <= '0;
@@ -210,7 +213,6 @@ module fs_page_pool
       op_in_range   <= 1'b0;
       last_ring     <= '0;
       pick_q        <= '0;
-      prefer_return <= 1'b0;
       empty         <= '1;
       taken         <= 1'b0;
       returned      <= 1'b0;
@@ -225,8 +227,8 @@ module fs_page_pool
           build_addr <= build_addr + 1'b1;
           if (ring_wr) empty[ring_wr_index] <= ring_wr_free == '0;
           if (build_addr == WORD_W'(WORDS - 1)) begin
-            state <= IDLE;
-            ready <= 1'b1;
+            state   <= IDLE;
+            filling <= 1'b1;
           end
         end
 
@@ -235,13 +237,11 @@ module fs_page_pool
             state         <= RETURN_READ;
             op_ring       <= ret_ring;
             op_page       <= ret_page;
-            prefer_return <= 1'b0;
           end else if (refill) begin
             state         <= REFILL_READ;
             op_ring       <= pick_q;
             op_page       <= scan[pick_q];
             last_ring     <= pick_q;
-            prefer_return <= 1'b1;
           end
 
         RETURN_READ: begin
@@ -278,6 +278,13 @@ module fs_page_pool
         default: state <= IDLE;
       endcase
 
+      // ready once every ring holds its two pages or has no more, because a descriptor
+      // taken earlier would find its ring's page still being fetched and be refused
+      if (filling && state == IDLE && need == '0) begin
+        filling <= 1'b0;
+        ready   <= 1'b1;
+      end
+
       // prefetched pages
       for (int r = 0; r < RINGS; r++) begin
         logic pop, push;
@@ -292,6 +299,7 @@ module fs_page_pool
       if (rebuild) begin
         state      <= BUILD;
         build_addr <= '0;
+        filling    <= 1'b0;
         ready      <= 1'b0;
         for (int r = 0; r < RINGS; r++) held[r] <= '0;
         take_side <= '0;

@@ -22,12 +22,13 @@ module tb_mem #(
 
   // resets
   logic por_arst_n = 1, core_arst_n = 1, mem_arst_n = 1;
-  logic core_por_n, core_rst_n, mem_rst_n;
+  logic core_por_n, core_rst_n, mem_rst_n, mem_por_n;
   logic quiesce = 0;
 
   fs_reset_sync u_por_sync  (.clk(core_clk), .arst_n(por_arst_n), .rst_n(core_por_n));
   fs_reset_sync u_core_sync (.clk(core_clk), .arst_n(por_arst_n & core_arst_n), .rst_n(core_rst_n));
   fs_reset_sync u_mem_sync  (.clk(mem_clk),  .arst_n(por_arst_n & mem_arst_n), .rst_n(mem_rst_n));
+  fs_reset_sync u_mem_por   (.clk(mem_clk),  .arst_n(por_arst_n), .rst_n(mem_por_n));
 
   // core side
   logic         wr_cmd_valid = 0, wr_cmd_ready;
@@ -68,7 +69,7 @@ module tb_mem #(
   end
 
   fs_mem_fabric #(.REF_INTERVAL(REF_INTERVAL), .INIT_WAIT(INIT_WAIT)) dut (
-    .core_clk, .core_rst_n, .core_por_n, .mem_clk, .mem_rst_n, .quiesce,
+    .core_clk, .core_rst_n, .core_por_n, .mem_clk, .mem_rst_n, .mem_por_n, .quiesce,
     .wr_cmd_valid, .wr_cmd_ready, .wr_cmd_addr, .wr_cmd_tag, .wr_cmd_epoch,
     .wr_dat_valid, .wr_dat_ready, .wr_dat, .wr_dat_be,
     .wr_ack_valid, .wr_ack_tag, .wr_ack_epoch, .wr_ack_abort, .mem_epoch,
@@ -102,6 +103,27 @@ module tb_mem #(
     .cas_n (sdram_cas_n[1]), .we_n (sdram_we_n[1]), .ba (sdram_ba[1]), .a (sdram_a[1]),
     .dqm (sdram_dqm[1]), .dq (sdram_dq[1])
   );
+
+  // memory cycles from the release of the memory reset to the first
+  // PRECHARGE of each controller, the start of its initialization
+  localparam int WARM_WAIT = 16;
+  int restart_cycles [2] = '{-1, -1};
+  int mode_cycles [2] = '{-1, -1};
+  int since_release = -1;
+
+  always @(posedge mem_clk)
+    if (!mem_rst_n) since_release = -1;
+    else begin
+      if (since_release < 0) begin
+        since_release = 0;
+        restart_cycles = '{-1, -1};
+        mode_cycles = '{-1, -1};
+      end else since_release++;
+      for (int c = 0; c < 2; c++) begin
+        if (restart_cycles[c] < 0 && sd_cmd[c] == 4'b0010) restart_cycles[c] = since_release;
+        if (mode_cycles[c] < 0 && sd_cmd[c] == 4'b0000) mode_cycles[c] = since_release;
+      end
+    end
 
   // results
 
@@ -175,10 +197,15 @@ module tb_mem #(
   // every testbench drive happens at a falling edge, and a ready is read
   // 2 ns later, when it is settled until the rising edge that transfers
   // a core reset abandons the transfer, as the writer's own reset would
+  // a command still offered when the memory reset asserts goes out in the
+  // new epoch, so the reset must not queue it for a rewrite as well
+  int offered_tag = -1;
+
   task automatic send_write(int tag);
     wr_cmd_valid = 1'b1;
     wr_cmd_addr  = 20'(tag_blk[tag]);
     wr_cmd_tag   = 7'(tag);
+    offered_tag  = tag;
     forever begin
       wr_cmd_epoch = {2'(core_epoch), mem_epoch};
       #2;
@@ -190,12 +217,14 @@ module tb_mem #(
           tags_busy--;
           blk_writes[tag_blk[tag]]--;
         end
+        offered_tag = -1;
         return;
       end
       if (wr_cmd_ready) break;
       @(negedge core_clk);
     end
     tag_epoch[tag] = wr_cmd_epoch;
+    offered_tag = -1;
     @(negedge core_clk);
     wr_cmd_valid = 1'b0;
     for (int b = 0; b < 4; b++) begin
@@ -426,13 +455,23 @@ module tb_mem #(
     reader_on[1] = on;
   endtask
 
-  // memory reset with quiesce, as the reset controller does it
-  task automatic memory_reset();
+  // memory reset with quiesce, as the reset controller does it. with
+  // in_fill the reset asserts after the shortest quiesce, in the cycle that
+  // registers a word for controller A's write buffer
+  task automatic memory_reset(bit in_fill = 0);
     logic [1:0] epoch_before;
     int         ok_blocks, bad_blocks;
     epoch_before = mem_epoch;
     quiesce = 1;
-    #2000;
+    if (!in_fill) #2000;
+    else begin
+      realtime start;
+      #1000;
+      start = $realtime;
+      do @(posedge mem_clk); while (!dut.g_ctrl[0].u_ctrl.wbuf_we_q && $realtime - start < 5000.0);
+      #1;
+      check(dut.g_ctrl[0].u_ctrl.wbuf_we_q, "memory reset asserted with a buffer word registered");
+    end
     mem_arst_n = 0;
     quiesce = 0;
     wait (mem_epoch != epoch_before);
@@ -443,7 +482,7 @@ module tb_mem #(
     ok_blocks  = 0;
     bad_blocks = 0;
     for (int t = 0; t < 128; t++)
-      if (tag_busy[t]) begin
+      if (tag_busy[t] && t != offered_tag) begin
         bit all_new, all_old;
         all_new = 1;
         all_old = 1;
@@ -472,6 +511,30 @@ module tb_mem #(
 
     #300;
     mem_arst_n = 1;
+  endtask
+
+  // power-on reset, as at a loss of lock, asserted inside a write burst of
+  // controller A. the SDRAM finishes the cut burst by itself, so no byte
+  // outside the enables of an unacknowledged write may change
+  task automatic power_on_reset_in_burst();
+    int cut, outside;
+    do @(posedge mem_clk); while (sd_dq_oe[0]);
+    do @(posedge mem_clk); while (!sd_dq_oe[0]);
+    repeat ($urandom_range(0, 5)) @(posedge mem_clk);
+    #1;
+    check(sd_dq_oe[0], "power-on reset asserted inside a write burst");
+    por_arst_n = 0;
+    #1000;
+    cut = 0;
+    outside = 0;
+    for (int t = 0; t < 128; t++)
+      if (tag_busy[t]) begin
+        cut++;
+        for (int b = 0; b < 4; b++)
+          for (int i = 0; i < 16; i++)
+            if (!tag_be[t][b][i] && model_byte(tag_blk[t] * 64 + b * 16 + i) !== tag_old[t][b * 16 + i]) outside++;
+      end
+    check(outside == 0, $sformatf("%0d bytes outside the enables of %0d cut writes changed", outside, cut));
   endtask
 
   // core reset alone, after which writes in flight are whole or absent,
@@ -558,6 +621,12 @@ module tb_mem #(
     #10000;
     traffic(1);
 
+    $display("%t power-on: PRECHARGE %0d and %0d, mode register %0d and %0d cycles after the release", $realtime,
+             restart_cycles[0], restart_cycles[1], mode_cycles[0], mode_cycles[1]);
+    check(restart_cycles[0] >= INIT_WAIT && restart_cycles[1] >= INIT_WAIT,
+          $sformatf("power-on waits %0d and %0d cycles before PRECHARGE, at least %0d", restart_cycles[0],
+                    restart_cycles[1], INIT_WAIT));
+
     // random masked traffic across both controllers
     #300000;
     traffic(0);
@@ -605,8 +674,26 @@ module tb_mem #(
     memory_reset();
     @(posedge core_clk);
     #25000;
+    $display("%t memory reset: PRECHARGE %0d and %0d, mode register %0d and %0d cycles after the release",
+             $realtime, restart_cycles[0], restart_cycles[1], mode_cycles[0], mode_cycles[1]);
+    check(restart_cycles[0] >= WARM_WAIT && restart_cycles[0] <= WARM_WAIT + 6 &&
+          restart_cycles[1] >= WARM_WAIT && restart_cycles[1] <= WARM_WAIT + 6,
+          $sformatf("memory reset waits %0d and %0d cycles before PRECHARGE, %0d to %0d", restart_cycles[0],
+                    restart_cycles[1], WARM_WAIT, WARM_WAIT + 6));
     traffic(0);
     drain(100);
+
+    // memory reset in the cycle that registers a buffer word, with writes
+    // slow enough that the buffer is still filling after the quiesce
+    write_gap = 40;
+    traffic(1);
+    #20000;
+    memory_reset(1);
+    @(posedge core_clk);
+    #25000;
+    traffic(0);
+    drain(100);
+    write_gap = 2;
 
     // core reset alone in mid-traffic, then an access in its first cycle
     traffic(1);
@@ -664,6 +751,19 @@ module tb_mem #(
     u_sdram_a.check_refresh_window();
     u_sdram_b.check_refresh_window();
 
+    // a memory reset during the power-on wait keeps the whole wait, because
+    // that sdram may not have been initialized
+    #2000;
+    por_arst_n = 0;
+    #60;
+    por_arst_n = 1;
+    #(INIT_WAIT * 4.0);
+    memory_reset();
+    #(INIT_WAIT * 8.0 + 2000);
+    check(restart_cycles[0] >= INIT_WAIT && restart_cycles[1] >= INIT_WAIT,
+          $sformatf("memory reset in the power-on wait waits %0d and %0d cycles, at least %0d", restart_cycles[0],
+                    restart_cycles[1], INIT_WAIT));
+
     // memory against the reference, byte for byte
     begin
       int mismatches;
@@ -672,6 +772,11 @@ module tb_mem #(
         if (model_byte(addr) !== ref_mem[addr]) mismatches++;
       check(mismatches == 0, $sformatf("%0d of %0d written bytes differ in memory", mismatches, ref_mem.size()));
     end
+
+    // power-on reset inside a write burst, as the last event of the run
+    traffic(1);
+    #5000;
+    power_on_reset_in_burst();
 
     check(errors_seen == 0, $sformatf("%0d data or acknowledgement errors", errors_seen));
     check(reset_leaks == 0, $sformatf("%0d transfers while the memory domain was in reset", reset_leaks));
