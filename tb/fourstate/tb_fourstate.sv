@@ -283,11 +283,28 @@ module tb_fourstate;
   longint      pending_time [2] = '{-1, -1};
   logic [63:0] pending_value [2];
 
+  // the last value of each side, so that a time step that ends on the value
+  // it started with counts as no change on either side
+  logic [63:0] settled [2];
+  logic [63:0] recorded_last [2];
+
+  function automatic bit recorded_change(int index, longint want_time, logic [63:0] want);
+    bit change;
+    change = want_time >= check_start && want !== recorded_last[index];
+    recorded_last[index] = want;
+    return change;
+  endfunction
+
   task automatic commit(int index, longint time_ps, logic [63:0] value);
     longint      want_time, shift;
     logic [63:0] want;
     int          stream;
-    if (time_ps < check_start || check_start < 0 || mismatches != 0) return;
+    if (mismatches != 0) return;
+    if (check_start < 0 || time_ps < check_start || value === settled[index]) begin
+      settled[index] = value;
+      return;
+    end
+    settled[index] = value;
     do begin
       if ($fscanf(expected_fd[index], "%d %d %h\n", want_time, stream, want) != 3) begin
         $display("%t tb_fourstate: MISMATCH stream %0d changed at %0d ps to %h after the recorded run ended",
@@ -295,7 +312,7 @@ module tb_fourstate;
         mismatches++;
         return;
       end
-    end while (want_time < check_start);
+    end while (!recorded_change(index, want_time, want));
     compared[index]++;
     if (want !== value) begin
       $display("%t tb_fourstate: MISMATCH stream %0d at %0d ps is %h, the recorded run has %h at %0d ps",
@@ -338,7 +355,7 @@ module tb_fourstate;
     for (int i = 0; i < 2; i++) begin
       if (pending_time[i] >= 0 && pending_time[i] < end_time) commit(i, pending_time[i], pending_value[i]);
       while (mismatches == 0 && $fscanf(expected_fd[i], "%d %d %h\n", want_time, stream, want) == 3)
-        if (want_time >= check_start && want_time < end_time - worst_shift - SKEW_PS) begin
+        if (recorded_change(i, want_time, want) && want_time < end_time - worst_shift - SKEW_PS) begin
           $display("%t tb_fourstate: MISMATCH stream %0d has a recorded change to %h at %0d ps that did not happen",
                    $realtime, 12 + i, want, want_time);
           mismatches++;
