@@ -156,12 +156,14 @@ module fs_mover
     load    = running && !have_ext && !draining && ext_valid;
 
     // byte placement, lanes from row_pos[1:0] up in the word at row_pos,
-    // the lanes below it in the next word
+    // the lanes below it in the next word. The take_mask index is unsigned and
+    // wraps in two bits, because a signed two-bit index reads lanes 2 and 3 as
+    // negative, which a four-state simulator returns as unknown
     row_fresh = row_empty || (row_pending && wr_grant);
     for (int lane = 0; lane < 4; lane++) begin
       rotated[8 * lane +: 8] = head_data[8 * ((lane - int'(row_pos[1:0]) + int'(word_off)) & 3) +: 8];
-      first_lanes[lane]  = 2'(lane) >= row_pos[1:0] && take_mask[2'(lane - int'(row_pos[1:0]))];
-      second_lanes[lane] = 2'(lane) < row_pos[1:0] && take_mask[2'(lane - int'(row_pos[1:0]))];
+      first_lanes[lane]  = 2'(lane) >= row_pos[1:0] && take_mask[2'(lane) - row_pos[1:0]];
+      second_lanes[lane] = 2'(lane) < row_pos[1:0] && take_mask[2'(lane) - row_pos[1:0]];
     end
     for (int word = 0; word < 16; word++) begin
       first_word[word]  = row_pos[5:2] == 4'(word);
