@@ -319,8 +319,10 @@ module fs_dma_chunks
   always_ff @(posedge clk)
     if (commit) entry_kind[beat_chunk[ID_W-1:0]] <= beat_meta[15:14] == KIND_ENTRY;
 
+  // the kind is read only with a chunk to retire, because entry_kind holds no
+  // reset and the slot at head is unwritten until its chunk commits
   assign retire_valid = head != tail && ack_lap[head[ID_W-1:0]] == head[ID_W];
-  assign retire_entry = entry_kind[head[ID_W-1:0]];
+  assign retire_entry = retire_valid && entry_kind[head[ID_W-1:0]];
   assign probe_acked  = ack_lap[probe_chunk[ID_W-1:0]] == lap_of(probe_chunk[ID_W-1:0], head);
 
 endmodule
