@@ -284,13 +284,15 @@ module tb_fourstate;
   logic [63:0] pending_value [2];
 
   // the last value of each side, so that a time step that ends on the value
-  // it started with counts as no change on either side
+  // it started with counts as no change on either side. Changes within
+  // SKEW_PS before checking starts are compared too, because the resets of
+  // the two runs can end a picosecond apart
   logic [63:0] settled [2];
   logic [63:0] recorded_last [2];
 
   function automatic bit recorded_change(int index, longint want_time, logic [63:0] want);
     bit change;
-    change = want_time >= check_start && want !== recorded_last[index];
+    change = want_time >= check_start - SKEW_PS && want !== recorded_last[index];
     recorded_last[index] = want;
     return change;
   endfunction
@@ -300,7 +302,7 @@ module tb_fourstate;
     logic [63:0] want;
     int          stream;
     if (mismatches != 0) return;
-    if (check_start < 0 || time_ps < check_start || value === settled[index]) begin
+    if (check_start < 0 || time_ps < check_start - SKEW_PS || value === settled[index]) begin
       settled[index] = value;
       return;
     end
