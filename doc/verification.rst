@@ -1087,25 +1087,39 @@ of the RTL run.
 
 The netlist run leaves out what needs the design's internal names:
 page-to-entry latency, the counter check, the close queue overflow check,
-the per-port count of accepted descriptors, the domain reset and transfer
-checks (``fs_reset_checker`` is not bound), the timeline and DMA activity
-files, the MDIO PHY models and their frame checks, and every scenario but
-``plain``.
+the pool refusal check, the hash key check, the per-port count of accepted
+descriptors, the domain reset and transfer checks (``fs_reset_checker`` is
+not bound), the timeline and DMA activity files, the MDIO PHY models and
+their frame checks, and every scenario but ``plain``.
 
-At f1a3398 ``make netlist`` passed: 288 segments and 192 pages, with the
-480 trace records and the 192 entries equal to the model's and to those of
-the RTL run. The netlist build took 731 s with three jobs and its run 56 s
-for 782 µs of simulated time. The RTL reference build took 260 s and its
-run 37 s (e548786). The netlist build has to follow synthesis, and the two
-together pass CI's 15 minutes, so the smoke test runs in ``make full`` and
-not in CI.
+``make netlist`` passed at f175e04, whose RTL is that of 2c0bb36, and
+again at eeabedf after the two RTL changes of "Four-state run" below. Both
+runs gave 288 segments and 192 pages, with the 480 trace records and the
+192 entries equal to the model's and to those of the RTL run.
 
-The check was seen to fail on a copy of the netlist in which bit 5 of SDRAM
-controller A's write data was wired to bit 4 (``FAIL entries.txt ring 0
-(part 0) line 1 differs``, the first page byte ``ce`` against ``ee``). A
-copy with the write enable of one page-store RAM row inverted still passed,
-so a fault that this one case does not reach goes unseen. ``prepare.py``
-stops on a DP16KD whose ADA3MUX is set to INV.
+=========================  ==================  ==================
+Step                       f175e04             eeabedf
+=========================  ==================  ==================
+``make synth``             468 s               363 s
+LUT4 in the netlist        33,640              33,700
+netlist build              747 s, three jobs   1,022 s, two jobs
+netlist run (782 µs)       81 s                96 s
+=========================  ==================  ==================
+
+The RTL reference build took about 560 s with three jobs and its run 27 s.
+All times were taken on a machine shared with other builds, so they vary by
+a third from run to run. CI aims at 20 minutes. The netlist build can only
+start once synthesis has finished, and the two with the run take 1,296 s
+(21.6 minutes) at f175e04 before any other stage, so the smoke test runs in
+``make full`` and not in CI, and CI was not run with it.
+
+The check was seen to fail at f1a3398 on a copy of the netlist in which
+bit 5 of SDRAM controller A's write data was wired to bit 4 (``FAIL
+entries.txt ring 0 (part 0) line 1 differs``, the first page byte ``ce``
+against ``ee``). A copy with the write enable of one page-store RAM row
+inverted still passed, so a fault that this one case does not reach goes
+unseen. Neither planted copy was run again on the later netlists.
+``prepare.py`` stops on a DP16KD whose ADA3MUX is set to INV.
 
 Four-state run
 --------------
@@ -1114,7 +1128,7 @@ Four-state run
 Verilog, where every register and memory starts unknown. Icarus 13 does not
 parse the RTL (named assignment patterns, member selects on arrays of
 structures, implicit enum casts) or the testbench models (unpacked
-structures), so the run differs from the top-level testbench in two ways.
+structures), so the run differs from the top-level testbench in three ways.
 
 * The design is elaborated by Yosys (``read_slang``, ``proc``, ``flatten``)
   with the ASIC wrappers, as ``tb_top`` has it, and written as Verilog with
@@ -1124,18 +1138,34 @@ structures), so the run differs from the top-level testbench in two ways.
   ``else`` branch, so the run is stricter than four-state RTL simulation.
 * The stimulus is a recording. The RTL reference run of ``slotpressure``
   (``tb/netlist/reference.sh``, define ``PIN_RECORD``) writes every input
-  pin, the model side of each shared line (SDRAM data, USB data, MDIO) and
+  pin, the model side of each shared line (SDRAM data, USB data, MDIO), the
+  USB strobes, each byte that the USB FIFO model took from the design and
   the PLL's outputs with their time in picoseconds, once per time step.
   ``tb_fourstate`` replays them to ``fs_top``, with the PLL's clocks and
   lock driven through a stand-in EHXPLLL (``tb/fourstate/EHXPLLL.sv``),
   because the PLL model's edges land a picosecond apart in the two
   simulators and so move clock-domain crossings by a cycle.
-* The replay cannot answer the design, so it compares the non-clock outputs
-  (SDRAM commands and addresses, USB strobes, MDC, PHY resets, RGMII
-  transmit and LEDs) with the recording. Every recorded value must follow
-  in order. A change more than 5 ps from its recorded time is counted as
-  shifted and reported, and a different value fails the run, because the
-  recorded answers then no longer fit the design.
+* The host side of the USB FIFO answers the design instead of being
+  replayed, because the bridge's clock crossings can resolve a USB cycle
+  apart in the two simulators and a replayed handshake then no longer fits.
+  ``tb/fourstate/host_bytes.py`` takes from the recording each byte that
+  the bridge read, with the time at which the host's queue last filled
+  before the read. ``tb_fourstate`` offers each byte from that time on,
+  whenever the design reads, and requires the bytes that the design writes
+  to equal those that the recorded host took, in the same order. A read
+  strobe without output enable, or a write strobe with it, counts as a
+  strobe error.
+
+The SDRAM and MDIO answers are still replayed, so the run compares the
+other non-clock outputs (SDRAM commands, addresses and masks, MDC, PHY
+resets, RGMII transmit and LEDs) with the recording. Every recorded change
+must follow in order. A change more than 5 ps from its recorded time is
+counted as shifted and reported, and a different value fails the run,
+because the recorded answers then no longer fit the design. A time step
+that ends on the value it started with counts as no change on either side.
+At the end, every byte that the recorded host took more than 1 µs before
+the recording ends must have been written, and every host byte offered by
+then must have been read.
 
 The check starts once the core, memory, USB and all four receive resets
 have ended and runs to the end of the recording. It samples every
@@ -1146,67 +1176,123 @@ signal of the watch list. ``tb/fourstate/watch.py`` draws the list from the
 patterns of ``tb/fourstate/control_signals.txt``: the ports of every unit
 instance named like a valid, ready, grant, request, enable, write strobe,
 busy or done signal, and every register named ``state``, ``*_state``,
-``state_*`` or ``phase``. The ports come from a second elaboration that keeps the
-hierarchy. A pattern that matches nothing, or a port that is missing from
-the flattened design, stops the run. At e548786 the list holds 650
-signals (2,994 bits), with 28 output and 4 bidirectional pins.
+``state_*`` or ``phase``. The ports come from a second elaboration that
+keeps the hierarchy. A pattern that matches nothing, or a port that is
+missing from the flattened design, stops the run. At f175e04 the list holds
+651 signals (2,996 bits), with 28 output and 4 bidirectional pins.
 
 The reset-free RAMs (the engine's RSS table and generation RAM, the page
-consumer's pointer RAMs and the chunk buffer's acknowledgement lap bits)
-start unknown like every memory. Their data outputs are not in the list, so
-they may stay unknown until they are loaded, but a listed signal that takes
-them in may not.
+consumer's pointer RAMs, the chunk buffer's acknowledgement lap bits and
+chunk kinds) start unknown like every memory. Their data outputs are not in
+the list, so they may stay unknown until they are loaded, but a listed
+signal that takes them in may not.
 
 ``tb/fourstate/run.sh --planted`` runs a copy of the RTL in which the trace
 unit's state register has lost its reset. It passes only if that run fails
 and names ``u_trace.state`` among the unknown signals.
 
-At e548786 ``make fourstate`` fails, and the failure stays in as a listed
-miss. The whole run took 281 s, 62 s of it to elaborate and compile, after
-the reference build of 260 s. With CI's 460 s that passes 15 minutes, so the
-run is part of ``make full`` and not of CI. Of the
-650 signals, 101 were unknown at some sample, and 17 pins:
+Results
+~~~~~~~
 
-==================================  ==========  ===============================
-Signal                              Unknown     Cause
-==================================  ==========  ===============================
-``u_dma.u_chunks.retire_ready``     2.62 µs,    the lap bits are read while
-                                    180 ns      they are loaded after reset
-``u_consumer.rd_cmd_valid`` and     from        ``fetch_ring`` steps on
-every fabric queue after it         3.6 µs      ``fetch_any``, which reads the
-                                                pointer RAMs before the clear
-                                                has reached them
-``u_completion_arb.out_valid``,     from        the index
-the movers' ``comp_ready`` and      3.6 µs      ``PORT_W'(int'(next) + k)`` is
-the DMA's ``cmpl_valid``                        signed, so ports 2 and 3 are
-                                                read out of range
-SDRAM command, address and data     from        the two above, once the
-pins, USB data from 860.5 µs        103.7 µs    controllers leave their
-                                                start-up
-==================================  ==========  ===============================
+The run is a listed miss at 6da288b. Each row below is one ``make
+fourstate`` run. The first used the replayed USB exchange, which lost step
+with the design at 93.2 µs, and the RTL before the arbiter and page consumer
+fixes of 2c0bb36.
 
-On silicon the first cause gives an arbitrary but valid ring index and does
-no harm. The second relies on how a tool reads a negative index: Verilator
-and synthesis take the low bits, and a four-state simulator returns an
-unknown. A copy of the RTL with ``if (!fetch_any || clearing)`` in the page
-consumer and ``unsigned'`` around the arbiter's index (not taken, because
-the RTL is not changed here) left 6 unknown signals: ``retire_ready`` as
-above, the write enables of page-store lanes 2, 3, 6 and 7 of group 0 from
-541.8 to 568.6 µs, and controller A's data pins once at 552.3 µs. Their
-cause was not traced.
+=========  ===========  =========  ============================  =========
+Commit     Unknown      Unknown    Output comparison             Verdict
+           signals      pins
+=========  ===========  =========  ============================  =========
+e548786    101 of 650   17         out of step from 93.2 µs      FAIL
+f175e04    5 of 651     1          in order, one false LED       FAIL
+                                   difference at the end
+eeabedf    0 of 651     1          as above                      FAIL
+6da288b    0 of 651     1          in order to the end           FAIL
+=========  ===========  =========  ============================  =========
 
-The replay does not stay in step with the design to the end. At 87.7 µs
-the USB bridge lowers usb_wr_n one USB cycle (17 ns) before the recorded
-run, in the base run and in the copy alike, and from 93.2 µs the recorded
-output values no longer follow, so the host's bytes no longer fit the
-bridge's reads. Replaying the PLL's outputs did not change this, so it is
-not the PLL model, and the crossing behind it was not found. The unknown
-value check still covers the whole run, but after 93.2 µs the traffic is
-no longer the case's exchange.
+Every unknown of f175e04 was traced to its source, the last one to a
+likely source that no debug run has confirmed.
 
-The planted copy failed as it must, with ``u_trace.state`` unknown from
-2.620 µs until the arm write at 526.142 µs, where the base run has it known
-throughout.
+=================================  ============  ====================================
+Signal                             Unknown       Source
+=================================  ============  ====================================
+``u_dma.u_chunks.retire_ready``    2.620 to      ``retire_entry`` read ``entry_kind``
+                                   2.800 µs      at ``head``, a RAM without reset
+                                                 that holds nothing until chunk 0
+                                                 commits at 2.81 µs.
+                                                 ``retire_valid`` was low all the
+                                                 time, so no chunk retired on the
+                                                 unknown value. A four-state
+                                                 artefact, removed in eeabedf by
+                                                 giving the kind only with
+                                                 ``retire_valid``
+write enables of page-store        544.240 to    unknown byte enables in every mover
+group 0, lanes 2, 3, 6 and 7       570.440 µs    copy (all 260 up to 560 µs). The
+                                                 take mask was indexed with
+                                                 ``2'(lane - int'(row_pos[1:0]))``,
+                                                 a signed two-bit value, so lanes 2
+                                                 and 3 (and lanes 0 and 1 of the
+                                                 next word) were read at negative
+                                                 indexes. In this case only bytes
+                                                 2, 3, 6 and 7 of a row were hit.
+                                                 Removed in 37daeac
+``sdram_a_dq``                     550.068 to    unknown data in write burst words
+                                   556.436 µs    whose DQM is 1111, so the SDRAM
+                                                 takes none of it. The likely source
+                                                 is the page DMA's ``stage_entry``,
+                                                 which holds no reset. A ring entry
+                                                 write sends all four 16-byte slots,
+                                                 with no byte enabled in a slot not
+                                                 yet filled since reset. Remains at
+                                                 eeabedf (1,055 samples)
+=================================  ============  ====================================
+
+The index in the mover is a hazard for other tools, not for this build.
+Verilator and Yosys synthesis take the low two bits, which is why the RTL
+runs and the netlist smoke test passed, while a tool that follows the
+language's rule for an out-of-range read gives an unknown, which synthesis
+may fill with any value. The change keeps the function. Yosys
+(``equiv_make``, ``equiv_simple``, ``equiv_induct``) proves ``fs_mover``
+before and after equal at every output and register once the unknown
+branches are given the value that synthesis gives them (``opt
+-mux_undef``), and the same check fails on a copy whose index adds
+``row_pos`` instead of subtracting it. The chunk kind change is equal by
+inspection, because both uses of ``retire_entry`` and every use of
+``retire_ready`` are gated by ``retire_valid``. Synthesis maps the two
+changes to 60 more LUT4 (33,700 against 33,640), so the synthesized logic
+is not the same and place and route must be run again. The mover's unit
+tests (5,793 checks), the page store's (4,637), the DMA's 12 scenarios and
+its four-state ``tb_xcheck`` passed after them, and so did the 34 runs of
+the short top-level set (``make tb``) and the netlist smoke test.
+
+The false LED difference came from the comparison, not the design. The
+recorded LED change lies 1 ps before the design's resets end, so it was
+taken as part of the state before checking while the design's change was
+compared, and the run failed for a recorded change that was missing. Since
+6da288b, changes within 5 ps before checking starts are compared on both
+sides.
+
+The USB exchange stayed in step to the end in every run since 4c347b7:
+2,064 bytes offered and read, 2,230 bytes written as recorded, no strobe
+error. No SDRAM or RGMII output change moved by more than 1 ps.
+
+The run stays a listed miss for the masked SDRAM data. The check counts
+an unknown on any driven data pin, because the data bus is an output while
+the controller writes, and it is not eased for lanes that DQM masks. The
+miss closes once the masked slots are sent with known data, for example by
+clearing ``stage_entry`` with the rings after reset, which is an RTL change
+not made here.
+
+The planted copy, with the trace unit's state register unreset, failed as
+it must at eeabedf with ``unknown from 2.620 to 526.142 us: u_trace.state
+(first xx)``, where the base run has it known throughout.
+
+The whole run took 2,478 s at eeabedf: a reference build with two jobs,
+284 s to elaborate and compile, and about 1,500 s to replay 949 µs. At
+6da288b, with the reference build kept, it took 1,415 s. With
+the reference build in front and CI's other stages it does not fit CI's
+20 minutes, so it is part of ``make full`` and not of CI, and CI was not
+run with it.
 
 Counter bank equivalence
 ------------------------

@@ -98,3 +98,73 @@ alone passes 15 minutes. The four-state run needs about 540 s on its own
 460 s also passes 15 minutes; running it beside the other stages was not
 tried. Both run in `make full`, which was not run as a whole. The netlist run leaves out latency, the counter check, the
 domain reset checks and every scenario but `plain`.
+
+## After the merge of main
+
+The host side of the USB FIFO now answers the design (4c347b7), and the
+branch was merged with main (f175e04), whose RTL is that of 2c0bb36 with
+the arbiter's unsigned index and the page consumer's clear gate. Both
+targets were run again on that RTL and once more after two RTL changes.
+
+```
+f175e04  netlist slotpressure: passed (288 segments, 192 pages, latency not measured), trace and entries equal to the rtl run
+f175e04  tb_fourstate: FAIL 4815 samples with unknown values, 1 output differences, 0 USB strobe errors, from 2.6 to 949.2 us, 0 output changes shifted by up to 1 ps
+eeabedf  netlist slotpressure: passed (288 segments, 192 pages, latency not measured), trace and entries equal to the rtl run
+eeabedf  tb_fourstate: FAIL 1055 samples with unknown values, 1 output differences, 0 USB strobe errors, from 2.6 to 949.2 us, 0 output changes shifted by up to 1 ps
+6da288b  tb_fourstate: FAIL 1055 samples with unknown values, 0 output differences, 0 USB strobe errors, from 2.6 to 949.2 us, 0 output changes shifted by up to 1 ps
+```
+
+| Commit | Unknown signals | Unknown pins | Output comparison | Netlist |
+|---|---|---|---|---|
+| e548786 | 101 of 650 | 17 | out of step from 93.2 µs | passed at f1a3398 |
+| f175e04 | 5 of 651 | 1 | in order to the end, one false LED difference | passed, build 747 s, run 81 s |
+| eeabedf | 0 of 651 | 1 | in order to the end, one false LED difference | passed, build 1,022 s (two jobs), run 96 s |
+| 6da288b | 0 of 651 | 1 | in order to the end | not run again, no RTL change |
+
+With the host answering, the USB exchange stayed in step to the end: 2,064
+bytes were read and 2,230 written in the recorded order, and no output
+moved by more than 1 ps. The open-loop problem of the first runs is gone.
+
+`retire_ready` was unknown for 180 ns because `retire_entry` reads the
+chunk kind RAM at `head`, and that RAM holds no reset and is unwritten
+until chunk 0 commits at 2.81 µs. `retire_valid` was low throughout, so
+this was only a four-state artefact. eeabedf gives the kind only with
+`retire_valid`, which every use already required.
+
+The page-store write enables came from the mover. Its take mask was
+indexed with `2'(lane - int'(row_pos[1:0]))`, a signed two-bit value, so
+lanes 2 and 3 of a word (and lanes 0 and 1 of the next) were read at
+negative indexes. A debug run counted unknown byte enables in all 260
+mover copies up to 560 µs. Every segment of the case is 6 bytes at page
+offset 0, so only bytes 2, 3, 6 and 7 of a row were hit. Verilator and
+synthesis wrap the index, which is why the RTL and netlist runs were right,
+but a tool that follows the language's out-of-range rule would not. 37daeac
+makes the index unsigned. Yosys proves the mover equal before and after
+(2,525 equivalences) with the old unknown branches resolved as synthesis
+resolves them, and the proof fails on a copy with a wrong index. The full
+synthesis maps the two changes to 60 more LUT4 (33,700 against 33,640).
+
+What remains is controller A's data bus from 550.068 to 556.436 µs (1,055
+samples). A debug run showed unknown data only in write burst words whose
+DQM is 1111, so the SDRAM takes none of it, and the controller's DQM and
+commands are known throughout. The likely source, found by reading the RTL
+and not confirmed by a debug run, is the page DMA's `stage_entry`: it holds
+no reset, and a ring entry write sends all four 16-byte slots, with no byte
+enabled in a slot not yet filled since reset. Once every slot has been
+filled the data is known, which fits the 6.4 µs window. The check is not
+eased for masked lanes, so the run stays a listed miss. Clearing
+`stage_entry` with the rings would close it and is an RTL change not made
+here.
+
+The false LED difference was the comparison's. The recorded change falls
+1 ps before the design's resets end, so only the design's side was
+compared. 6da288b compares changes from 5 ps before checking starts on both
+sides.
+
+After the RTL changes the mover's unit tests (5,793 checks), the page
+store's (4,637), the DMA's 12 scenarios with its four-state check, the
+netlist smoke test and the 34 runs of the short top-level set (`make tb`, 1,353 s with two jobs) passed.
+
+Not run: CI with either target, `make full` as a whole, and the planted
+netlist faults on the new netlists. Place and route has not been run on
+eeabedf.
