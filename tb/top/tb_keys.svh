@@ -11,6 +11,7 @@
   bit    key_bank_seen = 1'b0;
   bit    key_bank_last;
 
+`ifndef NETLIST
   function automatic string key_words();
     string text = "";
     for (int i = 0; i < 10; i++)
@@ -61,6 +62,7 @@
       key_lines[p]++;
     end
   endtask
+`endif
 
   function automatic void key_core_reset();
     foreach (key_told[p]) key_told[p] = key_config;

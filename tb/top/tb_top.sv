@@ -207,7 +207,9 @@ module tb_top;
 
     always @(u_phy.sending) phy_sending[p] = u_phy.sending;
 
+`ifndef NETLIST
     always @(negedge u_top.rx_down[p]) if (clock_back[p] >= 0.0) port_up[p] = $realtime;
+`endif
 
     always #(1us) phy_busy[p] = u_phy.symbols.size() != 0 || u_phy.sending;
   end
@@ -288,8 +290,13 @@ module tb_top;
   endfunction
 
   // monitors
+`ifdef NETLIST
+  wire core_clk = u_top.\u_core.clk ;
+  wire core_rst_n = u_top.\u_core.rst_n ;
+`else
   wire core_clk = u_top.u_core.clk;
   wire core_rst_n = u_top.u_core.rst_n;
+`endif
 
   typedef struct {
     longint slot;
@@ -318,8 +325,10 @@ module tb_top;
     $display("%t tb_top ERROR %s", $realtime, what);
   endtask
 
+`ifndef NETLIST
 `include "tb_timeline.svh"
 `include "tb_latency.svh"
+`endif
 
   initial
     foreach (first_accept_after[p]) begin
@@ -367,6 +376,7 @@ module tb_top;
                      t.slot, t.cls);
   endfunction
 
+`ifndef NETLIST
   // a slot is decided in phase 0 of the next slot. its pool answers come in
   // phase 1 and its records from phase 2 to phase 0 of the slot after, so a
   // slot is complete once the phase 0 two slots later has been sampled
@@ -461,16 +471,19 @@ module tb_top;
 
 `include "tb/top/tb_dma_activity.svh"
 `include "tb/top/tb_pool.svh"
+`endif
 
   // close queue overflow
   bit close_overflow = 1'b0;
 
+`ifndef NETLIST
   always @(negedge core_clk)
     if (monitors_on && core_rst_n && u_top.u_core.u_engine.u_close_queue.push &&
         u_top.u_core.u_engine.u_close_queue.stored >= CLOSE_DEPTH && !u_top.u_core.u_engine.u_close_queue.fetch) begin
       if (!close_overflow) error("close queue written while full");
       close_overflow = 1'b1;
     end
+`endif
 
   // configuration from config.txt, kept for the register scenario, over the
   // reset values
@@ -577,7 +590,9 @@ module tb_top;
     for (int p = 0; p < PORTS; p++) host_counter(16'h2110 + 16'(p * 16'h400), values[p]);
   endtask
 
+`ifndef NETLIST
   `include "tb/top/tb_counters.svh"
+`endif
 
   // scenarios
   real traffic_start;
@@ -637,6 +652,8 @@ module tb_top;
   real release_time = -1.0;
   real access_time = -1.0;
   int  access_domain = -1;
+
+`ifndef NETLIST
 
   task automatic reset_with_access(int domain, bit early = 1'b0);
     byte unsigned ack [];
@@ -758,6 +775,15 @@ module tb_top;
   endtask
 
   `include "tb_trace.svh"
+`else
+`include "tb/netlist/tb_netlist.svh"
+`endif
+`ifdef TRACE_ALL
+`include "tb/netlist/tb_trace_all.svh"
+`endif
+`ifdef PIN_RECORD
+`include "tb/fourstate/pin_record.svh"
+`endif
 
   // percentile of the measured latencies
   function automatic real percentile(real values [$], real fraction);
@@ -778,7 +804,9 @@ module tb_top;
   endfunction
 
   `include "tb/top/tb_mdio.svh"
+`ifndef NETLIST
   `include "tb/top/tb_mdio_checks.svh"
+`endif
 
   // main sequence
   int results_fd;
@@ -803,11 +831,18 @@ module tb_top;
 
     monitors_on = 1'b1;
     wait_ready();
+`ifndef NETLIST
     if (scenario == "bench") bench_idle_reads();
+`endif
     apply_config();
+`ifndef NETLIST
     if (scenario == "bench") bench_pools_ready();
+`endif
     $display("%t tb_top: configured, traffic starts", $realtime);
     trace_setup();
+`ifdef TRACE_ALL
+    trace_capture_all();
+`endif
     traffic_start = $realtime;
     traffic_go = 1'b1;
     fork
@@ -823,6 +858,10 @@ module tb_top;
     while (!traffic_done() || $realtime - last_activity < quiet_us * 1us) #(5us);
     load_on = 1'b0;
 
+`ifdef NETLIST
+    monitors_closed = 1'b1;
+    netlist_entries();
+`else
     // the last slot whose records are all out
     @(negedge core_clk);
     while (!u_top.u_core.u_engine.mon_slot_start) @(negedge core_clk);
@@ -834,13 +873,16 @@ module tb_top;
     flush_pending(64'h7fff_ffff_ffff_ffff);
     monitors_closed = 1'b1;
     $fwrite(accept_fd, "E %0d\n", end_stamp);
+`endif
 
     #(20us);
     mdio_smoke();
     read_drops(drops);
     host_read(16'h0008, status);
     read_counters();
+`ifndef NETLIST
     if (scenario == "bench") bench_traffic_reads();
+`endif
     mdio_finish();
 
     $fwrite(results_fd, "case %s\nscenario %s\n", case_dir, scenario);
@@ -848,7 +890,9 @@ module tb_top;
     for (int p = 0; p < PORTS; p++) begin
       $fwrite(results_fd, "frames_port%0d %0d\n", p, frames_queued[p]);
       $fwrite(results_fd, "frames_ended_port%0d %0d\n", p, frames_ended[p]);
+`ifndef NETLIST
       $fwrite(results_fd, "accepted_port%0d %0d\n", p, accepted[p]);
+`endif
       $fwrite(results_fd, "drops_port%0d %0d\n", p, drops[p] + drops_before[p]);
       if (clock_back[p] >= 0.0) begin
         $fwrite(results_fd, "frames_waiting_at_stop_port%0d %0d\n", p, waiting_at_stop[p]);
@@ -858,7 +902,11 @@ module tb_top;
                 first_accept_after[p] < 0.0 ? -1.0 : (first_accept_after[p] - clock_back[p]) / 1000.0);
       end
     end
+`ifdef NETLIST
+    $fwrite(results_fd, "published %0d\n", publishes);
+`else
     $fwrite(results_fd, "steered %0d\npublished %0d\ncore_resets %0d\n", steered, publishes, resets);
+`endif
     $fwrite(results_fd, "rx_down %0h\nepochs %0h\n", status[27:24], status[19:16]);
     if (release_time >= 0.0)
       $fwrite(results_fd, "access_after_reset_ns %0.1f\n", access_time < 0.0 ? -1.0 : access_time - release_time);
@@ -867,10 +915,12 @@ module tb_top;
     u_sdram_b.check_refresh_window();
     $fwrite(results_fd, "sdram_errors %0d %0d\n", u_sdram_a.errors, u_sdram_b.errors);
     $fwrite(results_fd, "usb_protocol_errors %0d\n", u_usb.protocol_errors - usb_errors_at_start);
+`ifndef NETLIST
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
-    $fwrite(results_fd, "host_read_blocks %0d\nhost_read_wrong %0d\n", host_read_blocks, host_read_wrong);
     pool_results(results_fd);
     if (scenario == "registers") $fwrite(results_fd, "register_checks %0d\n", register_checks);
+`endif
+    $fwrite(results_fd, "host_read_blocks %0d\nhost_read_wrong %0d\n", host_read_blocks, host_read_wrong);
     reset_results(results_fd);
     key_results(results_fd);
     $fwrite(results_fd, "tb_errors %0d\n", errors);
