@@ -1,22 +1,24 @@
 # Full device on four seeds, 2026-12-21
 
-Both runs of this record placed and routed one netlist, synthesized once from
-the RTL of df98e14 with `make synth` (33,640 LUT4, 3,796 CCU2C, 1,560
-DPR16X4, 157 DP16KD, 25,419 flip-flops; 52,939 LUT cells after packing,
-63%). nextpnr-ecp5 0.11.1 ran with `--placer static --router router2`, every
-clock constrained, no allow-fail or allow-unconstrained option, the
-floorplan applied and `PNR_HEATMAP=1`, as `PNR_THREADS=2 bash flow/seeds.sh
-4 1 2 3`, four seeds side by side with two threads each. Hold and crossings
-come from `make signoff`, the interface margins from `scripts/io_budget.py`
-and the congestion figures from `scripts/congestion_report.py` with the
-hotspot rectangle (42, 9)-(76, 33) of the earlier runs.
+Three runs of this record placed and routed the design with nextpnr-ecp5
+0.11.1, `--placer static --router router2`, every clock constrained, no
+allow-fail or allow-unconstrained option, the floorplan applied and
+`PNR_HEATMAP=1`, as `PNR_THREADS=2 bash flow/seeds.sh 4 1 2 3`, four seeds
+side by side with two threads each. Hold and crossings come from `make
+signoff`, the interface margins from `scripts/io_budget.py` and the
+congestion figures from `scripts/congestion_report.py` with the hotspot
+rectangle (42, 9)-(76, 33) of the earlier runs.
 
-The RTL of df98e14 differs from that of the floorplan record (7868a6f) in
-the page store without its root stage, the mover's skid buffer, the SDRAM
+The first two runs placed the netlist of df98e14 (33,640 LUT4, 3,796 CCU2C,
+1,560 DPR16X4, 157 DP16KD, 25,419 flip-flops; 52,939 LUT cells after
+packing, 63%). Its RTL differs from that of the floorplan record (7868a6f)
+in the page store without its root stage, the mover's skid buffer, the SDRAM
 write buffer's input register, the key banks, the short memory restart, the
 receive port's drop fixes, the I/O-cell registers of the USB pins and the
 SDRAM data enables, the pool's later ready, and two indexes kept known for
-four-state simulation.
+four-state simulation. The final run placed the netlist of 1aeac14, whose
+RTL adds two more such fixes (the mover's take-mask index and the chunk
+kind gated by its valid), 60 LUT4 more (33,700).
 
 ## First run: two seeds stopped by the floorplan check
 
@@ -55,9 +57,10 @@ The check now follows such a flop to the pad's `TXDATA0` or `TSDATA0` input
 (9243fa5). In the final run the crossing measures 1.82 to 1.85 ns against its
 bound of 33.33 ns (1.91 ns on the first run's seed 4).
 
-## Final run (2c0bb36)
+## Second run (2c0bb36)
 
-Every seed routed, met every clock and passed hold and crossings.
+With every block RAM in a region, every seed routed, met every clock and
+passed hold and crossings.
 
 | Seed | Router2 iterations | core_clk | mem_clk | rgmii_rxc[0..3] | tx_clk90 | usb_clk | Hold worst slack |
 |---|---|---|---|---|---|---|---|
@@ -66,35 +69,51 @@ Every seed routed, met every clock and passed hold and crossings.
 | 2 | 75 | 55.88 | 135.23 | 168.0, 197.2, 188.3, 169.4 | 424.5 | 124.6 | 59 ps |
 | 3 | 57 | 59.88 | 133.23 | 174.2, 182.9, 154.3, 186.9 | 469.3 | 127.3 | 17 ps |
 
+Each sign-off checked 99,599 register inputs with 0 violations and 196
+crossings and 102 input pins with none failing.
+
+## Final run (1aeac14)
+
+Every seed routed, met every clock and passed hold and crossings.
+
+| Seed | Router2 iterations | core_clk | mem_clk | rgmii_rxc[0..3] | tx_clk90 | usb_clk | Hold worst slack |
+|---|---|---|---|---|---|---|---|
+| 4 | 83 | 56.98 | 140.83 | 168.6, 199.2, 173.8, 186.1 | 455.6 | 119.8 | 17 ps |
+| 1 | 49 | 54.75 | 143.33 | 209.6, 193.5, 159.8, 180.5 | 449.4 | 121.4 | 59 ps |
+| 2 | 50 | 58.48 | 138.29 | 183.6, 194.7, 186.7, 177.6 | 449.8 | 127.2 | 59 ps |
+| 3 | 81 | 57.11 | 129.79 | 183.1, 170.0, 160.3, 179.3 | 485.7 | 119.2 | 17 ps |
+
 Targets are 50, 125, 125, 125 and 60 MHz, in MHz. The core clock's margin
-is 9.1% (seed 4), 18.4% (seed 1), 11.8% (seed 2, the flow's default) and
-19.8% (seed 3). Each sign-off checked 99,599 register inputs with 0
-violations after the assumed 300 ps clock skew, 196 crossings with none
-failing and 102 input pins, 2 of them asynchronous (`rst_btn_n`, `mdio`),
-none failing. Placement took about 16 minutes and router2 386 to 491 s.
+is 14.0% (seed 4), 9.5% (seed 1), 17.0% (seed 2, the flow's default) and
+14.2% (seed 3), and the memory clock's 3.8% (seed 3) to 14.7%. Each
+sign-off checked 99,599 register inputs with 0 violations after the assumed
+300 ps clock skew, 196 crossings with none failing and 102 input pins, 2 of
+them asynchronous (`rst_btn_n`, `mdio`), none failing. Placement took about
+25 minutes beside other simulation jobs and router2 296 to 405 s.
 
-Worst path of each clock inside its own domain (receive clocks 5.07 to
-5.95 ns, tx_clk90 2.36 ns on every seed, all in the MAC or the transmit
-reset):
+Worst path of each clock inside its own domain (receive clocks at most
+6.26 ns, tx_clk90 2.06 to 2.23 ns, all in the MAC or the transmit reset):
 
 ```
-seed 4  core_clk 18.34 ns  u_ring_manager.u_pool.u_bitmap RAM -> u_engine.a_pool_avail
-seed 4  mem_clk   7.15 ns  g_ctrl[0].u_ctrl.cand -> run_q
-seed 4  usb_clk   8.15 ns  u_usb_bridge.u_in.u_rd_ptr -> usb_wr_n I/O register
-seed 1  core_clk 16.89 ns  u_dma.event_slot -> u_dma.close_take
-seed 1  mem_clk   6.78 ns  g_ctrl[1].u_ctrl.retire -> sd_cmd
-seed 1  usb_clk   7.79 ns  u_usb_bridge.u_in.wr_gray -> usb_wr_n I/O register
-seed 2  core_clk 17.89 ns  u_dma.closing -> u_dma.close_take
-seed 2  mem_clk   7.40 ns  u_fabric.u_quiesce -> g_ctrl[1].u_ctrl.take
-seed 2  usb_clk   8.02 ns  u_usb_bridge.u_in.wr_gray -> usb_wr_n I/O register
-seed 3  core_clk 16.70 ns  u_dma.closing -> u_dma.close_take
-seed 3  mem_clk   7.51 ns  g_ctrl[1] controller reset synchronizer -> count_inc_q
-seed 3  usb_clk   7.85 ns  u_usb_bridge.u_in.wr_gray -> usb_wr_n I/O register
+seed 4  core_clk 17.55 ns  g_mover[3].head_end -> u_page_store.group[1].wr_byte
+seed 4  mem_clk   7.10 ns  g_ctrl[1].u_ctrl.issue_ptr -> count_inc
+seed 4  usb_clk   8.35 ns  u_usb_bridge.u_in.u_rd_ptr -> usb_wr_n I/O register
+seed 1  core_clk 18.27 ns  u_dma.decide_slot -> u_dma.pend_extents RAM
+seed 1  mem_clk   6.98 ns  g_ctrl[0].u_ctrl.run_q -> turn_next
+seed 1  usb_clk   8.24 ns  u_usb_bridge.u_in.u_rd_ptr -> usb_wr_n I/O register
+seed 2  core_clk 17.10 ns  g_mover[0].head_end -> u_page_store.group[1].wr_byte
+seed 2  mem_clk   7.23 ns  g_ctrl[0].u_ctrl.retire -> act_bank
+seed 2  usb_clk   7.86 ns  u_usb_bridge.u_in.wr_gray -> usb_wr_n I/O register
+seed 3  core_clk 17.51 ns  g_mover[3].head_end -> u_page_store.group[0].wr_byte
+seed 3  mem_clk   7.71 ns  g_ctrl[1] controller reset synchronizer -> sd_cmd
+seed 3  usb_clk   8.39 ns  u_usb_bridge.u_in.wr_gray -> usb_wr_n I/O register
 ```
 
-The core paths are the DMA's close-record take and the pool bitmap read,
-both known from the unit runs. The usb_clk paths end in the write strobe's
-I/O register, at twice the clock's rate.
+On three seeds the worst core path is now a mover's byte enables into a
+store group, which the store without its root stage takes straight from the
+granted mover. The others are the DMA's decision and close-record take and
+the pool bitmap read, known from the unit runs. The usb_clk paths end in the
+write strobe's I/O register, at twice the clock's rate.
 
 ## Heatmaps
 
@@ -108,22 +127,26 @@ I/O register, at twice the clock's rate.
 | 2c0bb36 seed 1 | yes, 89 | 141 | 13% | movers 33%, trace 15%, engine 15%, DMA 9% |
 | 2c0bb36 seed 2 | yes, 75 | 105 | 12% | movers 35%, engine 18%, DMA 18%, trace 12% |
 | 2c0bb36 seed 3 | yes, 57 | 157 | 6% | movers 42%, trace 16%, DMA 11%, engine 10% |
+| 1aeac14 seed 4 | yes, 83 | 209 | 6% | movers 50%, engine 13%, trace 9%, store 7% |
+| 1aeac14 seed 1 | yes, 49 | 127 | 7% | movers 52%, engine 20%, DMA 11%, store 6% |
+| 1aeac14 seed 2 | yes, 50 | 107 | 6% | movers 51%, DMA 17%, engine 12%, trace 6% |
+| 1aeac14 seed 3 | yes, 81 | 231 | 5% | movers 56%, engine 14%, store 8%, trace 8% |
 
 The rows of 7868a6f come from `runs/2026-12-21-floorplan.md`. The page
 store without its root stage, placed without a floorplan at 3f03e1b, did
 not route on seeds 4 and 3 (least 30 overused wires at iteration 99 and 679
 at iteration 23), so that structural change alone did not lift the
 congestion. With it and the final floorplan, the overuse at iteration 20
-fell to 76 to 157 wires and the hotspot's share to 6% to 16%, and router2
-finished in 57 to 89 iterations against 86 to 124 for the floorplan alone.
-The overused tiles at iteration 20 now centre near (65, 68), between the
+fell to 76 to 231 wires and the hotspot's share to 5% to 16%, and router2
+finished in 49 to 89 iterations against 86 to 124 for the floorplan alone.
+The overused tiles at iteration 20 now centre near (70, 73), between the
 movers and the store's lower row, and no tile stays overused.
 
 ## Interfaces
 
-`scripts/io_budget.py` computed all five interfaces on each seed with no
-margin missed. The I/O cell connections are the same on every seed, so only
-MDIO differs:
+`scripts/io_budget.py` computed all five interfaces on each seed of the final
+run with no margin missed. The I/O cell connections are the same on every
+seed, so only the paths through the fabric differ:
 
 | Interface | Worst margin (ns) | Seeds |
 |---|---|---|
@@ -133,17 +156,22 @@ MDIO differs:
 | SDRAM read setup, hold | 0.93, 2.57 | all |
 | USB outputs setup, hold at the chip | 1.09, 6.11 | all |
 | USB inputs setup, hold at the falling edge | 1.13, 5.49 | all |
-| MDIO read | 122.40, 122.23, 121.72, 122.57 | 2, 4, 1, 3 |
+| USB input register to the bridge logic, in CLKOUT's low time | 2.41, 1.61, 1.34, 1.87 | 2, 4, 1, 3 |
+| MDIO read | 122.10, 122.11, 122.06, 122.54 | 2, 4, 1, 3 |
 
 The script first stopped on the SDRAM, because the data enables now leave
 per-pad I/O-cell registers and it looked for a fabric register. It now takes
 the tristate register's figures and the routed enable connection
-(e9a0050). Every part figure in these budgets is assumed, as the interface
-chapters mark.
+(e9a0050). nextpnr's report names no falling-edge path, so the path from
+the USB inputs' falling-edge registers into the bridge logic is now budgeted
+by the script from the SDF against CLKOUT's low time (115609d), and fails
+when that time is cut to 5 ns. Every part figure in these budgets is
+assumed, as the interface chapters mark.
 
 ## Not run or not checked
 
-- `make ooc` ran separately on the same RTL (see the README).
+- `make ooc` ran as a set on the RTL of df98e14, not of 1aeac14 (see the
+  README).
 - The analytic placer and a floorplan with every cell constrained were not
   run again.
 - No bitstream was loaded on a board.
