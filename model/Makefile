@@ -1,5 +1,8 @@
 BUILD ?= ../build
-OUT := $(BUILD)/model
+
+# one spelling of the build folder, so that the dependency files written by one
+# caller match the targets of another when build/ is a link
+OUT := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/model
 FLAGS := -O2 -std=c++17 -Wall -Wextra -Werror -Iinclude -MMD -MP
 
 LIBRARY_SOURCES := $(wildcard src/*.cpp)
