@@ -279,9 +279,12 @@ gives the delay bound and the skew bound, and the delay and the skew, each
 as a pair. The Bits column is the largest endpoint count of the row's
 instances, and a fifo data row shows none. A block RAM has no endpoint in
 the fabric and its bound lies inside the RAM, so its row shows 0 and no
-figures. A new route changes the figures but not the rows, and
-``crossings.txt`` of each sign-off run holds the full list with one row per
-instance.
+figures. A new route changes the figures but not the rows. A new netlist
+can also change the Bits of a reset row. From 2c0bb36 to 1aeac14, seven
+reset rows of the memory fabric changed by one endpoint, the same on every
+seed (``u_mem_up`` from 2 to 1), although neither RTL change is in the
+fabric. The cause was not traced. ``crossings.txt`` of each sign-off run
+holds the full list with one row per instance.
 
 The script stops with status 1 and prints no table on a line of
 ``crossings.txt`` that it cannot read (a row without an ``ok`` or ``FAIL``
