@@ -52,10 +52,10 @@ design under test, *Verification*, section "Waveforms"). The interface
 budgets of a routed seed come from `python3 scripts/io_budget.py
 build/pnr/seed2`.
 
-On this machine `bash .ci/run` from a clean clone with an empty HOME ran
-lint, constraints, model tests, unit testbenches, 37 short cases and the
-self-test, synthesis and pack in 772 s at 773411e, and failed only its planted
-faults stage, because one planted fault's line had gone; the fault was replaced in the next commit.
+On this machine `bash .ci/run` passed from a clean clone with an empty HOME
+in 841 s at commit e740fdc: lint 13 s, constraints, model tests 15 s, unit
+testbenches 372 s, the top-level testbench (37 short cases and the
+self-test) 751 s beside synthesis 392 s, pack 27 s and planted faults 62 s.
 
 Bringing the prototype up on a board is described in *Bench bring-up*
 (`doc/bench.rst`). It gives the board settings that the design assumes (PHY
@@ -82,28 +82,28 @@ and documents, not the RTL or the flow's inputs.
 | External interface budgets | met, on assumed part figures | worst margins in ns: RGMII receive setup 0.29 and hold 0.50 with the PHY delay off, transmit 0.60, SDRAM read setup 0.93, write setup 1.92, first write word 1.88, USB output setup 1.09, input setup 1.13, input register to the bridge logic 1.34 (seed 1; 2.41 on seed 2), MDIO read 122.06 (1aeac14). Every USB, SDRAM and RGMII pin leaves or enters through its I/O-cell register, checked in `make pack` |
 | Units out of context | met but one | `make ooc` at df98e14, each unit alone against a third above its clock (67 MHz for core_clk, 167 for mem_clk and the receive clock, 80 for usb_clk): engine 78.5 MHz, parser 77.7, mover 83.3, page store 79.7, ring manager 72.8, page consumer 95.5, trace 99.6, host registers 150.1, MDIO 183.3, receive port 242.4 receive and 79.9 core (seed 2), SDRAM controller 206.7 memory and 268.8 core, host bridge 126.4 usb and 253.7 core (bf3489d). The memory fabric reaches 123.6 MHz on core_clk but 161.6 on mem_clk, short of 167. At 1aeac14 the two units it changes were timed again: mover 77.9 MHz, ring manager 68.6, the latter only 2% above its 67 MHz |
 | Synthesis | fits the device | 33,700 LUT4, 3,796 CCU2C, 1,560 DPR16X4, 157 of 208 DP16KD, 25,419 flip-flops; 52,999 LUT cells after packing, 63% (1aeac14) |
-| Top-level testbench, short cases (CI) | met | 37 of 37 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meet the 30 µs page-to-entry latency, pass the counter check with no listed miss and the pool refusal and host read checks (c1523fa, and in CI at 773411e) |
-| Page-to-entry latency against the specification's 30 µs | met in every short, long and rate case but one | worst long case `long_bulk` 26.3 µs (99.9th percentile 25.9), `rate_maxframes` 26.2, `long_slotpressure` and `dr4_memory_base` 26.1, `long_holes` 25.8, `long_dr3_evict_storm` 25.1 (ecca90d, RTL of df98e14, and again with the RTL of 1aeac14 at af5709a, identical). `dr4_memory_slow`, with memory slowed on purpose, is a listed miss at 35.5 µs. `runs/2026-12-21-long-and-rate.md` | |
+| Top-level testbench, short cases (CI) | met | 37 of 37 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meets the 30 µs page-to-entry latency and passes the counter check with no listed miss and the pool refusal and host read checks (c1523fa, and in CI at e740fdc) |
+| Page-to-entry latency against the specification's 30 µs | met in every short, long and rate case but one | worst long case `long_bulk` 26.3 µs (99.9th percentile 25.9), `rate_maxframes` 26.2, `long_slotpressure` and `dr4_memory_base` 26.1, `long_holes` 25.8, `long_dr3_evict_storm` 25.1 (ecca90d, RTL of df98e14, and again with the RTL of 1aeac14 at af5709a, identical). `dr4_memory_slow`, with memory slowed on purpose, is a listed miss at 35.5 µs. `runs/2026-12-21-long-and-rate.md` |
 | Top-level testbench, long cases and rate runs | met | 12 of 12 long cases and 7 rate runs match the model, with no pool refusal and all 199 counter values passing (ecca90d, af5709a). 64-byte frames at 5.952 Mpps on four ports, 8.4 core cycles per segment, engine never stalled, no drop; maximum frames with 3.796 Gb/s of payload into memory, controller A 51.4% of the busy cycles; 512-byte granules 3.472 Gb/s; host reads at 34.63 MB/s during full load with 2,336 blocks compared with memory, none wrong. The two long trace cases, now on the trace storm, passed again at eee79c2 with 5 and 4 captures matched and 23 and 17 planted faults caught |
 | Pool refusals | met | every refusal is checked against the pool's state at the ports (range counts, takes and returns); before the fix 14 of 32 runs refused opens with free pages, none since (5218591), `runs/2026-12-21-pool-refusals.md`. A planted refusal fails the check |
 | Host reads | checked | every host memory read through the USB bridge, in the rate runs and the short cases that read, is compared with the SDRAM model's contents (b1a2e31) |
 | Flow hash key written during traffic | met | two key banks per parser; a frame keeps the bank it started with, and `hash_key_write` writes the key during traffic and matches the model (6e5fc36) |
 | Memory domain restart | met | a memory reset of a powered SDRAM waits 16 cycles, then precharges, refreshes and sets the mode; `dr9_resets_memory` worst latency across the outage 117.9 → 25.1 µs, no drops (`runs/2026-12-21-memory-restart.md`) |
 | Frames lost at resets and clock stops | met | CR-2, CR-3, frames between a host port reset's quiesce and release, and the frame at a core reset's release are each counted exactly once; receive port unit bench 261 checks, 6 of 6 mutants caught (2cf39fe), `runs/2026-12-21-rx-port-drops.md`. The counter check's window after a core reset now starts at the frame on the line, and `dr9_resets_core` passes with no listed miss (9984ad6) |
-| Line coverage | met | the short and long cases reach 3,639 of 3,652 lines of the synthesized RTL, 99.6% against 90% (2ad134c, RTL of df98e14), per file in *Line coverage results* (`doc/coverage.rst`, generated). 5 unreached lines are state machine defaults, 4 are case items ending in `return` that Verilator does not mark, 4 are receive and SDRAM error paths no case reaches. The unit benches' coverage was not measured. `runs/2026-12-21-coverage.md` | |
-| Netlist smoke test | met | the netlist of `make synth` with the installed Yosys cell models runs `slotpressure` with traffic on four ports and matches the model and the RTL run in 480 trace records and 192 entries (eeabedf, RTL of 1aeac14); build 1,022 s, run 96 s, so it is not in CI. `runs/2026-12-21-netlist-fourstate.md` | |
-| Four-state run | listed miss | Icarus runs the whole top level on `slotpressure` and fails: SDRAM A's data pins are unknown from 550.1 to 556.4 µs (1,055 samples), only in write words whose four byte masks are high (6da288b). Every other output pin and the 650 watched ports and state registers stay known after reset. A planted unreset trace state register is caught. Not in CI (1,400 to 2,500 s) | |
+| Line coverage | met | the short and long cases reach 3,639 of 3,652 lines of the synthesized RTL, 99.6% against 90% (2ad134c, RTL of df98e14), per file in *Line coverage results* (`doc/coverage.rst`, generated). 5 unreached lines are state machine defaults, 4 are case items ending in `return` that Verilator does not mark, 4 are receive and SDRAM error paths no case reaches. The unit benches' coverage was not measured. `runs/2026-12-21-coverage.md` |
+| Netlist smoke test | met | the netlist of `make synth` with the installed Yosys cell models runs `slotpressure` with traffic on four ports and matches the model and the RTL run in 480 trace records and 192 entries (eeabedf, RTL of 1aeac14, and again at c1523fa); build 1,022 s, run 69 to 96 s, so it is not in CI. `runs/2026-12-21-netlist-fourstate.md` |
+| Four-state run | listed miss | Icarus runs the whole top level on `slotpressure` and fails: SDRAM A's data pins are unknown from 550.1 to 556.4 µs (1,055 samples), only in write words whose four byte masks are high (6da288b). Every other output pin and the 650 watched ports and state registers stay known after reset. A planted unreset trace state register is caught. Not in CI (1,400 to 2,500 s) |
 | Protocol models | met within their budgets | ownership with the DMA's pending rows and registered flush pick 7.7 M states in 214 s, with resets 7.6 M, pipeline 50.6 M states; 9 planted faults caught (de810a0), `runs/2026-12-21-murphi-ownership.md` |
 | Counter bank equivalence | proved | k-induction at 48 bits for every unit's parameters, 8 of 8 tasks pass in 4 to 174 s, the planted task fails (de810a0), `runs/2026-12-21-counter-equivalence.md` |
 | Trace readback through the USB bridge | met | 10 captures decoded and matched to the model field by field (6b8b1dc), again in `long_trace_captures` and `long_trace_edges` (trace storm, eee79c2), `runs/2026-12-20-trace-readback.md` |
-| Counters of every unit | met | 199 values read over USB and predicted in every case, exact or within a stated bound; `tb/top/counter_misses.txt` is empty (9984ad6). The counter bank has its own testbench written from the register map and an induction proof against its earlier implementation | |
+| Counters of every unit | met | 199 values read over USB and predicted in every case, exact or within a stated bound; `tb/top/counter_misses.txt` is empty (9984ad6). The counter bank has its own testbench written from the register map and an induction proof against its earlier implementation |
 | Single-domain resets | met | core, memory, USB and each receive port reset alone in mid-traffic, each with an access in the first cycles after the release; a checker in every port finds no transfer taken in reset (8b903eb), `runs/2026-12-20-domain-resets.md` |
 | Receive clock loss | met | ports 0 and 3 stopped mid-frame and between frames at ±100 ppm, ports 1 and 2 one and two edges after a first byte; one drop per lost frame (2cf39fe) |
 | Flow-table ECC injection | met | single and double errors in data and check bits both ways: 4 corrected, 4 uncorrectable, equal to the model (4c15c97) |
 | MDIO master | met | clause 22 reads, writes, a PHY that does not answer, a command while busy and the PHY resets checked against two PHY models (417dfa7), `runs/2026-12-20-mdio.md` |
 | Model unit tests | met | 32 of 32 hand-worked cases (CI) |
 | Unit testbenches | met | counter_bank, datapath, dma, engine, mem, rx_port, trace, usb and wrap all pass (df98e14; datapath and dma again at 1aeac14) |
-| Planted faults | met | 3 of 3 live rows caught (CI) |
+| Planted faults | met | 3 of 3 live rows caught; the row whose line went with the write buffer change is retired and a new fault in the refresh precharge condition is caught (58b67fc) |
 
 ## Known issues
 
