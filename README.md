@@ -90,7 +90,7 @@ and documents, not the RTL or the flow's inputs.
 | Flow hash key written during traffic | met | two key banks per parser; a frame keeps the bank it started with, and `hash_key_write` writes the key during traffic and matches the model (6e5fc36) |
 | Memory domain restart | met | a memory reset of a powered SDRAM waits 16 cycles, then precharges, refreshes and sets the mode; `dr9_resets_memory` worst latency across the outage 117.9 → 25.1 µs, no drops (`runs/2026-12-21-memory-restart.md`) |
 | Frames lost at resets and clock stops | met | CR-2, CR-3, frames between a host port reset's quiesce and release, and the frame at a core reset's release are each counted exactly once; receive port unit bench 261 checks, 6 of 6 mutants caught (2cf39fe), `runs/2026-12-21-rx-port-drops.md`. The counter check's window after a core reset now starts at the frame on the line, and `dr9_resets_core` passes with no listed miss (9984ad6) |
-| Line coverage | met | the short and long cases reach 3,639 of 3,652 lines of the synthesized RTL, 99.6% against 90% (2ad134c, RTL of df98e14), per file in *Line coverage results* (`doc/coverage.rst`, generated). 5 unreached lines are state machine defaults, 4 are case items ending in `return` that Verilator does not mark, 4 are receive and SDRAM error paths no case reaches. The unit benches' coverage was not measured. `runs/2026-12-21-coverage.md` |
+| Line coverage | met | the short and long cases reach 3,639 of 3,652 lines of the synthesized RTL, 99.6% against 90% in 49 cases (c04eb43, the same figure as at 2ad134c), per file in *Line coverage results* (`doc/coverage.rst`, generated). 5 unreached lines are state machine defaults, 4 are case items ending in `return` that Verilator does not mark, 4 are receive and SDRAM error paths no case reaches. The unit benches' coverage was not measured. `runs/2026-12-21-coverage.md` |
 | Netlist smoke test | met | the netlist of `make synth` with the installed Yosys cell models runs `slotpressure` with traffic on four ports and matches the model and the RTL run in 480 trace records and 192 entries (eeabedf, RTL of 1aeac14, and again at c1523fa); build 1,022 s, run 69 to 96 s, so it is not in CI. `runs/2026-12-21-netlist-fourstate.md` |
 | Four-state run | listed miss | Icarus runs the whole top level on `slotpressure` and fails: SDRAM A's data pins are unknown from 550.1 to 556.4 µs (1,055 samples), only in write words whose four byte masks are high (6da288b). Every other output pin and the 650 watched ports and state registers stay known after reset. A planted unreset trace state register is caught. Not in CI (1,400 to 2,500 s) |
 | Protocol models | met within their budgets | ownership with the DMA's pending rows and registered flush pick 7.7 M states in 214 s, with resets 7.6 M, pipeline 50.6 M states; 9 planted faults caught (de810a0), `runs/2026-12-21-murphi-ownership.md` |
