@@ -27,8 +27,10 @@ lint:
 constraints:
 	python3 scripts/check_constraints.py
 
+# every model binary is built here, because the unit and top-level testbenches that
+# follow in parallel would otherwise both build the generator into one folder
 model-test:
-	$(MAKE) -C model BUILD=$(abspath $(BUILD)) test
+	$(MAKE) -C model BUILD=$(abspath $(BUILD)) all test
 
 unit:
 	bash scripts/unit.sh
