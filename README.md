@@ -53,9 +53,12 @@ budgets of a routed seed come from `python3 scripts/io_budget.py
 build/pnr/seed2`.
 
 On this machine `bash .ci/run` passed from a clean clone with an empty HOME
-in 841 s at commit e740fdc: lint 13 s, constraints, model tests 15 s, unit
-testbenches 372 s, the top-level testbench (37 short cases and the
-self-test) 751 s beside synthesis 392 s, pack 27 s and planted faults 62 s.
+in 918 s at commit 28152d4: lint 13 s, model tests 20 s, unit testbenches
+397 s, the top-level testbench (37 short cases and the self-test) 822 s
+beside synthesis 422 s, pack 27 s and planted faults 63 s. An earlier run
+at 1287b46 failed, because the engine's unit testbench and the top-level
+testbench built the traffic generator into one folder side by side; the
+model test stage now builds every model binary first.
 
 Bringing the prototype up on a board is described in *Bench bring-up*
 (`doc/bench.rst`). It gives the board settings that the design assumes (PHY
@@ -82,7 +85,7 @@ and documents, not the RTL or the flow's inputs.
 | External interface budgets | met, on assumed part figures | worst margins in ns: RGMII receive setup 0.29 and hold 0.50 with the PHY delay off, transmit 0.60, SDRAM read setup 0.93, write setup 1.92, first write word 1.88, USB output setup 1.09, input setup 1.13, input register to the bridge logic 1.34 (seed 1; 2.41 on seed 2), MDIO read 122.06 (1aeac14). Every USB, SDRAM and RGMII pin leaves or enters through its I/O-cell register, checked in `make pack` |
 | Units out of context | met but one | `make ooc` at df98e14, each unit alone against a third above its clock (67 MHz for core_clk, 167 for mem_clk and the receive clock, 80 for usb_clk): engine 78.5 MHz, parser 77.7, mover 83.3, page store 79.7, ring manager 72.8, page consumer 95.5, trace 99.6, host registers 150.1, MDIO 183.3, receive port 242.4 receive and 79.9 core (seed 2), SDRAM controller 206.7 memory and 268.8 core, host bridge 126.4 usb and 253.7 core (bf3489d). The memory fabric reaches 123.6 MHz on core_clk but 161.6 on mem_clk, short of 167. At 1aeac14 the two units it changes were timed again: mover 77.9 MHz, ring manager 68.6, the latter only 2% above its 67 MHz |
 | Synthesis | fits the device | 33,700 LUT4, 3,796 CCU2C, 1,560 DPR16X4, 157 of 208 DP16KD, 25,419 flip-flops; 52,999 LUT cells after packing, 63% (1aeac14) |
-| Top-level testbench, short cases (CI) | met | 37 of 37 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meets the 30 µs page-to-entry latency and passes the counter check with no listed miss and the pool refusal and host read checks (c1523fa, and in CI at e740fdc) |
+| Top-level testbench, short cases (CI) | met | 37 of 37 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meets the 30 µs page-to-entry latency and passes the counter check with no listed miss and the pool refusal and host read checks (c1523fa, and in CI at 28152d4) |
 | Page-to-entry latency against the specification's 30 µs | met in every short, long and rate case but one | worst long case `long_bulk` 26.3 µs (99.9th percentile 25.9), `rate_maxframes` 26.2, `long_slotpressure` and `dr4_memory_base` 26.1, `long_holes` 25.8, `long_dr3_evict_storm` 25.1 (ecca90d, RTL of df98e14, and again with the RTL of 1aeac14 at af5709a, identical). `dr4_memory_slow`, with memory slowed on purpose, is a listed miss at 35.5 µs. `runs/2026-12-21-long-and-rate.md` |
 | Top-level testbench, long cases and rate runs | met | 12 of 12 long cases and 7 rate runs match the model, with no pool refusal and all 199 counter values passing (ecca90d, af5709a). 64-byte frames at 5.952 Mpps on four ports, 8.4 core cycles per segment, engine never stalled, no drop; maximum frames with 3.796 Gb/s of payload into memory, controller A 51.4% of the busy cycles; 512-byte granules 3.472 Gb/s; host reads at 34.63 MB/s during full load with 2,336 blocks compared with memory, none wrong. The two long trace cases, now on the trace storm, passed again at eee79c2 with 5 and 4 captures matched and 23 and 17 planted faults caught |
 | Pool refusals | met | every refusal is checked against the pool's state at the ports (range counts, takes and returns); before the fix 14 of 32 runs refused opens with free pages, none since (5218591), `runs/2026-12-21-pool-refusals.md`. A planted refusal fails the check |
