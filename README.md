@@ -271,7 +271,10 @@ and documents, not the RTL or the flow's inputs.
     write enable was not seen (f1a3398), and the planted faults were not run
     again on later netlists. Neither it, the four-state run nor the coverage
     build runs in CI, because each needs synthesis and a long build.
-28. **Release run not made**: `make full` has not been run from a clean
+28. **CI is near its time limit**: 841 and 918 s of its 20 minutes at
+    e740fdc and 28152d4, with the short top-level set the longest stage
+    (751 to 822 s); each added short case costs about 30 s of simulation.
+29. **Release run not made**: `make full` has not been run from a clean
     checkout with an empty build folder. The full-device, long and rate
     figures above come from separate runs on this machine at the commits
     named.
