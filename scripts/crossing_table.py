@@ -76,9 +76,7 @@ def main():
     groups = {}
     for source, destination, instance, kind, bits, delay, skew, bound, verdict in rows:
         key = (fold(source), fold(destination), fold(instance), kind)
-        entry = groups.setdefault(key, {"bits": bits, "delay": None, "skew": None, "bound": bound,
-                                        "instances": 0, "fail": False})
-        entry["instances"] += 1
+        entry = groups.setdefault(key, {"bits": bits, "delay": None, "skew": None, "bound": bound, "fail": False})
         entry["bits"] = str(max(int(entry["bits"]), int(bits)))
         entry["fail"] |= verdict == "FAIL"
         for field, text in (("delay", delay), ("skew", skew)):
@@ -97,7 +95,7 @@ def main():
             routed = f"{entry['delay']:.2f}"
         if entry["fail"]:
             routed += " FAIL"
-        bits = entry["bits"] if kind not in ("fifo data",) else "-"
+        bits = entry["bits"] if kind != "fifo data" else "-"
         table.append((source, destination, instance, kind, bits, bound, routed))
 
     header = ("From", "To", "Instance", "Kind", "Bits", "Bound (ns)", "Routed (ns)")

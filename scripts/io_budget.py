@@ -292,10 +292,12 @@ def usb(f):
     pad_out = f.pad("usb_rd_n", "PADDO", "PAD")
     pad_enable = f.pad("usb_d[0]", "PADDT", "PAD")
     pad_in = f.pad("usb_rxf_n", "PAD", "PADDI")
-    outputs = ["usb_rd_n", "usb_wr_n", "usb_oe_n"] + [f"usb_d[{i}]" for i in range(8)]
+    data = [f"usb_d[{i}]" for i in range(8)]
+    outputs = ["usb_rd_n", "usb_wr_n", "usb_oe_n"] + data
+    inputs = ["usb_rxf_n", "usb_txe_n"] + data
     out_net = f.io_net(outputs, "out")
-    enable_net = f.io_net([f"usb_d[{i}]" for i in range(8)], "enable")
-    in_net = f.io_net(["usb_rxf_n", "usb_txe_n"] + [f"usb_d[{i}]" for i in range(8)], "in")
+    enable_net = f.io_net(data, "enable")
+    in_net = f.io_net(inputs, "in")
     out_late = edge[1] + max(oreg[1] + out_net[1] + pad_out[1], tsreg[1] + enable_net[1] + pad_enable[1]) + trace
     out_early = edge[0] + oreg[0] + out_net[0] + pad_out[0] + trace
     rows.append(("outputs, setup at the chip", period - out_late - chip_setup, True))
@@ -306,7 +308,6 @@ def usb(f):
     rows.append(("inputs, setup at the falling edge", half + edge[0] - data_late - su, True))
     rows.append(("inputs, hold at the falling edge", data_change - (period - half + edge[1]) - h, True))
     # the falling-edge registers feed the bridge logic, which takes them on the next rising edge
-    inputs = ["usb_rxf_n", "usb_txe_n"] + [f"usb_d[{i}]" for i in range(8)]
     inner = f.latest_capture([(f"{f.pio(port)}$IOL", "INFF") for port in inputs],
                              "input registers to the bridge logic, with its setup")
     rows.append(("inputs, falling-edge register to the next rising edge", half - inner, True))
