@@ -64,7 +64,7 @@ module fs_host_regs #(
   logic [4:0]   window;
   logic [WINDOWS-1:0] window_hit;
   logic [31:0]  window_rdata;
-  logic [1:0]   read_epoch;
+  logic [3:0]   read_epoch;
   logic [2:0]   send_left;
   logic [31:0]  send_word;
   logic [25:6]  block;
@@ -190,7 +190,7 @@ module fs_host_regs #(
           end
         MEM_CMD: begin
           rd_cmd_valid <= 1'b1;
-          read_epoch   <= mem_epoch;
+          read_epoch   <= {core_epoch, mem_epoch};
           block        <= args[25:6];
           blocks_left  <= args[47:32];
           beat         <= '0;
@@ -199,10 +199,12 @@ module fs_host_regs #(
         MEM_DATA: begin
           if (rd_cmd_valid && rd_cmd_ready) rd_cmd_valid <= 1'b0;
 
-          // a memory reset drops a read in flight, so the block is asked for again
-          if (mem_epoch != read_epoch) begin
+          // a core or memory reset drops a read in flight and this block outlives
+          // both, so the block is asked for again. The new request waits for
+          // ready, which the fabric holds low until the reset is over
+          if ({core_epoch, mem_epoch} != read_epoch) begin
             rd_cmd_valid <= 1'b1;
-            read_epoch   <= mem_epoch;
+            read_epoch   <= {core_epoch, mem_epoch};
             beat         <= '0;
           end else if (rd_dat_valid) begin
             beat <= beat + 1'b1;
@@ -221,6 +223,7 @@ module fs_host_regs #(
               if (blocks_left == 1) state <= OPCODE;
               else begin
                 rd_cmd_valid <= 1'b1;
+                read_epoch   <= {core_epoch, mem_epoch};
                 beat         <= '0;
                 state        <= MEM_DATA;
               end
