@@ -236,6 +236,8 @@ gives what each one clears, what it leaves intact and what traffic sees.
        read zero once cleared, and pages published before the reset keep
        their bytes. No descriptor is taken until the ring clear has ended and
        the host has written the configuration again.
+       A host memory read in flight is asked for again and answered after
+       the release.
    * - memory
      - Both SDRAM controllers, the fabric's memory side and crossing queues,
        and the read state of its core side. The memory epoch counts up.
@@ -289,9 +291,8 @@ Port                               Clock      Transfer refused while in reset
 rx_frame[p] (bridge to core)       core_clk   core
 MAC bytes into the bridge          rx_clk[p]  receive port p
 mem_write command and data         core_clk   core, memory
-consumer and host memory reads     core_clk   memory (and core for the consumer)
-mem_ack and read data beats        core_clk   memory (and core for the consumer and
-                                              mem_ack), counted without a ready
+consumer and host memory reads     core_clk   memory, core
+mem_ack and read data beats        core_clk   memory, core, counted without a ready
 reg (host registers to core)       core_clk   core
 host command and reply bytes       core_clk   usb
 SDRAM commands (anything but NOP)  mem_clk    memory

@@ -189,7 +189,12 @@ the identity register.
 The command side handles one command at a time. A memory read requests one
 block on the fabric's host read port, stores its four beats and sends the
 64 bytes before it requests the next block, so host reads never hold back
-the fabric's read data. Trace readout uses ordinary register reads of the
+the fabric's read data. The block register keeps both epochs as they were
+when the block was requested. A core or memory reset drops the read in the
+fabric, so when either epoch differs the block is requested again and its
+beats are stored afresh. The fabric refuses the new request until the reset
+has ended, and the host receives every block once, read after the reset.
+Trace readout uses ordinary register reads of the
 trace unit window.
 
 Register bus

@@ -113,7 +113,10 @@ partly written until the writer writes it again.
 Reads in flight at a memory reset return nothing, and their readers issue
 them again when ``mem_epoch`` changes. Reads that a controller took before a
 core reset are performed but return no data, so a stale word is never taken
-as the answer to a later command. A write command whose beats are still
+as the answer to a later command. The core reset also empties the core
+side's read state of both ports. The consumer is reset with the core, and
+the host register block, which is not, issues its read again when the core
+epoch changes (*Host bridge*, "Commands"). A write command whose beats are still
 being sent when the memory reset asserts stays in step on the core side. Its
 remaining beats are accepted after the reset and dropped by the memory side.
 Acknowledgements of writes from an older core epoch are returned unchanged.

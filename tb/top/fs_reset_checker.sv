@@ -67,16 +67,16 @@ module fs_reset_checker (
       report("mem_write", $sformatf("data beat taken, core reset %b, memory reset %b", !core_rst_n, !mem_rst_n));
     if (rd_cmd_valid[0] && rd_cmd_ready[0] && !(mem_rst_n && core_rst_n))
       report("consumer read", $sformatf("command taken, core reset %b, memory reset %b", !core_rst_n, !mem_rst_n));
-    if (rd_cmd_valid[1] && rd_cmd_ready[1] && !mem_rst_n)
-      report("host memory read", "command taken in a memory reset");
+    if (rd_cmd_valid[1] && rd_cmd_ready[1] && !(mem_rst_n && core_rst_n))
+      report("host memory read", $sformatf("command taken, core reset %b, memory reset %b", !core_rst_n, !mem_rst_n));
 
     // returns have no ready, so any beat counts
     if (wr_ack_valid && !(mem_rst_n && core_rst_n))
       report("mem_ack", $sformatf("acknowledgement, core reset %b, memory reset %b", !core_rst_n, !mem_rst_n));
     if (rd_dat_valid[0] && !(mem_rst_n && core_rst_n))
       report("consumer read", $sformatf("data beat, core reset %b, memory reset %b", !core_rst_n, !mem_rst_n));
-    if (rd_dat_valid[1] && !mem_rst_n)
-      report("host memory read", "data beat in a memory reset");
+    if (rd_dat_valid[1] && !(mem_rst_n && core_rst_n))
+      report("host memory read", $sformatf("data beat, core reset %b, memory reset %b", !core_rst_n, !mem_rst_n));
 
     if (reg_req_valid && reg_req_ready && !core_rst_n)
       report("reg", "request taken in a core reset");
