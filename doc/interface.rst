@@ -226,7 +226,7 @@ Offset      Access  Reset     Meaning
 0x0C0       RO      0         [0] ready for descriptors, [1] pool built and every
                               ring's pages prefetched, [2] rings cleared
 0x0C4       RO      0         [15:0] largest time in core cycles from the DMA taking a
-                              close record to the acknowledgement of its entry, modulo
+                              close record to the publication of its entry, modulo
                               65,536
 ==========  ======  ========  ==========================================================
 
