@@ -240,8 +240,9 @@ Ring entries
 A published close gives a ring entry with the page, flow, hash, seq = B,
 length = P, the reason, and disc from the slot. Entries of a ring take
 consecutive indices in close order, starting at 0 after reset, and the phase
-is 1 on the first pass and alternates on each wrap. The publication time is
-set when the entry is written and is not part of the decision.
+is 1 on the first pass and alternates on each wrap. The entry's time
+field is not part of the decision (*Data formats and internal interfaces*,
+section "Ring entry").
 
 Page contents
 -------------

@@ -220,9 +220,9 @@ Beat  Metadata
 ====  =================================================================
 
 The byte enables cover the bytes from the first to the last byte of the chunk.
-For a chunk of ring entries the sender puts the current core cycle count,
-bits 23 to 4, into the time field of each entry as the beat leaves, so an
-entry written again carries the time of its last write.
+For a chunk of ring entries the sender fills the time field of each entry
+as the beat leaves the buffer (*Data formats and internal interfaces*,
+section "Ring entry").
 
 Epochs and acknowledgements
 ---------------------------

@@ -213,7 +213,13 @@ Bits        Field      Meaning
                        from a data segment or restarted
 [95]        reserved   0
 [106:96]    flow       flow index (set × 2 + way)
-[126:107]   time       core cycle count at publication, bits 23 to 4
+[126:107]   time       core cycle count, bits 23 to 4, taken as the
+                       entry's beat leaves the DMA's chunk buffer. The
+                       beat then waits to be taken by the memory
+                       fabric, so the time comes before the write, its
+                       acknowledgement and the publication. An entry
+                       written again after a memory reset carries the
+                       time of its last write
 [127]       phase      1 on the first pass through the ring, then
                        alternating
 ==========  =========  ===============================================

@@ -228,7 +228,7 @@ A frame passes the units in this order.
    acknowledged.
 #. The page consumer reads each ring's entries back from memory in ring
    order and returns each page to its ring's pool once the ring's programmed
-   delay has passed since the entry's publication time.
+   delay has passed since the time in the entry.
 
 A page opens with a page number from the pool of the flow's ring. The page
 pool keeps a bitmap of free pages and two prefetched pages per ring. An open that finds no prefetched page is refused, and the decision
