@@ -52,7 +52,8 @@ log of Model and testbench files directly: a ``D`` line for every cycle with
 Slot schedule
 -------------
 
-Slot k starts at core cycle 6k after the core reset is released. The phase
+Slot k starts at core cycle 6k, counted as given in *Data formats and
+internal interfaces*, section "Engine timing and the accept log". The phase
 is the cycle within the slot. The work of one descriptor spans phases 0 to 5
 of its own slot and phases 0 to 5 of the next, and the stages below that fall
 into the next slot overlap the next descriptor's phases of the same number.

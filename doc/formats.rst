@@ -91,12 +91,13 @@ RSS indirection index is hash[6:0].
 Engine timing and the accept log
 --------------------------------
 
-The engine works in slots of exactly six core cycles. Slot k begins at core
-cycle 6k counted from the release of the core reset, and the engine never
-stalls. In each slot it either accepts one descriptor (the ports are served
-round robin, see below) or, when no descriptor is offered, checks one page
-slot for an idle timeout. The stamp of a descriptor is the 32-bit core cycle
-count at the start of its slot, so stamps are multiples of six modulo 2^32.
+The engine works in slots of exactly six core cycles and never stalls.
+Core cycle 0 is the cycle that ends at the first rising edge of clk at which
+the core's ``rst_n`` is high, and slot k begins at core cycle 6k. In each
+slot the engine either accepts one descriptor (the ports are served round
+robin, see below) or, when no descriptor is offered, checks one page slot
+for an idle timeout. The stamp of a descriptor is the 32-bit core cycle
+count at the start of its slot, so the stamp of slot k is 6k modulo 2^32.
 
 A port's descriptor is offered only when that port's extent queue has room
 for six extents and the close queue has room for two records plus one for
