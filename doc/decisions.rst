@@ -86,8 +86,9 @@ with reason IDLE.
 
 With a descriptor (port, class, syn, fin, rst, S = seq, L = len, hash, key)
 it applies the first rule below that matches, in order. A rule that says
-"drop" emits a DROP record with the reason named and changes no state apart
-from the replacement bit. Every record of a segment carries its port.
+"drop" emits a DROP record with the reason named and, unless the rule says
+otherwise, changes no state apart from the replacement bit. Every record of
+a segment carries its port.
 
 Descriptor rules
 ----------------
@@ -156,7 +157,8 @@ MERGE
 ~~~~~
 
 If the flow holds no page, a page is opened at B = E. A refusal gives drop,
-reason NO_PAGE.
+reason NO_PAGE. A flow entry that rule 3 created stays, and so does the
+replacement.
 
 The bytes from E to min(end, B + 4,096) are written into the page, skipping
 islands. Byte E lies in no island, so at least one byte is written, and the
