@@ -185,18 +185,20 @@ write is given in the table.
 ======  ==========================================================
 Cycle   Event
 ======  ==========================================================
-w       the register write strobe reaches the key unit
+w       the register write strobe reaches the key unit, in the cycle
+        after the edge at which the core takes the write request
 w + 1   the copy is pending
 w + 2   byte 0 is written into the other bank of every unit
 w + 17  byte 15 is written and ``key_bank`` turns over
 ======  ==========================================================
 
-A hash whose source address word is taken in cycle w + 17 or later uses the
-new key, and one whose source address word is taken earlier uses the key
-before it. The copy can be held back before it starts, as given below, and
-the turn-over then moves by the same number of cycles. A write that arrives while a copy runs stops the copy, and the
-copy starts again from byte 0 in the cycle after, so the table then holds
-for the later write and a bank never holds a mix of two keys.
+A hash records the bank at the clock edge after its source address word is
+taken, which gives the key of each frame as stated in *Interface*, section
+"Data path and engine windows". The copy can be held back before it starts,
+as given below, and the turn-over then moves by the same number of cycles. A
+write that arrives while a copy runs stops the copy, and the copy starts
+again from byte 0 in the cycle after, so the table then holds for the later
+write and a bank never holds a mix of two keys.
 
 The bank being copied into may still hold the key before the current one,
 used by a hash that started before the last turn-over and is still running.

@@ -177,14 +177,20 @@ movers' and store's window (0x1400) is a counter, given in "Counters" below.
 
 Reads of a key word return the written value from the next register access.
 A write of key words 0 to 3 changes the key of all four parsers between
-frames and never within one hash. A frame whose source address word is taken
-by its parser 17 or more core cycles after the write is hashed with the new
-key, and an earlier frame with the key before it. The change is delayed
-only while a frame that started with the key before the current one is
-still being taken, so that frame keeps its key (*Receive data path*, section
-"Flow hash"). Every write takes effect on its own, so frames that pass
-between the writes of a multi-word key are hashed with the key as it stood
-after each write. Words 4 to 9 do not take part in an IPv4 hash.
+frames and never within one hash. The key of a frame is decided by the
+cycle in which its parser takes the ``rx_frame`` word that holds the last
+byte of the IPv4 source address. Counted from the clock edge at which the
+core takes the write request, a frame whose word is taken up to 17 core
+cycles after that edge is hashed with the key before the write, and a frame
+whose word is taken 18 or more cycles after it with the new key. The change
+is delayed only while a frame that started with the key before the current
+one is still being taken, so that frame keeps its key, and both figures then
+move by the length of the delay (*Receive data path*, section "Flow hash").
+A write that the core takes before the previous write has taken effect
+restarts the change, and the figures then count from the later write.
+Otherwise every write takes effect on its own, so frames that pass between
+the writes of a multi-word key are hashed with the key as it stood after
+each write. Words 4 to 9 do not take part in an IPv4 hash.
 
 A flow keeps the set and ring that its first hash gave it. After a key
 change its next segment has another hash, finds no entry in its new set and
@@ -1058,11 +1064,8 @@ says that none does.
        no reset and keeps its records, but no status gives their positions.
      - untested: the trace unit testbench resets a stopped capture only
    * - a hash key write during a frame
-     - The frame keeps the key that its hash started with. A frame whose
-       source address word is taken 17 or more core cycles after the write
-       uses the new key, and an earlier one the key before it, unless a frame
-       that started with an older key is still being taken, in which case the
-       change waits for its end ("Data path and engine windows").
+     - The frame keeps the key that its hash started with. Which key each
+       frame is hashed with is given in "Data path and engine windows".
      - unit parser, case ``hash_key_write``
    * - a register write during a domain reset
      - A core register request (0x0400 to 0x1BFF) waits until the core is
