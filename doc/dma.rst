@@ -96,8 +96,11 @@ round robin over the 16 rings, so a ring waits for at most 15 refills of
 four cycles, a return already started and one cycle for a stale pick, which
 is less than 128 cycles. A page returned at cycle t is therefore offered by
 cycle t + 128 × (w + 2), which includes the three cycles of the return
-itself and the engine's sampling of ``pool_avail`` before its decision. For
-the default range of 1,020 pages (32 words) that is 4,352 cycles, or 87 µs.
+itself and the engine's sampling of ``pool_avail`` before its decision. Of
+the default ranges of 1,020 pages, those of rings 0 and 8 start on a multiple
+of 32 pages and span 32 words, which gives 4,352 cycles (87 µs). The others
+span 33 words (ring 1's pages 1,020 to 2,039 lie in words 31 to 63), which
+gives 4,480 cycles (90 µs).
 
 Two prefetched pages cover two page opens of one ring in consecutive
 decisions. The refill after the first take lands 5 to 15 cycles after it,

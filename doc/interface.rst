@@ -984,8 +984,9 @@ says that none does.
        bit 0) rises after a range write or a core reset, every ring with free
        pages offers one.
        After that, an open of ring r is refused only when every free page of
-       r was given back less than 128 × (⌈count / 32⌉ + 2) core cycles before
-       the decision (4,352 cycles for a range of 1,020 pages), or when two
+       r was given back less than 128 × (w + 2) core cycles before the
+       decision, with w the bitmap words of 32 pages that r's range spans
+       (*Ring manager and page DMA*, section "Refill bound"), or when two
        pages of r were taken in the 32 cycles before the refusal.
      - rate case ``rate_minframes``, whose rings publish more entries than
        their pools hold pages; the refusal check of every case
