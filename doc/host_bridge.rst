@@ -234,8 +234,8 @@ Offset  Name      Type  Contents
 0x14    SCRATCH   RW    free for the host
 ======  ========  ====  ==========================================================
 
-Bits not listed read as zero. The whole window is cleared only by the
-power-on reset, so a core reset leaves it and the reset command logic intact.
+The whole window is cleared only by the power-on reset, so a core reset
+leaves it and the reset command logic intact.
 
 Host bridge window
 ------------------

@@ -165,7 +165,8 @@ The reset column names the reset that returns a window's registers and
 counters to their reset values. In the global window SCRATCH resets to 0 and
 the other registers show live status. In every window, an offset that holds
 no register reads 0 and a write to it is dropped, and so is a write to a
-register marked RO. RW registers are read and written.
+register marked RO. RW registers are read and written. Bits outside a
+register's fields read 0 and are ignored on write.
 
 Data path and engine windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,9 +855,9 @@ Offset  Access  Reset  Meaning
 0x008   RW      0      PHY_RESET. [3:0] bit p set holds phy_rst_n[p] low
 ======  ======  =====  ==============================================================
 
-Bits not listed read as zero. STATUS [15:0] is loaded from the 16 data bits when a read frame
-ends, and a write frame leaves it unchanged. Bits 17 and 18 are cleared when
-a command is taken. Bit 17 is set at the end of a read frame whose bit 47
+STATUS [15:0] is loaded from the 16 data bits when a read frame ends, and a
+write frame leaves it unchanged. Bits 17 and 18 are cleared when a command
+is taken. Bit 17 is set at the end of a read frame whose bit 47
 was high, which means that no PHY answered at that address, and the data of
 such a read is whatever the line showed (0xFFFF with the pull-up alone).
 Bit 18 is set by a COMMAND write that arrives while busy is high. Such a
