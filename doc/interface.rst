@@ -507,7 +507,10 @@ wait for its turn (the movers' 0x120).
    * - 0x208
      - rows read
      - 1 per row read by the page DMA, three cycles after the address. The
-       DMA reads each row four times, so at rest this is four times 0x200.
+       DMA reads a row four times for each chunk. A row kept pending
+       (*Ring manager and page DMA*, section "Copy-out") is copied once for
+       all the mover writes that it gathers, and the pending row of a page
+       still open is not read, so at rest this is at most four times 0x200.
    * - 0x210
      - rows read with a parity error
      - 1 per row read with a byte of odd parity. Zero without a damaged RAM.
