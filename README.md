@@ -167,11 +167,14 @@ and documents, not the RTL or the flow's inputs.
    lost and stale acknowledgements have no defined value and are excluded,
    and SDRAM blocks and refreshes are checked against ranges. Stalled-cycle
    counters are checked against the elapsed cycles only. A page returned
-   twice or outside its ring, fabric reads dropped by a memory reset and host
-   commands cut by a USB reset are not counted by any counter. The check
-   takes the frame on the line at the core's reset release, while the port
-   samples a few receive cycles later; a frame that starts between the two
-   would be predicted but not received, and no run has had one.
+   twice or outside its ring sets its bit (*Ring manager and page DMA*,
+   section "Page pool") and is counted in the ring manager's 0x130 with every
+   other return, but leaves the free count alone. Fabric reads dropped by a
+   memory reset and host commands cut by a USB reset are not counted by any
+   counter. The check takes the frame on the line at the core's reset
+   release, while the port samples a few receive cycles later; a frame that
+   starts between the two would be predicted but not received, and no run
+   has had one.
 8. **Receive port**: the drop sweeps assume at least three idle cycles
    between frames, and a clock stop one cycle after a port reset's release
    is reached only in the unit test. The PHY model keeps the line idle for
