@@ -86,8 +86,9 @@ with reason IDLE.
 
 With a descriptor (port, class, syn, fin, rst, S = seq, L = len, hash, key)
 it applies the first rule below that matches, in order. A rule that says
-"drop" emits a DROP record with the reason named and changes no state apart
-from the replacement bit. Every record of a segment carries its port.
+"drop" emits a DROP record with the reason named and, unless the rule says
+otherwise, changes no state apart from the replacement bit. Every record of
+a segment carries its port.
 
 Descriptor rules
 ----------------
@@ -156,7 +157,8 @@ MERGE
 ~~~~~
 
 If the flow holds no page, a page is opened at B = E. A refusal gives drop,
-reason NO_PAGE.
+reason NO_PAGE. A flow entry that rule 3 created stays, and so does the
+replacement.
 
 The bytes from E to min(end, B + 4,096) are written into the page, skipping
 islands. Byte E lies in no island, so at least one byte is written, and the
@@ -240,8 +242,9 @@ Ring entries
 A published close gives a ring entry with the page, flow, hash, seq = B,
 length = P, the reason, and disc from the slot. Entries of a ring take
 consecutive indices in close order, starting at 0 after reset, and the phase
-is 1 on the first pass and alternates on each wrap. The publication time is
-set when the entry is written and is not part of the decision.
+is 1 on the first pass and alternates on each wrap. The entry's time
+field is not part of the decision (*Data formats and internal interfaces*,
+section "Ring entry").
 
 Page contents
 -------------

@@ -96,8 +96,11 @@ round robin over the 16 rings, so a ring waits for at most 15 refills of
 four cycles, a return already started and one cycle for a stale pick, which
 is less than 128 cycles. A page returned at cycle t is therefore offered by
 cycle t + 128 × (w + 2), which includes the three cycles of the return
-itself and the engine's sampling of ``pool_avail`` before its decision. For
-the default range of 1,020 pages (32 words) that is 4,352 cycles, or 87 µs.
+itself and the engine's sampling of ``pool_avail`` before its decision. Of
+the default ranges of 1,020 pages, those of rings 0 and 8 start on a multiple
+of 32 pages and span 32 words, which gives 4,352 cycles (87 µs). The others
+span 33 words (ring 1's pages 1,020 to 2,039 lie in words 31 to 63), which
+gives 4,480 cycles (90 µs).
 
 Two prefetched pages cover two page opens of one ring in consecutive
 decisions. The refill after the first take lands 5 to 15 cycles after it,
@@ -220,9 +223,9 @@ Beat  Metadata
 ====  =================================================================
 
 The byte enables cover the bytes from the first to the last byte of the chunk.
-For a chunk of ring entries the sender puts the current core cycle count,
-bits 23 to 4, into the time field of each entry as the beat leaves, so an
-entry written again carries the time of its last write.
+For a chunk of ring entries the sender fills the time field of each entry
+as the beat leaves the buffer (*Data formats and internal interfaces*,
+section "Ring entry").
 
 Epochs and acknowledgements
 ---------------------------

@@ -165,7 +165,8 @@ The reset column names the reset that returns a window's registers and
 counters to their reset values. In the global window SCRATCH resets to 0 and
 the other registers show live status. In every window, an offset that holds
 no register reads 0 and a write to it is dropped, and so is a write to a
-register marked RO. RW registers are read and written.
+register marked RO. RW registers are read and written. Bits outside a
+register's fields read 0 and are ignored on write.
 
 Data path and engine windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,14 +178,20 @@ movers' and store's window (0x1400) is a counter, given in "Counters" below.
 
 Reads of a key word return the written value from the next register access.
 A write of key words 0 to 3 changes the key of all four parsers between
-frames and never within one hash. A frame whose source address word is taken
-by its parser 17 or more core cycles after the write is hashed with the new
-key, and an earlier frame with the key before it. The change is delayed
-only while a frame that started with the key before the current one is
-still being taken, so that frame keeps its key (*Receive data path*, section
-"Flow hash"). Every write takes effect on its own, so frames that pass
-between the writes of a multi-word key are hashed with the key as it stood
-after each write. Words 4 to 9 do not take part in an IPv4 hash.
+frames and never within one hash. The key of a frame is decided by the
+cycle in which its parser takes the ``rx_frame`` word that holds the last
+byte of the IPv4 source address. Counted from the clock edge at which the
+core takes the write request, a frame whose word is taken up to 17 core
+cycles after that edge is hashed with the key before the write, and a frame
+whose word is taken 18 or more cycles after it with the new key. The change
+is delayed only while a frame that started with the key before the current
+one is still being taken, so that frame keeps its key, and both figures then
+move by the length of the delay (*Receive data path*, section "Flow hash").
+A write that the core takes before the previous write has taken effect
+restarts the change, and the figures then count from the later write.
+Otherwise every write takes effect on its own, so frames that pass between
+the writes of a multi-word key are hashed with the key as it stood after
+each write. Words 4 to 9 do not take part in an IPv4 hash.
 
 A flow keeps the set and ring that its first hash gave it. After a key
 change its next segment has another hash, finds no entry in its new set and
@@ -226,7 +233,7 @@ Offset      Access  Reset     Meaning
 0x0C0       RO      0         [0] ready for descriptors, [1] pool built and every
                               ring's pages prefetched, [2] rings cleared
 0x0C4       RO      0         [15:0] largest time in core cycles from the DMA taking a
-                              close record to the acknowledgement of its entry, modulo
+                              close record to the publication of its entry, modulo
                               65,536
 ==========  ======  ========  ==========================================================
 
@@ -500,7 +507,10 @@ wait for its turn (the movers' 0x120).
    * - 0x208
      - rows read
      - 1 per row read by the page DMA, three cycles after the address. The
-       DMA reads each row four times, so at rest this is four times 0x200.
+       DMA reads a row four times for each chunk. A row kept pending
+       (*Ring manager and page DMA*, section "Copy-out") is copied once for
+       all the mover writes that it gathers, and the pending row of a page
+       still open is not read, so at rest this is at most four times 0x200.
    * - 0x210
      - rows read with a parity error
      - 1 per row read with a byte of odd parity. Zero without a damaged RAM.
@@ -848,9 +858,9 @@ Offset  Access  Reset  Meaning
 0x008   RW      0      PHY_RESET. [3:0] bit p set holds phy_rst_n[p] low
 ======  ======  =====  ==============================================================
 
-Bits not listed read as zero. STATUS [15:0] is loaded from the 16 data bits when a read frame
-ends, and a write frame leaves it unchanged. Bits 17 and 18 are cleared when
-a command is taken. Bit 17 is set at the end of a read frame whose bit 47
+STATUS [15:0] is loaded from the 16 data bits when a read frame ends, and a
+write frame leaves it unchanged. Bits 17 and 18 are cleared when a command
+is taken. Bit 17 is set at the end of a read frame whose bit 47
 was high, which means that no PHY answered at that address, and the data of
 such a read is whatever the line showed (0xFFFF with the pull-up alone).
 Bit 18 is set by a COMMAND write that arrives while busy is high. Such a
@@ -978,8 +988,9 @@ says that none does.
        bit 0) rises after a range write or a core reset, every ring with free
        pages offers one.
        After that, an open of ring r is refused only when every free page of
-       r was given back less than 128 × (⌈count / 32⌉ + 2) core cycles before
-       the decision (4,352 cycles for a range of 1,020 pages), or when two
+       r was given back less than 128 × (w + 2) core cycles before the
+       decision, with w the bitmap words of 32 pages that r's range spans
+       (*Ring manager and page DMA*, section "Refill bound"), or when two
        pages of r were taken in the 32 cycles before the refusal.
      - rate case ``rate_minframes``, whose rings publish more entries than
        their pools hold pages; the refusal check of every case
@@ -1058,11 +1069,8 @@ says that none does.
        no reset and keeps its records, but no status gives their positions.
      - untested: the trace unit testbench resets a stopped capture only
    * - a hash key write during a frame
-     - The frame keeps the key that its hash started with. A frame whose
-       source address word is taken 17 or more core cycles after the write
-       uses the new key, and an earlier one the key before it, unless a frame
-       that started with an older key is still being taken, in which case the
-       change waits for its end ("Data path and engine windows").
+     - The frame keeps the key that its hash started with. Which key each
+       frame is hashed with is given in "Data path and engine windows".
      - unit parser, case ``hash_key_write``
    * - a register write during a domain reset
      - A core register request (0x0400 to 0x1BFF) waits until the core is
