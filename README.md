@@ -106,7 +106,7 @@ and documents, not the RTL or the flow's inputs.
 | MDIO master | met | clause 22 reads, writes, a PHY that does not answer, a command while busy and the PHY resets checked against two PHY models (417dfa7), `runs/2026-12-20-mdio.md` |
 | Model unit tests | met | 32 of 32 hand-worked cases (CI) |
 | Unit testbenches | met | counter_bank, datapath, dma, engine, mem, rx_port, trace, usb and wrap all pass (df98e14; datapath and dma again at 1aeac14) |
-| Planted faults | met | 3 of 3 live rows caught; the row whose line went with the write buffer change is retired and a new fault in the refresh precharge condition is caught (58b67fc) |
+| Planted faults | met | 3 live faults caught by a check of behaviour against the 3 required, one of them in the pin constraints (rows 3, 7 and 9 of `tests/mutations.tsv`). A copy that fails only lint or build is not counted and fails the gate. The widened hash lane byte (row 5) is recorded as equivalent and the drawn parser bit select outside its signal (row 8) as unbuildable (adc8a3e), `runs/2026-12-21-planted-faults.md` |
 
 ## Known issues
 
