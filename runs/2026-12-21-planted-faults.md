@@ -53,10 +53,10 @@ The live rows run three at a time.
 |---|---|---|
 | Live rows | 3, 5, 7 | 3, 7, 9 |
 | Counted as caught | 3, row 5 by lint | 3 by a check of behaviour, 1 in the constraints |
-| `make mutants` | 30.3 s | 33.2 s |
-| CI's mutants step alone | 32 s | 35 s |
+| `make mutants` | 30.3 s | 33.2 and 38.7 s |
+| CI's mutants step alone | 32 s | 35 and 36 s |
 
-The times are of this machine with no other load. CI recorded 63 s for the
+The times are of this machine beside other work, so they vary by a few seconds. CI recorded 63 s for the
 stage at 28152d4, run after the top-level testbench.
 
 ```
