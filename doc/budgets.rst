@@ -369,18 +369,18 @@ RGMII transmit      setup and hold at the PHY             0.60         *Receive 
 SDRAM               read setup                            0.93         *Memory fabric and SDRAM
                                                                        controllers*
 USB FIFO            outputs, setup at the chip            1.09         *Host bridge*
-MDIO                read, PHY output to the sampling      122.10       below
+MDIO                read, PHY output to the sampling      123.26       below
                     edge
 ==================  ====================================  ===========  ========================
 
 Every margin is taken from the report of ``scripts/io_budget.py`` on the
-routed design of 1aeac14, seed 2 (nextpnr-ecp5 0.11.1, static placer,
+routed design of a532528, seed 2 (nextpnr-ecp5 0.11.1, static placer,
 router2, floorplan applied), which computes all five interfaces and finds
-no margin missed. No budget is a listed miss. Seeds 1, 3 and 4 give the
-same I/O cell and clock pin connections, so every margin is the same on all
-four seeds except those of MDIO and the USB inputs' path from the
-falling-edge registers to the bridge logic (1.34 to 2.41 ns, *Host bridge*),
-which run through fabric routes. The first write word of an SDRAM burst,
+no margin missed. No budget is a listed miss. Seeds 1 and 4 give the same
+I/O cell and clock pin connections, so every margin is the same on the
+three routed seeds except those of MDIO and the USB inputs' path from the
+falling-edge registers to the bridge logic (2.05 to 2.56 ns, *Host bridge*),
+which run through fabric routes. Seed 3 of a532528 did not route. The first write word of an SDRAM burst,
 which missed by 0.85 ns in 4f32766 with one fabric enable register, has
 1.88 ns behind the enable registers in the DQ pads.
 
@@ -397,12 +397,12 @@ after the rising edge that started it.
 =============================================  ==============  =======================
 Figure                                         Value (ns)      Source
 =============================================  ==============  =======================
-MDC register to its pad                        5.549 to 6.206  routed, 1aeac14, seed 2
-MDIO output register to its pad                5.742 to 6.427  routed, 1aeac14, seed 2
-MDIO enable register to its pad                6.438 to 7.337  routed, 1aeac14, seed 2
+MDC register to its pad                        4.587 to 5.107  routed, a532528, seed 2
+MDIO output register to its pad                4.869 to 5.432  routed, a532528, seed 2
+MDIO enable register to its pad                5.312 to 6.033  routed, a532528, seed 2
 LVCMOS25 output buffer                         1.736 to 1.766  device data
 LVCMOS25 input buffer                          0.826 to 0.876  device data
-MDIO pad to the first synchronizer flop        4.160 to 4.552  routed, 1aeac14, seed 2
+MDIO pad to the first synchronizer flop        4.105 to 4.490  routed, a532528, seed 2
 global network, clock buffer to a leaf (a)     1.0 to 2.5
 trace each way (a)                             1.0
 PHY MDIO valid after MDC rising (a)            300
@@ -410,18 +410,18 @@ PHY MDIO setup and hold to MDC rising (a)      10 (clause 22)
 =============================================  ==============  =======================
 
 The setup path takes the later of the MDIO output and enable at the pad
-(the enable, 7.337 ns), and the hold path the earlier (the output,
-5.742 ns).
+(the enable, 6.033 ns), and the hold path the earlier (the output,
+4.869 ns).
 
 ==============================  ==============================================  ===========
 Path                            Derivation                                      Margin (ns)
 ==============================  ==============================================  ===========
-setup at the PHY, master        240 − (7.337 − 5.549) − 10                      228.21
+setup at the PHY, master        240 − (6.033 − 4.587) − 10                      228.55
 driving
-hold at the PHY, master         240 + 5.742 − 6.206 − 10                        229.54
+hold at the PHY, master         240 + 4.869 − 5.107 − 10                        229.76
 driving
-read                            440 − (2.5 + 6.206 + 1.766 + 1.0 + 300 + 1.0    122.10
-                                + 0.876 + 4.552)
+read                            440 − (2.5 + 5.107 + 1.766 + 1.0 + 300 + 1.0    123.26
+                                + 0.876 + 4.490)
 ==============================  ==============================================  ===========
 
 The MDC and MDIO pads share the output buffer type and the core_clk network,
@@ -430,12 +430,12 @@ at its largest, and the synchronizer flop's own setup is zero in the
 database.
 
 The routes of MDC and MDIO differ from seed to seed, and so do the margins.
-The tightest is the read on seed 1.
+The tightest is the read on seed 2.
 
 ==============================  ========  ========  ========  ========
-Path (margin in ns, 1aeac14)    Seed 1    Seed 2    Seed 3    Seed 4
+Path (margin in ns, a532528)    Seed 1    Seed 2    Seed 3    Seed 4
 ==============================  ========  ========  ========  ========
-setup at the PHY                228.53    228.21    228.60    228.85
-hold at the PHY                 229.50    229.54    229.51    229.56
-read                            122.06    122.10    122.54    122.11
+setup at the PHY                228.53    228.55    -         228.38
+hold at the PHY                 229.80    229.76    -         229.67
+read                            123.42    123.26    -         124.25
 ==============================  ========  ========  ========  ========

@@ -167,8 +167,8 @@ Each square is one tile, coloured after the unit with most cells in it and
 darker when the tile is less full. The legend names the colour of each unit,
 and grey marks cells that the labelling left without a unit. The outlines
 are the regions in their unit's colour. The picture in this chapter shows
-seed 2 of the final run, placed from the netlist of 1aeac14 with the floorplan of 2c0bb36
-(``runs/2026-12-21-pnr-final.md``).
+seed 2, placed from the netlist of a532528 with the floorplan of 2c0bb36
+(``runs/2026-12-21-pnr-hostread.md``).
 
 Applying and checking
 ---------------------

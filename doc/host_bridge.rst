@@ -71,13 +71,13 @@ Figure                                         Value (ns)      Source
 =============================================  ==============  =======================
 usb_clk period                                 16.667
 LVCMOS33 input buffer                          0.921 to 0.970  device data
-usb_clk pin to its clock buffer                0.250           routed, 1aeac14, seed 2
+usb_clk pin to its clock buffer                0.250           routed, a532528, seed 2
 global network, clock buffer to a leaf (a)     1.0 to 2.5
 output register, CLK to the pad connection     1.018           device data
 enable register, CLK to the pad connection     0.763           device data
-I/O cell connection, output                    0.100           routed, 1aeac14, seed 2
-I/O cell connection, enable                    0.050           routed, 1aeac14, seed 2
-I/O cell connection, input                     0.050           routed, 1aeac14, seed 2
+I/O cell connection, output                    0.100           routed, a532528, seed 2
+I/O cell connection, enable                    0.050           routed, a532528, seed 2
+I/O cell connection, input                     0.050           routed, a532528, seed 2
 LVCMOS33 output buffer                         1.819 to 2.193  device data
 LVCMOS33 tristate control to the pad           2.113 to 2.542  device data
 input register setup, hold                     0.317, 0.258    device data
@@ -90,11 +90,12 @@ CLKOUT high and low time (a)                   7.5 at least
 
 The device data are those of the Project Trellis timing database for the
 ECP5, speed grade 8. The routed figures are those that
-``scripts/io_budget.py`` reads from the sign-off of 1aeac14 on seed 2, where
+``scripts/io_budget.py`` reads from the sign-off of a532528 on seed 2, where
 every FIFO pin but usb_clk and usb_siwu_n has its register in its I/O cell.
-Seeds 1, 3 and 4 give the same figures for the I/O cells and the clock pin,
-so every margin below holds on all four seeds except that of the input
-registers to the bridge logic, which runs through the fabric.
+Seeds 1 and 4 give the same figures for the I/O cells and the clock pin, so
+every margin below holds on the three routed seeds except that of the input
+registers to the bridge logic, which runs through the fabric. Seed 3 of
+a532528 did not route.
 
 The CLKOUT edge reaches the registers 2.67 to 4.22 ns after it leaves the
 chip, and the outputs reach the chip 6.11 to 8.08 ns after its edge.
@@ -108,7 +109,7 @@ inputs, setup at the falling edge       7.5 + 2.67 − (7.2 + 0.5 + 0.970 + 0.05
                                         − 0.317
 inputs, hold at the falling edge        16.667 + 1.0 + 0.5 + 0.921 + 0.050           5.49
                                         − (16.667 − 7.5 + 4.22) − 0.258
-input registers to the bridge logic     7.5 − 5.095                                  2.41
+input registers to the bridge logic     7.5 − 5.446                                  2.05
 inputs captured on the rising edge,     1.0 + 0.5 + 0.921 + 0.050 − 4.22 − 0.258     −2.01
 hold (not used)
 ======================================  ===========================================  ===========
@@ -118,19 +119,19 @@ The latest output is the enable of a data pad (4.22 + 0.763 + 0.050 +
 0.100 + 2.193 + 0.5 = 8.031 ns). The input registers pass their values to
 the bridge logic in the low time of CLKOUT, at least 7.5 ns (assumed). The
 script takes the latest arrival at any register input behind the ten input
-registers from the SDF, with the register's setup: 5.095 ns on seed 2 and
-5.635 to 6.161 ns on the others, margins 1.34 to 2.41 ns.
+registers from the SDF, with the register's setup: 5.446 ns on seed 2 and
+4.937 and 5.311 ns on seeds 4 and 1, margins 2.05 to 2.56 ns.
 
 ==============================  ========  ========  ========  ========
-Input registers (ns, 1aeac14)   Seed 1    Seed 2    Seed 3    Seed 4
+Input registers (ns, a532528)   Seed 1    Seed 2    Seed 3    Seed 4
 ==============================  ========  ========  ========  ========
-latest arrival with setup       6.161     5.095     5.635     5.892
-margin to the low time          1.34      2.41      1.87      1.61
+latest arrival with setup       5.311     5.446     -         4.937
+margin to the low time          2.19      2.05      -         2.56
 ==============================  ========  ========  ========  ========
 
 Both edges leave the same clock network, so its delay cancels, but the duty
 cycle that the input buffer and the global network add is not counted.
-nextpnr meets usb_clk on all four seeds of 1aeac14, but its report names no
+nextpnr meets usb_clk on the three routed seeds of a532528, but its report names no
 falling-edge path, so its figure is not used for this path.
 
 Ports

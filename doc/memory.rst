@@ -388,9 +388,9 @@ cycles of coarse phase on CLKOS3.
 
 The budget is computed by ``scripts/io_budget.py`` from a routed seed folder
 (``--interfaces sdram``). The FPGA figures below come from the routed design
-of 1aeac14 on seed 2 where its SDF gives them, and from the Project Trellis
+of a532528 on seed 2 where its SDF gives them, and from the Project Trellis
 timing database for the ECP5, speed grade 8 (device data), otherwise. Seeds
-1, 3 and 4 of 1aeac14 give the same routed figures on both controllers.
+1 and 4 of a532528 give the same routed figures on both controllers.
 nextpnr gives the global clock networks no delay, and the database has no
 figure for them. mem_clk and sdram_clk leave the same PLL through global
 networks of the same kind, so only their skew at the leaves enters the
@@ -402,8 +402,8 @@ Figure                                        Value (ns)          Source
 ============================================  ==================  =======================
 output register, CLK to the pad connection    1.018               device data
 ODDRX1F, CLK to the pad connection            0.739 to 0.743      device data
-I/O cell connection, output and input         0.100, 0.050        routed, 1aeac14, seed 2
-I/O cell connection, output enable            0.050               routed, 1aeac14, seed 2
+I/O cell connection, output and input         0.100, 0.050        routed, a532528, seed 2
+I/O cell connection, output enable            0.050               routed, a532528, seed 2
 LVCMOS33 output buffer                        1.819 to 2.193      device data
 LVCMOS33 tristate control to the pad          2.113 to 2.542      device data
 LVCMOS33 input buffer                         0.921 to 0.970      device data

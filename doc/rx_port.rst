@@ -322,10 +322,10 @@ Interface timing
 
 The budget is computed by ``scripts/io_budget.py`` from a routed seed folder
 (``--interfaces rgmii_rx,rgmii_tx``). The FPGA figures come from the routed
-design of 1aeac14 on seed 2 where its SDF gives them, and from the Project
+design of a532528 on seed 2 where its SDF gives them, and from the Project
 Trellis timing database for the ECP5, speed grade 8 (device data),
-otherwise. Seeds 1, 3 and 4 of 1aeac14 give the same routed figures, so the
-margins below hold on all four seeds. Figures marked (a) are assumed and
+otherwise. Seeds 1 and 4 of a532528 give the same routed figures, so the
+margins below hold on the three routed seeds. Figures marked (a) are assumed and
 must be replaced by the data sheets' figures. The PHY figures are those of
 the RGMII 2.0 specification for a PHY with and without its internal delay.
 
@@ -333,12 +333,12 @@ the RGMII 2.0 specification for a PHY with and without its internal delay.
 Figure                                         Value (ns)      Source
 =============================================  ==============  =======================
 LVCMOS25 input buffer                          0.826 to 0.876  device data
-I/O cell connection to the IDDRX1F             0.050           routed, 1aeac14, seed 2
-RXC pin to its clock buffer                    0.250           routed, 1aeac14, seed 2
+I/O cell connection to the IDDRX1F             0.050           routed, a532528, seed 2
+RXC pin to its clock buffer                    0.250           routed, a532528, seed 2
 global network, clock buffer to a leaf (a)     1.0 to 2.5
 IDDRX1F setup, hold                            0.305, 0.197    device data
 ODDRX1F, CLK to the pad connection             0.739 to 0.743  device data
-I/O cell connection from the ODDRX1F           0.100           routed, 1aeac14, seed 2
+I/O cell connection from the ODDRX1F           0.100           routed, a532528, seed 2
 skew of tx_clk90 to mem_clk (a)                ±0.3
 trace mismatch of clock and data (a)           0.1
 PHY data to RXC, delay off (a)                 ±0.5

@@ -74,17 +74,17 @@ of the steps has been run on hardware.
 ## Status
 
 Each figure names the commit it comes from. The full-device figures are of
-1aeac14; the later commits change testbenches, scripts, the model's build
-and documents, not the RTL or the flow's inputs.
+a532528, whose RTL is that of main; the later commits change testbenches,
+scripts and documents, not the RTL or the flow's inputs.
 
 | Item | State | Figure |
 |---|---|---|
-| Full place and route, release condition | met | seeds 4, 1, 2 and 3 all route and meet every clock: core_clk 56.98, 54.75, 58.48 and 57.11 MHz (margin 9.5% to 17.0%; 17.0% on seed 2, the flow's default), mem_clk 129.8 to 143.3, receive clocks 159.8 to 209.6, usb_clk 119.2 to 127.2, router2 in 49 to 83 iterations, with the floorplan of 2c0bb36 (1aeac14). The run before it (2c0bb36, RTL of df98e14) also met on all four seeds. `runs/2026-12-21-pnr-final.md` |
-| Hold and clock crossings | met on every seed | 99,599 register inputs, worst slack 17 ps (seeds 4, 3) and 59 ps (seeds 1, 2) after an assumed 300 ps clock skew; 196 crossings and 102 input pins (`rst_btn_n` and `mdio` asynchronous), none failing (1aeac14). The crossing table of *Timing closure* is generated from seed 2 |
-| Floorplan | applied | ten regions, every block RAM constrained with at least 8% of its sites spare, checked before routing (`doc/floorplan.rst`). Overuse at router2 iteration 20 fell from 258 and 520 wires without it (7868a6f) to 107 to 231, and the hotspot's share from 81% and 96% to 5% to 7% (1aeac14) |
-| External interface budgets | met, on assumed part figures | worst margins in ns: RGMII receive setup 0.29 and hold 0.50 with the PHY delay off, transmit 0.60, SDRAM read setup 0.93, write setup 1.92, first write word 1.88, USB output setup 1.09, input setup 1.13, input register to the bridge logic 1.34 (seed 1; 2.41 on seed 2), MDIO read 122.06 (1aeac14). Every USB, SDRAM and RGMII pin leaves or enters through its I/O-cell register, checked in `make pack` |
-| Units out of context | met but one | `make ooc` at df98e14, each unit alone against a third above its clock (67 MHz for core_clk, 167 for mem_clk and the receive clock, 80 for usb_clk): engine 78.5 MHz, parser 77.7, mover 83.3, page store 79.7, ring manager 72.8, page consumer 95.5, trace 99.6, host registers 150.1, MDIO 183.3, receive port 242.4 receive and 79.9 core (seed 2), SDRAM controller 206.7 memory and 268.8 core, host bridge 126.4 usb and 253.7 core (bf3489d). The memory fabric reaches 123.6 MHz on core_clk but 161.6 on mem_clk, short of 167. At 1aeac14 the two units it changes were timed again: mover 77.9 MHz, ring manager 68.6, the latter only 2% above its 67 MHz |
-| Synthesis | fits the device | 33,700 LUT4, 3,796 CCU2C, 1,560 DPR16X4, 157 of 208 DP16KD, 25,419 flip-flops; 52,999 LUT cells after packing, 63% (1aeac14) |
+| Full place and route, release condition | met, thin on seed 2 | seeds 4, 1 and 2 route and meet every clock: core_clk 54.27, 59.33 and 50.65 MHz (margin 8.5%, 18.7% and 1.3%; seed 2 is the flow's default), mem_clk 133.4 to 139.1, receive clocks 142.0 to 197.7, usb_clk 115.5 to 130.9, router2 in 57 to 75 iterations, with the floorplan of 2c0bb36 (a532528). Seed 3 did not route (least 7 overused wires at iteration 576, stopped at 1,200). At 1aeac14, whose RTL differs only in the host register block, all four seeds met (core_clk 54.75 to 58.48). `runs/2026-12-21-pnr-hostread.md`, `runs/2026-12-21-pnr-final.md` |
+| Hold and clock crossings | met on every routed seed | 99,605 register inputs, worst slack 59 ps on seeds 4, 1 and 2 after an assumed 300 ps clock skew; 196 crossings and 102 input pins (`rst_btn_n` and `mdio` asynchronous), none failing (a532528). The crossing table of *Timing closure* is generated from seed 2 |
+| Floorplan | applied | ten regions, every block RAM constrained with at least 8% of its sites spare, checked before routing (`doc/floorplan.rst`). Overuse at router2 iteration 20 fell from 258 and 520 wires without it (7868a6f) to 154 to 187 on the routed seeds, and the hotspot's share from 81% and 96% to 10% to 15% (a532528). Seed 3's overuse sat at the right edge, where SDRAM controller A's logic met the trace rows |
+| External interface budgets | met, on assumed part figures | worst margins in ns: RGMII receive setup 0.29 and hold 0.50 with the PHY delay off, transmit 0.60, SDRAM read setup 0.93, write setup 1.92, first write word 1.88, USB output setup 1.09, input setup 1.13, input register to the bridge logic 2.05 (seed 2; 2.19 and 2.56 on seeds 1 and 4), MDIO read 123.26 (a532528). Every USB, SDRAM and RGMII pin leaves or enters through its I/O-cell register, checked in `make pack` |
+| Units out of context | met but one | `make ooc` at df98e14, each unit alone against a third above its clock (67 MHz for core_clk, 167 for mem_clk and the receive clock, 80 for usb_clk): engine 78.5 MHz, parser 77.7, mover 83.3, page store 79.7, ring manager 72.8, page consumer 95.5, trace 99.6, host registers 150.1 (139.2 at a532528), MDIO 183.3, receive port 242.4 receive and 79.9 core (seed 2), SDRAM controller 206.7 memory and 268.8 core, host bridge 126.4 usb and 253.7 core (bf3489d). The memory fabric reaches 123.6 MHz on core_clk but 161.6 on mem_clk, short of 167. At 1aeac14 the two units it changes were timed again: mover 77.9 MHz, ring manager 68.6, the latter only 2% above its 67 MHz |
+| Synthesis | fits the device | 33,665 LUT4, 3,795 CCU2C, 1,560 DPR16X4, 157 of 208 DP16KD, 25,421 flip-flops; 52,962 LUT cells after packing, 63% (a532528) |
 | Top-level testbench, short cases (CI) | met | 37 of 37 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meets the 30 µs page-to-entry latency and passes the counter check with no listed miss and the pool refusal and host read checks (c1523fa, and in CI at 28152d4) |
 | Page-to-entry latency against the specification's 30 µs | met in every short, long and rate case but one | worst long case `long_bulk` 26.3 µs (99.9th percentile 25.9), `rate_maxframes` 26.2, `long_slotpressure` and `dr4_memory_base` 26.1, `long_holes` 25.8, `long_dr3_evict_storm` 25.1 (ecca90d, RTL of df98e14, and again with the RTL of 1aeac14 at af5709a, identical). `dr4_memory_slow`, with memory slowed on purpose, is a listed miss at 35.5 µs. `runs/2026-12-21-long-and-rate.md` |
 | Top-level testbench, long cases and rate runs | met | 12 of 12 long cases and 7 rate runs match the model, with no pool refusal and all 199 counter values passing (ecca90d, af5709a). 64-byte frames at 5.952 Mpps on four ports, 8.4 core cycles per segment, engine never stalled, no drop; maximum frames with 3.796 Gb/s of payload into memory, controller A 51.4% of the busy cycles; 512-byte granules 3.472 Gb/s; host reads at 34.63 MB/s during full load with 2,336 blocks compared with memory, none wrong. The two long trace cases, now on the trace storm, passed again at eee79c2 with 5 and 4 captures matched and 23 and 17 planted faults caught |
@@ -105,13 +105,13 @@ and documents, not the RTL or the flow's inputs.
 | Flow-table ECC injection | met | single and double errors in data and check bits both ways: 4 corrected, 4 uncorrectable, equal to the model (4c15c97) |
 | MDIO master | met | clause 22 reads, writes, a PHY that does not answer, a command while busy and the PHY resets checked against two PHY models (417dfa7), `runs/2026-12-20-mdio.md` |
 | Model unit tests | met | 32 of 32 hand-worked cases (CI) |
-| Unit testbenches | met | counter_bank, datapath, dma, engine, mem, rx_port, trace, usb and wrap all pass (df98e14; datapath and dma again at 1aeac14) |
+| Unit testbenches | met | counter_bank, datapath, dma, engine, mem, rx_port, trace, usb and wrap all pass (a532528) |
 | Planted faults | met | 3 live faults caught by a check of behaviour against the 3 required, one of them in the pin constraints (rows 3, 7 and 9 of `tests/mutations.tsv`). A copy that fails only lint or build is not counted and fails the gate. The widened hash lane byte (row 5) is recorded as equivalent and the drawn parser bit select outside its signal (row 8) as unbuildable (adc8a3e), `runs/2026-12-21-planted-faults.md` |
 
 ## Known issues
 
-1. **LUT use is above the specification's estimate**: 52,999 LUT cells
-   after packing against 43,200 (1aeac14), and 157 block RAMs against 152.
+1. **LUT use is above the specification's estimate**: 52,962 LUT cells
+   after packing against 43,200 (a532528), and 157 block RAMs against 152.
    With the hierarchy kept the engine without its flow table is about 9,800
    cells against 7,000, the ring manager and page DMA about 6,900 against
    3,900, and each parser with its hash about 1,450 against 1,500; the page
@@ -125,16 +125,23 @@ and documents, not the RTL or the flow's inputs.
    rests on this floorplan: without it seeds 3 of 7868a6f and 3 and 4 of
    3f03e1b did not route. With one spare RAM site in a region, the first run
    of df98e14 lost a RAM outside the engine and store regions on seeds 2 and
-   3, which now keep at least 8% spare (`runs/2026-12-21-pnr-final.md`). The
+   3, which now keep at least 8% spare (`runs/2026-12-21-pnr-final.md`).
+   Seed 3 of a532528 did not route: its overuse sat at the right edge, where
+   SDRAM controller A's unconstrained logic was drawn into the trace rows
+   (`runs/2026-12-21-pnr-hostread.md`), and no fix was tried. The
    quarter-row movers that were built to cut the movers' wires at the store
    were not taken, because the floorplan closes the device without them.
-3. **Core and memory paths**: core_clk keeps 9.5% (seed 1) to 17.0% (seed 2)
-   in the final run; its worst paths are a mover's byte enables into a store
-   group (17.1 to 17.6 ns) and the page DMA's decision (18.3 ns on seed 1),
-   and the pool bitmap read and the DMA's close-record take follow. The fabric
-   alone reaches mem_clk 161.6 MHz, short of a third above 125, on the
-   controller's path from `cand` to `turn_next` (6.19 ns, df98e14); in the
-   full device mem_clk keeps 3.8% (seed 3) to 14.7% (1aeac14). The page DMA
+3. **Core and memory paths**: core_clk keeps only 1.3% on seed 2, the
+   flow's default, and 8.5% and 18.7% on seeds 4 and 1 (a532528), where
+   1aeac14 kept 9.5% to 17.0%. The worst path is the page DMA's decision
+   into its flush pick (19.75 ns on seed 2, 18.43 on seed 4), then the pool
+   bitmap read into the DMA's ring index (16.86 ns on seed 1) and a mover's
+   byte enables into a store group; the ring manager alone keeps 2% above a
+   third over its clock. Its figures swing by seed, not by the RTL change
+   between the two runs. The fabric alone reaches mem_clk 161.6 MHz, short
+   of a third above 125, on the controller's path from `cand` to
+   `turn_next` (6.19 ns, df98e14); in the full device mem_clk keeps 6.7%
+   (seed 2) to 11.2% (a532528). The page DMA
    defers a completion while a flush of its own slot is ready; the ownership
    model shows that this wait never disables a step, and no unit scenario
    reaches it. The `small_extents` scenario's cycles vary by up to 10% with
