@@ -83,7 +83,7 @@ def reset_logs(accept_lines):
 
 
 # scenarios whose host reads memory through the bridge
-MEMORY_READERS = ("dr4_load", "dr9_memory", "dr9_memory_early", "rate_hostread")
+MEMORY_READERS = ("dr4_load", "dr9_memory", "dr9_memory_early", "rate_hostread", "core_reset_read")
 
 
 def check_run(case, run, model, work, netlist=False):
@@ -106,6 +106,11 @@ def check_run(case, run, model, work, netlist=False):
     for name, value in results.items():
         if name.startswith("port_up_us") and not 0 <= float(value) < 1000:
             problems.append(f"{name} {value}, the port must be up within 1 ms of its clock")
+    if results.get("scenario") == "core_reset_read":
+        if int(results.get("reset_read_points", "0")) == 0:
+            problems.append("no point of the core reset sweep was run")
+        if results.get("reset_read_failed") != "0":
+            problems.append(f"{results.get('reset_read_failed', 'missing')} points of the core reset sweep failed")
     if float(results.get("access_after_reset_ns", "0")) < 0:
         problems.append("the access queued behind the domain reset was not taken after the release")
 
@@ -271,6 +276,8 @@ def main():
         readback = ""
         if results.get("scenario", "").startswith("trace_"):
             readback = ", " + trace_decode.check_run(run, work / "model" / "trace.txt")
+        if results.get("scenario") == "core_reset_read":
+            readback = f", {results['reset_read_points']} core reset points"
         if args.against:
             compare_runs(Path(args.against), run)
         if not args.no_counters and (problem := counter_check.check(case, run, work, args.model)):

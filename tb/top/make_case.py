@@ -142,15 +142,21 @@ def held_retransmit(out, scale, seed):
     write_case(out, f"held_retransmit {seed} --scale {scale}", "held_retransmit", seed, lines)
 
 
+# no frame on any port, for cases that only exercise the host side
+def quiet(out, scale, seed):
+    write_case(out, f"quiet {seed} --scale {scale}", "quiet", seed, {port: [] for port in range(4)})
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("scenario", choices=["evict_storm", "trace_storm", "pool_exhaustion", "held_retransmit"])
+    parser.add_argument("scenario", choices=["evict_storm", "trace_storm", "pool_exhaustion", "held_retransmit",
+                                                 "quiet"])
     parser.add_argument("seed", type=int)
     parser.add_argument("out")
     parser.add_argument("--scale", type=int, default=1)
     args = parser.parse_args()
     generators = {"evict_storm": evict_storm, "trace_storm": trace_storm, "pool_exhaustion": pool_exhaustion,
-                  "held_retransmit": held_retransmit}
+                  "held_retransmit": held_retransmit, "quiet": quiet}
     generators[args.scenario](Path(args.out), args.scale, args.seed)
 
 

@@ -21,7 +21,7 @@ usage() {
 [ $# -gt 0 ] || usage
 
 short="selftest trace_wrap bulk reorder loss overlap setconflict slotpressure finrst wrap minframes nontcp badfcs idle striped
-  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets resets_rx clock_loss_ports mdio restart ecc
+  holes dr1_rx_reset dr2_clock_loss dr3_evict_storm dr4_repeat dr9_resets core_reset_read resets_rx clock_loss_ports mdio restart ecc
   hash_key_write bench registers retransmit pool_exhaustion"
 long="long_bulk long_reorder long_loss long_overlap long_slotpressure long_minframes long_badfcs long_striped
   long_holes long_dr3_evict_storm long_trace_captures long_trace_edges"
@@ -39,7 +39,7 @@ need_case() {
   local scenario=$1 scale=$2 dir=$3
   rm -rf "$dir"
   case $scenario in
-    evict_storm | trace_storm | pool_exhaustion) python3 tb/top/make_case.py "$scenario" 1 "$dir" --scale "$scale" ;;
+    evict_storm | trace_storm | pool_exhaustion | quiet) python3 tb/top/make_case.py "$scenario" 1 "$dir" --scale "$scale" ;;
     *) "$build/model/fs_gen" "$scenario" 1 "$dir" --scale "$scale" ;;
   esac
 }
@@ -71,6 +71,7 @@ spec() {
     mdio) dir=$root/tests/cases/bulk scenario=mdio timeout_us=10000 ;;
     hash_key_write) dir=$root/tests/cases/bulk scenario=key_write ;;
     bench) dir=$root/tests/cases/bulk scenario=bench ;;
+    core_reset_read) dir=$out/cases/quiet scenario=core_reset_read timeout_us=12000 ;;
     long_dr3_evict_storm) dir=$out/cases/long/evict_storm timeout_us=200000 ;;
     long_*) dir=$out/cases/long/${name#long_} timeout_us=200000 ;;
     rate_minframes) dir=$out/cases/rate/minframes scenario=rate timeout_us=30000 checks="steady drops wrap balance" ;;
@@ -165,6 +166,7 @@ if [ $build_ok -eq 1 ]; then
       clock_loss_ports) need_case bulk 2 "$dir" ;;
       dr3_evict_storm) need_case evict_storm 1 "$dir" ;;
       pool_exhaustion) need_case pool_exhaustion 1 "$dir" ;;
+      core_reset_read) need_case quiet 1 "$dir" ;;
       trace_wrap) need_case evict_storm 2 "$dir" ;;
       long_dr3_evict_storm) need_case evict_storm 32 "$dir" ;;
       long_trace_captures | long_trace_edges) need_case trace_storm 64 "$dir" ;;

@@ -60,6 +60,9 @@
     end
   endtask
 
+  // the fabric counters restart with a core reset
+  always @(negedge core_rst_n) host_blocks = '{0, 0};
+
   always @(posedge usb_clk) begin
     if (!u_top.usb_rst_n) usb_left = 0;
     else if (!usb_rd_n && !usb_rxf_n && u_usb.to_fpga.size() != 0) begin

@@ -14,7 +14,7 @@
   always @(negedge rst_btn_n) if (traffic_go) board_reset = 1'b1;
 
   always @(posedge core_clk)
-    if (traffic_go)
+    if (traffic_go && !board_reset)
       for (int d = 0; d < DOMAINS; d++)
         if (u_top.reset_cmd[d] && !u_top.reset_busy[d]) domain_commanded[d]++;
 

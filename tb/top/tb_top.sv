@@ -704,6 +704,7 @@ module tb_top;
 `include "tb_bench.svh"
 `include "tb_ecc.svh"
 `include "tb_registers.svh"
+`include "tb_reset_read.svh"
 
   task automatic run_scenario();
     case (scenario)
@@ -711,6 +712,7 @@ module tb_top;
       "rate", "rate_hostread", "dr4_stall": rate_scenario();
       "ecc": ecc_scenario();
       "registers": registers_scenario();
+      "core_reset_read": reset_read_scenario();
       "dr4_load": begin
         load_on = 1'b1;
         fork read_load(); join_none
@@ -919,6 +921,7 @@ module tb_top;
     $fwrite(results_fd, "close_overflow %0d\n", close_overflow);
     pool_results(results_fd);
     if (scenario == "registers") $fwrite(results_fd, "register_checks %0d\n", register_checks);
+    if (scenario == "core_reset_read") reset_read_results(results_fd);
 `endif
     $fwrite(results_fd, "host_read_blocks %0d\nhost_read_wrong %0d\n", host_read_blocks, host_read_wrong);
     reset_results(results_fd);
