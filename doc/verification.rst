@@ -53,20 +53,22 @@ below apply to it as to every frame. A wrong count or level is counted in
 
 The testbench takes these plusargs:
 
-=====================  =======================================================
-Plusarg                Meaning
-=====================  =======================================================
-``+case=<dir>``        case directory, required
-``+out=<dir>``         output directory, ``.`` by default
-``+scenario=<name>``   special case events, ``plain`` by default
-``+timeout_us=<n>``    simulated time limit, 20,000 µs by default
-``+quiet_us=<n>``      quiet period that ends the run, 150 µs by default
-``+reset_at_us=<n>``   time of the reset in ``dr9_memory`` and ``dr9_core``
-``+timeline``          timeline monitor, off by default
-``+vcd``               waveform dump, which needs a build with ``TB_TRACE=1``.
-                       Verilator 5.046 stops on that build with an internal
-                       error, so no waveform is available yet.
-=====================  =======================================================
+==========================  =======================================================
+Plusarg                     Meaning
+==========================  =======================================================
+``+case=<dir>``             case directory, required
+``+out=<dir>``              output directory, ``.`` by default
+``+scenario=<name>``        special case events, ``plain`` by default
+``+timeout_us=<n>``         simulated time limit, 20,000 µs by default
+``+quiet_us=<n>``           quiet period that ends the run, 150 µs by default
+``+reset_at_us=<n>``        time of the reset in ``dr9_memory`` and ``dr9_core``
+``+reset_read_first=<n>``   first count of zero bytes in ``core_reset_read``, 0 by default
+``+reset_read_last=<n>``    last count of zero bytes in ``core_reset_read``, 32 by default
+``+timeline``               timeline monitor, off by default
+``+vcd``                    waveform dump, which needs a build with ``TB_TRACE=1``.
+                            Verilator 5.046 stops on that build with an internal
+                            error, so no waveform is available yet.
+==========================  =======================================================
 
 Monitors
 --------
@@ -291,6 +293,9 @@ Case                   Content
 ``dr9_resets``         a memory-domain reset and a core-domain reset, each
                        alone in mid-traffic, with an access in the first
                        cycle after each reset ends
+``core_reset_read``    a core reset and a host memory read of four blocks
+                       sent in one batch, with 0 to 32 zero bytes between
+                       them, each answered with memory's data
 ``trace_wrap``         the trace buffer read back through the USB FIFO
                        after a trigger on a decision kind, with a window
                        that wraps the buffer
@@ -395,6 +400,11 @@ Case                   Traffic           Events
                                          read follows the command at once and
                                          reaches the fabric while the domain is
                                          quiesced.
+``core_reset_read``    quiet             33 points 20 µs apart, each a core reset,
+                                         0 to 32 zero bytes, a read of four blocks
+                                         and an identity read in one batch
+                                         (section "Host read across a core
+                                         reset")
 ``resets_rx``          ``minframes`` ×   four runs, one per port p, with a host
                        4                 reset of port p at 40 + 30p µs, 200 ns
                                          into a frame. The PHY finishes the frame
@@ -727,10 +737,10 @@ for that address. A block fails when a byte matches neither read, and when
 one of its words was written between the first and the last read of the
 block, which the interface rules out. Host reads are made by ``dr4_load``
 (``dr4_repeat_load``), by the memory reset cases (``dr9_resets_memory``,
-``dr9_resets_memory_early``) and by the host read stream of
-``rate_maxframes_hostread``. ``results.txt`` gives ``host_read_blocks`` and
-``host_read_wrong``, and the comparison fails when a block is wrong or when
-one of these scenarios checked no block. The rate check ``hostread`` also
+``dr9_resets_memory_early``), by ``core_reset_read`` and by the host read
+stream of ``rate_maxframes_hostread``. ``results.txt`` gives
+``host_read_blocks`` and ``host_read_wrong``, and the comparison fails when a
+block is wrong or when one of these scenarios checked no block. The rate check ``hostread`` also
 needs the blocks checked to cover the stream's bytes in the window.
 
 At 06eb72d, ``dr4_repeat_load`` checked 112 blocks, each memory reset case
@@ -738,6 +748,80 @@ one block and ``rate_maxframes_hostread`` 2,352 blocks, all correct. The
 check was seen to fail on a copy of the RTL in which bit 0 of the tenth host
 read beat is flipped at the bridge's fabric port. ``dr4_repeat_load`` then
 failed with ``host read of 0040080 byte 16 gave 05, memory held 04``.
+
+Host read across a core reset
+-----------------------------
+
+The host register block outlives a core reset, while the fabric's host read
+state, its crossing queues and the reads taken by the controllers do not.
+``core_reset_read`` checks that a memory read cut by a core reset is still
+answered. It runs on the quiet case, which ``tb/top/make_case.py quiet 1``
+writes into ``build/tb/cases`` with no frame on any port. After the
+configuration the testbench resets the core once, and then every 20 µs sends
+one batch through the USB FIFO:
+
+1. a write of 1 to RESET (0x000C), the core reset
+2. N zero bytes, unknown opcodes that the bridge drops
+3. a memory read of four blocks at 0x4_0000
+4. a read of IDENTITY
+
+N runs from 0 to 32. The write's acknowledgement, the 256 bytes and the
+identity word must arrive within 100 µs, about ten times the slowest answer
+seen (10 µs). The blocks are checked as in "Host reads", IDENTITY must read
+0x4653_5031 and no further byte may come. A beat at the fabric's host read
+port while the host register block waits for no block also fails the point,
+because a block asked for twice is answered twice and the second answer can
+otherwise be dropped unseen. After a point that runs out of time the testbench
+resets the board and goes on, so one run lists every failing point. A core
+reset with no read behind it ends the sweep, so the counters read at the end
+start after the last host read, and the configuration is then written again.
+
+The bridge takes a host byte every three usb_clk cycles, so each zero byte
+moves the read by 2.5 core cycles. Counted from the first quiesce cycle, the
+core epoch changes at cycle 64, core_rst_n asserts at cycle 65 and it is
+released at cycle 83. With no zero byte the read's first request is raised at
+cycle 17, behind the write's acknowledgement and the read's own seven bytes,
+so no earlier point of the quiesce can be reached from the host. The range
+ends 13 cycles past the release.
+
+==========  =============  ===================================================
+Zero bytes  First request  Read at the reset
+==========  =============  ===================================================
+0 to 9      17 to 39       block 1 read and being sent to the host. Block 2
+                           is asked for after the release, from cycle 109
+10 to 18    42 to 62       block 1 taken by the fabric with 2 to 0 of its
+                           beats in. It is asked for again at the reset and
+                           taken after the release
+19          64             block 1 asked for in the cycle of the epoch change
+                           and taken at the edge where the reset asserts
+20 to 26    66 to 81       not yet decoded, the request waits for the release
+27 to 32    84 to 96       not yet decoded, the request follows the release
+==========  =============  ===================================================
+
+The request cycles are those of the run at 7473020. ``reset_read.txt`` gives
+one line per point with the cycles of the epoch change, the reset, the
+release and every request, the requests taken and the beats. ``results.txt``
+counts the points of each row, and the case fails when one of the five rows
+has none, so that a change of timing cannot leave a region of the sweep
+untested. The points run 20 µs apart, so each core reset falls at the same
+stage of the memory clear that follows the one before it. The case simulates
+1.8 ms, about 19 s in Verilator.
+
+A core reset while a later block of the read is asked for or in flight is
+not reached. Commands are served in order, so the reset must be sent ahead
+of the read, and block 2 is asked for at cycle 109 at the earliest. Points 0
+to 9 do check that a block asked for after a reset that fell during the
+transfer of the block before it is asked for once.
+
+The case was seen to fail on a copy of the RTL with the host register block
+of c4d834d, which asks for a block again only after a memory reset. Points
+10 to 19 failed, each with only the write's acknowledgement back, for
+example ``core reset with 10 zero bytes before a host memory read: 1 of 261
+reply bytes in 100 us, block 1 in flight, 2 beats in at the reset``. A copy
+whose host register block does not take the epoch when it asks for a later
+block failed points 0 to 9 with ``a host read beat arrived with no block
+asked for``, since block 2 was taken twice. With the sweep narrowed to 0 to 5
+by plusargs, the region check failed for the four rows missed.
 
 Expected misses
 ---------------

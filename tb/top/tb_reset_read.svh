@@ -5,7 +5,7 @@
 
   // the host bridge takes a byte every three usb_clk cycles, so each zero byte
   // moves the read's first request by 2.5 core cycles. 0 to 32 bytes move it
-  // from quiesce cycle 17 to cycle 97, 14 cycles past the release of the core
+  // from quiesce cycle 17 to cycle 96, 13 cycles past the release of the core
   int  reset_read_first = 0;
   int  reset_read_last = 32;
   real reset_read_period_us = 20.0;
