@@ -85,11 +85,12 @@ scripts and documents, not the RTL or the flow's inputs.
 | External interface budgets | met, on assumed part figures | worst margins in ns: RGMII receive setup 0.29 and hold 0.50 with the PHY delay off, transmit 0.60, SDRAM read setup 0.93, write setup 1.92, first write word 1.88, USB output setup 1.09, input setup 1.13, input register to the bridge logic 2.05 (seed 2; 2.19 and 2.56 on seeds 1 and 4), MDIO read 123.26 (a532528). Every USB, SDRAM and RGMII pin leaves or enters through its I/O-cell register, checked in `make pack` |
 | Units out of context | met but one | `make ooc` at df98e14, each unit alone against a third above its clock (67 MHz for core_clk, 167 for mem_clk and the receive clock, 80 for usb_clk): engine 78.5 MHz, parser 77.7, mover 83.3, page store 79.7, ring manager 72.8, page consumer 95.5, trace 99.6, host registers 150.1 (139.2 at a532528), MDIO 183.3, receive port 242.4 receive and 79.9 core (seed 2), SDRAM controller 206.7 memory and 268.8 core, host bridge 126.4 usb and 253.7 core (bf3489d). The memory fabric reaches 123.6 MHz on core_clk but 161.6 on mem_clk, short of 167. At 1aeac14 the two units it changes were timed again: mover 77.9 MHz, ring manager 68.6, the latter only 2% above its 67 MHz |
 | Synthesis | fits the device | 33,665 LUT4, 3,795 CCU2C, 1,560 DPR16X4, 157 of 208 DP16KD, 25,421 flip-flops; 52,962 LUT cells after packing, 63% (a532528) |
-| Top-level testbench, short cases (CI) | met | 37 of 37 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meets the 30 µs page-to-entry latency and passes the counter check with no listed miss and the pool refusal and host read checks (c1523fa, and in CI at 28152d4) |
+| Top-level testbench, short cases (CI) | met | 38 of 38 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meets the 30 µs page-to-entry latency and passes the counter check with no listed miss and the pool refusal and host read checks (7d6c16c, RTL of a532528) |
 | Page-to-entry latency against the specification's 30 µs | met in every short, long and rate case but one | worst long case `long_bulk` 26.3 µs (99.9th percentile 25.9), `rate_maxframes` 26.2, `long_slotpressure` and `dr4_memory_base` 26.1, `long_holes` 25.8, `long_dr3_evict_storm` 25.1 (ecca90d, RTL of df98e14, and again with the RTL of 1aeac14 at af5709a, identical). `dr4_memory_slow`, with memory slowed on purpose, is a listed miss at 35.5 µs. `runs/2026-12-21-long-and-rate.md` |
 | Top-level testbench, long cases and rate runs | met | 12 of 12 long cases and 7 rate runs match the model, with no pool refusal and all 199 counter values passing (ecca90d, af5709a). 64-byte frames at 5.952 Mpps on four ports, 8.4 core cycles per segment, engine never stalled, no drop; maximum frames with 3.796 Gb/s of payload into memory, controller A 51.4% of the busy cycles; 512-byte granules 3.472 Gb/s; host reads at 34.63 MB/s during full load with 2,336 blocks compared with memory, none wrong. The two long trace cases, now on the trace storm, passed again at eee79c2 with 5 and 4 captures matched and 23 and 17 planted faults caught |
 | Pool refusals | met | every refusal is checked against the pool's state at the ports (range counts, takes and returns); before the fix 14 of 32 runs refused opens with free pages, none since (5218591), `runs/2026-12-21-pool-refusals.md`. A planted refusal fails the check |
 | Host reads | checked | every host memory read through the USB bridge, in the rate runs and the short cases that read, is compared with the SDRAM model's contents (b1a2e31) |
+| Host read across a core reset | met | `core_reset_read` sends a core reset, 0 to 32 zero bytes and a four-block read in one batch, so that the read's first request lands from the 17th quiesce cycle to 13 cycles past the release: all 33 points answer with memory's data and IDENTITY (7d6c16c, RTL of a532528). With the host register block of c4d834d, points 10 to 19 got no reply within 100 µs; a copy that does not take the epoch again for a later block fails points 0 to 9 with a block asked for twice. The top-level port checker also checks that the fabric refuses host read commands and beats in a core reset |
 | Flow hash key written during traffic | met | two key banks per parser; a frame keeps the bank it started with, and `hash_key_write` writes the key during traffic and matches the model (6e5fc36) |
 | Memory domain restart | met | a memory reset of a powered SDRAM waits 16 cycles, then precharges, refreshes and sets the mode; `dr9_resets_memory` worst latency across the outage 117.9 → 25.1 µs, no drops (`runs/2026-12-21-memory-restart.md`) |
 | Frames lost at resets and clock stops | met | CR-2, CR-3, frames between a host port reset's quiesce and release, and the frame at a core reset's release are each counted exactly once; receive port unit bench 261 checks, 6 of 6 mutants caught (2cf39fe), `runs/2026-12-21-rx-port-drops.md`. The counter check's window after a core reset now starts at the frame on the line, and `dr9_resets_core` passes with no listed miss (9984ad6) |
@@ -224,7 +225,9 @@ scripts and documents, not the RTL or the flow's inputs.
     and a power-on reset during traffic have no case. A key written in
     several words is not atomic, and the key-bank fault is not planted at the
     top level. A pool range write during traffic can give a page out twice,
-    and the ports have no enable bit, so a bench host must hold traffic off
+    and so can a page returned outside its ring's range that lies in
+    another ring's range, which that ring's free count does not show. The
+    ports have no enable bit, so a bench host must hold traffic off
     until the configuration is written.
 15. **Host bridge framing**: after a resynchronisation with zero bytes, a
     write cut before its data is carried out with zero data, and a memory
@@ -288,3 +291,33 @@ scripts and documents, not the RTL or the flow's inputs.
     checkout with an empty build folder. The full-device, long and rate
     figures above come from separate runs on this machine at the commits
     named.
+30. **Host read across a core reset**: a later block of a read cut by a core
+    reset is not reached by `core_reset_read`, because the host's reset
+    write always comes before its read and the second block is asked for
+    from cycle 109, after the release. That path of the mend, which takes
+    both epochs again at each block's request, is shown only by the points
+    where the reset falls while block 1 is sent to the host. The point at
+    which block 1 is asked for in the cycle of the epoch change rests on
+    one setting (19 zero bytes, *Verification*, section "Host read across a
+    core reset"), so a one-cycle change in the bridge can move it and fail
+    the case's region check.
+    The testbench names the host register block's states by number. A core
+    register read against a core reset was checked by reading
+    `fs_core_regs` (no request is taken once quiesce is raised), not by a
+    case.
+31. **Pool refusal check's settle bound**: `tb/top/tb_pool.svh` waits
+    128 × (⌈count / 32⌉ + 2) cycles after a return, 128 cycles short of the
+    refill bound for a range that does not start on a multiple of 32 pages
+    (14 of the 16 default rings). It can report a refusal with free pages
+    that the design is allowed; it cannot hide one that is not.
+32. **Planted-fault gate**: the lint and build step before each check is
+    the project lint (and the datapath bench's own lint, or the model's
+    `-Werror` build), so a copy that passes lint but fails a check's own
+    simulator build still counts as caught. The one constraints fault is
+    in a generated file that the constraints check compares with its
+    generator, so any edit there is caught; the generator and the flow
+    scripts are not fault targets. Two of the three live faults are in the
+    SDRAM controller under one check, and one of them is caught by an
+    assertion inside the RTL. The model build step has not been seen to fail
+    on a planted fault. The equivalence proof of row 5 was run by hand and
+    is not committed (`runs/2026-12-21-planted-faults.md`).
