@@ -90,7 +90,7 @@ scripts and documents, not the RTL or the flow's inputs.
 | Top-level testbench, long cases and rate runs | met | 12 of 12 long cases and 7 rate runs match the model, with no pool refusal and all 199 counter values passing (ecca90d, af5709a). 64-byte frames at 5.952 Mpps on four ports, 8.4 core cycles per segment, engine never stalled, no drop; maximum frames with 3.796 Gb/s of payload into memory, controller A 51.4% of the busy cycles; 512-byte granules 3.472 Gb/s; host reads at 34.63 MB/s during full load with 2,336 blocks compared with memory, none wrong. The two long trace cases, now on the trace storm, passed again at eee79c2 with 5 and 4 captures matched and 23 and 17 planted faults caught |
 | Pool refusals | met | every refusal is checked against the pool's state at the ports (range counts, takes and returns); before the fix 14 of 32 runs refused opens with free pages, none since (5218591), `runs/2026-12-21-pool-refusals.md`. A planted refusal fails the check |
 | Host reads | checked | every host memory read through the USB bridge, in the rate runs and the short cases that read, is compared with the SDRAM model's contents (b1a2e31) |
-| Host read across a core reset | met | `core_reset_read` sends a core reset, 0 to 32 zero bytes and a four-block read in one batch, so that the read's first request lands from the 17th quiesce cycle to 13 cycles past the release: all 33 points answer with memory's data and IDENTITY (7d6c16c, RTL of a532528). With the host register block of c4d834d, points 10 to 19 got no reply within 100 µs; a copy that does not take the epoch again for a later block fails points 0 to 9 with a block asked for twice. The top-level port checker also checks that the fabric refuses host read commands and beats in a core reset |
+| Host read across a core reset | met | `core_reset_read` sends a core reset, 0 to 32 zero bytes and a four-block read in one batch, so that the read's first request lands from the 17th quiesce cycle to 13 cycles past the release: all 33 points answer with memory's data and IDENTITY (7d6c16c, RTL of a532528). With the host register block of c4d834d, points 10 to 19 got no reply within 100 µs; a copy that does not take the epoch again for a later block fails points 0 to 9 with a block asked for twice. The top-level port checker also checks that the fabric refuses host read commands and beats in a core reset, and reported `host memory read: command taken, core reset 1` on a copy of the fabric whose host read port is ready during a core reset |
 | Flow hash key written during traffic | met | two key banks per parser; a frame keeps the bank it started with, and `hash_key_write` writes the key during traffic and matches the model (6e5fc36) |
 | Memory domain restart | met | a memory reset of a powered SDRAM waits 16 cycles, then precharges, refreshes and sets the mode; `dr9_resets_memory` worst latency across the outage 117.9 → 25.1 µs, no drops (`runs/2026-12-21-memory-restart.md`) |
 | Frames lost at resets and clock stops | met | CR-2, CR-3, frames between a host port reset's quiesce and release, and the frame at a core reset's release are each counted exactly once; receive port unit bench 261 checks, 6 of 6 mutants caught (2cf39fe), `runs/2026-12-21-rx-port-drops.md`. The counter check's window after a core reset now starts at the frame on the line, and `dr9_resets_core` passes with no listed miss (9984ad6) |
