@@ -1125,15 +1125,11 @@ says that none does.
        cleared and the host has configured the core again.
      - case ``dr9_resets_core``
    * - a host memory read during a core reset
-     - The read is answered with memory's contents, every block once, and
-       the host link goes on. A block asked for before the core epoch
-       changes is dropped by the reset, whether it waits in the fabric's
-       queue, is being read or has some of its beats in, and the host
-       register block asks for it again. The fabric refuses that request,
-       and a read whose command bytes arrive during the reset, until two
-       cycles after the release. The host register block outlives the reset,
-       so a read command sent in the same batch as the reset write is taken
-       and answered.
+     - The read is answered with memory's contents after the release,
+       every block once, and the host link goes on. A block cut by the
+       reset is asked for again (*Host bridge*, section "Commands"), and a
+       read sent in the same batch as the reset write is taken during the
+       quiesce or the reset and answered.
      - case ``core_reset_read`` (first request from the 17th quiesce cycle
        to 13 cycles past the release); a later block cut by the reset is
        not reached, because the reset write always precedes the read
