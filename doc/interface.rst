@@ -1125,8 +1125,8 @@ says that none does.
        cleared and the host has configured the core again.
      - case ``dr9_resets_core``
    * - a host memory read during a core reset
-     - The read is answered with memory's contents after the release,
-       every block once, and the host link goes on. A block cut by the
+     - The read is answered with memory's contents, every block once, and
+       the host link goes on. A block cut by the
        reset is asked for again (*Host bridge*, section "Commands"), and a
        read sent in the same batch as the reset write is taken during the
        quiesce or the reset and answered.
