@@ -52,13 +52,12 @@ design under test, *Verification*, section "Waveforms"). The interface
 budgets of a routed seed come from `python3 scripts/io_budget.py
 build/pnr/seed2`.
 
-On this machine `bash .ci/run` passed from a clean clone with an empty HOME
-in 918 s at commit 28152d4: lint 13 s, model tests 20 s, unit testbenches
-397 s, the top-level testbench (37 short cases and the self-test) 822 s
-beside synthesis 422 s, pack 27 s and planted faults 63 s. An earlier run
-at 1287b46 failed, because the engine's unit testbench and the top-level
-testbench built the traffic generator into one folder side by side; the
-model test stage now builds every model binary first.
+On this machine (15 cores) `bash .ci/run` passed from a clean clone with an
+empty HOME in 467 s at commit 9324c2b: lint 5 s, model tests 9 s, unit
+testbenches 174 s, the top-level testbench (38 short cases and the
+self-test) 412 s beside synthesis 200 s, pack 12 s and planted faults 37 s.
+The later commits change documents only. The same suite took 918 s at
+28152d4 on the machine before it.
 
 Bringing the prototype up on a board is described in *Bench bring-up*
 (`doc/bench.rst`). It gives the board settings that the design assumes (PHY
@@ -284,9 +283,10 @@ scripts and documents, not the RTL or the flow's inputs.
     write enable was not seen (f1a3398), and the planted faults were not run
     again on later netlists. Neither it, the four-state run nor the coverage
     build runs in CI, because each needs synthesis and a long build.
-28. **CI is near its time limit**: 841 and 918 s of its 20 minutes at
-    e740fdc and 28152d4, with the short top-level set the longest stage
-    (751 to 822 s); each added short case costs about 30 s of simulation.
+28. **CI time depends on the machine**: 467 s of its 20 minutes at 9324c2b
+    on 15 cores, but 841 and 918 s at e740fdc and 28152d4 on the machine
+    before, with the short top-level set the longest stage; each added
+    short case costs about 20 to 30 s of simulation.
 29. **Release run not made**: `make full` has not been run from a clean
     checkout with an empty build folder. The full-device, long and rate
     figures above come from separate runs on this machine at the commits
