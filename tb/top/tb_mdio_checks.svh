@@ -376,6 +376,11 @@
     logic [31:0] status;
     int          frames_before = mdio_frames;
 
+    // a pattern in SCRATCH, so that the power-on reset must clear it. a read
+    // before any write cannot tell, because verilator starts every flop at 0
+    host_write(16'h0014, 32'hc35a_69f0);
+    mdio_register(16'h0014, "SCRATCH before a power-on reset", 32'hc35a_69f0);
+
     host_write(MDIO_COMMAND, mdio_command(1'b1, MDIO_ADDRESS[0], 5'd4, 16'h1111));
     mdio_reach(50);
     for (int waited = 0; waited < 24 && !mdc; waited++) #(20ns);
@@ -396,6 +401,7 @@
     mdio_register(MDIO_COMMAND, "COMMAND after a power-on reset", 32'h0);
     mdio_register(MDIO_STATUS, "STATUS after a power-on reset", 32'h0);
     mdio_register(MDIO_PHY_RESET, "PHY_RESET after a power-on reset", 32'h0);
+    mdio_register(16'h0014, "SCRATCH after a power-on reset", 32'h0);
     mdio_counters("after a power-on reset", 0, 0, 0);
     mdio_phy_expect(0, 4, 16'h0000);
     mdio_last_read = '0;
