@@ -425,7 +425,8 @@ Case                   Traffic           Events
                                          go down once per stop.
 ``mdio``               ``bulk``          the steps of "PHY management" from the
                                          start of traffic, and a power-on reset
-                                         after the case's last register reads
+                                         after the case's last register reads,
+                                         which must also clear SCRATCH
 ``registers``          ``bulk``          from 100 µs, the reads and writes below,
                                          with the fabric's write stall at 1 cycle
                                          in 8 for 50 µs and the USB FIFO stalled
@@ -969,6 +970,8 @@ address 1                                  reset follows the COMMAND write witho
 counters after each group of steps         bytes twice the frames, the frames at the pins,
                                            one drop, the unanswered reads so far, no
                                            stalled cycles
+SCRATCH written 0xC35A69F0 and read back   the pattern, and 0 after the resync that follows
+                                           the power-on reset below
 power-on reset in bit 50 of a write, with  MDC low, MDIO high and undriven, phy_rst_n 0000.
 MDC high                                   After the resync the window and its counters
                                            read 0, the write has not reached the model, and
@@ -978,6 +981,12 @@ MDC high                                   After the resync the window and its c
 The power-on reset comes after the case's last register reads, so it leaves
 the model comparison and the drop counts alone. ``results.txt`` gives the
 number of frames seen at the pins as ``mdio_frames``.
+
+SCRATCH is written before the reset because Verilator starts every flop at
+0, and a read before any write cannot show a missing reset. At 8d4ef03 the
+case passed, and it failed on a copy of the host register block whose SCRATCH
+has no reset with ``mdio: SCRATCH after a power-on reset reads c35a69f0,
+expected 00000000``.
 
 At 417dfa7 the ``mdio`` case passed with 25 whole frames in 1,507 µs of
 simulated time, and every other short case passed with the PHY models on the
