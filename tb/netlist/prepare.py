@@ -42,13 +42,14 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--root", default=".")
+    parser.add_argument("--top", default="fs_top")
     args = parser.parse_args()
 
     known = {cell: declared(Path(args.root) / path) for cell, path in MODELS.items()}
     design = json.loads(Path(args.netlist).read_text())
-    top = design["modules"].get("fs_top")
+    top = design["modules"].get(args.top)
     if top is None:
-        sys.exit("prepare: no fs_top in the netlist")
+        sys.exit(f"prepare: no {args.top} in the netlist")
 
     problems = []
     removed = 0
