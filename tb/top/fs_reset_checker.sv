@@ -27,7 +27,9 @@ module fs_reset_checker (
 
   input logic [3:0]  rx_valid,
   input logic [3:0]  rx_ready,
+`ifndef RX_NETLIST
   input logic [3:0]  mac_byte_valid,
+`endif
   input logic        wr_cmd_valid,
   input logic        wr_cmd_ready,
   input logic        wr_dat_valid,
@@ -99,12 +101,14 @@ module fs_reset_checker (
     if (!usb_wr_n && !usb_txe_n && !usb_rst_n) report("usb fifo", "byte written in a usb reset");
   end
 
+`ifndef RX_NETLIST
   // receive mac into the bridge
   for (genvar p = 0; p < 4; p++) begin : g_port
     always @(posedge rgmii_rxc[p])
       if (mac_byte_valid[p] && !rx_rst_n[p])
         report($sformatf("receive port %0d", p), "byte written in a port reset");
   end
+`endif
 
 endmodule
 
@@ -132,10 +136,14 @@ module fs_fifo_reset_checker (
 
 endmodule
 
+`ifdef RX_NETLIST
+bind fs_top fs_reset_checker u_reset_checker (.*);
+`else
 bind fs_top fs_reset_checker u_reset_checker (
   .*,
   .mac_byte_valid({g_port[3].u_port.byte_valid, g_port[2].u_port.byte_valid,
                    g_port[1].u_port.byte_valid, g_port[0].u_port.byte_valid})
 );
+`endif
 
 bind fs_async_fifo fs_fifo_reset_checker u_reset_checker (.*);

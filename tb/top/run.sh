@@ -10,6 +10,13 @@ if [ -n "${TB_COVERAGE:-}" ]; then
   out=$build/coverage/tb
   wrap=fpga
 fi
+# receive ports as synthesized by tb/netlist/rx_port.sh, the rest as rtl
+proto=$(ls rtl/proto/*.sv)
+if [ -n "${TB_RX_NETLIST:-}" ]; then
+  [ -z "${TB_COVERAGE:-}" ] || { echo "tb: TB_RX_NETLIST and TB_COVERAGE cannot be combined" >&2; exit 2; }
+  out=$build/rx_netlist/tb
+  proto="$(ls rtl/proto/*.sv | grep -v '/fs_rx_port.sv$') $TB_RX_NETLIST/cells.v $TB_RX_NETLIST/fs_rx_port.v"
+fi
 model=$build/model/fs_model
 jobs=${JOBS:-$(nproc)}
 mkdir -p "$out"
@@ -95,7 +102,7 @@ if ! make -C model BUILD="$build" > "$out/model_build.log" 2>&1 || [ ! -x "$mode
   build_ok=0
 fi
 
-sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/$wrap/*.sv) $(ls rtl/proto/*.sv)
+sources="rtl/core/fs_pkg.sv $(ls rtl/core/*.sv | grep -v '/fs_pkg.sv$') $(ls rtl/wrap/$wrap/*.sv) $proto
   $(ls tb/sim/*.sv) tb/models/fs_rgmii_phy.sv tb/models/fs_sdram_model.sv tb/models/fs_usb_host.sv tb/models/fs_mdio_phy.sv
   tb/top/fs_reset_checker.sv tb/top/tb_top.sv"
 sim=$out/obj/tb_top
@@ -104,7 +111,8 @@ if [ $build_ok -eq 1 ] && [ "$names" != selftest ]; then
   rm -rf "$out/obj"
   # -CFLAGS -O2 overrides the -Os that verilator puts first
   if verilator --binary --timing -j "$jobs" -O2 -CFLAGS -O2 --timescale 1ns/1ps -Itb/top -Wno-fatal -Wno-lint -Wno-style \
-       ${TB_TRACE:+--trace-fst -DTRACE tb/top/trace.vlt} ${TB_COVERAGE:+--coverage-line} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
+       ${TB_TRACE:+--trace-fst -DTRACE tb/top/trace.vlt} ${TB_COVERAGE:+--coverage-line} \
+       ${TB_RX_NETLIST:+-DRX_NETLIST -Werror-USERFATAL} --top-module tb_top -Mdir "$out/obj" -o tb_top $sources \
        > "$out/build.log" 2>&1 && [ -x "$sim" ]; then
     echo "tb build: $(( $(date +%s) - start )) s"
   else

@@ -40,6 +40,7 @@
     return sum;
   endfunction
 
+`ifndef RX_NETLIST
   // a receive port counter, read from its bank as the register read would
   function automatic longint bank_count(bit written, longint high, bit carry, longint low, int low_bits);
     return (((written ? high : 0) + longint'(carry)) << low_bits | low) & 64'hffff_ffff_ffff;
@@ -60,6 +61,7 @@
   endfunction
 
 `undef FS_PORT_COUNT
+`endif
 
   // counters that only the power-on reset and the core reset clear, and the
   // host bridge counters that only the power-on reset clears
@@ -73,8 +75,10 @@
     values.push_back(u_top.u_host_regs.count_stalls);
     if (domain != 0) begin
       for (int k = 0; k < 4; k++) values.push_back(u_top.u_fabric.value[k]);
+`ifndef RX_NETLIST
       for (int k = 0; k < 12; k++)
         for (int p = 0; p < PORTS; p++) values.push_back(port_count(p, k));
+`endif
     end
     survivor_values = values;
   endtask
@@ -157,8 +161,10 @@
     always @(g_phy[p].u_phy.frames_started)
       if (port_release[p] >= 0.0 && port_preamble[p] < 0.0) port_preamble[p] = $realtime;
 
+`ifndef RX_NETLIST
     always @(posedge u_top.g_port[p].u_port.frame_start)
       if (port_release[p] >= 0.0 && port_frame_start[p] < 0.0) port_frame_start[p] = $realtime;
+`endif
 
     always @(accepted[p])
       if (port_release[p] >= 0.0 && port_accept[p] < 0.0 && accepted[p] > accepted_at_release[p])
@@ -193,10 +199,12 @@
   real          port_down_end [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_loss_count
+`ifndef RX_NETLIST
     always @(posedge core_clk) begin
       loss_drops[p] = port_count(p, 9);
       link_downs[p] = port_count(p, 11);
     end
+`endif
     always @(accepted[p]) if (watch_accept[p] && accept_after[p] < 0.0) accept_after[p] = $realtime;
     always @(negedge u_top.rx_down[p]) port_down_end[p] = $realtime;
   end
@@ -261,8 +269,10 @@
       dv_falls[p] = 0;
     end
     always @(posedge rgmii_rxc[p]) rx_edges[p]++;
+`ifndef RX_NETLIST
     always @(posedge u_top.g_port[p].u_port.u_mac.rx_dv) dv_rises[p]++;
     always @(negedge u_top.g_port[p].u_port.u_mac.rx_dv) dv_falls[p]++;
+`endif
   end
 
   task automatic clock_loss_at_edge(int p, bit at_end, int edges, int loss_expected);

@@ -19,6 +19,7 @@
     always @(g_phy[p].u_phy.frames_sent)
       if (timeline_on) $fwrite(timeline_fd, "%0.1f pin %0d %0d\n", $realtime, p, g_phy[p].u_phy.frames_started - 1);
 
+`ifndef RX_NETLIST
     // the bridge's write side runs on the port's own receive clock
     always @(negedge rgmii_rxc[p])
       if (timeline_on) begin
@@ -30,6 +31,7 @@
           $fwrite(timeline_fd, "%0.1f bdrop %0d %0d %0d\n", $realtime, p, g_phy[p].u_phy.frames_started - 1,
                   u_top.g_port[p].u_port.u_bridge.drop_reason);
       end
+`endif
 
     always @(negedge core_clk)
       if (timeline_on && core_rst_n) begin
@@ -126,19 +128,28 @@
       end
   end
 
+  // a synthesized receive port has no bridge pointers to read, so its
+  // occupancies are written as -1
   function automatic int bridge_frames(int p);
+`ifdef RX_NETLIST
+    return -1;
+`else
     case (p)
       0: return int'($unsigned(u_top.g_port[0].u_port.u_bridge.queue_wbin - u_top.g_port[0].u_port.u_bridge.queue_rbin));
       1: return int'($unsigned(u_top.g_port[1].u_port.u_bridge.queue_wbin - u_top.g_port[1].u_port.u_bridge.queue_rbin));
       2: return int'($unsigned(u_top.g_port[2].u_port.u_bridge.queue_wbin - u_top.g_port[2].u_port.u_bridge.queue_rbin));
       default: return int'($unsigned(u_top.g_port[3].u_port.u_bridge.queue_wbin - u_top.g_port[3].u_port.u_bridge.queue_rbin));
     endcase
+`endif
   endfunction
 
   // words between the committed pointer and the read pointer
   localparam int BRIDGE_WORDS = 3072;
 
   function automatic int bridge_words(int p);
+`ifdef RX_NETLIST
+    return -1;
+`else
     int commit_at, read_at;
     bit same_lap;
     case (p)
@@ -164,6 +175,7 @@
       end
     endcase
     return same_lap ? commit_at - read_at : BRIDGE_WORDS - read_at + commit_at;
+`endif
   endfunction
 
   function automatic int staging_words(int p);

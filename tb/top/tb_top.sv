@@ -707,6 +707,12 @@ module tb_top;
 `include "tb_reset_read.svh"
 
   task automatic run_scenario();
+`ifdef RX_NETLIST
+    // plain cases only with the receive ports as synthesized. the other
+    // scenarios inline into one coroutine that takes gcc about eight minutes
+    // at -O2, against under one minute for the rest of the build
+    if (scenario != "plain") $fatal(1, "tb_top: scenario %s needs the rtl receive ports", scenario);
+`else
     case (scenario)
       "plain", "dr4_base", "bench": ;
       "rate", "rate_hostread", "dr4_stall": rate_scenario();
@@ -774,6 +780,7 @@ module tb_top;
       "trace_wrap", "trace_captures", "trace_edges": trace_run();
       default: reset_scenario();
     endcase
+`endif
   endtask
 
   `include "tb_trace.svh"
