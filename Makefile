@@ -13,7 +13,7 @@ PROTO_SRC := $(sort $(wildcard rtl/proto/*.sv))
 SIM_PRIMS := $(sort $(wildcard tb/sim/*.sv))
 export CORE_SRC ASIC_WRAP FPGA_WRAP PROTO_SRC SIM_PRIMS
 
-.PHONY: all test lint constraints model-test unit tb synth pack netlist fourstate pnr seeds signoff ooc model formal rate coverage full mutants clean
+.PHONY: all test lint constraints model-test unit tb synth pack netlist rx-netlist fourstate pnr seeds signoff ooc model formal rate coverage full mutants clean
 
 all: test
 
@@ -50,6 +50,10 @@ pack: synth
 # the synthesized netlist on one short case against the model
 netlist: synth
 	bash tb/netlist/run.sh
+
+# the four receive ports as synthesized, the rest as rtl, on one short case
+rx-netlist:
+	JOBS=$(JOBS) bash tb/netlist/rx_port.sh
 
 # the elaborated top level in four-state simulation, replaying a short case
 fourstate:
