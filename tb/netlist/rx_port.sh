@@ -69,6 +69,7 @@ echo "rx netlist preparation: $(( $(date +%s) - start )) s"
 
 # top-level testbench with the four ports replaced, full comparison with the model
 start=$(date +%s)
+rm -rf "$out/tb/$name/compare"
 TB_RX_NETLIST=$out JOBS=$jobs bash tb/top/run.sh "$name" | tee "$out/run.log"
 status=${PIPESTATUS[0]}
 echo "rx netlist testbench: $(( $(date +%s) - start )) s"

@@ -210,6 +210,7 @@ for name in $expanded; do
   fi
   spec "$name"
   dir_out=$out/$name
+  mkdir -p "$dir_out"
   if [ $build_ok -ne 1 ]; then
     verdict="FAIL not built"
   elif [ "$(cat "$dir_out/sim.status" 2>/dev/null)" != 0 ]; then
