@@ -1310,6 +1310,92 @@ inverted still passed, so a fault that this one case does not reach goes
 unseen. Neither planted copy was run again on the later netlists.
 ``prepare.py`` stops on a DP16KD whose ADA3MUX is set to INV.
 
+Receive port netlist run
+------------------------
+
+``make rx-netlist`` (``tb/netlist/rx_port.sh``) runs the top-level
+testbench with each of the four receive ports replaced by the netlist that
+synthesis makes of ``fs_rx_port``. Every other unit is the RTL of the short
+cases, with the ASIC side of the wrappers. Only the port is synthesized, so
+the run fits in under two minutes where the netlist smoke test needs a full
+synthesis and a 17-minute build.
+
+``fs_rx_port`` is synthesized alone with the front end and options of
+``flow/synth.sh``: ``read_slang`` with the cell declarations of
+``flow/blackboxes.py``, the FPGA side of the wrappers and ``synth_ecp5
+-nowidelut``. The log and statistics pass through ``scripts/check_synth.py``.
+``fs_top`` passes its own LOSS_CYCLES and STEADY_CYCLES to every port, so
+the port is synthesized with the defaults of ``fs_top`` (100 and 5,000).
+The netlist module declares both parameters again and stops the build
+(``%Error-USERFATAL``) when an instance passes other values. The netlist
+goes through ``prepare.py --top fs_rx_port`` and its cells use the models
+of the netlist smoke test.
+
+``tb/top/run.sh`` builds this variant when ``TB_RX_NETLIST`` names the
+netlist's folder. It compiles the netlist and the cell models in place of
+``rtl/proto/fs_rx_port.sv`` with the define ``RX_NETLIST``, writes into
+``build/rx_netlist/tb`` and runs and compares the case as it does any
+other. The define removes what reads the ports' internal names:
+
+===============================================  ======================
+Removed                                          Source
+===============================================  ======================
+MAC byte written in a port reset                 ``fs_reset_checker``
+receive port counters in the survivor check      ``tb_resets.svh``
+of a domain reset
+frame start after a port reset, clock-loss and   ``tb_resets.svh``
+link-down counts, RX_DV edge counts
+bridge commit and drop lines, bridge             ``tb_timeline.svh``
+occupancies (written as -1)
+every scenario but ``plain``                     ``tb_top.sv``
+===============================================  ======================
+
+The scenarios are left out for build time. Their tasks are inlined into one
+coroutine, which gcc compiles in about eight minutes at ``-O2``, while the
+rest of the build takes under one minute. ``fs_fifo_reset_checker`` is
+bound only to the FIFOs outside the ports, because the netlist has none.
+Every other check of the short cases applies, including the counter check,
+which reads the port counters over USB.
+
+The case is ``bulk``, 52 frames on each port (``RX_NETLIST_CASE`` selects
+another plain case). The comparison takes a frame that never reached the
+core as a drop, so a port that drops every frame still matches the model.
+The run therefore also fails when the model reports an unused frame on any
+port. ``JOBS`` sets the build's parallel jobs, all cores by default.
+
+At eb5fde0 the run passed with 208 segments, 72 pages and all 199 counters
+matching the model. Its accept log, trace and entries were equal to those
+of the RTL run of ``bulk``. Times on 15 cores with the model already built:
+
+==================  ======  ================================================
+Step                Time    Note
+==================  ======  ================================================
+synthesis           8 s     762 LUT4, 151 CCU2C, 690 TRELLIS_FF,
+                            32 TRELLIS_DPR16X4, 7 DP16KD
+preparation         1 s
+testbench build     58 s    the RTL build of ``bulk`` took 564 s
+run and comparison  27 s    1,508 µs simulated
+whole target        93 s
+==================  ======  ================================================
+
+The run was seen to fail at eb5fde0 on a copy of ``fs_speed_bridge.sv``
+whose ``gray_to_bin`` call for ``rd_code_part`` takes ``PTR_W`` as its
+upper bit, one past ``rd_code_gray_at_wr``. With that copy the RTL run of
+``bulk`` passed, because Verilator reads the missing bit as 0. Its netlist
+dropped every frame as an overflow, 52 on each port, and the run ended
+with:
+
+.. code-block:: text
+
+   FAIL counters: 8 outside prediction: port0.frames read 0, predicted = 52
+   (good frames of the port file); port0.overflow read 52, predicted = 0
+   (the reader keeps up); ...
+   rx netlist: 52 frames of port0 never reached the core
+
+Trace and entries matched the model on that copy, because no descriptor was
+accepted. The parameter check was seen to stop the build when the testbench
+gave ``fs_top`` a LOSS_CYCLES of 50.
+
 Four-state run
 --------------
 
