@@ -1363,7 +1363,7 @@ core as a drop, so a port that drops every frame still matches the model.
 The run therefore also fails when the model reports an unused frame on any
 port. ``JOBS`` sets the build's parallel jobs, all cores by default.
 
-At eb5fde0 the run passed with 208 segments, 72 pages and all 199 counters
+At ad1384d the run passed with 208 segments, 72 pages and all 199 counters
 matching the model. Its accept log, trace and entries were equal to those
 of the RTL run of ``bulk``. Times on 15 cores with the model already built:
 
@@ -1378,7 +1378,7 @@ run and comparison  27 s    1,508 µs simulated
 whole target        93 s
 ==================  ======  ================================================
 
-The run was seen to fail at eb5fde0 on a copy of ``fs_speed_bridge.sv``
+The run was seen to fail at ad1384d on a copy of ``fs_speed_bridge.sv``
 whose ``gray_to_bin`` call for ``rd_code_part`` takes ``PTR_W`` as its
 upper bit, one past ``rd_code_gray_at_wr``. With that copy the RTL run of
 ``bulk`` passed, because Verilator reads the missing bit as 0. Its netlist
