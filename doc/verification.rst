@@ -1378,6 +1378,10 @@ run and comparison  27 s    1,508 µs simulated
 whole target        93 s
 ==================  ======  ================================================
 
+CI runs the target after synthesis and pack, once the model tests have
+built the model. At fe8c3e5 the stage took 109 s there, beside the short
+cases.
+
 The run was seen to fail at ad1384d on a copy of ``fs_speed_bridge.sv``
 whose ``gray_to_bin`` call for ``rd_code_part`` takes ``PTR_W`` as its
 upper bit, one past ``rd_code_gray_at_wr``. With that copy the RTL run of

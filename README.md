@@ -34,7 +34,7 @@ the content of their inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: lint, constraints, model unit tests, unit testbenches, the top-level testbench on the short cases, synthesis, pack, planted faults |
+| `make test` | the CI suite: lint, constraints, model unit tests, unit testbenches, the top-level testbench on the short cases, synthesis, pack, the receive port netlist run, planted faults |
 | `make model` | protocol models (rumur), outside CI |
 | `make formal` | induction proof of the counter bank against its earlier implementation, outside CI |
 | `make ooc` | each unit placed and routed alone, out of context |
@@ -43,6 +43,7 @@ the content of their inputs changes.
 | `make rate` | the long top-level cases and the full-length rate runs, with their report |
 | `make coverage` | line coverage of the synthesized RTL over the short and long cases, with its per-file table, failing under 90% |
 | `make netlist` | the synthesized netlist with the installed Yosys cell models through the top-level testbench on one short case |
+| `make rx-netlist` | the top-level testbench on `bulk` with the four receive ports synthesized alone and the rest as RTL (CI) |
 | `make fourstate` | the whole top level in Icarus on one short case, failing on an unknown output pin or control signal after reset |
 | `make full` | every full-size result from committed files: `test`, `model`, `ooc`, `seeds`, `rate`, `coverage`, `netlist`, `fourstate` and sign-off of every seed |
 
@@ -53,11 +54,12 @@ budgets of a routed seed come from `python3 scripts/io_budget.py
 build/pnr/seed2`.
 
 On this machine (15 cores) `bash .ci/run` passed from a clean clone with an
-empty HOME in 467 s at commit 9324c2b: lint 5 s, model tests 9 s, unit
-testbenches 174 s, the top-level testbench (38 short cases and the
-self-test) 412 s beside synthesis 200 s, pack 12 s and planted faults 37 s.
-The later commits change documents only. The same suite took 918 s at
-28152d4 on the machine before it.
+empty HOME in 835 s at commit fe8c3e5: lint 11 s, model tests 21 s, unit
+testbenches 313 s, the top-level testbench (38 short cases and the
+self-test) 743 s, of which its build took 632 s, beside synthesis 360 s,
+pack 23 s and the receive port netlist run 109 s, then planted faults 60 s.
+The same suite without the netlist run took 467 s at 9324c2b on the
+machine before it.
 
 Bringing the prototype up on a board is described in *Bench bring-up*
 (`doc/bench.rst`). It gives the board settings that the design assumes (PHY
@@ -84,7 +86,7 @@ scripts and documents, not the RTL or the flow's inputs.
 | External interface budgets | met, on assumed part figures | worst margins in ns: RGMII receive setup 0.29 and hold 0.50 with the PHY delay off, transmit 0.60, SDRAM read setup 0.93, write setup 1.92, first write word 1.88, USB output setup 1.09, input setup 1.13, input register to the bridge logic 2.05 (seed 2; 2.19 and 2.56 on seeds 1 and 4), MDIO read 123.26 (a532528). Every USB, SDRAM and RGMII pin leaves or enters through its I/O-cell register, checked in `make pack` |
 | Units out of context | met but one | `make ooc` at df98e14, each unit alone against a third above its clock (67 MHz for core_clk, 167 for mem_clk and the receive clock, 80 for usb_clk): engine 78.5 MHz, parser 77.7, mover 83.3, page store 79.7, ring manager 72.8, page consumer 95.5, trace 99.6, host registers 150.1 (139.2 at a532528), MDIO 183.3, receive port 242.4 receive and 79.9 core (seed 2), SDRAM controller 206.7 memory and 268.8 core, host bridge 126.4 usb and 253.7 core (bf3489d). The memory fabric reaches 123.6 MHz on core_clk but 161.6 on mem_clk, short of 167. At 1aeac14 the two units it changes were timed again: mover 77.9 MHz, ring manager 68.6, the latter only 2% above its 67 MHz |
 | Synthesis | fits the device | 33,665 LUT4, 3,795 CCU2C, 1,560 DPR16X4, 157 of 208 DP16KD, 25,421 flip-flops; 52,962 LUT cells after packing, 63% (a532528) |
-| Top-level testbench, short cases (CI) | met | 38 of 38 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meets the 30 µs page-to-entry latency and passes the counter check with no listed miss and the pool refusal and host read checks (7d6c16c, RTL of a532528) |
+| Top-level testbench, short cases (CI) | met | 38 of 38 cases and the testbench self-test pass; every case matches the model exactly (every trace record, ring entry and page byte), meets the 30 µs page-to-entry latency and passes the counter check with no listed miss and the pool refusal and host read checks (fe8c3e5, RTL of a532528) |
 | Page-to-entry latency against the specification's 30 µs | met in every short, long and rate case but one | worst long case `long_bulk` 26.3 µs (99.9th percentile 25.9), `rate_maxframes` 26.2, `long_slotpressure` and `dr4_memory_base` 26.1, `long_holes` 25.8, `long_dr3_evict_storm` 25.1 (ecca90d, RTL of df98e14, and again with the RTL of 1aeac14 at af5709a, identical). `dr4_memory_slow`, with memory slowed on purpose, is a listed miss at 35.5 µs. `runs/2026-12-21-long-and-rate.md` |
 | Top-level testbench, long cases and rate runs | met | 12 of 12 long cases and 7 rate runs match the model, with no pool refusal and all 199 counter values passing (ecca90d, af5709a). 64-byte frames at 5.952 Mpps on four ports, 8.4 core cycles per segment, engine never stalled, no drop; maximum frames with 3.796 Gb/s of payload into memory, controller A 51.4% of the busy cycles; 512-byte granules 3.472 Gb/s; host reads at 34.63 MB/s during full load with 2,336 blocks compared with memory, none wrong. The two long trace cases, now on the trace storm, passed again at eee79c2 with 5 and 4 captures matched and 23 and 17 planted faults caught |
 | Pool refusals | met | every refusal is checked against the pool's state at the ports (range counts, takes and returns); before the fix 14 of 32 runs refused opens with free pages, none since (5218591), `runs/2026-12-21-pool-refusals.md`. A planted refusal fails the check |
@@ -95,6 +97,7 @@ scripts and documents, not the RTL or the flow's inputs.
 | Frames lost at resets and clock stops | met | CR-2, CR-3, frames between a host port reset's quiesce and release, and the frame at a core reset's release are each counted exactly once; receive port unit bench 261 checks, 6 of 6 mutants caught (2cf39fe), `runs/2026-12-21-rx-port-drops.md`. The counter check's window after a core reset now starts at the frame on the line, and `dr9_resets_core` passes with no listed miss (9984ad6) |
 | Line coverage | met | the short and long cases reach 3,639 of 3,652 lines of the synthesized RTL, 99.6% against 90% in 49 cases (c04eb43, the same figure as at 2ad134c), per file in *Line coverage results* (`doc/coverage.rst`, generated). 5 unreached lines are state machine defaults, 4 are case items ending in `return` that Verilator does not mark, 4 are receive and SDRAM error paths no case reaches. The unit benches' coverage was not measured. `runs/2026-12-21-coverage.md` |
 | Netlist smoke test | met | the netlist of `make synth` with the installed Yosys cell models runs `slotpressure` with traffic on four ports and matches the model and the RTL run in 480 trace records and 192 entries (eeabedf, RTL of 1aeac14, and again at c1523fa); build 1,022 s, run 69 to 96 s, so it is not in CI. `runs/2026-12-21-netlist-fourstate.md` |
+| Receive port netlist run (CI) | met | `fs_rx_port` synthesized alone with the options of `flow/synth.sh` (762 LUT4, 690 flip-flops) in place of the four ports, the rest as RTL: `bulk` matches the model, all 199 counters pass and every frame reaches the core (ad1384d); 93 s on 15 cores. On a copy of the speed bridge whose Gray-to-binary call reads one bit past the pointer code, which every Verilator run passes, every frame was dropped as an overflow and the run failed. `runs/2026-12-22-port-faults.md` |
 | Four-state run | listed miss | Icarus runs the whole top level on `slotpressure` and fails: SDRAM A's data pins are unknown from 550.1 to 556.4 µs (1,055 samples), only in write words whose four byte masks are high (6da288b). Every other output pin and the 650 watched ports and state registers stay known after reset. A planted unreset trace state register is caught. Not in CI (1,400 to 2,500 s) |
 | Protocol models | met within their budgets | ownership with the DMA's pending rows and registered flush pick 7.7 M states in 214 s, with resets 7.6 M, pipeline 50.6 M states; 9 planted faults caught (de810a0), `runs/2026-12-21-murphi-ownership.md` |
 | Counter bank equivalence | proved | k-induction at 48 bits for every unit's parameters, 8 of 8 tasks pass in 4 to 174 s, the planted task fails (de810a0), `runs/2026-12-21-counter-equivalence.md` |
@@ -104,6 +107,7 @@ scripts and documents, not the RTL or the flow's inputs.
 | Receive clock loss | met | ports 0 and 3 stopped mid-frame and between frames at ±100 ppm, ports 1 and 2 one and two edges after a first byte; one drop per lost frame (2cf39fe) |
 | Flow-table ECC injection | met | single and double errors in data and check bits both ways: 4 corrected, 4 uncorrectable, equal to the model (4c15c97) |
 | MDIO master | met | clause 22 reads, writes, a PHY that does not answer, a command while busy and the PHY resets checked against two PHY models (417dfa7), `runs/2026-12-20-mdio.md` |
+| Power-on reset of SCRATCH | met | the `mdio` case writes SCRATCH before its power-on reset and reads 0 after it (8d4ef03); a host register block whose SCRATCH has no reset fails with `SCRATCH after a power-on reset reads c35a69f0`, `runs/2026-12-22-port-faults.md` |
 | Model unit tests | met | 32 of 32 hand-worked cases (CI) |
 | Unit testbenches | met | counter_bank, datapath, dma, engine, mem, rx_port, trace, usb and wrap all pass (a532528) |
 | Planted faults | met | 3 live faults caught by a check of behaviour against the 3 required, one of them in the pin constraints (rows 3, 7 and 9 of `tests/mutations.tsv`). A copy that fails only lint or build is not counted and fails the gate. The widened hash lane byte (row 5) is recorded as equivalent and the drawn parser bit select outside its signal (row 8) as unbuildable (adc8a3e), `runs/2026-12-21-planted-faults.md` |
@@ -282,11 +286,24 @@ scripts and documents, not the RTL or the flow's inputs.
 27. **Netlist smoke test covers one case**: the planted inverted page-store
     write enable was not seen (f1a3398), and the planted faults were not run
     again on later netlists. Neither it, the four-state run nor the coverage
-    build runs in CI, because each needs synthesis and a long build.
-28. **CI time depends on the machine**: 467 s of its 20 minutes at 9324c2b
-    on 15 cores, but 841 and 918 s at e740fdc and 28152d4 on the machine
-    before, with the short top-level set the longest stage; each added
-    short case costs about 20 to 30 s of simulation.
+    build runs in CI, because each needs synthesis and a long build. CI runs
+    the synthesized logic of the receive ports only (`make rx-netlist`), on
+    `bulk` in the plain scenario. The define `RX_NETLIST` leaves out every
+    other scenario and the testbench's probes into the ports, so port
+    resets, clock loss and the MAC byte check of the reset checker do not
+    run on the synthesized port. An unknown value is seen there only where
+    synthesis folds it into a constant that changes what `bulk` does; one
+    folded into a harmless value, or one in another unit, is not seen.
+    `make lint` does not flag a bit select past its vector when the index is
+    a function argument, as in the speed bridge's `gray_to_bin`.
+28. **CI time depends on the machine**: 835 s of its 20 minutes at fe8c3e5
+    on this machine, against 467 s at 9324c2b on the machine before and 841
+    and 918 s at e740fdc and 28152d4 on the one before that. The short
+    top-level set is the longest stage, and its build took 632 s at
+    fe8c3e5. Most of that is gcc at `-O2` on one generated function that
+    holds the tasks of every scenario (about 8.5 minutes in a build of
+    `bulk`, and 293 s at `-O1` in one trial build). Each added short case
+    costs about 20 to 30 s of simulation.
 29. **Release run not made**: `make full` has not been run from a clean
     checkout with an empty build folder. The full-device, long and rate
     figures above come from separate runs on this machine at the commits
@@ -321,3 +338,15 @@ scripts and documents, not the RTL or the flow's inputs.
     assertion inside the RTL. The model build step has not been seen to fail
     on a planted fault. The equivalence proof of row 5 was run by hand and
     is not committed (`runs/2026-12-21-planted-faults.md`).
+33. **The model comparison passes a port that drops every frame**:
+    `tb/top/compare.py` takes a frame that never reached the core as a
+    drop, so trace, entries and the drop counts all match when nothing is
+    accepted. In the short cases the counter check catches it through its
+    prediction of each port's good frames and overflows, and the comparison
+    itself does not. `make rx-netlist` also fails on any frame the model
+    reports as unused; the RTL cases do not.
+34. **SCRATCH is checked against the power-on reset only**: no case checks
+    that a core or USB reset leaves it unchanged, as *Interface* gives, so a
+    block that also cleared it on those resets would pass. One pattern is
+    written before the power-on reset, and the `mdio` case does not run on
+    the netlist.
