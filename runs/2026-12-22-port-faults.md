@@ -85,6 +85,10 @@ preparation 1 s, testbench build 58 s, run and comparison 27 s. The
 parameter check stopped the build when `fs_top` was given a LOSS_CYCLES of
 50.
 
+Both faults were planted again in clean copies of 3888d6b. `tb/top/run.sh
+mdio` failed with the same SCRATCH line and `make rx-netlist` with the same
+eight counters and 52 unused frames on each port.
+
 ## Not covered
 
 - Only the receive ports run as netlists in CI, on plain traffic. Port
