@@ -1320,10 +1320,11 @@ cases, with the ASIC side of the wrappers. Only the port is synthesized, so
 the run fits in under two minutes where the netlist smoke test needs a full
 synthesis and a 17-minute build.
 
-``fs_rx_port`` is synthesized alone with the front end and options of
-``flow/synth.sh``: ``read_slang`` with the cell declarations of
-``flow/blackboxes.py``, the FPGA side of the wrappers and ``synth_ecp5
--nowidelut``. The log and statistics pass through ``scripts/check_synth.py``.
+``fs_rx_port`` is synthesized alone by ``flow/synth.sh``, given the port as
+its top, so the front end and options are those of the full synthesis:
+``read_slang`` with the cell declarations of ``flow/blackboxes.py``, the
+FPGA side of the wrappers and ``synth_ecp5 -nowidelut``. The log and
+statistics pass through ``scripts/check_synth.py``.
 ``fs_top`` passes its own LOSS_CYCLES and STEADY_CYCLES to every port, so
 the port is synthesized with the defaults of ``fs_top`` (100 and 5,000).
 The netlist module declares both parameters again and stops the build

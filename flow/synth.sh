@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
+# usage: synth.sh [top [output folder [frontend options...]]], fs_top into build/synth by default
 set -euo pipefail
 BUILD=${BUILD:-build}
-out=$BUILD/synth
+top=${1:-fs_top}
+out=${2:-$BUILD/synth}
+shift $(( $# < 2 ? $# : 2 ))
 mkdir -p "$out"
 
 # fpga sides of the wrappers, primitive declarations for the frontend
@@ -13,9 +16,9 @@ python3 flow/blackboxes.py "$out/ecp5_blackboxes.sv" 'rtl/proto/*.sv' 'rtl/wrap/
 } > "$out/files.f"
 
 yosys -l "$out/yosys.log" -p "
-  read_slang $out/ecp5_blackboxes.sv -f $out/files.f --top fs_top
-  hierarchy -check -top fs_top
-  synth_ecp5 -top fs_top -nowidelut -json $out/fs_top.json
+  read_slang $out/ecp5_blackboxes.sv -f $out/files.f --top $top $*
+  hierarchy -check -top $top
+  synth_ecp5 -top $top -nowidelut -json $out/$top.json
   tee -o $out/stat.txt stat
 " > /dev/null
 

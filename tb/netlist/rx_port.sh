@@ -23,23 +23,11 @@ steady_cycles=$(sed -n 's/^ *parameter int STEADY_CYCLES *= *\([0-9]*\).*/\1/p' 
 [[ $loss_cycles =~ ^[0-9]+$ && $steady_cycles =~ ^[0-9]+$ ]] \
   || fail "no single LOSS_CYCLES and STEADY_CYCLES default in rtl/proto/fs_top.sv"
 
-# synthesis of the port alone, front end and options as in flow/synth.sh
+# synthesis of the port alone, by the flow's own script
 start=$(date +%s)
-python3 flow/blackboxes.py "$out/ecp5_blackboxes.sv" 'rtl/proto/*.sv' 'rtl/wrap/fpga/*.sv' > /dev/null \
-  || fail "cell declarations"
-{
-  echo rtl/core/fs_pkg.sv
-  ls rtl/core/*.sv | grep -v fs_pkg.sv
-  ls rtl/wrap/fpga/*.sv rtl/proto/*.sv
-} > "$out/files.f"
-
-yosys -l "$out/yosys.log" -p "
-  read_slang $out/ecp5_blackboxes.sv -f $out/files.f --top fs_rx_port -G LOSS_CYCLES=$loss_cycles -G STEADY_CYCLES=$steady_cycles
-  hierarchy -check -top fs_rx_port
-  synth_ecp5 -top fs_rx_port -nowidelut -json $out/fs_rx_port.json
-  tee -o $out/stat.txt stat
-" > /dev/null || fail "synthesis, see $out/yosys.log"
-cells=$(python3 scripts/check_synth.py "$out/yosys.log" "$out/stat.txt") || { echo "$cells"; fail "synthesis check"; }
+bash flow/synth.sh fs_rx_port "$out" -G LOSS_CYCLES=$loss_cycles -G STEADY_CYCLES=$steady_cycles > "$out/synth.txt" 2>&1 \
+  || { cat "$out/synth.txt"; fail "synthesis, see $out/yosys.log"; }
+cells=$(grep -m 1 '^synth: ' "$out/synth.txt") || fail "no cell counts from flow/synth.sh"
 echo "rx netlist synthesis: $(( $(date +%s) - start )) s (${cells#synth: })"
 
 # netlist as verilog for the library's cell models and the project's models
