@@ -76,7 +76,9 @@ of the steps has been run on hardware.
 
 Each figure names the commit it comes from. The full-device figures are of
 a532528, whose RTL is that of main; the later commits change testbenches,
-scripts and documents, not the RTL or the flow's inputs.
+scripts and documents, not the RTL or the flow's inputs. The one flow
+script changed, `flow/synth.sh`, takes a top and an output folder from
+c11337c, and its default synthesis of fs_top gave the same cell counts.
 
 | Item | State | Figure |
 |---|---|---|
